@@ -1,0 +1,84 @@
+# Aranda-LBT lattice-Boltzmann tile: models, tests and the implementation flow.
+SHELL := /bin/bash
+PROJECT_ROOT := $(abspath .)
+BUILD := build
+NUM_CORES ?= 4
+PYTHON ?= python3
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+vt_libs = $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export LIBS_SLOW := $(call vt_libs,SS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export LIBS_FAST := $(call vt_libs,FF) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+RTL_FILES := $(PROJECT_ROOT)/rtl/lbm_pkg.sv $(filter-out %/lbm_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+.PHONY: all help
+all: place
+help:
+	@echo "make model | test | synth | place | ci-place | signoff"
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates: each stamp file is rewritten only
+# when the checksum of what it covers differs.
+$(BUILD)/%.stamp: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(STAMP_INPUTS) $(MAKEFILE_LIST) > $@.new 2>/dev/null; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+.SECONDARY:
+
+# SYNTHESIS
+$(BUILD)/lbm_part/synth.stamp: STAMP_INPUTS = $(RTL_FILES) flow/lbm_part/config.mk constraints/lbm_part.func.sdc
+$(BUILD)/lbm_tile/synth.stamp: STAMP_INPUTS = $(RTL_FILES) flow/lbm_tile/config.mk constraints/lbm_tile.func.sdc
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	rm -rf $(BUILD)/$*/orfs
+	mkdir -p $(BUILD)/$*
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$*/config.mk \
+	  WORK_HOME=$(PROJECT_ROOT)/$(BUILD)/$*/orfs PROJECT_ROOT=$(PROJECT_ROOT) RTL_FILES="$(RTL_FILES)" \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(ORFS_DONT_USE)" synth > $(BUILD)/$*/synth.log 2>&1 \
+	  || (tail -30 $(BUILD)/$*/synth.log; exit 1)
+	cp $(BUILD)/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@
+	grep -A40 "Chip area\|Number of cells" $(BUILD)/$*/orfs/reports/asap7/$*/base/synth_stat.txt | head -60 > $(BUILD)/$*/synth_stat.txt || true
+
+.PHONY: synth
+synth: $(BUILD)/lbm_part/synth.v $(BUILD)/lbm_tile/synth.v
+
+# PARTITION STAGES
+PART := $(BUILD)/lbm_part
+PART_HEIGHT ?= 97.2
+PLACE_DENSITY ?= 0.45
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+part_env = FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts DESIGN=lbm_part BUILD_DIR=$(PART) \
+  NETLIST=$(PART)/synth.v SDC=$(PROJECT_ROOT)/constraints/lbm_part.func.sdc PART_HEIGHT=$(PART_HEIGHT) \
+  PLACE_DENSITY=$(PLACE_DENSITY)
+
+$(PART)/floorplan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/part_floorplan.tcl
+$(PART)/pdn.stamp: STAMP_INPUTS = flow/scripts/part_pdn.tcl
+$(PART)/scan.stamp: STAMP_INPUTS = flow/scripts/scan_replace.tcl
+$(PART)/place.stamp: STAMP_INPUTS = flow/scripts/part_place.tcl flow/scripts/scan_stitch.tcl
+
+$(PART)/2_floorplan.odb: $(PART)/synth.v $(PART)/floorplan.stamp
+	$(part_env) STAGE_OUT=$@ $(OPENROAD) flow/scripts/part_floorplan.tcl > $(PART)/2_floorplan.log 2>&1 \
+	  || (tail -20 $(PART)/2_floorplan.log; exit 1)
+$(PART)/3_pdn.odb: $(PART)/2_floorplan.odb $(PART)/pdn.stamp
+	$(part_env) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/part_pdn.tcl > $(PART)/3_pdn.log 2>&1 \
+	  || (tail -20 $(PART)/3_pdn.log; exit 1)
+$(PART)/3_scan.odb: $(PART)/3_pdn.odb $(PART)/scan.stamp
+	$(part_env) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/scan_replace.tcl > $(PART)/3_scan.log 2>&1 \
+	  || (tail -20 $(PART)/3_scan.log; exit 1)
+$(PART)/4_place.odb: $(PART)/3_scan.odb $(PART)/place.stamp
+	$(part_env) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/part_place.tcl > $(PART)/4_place.log 2>&1 \
+	  || (tail -20 $(PART)/4_place.log; exit 1)
+
+.PHONY: part-place
+part-place: $(PART)/4_place.odb

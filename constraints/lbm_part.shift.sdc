@@ -1,0 +1,30 @@
+# CLOCKS
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Scan shift: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# Scan shift: clock gates open and reset synchronizers bypassed.
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set data_inputs [delete_from_list [all_inputs] [get_ports clk_core]]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+set_load 10 [all_outputs]
+
+# PORTS
+# Same absolute budgets as in the functional mode, so shift hold is timed against the same outside paths.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 500 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 500 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each
+fault below was shown with a concrete failing case and fixed in the plan, and then in the specification.
+The last column names the bench run (``+test=NAME`` of ``tb/lbm_tile_tb.sv``), model, script or flow run
+that covers the case. Rows R15 to R21 come from a second reading of the plan and from writing the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Cell (2,3,0) beside the bottom wall substituted A[x][opp(i)] for direction (0,0,+1). That slot is its
+       own upward output, also read by (2,3,1), so the wall-bound population was never read and mass was
+       lost.
+     - serious
+     - Walls are resolved on the write side in both parities; reads never change.
+     - ``closed_box`` (mass and image), ``walls``
+   * - R2
+     - A write from the north-east diagonal tile travels through the north tile. The tile could start step
+       n+1 on the north tile's marker before the diagonal write arrived.
+     - serious
+     - Markers go to every partition of the 3x3x3 partition neighbourhood, edge markers on the x-then-y
+       route, and a partition waits for all of them.
+     - ``links`` (diagonal neighbour held back a step), ``model/exchange.m``
+   * - R3
+     - A 64-bit flit cannot carry a word and its address, so the 10-cycle remote read could not hold.
+     - serious
+     - In-tile flits carry a header beside the 64-bit payload; link and NoC messages are a header flit and
+       payload flits. A straddling read takes the full 11 cycles.
+     - remote-read latency assertion in ``lbm_tile``, all bench runs
+   * - R4
+     - With read-side substitution the odd step's read of a free-slip wall still bounced back, and the
+       mirrored source slot was not in A0's schedule.
+     - serious
+     - Write-side resolution in both parities; A1 changes only the resolver's target selection.
+     - A1 free-slip run against the model's A1 mode; A1 equivalence
+   * - R5
+     - A 30 um spine is a channel between partitions, over the 10 um limit.
+     - serious
+     - Rows of each pair abut, one 10 um channel across the middle, a 10 um spine, partitions at 2:1,
+       tile 398.8 um square; the top's vertical buses run on M7 over the partitions.
+     - ``checks/floorplan_check.tcl``
+   * - R6
+     - Face-link credits break when two tiles leave reset on different cycles, or when one tile is reset
+       alone.
+     - serious
+     - ``tx_up``/``rx_up`` handshake; a side clears credits and its receive buffer while the peer is down and
+       returns initial credits after two cycles of peer up; outstanding reads get an error response.
+     - ``link_reset``, ``model/exchange.m``
+   * - R7
+     - A core reset in mid-packet cut off or misread NoC packets.
+     - serious
+     - Framing stays on the NoC side, outbound is store-and-forward, inbound discards the rest of an
+       interrupted packet by its length, and either reset clears both FIFO pointers.
+     - ``noc_core_reset``, ``noc_noc_reset``, ``reset_both``
+   * - R8
+     - The stall froze the macro enables; two tiles waiting on each other's reads deadlocked.
+     - moderate
+     - The stall gates only the lane's own accesses; remote serves and evictions keep running.
+     - ``links`` (contention on two faces), ``model/exchange.m``
+   * - R9
+     - An issue cap of 80 adder operations is wrong at 60 cycles a cell.
+     - moderate
+     - Each unit issues at most II operations a cell, and adds may run on an FMA.
+     - ``workload`` (``bench_cycles_per_cell`` goal), ``model/lbm_model.py --schedule``
+   * - R10
+     - Ports "in the half nearer the centre" cannot hold for eight copies all in R0 or MY.
+     - moderate
+     - Orientations R0, MX, R180 and MY, port in the half nearer the middle channel.
+     - ``checks/floorplan_check.tcl``
+   * - R11
+     - ``FMA_UNITS`` chosen on the synthesis count, while 27,000 cells is an as-placed figure.
+     - moderate
+     - Chosen on the placed count.
+     - first placement record in ``runs/``
+   * - R12
+     - The tile's IR share fails with one feed point per bump.
+     - moderate
+     - Feed points across each 16 um pad; 0.75% partition, 2.25% tile.
+     - ``signoff ir`` at both levels
+   * - R13
+     - Spare flops on a gated clock leaf cannot clear the A1 sticky bit between steps.
+     - moderate
+     - Spare flops on ungated leaves.
+     - spare-cell script, A1 saturation run
+   * - R14
+     - The NoC pins sit about 200 um from the corner router.
+     - note
+     - None needed: the 280 ps budget includes that wire (integration notes).
+     - none
+   * - R15
+     - Open boundaries: a fluid cell at z = 63 writes its +z result to A[x][-z] in an even step. No cell
+       writes that slot in the odd step, so the next even step reads the cell's own old population back,
+       a delayed bounce-back, where offset zero is expected. Open x and y faces behave alike.
+     - serious
+     - In odd steps each dropped outward write of direction i is replaced by a write of offset zero to
+       A[x][opp(i)], a slot that no other cell touches in that step. The model follows the same rule.
+     - ``open_boundary``, ``model/test_model.py``
+   * - R16
+     - A0 treats free slip as no slip, so no A0 output depends on the wall normal and synthesis removes the
+       normal registers and their selection. A1 has no cells to rebuild them.
+     - serious
+     - The resolver registers the selected wall normal beside each write target and the status path observes
+       it, so the netlist keeps it; the A0 netlist is checked for these registers before freeze.
+     - netlist check before RTL freeze
+   * - R17
+     - Free slip at a concave edge: direction (1,0,-1) meets a floor wall; its even-step target lies in a wall
+       cell that nobody reads, and the population is lost. In odd steps the target beside a flat wall is
+       fluid, so the fallback always chose no slip. Free-slip and no-slip floors meeting could write one slot
+       twice.
+     - serious
+     - Reflect only where x + t_i is fluid and both w and x + (c_i.n)n are free-slip walls with the same
+       normal; otherwise no slip.
+     - ``walls`` (A1 expectation files), model's A1 mode
+   * - R18
+     - The top's buses cannot reach the M7 tracks over the partitions from the spine: M6 and below belong to
+       the partition and M8 carries power, so a wire can turn onto M7 only inside the spine.
+     - serious
+     - Each partition keeps M6 free in a 24 um strip along its spine edge for the top's crossings, and its
+       port pins are on M4.
+     - tile global route, ``checks/floorplan_check.tcl``
+   * - R19
+     - The A1 sticky saturation bit with D = (Q or overflow) and not (clear or reset) loses an overflow that
+       coincides with the clearing status read.
+     - moderate
+     - D = (overflow or (Q and not clear)) and not reset: a set wins over the clear.
+     - A1 saturation run with an overflow in the clear cycle
+   * - R20
+     - The plan's 24-bit in-tile header cannot hold type, destination, source, a 12-bit word address, a lane
+       mask or response slot, and the routing of link traffic.
+     - moderate
+     - The in-tile header is 32 bits (``doc/interface.rst``).
+     - all bench runs
+   * - R21
+     - A partition that neither wrote nor read a neighbour in a step sent it no marker, so the neighbour could
+       read, in the next step, a slot that this partition had not yet written.
+     - serious
+     - Every partition sends markers to its whole 3x3x3 partition neighbourhood every step and waits for the
+       same set. Markers carry the step parity, since a neighbour may be one step ahead.
+     - ``links``, ``model/exchange.m``

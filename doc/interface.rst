@@ -1,0 +1,412 @@
+Interface
+=========
+
+This note gives what is seen at the ports and registers of ``lbm_tile`` and ``lbm_part``, fully enough to
+verify the tile from its ports. The plan, the step pattern and the floorplan are in
+``doc/specification.rst``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk_core``
+     - in
+     - 1.0 GHz core clock: partitions, switch, links, sequencer and the core side of the NoC bridge
+   * - ``clk_noc``
+     - in
+     - 1.25 GHz NoC clock, asynchronous to ``clk_core``: the NoC side of the bridge
+   * - ``rst_core_n``
+     - in
+     - core reset, active low, asserted asynchronously, released synchronously
+   * - ``rst_noc_n``
+     - in
+     - NoC reset, active low, asserted asynchronously, released synchronously
+   * - ``scan_en``
+     - in
+     - scan shift enable (0 in functional mode)
+   * - ``test_mode``
+     - in
+     - opens every clock gate and bypasses the reset synchronizers (0 in functional mode)
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - in, out
+     - chains 0 to 3 run through ``u_part0`` to ``u_part7`` in order, chain 4 is the top's ``clk_core``
+       chain and chain 5 its ``clk_noc`` chain
+
+Each reset has a minimum length, counted in cycles of every clock it must clear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles and 4 ``clk_noc`` cycles
+   * - ``rst_noc_n``
+     - 8 ``clk_noc`` cycles and 4 ``clk_core`` cycles
+
+What each reset does alone:
+
+- ``rst_core_n`` returns every core-domain register to its reset state. SRAM contents are kept, but a step
+  cut short leaves them inconsistent. Every ``link_X_tx_up`` falls. The bridge's core side clears. On the
+  NoC side, an outbound packet whose header has already been sent is completed from the FIFO storage, where
+  it is whole, and packets not yet started are discarded. The inbound FIFO is cleared and the rest of a
+  packet that the reset interrupted is discarded by its length.
+- ``rst_noc_n`` clears the NoC-side framing and both FIFO pointers. The core side drops the response packet
+  it is assembling and the responses of reads issued before the reset, and keeps serving all other traffic,
+  so a running step is not disturbed.
+- ``noc_in_ready`` is low while either domain behind the bridge is in reset and until both FIFOs are clear.
+  An access in the first cycle after ``noc_in_ready`` rises is accepted and served normally.
+- Both resets together return the whole tile to its reset state from any start state.
+
+The partition's ``rst_n`` is synchronous. It comes from the tile's core reset pipeline, which has the same
+depth (two registers after the synchronizer) to every switch port and partition, so both ends of every
+port leave reset in the same cycle.
+
+Face links
+----------
+
+Each face X (``n``, ``s``, ``e``, ``w``) has a 64-bit valid/credit link in the ``clk_core`` domain. Face N is
+y = 7, S is y = 0, E is x = 7 and W is x = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``link_X_tx_valid``
+     - out
+     - a flit is on ``link_X_tx_flit``
+   * - ``link_X_tx_vc``
+     - out
+     - its virtual channel (0 requests, 1 responses)
+   * - ``link_X_tx_flit[63:0]``
+     - out
+     - flit
+   * - ``link_X_tx_up``
+     - out
+     - this side's link logic is out of reset
+   * - ``link_X_tx_credit[1:0]``
+     - in
+     - one-cycle pulse per virtual channel: the peer freed one receive slot
+   * - ``link_X_rx_valid``, ``link_X_rx_vc``, ``link_X_rx_flit[63:0]``
+     - in
+     - flits from the peer
+   * - ``link_X_rx_up``
+     - in
+     - the peer's link logic is out of reset
+   * - ``link_X_rx_credit[1:0]``
+     - out
+     - credit returns to the peer
+
+A message is a header flit followed by a payload flit on the same virtual channel. Flits of the other
+virtual channel may come between them. The payload is zero for RD, MARK and RESP_ERR. Each side's receive
+buffer holds 4 flits per virtual channel.
+
+- A sender starts with no credits. A receiver returns its 4 initial credits per virtual channel, as pulses,
+  once it has seen the peer's ``up`` high for two cycles.
+- While the peer's ``up`` is low, a side clears its send credits and its receive buffer and drops incoming
+  flits.
+- When the peer goes down, every read outstanding over that link is answered inside the tile with
+  RESP_ERR, and the face's link error bit is set in STATUS.
+
+Link header flit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:61]
+     - type (same codes as in-tile flits)
+   * - [60:58]
+     - destination partition in the receiving tile
+   * - [57:55]
+     - source partition, the original requester
+   * - [54:51]
+     - lane mask (WR) or response slot (RD, RESP, RESP_ERR)
+   * - [50:48]
+     - forward face at the receiving tile: 0 none, 4 N, 5 S, 6 E, 7 W
+   * - [47:45]
+     - return face for the response of a forwarded read: 0 none, 6 E, 7 W
+   * - [44:33]
+     - word address
+   * - [32:0]
+     - 0
+
+Traffic to an edge (diagonal) tile goes x first over the E or W link, and the neighbour forwards it over
+its N or S link. A response retraces the path.
+
+NoC port
+--------
+
+The NoC port is 64-bit valid/ready in the ``clk_noc`` domain. A flit moves in a cycle in which valid and
+ready are both high. A valid flit is held until it moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``noc_in_valid``, ``noc_in_data[63:0]``
+     - in
+     - request packets
+   * - ``noc_in_ready``
+     - out
+     - the tile takes the flit
+   * - ``noc_out_valid``, ``noc_out_data[63:0]``
+     - out
+     - response packets
+   * - ``noc_out_ready``
+     - in
+     - the router takes the flit
+
+Request header flit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:60]
+     - opcode: 1 LOAD, 2 READ, 3 CFG_WR, 4 REG_RD
+   * - [59:52]
+     - length, the number of payload flits that follow: LOAD 1 to 128, CFG_WR 1, READ 0, REG_RD 0
+   * - [51:49]
+     - partition
+   * - [48:44]
+     - array, 0 to 18 for directions and 19 for flags
+   * - [43:37]
+     - first word; further words follow modulo 128
+   * - [36:33]
+     - READ: word count minus 1 (1 to 8 words)
+   * - [7:0]
+     - register address (CFG_WR, REG_RD)
+
+LOAD writes whole words. A packet with another opcode or a field out of range is discarded by its length,
+and STATUS bit 9 is set. A READ is answered with a header {4'h2, length = count, request bits [51:33]}
+followed by the words in order. A REG_RD is answered with a header {4'h4, length 1, address in [7:0]}
+followed by one flit with the value in [31:0]. Outbound packets are store-and-forward, so
+``noc_out_valid`` falls only between packets.
+
+Responses leave in the order of their requests. LOAD and READ are allowed while a run is busy. They pass
+through the same merge buffers as the step's own accesses, and their order against those accesses is free.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - CTRL
+     - rw
+     - 0
+     - [0] run: writing 1 starts STEPS steps; reads 1 while busy. [1] stop: writing 1 ends the run after the
+       current step
+   * - 0x01
+     - OMEGA
+     - rw
+     - 0x3F800000
+     - relaxation rate, binary32
+   * - 0x02
+     - STEPS
+     - rw
+     - 0
+     - [15:0] steps per run
+   * - 0x03
+     - FACE
+     - rw
+     - 0
+     - [3:0] link mode of faces N, S, E, W (bit 0 is N): 1 link, 0 open
+   * - 0x04
+     - STEP_COUNT
+     - rw
+     - 0
+     - [31:0] completed steps; bit 0 is the parity of the next step
+   * - 0x08
+     - STATUS
+     - ro
+     - 0
+     - [0] busy, [4:1] peer up N, S, E, W, [8:5] link error N, S, E, W, [9] NoC packet error. The error bits
+       are sticky and clear when STATUS is read
+   * - 0x10 + p
+     - PART_STATUS p
+     - ro
+     - 0
+     - status word of partition p; reading it clears the partition's sticky bits
+
+OMEGA and FACE are sampled at the start of each step. Writing a register while busy is allowed and takes
+effect at the next step.
+
+Partition status word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Description
+   * - 0
+     - busy
+     - the partition is in a step
+   * - 1
+     - stalled
+     - the lane waits for input data or output space
+   * - 2
+     - error
+     - a RESP_ERR was received (sticky)
+   * - 3
+     - saturation
+     - reserved, reads 0 in revision A0. In A1, set when a population of a fluid cell saturates the
+       storage format, cleared by the status read. An overflow in the cycle of the clearing read sets it
+       again.
+   * - 15:4
+     - reserved
+     - read 0
+
+In-tile flits
+-------------
+
+Inside the tile a flit has a 32-bit header and a 64-bit payload. It moves on the ``sw_out_*`` and
+``sw_in_*`` ports of each partition and inside the switch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:29]
+     - type: 0 RD, 1 WR, 2 MARK, 3 REGWR, 4 REGRD on virtual channel 0; 5 RESP, 6 RESP_ERR on virtual channel 1
+   * - [28:25]
+     - destination port
+   * - [24:21]
+     - source port
+   * - [20:17]
+     - lane mask (WR) or response slot (RD, REGRD, RESP, RESP_ERR)
+   * - [16:12]
+     - route of link traffic (below), else 0
+   * - [11:0]
+     - word address {array[4:0], z[2:0], y[2:0], x[2]}; register address in [7:0]; step parity in [0] (MARK)
+
+Switch ports are 0 to 7 for ``u_part0`` to ``u_part7``, 8 to 11 for links N, S, E, W, 12 for the NoC bridge
+and 13 for the sequencer. Every in-tile receiver holds 2 flits per virtual channel. A sender keeps a
+credit counter per virtual channel, which starts at 2 and is refilled by one-cycle pulses on the credit
+wire. The switch keeps the order per source, destination and virtual channel. A requester reserves a
+response slot before it issues a read, so responses are always accepted.
+
+Route field, for flits from a partition to a link port: [16:15] partition offset in the neighbour tile
+(0 same, 1 plus one, 2 minus one) and [14:12] the forward face at the next tile (0 none, 4 N, 5 S). For
+flits forwarded between two link ports: [16:14] target partition and [13:12] return face (0 none, 2 E,
+3 W).
+
+``lbm_part`` ports
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - DFT controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - four scan chains
+   * - ``sw_out_valid``, ``sw_out_head``, ``sw_out_data``
+     - out
+     - 1, 32, 64
+     - flit to the switch
+   * - ``sw_out_credit``
+     - in
+     - 2
+     - credit returns from the switch, per virtual channel
+   * - ``sw_in_valid``, ``sw_in_head``, ``sw_in_data``
+     - in
+     - 1, 32, 64
+     - flit from the switch
+   * - ``sw_in_credit``
+     - out
+     - 2
+     - credit returns to the switch
+   * - ``seq_part_id``
+     - in
+     - 3
+     - partition index, tied at the top
+   * - ``seq_start``
+     - in
+     - 1
+     - one-cycle pulse: begin a step
+   * - ``seq_parity``
+     - in
+     - 1
+     - the step's parity, valid with ``seq_start``
+   * - ``seq_omega``
+     - in
+     - 32
+     - relaxation rate, sampled at ``seq_start``
+   * - ``seq_face``
+     - in
+     - 4
+     - link mode of faces N, S, E, W, sampled at ``seq_start``
+   * - ``seq_done``
+     - out
+     - 1
+     - high from the end of a step until the next ``seq_start``, and after reset
+   * - ``seq_status``
+     - out
+     - 16
+     - status word
+   * - ``seq_status_rd``
+     - in
+     - 1
+     - one-cycle pulse when the status word is read
+
+Every output of ``lbm_part`` comes from a register.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - two writes to one word in the merge buffer
+     - merged; lanes of the later write win
+   * - a read of a word with a pending merge entry
+     - the read waits until the entry is in the SRAM, then reads the merged word
+   * - a walker access and a served remote access to one SRAM in one cycle
+     - both are served, in an order that is free, each within the latency table when the SRAM was free
+   * - a LOAD or READ during a run, on a word that the step also reads or writes
+     - order free; the value read or left is either the step's or the NoC's
+   * - CTRL.run written while busy
+     - ignored
+   * - CTRL.stop and the last step ending together
+     - the run ends after that step either way
+   * - a REG_RD of STATUS in the cycle a sticky error is set
+     - the event is kept for the next read if the read does not return it

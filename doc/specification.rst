@@ -1,0 +1,432 @@
+Specification
+=============
+
+The tile collides and streams an 8x8x64 column of a D3Q19 lattice-Boltzmann grid. It is built in ASAP7 for
+1.0 GHz at the SS corner, and a chip carries 256 tiles in a 16x16 array, so the x and y faces of the column
+meet neighbour tiles. Eight identical hardened partitions ``lbm_part`` (``u_part0`` to ``u_part7``) each own
+an 8x8x8 segment, partition p holding z = 8p to 8p+7. The top level ``lbm_tile`` holds the exchange switch,
+four face links, the NoC port and the step sequencer. Ports, packets and registers are given in
+``doc/interface.rst``.
+
+Lattice and storage
+-------------------
+
+The column has x and y from 0 to 7 and z from 0 to 63. Face W is x = 0, E is x = 7, S is y = 0 and N is
+y = 7. Cells below z = 0 and above z = 63 are outside the column.
+
+.. list-table:: Directions; opposite pairs are (2k+1, 2k+2)
+   :header-rows: 1
+
+   * - i
+     - c
+     - i
+     - c
+     - i
+     - c
+   * - 0
+     - (0,0,0)
+     - 7
+     - (+1,+1,0)
+     - 13
+     - (+1,0,-1)
+   * - 1
+     - (+1,0,0)
+     - 8
+     - (-1,-1,0)
+     - 14
+     - (-1,0,+1)
+   * - 2
+     - (-1,0,0)
+     - 9
+     - (+1,-1,0)
+     - 15
+     - (0,+1,+1)
+   * - 3
+     - (0,+1,0)
+     - 10
+     - (-1,+1,0)
+     - 16
+     - (0,-1,-1)
+   * - 4
+     - (0,-1,0)
+     - 11
+     - (+1,0,+1)
+     - 17
+     - (0,+1,-1)
+   * - 5
+     - (0,0,+1)
+     - 12
+     - (-1,0,-1)
+     - 18
+     - (0,-1,+1)
+   * - 6
+     - (0,0,-1)
+     -
+     -
+     -
+     -
+
+The rest weights are w0 = 1/3, w1 to w6 = 1/18 and w7 to w18 = 1/36, in binary32 0x3EAAAAAB, 0x3D638E39 and
+0x3CE38E39. A population is stored as the binary16 value of f_i - w_i, its offset, so small offsets keep
+binary16's full precision.
+
+A 64-bit word holds one direction of four x-adjacent cells: lane l (bits 16l+15 to 16l) is cell x = 4 x[2] + l.
+An array holds one direction of the 8x8x8 segment in 128 words, addressed {z[2:0], y[2:0], x[2]}. Arrays 0
+to 18 are the directions and array 19 holds the flags. Each partition has ten ``fakeram_256x64`` SRAMs
+(``u_sram0`` to ``u_sram9``), each holding two arrays selected by address bit 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - address bit 7 = 0
+     - address bit 7 = 1
+   * - k = 0 to 8
+     - direction 2k+1
+     - direction 2k+2
+   * - 9
+     - direction 0
+     - flags
+
+A flag lane holds the cell's code in [1:0] (0 fluid, 1 no-slip wall, 2 free-slip wall, 3 reserved and
+treated as no-slip), the wall normal's axis in [3:2] (0 x, 1 y, 2 z) and its sign in [4] (0 plus). The
+normal points from the wall into the fluid. Bits [15:5] are kept as loaded and ignored. The SRAM writes
+whole words only, so every partial write is a read-modify-write through the merge buffer.
+
+Arithmetic
+----------
+
+Collision runs in binary32 with round to nearest even, on one fused multiply-add unit (two with
+``FMA_UNITS = 2``) and one adder per partition. To keep the hardware small and the model exact, the units
+take subnormal inputs as zero, and every result below 2^-126 in magnitude after rounding, and every exact
+zero, is +0. Overflow gives infinity. An invalid operation or a NaN input gives 0x7FC00000.
+
+Conversion from binary16 is exact. Conversion to binary16 rounds to nearest even, keeps binary16
+subnormals and the sign, and saturates: a magnitude that rounds above 65504, an infinity or a NaN gives
+0x7BFF (0xFBFF for a negative value; a NaN gives 0x7BFF) and reports an overflow.
+
+Collision
+---------
+
+We use BGK with the incompressible equilibrium (rho0 = 1), so no division is needed and the weights cancel
+from the momentum. With g_i the offsets in binary32 and omega the relaxation rate:
+
+- drho = sum of g_i, and j = sum of c_i g_i, which is also u.
+- usq = jx^2 + jy^2 + jz^2 and base = drho - 1.5 usq.
+- For each opposite pair (i, i+1) with cu = c_i . j: A = base + 4.5 cu^2, and the equilibrium offsets are
+  w_i (A + 3 cu) and w_i (A - 3 cu).
+- g_i' = g_i + omega (geq_i - g_i), each as one fused operation on the difference.
+
+The operation order is fixed, so that the RTL and the model agree to the bit. The adder computes the sum
+tree s0 = g1+g2, s1 = g3+g4, ..., s8 = g17+g18, t0 = s0+s1, t1 = s2+s3, t2 = s4+s5, t3 = s6+s7,
+t4 = s8+g0, u0 = t0+t1, u1 = t2+t3, v0 = u0+u1, drho = v0+t4; the twelve differences g1-g2, g7-g8, g9-g10,
+g11-g12, g13-g14, g3-g4, g10-g9, g15-g16, g17-g18, g5-g6, g14-g13 and g18-g17; the momentum sums
+jx = ((d12+d78)+(d910+d1112))+d1314, jy = ((d34+d78)+(d109+d1516))+d1718 and
+jz = ((d56+d1112)+(d1413+d1516))+d1817; and cu for the diagonal pairs (jx+jy, jx-jy, jx+jz, jx-jz,
+jy+jz, jy-jz). The FMA computes q0 = fma(jx, jx, 0), q1 = fma(jy, jy, q0), usq = fma(jz, jz, q1),
+base = fma(-1.5, usq, drho), e0 = fma(w0, base, -g0), g0' = fma(omega, e0, g0) and, for each pair,
+t = fma(cu, cu, 0), A = fma(4.5, t, base), P = fma(3, cu, A), M = fma(-3, cu, A), dP = fma(w, P, -g_i),
+dM = fma(w, M, -g_i+1), g_i' = fma(omega, dP, g_i) and g_i+1' = fma(omega, dM, g_i+1).
+
+.. list-table:: Operations per cell and the schedule
+   :header-rows: 1
+
+   * - Unit
+     - Operations
+     - Busy at II = 80 (one FMA)
+     - Busy at II = 60 (two FMAs)
+   * - adder
+     - 18 (drho) + 24 (momentum) + 6 (cu) = 48
+     - 60%
+     - 80%
+   * - FMA
+     - 3 (usq) + 1 (base) + 2 (rest) + 9 x 8 (pairs) = 78
+     - 97.5%
+     - 65% each
+
+The lane issues a new cell every II cycles in a modulo schedule: operations of consecutive cells overlap,
+and the unit latencies are absorbed by the overlap. An add may run on an FMA as fma(a, 1, b), which gives
+the same bits. A group of four cells takes 4 II cycles, so a partition updates its 512 cells in
+512 x 80 = 40,960 cycles a step, or 41 us at 1.0 GHz.
+
+A conversion overflow of any output of a fluid cell is a saturation event. Wall cells and cells outside
+the column are not collided.
+
+Step pattern
+------------
+
+Storage follows the AA pattern. Step n is even when the step counter is even. A load puts populations in the
+natural layout, A[x][i] holding f_i of cell x, which is also the layout after every odd step. For a fluid
+cell x and each direction i:
+
+- even step: read A[x][i], write the result of direction i to A[x][opp(i)];
+- odd step: read A[x - c_i][opp(i)] as input i, write the result to A[x + c_i][i].
+
+Every slot is read and then written by one cell only, so the cells of one step have no data dependence on
+each other. The only ordering is between steps.
+
+Walls are resolved on the write side, from the codes of the cell's neighbours. For the result of direction i
+of fluid cell x, with w = x + c_i:
+
+.. list-table::
+   :header-rows: 1
+
+   * - w is
+     - even step
+     - odd step
+   * - fluid
+     - A[x][opp(i)]
+     - A[w][i]
+   * - a no-slip wall (code 1 or 3; code 2 in A0)
+     - A[w][i]
+     - A[x][opp(i)]
+   * - outside the column or across an open face
+     - A[x][opp(i)]
+     - offset 0 written to A[x][opp(i)]
+   * - a free-slip wall (A1), where the reflection is allowed
+     - A[x + (c_i.n)n][opp(m)]
+     - A[x + t_i][m]
+
+Here n is the wall's normal, m is i with the normal component of c_i flipped and t_i is the tangential part
+of c_i. Free slip reflects only where x + t_i is fluid and both w and x + (c_i.n)n are free-slip walls with
+the same normal as w; elsewhere it falls back to no slip. This keeps every target slot one that no other
+cell touches in the step, and the next step's plain read finds the reflected population.
+
+Reads never change. A read whose source cell x - c_i is outside the column or across an open face returns
+offset 0, which is rest equilibrium. The odd step's zero write to A[x][opp(i)] replaces the dropped outward
+write. Without it, the next even step would read the cell's own population of two steps before, a delayed
+bounce-back. A closed domain puts wall cells on its outer layer.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``lbm_lane``
+     - fixed-schedule collision, ``FMA_UNITS`` FMAs and one adder, double-banked input and output staging of
+       one group, binary16 conversion both ways
+   * - ``lbm_addr_gen``
+     - the step's walk over the groups, AA addresses for both parities, local or remote, lane assembly of
+       straddled words, write-back requests, markers and the step barrier
+   * - ``lbm_resolver``
+     - the window of neighbour codes and normals around the group, and the write-back target of each result
+   * - ``lbm_merge_buf``
+     - write coalescing by word with lane masks, read-modify-write on eviction, and the hazard tracker
+   * - ``lbm_part_port``
+     - switch port: flits, credits, serving remote reads and writes, responses to the walker
+   * - ``lbm_sram``
+     - wrapper of ``fakeram_256x64``
+
+The partition walks its 128 groups of four cells with x[2] fastest, then y, then z. For each group the walker
+fetches the flag words of the 3x3 rows around it and the group's 19 input words. In odd steps the ten
+directions with c_x != 0 straddle two words, and the walker assembles the input word from both by lane.
+Sources in another partition are read through the switch, and sources across a face in link mode over the
+link. The walker prefetches ahead of the lane, so that the roughly 30-cycle reads over links do not stall it.
+
+Every write goes through the target partition's merge buffer with a lane mask. An entry that collects all
+four lanes is written directly, and a partial one is read, merged and written. The hazard tracker compares
+every issuing read with every pending entry in the same cycle, and a read that matches waits until that
+entry is in its SRAM. This orders the next step's reads after the writes of the step before, which may
+still be in merge buffers when the step ends.
+
+A late input stalls the lane only. Remote reads and writes from other partitions and merge-buffer
+evictions keep running, so a stalled partition still serves its neighbours. The stall term is registered
+once and copied for each SRAM column before it reaches the enables, because its fan-out through the macro
+channels is a known timing risk.
+
+Exchange
+--------
+
+``lbm_switch`` is a registered crossbar with an input and an output register, for the eight partitions, the
+four links, the NoC bridge and the sequencer. Requests (RD, WR, MARK, REGWR, REGRD) and responses (RESP,
+RESP_ERR) travel on two virtual channels with their own credits, and a requester reserves a response slot
+before it reads, so responses are always taken. The switch keeps order per source, destination and
+channel, and forwards link to link traffic for edge neighbours.
+
+A remote read to a neighbour partition without contention takes 10 cycles, against the fixed budget of 11.
+A read that straddles two words of one SRAM needs a second SRAM cycle and takes all 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Where
+   * - 1
+     - requester's ``sw_out`` register
+   * - 2
+     - switch input register
+   * - 3
+     - switch output register
+   * - 4
+     - target's ``sw_in`` register
+   * - 5
+     - target issue: hazard check and SRAM address
+   * - 6
+     - SRAM read; response flit in the target's ``sw_out`` register
+   * - 7, 8
+     - switch input and output registers
+   * - 9
+     - requester's ``sw_in`` register
+   * - 10
+     - operand register in the lane
+
+Step barrier. After its last request of step n, a partition sends a MARK carrying the step's parity to every
+partition of its 3x3x3 partition neighbourhood: its z neighbours in the tile, and partitions p-1, p and p+1
+of each neighbour tile reachable over faces in link mode (edge tiles where both faces are). Markers travel
+behind the requests on the same channel and route. A partition finishes when its lane has written back its
+last group, its requests are issued, and it holds a marker of that parity from every partition of the same
+set. The sequencer starts step n+1 when all eight partitions have finished. Markers carry the parity
+because a neighbour tile may already be one step ahead.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Domain
+   * - ``clk_core``
+     - 1.0 ns (``shift``: 10 ns)
+     - 30 ps
+     - 8 ps
+     - partitions, switch, links, sequencer, core side of the bridge
+   * - ``clk_noc``
+     - 0.8 ns (``shift``: 10 ns)
+     - 25 ps
+     - 8 ps
+     - NoC side of the bridge
+
+The clocks are asynchronous. The only crossings are the bridge's two asynchronous FIFOs, whose Gray
+pointers pass through two-flop synchronizers, and the reset synchronizers. Both are bounded by a maximum
+delay of one ``clk_noc`` period. Each partition has its own clock tree, and the top's tree is balanced to the
+partitions' insertion delay, so the registered boundary sees little skew in flat timing.
+
+Registers use synchronous reset from one reset synchronizer per domain, because no ASAP7 scan flop has an
+asynchronous reset. The synchronizers are ``lbm_reset_sync`` on ``DFFASRHQNx1`` cells, off the scan chains,
+and ``test_mode`` bypasses them. Reset lengths and what each reset does are in ``doc/interface.rst``.
+
+Scan is full and added after synthesis: every DFFHQN is replaced by an SDFH, and chains are stitched by
+location after global placement. Each partition has four chains. The tile links the partitions' chains in
+order and adds one ``clk_core`` and one ``clk_noc`` chain. Chains stay within one clock, so no lockup latch is
+needed, and no chain ends on a synchronizer's first stage. Clock gates are ``ICGx1`` behind
+``lbm_clock_gate``, with ``test_mode`` on the test enable, for the lane's register banks, its staging banks and
+the link buffers. The modes are ``func`` and ``shift`` (both clocks at 10 ns), with ``scan_en`` and
+``test_mode`` set by case analysis.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the level (input and output)
+     - Reason
+   * - ``link_*``
+     - 400 ps against ``clk_core``
+     - the neighbour tile sits across a channel
+   * - ``noc_*``
+     - 280 ps against ``clk_noc``
+     - the router is at the tile's south-west corner; the budget includes about 200 um of wire to the foot
+       of the spine
+   * - partition ports
+     - 500 ps against ``clk_core``
+     - ports are registered on both sides; the partition owns half the period, the top's wire and register
+       the rest
+
+Port delays count from the mean clock arrival at the level's registers. Setup is timed at SS (0.63 V,
+100 C) and hold at SS and FF, with 5% on-chip variation on cells and nets.
+
+Floorplan
+---------
+
+Utilization is the standard OpenROAD figure: standard cells, spares and taps plus macros, over the core.
+A partition with about 3,560 um2 of cells after repair and ten SRAMs of 16.72 x 42.0 um (7,022 um2) needs
+(3,560 + 7,022) / 0.56 = 18,900 um2 at 56%.
+
+The tile is square and channels between partitions are at most 10 um, so the partitions stand in two
+columns of four, the rows of each pair abutted, with one 10 um channel across the middle and a 10 um
+spine. A square tile then needs partitions of exactly 2:1, which gives 194.4 x 97.2 um (3,600 sites by 360
+rows of 0.27 um) and a tile of 2 x 194.4 + 10 = 4 x 97.2 + 10 = 398.8 um square. The outline is rescaled at
+2:1 once the placed cell area is known. The row count stays even, so flipped copies keep rail order.
+
+::
+
+   north edge:  link_n pins at the spine
+   +-------------+--+-------------+
+   |  p3  (MX)   |  |  p4 (R180)  |
+   +-------------+ S+-------------+   abutted
+   |  p2  (MX)   | P|  p5 (R180)  |
+   +-------------+ I+-------------+   10 um channel, link_w and link_e pins at its ends
+   |  p1  (R0)   | N|  p6  (MY)   |
+   +-------------+ E+-------------+   abutted
+   |  p0  (R0)   |  |  p7  (MY)   |
+   +-------------+--+-------------+
+   south edge:  link_s, noc, clocks, resets and scan pins at the spine
+
+- z neighbours are adjacent, and p3 and p4 face each other at the north end of the spine. Each partition's
+  switch port is on its short edge facing the spine, in the half nearer the middle channel, which the
+  orientations keep for all eight copies.
+- Inside a partition (R0 view, spine to the east) the ten SRAMs stand in five columns of two at the west
+  end, one SRAM of each column flush with the bottom edge and one with the top edge, because rows under
+  14 um get no tap. Each column's pin edge faces a logic strip and never another SRAM's pin edge, and two
+  columns share each strip. Each SRAM's read and write muxing sits in its strip. The lane, merge buffer,
+  walker, resolver and port logic sit between the SRAMs and the spine edge.
+- The top's cells live in the cross of the spine and the middle channel: the switch at the centre, the
+  sequencer, the W and E link controllers in the channel, the N and S link controllers and the NoC bridge
+  at the spine's ends.
+- About 800 wires cross the spine south of the switch, and a 10 um spine has under 500 usable vertical
+  tracks, so the top runs its long vertical buses on M7 over the partitions. A wire can turn onto those
+  tracks only on a horizontal layer, so each partition keeps M6 free in a 24 um strip along its spine edge
+  for the top, and its port pins are on M4.
+- Partitions route to M6 and the top to M7. M8 and M9 carry power.
+
+Power
+-----
+
+The partition grid has M1 and M2 rails and M5 and M6 straps, with macro grids on the SRAMs' M4 supply
+pins, and its supply pins are its M6 straps. The tile drops M9 and M8 straps to M7 and onto the partitions'
+M6 pins. Power enters at flip-chip bumps with 16 um pads on a 50 um pitch per rail, VDD and VSS staggered,
+and in sign-off each bump is a set of feed points on the M9 straps under its pad. The 3% static drop is
+shared as 0.75% in the partition and 2.25% at the tile, since the drops of the two levels add. Each SRAM
+counts as 1.5 mW. We expect about 35 mW a partition and 0.3 W a tile, which is 1.9 W/mm2 over
+0.159 mm2.
+
+Size
+----
+
+A partition is about 27,000 cells as placed and the top about 17,000. ``FMA_UNITS`` (1 or 2) is the value
+whose placed partition lands nearer 27,000 cells, measured at the first placement, since scan, hold repair,
+the clock tree and spare cells add 15 to 20% to the synthesized count. Synthesis maps RVT and LVT cells, and
+SLVT comes only from timing repair, at most 35% of the cells of each level.
+
+Spare cells and respin hooks
+----------------------------
+
+Spare sets are about 3% of the instances of each level, with no point of the level's own placement area more
+than 25 um from a set. A set has NAND, NOR, inverter, AOI, mux, buffer and tie cells, and two SDFH flops on
+the nearest ungated clock leaf, stitched into a chain. Sets are dense along the write-back address path
+beside the SRAMs.
+
+Revision A1 carries two changes, both inside ``lbm_part``, in spare cells and metal only:
+
+- Free slip: A1 changes only the target that the resolver selects. A0 already carries each neighbour's wall
+  normal and the velocity form of each direction to the resolver, and keeps the selected normal in
+  registers that the netlist cannot lose.
+- Saturation: the binary16 converter already detects overflow. A1 makes a sticky bit from a spare flop on
+  an ungated leaf, D = (overflow or (Q and not clear)) and not reset, cleared by the status read, and puts
+  it on status bit 3, which reads 0 in A0.
+
+Known weaknesses
+----------------
+
+- A1 free-slip targets x + (c_i.n)n can lie in another tile. The reading tile's barrier does not wait for
+  the writing tile's write to reach the third tile, so such a reflection can race a neighbour's read.
+  Free-slip walls that straddle a tile face are to be avoided until this is resolved.

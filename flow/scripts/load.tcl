@@ -1,0 +1,17 @@
+# LIBRARIES
+foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib $::env(LIBS_SLOW) {
+  read_liberty $lib
+}
+
+# DESIGN
+if {[info exists ::env(STAGE_IN)] && [string match *.odb $::env(STAGE_IN)]} {
+  read_db $::env(STAGE_IN)
+} else {
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN)
+}
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
