@@ -1,0 +1,387 @@
+#!/usr/bin/env python3
+import argparse
+import filecmp
+import os
+import sys
+import tempfile
+import time
+
+import numpy as np
+
+import lbm_model as model
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+DEFAULT_OUT = os.path.join(REPOSITORY, "tests", "cases")
+
+# Processes for colliding every cell through lbm_fp instead of the vector path (0: vector)
+REFERENCE_PROCESSES = 0
+
+OMEGA = {
+    "workload": 0x3FCCCCCD,        # 1.6
+    "closed_box": 0x3FC00000,      # 1.5
+    "walls": 0x3FE66666,           # 1.8
+    "links": 0x3FB33333,           # 1.4
+    "saturation": 0x3F800000,      # 1.0
+    "open_boundary": 0x3FD9999A,   # 1.7
+}
+
+
+# LATTICE HELPERS
+
+def flag(code, axis=0, sign=0, reserved=0):
+    return code | (axis << 2) | (sign << 4) | (reserved << 5)
+
+
+def grid(depth, height, width):
+    return np.meshgrid(np.arange(depth), np.arange(height), np.arange(width), indexing="ij")
+
+
+def equilibrium(density, velocity):
+    """Binary16 offsets f_i - w_i of the incompressible equilibrium, per direction."""
+    ux, uy, uz = velocity
+    usq = ux * ux + uy * uy + uz * uz
+    offsets = []
+    for i, (cx, cy, cz) in enumerate(model.VELOCITY):
+        cu = cx * ux + cy * uy + cz * uz
+        offsets.append(model.WEIGHT[i] * (density + 3.0 * cu + 4.5 * cu * cu - 1.5 * usq))
+    return np.array(offsets)
+
+
+def to_half(values):
+    return np.asarray(values, dtype=np.float64).astype(np.float16).view(np.uint16)
+
+
+def uniform(rng, low, high, shape):
+    return low + (high - low) * rng.random(shape)
+
+
+def single_tile(populations, flags, face=0):
+    image = model.lattice_to_image(populations, flags)
+    return model.Block.from_images({(0, 0): image}, {(0, 0): face})
+
+
+# CASES
+
+def case_workload():
+    rng = np.random.default_rng(101)
+    z, y, x = grid(64, 8, 8)
+    phase_z = 2 * np.pi * z / 64
+    phase_y = 2 * np.pi * y / 8
+    phase_x = 2 * np.pi * x / 8
+    density = 0.004 * np.sin(phase_z + phase_x)
+    velocity = (0.02 * np.sin(phase_z) * np.cos(phase_y),
+                0.015 * np.cos(phase_z) * np.sin(phase_x),
+                0.01 * np.cos(phase_x + phase_y))
+    offsets = equilibrium(density, velocity) + uniform(rng, -2e-4, 2e-4, (19, 64, 8, 8))
+    assert np.abs(offsets).max() < 0.01
+    populations = to_half(offsets)
+    flags = np.zeros((64, 8, 8), dtype=np.uint16)
+    return {
+        "description": "one tile, all fluid, open faces, smooth velocity field with noise, "
+                       "offsets below 0.01; the throughput run",
+        "block": single_tile(populations, flags),
+        "steps": 2,
+    }
+
+
+def case_closed_box():
+    rng = np.random.default_rng(202)
+    z, y, x = grid(64, 8, 8)
+    flags = np.zeros((64, 8, 8), dtype=np.uint16)
+    outer = (x == 0) | (x == 7) | (y == 0) | (y == 7) | (z == 0) | (z == 63)
+    flags[outer] = flag(model.CODE_NO_SLIP)
+
+    # obstacles across partition boundaries z = 8p-1 / 8p
+    for p, (x0, y0) in [(1, (2, 2)), (3, (4, 3)), (5, (3, 5)), (6, (5, 1))]:
+        flags[8 * p - 1:8 * p + 1, y0:y0 + 2, x0:x0 + 2] = flag(model.CODE_NO_SLIP)
+    for p, (x0, y0) in [(2, (1, 6)), (4, (6, 6)), (7, (1, 1))]:
+        flags[8 * p - 1, y0, x0] = flag(model.CODE_NO_SLIP)
+        flags[8 * p, y0, x0 + (1 if x0 < 6 else -1)] = flag(model.CODE_NO_SLIP)
+    flags[20, 4, 4] = flag(3)
+
+    offsets = uniform(rng, -0.004, 0.004, (19, 64, 8, 8))
+    populations = to_half(offsets)
+    return {
+        "description": "one tile closed by no-slip walls on its outer layer, obstacles across "
+                       "partition boundaries, random fluid; mass must be conserved",
+        "block": single_tile(populations, flags),
+        "steps": 2,
+        "mass": True,
+    }
+
+
+def case_walls():
+    rng = np.random.default_rng(303)
+    z, y, x = grid(64, 8, 8)
+    reserved = np.floor(rng.random((64, 8, 8)) * 2048).astype(np.uint16)
+    flags = np.zeros((64, 8, 8), dtype=np.uint16)
+
+    # free-slip planes: south tile face, a double layer across partitions 4 and 5, east tile face
+    flags[10:22, 0, 1:7] = flag(model.CODE_FREE_SLIP, axis=1, sign=0)
+    flags[39, 2:7, 2:8] = flag(model.CODE_FREE_SLIP, axis=2, sign=1)
+    flags[40, 2:7, 2:8] = flag(model.CODE_FREE_SLIP, axis=2, sign=0)
+    flags[50:61, 3:8, 7] = flag(model.CODE_FREE_SLIP, axis=0, sign=1)
+
+    # lone free-slip cells (convex corners), a reserved normal axis, reserved code
+    for zz, yy, xx, axis, sign in [(5, 4, 4, 2, 0), (27, 7, 3, 1, 1), (33, 3, 0, 0, 0),
+                                   (47, 5, 5, 3, 0), (63, 2, 6, 2, 1)]:
+        flags[zz, yy, xx] = flag(model.CODE_FREE_SLIP, axis=axis, sign=sign)
+    for zz, yy, xx in [(15, 6, 2), (24, 0, 7), (56, 4, 1)]:
+        flags[zz, yy, xx] = flag(3)
+
+    # random no-slip obstacles to about 10% walls, plus cells on partition and tile faces
+    free = (flags & 3) == 0
+    obstacle = free & (rng.random((64, 8, 8)) < 0.055)
+    on_faces = free & ((z % 8 == 0) | (z % 8 == 7) | (x == 0) | (x == 7) | (y == 0) | (y == 7))
+    obstacle |= on_faces & (rng.random((64, 8, 8)) < 0.03)
+    flags[obstacle] = flag(model.CODE_NO_SLIP)
+
+    flags |= reserved << 5
+    velocity = (0.01, -0.02, 0.015)
+    offsets = equilibrium(0.002, velocity)[:, None, None, None] + uniform(rng, -0.003, 0.003, (19, 64, 8, 8))
+    populations = to_half(offsets)
+    return {
+        "description": "one tile, open faces, about 10% wall cells: no-slip obstacles, free-slip "
+                       "planes on the south and east tile faces and across partitions 4 and 5, "
+                       "lone free-slip and reserved codes, random reserved flag bits",
+        "block": single_tile(populations, flags),
+        "steps": 2,
+        "modes": ("A0", "A1"),
+    }
+
+
+def case_links():
+    rng = np.random.default_rng(404)
+    span = 24
+    z, y, x = grid(64, span, span)
+    flags = np.zeros((64, span, span), dtype=np.uint16)
+
+    # Only cells within three cells of the centre tile carry random populations.
+    # The rest of the neighbours sits at rest, which the centre cannot see in two steps.
+    halo = (x >= 5) & (x < 19) & (y >= 5) & (y < 19)
+    offsets = np.where(halo, uniform(rng, -0.005, 0.005, (19, 64, span, span)), 0.0)
+    offsets += np.where(halo, equilibrium(0.0, (0.01, 0.01, -0.005))[:, None, None, None], 0.0)
+    populations = to_half(offsets)
+
+    # walls on the tile faces around the centre, a corner column and its diagonal partner
+    for zz, yy, xx in [(3, 10, 8), (12, 13, 15), (20, 8, 11), (29, 15, 12), (36, 11, 7),
+                       (44, 7, 13), (51, 16, 9), (60, 12, 16), (8, 15, 15), (9, 16, 16),
+                       (31, 8, 8), (32, 7, 7), (55, 15, 8), (0, 9, 15), (63, 14, 8)]:
+        flags[zz, yy, xx] = flag(model.CODE_NO_SLIP)
+    flags[40, 8, 14] = flag(model.CODE_FREE_SLIP, axis=1, sign=0)
+    flags[17, 12, 7] = flag(3)
+
+    images = {}
+    faces = {}
+    for dy in (-1, 0, 1):
+        for dx in (-1, 0, 1):
+            ys = slice((dy + 1) * 8, (dy + 2) * 8)
+            xs = slice((dx + 1) * 8, (dx + 2) * 8)
+            images[(dx, dy)] = model.lattice_to_image(populations[:, :, ys, xs], flags[:, ys, xs])
+            faces[(dx, dy)] = ((model.FACE_N if dy < 1 else 0) | (model.FACE_S if dy > -1 else 0)
+                               | (model.FACE_E if dx < 1 else 0) | (model.FACE_W if dx > -1 else 0))
+    return {
+        "description": "3x3 tiles, the centre is the device under test with every face in link "
+                       "mode, outer faces of the block open, random fluid within three cells of "
+                       "the centre tile, no-slip walls on the tile faces and at a tile corner",
+        "block": model.Block.from_images(images, faces),
+        "steps": 2,
+    }
+
+
+def case_saturation():
+    rng = np.random.default_rng(505)
+    offsets = uniform(rng, -0.003, 0.003, (19, 64, 8, 8))
+    flags = np.zeros((64, 8, 8), dtype=np.uint16)
+    populations = to_half(offsets)
+    big = int(to_half(60000.0))
+
+    # saturating fluid cells in partitions 1, 3 and 6, an Inf in partition 7
+    populations[5, 12, 3, 2] = big
+    populations[1, 29, 0, 7] = big
+    populations[9, 29, 0, 7] = big
+    for i in range(19):
+        populations[i, 50, 6, 5] = big
+    populations[14, 61, 7, 0] = 0x7C00
+
+    # large but in range in partition 2, a saturated-looking wall cell in partition 4
+    populations[0, 20, 4, 4] = int(to_half(30000.0))
+    flags[36, 5, 1] = flag(model.CODE_NO_SLIP)
+    populations[:, 36, 5, 1] = big
+    return {
+        "description": "one tile, random small offsets, a few cells near 60000 and one Inf so that "
+                       "f2h saturates; a large in-range cell and a large wall cell do not",
+        "block": single_tile(populations, flags),
+        "steps": 1,
+        "saturation": True,
+    }
+
+
+def case_open_boundary():
+    z, y, x = grid(64, 8, 8)
+    patch = (x >= 4) & (y >= 2) & (y <= 5) & (z >= 56)
+    offsets = np.where(patch, equilibrium(0.01, (0.05, 0.0, 0.05))[:, None, None, None], 0.0)
+    populations = to_half(offsets)
+    flags = np.zeros((64, 8, 8), dtype=np.uint16)
+    return {
+        "description": "one tile at rest with open faces, a flow toward z=63 and x=7 in the "
+                       "corner of partition 7; an odd step must write +0 into the own slot of "
+                       "every dropped outward population",
+        "block": single_tile(populations, flags),
+        "steps": 3,
+        "naive": True,
+    }
+
+
+CASES = {
+    "workload": case_workload,
+    "closed_box": case_closed_box,
+    "walls": case_walls,
+    "links": case_links,
+    "saturation": case_saturation,
+    "open_boundary": case_open_boundary,
+}
+
+
+# RUN AND WRITE
+
+def spot_check(report, omega, rng, count=48):
+    """Collide a sample of the step's cells through lbm_fp and compare."""
+    if report.cells.size == 0:
+        return
+    picks = rng.choice(report.cells.size, size=min(count, report.cells.size), replace=False)
+    for k in picks:
+        stored = [int(report.inputs[i][k]) for i in range(19)]
+        expected, overflow = model.collide_cell(stored, omega)
+        got = [int(report.outputs[i][k]) for i in range(19)]
+        if expected != got or overflow != bool(report.overflow[k]):
+            raise AssertionError(f"vector collision differs from lbm_fp at cell {int(report.cells[k])}")
+
+
+def run(block, steps, omega, mode, rng, open_rule="zero"):
+    blocks = [block]
+    reports = []
+    for k in range(steps):
+        block, report = model.step(block, k, omega, mode, open_rule, REFERENCE_PROCESSES)
+        spot_check(report, omega, rng)
+        blocks.append(block)
+        reports.append(report)
+    return blocks, reports
+
+
+def generate(name, out_dir):
+    spec = CASES[name]()
+    omega = OMEGA[name]
+    steps = spec["steps"]
+    block = spec["block"]
+    directory = os.path.join(out_dir, name)
+    os.makedirs(directory, exist_ok=True)
+    rng = np.random.default_rng(7)
+    lines = [
+        f"readme generated by python3 model/gen_cases.py {name}, not edited by hand",
+        f"description {spec['description']}",
+        f"omega 0x{omega:08X}",
+        f"steps {steps}",
+        f"face 0x{block.faces[(0, 0)]:X}",
+        "fma_units 1",
+        f"tiles {block.span * block.span}",
+        "first_step 0",
+    ]
+    for key in block.tiles():
+        if key != (0, 0):
+            lines.append(f"face_{model.tile_name(*key)} 0x{block.faces[key]:X}")
+
+    blocks, reports = run(block, steps, omega, "A0", rng)
+    tiles = block.tiles()
+    for k, state in enumerate(blocks):
+        suffix = "init" if k == 0 else f"step{k}"
+        model.write_hex(os.path.join(directory, f"c_{suffix}.hex"), state.image(0, 0))
+        for key in tiles:
+            if key != (0, 0):
+                model.write_hex(os.path.join(directory, f"{model.tile_name(*key)}_{suffix}.hex"),
+                                state.image(*key))
+    lines.append(f"fluid_cells {int(np.count_nonzero(model.image_to_lattice(blocks[0].image(0, 0))[1] & 3 == 0))}")
+
+    if "A1" in spec.get("modes", ()):
+        a1_blocks, _ = run(block, steps, omega, "A1", rng)
+        for k in range(1, steps + 1):
+            model.write_hex(os.path.join(directory, f"a1_step{k}.hex"), a1_blocks[k].image(0, 0))
+        differ = [int(np.count_nonzero(a1_blocks[k].image(0, 0) != blocks[k].image(0, 0)))
+                  for k in range(1, steps + 1)]
+        lines.append(f"a1_words_differing {' '.join(map(str, differ))}")
+
+    if spec.get("mass"):
+        before = model.mass(blocks[0], 0)
+        after = model.mass(blocks[-1], steps)
+        bound = sum(report.rounding for report in reports)
+        lines += [
+            f"mass_init {before:.9f}",
+            f"mass_step{steps} {after:.9f}",
+            f"mass_drift {after - before:.3e}",
+            f"mass_drift_bound {bound:.3e}",
+        ]
+        if abs(after - before) > bound:
+            raise AssertionError(f"{name}: mass drift {after - before:.3e} above bound {bound:.3e}")
+
+    if spec.get("saturation"):
+        events = np.zeros(model.PARTITIONS, dtype=int)
+        for report in reports:
+            events += np.array(report.saturated[(0, 0)])
+        partitions = [str(p) for p in range(model.PARTITIONS) if events[p]]
+        lines.append(f"saturated_partitions {' '.join(partitions) if partitions else 'none'}")
+        lines.append(f"saturation_events {' '.join(str(int(count)) for count in events)}")
+
+    if spec.get("naive"):
+        naive_blocks, _ = run(block, steps, omega, "A0", rng, open_rule="drop")
+        for k in range(1, steps + 1):
+            correct = blocks[k].image(0, 0)
+            naive = naive_blocks[k].image(0, 0)
+            differ = np.nonzero(correct != naive)[0]
+            lines.append(f"naive_words_differing_step{k} {differ.size}")
+            for line in differ:
+                lines.append(f"naive_diff {k} {line} {int(correct[line]):016x} {int(naive[line]):016x}")
+
+    with open(os.path.join(directory, "case.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return lines
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="write the test vectors of tests/cases")
+    parser.add_argument("cases", nargs="*", default=list(CASES), help="cases to write (default all)")
+    parser.add_argument("--out", default=DEFAULT_OUT)
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a scratch folder and compare with --out")
+    parser.add_argument("--reference", type=int, default=0, metavar="PROCESSES",
+                        help="collide every cell through lbm_fp on this many processes")
+    args = parser.parse_args(argv)
+    global REFERENCE_PROCESSES
+    REFERENCE_PROCESSES = args.reference
+    unknown = [name for name in args.cases if name not in CASES]
+    if unknown:
+        parser.error(f"unknown case {' '.join(unknown)}")
+
+    scratch = tempfile.TemporaryDirectory(prefix="lbm_cases_") if args.check else None
+    target = scratch.name if scratch else args.out
+    failures = 0
+    for name in args.cases:
+        start = time.time()
+        generate(name, target)
+        print(f"{name}: {time.time() - start:.1f} s")
+        if args.check:
+            fresh = os.path.join(target, name)
+            kept = os.path.join(args.out, name)
+            names = sorted(os.listdir(fresh))
+            kept_names = sorted(os.listdir(kept)) if os.path.isdir(kept) else []
+            match, mismatch, errors = filecmp.cmpfiles(fresh, kept, names, shallow=False)
+            stale = mismatch + errors + sorted(set(kept_names) - set(names))
+            if stale:
+                failures += 1
+                print(f"{name}: out of date: {' '.join(stale)}")
+    if scratch:
+        scratch.cleanup()
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
