@@ -1,3 +1,6 @@
+import random
+import struct
+
 CANONICAL_NAN = 0x7FC00000
 POS_INF = 0x7F800000
 NEG_INF = 0xFF800000
@@ -182,7 +185,6 @@ def f2h(f):
 # SELF-TEST
 
 def _f(value):
-    import struct
     return struct.unpack("<I", struct.pack("<f", value))[0]
 
 
@@ -247,6 +249,15 @@ if __name__ == "__main__":
         if got != want:
             failed += 1
             print(f"check {number}: got {got!r}, expected {want!r}")
+    # An add issued on the FMA as fma(a, 1.0, b) must match the adder.
+    rng = random.Random(7)
+    for _ in range(20000):
+        a = rng.getrandbits(32)
+        b = (a & 0xFF800000) ^ rng.getrandbits(26) if rng.getrandbits(1) else rng.getrandbits(32)
+        if fma32(a, 0x3F800000, b) != add32(a, b) or fma32(b, 0xBF800000, a) != sub32(a, b):
+            failed += 1
+            print(f"fma as add {a:08x} {b:08x}: {fma32(a, 0x3F800000, b):08x} {add32(a, b):08x}")
+            break
     for h in range(0x10000):
         if (h & 0x7C00) == 0x7C00:
             continue
@@ -255,5 +266,5 @@ if __name__ == "__main__":
             failed += 1
             print(f"round trip {h:04x}: got {back!r}")
             break
-    print("lbm_fp self-test:", "FAIL" if failed else "PASS", f"({len(checks)} checks, binary16 round trip)")
+    print("lbm_fp self-test:", "FAIL" if failed else "PASS", f"({len(checks)} checks, fma as add, binary16 round trip)")
     raise SystemExit(1 if failed else 0)

@@ -2,7 +2,7 @@
 package lbm_pkg;
 
   // UNIT LATENCIES
-  localparam int FMA_LAT = 4;    // lbm_fma pipeline depth
+  localparam int FMA_LAT = 5;    // lbm_fma pipeline depth
   localparam int FADD_LAT = 3;   // lbm_fadd pipeline depth
 
   // FLIT TYPES
