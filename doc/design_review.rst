@@ -108,8 +108,9 @@ specification.
      - A0 treats free slip as no slip, so no A0 output depends on the wall normal and synthesis removes the
        normal registers and their selection. A1 has no cells to rebuild them.
      - serious
-     - The resolver registers the selected wall normal beside each write target and the status path observes
-       it, so the netlist keeps it; the A0 netlist is checked for these registers before freeze.
+     - The resolver registers the selected wall normal and the free-slip qualification, and the partition
+       status word counts the qualified hits and gives the last hit's axis, so the netlist keeps them. The
+       A0 netlist is checked for these registers before freeze.
      - netlist check before RTL freeze
    * - R17
      - Free slip at a concave edge: direction (1,0,-1) meets a floor wall; its even-step target lies in a wall

@@ -272,9 +272,17 @@ Partition status word:
      - reserved, reads 0 in revision A0. In A1, set when a population of a fluid cell saturates the
        storage format, cleared by the status read. An overflow in the cycle of the clearing read sets it
        again.
-   * - 15:4
-     - reserved
-     - read 0
+   * - 7:4
+     - saturated groups
+     - groups of the current or last step in which a result of a fluid cell saturated; stops at 15,
+       cleared at step start
+   * - 13:8
+     - free-slip hits
+     - results of the current or last step that met a free-slip wall where the reflection conditions hold;
+       stops at 63, cleared at step start. A0 bounces them back as no slip
+   * - 15:14
+     - last normal axis
+     - normal axis of the wall of the last such hit, in write-back order
 
 In-tile flits
 -------------

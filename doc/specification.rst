@@ -418,9 +418,11 @@ beside the SRAMs.
 Revision A1 carries two changes, both inside ``lbm_part``, in spare cells and metal only:
 
 - Free slip: A1 changes only the target that the resolver selects. A0 already carries each neighbour's wall
-  normal and the velocity form of each direction to the resolver, and keeps the selected normal in
-  registers that the netlist cannot lose.
-- Saturation: the binary16 converter already detects overflow. A1 makes a sticky bit from a spare flop on
+  normal and the velocity form of each direction to the resolver. The resolver registers the selected
+  normal and the full free-slip qualification, and they feed the free-slip fields of the status word, so
+  synthesis keeps them. The A1 change is then a gate or two per lane in the target selection.
+- Saturation: the binary16 converter already detects overflow, and its flag drives the saturated-group
+  count of the status word. A1 makes a sticky bit from a spare flop on
   an ungated leaf, D = (overflow or (Q and not clear)) and not reset, cleared by the status read, and puts
   it on status bit 3, which reads 0 in A0.
 
