@@ -1,0 +1,581 @@
+// Face link controller: two-flit link messages to and from in-tile flits, with peer up handshake.
+module lbm_link
+  import lbm_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic [1:0]  face,            // 0 N, 1 S, 2 E, 3 W
+
+  // FACE LINK
+  output logic        tx_valid,
+  output logic        tx_vc,
+  output logic [63:0] tx_flit,
+  output logic        tx_up,
+  input  logic [1:0]  tx_credit,
+  input  logic        rx_valid,
+  input  logic        rx_vc,
+  input  logic [63:0] rx_flit,
+  input  logic        rx_up,
+  output logic [1:0]  rx_credit,
+
+  // SWITCH PORT
+  output logic        sw_out_valid,
+  output logic [31:0] sw_out_head,
+  output logic [63:0] sw_out_data,
+  input  logic [1:0]  sw_out_credit,
+  input  logic        sw_in_valid,
+  input  logic [31:0] sw_in_head,
+  input  logic [63:0] sw_in_data,
+  output logic [1:0]  sw_in_credit,
+
+  // STATUS
+  output logic        peer_up,
+  output logic        link_error       // one-cycle pulse when the peer goes down
+);
+
+  localparam int RX_DEPTH = 4;         // link flits per VC
+  localparam int OUT_ENTRIES = 16;     // reads sent over the link and not yet answered
+  localparam int TAG_ENTRIES = 8;      // reads received over the link and not yet answered
+
+  logic [3:0] own_port;
+  logic       peer_down;
+
+  assign own_port = PORT_LINK_N + 4'(face);
+
+  // PEER HANDSHAKE
+  logic [1:0] up_age;
+  logic       initial_credit;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      tx_up <= 1'b0;
+      peer_up <= 1'b0;
+      up_age <= 2'd0;
+      link_error <= 1'b0;
+    end else begin
+      tx_up <= 1'b1;
+      peer_up <= rx_up;
+      link_error <= peer_up && !rx_up;
+      if (!peer_up) begin
+        up_age <= 2'd0;
+      end else if (up_age != 2'd2) begin
+        up_age <= up_age + 2'd1;
+      end
+    end
+  end
+
+  assign peer_down = !peer_up;
+  assign initial_credit = peer_up && up_age == 2'd1;
+
+  // RECEIVE BUFFER
+  // Each VC holds two messages, header at an even entry and payload at the odd one behind it.
+  logic [1:0]       rx_write_pointer [2];
+  logic             rx_read_message [2];
+  logic [2:0]       rx_count [2];
+  logic [1:0]       rx_pop;
+  logic [63:0]      rx_header [2];
+  logic [63:0]      rx_payload [2];
+  logic [1:0]       rx_ready;
+  logic [2:0]       credit_due [2];
+
+  for (genvar v = 0; v < 2; v++) begin : g_rx_vc
+    logic        accept;
+    logic [63:0] entry [RX_DEPTH];
+
+    assign accept = rx_valid && rx_vc == 1'(v) && peer_up;
+
+    // Entries are written through their own clock gate.
+    for (genvar k = 0; k < RX_DEPTH; k++) begin : g_entry
+      logic        entry_clock;
+      logic [63:0] stored;
+
+      lbm_clock_gate u_gate (
+        .clk(clk_core),
+        .enable(accept && rx_write_pointer[v] == 2'(k)),
+        .test_enable(test_mode),
+        .gclk(entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        stored <= rx_flit;
+      end
+
+      assign entry[k] = stored;
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_n || peer_down) begin
+        rx_write_pointer[v] <= 2'd0;
+        rx_read_message[v] <= 1'b0;
+        rx_count[v] <= 3'd0;
+        credit_due[v] <= 3'd0;
+        rx_credit[v] <= 1'b0;
+      end else begin
+        if (accept) begin
+          rx_write_pointer[v] <= rx_write_pointer[v] + 2'd1;
+        end
+        if (rx_pop[v]) begin
+          rx_read_message[v] <= !rx_read_message[v];
+        end
+        rx_count[v] <= rx_count[v] + 3'(accept) - (rx_pop[v] ? 3'd2 : 3'd0);
+        credit_due[v] <= credit_due[v] + (initial_credit ? 3'(RX_DEPTH) : 3'd0) + (rx_pop[v] ? 3'd2 : 3'd0) -
+                         3'(credit_due[v] != 3'd0);
+        rx_credit[v] <= credit_due[v] != 3'd0;
+      end
+    end
+
+    assign rx_header[v] = entry[{rx_read_message[v], 1'b0}];
+    assign rx_payload[v] = entry[{rx_read_message[v], 1'b1}];
+    assign rx_ready[v] = rx_count[v] >= 3'd2;
+  end
+
+  // OUTSTANDING READS
+  // Reads sent over the link, keyed by return face (0 local, 2 E, 3 W), requester partition and slot.
+  // While the peer is down every entry is marked, and each marked entry is answered with RESP_ERR.
+  logic [OUT_ENTRIES-1:0] out_valid;
+  logic [OUT_ENTRIES-1:0] out_error;
+  logic [1:0]             out_face [OUT_ENTRIES];
+  logic [2:0]             out_partition [OUT_ENTRIES];
+  logic [3:0]             out_slot [OUT_ENTRIES];
+  logic                   out_free_any;
+  logic [3:0]             out_free_index;
+  logic                   out_error_any;
+  logic [3:0]             out_error_index;
+  logic                   out_insert;
+  logic                   out_insert_error;
+  logic [1:0]             insert_face;
+  logic [2:0]             insert_partition;
+  logic [3:0]             insert_slot;
+  logic                   out_release;
+  logic [1:0]             release_face;
+  logic [2:0]             release_partition;
+  logic [3:0]             release_slot;
+  logic                   error_send;
+
+  always_comb begin
+    out_free_any = 1'b0;
+    out_free_index = 4'd0;
+    out_error_any = 1'b0;
+    out_error_index = 4'd0;
+    for (int k = OUT_ENTRIES - 1; k >= 0; k--) begin
+      if (!out_valid[k]) begin
+        out_free_any = 1'b1;
+        out_free_index = 4'(k);
+      end
+      if (out_valid[k] && out_error[k]) begin
+        out_error_any = 1'b1;
+        out_error_index = 4'(k);
+      end
+    end
+  end
+
+  for (genvar k = 0; k < OUT_ENTRIES; k++) begin : g_outstanding
+    logic match;
+
+    assign match = out_valid[k] && !out_error[k] && out_face[k] == release_face &&
+                   out_partition[k] == release_partition && out_slot[k] == release_slot;
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        out_valid[k] <= 1'b0;
+        out_error[k] <= 1'b0;
+      end else if (out_insert && out_free_index == 4'(k)) begin
+        out_valid[k] <= 1'b1;
+        out_error[k] <= out_insert_error;
+      end else if ((out_release && match) || (error_send && out_error_index == 4'(k))) begin
+        out_valid[k] <= 1'b0;
+        out_error[k] <= 1'b0;
+      end else if (peer_down) begin
+        out_error[k] <= out_valid[k];
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (out_insert && out_free_index == 4'(k)) begin
+        out_face[k] <= insert_face;
+        out_partition[k] <= insert_partition;
+        out_slot[k] <= insert_slot;
+      end
+    end
+  end
+
+  // RECEIVED READS
+  // Reads that came over the link wait here for the partition's response, tag = in-tile slot.
+  logic [TAG_ENTRIES-1:0] tag_valid;
+  logic [TAG_ENTRIES-1:0] tag_drop;
+  logic [2:0]             tag_partition [TAG_ENTRIES];
+  logic [3:0]             tag_slot [TAG_ENTRIES];
+  logic [2:0]             tag_return [TAG_ENTRIES];
+  logic                   tag_free_any;
+  logic [2:0]             tag_free_index;
+  logic                   tag_allocate;
+  logic                   tag_release;
+  logic [2:0]             tag_release_index;
+
+  always_comb begin
+    tag_free_any = 1'b0;
+    tag_free_index = 3'd0;
+    for (int k = TAG_ENTRIES - 1; k >= 0; k--) begin
+      if (!tag_valid[k]) begin
+        tag_free_any = 1'b1;
+        tag_free_index = 3'(k);
+      end
+    end
+  end
+
+  for (genvar k = 0; k < TAG_ENTRIES; k++) begin : g_tag
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        tag_valid[k] <= 1'b0;
+        tag_drop[k] <= 1'b0;
+      end else if (tag_allocate && tag_free_index == 3'(k)) begin
+        tag_valid[k] <= 1'b1;
+        tag_drop[k] <= 1'b0;
+      end else if (tag_release && tag_release_index == 3'(k)) begin
+        tag_valid[k] <= 1'b0;
+        tag_drop[k] <= 1'b0;
+      end else if (peer_down) begin
+        tag_drop[k] <= tag_valid[k];
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (tag_allocate && tag_free_index == 3'(k)) begin
+        tag_partition[k] <= rx_header[0][57:55];
+        tag_slot[k] <= rx_header[0][54:51];
+        tag_return[k] <= rx_header[0][47:45];
+      end
+    end
+  end
+
+  // LINK TO SWITCH
+  logic [1:0]  sw_credit;
+  logic [1:0]  rx_eligible;
+  logic        rx_last_vc;
+  logic        rx_take_vc;
+  logic        request_final_read;
+  logic [31:0] request_head;
+  logic [63:0] request_data;
+  logic [31:0] response_head;
+  logic [31:0] error_head;
+  logic        rx_send;
+
+  // Requests: to a partition, or on to the N or S link when the header names a forward face.
+  always_comb begin
+    logic [2:0] kind;
+    logic [2:0] forward;
+    kind = rx_header[0][63:61];
+    forward = rx_header[0][50:48];
+    request_final_read = 1'b0;
+    request_data = rx_payload[0];
+    if (forward == 3'd4 || forward == 3'd5) begin
+      request_head = make_head(kind, PORT_LINK_N + 4'(forward[0]), own_port, rx_header[0][54:51],
+                               {rx_header[0][60:58], face}, rx_header[0][44:33]);
+      // A forwarded read carries its requester partition in the payload.
+      if (kind == FT_RD) begin
+        request_data = {61'd0, rx_header[0][57:55]};
+      end
+    end else if (kind == FT_RD) begin
+      request_final_read = 1'b1;
+      request_head = make_head(FT_RD, {1'b0, rx_header[0][60:58]}, own_port, {1'b0, tag_free_index},
+                               5'd0, rx_header[0][44:33]);
+      request_data = '0;
+    end else begin
+      request_head = make_head(kind, {1'b0, rx_header[0][60:58]}, own_port, rx_header[0][54:51],
+                               5'd0, rx_header[0][44:33]);
+    end
+  end
+
+  // Responses: to the requesting partition, or back to the E or W link of a forwarded read.
+  always_comb begin
+    logic [2:0] kind;
+    logic [2:0] forward;
+    kind = rx_header[1][63:61];
+    forward = rx_header[1][50:48];
+    release_partition = rx_header[1][60:58];
+    release_slot = rx_header[1][54:51];
+    if (forward == 3'd6 || forward == 3'd7) begin
+      response_head = make_head(kind, PORT_LINK_E + 4'(forward[0]), own_port, rx_header[1][54:51],
+                                {rx_header[1][60:58], 2'd0}, 12'd0);
+      release_face = {1'b1, forward[0]};
+    end else begin
+      response_head = make_head(kind, {1'b0, rx_header[1][60:58]}, own_port, rx_header[1][54:51],
+                                5'd0, 12'd0);
+      release_face = 2'd0;
+    end
+  end
+
+  // Error responses: to the partition, or to the E or W link for a forwarded read.
+  always_comb begin
+    if (out_face[out_error_index] == 2'd0) begin
+      error_head = make_head(FT_RESP_ERR, {1'b0, out_partition[out_error_index]}, own_port,
+                             out_slot[out_error_index], 5'd0, 12'd0);
+    end else begin
+      error_head = make_head(FT_RESP_ERR, PORT_LINK_N + 4'(out_face[out_error_index]), own_port,
+                             out_slot[out_error_index], {out_partition[out_error_index], 2'd0}, 12'd0);
+    end
+  end
+
+  assign error_send = out_error_any && sw_credit[1] != 1'b0;
+  assign rx_eligible[0] = rx_ready[0] && sw_credit[0] && (!request_final_read || tag_free_any) && !error_send;
+  assign rx_eligible[1] = rx_ready[1] && sw_credit[1] && !error_send;
+  assign rx_take_vc = rx_eligible[1] && (!rx_eligible[0] || !rx_last_vc);
+  assign rx_send = |rx_eligible;
+  assign rx_pop[0] = rx_send && !rx_take_vc;
+  assign rx_pop[1] = rx_send && rx_take_vc;
+  assign tag_allocate = rx_pop[0] && request_final_read;
+  assign out_release = rx_pop[1];
+
+  logic [1:0] sw_credit_count [2];
+
+  for (genvar v = 0; v < 2; v++) begin : g_sw_credit
+    logic sent;
+
+    assign sent = v == 0 ? rx_pop[0] : (rx_pop[1] || error_send);
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        sw_credit_count[v] <= 2'(BUF_DEPTH);
+      end else begin
+        sw_credit_count[v] <= sw_credit_count[v] + 2'(sw_out_credit[v]) - 2'(sent);
+      end
+    end
+
+    assign sw_credit[v] = sw_credit_count[v] != 2'd0;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      sw_out_valid <= 1'b0;
+      rx_last_vc <= 1'b0;
+    end else begin
+      sw_out_valid <= error_send || rx_send;
+      if (rx_send && !error_send) begin
+        rx_last_vc <= rx_take_vc;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (error_send) begin
+      sw_out_head <= error_head;
+      sw_out_data <= '0;
+    end else if (rx_pop[0]) begin
+      sw_out_head <= request_head;
+      sw_out_data <= request_data;
+    end else if (rx_pop[1]) begin
+      sw_out_head <= response_head;
+      sw_out_data <= rx_payload[1];
+    end
+  end
+
+  // SWITCH TO LINK
+  logic [1:0]  in_count [2];
+  logic [31:0] in_head [2];          // queue heads
+  logic [63:0] in_data [2];
+  logic [1:0]  in_push;
+  logic [1:0]  in_pop;
+
+  assign in_push[0] = sw_in_valid && !head_vc(sw_in_head);
+  assign in_push[1] = sw_in_valid && head_vc(sw_in_head);
+
+  for (genvar v = 0; v < 2; v++) begin : g_in_vc
+    logic        load_head;
+    logic        load_tail;
+    logic        clock_head;
+    logic        clock_tail;
+    logic [31:0] first_head;
+    logic [63:0] first_data;
+    logic [31:0] tail_head;
+    logic [63:0] tail_data;
+
+    assign load_head = (in_push[v] && (in_count[v] == 2'd0 || (in_pop[v] && in_count[v] == 2'd1))) ||
+                       (in_pop[v] && in_count[v] == 2'd2);
+    assign load_tail = in_push[v] && ((in_count[v] == 2'd1 && !in_pop[v]) || in_count[v] == 2'd2);
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        in_count[v] <= 2'd0;
+        sw_in_credit[v] <= 1'b0;
+      end else begin
+        in_count[v] <= in_count[v] + 2'(in_push[v]) - 2'(in_pop[v]);
+        sw_in_credit[v] <= in_pop[v];
+      end
+    end
+
+    lbm_clock_gate u_gate_head (
+      .clk(clk_core),
+      .enable(load_head),
+      .test_enable(test_mode),
+      .gclk(clock_head)
+    );
+
+    lbm_clock_gate u_gate_tail (
+      .clk(clk_core),
+      .enable(load_tail),
+      .test_enable(test_mode),
+      .gclk(clock_tail)
+    );
+
+    always_ff @(posedge clock_head) begin
+      if (in_pop[v] && in_count[v] == 2'd2) begin
+        first_head <= tail_head;
+        first_data <= tail_data;
+      end else begin
+        first_head <= sw_in_head;
+        first_data <= sw_in_data;
+      end
+    end
+
+    assign in_head[v] = first_head;
+    assign in_data[v] = first_data;
+
+    always_ff @(posedge clock_tail) begin
+      tail_head <= sw_in_head;
+      tail_data <= sw_in_data;
+    end
+  end
+
+  // LINK CREDITS
+  logic [2:0] link_credit [2];
+  logic       tx_sent;
+  logic       tx_take_vc;
+
+  for (genvar v = 0; v < 2; v++) begin : g_link_credit
+    always_ff @(posedge clk_core) begin
+      if (!rst_n || peer_down) begin
+        link_credit[v] <= 3'd0;
+      end else begin
+        link_credit[v] <= link_credit[v] + 3'(tx_credit[v]) - 3'(tx_sent && tx_take_vc == 1'(v));
+      end
+    end
+  end
+
+  // MESSAGE BUILD
+  // A message is sent only with two credits of its VC, so its payload follows the header at once.
+  logic        payload_phase;
+  logic        payload_vc;
+  logic        tx_last_vc;
+  logic [1:0]  tx_ready;
+  logic        tx_take;
+  logic [31:0] take_head;
+  logic [63:0] take_data;
+  logic [2:0]  take_kind;
+  logic [3:0]  take_source;
+  logic        take_from_partition;
+  logic        take_read;
+  logic        take_response_dropped;
+  logic [63:0] link_header;
+  logic [63:0] link_payload;
+  logic [2:0]  response_tag;
+
+  assign response_tag = in_head[1][19:17];
+
+  always_comb begin
+    tx_ready[0] = in_count[0] != 2'd0 && (peer_down || link_credit[0] >= 3'd2) &&
+                  (head_type(in_head[0]) != FT_RD || out_free_any);
+    tx_ready[1] = in_count[1] != 2'd0 &&
+                  (peer_down || link_credit[1] >= 3'd2 ||
+                   (head_src(in_head[1]) < 4'd8 && (!tag_valid[response_tag] || tag_drop[response_tag])));
+  end
+
+  assign tx_take_vc = payload_phase ? payload_vc : tx_ready[1] && (!tx_ready[0] || !tx_last_vc);
+  assign tx_take = payload_phase || |tx_ready;
+  assign take_head = in_head[tx_take_vc];
+  assign take_data = in_data[tx_take_vc];
+  assign take_kind = head_type(take_head);
+  assign take_source = head_src(take_head);
+  assign take_from_partition = take_source < 4'd8;
+  assign take_read = !tx_take_vc && take_kind == FT_RD;
+  assign take_response_dropped = tx_take_vc && take_from_partition &&
+                                 (!tag_valid[response_tag] || tag_drop[response_tag]);
+
+  always_comb begin
+    logic [2:0] target;
+    logic [2:0] requester;
+    logic [3:0] slot;
+    logic [2:0] forward;
+    logic [2:0] back;
+    logic [11:0] address;
+    logic [4:0]  route;
+    route = head_route(take_head);
+    target = route[4:2];
+    requester = 3'd0;
+    slot = head_tag(take_head);
+    forward = 3'd0;
+    back = 3'd0;
+    address = 12'd0;
+    if (take_from_partition && !tx_take_vc) begin
+      requester = take_source[2:0];
+      case (route[4:3])
+        2'd1: target = take_source[2:0] + 3'd1;
+        2'd2: target = take_source[2:0] - 3'd1;
+        default: target = take_source[2:0];
+      endcase
+      forward = route[2:0];
+      address = head_addr(take_head);
+    end else if (take_from_partition) begin
+      requester = take_source[2:0];
+      target = tag_partition[response_tag];
+      slot = tag_slot[response_tag];
+      forward = tag_return[response_tag];
+    end else if (!tx_take_vc) begin
+      requester = take_kind == FT_RD ? take_data[2:0] : 3'd0;
+      back = {2'b11, route[0]};
+      address = head_addr(take_head);
+    end
+    link_header = {take_kind, target, requester, slot, forward, back, address, 33'd0};
+  end
+
+  assign link_payload = take_kind == FT_WR || take_kind == FT_RESP ? take_data : '0;
+
+  // Reads leaving over the link, or answered at once while the peer is down, enter the table.
+  assign out_insert = tx_take && !payload_phase && take_read;
+  assign out_insert_error = peer_down;
+  assign insert_face = take_from_partition ? 2'd0 : take_head[13:12];
+  assign insert_partition = take_from_partition ? take_source[2:0] : take_data[2:0];
+  assign insert_slot = head_tag(take_head);
+
+  assign tag_release = tx_take && tx_take_vc && take_from_partition && (payload_phase || peer_down ||
+                       take_response_dropped);
+  assign tag_release_index = response_tag;
+
+  // A flit leaves the queue with its payload, or at once when the peer is down or the response is stale.
+  always_comb begin
+    in_pop = 2'b00;
+    if (tx_take && (payload_phase || peer_down || take_response_dropped)) begin
+      in_pop[tx_take_vc] = 1'b1;
+    end
+  end
+
+  assign tx_sent = tx_take && !peer_down && !(!payload_phase && take_response_dropped);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      payload_phase <= 1'b0;
+      payload_vc <= 1'b0;
+      tx_last_vc <= 1'b0;
+      tx_valid <= 1'b0;
+    end else begin
+      tx_valid <= tx_sent;
+      if (peer_down) begin
+        payload_phase <= 1'b0;
+      end else if (tx_sent && !payload_phase) begin
+        payload_phase <= 1'b1;
+        payload_vc <= tx_take_vc;
+        tx_last_vc <= tx_take_vc;
+      end else if (tx_sent) begin
+        payload_phase <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (tx_sent) begin
+      tx_vc <= tx_take_vc;
+      tx_flit <= payload_phase ? link_payload : link_header;
+    end
+  end
+
+endmodule

@@ -1,0 +1,549 @@
+// NoC bridge: packet framing on the NoC clock, switch requests and response packets on the core clock.
+module lbm_noc_bridge
+  import lbm_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        test_mode,
+  input  logic        clk_noc,
+  input  logic        rst_noc_n,
+
+  // NOC PORT
+  input  logic        noc_in_valid,
+  input  logic [63:0] noc_in_data,
+  output logic        noc_in_ready,
+  output logic        noc_out_valid,
+  output logic [63:0] noc_out_data,
+  input  logic        noc_out_ready,
+
+  // SWITCH PORT
+  output logic        sw_out_valid,
+  output logic [31:0] sw_out_head,
+  output logic [63:0] sw_out_data,
+  input  logic [1:0]  sw_out_credit,
+  input  logic        sw_in_valid,
+  input  logic [31:0] sw_in_head,
+  input  logic [63:0] sw_in_data,
+  output logic [1:0]  sw_in_credit,
+
+  output logic        noc_error         // one-cycle pulse per discarded packet
+);
+
+  localparam logic [3:0] OP_LOAD = 4'd1;
+  localparam logic [3:0] OP_READ = 4'd2;
+  localparam logic [3:0] OP_CFG_WR = 4'd3;
+  localparam logic [3:0] OP_REG_RD = 4'd4;
+  localparam int INBOUND_LOG2 = 3;
+  localparam int OUTBOUND_LOG2 = 4;
+
+  // DOMAIN HANDSHAKE
+  // core_up: the core side is out of reset. noc_ok: the NoC side is out of reset, sees the core side
+  // up and has cleared its pointers. core_ok: the core side has seen noc_ok and cleared its own.
+  logic core_up;
+  logic core_ok;
+  logic noc_ok;
+  logic core_up_noc;
+  logic core_ok_noc;
+  logic noc_ok_core;
+
+  lbm_sync2 u_core_up_sync (
+    .clk(clk_noc),
+    .rst_n(rst_noc_n),
+    .d(core_up),
+    .q(core_up_noc)
+  );
+
+  lbm_sync2 u_core_ok_sync (
+    .clk(clk_noc),
+    .rst_n(rst_noc_n),
+    .d(core_ok),
+    .q(core_ok_noc)
+  );
+
+  lbm_sync2 u_noc_ok_sync (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .d(noc_ok),
+    .q(noc_ok_core)
+  );
+
+  // FIFOS
+  logic                   in_wr_clear;
+  logic                   in_wr_en;
+  logic [INBOUND_LOG2:0]  in_wr_used;
+  logic                   in_rd_clear;
+  logic                   in_rd_pop;
+  logic [63:0]            in_rd_data;
+  logic [INBOUND_LOG2:0]  in_rd_count;
+
+  logic                   out_wr_clear;
+  logic                   out_wr_en;
+  logic [OUTBOUND_LOG2-1:0] out_wr_offset;
+  logic [63:0]            out_wr_data;
+  logic                   out_wr_publish;
+  logic [OUTBOUND_LOG2:0] out_wr_used;
+  logic                   out_rd_clear;
+  logic                   out_rd_pop;
+  logic [63:0]            out_rd_data;
+  logic [OUTBOUND_LOG2:0] out_rd_count;
+
+  lbm_async_fifo #(
+    .DEPTH_LOG2(INBOUND_LOG2)
+  ) u_inbound (
+    .test_mode(test_mode),
+    .wr_clk(clk_noc),
+    .wr_rst_n(rst_noc_n),
+    .wr_clear(in_wr_clear),
+    .wr_en(in_wr_en),
+    .wr_offset('0),
+    .wr_data(noc_in_data),
+    .wr_publish(in_wr_en),
+    .wr_used(in_wr_used),
+    .rd_clk(clk_core),
+    .rd_rst_n(rst_core_n),
+    .rd_clear(in_rd_clear),
+    .rd_pop(in_rd_pop),
+    .rd_data(in_rd_data),
+    .rd_count(in_rd_count)
+  );
+
+  lbm_async_fifo #(
+    .DEPTH_LOG2(OUTBOUND_LOG2)
+  ) u_outbound (
+    .test_mode(test_mode),
+    .wr_clk(clk_core),
+    .wr_rst_n(rst_core_n),
+    .wr_clear(out_wr_clear),
+    .wr_en(out_wr_en),
+    .wr_offset(out_wr_offset),
+    .wr_data(out_wr_data),
+    .wr_publish(out_wr_publish),
+    .wr_used(out_wr_used),
+    .rd_clk(clk_noc),
+    .rd_rst_n(rst_noc_n),
+    .rd_clear(out_rd_clear),
+    .rd_pop(out_rd_pop),
+    .rd_data(out_rd_data),
+    .rd_count(out_rd_count)
+  );
+
+  // NOC CLOCK
+
+  // CLEAR AFTER A CORE RESET
+  // The clear waits for the end of an outbound packet that has started, whose words stay whole in the
+  // FIFO because the core side writes nothing while it is down.
+  logic pending_clear;
+  logic out_packet;
+
+  always_ff @(posedge clk_noc) begin
+    if (!rst_noc_n) begin
+      pending_clear <= 1'b1;
+      noc_ok <= 1'b0;
+    end else begin
+      if (!core_up_noc) begin
+        pending_clear <= 1'b1;
+      end else if (!out_packet) begin
+        pending_clear <= 1'b0;
+      end
+      noc_ok <= core_up_noc && !pending_clear;
+    end
+  end
+
+  assign in_wr_clear = !core_up_noc || pending_clear;
+  assign out_rd_clear = pending_clear && !out_packet;
+
+  // INBOUND FRAMING
+  // A packet cut by a core reset is counted to its end and dropped.
+  logic       in_accept;
+  logic [7:0] in_remaining;
+  logic       in_discard;
+
+  assign in_accept = noc_in_valid && noc_in_ready;
+  assign in_wr_en = in_accept && (in_remaining == 8'd0 || !in_discard);
+
+  always_ff @(posedge clk_noc) begin
+    if (!rst_noc_n) begin
+      in_remaining <= 8'd0;
+      in_discard <= 1'b0;
+      noc_in_ready <= 1'b0;
+    end else begin
+      if (in_accept) begin
+        if (in_remaining == 8'd0) begin
+          in_remaining <= noc_in_data[59:52];
+        end else begin
+          in_remaining <= in_remaining - 8'd1;
+        end
+      end
+
+      if (!core_up_noc && in_remaining != 8'd0) begin
+        in_discard <= 1'b1;
+      end else if (in_accept && in_remaining == 8'd1) begin
+        in_discard <= 1'b0;
+      end
+
+      noc_in_ready <= core_up_noc && core_ok_noc && !pending_clear &&
+                      in_wr_used + (INBOUND_LOG2 + 1)'(in_wr_en) < (INBOUND_LOG2 + 1)'(1 << INBOUND_LOG2);
+    end
+  end
+
+  // OUTBOUND FRAMING
+  // A packet starts only when all of its words are in the FIFO, so valid never falls inside it.
+  logic       out_load;
+  logic       out_start;
+  logic [7:0] out_remaining;
+
+  // A reset of the core side moves its write pointer in one step, which can be seen here one cycle
+  // before core_up falls. A packet is therefore started only when it was whole in the previous cycle too.
+  logic out_whole;
+  logic out_whole_before;
+
+  assign out_whole = out_rd_count != '0 && 9'(out_rd_count) > 9'(out_rd_data[59:52]);
+  assign out_load = !noc_out_valid || noc_out_ready;
+  assign out_start = out_load && !out_packet && !pending_clear && out_whole && out_whole_before;
+  assign out_rd_pop = out_start || (out_load && out_packet);
+
+  always_ff @(posedge clk_noc) begin
+    if (!rst_noc_n) begin
+      out_whole_before <= 1'b0;
+    end else begin
+      out_whole_before <= out_whole && !out_rd_pop && !out_packet;
+    end
+  end
+
+  always_ff @(posedge clk_noc) begin
+    if (!rst_noc_n) begin
+      noc_out_valid <= 1'b0;
+      out_packet <= 1'b0;
+      out_remaining <= 8'd0;
+    end else begin
+      if (out_rd_pop) begin
+        noc_out_valid <= 1'b1;
+      end else if (noc_out_ready) begin
+        noc_out_valid <= 1'b0;
+      end
+
+      if (out_start) begin
+        out_remaining <= out_rd_data[59:52];
+        out_packet <= out_rd_data[59:52] != 8'd0;
+      end else if (out_load && out_packet) begin
+        out_remaining <= out_remaining - 8'd1;
+        out_packet <= out_remaining != 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_noc) begin
+    if (out_rd_pop) begin
+      noc_out_data <= out_rd_data;
+    end
+  end
+
+  // CORE CLOCK
+
+  // CLEAR AFTER A NOC RESET
+  // The clear is held one cycle past noc_ok so that the synchronized read pointer has settled.
+  logic noc_ok_held;
+  logic core_clear;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_up <= 1'b0;
+      core_ok <= 1'b0;
+      noc_ok_held <= 1'b0;
+    end else begin
+      core_up <= 1'b1;
+      noc_ok_held <= noc_ok_core;
+      core_ok <= noc_ok_core && noc_ok_held;
+    end
+  end
+
+  assign core_clear = !noc_ok_core || !noc_ok_held;
+  assign in_rd_clear = core_clear;
+  assign out_wr_clear = core_clear;
+
+  // REQUEST PARSER
+  typedef enum logic [2:0] {
+    PARSE_HEADER,
+    PARSE_LOAD,
+    PARSE_CONFIG,
+    PARSE_DISCARD,
+    PARSE_READ
+  } parse_state_t;
+
+  parse_state_t parse_state;
+  logic [7:0]   parse_remaining;
+  logic [2:0]   parse_partition;
+  logic [4:0]   parse_array;
+  logic [6:0]   parse_word;
+  logic [7:0]   parse_register;
+  logic [3:0]   issue_count;
+  logic [3:0]   issue_index;
+
+  logic         in_present;
+  logic [3:0]   op;
+  logic [7:0]   length;
+  logic         header_good;
+  logic         read_like;
+  logic [3:0]   response_words;
+  logic         response_room;
+
+  logic [1:0]   credit;
+  logic         send;
+  logic [31:0]  send_head;
+  logic [63:0]  send_data;
+
+  logic         assembly_active;
+  logic         assembly_drop;
+  logic         assembly_register;
+  logic [3:0]   assembly_expected;
+  logic [3:0]   assembly_received;
+  logic [3:0]   assembly_left;
+  logic         assembly_complete;
+  logic         response_in;
+
+  // The same holds for the NoC side's write pointer after a NoC reset, so a word is taken only when
+  // it was present in the previous cycle too.
+  logic in_present_before;
+
+  assign in_present = !core_clear && in_rd_count != '0 && in_present_before;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      in_present_before <= 1'b0;
+    end else begin
+      in_present_before <= !core_clear && in_rd_count - (INBOUND_LOG2 + 1)'(in_rd_pop) != '0;
+    end
+  end
+  assign op = in_rd_data[63:60];
+  assign length = in_rd_data[59:52];
+  assign read_like = op == OP_READ || op == OP_REG_RD;
+
+  always_comb begin
+    case (op)
+      OP_LOAD: header_good = length != 8'd0 && length <= 8'd128 && in_rd_data[48:44] <= 5'd19;
+      OP_READ: header_good = length == 8'd0 && in_rd_data[48:44] <= 5'd19 && !in_rd_data[36];
+      OP_CFG_WR: header_good = length == 8'd1;
+      OP_REG_RD: header_good = length == 8'd0;
+      default: header_good = 1'b0;
+    endcase
+  end
+
+  // A response packet is started only when its whole length fits in the outbound FIFO.
+  assign response_words = op == OP_READ ? {1'b0, in_rd_data[35:33]} + 4'd2 : 4'd2;
+  assign response_room = !assembly_active && !core_clear &&
+                         (OUTBOUND_LOG2 + 1)'(1 << OUTBOUND_LOG2) - out_wr_used >= (OUTBOUND_LOG2 + 1)'(response_words);
+
+  // SWITCH REQUESTS
+  always_comb begin
+    send = 1'b0;
+    send_head = '0;
+    send_data = '0;
+    in_rd_pop = 1'b0;
+    case (parse_state)
+      PARSE_HEADER: begin
+        if (in_present && header_good && read_like) begin
+          in_rd_pop = response_room;
+        end else if (in_present) begin
+          in_rd_pop = 1'b1;
+        end
+      end
+      PARSE_LOAD: begin
+        send_head = make_head(FT_WR, {1'b0, parse_partition}, PORT_NOC, 4'hF, 5'd0,
+                              {parse_array, parse_word});
+        send_data = in_rd_data;
+        send = in_present && credit != 2'd0;
+        in_rd_pop = send;
+      end
+      PARSE_CONFIG: begin
+        send_head = make_head(FT_REGWR, PORT_SEQ, PORT_NOC, 4'd0, 5'd0, {4'd0, parse_register});
+        send_data = {32'd0, in_rd_data[31:0]};
+        send = in_present && credit != 2'd0;
+        in_rd_pop = send;
+      end
+      PARSE_DISCARD: begin
+        in_rd_pop = in_present;
+      end
+      PARSE_READ: begin
+        if (issue_count == 4'd0) begin
+          send_head = make_head(FT_REGRD, PORT_SEQ, PORT_NOC, 4'd0, 5'd0, {4'd0, parse_register});
+        end else begin
+          send_head = make_head(FT_RD, {1'b0, parse_partition}, PORT_NOC, issue_index, 5'd0,
+                                {parse_array, parse_word + 7'(issue_index)});
+        end
+        send = credit != 2'd0;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      parse_state <= PARSE_HEADER;
+      parse_remaining <= 8'd0;
+      issue_count <= 4'd0;
+      issue_index <= 4'd0;
+      credit <= 2'(BUF_DEPTH);
+      noc_error <= 1'b0;
+    end else begin
+      credit <= credit + 2'(sw_out_credit[0]) - 2'(send);
+      noc_error <= parse_state == PARSE_HEADER && in_present && !header_good;
+
+      case (parse_state)
+        PARSE_HEADER: begin
+          if (in_rd_pop) begin
+            parse_remaining <= length;
+            issue_index <= 4'd0;
+            issue_count <= op == OP_READ ? {1'b0, in_rd_data[35:33]} + 4'd1 : 4'd0;
+            if (!header_good && length == 8'd0) begin
+              parse_state <= PARSE_HEADER;
+            end else if (!header_good) begin
+              parse_state <= PARSE_DISCARD;
+            end else if (op == OP_LOAD) begin
+              parse_state <= PARSE_LOAD;
+            end else if (op == OP_CFG_WR) begin
+              parse_state <= PARSE_CONFIG;
+            end else begin
+              parse_state <= PARSE_READ;
+            end
+          end
+        end
+        PARSE_LOAD, PARSE_DISCARD: begin
+          if (core_clear) begin
+            parse_state <= PARSE_HEADER;
+          end else if (in_rd_pop) begin
+            parse_remaining <= parse_remaining - 8'd1;
+            if (parse_remaining == 8'd1) begin
+              parse_state <= PARSE_HEADER;
+            end
+          end
+        end
+        PARSE_CONFIG: begin
+          if (core_clear || in_rd_pop) begin
+            parse_state <= PARSE_HEADER;
+          end
+        end
+        // Reads already begun are all issued, so that every response the assembly waits for comes.
+        PARSE_READ: begin
+          if (send) begin
+            issue_index <= issue_index + 4'd1;
+            if (issue_index + 4'd1 >= issue_count) begin
+              parse_state <= PARSE_HEADER;
+            end
+          end
+        end
+        default: begin
+          parse_state <= PARSE_HEADER;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (parse_state == PARSE_HEADER && in_rd_pop) begin
+      parse_partition <= in_rd_data[51:49];
+      parse_array <= in_rd_data[48:44];
+      parse_word <= in_rd_data[43:37];
+      parse_register <= in_rd_data[7:0];
+    end else if (parse_state == PARSE_LOAD && in_rd_pop) begin
+      parse_word <= parse_word + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      sw_out_valid <= 1'b0;
+    end else begin
+      sw_out_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (send) begin
+      sw_out_head <= send_head;
+      sw_out_data <= send_data;
+    end
+  end
+
+  // RESPONSE ASSEMBLY
+  // The header goes into the FIFO when the request is taken, each response word at its slot behind it,
+  // and the whole packet is published once the last response is in. After a NoC reset the responses
+  // still due are taken and dropped.
+  logic header_write;
+
+  assign header_write = parse_state == PARSE_HEADER && in_rd_pop && header_good && read_like;
+  assign response_in = sw_in_valid && head_vc(sw_in_head) && assembly_active;
+
+  always_comb begin
+    out_wr_en = 1'b0;
+    out_wr_offset = '0;
+    out_wr_data = '0;
+    if (header_write) begin
+      out_wr_en = 1'b1;
+      if (op == OP_READ) begin
+        out_wr_data = {4'h2, 4'd0, response_words - 4'd1, in_rd_data[51:33], 33'd0};
+      end else begin
+        out_wr_data = {4'h4, 8'd1, 44'd0, in_rd_data[7:0]};
+      end
+    end else if (response_in && !assembly_drop) begin
+      out_wr_en = 1'b1;
+      out_wr_offset = OUTBOUND_LOG2'(head_tag(sw_in_head)) + OUTBOUND_LOG2'(1);
+      if (head_type(sw_in_head) == FT_RESP_ERR) begin
+        out_wr_data = '0;
+      end else if (assembly_register) begin
+        out_wr_data = {32'd0, sw_in_data[31:0]};
+      end else begin
+        out_wr_data = sw_in_data;
+      end
+    end
+  end
+
+  assign assembly_complete = assembly_received == assembly_expected;
+  assign out_wr_publish = assembly_active && assembly_complete && !assembly_drop && !core_clear &&
+                          assembly_left != 4'd0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      assembly_active <= 1'b0;
+      assembly_drop <= 1'b0;
+      assembly_register <= 1'b0;
+      assembly_expected <= 4'd0;
+      assembly_received <= 4'd0;
+      assembly_left <= 4'd0;
+    end else begin
+      if (header_write) begin
+        assembly_active <= 1'b1;
+        assembly_drop <= 1'b0;
+        assembly_register <= op == OP_REG_RD;
+        assembly_expected <= response_words - 4'd1;
+        assembly_received <= 4'd0;
+        assembly_left <= response_words;
+      end else if (assembly_active) begin
+        if (response_in) begin
+          assembly_received <= assembly_received + 4'd1;
+        end
+        if (core_clear && !assembly_complete) begin
+          assembly_drop <= 1'b1;
+        end
+        if (assembly_complete) begin
+          if (assembly_drop || core_clear || assembly_left == 4'd1) begin
+            assembly_active <= 1'b0;
+          end
+          if (out_wr_publish) begin
+            assembly_left <= assembly_left - 4'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // The bridge takes every flit at once, so each credit goes straight back.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      sw_in_credit <= 2'b00;
+    end else begin
+      sw_in_credit <= {sw_in_valid && head_vc(sw_in_head), sw_in_valid && !head_vc(sw_in_head)};
+    end
+  end
+
+endmodule

@@ -1,0 +1,86 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/../../.."
+
+build=build/unit_top
+mkdir -p "$build"
+failures=0
+verilator_flags="--binary --timing -Wno-fatal -Wno-LATCH -Wno-WIDTH -j 4"
+cells=tests/cells/asap7_cells.v
+bench=tests/unit/top
+
+# BUILD AND RUN
+# run NAME TOP "SOURCES" [PLUSARGS...]: one Verilator build, then one run per plusargs entry.
+run() {
+  local name=$1 top=$2 sources=$3
+  shift 3
+  local log="$build/$name.log"
+  if ! verilator $verilator_flags --Mdir "$build/$name" -o sim $sources --top-module "$top" > "$log.build" 2>&1; then
+    echo "FAIL $name: build, see $log.build"
+    failures=$((failures + 1))
+    return
+  fi
+  local entries=("$@")
+  [ ${#entries[@]} -eq 0 ] && entries=("")
+  for entry in "${entries[@]}"; do
+    if timeout 300 "$build/$name/sim" $entry > "$log" 2>&1 && grep -q "^PASS" "$log" && ! grep -q "FAIL" "$log"; then
+      echo "PASS $name $entry"
+    else
+      echo "FAIL $name $entry, see $log"
+      grep -m 5 "FAIL" "$log"
+      failures=$((failures + 1))
+    fi
+  done
+}
+
+# UNIT BENCHES
+run async_fifo async_fifo_tb "rtl/lbm_clock_gate.sv rtl/lbm_sync2.sv $cells rtl/lbm_async_fifo.sv $bench/async_fifo_tb.sv" \
+  "+write_period=1000 +read_period=800" "+write_period=700 +read_period=1300" "+write_period=1290 +read_period=710" \
+  "+verilator+seed+7"
+
+run switch switch_tb "rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv $cells rtl/lbm_switch.sv $bench/switch_tb.sv"
+
+run link link_tb "rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv $cells rtl/lbm_link.sv $bench/link_side.sv $bench/link_tb.sv"
+
+run noc_bridge noc_bridge_tb "rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv rtl/lbm_sync2.sv $cells rtl/lbm_async_fifo.sv \
+  rtl/lbm_noc_bridge.sv $bench/noc_host.sv $bench/noc_bridge_tb.sv" \
+  "" "+core_period=1000 +noc_period=600" "+core_period=700 +noc_period=1300" "+core_period=1000 +noc_period=810"
+
+# TILE SMOKE TEST
+# The whole RTL with the SRAM model, under Verilator and under Icarus for four-state values.
+tile_sources="rtl/lbm_pkg.sv $(ls rtl/*.sv | grep -v lbm_pkg.sv) tb/models/fakeram_256x64.v $cells \
+  $bench/noc_host.sv $bench/tile_smoke_tb.sv"
+run tile_smoke tile_smoke_tb "$tile_sources"
+if iverilog -g2012 -o "$build/tile_smoke_icarus.vvp" $tile_sources > "$build/tile_smoke_icarus.build" 2>&1 &&
+   timeout 900 vvp -n "$build/tile_smoke_icarus.vvp" > "$build/tile_smoke_icarus.log" 2>&1 &&
+   grep -q "^PASS" "$build/tile_smoke_icarus.log" && ! grep -q "FAIL" "$build/tile_smoke_icarus.log"; then
+  echo "PASS tile_smoke (Icarus)"
+else
+  echo "FAIL tile_smoke (Icarus), see $build/tile_smoke_icarus.log"
+  failures=$((failures + 1))
+fi
+
+# DELIBERATE FAILURE
+# The switch bench must reject a switch whose output credit counters start one too high.
+mkdir -p "$build/broken"
+sed "s/credit_count\[o\] <= {2'(BUF_DEPTH), 2'(BUF_DEPTH)};/credit_count[o] <= {2'(BUF_DEPTH + 1), 2'(BUF_DEPTH + 1)};/" \
+  rtl/lbm_switch.sv > "$build/broken/lbm_switch.sv"
+if cmp -s rtl/lbm_switch.sv "$build/broken/lbm_switch.sv"; then
+  echo "FAIL deliberate failure: the fault was not inserted"
+  failures=$((failures + 1))
+else
+  before=$failures
+  run switch_broken switch_tb "rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv $cells $build/broken/lbm_switch.sv $bench/switch_tb.sv" \
+    > "$build/switch_broken.summary"
+  if [ $failures -gt $before ]; then
+    failures=$before
+    echo "PASS deliberate failure: the switch bench rejects the broken switch"
+    grep -m 2 "FAIL" "$build/switch_broken.log"
+  else
+    echo "FAIL deliberate failure: the switch bench accepted the broken switch"
+    failures=$((failures + 1))
+  fi
+fi
+
+echo "failures: $failures"
+[ $failures -eq 0 ]

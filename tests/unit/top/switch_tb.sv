@@ -1,0 +1,227 @@
+// Switch bench: random legal traffic from every port, order, credits, headers and uncontended latency.
+`timescale 1ps / 1ps
+module switch_tb;
+  import lbm_pkg::*;
+
+  logic clk_core = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #500 clk_core = !clk_core;
+
+  logic [NUM_PORTS-1:0]       in_valid;
+  logic [NUM_PORTS-1:0][31:0] in_head;
+  logic [NUM_PORTS-1:0][63:0] in_data;
+  logic [NUM_PORTS-1:0][1:0]  in_credit;
+  logic [NUM_PORTS-1:0]       out_valid;
+  logic [NUM_PORTS-1:0][31:0] out_head;
+  logic [NUM_PORTS-1:0][63:0] out_data;
+  logic [NUM_PORTS-1:0][1:0]  out_credit;
+
+  lbm_switch dut (
+    .clk_core(clk_core),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .in_valid(in_valid),
+    .in_head(in_head),
+    .in_data(in_data),
+    .in_credit(in_credit),
+    .out_valid(out_valid),
+    .out_head(out_head),
+    .out_data(out_data),
+    .out_credit(out_credit)
+  );
+
+  // LEGAL TRAFFIC
+  function automatic bit legal(input int dest, input int source, input int vc);
+    if (source == 12 && vc == 1) return 0;
+    if (source == 13 && vc == 0) return 0;
+    if (dest == source) return 0;
+    if (dest < 8) return source == dest - 1 || source == dest + 1 || (source >= 8 && source <= 12);
+    if (dest == 8 || dest == 9) return source < 8 || source == 10 || source == 11;
+    if (dest == 10 || dest == 11) return source < 8 || source == 8 || source == 9;
+    if (dest == 12) return source < 8 || source == 13;
+    return source == 12;
+  endfunction
+
+  int          send_percent = 30;
+  int          drain_max = 4;
+  bit          traffic_on = 0;
+  int          errors = 0;
+  int          sent_total = 0;
+  int          received_total = 0;
+  int          cycle = 0;
+  int          source_credit [NUM_PORTS][2];
+  int          serial [NUM_PORTS][NUM_PORTS][2];
+  int          arrived [NUM_PORTS][NUM_PORTS][2];
+  int          sink_used [NUM_PORTS][2];
+  int          drain_ring [NUM_PORTS][2][8];  // release cycles of held flits, oldest first
+  int          drain_first [NUM_PORTS][2];
+  int          force_source = 0;
+  int          force_dest = 1;
+  int          force_vc = 0;
+  int          force_start;
+  int          force_stop;
+  bit          force_pending = 0;
+
+  // SOURCES
+  always @(posedge clk_core) begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      if (!rst_n) begin
+        source_credit[i][0] = 2;
+        source_credit[i][1] = 2;
+      end else begin
+        source_credit[i][0] += int'(in_credit[i][0]);
+        source_credit[i][1] += int'(in_credit[i][1]);
+      end
+    end
+    in_valid <= '0;
+    if (rst_n && force_pending) begin
+      force_pending = 0;
+      source_credit[force_source][force_vc] -= 1;
+      in_valid[force_source] <= 1'b1;
+      in_head[force_source] <= make_head(force_vc ? FT_RESP : FT_RD, 4'(force_dest), 4'(force_source),
+                                         4'(serial[force_source][force_dest][force_vc]), 5'd0, 12'd0);
+      in_data[force_source] <= {8'(force_source), 8'(force_dest), 8'(force_vc), 8'd0,
+                                32'(serial[force_source][force_dest][force_vc])};
+      serial[force_source][force_dest][force_vc] += 1;
+      sent_total++;
+    end
+    if (rst_n && traffic_on) begin
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        if (($urandom % 100) < send_percent) begin
+          int vc;
+          int dest;
+          logic [2:0] kind;
+          vc = $urandom % 2;
+          dest = $urandom % NUM_PORTS;
+          if (legal(dest, i, vc) && source_credit[i][vc] > 0) begin
+            source_credit[i][vc] -= 1;
+            if (vc == 1) kind = ($urandom % 2) ? FT_RESP : FT_RESP_ERR;
+            else kind = 3'($urandom % 5);
+            in_valid[i] <= 1'b1;
+            in_head[i] <= make_head(kind, 4'(dest), 4'(i), 4'(serial[i][dest][vc]),
+                                    vc ? 5'd0 : 5'($urandom), vc ? 12'd0 : 12'($urandom));
+            in_data[i] <= {8'(i), 8'(dest), 8'(vc), 8'd0, 32'(serial[i][dest][vc])};
+            serial[i][dest][vc] += 1;
+            sent_total++;
+          end
+        end
+      end
+    end
+  end
+
+  // SINKS
+  always @(posedge clk_core) begin
+    logic [1:0] credit;
+    cycle++;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      credit = 2'b00;
+      for (int v = 0; v < 2; v++) begin
+        if (!rst_n) begin
+          sink_used[o][v] = 0;
+          drain_first[o][v] = 0;
+        end else if (sink_used[o][v] > 0 && drain_ring[o][v][drain_first[o][v]] <= cycle) begin
+          drain_first[o][v] = (drain_first[o][v] + 1) % 8;
+          sink_used[o][v] -= 1;
+          credit[v] = 1'b1;
+        end
+      end
+      out_credit[o] <= credit;
+
+      if (rst_n && out_valid[o]) begin
+        int source;
+        int vc;
+        int number;
+        source = int'(head_src(out_head[o]));
+        vc = int'(head_vc(out_head[o]));
+        number = int'(out_data[o][31:0]);
+        received_total++;
+        if (head_dest(out_head[o]) != 4'(o) || out_data[o][63:56] != 8'(source) ||
+            out_data[o][55:48] != 8'(o) || out_data[o][47:40] != 8'(vc)) begin
+          $display("FAIL port %0d got a flit for %0d from %0d", o, head_dest(out_head[o]), source);
+          errors++;
+        end else if (arrived[source][o][vc] != number) begin
+          $display("FAIL order %0d->%0d vc %0d got %0d expected %0d", source, o, vc, number, arrived[source][o][vc]);
+          errors++;
+        end else begin
+          arrived[source][o][vc] += 1;
+          if (head_tag(out_head[o]) != 4'(number)) begin
+            $display("FAIL header field lost %08x", out_head[o]);
+            errors++;
+          end
+        end
+        sink_used[o][vc] += 1;
+        if (sink_used[o][vc] > BUF_DEPTH) begin
+          $display("FAIL receive buffer overflow at port %0d vc %0d", o, vc);
+          errors++;
+        end
+        drain_ring[o][vc][(drain_first[o][vc] + sink_used[o][vc] - 1) % 8] = cycle + ($urandom % (drain_max + 1));
+      end
+    end
+  end
+
+  // A single flit in an idle switch must take exactly two cycles.
+  always @(posedge clk_core) begin
+    if (in_valid[force_source] && !traffic_on) begin
+      force_start = cycle;
+    end
+    if (out_valid[force_dest] && !traffic_on) begin
+      force_stop = cycle;
+    end
+  end
+
+  task automatic single_flit(input int source, input int dest, input int vc);
+    force_source = source;
+    force_dest = dest;
+    force_vc = vc;
+    force_start = -1;
+    force_stop = -1;
+    force_pending = 1;
+    repeat (10) @(posedge clk_core);
+    if (force_stop - force_start != 2) begin
+      $display("FAIL uncontended latency %0d->%0d is %0d cycles", source, dest, force_stop - force_start);
+      errors++;
+    end
+  endtask
+
+  initial begin
+    in_valid = '0;
+    in_head = '0;
+    in_data = '0;
+    out_credit = '0;
+    repeat (4) @(posedge clk_core);
+    rst_n <= 1'b1;
+    repeat (4) @(posedge clk_core);
+
+    // UNCONTENDED LATENCY
+    single_flit(3, 4, 0);
+    single_flit(4, 3, 1);
+    single_flit(10, 8, 0);
+    single_flit(8, 11, 1);
+    single_flit(12, 13, 0);
+    single_flit(13, 12, 1);
+    single_flit(0, 12, 1);
+
+    // RANDOM TRAFFIC
+    traffic_on = 1;
+    repeat (6000) @(posedge clk_core);
+    send_percent = 90;
+    drain_max = 12;
+    repeat (6000) @(posedge clk_core);
+    traffic_on = 0;
+    repeat (200) @(posedge clk_core);
+
+    for (int i = 0; i < NUM_PORTS; i++)
+      for (int o = 0; o < NUM_PORTS; o++)
+        for (int v = 0; v < 2; v++)
+          if (arrived[i][o][v] != serial[i][o][v]) begin
+            $display("FAIL flits %0d->%0d vc %0d never arrived", i, o, v);
+            errors++;
+          end
+    $display("switch: %0d flits sent, %0d received", sent_total, received_total);
+    if (errors == 0) $display("PASS switch");
+    else $display("FAIL switch errors %0d", errors);
+    $finish;
+  end
+
+endmodule
