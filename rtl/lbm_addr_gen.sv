@@ -964,7 +964,7 @@ module lbm_addr_gen (
       saturation_count <= 4'd0;
       seq_status <= 16'd0;
     end else begin
-      stalled_q <= lane_stalled;
+      stalled_q <= lane_stalled && !seq_done;
       ovf_q <= lane_ovf;
       error_flag <= (error_flag && !seq_status_rd) || (rsp_q_valid && rsp_q_err);
       if (seq_start)
