@@ -1,0 +1,117 @@
+{
+  "top": "lbm_tile",
+  "files": [
+    "rtl/lbm_pkg.sv",
+    "rtl/lbm_lane_sched.sv",
+    "rtl/lbm_clock_gate.sv",
+    "rtl/lbm_fma.sv",
+    "rtl/lbm_fadd.sv",
+    "rtl/lbm_h2f.sv",
+    "rtl/lbm_f2h.sv",
+    "rtl/lbm_lane.sv",
+    "rtl/lbm_resolver.sv",
+    "rtl/lbm_addr_gen.sv",
+    "rtl/lbm_part_decode.sv",
+    "rtl/lbm_merge_buf.sv",
+    "rtl/lbm_part_arb.sv",
+    "rtl/lbm_part_port.sv",
+    "rtl/lbm_sram.sv",
+    "rtl/lbm_part.sv",
+    "rtl/lbm_sync2.sv",
+    "rtl/lbm_reset_sync.sv",
+    "rtl/lbm_async_fifo.sv",
+    "rtl/lbm_noc_bridge.sv",
+    "rtl/lbm_switch.sv",
+    "rtl/lbm_link.sv",
+    "rtl/lbm_seq.sv",
+    "rtl/lbm_tile.sv"
+  ],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_noc",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_noc_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lbm_tile_tb",
+    "files": [
+      "rtl/lbm_pkg.sv",
+      "rtl/lbm_lane_sched.sv",
+      "rtl/lbm_clock_gate.sv",
+      "rtl/lbm_fma.sv",
+      "rtl/lbm_fadd.sv",
+      "rtl/lbm_h2f.sv",
+      "rtl/lbm_f2h.sv",
+      "rtl/lbm_lane.sv",
+      "rtl/lbm_resolver.sv",
+      "rtl/lbm_addr_gen.sv",
+      "rtl/lbm_part_decode.sv",
+      "rtl/lbm_merge_buf.sv",
+      "rtl/lbm_part_arb.sv",
+      "rtl/lbm_part_port.sv",
+      "rtl/lbm_sram.sv",
+      "rtl/lbm_part.sv",
+      "rtl/lbm_sync2.sv",
+      "rtl/lbm_reset_sync.sv",
+      "rtl/lbm_async_fifo.sv",
+      "rtl/lbm_noc_bridge.sv",
+      "rtl/lbm_switch.sv",
+      "rtl/lbm_link.sv",
+      "rtl/lbm_seq.sv",
+      "rtl/lbm_tile.sv",
+      "tb/lbm_tb_pkg.sv",
+      "tb/lbm_tb_noc.sv",
+      "tb/lbm_tb_link.sv",
+      "tb/lbm_tb_peers.sv",
+      "tb/lbm_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "flow": {
+    "config": "flow/lbm_tile/config.mk",
+    "sdc": [
+      "constraints/lbm_tile.func.sdc",
+      "constraints/lbm_tile.shift.sdc"
+    ]
+  },
+  "inc": [],
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "spec": "doc/specification.rst",
+  "model": "model/lbm_model.py",
+  "goal": {
+    "figure": "bench_cycles_per_cell",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

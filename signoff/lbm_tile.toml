@@ -1,0 +1,38 @@
+include = "signoff/lbm_tile.limits.toml"
+design = "designs/lbm_tile.json"
+patience = 8
+
+[files]
+synth = "build/lbm_tile/synth.v"
+odb = "build/lbm_tile/final.odb"
+gds = "build/lbm_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lbm_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lbm_tile.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "lbm_part"
+lef = "build/lbm_part/views/lbm_part.lef"
+gds = "build/lbm_part/final.gds"
+lib = { slow = "build/lbm_part/views/lbm_part_slow.lib", fast = "build/lbm_part/views/lbm_part_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_noc_n"]
+modes = ["func"]
+reason = "asynchronous assertion, released by a two-stage synchronizer in each domain"
