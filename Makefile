@@ -18,7 +18,15 @@ vt_libs = $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt
 export LIBS_SLOW := $(call vt_libs,SS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export LIBS_FAST := $(call vt_libs,FF) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-RTL_FILES := $(PROJECT_ROOT)/rtl/lbm_pkg.sv $(filter-out %/lbm_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+# RTL FILE LISTS
+# The partition takes its own units by prefix, so a new helper module of a unit is picked up. The tile reads
+# every file and keeps lbm_part as a black box, whose ports slang still needs.
+RTL_DIR := $(PROJECT_ROOT)/rtl
+PART_RTL_PATTERNS := lbm_fma lbm_fadd lbm_h2f lbm_f2h lbm_lane* lbm_addr_gen* lbm_resolver* lbm_merge_buf* \
+  lbm_part* lbm_sram lbm_clock_gate lbm_sync2
+RTL_lbm_part := $(RTL_DIR)/lbm_pkg.sv $(sort $(foreach name,$(PART_RTL_PATTERNS),$(wildcard $(RTL_DIR)/$(name).sv)))
+RTL_lbm_tile := $(RTL_DIR)/lbm_pkg.sv $(filter-out %/lbm_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+RTL_FILES := $(RTL_lbm_tile)
 ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 .PHONY: all help
@@ -33,18 +41,19 @@ $(BUILD)/%.stamp: FORCE
 	@mkdir -p $(dir $@)
 	@sha256sum $(STAMP_INPUTS) $(MAKEFILE_LIST) > $@.new 2>/dev/null; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+.PHONY: FORCE
 FORCE:
 .SECONDARY:
 
 # SYNTHESIS
-$(BUILD)/lbm_part/synth.stamp: STAMP_INPUTS = $(RTL_FILES) flow/lbm_part/config.mk constraints/lbm_part.func.sdc
+$(BUILD)/lbm_part/synth.stamp: STAMP_INPUTS = $(RTL_lbm_part) flow/lbm_part/config.mk constraints/lbm_part.func.sdc
 $(BUILD)/lbm_tile/synth.stamp: STAMP_INPUTS = $(RTL_FILES) flow/lbm_tile/config.mk constraints/lbm_tile.func.sdc
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	rm -rf $(BUILD)/$*/orfs
 	mkdir -p $(BUILD)/$*
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$*/config.mk \
-	  WORK_HOME=$(PROJECT_ROOT)/$(BUILD)/$*/orfs PROJECT_ROOT=$(PROJECT_ROOT) RTL_FILES="$(RTL_FILES)" \
+	  WORK_HOME=$(PROJECT_ROOT)/$(BUILD)/$*/orfs PROJECT_ROOT=$(PROJECT_ROOT) RTL_FILES="$(RTL_$*)" \
 	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(ORFS_DONT_USE)" synth > $(BUILD)/$*/synth.log 2>&1 \
 	  || (tail -30 $(BUILD)/$*/synth.log; exit 1)
 	cp $(BUILD)/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@
@@ -54,15 +63,18 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 synth: $(BUILD)/lbm_part/synth.v $(BUILD)/lbm_tile/synth.v
 
 # PARTITION STAGES
+# The outline follows the synthesized cell area, times the growth that the last placement measured (scan,
+# repair and taps), at the target utilization.
 PART := $(BUILD)/lbm_part
-PART_HEIGHT ?= 97.2
-PLACE_DENSITY ?= 0.45
-OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+PART_UTILIZATION ?= 0.56
+PART_CELL_GROWTH ?= 1.15
+PLACE_THREADS ?= 8
+OPENROAD := openroad -exit -no_init
 part_env = FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts DESIGN=lbm_part BUILD_DIR=$(PART) \
-  NETLIST=$(PART)/synth.v SDC=$(PROJECT_ROOT)/constraints/lbm_part.func.sdc PART_HEIGHT=$(PART_HEIGHT) \
-  PLACE_DENSITY=$(PLACE_DENSITY)
+  NETLIST=$(PART)/synth.v SDC=$(PROJECT_ROOT)/constraints/lbm_part.func.sdc \
+  PART_UTILIZATION=$(PART_UTILIZATION) PART_CELL_GROWTH=$(PART_CELL_GROWTH) THREADS=$(PLACE_THREADS)
 
-$(PART)/floorplan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/part_floorplan.tcl
+$(PART)/floorplan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/part_floorplan.tcl flow/scripts/part_pins.tcl
 $(PART)/pdn.stamp: STAMP_INPUTS = flow/scripts/part_pdn.tcl
 $(PART)/scan.stamp: STAMP_INPUTS = flow/scripts/scan_replace.tcl
 $(PART)/place.stamp: STAMP_INPUTS = flow/scripts/part_place.tcl flow/scripts/scan_stitch.tcl

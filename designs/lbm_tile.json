@@ -101,7 +101,8 @@
   },
   "inc": [],
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "lbm_part"
   ],
   "platform": "asap7",
   "spec": "doc/specification.rst",

@@ -17,6 +17,9 @@ DIRECTIONS = 19
 OUTPUTS = {name: d for d, name in enumerate(lbm_model.OUTPUTS)}
 
 ADD_MODE = {"reg": 0, "odd": 1, "even": 2}
+
+# Cycles from the staging read to the unit issue: staging register, converted value, operand register.
+STAGE_LEAD = 3
 C_MODE = {"zero": 0, "reg": 1, "pop": 2, "negpop": 3}
 
 RESULT_SOURCES = 1 + FMA_MAX
@@ -132,7 +135,7 @@ class Schedule:
                 preds = op.values()
                 if any(p not in self.time for p in preds):
                     continue
-                earliest = max([self.ready_time(p) + 1 for p in preds] + [2])
+                earliest = max([self.ready_time(p) + 1 for p in preds] + [STAGE_LEAD])
                 if t >= earliest:
                     ready.append(op)
             ready.sort(key=lambda op: -height[op.name] - jitter[op.name])
@@ -153,10 +156,10 @@ class Schedule:
             t += 1
             assert t < 10 * self.ii, "no schedule found"
 
-        reads = [self.time[op.name] - 2 for op in self.ops if op.unit == "add" and population_pair(op)]
+        reads = [self.time[op.name] - STAGE_LEAD for op in self.ops if op.unit == "add" and population_pair(op)]
         assert min(reads) >= 0 and max(reads) < self.ii, "staging reads leave the cell's slot"
         self.in_last = max(reads)
-        self.out_cycle = {d: self.ready_time(name) + 1 for name, d in OUTPUTS.items()}
+        self.out_cycle = {d: self.ready_time(name) + 2 for name, d in OUTPUTS.items()}
         self.out_last = max(self.out_cycle.values())
         self.depth = max(2, self.out_last // self.ii + 1)
         self.period = self.depth * self.ii
@@ -251,11 +254,11 @@ class Schedule:
                 if op.unit == "add":
                     pair = population_pair(op)
                     if pair:
-                        put(t - 2, "stage_read", 1)
-                        put(t - 2, "stage_pair", pair[0])
-                        put(t - 1, "copy_write", 1)
-                        put(t - 1, "copy_pair", pair[0])
-                        put(t - 1, "copy_cell", cell)
+                        put(t - 3, "stage_read", 1)
+                        put(t - 3, "stage_pair", pair[0])
+                        put(t - 2, "copy_write", 1)
+                        put(t - 2, "copy_pair", pair[0])
+                        put(t - 2, "copy_cell", cell)
                         modes = pair[1]
                     else:
                         modes = ["reg", "reg"]
@@ -290,11 +293,11 @@ class Schedule:
                 ready = self.ready_time(op.name) + base
                 if op.name in OUTPUTS:
                     put(ready, "f2h_unit", u)
-                    put(ready + 1, "out_write", 1)
-                    put(ready + 1, "out_dir", OUTPUTS[op.name])
-                    put(ready + 1, "out_cell", cell)
-                    if ready + 1 == self.out_last + base:
-                        put(ready + 1, "out_last", 1)
+                    put(ready + 2, "out_write", 1)
+                    put(ready + 2, "out_dir", OUTPUTS[op.name])
+                    put(ready + 2, "out_cell", cell)
+                    if ready + 2 == self.out_last + base:
+                        put(ready + 2, "out_last", 1)
                 elif (op.name, cell) in self.register:
                     writer = "add" if op.unit == "add" else f"fma{u}"
                     put(ready, f"{writer}_write", 1)
@@ -308,7 +311,7 @@ class Schedule:
             for field in list(row):
                 if field.endswith("_source"):
                     port = field[:-len("_source")]
-                    row[field] = self.port_code[port][row[field]]
+                    row[port + "_pick"] = 1 << self.port_code[port][row.pop(field)]
         return rows
 
     # CYCLE CHECK
@@ -321,18 +324,23 @@ class Schedule:
                             for name, code in self.constants.items()}
         rf = [0] * self.registers
         raw = {"odd": 0, "even": 0}
+        value = {"odd": 0, "even": 0}
         copy = [[0] * DIRECTIONS for _ in range(self.depth)]
         pop_raw = [0] * FMA_MAX
         add_in = (0, 0, 0)
         fma_in = [(0, 0, 0)] * FMA_MAX
         add_pipe = [0] * self.lat["add"]
         fma_pipe = [[0] * self.lat["fma"] for _ in range(FMA_MAX)]
+        f2h_in = 0
         f2h_q = (0, 0)
         outputs = [[None] * DIRECTIONS for _ in cells]
         overflow = [False] * len(cells)
 
-        def source_value(port, code):
-            s = sources[port][code]
+        def source_value(port, pick):
+            if pick == 0:
+                return 0
+            assert pick & (pick - 1) == 0
+            s = sources[port][pick.bit_length() - 1]
             return result[s] if s < RESULT_SOURCES else rf[s - RESULT_SOURCES]
 
         for now in range((len(cells) + self.depth) * self.ii):
@@ -351,6 +359,7 @@ class Schedule:
                 cell = cells[slot] if slot < len(cells) else [0] * DIRECTIONS
                 n_raw["odd"] = cell[0] if pair == 9 else cell[2 * pair + 1]
                 n_raw["even"] = 0 if pair == 9 else cell[2 * pair + 2]
+            n_value = {side: lbm_fp.h2f(raw[side]) for side in raw}
             if row.get("copy_write"):
                 pair = row["copy_pair"]
                 target = copy[row["copy_cell"]]
@@ -367,22 +376,22 @@ class Schedule:
             def add_operand(side):
                 mode = row.get(f"add_{side}_mode", 0)
                 if mode == ADD_MODE["odd"]:
-                    return lbm_fp.h2f(raw["odd"])
+                    return value["odd"]
                 if mode == ADD_MODE["even"]:
-                    return lbm_fp.h2f(raw["even"])
-                return source_value(f"add_{side}", row.get(f"add_{side}_source", 0))
+                    return value["even"]
+                return source_value(f"add_{side}", row.get(f"add_{side}_pick", 0))
 
             n_add_in = (add_operand("a"), add_operand("b"), row.get("add_sub", 0))
             n_fma_in = list(fma_in)
             for u in range(self.fma_units):
-                x = source_value(f"fma{u}_x", row.get(f"fma{u}_x_source", 0))
+                x = source_value(f"fma{u}_x", row.get(f"fma{u}_x_pick", 0))
                 a_mode = row.get(f"fma{u}_a_mode", 0)
                 a = x if a_mode == 0 else constant_by_code[a_mode]
                 c_mode = row.get(f"fma{u}_c_mode", 0)
                 if c_mode == C_MODE["zero"]:
                     c = 0
                 elif c_mode == C_MODE["reg"]:
-                    c = source_value(f"fma{u}_y", row.get(f"fma{u}_y_source", 0))
+                    c = source_value(f"fma{u}_y", row.get(f"fma{u}_y_pick", 0))
                 else:
                     c = lbm_fp.h2f(pop_raw[u]) ^ (0x80000000 if c_mode == C_MODE["negpop"] else 0)
                 n_fma_in[u] = (a, x, c)
@@ -399,16 +408,17 @@ class Schedule:
             for u in range(self.fma_units):
                 if row.get(f"fma{u}_write"):
                     n_rf[row[f"fma{u}_write_reg"]] = result[1 + u]
-            n_f2h = lbm_fp.f2h(result[1 + row.get("f2h_unit", 0)])
+            n_f2h_in = result[1 + row.get("f2h_unit", 0)]
+            n_f2h = lbm_fp.f2h(f2h_in)
             if row.get("out_write"):
                 k = in_flight.get(row["out_cell"])
                 if k is not None:
                     outputs[k][row["out_dir"]] = f2h_q[0]
                     overflow[k] |= bool(f2h_q[1])
 
-            raw, pop_raw, add_in, fma_in = n_raw, n_pop_raw, n_add_in, n_fma_in
+            raw, value, pop_raw, add_in, fma_in = n_raw, n_value, n_pop_raw, n_add_in, n_fma_in
             add_pipe, fma_pipe = n_add_pipe, n_fma_pipe
-            rf, f2h_q = n_rf, n_f2h
+            rf, f2h_in, f2h_q = n_rf, n_f2h_in, n_f2h
         return outputs, overflow
 
     def summary(self):
@@ -433,18 +443,18 @@ CELL_W = 2
 PHASE_W = 9
 
 
-def control_fields(source_w, reg_w):
+def control_fields(picks, reg_w):
     fields = [
         ("stage_read", 1), ("stage_pair", 4),
         ("copy_write", 1), ("copy_pair", 4), ("copy_cell", CELL_W),
-        ("add_a_mode", 2), ("add_a_source", source_w),
-        ("add_b_mode", 2), ("add_b_source", source_w),
+        ("add_a_mode", 2), ("add_a_pick", picks["add_a"]),
+        ("add_b_mode", 2), ("add_b_pick", picks["add_b"]),
         ("add_sub", 1),
     ]
     for u in range(FMA_MAX):
         fields += [
-            (f"fma{u}_a_mode", 4), (f"fma{u}_x_source", source_w),
-            (f"fma{u}_c_mode", 2), (f"fma{u}_y_source", source_w),
+            (f"fma{u}_a_mode", 4), (f"fma{u}_x_pick", picks[f"fma{u}_x"]),
+            (f"fma{u}_c_mode", 2), (f"fma{u}_y_pick", picks[f"fma{u}_y"]),
             (f"fma{u}_pop_dir", 5), (f"fma{u}_pop_cell", CELL_W),
         ]
     fields += [("add_write", 1), ("add_write_reg", reg_w)]
@@ -468,11 +478,10 @@ def pack(row, fields):
 
 
 def emit(schedules, fma_lat, fadd_lat):
-    source_count = max(len(s) for sched in schedules for s in sched.ports.values())
-    source_w = max(1, (source_count - 1).bit_length())
+    picks = {port: max(1, max(len(sched.ports.get(port, [])) for sched in schedules)) for port in PORTS}
     registers = max(sched.registers for sched in schedules)
     reg_w = max(1, (registers - 1).bit_length())
-    fields = control_fields(source_w, reg_w)
+    fields = control_fields(picks, reg_w)
     width = sum(w for _, w in fields)
     out = []
     w = out.append
@@ -484,7 +493,8 @@ def emit(schedules, fma_lat, fadd_lat):
     w(f"  localparam int RESULTS = {RESULT_SOURCES};   // adder and FMA outputs, sources 0 to {RESULT_SOURCES - 1}")
     w(f"  localparam int REGISTERS = {registers};")
     w(f"  localparam int SOURCES = RESULTS + REGISTERS;")
-    w(f"  localparam int SOURCE_W = {source_w};")
+    for port in PORTS:
+        w(f"  localparam int {port.upper()}_PICKS = {picks[port]};")
     w(f"  localparam int REGISTER_W = {reg_w};")
     w(f"  localparam int CELL_W = {CELL_W};")
     w(f"  localparam int PHASE_W = {PHASE_W};")
@@ -527,13 +537,13 @@ def emit(schedules, fma_lat, fadd_lat):
         w("  endfunction")
         for port in PORTS:
             w("")
-            w(f"  function automatic logic [31:0] {tag}_{port}(input logic [SOURCE_W-1:0] code,")
+            w(f"  function automatic logic [31:0] {tag}_{port}(input logic [{port.upper()}_PICKS-1:0] pick,")
             w(f"      input logic [SOURCES-1:0][31:0] source);")
-            w("    case (code)")
+            w("    logic [31:0] value;")
+            w("    value = '0;")
             for code, s in enumerate(sched.ports.get(port, [])):
-                w(f"      {source_w}'d{code}: return source[{s}];")
-            w("      default: return '0;")
-            w("    endcase")
+                w(f"    value = value | ({{32{{pick[{code}]}}}} & source[{s}]);")
+            w("    return value;")
             w("  endfunction")
     w("")
     w("endpackage")

@@ -43,7 +43,10 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   // ==========================================================================
 
   logic [PHASE_W-1:0] phase;
+  logic [PHASE_W-1:0] phase_plus; // phase + 1, wrapped at PERIOD
   logic [PHASE_W-1:0] phase_next;
+  logic [CELLS-1:0]   slot_hold;  // phase is the first cycle of slot k
+  logic [CELLS-1:0]   slot_plus;  // phase_plus is the first cycle of slot k
   logic               run;        // one enable for the schedule, the FP units and the pipeline
   control_t           ctl;        // control word of the current phase
 
@@ -75,6 +78,8 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   logic [CELLS-1:0]       tag_fluid;
   logic                   stage_bank;
   logic [1:0]             stage_lane;
+  logic                   stage_bank_next;
+  logic [1:0]             stage_lane_next;
 
   // START DECISION
   logic                   at_boundary;
@@ -85,24 +90,10 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   logic                   start_group;
   logic                   start_bubble;
 
-  always_comb begin
-    if (!rst_n) begin
-      phase_next = '0;
-    end else if (!run) begin
-      phase_next = phase;
-    end else if (phase == PHASE_W'(PERIOD - 1)) begin
-      phase_next = '0;
-    end else begin
-      phase_next = phase + 1'b1;
-    end
-  end
-
-  always_comb begin
-    slot_next = '0;
-    for (int k = 0; k < CELLS; k++) begin
-      slot_next[k] = phase_next == PHASE_W'(k * II);
-    end
-  end
+  // The slot flags are registered, so the run decision only steers a select
+  // into the tag and control registers.
+  assign phase_next = !rst_n ? '0 : run ? phase_plus : phase;
+  assign slot_next = run ? slot_plus : slot_hold;
 
   assign at_boundary = slot_next != '0;
   assign others_valid = (tag_valid & ~slot_next) != '0;
@@ -111,17 +102,29 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   assign start_group = at_boundary && !group_open && group_ready;
   assign start_bubble = at_boundary && !group_open && !group_ready && others_valid;
 
+  control_t ctl_next;
+
+  assign ctl_next = FMA_UNITS == 1 ? ii80_control(phase_next) : ii60_control(phase_next);
+
   always_ff @(posedge clk_core) begin
-    ctl <= FMA_UNITS == 1 ? ii80_control(phase_next) : ii60_control(phase_next);
+    ctl <= ctl_next;
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       phase <= '0;
+      phase_plus <= PHASE_W'(1);
+      slot_hold <= CELLS'(1);
+      slot_plus <= '0;
       run <= 1'b0;
       stalled <= 1'b0;
     end else begin
       phase <= phase_next;
+      phase_plus <= phase_next == PHASE_W'(PERIOD - 1) ? '0 : phase_next + 1'b1;
+      for (int k = 0; k < CELLS; k++) begin
+        slot_hold[k] <= phase_next == PHASE_W'(k * II);
+        slot_plus[k] <= phase_next == PHASE_W'(k == 0 ? PERIOD - 1 : k * II - 1);
+      end
       if (at_boundary) begin
         run <= start_next || start_group || start_bubble;
         stalled <= !start_next && !start_group;
@@ -169,6 +172,9 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
       end
     end
   end
+
+  assign stage_bank_next = start_group ? in_use : stage_bank;
+  assign stage_lane_next = start_group ? 2'd0 : start_next ? group_cell : stage_lane;
 
   // INPUT BANKS
   logic in_take;
@@ -320,17 +326,45 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   );
 
   // STAGING PAIR READ
-  logic [4:0]  odd_dir;
-  logic [4:0]  even_dir;
+  // One select flop per bank, pair and lane, decoded a cycle ahead, so every
+  // select drives only the 32 bits of its pair and the read is a flat AND-OR.
+  localparam int PAIRS = 10;
+
+  logic [1:0][PAIRS-1:0][3:0] stage_pick;
   logic [15:0] raw_odd;
   logic [15:0] raw_even;
+  logic [15:0] pick_odd;
+  logic [15:0] pick_even;
 
-  assign odd_dir = ctl.stage_pair == 4'd9 ? 5'd0 : {ctl.stage_pair, 1'b1};
-  assign even_dir = {ctl.stage_pair, 1'b0} + 5'd2;
+  always_ff @(posedge clk_core) begin
+    for (int b = 0; b < 2; b++) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        for (int l = 0; l < 4; l++) begin
+          stage_pick[b][p][l] <= ctl_next.stage_pair == 4'(p) && stage_bank_next == 1'(b)
+                                 && stage_lane_next == 2'(l);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    pick_odd = '0;
+    pick_even = '0;
+    for (int b = 0; b < 2; b++) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        for (int l = 0; l < 4; l++) begin
+          pick_odd = pick_odd | ({16{stage_pick[b][p][l]}} & in_word[b][p == 9 ? 0 : 2 * p + 1][l]);
+          if (p < 9) begin
+            pick_even = pick_even | ({16{stage_pick[b][p][l]}} & in_word[b][2 * p + 2][l]);
+          end
+        end
+      end
+    end
+  end
 
   always_ff @(posedge pipe_clk) begin
-    raw_odd <= in_word[stage_bank][odd_dir][stage_lane];
-    raw_even <= in_word[stage_bank][even_dir][stage_lane];
+    raw_odd <= pick_odd;
+    raw_even <= pick_even;
   end
 
   // POPULATION COPY
@@ -383,6 +417,9 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   logic [31:0] add_b;
   logic        add_sub;
 
+  logic [31:0] odd_value_q;
+  logic [31:0] even_value_q;
+
   lbm_h2f u_h2f_odd (
     .h(raw_odd),
     .f(odd_value)
@@ -393,18 +430,25 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
     .f(even_value)
   );
 
-  assign add_a_reg = FMA_UNITS == 1 ? ii80_add_a(ctl.add_a_source, source) : ii60_add_a(ctl.add_a_source, source);
-  assign add_b_reg = FMA_UNITS == 1 ? ii80_add_b(ctl.add_b_source, source) : ii60_add_b(ctl.add_b_source, source);
+  // Converted populations get their own register stage, the schedule reads
+  // the staging banks three cycles before the adder issue.
+  always_ff @(posedge pipe_clk) begin
+    odd_value_q <= odd_value;
+    even_value_q <= even_value;
+  end
+
+  assign add_a_reg = FMA_UNITS == 1 ? ii80_add_a(ctl.add_a_pick, source) : ii60_add_a(ctl.add_a_pick, source);
+  assign add_b_reg = FMA_UNITS == 1 ? ii80_add_b(ctl.add_b_pick, source) : ii60_add_b(ctl.add_b_pick, source);
 
   always_ff @(posedge pipe_clk) begin
     case (ctl.add_a_mode)
-      2'd1: add_a <= odd_value;
-      2'd2: add_a <= even_value;
+      2'd1: add_a <= odd_value_q;
+      2'd2: add_a <= even_value_q;
       default: add_a <= add_a_reg;
     endcase
     case (ctl.add_b_mode)
-      2'd1: add_b <= odd_value;
-      2'd2: add_b <= even_value;
+      2'd1: add_b <= odd_value_q;
+      2'd2: add_b <= even_value_q;
       default: add_b <= add_b_reg;
     endcase
     add_sub <= ctl.add_sub;
@@ -422,15 +466,11 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   // FMA OPERANDS
   logic [FMA_MAX_UNITS-1:0][3:0]        a_mode;
   logic [FMA_MAX_UNITS-1:0][1:0]        c_mode;
-  logic [FMA_MAX_UNITS-1:0][SOURCE_W-1:0] x_code;
-  logic [FMA_MAX_UNITS-1:0][SOURCE_W-1:0] y_code;
   logic [FMA_MAX_UNITS-1:0][4:0]        pop_dir;
   logic [FMA_MAX_UNITS-1:0][CELL_W-1:0] pop_cell;
 
   assign a_mode = {ctl.fma1_a_mode, ctl.fma0_a_mode};
   assign c_mode = {ctl.fma1_c_mode, ctl.fma0_c_mode};
-  assign x_code = {ctl.fma1_x_source, ctl.fma0_x_source};
-  assign y_code = {ctl.fma1_y_source, ctl.fma0_y_source};
   assign pop_dir = {ctl.fma1_pop_dir, ctl.fma0_pop_dir};
   assign pop_cell = {ctl.fma1_pop_cell, ctl.fma0_pop_cell};
 
@@ -445,11 +485,11 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
       logic [31:0] fma_c;
 
       if (u == 0) begin : g_first
-        assign x_value = FMA_UNITS == 1 ? ii80_fma0_x(x_code[u], source) : ii60_fma0_x(x_code[u], source);
-        assign y_value = FMA_UNITS == 1 ? ii80_fma0_y(y_code[u], source) : ii60_fma0_y(y_code[u], source);
+        assign x_value = FMA_UNITS == 1 ? ii80_fma0_x(ctl.fma0_x_pick, source) : ii60_fma0_x(ctl.fma0_x_pick, source);
+        assign y_value = FMA_UNITS == 1 ? ii80_fma0_y(ctl.fma0_y_pick, source) : ii60_fma0_y(ctl.fma0_y_pick, source);
       end else begin : g_second
-        assign x_value = FMA_UNITS == 1 ? ii80_fma1_x(x_code[u], source) : ii60_fma1_x(x_code[u], source);
-        assign y_value = FMA_UNITS == 1 ? ii80_fma1_y(y_code[u], source) : ii60_fma1_y(y_code[u], source);
+        assign x_value = FMA_UNITS == 1 ? ii80_fma1_x(ctl.fma1_x_pick, source) : ii60_fma1_x(ctl.fma1_x_pick, source);
+        assign y_value = FMA_UNITS == 1 ? ii80_fma1_y(ctl.fma1_y_pick, source) : ii60_fma1_y(ctl.fma1_y_pick, source);
       end
 
       always_ff @(posedge pipe_clk) begin
@@ -521,11 +561,18 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   // RESULT CONVERSION
   // ==========================================================================
 
+  // The selected result is registered ahead of the converter, which fills a
+  // whole cycle on its own.
+  logic [31:0] f2h_in;
   logic [15:0] f2h_value;
   logic        f2h_ovf;
 
+  always_ff @(posedge pipe_clk) begin
+    f2h_in <= ctl.f2h_unit ? fma_y[1] : fma_y[0];
+  end
+
   lbm_f2h u_f2h (
-    .f(ctl.f2h_unit ? fma_y[1] : fma_y[0]),
+    .f(f2h_in),
     .h(f2h_value),
     .ovf(f2h_ovf)
   );

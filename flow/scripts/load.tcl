@@ -1,13 +1,15 @@
 # LIBRARIES
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 foreach lib $::env(LIBS_SLOW) {
   read_liberty $lib
 }
+set_thread_count $::env(THREADS)
 
 # DESIGN
-if {[info exists ::env(STAGE_IN)] && [string match *.odb $::env(STAGE_IN)]} {
+if {[info exists ::env(STAGE_IN)]} {
   read_db $::env(STAGE_IN)
 } else {
   read_verilog $::env(NETLIST)

@@ -2,26 +2,42 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 set block [ord::get_db_block]
 
 # TIMING
+# Setup and hold at SS in the functional mode, with the SDC's derates and uncertainties, on wires
+# estimated from the placement.
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-check_setup -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# CONSTRAINTS
+# An unconstrained endpoint or an unclocked register fails the stage.
+set setup_report [with_output_to_variable setup_findings {check_setup -verbose}]
+puts $setup_findings
+if {[string trim $setup_findings] ne ""} {
+  error "check_setup found problems"
+}
 
 # AREA AND CELLS
 report_design_area
 set total 0
-set slvt 0
 set flops 0
+set buffers 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  set master_name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} continue
   incr total
-  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
-  if {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} { incr flops }
+  if {[regexp {^(SDFH|DFF)} $master_name]} {
+    incr flops
+  }
+  if {[regexp {^(BUF|HB)} $master_name]} {
+    incr buffers
+  }
 }
-puts [format "cells %d flops %d slvt %d (%.1f%%)" $total $flops $slvt [expr {100.0 * $slvt / max($total, 1)}]]
-write_def $::env(STAGE_OUT)
+puts "cells $total (flops $flops, buffers $buffers)"
+source $::env(PROJECT_ROOT)/checks/utilization.tcl
+source $::env(PROJECT_ROOT)/checks/slvt_share.tcl
