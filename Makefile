@@ -45,9 +45,12 @@ $(BUILD)/%.stamp: FORCE
 FORCE:
 .SECONDARY:
 
+# FLOW
+# Synthesis through ORFS, then the project's own OpenROAD stages, one database per stage in build/<level>/.
+
 # SYNTHESIS
 $(BUILD)/lbm_part/synth.stamp: STAMP_INPUTS = $(RTL_lbm_part) flow/lbm_part/config.mk constraints/lbm_part.func.sdc
-$(BUILD)/lbm_tile/synth.stamp: STAMP_INPUTS = $(RTL_FILES) flow/lbm_tile/config.mk constraints/lbm_tile.func.sdc
+$(BUILD)/lbm_tile/synth.stamp: STAMP_INPUTS = $(RTL_lbm_tile) flow/lbm_tile/config.mk constraints/lbm_tile.func.sdc
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	rm -rf $(BUILD)/$*/orfs
@@ -57,7 +60,8 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(ORFS_DONT_USE)" synth > $(BUILD)/$*/synth.log 2>&1 \
 	  || (tail -30 $(BUILD)/$*/synth.log; exit 1)
 	cp $(BUILD)/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@
-	grep -A40 "Chip area\|Number of cells" $(BUILD)/$*/orfs/reports/asap7/$*/base/synth_stat.txt | head -60 > $(BUILD)/$*/synth_stat.txt || true
+	awk '/design hierarchy/,0' $(BUILD)/$*/orfs/reports/asap7/$*/base/synth_stat.txt \
+	  | grep -v lbm_clock_gate > $(BUILD)/$*/synth_stat.txt
 
 .PHONY: synth
 synth: $(BUILD)/lbm_part/synth.v $(BUILD)/lbm_tile/synth.v
@@ -67,11 +71,11 @@ synth: $(BUILD)/lbm_part/synth.v $(BUILD)/lbm_tile/synth.v
 # repair and taps), at the target utilization.
 PART := $(BUILD)/lbm_part
 PART_UTILIZATION ?= 0.56
-PART_CELL_GROWTH ?= 1.15
+PART_CELL_GROWTH ?= 1.13
 PLACE_THREADS ?= 8
 OPENROAD := openroad -exit -no_init
-part_env = FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts DESIGN=lbm_part BUILD_DIR=$(PART) \
-  NETLIST=$(PART)/synth.v SDC=$(PROJECT_ROOT)/constraints/lbm_part.func.sdc \
+part_env = FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts PROJECT_ROOT=$(PROJECT_ROOT) DESIGN=lbm_part \
+  BUILD_DIR=$(PART) NETLIST=$(PART)/synth.v SDC=$(PROJECT_ROOT)/constraints/lbm_part.func.sdc \
   PART_UTILIZATION=$(PART_UTILIZATION) PART_CELL_GROWTH=$(PART_CELL_GROWTH) THREADS=$(PLACE_THREADS)
 
 $(PART)/floorplan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/part_floorplan.tcl flow/scripts/part_pins.tcl
@@ -79,9 +83,12 @@ $(PART)/pdn.stamp: STAMP_INPUTS = flow/scripts/part_pdn.tcl
 $(PART)/scan.stamp: STAMP_INPUTS = flow/scripts/scan_replace.tcl
 $(PART)/place.stamp: STAMP_INPUTS = flow/scripts/part_place.tcl flow/scripts/scan_stitch.tcl
 
+# Each stage fails on an error of its own, and the SDC as read must raise no warning, since a warning there
+# is a constraint that matches nothing.
 $(PART)/2_floorplan.odb: $(PART)/synth.v $(PART)/floorplan.stamp
 	$(part_env) STAGE_OUT=$@ $(OPENROAD) flow/scripts/part_floorplan.tcl > $(PART)/2_floorplan.log 2>&1 \
 	  || (tail -20 $(PART)/2_floorplan.log; exit 1)
+	! grep "WARNING STA" $(PART)/2_floorplan.log
 $(PART)/3_pdn.odb: $(PART)/2_floorplan.odb $(PART)/pdn.stamp
 	$(part_env) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/part_pdn.tcl > $(PART)/3_pdn.log 2>&1 \
 	  || (tail -20 $(PART)/3_pdn.log; exit 1)
@@ -92,5 +99,30 @@ $(PART)/4_place.odb: $(PART)/3_scan.odb $(PART)/place.stamp
 	$(part_env) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/part_place.tcl > $(PART)/4_place.log 2>&1 \
 	  || (tail -20 $(PART)/4_place.log; exit 1)
 
-.PHONY: part-place
-part-place: $(PART)/4_place.odb
+# REPORTS AND CHECKS
+# Timing at SS in the functional mode (check_setup must be clean), area, cells and SLVT share; then the
+# floorplan and scan rules, and a picture of the placement.
+$(PART)/4_place.rpt: $(PART)/4_place.odb flow/scripts/report.tcl checks/utilization.tcl checks/slvt_share.tcl
+	$(part_env) STAGE_IN=$< $(OPENROAD) flow/scripts/report.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	mv $@.log $@
+	grep -E "^(tns|wns|worst slack|cells|utilization|slvt)" $@
+
+.PHONY: part-place part-check place ci-place
+part-place: $(PART)/4_place.rpt part-check
+
+part-check: $(PART)/4_place.odb
+	ODB=$< $(OPENROAD) checks/floorplan_check.tcl > $(PART)/floorplan_check.log 2>&1 \
+	  || (grep -E "FAIL|Error" $(PART)/floorplan_check.log; exit 1)
+	tail -1 $(PART)/floorplan_check.log
+
+runs/lbm_part_place.png: $(PART)/4_place.odb flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$< PICTURE=$@ $(OPENROAD) flow/scripts/picture.tcl > $(PART)/picture.log 2>&1 \
+	  || (tail -5 $(PART)/picture.log; exit 1)
+
+place: part-place
+
+# CI
+# The partition through placement, its timing constraints, floorplan and scan rules, and the early sign-off
+# run on the placed database.
+ci-place: part-place
+	signoff run signoff/lbm_part.toml --early $(PART)/4_place.odb

@@ -11,6 +11,8 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The SRAM has a typical view only, so it gets twice the cell derate.
+set_timing_derate -early 0.90 -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # MODE
 # Functional mode: scan shift off and the test bypasses off.
@@ -20,7 +22,7 @@ set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
 set data_inputs [delete_from_list [all_inputs] [get_ports {clk_core clk_noc}]]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # FACE LINKS

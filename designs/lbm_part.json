@@ -60,8 +60,7 @@
   "flow": {
     "config": "flow/lbm_part/config.mk",
     "sdc": [
-      "constraints/lbm_part.func.sdc",
-      "constraints/lbm_part.shift.sdc"
+      "constraints/lbm_part.func.sdc"
     ]
   },
   "inc": [],

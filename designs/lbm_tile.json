@@ -95,8 +95,7 @@
   "flow": {
     "config": "flow/lbm_tile/config.mk",
     "sdc": [
-      "constraints/lbm_tile.func.sdc",
-      "constraints/lbm_tile.shift.sdc"
+      "constraints/lbm_tile.func.sdc"
     ]
   },
   "inc": [],

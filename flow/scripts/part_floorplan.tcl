@@ -48,8 +48,8 @@ initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 $row_h
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # STRIP WIDTH
-# Each strip is faced by two SRAM columns, so the signal pins of two SRAMs (139 each, M4) enter it over one
-# SRAM height. Every such net needs a vertical track in the strip, and we count half of the M3 and M5
+# Each strip is faced by two SRAM columns, so the signal pins of two SRAMs (138 each, on M4) enter it over
+# one SRAM height. Every such net needs a vertical track in the strip, and we count half of the M3 and M5
 # tracks as free of rails, straps and cell pins. The strip also carries the SRAMs' read and write registers
 # and about five hold buffers per SRAM input, which is the smaller bound.
 set sram_pins [llength [lmap term [$sram_master getMTerms] {
@@ -66,8 +66,7 @@ puts [format "strip: %d pins per SRAM, %.1f um for routing, %.1f um for cells ->
   $sram_pins $routing_width $cell_width $strip_width]
 
 # SRAM COLUMNS
-# The SRAMs are placed through the database, since they are flush with the outline and so outside the
-# core rows, which the macro placer refuses. Five columns of two at the west end, the spine being east. Each column's pin edge (the SRAM's left edge
+# Five columns of two at the west end, the spine being east. Each column's pin edge (the SRAM's left edge
 # in R0) faces a logic strip, and never another SRAM: col0 MY | strip | col1 R0, col2 MY | strip |
 # col3 R0, col4 MY | logic. The west strip serves the four arrays with c_x = 0, whose words never straddle
 # and take whole-word writes. The east strip serves the diagonals with c_x != 0, which straddle and take
@@ -97,6 +96,7 @@ foreach name $srams {
   lassign [dict get $placement $short] column side
   set x [lindex $column_x $column]
   set y [expr {$side eq "top" ? $top_y : 0.0}]
+  # The macro placer refuses a position outside the core rows, so the database places the SRAM.
   set inst [$block findInst $name]
   $inst setOrient [lindex $column_orient $column]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -110,8 +110,9 @@ set logic_x [expr {[lindex $column_x 4] + $sram_width}]
 puts [format "SRAM columns at %s um, logic from %.2f um" [join [lmap x $column_x {format %.2f $x}] " "] $logic_x]
 
 # HALOS AND TAPS
-# Rows stop 1.08 um (four M1 pitches of margin plus a tap) from each SRAM, so that pin access and the
-# SRAM power grid stay clear. SRAMs are flush with the outline because rows under 14 um get no tap.
+# Rows and cells keep 1.08 um from the sides of each SRAM and two rows from its top and bottom, which leaves
+# room for pin access on M4 and for the SRAM grid's vias. SRAMs are flush with the outline because rows
+# under 14 um get no tap.
 set halo_x 1.08
 set halo_y 0.54
 foreach name $srams {

@@ -51,13 +51,19 @@ write_db $::env(BUILD_DIR)/4_1_global_place.odb
 stitch_chains {0 clk_core 1 clk_core 2 clk_core 3 clk_core}
 
 # REPAIR AND LEGALIZATION
+# The functional SDC holds scan_en and test_mode by case analysis, and repair_design leaves such nets
+# alone, so scan_en would reach its 10,000 loads unbuffered. The case analysis is lifted for the repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 improve_placement
 optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 report_design_area
 
 write_db $::env(STAGE_OUT)

@@ -1,0 +1,291 @@
+read_db $::env(ODB)
+source [file join [file dirname [info script]] .. flow scripts scan_stitch.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set failures {}
+
+proc fail {message} {
+  global failures
+  lappend failures $message
+  puts "FAIL $message"
+}
+
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+# UTILIZATION
+set ::env(UTILIZATION_TARGET) 56
+if {[catch {source [file join [file dirname [info script]] utilization.tcl]} message]} {
+  fail $message
+}
+
+# OUTLINE
+# Two columns of four partitions around a 10 um spine and a 10 um channel form a square tile only at 2:1.
+if {abs($die_width - 2.0 * $die_height) > 0.054} {
+  fail [format "outline %.3f x %.3f um is not 2:1" $die_width $die_height]
+}
+set rows [llength [$block getRows]]
+set row_tops {}
+foreach row [$block getRows] {
+  dict set row_tops [[$row getBBox] yMin] 1
+}
+if {[dict size $row_tops] % 2 != 0} {
+  fail "[dict size $row_tops] row positions, not an even number"
+}
+puts [format "outline %.3f x %.3f um, %d row positions" $die_width $die_height [dict size $row_tops]]
+
+# SRAMS
+# Ten fakeram_256x64 in five columns of two at the west end, flush with the outline, pins (the master's
+# west edge) facing a strip of logic and never another SRAM.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend srams $inst
+  }
+}
+if {[llength $srams] != 10} {
+  fail "[llength $srams] SRAMs, not ten"
+}
+set columns {}
+foreach inst $srams {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "$name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] ||
+      [$box yMax] > [$die yMax]} {
+    fail "$name lies outside the outline"
+  }
+  if {[$box yMin] != [$die yMin] && [$box yMax] != [$die yMax]} {
+    fail "$name is flush with neither the top nor the bottom edge"
+  }
+  if {[$box xMax] > [$die xMin] + [$die dx] / 2} {
+    fail "$name is not in the west half"
+  }
+  if {[$inst getHalo] eq "NULL"} {
+    fail "$name has no placement halo"
+  }
+  dict lappend columns [$box xMin] $inst
+}
+set column_x [lsort -integer [dict keys $columns]]
+if {[llength $column_x] != 5} {
+  fail "SRAMs stand in [llength $column_x] columns, not five"
+}
+if {[lindex $column_x 0] != [$die xMin]} {
+  fail "the first SRAM column is not flush with the west edge"
+}
+foreach x $column_x {
+  set pair [dict get $columns $x]
+  if {[llength $pair] != 2} {
+    fail [format "column at %.3f um holds %d SRAMs" [um $x] [llength $pair]]
+    continue
+  }
+  if {[[lindex $pair 0] getOrient] ne [[lindex $pair 1] getOrient]} {
+    fail [format "column at %.3f um mixes orientations" [um $x]]
+  }
+  set low [lindex [lsort -integer [lmap inst $pair {[$inst getBBox] yMin}]] 1]
+  set high [lindex [lsort -integer [lmap inst $pair {[$inst getBBox] yMax}]] 0]
+  puts [format "column %.3f um: %s, %s, channel %.2f um" [um $x] [[lindex $pair 0] getOrient] \
+    [join [lsort [lmap inst $pair {lindex [split [$inst getName] /] 0}]] " "] [um [expr {$low - $high}]]]
+}
+
+# OVERLAPS
+foreach inst $srams {
+  foreach other $srams {
+    if {[$inst getName] >= [$other getName]} continue
+    set a [$inst getBBox]
+    set b [$other getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      fail "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+# PIN EDGES
+# A pin edge must face at least 10 um of free rows before the next SRAM, the strip width derived in the
+# floorplan less its margin.
+set strip_min [expr {round(10.0 * $dbu)}]
+foreach inst $srams {
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient eq "R0" || $orient eq "MX"} {
+    set pin_x [$box xMin]
+    set facing -1
+  } elseif {$orient eq "MY" || $orient eq "R180"} {
+    set pin_x [$box xMax]
+    set facing 1
+  } else {
+    fail "[$inst getName] is rotated ($orient)"
+    continue
+  }
+  if {$facing < 0 && $pin_x - [$die xMin] < $strip_min} {
+    fail "[$inst getName] faces the west edge with its pins"
+  }
+  foreach other $srams {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+    set gap [expr {$facing > 0 ? [$other_box xMin] - $pin_x : $pin_x - [$other_box xMax]}]
+    if {$gap >= 0 && $gap < $strip_min} {
+      fail [format "%s faces %s at %.2f um with its pins" [$inst getName] [$other getName] [um $gap]]
+    }
+  }
+}
+
+# SPINE KEEP-OUT
+# M6 stays free of the partition's signal routes in a 24 um strip along the east edge.
+set keepout_found 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "M6" || ![$obstruction isExceptPGNetsObstruction]} continue
+  if {[$box xMax] == [$die xMax] && [$box xMin] <= [$die xMax] - round(24.0 * $dbu) &&
+      [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+    set keepout_found 1
+  }
+}
+if {!$keepout_found} {
+  fail "no M6 blockage for signal nets over the east 24 um"
+}
+
+# PINS
+# Every signal pin on the east edge, on M4, in the upper half; the clock pin in the middle of the group.
+set pin_ys {}
+set clock_y ""
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} continue
+  set name [$term getName]
+  set pins [$term getBPins]
+  if {[llength $pins] == 0} {
+    fail "pin $name is not placed"
+    continue
+  }
+  foreach pin $pins {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M4"} {
+        fail "pin $name is on [[$box getTechLayer] getName], not M4"
+      }
+      if {[$box xMax] != [$die xMax]} {
+        fail "pin $name is not on the east edge"
+      }
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$y < [$die yMin] + [$die dy] / 2} {
+        fail [format "pin %s at %.2f um is in the lower half" $name [um $y]]
+      }
+      lappend pin_ys $y
+      if {$name eq "clk_core"} {
+        set clock_y $y
+      }
+    }
+  }
+}
+if {$clock_y eq ""} {
+  fail "no clk_core pin"
+} else {
+  set pin_low [tcl::mathfunc::min {*}$pin_ys]
+  set pin_high [tcl::mathfunc::max {*}$pin_ys]
+  set middle [expr {($pin_low + $pin_high) / 2.0}]
+  if {abs($clock_y - $middle) > 0.1 * ($pin_high - $pin_low)} {
+    fail [format "clk_core at %.2f um is off the middle of the pins (%.2f um)" [um $clock_y] [um $middle]]
+  }
+  puts [format "pins: %d on the east edge from %.2f to %.2f um, clk_core at %.2f um" [llength $pin_ys] \
+    [um $pin_low] [um $pin_high] [um $clock_y]]
+}
+
+# ROUTING LAYERS
+set min_layer [$block getMinRoutingLayer]
+set max_layer [$block getMaxRoutingLayer]
+set tech [ord::get_db_tech]
+if {[[$tech findLayer M2] getRoutingLevel] != $min_layer || [[$tech findLayer M6] getRoutingLevel] != $max_layer} {
+  fail "signal routing layers are levels $min_layer to $max_layer, not M2 to M6"
+}
+
+# SCAN CHAINS
+# Four chains, scan_in[k] to scan_out[k], each within one clock, every scan flop on exactly one chain, and
+# no chain ending on a synchronizer's first stage. Repair may have put buffers on a chain's nets.
+proc chain_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set loads [concat $loads [chain_loads [[$inst findITerm Y] getNet]]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend loads $bterm
+  }
+  return $loads
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+for {set chain 0} {$chain < 4} {incr chain} {
+  set in_term [$block findBTerm "scan_in\[$chain\]"]
+  set out_term [$block findBTerm "scan_out\[$chain\]"]
+  if {$in_term eq "NULL" || $out_term eq "NULL"} {
+    fail "scan_in\[$chain\] or scan_out\[$chain\] is missing"
+    continue
+  }
+  set net [$in_term getNet]
+  set clocks {}
+  set length 0
+  set last ""
+  set ended 0
+  while {1} {
+    set next ""
+    foreach load [chain_loads $net] {
+      if {[string match *dbBTerm $load]} {
+        set ended [expr {$ended || [$load getName] eq [$out_term getName]}]
+      } elseif {[[$load getMTerm] getName] eq "SI"} {
+        set next [$load getInst]
+      }
+    }
+    if {$next eq ""} break
+    set name [$next getName]
+    if {[dict get $scan_flops $name] != 0} {
+      fail "$name is on more than one chain"
+      break
+    }
+    dict set scan_flops $name [expr {$chain + 1}]
+    dict set clocks [clock_root [$next findITerm CLK]] 1
+    set last $next
+    incr length
+    set net [[$next findITerm QN] getNet]
+  }
+  if {!$ended} {
+    fail "chain $chain does not end at scan_out\[$chain\]"
+  }
+  if {[dict size $clocks] != 1} {
+    fail "chain $chain runs on clocks [dict keys $clocks]"
+  }
+  if {$last ne "" && [string match *meta* [$last getName]]} {
+    fail "chain $chain ends on [$last getName]"
+  }
+  puts "scan chain $chain: $length flops on [dict keys $clocks]"
+}
+set unchained [llength [lmap {name chain} $scan_flops {
+  if {$chain != 0} continue
+  set name
+}]]
+if {$unchained > 0} {
+  fail "$unchained scan flops are on no chain"
+}
+
+# VERDICT
+if {[llength $failures] > 0} {
+  puts "floorplan check: [llength $failures] failures"
+  exit 1
+}
+puts "floorplan check: pass"
