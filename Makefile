@@ -126,3 +126,4 @@ place: part-place
 # run on the placed database.
 ci-place: part-place
 	signoff run signoff/lbm_part.toml --early $(PART)/4_place.odb
+include tests.mk
