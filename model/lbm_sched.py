@@ -256,9 +256,7 @@ class Schedule:
                     if pair:
                         put(t - 3, "stage_read", 1)
                         put(t - 3, "stage_pair", pair[0])
-                        put(t - 2, "copy_write", 1)
-                        put(t - 2, "copy_pair", pair[0])
-                        put(t - 2, "copy_cell", cell)
+                        put(t - 3, "stage_cell", cell)
                         modes = pair[1]
                     else:
                         modes = ["reg", "reg"]
@@ -283,8 +281,8 @@ class Schedule:
                         put(t - 1, f"fma{u}_c_mode", C_MODE["zero"])
                     elif c.startswith("g") or c.startswith("-g"):
                         put(t - 1, f"fma{u}_c_mode", C_MODE["negpop" if c[0] == "-" else "pop"])
-                        put(t - 2, f"fma{u}_pop_dir", int(c.lstrip("-g")))
-                        put(t - 2, f"fma{u}_pop_cell", cell)
+                        put(t - 3, f"fma{u}_pop_dir", int(c.lstrip("-g")))
+                        put(t - 3, f"fma{u}_pop_cell", cell)
                     else:
                         put(t - 1, f"fma{u}_c_mode", C_MODE["reg"])
                         source = self.source_of(c, op.name, cell)
@@ -302,8 +300,10 @@ class Schedule:
                     writer = "add" if op.unit == "add" else f"fma{u}"
                     put(ready, f"{writer}_write", 1)
                     put(ready, f"{writer}_write_reg", self.register[(op.name, cell)])
-            put(base + self.in_last, "in_last", 1)
-            put(base + self.in_last, "in_cell", cell)
+        for cycle, row in enumerate(rows):
+            ahead = rows[(cycle + 1) % self.period].get("stage_pair")
+            if ahead is not None:
+                row["stage_pair_ahead"] = ahead
         self.ports = {name: sorted(sources) for name, sources in ports.items()}
         self.port_code = {name: {s: k for k, s in enumerate(sources)}
                           for name, sources in self.ports.items()}
@@ -327,6 +327,7 @@ class Schedule:
         value = {"odd": 0, "even": 0}
         copy = [[0] * DIRECTIONS for _ in range(self.depth)]
         pop_raw = [0] * FMA_MAX
+        pop_value = [0] * FMA_MAX
         add_in = (0, 0, 0)
         fma_in = [(0, 0, 0)] * FMA_MAX
         add_pipe = [0] * self.lat["add"]
@@ -360,14 +361,15 @@ class Schedule:
                 n_raw["odd"] = cell[0] if pair == 9 else cell[2 * pair + 1]
                 n_raw["even"] = 0 if pair == 9 else cell[2 * pair + 2]
             n_value = {side: lbm_fp.h2f(raw[side]) for side in raw}
-            if row.get("copy_write"):
-                pair = row["copy_pair"]
-                target = copy[row["copy_cell"]]
+            if row.get("stage_read"):
+                pair = row["stage_pair"]
+                target = copy[row["stage_cell"]]
                 if pair == 9:
-                    target[0] = raw["odd"]
+                    target[0] = n_raw["odd"]
                 else:
-                    target[2 * pair + 1] = raw["odd"]
-                    target[2 * pair + 2] = raw["even"]
+                    target[2 * pair + 1] = n_raw["odd"]
+                    target[2 * pair + 2] = n_raw["even"]
+            n_pop_value = [lbm_fp.h2f(h) for h in pop_raw]
             n_pop_raw = list(pop_raw)
             for u in range(self.fma_units):
                 n_pop_raw[u] = copy[row.get(f"fma{u}_pop_cell", 0)][row.get(f"fma{u}_pop_dir", 0)]
@@ -393,7 +395,7 @@ class Schedule:
                 elif c_mode == C_MODE["reg"]:
                     c = source_value(f"fma{u}_y", row.get(f"fma{u}_y_pick", 0))
                 else:
-                    c = lbm_fp.h2f(pop_raw[u]) ^ (0x80000000 if c_mode == C_MODE["negpop"] else 0)
+                    c = pop_value[u] ^ (0x80000000 if c_mode == C_MODE["negpop"] else 0)
                 n_fma_in[u] = (a, x, c)
 
             # UNITS AND RESULTS
@@ -416,7 +418,8 @@ class Schedule:
                     outputs[k][row["out_dir"]] = f2h_q[0]
                     overflow[k] |= bool(f2h_q[1])
 
-            raw, value, pop_raw, add_in, fma_in = n_raw, n_value, n_pop_raw, n_add_in, n_fma_in
+            raw, value, pop_raw, pop_value = n_raw, n_value, n_pop_raw, n_pop_value
+            add_in, fma_in = n_add_in, n_fma_in
             add_pipe, fma_pipe = n_add_pipe, n_fma_pipe
             rf, f2h_in, f2h_q = n_rf, n_f2h_in, n_f2h
         return outputs, overflow
@@ -445,8 +448,7 @@ PHASE_W = 9
 
 def control_fields(picks, reg_w):
     fields = [
-        ("stage_read", 1), ("stage_pair", 4),
-        ("copy_write", 1), ("copy_pair", 4), ("copy_cell", CELL_W),
+        ("stage_read", 1), ("stage_pair", 4), ("stage_cell", CELL_W), ("stage_pair_ahead", 4),
         ("add_a_mode", 2), ("add_a_pick", picks["add_a"]),
         ("add_b_mode", 2), ("add_b_pick", picks["add_b"]),
         ("add_sub", 1),
@@ -463,7 +465,6 @@ def control_fields(picks, reg_w):
     fields += [
         ("f2h_unit", 1),
         ("out_write", 1), ("out_dir", 5), ("out_cell", CELL_W), ("out_last", 1),
-        ("in_last", 1), ("in_cell", CELL_W),
     ]
     return fields
 
@@ -527,13 +528,23 @@ def emit(schedules, fma_lat, fadd_lat):
             mask = sum(1 << r for r, s in enumerate(sched.register_source) if s == unit)
             w(f"  localparam logic [REGISTERS-1:0] II{sched.ii}_{label}_REGISTERS = {registers}'h{mask:x};")
         w("")
+        # The table is emitted as two half-width tables, so each inferred ROM stays below
+        # the synthesis flow's memory size limit.
+        low_width = width // 2
+        high_width = width - low_width
+        for half, half_width, shift in (("high", high_width, low_width), ("low", low_width, 0)):
+            w(f"  function automatic logic [{half_width - 1}:0] {tag}_control_{half}(input logic [PHASE_W-1:0] phase);")
+            w("    case (phase)")
+            digits = (half_width + 3) // 4
+            for cycle, row in enumerate(sched.rows):
+                value = pack(row, fields) >> shift & ((1 << half_width) - 1)
+                w(f"      {PHASE_W}'d{cycle}: return {half_width}'h{value:0{digits}x};")
+            w("      default: return '0;")
+            w("    endcase")
+            w("  endfunction")
+            w("")
         w(f"  function automatic control_t {tag}_control(input logic [PHASE_W-1:0] phase);")
-        w("    case (phase)")
-        digits = (width + 3) // 4
-        for cycle, row in enumerate(sched.rows):
-            w(f"      {PHASE_W}'d{cycle}: return {width}'h{pack(row, fields):0{digits}x};")
-        w("      default: return '0;")
-        w("    endcase")
+        w(f"    return {{{tag}_control_high(phase), {tag}_control_low(phase)}};")
         w("  endfunction")
         for port in PORTS:
             w("")

@@ -23,6 +23,7 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   import lbm_lane_sched::*;
 
   localparam int DIRECTIONS = 19;
+  localparam int BANKS = 3;
   localparam int FMA_MAX_UNITS = 2;
   localparam int II = FMA_UNITS == 1 ? 80 : 60;
   localparam int CELLS = FMA_UNITS == 1 ? II80_CELLS : II60_CELLS;
@@ -50,35 +51,31 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   logic               run;        // one enable for the schedule, the FP units and the pipeline
   control_t           ctl;        // control word of the current phase
 
-  // INPUT AND OUTPUT BANK STATE
-  logic [1:0]         in_busy;    // committed or in use
-  logic [1:0]         in_committed;
-  logic [1:0][3:0]    in_fluid_q;
-  logic               in_fill;
-  logic               in_use;
-  logic [1:0]         out_busy;   // allocated to a group, until released
-  logic [1:0]         out_done;
-  logic [1:0][3:0]    out_fluid_q;
-  logic [1:0]         out_ovf_q;
-  logic               out_alloc;
-  logic               out_drain;
+  // BANK STATE
+  logic [BANKS-1:0]        bank_busy;  // from the commit until the drain releases it
+  logic [BANKS-1:0]        bank_committed;
+  logic [BANKS-1:0][3:0]   bank_fluid;
+  logic [1:0]              fill_bank;
+  logic [1:0]              start_bank;
+  logic [BANKS-1:0]        bank_done;
+  logic [BANKS-1:0]        bank_ovf;
+  logic [1:0]              drain_bank;
+  logic [BANKS-1:0]        drain_pick; // one-hot copy of drain_bank for the read multiplexer
 
   // OPEN GROUP
   logic               group_open;
   logic [1:0]         group_cell;
-  logic               group_in_bank;
-  logic               group_out_bank;
+  logic [1:0]         group_bank;
   logic [3:0]         group_fluid;
 
   // CELLS IN FLIGHT
   logic [CELLS-1:0]       tag_valid;
   logic [CELLS-1:0][1:0]  tag_lane;
-  logic [CELLS-1:0]       tag_in_bank;
-  logic [CELLS-1:0]       tag_out_bank;
+  logic [CELLS-1:0][1:0]  tag_bank;
   logic [CELLS-1:0]       tag_fluid;
-  logic                   stage_bank;
+  logic [1:0]             stage_bank;
   logic [1:0]             stage_lane;
-  logic                   stage_bank_next;
+  logic [1:0]             stage_bank_next;
   logic [1:0]             stage_lane_next;
 
   // START DECISION
@@ -97,17 +94,21 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
 
   assign at_boundary = slot_next != '0;
   assign others_valid = (tag_valid & ~slot_next) != '0;
-  assign group_ready = in_committed[in_use] && !out_busy[out_alloc];
+  assign group_ready = bank_committed[start_bank];
   assign start_next = at_boundary && group_open;
   assign start_group = at_boundary && !group_open && group_ready;
   assign start_bubble = at_boundary && !group_open && !group_ready && others_valid;
 
-  control_t ctl_next;
+  // The table is read from phase_plus, so run only selects between the next
+  // row and the held one.
+  localparam control_t CONTROL_FIRST = FMA_UNITS == 1 ? ii80_control('0) : ii60_control('0);
 
-  assign ctl_next = FMA_UNITS == 1 ? ii80_control(phase_next) : ii60_control(phase_next);
+  control_t ctl_plus;
+
+  assign ctl_plus = FMA_UNITS == 1 ? ii80_control(phase_plus) : ii60_control(phase_plus);
 
   always_ff @(posedge clk_core) begin
-    ctl <= ctl_next;
+    ctl <= !rst_n ? CONTROL_FIRST : run ? ctl_plus : ctl;
   end
 
   always_ff @(posedge clk_core) begin
@@ -137,33 +138,29 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
     if (!rst_n) begin
       group_open <= 1'b0;
       group_cell <= '0;
-      group_in_bank <= 1'b0;
-      group_out_bank <= 1'b0;
+      group_bank <= '0;
       group_fluid <= '0;
       tag_valid <= '0;
       tag_lane <= '0;
-      tag_in_bank <= '0;
-      tag_out_bank <= '0;
+      tag_bank <= '0;
       tag_fluid <= '0;
-      stage_bank <= 1'b0;
+      stage_bank <= '0;
       stage_lane <= '0;
     end else if (at_boundary) begin
       for (int k = 0; k < CELLS; k++) begin
         if (slot_next[k]) begin
           tag_valid[k] <= start_next || start_group;
           tag_lane[k] <= start_group ? 2'd0 : group_cell;
-          tag_in_bank[k] <= start_group ? in_use : group_in_bank;
-          tag_out_bank[k] <= start_group ? out_alloc : group_out_bank;
-          tag_fluid[k] <= start_group ? in_fluid_q[in_use][0] : group_fluid[group_cell];
+          tag_bank[k] <= start_group ? start_bank : group_bank;
+          tag_fluid[k] <= start_group ? bank_fluid[start_bank][0] : group_fluid[group_cell];
         end
       end
       if (start_group) begin
         group_open <= 1'b1;
         group_cell <= 2'd1;
-        group_in_bank <= in_use;
-        group_out_bank <= out_alloc;
-        group_fluid <= in_fluid_q[in_use];
-        stage_bank <= in_use;
+        group_bank <= start_bank;
+        group_fluid <= bank_fluid[start_bank];
+        stage_bank <= start_bank;
         stage_lane <= 2'd0;
       end else if (start_next) begin
         group_open <= group_cell != 2'd3;
@@ -173,89 +170,89 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
     end
   end
 
-  assign stage_bank_next = start_group ? in_use : stage_bank;
+  assign stage_bank_next = start_group ? start_bank : stage_bank;
   assign stage_lane_next = start_group ? 2'd0 : start_next ? group_cell : stage_lane;
 
-  // INPUT BANKS
+  // BANK FILL
+  // Results overwrite their own group's populations in place, so a bank stays
+  // busy from its commit until the drain has read it out. Three banks rotate
+  // through fill, collision and drain. With two, the drain of one group and
+  // the fill of the next must share the gap between groups, and the lane
+  // stalls on odd steps at II 60.
   logic in_take;
-  logic in_done;
-  logic in_done_bank;
+  logic out_take;
 
-  assign in_free = !in_busy[in_fill];
+  function automatic logic [1:0] next_bank(input logic [1:0] bank);
+    return bank == 2'(BANKS - 1) ? 2'd0 : bank + 2'd1;
+  endfunction
+
+  assign in_free = !bank_busy[fill_bank];
   assign in_take = in_commit && in_free;
-  assign in_done = run && ctl.in_last && tag_valid[ctl.in_cell[INDEX_W-1:0]] && tag_lane[ctl.in_cell[INDEX_W-1:0]] == 2'd3;
-  assign in_done_bank = tag_in_bank[ctl.in_cell[INDEX_W-1:0]];
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      in_busy <= '0;
-      in_committed <= '0;
-      in_fill <= 1'b0;
-      in_use <= 1'b0;
-      in_fluid_q <= '0;
+      bank_busy <= '0;
+      bank_committed <= '0;
+      fill_bank <= '0;
+      start_bank <= '0;
+      bank_fluid <= '0;
     end else begin
       if (in_take) begin
-        in_busy[in_fill] <= 1'b1;
-        in_committed[in_fill] <= 1'b1;
-        in_fluid_q[in_fill] <= in_fluid;
-        in_fill <= !in_fill;
+        bank_busy[fill_bank] <= 1'b1;
+        bank_committed[fill_bank] <= 1'b1;
+        bank_fluid[fill_bank] <= in_fluid;
+        fill_bank <= next_bank(fill_bank);
       end
       if (start_group) begin
-        in_committed[in_use] <= 1'b0;
-        in_use <= !in_use;
+        bank_committed[start_bank] <= 1'b0;
+        start_bank <= next_bank(start_bank);
       end
-      if (in_done) begin
-        in_busy[in_done_bank] <= 1'b0;
+      if (out_take) begin
+        bank_busy[drain_bank] <= 1'b0;
       end
     end
   end
 
-  // OUTPUT BANKS
-  logic       out_take;
+  // BANK DRAIN
   logic       out_write;
-  logic       out_write_bank;
+  logic [1:0] out_write_bank;
   logic [1:0] out_write_lane;
   logic       out_write_ovf;
   logic       out_finish;
   logic [15:0] f2h_q;
   logic        f2h_ovf_q;
 
-  assign out_ready = out_done[out_drain];
-  assign out_fluid = out_fluid_q[out_drain];
+  assign out_ready = bank_done[drain_bank];
+  assign out_fluid = bank_fluid[drain_bank];
   assign out_take = out_release && out_ready;
   assign out_write = run && ctl.out_write && tag_valid[ctl.out_cell[INDEX_W-1:0]];
-  assign out_write_bank = tag_out_bank[ctl.out_cell[INDEX_W-1:0]];
+  assign out_write_bank = tag_bank[ctl.out_cell[INDEX_W-1:0]];
   assign out_write_lane = tag_lane[ctl.out_cell[INDEX_W-1:0]];
   assign out_write_ovf = out_write && f2h_ovf_q && tag_fluid[ctl.out_cell[INDEX_W-1:0]];
   assign out_finish = out_write && ctl.out_last && out_write_lane == 2'd3;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      out_busy <= '0;
-      out_done <= '0;
-      out_alloc <= 1'b0;
-      out_drain <= 1'b0;
-      out_fluid_q <= '0;
-      out_ovf_q <= '0;
+      bank_done <= '0;
+      drain_bank <= '0;
+      drain_pick <= BANKS'(1);
+      bank_ovf <= '0;
       ovf <= 1'b0;
     end else begin
-      ovf <= out_finish && (out_ovf_q[out_write_bank] || out_write_ovf);
+      ovf <= out_finish && (bank_ovf[out_write_bank] || out_write_ovf);
       if (start_group) begin
-        out_busy[out_alloc] <= 1'b1;
-        out_fluid_q[out_alloc] <= in_fluid_q[in_use];
-        out_ovf_q[out_alloc] <= 1'b0;
-        out_alloc <= !out_alloc;
+        bank_ovf[start_bank] <= 1'b0;
       end
       if (out_write_ovf) begin
-        out_ovf_q[out_write_bank] <= 1'b1;
+        bank_ovf[out_write_bank] <= 1'b1;
       end
       if (out_finish) begin
-        out_done[out_write_bank] <= 1'b1;
+        bank_done[out_write_bank] <= 1'b1;
       end
       if (out_take) begin
-        out_busy[out_drain] <= 1'b0;
-        out_done[out_drain] <= 1'b0;
-        out_drain <= !out_drain;
+        bank_done[drain_bank] <= 1'b0;
+        drain_bank <= next_bank(drain_bank);
+        drain_pick <= {drain_pick[BANKS-2:0], drain_pick[BANKS-1]};
       end
     end
   end
@@ -264,49 +261,71 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   // STAGING BANKS
   // ==========================================================================
 
-  logic [15:0] in_word [2][DIRECTIONS][4];
-  logic [15:0] out_word [2][DIRECTIONS][4];
+  // A bank takes fill words while it is free and results while it is busy.
+  logic [15:0] bank_word [BANKS][DIRECTIONS][4];
+  logic [BANKS-1:0][3:0][15:0] bank_data;
 
-  for (genvar b = 0; b < 2; b++) begin : g_bank
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int l = 0; l < 4; l++) begin
+        bank_data[b][l] = bank_busy[b] ? f2h_q : in_data[16*l +: 16];
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
     for (genvar d = 0; d < DIRECTIONS; d++) begin : g_dir
       for (genvar l = 0; l < 4; l++) begin : g_lane
-        logic        in_clk;
-        logic        out_clk;
-        logic [15:0] in_q;
-        logic [15:0] out_q;
+        logic        word_clk;
+        logic        fill_write;
+        logic        result_write;
+        logic [15:0] word_q;
 
-        lbm_clock_gate u_in_gate (
+        assign fill_write = in_wr && in_free && fill_bank == b && in_dir == d && in_mask[l];
+        assign result_write = out_write && out_write_bank == b && ctl.out_dir == d && out_write_lane == l;
+
+        lbm_clock_gate u_gate (
           .clk(clk_core),
-          .enable(in_wr && in_free && in_fill == b && in_dir == d && in_mask[l]),
+          .enable(fill_write || result_write),
           .test_enable(test_mode),
-          .gclk(in_clk)
+          .gclk(word_clk)
         );
 
-        always_ff @(posedge in_clk) begin
-          in_q <= in_data[16*l +: 16];
+        always_ff @(posedge word_clk) begin
+          word_q <= bank_data[b][l];
         end
 
-        lbm_clock_gate u_out_gate (
-          .clk(clk_core),
-          .enable(out_write && out_write_bank == b && ctl.out_dir == d && out_write_lane == l),
-          .test_enable(test_mode),
-          .gclk(out_clk)
-        );
-
-        always_ff @(posedge out_clk) begin
-          out_q <= f2h_q;
-        end
-
-        assign in_word[b][d][l] = in_q;
-        assign out_word[b][d][l] = out_q;
+        assign bank_word[b][d][l] = word_q;
       end
     end
   end
 
   // DRAIN READ
+  // The bank is selected first, from a register that changes once per group,
+  // so out_dir passes only its decode and a 19-way select on its way to
+  // out_data.
+  logic [DIRECTIONS-1:0]            drain_dir;
+  logic [DIRECTIONS-1:0][3:0][15:0] drain_view;
+  logic [3:0][15:0]                 drain_word;
+
   always_comb begin
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      drain_dir[d] = out_dir == 5'(d);
+      for (int l = 0; l < 4; l++) begin
+        drain_view[d][l] = '0;
+        for (int b = 0; b < BANKS; b++) begin
+          drain_view[d][l] = drain_view[d][l] | ({16{drain_pick[b]}} & bank_word[b][d][l]);
+        end
+      end
+    end
+    drain_word = '0;
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      for (int l = 0; l < 4; l++) begin
+        drain_word[l] = drain_word[l] | ({16{drain_dir[d]}} & drain_view[d][l]);
+      end
+    end
     for (int l = 0; l < 4; l++) begin
-      out_data[16*l +: 16] = out_fluid_q[out_drain][l] ? out_word[out_drain][out_dir][l] : 16'd0;
+      out_data[16*l +: 16] = {16{out_fluid[l]}} & drain_word[l];
     end
   end
 
@@ -314,8 +333,9 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   // OPERAND PIPELINE
   // ==========================================================================
 
-  // Raw staging and copy reads, operand registers and the converter output
-  // share one clock gate on run, so a hold freezes them with the FP units.
+  // The operand registers, the converters' registers and the FP units share
+  // one clock gate on run. The units' own enables are tied high, which keeps
+  // run off the hold select of every flop inside them.
   logic pipe_clk;
 
   lbm_clock_gate u_pipe_gate (
@@ -328,19 +348,24 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   // STAGING PAIR READ
   // One select flop per bank, pair and lane, decoded a cycle ahead, so every
   // select drives only the 32 bits of its pair and the read is a flat AND-OR.
+  // The table carries the next row's pair, which keeps the table itself out
+  // of the select decode.
   localparam int PAIRS = 10;
 
-  logic [1:0][PAIRS-1:0][3:0] stage_pick;
+  logic [BANKS-1:0][PAIRS-1:0][3:0] stage_pick;
+  logic [3:0]  stage_pair_next;
   logic [15:0] raw_odd;
   logic [15:0] raw_even;
   logic [15:0] pick_odd;
   logic [15:0] pick_even;
 
+  assign stage_pair_next = !rst_n ? CONTROL_FIRST.stage_pair : run ? ctl.stage_pair_ahead : ctl.stage_pair;
+
   always_ff @(posedge clk_core) begin
-    for (int b = 0; b < 2; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       for (int p = 0; p < PAIRS; p++) begin
         for (int l = 0; l < 4; l++) begin
-          stage_pick[b][p][l] <= ctl_next.stage_pair == 4'(p) && stage_bank_next == 1'(b)
+          stage_pick[b][p][l] <= stage_pair_next == 4'(p) && stage_bank_next == 2'(b)
                                  && stage_lane_next == 2'(l);
         end
       end
@@ -350,12 +375,12 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   always_comb begin
     pick_odd = '0;
     pick_even = '0;
-    for (int b = 0; b < 2; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       for (int p = 0; p < PAIRS; p++) begin
         for (int l = 0; l < 4; l++) begin
-          pick_odd = pick_odd | ({16{stage_pick[b][p][l]}} & in_word[b][p == 9 ? 0 : 2 * p + 1][l]);
+          pick_odd = pick_odd | ({16{stage_pick[b][p][l]}} & bank_word[b][p == 9 ? 0 : 2 * p + 1][l]);
           if (p < 9) begin
-            pick_even = pick_even | ({16{stage_pick[b][p][l]}} & in_word[b][2 * p + 2][l]);
+            pick_even = pick_even | ({16{stage_pick[b][p][l]}} & bank_word[b][2 * p + 2][l]);
           end
         end
       end
@@ -368,8 +393,10 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   end
 
   // POPULATION COPY
-  // The staging bank is released right after the cell's adder reads, so the
-  // FMA reads its populations from this copy, one set per cell in flight.
+  // The FMAs read populations from this copy, one set per cell in flight,
+  // rather than from the banks, which would need a read multiplexer over every
+  // bank and lane. It is loaded beside the staging register to keep the
+  // converters' inputs free of other loads.
   logic [15:0] copy_word [CELLS][DIRECTIONS];
 
   for (genvar c = 0; c < CELLS; c++) begin : g_copy
@@ -380,13 +407,13 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
 
       lbm_clock_gate u_gate (
         .clk(clk_core),
-        .enable(run && ctl.copy_write && ctl.copy_cell == c && ctl.copy_pair == PAIR),
+        .enable(run && ctl.stage_read && ctl.stage_cell == c && ctl.stage_pair == PAIR),
         .test_enable(test_mode),
         .gclk(copy_clk)
       );
 
       always_ff @(posedge copy_clk) begin
-        copy_q <= d != 0 && d % 2 == 0 ? raw_even : raw_odd;
+        copy_q <= d != 0 && d % 2 == 0 ? pick_even : pick_odd;
       end
 
       assign copy_word[c][d] = copy_q;
@@ -455,8 +482,8 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   end
 
   lbm_fadd u_fadd (
-    .clk_core(clk_core),
-    .en(run),
+    .clk_core(pipe_clk),
+    .en(1'b1),
     .a(add_a),
     .b(add_b),
     .sub(add_sub),
@@ -480,6 +507,7 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
       logic [31:0] y_value;
       logic [15:0] pop_raw;
       logic [31:0] pop_value;
+      logic [31:0] pop_value_q;
       logic [31:0] fma_a;
       logic [31:0] fma_b;
       logic [31:0] fma_c;
@@ -501,20 +529,26 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
         .f(pop_value)
       );
 
+      // The converted population is registered like the adder's, the copy
+      // read comes three cycles before the issue.
+      always_ff @(posedge pipe_clk) begin
+        pop_value_q <= pop_value;
+      end
+
       always_ff @(posedge pipe_clk) begin
         fma_a <= a_mode[u] == 4'd0 ? x_value : multiplicand(a_mode[u], omega);
         fma_b <= x_value;
         case (c_mode[u])
           2'd0: fma_c <= 32'd0;
           2'd1: fma_c <= y_value;
-          2'd2: fma_c <= pop_value;
-          default: fma_c <= {!pop_value[31], pop_value[30:0]};
+          2'd2: fma_c <= pop_value_q;
+          default: fma_c <= {!pop_value_q[31], pop_value_q[30:0]};
         endcase
       end
 
       lbm_fma u_fma (
-        .clk_core(clk_core),
-        .en(run),
+        .clk_core(pipe_clk),
+        .en(1'b1),
         .a(fma_a),
         .b(fma_b),
         .c(fma_c),
