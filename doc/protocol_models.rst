@@ -1,0 +1,291 @@
+Protocol models
+===============
+
+Two Murphi models check the rules that the tile's exchange and the partition's merge buffer depend
+on. ``model/exchange.m`` models the messages between tiles: credits on the face links, the two
+virtual channels, the link up handshake, reads with reserved response slots, posted writes, step
+markers and edge forwarding. ``model/merge_buf.m`` models the merge buffer of one partition cycle by
+cycle, with its hazard check and the single SRAM port. Both models are checked exhaustively with
+Rumur. ``make model`` runs them outside CI.
+
+In both models a message or an access that the receiving state does not expect is an error. Data
+is checked with version numbers. Every slot is read and then written once in each step, so a read in
+step ``k`` must find version ``k`` and the write makes it ``k + 1``. Step numbers and versions are
+kept modulo 4. Runs never end, so every step boundary of both parities is covered without a step
+bound.
+
+Exchange model
+--------------
+
+Four tiles form a 2x2 block. Tile 0 is at (0,0), tile 1 at (1,0), tile 2 at (0,1) and tile 3 at
+(1,1), so every tile has the other three in its neighbourhood: two over faces and one over an edge.
+Each tile has one partition, an x link and a y link. Messages go x first, then y, so tile 3 reaches
+tile 0 through tile 2 and tile 0 reaches tile 3 through tile 1.
+
+In the main configuration the traffic of a step is as follows:
+
+- In odd steps tile 3 reads and then writes a slot in tile 0, which tile 2 forwards both ways.
+  Tile 0 reads and writes a slot in tile 1 over their shared face.
+- In even steps the owner of each slot reads and writes it locally.
+- Every partition sends a marker to each of its three neighbours in every step, and finishes the
+  step when its lane is done, its markers are sent and the markers of the step have arrived.
+
+A link carries a message as one unit of two flits. Each virtual channel has a receive buffer of one
+message, and the sender holds one credit for it. A sender passes a message straight into the
+receive buffer of the peer, so that buffer's head blocks everything behind it, as a blocked switch
+output would. Each partition has one response slot, and each link side has a table of one read.
+
+A reset takes tile 3 down in its step 1. Its peers see it down, clear their credits and receive
+buffers, and answer every read they had sent toward it with ``RESP_ERR``. In one configuration the
+tile then leaves reset, and the handshake must bring every link back to full credit.
+
+The model checks the following:
+
+- Every read returns the version written in the step before, locally and remotely.
+- Markers from each source arrive in step order, and exactly the requests that the source sent in
+  that step arrive ahead of each marker. A marker therefore never overtakes a request, and no
+  request is lost or duplicated.
+- A partition finishes a step only when it has the marker of that step from every neighbour.
+- A response must match an outstanding read, both at the requester's slot and in the link's table,
+  and a marker count never exceeds the number of markers expected on that link.
+- A credit count never falls below zero or rises above the buffer size. The credits, the buffer
+  occupancy and the credits owed never add up to more than the buffer size. A send into a full
+  receive buffer is an error.
+- Deadlock freedom is a liveness property. From every reachable state, the block must be able to
+  reach a state in which all four tiles stand at the start of one common step, every buffer is
+  empty and every link has its full credit. After a reset, a state must be reachable in which no
+  read is outstanding, and if the tile comes back, every link is again at full credit.
+
+The model leaves out the following:
+
+- There is one partition per tile, so there is no traffic between z neighbours through the switch.
+  The switch has no buffering of its own, and its arbitration and in-tile credits are not modeled.
+- The flits of a message move together, so interleaving of the other channel's flits within a
+  message is not modeled.
+- A read is served in the same transition as its arrival. The hazard wait is covered by the merge
+  buffer model, and the receiving side's table of outstanding reads is not exercised.
+- A credit returns at once when a message leaves the receive buffer. Only the initial credits after
+  the handshake are pulses that can be lost.
+- Only tile 3 is reset, once and only in its step 1. It comes back only after the other tiles have
+  stopped at the barrier. Traffic of the interrupted step that reaches the tile after it comes back
+  is therefore not covered, and the tile is simply allowed to discard it.
+- All faces are in link mode. Open faces, the NoC bridge and the registers are outside the model.
+
+Merge buffer model
+------------------
+
+The partition has two words of two lanes on one single-port SRAM and two merge entries. Each entry
+holds a word address, a lane mask, the lane data and, during a read-modify-write, the old word. One
+Murphi rule is one clock cycle. In a cycle at most one read is offered for issue and at most one
+write is offered to the buffer, and the model tries every choice. A cycle in which a requester
+offers nothing is a stall, so every stall pattern of the lane and of remote requesters is covered.
+
+Steps alternate between two access patterns:
+
+- Even steps are aligned. Each of two cell groups reads one whole word and writes it back whole.
+- Odd steps straddle words. Group 0 reads and writes lane 0 of word 0. Group 1 reads and writes
+  lane 1 of word 0 and lane 0 of word 1. Group 2 reads and writes lane 1 of word 1.
+- A group writes only after all of its reads have returned. The next step's reads may start in the
+  cycle after the last write of the step has entered the buffer, while that write is still
+  pending.
+
+The buffer follows these rules each cycle:
+
+- The hazard check compares the read that is offered with every pending entry of the same word. A
+  read carries no lane mask, so it also waits for an entry that holds other lanes of its word.
+- The SRAM port goes first to the write cycle of a read-modify-write in progress. Next it starts an
+  eviction when both entries are valid, when the offered read matches an entry, or when no read is
+  offered. A matched entry goes first, otherwise the older one. Only then does a read that matches
+  nothing issue.
+- An entry with all lanes present is written in one cycle. Any other entry is read in one cycle and
+  written in the next.
+- A write merges into the pending entry of its word, unless that entry writes the SRAM in this
+  cycle. In that case the write takes an entry that was free at the start of the cycle, or it
+  waits.
+
+The model checks the following:
+
+- Every read returns the last write before it in step order, for the lanes that its group uses.
+- Every lane's newest value is held either in an entry or in the SRAM, so no partial write is
+  lost.
+- There is at most one entry per word. An entry is allocated only when free, so the buffer never
+  overflows.
+- Every step completes: from every reachable state, the start of a step is reachable.
+
+Forwarding from the buffer is not modeled.
+
+Results
+-------
+
+Rumur 2025.02.02 from the Debian package ``rumur`` was used. Each run was checked with 4 threads.
+The runs that must fail show that the check catches the fault. Their state counts vary slightly from
+run to run, because the threads race to the first violation. A whole ``make model`` run took 8 min
+10 s, including generating and compiling the ten verifiers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - expected
+     - states
+     - time
+   * - ``ex_pairs``
+     - main traffic, all links up
+     - pass
+     - 483,952
+     - 55 s
+   * - ``ex_reset``
+     - tile 3 reads tile 0 and tile 0 reads tile 3, tile 3 reset
+     - pass
+     - 1,464,362
+     - 118 s
+   * - ``ex_revive``
+     - tile 0 reads tile 3 only, tile 3 reset and back
+     - pass
+     - 1,299,211
+     - 135 s
+   * - ``ex_no_parity``
+     - markers without step parity
+     - fail: step finished without the marker
+     - 53,449
+     - 2 s
+   * - ``ex_early_marker``
+     - markers before the lane's last write-back
+     - fail: remote read returned the wrong version
+     - 101,364
+     - 5 s
+   * - ``ex_hold_to_down``
+     - flits held for a peer that is down
+     - fail: liveness
+     - 853,771
+     - 86 s
+   * - ``mb_policy``
+     - rules above
+     - pass
+     - 1,348
+     - under 1 s
+   * - ``mb_merge_in_write``
+     - write merges in the entry's write cycle
+     - fail: partial write lost
+     - 166
+     - under 1 s
+   * - ``mb_lazy_evict``
+     - eviction only when both entries are valid
+     - fail: liveness
+     - 596
+     - under 1 s
+   * - ``mb_no_hazard``
+     - hazard check removed
+     - fail: stale read
+     - 16
+     - under 1 s
+
+Faults found in the rules
+-------------------------
+
+**Markers carry no step.** A partition knows only the port that a marker came in by, and a
+neighbour can be one step ahead. In ``ex_no_parity``, tile 0 finished step 0 and sent its step-1
+marker to tile 2. That marker reached tile 2's y link ahead of tile 1's step-0 marker, which tile 0
+forwards on the same link. Tile 2 counted two markers on that link and finished step 0 without tile
+1's marker. In the tile, the north and south links each carry the markers of nine partitions in
+three tiles, so the same happens there.
+
+We propose that a marker carry the parity of its step in bit 0 of its word address field. That is
+header bit [0] inside the tile and bit [33] on a link. A partition counts markers per port and per
+parity. A step finishes when the count of its parity has reached the expected number on every port,
+and that count is then cleared. One bit is enough, because a neighbour cannot finish a step before
+it has this partition's marker of that step.
+
+**Markers may leave before the lane has written back.** The rule sends the marker after the
+partition's other requests of the step. An even step has no remote requests except writes
+redirected to walls, so the marker can leave at the start of the step. In ``ex_early_marker``, tile
+0 sent its step-0 markers before its lane had written its slot. Tile 3 finished step 0, read that
+slot in step 1 through tile 2 and got the version of the step before. Swapped around, a
+neighbour's write of step n+1 could also overtake the partition's own read of step n.
+
+We propose that a partition send its markers only after its lane has handed its last group of the
+step to the merge buffer and all its other requests are issued.
+
+**Flits for a peer that is down.** The rules say what the receiving side does when its peer goes
+down. They do not say what happens to flits still waiting to be sent toward that peer. In
+``ex_hold_to_down`` such flits are held. Tile 0's read of tile 3 then waits in tile 1 forever, and
+tile 0's lane never gets an answer.
+
+We propose that, while the peer is seen down, the link discard every flit that the switch hands it,
+and answer each discarded read with ``RESP_ERR``, as it does for a read already sent.
+
+Rules decided for the models
+----------------------------
+
+The exchange model needed these rules, which the specification should state:
+
+- The transmit side of each link keeps a table of the reads sent over it: requester partition, slot
+  and return face, forwarded reads included. A read leaves only with a free entry, and its response
+  frees the entry. The error responses after a peer goes down are built from this table.
+- An error response is owed from the moment the peer is seen down. It is sent even if the peer comes
+  back before the response can leave, and a later response cannot match that entry.
+- The partition port serves requests in arrival order. A marker counts only after every request
+  ahead of it from the same port has been performed: a read has read its data, or a write is in the
+  merge buffer.
+- A flit takes an output register only with a credit for its channel in hand, so a response never
+  waits behind a request.
+- Runs are started with the same step parity on every tile, and only when STATUS shows the peer up on
+  every face in link mode. Otherwise the first requests of the run would be discarded. Tiles can
+  start at different times, which the model covers.
+- A tile that is reset during a run leaves its neighbours stopped at the barrier, because its
+  markers never come. The host must reset those neighbours as well before the next run. Markers,
+  writes and responses of the interrupted step can still reach the reset tile after it leaves
+  reset, and the tile discards responses that match no outstanding read.
+
+The merge buffer model needed the port priority, the merge rule and the word-address match given
+above. An entry that retires in a cycle is not given to a new write in the same cycle.
+
+Cases for the bench
+-------------------
+
+Each counterexample above is a case for the tile testbench:
+
+- **Neighbour one step ahead.** On the south link, deliver the south tile's step-n marker, then its
+  step-(n+1) marker with its step-(n+1) reads and writes. Only then deliver the step-n write and
+  marker of the south-east tile, which the south tile forwards on the same link. The tile must not
+  start step n+1 before the forwarded marker arrives. Its step-(n+1) reads must see the forwarded
+  write. Repeat on the north link.
+- **Marker before the last write-back.** In an even step, as a neighbour, issue a read as soon as
+  the tile's step-n marker arrives. The read goes to a slot that the tile's last group of the step
+  writes. It must return the step-n result.
+- **Peer down with reads pending.** Take the east peer down while reads from the tile are waiting
+  to be sent on the east link, and while others are outstanding over it. Every read must get
+  exactly one ``RESP_ERR``, and the east link error bit must be set in STATUS. Repeat with a read
+  that the tile forwards from the east link to the north link, taking the north peer down; the
+  error response must go back over the east link with the requester's partition and slot. Bring
+  the peer back before the error responses have all left. After the handshake, every read must
+  still have exactly one response, and the credits must return to 4 per channel.
+- **Write in the write cycle of a read-modify-write.** Send a remote write for lane 0 of a word
+  whose lanes 1 to 3 the tile's own lane wrote a few cycles earlier. Sweep its arrival over every
+  cycle around that entry's eviction. All four lanes must be in the word afterwards.
+- **Read matching an entry that nothing completes.** Issue a remote read of a word with a pending
+  partial entry, at a time when no further write to that word will come. The read must be answered
+  within a bounded time.
+- **Next step's read against a pending write.** Start step n+1 while the merge buffer still holds
+  step-n writes of whole and partial words. In the first cycle of step n+1, read those words from
+  the lane and with a remote read. Both must see the step-n data.
+
+Running the models
+------------------
+
+``make model`` generates each configuration from its model by changing constants with ``sed``.
+It then builds and runs the verifier in ``build/model``, and checks that the result is a pass or
+the expected failure. For ``ex_reset`` the commands are:
+
+.. code-block:: sh
+
+   sed -e 's/^  DST1: 1;/  DST1: 3;/' -e 's/^  ALLOW_DOWN: false;/  ALLOW_DOWN: true;/' \
+       model/exchange.m > build/model/ex_reset.m
+   rumur --threads 4 --pack-state off --deadlock-detection off build/model/ex_reset.m -o build/model/ex_reset.c
+   cc -O2 -mcx16 -o build/model/ex_reset build/model/ex_reset.c -lpthread
+   timeout 300 build/model/ex_reset
+
+A run that does not finish within 300 s fails. Deadlock detection is off because the models always
+have an enabled rule (an idle cycle, or a tile waiting at its barrier). The liveness properties
+take its place.
