@@ -3,7 +3,7 @@ create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 create_clock -name clk_noc -period 10000 [get_ports clk_noc]
-set_clock_uncertainty -setup 25 [get_clocks clk_noc]
+set_clock_uncertainty -setup 30 [get_clocks clk_noc]
 set_clock_uncertainty -hold 8 [get_clocks clk_noc]
 
 # ON-CHIP VARIATION
@@ -12,7 +12,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # The SRAM has a typical view only, so it gets twice the cell derate.
-set_timing_derate -early 0.90 -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # MODE
 # Scan shift: every scan flop takes its scan input.

@@ -36,3 +36,12 @@ scheme = "reset"
 from = ["rst_core_n", "rst_noc_n"]
 modes = ["func"]
 reason = "asynchronous assertion, released by a two-stage synchronizer in each domain"
+
+# Scan, test, clock and reset ports in both modes, and every port in shift, against the tighter of the two
+# outside budgets.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.28]
+output_ns = [0.0, 0.28]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
