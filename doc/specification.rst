@@ -279,7 +279,16 @@ of each neighbour tile reachable over faces in link mode (edge tiles where both 
 behind the requests on the same channel and route. A partition finishes when its lane has written back its
 last group, its requests are issued, and it holds a marker of that parity from every partition of the same
 set. The sequencer starts step n+1 when all eight partitions have finished. Markers carry the parity
-because a neighbour tile may already be one step ahead.
+because a neighbour tile may already be one step ahead, and a marker leaves only after the lane's last
+group of the step is in the merge buffer, since an earlier one lets a neighbour read an old slot. The
+exchange rules are checked by the Murphi models in ``doc/protocol_models.rst``, which also state the
+rules that their writing settled:
+
+- While a link's peer is seen down, the link discards the flits still waiting for that peer and answers
+  each discarded or outstanding read with RESP_ERR. The error response is owed even if the peer returns
+  before it leaves.
+- A run starts with the same parity on every tile, and only when STATUS shows every link-mode peer up.
+- After a tile is reset in the middle of a run, the host resets its neighbours as well.
 
 Clocks, resets and test
 -----------------------
