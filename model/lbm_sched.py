@@ -20,6 +20,8 @@ ADD_MODE = {"reg": 0, "odd": 1, "even": 2}
 
 # Cycles from the staging read to the unit issue: staging register, converted value, operand register.
 STAGE_LEAD = 3
+# Cycles from the staging read to the population copy write.
+COPY_LAG = 2
 C_MODE = {"zero": 0, "reg": 1, "pop": 2, "negpop": 3}
 
 RESULT_SOURCES = 1 + FMA_MAX
@@ -163,6 +165,21 @@ class Schedule:
         self.out_last = max(self.out_cycle.values())
         self.depth = max(2, self.out_last // self.ii + 1)
         self.period = self.depth * self.ii
+
+        # A population copy is written two cycles after its staging read and
+        # must be read before the next cell in the same copy slot overwrites it.
+        written = {}
+        for op in self.ops:
+            pair = population_pair(op) if op.unit == "add" else None
+            if pair:
+                written[pair[0]] = self.time[op.name] - STAGE_LEAD + COPY_LAG
+        for op in self.ops:
+            addend = op.operands[2] if op.unit == "fma" else ""
+            if addend.lstrip("-").startswith("g"):
+                d = int(addend.lstrip("-g"))
+                read = self.time[op.name] - STAGE_LEAD
+                write = written[9 if d == 0 else (d - 1) // 2]
+                assert write < read <= write + self.period, ("population copy", op.name)
 
     # REGISTER ALLOCATION
 
@@ -326,6 +343,8 @@ class Schedule:
         raw = {"odd": 0, "even": 0}
         value = {"odd": 0, "even": 0}
         copy = [[0] * DIRECTIONS for _ in range(self.depth)]
+        copy_staged = {"odd": 0, "even": 0}
+        copy_write = [None, None]
         pop_raw = [0] * FMA_MAX
         pop_value = [0] * FMA_MAX
         add_in = (0, 0, 0)
@@ -361,18 +380,20 @@ class Schedule:
                 n_raw["odd"] = cell[0] if pair == 9 else cell[2 * pair + 1]
                 n_raw["even"] = 0 if pair == 9 else cell[2 * pair + 2]
             n_value = {side: lbm_fp.h2f(raw[side]) for side in raw}
-            if row.get("stage_read"):
-                pair = row["stage_pair"]
-                target = copy[row["stage_cell"]]
-                if pair == 9:
-                    target[0] = n_raw["odd"]
-                else:
-                    target[2 * pair + 1] = n_raw["odd"]
-                    target[2 * pair + 2] = n_raw["even"]
             n_pop_value = [lbm_fp.h2f(h) for h in pop_raw]
             n_pop_raw = list(pop_raw)
             for u in range(self.fma_units):
                 n_pop_raw[u] = copy[row.get(f"fma{u}_pop_cell", 0)][row.get(f"fma{u}_pop_dir", 0)]
+            n_copy_staged = dict(raw)
+            n_copy_write = [(row["stage_pair"], row["stage_cell"]) if row.get("stage_read") else None,
+                            copy_write[0]]
+            if copy_write[1] is not None:
+                pair, index = copy_write[1]
+                if pair == 9:
+                    copy[index][0] = copy_staged["odd"]
+                else:
+                    copy[index][2 * pair + 1] = copy_staged["odd"]
+                    copy[index][2 * pair + 2] = copy_staged["even"]
 
             # OPERAND READ
             def add_operand(side):
@@ -419,6 +440,7 @@ class Schedule:
                     overflow[k] |= bool(f2h_q[1])
 
             raw, value, pop_raw, pop_value = n_raw, n_value, n_pop_raw, n_pop_value
+            copy_staged, copy_write = n_copy_staged, n_copy_write
             add_in, fma_in = n_add_in, n_fma_in
             add_pipe, fma_pipe = n_add_pipe, n_fma_pipe
             rf, f2h_in, f2h_q = n_rf, n_f2h_in, n_f2h

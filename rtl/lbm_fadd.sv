@@ -72,10 +72,9 @@ module lbm_fadd (
   logic [31:0] larger;
   logic [31:0] smaller;
   logic [7:0]  exp_larger;
-  logic [7:0]  exp_smaller;
+  logic [23:0] mant_a;
+  logic [23:0] mant_b;
   logic [23:0] mant_larger;
-  logic [23:0] mant_smaller;
-  logic [7:0]  exp_difference;
 
   // b > a in magnitude exactly when b + ~a carries out of bit 30.
   assign compare = compound_add({1'b0, b[30:0]}, {1'b0, ~a[30:0]});
@@ -83,34 +82,51 @@ module lbm_fadd (
   assign larger = swap ? b_signed : a;
   assign smaller = swap ? a : b_signed;
   assign exp_larger = larger[30:23];
-  assign exp_smaller = smaller[30:23];
-  assign mant_larger = exp_larger == 8'd0 ? 24'd0 : {1'b1, larger[22:0]};
-  assign mant_smaller = exp_smaller == 8'd0 ? 24'd0 : {1'b1, smaller[22:0]};
-  assign exp_difference = exp_larger - exp_smaller;
+  assign mant_a = exp_a == 8'd0 ? 24'd0 : {1'b1, a[22:0]};
+  assign mant_b = exp_b == 8'd0 ? 24'd0 : {1'b1, b[22:0]};
+  assign mant_larger = swap ? mant_b : mant_a;
 
   // ALIGNMENT
-  // The smaller significand gets two guard bits and a sticky bit. Bit i of it
-  // falls into the sticky bit when i + 3 <= shift.
+  // Both significands are shifted by the exponent difference, which needs
+  // only the exponents, and the swap picks one afterwards. With equal
+  // exponents the shift is zero either way. Each significand gets two guard
+  // bits and a sticky bit, and bit i of it falls into the sticky bit when
+  // i + 3 <= shift.
+  logic [8:0]  difference_ab;
+  logic [8:0]  difference_ba;
+  logic [7:0]  exp_difference;
   logic [4:0]  shift;
-  logic [4:0]  trailing_zeros;
-  logic        sticky;
+  logic [4:0]  trailing_zeros_a;
+  logic [4:0]  trailing_zeros_b;
+  logic        sticky_a;
+  logic        sticky_b;
+  logic [26:0] aligned_a;
+  logic [26:0] aligned_b;
   logic [26:0] aligned;
-  logic [26:0] aligned_full;
 
+  assign difference_ab = {1'b0, exp_a} - {1'b0, exp_b};
+  assign difference_ba = {1'b0, exp_b} - {1'b0, exp_a};
+  assign exp_difference = difference_ab[8] ? difference_ba[7:0] : difference_ab[7:0];
   assign shift = exp_difference > 8'd31 ? 5'd31 : exp_difference[4:0];
 
   always_comb begin
-    trailing_zeros = 5'd23;
+    trailing_zeros_a = 5'd23;
+    trailing_zeros_b = 5'd23;
     for (int i = 22; i >= 0; i--) begin
-      if (mant_smaller[i]) begin
-        trailing_zeros = 5'(i);
+      if (mant_a[i]) begin
+        trailing_zeros_a = 5'(i);
+      end
+      if (mant_b[i]) begin
+        trailing_zeros_b = 5'(i);
       end
     end
   end
 
-  assign sticky = exp_smaller != 8'd0 && ({1'b0, trailing_zeros} + 6'd3 <= {1'b0, shift});
-  assign aligned_full = {mant_smaller, 3'b000} >> shift;
-  assign aligned = {aligned_full[26:1], sticky};
+  assign sticky_a = exp_a != 8'd0 && ({1'b0, trailing_zeros_a} + 6'd3 <= {1'b0, shift});
+  assign sticky_b = exp_b != 8'd0 && ({1'b0, trailing_zeros_b} + 6'd3 <= {1'b0, shift});
+  assign aligned_a = {mant_a, 3'b000} >> shift;
+  assign aligned_b = {mant_b, 3'b000} >> shift;
+  assign aligned = swap ? {aligned_a[26:1], sticky_a} : {aligned_b[26:1], sticky_b};
 
   // STAGE 1 REGISTERS
   logic [23:0] s1_mant_larger;

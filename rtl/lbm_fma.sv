@@ -1,4 +1,4 @@
-// FP32 fused multiply-add, five pipeline stages.
+// FP32 fused multiply-add, six pipeline stages.
 module lbm_fma (
   input  logic        clk_core,
   input  logic        en,
@@ -75,9 +75,13 @@ module lbm_fma (
   assign nan_a = exp_a == 8'hFF && a[22:0] != 23'd0;
   assign nan_b = exp_b == 8'hFF && b[22:0] != 23'd0;
   assign nan_c = exp_c == 8'hFF && c[22:0] != 23'd0;
-  assign mant_a = zero_a ? 24'd0 : {1'b1, a[22:0]};
-  assign mant_b = zero_b ? 24'd0 : {1'b1, b[22:0]};
   assign mant_c = zero_c ? 24'd0 : {1'b1, c[22:0]};
+
+  // The multiplier takes the hidden bit as one even for a zero operand, which
+  // keeps the exponent decode out of the Booth rows. Stage 2 drops the product
+  // rows of a zero product.
+  assign mant_a = {1'b1, a[22:0]};
+  assign mant_b = {1'b1, b[22:0]};
 
   // SPECIAL RESULTS
   logic sign_p;
@@ -132,7 +136,7 @@ module lbm_fma (
     pp_row[12][23] = booth_neg[11];
   end
 
-  // CARRY-SAVE TREE, 13 ROWS TO 2
+  // CARRY-SAVE TREE, 13 ROWS TO 4
   function automatic logic [2*WIDTH-1:0] csa(input logic [WIDTH-1:0] first,
                                              input logic [WIDTH-1:0] second,
                                              input logic [WIDTH-1:0] third);
@@ -146,9 +150,6 @@ module lbm_fma (
   logic [WIDTH-1:0] level1 [9];
   logic [WIDTH-1:0] level2 [6];
   logic [WIDTH-1:0] level3 [4];
-  logic [WIDTH-1:0] level4 [3];
-  logic [WIDTH-1:0] prod_sum;
-  logic [WIDTH-1:0] prod_carry;
 
   assign {level1[1], level1[0]} = csa(pp_row[0], pp_row[1], pp_row[2]);
   assign {level1[3], level1[2]} = csa(pp_row[3], pp_row[4], pp_row[5]);
@@ -163,38 +164,28 @@ module lbm_fma (
   assign {level3[1], level3[0]} = csa(level2[0], level2[1], level2[2]);
   assign {level3[3], level3[2]} = csa(level2[3], level2[4], level2[5]);
 
-  assign {level4[1], level4[0]} = csa(level3[0], level3[1], level3[2]);
-  assign level4[2] = level3[3];
-
-  assign {prod_carry, prod_sum} = csa(level4[0], level4[1], level4[2]);
-
   // EXPONENTS AND ALIGNMENT SHIFT
   // The addend is shifted right from bit 74 by exp_a + exp_b - exp_c - 100.
   // A negative amount means the product lies below a quarter ulp of the
   // addend, so the product is replaced by the sticky bit.
-  logic signed [10:0] exp_prod;
   logic signed [10:0] shift_raw;
   logic               prod_tiny;
   logic               addend_frame;
   logic [6:0]         shift;
-  logic signed [10:0] exp_base;
+  logic signed [10:0] exp_product;
   logic               sign_eff;
   logic               subtract;
 
-  assign exp_prod = $signed({3'b000, exp_a}) + $signed({3'b000, exp_b}) - 11'sd127;
   assign shift_raw = $signed({3'b000, exp_a}) + $signed({3'b000, exp_b}) - $signed({3'b000, exp_c}) - 11'sd100;
   assign prod_tiny = shift_raw < 0 && !zero_c && !prod_zero;
   assign addend_frame = prod_tiny | prod_zero;
   assign shift = addend_frame || shift_raw < 0 ? 7'd0 : (shift_raw > 11'sd127 ? 7'd127 : shift_raw[6:0]);
-  assign exp_base = addend_frame ? $signed({3'b000, exp_c}) + 11'sd1 : exp_prod + 11'sd28;
+  assign exp_product = $signed({3'b000, exp_a}) + $signed({3'b000, exp_b}) - 11'sd127 + 11'sd28;
   assign sign_eff = prod_zero ? c[31] : sign_p;
   assign subtract = sign_eff ^ c[31];
 
-  // ADDEND STICKY
-  // Bit i of the addend mantissa falls below bit 1 of the window when
-  // i + 51 <= shift, so the trailing zero count decides the sticky bit.
+  // ADDEND TRAILING ZEROS
   logic [4:0] trailing_zeros;
-  logic       addend_sticky;
 
   always_comb begin
     trailing_zeros = 5'd23;
@@ -205,33 +196,35 @@ module lbm_fma (
     end
   end
 
-  assign addend_sticky = !zero_c && ({2'b00, trailing_zeros} + 7'd51 <= shift);
-
   // STAGE 1 REGISTERS
-  logic [WIDTH-1:0]   s1_prod_sum;
-  logic [WIDTH-1:0]   s1_prod_carry;
+  logic [WIDTH-1:0]   s1_prod_row [4];
+  logic               s1_prod_zero;
   logic [23:0]        s1_mant_c;
   logic [6:0]         s1_shift;
-  logic               s1_addend_sticky;
+  logic [4:0]         s1_trailing_zeros;
   logic               s1_prod_tiny;
   logic               s1_subtract;
   logic               s1_sign;
-  logic signed [10:0] s1_exp_base;
+  logic signed [10:0] s1_exp_product;
+  logic [7:0]         s1_exp_c;
+  logic               s1_addend_frame;
   logic               s1_special_nan;
   logic               s1_special_inf;
   logic               s1_special_sign;
 
   always_ff @(posedge clk_core) begin
     if (en) begin
-      s1_prod_sum <= prod_sum;
-      s1_prod_carry <= prod_carry;
+      s1_prod_row <= level3;
+      s1_prod_zero <= prod_zero;
       s1_mant_c <= mant_c;
       s1_shift <= shift;
-      s1_addend_sticky <= addend_sticky;
+      s1_trailing_zeros <= trailing_zeros;
       s1_prod_tiny <= prod_tiny;
       s1_subtract <= subtract;
       s1_sign <= sign_eff;
-      s1_exp_base <= exp_base;
+      s1_exp_product <= exp_product;
+      s1_exp_c <= exp_c;
+      s1_addend_frame <= addend_frame;
       s1_special_nan <= special_nan;
       s1_special_inf <= special_inf;
       s1_special_sign <= special_sign;
@@ -239,8 +232,25 @@ module lbm_fma (
   end
 
   // ==========================================================================
-  // STAGE 2: ALIGNMENT AND CARRY-SAVE ADDITION
+  // STAGE 2: PRODUCT ROWS, ALIGNMENT AND CARRY-SAVE ADDITION
   // ==========================================================================
+
+  // The last two levels of the product tree run beside the alignment shifter.
+  logic [WIDTH-1:0] level4 [3];
+  logic [WIDTH-1:0] prod_sum;
+  logic [WIDTH-1:0] prod_carry;
+
+  assign {level4[1], level4[0]} = csa(s1_prod_row[0], s1_prod_row[1], s1_prod_row[2]);
+  assign level4[2] = s1_prod_row[3];
+
+  assign {prod_carry, prod_sum} = csa(level4[0], level4[1], level4[2]);
+
+  // ADDEND STICKY
+  // Bit i of the addend mantissa falls below bit 1 of the window when
+  // i + 51 <= shift, so the trailing zero count decides the sticky bit.
+  logic addend_sticky;
+
+  assign addend_sticky = s1_mant_c[23] && ({2'b00, s1_trailing_zeros} + 7'd51 <= s1_shift);
 
   // The subtraction is formed as product + ~addend + 1, and the + 1 is left
   // to the carry-propagate adder of stage 3.
@@ -252,10 +262,28 @@ module lbm_fma (
   logic [WIDTH-1:0] final_carry;
 
   assign addend_shifted = {s1_mant_c, 50'd0} >> s1_shift;
-  assign addend_row = {2'b00, addend_shifted, s1_addend_sticky} ^ {WIDTH{s1_subtract}};
-  assign row_sum = s1_prod_tiny ? {{(WIDTH - 1){1'b0}}, 1'b1} : s1_prod_sum;
-  assign row_carry = s1_prod_tiny ? '0 : s1_prod_carry;
+  assign addend_row = {2'b00, addend_shifted, addend_sticky} ^ {WIDTH{s1_subtract}};
+
+  always_comb begin
+    if (s1_prod_tiny) begin
+      row_sum = {{(WIDTH - 1){1'b0}}, 1'b1};
+      row_carry = '0;
+    end else if (s1_prod_zero) begin
+      row_sum = '0;
+      row_carry = '0;
+    end else begin
+      row_sum = prod_sum;
+      row_carry = prod_carry;
+    end
+  end
+
   assign {final_carry, final_sum} = csa(row_sum, row_carry, addend_row);
+
+  // The exponent of the window top is selected here, away from the late
+  // alignment decision of stage 1.
+  logic signed [10:0] exp_base;
+
+  assign exp_base = s1_addend_frame ? $signed({3'b000, s1_exp_c}) + 11'sd1 : s1_exp_product;
 
   // STAGE 2 REGISTERS
   logic [WIDTH-1:0]   s2_sum;
@@ -273,7 +301,7 @@ module lbm_fma (
       s2_carry <= final_carry;
       s2_subtract <= s1_subtract;
       s2_sign <= s1_sign;
-      s2_exp_base <= s1_exp_base;
+      s2_exp_base <= exp_base;
       s2_special_nan <= s1_special_nan;
       s2_special_inf <= s1_special_inf;
       s2_special_sign <= s1_special_sign;
@@ -284,31 +312,16 @@ module lbm_fma (
   // STAGE 3: CARRY-PROPAGATE ADDITION
   // ==========================================================================
 
-  // With D = sum + 1 for a subtraction, a negative D has magnitude ~sum, so
-  // no second negation is needed.
   logic [WIDTH-1:0] sum_plain;
   logic [WIDTH-1:0] sum_incremented;
-  logic             negative;
-  logic [75:0]      magnitude;
-  logic             sign_result;
 
   assign {sum_incremented, sum_plain} = compound_add(s2_sum, s2_carry);
-  assign negative = s2_subtract & sum_incremented[WIDTH-1];
-
-  always_comb begin
-    if (negative) begin
-      magnitude = ~sum_plain[75:0];
-    end else if (s2_subtract) begin
-      magnitude = sum_incremented[75:0];
-    end else begin
-      magnitude = sum_plain[75:0];
-    end
-  end
-
-  assign sign_result = s2_sign ^ negative;
 
   // STAGE 3 REGISTERS
-  logic [75:0]        s3_magnitude;
+  logic [75:0]        s3_sum_plain;
+  logic [75:0]        s3_sum_incremented;
+  logic               s3_negative;
+  logic               s3_subtract;
   logic               s3_sign;
   logic signed [10:0] s3_exp_base;
   logic               s3_special_nan;
@@ -317,8 +330,11 @@ module lbm_fma (
 
   always_ff @(posedge clk_core) begin
     if (en) begin
-      s3_magnitude <= magnitude;
-      s3_sign <= sign_result;
+      s3_sum_plain <= sum_plain[75:0];
+      s3_sum_incremented <= sum_incremented[75:0];
+      s3_negative <= s2_subtract & sum_incremented[WIDTH-1];
+      s3_subtract <= s2_subtract;
+      s3_sign <= s2_sign;
       s3_exp_base <= s2_exp_base;
       s3_special_nan <= s2_special_nan;
       s3_special_inf <= s2_special_inf;
@@ -327,17 +343,29 @@ module lbm_fma (
   end
 
   // ==========================================================================
-  // STAGE 4: NORMALIZE
+  // STAGE 4: MAGNITUDE AND LEADING ZERO COUNT
   // ==========================================================================
+
+  // With D = sum + 1 for a subtraction, a negative D has magnitude ~sum, so
+  // no second negation is needed.
+  logic [75:0] magnitude;
+
+  always_comb begin
+    if (s3_negative) begin
+      magnitude = ~s3_sum_plain;
+    end else if (s3_subtract) begin
+      magnitude = s3_sum_incremented;
+    end else begin
+      magnitude = s3_sum_plain;
+    end
+  end
 
   // LEADING ZERO COUNT
   logic [127:0] padded;
   logic         node_valid [64];
   logic [6:0]   node_count [64];
-  logic [6:0]   leading_zeros;
-  logic         result_zero;
 
-  assign padded = {s3_magnitude, 52'd0};
+  assign padded = {magnitude, 52'd0};
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
@@ -356,18 +384,40 @@ module lbm_fma (
     end
   end
 
-  assign leading_zeros = node_count[0];
-  assign result_zero = !node_valid[0];
+  // STAGE 4 REGISTERS
+  logic [75:0]        s4_magnitude;
+  logic [6:0]         s4_leading_zeros;
+  logic               s4_zero;
+  logic               s4_sign;
+  logic signed [10:0] s4_exp_base;
+  logic               s4_special_nan;
+  logic               s4_special_inf;
+  logic               s4_special_sign;
 
-  // SHIFT, MOST SIGNIFICANT STEP FIRST
-  // The upper count bits settle first, so the shifter consumes them first.
+  always_ff @(posedge clk_core) begin
+    if (en) begin
+      s4_magnitude <= magnitude;
+      s4_leading_zeros <= node_count[0];
+      s4_zero <= !node_valid[0];
+      s4_sign <= s3_sign ^ s3_negative;
+      s4_exp_base <= s3_exp_base;
+      s4_special_nan <= s3_special_nan;
+      s4_special_inf <= s3_special_inf;
+      s4_special_sign <= s3_special_sign;
+    end
+  end
+
+  // ==========================================================================
+  // STAGE 5: NORMALIZE
+  // ==========================================================================
+
   logic [75:0] normalized;
   logic        round_sticky;
 
   always_comb begin
-    normalized = s3_magnitude;
+    normalized = s4_magnitude;
     for (int step = 6; step >= 0; step--) begin
-      if (leading_zeros[step]) begin
+      if (s4_leading_zeros[step]) begin
         normalized = normalized << (1 << step);
       end
     end
@@ -378,7 +428,7 @@ module lbm_fma (
   // EXPONENT AND RANGE FLAGS
   // The leading bit at window bit 75 - lz has biased exponent exp_base - lz,
   // where exp_base already holds the offset of 28. The flags for a rounding
-  // carry are formed here to keep stage 5 short.
+  // carry are formed here to keep stage 6 short.
   logic signed [10:0] exp_normalized;
   logic signed [10:0] exp_incremented;
   logic               overflow_plain;
@@ -386,88 +436,90 @@ module lbm_fma (
   logic               underflow_plain;
   logic               underflow_carry;
 
-  assign exp_normalized = s3_exp_base - $signed({4'b0000, leading_zeros});
+  assign exp_normalized = s4_exp_base - $signed({4'b0000, s4_leading_zeros});
   assign exp_incremented = exp_normalized + 11'sd1;
   assign overflow_plain = exp_normalized > 11'sd254;
   assign overflow_carry = exp_normalized > 11'sd253;
   assign underflow_plain = exp_normalized < 11'sd1;
   assign underflow_carry = exp_normalized < 11'sd0;
 
-  // STAGE 4 REGISTERS
-  logic [24:0] s4_mantissa;
-  logic        s4_sticky;
-  logic        s4_zero;
-  logic        s4_sign;
-  logic [7:0]  s4_exp;
-  logic [7:0]  s4_exp_incremented;
-  logic        s4_overflow_plain;
-  logic        s4_overflow_carry;
-  logic        s4_underflow_plain;
-  logic        s4_underflow_carry;
-  logic        s4_special_nan;
-  logic        s4_special_inf;
-  logic        s4_special_sign;
+  // STAGE 5 REGISTERS
+  logic [24:0] s5_mantissa;
+  logic        s5_ones;       // the 24 result bits are all ones
+  logic        s5_sticky;
+  logic        s5_zero;
+  logic        s5_sign;
+  logic [7:0]  s5_exp;
+  logic [7:0]  s5_exp_incremented;
+  logic        s5_overflow_plain;
+  logic        s5_overflow_carry;
+  logic        s5_underflow_plain;
+  logic        s5_underflow_carry;
+  logic        s5_special_nan;
+  logic        s5_special_inf;
+  logic        s5_special_sign;
 
   always_ff @(posedge clk_core) begin
     if (en) begin
-      s4_mantissa <= normalized[75:51];
-      s4_sticky <= round_sticky;
-      s4_zero <= result_zero;
-      s4_sign <= s3_sign;
-      s4_exp <= exp_normalized[7:0];
-      s4_exp_incremented <= exp_incremented[7:0];
-      s4_overflow_plain <= overflow_plain;
-      s4_overflow_carry <= overflow_carry;
-      s4_underflow_plain <= underflow_plain;
-      s4_underflow_carry <= underflow_carry;
-      s4_special_nan <= s3_special_nan;
-      s4_special_inf <= s3_special_inf;
-      s4_special_sign <= s3_special_sign;
+      s5_mantissa <= normalized[75:51];
+      s5_ones <= &normalized[75:52];
+      s5_sticky <= round_sticky;
+      s5_zero <= s4_zero;
+      s5_sign <= s4_sign;
+      s5_exp <= exp_normalized[7:0];
+      s5_exp_incremented <= exp_incremented[7:0];
+      s5_overflow_plain <= overflow_plain;
+      s5_overflow_carry <= overflow_carry;
+      s5_underflow_plain <= underflow_plain;
+      s5_underflow_carry <= underflow_carry;
+      s5_special_nan <= s4_special_nan;
+      s5_special_inf <= s4_special_inf;
+      s5_special_sign <= s4_special_sign;
     end
   end
 
   // ==========================================================================
-  // STAGE 5: ROUND AND PACK
+  // STAGE 6: ROUND AND PACK
   // ==========================================================================
 
   // Rounding uses the full exponent range. A result that is still below
   // 2^-126 afterwards is flushed to +0.
-  logic              round_up;
-  logic [23:0]       mantissa_plain;
+  logic               round_up;
+  logic [23:0]        mantissa_plain;
   logic [2*WIDTH-1:0] mantissa_sums;
-  logic [23:0]       mantissa_incremented;
-  logic              mantissa_carry;
-  logic [22:0]       fraction;
-  logic [7:0]        exp_rounded;
-  logic              overflow;
-  logic              underflow;
-  logic [31:0]       result;
+  logic [23:0]        mantissa_incremented;
+  logic               mantissa_carry;
+  logic [22:0]        fraction;
+  logic [7:0]         exp_rounded;
+  logic               overflow;
+  logic               underflow;
+  logic [31:0]        result;
 
-  assign round_up = s4_mantissa[0] & (s4_sticky | s4_mantissa[1]);
-  assign mantissa_plain = s4_mantissa[24:1];
+  assign round_up = s5_mantissa[0] & (s5_sticky | s5_mantissa[1]);
+  assign mantissa_plain = s5_mantissa[24:1];
 
   // An all-ones mantissa rounds up to the next power of two.
-  assign mantissa_carry = round_up & (&mantissa_plain);
+  assign mantissa_carry = round_up & s5_ones;
 
   assign mantissa_sums = compound_add({{(WIDTH - 24){1'b0}}, mantissa_plain}, '0);
   assign mantissa_incremented = mantissa_sums[WIDTH+23:WIDTH];
 
   assign fraction = round_up ? mantissa_incremented[22:0] : mantissa_plain[22:0];
-  assign exp_rounded = mantissa_carry ? s4_exp_incremented : s4_exp;
-  assign overflow = mantissa_carry ? s4_overflow_carry : s4_overflow_plain;
-  assign underflow = mantissa_carry ? s4_underflow_carry : s4_underflow_plain;
+  assign exp_rounded = mantissa_carry ? s5_exp_incremented : s5_exp;
+  assign overflow = mantissa_carry ? s5_overflow_carry : s5_overflow_plain;
+  assign underflow = mantissa_carry ? s5_underflow_carry : s5_underflow_plain;
 
   always_comb begin
-    if (s4_special_nan) begin
+    if (s5_special_nan) begin
       result = 32'h7FC00000;
-    end else if (s4_special_inf) begin
-      result = {s4_special_sign, 8'hFF, 23'd0};
-    end else if (s4_zero || underflow) begin
+    end else if (s5_special_inf) begin
+      result = {s5_special_sign, 8'hFF, 23'd0};
+    end else if (s5_zero || underflow) begin
       result = 32'd0;
     end else if (overflow) begin
-      result = {s4_sign, 8'hFF, 23'd0};
+      result = {s5_sign, 8'hFF, 23'd0};
     end else begin
-      result = {s4_sign, exp_rounded, fraction};
+      result = {s5_sign, exp_rounded, fraction};
     end
   end
 

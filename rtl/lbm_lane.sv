@@ -395,25 +395,49 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   // POPULATION COPY
   // The FMAs read populations from this copy, one set per cell in flight,
   // rather than from the banks, which would need a read multiplexer over every
-  // bank and lane. It is loaded beside the staging register to keep the
-  // converters' inputs free of other loads.
-  logic [15:0] copy_word [CELLS][DIRECTIONS];
+  // bank and lane. The staging pair passes through one more register pair on
+  // its way to the copy, so the bank read multiplexer and the converters'
+  // inputs each drive a single load.
+  logic [15:0]                 copy_odd;
+  logic [15:0]                 copy_even;
+  logic [CELLS-1:0][PAIRS-1:0] copy_pick_ahead;
+  logic [CELLS-1:0][PAIRS-1:0] copy_pick;
+  logic [15:0]                 copy_word [CELLS][DIRECTIONS];
+
+  always_ff @(posedge pipe_clk) begin
+    copy_odd <= raw_odd;
+    copy_even <= raw_even;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      copy_pick_ahead <= '0;
+      copy_pick <= '0;
+    end else if (run) begin
+      for (int c = 0; c < CELLS; c++) begin
+        for (int p = 0; p < PAIRS; p++) begin
+          copy_pick_ahead[c][p] <= ctl.stage_read && ctl.stage_cell == CELL_W'(c) && ctl.stage_pair == 4'(p);
+        end
+      end
+      copy_pick <= copy_pick_ahead;
+    end
+  end
 
   for (genvar c = 0; c < CELLS; c++) begin : g_copy
     for (genvar d = 0; d < DIRECTIONS; d++) begin : g_dir
-      localparam logic [3:0] PAIR = d == 0 ? 4'd9 : 4'((d - 1) / 2);
+      localparam int PAIR = d == 0 ? 9 : (d - 1) / 2;
       logic        copy_clk;
       logic [15:0] copy_q;
 
       lbm_clock_gate u_gate (
         .clk(clk_core),
-        .enable(run && ctl.stage_read && ctl.stage_cell == c && ctl.stage_pair == PAIR),
+        .enable(run && copy_pick[c][PAIR]),
         .test_enable(test_mode),
         .gclk(copy_clk)
       );
 
       always_ff @(posedge copy_clk) begin
-        copy_q <= d != 0 && d % 2 == 0 ? pick_even : pick_odd;
+        copy_q <= d != 0 && d % 2 == 0 ? copy_even : copy_odd;
       end
 
       assign copy_word[c][d] = copy_q;

@@ -2,7 +2,7 @@
 package lbm_pkg;
 
   // UNIT LATENCIES
-  localparam int FMA_LAT = 5;    // lbm_fma pipeline depth
+  localparam int FMA_LAT = 6;    // lbm_fma pipeline depth
   localparam int FADD_LAT = 3;   // lbm_fadd pipeline depth
 
   // FLIT TYPES
@@ -27,6 +27,7 @@ package lbm_pkg;
   localparam int HEAD_W = 32;
   localparam int DATA_W = 64;
   localparam int BUF_DEPTH = 2;  // flits per virtual channel at every in-tile receiver
+  localparam int SWITCH_DEPTH = 1;  // flits per virtual channel at each switch input
 
   function automatic logic [2:0] head_type(input logic [31:0] head);
     return head[31:29];

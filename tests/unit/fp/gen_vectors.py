@@ -188,6 +188,14 @@ def f2h_directed():
                      0x7FFFFF, 0x400000, 0x600000, 0x200000):
             cases.append((exponent << 23) | frac)
             cases.append(0x80000000 | (exponent << 23) | frac)
+    # Ties and near ties at every round position of the subnormal results.
+    for exponent in range(96, 114):
+        for k in range(23):
+            for frac in (1 << k, (1 << k) | 1, (1 << k) - 1, (1 << k) | (1 << (k + 1)),
+                         (1 << k) | (1 << (k + 1)) | 1):
+                frac &= 0x7FFFFF
+                cases.append((exponent << 23) | frac)
+                cases.append(0x80000000 | (exponent << 23) | frac)
     return cases
 
 
