@@ -53,7 +53,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=closed_box",
+      "+test=walls",
+      "+test=open_boundary",
+      "+test=links",
+      "+test=links_even",
+      "+test=link_reset",
+      "+test=noc_core_reset",
+      "+test=noc_noc_reset",
+      "+test=reset_both",
+      "+test=noc_regs"
     ],
     "instance": "dut.u_part0"
   },

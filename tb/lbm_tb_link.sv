@@ -1,0 +1,222 @@
+`timescale 1ns / 1ps
+
+module lbm_tb_link
+  import lbm_tb_pkg::*;
+#(
+  parameter int FACE = 0
+) (
+  input  logic        clk_core,
+  input  logic        check_en,
+  input  logic        tx_valid,
+  input  logic        tx_vc,
+  input  logic [63:0] tx_flit,
+  input  logic        tx_up,
+  output logic [1:0]  tx_credit,
+  output logic        rx_valid,
+  output logic        rx_vc,
+  output logic [63:0] rx_flit,
+  output logic        rx_up,
+  input  logic [1:0]  rx_credit
+);
+
+  localparam int DEPTH = 4;  // receive buffer flits per virtual channel
+
+  // SETTINGS
+  bit up_request = 0;
+  int send_pct = 100;
+  int accept_pct = 100;
+
+  // STATE
+  link_msg_t received [$];
+  logic [63:0] outgoing [2][$];
+  logic [63:0] buffer [2][$];
+  logic [63:0] partial [2];
+  bit have_head [2];
+  int own_credits [2];       // credits this side holds for sending into the tile
+  int tile_credits [2];      // credits the tile holds for sending here
+  int returns [2];
+  int tile_up_edges = 0;     // edges with the tile's up seen while this side is up
+  int own_up_edges = 0;      // edges at which the tile has seen this side up
+  int own_down_edges = 0;
+  bit granted = 0;
+  longint flits_in = 0;
+  longint flits_out = 0;
+  longint credit_pulses = 0;
+  longint first_credit_edge = -1;
+  longint edge_count = 0;
+
+  initial begin
+    tx_credit = '0;
+    rx_valid = 1'b0;
+    rx_vc = 1'b0;
+    rx_flit = '0;
+    rx_up = 1'b0;
+    for (int vc = 0; vc < 2; vc++) begin
+      own_credits[vc] = 0;
+      tile_credits[vc] = 0;
+      returns[vc] = 0;
+      have_head[vc] = 0;
+    end
+  end
+
+  function automatic void clear_side();
+    for (int vc = 0; vc < 2; vc++) begin
+      own_credits[vc] = 0;
+      tile_credits[vc] = 0;
+      returns[vc] = 0;
+      buffer[vc].delete();
+      outgoing[vc].delete();
+      have_head[vc] = 0;
+    end
+    granted = 0;
+    tile_up_edges = 0;
+  endfunction
+
+  always @(posedge clk_core) begin
+    edge_count++;
+
+    // CREDITS FROM THE TILE
+    for (int vc = 0; vc < 2; vc++) begin
+      if (rx_credit[vc] && check_en) begin
+        if (rx_up && tx_up) begin
+          if (own_up_edges < 2) begin
+            fail($sformatf("link %s: credit returned before the tile saw this side up for two cycles",
+                           face_name(FACE)));
+          end
+          own_credits[vc]++;
+          credit_pulses++;
+          if (first_credit_edge < 0) begin
+            first_credit_edge = edge_count;
+          end
+          if (own_credits[vc] > DEPTH) begin
+            fail($sformatf("link %s: tile returned more than %0d credits on VC %0d", face_name(FACE), DEPTH,
+                           vc));
+          end
+        end else if (!rx_up && own_down_edges > 2) begin
+          fail($sformatf("link %s: credit returned to a peer that is down", face_name(FACE)));
+        end
+      end
+    end
+
+    // FLITS FROM THE TILE
+    if (tx_valid && check_en) begin
+      if (!tx_up) begin
+        fail($sformatf("link %s: tx_valid while tx_up is low", face_name(FACE)));
+      end else if (!rx_up) begin
+        if (own_down_edges > 2) begin
+          fail($sformatf("link %s: flit sent to a peer that is down", face_name(FACE)));
+        end
+      end else if (tile_credits[tx_vc] <= 0) begin
+        fail($sformatf("link %s: flit sent without credit on VC %0d", face_name(FACE), tx_vc));
+      end else begin
+        tile_credits[tx_vc]--;
+        buffer[tx_vc].push_back(tx_flit);
+        flits_in++;
+      end
+    end
+
+    // UP STATE
+    own_up_edges = rx_up ? own_up_edges + 1 : 0;
+    own_down_edges = rx_up ? 0 : own_down_edges + 1;
+    if (!rx_up || !tx_up) begin
+      clear_side();
+    end else begin
+      tile_up_edges++;
+    end
+
+    // INITIAL CREDITS
+    if (rx_up && tx_up && !granted && tile_up_edges >= 2) begin
+      granted = 1;
+      returns[0] += DEPTH;
+      returns[1] += DEPTH;
+    end
+
+    // CONSUME AND ASSEMBLE
+    for (int vc = 0; vc < 2; vc++) begin
+      if (buffer[vc].size() > 0 && $urandom_range(99) < accept_pct) begin
+        logic [63:0] flit;
+        flit = buffer[vc].pop_front();
+        returns[vc]++;
+        if (!have_head[vc]) begin
+          partial[vc] = flit;
+          have_head[vc] = 1;
+        end else begin
+          link_msg_t message;
+          message.vc = 1'(vc);
+          message.head = partial[vc];
+          message.data = flit;
+          received.push_back(message);
+          have_head[vc] = 0;
+        end
+      end
+    end
+
+    // CREDIT PULSES
+    for (int vc = 0; vc < 2; vc++) begin
+      if (returns[vc] > 0) begin
+        tx_credit[vc] <= 1'b1;
+        returns[vc]--;
+        tile_credits[vc]++;
+      end else begin
+        tx_credit[vc] <= 1'b0;
+      end
+    end
+
+    // SEND
+    begin
+      int choice;
+      bit ready0;
+      bit ready1;
+      ready0 = outgoing[0].size() > 0 && own_credits[0] > 0;
+      ready1 = outgoing[1].size() > 0 && own_credits[1] > 0;
+      choice = -1;
+      if (rx_up && tx_up && $urandom_range(99) < send_pct) begin
+        if (ready0 && ready1) begin
+          choice = $urandom_range(1);
+        end else if (ready0) begin
+          choice = 0;
+        end else if (ready1) begin
+          choice = 1;
+        end
+      end
+      if (choice >= 0) begin
+        rx_valid <= 1'b1;
+        rx_vc <= 1'(choice);
+        rx_flit <= outgoing[choice].pop_front();
+        own_credits[choice]--;
+        flits_out++;
+      end else begin
+        rx_valid <= 1'b0;
+        rx_vc <= 1'($urandom_range(1));
+        rx_flit <= {$urandom, $urandom};
+      end
+    end
+
+    rx_up <= up_request;
+  end
+
+  // TEST INTERFACE
+  function automatic void send_msg(input logic vc, input logic [63:0] head, input logic [63:0] data);
+    outgoing[vc].push_back(head);
+    outgoing[vc].push_back(data);
+  endfunction
+
+  function automatic bit take(output link_msg_t message);
+    if (received.size() == 0) begin
+      message = '0;
+      return 0;
+    end
+    message = received.pop_front();
+    return 1;
+  endfunction
+
+  function automatic int queued();
+    return outgoing[0].size() + outgoing[1].size();
+  endfunction
+
+  function automatic bit idle();
+    return outgoing[0].size() == 0 && outgoing[1].size() == 0 && buffer[0].size() == 0 &&
+           buffer[1].size() == 0 && !have_head[0] && !have_head[1];
+  endfunction
+
+endmodule

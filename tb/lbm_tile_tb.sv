@@ -1,0 +1,1311 @@
+`timescale 1ns / 1ps
+
+module lbm_tile_tb;
+  import lbm_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real period_core = 1.0;
+  real period_noc = 0.8;
+  logic clk_core = 1'b0;
+  logic clk_noc = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_noc_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [5:0] scan_in = '0;
+  wire [5:0] scan_out;
+  logic check_en = 1'b0;
+  longint core_cycles = 0;
+  longint noc_cycles = 0;
+
+  // NOC PORT
+  wire noc_in_valid;
+  wire [63:0] noc_in_data;
+  wire noc_in_ready;
+  wire noc_out_valid;
+  wire [63:0] noc_out_data;
+  wire noc_out_ready;
+
+  // FACE LINKS, INDEXED N, S, E, W
+  wire [3:0] tx_valid;
+  wire [3:0] tx_vc;
+  wire [3:0][63:0] tx_flit;
+  wire [3:0] tx_up;
+  wire [3:0][1:0] tx_credit;
+  wire [3:0] rx_valid;
+  wire [3:0] rx_vc;
+  wire [3:0][63:0] rx_flit;
+  wire [3:0] rx_up;
+  wire [3:0][1:0] rx_credit;
+
+  lbm_tile dut (
+    .clk_core,
+    .clk_noc,
+    .rst_core_n,
+    .rst_noc_n,
+    .scan_en,
+    .test_mode,
+    .scan_in,
+    .scan_out,
+    .link_n_tx_valid(tx_valid[0]),
+    .link_n_tx_vc(tx_vc[0]),
+    .link_n_tx_flit(tx_flit[0]),
+    .link_n_tx_up(tx_up[0]),
+    .link_n_tx_credit(tx_credit[0]),
+    .link_n_rx_valid(rx_valid[0]),
+    .link_n_rx_vc(rx_vc[0]),
+    .link_n_rx_flit(rx_flit[0]),
+    .link_n_rx_up(rx_up[0]),
+    .link_n_rx_credit(rx_credit[0]),
+    .link_s_tx_valid(tx_valid[1]),
+    .link_s_tx_vc(tx_vc[1]),
+    .link_s_tx_flit(tx_flit[1]),
+    .link_s_tx_up(tx_up[1]),
+    .link_s_tx_credit(tx_credit[1]),
+    .link_s_rx_valid(rx_valid[1]),
+    .link_s_rx_vc(rx_vc[1]),
+    .link_s_rx_flit(rx_flit[1]),
+    .link_s_rx_up(rx_up[1]),
+    .link_s_rx_credit(rx_credit[1]),
+    .link_e_tx_valid(tx_valid[2]),
+    .link_e_tx_vc(tx_vc[2]),
+    .link_e_tx_flit(tx_flit[2]),
+    .link_e_tx_up(tx_up[2]),
+    .link_e_tx_credit(tx_credit[2]),
+    .link_e_rx_valid(rx_valid[2]),
+    .link_e_rx_vc(rx_vc[2]),
+    .link_e_rx_flit(rx_flit[2]),
+    .link_e_rx_up(rx_up[2]),
+    .link_e_rx_credit(rx_credit[2]),
+    .link_w_tx_valid(tx_valid[3]),
+    .link_w_tx_vc(tx_vc[3]),
+    .link_w_tx_flit(tx_flit[3]),
+    .link_w_tx_up(tx_up[3]),
+    .link_w_tx_credit(tx_credit[3]),
+    .link_w_rx_valid(rx_valid[3]),
+    .link_w_rx_vc(rx_vc[3]),
+    .link_w_rx_flit(rx_flit[3]),
+    .link_w_rx_up(rx_up[3]),
+    .link_w_rx_credit(rx_credit[3]),
+    .noc_in_valid,
+    .noc_in_data,
+    .noc_in_ready,
+    .noc_out_valid,
+    .noc_out_data,
+    .noc_out_ready
+  );
+
+  lbm_tb_noc u_noc (
+    .clk_noc,
+    .rst_core_n,
+    .rst_noc_n,
+    .check_en,
+    .noc_in_valid,
+    .noc_in_data,
+    .noc_in_ready,
+    .noc_out_valid,
+    .noc_out_data,
+    .noc_out_ready
+  );
+
+  lbm_tb_peers u_peers (
+    .clk_core,
+    .check_en,
+    .tx_valid,
+    .tx_vc,
+    .tx_flit,
+    .tx_up,
+    .tx_credit,
+    .rx_valid,
+    .rx_vc,
+    .rx_flit,
+    .rx_up,
+    .rx_credit
+  );
+
+  // Loop bounds are variables so that the simulator keeps the long loops rolled.
+  localparam int CENTRE = 4;
+  localparam int CENTRE_LOADER = 0;  // list owner for the words loaded into the centre
+  int part_count = PARTS;
+  int array_count = ARRAYS;
+  int word_count = WORDS_PER_ARRAY;
+  int column_height = 64;
+  int row_count = 8;
+  int direction_count = 19;
+
+  // CASE DATA
+  string test_name;
+  string case_dir;
+  logic [31:0] case_omega = 32'h3F800000;
+  logic [3:0] case_face = '0;
+  int case_tiles = 1;
+  real case_mass_init = 0.0;
+  real case_mass_bound = -1.0;
+  logic [63:0] readback [IMAGE_WORDS];
+  logic [63:0] scratch [IMAGE_WORDS];
+
+  initial begin
+    real phase;
+    if (!$value$plusargs("period_ns=%f", period_core)) begin
+      period_core = 1.0;
+    end
+    period_noc = period_core * 0.8;
+    phase = period_noc * real'($urandom_range(99)) / 100.0;
+    fork
+      forever #(period_core / 2.0) clk_core = ~clk_core;
+      begin
+        #(phase);
+        forever #(period_noc / 2.0) clk_noc = ~clk_noc;
+      end
+    join_none
+  end
+
+  always @(posedge clk_noc) noc_cycles++;
+
+  // OBSERVED EDGES OF THE TILE
+  // Edges are counted in the same process that observes them, so the counts are exact.
+  longint core_release_edge = -1;
+  longint up_rise_edge [4] = '{-1, -1, -1, -1};
+  logic [3:0] last_tx_up = '0;
+  logic last_rst_core_n = 1'b0;
+  int core_low_edges = 0;
+
+  always @(posedge clk_core) begin
+    core_cycles++;
+    if (rst_core_n && !last_rst_core_n) begin
+      core_release_edge = core_cycles;
+    end
+    core_low_edges = rst_core_n ? 0 : core_low_edges + 1;
+    for (int f = 0; f < 4; f++) begin
+      if (tx_up[f] && !last_tx_up[f]) begin
+        up_rise_edge[f] = core_cycles;
+      end
+      // The reset reaches the link logic through the synchronizer and a two-register pipeline.
+      if (check_en && tx_up[f] && core_low_edges >= 5) begin
+        fail($sformatf("link %s: tx_up is high during rst_core_n", face_name(f)));
+      end
+    end
+    last_tx_up = tx_up;
+    last_rst_core_n = rst_core_n;
+  end
+
+  // ACCESS IN THE FIRST CYCLE AFTER A RESET
+  bit first_armed = 0;
+  bit first_in_reset = 0;
+  bit first_taken = 0;
+  logic last_ready = 1'b0;
+
+  always @(posedge clk_noc) begin
+    if (first_armed && (!rst_core_n || !rst_noc_n)) begin
+      first_in_reset = 1;
+    end
+    if (first_armed && first_in_reset && rst_core_n && rst_noc_n && noc_in_ready && !last_ready) begin
+      first_taken = noc_in_valid;
+      first_armed = 0;
+    end
+    last_ready = noc_in_ready;
+  end
+
+  // FILES
+  function automatic bit read_image(input string file, ref logic [63:0] target [IMAGE_WORDS]);
+    int fd;
+    int count;
+    logic [63:0] word;
+    fd = $fopen(file, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", file));
+      return 0;
+    end
+    count = 0;
+    while (count < IMAGE_WORDS && $fscanf(fd, "%h", word) == 1) begin
+      target[count] = word;
+      count++;
+    end
+    $fclose(fd);
+    if (count != IMAGE_WORDS) begin
+      fail($sformatf("%s holds %0d words, expected %0d", file, count, IMAGE_WORDS));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic string stage_file(input string prefix, input int step);
+    return step == 0 ? $sformatf("%s%s_init.hex", case_dir, prefix) : $sformatf("%s%s_step%0d.hex", case_dir, prefix,
+                                                                                step);
+  endfunction
+
+  function automatic void read_case(input string name, input int first, input int stages);
+    int fd;
+    string line;
+    string key;
+    string value;
+    string prefixes [9] = '{"tmm", "t0m", "tpm", "tm0", "c", "tp0", "tmp", "t0p", "tpp"};
+    case_dir = {"tests/cases/", name, "/"};
+    fd = $fopen({case_dir, "case.txt"}, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %scase.txt", case_dir));
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if ($sscanf(line, "%s %s", key, value) == 2) begin
+        case (key)
+          "omega": void'($sscanf(value, "0x%h", case_omega));
+          "face": void'($sscanf(value, "0x%h", case_face));
+          "tiles": void'($sscanf(value, "%d", case_tiles));
+          "mass_init": void'($sscanf(value, "%f", case_mass_init));
+          "mass_drift_bound": void'($sscanf(value, "%f", case_mass_bound));
+          default: ;
+        endcase
+      end
+    end
+    $fclose(fd);
+
+    for (int t = 0; t < 9; t++) begin
+      if (t == 4 || case_tiles == 9) begin
+        for (int s = 0; s < stages; s++) begin
+          if (read_image(stage_file(prefixes[t], first + s), scratch)) begin
+            for (int k = 0; k < IMAGE_WORDS; k++) begin
+              u_peers.image[t][s][k] = scratch[k];
+            end
+          end
+        end
+      end
+    end
+    u_peers.nine = (case_tiles == 9);
+  endfunction
+
+  // RESETS
+  // Minimum lengths: rst_core_n 8 core and 4 NoC cycles, rst_noc_n 8 NoC and 4 core cycles. One picosecond is
+  // added so that a reset that starts on a clock edge still spans the full count.
+  function automatic real core_reset_min();
+    return ((8.0 * period_core > 4.0 * period_noc) ? 8.0 * period_core : 4.0 * period_noc) + 0.001;
+  endfunction
+
+  function automatic real noc_reset_min();
+    return ((8.0 * period_noc > 4.0 * period_core) ? 8.0 * period_noc : 4.0 * period_core) + 0.001;
+  endfunction
+
+  // Both resets are asserted at an arbitrary point of both clocks.
+  longint accepted_at_release = 0;
+
+  task automatic pulse_resets(input bit core, input bit noc);
+    #(period_core * real'($urandom_range(1, 99)) / 100.0);
+    if (noc) begin
+      u_noc.router_reset();
+    end
+    if (core) begin
+      rst_core_n = 1'b0;
+    end
+    if (noc) begin
+      rst_noc_n = 1'b0;
+    end
+    if (core && noc) begin
+      // The shorter rst_noc_n is released first.
+      #(noc_reset_min());
+      rst_noc_n = 1'b1;
+      #(core_reset_min() - noc_reset_min());
+      rst_core_n = 1'b1;
+    end else if (core) begin
+      #(core_reset_min());
+      rst_core_n = 1'b1;
+    end else begin
+      #(noc_reset_min());
+      rst_noc_n = 1'b1;
+    end
+    accepted_at_release = u_noc.accepted;
+  endtask
+
+  task automatic wait_ready(input int limit);
+    int waited;
+    waited = 0;
+    while (noc_in_ready !== 1'b1) begin
+      @(posedge clk_noc);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("noc_in_ready did not rise within %0d NoC cycles of the reset", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic start_tile(input logic [3:0] peers_up);
+    rst_core_n = 1'b0;
+    rst_noc_n = 1'b0;
+    for (int f = 0; f < 4; f++) begin
+      u_peers.set_up(f, peers_up[f]);
+    end
+    repeat (20) @(posedge clk_core);
+    #(period_core * 0.3);
+    rst_core_n = 1'b1;
+    #(period_noc * 1.7);
+    rst_noc_n = 1'b1;
+    repeat (2) @(posedge clk_core);
+    check_en = 1'b1;
+    wait_ready(200);
+  endtask
+
+  // REGISTER ACCESS
+  task automatic reg_write(input logic [7:0] addr, input logic [31:0] value);
+    u_noc.send(noc_head(OP_CFG_WR, 1, 0, 0, 0, 1, addr));
+    u_noc.send({32'b0, value});
+  endtask
+
+  task automatic reg_read(input logic [7:0] addr, output logic [31:0] value);
+    logic [63:0] response;
+    packet_t packet;
+    response = noc_head(OP_REG_RD, 1, 0, 0, 0, 1, addr);
+    u_noc.expect_head(response);
+    u_noc.send(noc_head(OP_REG_RD, 0, 0, 0, 0, 1, addr));
+    u_noc.wait_sent();
+    u_noc.take_packet(response, packet, 4000);
+    value = packet.flit[1][31:0];
+    if (packet.flit[1][63:32] != '0) begin
+      fail($sformatf("register %h response flit %h has upper bits set", addr, packet.flit[1]));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [7:0] addr, input logic [31:0] mask, input logic [31:0] expected,
+                            input string what);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, addr, value, expected, mask));
+    end
+  endtask
+
+  // MEMORY ACCESS
+  task automatic load_words(input int part, input int array, input int word, input logic [63:0] data [$]);
+    u_noc.send(noc_head(OP_LOAD, data.size(), part, array, word, 1, 8'h00));
+    foreach (data[k]) begin
+      u_noc.send(data[k]);
+    end
+  endtask
+
+  task automatic read_words(input int part, input int array, input int word, input int count,
+                            output logic [63:0] data [$]);
+    logic [63:0] response;
+    packet_t packet;
+    response = noc_head(OP_READ, count, part, array, word, count, 8'h00);
+    u_noc.expect_head(response);
+    u_noc.send(noc_head(OP_READ, 0, part, array, word, count, 8'h00));
+    u_noc.wait_sent();
+    u_noc.take_packet(response, packet, 4000);
+    data.delete();
+    for (int k = 0; k < count; k++) begin
+      data.push_back(packet.flit[k + 1]);
+    end
+  endtask
+
+  task automatic load_image(input int stage);
+    for (int p = 0; p < part_count; p++) begin
+      for (int a = 0; a < array_count; a++) begin
+        logic [63:0] data [$];
+        for (int w = 0; w < word_count; w++) begin
+          data.push_back(u_peers.image[4][stage][image_line(p, a, w)]);
+        end
+        load_words(p, a, 0, data);
+      end
+    end
+  endtask
+
+  // Reads every word back over the NoC and compares it with the model image of the given stage.
+  task automatic compare_image(input int stage, input string what);
+    int remaining;
+    int mismatches;
+    int waited;
+    remaining = PARTS * ARRAYS * WORDS_PER_ARRAY / 8;
+    for (int p = 0; p < part_count; p++) begin
+      for (int a = 0; a < array_count; a++) begin
+        for (int w = 0; w < word_count; w += 8) begin
+          u_noc.expect_head(noc_head(OP_READ, 8, p, a, w, 8, 8'h00));
+          u_noc.send(noc_head(OP_READ, 0, p, a, w, 8, 8'h00));
+        end
+      end
+    end
+    mismatches = 0;
+    waited = 0;
+    while (remaining > 0) begin
+      if (u_noc.received.size() > 0) begin
+        packet_t packet;
+        int p;
+        int a;
+        int w;
+        packet = u_noc.received.pop_front();
+        p = int'(packet.flit[0][51:49]);
+        a = int'(packet.flit[0][48:44]);
+        w = int'(packet.flit[0][43:37]);
+        for (int k = 0; k < 8; k++) begin
+          int line;
+          logic [63:0] expected;
+          line = image_line(p, a, (w + k) % WORDS_PER_ARRAY);
+          expected = u_peers.image[4][stage][line];
+          readback[line] = packet.flit[k + 1];
+          if (packet.flit[k + 1] !== expected) begin
+            if (mismatches < 5) begin
+              fail($sformatf("%s: partition %0d array %0d word %0d (line %0d): expected %h, got %h", what, p, a,
+                             (w + k) % WORDS_PER_ARRAY, line, expected, packet.flit[k + 1]));
+            end
+            mismatches++;
+          end
+        end
+        remaining--;
+        waited = 0;
+      end else begin
+        @(posedge clk_noc);
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("%s: readout stalled with %0d packets missing", what, remaining));
+          return;
+        end
+      end
+    end
+    if (mismatches > 0) begin
+      fail($sformatf("%s: %0d of %0d words differ from the model", what, mismatches, IMAGE_WORDS));
+    end else begin
+      $display("%s: all %0d words match the model", what, IMAGE_WORDS);
+    end
+  endtask
+
+  // STEPS
+  task automatic wait_done(input longint limit_cycles);
+    logic [31:0] value;
+    longint start;
+    start = core_cycles;
+    forever begin
+      reg_read(REG_CTRL, value);
+      if (!value[0]) begin
+        return;
+      end
+      if (core_cycles - start > limit_cycles) begin
+        fail($sformatf("the run did not finish within %0d cycles", limit_cycles));
+        return;
+      end
+      repeat (20) @(posedge clk_core);
+    end
+  endtask
+
+  task automatic configure(input int first, input int steps, input logic [3:0] face);
+    reg_write(REG_OMEGA, case_omega);
+    reg_write(REG_FACE, {28'b0, face});
+    reg_write(REG_STEP_COUNT, 32'(first));
+    reg_write(REG_STEPS, 32'(steps));
+    reg_expect(REG_STEP_COUNT, '1, 32'(first), "step count before the run");
+  endtask
+
+  // Writes CTRL.run and returns the core cycle in which the write was taken at the port.
+  task automatic start_run(output longint start);
+    longint target;
+    target = u_noc.accepted + u_noc.send_queue.size() + 2;
+    reg_write(REG_CTRL, 32'h1);
+    while (u_noc.accepted < target) begin
+      @(posedge clk_noc);
+    end
+    start = core_cycles;
+  endtask
+
+  // A pulse of rst_noc_n in the middle of the run must not disturb the steps.
+  task automatic run_steps(input int first, input int steps, input bit noc_reset, output longint cycles);
+    longint start;
+    configure(first, steps, case_face);
+    $display("run of %0d steps configured at %0t ps", steps, $time);
+    start_run(start);
+    if (noc_reset) begin
+      repeat (2000) @(posedge clk_core);
+      pulse_resets(0, 1);
+      wait_ready(200);
+      reg_expect(REG_CTRL, 32'h1, 32'h1, "CTRL.run after rst_noc_n in a step");
+    end
+    repeat (steps * 512 * 55) @(posedge clk_core);
+    wait_done(longint'(steps) * 512 * 400);
+    cycles = core_cycles - start;
+    reg_expect(REG_STEP_COUNT, '1, 32'(first + steps), "step count after the run");
+  endtask
+
+  // MASS
+  function automatic real half_value(input logic [15:0] half);
+    int exponent;
+    real fraction;
+    real value;
+    exponent = int'(half[14:10]);
+    fraction = real'(half[9:0]) / 1024.0;
+    if (exponent == 0) begin
+      value = fraction * 2.0 ** (-14);
+    end else begin
+      value = (1.0 + fraction) * 2.0 ** (exponent - 15);
+    end
+    return half[15] ? -value : value;
+  endfunction
+
+  // Total density over fluid cells. In the natural layout A[x][i] holds f_i of x; after an even step the next
+  // odd step reads f_i of x from A[x - c_i][opp(i)].
+  function automatic real total_mass(input bit from_readback, input bit swapped);
+    real total;
+    real weight [19];
+    total = 0.0;
+    weight[0] = 1.0 / 3.0;
+    for (int i = 1; i < 19; i++) begin
+      weight[i] = (i < 7) ? 1.0 / 18.0 : 1.0 / 36.0;
+    end
+    for (int z = 0; z < column_height; z++) begin
+      for (int y = 0; y < row_count; y++) begin
+        for (int x = 0; x < row_count; x++) begin
+          logic [63:0] flags;
+          flags = u_peers.image[4][0][image_line(z / 8, FLAG_ARRAY, cell_word(x, y, z))];
+          if (lane_of(flags, x % 4)[1:0] == 2'd0) begin
+            for (int i = 0; i < direction_count; i++) begin
+              int sx;
+              int sy;
+              int sz;
+              int array;
+              logic [63:0] data;
+              int line;
+              sx = swapped ? x - CX[i] : x;
+              sy = swapped ? y - CY[i] : y;
+              sz = swapped ? z - CZ[i] : z;
+              array = swapped ? opp(i) : i;
+              if (sx >= 0 && sx < 8 && sy >= 0 && sy < 8 && sz >= 0 && sz < 64) begin
+                line = image_line(sz / 8, array, cell_word(sx, sy, sz));
+                data = from_readback ? readback[line] : u_peers.image[4][0][line];
+                total += half_value(lane_of(data, sx % 4));
+              end
+              total += weight[i];
+            end
+          end
+        end
+      end
+    end
+    return total;
+  endfunction
+
+  // STATUS
+  task automatic expect_clean_status(input logic [3:0] peers_up, input string what);
+    reg_expect(REG_STATUS, 32'h0000_03FF, {22'b0, 1'b0, 4'b0, peers_up[3], peers_up[2], peers_up[1], peers_up[0],
+                                            1'b0}, what);
+  endtask
+
+  // TESTS
+  task automatic test_steps(input string name, input int first, input int steps, input bit figure,
+                            input bit mass, input bit noc_reset);
+    longint cycles;
+    read_case(name, first, steps + 1);
+    start_tile(4'hF);
+    load_image(0);
+    run_steps(first, steps, noc_reset, cycles);
+    $display("%s: run ended at %0t ps", name, $time);
+    $display("%s: %0d steps in %0d core cycles", name, steps, cycles);
+    if (figure) begin
+      $display("FIGURE cycles_per_cell %0.2f", real'(cycles) / real'(steps * 512));
+    end
+    expect_clean_status(4'hF, "status after the run");
+    for (int p = 0; p < PARTS; p++) begin
+      reg_expect(REG_PART_STATUS + 8'(p), 32'hFFFF, 32'h0, $sformatf("partition %0d status after the run", p));
+    end
+    compare_image(steps, $sformatf("%s after step %0d", name, first + steps));
+    if (mass) begin
+      real mass_before;
+      real mass_after;
+      mass_before = total_mass(0, first % 2 == 1);
+      mass_after = total_mass(1, (first + steps) % 2 == 1);
+      $display("%s: mass %0.9f before, %0.9f after, bound %0.3e", name, mass_before, mass_after, case_mass_bound);
+      if (case_mass_bound < 0.0) begin
+        fail("case.txt gives no mass bound");
+      end
+      if (first == 0 && (mass_before - case_mass_init > 1.0e-6 || case_mass_init - mass_before > 1.0e-6)) begin
+        fail($sformatf("initial mass %0.9f differs from the model's %0.9f", mass_before, case_mass_init));
+      end
+      if (mass_after - mass_before > case_mass_bound || mass_before - mass_after > case_mass_bound) begin
+        fail($sformatf("mass drifted by %0.3e, bound %0.3e", mass_after - mass_before, case_mass_bound));
+      end
+    end
+  endtask
+
+  // One step of the 3x3 block. The north-east tile is held back until the centre has sent everything, and the
+  // N and E peers answer the centre's reads only after their own reads of the centre are answered.
+  task automatic test_links(input int first);
+    longint start;
+    longint limit;
+    logic [31:0] value;
+    read_case("links", first, 2);
+    u_peers.face_mode = 4'hF;
+    start_tile(4'hF);
+    load_image(0);
+    u_peers.build_step(first % 2);
+    begin
+      int counts [9][3];
+      for (int t = 0; t < 9; t++) begin
+        counts[t] = '{0, 0, 0};
+      end
+      foreach (u_peers.reads[k]) counts[u_peers.reads[k].src_tile][0]++;
+      foreach (u_peers.writes[k]) counts[u_peers.writes[k].src_tile][1]++;
+      foreach (u_peers.marks[k]) counts[u_peers.marks[k].src_tile][2]++;
+      for (int t = 0; t < 9; t++) begin
+        $display("links: tile %s sends %0d reads, %0d writes, %0d markers", u_peers.tile_name(t), counts[t][0],
+                 counts[t][1], counts[t][2]);
+      end
+    end
+    $display("links: %0d writes expected at the peers", u_peers.expect_write.num());
+    u_peers.held_tile = 8;
+    u_peers.release_held = 0;
+    u_peers.hold_response[7] = 1;
+    u_peers.hold_response[5] = 1;
+    u_peers.set_pace(FACE_N, 80, 40);
+    u_peers.set_pace(FACE_W, 60, 70);
+    configure(first, 1, 4'hF);
+    start_run(start);
+    u_peers.start_step();
+
+    limit = core_cycles + 512 * 400;
+    while (!(u_peers.sources_done(1) && u_peers.tile_traffic_done())) begin
+      @(posedge clk_core);
+      if (core_cycles > limit) begin
+        fail("the centre tile did not send all its step traffic");
+        break;
+      end
+    end
+    repeat (2000) @(posedge clk_core);
+    reg_read(REG_CTRL, value);
+    if (!value[0]) begin
+      fail("the step finished before the held-back diagonal neighbour sent its markers");
+    end
+    u_peers.release_held = 1;
+    wait_done(512 * 400);
+    $display("links: step done %0d cycles after the start, %0d reads served, %0d writes checked",
+             core_cycles - start, u_peers.reads_served, u_peers.writes_checked);
+    u_peers.finish_step();
+    expect_clean_status(4'hF, "status after the link step");
+    reg_expect(REG_STEP_COUNT, '1, 32'(first + 1), "step count after the link step");
+    compare_image(1, $sformatf("links after step %0d", first + 1));
+  endtask
+
+  // HELPERS FOR THE DIRECTED TESTS
+  function automatic void fill_pattern(input int seed, input int count, output logic [63:0] words [$]);
+    words.delete();
+    for (int k = 0; k < count; k++) begin
+      words.push_back({16'(seed), 16'(k), $urandom});
+    end
+  endfunction
+
+  task automatic expect_words(input int part, input int array, input int word, input logic [63:0] expected [$],
+                              input string what);
+    for (int base = 0; base < expected.size(); base += 8) begin
+      logic [63:0] got [$];
+      int count;
+      count = (expected.size() - base < 8) ? expected.size() - base : 8;
+      read_words(part, array, (word + base) % WORDS_PER_ARRAY, count, got);
+      for (int k = 0; k < count; k++) begin
+        if (got[k] !== expected[base + k]) begin
+          fail($sformatf("%s: partition %0d array %0d word %0d: expected %h, got %h", what, part, array,
+                         (word + base + k) % WORDS_PER_ARRAY, expected[base + k], got[k]));
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_delivered(input longint count, input int limit);
+    int waited;
+    waited = 0;
+    while (u_noc.delivered < count) begin
+      @(posedge clk_noc);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("only %0d of %0d outbound flits arrived", u_noc.delivered, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(input longint count, input int limit);
+    int waited;
+    waited = 0;
+    while (u_noc.accepted < count) begin
+      @(posedge clk_noc);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("only %0d of %0d inbound flits were taken", u_noc.accepted, count));
+        return;
+      end
+    end
+  endtask
+
+  // Asserts the reset, queues one REG_RD while it is held, and checks that the tile takes it in the first cycle
+  // of noc_in_ready and answers it.
+  task automatic first_cycle_access(input bit core, input bit noc, input logic [31:0] omega, input string what);
+    logic [63:0] response;
+    packet_t packet;
+    first_armed = 1;
+    first_in_reset = 0;
+    first_taken = 0;
+    fork
+      pulse_resets(core, noc);
+      begin
+        wait (rst_core_n == 1'b0 || rst_noc_n == 1'b0);
+        while (noc_in_ready !== 1'b0) begin
+          @(posedge clk_noc);
+        end
+        response = noc_head(OP_REG_RD, 1, 0, 0, 0, 1, REG_OMEGA);
+        u_noc.expect_head(response);
+        u_noc.send(noc_head(OP_REG_RD, 0, 0, 0, 0, 1, REG_OMEGA));
+      end
+    join
+    wait_ready(200);
+    u_noc.wait_sent();
+    u_noc.take_packet(response, packet, 2000);
+    if (!first_taken) begin
+      fail($sformatf("%s: the request waiting at the port was not taken in the first cycle of noc_in_ready", what));
+    end
+    if (packet.flit[1][31:0] !== omega) begin
+      fail($sformatf("%s: OMEGA reads %h, expected %h", what, packet.flit[1][31:0], omega));
+    end
+  endtask
+
+  // Words of a LOAD cut by a reset: the flits taken after the release are discarded, earlier ones may land.
+  task automatic check_cut_load(input int part, input int array, input logic [63:0] old_words [$],
+                                input logic [63:0] new_words [$], input longint base, input string what);
+    int safe;
+    logic [63:0] got [$];
+    safe = int'(accepted_at_release - base - 1);
+    if (safe < 0) begin
+      safe = 0;
+    end
+    for (int w = 0; w < WORDS_PER_ARRAY; w += 8) begin
+      read_words(part, array, w, 8, got);
+      for (int k = 0; k < 8; k++) begin
+        if (w + k >= safe && got[k] !== old_words[w + k]) begin
+          fail($sformatf("%s: word %0d taken after the reset was written (%h)", what, w + k, got[k]));
+        end else if (w + k < safe && got[k] !== old_words[w + k] && got[k] !== new_words[w + k]) begin
+          fail($sformatf("%s: word %0d holds %h, neither old nor new data", what, w + k, got[k]));
+        end
+      end
+    end
+  endtask
+
+  // REGISTERS, BAD PACKETS, LOAD AND READ, AND THE SATURATION STEP
+  task automatic test_noc_regs();
+    logic [63:0] words [$];
+    logic [63:0] other [$];
+    longint start;
+    read_case("saturation", 0, 2);
+    u_noc.send_gap_pct = 20;
+    u_noc.ready_pct = 70;
+    start_tile(4'b1001);
+    repeat (30) @(posedge clk_core);
+
+    // Reset values
+    reg_expect(REG_CTRL, 32'h1, 32'h0, "CTRL after reset");
+    reg_expect(REG_OMEGA, '1, 32'h3F800000, "OMEGA after reset");
+    reg_expect(REG_STEPS, '1, 32'h0, "STEPS after reset");
+    reg_expect(REG_FACE, '1, 32'h0, "FACE after reset");
+    reg_expect(REG_STEP_COUNT, '1, 32'h0, "STEP_COUNT after reset");
+    expect_clean_status(4'b1001, "STATUS after reset");
+    for (int p = 0; p < PARTS; p++) begin
+      reg_expect(REG_PART_STATUS + 8'(p), '1, 32'h0, $sformatf("PART_STATUS %0d after reset", p));
+    end
+
+    // Writable fields
+    reg_write(REG_OMEGA, 32'h12345678);
+    reg_write(REG_STEPS, 32'hFFFFFFFF);
+    reg_write(REG_FACE, 32'hFFFFFFFF);
+    reg_write(REG_STEP_COUNT, 32'hDEADBEEF);
+    reg_expect(REG_OMEGA, '1, 32'h12345678, "OMEGA written");
+    reg_expect(REG_STEPS, '1, 32'h0000FFFF, "STEPS written");
+    reg_expect(REG_FACE, '1, 32'h0000000F, "FACE written");
+    reg_expect(REG_STEP_COUNT, '1, 32'hDEADBEEF, "STEP_COUNT written");
+    reg_write(REG_OMEGA, 32'h3F800000);
+    reg_write(REG_STEPS, 32'h0);
+    reg_write(REG_FACE, 32'h0);
+    reg_write(REG_STEP_COUNT, 32'h0);
+    expect_clean_status(4'b1001, "STATUS after register writes");
+
+    // Bad packets are discarded by their length
+    fill_pattern(11, 4, words);
+    load_words(0, 4, 0, words);
+    for (int bad = 0; bad < 9; bad++) begin
+      int length;
+      logic [63:0] head;
+      case (bad)
+        0: head = noc_head(4'd0, 3, 0, 4, 0, 1, 8'h00);
+        1: head = noc_head(4'd7, 0, 0, 4, 0, 1, 8'h00);
+        2: head = noc_head(OP_LOAD, 2, 0, 20, 0, 1, 8'h00);
+        3: head = noc_head(OP_READ, 0, 0, 4, 0, 16, 8'h00);
+        4: head = noc_head(OP_READ, 1, 0, 4, 0, 2, 8'h00);
+        5: head = noc_head(OP_CFG_WR, 2, 0, 0, 0, 1, REG_OMEGA);
+        6: head = noc_head(OP_LOAD, 0, 0, 4, 0, 1, 8'h00);
+        7: head = noc_head(OP_REG_RD, 1, 0, 0, 0, 1, REG_OMEGA);
+        default: head = noc_head(4'd15, 255, 0, 4, 0, 1, 8'h00);
+      endcase
+      length = int'(head[59:52]);
+      u_noc.send(head);
+      for (int k = 0; k < length; k++) begin
+        u_noc.send({32'h11111111, 32'h11111111});
+      end
+      reg_expect(REG_STATUS, 32'h200, 32'h200, $sformatf("STATUS error bit after bad packet %h", head));
+      reg_expect(REG_STATUS, 32'h3FF, {22'b0, 1'b0, 4'b0, 4'b1001, 1'b0},
+                 $sformatf("STATUS after reading the error of bad packet %h", head));
+    end
+    reg_expect(REG_OMEGA, '1, 32'h3F800000, "OMEGA after a bad CFG_WR");
+    expect_words(0, 4, 0, words, "words beside a LOAD to array 20");
+
+    // Word addresses wrap within an array
+    fill_pattern(12, 8, words);
+    load_words(3, 7, 124, words);
+    expect_words(3, 7, 124, words, "LOAD and READ across the end of the array");
+    other = words[2:5];
+    expect_words(3, 7, 126, other, "READ of four words across the end of the array");
+    for (int k = 0; k < 8; k++) begin
+      logic [63:0] got [$];
+      read_words(3, 7, (124 + k) % WORDS_PER_ARRAY, 1, got);
+      if (got[0] !== words[k]) begin
+        fail($sformatf("one-word READ of word %0d: expected %h, got %h", (124 + k) % 128, words[k], got[0]));
+      end
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      fill_pattern(20 + p, 3, words);
+      load_words(p, FLAG_ARRAY, 64 + p, words);
+      expect_words(p, FLAG_ARRAY, 64 + p, words, $sformatf("flag array of partition %0d", p));
+    end
+
+    // Saturation step, stopped after the first of five steps, with OMEGA rewritten during the step
+    load_image(0);
+    configure(0, 5, case_face);
+    start_run(start);
+    reg_write(REG_CTRL, 32'h2);
+    reg_write(REG_OMEGA, 32'h3F000000);
+    reg_expect(REG_CTRL, 32'h1, 32'h1, "CTRL.run during the step");
+    reg_expect(REG_STATUS, 32'h1, 32'h1, "STATUS.busy during the step");
+    for (int p = 0; p < PARTS; p++) begin
+      reg_expect(REG_PART_STATUS + 8'(p), 32'h1, 32'h1, $sformatf("PART_STATUS %0d busy during the step", p));
+    end
+    repeat (512 * 60) @(posedge clk_core);
+    wait_done(512 * 400);
+    reg_expect(REG_STEP_COUNT, '1, 32'h1, "STEP_COUNT after a stop");
+    for (int p = 0; p < PARTS; p++) begin
+      reg_expect(REG_PART_STATUS + 8'(p), '1, 32'h0, $sformatf("PART_STATUS %0d after the saturation step", p));
+    end
+    expect_clean_status(4'b1001, "STATUS after the saturation step");
+    compare_image(1, "saturation after step 1");
+  endtask
+
+  // RST_CORE_N ALONE
+  task automatic test_noc_core_reset();
+    logic [63:0] a_words [$];
+    logic [63:0] b_words [$];
+    logic [63:0] z_words [$];
+    logic [63:0] first_head;
+    logic [63:0] second_head;
+    packet_t packet;
+    longint base;
+    start_tile(4'hF);
+    reg_write(REG_OMEGA, 32'h3FAAAAAA);
+    fill_pattern(1, 16, a_words);
+    fill_pattern(2, 128, z_words);
+    load_words(2, FLAG_ARRAY, 0, a_words);
+    load_words(4, 9, 0, z_words);
+    expect_words(2, FLAG_ARRAY, 0, a_words, "words before the reset");
+
+    // Outbound: the packet on the port completes, the one behind it is discarded
+    u_noc.ready_budget = 0;
+    first_head = noc_head(OP_READ, 8, 2, FLAG_ARRAY, 0, 8, 8'h00);
+    second_head = noc_head(OP_READ, 8, 2, FLAG_ARRAY, 8, 8, 8'h00);
+    u_noc.expect_head(first_head);
+    u_noc.expect_head(second_head);
+    u_noc.send(noc_head(OP_READ, 0, 2, FLAG_ARRAY, 0, 8, 8'h00));
+    u_noc.send(noc_head(OP_READ, 0, 2, FLAG_ARRAY, 8, 8, 8'h00));
+    repeat (400) @(posedge clk_noc);
+    base = u_noc.delivered;
+    u_noc.ready_budget = 3;
+    wait_delivered(base + 3, 200);
+    pulse_resets(1, 0);
+    repeat (10) @(posedge clk_noc);
+    u_noc.ready_budget = -1;
+    u_noc.take_packet(first_head, packet, 400);
+    for (int k = 0; k < 8; k++) begin
+      if (packet.flit[k + 1] !== a_words[k]) begin
+        fail($sformatf("packet cut by rst_core_n: word %0d expected %h, got %h", k, a_words[k], packet.flit[k + 1]));
+      end
+    end
+    repeat (400) @(posedge clk_noc);
+    if (u_noc.has_packet(second_head)) begin
+      fail("a response not yet started at rst_core_n was still sent");
+    end
+    u_noc.forget(second_head);
+    u_noc.received.delete();
+    wait_ready(200);
+    reg_expect(REG_OMEGA, '1, 32'h3F800000, "OMEGA after rst_core_n");
+    expect_words(2, FLAG_ARRAY, 0, a_words, "SRAM words kept through rst_core_n");
+
+    // Inbound: the rest of the cut packet is discarded by its length
+    fill_pattern(3, 128, b_words);
+    base = u_noc.accepted;
+    load_words(4, 9, 0, b_words);
+    wait_accepted(base + 40, 2000);
+    pulse_resets(1, 0);
+    u_noc.wait_sent();
+    reg_expect(REG_OMEGA, '1, 32'h3F800000, "register read behind a LOAD cut by rst_core_n");
+    check_cut_load(4, 9, z_words, b_words, base, "LOAD cut by rst_core_n");
+    load_words(4, 9, 0, b_words);
+    expect_words(4, 9, 0, b_words, "LOAD after rst_core_n");
+
+    // Access in the first cycle after the reset
+    reg_write(REG_OMEGA, 32'h3FAAAAAA);
+    first_cycle_access(1, 0, 32'h3F800000, "first cycle after rst_core_n");
+
+    // Reset during a step
+    configure(0, 1, 4'h0);
+    start_run(base);
+    repeat (3000) @(posedge clk_core);
+    reg_expect(REG_CTRL, 32'h1, 32'h1, "CTRL.run before the reset");
+    pulse_resets(1, 0);
+    wait_ready(200);
+    reg_expect(REG_CTRL, 32'h1, 32'h0, "CTRL after rst_core_n in a step");
+    reg_expect(REG_STEP_COUNT, '1, 32'h0, "STEP_COUNT after rst_core_n in a step");
+    for (int p = 0; p < PARTS; p++) begin
+      reg_expect(REG_PART_STATUS + 8'(p), '1, 32'h0, $sformatf("PART_STATUS %0d after rst_core_n in a step", p));
+    end
+    expect_clean_status(4'hF, "STATUS after rst_core_n in a step");
+    expect_words(2, FLAG_ARRAY, 0, a_words, "SRAM words after rst_core_n in a step");
+  endtask
+
+  // RST_NOC_N ALONE
+  task automatic test_noc_noc_reset();
+    logic [63:0] a_words [$];
+    logic [63:0] b_words [$];
+    logic [63:0] z_words [$];
+    longint base;
+    start_tile(4'hF);
+    reg_write(REG_OMEGA, 32'h3FAAAAAA);
+    fill_pattern(4, 16, a_words);
+    fill_pattern(5, 128, z_words);
+    load_words(1, 3, 0, a_words);
+    load_words(6, 11, 0, z_words);
+    expect_words(1, 3, 0, a_words, "words before the reset");
+
+    // Outbound: the packet on the port and the one behind it are dropped
+    u_noc.ready_budget = 0;
+    u_noc.expect_head(noc_head(OP_READ, 8, 1, 3, 0, 8, 8'h00));
+    u_noc.expect_head(noc_head(OP_READ, 8, 1, 3, 8, 8, 8'h00));
+    u_noc.send(noc_head(OP_READ, 0, 1, 3, 0, 8, 8'h00));
+    u_noc.send(noc_head(OP_READ, 0, 1, 3, 8, 8, 8'h00));
+    repeat (400) @(posedge clk_noc);
+    base = u_noc.delivered;
+    u_noc.ready_budget = 3;
+    wait_delivered(base + 3, 200);
+    pulse_resets(0, 1);
+    u_noc.ready_budget = -1;
+    repeat (400) @(posedge clk_noc);
+    wait_ready(200);
+    reg_expect(REG_OMEGA, '1, 32'h3FAAAAAA, "OMEGA kept through rst_noc_n");
+    expect_words(1, 3, 0, a_words, "READ after rst_noc_n");
+
+    // Inbound: the router drops the rest of the packet, the next flit is a header
+    fill_pattern(6, 128, b_words);
+    base = u_noc.accepted;
+    load_words(6, 11, 0, b_words);
+    wait_accepted(base + 40, 2000);
+    pulse_resets(0, 1);
+    wait_ready(200);
+    reg_expect(REG_OMEGA, '1, 32'h3FAAAAAA, "register read after a LOAD cut by rst_noc_n");
+    check_cut_load(6, 11, z_words, b_words, base, "LOAD cut by rst_noc_n");
+
+    // Access in the first cycle after the reset
+    first_cycle_access(0, 1, 32'h3FAAAAAA, "first cycle after rst_noc_n");
+
+  endtask
+
+  // BOTH RESETS, FROM A RANDOM START AND IN EVERY CYCLE OF A TRANSFER
+  task automatic test_reset_both();
+    logic [63:0] words [$];
+    rst_core_n = 1'b1;
+    rst_noc_n = 1'b1;
+    for (int f = 0; f < 4; f++) begin
+      u_peers.set_up(f, 1'($urandom_range(1)));
+    end
+    for (int k = 0; k < 20; k++) begin
+      u_noc.send({$urandom, $urandom});
+    end
+    repeat (40) @(posedge clk_core);
+    fork
+      pulse_resets(1, 1);
+      begin
+        repeat (4) @(posedge clk_core);
+        check_en = 1'b1;
+      end
+    join
+    for (int f = 0; f < 4; f++) begin
+      u_peers.set_up(f, 1'b1);
+    end
+    wait_ready(200);
+    reg_expect(REG_CTRL, 32'h1, 32'h0, "CTRL after both resets");
+    reg_expect(REG_OMEGA, '1, 32'h3F800000, "OMEGA after both resets");
+    reg_expect(REG_STEP_COUNT, '1, 32'h0, "STEP_COUNT after both resets");
+    expect_clean_status(4'hF, "STATUS after both resets");
+
+    fill_pattern(7, 8, words);
+    load_words(5, 2, 0, words);
+    expect_words(5, 2, 0, words, "words before the sweep");
+    for (int variant = 0; variant < 3; variant++) begin
+      bit core;
+      bit noc;
+      core = (variant != 2);
+      noc = (variant != 1);
+      for (int offset = 0; offset < 32; offset++) begin
+        logic [63:0] head;
+        longint base;
+        logic [31:0] omega;
+        omega = 32'h3FC00000 + 32'(offset);
+        reg_write(REG_OMEGA, omega);
+        reg_expect(REG_OMEGA, '1, omega, "OMEGA before the reset");
+        head = noc_head(OP_READ, 8, 5, 2, 0, 8, 8'h00);
+        u_noc.expect_head(head);
+        base = u_noc.accepted;
+        u_noc.send(noc_head(OP_READ, 0, 5, 2, 0, 8, 8'h00));
+        wait_accepted(base + 1, 200);
+        repeat (offset) @(posedge clk_noc);
+        pulse_resets(core, noc);
+        wait_ready(200);
+        repeat (100) @(posedge clk_noc);
+        if (!noc) begin
+          // The response is sent whole or not at all.
+          for (int k = 0; k < u_noc.received.size(); k++) begin
+            if (u_noc.received[k].flit[0] == head) begin
+              for (int w = 0; w < 8; w++) begin
+                if (u_noc.received[k].flit[w + 1] !== words[w]) begin
+                  fail($sformatf("READ around rst_core_n at offset %0d: word %0d expected %h, got %h", offset, w,
+                                 words[w], u_noc.received[k].flit[w + 1]));
+                end
+              end
+            end
+          end
+          u_noc.received.delete();
+          u_noc.forget(head);
+        end
+        reg_expect(REG_OMEGA, '1, core ? 32'h3F800000 : omega,
+                   $sformatf("OMEGA after reset variant %0d at offset %0d", variant, offset));
+      end
+    end
+    expect_words(5, 2, 0, words, "words after the sweep");
+    expect_clean_status(4'hF, "STATUS after the sweep");
+  endtask
+
+  // FACE LINK RESETS
+  // The peers read 48 fixed words of the centre, which are loaded first.
+  task automatic add_centre_reads(input int source, input int count, input int seed);
+    for (int k = 0; k < count; k++) begin
+      int j;
+      j = (seed * 5 + k) % 48;
+      u_peers.add_read(source, CENTRE, j % PARTS, (j * 3) % ARRAYS, (j * 7) % WORDS_PER_ARRAY);
+    end
+  endtask
+
+  task automatic add_forward_reads(input int source, input int target, input int count, input int seed);
+    for (int k = 0; k < count; k++) begin
+      u_peers.add_read(source, target, (k + seed) % PARTS, (k * 5 + seed) % ARRAYS,
+                       (k * 11 + seed * 3) % WORDS_PER_ARRAY);
+    end
+  endtask
+
+  task automatic run_reads(input string what);
+    u_peers.start_step();
+    wait_reads(what);
+  endtask
+
+  task automatic wait_reads(input string what);
+    longint limit;
+    limit = core_cycles + 20000;
+    while (!u_peers.sources_done(0)) begin
+      @(posedge clk_core);
+      if (core_cycles > limit) begin
+        fail($sformatf("%s: %0d link reads were never answered", what, u_peers.reads_open()));
+        for (int t = 0; t < 9; t++) begin
+          if (u_peers.open_reads[t] != 0 || !u_peers.source_done[t]) begin
+            $display("%s: tile %s has %0d reads open, done %0d", what, u_peers.tile_name(t), u_peers.open_reads[t],
+                     u_peers.source_done[t]);
+          end
+        end
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_link_reset();
+    longint credits [4];
+    longint up_delay;
+    longint predicted;
+    logic [63:0] words [$];
+    read_case("links", 0, 1);
+    u_peers.face_mode = 4'hF;
+    start_tile(4'hF);
+    repeat (50) @(posedge clk_core);
+    for (int f = 0; f < 4; f++) begin
+      if (u_peers.credits_seen(f) != 8) begin
+        fail($sformatf("link %s: %0d initial credits, expected 8", face_name(f), u_peers.credits_seen(f)));
+      end
+    end
+    up_delay = up_rise_edge[0] - core_release_edge;
+    reg_write(REG_FACE, 32'hF);
+
+    // Centre words that the peers read
+    u_peers.clear_lists();
+    add_centre_reads(CENTRE_LOADER, 48, 0);
+    foreach (u_peers.reads[k]) begin
+      logic [63:0] one [$];
+      one.delete();
+      one.push_back(u_peers.reads[k].data);
+      load_words(int'(u_peers.reads[k].dst_part), int'(u_peers.reads[k].array), int'(u_peers.reads[k].word), one);
+    end
+    foreach (u_peers.reads[k]) begin
+      logic [63:0] one [$];
+      one.delete();
+      one.push_back(u_peers.reads[k].data);
+      expect_words(int'(u_peers.reads[k].dst_part), int'(u_peers.reads[k].array), int'(u_peers.reads[k].word), one,
+                   "centre word for the peers");
+    end
+    u_peers.clear_lists();
+    for (int s = 1; s < 9; s += 2) begin
+      add_centre_reads(s, 10, s);
+    end
+
+    $display("link_reset: traffic on every face at %0t ps", $time);
+    add_forward_reads(3, 7, 12, 1);
+    add_forward_reads(5, 1, 12, 2);
+    add_forward_reads(3, 1, 4, 3);
+    add_forward_reads(5, 7, 4, 4);
+    run_reads("reads before the link reset");
+
+    // The N peer goes down with forwarded reads outstanding
+    $display("link_reset: N peer down at %0t ps", $time);
+    u_peers.clear_lists();
+    add_forward_reads(3, 7, 4, 5);
+    add_forward_reads(5, 7, 4, 6);
+    add_centre_reads(7, 10, 7);
+    add_centre_reads(1, 10, 1);
+    u_peers.mute[7] = 1;
+    u_peers.start_step();
+    begin
+      longint limit;
+      limit = core_cycles + 20000;
+      while (u_peers.served_for[7] < 8 && core_cycles < limit) begin
+        @(posedge clk_core);
+      end
+      if (u_peers.served_for[7] < 8) begin
+        fail($sformatf("only %0d of 8 forwarded reads reached the N peer", u_peers.served_for[7]));
+      end
+    end
+    repeat (5) @(posedge clk_core);
+    u_peers.peer_down(FACE_N);
+    u_peers.mute[7] = 0;
+    wait_reads("reads while the N peer is down");
+    if (u_peers.error_responses != 8) begin
+      fail($sformatf("%0d RESP_ERR for 8 reads outstanding at the N peer", u_peers.error_responses));
+    end
+    reg_expect(REG_STATUS, 32'h3FF, 32'h03C, "STATUS with the N peer down");
+    reg_expect(REG_STATUS, 32'h3FF, 32'h01C, "STATUS after its link error was read");
+
+    // The N peer comes back alone
+    $display("link_reset: N peer back at %0t ps", $time);
+    credits[0] = u_peers.credits_seen(FACE_N);
+    u_peers.set_up(FACE_N, 1);
+    repeat (50) @(posedge clk_core);
+    if (u_peers.credits_seen(FACE_N) - credits[0] != 8) begin
+      fail($sformatf("link N: %0d initial credits after the peer came back, expected 8",
+                     u_peers.credits_seen(FACE_N) - credits[0]));
+    end
+    u_peers.clear_lists();
+    add_forward_reads(3, 7, 8, 8);
+    add_centre_reads(7, 8, 9);
+    run_reads("reads after the N peer came back");
+
+    // The tile and all peers reset, each peer released one cycle before or after the tile
+    $display("link_reset: skewed release at %0t ps", $time);
+    for (int f = 0; f < 4; f++) begin
+      u_peers.peer_down(f);
+      credits[f] = u_peers.credits_seen(f);
+    end
+    begin
+      longint old_release;
+      old_release = core_release_edge;
+      pulse_resets(1, 0);
+      wait (core_release_edge != old_release);
+    end
+    predicted = core_release_edge + up_delay;
+    while (core_cycles < predicted - 3) begin
+      @(posedge clk_core);
+    end
+    @(negedge clk_core);
+    u_peers.set_up(FACE_N, 1);
+    u_peers.set_up(FACE_S, 1);
+    while (core_cycles < predicted - 1) begin
+      @(posedge clk_core);
+    end
+    @(negedge clk_core);
+    u_peers.set_up(FACE_E, 1);
+    u_peers.set_up(FACE_W, 1);
+    repeat (50) @(posedge clk_core);
+    if (up_rise_edge[0] != predicted) begin
+      $display("link_reset: tx_up rose at edge %0d, predicted %0d, so the skew differs from one cycle",
+               up_rise_edge[0], predicted);
+    end
+    for (int f = 0; f < 4; f++) begin
+      if (u_peers.credits_seen(f) - credits[f] != 8) begin
+        fail($sformatf("link %s: %0d initial credits after the skewed release, expected 8", face_name(f),
+                       u_peers.credits_seen(f) - credits[f]));
+      end
+    end
+    wait_ready(200);
+    reg_write(REG_FACE, 32'hF);
+    expect_clean_status(4'hF, "STATUS after the skewed release");
+    u_peers.clear_lists();
+    for (int s = 1; s < 9; s += 2) begin
+      add_centre_reads(s, 6, s + 10);
+    end
+    add_forward_reads(3, 7, 4, 11);
+    add_forward_reads(5, 1, 4, 12);
+    add_forward_reads(3, 1, 4, 13);
+    add_forward_reads(5, 7, 4, 14);
+    run_reads("reads after the skewed release");
+    expect_clean_status(4'hF, "STATUS after the link reset test");
+  endtask
+
+  // WATCHDOG
+  initial begin
+    longint limit_ns;
+    limit_ns = 1_000_000;
+    void'($value$plusargs("limit_ns=%d", limit_ns));
+    #(real'(limit_ns));
+    fail($sformatf("watchdog: still running after %0d ns", limit_ns));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    #1;
+    case (test_name)
+      "workload": test_steps("workload", 0, 2, 1, 0, 0);
+      "closed_box": test_steps("closed_box", 0, 1, 0, 1, 0);
+      "walls": test_steps("walls", 1, 1, 0, 0, 1);
+      "open_boundary": test_steps("open_boundary", 1, 1, 0, 0, 0);
+      "links": test_links(1);
+      "links_even": test_links(0);
+      "link_reset": test_link_reset();
+      "noc_core_reset": test_noc_core_reset();
+      "noc_noc_reset": test_noc_noc_reset();
+      "reset_both": test_reset_both();
+      "noc_regs": test_noc_regs();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (u_noc.outstanding() != 0) begin
+      fail($sformatf("%0d NoC responses never arrived", u_noc.outstanding()));
+    end
+    repeat (20) @(posedge clk_core);
+    $display("%s: %0d core cycles, %0d errors", test_name, core_cycles, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
