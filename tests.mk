@@ -14,8 +14,8 @@ bench-tile:
 
 bench: bench-part bench-tile
 
+# The flow's ci-place target places the partition and runs the early check on it.
 early-part: ci-place
-	signoff run signoff/lbm_part.toml --early $(CI_PLACED) --out $(BUILD)/signoff/lbm_part.early
 
 early-tile: $(BUILD)/lbm_tile/synth.v
 	signoff run signoff/lbm_tile.toml --early $(BUILD)/lbm_tile/synth.v --out $(BUILD)/signoff/lbm_tile.early
