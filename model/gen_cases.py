@@ -302,6 +302,12 @@ def generate(name, out_dir):
                                 state.image(*key))
     lines.append(f"fluid_cells {int(np.count_nonzero(model.image_to_lattice(blocks[0].image(0, 0))[1] & 3 == 0))}")
 
+    # Partition status of the device under test after step k: saturated groups, free-slip hits, last normal axis.
+    # The counts are not capped here.
+    for k, report in enumerate(reports, start=1):
+        for p, (groups, hits, axis) in enumerate(report.status[(0, 0)]):
+            lines.append(f"status_p{p}_step{k} {groups} {hits} {axis}")
+
     if "A1" in spec.get("modes", ()):
         a1_blocks, _ = run(block, steps, omega, "A1", rng)
         for k in range(1, steps + 1):

@@ -457,10 +457,58 @@ class StepReport:
     inputs: list = None               # 19 arrays of binary16 offsets read by those cells
     outputs: list = None              # 19 arrays of results
     overflow: np.ndarray = None       # per cell: some f2h saturated
+    status: dict = None               # tile -> part_status counts per partition
 
 
 class SlotConflict(AssertionError):
     pass
+
+
+def free_slip_hits(block, reach, fluid_cells):
+    """Results of fluid cells that meet a free-slip wall where the A1 reflection conditions hold.
+
+    Returns entries (direction, mask over fluid_cells, mirror direction, u cells,
+    v cells, normal axis), whatever the mode of the step.
+    """
+    depth, height, width = block.shape
+    stride = np.array([height * width, width, 1])
+    flags = block.flags.reshape(-1)
+    code = flags & 3
+    normal = (flags >> 2) & 7
+    hits = []
+
+    def offset(vector):
+        return int(np.dot(vector[::-1], stride))
+
+    for i in range(1, 19):
+        c = np.array(VELOCITY[i])
+        inside = reach[i].reshape(-1)[fluid_cells]
+        neighbour = np.where(inside, fluid_cells + offset(c), 0)
+        free_slip = inside & (code[neighbour] == CODE_FREE_SLIP)
+        if not free_slip.any():
+            continue
+        for axis in range(3):
+            for sign in range(2):
+                n = np.zeros(3, dtype=int)
+                n[axis] = -1 if sign else 1
+                along = int(np.dot(c, n))
+                if along == 0:
+                    continue
+                tangent = c - along * n
+                mirror = DIRECTION[tuple(c - 2 * along * n)]
+                normal_code = axis | (sign << 2)
+                candidate = free_slip & (normal[neighbour] == normal_code)
+                v_step = DIRECTION[tuple(along * n)]
+                v_inside = reach[v_step].reshape(-1)[fluid_cells]
+                v_cell = np.where(v_inside, fluid_cells + offset(along * n), 0)
+                candidate &= v_inside & (code[v_cell] == CODE_FREE_SLIP) & (normal[v_cell] == normal_code)
+                u_step = DIRECTION[tuple(tangent)]
+                u_inside = reach[u_step].reshape(-1)[fluid_cells]
+                u_cell = np.where(u_inside, fluid_cells + offset(tangent), 0)
+                candidate &= u_inside & (code[u_cell] == CODE_FLUID)
+                if candidate.any():
+                    hits.append((i, candidate, mirror, u_cell, v_cell, axis))
+    return hits
 
 
 def write_plan(block, parity, mode, open_rule, reach, fluid_cells):
@@ -474,8 +522,8 @@ def write_plan(block, parity, mode, open_rule, reach, fluid_cells):
     stride = np.array([height * width, width, 1])
     flags = block.flags.reshape(-1)
     code = flags & 3
-    normal = (flags >> 2) & 7
     odd = parity & 1
+    reflections = free_slip_hits(block, reach, fluid_cells) if mode == "A1" else []
     plan = []
 
     def offset(vector):
@@ -494,35 +542,14 @@ def write_plan(block, parity, mode, open_rule, reach, fluid_cells):
         outside = ~inside
 
         # free slip (A1)
-        if mode == "A1":
-            reflect = np.zeros(fluid_cells.size, dtype=bool)
-            for axis in range(3):
-                for sign in range(2):
-                    n = np.zeros(3, dtype=int)
-                    n[axis] = -1 if sign else 1
-                    along = int(np.dot(c, n))
-                    if along == 0:
-                        continue
-                    tangent = c - along * n
-                    mirror = DIRECTION[tuple(c - 2 * along * n)]
-                    normal_code = axis | (sign << 2)
-                    candidate = wall & (neighbour_code == CODE_FREE_SLIP) & (normal[neighbour] == normal_code)
-                    v_step = DIRECTION[tuple(along * n)]
-                    v_inside = reach[v_step].reshape(-1)[fluid_cells]
-                    v_cell = np.where(v_inside, fluid_cells + offset(along * n), 0)
-                    candidate &= v_inside & (code[v_cell] == CODE_FREE_SLIP) & (normal[v_cell] == normal_code)
-                    u_step = DIRECTION[tuple(tangent)]
-                    u_inside = reach[u_step].reshape(-1)[fluid_cells]
-                    u_cell = np.where(u_inside, fluid_cells + offset(tangent), 0)
-                    candidate &= u_inside & (code[u_cell] == CODE_FLUID)
-                    if not candidate.any():
-                        continue
-                    if odd:
-                        plan.append(("reflect", i, candidate, mirror, u_cell, False))
-                    else:
-                        plan.append(("reflect", i, candidate, OPPOSITE[mirror], v_cell, False))
-                    reflect |= candidate
-            wall &= ~reflect
+        for direction, candidate, mirror, u_cell, v_cell, _ in reflections:
+            if direction != i:
+                continue
+            if odd:
+                plan.append(("reflect", i, candidate, mirror, u_cell, False))
+            else:
+                plan.append(("reflect", i, candidate, OPPOSITE[mirror], v_cell, False))
+            wall &= ~candidate
 
         # plain, no-slip and outside targets
         if odd:
@@ -535,6 +562,55 @@ def write_plan(block, parity, mode, open_rule, reach, fluid_cells):
             plan.append(("outside", i, outside, OPPOSITE[i], fluid_cells, False))
             plan.append(("wall", i, wall, i, neighbour, False))
     return plan
+
+
+def part_status(block, reach, fluid_cells, overflow):
+    """Counts of the partition status word for one step, per tile and partition.
+
+    Returns {tile: [(saturated groups, free-slip hits, last normal axis)] * 8}.
+    Counts are not capped. The last axis follows write-back order (group, then
+    direction, then lane) and is 0 where a partition has no hit.
+    """
+    depth, height, width = block.shape
+    half = block.span // 2
+    z = fluid_cells // (height * width)
+    y = (fluid_cells // width) % height
+    x = fluid_cells % width
+    owner = ((y // TILE_Y) * block.span + x // TILE_X) * PARTITIONS + z // PART_Z
+    word = (z % PART_Z) * 16 + (y % TILE_Y) * 2 + (x % TILE_X) // 4
+    owners = block.span * block.span * PARTITIONS
+
+    # saturated groups
+    groups = np.unique(owner[overflow] * WORDS + word[overflow])
+    saturated = np.bincount(groups // WORDS, minlength=owners)
+
+    # free-slip hits in write-back order
+    hit_cells = []
+    hit_order = []
+    hit_axis = []
+    for direction, candidate, _, _, _, axis in free_slip_hits(block, reach, fluid_cells):
+        cells = np.nonzero(candidate)[0]
+        hit_cells.append(cells)
+        hit_order.append((word[cells] * 19 + direction) * 4 + x[cells] % 4)
+        hit_axis.append(np.full(cells.size, axis))
+    hit_cells = np.concatenate(hit_cells) if hit_cells else np.zeros(0, dtype=np.int64)
+    hit_order = np.concatenate(hit_order) if hit_order else np.zeros(0, dtype=np.int64)
+    hit_axis = np.concatenate(hit_axis) if hit_axis else np.zeros(0, dtype=np.int64)
+    hit_owner = owner[hit_cells]
+    hits = np.bincount(hit_owner, minlength=owners)
+    last_axis = np.zeros(owners, dtype=int)
+    order = np.lexsort((hit_order, hit_owner))
+    sorted_owner = hit_owner[order]
+    last = np.ones(order.size, dtype=bool)
+    last[:-1] = sorted_owner[1:] != sorted_owner[:-1]
+    last_axis[sorted_owner[last]] = hit_axis[order][last]
+
+    status = {}
+    for (dx, dy) in block.tiles():
+        base = ((dy + half) * block.span + dx + half) * PARTITIONS
+        status[(dx, dy)] = [(int(saturated[base + p]), int(hits[base + p]), int(last_axis[base + p]))
+                            for p in range(PARTITIONS)]
+    return status
 
 
 def step(block, parity, omega, mode="A0", open_rule="zero", reference_processes=0):
@@ -603,7 +679,9 @@ def step(block, parity, omega, mode="A0", open_rule="zero", reference_processes=
     for (dx, dy) in block.tiles():
         in_tile = overflow & (x // TILE_X == dx + half) & (y // TILE_Y == dy + half)
         saturated[(dx, dy)] = np.bincount(z[in_tile] // PART_Z, minlength=PARTITIONS).tolist()
-    report = StepReport(slots, int(fluid_cells.size), saturated, rounding, fluid_cells, stored, results, overflow)
+    status = part_status(block, reach, fluid_cells, overflow)
+    report = StepReport(slots, int(fluid_cells.size), saturated, rounding, fluid_cells, stored, results, overflow,
+                        status)
     return new_block, report
 
 

@@ -455,6 +455,124 @@ def test_saturation_partitions():
     assert np.isin(values, [0x7BFF, 0xFBFF]).any()
 
 
+def literal_status(block, overflow_cells, last=True, by_group=True):
+    """Status counts of the centre tile's partitions, cell by cell.
+
+    overflow_cells holds the block cells (x, y, z) with a saturated result. last=False
+    takes the axis of the first hit and by_group=False counts cells, both only to show
+    that the comparison catches them.
+    """
+    depth, height, width = block.shape
+    half = block.span // 2
+    flags = block.flags
+
+    def reachable(cell, velocity):
+        target = add(cell, velocity)
+        if not (0 <= target[0] < width and 0 <= target[1] < height and 0 <= target[2] < depth):
+            return False
+        face = block.faces[(cell[0] // 8 - half, cell[1] // 8 - half)]
+        if target[0] // 8 != cell[0] // 8 and not face & (model.FACE_E if velocity[0] > 0 else model.FACE_W):
+            return False
+        if target[1] // 8 != cell[1] // 8 and not face & (model.FACE_N if velocity[1] > 0 else model.FACE_S):
+            return False
+        return True
+
+    def field(cell):
+        return int(flags[cell[2], cell[1], cell[0]])
+
+    groups = [set() for _ in range(model.PARTITIONS)]
+    hits = [0] * model.PARTITIONS
+    axes = [{} for _ in range(model.PARTITIONS)]
+    corner = 8 * half
+    for z in range(depth):
+        for y in range(corner, corner + 8):
+            for x in range(corner, corner + 8):
+                cell = (x, y, z)
+                if field(cell) & 3:
+                    continue
+                part = z // 8
+                word = (z % 8) * 16 + (y % 8) * 2 + (x % 8) // 4
+                if cell in overflow_cells:
+                    groups[part].add(word if by_group else cell)
+                for i in range(1, 19):
+                    c = model.VELOCITY[i]
+                    if not reachable(cell, c):
+                        continue
+                    w = add(cell, c)
+                    axis = (field(w) >> 2) & 3
+                    if field(w) & 3 != 2 or axis == 3:
+                        continue
+                    n = [0, 0, 0]
+                    n[axis] = -1 if (field(w) >> 4) & 1 else 1
+                    along = sum(c[k] * n[k] for k in range(3))
+                    normal_step = tuple(along * n[k] for k in range(3))
+                    tangent = tuple(c[k] - along * n[k] for k in range(3))
+                    v = add(cell, normal_step)
+                    u = add(cell, tangent)
+                    if not (reachable(cell, normal_step) and field(v) & 0x1F == field(w) & 0x1F):
+                        continue
+                    if not (reachable(cell, tangent) and field(u) & 3 == 0):
+                        continue
+                    hits[part] += 1
+                    axes[part][(word, i, x % 4)] = axis
+    status = []
+    for part in range(model.PARTITIONS):
+        order = sorted(axes[part])
+        axis = axes[part][order[-1] if last else order[0]] if order else 0
+        status.append((len(groups[part]), hits[part], axis))
+    return status
+
+
+def status_block():
+    """Partition 0 meets a y wall first and an x wall last; partition 2 saturates three cells in two groups."""
+    block = empty_block()
+    block.flags[0:8, 0, :] = gen_cases.flag(model.CODE_FREE_SLIP, axis=1, sign=0)
+    block.flags[0:8, :, 7] = gen_cases.flag(model.CODE_FREE_SLIP, axis=0, sign=1)
+    block.flags[12, 3, 3] = gen_cases.flag(model.CODE_FREE_SLIP, axis=2, sign=1, reserved=5)
+    block.flags[30, 5, 5] = gen_cases.flag(model.CODE_FREE_SLIP, axis=3, sign=0)
+    big = int(gen_cases.to_half(60000.0))
+    for x, y, z in [(1, 2, 17), (2, 2, 17), (6, 6, 20)]:
+        put(block, 5, (x, y, z), big)
+    return block
+
+
+def check_status(block, parity, omega, mode="A0", **literal_options):
+    _, report = model.step(block, parity, omega, mode)
+    overflow_cells = set()
+    depth, height, width = block.shape
+    for index in report.cells[report.overflow]:
+        overflow_cells.add((int(index % width), int(index // width % height), int(index // (width * height))))
+    expected = literal_status(block, overflow_cells, **literal_options)
+    got = report.status[(0, 0)]
+    return [f"partition {p}: model {got[p]}, literal {expected[p]}"
+            for p in range(model.PARTITIONS) if got[p] != expected[p]]
+
+
+def test_part_status_matches_literal():
+    block = status_block()
+    for parity in range(2):
+        for mode in ("A0", "A1"):
+            assert check_status(block, parity, 0x3F800000, mode) == [], (parity, mode)
+    _, report = model.step(block, 0, 0x3F800000)
+    status = report.status[(0, 0)]
+    assert status[0][2] == 0 and status[0][1] > 0, status[0]
+    assert status[1] == (0, 2, 2), status[1]
+    assert status[2][0] == 2, status[2]
+    assert status[3] == (0, 0, 0), status[3]
+    for name in ("walls", "saturation", "links"):
+        spec = gen_cases.CASES[name]()
+        state = spec["block"]
+        for parity in range(2):
+            assert check_status(state, parity, gen_cases.OMEGA[name]) == [], (name, parity)
+            state, _ = model.step(state, parity, gen_cases.OMEGA[name])
+
+
+def test_status_check_catches_order_and_cell_count():
+    block = status_block()
+    assert check_status(block, 0, 0x3F800000, last=False), "the axis of the first hit passed the status check"
+    assert check_status(block, 0, 0x3F800000, by_group=False), "a count of cells passed the status check"
+
+
 def test_schedule_fits():
     assert model.operation_counts() == (48, 78)
     for units, interval in ((1, 80), (2, 60)):

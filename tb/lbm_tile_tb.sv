@@ -141,6 +141,7 @@ module lbm_tile_tb;
   int case_tiles = 1;
   real case_mass_init = 0.0;
   real case_mass_bound = -1.0;
+  logic [15:0] case_part_status [int];  // expected status word, keyed by step * PARTS + partition
   logic [63:0] readback [IMAGE_WORDS];
   logic [63:0] scratch [IMAGE_WORDS];
 
@@ -239,6 +240,9 @@ module lbm_tile_tb;
     string line;
     string key;
     string value;
+    int groups;
+    int hits;
+    int axis;
     string prefixes [9] = '{"tmm", "t0m", "tpm", "tm0", "c", "tp0", "tmp", "t0p", "tpp"};
     case_dir = {"tests/cases/", name, "/"};
     fd = $fopen({case_dir, "case.txt"}, "r");
@@ -246,8 +250,14 @@ module lbm_tile_tb;
       fail($sformatf("cannot open %scase.txt", case_dir));
       return;
     end
+    case_part_status.delete();
     while ($fgets(line, fd) > 0) begin
-      if ($sscanf(line, "%s %s", key, value) == 2) begin
+      // status_p<partition>_step<step> <saturated groups> <free-slip hits> <last axis>
+      if ($sscanf(line, "%s %d %d %d", key, groups, hits, axis) == 4 && key.len() > 14
+          && key.substr(0, 7) == "status_p" && key.substr(9, 13) == "_step") begin
+        case_part_status[key.substr(14, key.len() - 1).atoi() * PARTS + key.substr(8, 8).atoi()] =
+          status_word(groups, hits, axis);
+      end else if ($sscanf(line, "%s %s", key, value) == 2) begin
         case (key)
           "omega": void'($sscanf(value, "0x%h", case_omega));
           "face": void'($sscanf(value, "0x%h", case_face));
@@ -578,6 +588,28 @@ module lbm_tile_tb;
   endfunction
 
   // STATUS
+  // The model gives the counts uncapped. The tile stops them at 15 and 63.
+  function automatic logic [15:0] status_word(input int groups, input int hits, input int axis);
+    logic [15:0] word;
+    word = '0;
+    word[7:4] = 4'(groups > 15 ? 15 : groups);
+    word[13:8] = 6'(hits > 63 ? 63 : hits);
+    word[15:14] = 2'(axis);
+    return word;
+  endfunction
+
+  // Bits [3:0] are expected clear after a step: idle, not stalled, no error and no saturation flag in A0.
+  task automatic expect_part_status(input int step, input string what);
+    for (int p = 0; p < PARTS; p++) begin
+      if (!case_part_status.exists(step * PARTS + p)) begin
+        fail($sformatf("%s: case.txt gives no status of partition %0d after step %0d", what, p, step));
+      end else begin
+        reg_expect(REG_PART_STATUS + 8'(p), '1, {16'b0, case_part_status[step * PARTS + p]},
+                   $sformatf("%s, partition %0d", what, p));
+      end
+    end
+  endtask
+
   task automatic expect_clean_status(input logic [3:0] peers_up, input string what);
     reg_expect(REG_STATUS, 32'h0000_03FF, {22'b0, 1'b0, 4'b0, peers_up[3], peers_up[2], peers_up[1], peers_up[0],
                                             1'b0}, what);
@@ -597,9 +629,8 @@ module lbm_tile_tb;
       $display("FIGURE cycles_per_cell %0.2f", real'(cycles) / real'(steps * 512));
     end
     expect_clean_status(4'hF, "status after the run");
-    for (int p = 0; p < PARTS; p++) begin
-      reg_expect(REG_PART_STATUS + 8'(p), 32'hFFFF, 32'h0, $sformatf("partition %0d status after the run", p));
-    end
+    expect_part_status(first + steps, "partition status after the run");
+    expect_part_status(first + steps, "partition status read again");
     compare_image(steps, $sformatf("%s after step %0d", name, first + steps));
     if (mass) begin
       real mass_before;
@@ -878,9 +909,7 @@ module lbm_tile_tb;
     repeat (512 * 60) @(posedge clk_core);
     wait_done(512 * 400);
     reg_expect(REG_STEP_COUNT, '1, 32'h1, "STEP_COUNT after a stop");
-    for (int p = 0; p < PARTS; p++) begin
-      reg_expect(REG_PART_STATUS + 8'(p), '1, 32'h0, $sformatf("PART_STATUS %0d after the saturation step", p));
-    end
+    expect_part_status(1, "PART_STATUS after the saturation step");
     expect_clean_status(4'b1001, "STATUS after the saturation step");
     compare_image(1, "saturation after step 1");
   endtask
