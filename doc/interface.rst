@@ -309,9 +309,10 @@ Inside the tile a flit has a 32-bit header and a 64-bit payload. It moves on the
      - word address {array[4:0], z[2:0], y[2:0], x[2]}; register address in [7:0]; step parity in [0] (MARK)
 
 Switch ports are 0 to 7 for ``u_part0`` to ``u_part7``, 8 to 11 for links N, S, E, W, 12 for the NoC bridge
-and 13 for the sequencer. Every in-tile receiver holds 2 flits per virtual channel. A sender keeps a
-credit counter per virtual channel, which starts at 2 and is refilled by one-cycle pulses on the credit
-wire. The switch keeps the order per source, destination and virtual channel. A requester reserves a
+and 13 for the sequencer. Each switch input holds one flit per virtual channel, and the ``sw_in`` buffers
+of the partitions and the NoC bridge hold two (the links and the sequencer one). A sender keeps a credit
+counter per virtual channel, which starts at the receiver's depth and is refilled by one-cycle pulses on
+the credit wire. The switch keeps the order per source, destination and virtual channel. A requester reserves a
 response slot before it issues a read, so responses are always accepted.
 
 Route field, for flits from a partition to a link port: [16:15] partition offset in the neighbour tile

@@ -246,8 +246,11 @@ RESP_ERR) travel on two virtual channels with their own credits, and a requester
 before it reads, so responses are always taken. The switch keeps order per source, destination and
 channel, and forwards link to link traffic for edge neighbours.
 
-A remote read to a neighbour partition without contention takes 10 cycles, against the fixed budget of 11.
-A read that straddles two words of one SRAM needs a second SRAM cycle and takes all 11.
+A remote read to a neighbour partition without contention takes 11 cycles, the whole fixed budget. The
+plan had 10, but the target's SRAM inputs are registered after the arbiter to meet timing at SS, which
+costs one cycle. A read that straddles two words of one SRAM is sent as two reads one cycle apart and takes
+12 cycles, one over the budget (listed as open). The walker issues reads far enough ahead that the lane
+does not wait on either.
 
 .. list-table::
    :header-rows: 1
@@ -263,14 +266,16 @@ A read that straddles two words of one SRAM needs a second SRAM cycle and takes 
    * - 4
      - target's ``sw_in`` register
    * - 5
-     - target issue: hazard check and SRAM address
+     - target issue: hazard check against every merge entry, SRAM grant
    * - 6
-     - SRAM read; response flit in the target's ``sw_out`` register
-   * - 7, 8
+     - SRAM input register; SRAM read
+   * - 7
+     - response flit in the target's ``sw_out`` register
+   * - 8, 9
      - switch input and output registers
-   * - 9
-     - requester's ``sw_in`` register
    * - 10
+     - requester's ``sw_in`` register
+   * - 11
      - operand register in the lane
 
 Step barrier. After its last request of step n, a partition sends a MARK carrying the step's parity to every

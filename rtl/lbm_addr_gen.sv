@@ -187,7 +187,10 @@ module lbm_addr_gen (
   logic [4:0]  marks_expected;
   logic [2:0]  part;
 
-  assign part = seq_part_id;
+  // The partition index is a tie at the top. It is registered so that the input delay of the port does
+  // not add to the address logic behind it.
+  always_ff @(posedge clk_core)
+    part <= seq_part_id;
 
   // STEP START AND BARRIER
   logic [4:0]  mark_count [2];
@@ -201,10 +204,10 @@ module lbm_addr_gen (
   always_comb begin
     int z_neighbours;
     int tiles;
-    z_neighbours = int'(seq_part_id != 3'd0) + int'(seq_part_id != 3'd7);
-    tiles = int'(seq_face[0]) + int'(seq_face[1]) + int'(seq_face[2]) + int'(seq_face[3])
-            + int'(seq_face[0] && seq_face[2]) + int'(seq_face[0] && seq_face[3])
-            + int'(seq_face[1] && seq_face[2]) + int'(seq_face[1] && seq_face[3]);
+    z_neighbours = int'(part != 3'd0) + int'(part != 3'd7);
+    tiles = int'(face[0]) + int'(face[1]) + int'(face[2]) + int'(face[3])
+            + int'(face[0] && face[2]) + int'(face[0] && face[3])
+            + int'(face[1] && face[2]) + int'(face[1] && face[3]);
     expected_next = 5'(z_neighbours + tiles * (1 + z_neighbours));
   end
 
@@ -216,14 +219,12 @@ module lbm_addr_gen (
       seq_done <= 1'b1;
       parity <= 1'b0;
       face <= 4'd0;
-      marks_expected <= 5'd0;
     end else begin
       if (seq_start) begin
         phase <= PHASE_WALK;
         seq_done <= 1'b0;
         parity <= seq_parity;
         face <= seq_face;
-        marks_expected <= expected_next;
       end else if (phase == PHASE_WALK && walk_done && !wr_valid) begin
         phase <= PHASE_MARK;
       end else if (phase == PHASE_MARK && marks_sent) begin
@@ -233,6 +234,15 @@ module lbm_addr_gen (
         seq_done <= 1'b1;
       end
     end
+  end
+
+  // The expected count follows the registered face one cycle after the start. It is first used when
+  // the step's markers have been sent.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      marks_expected <= 5'd0;
+    else
+      marks_expected <= expected_next;
   end
 
   always_ff @(posedge clk_core) begin

@@ -1,57 +1,94 @@
 // Dual-clock FIFO of 64-bit words with Gray-coded pointers and a clear on each side.
 module lbm_async_fifo #(
-  parameter int DEPTH_LOG2 = 4
+  parameter int DEPTH = 16,
+  localparam int INDEX_W = $clog2(DEPTH),
+  localparam int POINTER_W = INDEX_W + 1
 ) (
   // WRITE SIDE
-  input  logic                  test_mode,
+  input  logic                 test_mode,
 
-  input  logic                  wr_clk,
-  input  logic                  wr_rst_n,
-  input  logic                  wr_clear,      // holds the write pointer at zero
-  input  logic                  wr_en,
-  input  logic [DEPTH_LOG2-1:0] wr_offset,     // entry above the write pointer
-  input  logic [63:0]           wr_data,
-  input  logic                  wr_publish,    // advance the write pointer by one entry
-  output logic [DEPTH_LOG2:0]   wr_used,       // published entries not yet freed by the reader
+  input  logic                 wr_clk,
+  input  logic                 wr_rst_n,
+  input  logic                 wr_clear,      // holds the write pointer at zero
+  input  logic                 wr_en,
+  input  logic [INDEX_W-1:0]   wr_offset,     // entry above the write pointer
+  input  logic [63:0]          wr_data,
+  input  logic                 wr_publish,    // advance the write pointer by one entry
+  output logic [POINTER_W-1:0] wr_used,       // published entries not yet freed by the reader
 
   // READ SIDE
-  input  logic                  rd_clk,
-  input  logic                  rd_rst_n,
-  input  logic                  rd_clear,      // holds the read pointer at zero
-  input  logic                  rd_pop,
-  output logic [63:0]           rd_data,
-  output logic [DEPTH_LOG2:0]   rd_count
+  input  logic                 rd_clk,
+  input  logic                 rd_rst_n,
+  input  logic                 rd_clear,      // holds the read pointer at zero
+  input  logic                 rd_pop,
+  output logic [63:0]          rd_data,
+  output logic [POINTER_W-1:0] rd_count
 );
 
-  localparam int DEPTH = 1 << DEPTH_LOG2;
+  // POINTER CODE
+  // Pointers count modulo 2 DEPTH. For a depth that is not a power of two, the code is the middle run of
+  // the reflected Gray code, whose first and last words also differ in one bit. The code is inverted where
+  // pointer zero has ones, so that the synchronizers' reset value is pointer zero.
+  localparam int WRAP = 2 * DEPTH;
+  localparam int CODE_OFFSET = ((1 << POINTER_W) - WRAP) / 2;
+  localparam logic [POINTER_W-1:0] CODE_ZERO = POINTER_W'(CODE_OFFSET ^ (CODE_OFFSET >> 1));
 
-  function automatic logic [DEPTH_LOG2:0] to_gray(input logic [DEPTH_LOG2:0] value);
-    return value ^ (value >> 1);
+  function automatic logic [POINTER_W-1:0] to_gray(input logic [POINTER_W-1:0] value);
+    logic [POINTER_W-1:0] shifted;
+    shifted = value + POINTER_W'(CODE_OFFSET);
+    return shifted ^ (shifted >> 1) ^ CODE_ZERO;
   endfunction
 
-  function automatic logic [DEPTH_LOG2:0] to_binary(input logic [DEPTH_LOG2:0] gray);
-    logic [DEPTH_LOG2:0] value;
-    value[DEPTH_LOG2] = gray[DEPTH_LOG2];
-    for (int i = DEPTH_LOG2 - 1; i >= 0; i--) begin
+  function automatic logic [POINTER_W-1:0] to_binary(input logic [POINTER_W-1:0] code);
+    logic [POINTER_W-1:0] gray;
+    logic [POINTER_W-1:0] value;
+    gray = code ^ CODE_ZERO;
+    value[POINTER_W-1] = gray[POINTER_W-1];
+    for (int i = POINTER_W - 2; i >= 0; i--) begin
       value[i] = value[i + 1] ^ gray[i];
     end
-    return value;
+    return value - POINTER_W'(CODE_OFFSET);
   endfunction
 
-  logic [63:0]           storage [DEPTH];
-  logic [DEPTH_LOG2:0]   write_pointer;
-  logic [DEPTH_LOG2:0]   write_gray;
-  logic [DEPTH_LOG2:0]   read_pointer;
-  logic [DEPTH_LOG2:0]   read_gray;
-  logic [DEPTH_LOG2:0]   read_gray_sync;
-  logic [DEPTH_LOG2:0]   write_gray_sync;
-  logic [DEPTH_LOG2:0]   write_next;
-  logic [DEPTH_LOG2:0]   read_next;
-  logic [DEPTH_LOG2-1:0] write_index;
+  function automatic logic [POINTER_W-1:0] advance(input logic [POINTER_W-1:0] value, input logic step);
+    if (!step) begin
+      return value;
+    end
+    return value == POINTER_W'(WRAP - 1) ? '0 : value + POINTER_W'(1);
+  endfunction
+
+  function automatic logic [POINTER_W-1:0] distance(input logic [POINTER_W-1:0] ahead,
+                                                    input logic [POINTER_W-1:0] behind);
+    return ahead >= behind ? ahead - behind : ahead + POINTER_W'(WRAP) - behind;
+  endfunction
+
+  // Entry of a pointer plus an offset below DEPTH.
+  function automatic logic [INDEX_W-1:0] entry_of(input logic [POINTER_W:0] value);
+    logic [POINTER_W:0] folded;
+    folded = value;
+    if (folded >= (POINTER_W + 1)'(DEPTH)) begin
+      folded = folded - (POINTER_W + 1)'(DEPTH);
+    end
+    if (folded >= (POINTER_W + 1)'(DEPTH)) begin
+      folded = folded - (POINTER_W + 1)'(DEPTH);
+    end
+    return INDEX_W'(folded);
+  endfunction
+
+  logic [63:0]          storage [DEPTH];
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] write_gray;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W-1:0] read_gray;
+  logic [POINTER_W-1:0] read_gray_sync;
+  logic [POINTER_W-1:0] write_gray_sync;
+  logic [POINTER_W-1:0] write_next;
+  logic [POINTER_W-1:0] read_next;
+  logic [INDEX_W-1:0]   write_index;
 
   // STORAGE
-  // Each entry is written through its own clock gate.
-  assign write_index = write_pointer[DEPTH_LOG2-1:0] + wr_offset;
+  // Entries are written one at a time at any offset, so each has its own clock gate.
+  assign write_index = entry_of((POINTER_W + 1)'(write_pointer) + (POINTER_W + 1)'(wr_offset));
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic        entry_clock;
@@ -59,7 +96,7 @@ module lbm_async_fifo #(
 
     lbm_clock_gate u_gate (
       .clk(wr_clk),
-      .enable(wr_en && write_index == DEPTH_LOG2'(k)),
+      .enable(wr_en && write_index == INDEX_W'(k)),
       .test_enable(test_mode),
       .gclk(entry_clock)
     );
@@ -74,7 +111,7 @@ module lbm_async_fifo #(
   // WRITE POINTER
   // A clear moves the pointer in one step, which the Gray code does not cover. Both sides hold their
   // clear long enough for the other side to see the settled value.
-  assign write_next = write_pointer + (DEPTH_LOG2 + 1)'(wr_publish);
+  assign write_next = advance(write_pointer, wr_publish);
 
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n || wr_clear) begin
@@ -87,7 +124,7 @@ module lbm_async_fifo #(
   end
 
   lbm_sync2 #(
-    .WIDTH(DEPTH_LOG2 + 1)
+    .WIDTH(POINTER_W)
   ) u_read_sync (
     .clk(wr_clk),
     .rst_n(wr_rst_n),
@@ -95,10 +132,10 @@ module lbm_async_fifo #(
     .q(read_gray_sync)
   );
 
-  assign wr_used = write_pointer - to_binary(read_gray_sync);
+  assign wr_used = distance(write_pointer, to_binary(read_gray_sync));
 
   // READ POINTER
-  assign read_next = read_pointer + (DEPTH_LOG2 + 1)'(rd_pop);
+  assign read_next = advance(read_pointer, rd_pop);
 
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n || rd_clear) begin
@@ -111,7 +148,7 @@ module lbm_async_fifo #(
   end
 
   lbm_sync2 #(
-    .WIDTH(DEPTH_LOG2 + 1)
+    .WIDTH(POINTER_W)
   ) u_write_sync (
     .clk(rd_clk),
     .rst_n(rd_rst_n),
@@ -119,7 +156,7 @@ module lbm_async_fifo #(
     .q(write_gray_sync)
   );
 
-  assign rd_count = to_binary(write_gray_sync) - read_pointer;
-  assign rd_data = storage[read_pointer[DEPTH_LOG2-1:0]];
+  assign rd_count = distance(to_binary(write_gray_sync), read_pointer);
+  assign rd_data = storage[entry_of((POINTER_W + 1)'(read_pointer))];
 
 endmodule

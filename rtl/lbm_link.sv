@@ -35,7 +35,7 @@ module lbm_link
 );
 
   localparam int RX_DEPTH = 4;         // link flits per VC
-  localparam int OUT_ENTRIES = 16;     // reads sent over the link and not yet answered
+  localparam int OUT_ENTRIES = 8;      // reads sent over the link and not yet answered
   localparam int TAG_ENTRIES = 8;      // reads received over the link and not yet answered
 
   logic [3:0] own_port;
@@ -69,10 +69,8 @@ module lbm_link
   assign initial_credit = peer_up && up_age == 2'd1;
 
   // RECEIVE BUFFER
-  // Each VC holds two messages, header at an even entry and payload at the odd one behind it.
-  logic [1:0]       rx_write_pointer [2];
-  logic             rx_read_message [2];
-  logic [2:0]       rx_count [2];
+  // Each VC holds two messages, headers and payloads in separate two-entry shift registers. Header bits
+  // [32:0] are zero on the link and are not stored, and responses keep only the fields they use.
   logic [1:0]       rx_pop;
   logic [63:0]      rx_header [2];
   logic [63:0]      rx_payload [2];
@@ -81,53 +79,69 @@ module lbm_link
 
   for (genvar v = 0; v < 2; v++) begin : g_rx_vc
     logic        accept;
-    logic [63:0] entry [RX_DEPTH];
+    logic        expect_payload;
+    logic        header_push;
+    logic        payload_push;
+    logic [1:0]  header_count;
+    logic [1:0]  payload_count;
+    logic [30:0] header_keep;
+    logic [30:0] header_entry [2];
+    logic [63:0] payload_entry [2];
+    logic        header_clock;
+    logic        payload_clock;
 
     assign accept = rx_valid && rx_vc == 1'(v) && peer_up;
-
-    // Entries are written through their own clock gate.
-    for (genvar k = 0; k < RX_DEPTH; k++) begin : g_entry
-      logic        entry_clock;
-      logic [63:0] stored;
-
-      lbm_clock_gate u_gate (
-        .clk(clk_core),
-        .enable(accept && rx_write_pointer[v] == 2'(k)),
-        .test_enable(test_mode),
-        .gclk(entry_clock)
-      );
-
-      always_ff @(posedge entry_clock) begin
-        stored <= rx_flit;
-      end
-
-      assign entry[k] = stored;
-    end
+    assign header_push = accept && !expect_payload;
+    assign payload_push = accept && expect_payload;
+    assign header_keep = v == 0 ? 31'h7FFF_FFFF : 31'h7E3F_8000;
 
     always_ff @(posedge clk_core) begin
       if (!rst_n || peer_down) begin
-        rx_write_pointer[v] <= 2'd0;
-        rx_read_message[v] <= 1'b0;
-        rx_count[v] <= 3'd0;
+        expect_payload <= 1'b0;
+        header_count <= 2'd0;
+        payload_count <= 2'd0;
         credit_due[v] <= 3'd0;
         rx_credit[v] <= 1'b0;
       end else begin
         if (accept) begin
-          rx_write_pointer[v] <= rx_write_pointer[v] + 2'd1;
+          expect_payload <= !expect_payload;
         end
-        if (rx_pop[v]) begin
-          rx_read_message[v] <= !rx_read_message[v];
-        end
-        rx_count[v] <= rx_count[v] + 3'(accept) - (rx_pop[v] ? 3'd2 : 3'd0);
+        header_count <= header_count + 2'(header_push) - 2'(rx_pop[v]);
+        payload_count <= payload_count + 2'(payload_push) - 2'(rx_pop[v]);
         credit_due[v] <= credit_due[v] + (initial_credit ? 3'(RX_DEPTH) : 3'd0) + (rx_pop[v] ? 3'd2 : 3'd0) -
                          3'(credit_due[v] != 3'd0);
         rx_credit[v] <= credit_due[v] != 3'd0;
       end
     end
 
-    assign rx_header[v] = entry[{rx_read_message[v], 1'b0}];
-    assign rx_payload[v] = entry[{rx_read_message[v], 1'b1}];
-    assign rx_ready[v] = rx_count[v] >= 3'd2;
+    lbm_clock_gate u_header_gate (
+      .clk(clk_core),
+      .enable(header_push),
+      .test_enable(test_mode),
+      .gclk(header_clock)
+    );
+
+    lbm_clock_gate u_payload_gate (
+      .clk(clk_core),
+      .enable(payload_push),
+      .test_enable(test_mode),
+      .gclk(payload_clock)
+    );
+
+    always_ff @(posedge header_clock) begin
+      header_entry[1] <= header_entry[0];
+      header_entry[0] <= rx_flit[63:33] & header_keep;
+    end
+
+    always_ff @(posedge payload_clock) begin
+      payload_entry[1] <= payload_entry[0];
+      payload_entry[0] <= rx_flit;
+    end
+
+    // The oldest message sits at the far end of each shift register.
+    assign rx_header[v] = {header_count[1] ? header_entry[1] : header_entry[0], 33'd0};
+    assign rx_payload[v] = payload_count[1] ? payload_entry[1] : payload_entry[0];
+    assign rx_ready[v] = payload_count != 2'd0;
   end
 
   // OUTSTANDING READS
@@ -139,9 +153,9 @@ module lbm_link
   logic [2:0]             out_partition [OUT_ENTRIES];
   logic [3:0]             out_slot [OUT_ENTRIES];
   logic                   out_free_any;
-  logic [3:0]             out_free_index;
+  logic [2:0]             out_free_index;
   logic                   out_error_any;
-  logic [3:0]             out_error_index;
+  logic [2:0]             out_error_index;
   logic                   out_insert;
   logic                   out_insert_error;
   logic [1:0]             insert_face;
@@ -155,17 +169,17 @@ module lbm_link
 
   always_comb begin
     out_free_any = 1'b0;
-    out_free_index = 4'd0;
+    out_free_index = 3'd0;
     out_error_any = 1'b0;
-    out_error_index = 4'd0;
+    out_error_index = 3'd0;
     for (int k = OUT_ENTRIES - 1; k >= 0; k--) begin
       if (!out_valid[k]) begin
         out_free_any = 1'b1;
-        out_free_index = 4'(k);
+        out_free_index = 3'(k);
       end
       if (out_valid[k] && out_error[k]) begin
         out_error_any = 1'b1;
-        out_error_index = 4'(k);
+        out_error_index = 3'(k);
       end
     end
   end
@@ -180,10 +194,10 @@ module lbm_link
       if (!rst_n) begin
         out_valid[k] <= 1'b0;
         out_error[k] <= 1'b0;
-      end else if (out_insert && out_free_index == 4'(k)) begin
+      end else if (out_insert && out_free_index == 3'(k)) begin
         out_valid[k] <= 1'b1;
         out_error[k] <= out_insert_error;
-      end else if ((out_release && match) || (error_send && out_error_index == 4'(k))) begin
+      end else if ((out_release && match) || (error_send && out_error_index == 3'(k))) begin
         out_valid[k] <= 1'b0;
         out_error[k] <= 1'b0;
       end else if (peer_down) begin
@@ -192,7 +206,7 @@ module lbm_link
     end
 
     always_ff @(posedge clk_core) begin
-      if (out_insert && out_free_index == 4'(k)) begin
+      if (out_insert && out_free_index == 3'(k)) begin
         out_face[k] <= insert_face;
         out_partition[k] <= insert_partition;
         out_slot[k] <= insert_slot;
@@ -336,7 +350,7 @@ module lbm_link
 
     always_ff @(posedge clk_core) begin
       if (!rst_n) begin
-        sw_credit_count[v] <= 2'(BUF_DEPTH);
+        sw_credit_count[v] <= 2'(SWITCH_DEPTH);
       end else begin
         sw_credit_count[v] <= sw_credit_count[v] + 2'(sw_out_credit[v]) - 2'(sent);
       end
@@ -347,32 +361,32 @@ module lbm_link
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      sw_out_valid <= 1'b0;
       rx_last_vc <= 1'b0;
-    end else begin
-      sw_out_valid <= error_send || rx_send;
-      if (rx_send && !error_send) begin
-        rx_last_vc <= rx_take_vc;
-      end
+    end else if (rx_send && !error_send) begin
+      rx_last_vc <= rx_take_vc;
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // The switch input register is the first register behind the receive buffer.
+  always_comb begin
+    sw_out_valid = error_send || rx_send;
     if (error_send) begin
-      sw_out_head <= error_head;
-      sw_out_data <= '0;
+      sw_out_head = error_head;
+      sw_out_data = '0;
     end else if (rx_pop[0]) begin
-      sw_out_head <= request_head;
-      sw_out_data <= request_data;
-    end else if (rx_pop[1]) begin
-      sw_out_head <= response_head;
-      sw_out_data <= rx_payload[1];
+      sw_out_head = request_head;
+      sw_out_data = request_data;
+    end else begin
+      sw_out_head = response_head;
+      sw_out_data = rx_payload[1];
     end
   end
 
   // SWITCH TO LINK
-  logic [1:0]  in_count [2];
-  logic [31:0] in_head [2];          // queue heads
+  // One flit per VC. The destination is this link and is not stored, and responses keep only their
+  // kind, source, slot and the requester partition of a forwarded read.
+  logic [1:0]  in_valid;
+  logic [31:0] in_head [2];
   logic [63:0] in_data [2];
   logic [1:0]  in_push;
   logic [1:0]  in_pop;
@@ -381,60 +395,37 @@ module lbm_link
   assign in_push[1] = sw_in_valid && head_vc(sw_in_head);
 
   for (genvar v = 0; v < 2; v++) begin : g_in_vc
-    logic        load_head;
-    logic        load_tail;
-    logic        clock_head;
-    logic        clock_tail;
-    logic [31:0] first_head;
-    logic [63:0] first_data;
-    logic [31:0] tail_head;
-    logic [63:0] tail_data;
+    logic        entry_clock;
+    logic [31:0] head_keep;
+    logic [31:0] stored_head;
+    logic [63:0] stored_data;
 
-    assign load_head = (in_push[v] && (in_count[v] == 2'd0 || (in_pop[v] && in_count[v] == 2'd1))) ||
-                       (in_pop[v] && in_count[v] == 2'd2);
-    assign load_tail = in_push[v] && ((in_count[v] == 2'd1 && !in_pop[v]) || in_count[v] == 2'd2);
+    assign head_keep = v == 0 ? 32'hE1FF_FFFF : 32'hE1FF_C000;
 
     always_ff @(posedge clk_core) begin
       if (!rst_n) begin
-        in_count[v] <= 2'd0;
+        in_valid[v] <= 1'b0;
         sw_in_credit[v] <= 1'b0;
       end else begin
-        in_count[v] <= in_count[v] + 2'(in_push[v]) - 2'(in_pop[v]);
+        in_valid[v] <= in_push[v] || (in_valid[v] && !in_pop[v]);
         sw_in_credit[v] <= in_pop[v];
       end
     end
 
-    lbm_clock_gate u_gate_head (
+    lbm_clock_gate u_gate (
       .clk(clk_core),
-      .enable(load_head),
+      .enable(in_push[v]),
       .test_enable(test_mode),
-      .gclk(clock_head)
+      .gclk(entry_clock)
     );
 
-    lbm_clock_gate u_gate_tail (
-      .clk(clk_core),
-      .enable(load_tail),
-      .test_enable(test_mode),
-      .gclk(clock_tail)
-    );
-
-    always_ff @(posedge clock_head) begin
-      if (in_pop[v] && in_count[v] == 2'd2) begin
-        first_head <= tail_head;
-        first_data <= tail_data;
-      end else begin
-        first_head <= sw_in_head;
-        first_data <= sw_in_data;
-      end
+    always_ff @(posedge entry_clock) begin
+      stored_head <= sw_in_head & head_keep;
+      stored_data <= sw_in_data;
     end
 
-    assign in_head[v] = first_head;
-    assign in_data[v] = first_data;
-
-    always_ff @(posedge clock_tail) begin
-      tail_head <= sw_in_head;
-      tail_data <= sw_in_data;
-    end
+    assign in_head[v] = stored_head;
+    assign in_data[v] = stored_data;
   end
 
   // LINK CREDITS
@@ -473,9 +464,9 @@ module lbm_link
   assign response_tag = in_head[1][19:17];
 
   always_comb begin
-    tx_ready[0] = in_count[0] != 2'd0 && (peer_down || link_credit[0] >= 3'd2) &&
+    tx_ready[0] = in_valid[0] && (peer_down || link_credit[0] >= 3'd2) &&
                   (head_type(in_head[0]) != FT_RD || out_free_any);
-    tx_ready[1] = in_count[1] != 2'd0 &&
+    tx_ready[1] = in_valid[1] &&
                   (peer_down || link_credit[1] >= 3'd2 ||
                    (head_src(in_head[1]) < 4'd8 && (!tag_valid[response_tag] || tag_drop[response_tag])));
   end

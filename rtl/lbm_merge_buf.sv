@@ -49,17 +49,22 @@ module lbm_merge_buf (
   logic [ENTRIES-1:0][63:0] entry_data;
 
   // EVICTION PIPELINE
-  // The candidate and both RMW stages carry the decoded SRAM index and macro address, so that
-  // no entry select lies on the way to the macro enables.
+  // The candidate and the RMW stages carry the decoded SRAM index and macro address, so that
+  // no entry select lies on the way to the macro enables. The macro inputs are registered in the
+  // arbiter, so the read data of an RMW returns two cycles after its grant.
   logic        cand_valid;
   logic [2:0]  cand_index;
   logic        cand_full;
   logic [3:0]  cand_sram;
   logic [7:0]  cand_macro_addr;
-  logic        read_valid;          // RMW read in the macro
+  logic        read_valid;          // RMW read in the macro input register
   logic [2:0]  read_index;
   logic [3:0]  read_sram;
   logic [7:0]  read_macro_addr;
+  logic        data_valid;          // RMW read data at the macro output
+  logic [2:0]  data_index;
+  logic [3:0]  data_sram;
+  logic [7:0]  data_macro_addr;
   logic        merge_valid;         // RMW write of the merged word
   logic [2:0]  merge_index;
   logic [3:0]  merge_sram;
@@ -74,12 +79,16 @@ module lbm_merge_buf (
       entry_busy[cand_index] = 1'b1;
     if (read_valid)
       entry_busy[read_index] = 1'b1;
+    if (data_valid)
+      entry_busy[data_index] = 1'b1;
     if (merge_valid)
       entry_busy[merge_index] = 1'b1;
   end
 
   // INSERT SOURCE
-  // Round-robin between the walker and the switch when both present a write.
+  // Round-robin between the walker and the switch when both present a write. Each source is compared
+  // with the entries on its own and the pick selects the match, which keeps the source select off the
+  // compare.
   logic        served_turn;
   logic        pick_served;
   logic        insert_valid;
@@ -102,10 +111,17 @@ module lbm_merge_buf (
   logic               insert_accept;
   logic               insert_store;
 
+  logic [ENTRIES-1:0] local_insert_match;
+  logic [ENTRIES-1:0] served_insert_match;
+
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++)
-      insert_match[e] = entry_valid[e] & (entry_addr[e] == insert_addr);
+    for (int e = 0; e < ENTRIES; e++) begin
+      local_insert_match[e] = entry_valid[e] & (entry_addr[e] == local_wr_addr);
+      served_insert_match[e] = entry_valid[e] & (entry_addr[e] == served_wr_addr);
+    end
   end
+
+  assign insert_match = pick_served ? served_insert_match : local_insert_match;
 
   always_comb begin
     free_first = '0;
@@ -118,7 +134,12 @@ module lbm_merge_buf (
   assign insert_hit = |insert_match;
 
   // An empty mask or an array without SRAM is accepted and discarded.
-  assign insert_drop = (insert_mask == 4'd0) | (insert_addr[11:7] > 5'd19);
+  logic local_drop;
+  logic served_drop;
+
+  assign local_drop = (local_wr_mask == 4'd0) | (local_wr_addr[11:7] > 5'd19);
+  assign served_drop = (served_wr_mask == 4'd0) | (served_wr_addr[11:7] > 5'd19);
+  assign insert_drop = pick_served ? served_drop : local_drop;
 
   // A write to an entry under eviction waits, so that its lanes are not lost when the entry frees.
   assign insert_accept = insert_valid & (insert_drop | (insert_hit ? ~|(insert_match & entry_busy) : |free_first));
@@ -239,12 +260,14 @@ module lbm_merge_buf (
     if (!rst_n) begin
       cand_valid <= 1'b0;
       read_valid <= 1'b0;
+      data_valid <= 1'b0;
       merge_valid <= 1'b0;
     end else begin
       if (cand_load)
         cand_valid <= pick_valid;
       read_valid <= evict_grant & ~evict_write;
-      merge_valid <= read_valid;
+      data_valid <= read_valid;
+      merge_valid <= data_valid;
     end
   end
 
@@ -260,9 +283,12 @@ module lbm_merge_buf (
     read_index <= cand_index;
     read_sram <= cand_sram;
     read_macro_addr <= cand_macro_addr;
-    merge_index <= read_index;
-    merge_sram <= read_sram;
-    merge_macro_addr <= read_macro_addr;
+    data_index <= read_index;
+    data_sram <= read_sram;
+    data_macro_addr <= read_macro_addr;
+    merge_index <= data_index;
+    merge_sram <= data_sram;
+    merge_macro_addr <= data_macro_addr;
     rmw_word <= rmw_read_data;
   end
 
@@ -276,7 +302,8 @@ module lbm_merge_buf (
   assign rmw_macro_addr = merge_macro_addr;
 
   // WRITE DATA
-  // One macro write per cycle, so every SRAM takes its write data from this bus.
+  // One macro write per cycle, so every SRAM takes its write data from this bus. It is registered
+  // with the macro controls in the arbiter.
   logic [2:0]  write_index;
   logic [3:0]  write_mask;
   logic [63:0] write_entry;
@@ -285,9 +312,9 @@ module lbm_merge_buf (
   assign write_mask = merge_valid ? entry_mask[merge_index] : 4'hF;
   assign write_entry = entry_data[write_index];
 
-  always_comb begin
+  always_ff @(posedge clk_core) begin
     for (int l = 0; l < 4; l++)
-      write_data[16*l +: 16] = write_mask[l] ? write_entry[16*l +: 16] : rmw_word[16*l +: 16];
+      write_data[16*l +: 16] <= write_mask[l] ? write_entry[16*l +: 16] : rmw_word[16*l +: 16];
   end
 
   // ENTRY CONTROL

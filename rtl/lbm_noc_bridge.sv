@@ -7,6 +7,7 @@ module lbm_noc_bridge
   input  logic        test_mode,
   input  logic        clk_noc,
   input  logic        rst_noc_n,
+  input  logic        rst_core_port_n,  // the tile's rst_core_n, before its core-clock synchronizer
 
   // NOC PORT
   input  logic        noc_in_valid,
@@ -33,8 +34,12 @@ module lbm_noc_bridge
   localparam logic [3:0] OP_READ = 4'd2;
   localparam logic [3:0] OP_CFG_WR = 4'd3;
   localparam logic [3:0] OP_REG_RD = 4'd4;
-  localparam int INBOUND_LOG2 = 3;
-  localparam int OUTBOUND_LOG2 = 4;
+  // An outbound packet is whole in the FIFO before it starts, and the longest is a header and 8 words.
+  // Three inbound words cover the pointer round trip at the rate the switch port takes them.
+  localparam int INBOUND_DEPTH = 3;
+  localparam int OUTBOUND_DEPTH = 9;
+  localparam int INBOUND_W = $clog2(INBOUND_DEPTH) + 1;
+  localparam int OUTBOUND_W = $clog2(OUTBOUND_DEPTH) + 1;
 
   // DOMAIN HANDSHAKE
   // core_up: the core side is out of reset. noc_ok: the NoC side is out of reset, sees the core side
@@ -45,6 +50,17 @@ module lbm_noc_bridge
   logic core_up_noc;
   logic core_ok_noc;
   logic noc_ok_core;
+
+  // The port's core reset reaches the NoC side through its own reset synchronizer, so that noc_in_ready
+  // falls at the first NoC edge of a core reset instead of after the core-side pipeline and a synchronizer.
+  logic core_port_up_noc;
+
+  lbm_reset_sync u_core_port_sync (
+    .clk(clk_noc),
+    .rst_in_n(rst_core_port_n),
+    .test_mode(test_mode),
+    .rst_out_n(core_port_up_noc)
+  );
 
   lbm_sync2 u_core_up_sync (
     .clk(clk_noc),
@@ -70,25 +86,25 @@ module lbm_noc_bridge
   // FIFOS
   logic                   in_wr_clear;
   logic                   in_wr_en;
-  logic [INBOUND_LOG2:0]  in_wr_used;
+  logic [INBOUND_W-1:0]   in_wr_used;
   logic                   in_rd_clear;
   logic                   in_rd_pop;
   logic [63:0]            in_rd_data;
-  logic [INBOUND_LOG2:0]  in_rd_count;
+  logic [INBOUND_W-1:0]   in_rd_count;
 
   logic                   out_wr_clear;
   logic                   out_wr_en;
-  logic [OUTBOUND_LOG2-1:0] out_wr_offset;
+  logic [OUTBOUND_W-2:0]  out_wr_offset;
   logic [63:0]            out_wr_data;
   logic                   out_wr_publish;
-  logic [OUTBOUND_LOG2:0] out_wr_used;
+  logic [OUTBOUND_W-1:0]  out_wr_used;
   logic                   out_rd_clear;
   logic                   out_rd_pop;
   logic [63:0]            out_rd_data;
-  logic [OUTBOUND_LOG2:0] out_rd_count;
+  logic [OUTBOUND_W-1:0]  out_rd_count;
 
   lbm_async_fifo #(
-    .DEPTH_LOG2(INBOUND_LOG2)
+    .DEPTH(INBOUND_DEPTH)
   ) u_inbound (
     .test_mode(test_mode),
     .wr_clk(clk_noc),
@@ -108,7 +124,7 @@ module lbm_noc_bridge
   );
 
   lbm_async_fifo #(
-    .DEPTH_LOG2(OUTBOUND_LOG2)
+    .DEPTH(OUTBOUND_DEPTH)
   ) u_outbound (
     .test_mode(test_mode),
     .wr_clk(clk_core),
@@ -181,8 +197,8 @@ module lbm_noc_bridge
         in_discard <= 1'b0;
       end
 
-      noc_in_ready <= core_up_noc && core_ok_noc && !pending_clear &&
-                      in_wr_used + (INBOUND_LOG2 + 1)'(in_wr_en) < (INBOUND_LOG2 + 1)'(1 << INBOUND_LOG2);
+      noc_in_ready <= core_port_up_noc && core_up_noc && core_ok_noc && !pending_clear &&
+                      in_wr_used + INBOUND_W'(in_wr_en) < INBOUND_W'(INBOUND_DEPTH);
     end
   end
 
@@ -311,7 +327,7 @@ module lbm_noc_bridge
     if (!rst_core_n) begin
       in_present_before <= 1'b0;
     end else begin
-      in_present_before <= !core_clear && in_rd_count - (INBOUND_LOG2 + 1)'(in_rd_pop) != '0;
+      in_present_before <= !core_clear && in_rd_count - INBOUND_W'(in_rd_pop) != '0;
     end
   end
   assign op = in_rd_data[63:60];
@@ -331,7 +347,7 @@ module lbm_noc_bridge
   // A response packet is started only when its whole length fits in the outbound FIFO.
   assign response_words = op == OP_READ ? {1'b0, in_rd_data[35:33]} + 4'd2 : 4'd2;
   assign response_room = !assembly_active && !core_clear &&
-                         (OUTBOUND_LOG2 + 1)'(1 << OUTBOUND_LOG2) - out_wr_used >= (OUTBOUND_LOG2 + 1)'(response_words);
+                         OUTBOUND_W'(OUTBOUND_DEPTH) - out_wr_used >= OUTBOUND_W'(response_words);
 
   // SWITCH REQUESTS
   always_comb begin
@@ -383,7 +399,7 @@ module lbm_noc_bridge
       parse_remaining <= 8'd0;
       issue_count <= 4'd0;
       issue_index <= 4'd0;
-      credit <= 2'(BUF_DEPTH);
+      credit <= 2'(SWITCH_DEPTH);
       noc_error <= 1'b0;
     end else begin
       credit <= credit + 2'(sw_out_credit[0]) - 2'(send);
@@ -450,20 +466,10 @@ module lbm_noc_bridge
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      sw_out_valid <= 1'b0;
-    end else begin
-      sw_out_valid <= send;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (send) begin
-      sw_out_head <= send_head;
-      sw_out_data <= send_data;
-    end
-  end
+  // The switch input register is the first register behind the FIFO.
+  assign sw_out_valid = send;
+  assign sw_out_head = send_head;
+  assign sw_out_data = send_data;
 
   // RESPONSE ASSEMBLY
   // The header goes into the FIFO when the request is taken, each response word at its slot behind it,
@@ -487,7 +493,7 @@ module lbm_noc_bridge
       end
     end else if (response_in && !assembly_drop) begin
       out_wr_en = 1'b1;
-      out_wr_offset = OUTBOUND_LOG2'(head_tag(sw_in_head)) + OUTBOUND_LOG2'(1);
+      out_wr_offset = (OUTBOUND_W - 1)'(head_tag(sw_in_head)) + (OUTBOUND_W - 1)'(1);
       if (head_type(sw_in_head) == FT_RESP_ERR) begin
         out_wr_data = '0;
       end else if (assembly_register) begin

@@ -160,6 +160,9 @@ module lbm_part #(
   // SWITCH PORT
   logic        local_wr_valid;
   logic        local_wr_ready;
+  logic [11:0] local_wr_addr;
+  logic [3:0]  local_wr_mask;
+  logic [63:0] local_wr_data;
   logic        served_wr_valid;
   logic        served_wr_ready;
   logic [11:0] served_wr_addr;
@@ -169,6 +172,7 @@ module lbm_part #(
   logic [11:0] served_rd_addr;
   logic        served_rd_hit;
   logic        local_rd_check;
+  logic [11:0] local_rd_addr;
   logic        local_rd_hit;
   logic        served_rd_req;
   logic        served_rd_grant;
@@ -220,6 +224,9 @@ module lbm_part #(
     .out_idle(out_idle),
     .local_wr_valid(local_wr_valid),
     .local_wr_ready(local_wr_ready),
+    .local_wr_addr(local_wr_addr),
+    .local_wr_mask(local_wr_mask),
+    .local_wr_data(local_wr_data),
     .served_wr_valid(served_wr_valid),
     .served_wr_ready(served_wr_ready),
     .served_wr_addr(served_wr_addr),
@@ -229,6 +236,7 @@ module lbm_part #(
     .served_rd_addr(served_rd_addr),
     .served_rd_hit(served_rd_hit),
     .local_rd_check(local_rd_check),
+    .local_rd_addr(local_rd_addr),
     .local_rd_hit(local_rd_hit),
     .served_rd_req(served_rd_req),
     .served_rd_grant(served_rd_grant),
@@ -257,9 +265,9 @@ module lbm_part #(
     .test_mode(test_mode),
     .local_wr_valid(local_wr_valid),
     .local_wr_ready(local_wr_ready),
-    .local_wr_addr(wr_addr),
-    .local_wr_mask(wr_mask),
-    .local_wr_data(wr_data),
+    .local_wr_addr(local_wr_addr),
+    .local_wr_mask(local_wr_mask),
+    .local_wr_data(local_wr_data),
     .served_wr_valid(served_wr_valid),
     .served_wr_ready(served_wr_ready),
     .served_wr_addr(served_wr_addr),
@@ -269,7 +277,7 @@ module lbm_part #(
     .served_rd_addr(served_rd_addr),
     .served_rd_hit(served_rd_hit),
     .local_rd_check(local_rd_check),
-    .local_rd_addr(rd_addr),
+    .local_rd_addr(local_rd_addr),
     .local_rd_hit(local_rd_hit),
     .evict_req(evict_req),
     .evict_write(evict_write),
@@ -304,7 +312,7 @@ module lbm_part #(
     .served_rd_addr(served_rd_addr),
     .served_rd_grant(served_rd_grant),
     .local_rd_req(local_rd_req),
-    .local_rd_addr(rd_addr),
+    .local_rd_addr(local_rd_addr),
     .local_rd_grant(local_rd_grant),
     .local_hold_next(local_hold_next),
     .sram_ce(sram_ce),

@@ -137,34 +137,63 @@ module lbm_part_arb (
     end
   end
 
+  // The macro inputs are registered, so the grant logic ends at a register beside the arbiter and
+  // the macros see one clean wire each. Every access reaches its macro one cycle after its grant,
+  // in grant order.
+  logic [9:0]      ce_next;
+  logic [9:0]      we_next;
+  logic [9:0][7:0] addr_next;
+
   always_comb begin
     for (int s = 0; s < 10; s++) begin
-      sram_ce[s] = rmw_select[s] | evict_select[s] | served_select[s]
+      ce_next[s] = rmw_select[s] | evict_select[s] | served_select[s]
                  | (local_select[s] & local_enable_column[s / 2]);
-      sram_we[s] = rmw_select[s] | (evict_select[s] & evict_write);
-      sram_addr[s] = ({8{rmw_select[s]}} & rmw_macro_addr)
+      we_next[s] = rmw_select[s] | (evict_select[s] & evict_write);
+      addr_next[s] = ({8{rmw_select[s]}} & rmw_macro_addr)
                    | ({8{evict_select[s]}} & evict_macro_addr)
                    | ({8{served_select[s]}} & served_macro_addr)
                    | ({8{local_select[s]}} & local_macro_addr);
     end
   end
 
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      sram_ce <= '0;
+      sram_we <= '0;
+    end else begin
+      sram_ce <= ce_next;
+      sram_we <= we_next;
+    end
+  end
+
+  always_ff @(posedge clk_core)
+    sram_addr <= addr_next;
+
   // READ DATA SELECT
-  // The selects are registered with the grant, so each reader takes the macro it was granted.
-  // A read without SRAM returns zero.
+  // The selects follow the grant through the input register and the macro, so each reader takes the
+  // macro it was granted. A read without SRAM returns zero.
+  logic [9:0] served_issued;
+  logic [9:0] local_issued;
+  logic [9:0] rmw_issued;
   logic [9:0] served_return;
   logic [9:0] local_return;
   logic [9:0] rmw_return;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
+      served_issued <= '0;
+      local_issued <= '0;
+      rmw_issued <= '0;
       served_return <= '0;
       local_return <= '0;
       rmw_return <= '0;
     end else begin
-      served_return <= served_select;
-      local_return <= local_select;
-      rmw_return <= evict_select & {10{~evict_write}};
+      served_issued <= served_select;
+      local_issued <= local_select;
+      rmw_issued <= evict_select & {10{~evict_write}};
+      served_return <= served_issued;
+      local_return <= local_issued;
+      rmw_return <= rmw_issued;
     end
   end
 

@@ -49,6 +49,9 @@ module lbm_part_port (
   // MERGE BUFFER
   output logic        local_wr_valid,
   input  logic        local_wr_ready,
+  output logic [11:0] local_wr_addr,
+  output logic [3:0]  local_wr_mask,
+  output logic [63:0] local_wr_data,
   output logic        served_wr_valid,
   input  logic        served_wr_ready,
   output logic [11:0] served_wr_addr,
@@ -58,6 +61,7 @@ module lbm_part_port (
   output logic [11:0] served_rd_addr,
   input  logic        served_rd_hit,
   output logic        local_rd_check,
+  output logic [11:0] local_rd_addr,
   input  logic        local_rd_hit,
 
   // SRAM ARBITER
@@ -192,7 +196,9 @@ module lbm_part_port (
   assign response_head = response_entry[response_read_ptr];
 
   // Walker reads stop while both remote responses wait, so local data cannot starve them.
-  assign local_hold_next = response_count_next == 2'd2;
+  // The hold assumes that a response arrives in this cycle, which keeps the switch input off the
+  // registered enable copies at the cost of an occasional early hold.
+  assign local_hold_next = response_count - 2'(response_pop) != 2'd0;
 
   // CREDITS TO THE SWITCH
   always_ff @(posedge clk_core) begin
@@ -202,19 +208,29 @@ module lbm_part_port (
       sw_in_credit <= {response_pop, request_pop};
   end
 
+  // READ ISSUE
+  // The arbiter grants macros without the hazard results, so that the compare stays off the macro
+  // inputs. A granted read that hits a merge entry is not issued: its macro read is ignored and the
+  // read stays at its head for the next cycle.
+  logic served_rd_issue;
+  logic local_rd_issue;
+
+  assign served_rd_issue = served_rd_grant & ~served_rd_hit;
+  assign local_rd_issue = local_rd_grant & ~local_rd_hit;
+
   // CREDITS FROM THE SWITCH
-  // The response credit is taken when a served read is granted, so its flit can leave without a check.
+  // The response credit is taken when a served read issues, so its flit can leave without a check.
   logic [1:0] request_credit;
   logic [1:0] response_credit;
   logic       walker_send;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      request_credit <= 2'(BUF_DEPTH);
-      response_credit <= 2'(BUF_DEPTH);
+      request_credit <= 2'(SWITCH_DEPTH);
+      response_credit <= 2'(SWITCH_DEPTH);
     end else begin
       request_credit <= request_credit + 2'(sw_out_credit[0]) - 2'(walker_send);
-      response_credit <= response_credit + 2'(sw_out_credit[1]) - 2'(served_rd_grant);
+      response_credit <= response_credit + 2'(sw_out_credit[1]) - 2'(served_rd_issue);
     end
   end
 
@@ -229,16 +245,27 @@ module lbm_part_port (
 
   assign served_rd_check = head_read;
   assign served_rd_addr = request_head.addr;
-  assign served_rd_req = head_read & ~served_rd_hit & (response_credit != 2'd0);
+  assign served_rd_req = head_read & (response_credit != 2'd0);
 
-  assign served_wr_valid = head_write;
+  // A write leaves its buffer in the cycle after the merge buffer took it, and is not offered again in
+  // that cycle. This keeps the insert compare off the buffer pointers at half the write rate.
+  logic served_wr_taken;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      served_wr_taken <= 1'b0;
+    else
+      served_wr_taken <= served_wr_valid & served_wr_ready;
+  end
+
+  assign served_wr_valid = head_write & ~served_wr_taken;
   assign served_wr_addr = request_head.addr;
   assign served_wr_mask = request_head.tag;
   assign served_wr_data = request_head.data;
 
   // Register traffic and unused types are dropped.
   assign request_pop = request_present
-                     & ((head_read & served_rd_grant) | (head_write & served_wr_ready) | (~head_read & ~head_write));
+                     & ((head_read & served_rd_issue) | (head_write & served_wr_taken) | (~head_read & ~head_write));
 
   always_ff @(posedge clk_core) begin
     if (!rst_n)
@@ -251,37 +278,162 @@ module lbm_part_port (
     mark_rx_parity <= request_head.addr[0];
 
   // SERVED READ RESPONSE
+  // The macro inputs are registered, so read data is back two cycles after the grant.
+  logic        reply_issued;
+  logic [3:0]  reply_issued_dest;
+  logic [3:0]  reply_issued_slot;
+  logic [11:0] reply_issued_addr;
   logic        reply_valid;
   logic [3:0]  reply_dest;
   logic [3:0]  reply_slot;
   logic [11:0] reply_addr;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      reply_issued <= 1'b0;
       reply_valid <= 1'b0;
-    else
-      reply_valid <= served_rd_grant;
+    end else begin
+      reply_issued <= served_rd_issue;
+      reply_valid <= reply_issued;
+    end
   end
 
   always_ff @(posedge clk_core) begin
-    reply_dest <= request_head.src;
-    reply_slot <= request_head.tag;
-    reply_addr <= request_head.addr;
+    reply_issued_dest <= request_head.src;
+    reply_issued_slot <= request_head.tag;
+    reply_issued_addr <= request_head.addr;
+    reply_dest <= reply_issued_dest;
+    reply_slot <= reply_issued_slot;
+    reply_addr <= reply_issued_addr;
+  end
+
+  // WALKER REQUEST BUFFERS
+  // Every walker request channel ends in a two-entry buffer. Ready is the buffer not being full, from
+  // registers, so no hazard compare or grant reaches the walker in the same cycle. A taken request moves
+  // only the read pointer, which keeps the grant off the wide data registers.
+  typedef struct packed {
+    logic        remote;
+    logic [11:0] addr;
+    logic [3:0]  dest;
+    logic [4:0]  route;
+    logic [3:0]  slot;
+  } walker_read_t;
+
+  typedef struct packed {
+    logic        remote;
+    logic [11:0] addr;
+    logic [3:0]  dest;
+    logic [4:0]  route;
+    logic [3:0]  mask;
+    logic [63:0] data;
+  } walker_write_t;
+
+  walker_read_t [1:0]  read_entry;
+  walker_read_t        read_head;
+  logic [1:0]          read_count;
+  logic                read_put;
+  logic                read_get;
+  logic                read_head_valid;
+  logic                read_accept;
+  logic                read_take;
+  walker_write_t [1:0] write_entry;
+  walker_write_t       write_head;
+  logic [1:0]          write_count;
+  logic                write_put;
+  logic                write_get;
+  logic                write_head_valid;
+  logic                write_accept;
+  logic                write_take;
+  logic                mark_head_valid;
+  logic [3:0]          mark_head_dest;
+  logic [4:0]          mark_head_route;
+  logic                mark_head_parity;
+  logic                local_wr_taken;
+  logic                walker_open;
+  logic                walker_held;
+  logic                send_read;
+  logic                send_write;
+  logic                send_mark;
+
+  assign rd_ready = read_count != 2'd2;
+  assign wr_ready = write_count != 2'd2;
+  assign mark_ready = ~mark_head_valid;
+  assign read_accept = rd_valid & rd_ready;
+  assign write_accept = wr_valid & wr_ready;
+
+  assign read_head_valid = read_count != 2'd0;
+  assign read_head = read_entry[read_get];
+  assign write_head_valid = write_count != 2'd0;
+  assign write_head = write_entry[write_get];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      read_count <= '0;
+      read_put <= 1'b0;
+      read_get <= 1'b0;
+      write_count <= '0;
+      write_put <= 1'b0;
+      write_get <= 1'b0;
+    end else begin
+      read_count <= read_count + 2'(read_accept) - 2'(read_take);
+      if (read_accept)
+        read_put <= ~read_put;
+      if (read_take)
+        read_get <= ~read_get;
+      write_count <= write_count + 2'(write_accept) - 2'(write_take);
+      if (write_accept)
+        write_put <= ~write_put;
+      if (write_take)
+        write_get <= ~write_get;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int e = 0; e < 2; e++) begin
+      if (read_accept && read_put == 1'(e))
+        read_entry[e] <= {rd_remote, rd_addr, rd_dest, rd_route, rd_slot};
+      if (write_accept && write_put == 1'(e))
+        write_entry[e] <= {wr_remote, wr_addr, wr_dest, wr_route, wr_mask, wr_data};
+    end
+  end
+
+  // Local writes leave the buffer in the cycle after the merge buffer took them, as served writes do.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      local_wr_taken <= 1'b0;
+    else
+      local_wr_taken <= local_wr_valid & local_wr_ready;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      mark_head_valid <= 1'b0;
+    else if (send_mark)
+      mark_head_valid <= 1'b0;
+    else if (mark_valid)
+      mark_head_valid <= 1'b1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!mark_head_valid) begin
+      mark_head_dest <= mark_dest;
+      mark_head_route <= mark_route;
+      mark_head_parity <= mark_parity;
+    end
   end
 
   // WALKER FLITS
-  // A reply owns the output register in the cycle after its grant. Otherwise one walker flit per cycle,
-  // reads first, so the walker sees its own order in the accepted handshakes.
-  logic walker_open;
-  logic send_read;
-  logic send_write;
-  logic send_mark;
-
+  // A reply owns the output register when its data is back. Otherwise one walker flit per cycle, reads
+  // first. A marker leaves only when no walker read or write is held, so it follows the step's requests.
   assign walker_open = ~reply_valid & (request_credit != 2'd0);
-  assign send_read = walker_open & rd_valid & rd_remote;
-  assign send_write = walker_open & wr_valid & wr_remote & ~send_read;
-  assign send_mark = walker_open & mark_valid & ~send_read & ~(wr_valid & wr_remote);
+  assign walker_held = read_head_valid | write_head_valid;
+  assign send_read = walker_open & read_head_valid & read_head.remote;
+  assign send_write = walker_open & write_head_valid & write_head.remote & ~send_read;
+  assign send_mark = walker_open & mark_head_valid & ~walker_held;
   assign walker_send = send_read | send_write | send_mark;
+
+  assign read_take = send_read | local_rd_issue;
+  assign write_take = send_write | local_wr_taken;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -289,7 +441,8 @@ module lbm_part_port (
       out_idle <= 1'b1;
     end else begin
       sw_out_valid <= reply_valid | walker_send;
-      out_idle <= ~walker_send;
+      out_idle <= ~walker_send & ~walker_held & ~mark_head_valid & ~read_accept & ~write_accept
+                & ~(mark_valid & mark_ready);
     end
   end
 
@@ -298,13 +451,15 @@ module lbm_part_port (
       sw_out_head <= make_head(FT_RESP, reply_dest, own_port, reply_slot, 5'd0, reply_addr);
       sw_out_data <= served_rd_data;
     end else if (send_read) begin
-      sw_out_head <= make_head(FT_RD, rd_dest, own_port, rd_slot, rd_route, rd_addr);
+      sw_out_head <= make_head(FT_RD, read_head.dest, own_port, read_head.slot, read_head.route, read_head.addr);
       sw_out_data <= '0;
     end else if (send_write) begin
-      sw_out_head <= make_head(FT_WR, wr_dest, own_port, wr_mask, wr_route, wr_addr);
-      sw_out_data <= wr_data;
+      sw_out_head <= make_head(FT_WR, write_head.dest, own_port, write_head.mask, write_head.route,
+                               write_head.addr);
+      sw_out_data <= write_head.data;
     end else if (send_mark) begin
-      sw_out_head <= make_head(FT_MARK, mark_dest, own_port, 4'd0, mark_route, {11'd0, mark_parity});
+      sw_out_head <= make_head(FT_MARK, mark_head_dest, own_port, 4'd0, mark_head_route,
+                               {11'd0, mark_head_parity});
       sw_out_data <= '0;
     end else begin
       sw_out_head <= '0;
@@ -313,17 +468,19 @@ module lbm_part_port (
   end
 
   // WALKER LOCAL ACCESSES
-  assign local_rd_check = rd_valid & ~rd_remote;
-  assign local_rd_req = local_rd_check & ~local_rd_hit;
-  assign local_wr_valid = wr_valid & ~wr_remote;
-
-  assign rd_ready = rd_remote ? send_read : local_rd_grant;
-  assign wr_ready = wr_remote ? send_write : local_wr_ready;
-  assign mark_ready = send_mark;
+  assign local_rd_check = read_head_valid & ~read_head.remote;
+  assign local_rd_addr = read_head.addr;
+  assign local_rd_req = local_rd_check;
+  assign local_wr_valid = write_head_valid & ~write_head.remote & ~local_wr_taken;
+  assign local_wr_addr = write_head.addr;
+  assign local_wr_mask = write_head.mask;
+  assign local_wr_data = write_head.data;
 
   // LOCAL READ RETURN
   logic        local_issued;
   logic [3:0]  local_issued_slot;
+  logic        local_read;
+  logic [3:0]  local_read_slot;
   logic        local_back;
   logic [3:0]  local_back_slot;
   logic [63:0] local_back_data;
@@ -331,16 +488,19 @@ module lbm_part_port (
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       local_issued <= 1'b0;
+      local_read <= 1'b0;
       local_back <= 1'b0;
     end else begin
-      local_issued <= local_rd_grant;
-      local_back <= local_issued;
+      local_issued <= local_rd_issue;
+      local_read <= local_issued;
+      local_back <= local_read;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    local_issued_slot <= rd_slot;
-    local_back_slot <= local_issued_slot;
+    local_issued_slot <= read_head.slot;
+    local_read_slot <= local_issued_slot;
+    local_back_slot <= local_read_slot;
     local_back_data <= local_rd_data;
   end
 

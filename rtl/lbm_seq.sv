@@ -38,10 +38,10 @@ module lbm_seq
   localparam logic [7:0] REG_STATUS = 8'h08;
   localparam int START_GUARD = 4;
 
-  // REQUEST QUEUE
-  // Register accesses only: read flag, source port, slot, address and the low data word.
-  logic [1:0]  count;
-  logic [48:0] entry [2];
+  // REQUEST BUFFER
+  // One register access: read flag, source port, slot, address and the low data word.
+  logic        held;
+  logic [48:0] entry;
   logic [48:0] incoming;
   logic        push;
   logic        pop;
@@ -54,24 +54,19 @@ module lbm_seq
   assign push = sw_in_valid && (head_type(sw_in_head) == FT_REGWR || head_type(sw_in_head) == FT_REGRD);
   assign incoming = {head_type(sw_in_head) == FT_REGRD, head_src(sw_in_head), head_tag(sw_in_head),
                      sw_in_head[7:0], sw_in_data[31:0]};
-  assign {head_read, head_source, head_slot, head_address, head_value} = entry[0];
+  assign {head_read, head_source, head_slot, head_address, head_value} = entry;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      count <= 2'd0;
+      held <= 1'b0;
     end else begin
-      count <= count + 2'(push) - 2'(pop);
+      held <= push || (held && !pop);
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if ((push && count == 2'd0) || (push && pop && count == 2'd1)) begin
-      entry[0] <= incoming;
-    end else if (pop && count == 2'd2) begin
-      entry[0] <= entry[1];
-    end
-    if (push && ((count == 2'd1 && !pop) || count == 2'd2)) begin
-      entry[1] <= incoming;
+    if (push) begin
+      entry <= incoming;
     end
   end
 
@@ -89,12 +84,12 @@ module lbm_seq
   logic [1:0] credit;
   logic       respond;
 
-  assign respond = count != 2'd0 && head_read && credit != 2'd0;
-  assign pop = count != 2'd0 && (!head_read || credit != 2'd0);
+  assign respond = held && head_read && credit != 2'd0;
+  assign pop = held && (!head_read || credit != 2'd0);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      credit <= 2'(BUF_DEPTH);
+      credit <= 2'(SWITCH_DEPTH);
     end else begin
       credit <= credit + 2'(sw_out_credit[1]) - 2'(respond);
     end
@@ -230,17 +225,9 @@ module lbm_seq
   end
 
   // RESPONSE
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      sw_out_valid <= 1'b0;
-    end else begin
-      sw_out_valid <= respond;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    sw_out_head <= make_head(FT_RESP, head_source, PORT_SEQ, head_slot, 5'd0, 12'd0);
-    sw_out_data <= {32'd0, read_value};
-  end
+  // The switch input register holds the response.
+  assign sw_out_valid = respond;
+  assign sw_out_head = make_head(FT_RESP, head_source, PORT_SEQ, head_slot, 5'd0, 12'd0);
+  assign sw_out_data = {32'd0, read_value};
 
 endmodule

@@ -451,6 +451,7 @@ module lbm_tile
   lbm_noc_bridge u_noc_bridge (
     .clk_core(clk_core),
     .rst_core_n(top_reset_n),
+    .rst_core_port_n(rst_core_n),
     .test_mode(test_mode),
     .clk_noc(clk_noc),
     .rst_noc_n(noc_reset_n),

@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/unit_part
+build=${BUILD:-$root/build/unit_part}
 mkdir -p "$build"
 cd "$root"
 

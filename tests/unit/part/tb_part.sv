@@ -499,16 +499,16 @@ module tb_part;
     read_partition("load");
 
     // SERVED READ LATENCY
-    // The read leaves the bench's output register at cycle k, the partition's reply is seen at k + 4,
-    // which is three register stages: sw_in, the SRAM, sw_out.
+    // The read leaves the bench's output register at cycle k, the partition's reply is seen at k + 5,
+    // which is four register stages: sw_in, the SRAM input, the SRAM, sw_out.
     begin
       longint latency;
       send_read(12'h2A5, 4'd4);
       wait_idle(100);
       latency = last_resp_cycle - last_send_cycle - 1;
       $display("served read latency: %0d cycles from sw_in to sw_out", latency);
-      if (latency != 3)
-        fail($sformatf("served read latency %0d, expected 3", latency));
+      if (latency != 4)
+        fail($sformatf("served read latency %0d, expected 4", latency));
     end
 
     // HAZARD: READ RIGHT BEHIND A PARTIAL WRITE

@@ -1,6 +1,10 @@
 // Async FIFO bench: random clock ratio, random traffic, each side reset alone in mid-traffic.
 `timescale 1ps / 1ps
-module async_fifo_tb;
+module async_fifo_tb #(
+  parameter int DEPTH = 9
+);
+
+  localparam int POINTER_W = $clog2(DEPTH) + 1;
 
   int write_period;
   int read_period;
@@ -22,22 +26,22 @@ module async_fifo_tb;
   logic        wr_clear = 1'b0;
   logic        wr_en = 1'b0;
   logic [63:0] wr_data;
-  logic [4:0]  wr_used;
+  logic [POINTER_W-1:0] wr_used;
   logic        rd_rst_n = 1'b0;
   logic        rd_clear = 1'b0;
   logic        rd_pop = 1'b0;
   logic [63:0] rd_data;
-  logic [4:0]  rd_count;
+  logic [POINTER_W-1:0] rd_count;
 
   lbm_async_fifo #(
-    .DEPTH_LOG2(4)
+    .DEPTH(DEPTH)
   ) dut (
     .test_mode(1'b0),
     .wr_clk(wr_clk),
     .wr_rst_n(wr_rst_n),
     .wr_clear(wr_clear),
     .wr_en(wr_en),
-    .wr_offset(4'd0),
+    .wr_offset('0),
     .wr_data(wr_data),
     .wr_publish(wr_en),
     .wr_used(wr_used),
@@ -58,7 +62,7 @@ module async_fifo_tb;
 
   // WRITER
   always @(negedge wr_clk) begin
-    wr_en = writing && wr_rst_n && !wr_clear && wr_used < 5'd16 && ($urandom % 100) < 60;
+    wr_en = writing && wr_rst_n && !wr_clear && wr_used < POINTER_W'(DEPTH) && ($urandom % 100) < 60;
     if (wr_en) begin
       wr_data = 64'(next_write);
       next_write++;
@@ -68,7 +72,7 @@ module async_fifo_tb;
   // READER
   // Values come in order, and after a clear the reader expects the writer's new series.
   always @(negedge rd_clk) begin
-    rd_pop = reading && rd_rst_n && !rd_clear && rd_count != 5'd0 && ($urandom % 100) < 60;
+    rd_pop = reading && rd_rst_n && !rd_clear && rd_count != '0 && ($urandom % 100) < 60;
   end
 
   always @(posedge rd_clk) begin
@@ -81,7 +85,7 @@ module async_fifo_tb;
       next_read++;
       received++;
     end
-    if (rd_count > 5'd16 && rd_rst_n && !rd_clear) begin
+    if (rd_count > POINTER_W'(DEPTH) && rd_rst_n && !rd_clear) begin
       $display("FAIL read count %0d", rd_count);
       errors++;
     end

@@ -42,8 +42,8 @@ module link_side
     logic [95:0] flit;
     cycle++;
     if (!rst_n) begin
-      credit[0] = BUF_DEPTH;
-      credit[1] = BUF_DEPTH;
+      credit[0] = SWITCH_DEPTH;
+      credit[1] = SWITCH_DEPTH;
       held_first = '{0, 0};
       held_count = '{0, 0};
       answers = {};
@@ -69,7 +69,7 @@ module link_side
         v = int'(head_vc(sw_out_head));
         held_ring[v][(held_first[v] + held_count[v]) % 8] = cycle + ($urandom % 4);
         held_count[v] += 1;
-        if (held_count[v] > BUF_DEPTH) begin
+        if (held_count[v] > SWITCH_DEPTH) begin
           $display("FAIL port %0d: link sent without credit", port);
           errors++;
         end

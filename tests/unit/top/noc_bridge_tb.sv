@@ -37,6 +37,7 @@ module noc_bridge_tb;
   lbm_noc_bridge dut (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .rst_core_port_n(rst_core_n),
     .test_mode(1'b0),
     .clk_noc(clk_noc),
     .rst_noc_n(rst_noc_n),
@@ -101,6 +102,10 @@ module noc_bridge_tb;
         int key;
         key = int'(head_dest(sw_out_head)) * 4096 + int'(head_addr(sw_out_head));
         returns.push_back(cycle + $urandom % 3);
+        if (returns.size() > SWITCH_DEPTH) begin
+          $display("FAIL bridge sent without credit");
+          errors++;
+        end
         case (head_type(sw_out_head))
           FT_WR: begin
             memory[key] = sw_out_data;

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/../../.."
 
-build=build/unit_top
+build=${UNIT_TOP_BUILD:-build/unit_top}
 mkdir -p "$build"
 failures=0
 verilator_flags="--binary --timing -Wno-fatal -Wno-LATCH -Wno-WIDTH -j 4"
@@ -37,19 +37,22 @@ run() {
 run async_fifo async_fifo_tb "rtl/lbm_clock_gate.sv rtl/lbm_sync2.sv $cells rtl/lbm_async_fifo.sv $bench/async_fifo_tb.sv" \
   "+write_period=1000 +read_period=800" "+write_period=700 +read_period=1300" "+write_period=1290 +read_period=710" \
   "+verilator+seed+7"
+run async_fifo3 async_fifo_tb "-GDEPTH=3 rtl/lbm_clock_gate.sv rtl/lbm_sync2.sv $cells rtl/lbm_async_fifo.sv $bench/async_fifo_tb.sv" \
+  "+write_period=1000 +read_period=800" "+write_period=1290 +read_period=710"
 
 run switch switch_tb "rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv $cells rtl/lbm_switch.sv $bench/switch_tb.sv"
 
 run link link_tb "rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv $cells rtl/lbm_link.sv $bench/link_side.sv $bench/link_tb.sv"
 
-run noc_bridge noc_bridge_tb "rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv rtl/lbm_sync2.sv $cells rtl/lbm_async_fifo.sv \
+run noc_bridge noc_bridge_tb "rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv rtl/lbm_sync2.sv rtl/lbm_reset_sync.sv $cells rtl/lbm_async_fifo.sv \
   rtl/lbm_noc_bridge.sv $bench/noc_host.sv $bench/noc_bridge_tb.sv" \
   "" "+core_period=1000 +noc_period=600" "+core_period=700 +noc_period=1300" "+core_period=1000 +noc_period=810"
 
 # TILE SMOKE TEST
 # The whole RTL with the SRAM model, under Verilator and under Icarus for four-state values.
-tile_sources="rtl/lbm_pkg.sv $(ls rtl/*.sv | grep -v lbm_pkg.sv) tb/models/fakeram_256x64.v $cells \
-  $bench/noc_host.sv $bench/tile_smoke_tb.sv"
+# The design file gives the RTL in compilation order.
+rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('designs/lbm_tile.json'))['files']))")
+tile_sources="$rtl_files tb/models/fakeram_256x64.v $cells $bench/noc_host.sv $bench/tile_smoke_tb.sv"
 run tile_smoke tile_smoke_tb "$tile_sources"
 if iverilog -g2012 -o "$build/tile_smoke_icarus.vvp" $tile_sources > "$build/tile_smoke_icarus.build" 2>&1 &&
    timeout 900 vvp -n "$build/tile_smoke_icarus.vvp" > "$build/tile_smoke_icarus.log" 2>&1 &&
@@ -63,7 +66,7 @@ fi
 # DELIBERATE FAILURE
 # The switch bench must reject a switch whose output credit counters start one too high.
 mkdir -p "$build/broken"
-sed "s/credit_count\[o\] <= {2'(BUF_DEPTH), 2'(BUF_DEPTH)};/credit_count[o] <= {2'(BUF_DEPTH + 1), 2'(BUF_DEPTH + 1)};/" \
+sed "s/credit_count\[o\] <= {receiver_depth(o), receiver_depth(o)};/credit_count[o] <= {receiver_depth(o) + 2'd1, receiver_depth(o) + 2'd1};/" \
   rtl/lbm_switch.sv > "$build/broken/lbm_switch.sv"
 if cmp -s rtl/lbm_switch.sv "$build/broken/lbm_switch.sv"; then
   echo "FAIL deliberate failure: the fault was not inserted"

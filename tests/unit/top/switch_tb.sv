@@ -33,14 +33,41 @@ module switch_tb;
 
   // LEGAL TRAFFIC
   function automatic bit legal(input int dest, input int source, input int vc);
-    if (source == 12 && vc == 1) return 0;
-    if (source == 13 && vc == 0) return 0;
-    if (dest == source) return 0;
-    if (dest < 8) return source == dest - 1 || source == dest + 1 || (source >= 8 && source <= 12);
-    if (dest == 8 || dest == 9) return source < 8 || source == 10 || source == 11;
-    if (dest == 10 || dest == 11) return source < 8 || source == 8 || source == 9;
-    if (dest == 12) return source < 8 || source == 13;
-    return source == 12;
+    if (dest < 8) return source == dest - 1 || source == dest + 1 || (source >= 8 && source <= 11) ||
+                         (source == 12 && vc == 0);
+    if (dest == 8 || dest == 9) return source < 8 || ((source == 10 || source == 11) && vc == 0);
+    if (dest == 10 || dest == 11) return source < 8 || ((source == 8 || source == 9) && vc == 1);
+    if (dest == 12) return (source < 8 || source == 13) && vc == 1;
+    return source == 12 && vc == 0;
+  endfunction
+
+  function automatic int depth(input int dest);
+    return dest < 8 || dest == 12 ? BUF_DEPTH : SWITCH_DEPTH;
+  endfunction
+
+  // A random flit with only the fields that its path carries.
+  function automatic logic [95:0] random_flit(input int source, input int dest, input int vc, input int number);
+    logic [2:0]  kind;
+    logic [4:0]  route;
+    logic [11:0] address;
+    logic [63:0] data;
+    route = 5'd0;
+    address = 12'($urandom);
+    data = {$urandom, $urandom};
+    if (vc == 1) begin
+      kind = ($urandom % 2) ? FT_RESP : FT_RESP_ERR;
+      address = 12'd0;
+      if ((source == 8 || source == 9) && dest >= 10) route = {3'($urandom), 2'd0};
+    end else if (dest == 13) begin
+      kind = ($urandom % 2) ? FT_REGWR : FT_REGRD;
+      address = {4'd0, 8'($urandom)};
+    end else begin
+      kind = 3'($urandom % 3);
+      if (dest >= 8 && dest <= 11) route = 5'($urandom);
+    end
+    if (source == 13 || dest == 13) data[63:32] = 32'd0;
+    if (dest == 12) address = 12'd0;
+    return {make_head(kind, 4'(dest), 4'(source), 4'(number), route, address), data};
   endfunction
 
   int          send_percent = 30;
@@ -53,6 +80,7 @@ module switch_tb;
   int          source_credit [NUM_PORTS][2];
   int          serial [NUM_PORTS][NUM_PORTS][2];
   int          arrived [NUM_PORTS][NUM_PORTS][2];
+  logic [95:0] expected [NUM_PORTS][NUM_PORTS][2][16];  // flits in flight, by serial number
   int          sink_used [NUM_PORTS][2];
   int          drain_ring [NUM_PORTS][2][8];  // release cycles of held flits, oldest first
   int          drain_first [NUM_PORTS][2];
@@ -67,8 +95,8 @@ module switch_tb;
   always @(posedge clk_core) begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       if (!rst_n) begin
-        source_credit[i][0] = 2;
-        source_credit[i][1] = 2;
+        source_credit[i][0] = SWITCH_DEPTH;
+        source_credit[i][1] = SWITCH_DEPTH;
       end else begin
         source_credit[i][0] += int'(in_credit[i][0]);
         source_credit[i][1] += int'(in_credit[i][1]);
@@ -76,13 +104,14 @@ module switch_tb;
     end
     in_valid <= '0;
     if (rst_n && force_pending) begin
+      logic [95:0] value;
       force_pending = 0;
       source_credit[force_source][force_vc] -= 1;
+      value = random_flit(force_source, force_dest, force_vc, serial[force_source][force_dest][force_vc]);
       in_valid[force_source] <= 1'b1;
-      in_head[force_source] <= make_head(force_vc ? FT_RESP : FT_RD, 4'(force_dest), 4'(force_source),
-                                         4'(serial[force_source][force_dest][force_vc]), 5'd0, 12'd0);
-      in_data[force_source] <= {8'(force_source), 8'(force_dest), 8'(force_vc), 8'd0,
-                                32'(serial[force_source][force_dest][force_vc])};
+      in_head[force_source] <= value[95:64];
+      in_data[force_source] <= value[63:0];
+      expected[force_source][force_dest][force_vc][serial[force_source][force_dest][force_vc] % 16] = value;
       serial[force_source][force_dest][force_vc] += 1;
       sent_total++;
     end
@@ -91,17 +120,16 @@ module switch_tb;
         if (($urandom % 100) < send_percent) begin
           int vc;
           int dest;
-          logic [2:0] kind;
+          logic [95:0] value;
           vc = $urandom % 2;
           dest = $urandom % NUM_PORTS;
           if (legal(dest, i, vc) && source_credit[i][vc] > 0) begin
             source_credit[i][vc] -= 1;
-            if (vc == 1) kind = ($urandom % 2) ? FT_RESP : FT_RESP_ERR;
-            else kind = 3'($urandom % 5);
+            value = random_flit(i, dest, vc, serial[i][dest][vc]);
             in_valid[i] <= 1'b1;
-            in_head[i] <= make_head(kind, 4'(dest), 4'(i), 4'(serial[i][dest][vc]),
-                                    vc ? 5'd0 : 5'($urandom), vc ? 12'd0 : 12'($urandom));
-            in_data[i] <= {8'(i), 8'(dest), 8'(vc), 8'd0, 32'(serial[i][dest][vc])};
+            in_head[i] <= value[95:64];
+            in_data[i] <= value[63:0];
+            expected[i][dest][vc][serial[i][dest][vc] % 16] = value;
             serial[i][dest][vc] += 1;
             sent_total++;
           end
@@ -131,27 +159,22 @@ module switch_tb;
       if (rst_n && out_valid[o]) begin
         int source;
         int vc;
-        int number;
         source = int'(head_src(out_head[o]));
         vc = int'(head_vc(out_head[o]));
-        number = int'(out_data[o][31:0]);
         received_total++;
-        if (head_dest(out_head[o]) != 4'(o) || out_data[o][63:56] != 8'(source) ||
-            out_data[o][55:48] != 8'(o) || out_data[o][47:40] != 8'(vc)) begin
-          $display("FAIL port %0d got a flit for %0d from %0d", o, head_dest(out_head[o]), source);
-          errors++;
-        end else if (arrived[source][o][vc] != number) begin
-          $display("FAIL order %0d->%0d vc %0d got %0d expected %0d", source, o, vc, number, arrived[source][o][vc]);
+        if (arrived[source][o][vc] == serial[source][o][vc]) begin
+          $display("FAIL port %0d got an unexpected flit %08x from %0d", o, out_head[o], source);
           errors++;
         end else begin
-          arrived[source][o][vc] += 1;
-          if (head_tag(out_head[o]) != 4'(number)) begin
-            $display("FAIL header field lost %08x", out_head[o]);
+          if (expected[source][o][vc][arrived[source][o][vc] % 16] != {out_head[o], out_data[o]}) begin
+            $display("FAIL %0d->%0d vc %0d got %08x %016x expected %024x", source, o, vc, out_head[o], out_data[o],
+                     expected[source][o][vc][arrived[source][o][vc] % 16]);
             errors++;
           end
+          arrived[source][o][vc] += 1;
         end
         sink_used[o][vc] += 1;
-        if (sink_used[o][vc] > BUF_DEPTH) begin
+        if (sink_used[o][vc] > depth(o)) begin
           $display("FAIL receive buffer overflow at port %0d vc %0d", o, vc);
           errors++;
         end
