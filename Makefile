@@ -36,10 +36,11 @@ help:
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates: each stamp file is rewritten only
-# when the checksum of what it covers differs.
+# when the checksum of what it covers differs. The test targets' file is left out, so that a change there
+# does not rerun the flow.
 $(BUILD)/%.stamp: FORCE
 	@mkdir -p $(dir $@)
-	@sha256sum $(STAMP_INPUTS) $(MAKEFILE_LIST) > $@.new 2>/dev/null; \
+	@sha256sum $(STAMP_INPUTS) $(filter-out tests.mk,$(MAKEFILE_LIST)) > $@.new 2>/dev/null; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 .PHONY: FORCE
 FORCE:
@@ -47,21 +48,33 @@ FORCE:
 
 # FLOW
 # Synthesis through ORFS, then the project's own OpenROAD stages, one database per stage in build/<level>/.
+# A trial run can point the stages at another copy of a level's constraints.
+PART_SDC ?= constraints/lbm_part.func.sdc
+TILE_SDC ?= constraints/lbm_tile.func.sdc
+OPENROAD := openroad -exit -no_init
+PLACE_THREADS ?= 8
 
 # SYNTHESIS
-$(BUILD)/lbm_part/synth.stamp: STAMP_INPUTS = $(RTL_lbm_part) flow/lbm_part/config.mk constraints/lbm_part.func.sdc
-$(BUILD)/lbm_tile/synth.stamp: STAMP_INPUTS = $(RTL_lbm_tile) flow/lbm_tile/config.mk constraints/lbm_tile.func.sdc
+# ORFS runs Yosys only. Its database step would need the partition's views at the tile, and the stages
+# below read the netlist themselves. A flop without a register name is counted, since equivalence matches
+# registers by name.
+$(BUILD)/lbm_part/synth.stamp: STAMP_INPUTS = $(RTL_lbm_part) flow/lbm_part/config.mk flow/scripts/synth_names.tcl \
+  constraints/lbm_part.func.sdc
+$(BUILD)/lbm_tile/synth.stamp: STAMP_INPUTS = $(RTL_lbm_tile) flow/lbm_tile/config.mk flow/scripts/synth_names.tcl \
+  constraints/lbm_tile.func.sdc
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	rm -rf $(BUILD)/$*/orfs
 	mkdir -p $(BUILD)/$*
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$*/config.mk \
 	  WORK_HOME=$(PROJECT_ROOT)/$(BUILD)/$*/orfs PROJECT_ROOT=$(PROJECT_ROOT) RTL_FILES="$(RTL_$*)" \
-	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(ORFS_DONT_USE)" synth > $(BUILD)/$*/synth.log 2>&1 \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(ORFS_DONT_USE)" \
+	  $(PROJECT_ROOT)/$(BUILD)/$*/orfs/results/asap7/$*/base/1_2_yosys.v > $(BUILD)/$*/synth.log 2>&1 \
 	  || (tail -30 $(BUILD)/$*/synth.log; exit 1)
 	cp $(BUILD)/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@
 	awk '/design hierarchy/,0' $(BUILD)/$*/orfs/reports/asap7/$*/base/synth_stat.txt \
 	  | grep -v lbm_clock_gate > $(BUILD)/$*/synth_stat.txt
+	@echo "$*: $$(grep -cE '^ +(DFF|SDF)[A-Za-z0-9_]+ ' $@) flops, $$(grep -cE '^ +DFF[A-Za-z0-9_]+ _[0-9]+_ ' $@) without a register name"
 
 .PHONY: synth
 synth: $(BUILD)/lbm_part/synth.v $(BUILD)/lbm_tile/synth.v
@@ -72,16 +85,15 @@ synth: $(BUILD)/lbm_part/synth.v $(BUILD)/lbm_tile/synth.v
 PART := $(BUILD)/lbm_part
 PART_UTILIZATION ?= 0.56
 PART_CELL_GROWTH ?= 1.13
-PLACE_THREADS ?= 8
-OPENROAD := openroad -exit -no_init
 part_env = FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts PROJECT_ROOT=$(PROJECT_ROOT) DESIGN=lbm_part \
-  BUILD_DIR=$(PART) NETLIST=$(PART)/synth.v SDC=$(PROJECT_ROOT)/constraints/lbm_part.func.sdc \
+  BUILD_DIR=$(PART) NETLIST=$(PART)/synth.v SDC=$(PROJECT_ROOT)/$(PART_SDC) \
   PART_UTILIZATION=$(PART_UTILIZATION) PART_CELL_GROWTH=$(PART_CELL_GROWTH) THREADS=$(PLACE_THREADS)
 
 $(PART)/floorplan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/part_floorplan.tcl flow/scripts/part_pins.tcl
 $(PART)/pdn.stamp: STAMP_INPUTS = flow/scripts/part_pdn.tcl
 $(PART)/scan.stamp: STAMP_INPUTS = flow/scripts/scan_replace.tcl
-$(PART)/place.stamp: STAMP_INPUTS = flow/scripts/part_place.tcl flow/scripts/scan_stitch.tcl
+$(PART)/global_place.stamp: STAMP_INPUTS = flow/scripts/part_global_place.tcl flow/scripts/scan_stitch.tcl
+$(PART)/place.stamp: STAMP_INPUTS = flow/scripts/part_detail_place.tcl
 
 # Each stage fails on an error of its own, and the SDC as read must raise no warning, since a warning there
 # is a constraint that matches nothing.
@@ -95,9 +107,52 @@ $(PART)/3_pdn.odb: $(PART)/2_floorplan.odb $(PART)/pdn.stamp
 $(PART)/3_scan.odb: $(PART)/3_pdn.odb $(PART)/scan.stamp
 	$(part_env) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/scan_replace.tcl > $(PART)/3_scan.log 2>&1 \
 	  || (tail -20 $(PART)/3_scan.log; exit 1)
-$(PART)/4_place.odb: $(PART)/3_scan.odb $(PART)/place.stamp
-	$(part_env) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/part_place.tcl > $(PART)/4_place.log 2>&1 \
+$(PART)/4_1_global_place.odb: $(PART)/3_scan.odb $(PART)/global_place.stamp
+	$(part_env) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/part_global_place.tcl \
+	  > $(PART)/4_1_global_place.log 2>&1 || (tail -20 $(PART)/4_1_global_place.log; exit 1)
+$(PART)/4_place.odb: $(PART)/4_1_global_place.odb $(PART)/place.stamp
+	$(part_env) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/part_detail_place.tcl > $(PART)/4_place.log 2>&1 \
 	  || (tail -20 $(PART)/4_place.log; exit 1)
+
+# PARTITION VIEWS
+# The tile reads the placed partition as an abstract and one Liberty view per corner, each written in a
+# session of its own.
+VIEWS := $(PART)/views
+$(VIEWS)/lbm_part_%.lib: $(PART)/4_place.odb flow/scripts/part_views.tcl $(PART_SDC)
+	mkdir -p $(VIEWS)
+	$(part_env) STAGE_IN=$< SDC_SOURCE=$(PROJECT_ROOT)/$(PART_SDC) SDC=$(PROJECT_ROOT)/$(VIEWS)/lbm_part_$*.sdc \
+	  VIEW_CORNER=$* VIEW_DIR=$(VIEWS) LIBS="$(if $(filter fast,$*),$(LIBS_FAST),$(LIBS_SLOW))" \
+	  $(OPENROAD) flow/scripts/part_views.tcl > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; exit 1)
+$(VIEWS)/lbm_part.lef: $(VIEWS)/lbm_part_slow.lib
+
+.PHONY: part-views
+part-views: $(VIEWS)/lbm_part.lef $(VIEWS)/lbm_part_slow.lib $(VIEWS)/lbm_part_fast.lib
+
+# TILE STAGES
+# The partitions enter as blocks, by their abstract and their slow Liberty view.
+TILE := $(BUILD)/lbm_tile
+tile_env = FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts PROJECT_ROOT=$(PROJECT_ROOT) DESIGN=lbm_tile \
+  BUILD_DIR=$(TILE) NETLIST=$(TILE)/synth.v SDC=$(PROJECT_ROOT)/$(TILE_SDC) THREADS=$(PLACE_THREADS) \
+  MACRO_LEFS="$(MACRO_LEFS) $(VIEWS)/lbm_part.lef" LIBS="$(LIBS_SLOW) $(VIEWS)/lbm_part_slow.lib"
+
+$(TILE)/floorplan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/tile_floorplan.tcl
+$(TILE)/pdn.stamp: STAMP_INPUTS = flow/scripts/tile_pdn.tcl
+$(TILE)/scan.stamp: STAMP_INPUTS = flow/scripts/scan_replace.tcl
+$(TILE)/place.stamp: STAMP_INPUTS = flow/scripts/tile_place.tcl flow/scripts/scan_stitch.tcl
+
+$(TILE)/2_floorplan.odb: $(TILE)/synth.v $(VIEWS)/lbm_part.lef $(VIEWS)/lbm_part_slow.lib $(TILE)/floorplan.stamp
+	$(tile_env) STAGE_OUT=$@ $(OPENROAD) flow/scripts/tile_floorplan.tcl > $(TILE)/2_floorplan.log 2>&1 \
+	  || (tail -20 $(TILE)/2_floorplan.log; exit 1)
+	! grep "WARNING STA" $(TILE)/2_floorplan.log
+$(TILE)/3_pdn.odb: $(TILE)/2_floorplan.odb $(TILE)/pdn.stamp
+	$(tile_env) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/tile_pdn.tcl > $(TILE)/3_pdn.log 2>&1 \
+	  || (tail -20 $(TILE)/3_pdn.log; exit 1)
+$(TILE)/3_scan.odb: $(TILE)/3_pdn.odb $(TILE)/scan.stamp
+	$(tile_env) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/scan_replace.tcl > $(TILE)/3_scan.log 2>&1 \
+	  || (tail -20 $(TILE)/3_scan.log; exit 1)
+$(TILE)/4_place.odb: $(TILE)/3_scan.odb $(TILE)/place.stamp
+	$(tile_env) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/tile_place.tcl > $(TILE)/4_place.log 2>&1 \
+	  || (tail -20 $(TILE)/4_place.log; exit 1)
 
 # REPORTS AND CHECKS
 # Timing at SS in the functional mode (check_setup must be clean), area, cells and SLVT share; then the
@@ -106,24 +161,39 @@ $(PART)/4_place.rpt: $(PART)/4_place.odb flow/scripts/report.tcl checks/utilizat
 	$(part_env) STAGE_IN=$< $(OPENROAD) flow/scripts/report.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 	mv $@.log $@
 	grep -E "^(tns|wns|worst slack|cells|utilization|slvt)" $@
+$(TILE)/4_place.rpt: $(TILE)/4_place.odb flow/scripts/report.tcl checks/utilization.tcl checks/slvt_share.tcl
+	$(tile_env) STAGE_IN=$< $(OPENROAD) flow/scripts/report.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	mv $@.log $@
+	grep -E "^(tns|wns|worst slack|cells|utilization|slvt)" $@
 
-.PHONY: part-place part-check place ci-place
+.PHONY: part-place part-check tile-place tile-check place ci-place
 part-place: $(PART)/4_place.rpt part-check
+tile-place: $(TILE)/4_place.rpt tile-check
 
 part-check: $(PART)/4_place.odb
 	ODB=$< $(OPENROAD) checks/floorplan_check.tcl > $(PART)/floorplan_check.log 2>&1 \
 	  || (grep -E "FAIL|Error" $(PART)/floorplan_check.log; exit 1)
 	tail -1 $(PART)/floorplan_check.log
+tile-check: $(TILE)/4_place.odb
+	ODB=$< $(OPENROAD) checks/floorplan_check.tcl > $(TILE)/floorplan_check.log 2>&1 \
+	  || (grep -E "FAIL|Error" $(TILE)/floorplan_check.log; exit 1)
+	tail -1 $(TILE)/floorplan_check.log
 
 runs/lbm_part_place.png: $(PART)/4_place.odb flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$< PICTURE=$@ $(OPENROAD) flow/scripts/picture.tcl > $(PART)/picture.log 2>&1 \
 	  || (tail -5 $(PART)/picture.log; exit 1)
+runs/lbm_tile_place.png: $(TILE)/4_place.odb flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$< PICTURE=$@ $(OPENROAD) flow/scripts/picture.tcl > $(TILE)/picture.log 2>&1 \
+	  || (tail -5 $(TILE)/picture.log; exit 1)
 
-place: part-place
+place: part-place tile-place
 
 # CI
-# The partition through placement, its timing constraints, floorplan and scan rules, and the early sign-off
-# run on the placed database.
-ci-place: part-place
-	signoff run signoff/lbm_part.toml --early $(PART)/4_place.odb
+# The partition through global placement with its chains stitched, which is where its constraints,
+# floorplan, scan and supply rules can first be judged; repair and legalization are left to part-place.
+ci-place: $(PART)/4_1_global_place.odb
+	ODB=$< $(OPENROAD) checks/floorplan_check.tcl > $(PART)/floorplan_check.log 2>&1 \
+	  || (grep -E "FAIL|Error" $(PART)/floorplan_check.log; exit 1)
+	tail -1 $(PART)/floorplan_check.log
+	signoff run signoff/lbm_part.toml --early $< --out $(BUILD)/signoff/lbm_part.early
 include tests.mk

@@ -27,3 +27,33 @@ the placement.
      - not routed
      - 15,437
      - lbm_part_place_1.rst
+   * - place 2
+     - lbm_part
+     - detailed placement
+     - -208.1
+     - -61.6
+     - -5.1 (ideal clock)
+     - not routed
+     - not routed
+     - 15,112
+     - lbm_tile_place_1.rst
+   * - tile place 1
+     - lbm_tile
+     - global placement, failed (GPL-0301)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 8,550 in the cross, partitions aside
+     - lbm_tile_place_1.rst
+   * - tile trial 1
+     - lbm_tile (reduced top, not committed)
+     - detailed placement
+     - -623.0
+     - -681.2
+     - -6.1 (ideal clock)
+     - not routed
+     - not routed
+     - 6,965 in the cross, partitions aside
+     - lbm_tile_place_1.rst

@@ -13,9 +13,7 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-# The largest inferred memory is the lane's schedule table (256 x 65), a ROM that becomes logic; the
-# register files are small. No memory here is meant to become an SRAM.
-export SYNTH_MEMORY_MAX_BITS = 20000
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_names.tcl
 
 # MACROS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef

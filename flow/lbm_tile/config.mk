@@ -15,6 +15,7 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_names.tcl
 
 # MACROS
 # slang elaborates the black box's own units, so the SRAM behind lbm_sram must be known. The tile itself

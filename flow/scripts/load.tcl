@@ -3,7 +3,8 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib $::env(LIBS_SLOW) {
+# One corner a session, slow unless the stage asks for another.
+foreach lib [expr {[info exists ::env(LIBS)] ? $::env(LIBS) : $::env(LIBS_SLOW)}] {
   read_liberty $lib
 }
 set_thread_count $::env(THREADS)

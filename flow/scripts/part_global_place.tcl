@@ -1,0 +1,51 @@
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ROUTING LAYERS
+# The partition routes to M6, and M7 and above are the top's.
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# SPINE KEEP-OUT
+# The top turns its crossings of the spine onto M7 over the partition's east edge, which takes M6 there. A
+# blockage for signal nets (the power straps stay) keeps the partition's own routes off M6 in that strip.
+# It is added after the power grid, which would otherwise leave out its M5 to M6 vias under it.
+set die [$block getDieArea]
+set keepout_width 24.0
+set keepout [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+  [expr {[$die xMax] - round($keepout_width * $dbu)}] 0 [$die xMax] [$die yMax]]
+$keepout setExceptPGNetsObstruction
+
+# CELLS
+# SLVT is kept for timing repair after the clock tree, so that its share can be held under 35%.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+
+# DENSITY
+# The target density is the share of the free core that the cells fill, plus 0.2, so that the placer can
+# pack the logic around the SRAM strips without overfilling any bin.
+set core [$block getCoreArea]
+set free_area [expr {[$core dx] * double([$core dy])}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight])}]
+  if {[$master isBlock]} {
+    set free_area [expr {$free_area - $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set density [format %.2f [expr {min(0.8, $cell_area / $free_area + 0.2)}]]
+puts "placement: cells fill [format %.1f [expr {100 * $cell_area / $free_area}]]% of the free core, density $density"
+
+# GLOBAL PLACEMENT
+# A first pass without the pins lets the pins be ordered by where their cells land.
+global_placement -skip_io -density $density
+source $::env(FLOW_SCRIPTS)/part_pins.tcl
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 1.0
+global_placement -timing_driven -routability_driven -density $density
+
+# SCAN CHAINS
+stitch_chains {0 clk_core 1 clk_core 2 clk_core 3 clk_core}
+write_db $::env(STAGE_OUT)
