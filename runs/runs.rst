@@ -57,3 +57,13 @@ the placement.
      - not routed
      - 6,965 in the cross, partitions aside
      - lbm_tile_place_1.rst
+   * - place 3
+     - lbm_part
+     - detailed placement
+     - +14.9
+     - 0.0
+     - +21.7 (ideal clock)
+     - not routed
+     - not routed
+     - 57,049 cells, 55.43%
+     - lbm_part_place_3.rst
