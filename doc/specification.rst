@@ -369,7 +369,9 @@ The tile is square and channels between partitions are at most 10 um, so the par
 columns of four, the rows of each pair abutted, with one 10 um channel across the middle and a 10 um
 spine. A square tile then needs partitions of exactly 2:1, which gives 194.4 x 97.2 um (3,600 sites by 360
 rows of 0.27 um) and a tile of 2 x 194.4 + 10 = 4 x 97.2 + 10 = 398.8 um square. The outline is rescaled at
-2:1 once the placed cell area is known. The row count stays even, so flipped copies keep rail order.
+2:1 once the placed cell area is known. The first placements measured about 8,200 um2 of cells, since the
+partition holds about twice the planned cell count (``runs/fma_units.rst``), and the outline is now
+233.28 x 116.64 um, which makes the tile 2 x 233.28 + 9.99 = 4 x 116.64 + 9.99 = 476.55 um square. The row count stays even, so flipped copies keep rail order.
 
 ::
 
