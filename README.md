@@ -24,8 +24,8 @@ estimates. Nothing after placement (clock tree, routing, extraction, the full si
 |---|---|---|---|
 | core clock, setup at SS after placement, partition | WNS >= -50 ps at placement, 0 at sign-off | +14.9 ps, TNS 0 | `make part-place`, 6755e5b (partition RTL), build/ptime run 3 |
 | core and NoC clock, tile | 1.0 GHz, 1.25 GHz | tile not placed yet | `make tile-place`, 3b85e38: GPL-0305 |
-| throughput | at most 80 cycles per cell | 60.61 cycles per cell | `signoff run --only bench`, workload run, 6755e5b |
-| bench on RTL | every run passes | 11 of 11 runs pass on the working tree of 6755e5b | tile bench, build/lead/final and build/tbstatus |
+| throughput | at most 80 cycles per cell | 60.61 cycles per cell | `signoff run --only bench`, workload run, 3b85e38 |
+| bench on RTL | every run passes | 11 of 11 runs pass at both levels | `make bench-part bench-tile` on a clean checkout of 3b85e38 |
 | partition utilization | 56% | 55.43% to 55.95% | `make part-place`, runs/lbm_part_place_1.rst and build/ptime run 3 |
 | partition outline | 1.5:1 to 2:1 | 2:1, 233.28 x 116.64 um (plan 194.4 x 97.2) | runs/lbm_tile_place_1.rst |
 | tile outline, channels | square, channels at most 10 um | 476.55 um square, 9.99 um spine and channel | `make tile-place` floorplan, 3b85e38 |
