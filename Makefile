@@ -189,9 +189,9 @@ runs/lbm_tile_place.png: $(TILE)/4_place.odb flow/scripts/picture.tcl
 place: part-place tile-place
 
 # CI
-# The partition through global placement with its chains stitched, which is where its constraints,
-# floorplan, scan and supply rules can first be judged; repair and legalization are left to part-place.
-ci-place: $(PART)/4_1_global_place.odb
+# The partition through repair and detailed placement: utilization is judged after repair_design has added
+# its buffers, since the outline is sized for the repaired netlist (54.9% after global placement alone).
+ci-place: $(PART)/4_place.odb
 	ODB=$< $(OPENROAD) checks/floorplan_check.tcl > $(PART)/floorplan_check.log 2>&1 \
 	  || (grep -E "FAIL|Error" $(PART)/floorplan_check.log; exit 1)
 	tail -1 $(PART)/floorplan_check.log
