@@ -36,11 +36,11 @@ help:
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates: each stamp file is rewritten only
-# when the checksum of what it covers differs. The test targets' file is left out, so that a change there
-# does not rerun the flow.
+# when the checksum of what it covers differs. A stage's own settings in this file join its stamp as text,
+# so that an edit elsewhere in the Makefile reruns nothing.
 $(BUILD)/%.stamp: FORCE
 	@mkdir -p $(dir $@)
-	@sha256sum $(STAMP_INPUTS) $(filter-out tests.mk,$(MAKEFILE_LIST)) > $@.new 2>/dev/null; \
+	@{ sha256sum $(STAMP_INPUTS); echo '$(STAMP_SETTINGS)'; } > $@.new 2>/dev/null; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 .PHONY: FORCE
 FORCE:
@@ -89,11 +89,13 @@ part_env = FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts PROJECT_ROOT=$(PROJECT_ROOT
   BUILD_DIR=$(PART) NETLIST=$(PART)/synth.v SDC=$(PROJECT_ROOT)/$(PART_SDC) \
   PART_UTILIZATION=$(PART_UTILIZATION) PART_CELL_GROWTH=$(PART_CELL_GROWTH) THREADS=$(PLACE_THREADS)
 
+$(PART)/%.stamp: STAMP_SETTINGS = $(PART_UTILIZATION) $(PART_CELL_GROWTH) $(PLACE_THREADS) $(PART_SDC)
 $(PART)/floorplan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/part_floorplan.tcl flow/scripts/part_pins.tcl
-$(PART)/pdn.stamp: STAMP_INPUTS = flow/scripts/part_pdn.tcl
-$(PART)/scan.stamp: STAMP_INPUTS = flow/scripts/scan_replace.tcl
-$(PART)/global_place.stamp: STAMP_INPUTS = flow/scripts/part_global_place.tcl flow/scripts/scan_stitch.tcl
-$(PART)/place.stamp: STAMP_INPUTS = flow/scripts/part_detail_place.tcl
+$(PART)/pdn.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/part_pdn.tcl
+$(PART)/scan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/scan_replace.tcl
+$(PART)/global_place.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/part_global_place.tcl \
+  flow/scripts/scan_stitch.tcl flow/scripts/spares.tcl
+$(PART)/place.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/part_detail_place.tcl
 
 # Each stage fails on an error of its own, and the SDC as read must raise no warning, since a warning there
 # is a constraint that matches nothing.
@@ -113,6 +115,53 @@ $(PART)/4_1_global_place.odb: $(PART)/3_scan.odb $(PART)/global_place.stamp
 $(PART)/4_place.odb: $(PART)/4_1_global_place.odb $(PART)/place.stamp
 	$(part_env) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/part_detail_place.tcl > $(PART)/4_place.log 2>&1 \
 	  || (tail -20 $(PART)/4_place.log; exit 1)
+
+# CLOCK TREE AND ROUTING
+# These stages repair hold, so they load the slow and the fast corner together, and read the SDC with the
+# port budgets on the built tree.
+part_env_tree = $(part_env) BOTH_CORNERS=1 CLOCK_TREE_BUILT=1
+$(PART)/cts.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/part_cts.tcl
+$(PART)/grt.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/part_global_route.tcl
+$(PART)/route.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/part_detail_route.tcl
+
+$(PART)/5_cts.odb: $(PART)/4_place.odb $(PART)/cts.stamp
+	$(part_env) BOTH_CORNERS=1 STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/part_cts.tcl > $(PART)/5_cts.log 2>&1 \
+	  || (tail -20 $(PART)/5_cts.log; exit 1)
+$(PART)/6_1_global_route.odb: $(PART)/5_cts.odb $(PART)/grt.stamp
+	$(part_env_tree) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/part_global_route.tcl \
+	  > $(PART)/6_1_global_route.log 2>&1 || (tail -20 $(PART)/6_1_global_route.log; exit 1)
+$(PART)/6_route.odb: $(PART)/6_1_global_route.odb $(PART)/route.stamp
+	$(part_env_tree) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/part_detail_route.tcl \
+	  > $(PART)/6_route.log 2>&1 || (tail -20 $(PART)/6_route.log; exit 1)
+
+# FINAL DATABASE, HAND-OFF FILES AND GDS
+# The final stage writes the database, DEF, netlist and SPEF and reports timing on the extracted wires. KLayout
+# streams the GDS from the DEF with the kit's cell layouts; the SRAM has no layout of its own in the
+# platform and stays an empty cell. The layer file names its LEFs with absolute paths, so the vias survive
+# wherever the DEF lies.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
+
+$(PART)/final.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/final.tcl
+$(PART)/final.odb: $(PART)/6_route.odb $(PART)/final.stamp
+	$(part_env_tree) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/final.tcl > $(PART)/final.log 2>&1 \
+	  || (tail -20 $(PART)/final.log; exit 1)
+
+$(BUILD)/%/klayout.lyt:
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(filter lbm_tile,$*),$(VIEWS)/lbm_part.lef) \
+	  --reference-dir $(abspath $(dir $@))
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(BUILD)/%/klayout.lyt
+	$(KLAYOUT) -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/final.def \
+	  -rd in_files="$(CELL_GDS) $(if $(filter lbm_tile,$*),$(PART)/final.gds)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(BUILD)/$*/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(BUILD)/$*/gds.log 2>&1 || (tail -20 $(BUILD)/$*/gds.log; exit 1)
+	! grep -i "warn.*via\|error" $(BUILD)/$*/gds.log
+
+.PHONY: part-final
+part-final: $(PART)/final.gds
 
 # PARTITION VIEWS
 # The tile reads the placed partition as an abstract and one Liberty view per corner, each written in a
@@ -135,10 +184,11 @@ tile_env = FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts PROJECT_ROOT=$(PROJECT_ROOT
   BUILD_DIR=$(TILE) NETLIST=$(TILE)/synth.v SDC=$(PROJECT_ROOT)/$(TILE_SDC) THREADS=$(PLACE_THREADS) \
   MACRO_LEFS="$(MACRO_LEFS) $(VIEWS)/lbm_part.lef" LIBS="$(LIBS_SLOW) $(VIEWS)/lbm_part_slow.lib"
 
+$(TILE)/%.stamp: STAMP_SETTINGS = $(PLACE_THREADS) $(TILE_SDC)
 $(TILE)/floorplan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/tile_floorplan.tcl
-$(TILE)/pdn.stamp: STAMP_INPUTS = flow/scripts/tile_pdn.tcl
-$(TILE)/scan.stamp: STAMP_INPUTS = flow/scripts/scan_replace.tcl
-$(TILE)/place.stamp: STAMP_INPUTS = flow/scripts/tile_place.tcl flow/scripts/scan_stitch.tcl
+$(TILE)/pdn.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/tile_pdn.tcl
+$(TILE)/scan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/scan_replace.tcl
+$(TILE)/place.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/tile_place.tcl flow/scripts/scan_stitch.tcl
 
 $(TILE)/2_floorplan.odb: $(TILE)/synth.v $(VIEWS)/lbm_part.lef $(VIEWS)/lbm_part_slow.lib $(TILE)/floorplan.stamp
 	$(tile_env) STAGE_OUT=$@ $(OPENROAD) flow/scripts/tile_floorplan.tcl > $(TILE)/2_floorplan.log 2>&1 \

@@ -46,6 +46,11 @@ source $::env(FLOW_SCRIPTS)/part_pins.tcl
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 1.0
 global_placement -timing_driven -routability_driven -density $density
 
+# SPARE SETS
+# A 17 um grid keeps every point of the core within 12 um of a set, at about 3% of the instances.
+source $::env(FLOW_SCRIPTS)/spares.tcl
+insert_spares 17
+
 # SCAN CHAINS
 stitch_chains {0 clk_core 1 clk_core 2 clk_core 3 clk_core}
 write_db $::env(STAGE_OUT)

@@ -1,0 +1,52 @@
+source $::env(FLOW_SCRIPTS)/load.tcl
+set block [ord::get_db_block]
+
+# ROUTING LAYERS AND WIRES
+# Clock wires are estimated on M5, where the tree is routed, in place of the platform's mean of all layers.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_wire_rc -clock -layer M5
+
+# CELLS
+# From here on SLVT may be used by timing repair.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# CLOCK TREE
+clock_tree_synthesis -sink_clustering_enable -balance_levels \
+  -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# PORT BUDGETS ON THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# TIMING REPAIR
+# Setup and the functional hold are repaired in the functional mode. Shift hold is then repaired with
+# scan_en and test_mode held at 1 as in the shift mode's SDC; hold does not depend on the period. Both
+# corners are loaded, so hold is repaired at the fast one.
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+foreach corner {slow fast} {
+  report_worst_slack -max -corner $corner -digits 1
+  report_worst_slack -min -corner $corner -digits 1
+  report_tns -digits 1
+}
+report_checks -path_delay max -corner slow -group_path_count 3 -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
+report_design_area
+
+write_db $::env(STAGE_OUT)
