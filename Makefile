@@ -119,19 +119,20 @@ $(PART)/4_place.odb: $(PART)/4_1_global_place.odb $(PART)/place.stamp
 # CLOCK TREE AND ROUTING
 # These stages repair hold, so they load the slow and the fast corner together, and read the SDC with the
 # port budgets on the built tree.
-part_env_tree = $(part_env) BOTH_CORNERS=1 CLOCK_TREE_BUILT=1
-$(PART)/cts.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/part_cts.tcl
-$(PART)/grt.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/part_global_route.tcl
-$(PART)/route.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/part_detail_route.tcl
+part_env_tree = $(part_env) TOP_LAYER=M6 BOTH_CORNERS=1 CLOCK_TREE_BUILT=1
+$(PART)/cts.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/cts.tcl
+$(PART)/grt.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/global_route.tcl
+$(PART)/route.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/detail_route.tcl
 
 $(PART)/5_cts.odb: $(PART)/4_place.odb $(PART)/cts.stamp
-	$(part_env) BOTH_CORNERS=1 STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/part_cts.tcl > $(PART)/5_cts.log 2>&1 \
+	$(part_env) TOP_LAYER=M6 BOTH_CORNERS=1 STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/cts.tcl \
+	  > $(PART)/5_cts.log 2>&1 \
 	  || (tail -20 $(PART)/5_cts.log; exit 1)
 $(PART)/6_1_global_route.odb: $(PART)/5_cts.odb $(PART)/grt.stamp
-	$(part_env_tree) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/part_global_route.tcl \
+	$(part_env_tree) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/global_route.tcl \
 	  > $(PART)/6_1_global_route.log 2>&1 || (tail -20 $(PART)/6_1_global_route.log; exit 1)
 $(PART)/6_route.odb: $(PART)/6_1_global_route.odb $(PART)/route.stamp
-	$(part_env_tree) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/part_detail_route.tcl \
+	$(part_env_tree) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/detail_route.tcl \
 	  > $(PART)/6_route.log 2>&1 || (tail -20 $(PART)/6_route.log; exit 1)
 
 # FINAL DATABASE, HAND-OFF FILES AND GDS
@@ -247,3 +248,43 @@ ci-place: $(PART)/4_place.odb
 	tail -1 $(PART)/floorplan_check.log
 	signoff run signoff/lbm_part.toml --early $< --out $(BUILD)/signoff/lbm_part.early
 include tests.mk
+
+# SIGNOFF
+# Every level through GDS, then the sign-off command on each and the project's own checks. Each writes a
+# log under build/checks and fails on its own, so that make -k reports every miss of one run.
+CHECKS := $(BUILD)/checks
+FLAT_CASES := func.slow func.fast shift.slow shift.fast
+
+$(CHECKS)/flat_timing.%.log: $(PART)/final.odb $(TILE)/final.odb checks/flat_timing.tcl
+	mkdir -p $(CHECKS)
+	MODE=$(word 1,$(subst ., ,$*)) CORNER=$(word 2,$(subst ., ,$*)) SDC=constraints/lbm_tile.$(word 1,$(subst ., ,$*)).sdc \
+	  LIBS="$(if $(filter fast,$(word 2,$(subst ., ,$*))),$(LIBS_FAST),$(LIBS_SLOW))" \
+	  PART_NETLIST=$(PART)/final.v TILE_NETLIST=$(TILE)/final.v PART_SPEF=$(PART)/final.spef \
+	  TILE_SPEF=$(TILE)/final.spef sta -no_init -exit checks/flat_timing.tcl > $@.new 2>&1 \
+	  || (tail -5 $@.new; exit 1)
+	grep -q "^PASS flat timing" $@.new
+	mv $@.new $@
+
+$(CHECKS)/%.utilization.log: $(BUILD)/%/final.odb checks/utilization.tcl
+	mkdir -p $(CHECKS)
+	ODB=$< UTILIZATION_TARGET=56 $(OPENROAD) checks/utilization.tcl > $@.new 2>&1 || (tail -3 $@.new; exit 1)
+	mv $@.new $@
+$(CHECKS)/%.slvt.log: $(BUILD)/%/final.odb checks/slvt_share.tcl
+	mkdir -p $(CHECKS)
+	ODB=$< $(OPENROAD) checks/slvt_share.tcl > $@.new 2>&1 || (tail -3 $@.new; exit 1)
+	mv $@.new $@
+$(CHECKS)/%.spares.log: $(BUILD)/%/final.odb checks/spare_spread.tcl
+	mkdir -p $(CHECKS)
+	ODB=$< $(OPENROAD) checks/spare_spread.tcl > $@.new 2>&1 || (tail -5 $@.new; exit 1)
+	mv $@.new $@
+
+OWN_CHECKS := $(foreach case,$(FLAT_CASES),$(CHECKS)/flat_timing.$(case).log) $(CHECKS)/lbm_part.utilization.log \
+  $(foreach level,lbm_part lbm_tile,$(CHECKS)/$(level).slvt.log $(CHECKS)/$(level).spares.log)
+
+.PHONY: signoff signoff-part signoff-tile own-checks
+signoff-part: $(PART)/final.gds
+	signoff run signoff/lbm_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lbm_part
+signoff-tile: $(TILE)/final.gds $(VIEWS)/lbm_part_fast.lib signoff-part
+	signoff run signoff/lbm_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lbm_tile
+own-checks: $(OWN_CHECKS)
+signoff: signoff-part signoff-tile own-checks

@@ -3,7 +3,8 @@ if {[[ord::get_db] getChip] eq "NULL"} {
 }
 
 # AREA
-# The standard OpenROAD figure: standard cells (taps and spares included) and macros over the core.
+# The standard OpenROAD figure: standard cells (taps and spares included) and macros over the core. Fill
+# and decap cells, which the routed database adds in the gaps, are left out.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -12,6 +13,7 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

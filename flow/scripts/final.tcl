@@ -26,10 +26,8 @@ foreach corner {slow fast} {
 }
 
 # TIMING ON EXTRACTED WIRES
-foreach corner {slow fast} {
-  report_worst_slack -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
-}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_tns -digits 1
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 -fields {slew cap fanout}
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1

@@ -1,24 +1,14 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 read_guides [file rootname $::env(STAGE_IN)].guide
 
 # DETAILED ROUTE
 # The seed is fixed, so a run repeats exactly at the same thread count.
-detailed_route -output_drc $::env(BUILD_DIR)/6_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 \
+detailed_route -output_drc $::env(BUILD_DIR)/6_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) \
   -or_seed 42 -drc_report_iter_step 10 -verbose 1
 
-# ANTENNAS
-# Each round of diodes needs the router again.
-set round 0
-while {[check_antennas] > 0 && $round < 3} {
-  repair_antennas -ratio_margin 10
-  detailed_route -output_drc $::env(BUILD_DIR)/6_route_drc.rpt -bottom_routing_layer M2 \
-    -top_routing_layer M6 -or_seed 42 -verbose 1
-  incr round
-}
-check_antennas -report_file $::env(BUILD_DIR)/6_antennas.rpt
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }

@@ -2,8 +2,8 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 set block [ord::get_db_block]
 
 # ROUTING LAYERS AND WIRES
-# Clock wires are estimated on M5, where the tree is routed, in place of the platform's mean of all layers.
-set_routing_layers -signal M2-M6 -clock M4-M6
+# A partition routes to M6 and the tile to M7. Clock wires are estimated on M5, where the tree is routed, in place of the platform's mean of all layers.
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_wire_rc -clock -layer M5
 
 # CELLS
@@ -39,14 +39,13 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+write_db $::env(STAGE_OUT)
+
 # REPORTS
-foreach corner {slow fast} {
-  report_worst_slack -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
-  report_tns -digits 1
-}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 report_checks -path_delay max -corner slow -group_path_count 3 -digits 1
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
 report_design_area
 
-write_db $::env(STAGE_OUT)

@@ -3,7 +3,7 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # ROUTING LAYERS AND WIRES
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
@@ -11,7 +11,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # M2 carries the cells' pin access and the rails' vias, so it keeps more of its tracks free than the
 # layers above.
 set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3-M6 0.25
+set_global_routing_layer_adjustment M3-$::env(TOP_LAYER) 0.25
 
 # GLOBAL ROUTE
 pin_access
@@ -31,21 +31,19 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/6_1_congestion_incremental.rpt
 
-# ANTENNAS
-repair_antennas -iterations 5 -ratio_margin 20
+# The kit's technology LEF has no antenna rules and the library no diode, so there is no antenna repair.
 check_placement -verbose
+
+write_db $::env(STAGE_OUT)
+write_guides [file rootname $::env(STAGE_OUT)].guide
 
 # REPORTS
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  report_worst_slack -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
-}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_tns -digits 1
 report_checks -path_delay max -corner slow -group_path_count 3 -digits 1
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-write_db $::env(STAGE_OUT)
-write_guides [file rootname $::env(STAGE_OUT)].guide
