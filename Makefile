@@ -278,8 +278,25 @@ $(CHECKS)/%.spares.log: $(BUILD)/%/final.odb checks/spare_spread.tcl
 	ODB=$< $(OPENROAD) checks/spare_spread.tcl > $@.new 2>&1 || (tail -5 $@.new; exit 1)
 	mv $@.new $@
 
+# Scan shift through every chain of the final netlists, and the four-state simulation of the RTL.
+$(CHECKS)/lbm_part.scan.log: $(PART)/final.odb tests/scan/run.sh tests/scan/scan_chains.py
+	mkdir -p $(CHECKS)
+	SCAN_BUILD=$(abspath $(BUILD))/scan/lbm_part tests/scan/run.sh $(PART)/final.v > $@.new 2>&1 \
+	  || (tail -5 $@.new; exit 1)
+	mv $@.new $@
+$(CHECKS)/lbm_tile.scan.log: $(TILE)/final.odb $(PART)/final.odb tests/scan/run.sh tests/scan/scan_chains.py
+	mkdir -p $(CHECKS)
+	SCAN_BUILD=$(abspath $(BUILD))/scan/lbm_tile tests/scan/run.sh $(TILE)/final.v $(PART)/final.v > $@.new 2>&1 \
+	  || (tail -5 $@.new; exit 1)
+	mv $@.new $@
+$(CHECKS)/fourstate.log: $(RTL_lbm_tile) tests/fourstate/run.sh tests/fourstate/fourstate_tb.sv
+	mkdir -p $(CHECKS)
+	FOURSTATE_BUILD=$(abspath $(BUILD))/fourstate tests/fourstate/run.sh > $@.new 2>&1 || (tail -5 $@.new; exit 1)
+	mv $@.new $@
+
 OWN_CHECKS := $(foreach case,$(FLAT_CASES),$(CHECKS)/flat_timing.$(case).log) $(CHECKS)/lbm_part.utilization.log \
-  $(foreach level,lbm_part lbm_tile,$(CHECKS)/$(level).slvt.log $(CHECKS)/$(level).spares.log)
+  $(foreach level,lbm_part lbm_tile,$(CHECKS)/$(level).slvt.log $(CHECKS)/$(level).spares.log \
+  $(CHECKS)/$(level).scan.log) $(CHECKS)/fourstate.log
 
 .PHONY: signoff signoff-part signoff-tile own-checks
 signoff-part: $(PART)/final.gds

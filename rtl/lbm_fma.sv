@@ -197,7 +197,9 @@ module lbm_fma (
   end
 
   // STAGE 1 REGISTERS
-  logic [WIDTH-1:0]   s1_prod_row [4];
+  // The product rows are one vector, row 0 in the top bits as in an unpacked
+  // array, because Icarus cannot assign a whole unpacked array.
+  logic [4*WIDTH-1:0] s1_prod_row;
   logic               s1_prod_zero;
   logic [23:0]        s1_mant_c;
   logic [6:0]         s1_shift;
@@ -214,7 +216,7 @@ module lbm_fma (
 
   always_ff @(posedge clk_core) begin
     if (en) begin
-      s1_prod_row <= level3;
+      s1_prod_row <= {level3[0], level3[1], level3[2], level3[3]};
       s1_prod_zero <= prod_zero;
       s1_mant_c <= mant_c;
       s1_shift <= shift;
@@ -240,8 +242,9 @@ module lbm_fma (
   logic [WIDTH-1:0] prod_sum;
   logic [WIDTH-1:0] prod_carry;
 
-  assign {level4[1], level4[0]} = csa(s1_prod_row[0], s1_prod_row[1], s1_prod_row[2]);
-  assign level4[2] = s1_prod_row[3];
+  assign {level4[1], level4[0]} = csa(s1_prod_row[3*WIDTH +: WIDTH], s1_prod_row[2*WIDTH +: WIDTH],
+                                      s1_prod_row[WIDTH +: WIDTH]);
+  assign level4[2] = s1_prod_row[0 +: WIDTH];
 
   assign {prod_carry, prod_sum} = csa(level4[0], level4[1], level4[2]);
 

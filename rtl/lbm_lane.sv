@@ -86,6 +86,7 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   logic                   start_next;
   logic                   start_group;
   logic                   start_bubble;
+  logic [3:0]             start_fluid;
 
   // The slot flags are registered, so the run decision only steers a select
   // into the tag and control registers.
@@ -98,13 +99,16 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   assign start_next = at_boundary && group_open;
   assign start_group = at_boundary && !group_open && group_ready;
   assign start_bubble = at_boundary && !group_open && !group_ready && others_valid;
+  assign start_fluid = bank_fluid[start_bank];
 
   // The table is read from phase_plus, so run only selects between the next
   // row and the held one.
   localparam control_t CONTROL_FIRST = FMA_UNITS == 1 ? ii80_control('0) : ii60_control('0);
 
   control_t ctl_plus;
+  control_t ctl_first;   // Icarus selects no member of a parameter
 
+  assign ctl_first = CONTROL_FIRST;
   assign ctl_plus = FMA_UNITS == 1 ? ii80_control(phase_plus) : ii60_control(phase_plus);
 
   always_ff @(posedge clk_core) begin
@@ -152,14 +156,14 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
           tag_valid[k] <= start_next || start_group;
           tag_lane[k] <= start_group ? 2'd0 : group_cell;
           tag_bank[k] <= start_group ? start_bank : group_bank;
-          tag_fluid[k] <= start_group ? bank_fluid[start_bank][0] : group_fluid[group_cell];
+          tag_fluid[k] <= start_group ? start_fluid[0] : group_fluid[group_cell];
         end
       end
       if (start_group) begin
         group_open <= 1'b1;
         group_cell <= 2'd1;
         group_bank <= start_bank;
-        group_fluid <= bank_fluid[start_bank];
+        group_fluid <= start_fluid;
         stage_bank <= start_bank;
         stage_lane <= 2'd0;
       end else if (start_next) begin
@@ -267,9 +271,7 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      for (int l = 0; l < 4; l++) begin
-        bank_data[b][l] = bank_busy[b] ? f2h_q : in_data[16*l +: 16];
-      end
+      bank_data[b] = bank_busy[b] ? {4{f2h_q}} : in_data;
     end
   end
 
@@ -311,18 +313,16 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   always_comb begin
     for (int d = 0; d < DIRECTIONS; d++) begin
       drain_dir[d] = out_dir == 5'(d);
-      for (int l = 0; l < 4; l++) begin
-        drain_view[d][l] = '0;
-        for (int b = 0; b < BANKS; b++) begin
-          drain_view[d][l] = drain_view[d][l] | ({16{drain_pick[b]}} & bank_word[b][d][l]);
-        end
+      drain_view[d] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        logic [3:0][15:0] bank_view;
+        bank_view = {bank_word[b][d][3], bank_word[b][d][2], bank_word[b][d][1], bank_word[b][d][0]};
+        drain_view[d] = drain_view[d] | ({64{drain_pick[b]}} & bank_view);
       end
     end
     drain_word = '0;
     for (int d = 0; d < DIRECTIONS; d++) begin
-      for (int l = 0; l < 4; l++) begin
-        drain_word[l] = drain_word[l] | ({16{drain_dir[d]}} & drain_view[d][l]);
-      end
+      drain_word = drain_word | ({64{drain_dir[d]}} & drain_view[d]);
     end
     for (int l = 0; l < 4; l++) begin
       out_data[16*l +: 16] = {16{out_fluid[l]}} & drain_word[l];
@@ -359,14 +359,16 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
   logic [15:0] pick_odd;
   logic [15:0] pick_even;
 
-  assign stage_pair_next = !rst_n ? CONTROL_FIRST.stage_pair : run ? ctl.stage_pair_ahead : ctl.stage_pair;
+  assign stage_pair_next = !rst_n ? ctl_first.stage_pair : run ? ctl.stage_pair_ahead : ctl.stage_pair;
 
-  always_ff @(posedge clk_core) begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int p = 0; p < PAIRS; p++) begin
-        for (int l = 0; l < 4; l++) begin
-          stage_pick[b][p][l] <= stage_pair_next == 4'(p) && stage_bank_next == 2'(b)
-                                 && stage_lane_next == 2'(l);
+  // Icarus takes a variable index only in the last dimension of a packed
+  // array, so the selects are written from generate loops and read one
+  // dimension at a time.
+  for (genvar b = 0; b < BANKS; b++) begin : g_pick
+    for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+      for (genvar l = 0; l < 4; l++) begin : g_lane
+        always_ff @(posedge clk_core) begin
+          stage_pick[b][p][l] <= stage_pair_next == 4'(p) && stage_bank_next == 2'(b) && stage_lane_next == 2'(l);
         end
       end
     end
@@ -376,11 +378,15 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
     pick_odd = '0;
     pick_even = '0;
     for (int b = 0; b < BANKS; b++) begin
+      logic [PAIRS-1:0][3:0] bank_pick;
+      bank_pick = stage_pick[b];
       for (int p = 0; p < PAIRS; p++) begin
+        logic [3:0] pair_pick;
+        pair_pick = bank_pick[p];
         for (int l = 0; l < 4; l++) begin
-          pick_odd = pick_odd | ({16{stage_pick[b][p][l]}} & bank_word[b][p == 9 ? 0 : 2 * p + 1][l]);
+          pick_odd = pick_odd | ({16{pair_pick[l]}} & bank_word[b][p == 9 ? 0 : 2 * p + 1][l]);
           if (p < 9) begin
-            pick_even = pick_even | ({16{stage_pick[b][p][l]}} & bank_word[b][2 * p + 2][l]);
+            pick_even = pick_even | ({16{pair_pick[l]}} & bank_word[b][2 * p + 2][l]);
           end
         end
       end
@@ -409,16 +415,22 @@ module lbm_lane #(parameter int FMA_UNITS = 1) (
     copy_even <= raw_even;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      copy_pick_ahead <= '0;
-      copy_pick <= '0;
-    end else if (run) begin
-      for (int c = 0; c < CELLS; c++) begin
-        for (int p = 0; p < PAIRS; p++) begin
+  for (genvar c = 0; c < CELLS; c++) begin : g_copy_pick
+    for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+      always_ff @(posedge clk_core) begin
+        if (!rst_n) begin
+          copy_pick_ahead[c][p] <= 1'b0;
+        end else if (run) begin
           copy_pick_ahead[c][p] <= ctl.stage_read && ctl.stage_cell == CELL_W'(c) && ctl.stage_pair == 4'(p);
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      copy_pick <= '0;
+    end else if (run) begin
       copy_pick <= copy_pick_ahead;
     end
   end

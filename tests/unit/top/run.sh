@@ -49,17 +49,18 @@ run noc_bridge noc_bridge_tb "rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv rtl/lbm_sync2
   "" "+core_period=1000 +noc_period=600" "+core_period=700 +noc_period=1300" "+core_period=1000 +noc_period=810"
 
 # TILE SMOKE TEST
-# The whole RTL with the SRAM model, under Verilator and under Icarus for four-state values.
+# The whole RTL with the SRAM model. Icarus runs the tile at about 40 cycles a second even before the
+# lanes start, so the smoke test's three steps would take hours there. Four-state values are checked by
+# the shorter four-state bench instead.
 # The design file gives the RTL in compilation order.
 rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('designs/lbm_tile.json'))['files']))")
 tile_sources="$rtl_files tb/models/fakeram_256x64.v $cells $bench/noc_host.sv $bench/tile_smoke_tb.sv"
 run tile_smoke tile_smoke_tb "$tile_sources"
-if iverilog -g2012 -o "$build/tile_smoke_icarus.vvp" $tile_sources > "$build/tile_smoke_icarus.build" 2>&1 &&
-   timeout 900 vvp -n "$build/tile_smoke_icarus.vvp" > "$build/tile_smoke_icarus.log" 2>&1 &&
-   grep -q "^PASS" "$build/tile_smoke_icarus.log" && ! grep -q "FAIL" "$build/tile_smoke_icarus.log"; then
-  echo "PASS tile_smoke (Icarus)"
+if FOURSTATE_BUILD="$build/fourstate" tests/fourstate/run.sh > "$build/fourstate.log" 2>&1; then
+  echo "PASS tile four-state (Icarus)"
 else
-  echo "FAIL tile_smoke (Icarus), see $build/tile_smoke_icarus.log"
+  echo "FAIL tile four-state (Icarus), see $build/fourstate.log"
+  grep -m 5 "^FAIL" "$build/fourstate.log"
   failures=$((failures + 1))
 fi
 
