@@ -80,11 +80,12 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 synth: $(BUILD)/lbm_part/synth.v $(BUILD)/lbm_tile/synth.v
 
 # PARTITION STAGES
-# The outline follows the synthesized cell area, times the growth that the last placement measured (scan,
-# repair and taps), at the target utilization.
+# The outline follows the synthesized cell area, times the growth from synthesis to the routed partition
+# (scan, taps, spares, tree, repair and hold buffers), at the target utilization. The first routed pass
+# measured 1.26 by the clock tree stage.
 PART := $(BUILD)/lbm_part
 PART_UTILIZATION ?= 0.56
-PART_CELL_GROWTH ?= 1.13
+PART_CELL_GROWTH ?= 1.27
 part_env = FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts PROJECT_ROOT=$(PROJECT_ROOT) DESIGN=lbm_part \
   BUILD_DIR=$(PART) NETLIST=$(PART)/synth.v SDC=$(PROJECT_ROOT)/$(PART_SDC) \
   PART_UTILIZATION=$(PART_UTILIZATION) PART_CELL_GROWTH=$(PART_CELL_GROWTH) THREADS=$(PLACE_THREADS)

@@ -211,9 +211,13 @@ if {$design eq "lbm_tile"} {
   set own_chains {4 5}
 } else {
   # UTILIZATION
-  set ::env(UTILIZATION_TARGET) 56
+  # The outline is sized so that the routed partition, with its tree, repair buffers and spares, fills 56%.
+  # At placement those are partly missing, so the placed design must lie between 50% and 57%. The routed
+  # one is held to 56% within a point by make signoff.
   if {[catch {source [file join [file dirname [info script]] utilization.tcl]} message]} {
     fail $message
+  } elseif {$utilization < 50.0 || $utilization > 57.0} {
+    fail [format "placed utilization %.2f%% is outside 50%% to 57%%" $utilization]
   }
 
   # OUTLINE

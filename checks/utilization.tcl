@@ -26,7 +26,7 @@ puts [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2
   $utilization $cell_area $macro_area $core_area]
 
 # LIMIT
-# A partition is placed at 56% with a tolerance of one point.
+# A routed partition fills 56% with a tolerance of one point.
 if {[info exists ::env(UTILIZATION_TARGET)]} {
   set target $::env(UTILIZATION_TARGET)
   if {abs($utilization - $target) > 1.0} {

@@ -22,8 +22,9 @@ $keepout setExceptPGNetsObstruction
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 
 # DENSITY
-# The target density is the share of the free core that the cells fill, plus 0.2, so that the placer can
-# pack the logic around the SRAM strips without overfilling any bin.
+# The target density is the share of the free core that the cells fill, plus 0.1. With 0.2 the placer
+# packed the logic east of the SRAMs at about 65% and left the band between the SRAM rows and the strips
+# empty, and global routing did not converge at 60% utilization.
 set core [$block getCoreArea]
 set free_area [expr {[$core dx] * double([$core dy])}]
 set cell_area 0.0
@@ -36,7 +37,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set density [format %.2f [expr {min(0.8, $cell_area / $free_area + 0.2)}]]
+set density [format %.2f [expr {min(0.8, $cell_area / $free_area + 0.1)}]]
 puts "placement: cells fill [format %.1f [expr {100 * $cell_area / $free_area}]]% of the free core, density $density"
 
 # GLOBAL PLACEMENT
