@@ -258,8 +258,12 @@ if {$design eq "lbm_tile"} {
         [$box yMax] > [$die yMax]} {
       fail "$name lies outside the outline"
     }
-    if {[$box yMin] != [$die yMin] && [$box yMax] != [$die yMax]} {
+    # The top row stands up to one M4 pitch below the edge, which keeps its pins on tracks.
+    if {[$box yMin] != [$die yMin] && [$die yMax] - [$box yMax] >= round(0.048 * $dbu)} {
       fail "$name is flush with neither the top nor the bottom edge"
+    }
+    if {[$box yMin] % round(0.048 * $dbu) != 0} {
+      fail "$name does not keep its M4 pins on tracks"
     }
     if {[$box xMax] > [$die xMin] + [$die dx] / 2} {
       fail "$name is not in the west half"

@@ -87,7 +87,9 @@ lappend column_x [expr {[lindex $column_x 1] + $sram_width}]
 lappend column_x [on_sites [expr {[lindex $column_x 2] + $sram_width + $strip_width}]]
 lappend column_x [expr {[lindex $column_x 3] + $sram_width}]
 set column_orient {MY R0 MY R0 MY}
-set top_y [expr {$die_height - $sram_height}]
+# The top row is pulled down onto the M4 track grid (pitch 48 nm), so that its pins stay on tracks as
+# those of the bottom row at y = 0 do.
+set top_y [expr {floor(($die_height - $sram_height) / 0.048 + 1e-6) * 0.048}]
 
 foreach name $srams {
   if {![regexp {^(u_sram\d+)/} $name -> short] || ![dict exists $placement $short]} {
