@@ -6,11 +6,14 @@ SIGNOFF_JOBS ?= 6
 lock:
 	signoff lock
 
+# The bench with coverage and the mutant draw at each level.
+BENCH_CHECKS := lock,design,bench,coverage,mutants
+
 bench-part:
-	signoff run signoff/lbm_part.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lbm_part.bench
+	signoff run signoff/lbm_part.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lbm_part.bench
 
 bench-tile:
-	signoff run signoff/lbm_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lbm_tile.bench
+	signoff run signoff/lbm_tile.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lbm_tile.bench
 
 bench: bench-part bench-tile
 

@@ -94,7 +94,6 @@
       "+test=walls",
       "+test=open_boundary",
       "+test=links",
-      "+test=links_even",
       "+test=link_reset",
       "+test=noc_core_reset",
       "+test=noc_noc_reset",

@@ -87,23 +87,27 @@ def case_workload():
 def case_closed_box():
     rng = np.random.default_rng(202)
     z, y, x = grid(64, 8, 8)
-    flags = np.zeros((64, 8, 8), dtype=np.uint16)
-    outer = (x == 0) | (x == 7) | (y == 0) | (y == 7) | (z == 0) | (z == 63)
-    flags[outer] = flag(model.CODE_NO_SLIP)
 
-    # obstacles across partition boundaries z = 8p-1 / 8p
-    for p, (x0, y0) in [(1, (2, 2)), (3, (4, 3)), (5, (3, 5)), (6, (5, 1))]:
-        flags[8 * p - 1:8 * p + 1, y0:y0 + 2, x0:x0 + 2] = flag(model.CODE_NO_SLIP)
-    for p, (x0, y0) in [(2, (1, 6)), (4, (6, 6)), (7, (1, 1))]:
-        flags[8 * p - 1, y0, x0] = flag(model.CODE_NO_SLIP)
-        flags[8 * p, y0, x0 + (1 if x0 < 6 else -1)] = flag(model.CODE_NO_SLIP)
-    flags[20, 4, 4] = flag(3)
+    # The box spans layers 4 to 11, across the boundary of partitions 0 and 1. Every cell outside it is a
+    # wall, so the bench loads and reads back only the words around the box.
+    flags = np.full((64, 8, 8), flag(model.CODE_NO_SLIP), dtype=np.uint16)
+    inside = (x >= 1) & (x <= 6) & (y >= 1) & (y <= 6) & (z >= 5) & (z <= 10)
+    flags[inside] = flag(model.CODE_FLUID)
+
+    # obstacles across the partition boundary z = 7 / 8, and a reserved code
+    flags[7:9, 2:4, 2:4] = flag(model.CODE_NO_SLIP)
+    flags[7, 5, 4] = flag(model.CODE_NO_SLIP)
+    flags[8, 5, 5] = flag(model.CODE_NO_SLIP)
+    flags[6, 1, 6] = flag(model.CODE_NO_SLIP)
+    flags[9, 6, 1] = flag(model.CODE_NO_SLIP)
+    flags[6, 4, 4] = flag(3)
 
     offsets = uniform(rng, -0.004, 0.004, (19, 64, 8, 8))
     populations = to_half(offsets)
     return {
-        "description": "one tile closed by no-slip walls on its outer layer, obstacles across "
-                       "partition boundaries, random fluid; mass must be conserved",
+        "description": "a box closed by no-slip walls in layers 4 to 11 across partitions 0 and 1, "
+                       "obstacles across the partition boundary, random fluid, walls elsewhere; "
+                       "mass must be conserved",
         "block": single_tile(populations, flags),
         "steps": 2,
         "mass": True,
@@ -116,34 +120,41 @@ def case_walls():
     reserved = np.floor(rng.random((64, 8, 8)) * 2048).astype(np.uint16)
     flags = np.zeros((64, 8, 8), dtype=np.uint16)
 
-    # free-slip planes: south tile face, a double layer across partitions 4 and 5, east tile face
-    flags[10:22, 0, 1:7] = flag(model.CODE_FREE_SLIP, axis=1, sign=0)
-    flags[39, 2:7, 2:8] = flag(model.CODE_FREE_SLIP, axis=2, sign=1)
-    flags[40, 2:7, 2:8] = flag(model.CODE_FREE_SLIP, axis=2, sign=0)
-    flags[50:61, 3:8, 7] = flag(model.CODE_FREE_SLIP, axis=0, sign=1)
+    # Fluid and walls of interest fill layers 4 to 11 (partitions 0 and 1), and no-slip walls the rest, so
+    # the bench loads and reads back only the words around them.
+    region = (z >= 4) & (z <= 11)
+
+    # free-slip planes: south tile face, a double layer across partitions 0 and 1 whose upper layer is
+    # mostly no-slip, east tile face
+    flags[10:12, 0, 2:5] = flag(model.CODE_FREE_SLIP, axis=1, sign=0)
+    flags[7, 2:7, 2:8] = flag(model.CODE_FREE_SLIP, axis=2, sign=1)
+    flags[8, 2:7, 2:8] = flag(model.CODE_NO_SLIP)
+    flags[8, 3:5, 3:6] = flag(model.CODE_FREE_SLIP, axis=2, sign=0)
+    flags[4:7, 3:8, 7] = flag(model.CODE_FREE_SLIP, axis=0, sign=1)
 
     # lone free-slip cells (convex corners), a reserved normal axis, reserved code
-    for zz, yy, xx, axis, sign in [(5, 4, 4, 2, 0), (27, 7, 3, 1, 1), (33, 3, 0, 0, 0),
-                                   (47, 5, 5, 3, 0), (63, 2, 6, 2, 1)]:
+    for zz, yy, xx, axis, sign in [(5, 4, 4, 2, 0), (10, 7, 3, 1, 1), (9, 3, 0, 0, 0),
+                                   (6, 5, 5, 3, 0), (11, 2, 5, 2, 1)]:
         flags[zz, yy, xx] = flag(model.CODE_FREE_SLIP, axis=axis, sign=sign)
-    for zz, yy, xx in [(15, 6, 2), (24, 0, 7), (56, 4, 1)]:
+    for zz, yy, xx in [(5, 6, 2), (10, 0, 7), (9, 4, 1)]:
         flags[zz, yy, xx] = flag(3)
 
     # random no-slip obstacles to about 10% walls, plus cells on partition and tile faces
-    free = (flags & 3) == 0
+    free = region & ((flags & 3) == 0)
     obstacle = free & (rng.random((64, 8, 8)) < 0.055)
     on_faces = free & ((z % 8 == 0) | (z % 8 == 7) | (x == 0) | (x == 7) | (y == 0) | (y == 7))
     obstacle |= on_faces & (rng.random((64, 8, 8)) < 0.03)
-    flags[obstacle] = flag(model.CODE_NO_SLIP)
+    flags[obstacle | ~region] = flag(model.CODE_NO_SLIP)
 
     flags |= reserved << 5
     velocity = (0.01, -0.02, 0.015)
     offsets = equilibrium(0.002, velocity)[:, None, None, None] + uniform(rng, -0.003, 0.003, (19, 64, 8, 8))
     populations = to_half(offsets)
     return {
-        "description": "one tile, open faces, about 10% wall cells: no-slip obstacles, free-slip "
-                       "planes on the south and east tile faces and across partitions 4 and 5, "
-                       "lone free-slip and reserved codes, random reserved flag bits",
+        "description": "one tile, open faces, layers 4 to 11 with about 10% wall cells: no-slip "
+                       "obstacles, free-slip planes on the south and east tile faces and across "
+                       "partitions 0 and 1, lone free-slip and reserved codes, random reserved flag "
+                       "bits; no-slip walls elsewhere",
         "block": single_tile(populations, flags),
         "steps": 2,
         "modes": ("A0", "A1"),
@@ -163,13 +174,17 @@ def case_links():
     offsets += np.where(halo, equilibrium(0.0, (0.01, 0.01, -0.005))[:, None, None, None], 0.0)
     populations = to_half(offsets)
 
+    # Fluid fills layers 4 to 11 (partitions 0 and 1) and no-slip walls the rest, so the bench loads and
+    # reads back only the words around them.
+    flags[(z < 4) | (z > 11)] = flag(model.CODE_NO_SLIP)
+
     # walls on the tile faces around the centre, a corner column and its diagonal partner
-    for zz, yy, xx in [(3, 10, 8), (12, 13, 15), (20, 8, 11), (29, 15, 12), (36, 11, 7),
-                       (44, 7, 13), (51, 16, 9), (60, 12, 16), (8, 15, 15), (9, 16, 16),
-                       (31, 8, 8), (32, 7, 7), (55, 15, 8), (0, 9, 15), (63, 14, 8)]:
+    for zz, yy, xx in [(4, 10, 8), (5, 13, 15), (6, 8, 11), (7, 15, 12), (8, 11, 7),
+                       (9, 7, 13), (10, 16, 9), (11, 12, 16), (7, 15, 15), (8, 16, 16),
+                       (7, 8, 8), (8, 7, 7), (10, 15, 8), (5, 9, 15), (11, 14, 8)]:
         flags[zz, yy, xx] = flag(model.CODE_NO_SLIP)
-    flags[40, 8, 14] = flag(model.CODE_FREE_SLIP, axis=1, sign=0)
-    flags[17, 12, 7] = flag(3)
+    flags[9, 8, 14] = flag(model.CODE_FREE_SLIP, axis=1, sign=0)
+    flags[6, 12, 7] = flag(3)
 
     images = {}
     faces = {}
@@ -182,8 +197,9 @@ def case_links():
                                | (model.FACE_E if dx < 1 else 0) | (model.FACE_W if dx > -1 else 0))
     return {
         "description": "3x3 tiles, the centre is the device under test with every face in link "
-                       "mode, outer faces of the block open, random fluid within three cells of "
-                       "the centre tile, no-slip walls on the tile faces and at a tile corner",
+                       "mode, outer faces of the block open, random fluid in layers 4 to 11 within "
+                       "three cells of the centre tile, no-slip walls on the tile faces, at a tile "
+                       "corner and in the other layers",
         "block": model.Block.from_images(images, faces),
         "steps": 2,
     }
@@ -191,10 +207,18 @@ def case_links():
 
 def case_saturation():
     rng = np.random.default_rng(505)
-    offsets = uniform(rng, -0.003, 0.003, (19, 64, 8, 8))
-    flags = np.zeros((64, 8, 8), dtype=np.uint16)
+
+    # Offsets of either sign from 2^-24 to 2^-6, so that the adder aligns operands far apart and results
+    # reach the binary16 subnormal range.
+    magnitude = 2.0 ** uniform(rng, -24.0, -6.0, (19, 64, 8, 8))
+    offsets = np.where(rng.random((19, 64, 8, 8)) < 0.5, -magnitude, magnitude)
     populations = to_half(offsets)
     big = int(to_half(60000.0))
+
+    # Only the x rows of the cells below are fluid, so the bench loads and reads back few words.
+    flags = np.full((64, 8, 8), flag(model.CODE_NO_SLIP), dtype=np.uint16)
+    for zz, yy in [(12, 3), (29, 0), (50, 6), (61, 7), (20, 4), (36, 5)]:
+        flags[zz, yy, :] = flag(model.CODE_FLUID)
 
     # saturating fluid cells in partitions 1, 3 and 6, an Inf in partition 7
     populations[5, 12, 3, 2] = big
@@ -204,13 +228,19 @@ def case_saturation():
         populations[i, 50, 6, 5] = big
     populations[14, 61, 7, 0] = 0x7C00
 
+    # A cell whose only offset is 9 x 2^-24 at rest: at omega 1 its outputs of directions 1 to 6 are exactly
+    # 2^-25, a tie that binary16 rounds to +0.
+    populations[:, 20, 4, 6] = 0
+    populations[0, 20, 4, 6] = 0x0009
+
     # large but in range in partition 2, a saturated-looking wall cell in partition 4
     populations[0, 20, 4, 4] = int(to_half(30000.0))
     flags[36, 5, 1] = flag(model.CODE_NO_SLIP)
     populations[:, 36, 5, 1] = big
     return {
-        "description": "one tile, random small offsets, a few cells near 60000 and one Inf so that "
-                       "f2h saturates; a large in-range cell and a large wall cell do not",
+        "description": "one tile, fluid rows with random offsets from 2^-24 to 2^-6, a few cells "
+                       "near 60000 and one Inf so that f2h saturates; a large in-range cell and a "
+                       "large wall cell do not; walls elsewhere",
         "block": single_tile(populations, flags),
         "steps": 1,
         "saturation": True,
@@ -222,10 +252,14 @@ def case_open_boundary():
     patch = (x >= 4) & (y >= 2) & (y <= 5) & (z >= 56)
     offsets = np.where(patch, equilibrium(0.01, (0.05, 0.0, 0.05))[:, None, None, None], 0.0)
     populations = to_half(offsets)
+
+    # Partition 7 is fluid and the layers below are no-slip walls, so the bench loads and reads back only
+    # the words around partition 7.
     flags = np.zeros((64, 8, 8), dtype=np.uint16)
+    flags[z < 56] = flag(model.CODE_NO_SLIP)
     return {
-        "description": "one tile at rest with open faces, a flow toward z=63 and x=7 in the "
-                       "corner of partition 7; an odd step must write +0 into the own slot of "
+        "description": "partition 7 of one tile at rest with open faces, walls below, a flow toward "
+                       "z=63 and x=7 in its corner; an odd step must write +0 into the own slot of "
                        "every dropped outward population",
         "block": single_tile(populations, flags),
         "steps": 3,

@@ -44,6 +44,7 @@ module lbm_tb_peers
   bit nine = 0;
   logic [3:0] face_mode = '0;
   int parity = 0;
+  int first_stage = 0;       // image stage before the step
 
   // TRAFFIC OF ONE STEP
   // Flat lists, because the simulator mishandles references into arrays of queues
@@ -317,7 +318,7 @@ module lbm_tb_peers
 
   function automatic logic [63:0] slot_value(input int stage, input int gx, input int gy, input int z,
                                              input int array);
-    return image[tile_at(gx, gy)][stage][image_line(z / 8, array, cell_word(gx % 8, gy % 8, z))];
+    return image[tile_at(gx, gy)][first_stage + stage][image_line(z / 8, array, cell_word(gx % 8, gy % 8, z))];
   endfunction
 
   // Accesses of one fluid cell that leave its tile, following the AA pattern and the write-side wall rules.
@@ -404,8 +405,9 @@ module lbm_tb_peers
     reads.push_back(item);
   endfunction
 
-  function automatic void build_step(input int step_parity);
+  function automatic void build_step(input int step_parity, input int stage);
     parity = step_parity;
+    first_stage = stage;
     clear_lists();
 
     for (int source = 0; source < tile_count; source++) begin
@@ -677,7 +679,7 @@ module lbm_tb_peers
         response.target = 4'(target);
         response.message.vc = 1'b1;
         response.message.head = link_head(T_RESP, src, dest, tag, ret_field, HOP_NONE, addr);
-        response.message.data = image[target][0][image_line(dest, int'(addr[11:7]), int'(addr[6:0]))];
+        response.message.data = image[target][first_stage][image_line(dest, int'(addr[11:7]), int'(addr[6:0]))];
         responses.push_back(response);
         reads_served++;
         served_for[target]++;

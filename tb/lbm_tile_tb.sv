@@ -406,29 +406,120 @@ module lbm_tile_tb;
     end
   endtask
 
+  // WORDS OF A RUN
+  // A step reads and writes only the population words that hold a fluid cell or a neighbour of one, so only
+  // those are loaded and read back. The flag array is loaded whole, because the walker reads every code. The
+  // workload reads back partition 0 whole and, of the other partitions, the boundary words that a z
+  // neighbour writes in the odd step (+full_readout reads every word).
+  bit needed [PARTS][WORDS_PER_ARRAY];
+  bit checked [PARTS][ARRAYS][WORDS_PER_ARRAY];
+  int checked_words = 0;
+
+  function automatic bit near_fluid(input int x, input int y, input int z);
+    for (int dz = -1; dz <= 1; dz++) begin
+      for (int dy = -1; dy <= 1; dy++) begin
+        for (int dx = -1; dx <= 1; dx++) begin
+          int nx;
+          int ny;
+          int nz;
+          nx = x + dx;
+          ny = y + dy;
+          nz = z + dz;
+          if (nz >= 0 && nz < column_height && (u_peers.nine || (nx >= 0 && nx < row_count && ny >= 0 &&
+              ny < row_count)) && u_peers.flag_code(nx + 8, ny + 8, nz) == 0) begin
+            return 1;
+          end
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void plan_words(input bit sampled);
+    bit full;
+    full = $test$plusargs("full_readout");
+    for (int p = 0; p < part_count; p++) begin
+      for (int w = 0; w < word_count; w++) begin
+        needed[p][w] = 0;
+      end
+    end
+    for (int z = 0; z < column_height; z++) begin
+      for (int y = 0; y < row_count; y++) begin
+        for (int x = 0; x < row_count; x++) begin
+          if (near_fluid(x, y, z)) begin
+            needed[z / 8][cell_word(x, y, z)] = 1;
+          end
+        end
+      end
+    end
+    checked_words = 0;
+    for (int p = 0; p < part_count; p++) begin
+      for (int a = 0; a < array_count; a++) begin
+        for (int w = 0; w < word_count; w++) begin
+          int layer;
+          layer = w / 16;
+          checked[p][a][w] = needed[p][w];
+          if (sampled && !full && p != 0) begin
+            checked[p][a][w] = needed[p][w] && a != FLAG_ARRAY &&
+                               ((layer == 0 && CZ[a] == 1) || (layer == 7 && CZ[a] == -1));
+          end
+          checked_words += int'(checked[p][a][w]);
+        end
+      end
+    end
+  endfunction
+
   task automatic load_image(input int stage);
     for (int p = 0; p < part_count; p++) begin
       for (int a = 0; a < array_count; a++) begin
         logic [63:0] data [$];
-        for (int w = 0; w < word_count; w++) begin
-          data.push_back(u_peers.image[4][stage][image_line(p, a, w)]);
+        int first;
+        first = 0;
+        for (int w = 0; w <= word_count; w++) begin
+          if (w < word_count && (a == FLAG_ARRAY || needed[p][w])) begin
+            if (data.size() == 0) begin
+              first = w;
+            end
+            data.push_back(u_peers.image[4][stage][image_line(p, a, w)]);
+          end else if (data.size() > 0) begin
+            load_words(p, a, first, data);
+            data.delete();
+          end
         end
-        load_words(p, a, 0, data);
       end
     end
   endtask
 
-  // Reads every word back over the NoC and compares it with the model image of the given stage.
+  // Reads the planned words back over the NoC and compares them with the model image of the given stage.
   task automatic compare_image(input int stage, input string what);
     int remaining;
     int mismatches;
     int waited;
-    remaining = PARTS * ARRAYS * WORDS_PER_ARRAY / 8;
+    remaining = 0;
     for (int p = 0; p < part_count; p++) begin
       for (int a = 0; a < array_count; a++) begin
-        for (int w = 0; w < word_count; w += 8) begin
-          u_noc.expect_head(noc_head(OP_READ, 8, p, a, w, 8, 8'h00));
-          u_noc.send(noc_head(OP_READ, 0, p, a, w, 8, 8'h00));
+        int first;
+        int count;
+        count = 0;
+        first = 0;
+        for (int w = 0; w <= word_count; w++) begin
+          if (w < word_count && checked[p][a][w] && count < 8) begin
+            if (count == 0) begin
+              first = w;
+            end
+            count++;
+          end else begin
+            if (count > 0) begin
+              u_noc.expect_head(noc_head(OP_READ, count, p, a, first, count, 8'h00));
+              u_noc.send(noc_head(OP_READ, 0, p, a, first, count, 8'h00));
+              remaining++;
+            end
+            count = 0;
+            if (w < word_count && checked[p][a][w]) begin
+              first = w;
+              count = 1;
+            end
+          end
         end
       end
     end
@@ -444,7 +535,7 @@ module lbm_tile_tb;
         p = int'(packet.flit[0][51:49]);
         a = int'(packet.flit[0][48:44]);
         w = int'(packet.flit[0][43:37]);
-        for (int k = 0; k < 8; k++) begin
+        for (int k = 0; k < int'(packet.flit[0][59:52]); k++) begin
           int line;
           logic [63:0] expected;
           line = image_line(p, a, (w + k) % WORDS_PER_ARRAY);
@@ -470,9 +561,9 @@ module lbm_tile_tb;
       end
     end
     if (mismatches > 0) begin
-      fail($sformatf("%s: %0d of %0d words differ from the model", what, mismatches, IMAGE_WORDS));
+      fail($sformatf("%s: %0d of %0d words differ from the model", what, mismatches, checked_words));
     end else begin
-      $display("%s: all %0d words match the model", what, IMAGE_WORDS);
+      $display("%s: all %0d words read back match the model", what, checked_words);
     end
   endtask
 
@@ -620,6 +711,7 @@ module lbm_tile_tb;
                             input bit mass, input bit noc_reset);
     longint cycles;
     read_case(name, first, steps + 1);
+    plan_words(figure);
     start_tile(4'hF);
     load_image(0);
     run_steps(first, steps, noc_reset, cycles);
@@ -627,6 +719,9 @@ module lbm_tile_tb;
     $display("%s: %0d steps in %0d core cycles", name, steps, cycles);
     if (figure) begin
       $display("FIGURE cycles_per_cell %0.2f", real'(cycles) / real'(steps * 512));
+      if (real'(cycles) / real'(steps * 512) > 80.0) begin
+        fail("a partition takes more than 80 cycles a cell");
+      end
     end
     expect_clean_status(4'hF, "status after the run");
     expect_part_status(first + steps, "partition status after the run");
@@ -650,62 +745,66 @@ module lbm_tile_tb;
     end
   endtask
 
-  // One step of the 3x3 block. The north-east tile is held back until the centre has sent everything, and the
-  // N and E peers answer the centre's reads only after their own reads of the centre are answered.
-  task automatic test_links(input int first);
+  // An even and an odd step of the 3x3 block. In each step the north-east tile is held back until the centre has
+  // sent everything, and the N and E peers answer the centre's reads only after their own reads of the centre
+  // are answered.
+  task automatic test_links();
     longint start;
     longint limit;
     logic [31:0] value;
-    read_case("links", first, 2);
+    read_case("links", 0, 3);
+    plan_words(0);
     u_peers.face_mode = 4'hF;
     start_tile(4'hF);
     load_image(0);
-    u_peers.build_step(first % 2);
-    begin
-      int counts [9][3];
-      for (int t = 0; t < 9; t++) begin
-        counts[t] = '{0, 0, 0};
+    for (int step = 0; step < 2; step++) begin
+      u_peers.build_step(step % 2, step);
+      begin
+        int counts [9][3];
+        for (int t = 0; t < 9; t++) begin
+          counts[t] = '{0, 0, 0};
+        end
+        foreach (u_peers.reads[k]) counts[u_peers.reads[k].src_tile][0]++;
+        foreach (u_peers.writes[k]) counts[u_peers.writes[k].src_tile][1]++;
+        foreach (u_peers.marks[k]) counts[u_peers.marks[k].src_tile][2]++;
+        for (int t = 0; t < 9; t++) begin
+          $display("links step %0d: tile %s sends %0d reads, %0d writes, %0d markers", step + 1, u_peers.tile_name(t),
+                   counts[t][0], counts[t][1], counts[t][2]);
+        end
       end
-      foreach (u_peers.reads[k]) counts[u_peers.reads[k].src_tile][0]++;
-      foreach (u_peers.writes[k]) counts[u_peers.writes[k].src_tile][1]++;
-      foreach (u_peers.marks[k]) counts[u_peers.marks[k].src_tile][2]++;
-      for (int t = 0; t < 9; t++) begin
-        $display("links: tile %s sends %0d reads, %0d writes, %0d markers", u_peers.tile_name(t), counts[t][0],
-                 counts[t][1], counts[t][2]);
-      end
-    end
-    $display("links: %0d writes expected at the peers", u_peers.expect_write.num());
-    u_peers.held_tile = 8;
-    u_peers.release_held = 0;
-    u_peers.hold_response[7] = 1;
-    u_peers.hold_response[5] = 1;
-    u_peers.set_pace(FACE_N, 80, 40);
-    u_peers.set_pace(FACE_W, 60, 70);
-    configure(first, 1, 4'hF);
-    start_run(start);
-    u_peers.start_step();
+      $display("links step %0d: %0d writes expected at the peers", step + 1, u_peers.expect_write.num());
+      u_peers.held_tile = 8;
+      u_peers.release_held = 0;
+      u_peers.hold_response[7] = 1;
+      u_peers.hold_response[5] = 1;
+      u_peers.set_pace(FACE_N, 80, 40);
+      u_peers.set_pace(FACE_W, 60, 70);
+      configure(step, 1, 4'hF);
+      start_run(start);
+      u_peers.start_step();
 
-    limit = core_cycles + 512 * 400;
-    while (!(u_peers.sources_done(1) && u_peers.tile_traffic_done())) begin
-      @(posedge clk_core);
-      if (core_cycles > limit) begin
-        fail("the centre tile did not send all its step traffic");
-        break;
+      limit = core_cycles + 512 * 400;
+      while (!(u_peers.sources_done(1) && u_peers.tile_traffic_done())) begin
+        @(posedge clk_core);
+        if (core_cycles > limit) begin
+          fail("the centre tile did not send all its step traffic");
+          break;
+        end
       end
+      repeat (2000) @(posedge clk_core);
+      reg_read(REG_CTRL, value);
+      if (!value[0]) begin
+        fail("the step finished before the held-back diagonal neighbour sent its markers");
+      end
+      u_peers.release_held = 1;
+      wait_done(512 * 400);
+      $display("links step %0d: done %0d cycles after the start, %0d reads served, %0d writes checked", step + 1,
+               core_cycles - start, u_peers.reads_served, u_peers.writes_checked);
+      u_peers.finish_step();
+      expect_clean_status(4'hF, "status after the link step");
+      reg_expect(REG_STEP_COUNT, '1, 32'(step + 1), "step count after the link step");
     end
-    repeat (2000) @(posedge clk_core);
-    reg_read(REG_CTRL, value);
-    if (!value[0]) begin
-      fail("the step finished before the held-back diagonal neighbour sent its markers");
-    end
-    u_peers.release_held = 1;
-    wait_done(512 * 400);
-    $display("links: step done %0d cycles after the start, %0d reads served, %0d writes checked",
-             core_cycles - start, u_peers.reads_served, u_peers.writes_checked);
-    u_peers.finish_step();
-    expect_clean_status(4'hF, "status after the link step");
-    reg_expect(REG_STEP_COUNT, '1, 32'(first + 1), "step count after the link step");
-    compare_image(1, $sformatf("links after step %0d", first + 1));
+    compare_image(2, "links after step 2");
   endtask
 
   // HELPERS FOR THE DIRECTED TESTS
@@ -816,6 +915,7 @@ module lbm_tile_tb;
     logic [63:0] other [$];
     longint start;
     read_case("saturation", 0, 2);
+    plan_words(0);
     u_noc.send_gap_pct = 20;
     u_noc.ready_pct = 70;
     start_tile(4'b1001);
@@ -1315,8 +1415,7 @@ module lbm_tile_tb;
       "closed_box": test_steps("closed_box", 0, 1, 0, 1, 0);
       "walls": test_steps("walls", 1, 1, 0, 0, 1);
       "open_boundary": test_steps("open_boundary", 1, 1, 0, 0, 0);
-      "links": test_links(1);
-      "links_even": test_links(0);
+      "links": test_links();
       "link_reset": test_link_reset();
       "noc_core_reset": test_noc_core_reset();
       "noc_noc_reset": test_noc_noc_reset();

@@ -35,7 +35,7 @@ make -s -C "$out/obj" -f Vlbm_tile_tb.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$ou
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload closed_box walls links links_even link_reset noc_core_reset noc_noc_reset reset_both noc_regs open_boundary)
+  tests=(workload closed_box walls links link_reset noc_core_reset noc_noc_reset reset_both noc_regs open_boundary)
 fi
 
 status=0
