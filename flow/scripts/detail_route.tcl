@@ -6,16 +6,16 @@ read_guides [file rootname $::env(STAGE_IN)].guide
 
 # DETAILED ROUTE
 # The seed is fixed, so a run repeats exactly at the same thread count.
-detailed_route -output_drc $::env(BUILD_DIR)/6_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) \
-  -or_seed 42 -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $::env(BUILD_DIR)/6_route_drc.rpt -bottom_routing_layer M2 \
+  -top_routing_layer $::env(TOP_LAYER) -or_seed 42 -drc_report_iter_step 10 -verbose 1
 
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 
 # FILL
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Only fillers go in after routing, since decap cells placed over routed wires can break spacing.
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 global_connect
 check_placement -verbose
 
