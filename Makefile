@@ -166,12 +166,12 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(BUILD)/%/klayout.lyt
 part-final: $(PART)/final.gds
 
 # PARTITION VIEWS
-# The tile reads the placed partition as an abstract and one Liberty view per corner, each written in a
+# The tile reads the routed partition as an abstract and one Liberty view per corner, each written in a
 # session of its own.
 VIEWS := $(PART)/views
-$(VIEWS)/lbm_part_%.lib: $(PART)/4_place.odb flow/scripts/part_views.tcl $(PART_SDC)
+$(VIEWS)/lbm_part_%.lib: $(PART)/final.odb flow/scripts/part_views.tcl $(PART_SDC)
 	mkdir -p $(VIEWS)
-	$(part_env) STAGE_IN=$< SDC_SOURCE=$(PROJECT_ROOT)/$(PART_SDC) SDC=$(PROJECT_ROOT)/$(VIEWS)/lbm_part_$*.sdc \
+	$(part_env) STAGE_IN=$< SPEF=$(PART)/final.spef CLOCK_TREE_BUILT=1 SDC_SOURCE=$(PROJECT_ROOT)/$(PART_SDC) SDC=$(PROJECT_ROOT)/$(VIEWS)/lbm_part_$*.sdc \
 	  VIEW_CORNER=$* VIEW_DIR=$(VIEWS) LIBS="$(if $(filter fast,$*),$(LIBS_FAST),$(LIBS_SLOW))" \
 	  $(OPENROAD) flow/scripts/part_views.tcl > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; exit 1)
 $(VIEWS)/lbm_part.lef: $(VIEWS)/lbm_part_slow.lib
@@ -190,7 +190,8 @@ $(TILE)/%.stamp: STAMP_SETTINGS = $(PLACE_THREADS) $(TILE_SDC)
 $(TILE)/floorplan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/tile_floorplan.tcl
 $(TILE)/pdn.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/tile_pdn.tcl
 $(TILE)/scan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/scan_replace.tcl
-$(TILE)/place.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/tile_place.tcl flow/scripts/scan_stitch.tcl
+$(TILE)/place.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/tile_place.tcl flow/scripts/scan_stitch.tcl \
+  flow/scripts/spares.tcl $(TILE_SDC)
 
 $(TILE)/2_floorplan.odb: $(TILE)/synth.v $(VIEWS)/lbm_part.lef $(VIEWS)/lbm_part_slow.lib $(TILE)/floorplan.stamp
 	$(tile_env) STAGE_OUT=$@ $(OPENROAD) flow/scripts/tile_floorplan.tcl > $(TILE)/2_floorplan.log 2>&1 \
@@ -205,6 +206,36 @@ $(TILE)/3_scan.odb: $(TILE)/3_pdn.odb $(TILE)/scan.stamp
 $(TILE)/4_place.odb: $(TILE)/3_scan.odb $(TILE)/place.stamp
 	$(tile_env) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/tile_place.tcl > $(TILE)/4_place.log 2>&1 \
 	  || (tail -20 $(TILE)/4_place.log; exit 1)
+
+# TILE CLOCK TREE AND ROUTING
+# As in the partition, with the partitions' fast views beside the kit's fast libraries. The top's wiring
+# does not fit the cross yet (runs/lbm_tile_place_2.rst), so the tile is routed with its overflow and at
+# most TILE_ROUTE_ITERATIONS rounds of the detailed router, which gives a GDS and a whole sign-off report
+# with the misses counted.
+TILE_ROUTE_ITERATIONS ?= 8
+tile_env_corners = $(tile_env) TOP_LAYER=M7 BOTH_CORNERS=1 LIBS_SLOW="$(LIBS_SLOW) $(VIEWS)/lbm_part_slow.lib" \
+  LIBS_FAST="$(LIBS_FAST) $(VIEWS)/lbm_part_fast.lib" ALLOW_CONGESTION=1 ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS)
+$(TILE)/cts.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/cts.tcl
+$(TILE)/grt.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/global_route.tcl
+$(TILE)/route.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/detail_route.tcl
+$(TILE)/final.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/final.tcl
+
+$(TILE)/5_cts.odb: $(TILE)/4_place.odb $(VIEWS)/lbm_part_fast.lib $(TILE)/cts.stamp
+	$(tile_env_corners) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/cts.tcl > $(TILE)/5_cts.log 2>&1 \
+	  || (tail -20 $(TILE)/5_cts.log; exit 1)
+$(TILE)/6_1_global_route.odb: $(TILE)/5_cts.odb $(TILE)/grt.stamp
+	$(tile_env_corners) CLOCK_TREE_BUILT=1 STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/global_route.tcl \
+	  > $(TILE)/6_1_global_route.log 2>&1 || (tail -20 $(TILE)/6_1_global_route.log; exit 1)
+$(TILE)/6_route.odb: $(TILE)/6_1_global_route.odb $(TILE)/route.stamp
+	$(tile_env_corners) CLOCK_TREE_BUILT=1 STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/detail_route.tcl \
+	  > $(TILE)/6_route.log 2>&1 || (tail -20 $(TILE)/6_route.log; exit 1)
+$(TILE)/final.odb: $(TILE)/6_route.odb $(TILE)/final.stamp
+	$(tile_env_corners) CLOCK_TREE_BUILT=1 STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/final.tcl \
+	  > $(TILE)/final.log 2>&1 || (tail -20 $(TILE)/final.log; exit 1)
+$(TILE)/final.gds: $(PART)/final.gds
+
+.PHONY: tile-final
+tile-final: $(TILE)/final.gds
 
 # REPORTS AND CHECKS
 # Timing at SS in the functional mode (check_setup must be clean), area, cells and SLVT share; then the

@@ -338,19 +338,27 @@ if {$design eq "lbm_tile"} {
     }
   }
 
-  # SPINE KEEP-OUT
-  # M6 stays free of the partition's signal routes in a 24 um strip along the east edge.
-  set keepout_found 0
+  # SPINE AND CHANNEL KEEP-OUTS
+  # M6 stays free of the partition's signal routes in 24 um strips along the east and north edges.
+  set spine_found 0
+  set channel_found 0
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[[$box getTechLayer] getName] ne "M6" || ![$obstruction isExceptPGNetsObstruction]} continue
     if {[$box xMax] == [$die xMax] && [$box xMin] <= [$die xMax] - round(24.0 * $dbu) &&
         [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
-      set keepout_found 1
+      set spine_found 1
+    }
+    if {[$box yMax] == [$die yMax] && [$box yMin] <= [$die yMax] - round(24.0 * $dbu) &&
+        [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax] - round(24.0 * $dbu)} {
+      set channel_found 1
     }
   }
-  if {!$keepout_found} {
+  if {!$spine_found} {
     fail "no M6 blockage for signal nets over the east 24 um"
+  }
+  if {!$channel_found} {
+    fail "no M6 blockage for signal nets over the north 24 um"
   }
 
   # PINS

@@ -62,6 +62,10 @@ set_output_delay {*}$noc_outside -max 280 [get_ports {scan_out[5]}]
 set_output_delay {*}$noc_outside -min 0 [get_ports {scan_out[5]}]
 
 # RESETS
+# Each reset port is launched by its own domain's clock at the mean arrival, so that every input has
+# an input delay. The ports are asynchronous, so the maximum delay below is the bound that applies.
+set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
+set_input_delay {*}$noc_outside 0 [get_ports rst_noc_n]
 # Asserted asynchronously, released through a two-stage synchronizer in each domain.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_noc_n}]
 # The synchronizers' own flops take any release timing, so no hold bound applies.

@@ -5,12 +5,22 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 read_guides [file rootname $::env(STAGE_IN)].guide
 
 # DETAILED ROUTE
-# The seed is fixed, so a run repeats exactly at the same thread count.
+# The seed is fixed, so a run repeats exactly at the same thread count. A level routed with overflow may
+# cap the router's iterations (ROUTE_ITERATIONS), and then keeps its violations and unrouted nets for the
+# sign-off report to count.
+set iteration_args {}
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  set iteration_args [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
+}
 detailed_route -output_drc $::env(BUILD_DIR)/6_route_drc.rpt -bottom_routing_layer M2 \
-  -top_routing_layer $::env(TOP_LAYER) -or_seed 42 -drc_report_iter_step 10 -verbose 1
+  -top_routing_layer $::env(TOP_LAYER) -or_seed 42 -drc_report_iter_step 10 -verbose 1 {*}$iteration_args
 
 if {![design_is_routed]} {
-  error "unrouted nets remain"
+  if {[info exists ::env(ROUTE_ITERATIONS)]} {
+    puts "WARNING: unrouted nets remain after $::env(ROUTE_ITERATIONS) iterations"
+  } else {
+    error "unrouted nets remain"
+  }
 }
 
 # FILL

@@ -7,15 +7,22 @@ set dbu [$block getDbUnitsPerMicron]
 # The partition routes to M6, and M7 and above are the top's.
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-# SPINE KEEP-OUT
-# The top turns its crossings of the spine onto M7 over the partition's east edge, which takes M6 there. A
-# blockage for signal nets (the power straps stay) keeps the partition's own routes off M6 in that strip.
-# It is added after the power grid, which would otherwise leave out its M5 to M6 vias under it.
+# SPINE AND CHANNEL KEEP-OUTS
+# The top turns its crossings of the spine onto M7 over the partition's east edge, which takes M6 there.
+# Along the north edge, which faces the middle channel in the four copies beside it, the top needs M6 as
+# its only horizontal layer next to the channel: without it the tile's global route overflowed 74,597
+# times, and 22,523 with it. Blockages for signal nets (the power straps stay) keep the partition's own
+# routes off M6 in both strips. They are added after the power grid, which would otherwise leave out its
+# M5 to M6 vias under them.
 set die [$block getDieArea]
-set keepout_width 24.0
-set keepout [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
-  [expr {[$die xMax] - round($keepout_width * $dbu)}] 0 [$die xMax] [$die yMax]]
-$keepout setExceptPGNetsObstruction
+set keepout_width [expr {round(24.0 * $dbu)}]
+set m6 [[ord::get_db_tech] findLayer M6]
+set spine_keepout [odb::dbObstruction_create $block $m6 [expr {[$die xMax] - $keepout_width}] 0 [$die xMax] \
+  [$die yMax]]
+$spine_keepout setExceptPGNetsObstruction
+set channel_keepout [odb::dbObstruction_create $block $m6 0 [expr {[$die yMax] - $keepout_width}] \
+  [expr {[$die xMax] - $keepout_width}] [$die yMax]]
+$channel_keepout setExceptPGNetsObstruction
 
 # CELLS
 # SLVT is kept for timing repair after the clock tree, so that its share can be held under 35%.

@@ -34,8 +34,17 @@ puts [format "placement: cells fill %.1f%% of the cross (%.0f um2), density %s" 
   [expr {$row_area / ($dbu * $dbu)}] $density]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $density
+# Routability mode is left off. It reads congestion over the partitions too, where the abstract leaves
+# the top only M7, so it inflated the cross's cells by a third and the placer diverged (GPL-0305). The
+# congestion is judged by global routing instead.
+global_placement -timing_driven -density $density
 write_db $::env(BUILD_DIR)/4_1_global_place.odb
+
+# SPARE SETS
+# The cross is narrow, so a 12 um grid gives one line of sets along the spine and the channel, at about 3%
+# of the top's instances.
+source $::env(FLOW_SCRIPTS)/spares.tcl
+insert_spares 12
 
 # SCAN CHAINS
 # Chains 0 to 3 run through the partitions in the RTL. The top's own flops form chain 4 on clk_core and
@@ -49,6 +58,13 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+
+# TIMING REPAIR
+# The switch's arbitration paths come out of placement with weak drivers on long wires, so setup is
+# repaired here by sizing and buffering. SLVT stays out, as above.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
