@@ -67,3 +67,23 @@ the placement.
      - not routed
      - 57,049 cells, 55.43%
      - lbm_part_place_3.rst
+   * - route 1
+     - lbm_part
+     - global route, stopped (no convergence after three rounds)
+     - +8.1 (after the tree, both corners)
+     - 0.0
+     - +10.9 (fast corner, after the tree)
+     - not converged
+     - not routed
+     - 16,933, 60%
+     - lbm_part_route_1.rst
+   * - tile place 2
+     - lbm_tile
+     - global route, failed (GRT-0116)
+     - -398.8 (clk_core), -339.5 (clk_noc)
+     - -427.6
+     - -6.2 (ideal clock)
+     - 47,534
+     - not routed
+     - 5,990 in the cross (71.5%), partitions aside
+     - lbm_tile_place_2.rst
