@@ -369,9 +369,12 @@ The tile is square and channels between partitions are at most 10 um, so the par
 columns of four, the rows of each pair abutted, with one 10 um channel across the middle and a 10 um
 spine. A square tile then needs partitions of exactly 2:1, which gives 194.4 x 97.2 um (3,600 sites by 360
 rows of 0.27 um) and a tile of 2 x 194.4 + 10 = 4 x 97.2 + 10 = 398.8 um square. The outline is rescaled at
-2:1 once the placed cell area is known. The first placements measured about 8,200 um2 of cells, since the
-partition holds about twice the planned cell count (``runs/fma_units.rst``), and the outline is now
-233.28 x 116.64 um, which makes the tile 2 x 233.28 + 9.99 = 4 x 116.64 + 9.99 = 476.55 um square. The row count stays even, so flipped copies keep rail order.
+2:1 once the cell area is known. The partition holds about twice the planned cell count
+(``runs/fma_units.rst``), and the first pass past placement (``runs/lbm_part_route_1.rst``) measured a
+growth of 1.26 from the synthesized cell area (7,859 um2) to the partition after its clock tree, hold
+buffers and spares. With a growth of 1.27 the outline is (7,859 x 1.27 + 7,022) / 0.56 = 30,360 um2, or
+247.3 x 123.7 um at 2:1 (456 rows), and the tile is 2 x 247.3 + 9.99 = 504.6 um square. The row count
+stays even, so flipped copies keep rail order.
 
 ::
 
@@ -402,6 +405,9 @@ partition holds about twice the planned cell count (``runs/fma_units.rst``), and
   tracks, so the top runs its long vertical buses on M7 over the partitions. A wire can turn onto those
   tracks only on a horizontal layer, so each partition keeps M6 free in a 24 um strip along its spine edge
   for the top, and its port pins are on M4.
+- Next to the channel the top has no horizontal layer of its own, since the partitions use M1 to M6. Each
+  partition therefore keeps M6 free in a 24 um strip along its north edge too, which faces the channel in
+  p1, p2, p5 and p6 (``runs/lbm_tile_place_2.rst``).
 - Partitions route to M6 and the top to M7. M8 and M9 carry power.
 
 Power
