@@ -64,8 +64,8 @@ What each reset does alone:
 - Both resets together return the whole tile to its reset state from any start state.
 
 The partition's ``rst_n`` is synchronous. It comes from the tile's core reset pipeline, which has the same
-depth (two registers after the synchronizer) to every switch port and partition, so both ends of every
-port leave reset in the same cycle.
+depth (two registers after the synchronizer, the second one a copy of its own for each partition and top
+unit) to every switch port and partition, so both ends of every port leave reset in the same cycle.
 
 Face links
 ----------
@@ -314,6 +314,29 @@ of the partitions and the NoC bridge hold two (the links and the sequencer one).
 counter per virtual channel, which starts at the receiver's depth and is refilled by one-cycle pulses on
 the credit wire. The switch keeps the order per source, destination and virtual channel. A requester reserves a
 response slot before it issues a read, so responses are always accepted.
+
+A flit that meets no other flit to its output or from its input, and whose output holds a credit of its
+virtual channel, reaches the output port a fixed number of cycles after it is presented at the input
+port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Switch registers
+     - Cycles
+   * - partition to z neighbour partition
+     - input, output
+     - 2
+   * - link E or W to link N or S, link N or S to link E or W, bridge to sequencer, sequencer to bridge
+     - input, output
+     - 2
+   * - partition to link or bridge, link or bridge to partition
+     - input, group, output
+     - 3
+
+The sequencer's response to a REGRD leaves its output register two cycles after the REGRD arrives at its
+``sw_in``, when it holds a credit.
 
 Route field, for flits from a partition to a link port: [16:15] partition offset in the neighbour tile
 (0 same, 1 plus one, 2 minus one) and [14:12] the forward face at the next tile (0 none, 4 N, 5 S). For

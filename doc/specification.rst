@@ -246,6 +246,13 @@ RESP_ERR) travel on two virtual channels with their own credits, and a requester
 before it reads, so responses are always taken. The switch keeps order per source, destination and
 channel, and forwards link to link traffic for edge neighbours.
 
+Traffic from the partitions to the links and the bridge, and back, shares one path in each direction. A
+group arbiter picks one flit of its group per cycle into a group register, which then competes at the
+output with the direct inputs. The group register takes its output's credit when it takes the flit, so a
+flit waiting there never blocks the group. The extra register costs one cycle on these paths, and keeps
+the destination compare, the two round robins and the two multiplexers out of one cycle. Traffic between
+z neighbours does not pass it. The cycles through the switch are in ``doc/interface.rst``.
+
 A remote read to a neighbour partition without contention takes 11 cycles, the whole fixed budget. The
 plan had 10, but the target's SRAM inputs are registered after the arbiter to meet timing at SS, which
 costs one cycle. A read that straddles two words of one SRAM is sent as two reads one cycle apart and takes
@@ -319,11 +326,14 @@ Clocks, resets and test
 
 The clocks are asynchronous. The only crossings are the bridge's two asynchronous FIFOs, whose Gray
 pointers pass through two-flop synchronizers, and the reset synchronizers. Both are bounded by a maximum
-delay of one ``clk_noc`` period. Each partition has its own clock tree, and the top's tree is balanced to the
+delay of one ``clk_noc`` period. Each FIFO copies its oldest word into a head register of the reading
+domain before any decode, so a crossing path ends at that register and never runs through the other
+domain's logic. Each partition has its own clock tree, and the top's tree is balanced to the
 partitions' insertion delay, so the registered boundary sees little skew in flat timing.
 
 Registers use synchronous reset from one reset synchronizer per domain, because no ASAP7 scan flop has an
-asynchronous reset. The synchronizers are ``lbm_reset_sync`` on ``DFFASRHQNx1`` cells, off the scan chains,
+asynchronous reset. Behind the core synchronizer, each partition and each top unit (switch, each link,
+bridge, sequencer) gets its own copy of the second pipeline register, which keeps every reset net local. The synchronizers are ``lbm_reset_sync`` on ``DFFASRHQNx1`` cells, off the scan chains,
 and ``test_mode`` bypasses them. Reset lengths and what each reset does are in ``doc/interface.rst``.
 
 Scan is full and added after synthesis: every DFFHQN is replaced by an SDFH, and chains are stitched by

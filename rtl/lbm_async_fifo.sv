@@ -1,4 +1,4 @@
-// Dual-clock FIFO of 64-bit words with Gray-coded pointers and a clear on each side.
+// Dual-clock FIFO of 64-bit words with Gray-coded pointers, a registered head and a clear on each side.
 module lbm_async_fifo #(
   parameter int DEPTH = 16,
   localparam int INDEX_W = $clog2(DEPTH),
@@ -19,10 +19,12 @@ module lbm_async_fifo #(
   // READ SIDE
   input  logic                 rd_clk,
   input  logic                 rd_rst_n,
-  input  logic                 rd_clear,      // holds the read pointer at zero
+  input  logic                 rd_clear,      // holds the read pointer at zero and empties the head
+  input  logic                 rd_fetch,      // load the head even though no published entry is seen
   input  logic                 rd_pop,
+  output logic                 rd_valid,
   output logic [63:0]          rd_data,
-  output logic [POINTER_W-1:0] rd_count
+  output logic [POINTER_W-1:0] rd_count       // head and published entries behind it
 );
 
   // POINTER CODE
@@ -134,16 +136,39 @@ module lbm_async_fifo #(
 
   assign wr_used = distance(write_pointer, to_binary(read_gray_sync));
 
-  // READ POINTER
-  assign read_next = advance(read_pointer, rd_pop);
+  // READ POINTER AND HEAD
+  // The oldest entry is copied into a head register in the reading domain, and the entry is freed for
+  // the writer at the copy. The reader decodes only that register, so no path runs from the storage
+  // through the reader's logic. rd_fetch loads an entry that the reader knows to be written although its
+  // view of the write pointer does not show it, which a clear of the write side can cause.
+  logic [POINTER_W-1:0] published;   // published entries not yet in the head
+  logic [POINTER_W-1:0] read_step;
+  logic                 load;
+
+  // The head is rewritten whenever it is empty or popped, even with nothing published, because only the
+  // pointer and the valid bit need the full load condition. A word taken that way is never marked valid.
+  assign published = distance(to_binary(write_gray_sync), read_pointer);
+  assign load = (published != '0 || rd_fetch) && (!rd_valid || rd_pop);
+  assign read_step = advance(read_pointer, 1'b1);
+  assign read_next = load ? read_step : read_pointer;
 
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n || rd_clear) begin
       read_pointer <= '0;
       read_gray <= '0;
+      rd_valid <= 1'b0;
     end else begin
       read_pointer <= read_next;
-      read_gray <= to_gray(read_next);
+      if (load) begin
+        read_gray <= to_gray(read_step);
+      end
+      rd_valid <= load || (rd_valid && !rd_pop);
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (!rd_valid || rd_pop) begin
+      rd_data <= storage[entry_of((POINTER_W + 1)'(read_pointer))];
     end
   end
 
@@ -156,7 +181,6 @@ module lbm_async_fifo #(
     .q(write_gray_sync)
   );
 
-  assign rd_count = distance(to_binary(write_gray_sync), read_pointer);
-  assign rd_data = storage[entry_of((POINTER_W + 1)'(read_pointer))];
+  assign rd_count = published + POINTER_W'(rd_valid);
 
 endmodule

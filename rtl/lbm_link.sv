@@ -390,6 +390,9 @@ module lbm_link
   logic [63:0] in_data [2];
   logic [1:0]  in_push;
   logic [1:0]  in_pop;
+  logic [1:0]  in_read;                       // a read request
+  logic [1:0]  in_partition;                  // sent by a partition
+  logic [1:0][TAG_ENTRIES-1:0] in_tag;        // response tag, one-hot
 
   assign in_push[0] = sw_in_valid && !head_vc(sw_in_head);
   assign in_push[1] = sw_in_valid && head_vc(sw_in_head);
@@ -419,9 +422,14 @@ module lbm_link
       .gclk(entry_clock)
     );
 
+    // The fields that decide whether a flit leaves are decoded on the way in, which keeps the stored
+    // header off the path to tx_valid.
     always_ff @(posedge entry_clock) begin
       stored_head <= sw_in_head & head_keep;
       stored_data <= sw_in_data;
+      in_read[v] <= head_type(sw_in_head) == FT_RD;
+      in_partition[v] <= head_src(sw_in_head) < 4'd8;
+      in_tag[v] <= TAG_ENTRIES'(1) << sw_in_head[19:17];
     end
 
     assign in_head[v] = stored_head;
@@ -460,15 +468,15 @@ module lbm_link
   logic [63:0] link_header;
   logic [63:0] link_payload;
   logic [2:0]  response_tag;
+  logic        response_stale;
 
+  // A partition's response whose received read was dropped or never recorded goes nowhere.
   assign response_tag = in_head[1][19:17];
+  assign response_stale = in_partition[1] && |(in_tag[1] & (~tag_valid | tag_drop));
 
   always_comb begin
-    tx_ready[0] = in_valid[0] && (peer_down || link_credit[0] >= 3'd2) &&
-                  (head_type(in_head[0]) != FT_RD || out_free_any);
-    tx_ready[1] = in_valid[1] &&
-                  (peer_down || link_credit[1] >= 3'd2 ||
-                   (head_src(in_head[1]) < 4'd8 && (!tag_valid[response_tag] || tag_drop[response_tag])));
+    tx_ready[0] = in_valid[0] && (peer_down || link_credit[0] >= 3'd2) && (!in_read[0] || out_free_any);
+    tx_ready[1] = in_valid[1] && (peer_down || link_credit[1] >= 3'd2 || response_stale);
   end
 
   assign tx_take_vc = payload_phase ? payload_vc : tx_ready[1] && (!tx_ready[0] || !tx_last_vc);
@@ -479,8 +487,7 @@ module lbm_link
   assign take_source = head_src(take_head);
   assign take_from_partition = take_source < 4'd8;
   assign take_read = !tx_take_vc && take_kind == FT_RD;
-  assign take_response_dropped = tx_take_vc && take_from_partition &&
-                                 (!tag_valid[response_tag] || tag_drop[response_tag]);
+  assign take_response_dropped = tx_take_vc && response_stale;
 
   always_comb begin
     logic [2:0] target;

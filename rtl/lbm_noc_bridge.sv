@@ -89,8 +89,8 @@ module lbm_noc_bridge
   logic [INBOUND_W-1:0]   in_wr_used;
   logic                   in_rd_clear;
   logic                   in_rd_pop;
+  logic                   in_rd_valid;
   logic [63:0]            in_rd_data;
-  logic [INBOUND_W-1:0]   in_rd_count;
 
   logic                   out_wr_clear;
   logic                   out_wr_en;
@@ -99,7 +99,9 @@ module lbm_noc_bridge
   logic                   out_wr_publish;
   logic [OUTBOUND_W-1:0]  out_wr_used;
   logic                   out_rd_clear;
+  logic                   out_rd_fetch;
   logic                   out_rd_pop;
+  logic                   out_rd_valid;
   logic [63:0]            out_rd_data;
   logic [OUTBOUND_W-1:0]  out_rd_count;
 
@@ -118,9 +120,11 @@ module lbm_noc_bridge
     .rd_clk(clk_core),
     .rd_rst_n(rst_core_n),
     .rd_clear(in_rd_clear),
+    .rd_fetch(1'b0),
     .rd_pop(in_rd_pop),
+    .rd_valid(in_rd_valid),
     .rd_data(in_rd_data),
-    .rd_count(in_rd_count)
+    .rd_count()
   );
 
   lbm_async_fifo #(
@@ -138,7 +142,9 @@ module lbm_noc_bridge
     .rd_clk(clk_noc),
     .rd_rst_n(rst_noc_n),
     .rd_clear(out_rd_clear),
+    .rd_fetch(out_rd_fetch),
     .rd_pop(out_rd_pop),
+    .rd_valid(out_rd_valid),
     .rd_data(out_rd_data),
     .rd_count(out_rd_count)
   );
@@ -203,26 +209,31 @@ module lbm_noc_bridge
   end
 
   // OUTBOUND FRAMING
-  // A packet starts only when all of its words are in the FIFO, so valid never falls inside it.
+  // A packet starts only when all of its words are in the FIFO, so valid never falls inside it. The words
+  // of a started packet are loaded into the FIFO's head whatever the write pointer shows, because a core
+  // reset can clear that pointer in the middle of the packet.
   logic       out_load;
   logic       out_start;
   logic [7:0] out_remaining;
 
   // A reset of the core side moves its write pointer in one step, which can be seen here one cycle
-  // before core_up falls. A packet is therefore started only when it was whole in the previous cycle too.
+  // before core_up falls. A packet is therefore started only when it was whole in the previous cycle and
+  // the core side is still seen up.
   logic out_whole;
   logic out_whole_before;
 
-  assign out_whole = out_rd_count != '0 && 9'(out_rd_count) > 9'(out_rd_data[59:52]);
+  assign out_whole = out_rd_valid && 9'(out_rd_count) > 9'(out_rd_data[59:52]);
   assign out_load = !noc_out_valid || noc_out_ready;
-  assign out_start = out_load && !out_packet && !pending_clear && out_whole && out_whole_before;
+  assign out_start = out_load && !out_packet && !pending_clear && core_up_noc && out_whole_before;
   assign out_rd_pop = out_start || (out_load && out_packet);
+  assign out_rd_fetch = (out_start && out_rd_data[59:52] != 8'd0) ||
+                        (out_load && out_packet && out_remaining != 8'd1);
 
   always_ff @(posedge clk_noc) begin
     if (!rst_noc_n) begin
       out_whole_before <= 1'b0;
     end else begin
-      out_whole_before <= out_whole && !out_rd_pop && !out_packet;
+      out_whole_before <= out_whole && !out_rd_pop && !out_packet && !out_rd_clear;
     end
   end
 
@@ -317,19 +328,10 @@ module lbm_noc_bridge
   logic         assembly_complete;
   logic         response_in;
 
-  // The same holds for the NoC side's write pointer after a NoC reset, so a word is taken only when
-  // it was present in the previous cycle too.
-  logic in_present_before;
+  // The same holds for the NoC side's write pointer after a NoC reset. A word loaded into the FIFO's head
+  // from that view reaches the head a cycle later, when core_clear is already high, so it is never taken.
+  assign in_present = !core_clear && in_rd_valid;
 
-  assign in_present = !core_clear && in_rd_count != '0 && in_present_before;
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      in_present_before <= 1'b0;
-    end else begin
-      in_present_before <= !core_clear && in_rd_count - INBOUND_W'(in_rd_pop) != '0;
-    end
-  end
   assign op = in_rd_data[63:60];
   assign length = in_rd_data[59:52];
   assign read_like = op == OP_READ || op == OP_REG_RD;
@@ -344,10 +346,17 @@ module lbm_noc_bridge
     endcase
   end
 
-  // A response packet is started only when its whole length fits in the outbound FIFO.
+  // A response packet is started only when its whole length fits in the outbound FIFO. The free count
+  // is registered with this cycle's publish taken off, so it can only be lower than the present count,
+  // and the path from the read pointer's synchronizer ends at a register.
+  logic [OUTBOUND_W-1:0] out_free;
+
+  always_ff @(posedge clk_core) begin
+    out_free <= OUTBOUND_W'(OUTBOUND_DEPTH) - out_wr_used - OUTBOUND_W'(out_wr_publish);
+  end
+
   assign response_words = op == OP_READ ? {1'b0, in_rd_data[35:33]} + 4'd2 : 4'd2;
-  assign response_room = !assembly_active && !core_clear &&
-                         OUTBOUND_W'(OUTBOUND_DEPTH) - out_wr_used >= OUTBOUND_W'(response_words);
+  assign response_room = !assembly_active && !core_clear && out_free >= OUTBOUND_W'(response_words);
 
   // SWITCH REQUESTS
   always_comb begin
@@ -480,9 +489,12 @@ module lbm_noc_bridge
   assign header_write = parse_state == PARSE_HEADER && in_rd_pop && header_good && read_like;
   assign response_in = sw_in_valid && head_vc(sw_in_head) && assembly_active;
 
+  // A header is written only while no assembly is active and a response only during one, so the write
+  // offset follows the assembly state and not the header decode.
+  assign out_wr_offset = assembly_active ? (OUTBOUND_W - 1)'(head_tag(sw_in_head)) + (OUTBOUND_W - 1)'(1) : '0;
+
   always_comb begin
     out_wr_en = 1'b0;
-    out_wr_offset = '0;
     out_wr_data = '0;
     if (header_write) begin
       out_wr_en = 1'b1;
@@ -493,7 +505,6 @@ module lbm_noc_bridge
       end
     end else if (response_in && !assembly_drop) begin
       out_wr_en = 1'b1;
-      out_wr_offset = (OUTBOUND_W - 1)'(head_tag(sw_in_head)) + (OUTBOUND_W - 1)'(1);
       if (head_type(sw_in_head) == FT_RESP_ERR) begin
         out_wr_data = '0;
       end else if (assembly_register) begin

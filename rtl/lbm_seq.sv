@@ -225,9 +225,20 @@ module lbm_seq
   end
 
   // RESPONSE
-  // The switch input register holds the response.
-  assign sw_out_valid = respond;
-  assign sw_out_head = make_head(FT_RESP, head_source, PORT_SEQ, head_slot, 5'd0, 12'd0);
-  assign sw_out_data = {32'd0, read_value};
+  // The response is registered here, because the read multiplexer and the switch input sit apart.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      sw_out_valid <= 1'b0;
+    end else begin
+      sw_out_valid <= respond;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (respond) begin
+      sw_out_head <= make_head(FT_RESP, head_source, PORT_SEQ, head_slot, 5'd0, 12'd0);
+      sw_out_data <= {32'd0, read_value};
+    end
+  end
 
 endmodule

@@ -42,16 +42,34 @@ module lbm_switch
 
   // SHARED PATHS
   // Partitions reach the links and the bridge, and the links and the bridge reach the partitions, each
-  // through one shared path. A group arbiter picks one flit of its group per cycle, and only that flit
-  // competes at the outputs behind the shared path. Links carry far less than the partitions' ports, and
-  // the shared paths halve the crossbar.
+  // through one shared path. A group arbiter picks one flit of its group per cycle into a group register,
+  // and only that register competes at the outputs behind the shared path. Links carry far less than the
+  // partitions' ports, and the shared paths halve the crossbar.
   function automatic logic shared(input int dest, input int source);
     return (source < 8 && dest >= 8 && dest <= 12) || (source >= 8 && source <= 12 && dest < 8);
   endfunction
 
-  // Round robin: the first request at or above the pointer, else the first request.
+  // Outputs where direct inputs and a group register compete for the last credit of a VC.
+  function automatic logic contested(input int dest, input int vc);
+    logic direct;
+    logic group;
+    direct = 1'b0;
+    group = 1'b0;
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      if (has_path(dest, i, vc) && shared(dest, i)) begin
+        group = 1'b1;
+      end
+      if (has_path(dest, i, vc) && !shared(dest, i)) begin
+        direct = 1'b1;
+      end
+    end
+    return direct && group;
+  endfunction
+
+  // Round robin: the first request inside the mask, else the first request. The mask holds the ports
+  // after the last one served.
   function automatic logic [NUM_PORTS-1:0] round_robin(input logic [NUM_PORTS-1:0] request,
-                                                       input logic [3:0] pointer);
+                                                       input logic [NUM_PORTS-1:0] mask);
     logic [NUM_PORTS-1:0] pick;
     pick = '0;
     for (int i = NUM_PORTS - 1; i >= 0; i--) begin
@@ -61,7 +79,7 @@ module lbm_switch
       end
     end
     for (int i = NUM_PORTS - 1; i >= 0; i--) begin
-      if (request[i] && i >= int'(pointer)) begin
+      if (request[i] && mask[i]) begin
         pick = '0;
         pick[i] = 1'b1;
       end
@@ -72,6 +90,10 @@ module lbm_switch
   // STORED FIELDS
   // The source field is the input port and the destination field the output port, so neither is stored.
   // Bits that no legal flit through a port carries are stored as zero, and synthesis drops their registers.
+  function automatic logic [NUM_PORTS-1:0] after(input int port);
+    return ~((NUM_PORTS'(2) << port) - NUM_PORTS'(1));
+  endfunction
+
   function automatic logic [31:0] request_keep(input int source);
     logic [31:0] keep;
     keep = 32'hFFFF_FFFF;
@@ -120,16 +142,64 @@ module lbm_switch
   endfunction
 
   // OUTPUT CREDITS
-  logic [NUM_PORTS-1:0][1:0][1:0] credit_count;
-  logic [NUM_PORTS-1:0]           request_credit;
-  logic [NUM_PORTS-1:0]           response_credit;
+  // A group register takes its output's credit when it takes a flit, so the flit it holds always has a
+  // place and never blocks the group. Where direct inputs and a group compete for the last credit of a
+  // VC, the direct inputs have it unless the turn bit gives it to the group. The turn bit is set for one
+  // cycle after both sides waited, so a direct flit alone never waits for it, which keeps the partition
+  // to partition hop at two cycles.
+  logic [NUM_PORTS-1:0][1:0][1:0]      credit_count;
+  logic [NUM_PORTS-1:0][1:0]           direct_credit;
+  logic [NUM_PORTS-1:0][1:0]           group_credit;
+  logic [NUM_PORTS-1:0][1:0][NUM_PORTS-1:0] aim;  // input flit heading to an output, credit not checked
+
+  for (genvar o = 0; o < NUM_PORTS; o++) begin : g_credit
+    for (genvar v = 0; v < 2; v++) begin : g_vc
+      logic any_credit;
+      logic spare_credit;
+
+      assign any_credit = credit_count[o][v] != 2'd0;
+      assign spare_credit = credit_count[o][v][1];
+
+      if (contested(o, v)) begin : g_contested
+        logic group_waits;
+        logic direct_waits;
+        logic turn_group;
+
+        always_comb begin
+          group_waits = 1'b0;
+          direct_waits = 1'b0;
+          for (int i = 0; i < NUM_PORTS; i++) begin
+            if (shared(o, i)) begin
+              group_waits = group_waits | aim[o][v][i];
+            end else begin
+              direct_waits = direct_waits | aim[o][v][i];
+            end
+          end
+        end
+
+        always_ff @(posedge clk_core) begin
+          if (!rst_n) begin
+            turn_group <= 1'b0;
+          end else begin
+            turn_group <= group_waits && direct_waits && !turn_group;
+          end
+        end
+
+        assign direct_credit[o][v] = any_credit && (spare_credit || !turn_group);
+        assign group_credit[o][v] = any_credit && (spare_credit || turn_group || !direct_waits);
+      end else begin : g_single
+        assign direct_credit[o][v] = any_credit;
+        assign group_credit[o][v] = any_credit;
+      end
+    end
+  end
 
   // INPUT BUFFERS AND VC SELECTION
-  logic [NUM_PORTS-1:0]           offer_vc;
-  logic [NUM_PORTS-1:0][31:0]     offer_head;
-  logic [NUM_PORTS-1:0][63:0]     offer_data;
+  logic [NUM_PORTS-1:0]                offer_vc;
+  logic [NUM_PORTS-1:0][31:0]          offer_head;
+  logic [NUM_PORTS-1:0][63:0]          offer_data;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] offer_to;
-  logic [NUM_PORTS-1:0]           granted;
+  logic [NUM_PORTS-1:0]                granted;
 
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_input
     logic        valid0;
@@ -138,6 +208,8 @@ module lbm_switch
     logic [63:0] data0;
     logic [31:0] head1;
     logic [63:0] data1;
+    logic [NUM_PORTS-1:0] to0;   // destination, one-hot
+    logic [NUM_PORTS-1:0] to1;
     logic        push0;
     logic        push1;
     logic        pop0;
@@ -171,11 +243,13 @@ module lbm_switch
       always_ff @(posedge clock0) begin
         head0 <= in_head[i] & request_keep(i);
         data0 <= in_data[i] & data_keep(i);
+        to0 <= NUM_PORTS'(1) << head_dest(in_head[i]);
       end
     end else begin : g_no_vc0
       assign valid0 = 1'b0;
       assign head0 = '0;
       assign data0 = '0;
+      assign to0 = '0;
     end
 
     // RESPONSE BUFFER
@@ -200,22 +274,31 @@ module lbm_switch
       always_ff @(posedge clock1) begin
         head1 <= in_head[i] & response_keep(i);
         data1 <= in_data[i] & data_keep(i);
+        to1 <= NUM_PORTS'(1) << head_dest(in_head[i]);
       end
     end else begin : g_no_vc1
       assign valid1 = 1'b0;
       assign head1 = '0;
       assign data1 = '0;
+      assign to1 = '0;
     end
 
     // VC SELECTION
     // Each input offers one flit per cycle. A flit is eligible only when its output holds a credit of
-    // its VC, so a blocked request never hides a response.
+    // its VC for the flit's path, so a blocked request never hides a response.
     logic [NUM_PORTS-1:0] to_request;
     logic [NUM_PORTS-1:0] to_response;
 
     for (genvar o = 0; o < NUM_PORTS; o++) begin : g_offer
-      assign to_request[o] = has_path(o, i, 0) && valid0 && head_dest(head0) == 4'(o) && request_credit[o];
-      assign to_response[o] = has_path(o, i, 1) && valid1 && head_dest(head1) == 4'(o) && response_credit[o];
+      logic request_room;
+      logic response_room;
+
+      assign request_room = shared(o, i) ? group_credit[o][0] : direct_credit[o][0];
+      assign response_room = shared(o, i) ? group_credit[o][1] : direct_credit[o][1];
+      assign aim[o][0][i] = has_path(o, i, 0) && valid0 && to0[o];
+      assign aim[o][1][i] = has_path(o, i, 1) && valid1 && to1[o];
+      assign to_request[o] = aim[o][0][i] && request_room;
+      assign to_response[o] = aim[o][1][i] && response_room;
       assign offer_to[o][i] = offer_vc[i] ? to_response[o] : to_request[o];
     end
 
@@ -242,19 +325,43 @@ module lbm_switch
   end
 
   // GROUP ARBITERS
-  // Partitions form one group towards ports 8 to 12, and ports 8 to 12 one group towards the partitions.
-  // A pointer moves past a member once its flit is granted.
-  logic [NUM_PORTS-1:0] near_request;
-  logic [NUM_PORTS-1:0] far_request;
-  logic [NUM_PORTS-1:0] near_pick;
-  logic [NUM_PORTS-1:0] far_pick;
-  logic [NUM_PORTS-1:0] pick;
-  logic [3:0]           near_pointer;
-  logic [3:0]           far_pointer;
-  logic [31:0]          near_head;
-  logic [63:0]          near_data;
-  logic [31:0]          far_head;
-  logic [63:0]          far_data;
+  // Partitions form the near group towards ports 8 to 12, and ports 8 to 12 the far group towards the
+  // partitions. Each group register takes a new flit when it is empty or its flit is granted at its
+  // output in the same cycle. The mask moves past a member once its flit is taken.
+  logic [NUM_PORTS-1:0]                near_request;
+  logic [NUM_PORTS-1:0]                far_request;
+  logic [NUM_PORTS-1:0]                near_pick;
+  logic [NUM_PORTS-1:0]                far_pick;
+  logic [NUM_PORTS-1:0]                near_mask;
+  logic [NUM_PORTS-1:0]                far_mask;
+  logic [31:0]                         near_head;
+  logic [63:0]                         near_data;
+  logic [31:0]                         far_head;
+  logic [63:0]                         far_data;
+  logic [NUM_PORTS-1:0]                near_to;
+  logic [NUM_PORTS-1:0]                far_to;
+  logic                                near_vc;
+  logic                                far_vc;
+  logic                                near_take;
+  logic                                far_take;
+  logic                                near_free;
+  logic                                far_free;
+
+  // Group registers: valid, source (one-hot), output (one-hot), header and payload.
+  logic                                near_held;
+  logic                                far_held;
+  logic [NUM_PORTS-1:0]                near_held_source;
+  logic [NUM_PORTS-1:0]                far_held_source;
+  logic [NUM_PORTS-1:0]                near_held_to;
+  logic [NUM_PORTS-1:0]                far_held_to;
+  logic [31:0]                         near_held_head;
+  logic [63:0]                         near_held_data;
+  logic [31:0]                         far_held_head;
+  logic [63:0]                         far_held_data;
+  logic                                near_leaves;
+  logic                                far_leaves;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] grant;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] input_grant;  // direct grants by input, then output
 
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_group_request
     logic [NUM_PORTS-1:0] to_group;
@@ -267,105 +374,184 @@ module lbm_switch
     assign far_request[i] = i >= 8 && |to_group;
   end
 
-  assign near_pick = round_robin(near_request, near_pointer);
-  assign far_pick = round_robin(far_request, far_pointer);
-  assign pick = near_pick | far_pick;
+  assign near_pick = round_robin(near_request, near_mask);
+  assign far_pick = round_robin(far_request, far_mask);
+  assign near_free = !near_held || near_leaves;
+  assign far_free = !far_held || far_leaves;
+  assign near_take = |near_request && near_free;
+  assign far_take = |far_request && far_free;
 
   always_comb begin
     near_head = '0;
     near_data = '0;
+    near_vc = 1'b0;
     far_head = '0;
     far_data = '0;
+    far_vc = 1'b0;
     for (int i = 0; i < NUM_PORTS; i++) begin
       if (near_pick[i]) begin
         near_head = near_head | offer_head[i];
         near_data = near_data | offer_data[i];
+        near_vc = near_vc | offer_vc[i];
       end
       if (far_pick[i]) begin
         far_head = far_head | offer_head[i];
         far_data = far_data | offer_data[i];
+        far_vc = far_vc | offer_vc[i];
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      near_pointer <= 4'd0;
-      far_pointer <= 4'd8;
+      near_mask <= '1;
+      far_mask <= after(7);
+      near_held <= 1'b0;
+      far_held <= 1'b0;
     end else begin
       for (int i = 0; i < NUM_PORTS; i++) begin
-        if (near_pick[i] && granted[i]) begin
-          near_pointer <= 4'(i + 1);
+        if (near_pick[i] && near_take) begin
+          near_mask <= after(i);
         end
-        if (far_pick[i] && granted[i]) begin
-          far_pointer <= i == 12 ? 4'd8 : 4'(i + 1);
+        if (far_pick[i] && far_take) begin
+          far_mask <= i == 12 ? after(7) : after(i);
         end
       end
+      near_held <= near_take || (near_held && !near_leaves);
+      far_held <= far_take || (far_held && !far_leaves);
     end
   end
 
+  logic near_clock;
+  logic far_clock;
+
+  lbm_clock_gate u_near_gate (
+    .clk(clk_core),
+    .enable(near_take),
+    .test_enable(test_mode),
+    .gclk(near_clock)
+  );
+
+  lbm_clock_gate u_far_gate (
+    .clk(clk_core),
+    .enable(far_take),
+    .test_enable(test_mode),
+    .gclk(far_clock)
+  );
+
+  always_ff @(posedge near_clock) begin
+    near_held_source <= near_pick;
+    near_held_to <= near_to;
+    near_held_head <= near_head;
+    near_held_data <= near_data;
+  end
+
+  always_ff @(posedge far_clock) begin
+    far_held_source <= far_pick;
+    far_held_to <= far_to;
+    far_held_head <= far_head;
+    far_held_data <= far_data;
+  end
+
+  for (genvar o = 0; o < NUM_PORTS; o++) begin : g_group_to
+    logic [NUM_PORTS-1:0] members;
+
+    for (genvar i = 0; i < NUM_PORTS; i++) begin : g_member
+      assign members[i] = shared(o, i);
+    end
+
+    assign near_to[o] = |(near_pick & members & offer_to[o]);
+    assign far_to[o] = |(far_pick & members & offer_to[o]);
+  end
+
+  for (genvar i = 0; i < NUM_PORTS; i++) begin : g_granted
+    assign granted[i] = (near_pick[i] && near_take) || (far_pick[i] && far_take) || |input_grant[i];
+  end
+
   // OUTPUT ARBITRATION
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] grant;
+  // A group register requests at its source's position, so the round robin treats it like that input.
+  logic [NUM_PORTS-1:0]                near_granted;
+  logic [NUM_PORTS-1:0]                far_granted;
 
   for (genvar o = 0; o < NUM_PORTS; o++) begin : g_output
     logic [NUM_PORTS-1:0] request;
-    logic [3:0]           pointer;
+    logic [NUM_PORTS-1:0] mask;
     logic [31:0]          head_mux;
     logic [63:0]          data_mux;
     logic [3:0]           source;
-    logic                 vc_mux;
+    logic                 direct_vc;
+    logic                 direct_grant;
     logic                 via_group;
+    logic                 group_take;
+    logic                 group_take_vc;
+
+    // Only one group reaches each output: the far group the partitions, the near group the others.
+    assign group_take = o < 8 ? far_take && far_to[o] : near_take && near_to[o];
+    assign group_take_vc = o < 8 ? far_vc : near_vc;
 
     for (genvar i = 0; i < NUM_PORTS; i++) begin : g_request
-      if (shared(o, i)) begin : g_shared
-        assign request[i] = offer_to[o][i] && pick[i];
+      if (shared(o, i) && o < 8) begin : g_far
+        assign request[i] = far_held && far_held_to[o] && far_held_source[i];
+      end else if (shared(o, i)) begin : g_near
+        assign request[i] = near_held && near_held_to[o] && near_held_source[i];
       end else begin : g_direct
         assign request[i] = offer_to[o][i];
       end
+      assign input_grant[i][o] = !shared(o, i) && grant[o][i];
     end
 
-    assign grant[o] = round_robin(request, pointer);
+    assign grant[o] = round_robin(request, mask);
 
     always_comb begin
       head_mux = '0;
       data_mux = '0;
       source = 4'd0;
-      vc_mux = 1'b0;
+      direct_vc = 1'b0;
+      direct_grant = 1'b0;
       via_group = 1'b0;
       for (int i = 0; i < NUM_PORTS; i++) begin
         if (grant[o][i]) begin
           source = source | 4'(i);
-          vc_mux = vc_mux | offer_vc[i];
           if (shared(o, i)) begin
             via_group = 1'b1;
           end else begin
+            direct_grant = 1'b1;
+            direct_vc = direct_vc | offer_vc[i];
             head_mux = head_mux | offer_head[i];
             data_mux = data_mux | offer_data[i];
           end
         end
       end
       if (via_group) begin
-        head_mux = head_mux | (o < 8 ? far_head : near_head);
-        data_mux = data_mux | (o < 8 ? far_data : near_data);
+        head_mux = head_mux | (o < 8 ? far_held_head : near_held_head);
+        data_mux = data_mux | (o < 8 ? far_held_data : near_held_data);
       end
+    end
+
+    if (o < 8) begin : g_far_leave
+      assign far_granted[o] = via_group;
+      assign near_granted[o] = 1'b0;
+    end else begin : g_near_leave
+      assign near_granted[o] = via_group;
+      assign far_granted[o] = 1'b0;
     end
 
     always_ff @(posedge clk_core) begin
       if (!rst_n) begin
-        pointer <= 4'd0;
+        mask <= '1;
         out_valid[o] <= 1'b0;
         credit_count[o] <= {receiver_depth(o), receiver_depth(o)};
       end else begin
         out_valid[o] <= |grant[o];
         for (int i = 0; i < NUM_PORTS; i++) begin
           if (grant[o][i]) begin
-            pointer <= 4'(i + 1);
+            mask <= after(i);
           end
         end
         credit_count[o][0] <= credit_count[o][0] + 2'(out_credit[o][0]) -
-                              2'(|grant[o] && !vc_mux);
+                              2'(direct_grant && !direct_vc) - 2'(group_take && !group_take_vc);
         credit_count[o][1] <= credit_count[o][1] + 2'(out_credit[o][1]) -
-                              2'(|grant[o] && vc_mux);
+                              2'(direct_grant && direct_vc) - 2'(group_take && group_take_vc);
       end
     end
 
@@ -381,17 +567,9 @@ module lbm_switch
 
     assign out_head[o] = ~head_held_n;
     assign out_data[o] = ~data_held_n;
-
-    assign request_credit[o] = credit_count[o][0] != 2'd0;
-    assign response_credit[o] = credit_count[o][1] != 2'd0;
   end
 
-  // GRANT RETURN
-  always_comb begin
-    granted = '0;
-    for (int o = 0; o < NUM_PORTS; o++) begin
-      granted = granted | grant[o];
-    end
-  end
+  assign near_leaves = |near_granted;
+  assign far_leaves = |far_granted;
 
 endmodule

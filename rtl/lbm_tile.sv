@@ -64,13 +64,17 @@ module lbm_tile
 );
 
   // RESETS
-  // Every partition and the top units get their reset through two registers after the synchronizer,
-  // so both ends of every switch port leave reset in the same cycle.
+  // Every partition and every top unit gets its own copy of the reset, two registers after the
+  // synchronizer, so both ends of every switch port leave reset in the same cycle. The copies are kept
+  // apart in synthesis, which would otherwise merge them into one flop that drives all of them.
   logic       core_reset_sync_n;
   logic       noc_reset_n;
   logic       core_reset_stage_n;
   logic [7:0] part_reset_n;
-  logic       top_reset_n;
+  logic [3:0] link_reset_n;   // N, S, E, W
+  logic       switch_reset_n;
+  logic       bridge_reset_n;
+  logic       seq_reset_n;
 
   lbm_reset_sync u_core_reset_sync (
     .clk(clk_core),
@@ -88,8 +92,35 @@ module lbm_tile
 
   always_ff @(posedge clk_core) begin
     core_reset_stage_n <= core_reset_sync_n;
-    part_reset_n <= {8{core_reset_stage_n}};
-    top_reset_n <= core_reset_stage_n;
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : g_part_reset
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      part_reset_n[p] <= core_reset_stage_n;
+    end
+  end
+
+  for (genvar f = 0; f < 4; f++) begin : g_link_reset
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      link_reset_n[f] <= core_reset_stage_n;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    switch_reset_n <= core_reset_stage_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    bridge_reset_n <= core_reset_stage_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    seq_reset_n <= core_reset_stage_n;
   end
 
   // SWITCH
@@ -104,7 +135,7 @@ module lbm_tile
 
   lbm_switch u_switch (
     .clk_core(clk_core),
-    .rst_n(top_reset_n),
+    .rst_n(switch_reset_n),
     .test_mode(test_mode),
     .in_valid(switch_in_valid),
     .in_head(switch_in_head),
@@ -339,7 +370,7 @@ module lbm_tile
 
   lbm_link u_link_n (
     .clk_core(clk_core),
-    .rst_n(top_reset_n),
+    .rst_n(link_reset_n[0]),
     .test_mode(test_mode),
     .face(2'd0),
     .tx_valid(link_n_tx_valid),
@@ -366,7 +397,7 @@ module lbm_tile
 
   lbm_link u_link_s (
     .clk_core(clk_core),
-    .rst_n(top_reset_n),
+    .rst_n(link_reset_n[1]),
     .test_mode(test_mode),
     .face(2'd1),
     .tx_valid(link_s_tx_valid),
@@ -393,7 +424,7 @@ module lbm_tile
 
   lbm_link u_link_e (
     .clk_core(clk_core),
-    .rst_n(top_reset_n),
+    .rst_n(link_reset_n[2]),
     .test_mode(test_mode),
     .face(2'd2),
     .tx_valid(link_e_tx_valid),
@@ -420,7 +451,7 @@ module lbm_tile
 
   lbm_link u_link_w (
     .clk_core(clk_core),
-    .rst_n(top_reset_n),
+    .rst_n(link_reset_n[3]),
     .test_mode(test_mode),
     .face(2'd3),
     .tx_valid(link_w_tx_valid),
@@ -450,7 +481,7 @@ module lbm_tile
 
   lbm_noc_bridge u_noc_bridge (
     .clk_core(clk_core),
-    .rst_core_n(top_reset_n),
+    .rst_core_n(bridge_reset_n),
     .rst_core_port_n(rst_core_n),
     .test_mode(test_mode),
     .clk_noc(clk_noc),
@@ -475,7 +506,7 @@ module lbm_tile
   // SEQUENCER
   lbm_seq u_seq (
     .clk_core(clk_core),
-    .rst_n(top_reset_n),
+    .rst_n(seq_reset_n),
     .sw_in_valid(switch_out_valid[PORT_SEQ]),
     .sw_in_head(switch_out_head[PORT_SEQ]),
     .sw_in_data(switch_out_data[PORT_SEQ]),
@@ -535,7 +566,7 @@ module lbm_tile
     int slot;
     int target;
 
-    if (!top_reset_n) begin
+    if (!switch_reset_n) begin
       cycle_count = 0;
       remote_reads_checked = 0;
       for (int i = 0; i < NUM_PORTS; i++) begin

@@ -30,6 +30,7 @@ module async_fifo_tb #(
   logic        rd_rst_n = 1'b0;
   logic        rd_clear = 1'b0;
   logic        rd_pop = 1'b0;
+  logic        rd_valid;
   logic [63:0] rd_data;
   logic [POINTER_W-1:0] rd_count;
 
@@ -48,7 +49,9 @@ module async_fifo_tb #(
     .rd_clk(rd_clk),
     .rd_rst_n(rd_rst_n),
     .rd_clear(rd_clear),
+    .rd_fetch(1'b0),
     .rd_pop(rd_pop),
+    .rd_valid(rd_valid),
     .rd_data(rd_data),
     .rd_count(rd_count)
   );
@@ -70,9 +73,10 @@ module async_fifo_tb #(
   end
 
   // READER
-  // Values come in order, and after a clear the reader expects the writer's new series.
+  // Values come in order, and after a clear the reader expects the writer's new series. The head
+  // register holds one entry more than the storage.
   always @(negedge rd_clk) begin
-    rd_pop = reading && rd_rst_n && !rd_clear && rd_count != '0 && ($urandom % 100) < 60;
+    rd_pop = reading && rd_rst_n && !rd_clear && rd_valid && ($urandom % 100) < 60;
   end
 
   always @(posedge rd_clk) begin
@@ -85,8 +89,12 @@ module async_fifo_tb #(
       next_read++;
       received++;
     end
-    if (rd_count > POINTER_W'(DEPTH) && rd_rst_n && !rd_clear) begin
+    if (rd_count > POINTER_W'(DEPTH + 1) && rd_rst_n && !rd_clear) begin
       $display("FAIL read count %0d", rd_count);
+      errors++;
+    end
+    if (rd_valid && rd_count == '0) begin
+      $display("FAIL head valid with a count of zero");
       errors++;
     end
   end

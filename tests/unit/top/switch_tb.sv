@@ -183,7 +183,8 @@ module switch_tb;
     end
   end
 
-  // A single flit in an idle switch must take exactly two cycles.
+  // A single flit in an idle switch must take exactly two cycles, and three through a group register
+  // (between a partition and a link or the bridge).
   always @(posedge clk_core) begin
     if (in_valid[force_source] && !traffic_on) begin
       force_start = cycle;
@@ -193,6 +194,10 @@ module switch_tb;
     end
   end
 
+  function automatic bit through_group(input int source, input int dest);
+    return (source < 8 && dest >= 8 && dest <= 12) || (source >= 8 && source <= 12 && dest < 8);
+  endfunction
+
   task automatic single_flit(input int source, input int dest, input int vc);
     force_source = source;
     force_dest = dest;
@@ -201,7 +206,7 @@ module switch_tb;
     force_stop = -1;
     force_pending = 1;
     repeat (10) @(posedge clk_core);
-    if (force_stop - force_start != 2) begin
+    if (force_stop - force_start != (through_group(source, dest) ? 3 : 2)) begin
       $display("FAIL uncontended latency %0d->%0d is %0d cycles", source, dest, force_stop - force_start);
       errors++;
     end
@@ -224,6 +229,9 @@ module switch_tb;
     single_flit(12, 13, 0);
     single_flit(13, 12, 1);
     single_flit(0, 12, 1);
+    single_flit(2, 8, 0);
+    single_flit(9, 5, 1);
+    single_flit(12, 6, 0);
 
     // RANDOM TRAFFIC
     traffic_on = 1;
