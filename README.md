@@ -8,7 +8,7 @@ address generator, a merge buffer with its hazard tracker and the wall resolver.
 exchange switch, four 64-bit face links, the 64-bit NoC port and the step sequencer. The target is ASAP7
 at 1.0 GHz.
 
-![lbm_part after placement](runs/lbm_part_place.png)
+![lbm_tile after placement](runs/lbm_tile_place.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, and the
 review of the plan in `doc/design_review.rst`. The design is **not signed off**: the table below says what
@@ -16,25 +16,31 @@ is met, what is measured and what is still open.
 
 ## Targets and results
 
-Figures name the commit and the run that gave them. Placement timing is at SS in `func` with ideal clocks
-and wires estimated from the placement, and the SRAM has a typical-only model, so those figures are
-estimates. Nothing after placement (clock tree, routing, extraction, the full sign-off) has run yet.
+Figures name the commit and the run that gave them. Timing before routing uses wires estimated from the
+placement, and the SRAM has a typical-only model, so those figures are estimates. Runs are recorded in
+`runs/runs.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS after placement, partition | WNS >= -50 ps at placement, 0 at sign-off | +14.9 ps, TNS 0 | `make part-place`, 6755e5b (partition RTL), build/ptime run 3 |
-| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | tile not placed yet | `make tile-place`, 3b85e38: GPL-0305 |
-| throughput | at most 80 cycles per cell | 60.61 cycles per cell | `signoff run --only bench`, workload run, 3b85e38 |
-| bench on RTL | every run passes | 11 of 11 runs pass at both levels | `make bench-part bench-tile` on a clean checkout of 3b85e38 |
-| partition utilization | 56% | 55.43% to 55.95% | `make part-place`, runs/lbm_part_place_1.rst and build/ptime run 3 |
-| partition outline | 1.5:1 to 2:1 | 2:1, 233.28 x 116.64 um (plan 194.4 x 97.2) | runs/lbm_tile_place_1.rst |
-| tile outline, channels | square, channels at most 10 um | 476.55 um square, 9.99 um spine and channel | `make tile-place` floorplan, 3b85e38 |
-| SLVT share | at most 35% per level | 0% in the placed partition | `checks/slvt_share.tcl`, place 1 and 2 |
-| partition size | about 27,000 cells | 53,637 to 57,049 placed | runs/fma_units.rst, runs/lbm_part_place_1.rst |
-| top size | about 17,000 cells | 29,958 synthesized | Yosys, top without partitions, 6755e5b |
+| core clock, partition | 1.0 GHz at SS, hold at FF | after the clock tree: setup +8.1 ps, hold +10.9 ps (both corners loaded) | route 1, 7b7088d, runs/lbm_part_route_1.rst |
+| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | placed, ideal clocks: -398.8 ps (clk_core), -339.5 ps (clk_noc); the top's RTL was retimed since (6501e4e: synthesized top alone +6.2 ps, not placed) | tile place 2, runs/lbm_tile_place_2.rst |
+| routing, partition | no overflow, no DRC marker | global route did not converge at 60% (route 1); the second pass is in progress | runs/lbm_part_route_1.rst |
+| routing, tile | no overflow | 47,534 overflow at global route; the M6 strip along the channel edge (22,523 in a trial) is in the flow | runs/lbm_tile_place_2.rst |
+| throughput | at most 80 cycles per cell | 60.61 cycles per cell | `signoff run --only bench`, workload run, 044e342 |
+| bench on RTL | every run passes | 10 of 10 runs pass at both levels | `make bench-part bench-tile`, 044e342 and 6501e4e |
+| coverage | 90% of lines and branches | 99.3% lines, 98.4% branches at both levels | `signoff run --only coverage`, 044e342 |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, control passes, at both levels | `signoff run --only mutants`, 044e342 |
+| partition utilization | 56% | 60% after the clock tree in route 1; the outline is now sized for the routed partition (52.6% placed) | route 1 and 2 |
+| partition outline | 1.5:1 to 2:1 | 2:1, 247.3 x 123.7 um (plan 194.4 x 97.2) | `make part-final`, eb4fe74 |
+| tile outline, channels | square, channels at most 10 um | 504.6 um square from that outline, 9.99 um spine and channel | floorplan of run 3 |
+| SLVT share | at most 35% per level | 0% placed; repair after the tree may use SLVT, not measured yet | `checks/slvt_share.tcl` |
+| partition size | about 27,000 cells | 55,777 synthesized, about 62,000 after the tree | synthesis and route 1 |
+| top size | about 17,000 cells | 30,707 synthesized | tile place 2 |
 | remote read | at most 11 cycles | 11, straddling 12 | specification table, assertion in `lbm_tile` |
-| constraints | limits' periods, uncertainty, derates, budgets | `signoff --early`: PARTIAL (lock, sdc, constrained, exceptions pass) at both levels | build/signoff/*.early, c19752d and later |
-| static IR drop, spare cells, DRC, LVS, A1 respin | | not run | |
+| spare cells | about 3%, every point within 25 um | 82 to 89 sets, 3.0% to 3.2% of instances, worst point 11.9 um (partition) | `checks/spare_spread.tcl` on a trial database |
+| scan | every chain flushes | 4 partition chains of 2,389 flops and the tile's 6 chains flushed on placed netlists | `tests/scan/run.sh` |
+| four-state | no control output unknown after reset | passes | `tests/fourstate/run.sh`, c6a7068 |
+| static IR drop, DRC, LVS, flat timing, A1 respin | | not run | |
 
 Open items are listed in `signoff/pending`.
 
@@ -48,15 +54,18 @@ Test command (what CI runs):
 
     make ci
 
-It runs `signoff lock`, `signoff run --only lock,design,bench` at both levels, the partition flow through
-placement with the floorplan check, and `signoff run --early` on the placed partition and on the tile's
-synthesized netlist.
+It runs `signoff lock`; `signoff run --only lock,design,bench,coverage,mutants` at both levels; the
+partition flow through placement with the floorplan check; and `signoff run --early` on the placed
+partition and on the tile's synthesized netlist. The mutant draws make CI take over an hour, against the
+20-minute aim (`bench_runtime` in `signoff/pending`).
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make part-place` | partition synthesis, floorplan, power grid, scan, placement, reports and floorplan check |
+| `make part-final` | partition from synthesis through floorplan, grid, scan, placement with spares, clock tree, routing, extraction and GDS |
+| `make tile-final` | the tile on the routed partition, to GDS |
+| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks: flat timing in every mode and corner, utilization, SLVT share, spare spread, scan shift and the four-state simulation |
 | `make unit-tests` | unit benches of the FP units, lane, walker, access engine and top units |
 | `make model-tests` | checks of the reference model |
 | `make model` | the Murphi models of the exchange and the merge buffer |
