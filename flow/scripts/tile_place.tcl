@@ -41,10 +41,10 @@ global_placement -timing_driven -density $density
 write_db $::env(BUILD_DIR)/4_1_global_place.odb
 
 # SPARE SETS
-# The cross is narrow, so a 12 um grid gives one line of sets along the spine and the channel, at about 3%
-# of the top's instances.
+# The cross is narrow, so the grid gives one line of sets along the spine and the channel. A 12 um pitch
+# gave 83 sets, 4.35% of the top's 38,191 instances; 17 um gives about 3%.
 source $::env(FLOW_SCRIPTS)/spares.tcl
-insert_spares 12
+insert_spares 17
 
 # SCAN CHAINS
 # Chains 0 to 3 run through the partitions in the RTL. The top's own flops form chain 4 on clk_core and
