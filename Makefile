@@ -119,8 +119,9 @@ $(PART)/4_place.odb: $(PART)/4_1_global_place.odb $(PART)/place.stamp
 
 # CLOCK TREE AND ROUTING
 # These stages repair hold, so they load the slow and the fast corner together, and read the SDC with the
-# port budgets on the built tree.
-part_env_tree = $(part_env) TOP_LAYER=M6 BOTH_CORNERS=1 CLOCK_TREE_BUILT=1
+# port budgets on the built tree. Global routing leaves its last overflow (540 in route 2) to the detailed
+# router, which must end clean.
+part_env_tree = $(part_env) TOP_LAYER=M6 BOTH_CORNERS=1 CLOCK_TREE_BUILT=1 ALLOW_CONGESTION=1
 $(PART)/cts.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/cts.tcl
 $(PART)/grt.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/global_route.tcl
 $(PART)/route.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/detail_route.tcl

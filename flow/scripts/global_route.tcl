@@ -2,6 +2,16 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# CLOCK NET RULES
+# The tree builder gives its trunk nets double spacing. With 674 such nets the partition's global route
+# dropped the rule net by net over rounds of 50 extra iterations and did not converge in an hour; with the
+# default rule from the start its overflow was 540 after ten iterations, which detailed routing clears.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # ROUTING LAYERS AND WIRES
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 # The global router withholds a free top layer wherever the layer under it is obstructed, so at the tile it
@@ -28,7 +38,7 @@ set congestion_args {}
 if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
   set congestion_args -allow_congestion
 }
-global_route -congestion_iterations 50 -congestion_report_file $::env(BUILD_DIR)/6_1_congestion.rpt -verbose \
+global_route -congestion_iterations 10 -congestion_report_file $::env(BUILD_DIR)/6_1_congestion.rpt -verbose \
   {*}$congestion_args
 
 # REPAIR ON ROUTED WIRES
