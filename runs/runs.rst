@@ -87,3 +87,23 @@ the placement.
      - not routed
      - 5,990 in the cross (71.5%), partitions aside
      - lbm_tile_place_2.rst
+   * - tile run 3
+     - lbm_tile
+     - clock tree, stopped in setup repair
+     - -838.9 (clk_core, before repair)
+     - -191.4
+     - not reached
+     - not routed
+     - not routed
+     - tree latency 554 to 1,480 ps
+     - lbm_tile_place_3.rst
+   * - tile run 4
+     - lbm_tile (retimed top)
+     - detailed placement
+     - -170.1 (clk_core), -86.2 (clk_noc)
+     - -124.3
+     - -6.1 (ideal clock)
+     - not routed
+     - not routed
+     - 6,313 in the cross (71.1%), partitions aside
+     - lbm_tile_place_3.rst
