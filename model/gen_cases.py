@@ -146,6 +146,18 @@ def case_walls():
     obstacle |= on_faces & (rng.random((64, 8, 8)) < 0.03)
     flags[obstacle | ~region] = flag(model.CODE_NO_SLIP)
 
+    # In partitions 2 to 7, a fluid row at y = 1 between a free-slip plane at y = 0 (normal +y) and one in
+    # the layer below (normal +z), so every lane meets both normals. A third of the cells of the lower plane
+    # carry the reserved axis, at other x in each partition, and never qualify as v. Partitions 0 and 1 are
+    # left out, since more hits would stop their counts at 63.
+    for p in range(2, 8):
+        base = 8 * p + 2
+        flags[base + 1, 1, :] = flag(model.CODE_FLUID)
+        flags[base + 1, 0, :] = flag(model.CODE_FREE_SLIP, axis=1, sign=0)
+        for xx in range(8):
+            axis = 3 if (xx + p) % 3 == 1 else 2
+            flags[base, 1, xx] = flag(model.CODE_FREE_SLIP, axis=axis, sign=0)
+
     flags |= reserved << 5
     velocity = (0.01, -0.02, 0.015)
     offsets = equilibrium(0.002, velocity)[:, None, None, None] + uniform(rng, -0.003, 0.003, (19, 64, 8, 8))
@@ -154,7 +166,8 @@ def case_walls():
         "description": "one tile, open faces, layers 4 to 11 with about 10% wall cells: no-slip "
                        "obstacles, free-slip planes on the south and east tile faces and across "
                        "partitions 0 and 1, lone free-slip and reserved codes, random reserved flag "
-                       "bits; no-slip walls elsewhere",
+                       "bits; in partitions 2 to 7 a fluid row between free-slip planes of normal "
+                       "+y and +z, some with the reserved axis; no-slip walls elsewhere",
         "block": single_tile(populations, flags),
         "steps": 2,
         "modes": ("A0", "A1"),
@@ -237,10 +250,31 @@ def case_saturation():
     populations[0, 20, 4, 4] = int(to_half(30000.0))
     flags[36, 5, 1] = flag(model.CODE_NO_SLIP)
     populations[:, 36, 5, 1] = big
+
+    # Cells whose outputs at omega 1 show rare adder and multiply-add cases, placed in every row on cells
+    # without a special value. In the first, drho = (32 + 2^-17) - 32 falls 22 binades below its operands,
+    # and in the second the partial density v0 falls six. In the other two a multiply-add rounds up a
+    # mantissa whose low nine bits are ones, so the carry must stop at or pass bit 9.
+    searched = [
+        [0xD000, 0x4C00, 0x4C00, 0x0080, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000,
+         0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000],
+        [0x3001, 0x3000, 0xB009, 0x3007, 0xB005, 0x3001, 0xB005, 0x0000, 0x3001, 0xB00B,
+         0x0000, 0x3005, 0xB002, 0x0000, 0x0000, 0x3002, 0xB005, 0x3003, 0x300C],
+        [0xBCB9, 0x4010, 0x3FB9, 0xBA48, 0x387E, 0x3405, 0x34E2, 0x4036, 0x411B, 0xBEA0,
+         0xBBD8, 0xC1EA, 0xB87A, 0xBF78, 0xB363, 0x4189, 0xC026, 0xBDA0, 0xBAE7],
+        [0x3F48, 0xC058, 0x418B, 0xC18C, 0x3F5E, 0x37FE, 0xC03A, 0xB882, 0x41F5, 0xB82B,
+         0xBFE8, 0xC0BF, 0x40AB, 0xBE82, 0x3E0E, 0xC014, 0xC037, 0xC09C, 0x3CBE],
+    ]
+    special = {(12, 3): (2,), (29, 0): (7,), (50, 6): (5,), (61, 7): (0,), (20, 4): (4, 6), (36, 5): (1,)}
+    for (zz, yy), taken in special.items():
+        free = [xx for xx in range(8) if xx not in taken]
+        for xx, cell in zip(free, searched):
+            populations[:, zz, yy, xx] = cell
     return {
         "description": "one tile, fluid rows with random offsets from 2^-24 to 2^-6, a few cells "
                        "near 60000 and one Inf so that f2h saturates; a large in-range cell and a "
-                       "large wall cell do not; walls elsewhere",
+                       "large wall cell do not; four cells per row that show rare adder "
+                       "normalization and multiply-add rounding carries; walls elsewhere",
         "block": single_tile(populations, flags),
         "steps": 1,
         "saturation": True,
