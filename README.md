@@ -23,13 +23,13 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS, hold at FF | after the clock tree: setup +8.1 ps, hold +10.9 ps (both corners loaded) | route 1, 7b7088d, runs/lbm_part_route_1.rst |
-| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | placed, ideal clocks: -398.8 ps (clk_core), -339.5 ps (clk_noc); the top's RTL was retimed since (6501e4e: synthesized top alone +6.2 ps, not placed) | tile place 2, runs/lbm_tile_place_2.rst |
+| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | placed, ideal clocks: -170.1 ps (clk_core), -86.2 ps (clk_noc) with the retimed top, from -398.8 and -339.5 ps; the first clock tree reached 1,480 ps of latency in the cross | tile run 4 (6501e4e) and run 3, runs/lbm_tile_place_3.rst |
 | routing, partition | no overflow, no DRC marker | global route did not converge at 60% (route 1); the second pass is in progress | runs/lbm_part_route_1.rst |
 | routing, tile | no overflow | 47,534 overflow at global route; the M6 strip along the channel edge (22,523 in a trial) is in the flow | runs/lbm_tile_place_2.rst |
 | throughput | at most 80 cycles per cell | 60.61 cycles per cell | `signoff run --only bench`, workload run, 044e342 |
 | bench on RTL | every run passes | 10 of 10 runs pass at both levels | `make bench-part bench-tile`, 044e342 and 6501e4e |
 | coverage | 90% of lines and branches | 99.3% lines, 98.4% branches at both levels | `signoff run --only coverage`, 044e342 |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, control passes, at both levels | `signoff run --only mutants`, 044e342 |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, control passes (tile on 044e342, partition on the bench before it); four tile survivors caught since by new cases, draw not rerun | `signoff run --only mutants` |
 | partition utilization | 56% | 60% after the clock tree in route 1; the outline is now sized for the routed partition (52.6% placed) | route 1 and 2 |
 | partition outline | 1.5:1 to 2:1 | 2:1, 247.3 x 123.7 um (plan 194.4 x 97.2) | `make part-final`, eb4fe74 |
 | tile outline, channels | square, channels at most 10 um | 504.6 um square from that outline, 9.99 um spine and channel | floorplan of run 3 |
