@@ -12,8 +12,8 @@ set iteration_args {}
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set iteration_args [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
 }
-detailed_route -output_drc $::env(BUILD_DIR)/6_route_drc.rpt -bottom_routing_layer M2 \
-  -top_routing_layer $::env(TOP_LAYER) -or_seed 42 -drc_report_iter_step 10 -verbose 1 {*}$iteration_args
+detailed_route -output_drc $::env(BUILD_DIR)/6_route_drc.rpt -or_seed 42 -drc_report_iter_step 10 -verbose 1 \
+  {*}$iteration_args
 
 if {![design_is_routed]} {
   if {[info exists ::env(ROUTE_ITERATIONS)]} {
