@@ -107,3 +107,13 @@ the placement.
      - not routed
      - 6,313 in the cross (71.1%), partitions aside
      - lbm_tile_place_3.rst
+   * - route 2
+     - lbm_part
+     - global route (overflow 540, left to the detailed router); detailed route started
+     - -12.6 after the tree; -97.0 on the global route, without repair there
+     - -1.4 (global route)
+     - +11.5 after the tree; -64.2 on the global route
+     - 540
+     - not finished
+     - 17,043, 56%
+     - lbm_part_route_2.rst
