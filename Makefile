@@ -140,8 +140,8 @@ $(PART)/6_route.odb: $(PART)/6_1_global_route.odb $(PART)/route.stamp
 # FINAL DATABASE, HAND-OFF FILES AND GDS
 # The final stage writes the database, DEF, netlist and SPEF and reports timing on the extracted wires. KLayout
 # streams the GDS from the DEF with the kit's cell layouts; the SRAM has no layout of its own in the
-# platform and stays an empty cell. The layer file names its LEFs with absolute paths, so the vias survive
-# wherever the DEF lies.
+# platform and stays an empty cell. KLayout finds the LEFs of the layer file relative to the DEF's folder,
+# so the file is written for the level's own folder, where its DEF lies; else the vias are lost.
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
