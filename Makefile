@@ -157,7 +157,7 @@ $(BUILD)/%/klayout.lyt:
 	  --output $@ --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(filter lbm_tile,$*),$(VIEWS)/lbm_part.lef) \
 	  --reference-dir $(abspath $(dir $@))
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(BUILD)/%/klayout.lyt
-	$(KLAYOUT) -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/final.def \
+	GDS_ALLOW_EMPTY=fakeram_256x64 $(KLAYOUT) -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/final.def \
 	  -rd in_files="$(CELL_GDS) $(if $(filter lbm_tile,$*),$(PART)/final.gds)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(BUILD)/$*/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(BUILD)/$*/gds.log 2>&1 || (tail -20 $(BUILD)/$*/gds.log; exit 1)
