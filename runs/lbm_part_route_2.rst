@@ -26,6 +26,14 @@ The logic now spreads into the band between the SRAM rows. The tree's skew is st
 gated branches (192.6 ps at the merge buffer's entry gates, 476.5 ps at the lane's word gates), and hold
 repair again added about 6,000 buffers.
 
+The project's checks on the tree stage's database (``checks/spare_spread.tcl``, ``slvt_share.tcl``,
+``utilization.tcl``)::
+
+   spare sets 89, cells 1780, share 2.74% of 64905 instances
+   worst point (71.0, 123.0) um, 15.5 um from set 79, over 5796 sample points
+   slvt 433 of 64895 cells (0.7%)
+   utilization 55.97% (cells 10021 um2, macros 7022 um2, core 30450 um2)
+
 Global routing
 --------------
 
