@@ -147,3 +147,28 @@ specification.
      - Every partition sends markers to its whole 3x3x3 partition neighbourhood every step and waits for the
        same set. Markers carry the step parity, since a neighbour may be one step ahead.
      - ``links``, ``model/exchange.m``
+   * - R22
+     - Next to the middle channel the top has no horizontal layer: the partitions use M1 to M6 and M8 carries
+       power, so the wires that run along the channel overflow it (47,534 on M6 at the tile's first global
+       route).
+     - serious
+     - Each partition keeps M6 free in a 24 um strip along its channel edge too (22,523 in a trial on one
+       placement), and the global router is given M8 at no capacity so that it keeps M7 over the partitions.
+     - tile global route, ``checks/floorplan_check.tcl``
+   * - R23
+     - The switch's group arbitration, output arbitration and output mux form one stage of about 20 cells
+       with 50 to 100 um of wire between them (-398.8 ps placed), and the bridge decodes the NoC FIFO's
+       storage in the same cycle as its read mux (-339.5 ps on clk_noc, -314 ps against the crossing bound).
+     - serious
+     - The group arbiters pick into a register (partition to link or bridge 3 cycles in the switch, partition
+       to partition still 2, remote read still 11), and each FIFO copies its oldest word into a head register
+       in the reading domain before any decode.
+     - switch and FIFO unit benches, all bench runs, tile placement timing
+   * - R24
+     - The stock clock tree of the tile clusters the top's 3,337 sinks, which lie in a thin cross over the
+       whole tile, into a tree of 10 to 11 levels with up to 1,480 ps of latency, against 414 ps at the
+       partitions' clock pins.
+     - serious
+     - Open: a designed trunk along the spine and the channel with evenly spaced taps, the partitions' clock
+       pins on the same trunk.
+     - tile clock tree run
