@@ -327,9 +327,15 @@ $(CHECKS)/fourstate.log: $(RTL_lbm_tile) tests/fourstate/run.sh tests/fourstate/
 	FOURSTATE_BUILD=$(abspath $(BUILD))/fourstate tests/fourstate/run.sh > $@.new 2>&1 || (tail -5 $@.new; exit 1)
 	mv $@.new $@
 
+# The A0 netlist keeps the resolver's registered wall normal and free-slip qualification, which A1 patches.
+$(CHECKS)/normal_registers.log: $(PART)/synth.v checks/normal_registers.sh
+	mkdir -p $(CHECKS)
+	checks/normal_registers.sh $< > $@.new 2>&1 || (cat $@.new; exit 1)
+	mv $@.new $@
+
 OWN_CHECKS := $(foreach case,$(FLAT_CASES),$(CHECKS)/flat_timing.$(case).log) $(CHECKS)/lbm_part.utilization.log \
   $(foreach level,lbm_part lbm_tile,$(CHECKS)/$(level).slvt.log $(CHECKS)/$(level).spares.log \
-  $(CHECKS)/$(level).scan.log) $(CHECKS)/fourstate.log
+  $(CHECKS)/$(level).scan.log) $(CHECKS)/fourstate.log $(CHECKS)/normal_registers.log
 
 .PHONY: signoff signoff-part signoff-tile own-checks
 signoff-part: $(PART)/final.gds
