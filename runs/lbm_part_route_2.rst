@@ -56,4 +56,34 @@ minutes, so the detailed route below started from a global route without that re
 route's parasitics the partition then reads setup -97.0 ps and hold -64.2 ps, with slew misses on the
 port's response registers.
 
-Not checked yet: detailed routing, extraction, GDS and every sign-off figure.
+Detailed routing
+----------------
+
+The detailed router (8 threads, seed 42) started at 06:22 from that global route. Its first stop was a
+script fault: ``-bottom_routing_layer`` is no longer accepted (DRT-0509), and the layers now come from
+``set_routing_layers``. In the second start, pin access and track assignment took about 6 minutes and the
+first iteration 25 minutes, with 23 GB of memory at its peak::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 24232.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 90% with 8605 violations.
+
+The run was still in its second iteration when this record was written, so the partition has no routed
+database, extraction, GDS or sign-off figure from this pass yet. The same stages of the flow are in the
+Makefile (``make part-final``), with the global route's repair in place; the run above left that repair
+out after it made no visible progress in 40 minutes.
+
+Checks seen failing
+-------------------
+
+``checks/floorplan_check.tcl`` fails on route 1's placed database, which has the top SRAM row off the M4
+grid and no M6 strip along the channel edge::
+
+   FAIL u_sram2/u_macro does not keep its M4 pins on tracks
+   ...
+   FAIL no M6 blockage for signal nets over the north 24 um
+
+It passes on a clean checkout of 44ad145 (``make ci-place``, empty HOME, 52.6% placed).
+
+Not checked: extraction, GDS, every sign-off figure of a routed database, flat timing.
