@@ -84,6 +84,7 @@ grid and no M6 strip along the channel edge::
    ...
    FAIL no M6 blockage for signal nets over the north 24 um
 
-It passes on a clean checkout of 44ad145 (``make ci-place``, empty HOME, 52.6% placed).
+It passes on a clean checkout of 6b2fa38 (``make ci-place``, empty HOME): 52.93% placed, outline 246.240 x
+123.120 um from that commit's synthesis, four chains of 2,705 to 2,707 flops.
 
 Not checked: extraction, GDS, every sign-off figure of a routed database, flat timing.
