@@ -24,14 +24,14 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS, hold at FF | after the clock tree: setup -12.6 ps, hold +11.5 ps (both corners loaded); on the global route without repair -97.0 and -64.2 ps | route 2, runs/lbm_part_route_2.rst |
 | core and NoC clock, tile | 1.0 GHz, 1.25 GHz | placed, ideal clocks: -170.1 ps (clk_core), -86.2 ps (clk_noc) with the retimed top, from -398.8 and -339.5 ps; the first clock tree reached 1,480 ps of latency in the cross | tile run 4 (6501e4e) and run 3, runs/lbm_tile_place_3.rst |
-| routing, partition | no overflow, no DRC marker | global route overflow 540, left to the detailed router (route 2); route 1 did not converge | runs/lbm_part_route_2.rst |
+| routing, partition | no overflow, no DRC marker | global route overflow 540, left to the detailed router; detailed route at 24,232 violations after its first iteration, not finished (route 2); route 1 did not converge | runs/lbm_part_route_2.rst |
 | routing, tile | no overflow | 47,534 overflow at global route; the M6 strip along the channel edge (22,523 in a trial) is in the flow | runs/lbm_tile_place_2.rst |
 | throughput | at most 80 cycles per cell | 60.61 cycles per cell | `signoff run --only bench`, workload run, 044e342 |
 | bench on RTL | every run passes | 10 of 10 runs pass at both levels | `make bench-part bench-tile`, 044e342 and 6501e4e |
 | coverage | 90% of lines and branches | 99.3% lines, 98.4% branches at both levels | `signoff run --only coverage`, 044e342 |
 | mutants | 26 of 30, 14 of 20 in control | 25 of 30, control passes (tile on 044e342, partition on the bench before it); four tile survivors caught since by new cases, draw not rerun | `signoff run --only mutants` |
 | partition utilization | 56% | 55.97% after the clock tree (60% in route 1 on the smaller outline) | `checks/utilization.tcl`, route 2 |
-| partition outline | 1.5:1 to 2:1 | 2:1, 247.3 x 123.7 um (plan 194.4 x 97.2) | `make part-final`, eb4fe74 |
+| partition outline | 1.5:1 to 2:1 | 2:1, 247.3 x 123.7 um in route 2; 246.2 x 123.1 um from the synthesis of 6b2fa38 (plan 194.4 x 97.2) | route 2; `make ci-place` on 6b2fa38 |
 | tile outline, channels | square, channels at most 10 um | 504.6 um square from that outline, 9.99 um spine and channel | floorplan of run 3 |
 | SLVT share | at most 35% per level | partition 0.7% after the clock tree; tile 0% placed | `checks/slvt_share.tcl`, route 2 and tile run 4 |
 | partition size | about 27,000 cells | 55,777 synthesized, about 62,000 after the tree | synthesis and route 1 |
