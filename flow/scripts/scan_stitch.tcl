@@ -1,6 +1,7 @@
 # CLOCK OF A FLOP
-# Follows the clock net back through buffers, inverters and clock gates to the port that drives it.
-proc clock_root {iterm} {
+# Follows the clock net back through buffers, inverters and clock gates to the port that drives it. With
+# through_gates at 0 a clock gate ends the search, so that only an ungated leaf has a port.
+proc clock_root {iterm {through_gates 1}} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     set ports [$net getBTerms]
@@ -17,7 +18,7 @@ proc clock_root {iterm} {
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
+    if {[string match ICG* $master] && $through_gates} {
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set net [[$inst findITerm A] getNet]

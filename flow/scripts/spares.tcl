@@ -15,30 +15,6 @@ set ::spare_set {
   flop  SDFHx1_ASAP7_75t_R  2
 }
 
-# UNGATED CLOCK ROOT
-# The port behind a clock net, reached through buffers and inverters only. A net behind a clock gate
-# returns nothing, because a spare flop there could not be cleared while its bank is idle.
-proc spare_clock_root {net} {
-  while {$net ne "NULL"} {
-    set ports [$net getBTerms]
-    if {[llength $ports] > 0} {
-      return [[lindex $ports 0] getName]
-    }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-        break
-      }
-    }
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} break
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
 # SPARE INSERTION
 # Sets stand on a square grid over the placement area, which is the rows outside hard blocks. A grid point
 # that falls off the rows moves to the nearest row point. It is dropped when that is more than half a
@@ -109,12 +85,13 @@ proc insert_spares {pitch {clock clk_core}} {
   }
 
   # CLOCK LEAVES AND SCAN ENABLE
-  # Each set's flops join the clock net of the nearest flop on an ungated leaf of the clock.
+  # Each set's flops join the clock net of the nearest flop on an ungated leaf of the clock (clock_root
+  # comes from scan_stitch.tcl).
   set leaves {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm CLK] getNet]
-    if {[spare_clock_root $net] eq $clock} {
+    if {[clock_root [$inst findITerm CLK] 0] eq $clock} {
       lappend leaves [concat [$inst getLocation] [list $net]]
     }
   }
