@@ -114,6 +114,6 @@ the placement.
      - -1.4 (global route)
      - +11.5 after the tree; -64.2 on the global route
      - 540
-     - not finished
+     - 4,979 after two iterations, not finished
      - 17,043, 56%
      - lbm_part_route_2.rst

@@ -24,7 +24,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS, hold at FF | after the clock tree: setup -12.6 ps, hold +11.5 ps (both corners loaded); on the global route without repair -97.0 and -64.2 ps | route 2, runs/lbm_part_route_2.rst |
 | core and NoC clock, tile | 1.0 GHz, 1.25 GHz | placed, ideal clocks: -170.1 ps (clk_core), -86.2 ps (clk_noc) with the retimed top, from -398.8 and -339.5 ps; the first clock tree reached 1,480 ps of latency in the cross | tile run 4 (6501e4e) and run 3, runs/lbm_tile_place_3.rst |
-| routing, partition | no overflow, no DRC marker | global route overflow 540, left to the detailed router; detailed route at 24,232 violations after its first iteration, not finished (route 2); route 1 did not converge | runs/lbm_part_route_2.rst |
+| routing, partition | no overflow, no DRC marker | global route overflow 540, left to the detailed router; detailed route at 24,232 violations after its first iteration and 4,979 after its second, not finished (route 2); route 1 did not converge | runs/lbm_part_route_2.rst |
 | routing, tile | no overflow | 47,534 overflow at global route; the M6 strip along the channel edge (22,523 in a trial) is in the flow | runs/lbm_tile_place_2.rst |
 | throughput | at most 80 cycles per cell | 60.61 cycles per cell | `signoff run --only bench`, workload run, 044e342 |
 | bench on RTL | every run passes | 10 of 10 runs pass at both levels | `make bench-part bench-tile`, 044e342 and 6501e4e |
