@@ -69,8 +69,8 @@ first iteration 25 minutes, with 23 GB of memory at its peak::
    [INFO DRT-0195] Start 1st optimization iteration.
    [INFO DRT-0199]   Number of violations = 4979.
 
-The second iteration took about 22 minutes. The run was in its third iteration when this record was
-written, so the partition has no routed
+The second iteration took about 22 minutes. We stopped the run in its third iteration, which could not
+have ended in the time left, so the partition has no routed
 database, extraction, GDS or sign-off figure from this pass yet. The same stages of the flow are in the
 Makefile (``make part-final``), with the global route's repair in place; the run above left that repair
 out after it made no visible progress in 40 minutes.
