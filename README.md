@@ -29,7 +29,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | throughput | at most 80 cycles per cell | 60.61 cycles per cell | `signoff run --only bench`, workload run, 044e342 |
 | bench on RTL | every run passes | 10 of 10 runs pass at both levels | `make bench-part bench-tile`, 044e342 and 6501e4e |
 | coverage | 90% of lines and branches | 99.3% lines, 98.4% branches at both levels | `signoff run --only coverage`, 044e342 |
-| mutants | 26 of 30, 14 of 20 in control | partition: passes, 26 of 30 and 16 of 20 (9d3ab75); tile: 25 of 30 on 044e342, four survivors caught since, draw not rerun | `signoff run --only mutants` |
+| mutants | 26 of 30, 14 of 20 in control | partition: passes, 26 of 30 and 16 of 20 (cbb0efd); tile: 25 of 30 on 044e342, four survivors caught since, draw not rerun | `signoff run --only mutants` |
 | partition utilization | 56% | 55.97% after the clock tree (60% in route 1 on the smaller outline) | `checks/utilization.tcl`, route 2 |
 | partition outline | 1.5:1 to 2:1 | 2:1, 247.3 x 123.7 um in route 2; 246.2 x 123.1 um from the synthesis of 6b2fa38 (plan 194.4 x 97.2) | route 2; `make ci-place` on 6b2fa38 |
 | tile outline, channels | square, channels at most 10 um | 504.6 um square from that outline, 9.99 um spine and channel | floorplan of run 3 |
