@@ -62,6 +62,8 @@ $(BUILD)/lbm_part/synth.stamp: STAMP_INPUTS = $(RTL_lbm_part) flow/lbm_part/conf
   constraints/lbm_part.func.sdc
 $(BUILD)/lbm_tile/synth.stamp: STAMP_INPUTS = $(RTL_lbm_tile) flow/lbm_tile/config.mk flow/scripts/synth_names.tcl \
   constraints/lbm_tile.func.sdc
+# Synthesis does not depend on the placement settings that the partition's other stamps carry.
+$(BUILD)/lbm_part/synth.stamp $(BUILD)/lbm_tile/synth.stamp: STAMP_SETTINGS = synthesis
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	rm -rf $(BUILD)/$*/orfs
@@ -121,10 +123,16 @@ $(PART)/4_place.odb: $(PART)/4_1_global_place.odb $(PART)/place.stamp
 # These stages repair hold, so they load the slow and the fast corner together, and read the SDC with the
 # port budgets on the built tree. Global routing leaves its last overflow (540 in route 2) to the detailed
 # router, which must end clean.
-part_env_tree = $(part_env) TOP_LAYER=M6 BOTH_CORNERS=1 CLOCK_TREE_BUILT=1 ALLOW_CONGESTION=1
+# Repair on the global route's wires is left out (GRT_REPAIR=0, see global_route.tcl), and the detailed
+# router stops after PART_ROUTE_ITERATIONS rounds; what it leaves stands in the sign-off report.
+PART_ROUTE_ITERATIONS ?= 24
+part_env_tree = $(part_env) TOP_LAYER=M6 BOTH_CORNERS=1 CLOCK_TREE_BUILT=1 ALLOW_CONGESTION=1 GRT_REPAIR=0 \
+  ROUTE_ITERATIONS=$(PART_ROUTE_ITERATIONS)
 $(PART)/cts.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/cts.tcl
 $(PART)/grt.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/global_route.tcl
 $(PART)/route.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/detail_route.tcl
+$(PART)/route.stamp: STAMP_SETTINGS = $(PART_UTILIZATION) $(PART_CELL_GROWTH) $(PLACE_THREADS) $(PART_SDC) \
+  $(PART_ROUTE_ITERATIONS)
 
 $(PART)/5_cts.odb: $(PART)/4_place.odb $(PART)/cts.stamp
 	$(part_env) TOP_LAYER=M6 BOTH_CORNERS=1 STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/cts.tcl \
@@ -146,19 +154,30 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
 
+# ECO ON THE ROUTED DATABASE
+# Timing repair on extracted wires, then the changed nets are routed again (flow/scripts/eco.tcl). A level
+# takes it into its final database with PART_ECO=1 or TILE_ECO=1.
+PART_ECO ?= 0
+$(PART)/eco.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/eco.tcl
+$(PART)/6_3_eco.odb: $(PART)/6_route.odb $(PART)/eco.stamp
+	$(part_env_tree) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/eco.tcl > $(PART)/6_3_eco.log 2>&1 \
+	  || (tail -20 $(PART)/6_3_eco.log; exit 1)
+
 $(PART)/final.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/final.tcl
-$(PART)/final.odb: $(PART)/6_route.odb $(PART)/final.stamp
+$(PART)/final.odb: $(PART)/$(if $(filter 1,$(PART_ECO)),6_3_eco,6_route).odb $(PART)/final.stamp
 	$(part_env_tree) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/final.tcl > $(PART)/final.log 2>&1 \
 	  || (tail -20 $(PART)/final.log; exit 1)
 
+# A trial tile's folder (lbm_tile_on_<stage>) holds the design lbm_tile.
 $(BUILD)/%/klayout.lyt:
 	mkdir -p $(dir $@)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $@ --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(filter lbm_tile,$*),$(VIEWS)/lbm_part.lef) \
+	  --output $@ --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(filter lbm_tile%,$*),$(VIEWS)/lbm_part.lef) \
 	  --reference-dir $(abspath $(dir $@))
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(BUILD)/%/klayout.lyt
-	GDS_ALLOW_EMPTY=fakeram_256x64 $(KLAYOUT) -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/final.def \
-	  -rd in_files="$(CELL_GDS) $(if $(filter lbm_tile,$*),$(PART)/final.gds)" -rd seal_file="" -rd out_file=$@ \
+	GDS_ALLOW_EMPTY=fakeram_256x64 $(KLAYOUT) -zz -rd design_name=$(firstword $(subst _on_, ,$*)) \
+	  -rd in_def=$(BUILD)/$*/final.def \
+	  -rd in_files="$(CELL_GDS) $(if $(filter lbm_tile%,$*),$(PART)/final.gds)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(BUILD)/$*/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(BUILD)/$*/gds.log 2>&1 || (tail -20 $(BUILD)/$*/gds.log; exit 1)
 	! grep -i "warn.*via\|error" $(BUILD)/$*/gds.log
@@ -168,11 +187,15 @@ part-final: $(PART)/final.gds
 
 # PARTITION VIEWS
 # The tile reads the routed partition as an abstract and one Liberty view per corner, each written in a
-# session of its own.
-VIEWS := $(PART)/views
-$(VIEWS)/lbm_part_%.lib: $(PART)/final.odb flow/scripts/part_views.tcl $(PART_SDC)
+# session of its own. A trial of the tile can start from the partition's clock tree stage
+# (PART_VIEW_STAGE=5_cts): the outline, pins and blockages are those of the routed partition, the timing
+# is on wires estimated from the placement, and the tile is built in a folder of its own.
+PART_VIEW_STAGE ?= final
+VIEWS := $(PART)/views$(if $(filter-out final,$(PART_VIEW_STAGE)),_$(PART_VIEW_STAGE))
+$(VIEWS)/lbm_part_%.lib: $(PART)/$(PART_VIEW_STAGE).odb flow/scripts/part_views.tcl $(PART_SDC)
 	mkdir -p $(VIEWS)
-	$(part_env) STAGE_IN=$< SPEF=$(PART)/final.spef CLOCK_TREE_BUILT=1 SDC_SOURCE=$(PROJECT_ROOT)/$(PART_SDC) SDC=$(PROJECT_ROOT)/$(VIEWS)/lbm_part_$*.sdc \
+	$(part_env) STAGE_IN=$< $(if $(filter final,$(PART_VIEW_STAGE)),SPEF=$(PART)/final.spef) CLOCK_TREE_BUILT=1 \
+	  SDC_SOURCE=$(PROJECT_ROOT)/$(PART_SDC) SDC=$(PROJECT_ROOT)/$(VIEWS)/lbm_part_$*.sdc \
 	  VIEW_CORNER=$* VIEW_DIR=$(VIEWS) LIBS="$(if $(filter fast,$*),$(LIBS_FAST),$(LIBS_SLOW))" \
 	  $(OPENROAD) flow/scripts/part_views.tcl > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; exit 1)
 $(VIEWS)/lbm_part.lef: $(VIEWS)/lbm_part_slow.lib
@@ -182,9 +205,9 @@ part-views: $(VIEWS)/lbm_part.lef $(VIEWS)/lbm_part_slow.lib $(VIEWS)/lbm_part_f
 
 # TILE STAGES
 # The partitions enter as blocks, by their abstract and their slow Liberty view.
-TILE := $(BUILD)/lbm_tile
+TILE := $(BUILD)/lbm_tile$(if $(filter-out final,$(PART_VIEW_STAGE)),_on_$(PART_VIEW_STAGE))
 tile_env = FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts PROJECT_ROOT=$(PROJECT_ROOT) DESIGN=lbm_tile \
-  BUILD_DIR=$(TILE) NETLIST=$(TILE)/synth.v SDC=$(PROJECT_ROOT)/$(TILE_SDC) THREADS=$(PLACE_THREADS) \
+  BUILD_DIR=$(TILE) NETLIST=$(BUILD)/lbm_tile/synth.v SDC=$(PROJECT_ROOT)/$(TILE_SDC) THREADS=$(PLACE_THREADS) \
   MACRO_LEFS="$(MACRO_LEFS) $(VIEWS)/lbm_part.lef" LIBS="$(LIBS_SLOW) $(VIEWS)/lbm_part_slow.lib"
 
 $(TILE)/%.stamp: STAMP_SETTINGS = $(PLACE_THREADS) $(TILE_SDC)
@@ -194,7 +217,7 @@ $(TILE)/scan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/scan_repla
 $(TILE)/place.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/tile_place.tcl flow/scripts/scan_stitch.tcl \
   flow/scripts/spares.tcl $(TILE_SDC)
 
-$(TILE)/2_floorplan.odb: $(TILE)/synth.v $(VIEWS)/lbm_part.lef $(VIEWS)/lbm_part_slow.lib $(TILE)/floorplan.stamp
+$(TILE)/2_floorplan.odb: $(BUILD)/lbm_tile/synth.v $(VIEWS)/lbm_part.lef $(VIEWS)/lbm_part_slow.lib $(TILE)/floorplan.stamp
 	$(tile_env) STAGE_OUT=$@ $(OPENROAD) flow/scripts/tile_floorplan.tcl > $(TILE)/2_floorplan.log 2>&1 \
 	  || (tail -20 $(TILE)/2_floorplan.log; exit 1)
 	! grep "WARNING STA" $(TILE)/2_floorplan.log
@@ -215,7 +238,8 @@ $(TILE)/4_place.odb: $(TILE)/3_scan.odb $(TILE)/place.stamp
 # with the misses counted.
 TILE_ROUTE_ITERATIONS ?= 8
 tile_env_corners = $(tile_env) TOP_LAYER=M7 BOTH_CORNERS=1 LIBS_SLOW="$(LIBS_SLOW) $(VIEWS)/lbm_part_slow.lib" \
-  LIBS_FAST="$(LIBS_FAST) $(VIEWS)/lbm_part_fast.lib" ALLOW_CONGESTION=1 ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS)
+  LIBS_FAST="$(LIBS_FAST) $(VIEWS)/lbm_part_fast.lib" ALLOW_CONGESTION=1 GRT_REPAIR=0 \
+  ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS)
 $(TILE)/cts.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/cts.tcl
 $(TILE)/grt.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/global_route.tcl
 $(TILE)/route.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/detail_route.tcl
@@ -230,7 +254,12 @@ $(TILE)/6_1_global_route.odb: $(TILE)/5_cts.odb $(TILE)/grt.stamp
 $(TILE)/6_route.odb: $(TILE)/6_1_global_route.odb $(TILE)/route.stamp
 	$(tile_env_corners) CLOCK_TREE_BUILT=1 STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/detail_route.tcl \
 	  > $(TILE)/6_route.log 2>&1 || (tail -20 $(TILE)/6_route.log; exit 1)
-$(TILE)/final.odb: $(TILE)/6_route.odb $(TILE)/final.stamp
+TILE_ECO ?= 0
+$(TILE)/eco.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/eco.tcl
+$(TILE)/6_3_eco.odb: $(TILE)/6_route.odb $(TILE)/eco.stamp
+	$(tile_env_corners) CLOCK_TREE_BUILT=1 STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/eco.tcl \
+	  > $(TILE)/6_3_eco.log 2>&1 || (tail -20 $(TILE)/6_3_eco.log; exit 1)
+$(TILE)/final.odb: $(TILE)/$(if $(filter 1,$(TILE_ECO)),6_3_eco,6_route).odb $(TILE)/final.stamp
 	$(tile_env_corners) CLOCK_TREE_BUILT=1 STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/final.tcl \
 	  > $(TILE)/final.log 2>&1 || (tail -20 $(TILE)/final.log; exit 1)
 $(TILE)/final.gds: $(PART)/final.gds

@@ -43,18 +43,24 @@ global_route -congestion_iterations 10 -congestion_report_file $::env(BUILD_DIR)
 
 # REPAIR ON ROUTED WIRES
 # Setup and hold in the functional mode, then shift hold with scan_en and test_mode held at 1, as after
-# the tree.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-set_case_analysis 1 [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/6_1_congestion_incremental.rpt \
-  {*}$congestion_args
+# the tree. A level may leave this repair out (GRT_REPAIR=0): at 62,000 instances in partition route 2 it
+# made no visible progress in 40 minutes, and the repair after the tree and the ECO stage on the routed
+# database stand in for it.
+if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/6_1_congestion_incremental.rpt \
+    {*}$congestion_args
+} else {
+  puts "global_route: no repair on routed wires (GRT_REPAIR=0)"
+}
 
 # The kit's technology LEF has no antenna rules and the library no diode, so there is no antenna repair.
 check_placement -verbose
