@@ -366,10 +366,15 @@ OWN_CHECKS := $(foreach case,$(FLAT_CASES),$(CHECKS)/flat_timing.$(case).log) $(
   $(foreach level,lbm_part lbm_tile,$(CHECKS)/$(level).slvt.log $(CHECKS)/$(level).spares.log \
   $(CHECKS)/$(level).scan.log) $(CHECKS)/fourstate.log $(CHECKS)/normal_registers.log
 
+# The bump array's feed points on the tile's M9 straps, for the IR check. The file is committed, and any
+# change in the grid shows as a difference in it.
+signoff/lbm_tile.bumps.toml: $(TILE)/3_pdn.odb flow/scripts/bump_sources.tcl
+	ODB=$< OUT=$@ $(OPENROAD) flow/scripts/bump_sources.tcl > $(TILE)/bumps.log 2>&1 || (tail -3 $(TILE)/bumps.log; exit 1)
+
 .PHONY: signoff signoff-part signoff-tile own-checks
 signoff-part: $(PART)/final.gds
 	signoff run signoff/lbm_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lbm_part
-signoff-tile: $(TILE)/final.gds $(VIEWS)/lbm_part_fast.lib signoff-part
+signoff-tile: $(TILE)/final.gds $(VIEWS)/lbm_part_fast.lib signoff/lbm_tile.bumps.toml signoff-part
 	signoff run signoff/lbm_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lbm_tile
 own-checks: $(OWN_CHECKS)
 signoff: signoff-part signoff-tile own-checks

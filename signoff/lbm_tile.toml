@@ -1,4 +1,4 @@
-include = "signoff/lbm_tile.limits.toml"
+include = ["signoff/lbm_tile.limits.toml", "signoff/lbm_tile.bumps.toml"]
 design = "designs/lbm_tile.json"
 patience = 8
 
@@ -14,6 +14,9 @@ sdc = ["constraints/lbm_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/lbm_tile.shift.sdc"]
+
+[power]
+mode = "func"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -16,7 +16,15 @@ add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid tile -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid tile -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+# The M9 pairs are centred on the bump columns, which are centred on the die, so that every pad covers a
+# strap of its own net.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set m9_offset [expr {fmod($die_centre_x - [$core xMin] / double($dbu) - 1.6 + 250.0, 25.0)}]
+add_pdn_stripe -grid tile -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset $m9_offset
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M7}
 add_pdn_connect -grid tile -layers {M7 M8}
