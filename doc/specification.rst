@@ -328,8 +328,11 @@ The clocks are asynchronous. The only crossings are the bridge's two asynchronou
 pointers pass through two-flop synchronizers, and the reset synchronizers. Both are bounded by a maximum
 delay of one ``clk_noc`` period. Each FIFO copies its oldest word into a head register of the reading
 domain before any decode, so a crossing path ends at that register and never runs through the other
-domain's logic. Each partition has its own clock tree, and the top's tree is balanced to the
-partitions' insertion delay, so the registered boundary sees little skew in flat timing.
+domain's logic. The head's word is selected by a one-hot copy of the read pointer. On the core side, the
+inbound head is followed by a request register with one skid entry, and the FIFO is popped whenever the skid
+entry is empty, so the head's load depends on no packet decode. A request word reaches the parser one
+``clk_core`` cycle after it reaches the head. Each partition has its own clock tree, and the top's tree is
+balanced to the partitions' insertion delay, so the registered boundary sees little skew in flat timing.
 
 Registers use synchronous reset from one reset synchronizer per domain, because no ASAP7 scan flop has an
 asynchronous reset. Behind the core synchronizer, each partition and each top unit (switch, each link,

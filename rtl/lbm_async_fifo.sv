@@ -152,23 +152,37 @@ module lbm_async_fifo #(
   assign read_step = advance(read_pointer, 1'b1);
   assign read_next = load ? read_step : read_pointer;
 
+  // A one-hot copy of the read entry selects the head's word, so no pointer decode lies between the
+  // storage and the head register.
+  logic [DEPTH-1:0] read_select;
+  logic [63:0]      read_word;
+
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n || rd_clear) begin
       read_pointer <= '0;
       read_gray <= '0;
+      read_select <= DEPTH'(1);
       rd_valid <= 1'b0;
     end else begin
       read_pointer <= read_next;
       if (load) begin
         read_gray <= to_gray(read_step);
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       rd_valid <= load || (rd_valid && !rd_pop);
     end
   end
 
+  always_comb begin
+    read_word = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      read_word = read_word | (storage[k] & {64{read_select[k]}});
+    end
+  end
+
   always_ff @(posedge rd_clk) begin
     if (!rd_valid || rd_pop) begin
-      rd_data <= storage[entry_of((POINTER_W + 1)'(read_pointer))];
+      rd_data <= read_word;
     end
   end
 

@@ -307,11 +307,9 @@ module lbm_noc_bridge
   logic [3:0]   issue_index;
 
   logic         in_present;
+  logic         request_pop;
   logic [3:0]   op;
   logic [7:0]   length;
-  logic         header_good;
-  logic         read_like;
-  logic [3:0]   response_words;
   logic         response_room;
 
   logic [1:0]   credit;
@@ -328,23 +326,70 @@ module lbm_noc_bridge
   logic         assembly_complete;
   logic         response_in;
 
-  // The same holds for the NoC side's write pointer after a NoC reset. A word loaded into the FIFO's head
-  // from that view reaches the head a cycle later, when core_clear is already high, so it is never taken.
-  assign in_present = !core_clear && in_rd_valid;
+  // REQUEST REGISTER
+  // The FIFO's head moves into the request register, or into the skid entry while the request register
+  // is held. The FIFO is popped whenever the skid entry is empty, so its head load depends on no decode.
+  // The header checks are made on the way in and kept beside the word.
+  logic        request_valid;
+  logic [63:0] request_data;
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic [63:0] request_next;
+  logic        next_read_like;
+  logic        next_good;
+  logic [3:0]  next_words;
+  logic        header_good;
+  logic        read_like;
+  logic [3:0]  response_words;
 
-  assign op = in_rd_data[63:60];
-  assign length = in_rd_data[59:52];
-  assign read_like = op == OP_READ || op == OP_REG_RD;
+  assign in_rd_pop = in_rd_valid && !skid_valid;
+  assign request_next = skid_valid ? skid_data : in_rd_data;
 
   always_comb begin
-    case (op)
-      OP_LOAD: header_good = length != 8'd0 && length <= 8'd128 && in_rd_data[48:44] <= 5'd19;
-      OP_READ: header_good = length == 8'd0 && in_rd_data[48:44] <= 5'd19 && !in_rd_data[36];
-      OP_CFG_WR: header_good = length == 8'd1;
-      OP_REG_RD: header_good = length == 8'd0;
-      default: header_good = 1'b0;
+    next_read_like = request_next[63:60] == OP_READ || request_next[63:60] == OP_REG_RD;
+    next_words = request_next[63:60] == OP_READ ? {1'b0, request_next[35:33]} + 4'd2 : 4'd2;
+    case (request_next[63:60])
+      OP_LOAD: next_good = request_next[59:52] != 8'd0 && request_next[59:52] <= 8'd128 &&
+                           request_next[48:44] <= 5'd19;
+      OP_READ: next_good = request_next[59:52] == 8'd0 && request_next[48:44] <= 5'd19 && !request_next[36];
+      OP_CFG_WR: next_good = request_next[59:52] == 8'd1;
+      OP_REG_RD: next_good = request_next[59:52] == 8'd0;
+      default: next_good = 1'b0;
     endcase
   end
+
+  // The clear empties both entries, and a word the FIFO hands over during a clear is dropped with it.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n || core_clear) begin
+      request_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!request_valid || request_pop) begin
+      request_valid <= skid_valid || in_rd_pop;
+      skid_valid <= 1'b0;
+    end else if (in_rd_pop) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!request_valid || request_pop) begin
+      request_data <= request_next;
+      read_like <= next_read_like;
+      header_good <= next_good;
+      response_words <= next_words;
+    end
+    if (!skid_valid) begin
+      skid_data <= in_rd_data;
+    end
+  end
+
+  // A NoC reset moves the NoC side's write pointer in one step, which can be seen here one cycle before
+  // core_clear rises. A word loaded into the FIFO's head from that view reaches the head when core_clear
+  // is already high, so it never enters the request register.
+  assign in_present = !core_clear && request_valid;
+
+  assign op = request_data[63:60];
+  assign length = request_data[59:52];
 
   // A response packet is started only when its whole length fits in the outbound FIFO. The free count
   // is registered with this cycle's publish taken off, so it can only be lower than the present count,
@@ -355,7 +400,6 @@ module lbm_noc_bridge
     out_free <= OUTBOUND_W'(OUTBOUND_DEPTH) - out_wr_used - OUTBOUND_W'(out_wr_publish);
   end
 
-  assign response_words = op == OP_READ ? {1'b0, in_rd_data[35:33]} + 4'd2 : 4'd2;
   assign response_room = !assembly_active && !core_clear && out_free >= OUTBOUND_W'(response_words);
 
   // SWITCH REQUESTS
@@ -363,30 +407,30 @@ module lbm_noc_bridge
     send = 1'b0;
     send_head = '0;
     send_data = '0;
-    in_rd_pop = 1'b0;
+    request_pop = 1'b0;
     case (parse_state)
       PARSE_HEADER: begin
         if (in_present && header_good && read_like) begin
-          in_rd_pop = response_room;
+          request_pop = response_room;
         end else if (in_present) begin
-          in_rd_pop = 1'b1;
+          request_pop = 1'b1;
         end
       end
       PARSE_LOAD: begin
         send_head = make_head(FT_WR, {1'b0, parse_partition}, PORT_NOC, 4'hF, 5'd0,
                               {parse_array, parse_word});
-        send_data = in_rd_data;
+        send_data = request_data;
         send = in_present && credit != 2'd0;
-        in_rd_pop = send;
+        request_pop = send;
       end
       PARSE_CONFIG: begin
         send_head = make_head(FT_REGWR, PORT_SEQ, PORT_NOC, 4'd0, 5'd0, {4'd0, parse_register});
-        send_data = {32'd0, in_rd_data[31:0]};
+        send_data = {32'd0, request_data[31:0]};
         send = in_present && credit != 2'd0;
-        in_rd_pop = send;
+        request_pop = send;
       end
       PARSE_DISCARD: begin
-        in_rd_pop = in_present;
+        request_pop = in_present;
       end
       PARSE_READ: begin
         if (issue_count == 4'd0) begin
@@ -416,10 +460,10 @@ module lbm_noc_bridge
 
       case (parse_state)
         PARSE_HEADER: begin
-          if (in_rd_pop) begin
+          if (request_pop) begin
             parse_remaining <= length;
             issue_index <= 4'd0;
-            issue_count <= op == OP_READ ? {1'b0, in_rd_data[35:33]} + 4'd1 : 4'd0;
+            issue_count <= op == OP_READ ? {1'b0, request_data[35:33]} + 4'd1 : 4'd0;
             if (!header_good && length == 8'd0) begin
               parse_state <= PARSE_HEADER;
             end else if (!header_good) begin
@@ -436,7 +480,7 @@ module lbm_noc_bridge
         PARSE_LOAD, PARSE_DISCARD: begin
           if (core_clear) begin
             parse_state <= PARSE_HEADER;
-          end else if (in_rd_pop) begin
+          end else if (request_pop) begin
             parse_remaining <= parse_remaining - 8'd1;
             if (parse_remaining == 8'd1) begin
               parse_state <= PARSE_HEADER;
@@ -444,7 +488,7 @@ module lbm_noc_bridge
           end
         end
         PARSE_CONFIG: begin
-          if (core_clear || in_rd_pop) begin
+          if (core_clear || request_pop) begin
             parse_state <= PARSE_HEADER;
           end
         end
@@ -465,17 +509,17 @@ module lbm_noc_bridge
   end
 
   always_ff @(posedge clk_core) begin
-    if (parse_state == PARSE_HEADER && in_rd_pop) begin
-      parse_partition <= in_rd_data[51:49];
-      parse_array <= in_rd_data[48:44];
-      parse_word <= in_rd_data[43:37];
-      parse_register <= in_rd_data[7:0];
-    end else if (parse_state == PARSE_LOAD && in_rd_pop) begin
+    if (parse_state == PARSE_HEADER && request_pop) begin
+      parse_partition <= request_data[51:49];
+      parse_array <= request_data[48:44];
+      parse_word <= request_data[43:37];
+      parse_register <= request_data[7:0];
+    end else if (parse_state == PARSE_LOAD && request_pop) begin
       parse_word <= parse_word + 7'd1;
     end
   end
 
-  // The switch input register is the first register behind the FIFO.
+  // The switch input register is the first register behind the request register.
   assign sw_out_valid = send;
   assign sw_out_head = send_head;
   assign sw_out_data = send_data;
@@ -486,7 +530,7 @@ module lbm_noc_bridge
   // still due are taken and dropped.
   logic header_write;
 
-  assign header_write = parse_state == PARSE_HEADER && in_rd_pop && header_good && read_like;
+  assign header_write = parse_state == PARSE_HEADER && request_pop && header_good && read_like;
   assign response_in = sw_in_valid && head_vc(sw_in_head) && assembly_active;
 
   // A header is written only while no assembly is active and a response only during one, so the write
@@ -499,9 +543,9 @@ module lbm_noc_bridge
     if (header_write) begin
       out_wr_en = 1'b1;
       if (op == OP_READ) begin
-        out_wr_data = {4'h2, 4'd0, response_words - 4'd1, in_rd_data[51:33], 33'd0};
+        out_wr_data = {4'h2, 4'd0, response_words - 4'd1, request_data[51:33], 33'd0};
       end else begin
-        out_wr_data = {4'h4, 8'd1, 44'd0, in_rd_data[7:0]};
+        out_wr_data = {4'h4, 8'd1, 44'd0, request_data[7:0]};
       end
     end else if (response_in && !assembly_drop) begin
       out_wr_en = 1'b1;
