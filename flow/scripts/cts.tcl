@@ -11,8 +11,12 @@ set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # CLOCK TREE
-clock_tree_synthesis -sink_clustering_enable -balance_levels \
-  -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
+  source $::env(FLOW_SCRIPTS)/clock_trunk.tcl
+} else {
+  clock_tree_synthesis -sink_clustering_enable -balance_levels \
+    -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+}
 
 # PORT BUDGETS ON THE TREE
 set ::clock_tree_built 1
@@ -29,8 +33,14 @@ report_clock_latency -digits 1
 # Setup and the functional hold are repaired in the functional mode. Shift hold is then repaired with
 # scan_en and test_mode held at 1 as in the shift mode's SDC; hold does not depend on the period. Both
 # corners are loaded, so hold is repaired at the fast one.
+# At the tile, setup repair on the cloned gates' enables ran for over an hour without leaving its first
+# iteration, so a level can bound it (CTS_REPAIR_ITERATIONS) and leave the rest to later stages.
+set setup_bound {}
+if {[info exists ::env(CTS_REPAIR_ITERATIONS)]} {
+  set setup_bound [list -max_iterations $::env(CTS_REPAIR_ITERATIONS) -skip_gate_cloning]
+}
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100 {*}$setup_bound
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
