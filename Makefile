@@ -125,7 +125,7 @@ $(PART)/4_place.odb: $(PART)/4_1_global_place.odb $(PART)/place.stamp
 # router, which must end clean.
 # Repair on the global route's wires is left out (GRT_REPAIR=0, see global_route.tcl), and the detailed
 # router stops after PART_ROUTE_ITERATIONS rounds; what it leaves stands in the sign-off report.
-PART_ROUTE_ITERATIONS ?= 24
+PART_ROUTE_ITERATIONS ?= 10
 part_env_tree = $(part_env) TOP_LAYER=M6 BOTH_CORNERS=1 CLOCK_TREE_BUILT=1 ALLOW_CONGESTION=1 GRT_REPAIR=0 \
   ROUTE_ITERATIONS=$(PART_ROUTE_ITERATIONS)
 $(PART)/cts.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/cts.tcl
@@ -239,7 +239,7 @@ $(TILE)/4_place.odb: $(TILE)/3_scan.odb $(TILE)/place.stamp
 TILE_ROUTE_ITERATIONS ?= 8
 tile_env_corners = $(tile_env) TOP_LAYER=M7 BOTH_CORNERS=1 LIBS_SLOW="$(LIBS_SLOW) $(VIEWS)/lbm_part_slow.lib" \
   LIBS_FAST="$(LIBS_FAST) $(VIEWS)/lbm_part_fast.lib" ALLOW_CONGESTION=1 GRT_REPAIR=0 \
-  ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) CLOCK_TRUNK=1 CTS_REPAIR_ITERATIONS=200
+  ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) CLOCK_TRUNK=1 CTS_SETUP_REPAIR=0
 $(TILE)/cts.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl
 $(TILE)/grt.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/global_route.tcl
 $(TILE)/route.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/detail_route.tcl

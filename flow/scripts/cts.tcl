@@ -33,14 +33,12 @@ report_clock_latency -digits 1
 # Setup and the functional hold are repaired in the functional mode. Shift hold is then repaired with
 # scan_en and test_mode held at 1 as in the shift mode's SDC; hold does not depend on the period. Both
 # corners are loaded, so hold is repaired at the fast one.
-# At the tile, setup repair on the cloned gates' enables ran for over an hour without leaving its first
-# iteration, so a level can bound it (CTS_REPAIR_ITERATIONS) and leave the rest to later stages.
-set setup_bound {}
-if {[info exists ::env(CTS_REPAIR_ITERATIONS)]} {
-  set setup_bound [list -max_iterations $::env(CTS_REPAIR_ITERATIONS) -skip_gate_cloning]
-}
+# At the tile, setup repair after the trunk ran for over an hour and was still at -174 ps after 240
+# iterations with -max_iterations set to 60, so a level can leave setup to the ECO stage (CTS_SETUP_REPAIR=0).
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100 {*}$setup_bound
+if {![info exists ::env(CTS_SETUP_REPAIR)] || $::env(CTS_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+}
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30

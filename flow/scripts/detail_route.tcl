@@ -23,9 +23,14 @@ if {![design_is_routed]} {
   }
 }
 
+# The routed database is kept before fill, so that a failure there does not cost the route.
+write_db [file rootname $::env(STAGE_OUT)]_unfilled.odb
+
 # FILL
-# Only fillers go in after routing, since decap cells placed over routed wires can break spacing.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# Only fillers go in after routing, since decap cells placed over routed wires can break spacing. Each
+# threshold voltage has its own implant, so a gap takes a filler of its neighbours' flavour.
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

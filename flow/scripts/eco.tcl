@@ -67,7 +67,8 @@ if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set iteration_args [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
 }
 detailed_route -output_drc $::env(BUILD_DIR)/6_3_eco_drc.rpt -or_seed 42 -verbose 1 {*}$iteration_args
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 write_db $::env(STAGE_OUT)
