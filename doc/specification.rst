@@ -232,6 +232,19 @@ every issuing read with every pending entry in the same cycle, and a read that m
 entry is in its SRAM. This orders the next step's reads after the writes of the step before, which may
 still be in merge buffers when the step ends.
 
+A write is taken in one cycle and lands in its entry in the next. The cycle that takes it compares its
+word with every entry and picks the entry, a free one on a miss, so that the entry's clock gates are
+driven from registers in the landing cycle. The port keeps a taken write at the head of its buffer for
+that cycle, and the lanes are loaded from there. A landing write is pending for the hazard check, so a read
+sees a write from the cycle after it was taken, as before. Two rules keep the landing lanes from missing
+an SRAM write:
+
+- A write to a word whose read-modify-write writes the SRAM in the landing cycle takes a new entry, or
+  waits while no entry is free.
+- A full entry is not written in a cycle in which a write lands in it. It is written one cycle later.
+
+An entry freed in a cycle is given to a new write from the next cycle on.
+
 A late input stalls the lane only. Remote reads and writes from other partitions and merge-buffer
 evictions keep running, so a stalled partition still serves its neighbours. The stall term is registered
 once and copied for each SRAM column before it reaches the enables, because its fan-out through the macro

@@ -86,52 +86,82 @@ module lbm_merge_buf (
   end
 
   // INSERT SOURCE
-  // Round-robin between the walker and the switch when both present a write. Each source is compared
-  // with the entries on its own and the pick selects the match, which keeps the source select off the
-  // compare.
+  // A write is accepted in one cycle and lands in its entry in the next. The accept cycle does the
+  // compare, the allocation and the source pick, so the landing cycle drives the entry clock gates from
+  // registers. The source holds the write's fields through the landing cycle, and the data is taken from
+  // there.
   logic        served_turn;
   logic        pick_served;
   logic        insert_valid;
-  logic [11:0] insert_addr;
   logic [3:0]  insert_mask;
-  logic [63:0] insert_data;
 
   assign pick_served = served_wr_valid & (~local_wr_valid | served_turn);
   assign insert_valid = local_wr_valid | served_wr_valid;
-  assign insert_addr = pick_served ? served_wr_addr : local_wr_addr;
   assign insert_mask = pick_served ? served_wr_mask : local_wr_mask;
-  assign insert_data = pick_served ? served_wr_data : local_wr_data;
+
+  // LANDING WRITE
+  logic [ENTRIES-1:0] landing;           // entry written in this cycle
+  logic               landing_served;
+  logic [11:0]        landing_addr;
+  logic [3:0]         landing_mask;
 
   // INSERT MATCH AND ALLOCATION
+  // An entry whose read-modify-write ends in this cycle is no longer matched, and one whose write
+  // comes in the next cycle is not merged into, because the landing lanes would miss that write.
+  // Such a write takes a new entry. A full entry is not evicted in the cycle that a write lands in it.
+  logic [ENTRIES-1:0] retire_now;
+  logic [ENTRIES-1:0] retire_next;
+  logic [ENTRIES-1:0] local_insert_match;
+  logic [ENTRIES-1:0] served_insert_match;
   logic [ENTRIES-1:0] insert_match;
   logic [ENTRIES-1:0] free_first;
-  logic [ENTRIES-1:0] insert_target;
+  logic               any_free;
+  logic               local_hit;
+  logic               served_hit;
+  logic               local_accept;
+  logic               served_accept;
+  logic               local_landing_match;
+  logic               served_landing_match;
   logic               insert_hit;
   logic               insert_drop;
   logic               insert_accept;
   logic               insert_store;
 
-  logic [ENTRIES-1:0] local_insert_match;
-  logic [ENTRIES-1:0] served_insert_match;
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      retire_now[e] = merge_valid & (merge_index == 3'(e));
+      retire_next[e] = data_valid & (data_index == 3'(e));
+    end
+  end
+
+  assign local_landing_match = landing_addr == local_wr_addr;
+  assign served_landing_match = landing_addr == served_wr_addr;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      local_insert_match[e] = entry_valid[e] & (entry_addr[e] == local_wr_addr);
-      served_insert_match[e] = entry_valid[e] & (entry_addr[e] == served_wr_addr);
+      local_insert_match[e] = ((entry_valid[e] & ~retire_now[e] & (entry_addr[e] == local_wr_addr))
+                             | (landing[e] & local_landing_match))
+                            & ~retire_next[e];
+      served_insert_match[e] = ((entry_valid[e] & ~retire_now[e] & (entry_addr[e] == served_wr_addr))
+                              | (landing[e] & served_landing_match))
+                             & ~retire_next[e];
     end
   end
 
   assign insert_match = pick_served ? served_insert_match : local_insert_match;
 
+  // Entries freed in this cycle are allocated from the next cycle on.
   always_comb begin
     free_first = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (!entry_valid[e])
+      if (!entry_valid[e] && !landing[e])
         free_first = ENTRIES'(1) << e;
     end
   end
 
-  assign insert_hit = |insert_match;
+  assign any_free = |free_first;
+  assign local_hit = |local_insert_match;
+  assign served_hit = |served_insert_match;
 
   // An empty mask or an array without SRAM is accepted and discarded.
   logic local_drop;
@@ -139,15 +169,17 @@ module lbm_merge_buf (
 
   assign local_drop = (local_wr_mask == 4'd0) | (local_wr_addr[11:7] > 5'd19);
   assign served_drop = (served_wr_mask == 4'd0) | (served_wr_addr[11:7] > 5'd19);
+
+  assign local_accept = local_drop | local_hit | any_free;
+  assign served_accept = served_drop | served_hit | any_free;
+
+  assign insert_hit = pick_served ? served_hit : local_hit;
   assign insert_drop = pick_served ? served_drop : local_drop;
-
-  // A write to an entry under eviction waits, so that its lanes are not lost when the entry frees.
-  assign insert_accept = insert_valid & (insert_drop | (insert_hit ? ~|(insert_match & entry_busy) : |free_first));
+  assign insert_accept = insert_valid & (pick_served ? served_accept : local_accept);
   assign insert_store = insert_accept & ~insert_drop;
-  assign insert_target = insert_hit ? insert_match : free_first;
 
-  assign local_wr_ready = insert_accept & ~pick_served;
-  assign served_wr_ready = insert_accept & pick_served;
+  assign local_wr_ready = local_wr_valid & ~pick_served & local_accept;
+  assign served_wr_ready = pick_served & served_accept;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n)
@@ -156,8 +188,25 @@ module lbm_merge_buf (
       served_turn <= ~pick_served;
   end
 
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      landing <= '0;
+    else
+      landing <= {ENTRIES{insert_store}} & (insert_hit ? insert_match : free_first);
+  end
+
+  always_ff @(posedge clk_core) begin
+    landing_served <= pick_served;
+    landing_addr <= pick_served ? served_wr_addr : local_wr_addr;
+    landing_mask <= insert_mask;
+  end
+
   // ENTRY DATA
   // Every lane of every entry has its own clock gate, so a merge loads only the lanes it carries.
+  logic [63:0] landing_data;
+
+  assign landing_data = landing_served ? served_wr_data : local_wr_data;
+
   for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry
     for (genvar l = 0; l < 4; l++) begin : gen_lane
       logic        lane_clk;
@@ -165,13 +214,13 @@ module lbm_merge_buf (
 
       lbm_clock_gate u_gate (
         .clk(clk_core),
-        .enable(insert_store & insert_target[e] & insert_mask[l]),
+        .enable(landing[e] & landing_mask[l]),
         .test_enable(test_mode),
         .gclk(lane_clk)
       );
 
       always_ff @(posedge lane_clk)
-        lane_word <= insert_data[16*l +: 16];
+        lane_word <= landing_data[16*l +: 16];
 
       assign entry_data[e][16*l +: 16] = lane_word;
     end
@@ -181,10 +230,17 @@ module lbm_merge_buf (
   logic [ENTRIES-1:0] served_match;
   logic [ENTRIES-1:0] local_match;
 
+  // The landing write is pending from the cycle after its accept, as an entry is.
+  logic served_rd_landing;
+  logic local_rd_landing;
+
+  assign served_rd_landing = landing_addr == served_rd_addr;
+  assign local_rd_landing = landing_addr == local_rd_addr;
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      served_match[e] = entry_valid[e] & (entry_addr[e] == served_rd_addr);
-      local_match[e] = entry_valid[e] & (entry_addr[e] == local_rd_addr);
+      served_match[e] = (entry_valid[e] & (entry_addr[e] == served_rd_addr)) | (landing[e] & served_rd_landing);
+      local_match[e] = (entry_valid[e] & (entry_addr[e] == local_rd_addr)) | (landing[e] & local_rd_landing);
     end
   end
 
@@ -293,7 +349,7 @@ module lbm_merge_buf (
   end
 
   // EVICTION REQUESTS
-  assign evict_req = cand_valid;
+  assign evict_req = cand_valid & ~(cand_full & landing[cand_index]);
   assign evict_write = cand_full;
   assign evict_sram = cand_sram;
   assign evict_macro_addr = cand_macro_addr;
@@ -318,16 +374,17 @@ module lbm_merge_buf (
   end
 
   // ENTRY CONTROL
+  // A landing entry never retires in the same cycle, so its old lanes are kept whenever it is valid.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (insert_store & insert_target[e])
+        if (landing[e])
           entry_valid[e] <= 1'b1;
         else if (evict_grant & evict_write & (cand_index == 3'(e)))
           entry_valid[e] <= 1'b0;
-        else if (merge_valid & (merge_index == 3'(e)))
+        else if (retire_now[e])
           entry_valid[e] <= 1'b0;
       end
     end
@@ -335,9 +392,9 @@ module lbm_merge_buf (
 
   always_ff @(posedge clk_core) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (insert_store & insert_target[e]) begin
-        entry_addr[e] <= insert_addr;
-        entry_mask[e] <= (insert_hit ? entry_mask[e] : 4'd0) | insert_mask;
+      if (landing[e]) begin
+        entry_addr[e] <= landing_addr;
+        entry_mask[e] <= (entry_valid[e] ? entry_mask[e] : 4'd0) | landing_mask;
       end
     end
   end

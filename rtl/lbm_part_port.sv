@@ -248,7 +248,8 @@ module lbm_part_port (
   assign served_rd_req = head_read & (response_credit != 2'd0);
 
   // A write leaves its buffer in the cycle after the merge buffer took it, and is not offered again in
-  // that cycle. This keeps the insert compare off the buffer pointers at half the write rate.
+  // that cycle. The merge buffer loads the write's lanes from the head in that cycle, and the insert
+  // compare stays off the buffer pointers, at half the write rate.
   logic served_wr_taken;
 
   always_ff @(posedge clk_core) begin
@@ -397,7 +398,8 @@ module lbm_part_port (
     end
   end
 
-  // Local writes leave the buffer in the cycle after the merge buffer took them, as served writes do.
+  // Local writes leave the buffer in the cycle after the merge buffer took them, as served writes do,
+  // and the write's fields stay at the head until then.
   always_ff @(posedge clk_core) begin
     if (!rst_n)
       local_wr_taken <= 1'b0;

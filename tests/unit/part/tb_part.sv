@@ -302,9 +302,22 @@ module tb_part;
   int count_full = 0;
   int count_hazard_waits = 0;
   int count_insert_stalls = 0;
+  int count_moved_writes = 0;
+  int count_deferred_evictions = 0;
   int count_arb_losses = 0;
   int count_credit_waits = 0;
   int count_walker_holds = 0;
+
+  // A write to a word whose read-modify-write ends in the landing cycle takes a new entry.
+  function automatic bit moved_write();
+    logic [11:0] addr;
+    addr = dut.u_merge.pick_served ? dut.served_wr_addr : dut.local_wr_addr;
+    for (int e = 0; e < 8; e++) begin
+      if (dut.u_merge.retire_next[e] && dut.u_merge.entry_addr[e] == addr)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   always @(posedge clk_core) begin
     if (rst_n) begin
@@ -318,6 +331,14 @@ module tb_part;
         count_hazard_waits++;
       if (dut.u_merge.insert_valid && !dut.u_merge.insert_accept)
         count_insert_stalls++;
+      if (dut.u_merge.insert_store && !dut.u_merge.insert_hit && moved_write())
+        count_moved_writes++;
+      if (dut.u_merge.cand_valid && dut.u_merge.cand_full && dut.u_merge.landing[dut.u_merge.cand_index])
+        count_deferred_evictions++;
+      if (dut.u_merge.evict_grant && dut.u_merge.evict_write && dut.u_merge.landing[dut.u_merge.cand_index])
+        fail("full entry written to the SRAM in the cycle that a write lands in it");
+      if (dut.u_merge.merge_valid && dut.u_merge.landing[dut.u_merge.merge_index])
+        fail("write landed in the write cycle of its entry's read-modify-write");
       if (dut.served_rd_req && !dut.served_rd_grant)
         count_arb_losses++;
       if (dut.served_rd_check && !dut.served_rd_hit && dut.u_port.response_credit == 2'd0)
@@ -558,8 +579,10 @@ module tb_part;
                count_merges, count_rmw, count_full, count_hazard_waits);
       $display("random traffic: %0d insert stalls, %0d served reads refused by the arbiter, %0d waits for a credit",
                count_insert_stalls, count_arb_losses, count_credit_waits);
-      if (count_merges == 0 || count_rmw == 0 || count_hazard_waits == 0 || count_insert_stalls == 0
-          || count_arb_losses == 0 || count_credit_waits == 0)
+      $display("random traffic: %0d writes moved off a retiring entry, %0d full evictions deferred by a landing write",
+               count_moved_writes, count_deferred_evictions);
+      if (count_merges == 0 || count_rmw == 0 || count_hazard_waits == 0 || count_moved_writes == 0
+          || count_deferred_evictions == 0 || count_arb_losses == 0 || count_credit_waits == 0)
         fail("random traffic missed a merge buffer case");
       gap_percent = 0;
       credit_delay_max = 1;
