@@ -28,8 +28,22 @@ set part_height [expr {[$part_master getHeight] / double($dbu)}]
 set spine_width [expr {floor(10.0 / $site_width + 1e-6) * $site_width}]
 set channel_height [expr {floor(10.0 / $row_height + 1e-6) * $row_height}]
 set tile_width [expr {2 * $part_width + $spine_width}]
+
+# The upper pairs are mirrored in y, which takes the partitions' M4 pins off the tile's M4 tracks unless
+# the pairs are moved to the track grid's phase; two mirrored copies had no pin access there. They move
+# down, so the channel loses less than one track and stays within 10 um.
+set m4_pitch 0.048
+set m4_offset 0.012
+if {abs($part_height / $m4_pitch - round($part_height / $m4_pitch)) > 1e-6} {
+  error "the partition's height $part_height um is not a whole number of M4 tracks"
+}
+set mirror_phase [expr {fmod(2 * $m4_offset - $part_height + 1000 * $m4_pitch, $m4_pitch)}]
+set upper_y [expr {2 * $part_height + $channel_height}]
+set shift [expr {fmod($mirror_phase - fmod($upper_y, $m4_pitch) + 2 * $m4_pitch, $m4_pitch) - $m4_pitch}]
+set upper_y [expr {round(($upper_y + $shift) * 1000) / 1000.0}]
+set channel_height [expr {$upper_y - 2 * $part_height}]
 set tile_height [expr {4 * $part_height + $channel_height}]
-if {abs($tile_width - $tile_height) > $site_width / 2} {
+if {abs($tile_width - $tile_height) > $m4_pitch} {
   error [format "tile %.3f x %.3f um is not square; the partition is %.3f x %.3f um" \
     $tile_width $tile_height $part_width $part_height]
 }
@@ -47,7 +61,6 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # Every copy keeps its switch port on the spine edge, in the half nearer the middle channel. In R0 the
 # spine edge is east and the port is in the upper half.
 set right_x [expr {$part_width + $spine_width}]
-set upper_y [expr {2 * $part_height + $channel_height}]
 set placement [list \
   u_part0 [list 0.0 0.0 R0] \
   u_part1 [list 0.0 $part_height R0] \
