@@ -169,6 +169,8 @@ specification.
        whole tile, into a tree of 10 to 11 levels with up to 1,480 ps of latency, against 414 ps at the
        partitions' clock pins.
      - serious
-     - Open: a designed trunk along the spine and the channel with evenly spaced taps, the partitions' clock
-       pins on the same trunk.
-     - tile clock tree run
+     - A designed trunk (``flow/scripts/clock_trunk.tcl``): a repeater line up the spine to the centre of
+       the cross, a balanced tree over the four rows of partition clock pins, and a balanced tree over 32
+       evenly spaced taps along the four arms, with each gate copied for every tap that serves four or more
+       of its flops. The top's flops are padded to the partitions' pin latency plus their internal delay.
+     - tile clock tree run (``runs/lbm_tile_route_1.rst``)

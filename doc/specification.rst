@@ -387,7 +387,10 @@ rows of 0.27 um) and a tile of 2 x 194.4 + 10 = 4 x 97.2 + 10 = 398.8 um square.
 growth of 1.26 from the synthesized cell area (7,859 um2) to the partition after its clock tree, hold
 buffers and spares. With a growth of 1.27 the outline is (7,859 x 1.27 + 7,022) / 0.56 = 30,360 um2, or
 247.3 x 123.7 um at 2:1 (456 rows), and the tile is 2 x 247.3 + 9.99 = 504.6 um square. The row count
-stays even, so flipped copies keep rail order.
+stays even, so flipped copies keep rail order. The synthesis of the frozen RTL gives 246.24 x 123.12 um
+(456 rows). The upper pairs are mirrored in y, and their M4 pins are on the tile's M4 tracks only where
+the pair's origin has the tracks' phase, so the upper pairs stand 0.030 um lower than abutment to the
+channel would put them. The channel is then 9.96 um, the spine 9.99 um, and the tile 502.47 x 502.44 um.
 
 ::
 
