@@ -30,8 +30,9 @@ set channel_height [expr {floor(10.0 / $row_height + 1e-6) * $row_height}]
 set tile_width [expr {2 * $part_width + $spine_width}]
 
 # The upper pairs are mirrored in y, which takes the partitions' M4 pins off the tile's M4 tracks unless
-# the pairs are moved to the track grid's phase; two mirrored copies had no pin access there. They move
-# down, so the channel loses less than one track and stays within 10 um.
+# the pairs stand at the track grid's phase; six off-track copies had no access point for clk_core
+# (DRT-0073). The pairs move down by whole rows until their pins are on the tracks, so the rows stay whole
+# and the channel stays within 10 um.
 set m4_pitch 0.048
 set m4_offset 0.012
 if {abs($part_height / $m4_pitch - round($part_height / $m4_pitch)) > 1e-6} {
@@ -39,11 +40,18 @@ if {abs($part_height / $m4_pitch - round($part_height / $m4_pitch)) > 1e-6} {
 }
 set mirror_phase [expr {fmod(2 * $m4_offset - $part_height + 1000 * $m4_pitch, $m4_pitch)}]
 set upper_y [expr {2 * $part_height + $channel_height}]
-set shift [expr {fmod($mirror_phase - fmod($upper_y, $m4_pitch) + 2 * $m4_pitch, $m4_pitch) - $m4_pitch}]
-set upper_y [expr {round(($upper_y + $shift) * 1000) / 1000.0}]
+for {set rows_down 0} {$rows_down < 16} {incr rows_down} {
+  set candidate [expr {$upper_y - $rows_down * $row_height}]
+  set phase [expr {fmod($candidate - $mirror_phase + 1000 * $m4_pitch, $m4_pitch)}]
+  if {$phase < 1e-6 || $m4_pitch - $phase < 1e-6} break
+}
+if {$rows_down == 16} {
+  error "no row position puts the mirrored pins on the M4 tracks"
+}
+set upper_y [expr {round($candidate * 1000) / 1000.0}]
 set channel_height [expr {$upper_y - 2 * $part_height}]
 set tile_height [expr {4 * $part_height + $channel_height}]
-if {abs($tile_width - $tile_height) > $m4_pitch} {
+if {abs($tile_width - $tile_height) > $row_height + 1e-6} {
   error [format "tile %.3f x %.3f um is not square; the partition is %.3f x %.3f um" \
     $tile_width $tile_height $part_width $part_height]
 }
