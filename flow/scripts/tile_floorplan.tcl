@@ -153,8 +153,9 @@ set last [place_pin_row $link_n M7 top $link_n_first $pitch_m7]
 puts [format "pins: north %.2f to %.2f um" $link_n_first $last]
 
 # West and east: half the pins on every other M4 track of the channel, the rest on every other M6 track.
-set channel_low [expr {2 * $part_height + $halo_y}]
-set channel_high [expr {2 * $part_height + $channel_height - $halo_y}]
+# The pins may use the channel's whole height, since the halo only keeps rows off the partitions.
+set channel_low [expr {2 * $part_height}]
+set channel_high [expr {2 * $part_height + $channel_height - 0.1}]
 foreach {edge pattern} {left link_w_* right link_e_*} {
   set names [port_names $pattern]
   set half [expr {([llength $names] + 1) / 2}]
