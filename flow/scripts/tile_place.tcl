@@ -29,9 +29,10 @@ proc cell_area {} {
   return $area
 }
 set fill [expr {[cell_area] / $row_area}]
-# Timing-driven placement inflates the cells by about 8%, which left the placer short of its overflow goal
-# at the fill plus 0.1 once the channel lost a row (GPL-0305), so the density leaves 0.15.
-set density [format %.2f [expr {min(1.0, $fill + 0.15)}]]
+# The rows' free area is about 7% less than the cross's row area (taps and halos), and timing-driven
+# placement inflates the cells by about 8%. At the fill plus 0.1 or 0.15 the placer could not reach its
+# overflow goal once the channel lost a row, and diverged (GPL-0305), so the density leaves 0.25.
+set density [format %.2f [expr {min(1.0, $fill + 0.25)}]]
 puts [format "placement: cells fill %.1f%% of the cross (%.0f um2), density %s" [expr {100 * $fill}] \
   [expr {$row_area / ($dbu * $dbu)}] $density]
 
