@@ -29,13 +29,7 @@ proc cell_area {} {
   return $area
 }
 set fill [expr {[cell_area] / $row_area}]
-# The rows' free area is about 7% less than the cross's row area (taps and halos). Once the channel lost
-# a row, timing-driven placement inflated the cells by 8% past the free area at the fill plus 0.1 and 0.15
-# and diverged (GPL-0305), and at the fill plus 0.25 its repair step threw the placement apart (overflow
-# back to 1.0). Without the timing mode the placer diverged too, each time after its overflow had fallen
-# to about 0.3, so the tile stops global placement at an overflow of 0.3, leaves the rest to detailed
-# placement, and repairs timing after legalization.
-set density [format %.2f [expr {min(1.0, $fill + 0.15)}]]
+set density [format %.2f [expr {min(1.0, $fill + 0.1)}]]
 puts [format "placement: cells fill %.1f%% of the cross (%.0f um2), density %s" [expr {100 * $fill}] \
   [expr {$row_area / ($dbu * $dbu)}] $density]
 
@@ -43,7 +37,7 @@ puts [format "placement: cells fill %.1f%% of the cross (%.0f um2), density %s" 
 # Routability mode is left off. It reads congestion over the partitions too, where the abstract leaves
 # the top only M7, so it inflated the cross's cells by a third and the placer diverged (GPL-0305). The
 # congestion is judged by global routing instead.
-global_placement -density $density -overflow 0.3
+global_placement -timing_driven -density $density
 write_db $::env(BUILD_DIR)/4_1_global_place.odb
 
 # SPARE SETS
