@@ -117,3 +117,33 @@ the placement.
      - 4,979 after two iterations, not finished
      - 17,043, 56%
      - lbm_part_route_2.rst
+   * - route 3
+     - lbm_part
+     - routed, extracted, GDS
+     - -93.7 placed; -102.4 after the tree; -191.4 extracted
+     - -14.5 (extracted)
+     - +14.6 after the tree; -59.8 extracted (FF)
+     - 255
+     - 39 after ten iterations (37 shorts)
+     - 17,188, 57%
+     - lbm_part_route_3.rst
+   * - tile run 5
+     - lbm_tile (bridge retimed, 31332d2)
+     - detailed placement, on the views of route 3's tree stage
+     - -20.3
+     - -0.15
+     - -6.0 (ideal clock)
+     - not routed
+     - not routed
+     - 6,279 in the cross
+     - lbm_tile_route_1.rst
+   * - tile run 6
+     - lbm_tile (designed clock trunk)
+     - clock tree; global route stopped at pin access (DRT-0073)
+     - -218.4 after the tree, setup repair left out
+     - -37.9
+     - +12.4 after hold repair (4,642 buffers)
+     - not reached
+     - not routed
+     - 249,661 with the partitions
+     - lbm_tile_route_1.rst

@@ -25,6 +25,12 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 remove_fillers
+
+# The database holds the detailed wires but no global route, and repair_timing buffers along global routes
+# (RSZ-0074 without them), so the nets are routed globally again before the incremental mode starts.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3-$::env(TOP_LAYER) 0.25
+global_route -congestion_iterations 10 -allow_congestion
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5

@@ -8,11 +8,26 @@ address generator, a merge buffer with its hazard tracker and the wall resolver.
 exchange switch, four 64-bit face links, the 64-bit NoC port and the step sequencer. The target is ASAP7
 at 1.0 GHz.
 
-![lbm_tile after placement](runs/lbm_tile_place.png)
+![lbm_part routed, pass 3](runs/lbm_part_route_3.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, and the
 review of the plan in `doc/design_review.rst`. The design is **not signed off**: the table below says what
 is met, what is measured and what is still open.
+
+## RTL freeze
+
+The RTL is frozen at 31332d2. The partition that route 3 carried to GDS and the tile runs of
+`runs/lbm_tile_route_1.rst` use that RTL. Later RTL changes need a reason from a report, a review or a
+failing test. The first such change is benched and waits for the next pass: the merge buffer lands a write
+in its entry one cycle after accepting it, so that the entries' clock-gate enables come from registers
+(route 3's worst paths, -191.4 ps on the extracted wires).
+
+The floorplan uses these outlines, from the synthesis of the frozen RTL at 56% utilization:
+
+| level | outline | derivation |
+|---|---|---|
+| `lbm_part` | 246.24 x 123.12 um (456 rows, 2:1) | (7,859 um2 synthesized x 1.27 growth + 7,022 um2 of SRAM) / 0.56 |
+| `lbm_tile` | 502.47 x 502.20 um | two partitions and a 9.99 um spine across, four partitions and a 9.72 um channel up; the upper pairs stand one row lower so that their mirrored pins are on the M4 tracks |
 
 ## Targets and results
 
@@ -22,25 +37,26 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS, hold at FF | after the clock tree: setup -12.6 ps, hold +11.5 ps (both corners loaded); on the global route without repair -97.0 and -64.2 ps | route 2, runs/lbm_part_route_2.rst |
-| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | placed, ideal clocks: -170.1 ps (clk_core), -86.2 ps (clk_noc) with the retimed top, from -398.8 and -339.5 ps; the first clock tree reached 1,480 ps of latency in the cross | tile run 4 (6501e4e) and run 3, runs/lbm_tile_place_3.rst |
-| routing, partition | no overflow, no DRC marker | global route overflow 540, left to the detailed router; detailed route at 24,232 violations after its first iteration and 4,979 after its second, not finished (route 2); route 1 did not converge | runs/lbm_part_route_2.rst |
-| routing, tile | no overflow | 47,534 overflow at global route; the M6 strip along the channel edge (22,523 in a trial) is in the flow | runs/lbm_tile_place_2.rst |
-| throughput | at most 80 cycles per cell | 60.61 cycles per cell | `signoff run --only bench`, workload run, 044e342 |
-| bench on RTL | every run passes | 10 of 10 runs pass at both levels | `make bench-part bench-tile`, 044e342 and 6501e4e |
+| core clock, partition | 1.0 GHz at SS, hold at FF | placed -93.7 ps; after the tree -102.4 / +14.6 ps; extracted -191.4 ps setup, -59.8 ps hold (clock-gate enables of the merge entries) | route 3 (0172687), runs/lbm_part_route_3.rst |
+| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | placed, ideal clocks: -20.3 ps on the partition's route-3 views (31332d2); -0.1 ps clk_core and +2.1 ps clk_noc on the run-4 views; after the designed trunk -218.4 ps with setup repair left out, hold +12.4 ps | tile runs 5 and 6, runs/lbm_tile_route_1.rst |
+| routing, partition | no overflow, no DRC marker | global route overflow 255; 39 router violations (37 shorts) after ten iterations | route 3 |
+| routing, tile | no overflow | not routed: the clock pins of mirrored partitions had no access point (DRT-0073); the track-aligned floorplan did not place yet | runs/lbm_tile_route_1.rst |
+| GDS | both levels | partition: `build/lbm_part/final.gds` from route 3; tile: none | route 3 |
+| throughput | at most 80 cycles per cell | 60.61 cycles per cell | `signoff run --only bench`, workload run, 31332d2 |
+| bench on RTL | every run passes | 10 of 10 runs pass at both levels | `signoff run --only lock,design,bench`, 31332d2 |
 | coverage | 90% of lines and branches | 99.3% lines, 98.4% branches at both levels | `signoff run --only coverage`, 044e342 |
-| mutants | 26 of 30, 14 of 20 in control | partition: passes, 26 of 30 and 16 of 20 (cbb0efd); tile: 25 of 30 on 044e342, four survivors caught since, draw not rerun | `signoff run --only mutants` |
-| partition utilization | 56% | 55.97% after the clock tree (60% in route 1 on the smaller outline) | `checks/utilization.tcl`, route 2 |
-| partition outline | 1.5:1 to 2:1 | 2:1, 247.3 x 123.7 um in route 2; 246.2 x 123.1 um from the synthesis of 6b2fa38 (plan 194.4 x 97.2) | route 2; `make ci-place` on 6b2fa38 |
-| tile outline, channels | square, channels at most 10 um | 504.6 um square from that outline, 9.99 um spine and channel | floorplan of run 3 |
-| SLVT share | at most 35% per level | partition 0.7% after the clock tree; tile 0% placed | `checks/slvt_share.tcl`, route 2 and tile run 4 |
-| partition size | about 27,000 cells | 55,777 synthesized, about 62,000 after the tree | synthesis and route 1 |
-| top size | about 17,000 cells | 30,707 synthesized | tile place 2 |
+| mutants | 26 of 30, 14 of 20 in control | partition: passes, 26 of 30 and 16 of 20 (cbb0efd); tile: 25 of 30 on 044e342, four survivors caught since, draw not rerun on 31332d2 | `signoff run --only mutants` |
+| partition utilization | 56% | 56.94% after the clock tree | `checks/utilization.tcl`, route 3 |
+| tile outline, channels | square, channels at most 10 um | 502.47 x 502.20 um, spine 9.99 um, channel 9.72 um | tile floorplan on the route-3 views |
+| SLVT share | at most 35% per level | partition 1.1% after the clock tree; tile 0% placed | `checks/slvt_share.tcl`, route 3 and tile run 5 |
+| partition size | about 27,000 cells | 55,777 synthesized, 59,433 placed, about 67,000 after the tree | route 3 |
+| top size | about 17,000 cells | 31,186 synthesized | tile run 5 |
 | remote read | at most 11 cycles | 11, straddling 12 | specification table, assertion in `lbm_tile` |
-| spare cells | about 3%, every point within 25 um | partition: 89 sets, 2.74% of 64,905 instances after the tree, worst point 15.5 um; tile: 59 sets, 3.16% placed | `checks/spare_spread.tcl`, route 2 and tile run 4 |
-| scan | every chain flushes | 4 partition chains of 2,389 flops and the tile's 6 chains flushed on placed netlists | `tests/scan/run.sh` |
-| four-state | no control output unknown after reset | passes | `tests/fourstate/run.sh`, c6a7068 |
-| static IR drop, DRC, LVS, flat timing, A1 respin | | not run | |
+| spare cells | about 3%, every point within 25 um | partition: 82 sets, 2.96% placed, 2.44% after the tree (under the 2.5% floor), worst point 19.2 um | `checks/spare_spread.tcl`, route 3 |
+| scan | every chain flushes | 4 partition chains of 2,705 to 2,707 flops and the tile's 6 chains flushed on placed netlists | `tests/scan/run.sh` |
+| four-state | no control output unknown after reset | passes | `tests/fourstate/run.sh`, 31332d2 |
+| sign-off | SIGNOFF PASS at both levels | partition: whole run on route 3, see `signoff/pending`; tile: not run | `build/signoff/lbm_part` |
+| static IR drop, flat timing, A1 respin | | not run | |
 
 Open items are listed in `signoff/pending`.
 
