@@ -81,5 +81,7 @@ have taken.
 Spare share after the tree is 2.44% of the instances, under the 2.5% floor of ``checks/spare_spread.tcl``,
 since the hold buffers raised the instance count after the spares went in.
 
-Not run in this pass: the ECO stage on the routed database (``flow/scripts/eco.tcl``), the shift mode's
-timing report in the flow (sign-off times it).
+The ECO stage on the routed database (``flow/scripts/eco.tcl``) stopped twice in repair_timing, with
+``RSZ-0074 Failed to build tree from global routes`` on a net that keeps its detailed wires; a global route
+ahead of the incremental mode did not help, since it leaves routed nets alone. The final database is the
+detailed route's. Not run in this pass: the shift mode's timing report in the flow (sign-off times it).

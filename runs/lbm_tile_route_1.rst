@@ -76,4 +76,11 @@ The placer did not settle on that floorplan:
 Partial rows under the partitions' edges and densities above the fill plus 0.1 were what the placer did not
 take, so the flow keeps the timing-driven placement at the fill plus 0.1 on the row-aligned floorplan.
 
+That placement (run 7, 7e12572) ends at -133.4 ps (TNS -14.4 ns, 1,280 endpoints) after repair, against
+-20.3 ps on the abutted floorplan; the worst paths are in the switch (``u_switch/far_held_data``,
+``u_switch/g_input[8]``). Spares are 59 sets, 3.21% of 36,799 instances, and the chains 4 (8,327 flops,
+``clk_core``) and 5 (389 flops, ``clk_noc``). A pin-access run on its global placement passed the
+partitions' pins with no DRT-0073 (it was stopped by its 15-minute limit while going through the
+standard cells' pins). The tree stage with the trunk was started on it.
+
 Not run: the tile's detailed route, extraction, GDS and sign-off.

@@ -147,3 +147,13 @@ the placement.
      - not routed
      - 249,661 with the partitions
      - lbm_tile_route_1.rst
+   * - tile run 7
+     - lbm_tile (row-aligned floorplan)
+     - detailed placement, on the views of route 3's tree stage
+     - -133.4
+     - -14.4
+     - not reported
+     - not routed
+     - not routed
+     - 248,846 with the partitions
+     - lbm_tile_route_1.rst

@@ -38,9 +38,9 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS, hold at FF | placed -93.7 ps; after the tree -102.4 / +14.6 ps; extracted -191.4 ps setup, -59.8 ps hold (clock-gate enables of the merge entries) | route 3 (0172687), runs/lbm_part_route_3.rst |
-| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | placed, ideal clocks: -20.3 ps on the partition's route-3 views (31332d2); -0.1 ps clk_core and +2.1 ps clk_noc on the run-4 views; after the designed trunk -218.4 ps with setup repair left out, hold +12.4 ps | tile runs 5 and 6, runs/lbm_tile_route_1.rst |
+| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | placed, ideal clocks: -20.3 ps on the partition's route-3 views (31332d2) with the abutted floorplan, -133.4 ps on the row-aligned floorplan that the router needs (tile run 7); -0.1 ps clk_core and +2.1 ps clk_noc on the run-4 views; after the designed trunk -218.4 ps with setup repair left out, hold +12.4 ps | tile runs 5 and 6, runs/lbm_tile_route_1.rst |
 | routing, partition | no overflow, no DRC marker | global route overflow 255; 39 router violations (37 shorts) after ten iterations | route 3 |
-| routing, tile | no overflow | not routed: the clock pins of mirrored partitions had no access point (DRT-0073); the track-aligned floorplan did not place yet | runs/lbm_tile_route_1.rst |
+| routing, tile | no overflow | not routed: the clock pins of mirrored partitions had no access point (DRT-0073) on the abutted floorplan; the row-aligned floorplan places and its pins pass pin access, the tree stage with the trunk was started | runs/lbm_tile_route_1.rst |
 | GDS | both levels | partition: `build/lbm_part/final.gds` from route 3; tile: none | route 3 |
 | throughput | at most 80 cycles per cell | 60.61 cycles per cell | `signoff run --only bench`, workload run, 31332d2 |
 | bench on RTL | every run passes | 10 of 10 runs pass at both levels | `signoff run --only lock,design,bench`, 31332d2 |
