@@ -81,6 +81,10 @@ That placement (run 7, 7e12572) ends at -133.4 ps (TNS -14.4 ns, 1,280 endpoints
 ``u_switch/g_input[8]``). Spares are 59 sets, 3.21% of 36,799 instances, and the chains 4 (8,327 flops,
 ``clk_core``) and 5 (389 flops, ``clk_noc``). A pin-access run on its global placement passed the
 partitions' pins with no DRT-0073 (it was stopped by its 15-minute limit while going through the
-standard cells' pins). The tree stage with the trunk was started on it.
+standard cells' pins). The tree stage with the trunk then ran on it: hold repair added 4,833 buffers
+(from -126.2 ps, mostly the links' receive registers, to +15.0 ps), and the legalization after it failed on
+one spare cell (DPL-0036, ``spare_43_ao221``): the cross has no room left for the hold buffers. The next
+run needs room in the cross (the channel's lost row, fewer hold buffers at the link inputs through their
+port budgets or a delay cell per input) before the tile can be routed.
 
 Not run: the tile's detailed route, extraction, GDS and sign-off.
