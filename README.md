@@ -55,7 +55,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | spare cells | about 3%, every point within 25 um | partition: 82 sets, 2.96% placed, 2.44% after the tree (under the 2.5% floor), worst point 19.2 um | `checks/spare_spread.tcl`, route 3 |
 | scan | every chain flushes | 4 partition chains of 2,705 to 2,707 flops and the tile's 6 chains flushed on placed netlists | `tests/scan/run.sh` |
 | four-state | no control output unknown after reset | passes | `tests/fourstate/run.sh`, 31332d2 |
-| sign-off | SIGNOFF PASS at both levels | partition, whole run on route 3: lock, size, placement, design, crossings, grid, equiv, parasitics, corners, bench, macros, exceptions, constrained, sdc and coverage pass; structure, lvs (one short), electrical (slew, port buffers), slack (-191.4 ps setup, -56.2 ps hold) and clocks (slew, port skew) fail; the rest was still running; tile: not run | runs/lbm_part_signoff_3.txt |
+| sign-off | SIGNOFF PASS at both levels | partition, whole run on route 3: lock, size, placement, design, crossings, grid, equiv, parasitics, corners, bench, macros, exceptions, constrained, sdc, coverage, drc and power pass; structure, lvs (one short), routing (39 M4 shorts), electrical (slew, port buffers), slack (-191.4 ps setup, -56.2 ps hold), clocks (slew, port skew), gatesim (response-latency assertion on both netlists), rtl (register mismatches) and ir (2.31% against 0.75%) fail, each with its row in `signoff/pending`; tile: not run | runs/lbm_part_signoff_3.txt |
 | static IR drop, flat timing, A1 respin | | not run | |
 
 Open items are listed in `signoff/pending`.
