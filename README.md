@@ -45,7 +45,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | throughput | at most 80 cycles per cell | 60.61 cycles per cell | `signoff run --only bench`, workload run, 31332d2 |
 | bench on RTL | every run passes | 10 of 10 runs pass at both levels | tile: `signoff run --only lock,design,bench` on 31332d2; partition: its whole run on route 3 |
 | coverage | 90% of lines and branches | 99.3% lines, 98.4% branches at both levels | `signoff run --only coverage`, 044e342 |
-| mutants | 26 of 30, 14 of 20 in control | partition: passes, 26 of 30 and 16 of 20 (cbb0efd); tile: 25 of 30 on 044e342, four survivors caught since, draw not rerun on 31332d2 | `signoff run --only mutants` |
+| mutants | 26 of 30, 14 of 20 in control | partition: passes, 26 of 30 and 16 of 20 (cbb0efd); tile: 25 of 30 on 044e342, four survivors caught since, draw not rerun on 31332d2; partition's draw passes again in its whole run on 31332d2 | `signoff run --only mutants`, route 3 run |
 | partition utilization | 56% | 56.94% after the clock tree | `checks/utilization.tcl`, route 3 |
 | tile outline, channels | square, channels at most 10 um | 502.47 x 502.20 um, spine 9.99 um, channel 9.72 um | tile floorplan on the route-3 views |
 | SLVT share | at most 35% per level | partition 1.1% after the clock tree; tile 0% placed | `checks/slvt_share.tcl`, route 3 and tile run 5 |
@@ -55,7 +55,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | spare cells | about 3%, every point within 25 um | partition: 82 sets, 2.96% placed, 2.44% after the tree (under the 2.5% floor), worst point 19.2 um | `checks/spare_spread.tcl`, route 3 |
 | scan | every chain flushes | 4 partition chains of 2,705 to 2,707 flops and the tile's 6 chains flushed on placed netlists | `tests/scan/run.sh` |
 | four-state | no control output unknown after reset | passes | `tests/fourstate/run.sh`, 31332d2 |
-| sign-off | SIGNOFF PASS at both levels | partition, whole run on route 3: lock, size, placement, design, crossings, grid, equiv, parasitics, corners, bench, macros, exceptions, constrained, sdc, coverage, drc and power pass; structure, lvs (one short), routing (39 M4 shorts), electrical (slew, port buffers), slack (-191.4 ps setup, -56.2 ps hold), clocks (slew, port skew), gatesim (response-latency assertion on both netlists), rtl (register mismatches) and ir (2.31% against 0.75%) fail, each with its row in `signoff/pending`; tile: not run | runs/lbm_part_signoff_3.txt |
+| sign-off | SIGNOFF PASS at both levels | partition, whole run on route 3: lock, size, placement, design, crossings, grid, equiv, parasitics, corners, bench, macros, exceptions, constrained, sdc, coverage, mutants, goals, drc and power (58.45 mW at the workload) pass; structure, lvs (one short), routing (39 M4 shorts), electrical (slew, port buffers), slack (-191.4 ps setup, -56.2 ps hold), clocks (slew, port skew), gatesim (response-latency assertion on both netlists), rtl (register mismatches) ir (2.31% against 0.75%) and record (no earlier row) fail, each with its row in `signoff/pending`; tile: not run | runs/lbm_part_signoff_3.txt |
 | static IR drop, flat timing, A1 respin | | not run | |
 
 Open items are listed in `signoff/pending`.
