@@ -28,8 +28,30 @@ set part_height [expr {[$part_master getHeight] / double($dbu)}]
 set spine_width [expr {floor(10.0 / $site_width + 1e-6) * $site_width}]
 set channel_height [expr {floor(10.0 / $row_height + 1e-6) * $row_height}]
 set tile_width [expr {2 * $part_width + $spine_width}]
+
+# The upper pairs are mirrored in y, which takes the partitions' M4 pins off the tile's M4 tracks unless
+# the pairs stand at the track grid's phase; six off-track copies had no access point for clk_core
+# (DRT-0073). The pairs move down by whole rows until their pins are on the tracks, so the rows stay whole
+# and the channel stays within 10 um.
+set m4_pitch 0.048
+set m4_offset 0.012
+if {abs($part_height / $m4_pitch - round($part_height / $m4_pitch)) > 1e-6} {
+  error "the partition's height $part_height um is not a whole number of M4 tracks"
+}
+set mirror_phase [expr {fmod(2 * $m4_offset - $part_height + 1000 * $m4_pitch, $m4_pitch)}]
+set upper_y [expr {2 * $part_height + $channel_height}]
+for {set rows_down 0} {$rows_down < 16} {incr rows_down} {
+  set candidate [expr {$upper_y - $rows_down * $row_height}]
+  set phase [expr {fmod($candidate - $mirror_phase + 1000 * $m4_pitch, $m4_pitch)}]
+  if {$phase < 1e-6 || $m4_pitch - $phase < 1e-6} break
+}
+if {$rows_down == 16} {
+  error "no row position puts the mirrored pins on the M4 tracks"
+}
+set upper_y [expr {round($candidate * 1000) / 1000.0}]
+set channel_height [expr {$upper_y - 2 * $part_height}]
 set tile_height [expr {4 * $part_height + $channel_height}]
-if {abs($tile_width - $tile_height) > $site_width / 2} {
+if {abs($tile_width - $tile_height) > $row_height + 1e-6} {
   error [format "tile %.3f x %.3f um is not square; the partition is %.3f x %.3f um" \
     $tile_width $tile_height $part_width $part_height]
 }
@@ -47,7 +69,6 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # Every copy keeps its switch port on the spine edge, in the half nearer the middle channel. In R0 the
 # spine edge is east and the port is in the upper half.
 set right_x [expr {$part_width + $spine_width}]
-set upper_y [expr {2 * $part_height + $channel_height}]
 set placement [list \
   u_part0 [list 0.0 0.0 R0] \
   u_part1 [list 0.0 $part_height R0] \
@@ -132,8 +153,9 @@ set last [place_pin_row $link_n M7 top $link_n_first $pitch_m7]
 puts [format "pins: north %.2f to %.2f um" $link_n_first $last]
 
 # West and east: half the pins on every other M4 track of the channel, the rest on every other M6 track.
-set channel_low [expr {2 * $part_height + $halo_y}]
-set channel_high [expr {2 * $part_height + $channel_height - $halo_y}]
+# The pins may use the channel's whole height, since the halo only keeps rows off the partitions.
+set channel_low [expr {2 * $part_height}]
+set channel_high [expr {2 * $part_height + $channel_height - 0.1}]
 foreach {edge pattern} {left link_w_* right link_e_*} {
   set names [port_names $pattern]
   set half [expr {([llength $names] + 1) / 2}]
