@@ -63,9 +63,12 @@ What each reset does alone:
   An access in the first cycle after ``noc_in_ready`` rises is accepted and served normally.
 - Both resets together return the whole tile to its reset state from any start state.
 
-The partition's ``rst_n`` is synchronous. It comes from the tile's core reset pipeline, which has the same
-depth (two registers after the synchronizer, the second one a copy of its own for each partition and top
-unit) to every switch port and partition, so both ends of every port leave reset in the same cycle.
+The partition's ``rst_n`` is synchronous. It comes from the tile's core reset pipeline, two registers after
+the synchronizer with the second one a copy of its own for each partition. The partition registers
+``rst_n`` once more on entry, so its logic leaves reset one cycle after ``rst_n`` rises. The top units
+(switch, each link, bridge and sequencer) get their own copies one register later than the partitions,
+which gives every unit three registers after the synchronizer, so both ends of every switch port leave
+reset in the same cycle.
 
 Face links
 ----------
@@ -360,7 +363,7 @@ flits forwarded between two link ports: [16:14] target partition and [13:12] ret
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low
+     - synchronous reset, active low, registered on entry (the partition follows it one cycle later)
    * - ``scan_en``, ``test_mode``
      - in
      - 1

@@ -348,9 +348,13 @@ entry is empty, so the head's load depends on no packet decode. A request word r
 balanced to the partitions' insertion delay, so the registered boundary sees little skew in flat timing.
 
 Registers use synchronous reset from one reset synchronizer per domain, because no ASAP7 scan flop has an
-asynchronous reset. Behind the core synchronizer, each partition and each top unit (switch, each link,
-bridge, sequencer) gets its own copy of the second pipeline register, which keeps every reset net local. The synchronizers are ``lbm_reset_sync`` on ``DFFASRHQNx1`` cells, off the scan chains,
-and ``test_mode`` bypasses them. Reset lengths and what each reset does are in ``doc/interface.rst``.
+asynchronous reset. Behind the core synchronizer, each partition gets its own copy of the second pipeline
+register and registers it once more on entry, with one copy per unit, because the partition's 0.5 ns input
+budget leaves no time to fan ``rst_n`` out to its flops. Each top unit (switch, each link, bridge,
+sequencer) gets its own copy of a third register, so every unit's reset is three registers after the
+synchronizer and every reset net stays local. The synchronizers are ``lbm_reset_sync`` on ``DFFASRHQNx1``
+cells, off the scan chains, and ``test_mode`` bypasses them. Reset lengths and what each reset does are in
+``doc/interface.rst``.
 
 Scan is full and added after synthesis: every DFFHQN is replaced by an SDFH, and chains are stitched by
 location after global placement. Each partition has four chains. The tile links the partitions' chains in

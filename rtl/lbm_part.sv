@@ -33,6 +33,41 @@ module lbm_part #(
   // Scan chains are stitched after synthesis.
   assign scan_out = '0;
 
+  // RESET
+  // rst_n is registered on entry, so the input port drives five flops and not the reset of every unit.
+  // Each unit gets its own copy, kept apart in synthesis. The tile gives its own units one more reset
+  // register to match, so both ends of every switch port still leave reset in the same cycle.
+  logic lane_reset_n;
+  logic walker_reset_n;
+  logic port_reset_n;
+  logic merge_reset_n;
+  logic arb_reset_n;
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    lane_reset_n <= rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    walker_reset_n <= rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    port_reset_n <= rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    merge_reset_n <= rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    arb_reset_n <= rst_n;
+  end
+
   // LANE
   logic [31:0] lane_omega;
   logic        lane_in_wr;
@@ -54,7 +89,7 @@ module lbm_part #(
     .FMA_UNITS(FMA_UNITS)
   ) u_lane (
     .clk_core(clk_core),
-    .rst_n(rst_n),
+    .rst_n(lane_reset_n),
     .test_mode(test_mode),
     .omega(lane_omega),
     .in_wr(lane_in_wr),
@@ -104,7 +139,7 @@ module lbm_part #(
 
   lbm_addr_gen u_addr_gen (
     .clk_core(clk_core),
-    .rst_n(rst_n),
+    .rst_n(walker_reset_n),
     .seq_part_id(seq_part_id),
     .seq_start(seq_start),
     .seq_parity(seq_parity),
@@ -184,7 +219,7 @@ module lbm_part #(
 
   lbm_part_port u_port (
     .clk_core(clk_core),
-    .rst_n(rst_n),
+    .rst_n(port_reset_n),
     .test_mode(test_mode),
     .part_id(seq_part_id),
     .sw_out_valid(sw_out_valid),
@@ -261,7 +296,7 @@ module lbm_part #(
 
   lbm_merge_buf u_merge (
     .clk_core(clk_core),
-    .rst_n(rst_n),
+    .rst_n(merge_reset_n),
     .test_mode(test_mode),
     .local_wr_valid(local_wr_valid),
     .local_wr_ready(local_wr_ready),
@@ -299,7 +334,7 @@ module lbm_part #(
 
   lbm_part_arb u_arb (
     .clk_core(clk_core),
-    .rst_n(rst_n),
+    .rst_n(arb_reset_n),
     .rmw_write_req(rmw_write_req),
     .rmw_sram(rmw_sram),
     .rmw_macro_addr(rmw_macro_addr),

@@ -65,11 +65,14 @@ module lbm_tile
 
   // RESETS
   // Every partition and every top unit gets its own copy of the reset, two registers after the
-  // synchronizer, so both ends of every switch port leave reset in the same cycle. The copies are kept
-  // apart in synthesis, which would otherwise merge them into one flop that drives all of them.
+  // synchronizer. Each partition registers its copy once more on entry, so the top units' copies are
+  // taken from a second shared stage, and both ends of every switch port leave reset in the same cycle.
+  // The copies are kept apart in synthesis, which would otherwise merge them into one flop that drives
+  // all of them.
   logic       core_reset_sync_n;
   logic       noc_reset_n;
   logic       core_reset_stage_n;
+  logic       top_reset_stage_n;
   logic [7:0] part_reset_n;
   logic [3:0] link_reset_n;   // N, S, E, W
   logic       switch_reset_n;
@@ -94,6 +97,10 @@ module lbm_tile
     core_reset_stage_n <= core_reset_sync_n;
   end
 
+  always_ff @(posedge clk_core) begin
+    top_reset_stage_n <= core_reset_stage_n;
+  end
+
   for (genvar p = 0; p < 8; p++) begin : g_part_reset
     (* keep *)
     always_ff @(posedge clk_core) begin
@@ -104,23 +111,23 @@ module lbm_tile
   for (genvar f = 0; f < 4; f++) begin : g_link_reset
     (* keep *)
     always_ff @(posedge clk_core) begin
-      link_reset_n[f] <= core_reset_stage_n;
+      link_reset_n[f] <= top_reset_stage_n;
     end
   end
 
   (* keep *)
   always_ff @(posedge clk_core) begin
-    switch_reset_n <= core_reset_stage_n;
+    switch_reset_n <= top_reset_stage_n;
   end
 
   (* keep *)
   always_ff @(posedge clk_core) begin
-    bridge_reset_n <= core_reset_stage_n;
+    bridge_reset_n <= top_reset_stage_n;
   end
 
   (* keep *)
   always_ff @(posedge clk_core) begin
-    seq_reset_n <= core_reset_stage_n;
+    seq_reset_n <= top_reset_stage_n;
   end
 
   // SWITCH
