@@ -562,6 +562,10 @@ module lbm_tile
   logic        return_clean [8][16];
   logic [2*NUM_PORTS-1:0] credit_returns;
 
+  // The check starts only after its reset has been seen low, because a gate-level run begins from random
+  // state. This flag alone starts cleared, since the run fills every other variable.
+  logic        reset_seen = 1'b0;
+
   assign credit_returns = switch_out_credit;
 
   always @(posedge clk_core) begin
@@ -574,6 +578,7 @@ module lbm_tile
     int target;
 
     if (!switch_reset_n) begin
+      reset_seen = 1'b1;
       cycle_count = 0;
       remote_reads_checked = 0;
       for (int i = 0; i < NUM_PORTS; i++) begin
@@ -592,7 +597,7 @@ module lbm_tile
           response_open[p][k] = 1'b0;
         end
       end
-    end else begin
+    end else if (reset_seen) begin
       for (int i = 0; i < NUM_PORTS; i++) begin
         left_now_from[i] = 0;
         left_now_to[i] = 0;
