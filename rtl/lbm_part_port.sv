@@ -310,8 +310,10 @@ module lbm_part_port (
 
   // WALKER REQUEST BUFFERS
   // Every walker request channel ends in a two-entry buffer. Ready is the buffer not being full, from
-  // registers, so no hazard compare or grant reaches the walker in the same cycle. A taken request moves
-  // only the read pointer, which keeps the grant off the wide data registers.
+  // registers, so no hazard compare or grant reaches the walker in the same cycle. A taken write moves
+  // only the read pointer, which keeps the grant off the wide data registers. The read buffer instead
+  // keeps its oldest request in the head register, so the local read reaches the hazard compare and
+  // the arbiter straight from flops.
   typedef struct packed {
     logic        remote;
     logic [11:0] addr;
@@ -329,11 +331,12 @@ module lbm_part_port (
     logic [63:0] data;
   } walker_write_t;
 
-  walker_read_t [1:0]  read_entry;
   walker_read_t        read_head;
+  walker_read_t        read_second;
+  walker_read_t        read_in;
   logic [1:0]          read_count;
-  logic                read_put;
-  logic                read_get;
+  logic                read_head_load;
+  logic                read_second_load;
   logic                read_head_valid;
   logic                read_accept;
   logic                read_take;
@@ -363,24 +366,17 @@ module lbm_part_port (
   assign write_accept = wr_valid & wr_ready;
 
   assign read_head_valid = read_count != 2'd0;
-  assign read_head = read_entry[read_get];
   assign write_head_valid = write_count != 2'd0;
   assign write_head = write_entry[write_get];
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       read_count <= '0;
-      read_put <= 1'b0;
-      read_get <= 1'b0;
       write_count <= '0;
       write_put <= 1'b0;
       write_get <= 1'b0;
     end else begin
       read_count <= read_count + 2'(read_accept) - 2'(read_take);
-      if (read_accept)
-        read_put <= ~read_put;
-      if (read_take)
-        read_get <= ~read_get;
       write_count <= write_count + 2'(write_accept) - 2'(write_take);
       if (write_accept)
         write_put <= ~write_put;
@@ -389,10 +385,21 @@ module lbm_part_port (
     end
   end
 
+  // A full buffer takes no request, so the head loads either the new request or the second entry.
+  assign read_in = {rd_remote, rd_addr, rd_dest, rd_route, rd_slot};
+  assign read_head_load = (read_accept & ((read_count == 2'd0) | ((read_count == 2'd1) & read_take)))
+                        | ((read_count == 2'd2) & read_take);
+  assign read_second_load = read_accept & (read_count != 2'd0) & ~((read_count == 2'd1) & read_take);
+
+  always_ff @(posedge clk_core) begin
+    if (read_head_load)
+      read_head <= (read_count == 2'd2) ? read_second : read_in;
+    if (read_second_load)
+      read_second <= read_in;
+  end
+
   always_ff @(posedge clk_core) begin
     for (int e = 0; e < 2; e++) begin
-      if (read_accept && read_put == 1'(e))
-        read_entry[e] <= {rd_remote, rd_addr, rd_dest, rd_route, rd_slot};
       if (write_accept && write_put == 1'(e))
         write_entry[e] <= {wr_remote, wr_addr, wr_dest, wr_route, wr_mask, wr_data};
     end
