@@ -207,6 +207,7 @@ module lbm_part #(
   logic [11:0] served_rd_addr;
   logic        served_rd_hit;
   logic        local_rd_check;
+  logic [11:0] local_rd_check_addr;
   logic [11:0] local_rd_addr;
   logic        local_rd_hit;
   logic        served_rd_req;
@@ -271,11 +272,12 @@ module lbm_part #(
     .served_rd_addr(served_rd_addr),
     .served_rd_hit(served_rd_hit),
     .local_rd_check(local_rd_check),
-    .local_rd_addr(local_rd_addr),
+    .local_rd_check_addr(local_rd_check_addr),
     .local_rd_hit(local_rd_hit),
     .served_rd_req(served_rd_req),
     .served_rd_grant(served_rd_grant),
     .local_rd_req(local_rd_req),
+    .local_rd_addr(local_rd_addr),
     .local_rd_grant(local_rd_grant),
     .local_hold_next(local_hold_next),
     .served_rd_data(served_rd_data),
@@ -312,7 +314,7 @@ module lbm_part #(
     .served_rd_addr(served_rd_addr),
     .served_rd_hit(served_rd_hit),
     .local_rd_check(local_rd_check),
-    .local_rd_addr(local_rd_addr),
+    .local_rd_addr(local_rd_check_addr),
     .local_rd_hit(local_rd_hit),
     .evict_req(evict_req),
     .evict_write(evict_write),

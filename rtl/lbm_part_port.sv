@@ -61,13 +61,14 @@ module lbm_part_port (
   output logic [11:0] served_rd_addr,
   input  logic        served_rd_hit,
   output logic        local_rd_check,
-  output logic [11:0] local_rd_addr,
+  output logic [11:0] local_rd_check_addr,
   input  logic        local_rd_hit,
 
   // SRAM ARBITER
   output logic        served_rd_req,
   input  logic        served_rd_grant,
   output logic        local_rd_req,
+  output logic [11:0] local_rd_addr,
   input  logic        local_rd_grant,
   output logic        local_hold_next,
   input  logic [63:0] served_rd_data,
@@ -391,11 +392,25 @@ module lbm_part_port (
                         | ((read_count == 2'd2) & read_take);
   assign read_second_load = read_accept & (read_count != 2'd0) & ~((read_count == 2'd1) & read_take);
 
+  // The hazard compare gets its own copy of the head's address, so that its nine comparators per bit
+  // hang on a flop of their own. The keep attribute on both stops synthesis from merging them.
+  logic [11:0] read_check_addr;
+
+  (* keep *)
   always_ff @(posedge clk_core) begin
     if (read_head_load)
       read_head <= (read_count == 2'd2) ? read_second : read_in;
+  end
+
+  always_ff @(posedge clk_core) begin
     if (read_second_load)
       read_second <= read_in;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (read_head_load)
+      read_check_addr <= (read_count == 2'd2) ? read_second.addr : rd_addr;
   end
 
   always_ff @(posedge clk_core) begin
@@ -478,6 +493,7 @@ module lbm_part_port (
 
   // WALKER LOCAL ACCESSES
   assign local_rd_check = read_head_valid & ~read_head.remote;
+  assign local_rd_check_addr = read_check_addr;
   assign local_rd_addr = read_head.addr;
   assign local_rd_req = local_rd_check;
   assign local_wr_valid = write_head_valid & ~write_head.remote & ~local_wr_taken;
