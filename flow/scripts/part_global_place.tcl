@@ -55,9 +55,10 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 global_placement -timing_driven -routability_driven -density $density
 
 # SPARE SETS
-# A 17 um grid keeps every point of the core within 12 um of a set, at about 3% of the instances.
+# A 15 um grid keeps every point of the core within 11 um of a set. The tree stage's hold buffers come
+# after the sets, and on a 17 um grid they left the sets at 2.44% of the instances.
 source $::env(FLOW_SCRIPTS)/spares.tcl
-insert_spares 17
+insert_spares 15
 
 # SCAN CHAINS
 stitch_chains {0 clk_core 1 clk_core 2 clk_core 3 clk_core}

@@ -16,3 +16,8 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
     yosys setparam -unset FMA_UNITS t:$module
   }
 }
+
+# STATE ENCODING
+# State registers keep the RTL's encoding. Yosys would recode them to one-hot under the RTL's names, and
+# equivalence by register name then pairs bits that mean different things.
+yosys setattr -set fsm_encoding {"none"} w:*
