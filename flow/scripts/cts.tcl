@@ -11,11 +11,67 @@ set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # CLOCK TREE
-if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
+set trunk [expr {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)}]
+if {$trunk} {
   source $::env(FLOW_SCRIPTS)/clock_trunk.tcl
 } else {
+  # The tree builder gives the SRAMs a macro tree of their own, clocked apart from the registers. Their clock
+  # pins are taken off the net for the build and joined to the nearest leaf of the register tree after it.
+  set sram_clocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set pin [$inst findITerm clk]
+      lappend sram_clocks $pin
+      $pin disconnect
+    }
+  }
+
   clock_tree_synthesis -sink_clustering_enable -balance_levels \
     -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+  # REGISTER TREE LEAVES
+  # A leaf drives flops and reaches the root through buffers only, never through a clock gate.
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} continue
+    set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set drives_flops 0
+    foreach load [$net getITerms] {
+      if {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* [[[$load getInst] getMaster] getName]]} {
+        set drives_flops 1
+        break
+      }
+    }
+    if {!$drives_flops} continue
+    set driver $inst
+    while {$driver ne "NULL"} {
+      set input [[lindex [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+      set source [$input getFirstOutput]
+      set driver [expr {$source eq "NULL" ? "NULL" : [$source getInst]}]
+      if {$driver ne "NULL" && ![string match BUF* [[$driver getMaster] getName]]} break
+    }
+    if {$driver eq "NULL"} {
+      lappend leaves [list $net {*}[lrange [$output getAvgXY] 1 2]]
+    }
+  }
+
+  foreach pin $sram_clocks {
+    lassign [lrange [$pin getAvgXY] 1 2] x y
+    set nearest ""
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $net
+        set best $distance
+      }
+    }
+    $pin connect $nearest
+    puts "[[$pin getInst] getName] clock from [$nearest getName], [expr {$best / [$block getDbUnitsPerMicron]}] um"
+  }
 }
 
 # PORT BUDGETS ON THE TREE
