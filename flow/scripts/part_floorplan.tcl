@@ -27,14 +27,19 @@ set sram_area [expr {10 * $sram_width * $sram_height}]
 # holds the placed cells (synthesized area times the growth measured at the last placement: scan, repair
 # and taps) and the SRAMs at the target utilization. The height is a whole number of row pairs, so that
 # flipped copies keep rail order, and leaves a channel of at least 5.4 um between the SRAMs of a column.
+# It is also a whole number of M4 tracks (four row pairs, 2.16 um), or the copies mirrored in y at the tile
+# have their pins off the tile's tracks, so the count of row pairs is rounded to the nearest multiple of four.
 set row_height 0.27
 set site_width 0.054
 set utilization $::env(PART_UTILIZATION)
 set growth $::env(PART_CELL_GROWTH)
 set core_area [expr {($cell_area * $growth + $sram_area) / $utilization}]
-set row_pairs [expr {int(ceil(sqrt($core_area / 2.0) / (2 * $row_height)))}]
+set row_pairs [expr {sqrt($core_area / 2.0) / (2 * $row_height)}]
 set min_row_pairs [expr {int(ceil((2 * $sram_height + 5.4) / (2 * $row_height)))}]
-set row_pairs [expr {max($row_pairs, $min_row_pairs)}]
+set row_pairs [expr {4 * int(round(max($row_pairs, $min_row_pairs) / 4.0))}]
+if {$row_pairs < $min_row_pairs} {
+  incr row_pairs 4
+}
 set die_height [expr {$row_pairs * 2 * $row_height}]
 set die_width [expr {2.0 * $die_height}]
 puts [format "outline: cells %.0f um2 x %.2f, SRAMs %.0f um2, at %.0f%% -> %.1f x %.1f um (%d rows)" \
