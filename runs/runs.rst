@@ -157,3 +157,23 @@ the placement.
      - not routed
      - 248,846 with the partitions
      - lbm_tile_route_1.rst
+   * - route 4
+     - lbm_part (2afedce, branch part-write-retime)
+     - routed, extracted, GDS, whole sign-off run started
+     - +3.9 placed; -28.1 after the tree; -68.0 extracted
+     - -0.34 (extracted)
+     - +14.8 after the tree; -59.3 extracted (FF, scan paths between lane banks)
+     - 108
+     - 2 after ten iterations
+     - 17,024, 56.40%
+     - lbm_part_route_4.rst
+   * - tile route 2
+     - lbm_tile (abba788, on route 3's views)
+     - placement -44.3 (clk_noc -12.7); tree; global route; detailed route of four iterations running
+     - -44.3 placed; -216.4 after the tree (setup repair left out)
+     - -1.48 placed; -56.0 after the tree
+     - -10.6 after hold repair (HB cells)
+     - 103,150
+     - 70,333 after three iterations
+     - 249,669 with the partitions
+     - lbm_tile_route_2.rst

@@ -181,7 +181,7 @@ module lbm_tile_tb;
       if (tx_up[f] && !last_tx_up[f]) begin
         up_rise_edge[f] = core_cycles;
       end
-      // The reset reaches the link logic through the synchronizer and a two-register pipeline.
+      // The reset reaches the link logic through the synchronizer and the reset registers behind it.
       if (check_en && tx_up[f] && core_low_edges >= 5) begin
         fail($sformatf("link %s: tx_up is high during rst_core_n", face_name(f)));
       end

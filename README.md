@@ -8,7 +8,7 @@ address generator, a merge buffer with its hazard tracker and the wall resolver.
 exchange switch, four 64-bit face links, the 64-bit NoC port and the step sequencer. The target is ASAP7
 at 1.0 GHz.
 
-![lbm_part routed, pass 3](runs/lbm_part_route_3.png)
+![lbm_part routed, pass 4](runs/lbm_part_route_4.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, and the
 review of the plan in `doc/design_review.rst`. The design is **not signed off**: the table below says what
@@ -16,17 +16,26 @@ is met, what is measured and what is still open.
 
 ## RTL freeze
 
-The RTL is frozen at 31332d2. The partition that route 3 carried to GDS and the tile runs of
-`runs/lbm_tile_route_1.rst` use that RTL. Later RTL changes need a reason from a report, a review or a
-failing test. The first such change is benched and waits for the next pass: the merge buffer lands a write
-in its entry one cycle after accepting it, so that the entries' clock-gate enables come from registers
-(route 3's worst paths, -191.4 ps on the extracted wires).
+The RTL was frozen at 31332d2. Since then, changes have been made only where a report called for them,
+and all of them are in 2afedce, the RTL of route 4:
 
-The floorplan uses these outlines, from the synthesis of the frozen RTL at 56% utilization:
+| change | reason |
+|---|---|
+| the merge buffer lands a write one cycle after accepting it, and the entry gate enables come from registers | route 3's worst paths (-191.4 ps extracted) ended on those enables |
+| the partition registers `rst_n` on entry, one copy per unit, and the top's units see one more reset register, so both ends of a port leave reset in the same cycle | placed -106.3 ps from the 500 ps input budget into every unit's reset |
+| the walker's oldest read waits in a head register, and the hazard compare has its own copy of its address | placed -95.5 ps from the read pointer through the hazard compare |
+| the remote-read checker arms only after it has seen its reset | gate-level runs from random state failed before any reset |
+
+The tile pass of `runs/lbm_tile_route_2.rst` used the top of 31332d2 (synthesized on abba788).
+Two later changes are benched on branches and not merged: `tile-gate-enables` (NoC bridge FIFO gate
+enables from registers; merged with 2afedce it fails the bench run `reset_both`) and `part-hazard-retime`
+(registered hazard match bits, placed +11.3 ps, its formal proof undecided).
+
+The floorplan uses these outlines at 56% utilization:
 
 | level | outline | derivation |
 |---|---|---|
-| `lbm_part` | 246.24 x 123.12 um (456 rows, 2:1) | (7,859 um2 synthesized x 1.27 growth + 7,022 um2 of SRAM) / 0.56 |
+| `lbm_part` | 246.24 x 123.12 um (456 rows, 2:1) | (7,856 um2 synthesized x 1.27 growth + 7,022 um2 of SRAM) / 0.56, the row pairs rounded to a multiple of four so that the height is a whole number of M4 tracks |
 | `lbm_tile` | 502.47 x 502.20 um | two partitions and a 9.99 um spine across, four partitions and a 9.72 um channel up; the upper pairs stand one row lower so that their mirrored pins are on the M4 tracks |
 
 ## Targets and results
@@ -37,26 +46,26 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS, hold at FF | placed -93.7 ps; after the tree -102.4 / +14.6 ps; extracted -191.4 ps setup, -59.8 ps hold (clock-gate enables of the merge entries) | route 3 (0172687), runs/lbm_part_route_3.rst |
-| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | placed, ideal clocks: -20.3 ps on the partition's route-3 views (31332d2) with the abutted floorplan, -133.4 ps on the row-aligned floorplan that the router needs (tile run 7); -0.1 ps clk_core and +2.1 ps clk_noc on the run-4 views; after the designed trunk -218.4 ps with setup repair left out, hold +12.4 ps | tile runs 5 and 6, runs/lbm_tile_route_1.rst |
-| routing, partition | no overflow, no DRC marker | global route overflow 255; 39 router violations (37 shorts) after ten iterations | route 3 |
-| routing, tile | no overflow | not routed: the clock pins of mirrored partitions had no access point (DRT-0073) on the abutted floorplan; the row-aligned floorplan places and its pins pass pin access, the tree stage with the trunk was started | runs/lbm_tile_route_1.rst |
-| GDS | both levels | partition: `build/lbm_part/final.gds` from route 3; tile: none | route 3 |
+| core clock, partition | 1.0 GHz at SS, hold at FF | placed +3.9 ps; after the tree -28.1 / +14.8 ps; extracted -68.0 ps setup (a lane bank's gate enable), -59.3 ps hold (scan paths between lane banks); sign-off slack: setup -68.0 ps at SS, hold -59.3 ps at FF | route 4 (2afedce), runs/lbm_part_route_4.rst |
+| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | placed, ideal clocks: -44.3 ps clk_core, -12.7 ps clk_noc on route 3's views; after the designed trunk -216.4 ps (the NoC bridge FIFOs' gate enables) with setup repair left out, hold -10.6 ps | tile route 2 (abba788), runs/lbm_tile_route_2.rst |
+| routing, partition | no overflow, no DRC marker | global route overflow 108; 2 router violations after ten iterations | route 4 |
+| routing, tile | no overflow | global route overflow 103,150; 70,333 router violations after three iterations, the fourth running when this was written: the top's wiring does not fit the cross | tile route 2 |
+| GDS | both levels | partition: `build/lbm_part/final.gds` from route 4; tile: not yet (its last routing iteration, final stage and GDS were running) | route 4, tile route 2 |
 | throughput | at most 80 cycles per cell | 60.61 cycles per cell | `signoff run --only bench`, workload run, 31332d2 |
-| bench on RTL | every run passes | 10 of 10 runs pass at both levels | tile: `signoff run --only lock,design,bench` on 31332d2; partition: its whole run on route 3 |
+| bench on RTL | every run passes | 13 of 13 runs (partition) and 14 of 14 (tile) pass | partition: its whole run on route 4 (2afedce); tile: `signoff run --only lock,design,bench` on 434085e, the same RTL |
 | coverage | 90% of lines and branches | 99.3% lines, 98.4% branches at both levels | `signoff run --only coverage`, 044e342 |
 | mutants | 26 of 30, 14 of 20 in control | partition: passes, 26 of 30 and 16 of 20 (cbb0efd); tile: 25 of 30 on 044e342, four survivors caught since, draw not rerun on 31332d2; partition's draw passes again in its whole run on 31332d2 | `signoff run --only mutants`, route 3 run |
-| partition utilization | 56% | 56.94% after the clock tree | `checks/utilization.tcl`, route 3 |
+| partition utilization | 56% | 56.40% routed | `checks/utilization.tcl`, route 4 |
 | tile outline, channels | square, channels at most 10 um | 502.47 x 502.20 um, spine 9.99 um, channel 9.72 um | tile floorplan on the route-3 views |
-| SLVT share | at most 35% per level | partition 1.1% after the clock tree; tile 0% placed | `checks/slvt_share.tcl`, route 3 and tile run 5 |
-| partition size | about 27,000 cells | 55,777 synthesized, 59,433 placed, about 67,000 after the tree | route 3 |
-| top size | about 17,000 cells | 31,186 synthesized | tile run 5 |
+| SLVT share | at most 35% per level | partition 0.3% routed; tile 0% placed | `checks/slvt_share.tcl`, route 4 and tile route 2 |
+| partition size | about 27,000 cells | 56,004 synthesized, 59,910 placed, about 63,200 routed | route 4 |
+| top size | about 17,000 cells | 31,643 synthesized | tile route 2 |
 | remote read | at most 11 cycles | 11, straddling 12 | specification table, assertion in `lbm_tile` |
-| spare cells | about 3%, every point within 25 um | partition: 82 sets, 2.96% placed, 2.44% after the tree (under the 2.5% floor), worst point 19.2 um | `checks/spare_spread.tcl`, route 3 |
+| spare cells | about 3%, every point within 25 um | partition: 103 sets, 3.69% placed, 3.26% routed, worst point 16.9 um | `checks/spare_spread.tcl`, route 4 |
 | scan | every chain flushes | 4 partition chains of 2,705 to 2,707 flops and the tile's 6 chains flushed on placed netlists | `tests/scan/run.sh` |
 | four-state | no control output unknown after reset | passes | `tests/fourstate/run.sh`, 31332d2 |
-| sign-off | SIGNOFF PASS at both levels | partition, whole run on route 3: lock, size, placement, design, crossings, grid, equiv, parasitics, corners, bench, macros, exceptions, constrained, sdc, coverage, mutants, goals, drc and power (58.45 mW at the workload) pass; structure, lvs (one short), routing (39 M4 shorts), electrical (slew, port buffers), slack (-191.4 ps setup, -56.2 ps hold), clocks (slew, port skew), gatesim (response-latency assertion on both netlists), rtl (register mismatches) ir (2.31% against 0.75%) and record (no earlier row) fail, each with its row in `signoff/pending`; tile: not run | runs/lbm_part_signoff_3.txt |
-| static IR drop, flat timing, A1 respin | | not run | |
+| sign-off | SIGNOFF PASS at both levels | partition: the whole run on route 4 was started and had not ended when this was written (lock, size, design, placement, crossings, equiv, grid, parasitics, corners and bench had passed; lvs one short, electrical slew and slack open); route 3's whole run is in runs/lbm_part_signoff_3.txt; tile: not run | route 4, runs/lbm_part_signoff_3.txt |
+| static IR drop, flat timing, A1 respin | | partition IR: 2.22/2.45 mV (0.32%/0.35%) on route 3's placement with route 4's grid in an own analysis, sign-off's figure pending; flat timing and the A1 respin not run | |
 
 Open items are listed in `signoff/pending`.
 
