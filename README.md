@@ -64,7 +64,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | spare cells | about 3%, every point within 25 um | partition: 103 sets, 3.69% placed, 3.26% routed, worst point 16.9 um | `checks/spare_spread.tcl`, route 4 |
 | scan | every chain flushes | 4 partition chains of 2,705 to 2,707 flops and the tile's 6 chains flushed on placed netlists | `tests/scan/run.sh` |
 | four-state | no control output unknown after reset | passes | `tests/fourstate/run.sh`, 31332d2 |
-| sign-off | SIGNOFF PASS at both levels | partition: the whole run on route 4 was started and had not ended when this was written (lock, size, design, placement, crossings, equiv, grid, parasitics, corners and bench had passed; lvs one short, electrical slew and slack open); route 3's whole run is in runs/lbm_part_signoff_3.txt; tile: not run | route 4, runs/lbm_part_signoff_3.txt |
+| sign-off | SIGNOFF PASS at both levels | partition: whole run on route 4 ended SIGNOFF FAIL with 19 checks passing (gatesim, ir, structure, drc, power, mutants, coverage, bench and equiv among them); open: rtl (118 FMA registers), routing, lvs (one short), slack, clocks, electrical; the other failures are pending rows that are to be removed (runs/lbm_part_signoff_4.txt); route 3's whole run is in runs/lbm_part_signoff_3.txt; tile: not run | route 4, runs/lbm_part_signoff_3.txt |
 | static IR drop, flat timing, A1 respin | | partition IR: 2.22/2.45 mV (0.32%/0.35%) on route 3's placement with route 4's grid in an own analysis, sign-off's figure pending; flat timing and the A1 respin not run | |
 
 Open items are listed in `signoff/pending`.
