@@ -204,13 +204,15 @@ $(VIEWS)/lbm_part.lef: $(VIEWS)/lbm_part_slow.lib
 part-views: $(VIEWS)/lbm_part.lef $(VIEWS)/lbm_part_slow.lib $(VIEWS)/lbm_part_fast.lib
 
 # TILE STAGES
-# The partitions enter as blocks, by their abstract and their slow Liberty view.
+# The partitions enter as blocks, by their abstract and their slow Liberty view. The tile has its own thread
+# count, so that it can run beside the partition without touching the partition's stamps.
+TILE_THREADS ?= $(PLACE_THREADS)
 TILE := $(BUILD)/lbm_tile$(if $(filter-out final,$(PART_VIEW_STAGE)),_on_$(PART_VIEW_STAGE))
 tile_env = FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts PROJECT_ROOT=$(PROJECT_ROOT) DESIGN=lbm_tile \
-  BUILD_DIR=$(TILE) NETLIST=$(BUILD)/lbm_tile/synth.v SDC=$(PROJECT_ROOT)/$(TILE_SDC) THREADS=$(PLACE_THREADS) \
+  BUILD_DIR=$(TILE) NETLIST=$(BUILD)/lbm_tile/synth.v SDC=$(PROJECT_ROOT)/$(TILE_SDC) THREADS=$(TILE_THREADS) \
   MACRO_LEFS="$(MACRO_LEFS) $(VIEWS)/lbm_part.lef" LIBS="$(LIBS_SLOW) $(VIEWS)/lbm_part_slow.lib"
 
-$(TILE)/%.stamp: STAMP_SETTINGS = $(PLACE_THREADS) $(TILE_SDC)
+$(TILE)/%.stamp: STAMP_SETTINGS = $(TILE_THREADS) $(TILE_SDC)
 $(TILE)/floorplan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/tile_floorplan.tcl
 $(TILE)/pdn.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/tile_pdn.tcl
 $(TILE)/scan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/scan_replace.tcl
@@ -375,6 +377,6 @@ signoff/lbm_tile.bumps.toml: $(TILE)/3_pdn.odb flow/scripts/bump_sources.tcl
 signoff-part: $(PART)/final.gds
 	signoff run signoff/lbm_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lbm_part
 signoff-tile: $(TILE)/final.gds $(VIEWS)/lbm_part_fast.lib signoff/lbm_tile.bumps.toml signoff-part
-	signoff run signoff/lbm_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lbm_tile
+	signoff run signoff/lbm_tile.toml -D tile=$(TILE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(notdir $(TILE))
 own-checks: $(OWN_CHECKS)
 signoff: signoff-part signoff-tile own-checks

@@ -2,10 +2,15 @@ include = ["signoff/lbm_tile.limits.toml", "signoff/lbm_tile.bumps.toml"]
 design = "designs/lbm_tile.json"
 patience = 8
 
+# A trial tile, built on the partition's views of an earlier stage, has a folder of its own:
+# signoff run signoff/lbm_tile.toml -D tile=build/lbm_tile_on_5_cts
+[vars]
+tile = "build/lbm_tile"
+
 [files]
 synth = "build/lbm_tile/synth.v"
-odb = "build/lbm_tile/final.odb"
-gds = "build/lbm_tile/final.gds"
+odb = "$tile/final.odb"
+gds = "$tile/final.gds"
 
 [[mode]]
 name = "func"

@@ -58,6 +58,10 @@ if {$trunk} {
     }
   }
 
+  # Each SRAM clock pin is 25 fF, as much as fifty flops, so it hangs on the leaf through a buffer of its
+  # own beside the pin. Taken onto the leaf straight, two SRAMs raised the leaf's slew past 100 ps.
+  set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set index 0
   foreach pin $sram_clocks {
     lassign [lrange [$pin getAvgXY] 1 2] x y
     set nearest ""
@@ -69,8 +73,16 @@ if {$trunk} {
         set best $distance
       }
     }
-    $pin connect $nearest
-    puts "[[$pin getInst] getName] clock from [$nearest getName], [expr {$best / [$block getDbUnitsPerMicron]}] um"
+    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
+    set sram_net [odb::dbNet_create $block clknet_sram_$index]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $nearest
+    [$buffer findITerm Y] connect $sram_net
+    $pin connect $sram_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+    puts "[[$pin getInst] getName] clock from [$nearest getName] by [$buffer getName], [expr {$best / [$block getDbUnitsPerMicron]}] um"
   }
 }
 

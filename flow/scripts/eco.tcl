@@ -21,7 +21,8 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Setup, functional hold and shift hold, as in the tree stage, on the extracted wires.
+# Slew and capacitance first, since the routed wires load the port logic more than the estimate did, then
+# setup, functional hold and shift hold, as in the tree stage, on the extracted wires.
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 remove_fillers
@@ -32,6 +33,7 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3-$::env(TOP_LAYER) 0.25
 global_route -congestion_iterations 10 -allow_congestion
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 set_case_analysis 1 [get_ports {scan_en test_mode}]
