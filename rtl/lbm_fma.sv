@@ -197,9 +197,14 @@ module lbm_fma (
   end
 
   // STAGE 1 REGISTERS
-  // The product rows are one vector, row 0 in the top bits as in an unpacked
-  // array, because Icarus cannot assign a whole unpacked array.
-  logic [4*WIDTH-1:0] s1_prod_row;
+  // Only the product-row bits that can change are registered, and stage 2
+  // writes the constant ones back. Synthesis removes a flop with a constant
+  // input, so the netlist would otherwise not match the RTL register by
+  // register. A change to the Booth rows or the tree needs a new layout.
+  logic [41:0]        s1_prod_row0;      // row 0, window bits 42:1
+  logic [33:0]        s1_prod_row1;      // row 1, bits 38:6 and 4
+  logic [35:0]        s1_prod_row2;      // row 2, bits 49, 47:14 and 12
+  logic [31:0]        s1_prod_row3;      // row 3, bits 50:20 and 18
   logic               s1_prod_zero;
   logic [23:0]        s1_mant_c;
   logic [6:0]         s1_shift;
@@ -216,7 +221,10 @@ module lbm_fma (
 
   always_ff @(posedge clk_core) begin
     if (en) begin
-      s1_prod_row <= {level3[0], level3[1], level3[2], level3[3]};
+      s1_prod_row0 <= level3[0][42:1];
+      s1_prod_row1 <= {level3[1][38:6], level3[1][4]};
+      s1_prod_row2 <= {level3[2][49], level3[2][47:14], level3[2][12]};
+      s1_prod_row3 <= {level3[3][50:20], level3[3][18]};
       s1_prod_zero <= prod_zero;
       s1_mant_c <= mant_c;
       s1_shift <= shift;
@@ -237,14 +245,23 @@ module lbm_fma (
   // STAGE 2: PRODUCT ROWS, ALIGNMENT AND CARRY-SAVE ADDITION
   // ==========================================================================
 
+  // PRODUCT ROWS
+  // Bit 48 of row 2 is zero only because the hidden bit of b makes the Booth
+  // digit of row 11 negative or zero, which constant folding does not see.
+  logic [WIDTH-1:0] prod_row [4];
+
+  assign prod_row[0] = {33'd0, 1'b1, s1_prod_row0, 1'b0};
+  assign prod_row[1] = {38'd0, s1_prod_row1[33:1], 1'b0, s1_prod_row1[0], 4'd0};
+  assign prod_row[2] = {{27{1'b1}}, s1_prod_row2[35], 1'b0, s1_prod_row2[34:1], 1'b0, s1_prod_row2[0], 12'd0};
+  assign prod_row[3] = {26'd0, s1_prod_row3[31:1], 1'b0, s1_prod_row3[0], 18'd0};
+
   // The last two levels of the product tree run beside the alignment shifter.
   logic [WIDTH-1:0] level4 [3];
   logic [WIDTH-1:0] prod_sum;
   logic [WIDTH-1:0] prod_carry;
 
-  assign {level4[1], level4[0]} = csa(s1_prod_row[3*WIDTH +: WIDTH], s1_prod_row[2*WIDTH +: WIDTH],
-                                      s1_prod_row[WIDTH +: WIDTH]);
-  assign level4[2] = s1_prod_row[0 +: WIDTH];
+  assign {level4[1], level4[0]} = csa(prod_row[0], prod_row[1], prod_row[2]);
+  assign level4[2] = prod_row[3];
 
   assign {prod_carry, prod_sum} = csa(level4[0], level4[1], level4[2]);
 
@@ -290,7 +307,7 @@ module lbm_fma (
 
   // STAGE 2 REGISTERS
   logic [WIDTH-1:0]   s2_sum;
-  logic [WIDTH-1:0]   s2_carry;
+  logic [WIDTH-1:1]   s2_carry;          // bit 0 is always zero
   logic               s2_subtract;
   logic               s2_sign;
   logic signed [10:0] s2_exp_base;
@@ -301,7 +318,7 @@ module lbm_fma (
   always_ff @(posedge clk_core) begin
     if (en) begin
       s2_sum <= final_sum;
-      s2_carry <= final_carry;
+      s2_carry <= final_carry[WIDTH-1:1];
       s2_subtract <= s1_subtract;
       s2_sign <= s1_sign;
       s2_exp_base <= exp_base;
@@ -318,7 +335,7 @@ module lbm_fma (
   logic [WIDTH-1:0] sum_plain;
   logic [WIDTH-1:0] sum_incremented;
 
-  assign {sum_incremented, sum_plain} = compound_add(s2_sum, s2_carry);
+  assign {sum_incremented, sum_plain} = compound_add(s2_sum, {s2_carry, 1'b0});
 
   // STAGE 3 REGISTERS
   logic [75:0]        s3_sum_plain;
