@@ -200,7 +200,8 @@ module lbm_fma (
   // Only the product-row bits that can change are registered, and stage 2
   // writes the constant ones back. Synthesis removes a flop with a constant
   // input, so the netlist would otherwise not match the RTL register by
-  // register. A change to the Booth rows or the tree needs a new layout.
+  // register. A change to the Booth rows or the tree means deriving these
+  // bit ranges again.
   logic [41:0]        s1_prod_row0;      // row 0, window bits 42:1
   logic [33:0]        s1_prod_row1;      // row 1, bits 38:6 and 4
   logic [35:0]        s1_prod_row2;      // row 2, bits 49, 47:14 and 12
