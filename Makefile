@@ -37,11 +37,12 @@ help:
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates: each stamp file is rewritten only
 # when the checksum of what it covers differs. A stage's own settings in this file join its stamp as text,
-# so that an edit elsewhere in the Makefile reruns nothing.
+# so that an edit elsewhere in the Makefile reruns nothing. The scratch file is named by the shell's process,
+# so that two make runs that share a stage do not race on it.
 $(BUILD)/%.stamp: FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(STAMP_INPUTS); echo '$(STAMP_SETTINGS)'; } > $@.new 2>/dev/null; \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(STAMP_INPUTS); echo '$(STAMP_SETTINGS)'; } > $@.$$$$.new 2>/dev/null; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 .PHONY: FORCE
 FORCE:
 .SECONDARY:
@@ -375,8 +376,8 @@ signoff/lbm_tile.bumps.toml: $(TILE)/3_pdn.odb flow/scripts/bump_sources.tcl
 
 .PHONY: signoff signoff-part signoff-tile own-checks
 signoff-part: $(PART)/final.gds
-	signoff run signoff/lbm_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lbm_part
+	signoff run signoff/lbm_part.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/lbm_part
 signoff-tile: $(TILE)/final.gds $(VIEWS)/lbm_part_fast.lib signoff/lbm_tile.bumps.toml signoff-part
-	signoff run signoff/lbm_tile.toml -D tile=$(TILE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(notdir $(TILE))
+	signoff run signoff/lbm_tile.toml -D tile=$(TILE) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(notdir $(TILE))
 own-checks: $(OWN_CHECKS)
 signoff: signoff-part signoff-tile own-checks

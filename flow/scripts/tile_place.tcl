@@ -58,14 +58,18 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
+
+# Buffers on long wires can land over a partition, up to half a partition's width from the nearest row,
+# farther than the legalizer's default reach.
+set legal_reach {2400 240}
+detailed_placement -max_displacement $legal_reach
 
 # TIMING REPAIR
 # The switch's arbitration paths come out of placement with weak drivers on long wires, so setup is
 # repaired here by sizing and buffering. SLVT stays out, as above.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 optimize_mirroring
 check_placement -verbose
 foreach net {VDD VSS} {
