@@ -17,6 +17,7 @@ vt_libs = $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 export LIBS_SLOW := $(call vt_libs,SS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export LIBS_FAST := $(call vt_libs,FF) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export LIBS_TYPICAL := $(call vt_libs,TT) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # RTL FILE LISTS
 # The partition takes its own units by prefix, so a new helper module of a unit is picked up. The tile reads
@@ -192,17 +193,18 @@ part-final: $(PART)/final.gds
 # (PART_VIEW_STAGE=5_cts): the outline, pins and blockages are those of the routed partition, the timing
 # is on wires estimated from the placement, and the tile is built in a folder of its own.
 PART_VIEW_STAGE ?= final
+uppercase = $(shell echo $(1) | tr a-z A-Z)
 VIEWS := $(PART)/views$(if $(filter-out final,$(PART_VIEW_STAGE)),_$(PART_VIEW_STAGE))
 $(VIEWS)/lbm_part_%.lib: $(PART)/$(PART_VIEW_STAGE).odb flow/scripts/part_views.tcl $(PART_SDC)
 	mkdir -p $(VIEWS)
 	$(part_env) STAGE_IN=$< $(if $(filter final,$(PART_VIEW_STAGE)),SPEF=$(PART)/final.spef) CLOCK_TREE_BUILT=1 \
 	  SDC_SOURCE=$(PROJECT_ROOT)/$(PART_SDC) SDC=$(PROJECT_ROOT)/$(VIEWS)/lbm_part_$*.sdc \
-	  VIEW_CORNER=$* VIEW_DIR=$(VIEWS) LIBS="$(if $(filter fast,$*),$(LIBS_FAST),$(LIBS_SLOW))" \
+	  VIEW_CORNER=$* VIEW_DIR=$(VIEWS) LIBS="$(LIBS_$(call uppercase,$*))" \
 	  $(OPENROAD) flow/scripts/part_views.tcl > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; exit 1)
 $(VIEWS)/lbm_part.lef: $(VIEWS)/lbm_part_slow.lib
 
 .PHONY: part-views
-part-views: $(VIEWS)/lbm_part.lef $(VIEWS)/lbm_part_slow.lib $(VIEWS)/lbm_part_fast.lib
+part-views: $(VIEWS)/lbm_part.lef $(VIEWS)/lbm_part_slow.lib $(VIEWS)/lbm_part_fast.lib $(VIEWS)/lbm_part_typical.lib
 
 # TILE STAGES
 # The partitions enter as blocks, by their abstract and their slow Liberty view. The tile has its own thread
@@ -377,7 +379,7 @@ signoff/lbm_tile.bumps.toml: $(TILE)/3_pdn.odb flow/scripts/bump_sources.tcl
 .PHONY: signoff signoff-part signoff-tile own-checks
 signoff-part: $(PART)/final.gds
 	signoff run signoff/lbm_part.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/lbm_part
-signoff-tile: $(TILE)/final.gds $(VIEWS)/lbm_part_fast.lib signoff/lbm_tile.bumps.toml signoff-part
+signoff-tile: $(TILE)/final.gds $(VIEWS)/lbm_part_fast.lib $(VIEWS)/lbm_part_typical.lib signoff/lbm_tile.bumps.toml signoff-part
 	signoff run signoff/lbm_tile.toml -D tile=$(TILE) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(notdir $(TILE))
 own-checks: $(OWN_CHECKS)
 signoff: signoff-part signoff-tile own-checks

@@ -31,7 +31,7 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "lbm_part"
 lef = "build/lbm_part/views/lbm_part.lef"
 gds = "build/lbm_part/final.gds"
-lib = { slow = "build/lbm_part/views/lbm_part_slow.lib", fast = "build/lbm_part/views/lbm_part_fast.lib" }
+lib = { slow = "build/lbm_part/views/lbm_part_slow.lib", fast = "build/lbm_part/views/lbm_part_fast.lib", typical = "build/lbm_part/views/lbm_part_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

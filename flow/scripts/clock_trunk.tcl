@@ -46,12 +46,13 @@ proc place_centre {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# A net never takes its buffer's name: Verilog readers refuse a cell and a wire of one name.
 proc clock_buffer {name x y input} {
   global block trunk_buffer
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] $name]
   place_centre $inst $x $y
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
