@@ -9,7 +9,7 @@ read_verilog $::env(PART_NETLIST)
 read_verilog $::env(TILE_NETLIST)
 link_design lbm_tile
 
-set partitions [lsort [get_full_name [get_cells -filter "ref_name == lbm_part" *]]]
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == lbm_part" *] {get_full_name $cell}]]
 if {[llength $partitions] != 8} {
   error "expected eight partitions, found [llength $partitions]"
 }
@@ -23,9 +23,9 @@ set_propagated_clock [all_clocks]
 
 # ANNOTATION
 # Every net with a driver and a load must have its parasitics, or the figures below rest on nothing.
-with_output_to_variable annotation {report_parasitic_annotation}
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 puts $annotation
-if {![regexp {Not annotated\s+(\d+)} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   error "no annotation summary in the report"
 }
 set failures {}

@@ -177,3 +177,23 @@ the placement.
      - 70,333 after three iterations
      - 249,669 with the partitions
      - lbm_tile_route_2.rst
+   * - route 5
+     - lbm_part (05a9470)
+     - routed, extracted, GDS, whole sign-off run
+     - -35.0 placed; -150.8 after the tree; -146.9 extracted
+     - -4.90 (extracted)
+     - -18.9 extracted (FF)
+     - 210
+     - 26 after eleven iterations
+     - 17,018, 56.38%
+     - lbm_part_route_5.rst
+   * - tile route 3
+     - lbm_tile (4309ec2, on route 5's views)
+     - routed one iteration, extracted, GDS, whole sign-off run started
+     - -95.6 placed (clk_noc -27.6); -228.0 after the tree; -384.2 extracted
+     - -38.4 placed; -361.7 extracted
+     - +12.9 after the tree; -21.1 extracted
+     - 68,250
+     - 96,088 after one iteration
+     - 249,606 with the partitions
+     - lbm_tile_route_3.rst

@@ -8,7 +8,7 @@ address generator, a merge buffer with its hazard tracker and the wall resolver.
 exchange switch, four 64-bit face links, the 64-bit NoC port and the step sequencer. The target is ASAP7
 at 1.0 GHz.
 
-![lbm_part routed, pass 4](runs/lbm_part_route_4.png)
+![lbm_part routed, pass 5](runs/lbm_part_route_5.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, and the
 review of the plan in `doc/design_review.rst`. The design is **not signed off**: the table below says what
@@ -16,20 +16,21 @@ is met, what is measured and what is still open.
 
 ## RTL freeze
 
-The RTL was frozen at 31332d2. Since then, changes have been made only where a report called for them,
-and all of them are in 2afedce, the RTL of route 4:
+The RTL was frozen at 31332d2. Since then, changes have been made only where a report called for them:
 
-| change | reason |
-|---|---|
-| the merge buffer lands a write one cycle after accepting it, and the entry gate enables come from registers | route 3's worst paths (-191.4 ps extracted) ended on those enables |
-| the partition registers `rst_n` on entry, one copy per unit, and the top's units see one more reset register, so both ends of a port leave reset in the same cycle | placed -106.3 ps from the 500 ps input budget into every unit's reset |
-| the walker's oldest read waits in a head register, and the hazard compare has its own copy of its address | placed -95.5 ps from the read pointer through the hazard compare |
-| the remote-read checker arms only after it has seen its reset | gate-level runs from random state failed before any reset |
+| change | reason | commit |
+|---|---|---|
+| the merge buffer lands a write one cycle after accepting it, and the entry gate enables come from registers | route 3's worst paths (-191.4 ps extracted) ended on those enables | 2afedce |
+| the partition registers `rst_n` on entry, one copy per unit, and the top's units see one more reset register | placed -106.3 ps from the 500 ps input budget into every unit's reset | 2afedce |
+| the walker's oldest read waits in a head register, and the hazard compare has its own copy of its address | placed -95.5 ps through the hazard compare | 2afedce |
+| the remote-read checker arms only after it has seen its reset | gate-level runs from random state failed before any reset | 2afedce |
+| the FMA's stage-1 register holds only the product bits that can change | sign-off `rtl` failed on 118 FMA registers after synthesis removed constant flops (route 4) | 05a9470 |
 
-The tile pass of `runs/lbm_tile_route_2.rst` used the top of 31332d2 (synthesized on abba788).
-Two later changes are benched on branches and not merged: `tile-gate-enables` (NoC bridge FIFO gate
-enables from registers; merged with 2afedce it fails the bench run `reset_both`) and `part-hazard-retime`
-(registered hazard match bits, placed +11.3 ps, its formal proof undecided).
+Routes 5 (partition) and 3 (tile) are built on 05a9470. Two further changes are benched on branches and
+not yet in a layout: `port-gate-enables` (no clock-gate enable of the partition port depends on an input
+port; route 5's worst paths, -157.9 ps) and `tile-gate-enables` (the NoC bridge's outbound FIFO gates and
+the switch's input gates enabled from flops, and `tx_up` cleared by the link's reset at once, which mends a
+`reset_both` failure that 2 of 30 seeds show on 05a9470).
 
 The floorplan uses these outlines at 56% utilization:
 
@@ -46,26 +47,26 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS, hold at FF | placed +3.9 ps; after the tree -28.1 / +14.8 ps; extracted -68.0 ps setup (a lane bank's gate enable), -59.3 ps hold (scan paths between lane banks); sign-off slack: setup -68.0 ps at SS, hold -59.3 ps at FF | route 4 (2afedce), runs/lbm_part_route_4.rst |
-| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | placed, ideal clocks: -44.3 ps clk_core, -12.7 ps clk_noc on route 3's views; after the designed trunk -216.4 ps (the NoC bridge FIFOs' gate enables) with setup repair left out, hold -10.6 ps | tile route 2 (abba788), runs/lbm_tile_route_2.rst |
-| routing, partition | no overflow, no DRC marker | global route overflow 108; 2 router violations after ten iterations | route 4 |
-| routing, tile | no overflow | global route overflow 103,150; 70,333 router violations after three iterations, the fourth running when this was written: the top's wiring does not fit the cross | tile route 2 |
-| GDS | both levels | partition: `build/lbm_part/final.gds` from route 4; tile: not yet (its last routing iteration, final stage and GDS were running) | route 4, tile route 2 |
+| core clock, partition | 1.0 GHz at SS, hold at FF | placed -35.0 ps; after the tree -150.8 / -0.3 ps; extracted -146.9 / -18.9 ps; sign-off: setup -157.9 ps at SS (port inputs into the port's gate enables), hold -16.3 ps at TT | route 5 (05a9470), runs/lbm_part_route_5.rst |
+| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | placed, ideal clocks: -95.6 ps clk_core, -27.6 ps clk_noc (a trial on the partition's tree-stage views of the same RTL: -36.2 / +16.4 ps); after the trunk -228.0 ps with setup repair left out; extracted -384.2 / -21.1 ps | tile route 3 (4309ec2), runs/lbm_tile_route_3.rst |
+| routing, partition | no overflow, no DRC marker | global route overflow 210; 26 router violations after eleven iterations | route 5 |
+| routing, tile | no overflow | global route overflow 68,250; 96,088 router violations after one iteration: the top's wiring does not fit the cross | tile route 3 |
+| GDS | both levels | partition `build/lbm_part/final.gds` (route 5); tile `build/lbm_tile/final.gds` (tile route 3), streamed with the partition's GDS | route 5, tile route 3 |
 | throughput | at most 80 cycles per cell | 60.61 cycles per cell | `signoff run --only bench`, workload run, 31332d2 |
 | bench on RTL | every run passes | 13 of 13 runs (partition) and 14 of 14 (tile) pass | partition: its whole run on route 4 (2afedce); tile: `signoff run --only lock,design,bench` on 434085e, the same RTL |
 | coverage | 90% of lines and branches | 99.3% lines, 98.4% branches at both levels | `signoff run --only coverage`, 044e342 |
 | mutants | 26 of 30, 14 of 20 in control | partition: passes, 26 of 30 and 16 of 20 (cbb0efd); tile: 25 of 30 on 044e342, four survivors caught since, draw not rerun on 31332d2; partition's draw passes again in its whole run on 31332d2 | `signoff run --only mutants`, route 3 run |
-| partition utilization | 56% | 56.40% routed | `checks/utilization.tcl`, route 4 |
+| partition utilization | 56% | 56.38% routed | `checks/utilization.tcl`, route 5 |
 | tile outline, channels | square, channels at most 10 um | 502.47 x 502.20 um, spine 9.99 um, channel 9.72 um | tile floorplan on the route-3 views |
-| SLVT share | at most 35% per level | partition 0.3% routed; tile 0% placed | `checks/slvt_share.tcl`, route 4 and tile route 2 |
-| partition size | about 27,000 cells | 56,004 synthesized, 59,910 placed, about 63,200 routed | route 4 |
-| top size | about 17,000 cells | 31,643 synthesized | tile route 2 |
+| SLVT share | at most 35% per level | partition 0.3% routed; tile 0% placed | `checks/slvt_share.tcl`, route 5, tile route 3 placement report |
+| partition size | about 27,000 cells | 55,922 synthesized, 59,907 placed, 63,258 routed | route 5 |
+| top size | about 17,000 cells | 31,187 synthesized | tile route 3 |
 | remote read | at most 11 cycles | 11, straddling 12 | specification table, assertion in `lbm_tile` |
-| spare cells | about 3%, every point within 25 um | partition: 103 sets, 3.69% placed, 3.26% routed, worst point 16.9 um | `checks/spare_spread.tcl`, route 4 |
-| scan | every chain flushes | 4 partition chains of 2,705 to 2,707 flops and the tile's 6 chains flushed on placed netlists | `tests/scan/run.sh` |
-| four-state | no control output unknown after reset | passes | `tests/fourstate/run.sh`, 31332d2 |
-| sign-off | SIGNOFF PASS at both levels | partition: whole run on route 4 ended SIGNOFF FAIL with 19 checks passing (gatesim, ir, structure, drc, power, mutants, coverage, bench and equiv among them); open: rtl (118 FMA registers), routing, lvs (one short), slack, clocks, electrical; the other failures are pending rows that are to be removed (runs/lbm_part_signoff_4.txt); route 3's whole run is in runs/lbm_part_signoff_3.txt; tile: not run | route 4, runs/lbm_part_signoff_3.txt |
-| static IR drop, flat timing, A1 respin | | partition IR: 2.22/2.45 mV (0.32%/0.35%) on route 3's placement with route 4's grid in an own analysis, sign-off's figure pending; flat timing and the A1 respin not run | |
+| spare cells | about 3%, every point within 25 um | partition: 103 sets, 3.69% placed, worst point 15.9 um routed (PASS); tile: 59 sets, 3.22% placed, spread on the final netlist not yet checked | `checks/spare_spread.tcl`, route 5, tile route 3 |
+| scan | every chain flushes | partition: 4 chains of 2,722 to 2,725 flops flushed on route 5's final netlist; tile: not yet run on the final netlists | `tests/scan/run.sh` |
+| four-state | no control output unknown after reset | passes | `tests/fourstate/run.sh`, 05a9470 |
+| sign-off | SIGNOFF PASS at both levels | partition: whole run on route 5 ended SIGNOFF FAIL with 22 checks passing (rtl, gatesim, ir, drc, power, mutants and coverage among them); open: routing, lvs (two shorts), slack, clocks, electrical; failed: record (run started before figures were recorded) and a stale pending row (runs/lbm_part_signoff_5.txt); tile: whole run on tile route 3 started, not ended when this was written | route 5, tile route 3 |
+| static IR drop, flat timing, A1 respin | | partition IR passes sign-off (route 5); tile IR 4.12% VDD, 14.3% VSS against 2.25% (tile route 3, from its running whole run); flat timing ran in the functional mode at SS: setup -384.2 ps, hold -13.1 ps, and failed on 22,679 drivers without parasitics, most of which drive nothing; the A1 respin not run | `checks/flat_timing.tcl` |
 
 Open items are listed in `signoff/pending`.
 
