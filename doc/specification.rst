@@ -245,6 +245,11 @@ an SRAM write:
 
 An entry freed in a cycle is given to a new write from the next cycle on.
 
+The port buffers two flits from the switch on each virtual channel. A register of these buffers that holds
+no flit is clocked in every cycle, and the buffer's count says which registers hold flits. The clock-gate
+enables therefore come from the count and the pops alone, and never from the switch input, which arrives
+in the second half of the cycle while a gate is clocked ahead of its registers.
+
 A late input stalls the lane only. Remote reads and writes from other partitions and merge-buffer
 evictions keep running, so a stalled partition still serves its neighbours. The stall term is registered
 once and copied for each SRAM column before it reaches the enables, because its fan-out through the macro
@@ -360,9 +365,9 @@ Scan is full and added after synthesis: every DFFHQN is replaced by an SDFH, and
 location after global placement. Each partition has four chains. The tile links the partitions' chains in
 order and adds one ``clk_core`` and one ``clk_noc`` chain. Chains stay within one clock, so no lockup latch is
 needed, and no chain ends on a synchronizer's first stage. Clock gates are ``ICGx1`` behind
-``lbm_clock_gate``, with ``test_mode`` on the test enable, for the lane's register banks, its staging banks and
-the link buffers. The modes are ``func`` and ``shift`` (both clocks at 10 ns), with ``scan_en`` and
-``test_mode`` set by case analysis.
+``lbm_clock_gate``, with ``test_mode`` on the test enable, for the lane's register banks, its staging banks,
+the merge buffer's entries, the port's flit buffers and the link buffers. The modes are ``func`` and
+``shift`` (both clocks at 10 ns), with ``scan_en`` and ``test_mode`` set by case analysis.
 
 Timing budgets
 --------------

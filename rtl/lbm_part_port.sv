@@ -107,9 +107,12 @@ module lbm_part_port (
   assign request_push = sw_in_valid & ~head_vc(sw_in_head);
   assign request_in = {head_type(sw_in_head), head_src(sw_in_head), head_tag(sw_in_head), head_addr(sw_in_head),
                        sw_in_data};
-  assign head_load = (request_push & ((request_count == 2'd0) | ((request_count == 2'd1) & request_pop)))
-                   | ((request_count == 2'd2) & request_pop);
-  assign second_load = request_push & (request_count != 2'd0) & ~((request_count == 2'd1) & request_pop);
+
+  // A register without a flit is clocked in every cycle, and the count alone says what it holds. The gate
+  // enables then come from the count and the pop, because a flit from the switch arrives in the second
+  // half of the cycle and a gate is clocked ahead of its registers.
+  assign head_load = (request_count == 2'd0) | request_pop;
+  assign second_load = ((request_count == 2'd1) & ~request_pop) | ((request_count == 2'd2) & request_pop);
 
   lbm_clock_gate u_head_gate (
     .clk(clk_core),
@@ -141,7 +144,8 @@ module lbm_part_port (
   assign request_present = request_count != 2'd0;
 
   // RESPONSE BUFFER
-  // Two flits of virtual channel 1, handed to the walker in arrival order.
+  // Two flits of virtual channel 1, handed to the walker in arrival order. The entry at the write pointer
+  // is clocked whenever the buffer is not full, as in the request buffer.
   typedef struct packed {
     logic        err;
     logic [3:0]  slot;
@@ -166,7 +170,7 @@ module lbm_part_port (
 
     lbm_clock_gate u_gate (
       .clk(clk_core),
-      .enable(response_push & (response_write_ptr == 1'(e))),
+      .enable((response_count != 2'd2) & (response_write_ptr == 1'(e))),
       .test_enable(test_mode),
       .gclk(entry_clk)
     );
