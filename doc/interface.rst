@@ -52,7 +52,8 @@ Each reset has a minimum length, counted in cycles of every clock it must clear:
 What each reset does alone:
 
 - ``rst_core_n`` returns every core-domain register to its reset state. SRAM contents are kept, but a step
-  cut short leaves them inconsistent. Every ``link_X_tx_up`` falls. The bridge's core side clears. On the
+  cut short leaves them inconsistent. Every ``link_X_tx_up`` falls, at the latest on the fourth rising
+  edge of ``clk_core`` at which ``rst_core_n`` is low. The bridge's core side clears. On the
   NoC side, an outbound packet whose header has already been sent is completed from the FIFO storage, where
   it is whole, and packets not yet started are discarded. The inbound FIFO is cleared and the rest of a
   packet that the reset interrupted is discarded by its length.

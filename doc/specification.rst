@@ -344,8 +344,11 @@ domain before any decode, so a crossing path ends at that register and never run
 domain's logic. The head's word is selected by a one-hot copy of the read pointer. On the core side, the
 inbound head is followed by a request register with one skid entry, and the FIFO is popped whenever the skid
 entry is empty, so the head's load depends on no packet decode. A request word reaches the parser one
-``clk_core`` cycle after it reaches the head. Each partition has its own clock tree, and the top's tree is
-balanced to the partitions' insertion delay, so the registered boundary sees little skew in flat timing.
+``clk_core`` cycle after it reaches the head. The outbound FIFO registers each word with its entry in the
+cycle that takes it and writes the entry in the next cycle. A response packet is published only from the
+cycle after its last response is taken, so the later write adds no cycle at the NoC port. Each partition
+has its own clock tree, and the top's tree is balanced to the partitions' insertion delay, so the
+registered boundary sees little skew in flat timing.
 
 Registers use synchronous reset from one reset synchronizer per domain, because no ASAP7 scan flop has an
 asynchronous reset. Behind the core synchronizer, each partition gets its own copy of the second pipeline
@@ -360,9 +363,24 @@ Scan is full and added after synthesis: every DFFHQN is replaced by an SDFH, and
 location after global placement. Each partition has four chains. The tile links the partitions' chains in
 order and adds one ``clk_core`` and one ``clk_noc`` chain. Chains stay within one clock, so no lockup latch is
 needed, and no chain ends on a synchronizer's first stage. Clock gates are ``ICGx1`` behind
-``lbm_clock_gate``, with ``test_mode`` on the test enable, for the lane's register banks, its staging banks and
-the link buffers. The modes are ``func`` and ``shift`` (both clocks at 10 ns), with ``scan_en`` and
-``test_mode`` set by case analysis.
+``lbm_clock_gate``, with ``test_mode`` on the test enable, for the lane's register banks, its staging banks,
+the merge buffer's entries, the link buffers, the switch's input and group registers and the bridge's FIFO
+entries. The modes are ``func`` and ``shift`` (both clocks at 10 ns), with ``scan_en`` and ``test_mode`` set
+by case analysis.
+
+The clock tree delivers a gate's clock about 150 ps before its flops' clocks, so a gate's enable should
+come from flops or one or two gates after them. The top's gates are enabled as follows:
+
+- The bridge's outbound FIFO entries are enabled from the registered entry select described above.
+- The links and the bridge decide the flit that they present to the switch in the same cycle, many gates
+  behind their flops. The switch loads their input registers whenever a register is empty and the sender
+  flags a flit of that VC as possible (``sw_out_pending``). The flag comes from the sender's buffer count
+  or state, and the sender's credit keeps a flit from reaching a full register.
+- The switch's group registers take a flit when the group arbiter picks one and the held flit is free or
+  leaving, which the output arbitration decides in the same cycle. Their enables stay deep, because an
+  earlier or looser enable would overwrite a held flit that does not leave.
+- The link's receive buffers and the bridge's inbound FIFO are enabled from the flit at the tile's ports
+  in the same cycle, two to five gates behind the port.
 
 Timing budgets
 --------------

@@ -1,6 +1,7 @@
 // Dual-clock FIFO of 64-bit words with Gray-coded pointers, a registered head and a clear on each side.
 module lbm_async_fifo #(
   parameter int DEPTH = 16,
+  parameter bit LATE_WRITE = 1'b0,    // a write lands in its entry one cycle after it is taken
   localparam int INDEX_W = $clog2(DEPTH),
   localparam int POINTER_W = INDEX_W + 1
 ) (
@@ -90,7 +91,35 @@ module lbm_async_fifo #(
 
   // STORAGE
   // Entries are written one at a time at any offset, so each has its own clock gate.
+  logic [DEPTH-1:0] write_select;
+  logic [DEPTH-1:0] entry_enable;
+  logic [63:0]      entry_word;
+
   assign write_index = entry_of((POINTER_W + 1)'(write_pointer) + (POINTER_W + 1)'(wr_offset));
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_select
+    assign write_select[k] = wr_en && write_index == INDEX_W'(k);
+  end
+
+  // With LATE_WRITE the entry and the word are registered when the write is taken and written in the next
+  // cycle, so the gate enables come straight from flops. The writer must then never publish an entry in the
+  // cycle that takes its write.
+  if (LATE_WRITE) begin : g_late
+    always_ff @(posedge wr_clk) begin
+      if (!wr_rst_n) begin
+        entry_enable <= '0;
+      end else begin
+        entry_enable <= write_select;
+      end
+    end
+
+    always_ff @(posedge wr_clk) begin
+      entry_word <= wr_data;
+    end
+  end else begin : g_direct
+    assign entry_enable = write_select;
+    assign entry_word = wr_data;
+  end
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic        entry_clock;
@@ -98,13 +127,13 @@ module lbm_async_fifo #(
 
     lbm_clock_gate u_gate (
       .clk(wr_clk),
-      .enable(wr_en && write_index == INDEX_W'(k)),
+      .enable(entry_enable[k]),
       .test_enable(test_mode),
       .gclk(entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      stored <= wr_data;
+      stored <= entry_word;
     end
 
     assign storage[k] = stored;

@@ -23,6 +23,7 @@ module lbm_link
   output logic        sw_out_valid,
   output logic [31:0] sw_out_head,
   output logic [63:0] sw_out_data,
+  output logic [1:0]  sw_out_pending,  // per VC, a flit may be sent in this cycle
   input  logic [1:0]  sw_out_credit,
   input  logic        sw_in_valid,
   input  logic [31:0] sw_in_head,
@@ -46,15 +47,16 @@ module lbm_link
   // PEER HANDSHAKE
   logic [1:0] up_age;
   logic       initial_credit;
+  logic       up_held;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      tx_up <= 1'b0;
+      up_held <= 1'b0;
       peer_up <= 1'b0;
       up_age <= 2'd0;
       link_error <= 1'b0;
     end else begin
-      tx_up <= 1'b1;
+      up_held <= 1'b1;
       peer_up <= rx_up;
       link_error <= peer_up && !rx_up;
       if (!peer_up) begin
@@ -64,6 +66,11 @@ module lbm_link
       end
     end
   end
+
+  // tx_up falls with the link's reset itself, one cycle before its register would, and rises with the
+  // register. A reset that falls on a clk_core edge is missed by the first register behind the
+  // synchronizer, and tx_up must still fall at the latest on the fourth edge that sees the reset low.
+  assign tx_up = up_held && rst_n;
 
   assign peer_down = !peer_up;
   assign initial_credit = peer_up && up_age == 2'd1;
@@ -149,6 +156,8 @@ module lbm_link
   // While the peer is down every entry is marked, and each marked entry is answered with RESP_ERR.
   logic [OUT_ENTRIES-1:0] out_valid;
   logic [OUT_ENTRIES-1:0] out_error;
+  logic [OUT_ENTRIES-1:0] out_error_next;
+  logic                   error_waiting;   // some entry waits for its RESP_ERR
   logic [1:0]             out_face [OUT_ENTRIES];
   logic [2:0]             out_partition [OUT_ENTRIES];
   logic [3:0]             out_slot [OUT_ENTRIES];
@@ -186,27 +195,42 @@ module lbm_link
 
   for (genvar k = 0; k < OUT_ENTRIES; k++) begin : g_outstanding
     logic match;
+    logic inserted;
+    logic released;
 
     assign match = out_valid[k] && !out_error[k] && out_face[k] == release_face &&
                    out_partition[k] == release_partition && out_slot[k] == release_slot;
+    assign inserted = out_insert && out_free_index == 3'(k);
+    assign released = (out_release && match) || (error_send && out_error_index == 3'(k));
+
+    always_comb begin
+      if (inserted) begin
+        out_error_next[k] = out_insert_error;
+      end else if (released) begin
+        out_error_next[k] = 1'b0;
+      end else if (peer_down) begin
+        out_error_next[k] = out_valid[k];
+      end else begin
+        out_error_next[k] = out_error[k];
+      end
+    end
 
     always_ff @(posedge clk_core) begin
       if (!rst_n) begin
         out_valid[k] <= 1'b0;
         out_error[k] <= 1'b0;
-      end else if (out_insert && out_free_index == 3'(k)) begin
-        out_valid[k] <= 1'b1;
-        out_error[k] <= out_insert_error;
-      end else if ((out_release && match) || (error_send && out_error_index == 3'(k))) begin
-        out_valid[k] <= 1'b0;
-        out_error[k] <= 1'b0;
-      end else if (peer_down) begin
-        out_error[k] <= out_valid[k];
+      end else begin
+        out_error[k] <= out_error_next[k];
+        if (inserted) begin
+          out_valid[k] <= 1'b1;
+        end else if (released) begin
+          out_valid[k] <= 1'b0;
+        end
       end
     end
 
     always_ff @(posedge clk_core) begin
-      if (out_insert && out_free_index == 3'(k)) begin
+      if (inserted) begin
         out_face[k] <= insert_face;
         out_partition[k] <= insert_partition;
         out_slot[k] <= insert_slot;
@@ -331,6 +355,15 @@ module lbm_link
     end
   end
 
+  // An entry is marked only while it is valid, so this flag, taken from the next state, equals out_error_any.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      error_waiting <= 1'b0;
+    end else begin
+      error_waiting <= |out_error_next;
+    end
+  end
+
   assign error_send = out_error_any && sw_credit[1] != 1'b0;
   assign rx_eligible[0] = rx_ready[0] && sw_credit[0] && (!request_final_read || tag_free_any) && !error_send;
   assign rx_eligible[1] = rx_ready[1] && sw_credit[1] && !error_send;
@@ -367,7 +400,11 @@ module lbm_link
     end
   end
 
-  // The switch input register is the first register behind the receive buffer.
+  // The switch input register is the first register behind the receive buffer. Its clock gate opens
+  // from flops on sw_out_pending, which holds whenever a flit of the VC may be sent.
+  assign sw_out_pending[0] = rx_ready[0];
+  assign sw_out_pending[1] = rx_ready[1] || error_waiting;
+
   always_comb begin
     sw_out_valid = error_send || rx_send;
     if (error_send) begin

@@ -21,6 +21,7 @@ module lbm_noc_bridge
   output logic        sw_out_valid,
   output logic [31:0] sw_out_head,
   output logic [63:0] sw_out_data,
+  output logic        sw_out_pending,   // a request may be sent in this cycle
   input  logic [1:0]  sw_out_credit,
   input  logic        sw_in_valid,
   input  logic [31:0] sw_in_head,
@@ -127,8 +128,12 @@ module lbm_noc_bridge
     .rd_count()
   );
 
+  // Outbound words land a cycle after they are taken, which keeps the slot decode of a response off the
+  // entries' gate enables. Publishing starts in the cycle after the last response is taken, so no word is
+  // published in the cycle that takes it.
   lbm_async_fifo #(
-    .DEPTH(OUTBOUND_DEPTH)
+    .DEPTH(OUTBOUND_DEPTH),
+    .LATE_WRITE(1'b1)
   ) u_outbound (
     .test_mode(test_mode),
     .wr_clk(clk_core),
@@ -519,10 +524,12 @@ module lbm_noc_bridge
     end
   end
 
-  // The switch input register is the first register behind the request register.
+  // The switch input register is the first register behind the request register. Requests are sent
+  // only outside the header state, which opens that register's clock gate from flops.
   assign sw_out_valid = send;
   assign sw_out_head = send_head;
   assign sw_out_data = send_data;
+  assign sw_out_pending = parse_state != PARSE_HEADER;
 
   // RESPONSE ASSEMBLY
   // The header goes into the FIFO when the request is taken, each response word at its slot behind it,

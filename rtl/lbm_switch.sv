@@ -9,6 +9,7 @@ module lbm_switch
   input  logic [NUM_PORTS-1:0]       in_valid,
   input  logic [NUM_PORTS-1:0][31:0] in_head,
   input  logic [NUM_PORTS-1:0][63:0] in_data,
+  input  logic [PORT_NOC:PORT_LINK_N][1:0] in_pending,  // links and bridge: a flit of the VC may come
   output logic [NUM_PORTS-1:0][1:0]  in_credit,
 
   output logic [NUM_PORTS-1:0]       out_valid,
@@ -220,6 +221,22 @@ module lbm_switch
     assign push0 = in_valid[i] && !head_vc(in_head[i]);
     assign push1 = in_valid[i] && head_vc(in_head[i]);
 
+    // CLOCK GATE ENABLES
+    // The links and the bridge decide a flit in the cycle that presents it, many gates behind their flops.
+    // Their registers therefore load whenever they are empty and the sender flags a flit of the VC as
+    // possible. The sender's credit keeps a push away from a full register, and a word loaded without a
+    // push is never marked valid.
+    logic load0;
+    logic load1;
+
+    if (i >= PORT_LINK_N && i <= PORT_NOC) begin : g_pending
+      assign load0 = !valid0 && in_pending[i][0];
+      assign load1 = !valid1 && in_pending[i][1];
+    end else begin : g_pushed
+      assign load0 = push0;
+      assign load1 = push1;
+    end
+
     // REQUEST BUFFER
     // The sender's credit keeps a push away from a full buffer.
     if (i != PORT_SEQ) begin : g_vc0
@@ -235,7 +252,7 @@ module lbm_switch
 
       lbm_clock_gate u_gate0 (
         .clk(clk_core),
-        .enable(push0),
+        .enable(load0),
         .test_enable(test_mode),
         .gclk(clock0)
       );
@@ -266,7 +283,7 @@ module lbm_switch
 
       lbm_clock_gate u_gate1 (
         .clk(clk_core),
-        .enable(push1),
+        .enable(load1),
         .test_enable(test_mode),
         .gclk(clock1)
       );

@@ -134,6 +134,7 @@ module lbm_tile
   logic [NUM_PORTS-1:0]       switch_in_valid;
   logic [NUM_PORTS-1:0][31:0] switch_in_head;
   logic [NUM_PORTS-1:0][63:0] switch_in_data;
+  logic [PORT_NOC:PORT_LINK_N][1:0] switch_in_pending;
   logic [NUM_PORTS-1:0][1:0]  switch_in_credit;
   logic [NUM_PORTS-1:0]       switch_out_valid;
   logic [NUM_PORTS-1:0][31:0] switch_out_head;
@@ -147,6 +148,7 @@ module lbm_tile
     .in_valid(switch_in_valid),
     .in_head(switch_in_head),
     .in_data(switch_in_data),
+    .in_pending(switch_in_pending),
     .in_credit(switch_in_credit),
     .out_valid(switch_out_valid),
     .out_head(switch_out_head),
@@ -393,6 +395,7 @@ module lbm_tile
     .sw_out_valid(switch_in_valid[PORT_LINK_N + 0]),
     .sw_out_head(switch_in_head[PORT_LINK_N + 0]),
     .sw_out_data(switch_in_data[PORT_LINK_N + 0]),
+    .sw_out_pending(switch_in_pending[PORT_LINK_N + 0]),
     .sw_out_credit(switch_in_credit[PORT_LINK_N + 0]),
     .sw_in_valid(switch_out_valid[PORT_LINK_N + 0]),
     .sw_in_head(switch_out_head[PORT_LINK_N + 0]),
@@ -420,6 +423,7 @@ module lbm_tile
     .sw_out_valid(switch_in_valid[PORT_LINK_N + 1]),
     .sw_out_head(switch_in_head[PORT_LINK_N + 1]),
     .sw_out_data(switch_in_data[PORT_LINK_N + 1]),
+    .sw_out_pending(switch_in_pending[PORT_LINK_N + 1]),
     .sw_out_credit(switch_in_credit[PORT_LINK_N + 1]),
     .sw_in_valid(switch_out_valid[PORT_LINK_N + 1]),
     .sw_in_head(switch_out_head[PORT_LINK_N + 1]),
@@ -447,6 +451,7 @@ module lbm_tile
     .sw_out_valid(switch_in_valid[PORT_LINK_N + 2]),
     .sw_out_head(switch_in_head[PORT_LINK_N + 2]),
     .sw_out_data(switch_in_data[PORT_LINK_N + 2]),
+    .sw_out_pending(switch_in_pending[PORT_LINK_N + 2]),
     .sw_out_credit(switch_in_credit[PORT_LINK_N + 2]),
     .sw_in_valid(switch_out_valid[PORT_LINK_N + 2]),
     .sw_in_head(switch_out_head[PORT_LINK_N + 2]),
@@ -474,6 +479,7 @@ module lbm_tile
     .sw_out_valid(switch_in_valid[PORT_LINK_N + 3]),
     .sw_out_head(switch_in_head[PORT_LINK_N + 3]),
     .sw_out_data(switch_in_data[PORT_LINK_N + 3]),
+    .sw_out_pending(switch_in_pending[PORT_LINK_N + 3]),
     .sw_out_credit(switch_in_credit[PORT_LINK_N + 3]),
     .sw_in_valid(switch_out_valid[PORT_LINK_N + 3]),
     .sw_in_head(switch_out_head[PORT_LINK_N + 3]),
@@ -484,7 +490,10 @@ module lbm_tile
   );
 
   // NOC BRIDGE
+  // The bridge sends requests only.
   logic noc_error;
+
+  assign switch_in_pending[PORT_NOC][1] = 1'b0;
 
   lbm_noc_bridge u_noc_bridge (
     .clk_core(clk_core),
@@ -502,6 +511,7 @@ module lbm_tile
     .sw_out_valid(switch_in_valid[PORT_NOC]),
     .sw_out_head(switch_in_head[PORT_NOC]),
     .sw_out_data(switch_in_data[PORT_NOC]),
+    .sw_out_pending(switch_in_pending[PORT_NOC][0]),
     .sw_out_credit(switch_in_credit[PORT_NOC]),
     .sw_in_valid(switch_out_valid[PORT_NOC]),
     .sw_in_head(switch_out_head[PORT_NOC]),

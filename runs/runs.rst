@@ -177,3 +177,13 @@ the placement.
      - 70,333 after three iterations
      - 249,669 with the partitions
      - lbm_tile_route_2.rst
+   * - tile synthesis, gate enables
+     - lbm_tile (synthesis only, partition views of route 4's tree)
+     - synthesis, timed with ideal clocks
+     - -638.1 (unbuffered seq_face, unchanged); clock-gate enables +244.2, from +243.0
+     - -15.3 (unchanged)
+     - -19.3 (ideal clock, unchanged)
+     - not placed
+     - not placed
+     - 31,268 cells, from 31,179
+     - lbm_tile_gate_enables.rst

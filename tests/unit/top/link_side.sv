@@ -8,6 +8,7 @@ module link_side
   input  logic        sw_out_valid,
   input  logic [31:0] sw_out_head,
   input  logic [63:0] sw_out_data,
+  input  logic [1:0]  sw_out_pending,
   output logic [1:0]  sw_out_credit,
   output logic        sw_in_valid,
   output logic [31:0] sw_in_head,
@@ -71,6 +72,10 @@ module link_side
         held_count[v] += 1;
         if (held_count[v] > SWITCH_DEPTH) begin
           $display("FAIL port %0d: link sent without credit", port);
+          errors++;
+        end
+        if (!sw_out_pending[v]) begin
+          $display("FAIL port %0d: link sent on VC %0d without its pending flag", port, v);
           errors++;
         end
         if (serve && head_type(sw_out_head) == FT_RD && head_dest(sw_out_head) < 4'd8) begin

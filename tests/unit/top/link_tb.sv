@@ -25,6 +25,7 @@ module link_tb;
   logic        sw_out_valid [4];
   logic [31:0] sw_out_head [4];
   logic [63:0] sw_out_data [4];
+  logic [1:0]  sw_out_pending [4];
   logic [1:0]  sw_out_credit [4];
   logic        sw_in_valid [4];
   logic [31:0] sw_in_head [4];
@@ -52,6 +53,7 @@ module link_tb;
       .sw_out_valid(sw_out_valid[k]),
       .sw_out_head(sw_out_head[k]),
       .sw_out_data(sw_out_data[k]),
+      .sw_out_pending(sw_out_pending[k]),
       .sw_out_credit(sw_out_credit[k]),
       .sw_in_valid(sw_in_valid[k]),
       .sw_in_head(sw_in_head[k]),
@@ -68,6 +70,7 @@ module link_tb;
       .sw_out_valid(sw_out_valid[k]),
       .sw_out_head(sw_out_head[k]),
       .sw_out_data(sw_out_data[k]),
+      .sw_out_pending(sw_out_pending[k]),
       .sw_out_credit(sw_out_credit[k]),
       .sw_in_valid(sw_in_valid[k]),
       .sw_in_head(sw_in_head[k]),

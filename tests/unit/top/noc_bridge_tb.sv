@@ -27,6 +27,7 @@ module noc_bridge_tb;
   logic        sw_out_valid;
   logic [31:0] sw_out_head;
   logic [63:0] sw_out_data;
+  logic        sw_out_pending;
   logic [1:0]  sw_out_credit;
   logic        sw_in_valid;
   logic [31:0] sw_in_head;
@@ -50,6 +51,7 @@ module noc_bridge_tb;
     .sw_out_valid(sw_out_valid),
     .sw_out_head(sw_out_head),
     .sw_out_data(sw_out_data),
+    .sw_out_pending(sw_out_pending),
     .sw_out_credit(sw_out_credit),
     .sw_in_valid(sw_in_valid),
     .sw_in_head(sw_in_head),
@@ -104,6 +106,10 @@ module noc_bridge_tb;
         returns.push_back(cycle + $urandom % 3);
         if (returns.size() > SWITCH_DEPTH) begin
           $display("FAIL bridge sent without credit");
+          errors++;
+        end
+        if (!sw_out_pending) begin
+          $display("FAIL bridge sent without its pending flag");
           errors++;
         end
         case (head_type(sw_out_head))

@@ -11,6 +11,8 @@ module switch_tb;
   logic [NUM_PORTS-1:0]       in_valid;
   logic [NUM_PORTS-1:0][31:0] in_head;
   logic [NUM_PORTS-1:0][63:0] in_data;
+  logic [PORT_NOC:PORT_LINK_N][1:0] in_pending;
+  logic [PORT_NOC:PORT_LINK_N][1:0] pending_extra;
   logic [NUM_PORTS-1:0][1:0]  in_credit;
   logic [NUM_PORTS-1:0]       out_valid;
   logic [NUM_PORTS-1:0][31:0] out_head;
@@ -24,12 +26,22 @@ module switch_tb;
     .in_valid(in_valid),
     .in_head(in_head),
     .in_data(in_data),
+    .in_pending(in_pending),
     .in_credit(in_credit),
     .out_valid(out_valid),
     .out_head(out_head),
     .out_data(out_data),
     .out_credit(out_credit)
   );
+
+  // PENDING FLAGS
+  // A link or the bridge flags every flit it sends, and may flag one that it does not send.
+  always @(posedge clk_core) pending_extra <= 10'($urandom);
+
+  for (genvar i = PORT_LINK_N; i <= PORT_NOC; i++) begin : g_pending
+    assign in_pending[i][0] = (in_valid[i] && !head_vc(in_head[i])) || pending_extra[i][0];
+    assign in_pending[i][1] = (in_valid[i] && head_vc(in_head[i])) || pending_extra[i][1];
+  end
 
   // LEGAL TRAFFIC
   function automatic bit legal(input int dest, input int source, input int vc);
