@@ -197,3 +197,13 @@ the placement.
      - 96,088 after one iteration
      - 249,606 with the partitions
      - lbm_tile_route_3.rst
+   * - tile synthesis, gate enables
+     - lbm_tile (synthesis only, partition views of route 4's tree)
+     - synthesis, timed with ideal clocks
+     - -638.1 (unbuffered seq_face, unchanged); clock-gate enables +244.2, from +243.0
+     - -15.3 (unchanged)
+     - -19.3 (ideal clock, unchanged)
+     - not placed
+     - not placed
+     - 31,268 cells, from 31,179
+     - lbm_tile_gate_enables.rst
