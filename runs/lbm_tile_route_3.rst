@@ -89,12 +89,35 @@ Flat timing
 
 ``checks/flat_timing.tcl`` ran for the first time on route 5 and this tile. It failed on its own script
 twice (a list passed to ``get_full_name``, and an annotation summary in another wording than OpenSTA
-prints); both are mended. In the functional mode at SS it then read setup -384.2 ps and hold -13.1 ps,
-and failed on 22,679 drivers without parasitics. Nearly all of them drive nothing: the tree's dummy
-loads, the spare cells' outputs and unused tie outputs, 2,610 in each partition. The check counts every
-driver, where its rule is meant for nets with a load. With a partition SPEF cut after its first 100 nets
-it reported 511,263 drivers without parasitics.
+prints); both are mended. It then ran in every mode and corner, with the Makefile rule's commands run by
+hand, since the trunk script had changed after the tree:
 
-Not run in this record: the other flat modes and corners to their end, the tile's own checks on the final
-netlists (scan shift, SLVT share, spare spread), and the tile's whole sign-off run, which was still
-running when this was written.
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+   * - func, SS
+     - -384.2
+     - -13.1
+   * - func, FF
+     - met
+     - -21.1
+   * - shift, SS
+     - met
+     - -8.6
+   * - shift, FF
+     - met
+     - -21.1
+
+Every case failed on 22,679 drivers without parasitics as well. Nearly all of them drive nothing: the
+tree's dummy loads, the spare cells' outputs and unused tie outputs, 2,610 in each partition. The check
+counts every driver, where its rule is meant for nets with a load, so it must learn to skip drivers
+without loads. With a partition SPEF cut after its first 100 nets it failed on 511,263 drivers, and hold
+read -193.4 ps.
+
+Not run in this record: the tile's own checks on the final
+netlists (scan shift, SLVT share, spare spread), and the end of the tile's whole sign-off run: of its
+finished checks 17 pass and eight fail (runs/lbm_tile_signoff_3_partial.txt), while drc and mutants were
+still running.

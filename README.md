@@ -26,11 +26,13 @@ The RTL was frozen at 31332d2. Since then, changes have been made only where a r
 | the remote-read checker arms only after it has seen its reset | gate-level runs from random state failed before any reset | 2afedce |
 | the FMA's stage-1 register holds only the product bits that can change | sign-off `rtl` failed on 118 FMA registers after synthesis removed constant flops (route 4) | 05a9470 |
 
-Routes 5 (partition) and 3 (tile) are built on 05a9470. Two further changes are benched on branches and
-not yet in a layout: `port-gate-enables` (no clock-gate enable of the partition port depends on an input
-port; route 5's worst paths, -157.9 ps) and `tile-gate-enables` (the NoC bridge's outbound FIFO gates and
-the switch's input gates enabled from flops, and `tx_up` cleared by the link's reset at once, which mends a
-`reset_both` failure that 2 of 30 seeds show on 05a9470).
+Routes 5 (partition) and 3 (tile) are built on 05a9470. Two later changes are in the RTL and benched, but
+not yet in a layout:
+
+| change | reason |
+|---|---|
+| no clock-gate enable of the partition port depends on an input port: a buffer register that holds no flit is clocked every cycle | route 5's worst paths, -157.9 ps from `sw_in_head` into the port's gate enables |
+| the NoC bridge's outbound FIFO gates and the switch's input gates are enabled from flops, and `tx_up` falls with the link's reset at once | tile route 2's worst paths after the tree (-216.4 ps); `reset_both` failed on 2 of 30 seeds |
 
 The floorplan uses these outlines at 56% utilization:
 
@@ -65,8 +67,8 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | spare cells | about 3%, every point within 25 um | partition: 103 sets, 3.69% placed, worst point 15.9 um routed (PASS); tile: 59 sets, 3.22% placed, spread on the final netlist not yet checked | `checks/spare_spread.tcl`, route 5, tile route 3 |
 | scan | every chain flushes | partition: 4 chains of 2,722 to 2,725 flops flushed on route 5's final netlist; tile: not yet run on the final netlists | `tests/scan/run.sh` |
 | four-state | no control output unknown after reset | passes | `tests/fourstate/run.sh`, 05a9470 |
-| sign-off | SIGNOFF PASS at both levels | partition: whole run on route 5 ended SIGNOFF FAIL with 22 checks passing (rtl, gatesim, ir, drc, power, mutants and coverage among them); open: routing, lvs (two shorts), slack, clocks, electrical; failed: record (run started before figures were recorded) and a stale pending row (runs/lbm_part_signoff_5.txt); tile: whole run on tile route 3 started, not ended when this was written | route 5, tile route 3 |
-| static IR drop, flat timing, A1 respin | | partition IR passes sign-off (route 5); tile IR 4.12% VDD, 14.3% VSS against 2.25% (tile route 3, from its running whole run); flat timing ran in the functional mode at SS: setup -384.2 ps, hold -13.1 ps, and failed on 22,679 drivers without parasitics, most of which drive nothing; the A1 respin not run | `checks/flat_timing.tcl` |
+| sign-off | SIGNOFF PASS at both levels | partition: whole run on route 5 ended SIGNOFF FAIL with 22 checks passing (rtl, gatesim, ir, drc, power, mutants and coverage among them); open: routing, lvs (two shorts), slack, clocks, electrical; failed: record (run started before figures were recorded) and a stale pending row (runs/lbm_part_signoff_5.txt); tile: whole run on tile route 3 not ended when this was written; of its finished checks 17 pass (bench, coverage, equiv, gatesim, power and structure among them) and crossings, electrical, slack, clocks, ir, lvs, routing and rtl fail; drc and mutants had not finished (runs/lbm_tile_signoff_3_partial.txt) | route 5, tile route 3 |
+| static IR drop, flat timing, A1 respin | | partition IR passes sign-off (route 5); tile IR 4.12% VDD, 14.3% VSS against 2.25% (tile route 3, from its running whole run); flat timing ran in every mode and corner: setup -384.2 ps (func, SS), hold down to -21.1 ps (FF), and failed on 22,679 drivers without parasitics as well, most of which drive nothing; the A1 respin not run | `checks/flat_timing.tcl` |
 
 Open items are listed in `signoff/pending`.
 
