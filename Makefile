@@ -90,15 +90,18 @@ synth: $(BUILD)/lbm_part/synth.v $(BUILD)/lbm_tile/synth.v
 PART := $(BUILD)/lbm_part
 PART_UTILIZATION ?= 0.56
 PART_CELL_GROWTH ?= 1.27
+PART_PIN_PLAN ?= flow/lbm_part/pin_plan.tcl
 part_env = FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts PROJECT_ROOT=$(PROJECT_ROOT) DESIGN=lbm_part \
-  BUILD_DIR=$(PART) NETLIST=$(PART)/synth.v SDC=$(PROJECT_ROOT)/$(PART_SDC) \
+  PIN_PLAN=$(if $(PART_PIN_PLAN),$(PROJECT_ROOT)/$(PART_PIN_PLAN)) BUILD_DIR=$(PART) NETLIST=$(PART)/synth.v SDC=$(PROJECT_ROOT)/$(PART_SDC) \
   PART_UTILIZATION=$(PART_UTILIZATION) PART_CELL_GROWTH=$(PART_CELL_GROWTH) THREADS=$(PLACE_THREADS)
 
-$(PART)/%.stamp: STAMP_SETTINGS = $(PART_UTILIZATION) $(PART_CELL_GROWTH) $(PLACE_THREADS) $(PART_SDC)
-$(PART)/floorplan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/part_floorplan.tcl flow/scripts/part_pins.tcl
+$(PART)/%.stamp: STAMP_SETTINGS = $(PART_UTILIZATION) $(PART_CELL_GROWTH) $(PLACE_THREADS) $(PART_SDC) $(PART_PIN_PLAN)
+$(PART)/floorplan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/part_floorplan.tcl flow/scripts/part_pins.tcl \
+  $(PART_PIN_PLAN)
 $(PART)/pdn.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/part_pdn.tcl
 $(PART)/scan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/scan_replace.tcl
 $(PART)/global_place.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/part_global_place.tcl \
+  flow/scripts/part_pins.tcl $(PART_PIN_PLAN) \
   flow/scripts/scan_stitch.tcl flow/scripts/spares.tcl
 $(PART)/place.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/part_detail_place.tcl
 
@@ -184,8 +187,14 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(BUILD)/%/klayout.lyt
 	  > $(BUILD)/$*/gds.log 2>&1 || (tail -20 $(BUILD)/$*/gds.log; exit 1)
 	! grep -i "warn.*via\|error" $(BUILD)/$*/gds.log
 
-.PHONY: part-final
+.PHONY: part-final part-pin-plan
 part-final: $(PART)/final.gds
+
+# The pin plan is written from a placed or routed partition (PIN_PLAN_FROM, the final database by default)
+# and committed; the floorplan then places every pin from it by name.
+PIN_PLAN_FROM ?= $(PART)/final.odb
+part-pin-plan:
+	STAGE_IN=$(PIN_PLAN_FROM) PLAN=flow/lbm_part/pin_plan.tcl $(OPENROAD) flow/scripts/write_pin_plan.tcl
 
 # PARTITION VIEWS
 # The tile reads the routed partition as an abstract and one Liberty view per corner, each written in a
@@ -211,11 +220,13 @@ part-views: $(VIEWS)/lbm_part.lef $(VIEWS)/lbm_part_slow.lib $(VIEWS)/lbm_part_f
 # count, so that it can run beside the partition without touching the partition's stamps.
 TILE_THREADS ?= $(PLACE_THREADS)
 TILE := $(BUILD)/lbm_tile$(if $(filter-out final,$(PART_VIEW_STAGE)),_on_$(PART_VIEW_STAGE))
-tile_env = FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts PROJECT_ROOT=$(PROJECT_ROOT) DESIGN=lbm_tile \
+# The spine and the middle channel are TILE_CROSS um wide (see flow/scripts/tile_floorplan.tcl).
+TILE_CROSS ?= 20
+tile_env = FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts PROJECT_ROOT=$(PROJECT_ROOT) DESIGN=lbm_tile CROSS_WIDTH=$(TILE_CROSS) \
   BUILD_DIR=$(TILE) NETLIST=$(BUILD)/lbm_tile/synth.v SDC=$(PROJECT_ROOT)/$(TILE_SDC) THREADS=$(TILE_THREADS) \
   MACRO_LEFS="$(MACRO_LEFS) $(VIEWS)/lbm_part.lef" LIBS="$(LIBS_SLOW) $(VIEWS)/lbm_part_slow.lib"
 
-$(TILE)/%.stamp: STAMP_SETTINGS = $(TILE_THREADS) $(TILE_SDC)
+$(TILE)/%.stamp: STAMP_SETTINGS = $(TILE_THREADS) $(TILE_SDC) $(TILE_CROSS)
 $(TILE)/floorplan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/tile_floorplan.tcl
 $(TILE)/pdn.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/tile_pdn.tcl
 $(TILE)/scan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/scan_replace.tcl

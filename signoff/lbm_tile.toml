@@ -45,6 +45,30 @@ from = ["rst_core_n", "rst_noc_n"]
 modes = ["func"]
 reason = "asynchronous assertion, released by a two-stage synchronizer in each domain"
 
+# The NoC bridge's handshake between clk_core and clk_noc (interface specification, NoC bridge): each
+# side's up and cleared flags and each asynchronous FIFO's Gray-coded pointers enter the other domain through
+# a two-stage synchronizer (lbm_sync2, first stage meta).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_noc_bridge.core_up", "u_noc_bridge.core_ok", "u_noc_bridge.noc_ok", "u_noc_bridge.u_inbound.read_gray", "u_noc_bridge.u_inbound.write_gray", "u_noc_bridge.u_outbound.read_gray", "u_noc_bridge.u_outbound.write_gray"]
+reason = "link-up flags and Gray-coded FIFO pointers, each into a two-stage synchronizer"
+
+# The FIFO words are written in one domain and read in the other. A word is read only after the write
+# pointer that covers it has come through the synchronizer, so the read side's select follows from it.
+[[crossing]]
+scheme = "qualified"
+from = ["u_noc_bridge.u_outbound.g_entry[*].stored", "u_noc_bridge.u_inbound.g_entry[*].stored"]
+to = ["u_noc_bridge.u_outbound.rd_data", "u_noc_bridge.u_inbound.rd_data"]
+reason = "asynchronous FIFO words, read only behind the synchronized write pointer"
+
+# Bit 3 of each partition's status word is the reserved saturation flag, tied low in A0: the partition's
+# timing view gives that output no clock, so the tile sees it as a source without a domain.
+[[crossing]]
+scheme = "static"
+from = ["u_part*.seq_status"]
+to = ["u_seq.sw_out_data"]
+reason = "seq_status bit 3 is a constant 0 in A0 (reserved saturation flag); the other bits are clk_core registers"
+
 # Scan, test, clock and reset ports in both modes, and every port in shift, against the tighter of the two
 # outside budgets.
 [[timing.port]]

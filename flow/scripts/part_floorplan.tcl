@@ -134,6 +134,5 @@ source $::env(PLATFORM_DIR)/openRoad/tapcell.tcl
 
 # PINS
 source $::env(FLOW_SCRIPTS)/part_pins.tcl
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 1.0
 
 write_db $::env(STAGE_OUT)

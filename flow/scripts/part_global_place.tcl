@@ -48,10 +48,12 @@ set density [format %.2f [expr {min(0.8, $cell_area / $free_area + 0.1)}]]
 puts "placement: cells fill [format %.1f [expr {100 * $cell_area / $free_area}]]% of the free core, density $density"
 
 # GLOBAL PLACEMENT
-# A first pass without the pins lets the pins be ordered by where their cells land.
-global_placement -skip_io -density $density
-source $::env(FLOW_SCRIPTS)/part_pins.tcl
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 1.0
+# Without a pin plan, a first pass without the pins lets the pins be ordered by where their cells land.
+# With one, the pins stand where the floorplan put them.
+if {![info exists ::env(PIN_PLAN)] || $::env(PIN_PLAN) eq ""} {
+  global_placement -skip_io -density $density
+  source $::env(FLOW_SCRIPTS)/part_pins.tcl
+}
 global_placement -timing_driven -routability_driven -density $density
 
 # SPARE SETS
