@@ -220,13 +220,11 @@ part-views: $(VIEWS)/lbm_part.lef $(VIEWS)/lbm_part_slow.lib $(VIEWS)/lbm_part_f
 # count, so that it can run beside the partition without touching the partition's stamps.
 TILE_THREADS ?= $(PLACE_THREADS)
 TILE := $(BUILD)/lbm_tile$(if $(filter-out final,$(PART_VIEW_STAGE)),_on_$(PART_VIEW_STAGE))
-# The spine and the middle channel are TILE_CROSS um wide (see flow/scripts/tile_floorplan.tcl).
-TILE_CROSS ?= 20
-tile_env = FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts PROJECT_ROOT=$(PROJECT_ROOT) DESIGN=lbm_tile CROSS_WIDTH=$(TILE_CROSS) \
+tile_env = FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts PROJECT_ROOT=$(PROJECT_ROOT) DESIGN=lbm_tile \
   BUILD_DIR=$(TILE) NETLIST=$(BUILD)/lbm_tile/synth.v SDC=$(PROJECT_ROOT)/$(TILE_SDC) THREADS=$(TILE_THREADS) \
   MACRO_LEFS="$(MACRO_LEFS) $(VIEWS)/lbm_part.lef" LIBS="$(LIBS_SLOW) $(VIEWS)/lbm_part_slow.lib"
 
-$(TILE)/%.stamp: STAMP_SETTINGS = $(TILE_THREADS) $(TILE_SDC) $(TILE_CROSS)
+$(TILE)/%.stamp: STAMP_SETTINGS = $(TILE_THREADS) $(TILE_SDC)
 $(TILE)/floorplan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/tile_floorplan.tcl
 $(TILE)/pdn.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/tile_pdn.tcl
 $(TILE)/scan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/scan_replace.tcl

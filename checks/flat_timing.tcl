@@ -22,15 +22,58 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # ANNOTATION
-# Every net with a driver and a load must have its parasitics, or the figures below rest on nothing.
+# Every net with a driver and a load must have its parasitics, or the figures below rest on nothing. The
+# report also lists drivers whose net has no load (the tree's dummy loads, spare cells' outputs, unused
+# outputs), which carry no timing: each listed driver is looked up, and one whose net reaches an input pin
+# or an output port counts as unannotated. A listed name that cannot be found is a failure too.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially unannotated drivers} $annotation \
+      -> listed driver_lines partial]} {
   error "no annotation summary in the report"
 }
+set drivers [lmap line [split $driver_lines "\n"] {
+  set line [string trim $line]
+  expr {$line eq "" ? [continue] : $line}
+}]
+if {[llength $drivers] != $listed} {
+  error "annotation report lists [llength $drivers] drivers, its summary says $listed"
+}
+set unannotated 0
+set loadless 0
+set unknown 0
+set examples {}
+foreach name $drivers {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    incr unknown
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads 0
+  if {[llength $net] == 1} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {$loads == 0} {
+    incr loadless
+  } else {
+    incr unannotated
+    if {[llength $examples] < 5} {
+      lappend examples $name
+    }
+  }
+}
+puts "annotation: $listed drivers listed without parasitics: $loadless drive no load,\
+  $unannotated drive loads ([join $examples {, }]), $unknown not found; $partial partially annotated"
 set failures {}
 if {$unannotated > 0} {
-  lappend failures "$unannotated nets without parasitics"
+  lappend failures "$unannotated loaded nets without parasitics"
+}
+if {$unknown > 0} {
+  lappend failures "$unknown listed drivers not found in the design"
+}
+if {$partial > 0} {
+  lappend failures "$partial nets partially annotated"
 }
 
 # SLACK

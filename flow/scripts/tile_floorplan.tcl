@@ -23,19 +23,16 @@ set part_height [expr {[$part_master getHeight] / double($dbu)}]
 
 # OUTLINE
 # Two columns of four partitions, the rows of each pair abutted, with a spine between the columns and a
-# channel across the middle. Both are the widest whole number of sites and rows within CROSS_WIDTH um, so
-# the tile is square exactly when the partition is 2:1. The plan's 10 um held the top's planned 17,000
-# cells; tile route 3 put 31,187 synthesized cells and about 3,000 hold buffers there, at 72% of the cross,
-# and global routing overflowed by 68,250, so the cross is 20 um wide (runs/lbm_tile_route_3.rst).
-set cross_width $::env(CROSS_WIDTH)
-set spine_width [expr {floor($cross_width / $site_width + 1e-6) * $site_width}]
-set channel_height [expr {floor($cross_width / $row_height + 1e-6) * $row_height}]
+# channel across the middle. Both are the widest whole number of sites and rows within 10 um, so the tile
+# is square exactly when the partition is 2:1.
+set spine_width [expr {floor(10.0 / $site_width + 1e-6) * $site_width}]
+set channel_height [expr {floor(10.0 / $row_height + 1e-6) * $row_height}]
 set tile_width [expr {2 * $part_width + $spine_width}]
 
 # The upper pairs are mirrored in y, which takes the partitions' M4 pins off the tile's M4 tracks unless
 # the pairs stand at the track grid's phase; six off-track copies had no access point for clk_core
 # (DRT-0073). The pairs move down by whole rows until their pins are on the tracks, so the rows stay whole
-# and the channel stays within the cross width.
+# and the channel stays within 10 um.
 set m4_pitch 0.048
 set m4_offset 0.012
 if {abs($part_height / $m4_pitch - round($part_height / $m4_pitch)) > 1e-6} {
