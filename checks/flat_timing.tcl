@@ -42,7 +42,12 @@ set unannotated 0
 set loadless 0
 set unknown 0
 set examples {}
+# Looking up every name takes minutes at this size, so the search stops at the thousandth loaded net.
+set search_limit 1000
 foreach name $drivers {
+  if {$unannotated + $unknown >= $search_limit} {
+    break
+  }
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {
     incr unknown
@@ -63,11 +68,12 @@ foreach name $drivers {
     }
   }
 }
-puts "annotation: $listed drivers listed without parasitics: $loadless drive no load,\
-  $unannotated drive loads ([join $examples {, }]), $unknown not found; $partial partially annotated"
+set bound [expr {$unannotated + $unknown >= $search_limit ? "at least " : ""}]
+puts "annotation: $listed drivers listed without parasitics: $loadless of those searched drive no load,\
+  $bound$unannotated drive loads ([join $examples {, }]), $unknown not found; $partial partially annotated"
 set failures {}
 if {$unannotated > 0} {
-  lappend failures "$unannotated loaded nets without parasitics"
+  lappend failures "$bound$unannotated loaded nets without parasitics"
 }
 if {$unknown > 0} {
   lappend failures "$unknown listed drivers not found in the design"

@@ -204,7 +204,8 @@ proc tap_distance {first second} {
 
 proc tap_feed {leaf} {
   global block
-  return [[[$block findInst $leaf] findITerm A] getNet]
+  set tap [[[$block findNet $leaf] getFirstOutput] getInst]
+  return [[$tap findITerm A] getNet]
 }
 
 # The flops of one gate can lie along half an arm. The gate is therefore copied for each tap that
