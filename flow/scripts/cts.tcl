@@ -114,7 +114,12 @@ repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
+# In the tile's crowded cross the hold buffers may need a longer move than the default allows (DPL-0036).
+set displacement {}
+if {[info exists ::env(MAX_DISPLACEMENT)]} {
+  set displacement [list -max_displacement $::env(MAX_DISPLACEMENT)]
+}
+detailed_placement {*}$displacement
 check_placement -verbose
 estimate_parasitics -placement
 
