@@ -197,6 +197,16 @@ the placement.
      - 96,088 after one iteration
      - 249,606 with the partitions
      - lbm_tile_route_3.rst
+   * - route 6
+     - lbm_part (03f95eb, pin plan of 7bc1db2)
+     - routed, extracted, GDS, whole sign-off run
+     - +3.9 placed; +11.6 after the tree; -7.6 extracted
+     - -0.008 (extracted)
+     - -4.1 extracted (FF)
+     - 0
+     - 12 after ten iterations
+     - 17,083, 56.59%
+     - lbm_part_route_6.rst
    * - tile synthesis, gate enables
      - lbm_tile (synthesis only, partition views of route 4's tree)
      - synthesis, timed with ideal clocks

@@ -8,7 +8,7 @@ address generator, a merge buffer with its hazard tracker and the wall resolver.
 exchange switch, four 64-bit face links, the 64-bit NoC port and the step sequencer. The target is ASAP7
 at 1.0 GHz.
 
-![lbm_part routed, pass 5](runs/lbm_part_route_5.png)
+![lbm_part routed, pass 6](runs/lbm_part_route_6.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, and the
 review of the plan in `doc/design_review.rst`. The design is **not signed off**: the table below says what
@@ -26,13 +26,10 @@ The RTL was frozen at 31332d2. Since then, changes have been made only where a r
 | the remote-read checker arms only after it has seen its reset | gate-level runs from random state failed before any reset | 2afedce |
 | the FMA's stage-1 register holds only the product bits that can change | sign-off `rtl` failed on 118 FMA registers after synthesis removed constant flops (route 4) | 05a9470 |
 
-Routes 5 (partition) and 3 (tile) are built on 05a9470. Two later changes are in the RTL and benched, but
-not yet in a layout:
+| no clock-gate enable of the partition port depends on an input port: a buffer register that holds no flit is clocked every cycle | route 5's worst paths, -157.9 ps from `sw_in_head` into the port's gate enables | a0e2a0d |
+| the NoC bridge's outbound FIFO gates and the switch's input gates are enabled from flops, and `tx_up` falls with the link's reset at once | tile route 2's worst paths after the tree (-216.4 ps); `reset_both` failed on 2 of 30 seeds | 03f95eb |
 
-| change | reason |
-|---|---|
-| no clock-gate enable of the partition port depends on an input port: a buffer register that holds no flit is clocked every cycle | route 5's worst paths, -157.9 ps from `sw_in_head` into the port's gate enables |
-| the NoC bridge's outbound FIFO gates and the switch's input gates are enabled from flops, and `tx_up` falls with the link's reset at once | tile route 2's worst paths after the tree (-216.4 ps); `reset_both` failed on 2 of 30 seeds |
+Partition route 6 and tile route 4 are built on this RTL (03f95eb).
 
 The floorplan uses these outlines at 56% utilization:
 
