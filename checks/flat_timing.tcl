@@ -27,14 +27,24 @@ set_propagated_clock [all_clocks]
 # outputs), which carry no timing: each listed driver is looked up, and one whose net reaches an input pin
 # or an output port counts as unannotated. A listed name that cannot be found is a failure too.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially unannotated drivers} $annotation \
-      -> listed driver_lines partial]} {
+set listed ""
+set partial ""
+set drivers {}
+set section none
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+    set listed $count
+    set section drivers
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+    set partial $count
+    set section partial
+  } elseif {$section eq "drivers" && [string trim $line] ne ""} {
+    lappend drivers [string trim $line]
+  }
+}
+if {$listed eq "" || $partial eq ""} {
   error "no annotation summary in the report"
 }
-set drivers [lmap line [split $driver_lines "\n"] {
-  set line [string trim $line]
-  expr {$line eq "" ? [continue] : $line}
-}]
 if {[llength $drivers] != $listed} {
   error "annotation report lists [llength $drivers] drivers, its summary says $listed"
 }
