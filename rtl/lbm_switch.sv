@@ -143,23 +143,50 @@ module lbm_switch
   endfunction
 
   // OUTPUT CREDITS
-  // A group register takes its output's credit when it takes a flit, so the flit it holds always has a
-  // place and never blocks the group. Where direct inputs and a group compete for the last credit of a
-  // VC, the direct inputs have it unless the turn bit gives it to the group. The turn bit is set for one
-  // cycle after both sides waited, so a direct flit alone never waits for it, which keeps the partition
-  // to partition hop at two cycles.
+  // The count takes a flit's credit in the cycle after the flit sits in the output register. A flit in
+  // the output register or in a group register holds its place already and is subtracted before the
+  // compare, so every term of the compare comes from flops. Where direct inputs and a group compete for
+  // the last credit of a VC, the direct inputs have it unless the turn bit gives it to the group. The turn
+  // bit is set for one cycle after both sides waited, so a direct flit alone never waits for it, which
+  // keeps the partition to partition hop at two cycles.
   logic [NUM_PORTS-1:0][1:0][1:0]      credit_count;
-  logic [NUM_PORTS-1:0][1:0]           direct_credit;
-  logic [NUM_PORTS-1:0][1:0]           group_credit;
+  logic [NUM_PORTS-1:0][1:0]           sent;            // output register holds a flit of the VC
+  logic [NUM_PORTS-1:0]                group_holds;     // a group register holds a flit for the output
+  logic [NUM_PORTS-1:0][1:0]           group_holds_vc;
+  logic [NUM_PORTS-1:0]                direct_waiting;  // a direct input holds a flit for the output
+  logic [NUM_PORTS-1:0]                direct_waited;
+  logic [NUM_PORTS-1:0][1:0]           direct_room;
+  logic [NUM_PORTS-1:0][1:0]           group_room;
   logic [NUM_PORTS-1:0][1:0][NUM_PORTS-1:0] aim;  // input flit heading to an output, credit not checked
 
   for (genvar o = 0; o < NUM_PORTS; o++) begin : g_credit
-    for (genvar v = 0; v < 2; v++) begin : g_vc
-      logic any_credit;
-      logic spare_credit;
+    always_comb begin
+      direct_waiting[o] = 1'b0;
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        if (!shared(o, i)) begin
+          direct_waiting[o] = direct_waiting[o] | aim[o][0][i] | aim[o][1][i];
+        end
+      end
+    end
 
-      assign any_credit = credit_count[o][v] != 2'd0;
-      assign spare_credit = credit_count[o][v][1];
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        direct_waited[o] <= 1'b0;
+      end else begin
+        direct_waited[o] <= direct_waiting[o];
+      end
+    end
+
+    for (genvar v = 0; v < 2; v++) begin : g_vc
+      logic [1:0] free_credit;
+      logic       any_credit;
+      logic       spare_credit;
+      logic       direct_credit;
+      logic       group_credit;
+
+      assign free_credit = credit_count[o][v] - 2'(sent[o][v]) - 2'(group_holds_vc[o][v]);
+      assign any_credit = free_credit != 2'd0;
+      assign spare_credit = free_credit[1];
 
       if (contested(o, v)) begin : g_contested
         logic group_waits;
@@ -186,12 +213,19 @@ module lbm_switch
           end
         end
 
-        assign direct_credit[o][v] = any_credit && (spare_credit || !turn_group);
-        assign group_credit[o][v] = any_credit && (spare_credit || turn_group || !direct_waits);
+        assign direct_credit = any_credit && (spare_credit || !turn_group);
+        assign group_credit = any_credit && (spare_credit || turn_group || !direct_waits);
       end else begin : g_single
-        assign direct_credit[o][v] = any_credit;
-        assign group_credit[o][v] = any_credit;
+        assign direct_credit = any_credit;
+        assign group_credit = any_credit;
       end
+
+      // OUTPUT SLOT
+      // A held group flit leaves in the next cycle and has the output to itself. The group takes no
+      // second flit for an output at which a direct flit waited in the cycle before, so the two sides
+      // alternate there.
+      assign direct_room[o][v] = direct_credit && !group_holds[o];
+      assign group_room[o][v] = group_credit && !(group_holds[o] && direct_waited[o]);
     end
   end
 
@@ -215,7 +249,6 @@ module lbm_switch
     logic        push1;
     logic        pop0;
     logic        pop1;
-    logic [1:0]  eligible;
     logic        last_vc;
 
     assign push0 = in_valid[i] && !head_vc(in_head[i]);
@@ -301,8 +334,9 @@ module lbm_switch
     end
 
     // VC SELECTION
-    // Each input offers one flit per cycle. A flit is eligible only when its output holds a credit of
-    // its VC for the flit's path, so a blocked request never hides a response.
+    // Each input offers one flit per cycle, and the two VCs take turns while both hold a flit. The choice
+    // leaves the output's credit out, so it is one gate behind the flops. A request without a credit then
+    // holds back a response at the same input for one cycle at most.
     logic [NUM_PORTS-1:0] to_request;
     logic [NUM_PORTS-1:0] to_response;
 
@@ -310,8 +344,8 @@ module lbm_switch
       logic request_room;
       logic response_room;
 
-      assign request_room = shared(o, i) ? group_credit[o][0] : direct_credit[o][0];
-      assign response_room = shared(o, i) ? group_credit[o][1] : direct_credit[o][1];
+      assign request_room = shared(o, i) ? group_room[o][0] : direct_room[o][0];
+      assign response_room = shared(o, i) ? group_room[o][1] : direct_room[o][1];
       assign aim[o][0][i] = has_path(o, i, 0) && valid0 && to0[o];
       assign aim[o][1][i] = has_path(o, i, 1) && valid1 && to1[o];
       assign to_request[o] = aim[o][0][i] && request_room;
@@ -319,9 +353,7 @@ module lbm_switch
       assign offer_to[o][i] = offer_vc[i] ? to_response[o] : to_request[o];
     end
 
-    assign eligible[0] = |to_request;
-    assign eligible[1] = |to_response;
-    assign offer_vc[i] = eligible[1] && (!eligible[0] || !last_vc);
+    assign offer_vc[i] = valid1 && (!valid0 || !last_vc);
     assign offer_head[i] = offer_vc[i] ? {1'b1, head1[30], !head1[30], head1[28:0]} : head0;
     assign offer_data[i] = offer_vc[i] ? data1 : data0;
 
@@ -333,7 +365,7 @@ module lbm_switch
         last_vc <= 1'b0;
         in_credit[i] <= 2'b00;
       end else begin
-        if (granted[i]) begin
+        if (valid0 || valid1) begin
           last_vc <= offer_vc[i];
         end
         in_credit[i] <= {pop1, pop0};
@@ -343,8 +375,8 @@ module lbm_switch
 
   // GROUP ARBITERS
   // Partitions form the near group towards ports 8 to 12, and ports 8 to 12 the far group towards the
-  // partitions. Each group register takes a new flit when it is empty or its flit is granted at its
-  // output in the same cycle. The mask moves past a member once its flit is taken.
+  // partitions. Each group register takes a flit in every cycle in which a member offers one, because
+  // the held flit always leaves in the next cycle. The mask moves past a member once its flit is taken.
   logic [NUM_PORTS-1:0]                near_request;
   logic [NUM_PORTS-1:0]                far_request;
   logic [NUM_PORTS-1:0]                near_pick;
@@ -355,30 +387,23 @@ module lbm_switch
   logic [63:0]                         near_data;
   logic [31:0]                         far_head;
   logic [63:0]                         far_data;
+  logic [3:0]                          near_source;
+  logic [3:0]                          far_source;
   logic [NUM_PORTS-1:0]                near_to;
   logic [NUM_PORTS-1:0]                far_to;
   logic                                near_vc;
   logic                                far_vc;
   logic                                near_take;
   logic                                far_take;
-  logic                                near_free;
-  logic                                far_free;
 
-  // Group registers: valid, source (one-hot), output (one-hot), header and payload.
-  logic                                near_held;
-  logic                                far_held;
-  logic [NUM_PORTS-1:0]                near_held_source;
-  logic [NUM_PORTS-1:0]                far_held_source;
-  logic [NUM_PORTS-1:0]                near_held_to;
-  logic [NUM_PORTS-1:0]                far_held_to;
+  // Group registers: source, header and payload. The output and VC of a held flit are in group_holds_vc.
+  logic [3:0]                          near_held_source;
+  logic [3:0]                          far_held_source;
   logic [31:0]                         near_held_head;
   logic [63:0]                         near_held_data;
   logic [31:0]                         far_held_head;
   logic [63:0]                         far_held_data;
-  logic                                near_leaves;
-  logic                                far_leaves;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] grant;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] input_grant;  // direct grants by input, then output
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] grant;  // direct grants by output, then input
 
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_group_request
     logic [NUM_PORTS-1:0] to_group;
@@ -393,27 +418,29 @@ module lbm_switch
 
   assign near_pick = round_robin(near_request, near_mask);
   assign far_pick = round_robin(far_request, far_mask);
-  assign near_free = !near_held || near_leaves;
-  assign far_free = !far_held || far_leaves;
-  assign near_take = |near_request && near_free;
-  assign far_take = |far_request && far_free;
+  assign near_take = |near_request;
+  assign far_take = |far_request;
 
   always_comb begin
     near_head = '0;
     near_data = '0;
+    near_source = 4'd0;
     near_vc = 1'b0;
     far_head = '0;
     far_data = '0;
+    far_source = 4'd0;
     far_vc = 1'b0;
     for (int i = 0; i < NUM_PORTS; i++) begin
       if (near_pick[i]) begin
         near_head = near_head | offer_head[i];
         near_data = near_data | offer_data[i];
+        near_source = near_source | 4'(i);
         near_vc = near_vc | offer_vc[i];
       end
       if (far_pick[i]) begin
         far_head = far_head | offer_head[i];
         far_data = far_data | offer_data[i];
+        far_source = far_source | 4'(i);
         far_vc = far_vc | offer_vc[i];
       end
     end
@@ -423,19 +450,15 @@ module lbm_switch
     if (!rst_n) begin
       near_mask <= '1;
       far_mask <= after(7);
-      near_held <= 1'b0;
-      far_held <= 1'b0;
     end else begin
       for (int i = 0; i < NUM_PORTS; i++) begin
-        if (near_pick[i] && near_take) begin
+        if (near_pick[i]) begin
           near_mask <= after(i);
         end
-        if (far_pick[i] && far_take) begin
+        if (far_pick[i]) begin
           far_mask <= i == 12 ? after(7) : after(i);
         end
       end
-      near_held <= near_take || (near_held && !near_leaves);
-      far_held <= far_take || (far_held && !far_leaves);
     end
   end
 
@@ -457,15 +480,13 @@ module lbm_switch
   );
 
   always_ff @(posedge near_clock) begin
-    near_held_source <= near_pick;
-    near_held_to <= near_to;
+    near_held_source <= near_source;
     near_held_head <= near_head;
     near_held_data <= near_data;
   end
 
   always_ff @(posedge far_clock) begin
-    far_held_source <= far_pick;
-    far_held_to <= far_to;
+    far_held_source <= far_source;
     far_held_head <= far_head;
     far_held_data <= far_data;
   end
@@ -479,17 +500,34 @@ module lbm_switch
 
     assign near_to[o] = |(near_pick & members & offer_to[o]);
     assign far_to[o] = |(far_pick & members & offer_to[o]);
+
+    // Only one group reaches each output: the far group the partitions, the near group the others.
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        group_holds_vc[o] <= 2'b00;
+      end else if (o < 8) begin
+        group_holds_vc[o] <= {far_to[o] && far_vc, far_to[o] && !far_vc};
+      end else begin
+        group_holds_vc[o] <= {near_to[o] && near_vc, near_to[o] && !near_vc};
+      end
+    end
+
+    assign group_holds[o] = |group_holds_vc[o];
   end
 
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_granted
-    assign granted[i] = (near_pick[i] && near_take) || (far_pick[i] && far_take) || |input_grant[i];
+    logic [NUM_PORTS-1:0] direct_grant;
+
+    for (genvar o = 0; o < NUM_PORTS; o++) begin : g_dest
+      assign direct_grant[o] = grant[o][i];
+    end
+
+    assign granted[i] = near_pick[i] || far_pick[i] || |direct_grant;
   end
 
   // OUTPUT ARBITRATION
-  // A group register requests at its source's position, so the round robin treats it like that input.
-  logic [NUM_PORTS-1:0]                near_granted;
-  logic [NUM_PORTS-1:0]                far_granted;
-
+  // Direct inputs share each output by round robin. A held group flit has the output alone, and the
+  // direct inputs see no room there.
   for (genvar o = 0; o < NUM_PORTS; o++) begin : g_output
     logic [NUM_PORTS-1:0] request;
     logic [NUM_PORTS-1:0] mask;
@@ -498,23 +536,9 @@ module lbm_switch
     logic [3:0]           source;
     logic                 direct_vc;
     logic                 direct_grant;
-    logic                 via_group;
-    logic                 group_take;
-    logic                 group_take_vc;
-
-    // Only one group reaches each output: the far group the partitions, the near group the others.
-    assign group_take = o < 8 ? far_take && far_to[o] : near_take && near_to[o];
-    assign group_take_vc = o < 8 ? far_vc : near_vc;
 
     for (genvar i = 0; i < NUM_PORTS; i++) begin : g_request
-      if (shared(o, i) && o < 8) begin : g_far
-        assign request[i] = far_held && far_held_to[o] && far_held_source[i];
-      end else if (shared(o, i)) begin : g_near
-        assign request[i] = near_held && near_held_to[o] && near_held_source[i];
-      end else begin : g_direct
-        assign request[i] = offer_to[o][i];
-      end
-      assign input_grant[i][o] = !shared(o, i) && grant[o][i];
+      assign request[i] = !shared(o, i) && offer_to[o][i];
     end
 
     assign grant[o] = round_robin(request, mask);
@@ -525,50 +549,39 @@ module lbm_switch
       source = 4'd0;
       direct_vc = 1'b0;
       direct_grant = 1'b0;
-      via_group = 1'b0;
       for (int i = 0; i < NUM_PORTS; i++) begin
         if (grant[o][i]) begin
           source = source | 4'(i);
-          if (shared(o, i)) begin
-            via_group = 1'b1;
-          end else begin
-            direct_grant = 1'b1;
-            direct_vc = direct_vc | offer_vc[i];
-            head_mux = head_mux | offer_head[i];
-            data_mux = data_mux | offer_data[i];
-          end
+          direct_grant = 1'b1;
+          direct_vc = direct_vc | offer_vc[i];
+          head_mux = head_mux | offer_head[i];
+          data_mux = data_mux | offer_data[i];
         end
       end
-      if (via_group) begin
+      if (group_holds[o]) begin
+        source = source | (o < 8 ? far_held_source : near_held_source);
         head_mux = head_mux | (o < 8 ? far_held_head : near_held_head);
         data_mux = data_mux | (o < 8 ? far_held_data : near_held_data);
       end
-    end
-
-    if (o < 8) begin : g_far_leave
-      assign far_granted[o] = via_group;
-      assign near_granted[o] = 1'b0;
-    end else begin : g_near_leave
-      assign near_granted[o] = via_group;
-      assign far_granted[o] = 1'b0;
     end
 
     always_ff @(posedge clk_core) begin
       if (!rst_n) begin
         mask <= '1;
         out_valid[o] <= 1'b0;
+        sent[o] <= 2'b00;
         credit_count[o] <= {receiver_depth(o), receiver_depth(o)};
       end else begin
-        out_valid[o] <= |grant[o];
+        out_valid[o] <= direct_grant || group_holds[o];
         for (int i = 0; i < NUM_PORTS; i++) begin
           if (grant[o][i]) begin
             mask <= after(i);
           end
         end
-        credit_count[o][0] <= credit_count[o][0] + 2'(out_credit[o][0]) -
-                              2'(direct_grant && !direct_vc) - 2'(group_take && !group_take_vc);
-        credit_count[o][1] <= credit_count[o][1] + 2'(out_credit[o][1]) -
-                              2'(direct_grant && direct_vc) - 2'(group_take && group_take_vc);
+        sent[o][0] <= (direct_grant && !direct_vc) || group_holds_vc[o][0];
+        sent[o][1] <= (direct_grant && direct_vc) || group_holds_vc[o][1];
+        credit_count[o][0] <= credit_count[o][0] + 2'(out_credit[o][0]) - 2'(sent[o][0]);
+        credit_count[o][1] <= credit_count[o][1] + 2'(out_credit[o][1]) - 2'(sent[o][1]);
       end
     end
 
@@ -585,8 +598,5 @@ module lbm_switch
     assign out_head[o] = ~head_held_n;
     assign out_data[o] = ~data_held_n;
   end
-
-  assign near_leaves = |near_granted;
-  assign far_leaves = |far_granted;
 
 endmodule
