@@ -143,18 +143,23 @@ module lbm_switch
   endfunction
 
   // OUTPUT CREDITS
-  // The count takes a flit's credit in the cycle after the flit sits in the output register. A flit in
-  // the output register or in a group register holds its place already and is subtracted before the
-  // compare, so every term of the compare comes from flops. Where direct inputs and a group compete for
-  // the last credit of a VC, the direct inputs have it unless the turn bit gives it to the group. The turn
-  // bit is set for one cycle after both sides waited, so a direct flit alone never waits for it, which
-  // keeps the partition to partition hop at two cycles.
+  // The count gives up a flit's credit in the cycle after the flit sits in the output register. The
+  // credit flags that the next cycle arbitrates on are registered, so no grant of a cycle reaches the
+  // compare of the same cycle. They leave out the flits in the output and group registers and every flit
+  // that asks for the VC at the output, whether or not it wins. A flit that asked and lost still waits,
+  // so the flags are exact for a flit that meets no other flit.
+  //
+  // Where direct inputs and a group compete for the last credit of a VC, the direct inputs have it unless
+  // the turn bit gives it to the group. The turn bit is set for one cycle after both sides waited, so a
+  // direct flit alone never waits for it, which keeps the partition to partition hop at two cycles.
   logic [NUM_PORTS-1:0][1:0][1:0]      credit_count;
   logic [NUM_PORTS-1:0][1:0]           sent;            // output register holds a flit of the VC
   logic [NUM_PORTS-1:0]                group_holds;     // a group register holds a flit for the output
   logic [NUM_PORTS-1:0][1:0]           group_holds_vc;
   logic [NUM_PORTS-1:0]                direct_waiting;  // a direct input holds a flit for the output
   logic [NUM_PORTS-1:0]                direct_waited;
+  logic [NUM_PORTS-1:0][1:0]           direct_asks;     // a direct input offers a flit of the VC
+  logic [NUM_PORTS-1:0][1:0]           group_asks;      // a group member offers a flit of the VC
   logic [NUM_PORTS-1:0][1:0]           direct_room;
   logic [NUM_PORTS-1:0][1:0]           group_room;
   logic [NUM_PORTS-1:0][1:0][NUM_PORTS-1:0] aim;  // input flit heading to an output, credit not checked
@@ -178,15 +183,24 @@ module lbm_switch
     end
 
     for (genvar v = 0; v < 2; v++) begin : g_vc
-      logic [1:0] free_credit;
-      logic       any_credit;
-      logic       spare_credit;
-      logic       direct_credit;
-      logic       group_credit;
+      logic signed [3:0] outlook;
+      logic              any_credit;
+      logic              spare_credit;
+      logic              direct_credit;
+      logic              group_credit;
 
-      assign free_credit = credit_count[o][v] - 2'(sent[o][v]) - 2'(group_holds_vc[o][v]);
-      assign any_credit = free_credit != 2'd0;
-      assign spare_credit = free_credit[1];
+      assign outlook = 4'(credit_count[o][v]) + 4'(out_credit[o][v]) - 4'(sent[o][v]) -
+                       4'(group_holds_vc[o][v]) - 4'(direct_asks[o][v]) - 4'(group_asks[o][v]);
+
+      always_ff @(posedge clk_core) begin
+        if (!rst_n) begin
+          any_credit <= 1'b1;
+          spare_credit <= receiver_depth(o) > 2'd1;
+        end else begin
+          any_credit <= outlook > 4'sd0;
+          spare_credit <= outlook > 4'sd1;
+        end
+      end
 
       if (contested(o, v)) begin : g_contested
         logic group_waits;
@@ -539,6 +553,18 @@ module lbm_switch
 
     for (genvar i = 0; i < NUM_PORTS; i++) begin : g_request
       assign request[i] = !shared(o, i) && offer_to[o][i];
+    end
+
+    always_comb begin
+      direct_asks[o] = 2'b00;
+      group_asks[o] = 2'b00;
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        if (shared(o, i)) begin
+          group_asks[o] = group_asks[o] | {offer_to[o][i] && offer_vc[i], offer_to[o][i] && !offer_vc[i]};
+        end else begin
+          direct_asks[o] = direct_asks[o] | {offer_to[o][i] && offer_vc[i], offer_to[o][i] && !offer_vc[i]};
+        end
+      end
     end
 
     assign grant[o] = round_robin(request, mask);
