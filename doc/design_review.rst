@@ -174,3 +174,13 @@ specification.
        evenly spaced taps along the four arms, with each gate copied for every tap that serves four or more
        of its flops. The top's flops are padded to the partitions' pin latency plus their internal delay.
      - tile clock tree run (``runs/lbm_tile_route_1.rst``)
+   * - R25
+     - The switch still closes one loop per cycle from an input's valid flag through VC selection with its
+       credit check, the group arbiter, the output grant that frees a group register, and back into the
+       credit counters and input flags, about 20 cells (-196.4 ps placed).
+     - serious
+     - Group flits leave the cycle after they are taken and have their output alone, the VCs of an input
+       take turns without a credit compare, and the credit flags are registered, each taken down by every
+       flit that asks for its VC. The switch alone maps to 557.0 ps at SS instead of 712.9 ps, and no
+       latency figure changes.
+     - switch unit bench, tile bench, tile placement timing

@@ -265,11 +265,26 @@ before it reads, so responses are always taken. The switch keeps order per sourc
 channel, and forwards link to link traffic for edge neighbours.
 
 Traffic from the partitions to the links and the bridge, and back, shares one path in each direction. A
-group arbiter picks one flit of its group per cycle into a group register, which then competes at the
-output with the direct inputs. The group register takes its output's credit when it takes the flit, so a
-flit waiting there never blocks the group. The extra register costs one cycle on these paths, and keeps
-the destination compare, the two round robins and the two multiplexers out of one cycle. Traffic between
-z neighbours does not pass it. The cycles through the switch are in ``doc/interface.rst``.
+group arbiter picks one flit of its group per cycle into a group register, and the held flit leaves for
+its output in the next cycle. The output is kept free for it, because direct inputs see no room at an
+output for which a group register holds a flit. The group takes no second flit for an output at which a
+direct flit waited in the cycle before, so the two sides alternate there. The extra register costs one
+cycle on these paths, and keeps the destination compare, the two round robins and the two multiplexers
+out of one cycle. Traffic between z neighbours does not pass it. The cycles through the switch are in
+``doc/interface.rst``.
+
+The arbitration of a cycle works from flops only, so that no grant feeds back into the same cycle:
+
+- Each input offers one flit per cycle. While both of its VCs hold a flit, the two take turns, whatever
+  the credits at their outputs. A request without a credit therefore holds back a response at the same
+  input for one cycle at most.
+- A flit is offered to its output only when a registered credit flag of its VC is set. The flags for the
+  next cycle are the count less the flits in the output and group registers, less every flit that asks
+  for the VC at that output, whether or not it wins. They never overdraw a receiver, and they are exact
+  for a flit that meets no other flit, since a flit that asked and lost is still waiting.
+- The count itself gives up a flit's credit in the cycle after the flit leaves the output register.
+- Where direct inputs and a group want the last credit of a VC, the direct inputs have it unless both
+  sides waited in the cycle before.
 
 A remote read to a neighbour partition without contention takes 11 cycles, the whole fixed budget. The
 plan had 10, but the target's SRAM inputs are registered after the arbiter to meet timing at SS, which
@@ -381,9 +396,9 @@ come from flops or one or two gates after them. The top's gates are enabled as f
   behind their flops. The switch loads their input registers whenever a register is empty and the sender
   flags a flit of that VC as possible (``sw_out_pending``). The flag comes from the sender's buffer count
   or state, and the sender's credit keeps a flit from reaching a full register.
-- The switch's group registers take a flit when the group arbiter picks one and the held flit is free or
-  leaving, which the output arbitration decides in the same cycle. Their enables stay deep, because an
-  earlier or looser enable would overwrite a held flit that does not leave.
+- The switch's group registers take a flit in every cycle in which a member offers one, since a held
+  flit always leaves in the next cycle. The enable is the OR of the members' offers, about six gates
+  behind the flops, and no output arbitration lies before it.
 - The link's receive buffers and the bridge's inbound FIFO are enabled from the flit at the tile's ports
   in the same cycle, two to five gates behind the port.
 
