@@ -397,8 +397,9 @@ come from flops or one or two gates after them. The top's gates are enabled as f
   flags a flit of that VC as possible (``sw_out_pending``). The flag comes from the sender's buffer count
   or state, and the sender's credit keeps a flit from reaching a full register.
 - The switch's group registers take a flit in every cycle in which a member offers one, since a held
-  flit always leaves in the next cycle. The enable is the OR of the members' offers, about six gates
-  behind the flops, and no output arbitration lies before it.
+  flit always leaves in the next cycle. The enable is the OR of the members' offers. No output
+  arbitration lies before it, but it stays about 12 gates behind the flops (525 ps at SS in the switch's
+  own synthesis), because each offer carries its output's credit and slot check.
 - The link's receive buffers and the bridge's inbound FIFO are enabled from the flit at the tile's ports
   in the same cycle, two to five gates behind the port.
 
