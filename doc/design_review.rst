@@ -181,6 +181,8 @@ specification.
      - serious
      - Group flits leave the cycle after they are taken and have their output alone, the VCs of an input
        take turns without a credit compare, and the credit flags are registered, each taken down by every
-       flit that asks for its VC. The switch alone maps to 557.0 ps at SS instead of 712.9 ps, and no
-       latency figure changes.
+       flit that asks for its VC. The last-credit turn and the output slot follow the offered VCs and hold
+       until the other side has gone, since turns of one cycle locked out of phase with the VC turns and
+       stalled the ``links`` run on three of four seeds. The switch alone maps to 577.8 ps at SS instead
+       of 712.9 ps, and no latency figure changes.
      - switch unit bench, tile bench, tile placement timing

@@ -439,11 +439,12 @@ Where requests meet
    * - flits on both virtual channels at one switch input
      - offered in turn, one per cycle, whatever the credits at their outputs
    * - direct flits and a group register's flit for one switch output
-     - the held group flit leaves first. While it holds one, the group takes no further flit for that
-       output if a direct flit waited there in the cycle before, so the two sides alternate. Direct inputs
-       share the output by round robin.
+     - the held group flit leaves first. Once a direct flit has waited behind it, the group takes no
+       flit for that output until a direct flit has left, so the two sides alternate. Direct inputs share
+       the output by round robin.
    * - a direct flit and a group flit for the last credit of a virtual channel at one switch output
-     - the direct flit has it, unless both waited in the cycle before
+     - the direct flit has it until both offer in one cycle, and the group then has it until it has
+       taken a credit
    * - a walker access and a served remote access to one SRAM in one cycle
      - both are served, in an order that is free, each within the latency table when the SRAM was free
    * - a LOAD or READ during a run, on a word that the step also reads or writes

@@ -267,8 +267,9 @@ channel, and forwards link to link traffic for edge neighbours.
 Traffic from the partitions to the links and the bridge, and back, shares one path in each direction. A
 group arbiter picks one flit of its group per cycle into a group register, and the held flit leaves for
 its output in the next cycle. The output is kept free for it, because direct inputs see no room at an
-output for which a group register holds a flit. The group takes no second flit for an output at which a
-direct flit waited in the cycle before, so the two sides alternate there. The extra register costs one
+output for which a group register holds a flit. Once a direct flit has waited behind a held group flit,
+the group takes no flit for that output until a direct flit has left, so the two sides alternate there
+whatever the phase of their VC turns. The extra register costs one
 cycle on these paths, and keeps the destination compare, the two round robins and the two multiplexers
 out of one cycle. Traffic between z neighbours does not pass it. The cycles through the switch are in
 ``doc/interface.rst``.
@@ -283,8 +284,9 @@ The arbitration of a cycle works from flops only, so that no grant feeds back in
   for the VC at that output, whether or not it wins. They never overdraw a receiver, and they are exact
   for a flit that meets no other flit, since a flit that asked and lost is still waiting.
 - The count itself gives up a flit's credit in the cycle after the flit leaves the output register.
-- Where direct inputs and a group want the last credit of a VC, the direct inputs have it unless both
-  sides waited in the cycle before.
+- Where direct inputs and a group want the last credit of a VC, the direct inputs have it until both
+  sides offer a flit of that VC in one cycle. The group then has it until it has taken a credit or no
+  longer waits, except while the output belongs to the direct inputs as above.
 
 A remote read to a neighbour partition without contention takes 11 cycles, the whole fixed budget. The
 plan had 10, but the target's SRAM inputs are registered after the arbiter to meet timing at SS, which
@@ -398,7 +400,7 @@ come from flops or one or two gates after them. The top's gates are enabled as f
   or state, and the sender's credit keeps a flit from reaching a full register.
 - The switch's group registers take a flit in every cycle in which a member offers one, since a held
   flit always leaves in the next cycle. The enable is the OR of the members' offers. No output
-  arbitration lies before it, but it stays about 12 gates behind the flops (525 ps at SS in the switch's
+  arbitration lies before it, but it stays about 13 gates behind the flops (539 ps at SS in the switch's
   own synthesis), because each offer carries its output's credit and slot check.
 - The link's receive buffers and the bridge's inbound FIFO are enabled from the flit at the tile's ports
   in the same cycle, two to five gates behind the port.

@@ -150,14 +150,18 @@ module lbm_switch
   // so the flags are exact for a flit that meets no other flit.
   //
   // Where direct inputs and a group compete for the last credit of a VC, the direct inputs have it unless
-  // the turn bit gives it to the group. The turn bit is set for one cycle after both sides waited, so a
-  // direct flit alone never waits for it, which keeps the partition to partition hop at two cycles.
+  // the turn bit gives it to the group. A side competes in a cycle only when one of its inputs offers a
+  // flit of that VC, so inputs whose VCs take turns cannot meet the turn bit always out of phase. The bit
+  // is set when both sides offer, and holds until the group has taken a credit or no longer waits. It
+  // gives way while the output slot belongs to the direct inputs. A direct flit alone never waits for it,
+  // which keeps the partition to partition hop at two cycles.
   logic [NUM_PORTS-1:0][1:0][1:0]      credit_count;
   logic [NUM_PORTS-1:0][1:0]           sent;            // output register holds a flit of the VC
   logic [NUM_PORTS-1:0]                group_holds;     // a group register holds a flit for the output
   logic [NUM_PORTS-1:0][1:0]           group_holds_vc;
   logic [NUM_PORTS-1:0]                direct_waiting;  // a direct input holds a flit for the output
-  logic [NUM_PORTS-1:0]                direct_waited;
+  logic [NUM_PORTS-1:0]                direct_turn;     // the group takes no flit for the output
+  logic [NUM_PORTS-1:0]                direct_granted;
   logic [NUM_PORTS-1:0][1:0]           direct_asks;     // a direct input offers a flit of the VC
   logic [NUM_PORTS-1:0][1:0]           group_asks;      // a group member offers a flit of the VC
   logic [NUM_PORTS-1:0][1:0]           direct_room;
@@ -174,11 +178,17 @@ module lbm_switch
       end
     end
 
+    // OUTPUT SLOT
+    // A held group flit leaves in the next cycle and has the output to itself. Once a direct flit has
+    // waited behind it, the group takes no flit for that output until a direct flit has left, so the two
+    // sides alternate there whatever the phase of their VC turns.
     always_ff @(posedge clk_core) begin
       if (!rst_n) begin
-        direct_waited[o] <= 1'b0;
-      end else begin
-        direct_waited[o] <= direct_waiting[o];
+        direct_turn[o] <= 1'b0;
+      end else if (direct_granted[o] || !direct_waiting[o]) begin
+        direct_turn[o] <= 1'b0;
+      end else if (group_holds[o]) begin
+        direct_turn[o] <= 1'b1;
       end
     end
 
@@ -204,17 +214,20 @@ module lbm_switch
 
       if (contested(o, v)) begin : g_contested
         logic group_waits;
-        logic direct_waits;
+        logic group_offers;
+        logic direct_offers;
         logic turn_group;
 
         always_comb begin
           group_waits = 1'b0;
-          direct_waits = 1'b0;
+          group_offers = 1'b0;
+          direct_offers = 1'b0;
           for (int i = 0; i < NUM_PORTS; i++) begin
             if (shared(o, i)) begin
               group_waits = group_waits | aim[o][v][i];
+              group_offers = group_offers | (aim[o][v][i] && offer_vc[i] == 1'(v));
             end else begin
-              direct_waits = direct_waits | aim[o][v][i];
+              direct_offers = direct_offers | (aim[o][v][i] && offer_vc[i] == 1'(v));
             end
           end
         end
@@ -222,24 +235,22 @@ module lbm_switch
         always_ff @(posedge clk_core) begin
           if (!rst_n) begin
             turn_group <= 1'b0;
+          end else if (turn_group) begin
+            turn_group <= group_waits && !group_holds_vc[o][v];
           end else begin
-            turn_group <= group_waits && direct_waits && !turn_group;
+            turn_group <= group_offers && direct_offers;
           end
         end
 
-        assign direct_credit = any_credit && (spare_credit || !turn_group);
-        assign group_credit = any_credit && (spare_credit || turn_group || !direct_waits);
+        assign direct_credit = any_credit && (spare_credit || !turn_group || direct_turn[o]);
+        assign group_credit = any_credit && (spare_credit || turn_group || !direct_offers);
       end else begin : g_single
         assign direct_credit = any_credit;
         assign group_credit = any_credit;
       end
 
-      // OUTPUT SLOT
-      // A held group flit leaves in the next cycle and has the output to itself. The group takes no
-      // second flit for an output at which a direct flit waited in the cycle before, so the two sides
-      // alternate there.
       assign direct_room[o][v] = direct_credit && !group_holds[o];
-      assign group_room[o][v] = group_credit && !(group_holds[o] && direct_waited[o]);
+      assign group_room[o][v] = group_credit && !direct_turn[o];
     end
   end
 
@@ -595,10 +606,12 @@ module lbm_switch
       if (!rst_n) begin
         mask <= '1;
         out_valid[o] <= 1'b0;
+        direct_granted[o] <= 1'b0;
         sent[o] <= 2'b00;
         credit_count[o] <= {receiver_depth(o), receiver_depth(o)};
       end else begin
         out_valid[o] <= direct_grant || group_holds[o];
+        direct_granted[o] <= direct_grant;
         for (int i = 0; i < NUM_PORTS; i++) begin
           if (grant[o][i]) begin
             mask <= after(i);

@@ -33,7 +33,7 @@ not yet in a layout:
 |---|---|
 | no clock-gate enable of the partition port depends on an input port: a buffer register that holds no flit is clocked every cycle | route 5's worst paths, -157.9 ps from `sw_in_head` into the port's gate enables |
 | the NoC bridge's outbound FIFO gates and the switch's input gates are enabled from flops, and `tx_up` falls with the link's reset at once | tile route 2's worst paths after the tree (-216.4 ps); `reset_both` failed on 2 of 30 seeds |
-| the switch arbitrates on registered credit flags, a held group flit leaves in the next cycle with its output to itself, and the two VCs of an input take turns | the tile's placed worst path, -196.4 ps through the switch's VC selection, group and output arbitration into its credit counters; the switch alone maps to 557.0 ps at SS instead of 712.9 ps |
+| the switch arbitrates on registered credit flags, a held group flit leaves in the next cycle with its output to itself, and the two VCs of an input take turns | the tile's placed worst path, -196.4 ps through the switch's VC selection, group and output arbitration into its credit counters; the switch alone maps to 577.8 ps at SS instead of 712.9 ps |
 
 The floorplan uses these outlines at 56% utilization:
 
