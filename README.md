@@ -28,8 +28,10 @@ The RTL was frozen at 31332d2. Since then, changes have been made only where a r
 
 | no clock-gate enable of the partition port depends on an input port: a buffer register that holds no flit is clocked every cycle | route 5's worst paths, -157.9 ps from `sw_in_head` into the port's gate enables | a0e2a0d |
 | the NoC bridge's outbound FIFO gates and the switch's input gates are enabled from flops, and `tx_up` falls with the link's reset at once | tile route 2's worst paths after the tree (-216.4 ps); `reset_both` failed on 2 of 30 seeds | 03f95eb |
+| the switch arbitrates on registered credit flags, a held group flit leaves in the next cycle with its output to itself, and the two VCs of an input take turns | tile route 4's placed worst path, -196.4 ps through the switch's VC selection, group and output arbitration into its credit counters; the switch alone maps to 577.8 ps at SS instead of 712.9 ps | 83b510e |
 
-Partition route 6 and tile route 4 are built on this RTL (03f95eb).
+Partition route 6 and tile route 4 are built on 03f95eb. The switch change is benched and placed at the tile
+(runs/lbm_tile_route_4.rst), but not yet routed.
 
 The floorplan uses these outlines at 56% utilization:
 
