@@ -72,7 +72,7 @@ def parse_expression(tokens, position, module):
         raise ChainError(f"constant {token} is not supported")
     name = net_name(token)
     position += 1
-    if position < len(tokens) and tokens[position] == "[" and not token.startswith("\\"):
+    if position < len(tokens) and tokens[position] == "[":
         first = int(tokens[position + 1])
         if tokens[position + 2] == ":":
             last = int(tokens[position + 3])
@@ -175,7 +175,10 @@ def read_cell_ports(paths):
         for match in re.finditer(r"\bmodule\s+(\w+)\s*(.*?)\bendmodule\b", text, flags=re.S):
             directions = {}
             body = match.group(2)
-            for declaration in re.finditer(r"\b(input|output|inout)\b([^;]*);", body):
+            # A direction covers the names up to the next direction, semicolon or closing parenthesis, so
+            # that ANSI headers such as the clock gate's (output GCLK, input ENA, ...) read right.
+            for declaration in re.finditer(
+                    r"\b(input|output|inout)\b((?:(?!\b(?:input|output|inout)\b)[^;)])*)", body):
                 names = re.sub(r"\b(wire|reg|logic|signed)\b|\[[^\]]*\]", " ", declaration.group(2))
                 for name in re.findall(r"[A-Za-z_]\w*", names):
                     directions[name] = declaration.group(1)
