@@ -207,6 +207,26 @@ the placement.
      - 12 after ten iterations
      - 17,083, 56.59%
      - lbm_part_route_6.rst
+   * - tile route 4
+     - lbm_tile (03f95eb, on route 6's tree-stage views)
+     - routed one iteration, extracted, GDS, whole sign-off run
+     - -196.4 placed (clk_noc -31.2); -250.2 after the tree; -470.7 extracted
+     - -128.4 placed; -464.7 extracted
+     - +11.7 after the tree; -25.2 extracted
+     - 111,745
+     - 156,316 after one iteration
+     - 249,732 with the partitions
+     - lbm_tile_route_4.rst
+   * - tile place, switch 83b510e
+     - lbm_tile (83b510e, on route 6's tree-stage views, scratch folder)
+     - detailed placement
+     - -6.1 (clk_noc +4.8)
+     - -0.012
+     - -6.0 (ideal clock)
+     - not routed
+     - not routed
+     - 6,240 in the cross, partitions aside
+     - lbm_tile_route_4.rst
    * - tile synthesis, gate enables
      - lbm_tile (synthesis only, partition views of route 4's tree)
      - synthesis, timed with ideal clocks

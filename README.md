@@ -48,26 +48,26 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS, hold at FF | placed -35.0 ps; after the tree -150.8 / -0.3 ps; extracted -146.9 / -18.9 ps; sign-off: setup -157.9 ps at SS (port inputs into the port's gate enables), hold -16.3 ps at TT | route 5 (05a9470), runs/lbm_part_route_5.rst |
-| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | placed, ideal clocks: -95.6 ps clk_core, -27.6 ps clk_noc (a trial on the partition's tree-stage views of the same RTL: -36.2 / +16.4 ps); after the trunk -228.0 ps with setup repair left out; extracted -384.2 / -21.1 ps | tile route 3 (4309ec2), runs/lbm_tile_route_3.rst |
-| routing, partition | no overflow, no DRC marker | global route overflow 210; 26 router violations after eleven iterations | route 5 |
-| routing, tile | no overflow | global route overflow 68,250; 96,088 router violations after one iteration: the top's wiring does not fit the cross | tile route 3 |
-| GDS | both levels | partition `build/lbm_part/final.gds` (route 5); tile `build/lbm_tile/final.gds` (tile route 3), streamed with the partition's GDS | route 5, tile route 3 |
+| core clock, partition | 1.0 GHz at SS, hold at FF | placed +3.9 ps; after the tree +11.6 / +14.5 ps; extracted -7.6 / -4.1 ps; sign-off: setup -7.6 ps on one endpoint (a lane bank's gate enable), hold -3.1 ps at FF on six scan-in pins | route 6 (03f95eb), runs/lbm_part_route_6.rst |
+| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | placed, ideal clocks: -196.4 ps clk_core, -31.2 ps clk_noc on 03f95eb, and -6.1 / +4.8 ps with the switch of 83b510e; after the trunk -250.2 ps with setup repair left out; extracted -470.7 / -25.2 ps; sign-off hold -98.0 ps at SS from the partitions into the switch | tile route 4, runs/lbm_tile_route_4.rst |
+| routing, partition | no overflow, no DRC marker | global route overflow 0; 12 router violations after ten iterations (M4 shorts at two SRAMs' pins) | route 6 |
+| routing, tile | no overflow | global route overflow 111,745; 156,316 router violations after one iteration: the top's wiring does not fit the cross | tile route 4 |
+| GDS | both levels | partition `build/lbm_part/final.gds` (route 6); tile `build/lbm_tile_on_5_cts/final.gds` (tile route 4, built on route 6's tree-stage abstract, which equals its routed one), streamed with the partition's GDS | route 6, tile route 4 |
 | throughput | at most 80 cycles per cell | 60.61 cycles per cell | `signoff run --only bench`, workload run, 31332d2 |
 | bench on RTL | every run passes | 13 of 13 runs (partition) and 14 of 14 (tile) pass | partition: its whole run on route 4 (2afedce); tile: `signoff run --only lock,design,bench` on 434085e, the same RTL |
 | coverage | 90% of lines and branches | 99.3% lines, 98.4% branches at both levels | `signoff run --only coverage`, 044e342 |
 | mutants | 26 of 30, 14 of 20 in control | partition: passes, 26 of 30 and 16 of 20 (cbb0efd); tile: 25 of 30 on 044e342, four survivors caught since, draw not rerun on 31332d2; partition's draw passes again in its whole run on 31332d2 | `signoff run --only mutants`, route 3 run |
-| partition utilization | 56% | 56.38% routed | `checks/utilization.tcl`, route 5 |
+| partition utilization | 56% | 56.59% routed | `checks/utilization.tcl`, route 6 |
 | tile outline, channels | square, channels at most 10 um | 502.47 x 502.20 um, spine 9.99 um, channel 9.72 um | tile floorplan on the route-3 views |
-| SLVT share | at most 35% per level | partition 0.3% routed; tile 0% placed | `checks/slvt_share.tcl`, route 5, tile route 3 placement report |
-| partition size | about 27,000 cells | 55,922 synthesized, 59,907 placed, 63,258 routed | route 5 |
-| top size | about 17,000 cells | 31,187 synthesized | tile route 3 |
+| SLVT share | at most 35% per level | partition 0.2% and tile 0.2% routed | `checks/slvt_share.tcl`, route 6, tile route 4 |
+| partition size | about 27,000 cells | 55,868 synthesized, 59,910 placed, 63,720 routed | route 6 |
+| top size | about 17,000 cells | 31,276 synthesized (32,534 with the switch of 83b510e) | tile route 4 |
 | remote read | at most 11 cycles | 11, straddling 12 | specification table, assertion in `lbm_tile` |
-| spare cells | about 3%, every point within 25 um | partition: 103 sets, 3.69% placed, worst point 15.9 um routed (PASS); tile: 59 sets, 3.22% placed, spread on the final netlist not yet checked | `checks/spare_spread.tcl`, route 5, tile route 3 |
-| scan | every chain flushes | partition: 4 chains of 2,722 to 2,725 flops flushed on route 5's final netlist; tile: not yet run on the final netlists | `tests/scan/run.sh` |
-| four-state | no control output unknown after reset | passes | `tests/fourstate/run.sh`, 05a9470 |
-| sign-off | SIGNOFF PASS at both levels | partition: whole run on route 5 ended SIGNOFF FAIL with 22 checks passing (rtl, gatesim, ir, drc, power, mutants and coverage among them); open: routing, lvs (two shorts), slack, clocks, electrical; failed: record (run started before figures were recorded) and a stale pending row (runs/lbm_part_signoff_5.txt); tile: whole run on tile route 3 not ended when this was written; of its finished checks 17 pass (bench, coverage, equiv, gatesim, power and structure among them) and crossings, electrical, slack, clocks, ir, lvs, routing and rtl fail; drc and mutants had not finished (runs/lbm_tile_signoff_3_partial.txt) | route 5, tile route 3 |
-| static IR drop, flat timing, A1 respin | | partition IR passes sign-off (route 5); tile IR 4.12% VDD, 14.3% VSS against 2.25% (tile route 3, from its running whole run); flat timing ran in every mode and corner: setup -384.2 ps (func, SS), hold down to -21.1 ps (FF), and failed on 22,679 drivers without parasitics as well, most of which drive nothing; the A1 respin not run | `checks/flat_timing.tcl` |
+| spare cells | about 3%, every point within 25 um | partition: 103 sets, 3.69% placed, worst point 16.4 um routed (PASS); tile: 59 sets, 3.17% placed, worst point 12.3 um routed (PASS) | `checks/spare_spread.tcl`, route 6, tile route 4 |
+| scan | every chain flushes | partition: 4 chains of 2,722 to 2,725 flops flushed on route 6's final netlist; tile: 6 chains (four of 21,776 to 21,800 stages through the partitions, 8,402 of top flops on clk_core and 389 on clk_noc) flushed on tile route 4's and route 6's final netlists | `tests/scan/run.sh` |
+| four-state | no control output unknown after reset | passes | `tests/fourstate/run.sh`, 03f95eb |
+| sign-off | SIGNOFF PASS at both levels | partition: whole run on route 6 passes 23 checks (rtl, equiv, gatesim, drc, ir, power, mutants, coverage, crossings among them) and failed only on the record row it made stale, since removed; open: routing, lvs (two shorts), slack, clocks, electrical (runs/lbm_part_signoff_6.txt); tile: the whole run on tile route 4 had finished 25 checks when this was written, 18 passing (bench, coverage, crossings, equiv, gatesim, power and structure among them) and 7 open on their pending rows (slack, clocks, electrical, ir, lvs, routing, rtl), with drc and mutants still running (runs/lbm_tile_signoff_4.txt) | route 6, tile route 4 |
+| static IR drop, flat timing, A1 respin | | partition IR passes sign-off (route 6); tile IR 4.16% VDD, 26.5% VSS against 2.25% (tile route 4: the worst points sit at the middle channel's ends); flat timing in every mode and corner on route 6 and tile route 4: setup -470.7 ps and hold -116.5 ps (func, SS), hold -62.8 ps (func, FF), -86.4 ps (shift, SS) and -35.9 ps (shift, FF), every net with a load annotated; the worst hold paths run from the partitions' port registers into the switch's input registers; the A1 respin not run | `checks/flat_timing.tcl` |
 
 Open items are listed in `signoff/pending`.
 
