@@ -25,7 +25,6 @@ The RTL was frozen at 31332d2. Since then, changes have been made only where a r
 | the walker's oldest read waits in a head register, and the hazard compare has its own copy of its address | placed -95.5 ps through the hazard compare | 2afedce |
 | the remote-read checker arms only after it has seen its reset | gate-level runs from random state failed before any reset | 2afedce |
 | the FMA's stage-1 register holds only the product bits that can change | sign-off `rtl` failed on 118 FMA registers after synthesis removed constant flops (route 4) | 05a9470 |
-
 | no clock-gate enable of the partition port depends on an input port: a buffer register that holds no flit is clocked every cycle | route 5's worst paths, -157.9 ps from `sw_in_head` into the port's gate enables | a0e2a0d |
 | the NoC bridge's outbound FIFO gates and the switch's input gates are enabled from flops, and `tx_up` falls with the link's reset at once | tile route 2's worst paths after the tree (-216.4 ps); `reset_both` failed on 2 of 30 seeds | 03f95eb |
 | the switch arbitrates on registered credit flags, a held group flit leaves in the next cycle with its output to itself, and the two VCs of an input take turns | tile route 4's placed worst path, -196.4 ps through the switch's VC selection, group and output arbitration into its credit counters; the switch alone maps to 577.8 ps at SS instead of 712.9 ps | 83b510e |
@@ -56,7 +55,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | throughput | at most 80 cycles per cell | 60.61 cycles per cell | `signoff run --only bench`, workload run, 31332d2 |
 | bench on RTL | every run passes | 13 of 13 runs (partition) and 14 of 14 (tile) pass | partition: its whole run on route 4 (2afedce); tile: `signoff run --only lock,design,bench` on 434085e, the same RTL |
 | coverage | 90% of lines and branches | 99.3% lines, 98.4% branches at both levels | `signoff run --only coverage`, 044e342 |
-| mutants | 26 of 30, 14 of 20 in control | partition: passes, 26 of 30 and 16 of 20 (cbb0efd); tile: 25 of 30 on 044e342, four survivors caught since, draw not rerun on 31332d2; partition's draw passes again in its whole run on 31332d2 | `signoff run --only mutants`, route 3 run |
+| mutants | 26 of 30, 14 of 20 in control | partition: passes in its whole run on route 6 (03f95eb); tile: the draw on the switch of 83b510e was still running at landing, its bench precheck passed; the draw with the gate-enable change passed (28 of 30, 19 of 20) | `signoff run --only mutants` |
 | partition utilization | 56% | 56.59% routed | `checks/utilization.tcl`, route 6 |
 | tile outline, channels | square, channels at most 10 um | 502.47 x 502.20 um, spine 9.99 um, channel 9.72 um | tile floorplan on the route-3 views |
 | SLVT share | at most 35% per level | partition 0.2% and tile 0.2% routed | `checks/slvt_share.tcl`, route 6, tile route 4 |
