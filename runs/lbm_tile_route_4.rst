@@ -99,9 +99,10 @@ Sign-off and own checks
 -----------------------
 
 ``signoff run signoff/lbm_tile.toml -D tile=build/lbm_tile_on_5_cts -j 8 --record`` ran on this database
-from a checkout of 71a70dd. When this record was written it had finished 25 checks: 18 pass (bench,
-coverage, crossings, equiv, gatesim, power, structure, sdc and constrained among them) and 7 are open on
-their pending rows. drc and mutants were still running (``runs/lbm_tile_signoff_4.txt``).
+from a checkout of 71a70dd, and ended SIGNOFF FAIL after 1 h 45 min with 20 checks passing (bench,
+coverage, crossings, equiv, gatesim, mutants, power, structure, sdc and constrained among them). drc fails
+on the router's leftovers in the cross (M4 spacing 3,061, M5 bends 1,424 and others), and levels because
+the partition's own run is not a pass. Seven checks are open on their pending rows (``runs/lbm_tile_signoff_4.txt``).
 
 .. list-table::
    :header-rows: 1

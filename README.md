@@ -65,7 +65,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | spare cells | about 3%, every point within 25 um | partition: 103 sets, 3.69% placed, worst point 16.4 um routed (PASS); tile: 59 sets, 3.17% placed, worst point 12.3 um routed (PASS) | `checks/spare_spread.tcl`, route 6, tile route 4 |
 | scan | every chain flushes | partition: 4 chains of 2,722 to 2,725 flops flushed on route 6's final netlist; tile: 6 chains (four of 21,776 to 21,800 stages through the partitions, 8,402 of top flops on clk_core and 389 on clk_noc) flushed on tile route 4's and route 6's final netlists | `tests/scan/run.sh` |
 | four-state | no control output unknown after reset | passes | `tests/fourstate/run.sh`, 03f95eb |
-| sign-off | SIGNOFF PASS at both levels | partition: whole run on route 6 passes 23 checks (rtl, equiv, gatesim, drc, ir, power, mutants, coverage, crossings among them) and failed only on the record row it made stale, since removed; open: routing, lvs (two shorts), slack, clocks, electrical (runs/lbm_part_signoff_6.txt); tile: the whole run on tile route 4 had finished 25 checks when this was written, 18 passing (bench, coverage, crossings, equiv, gatesim, power and structure among them) and 7 open on their pending rows (slack, clocks, electrical, ir, lvs, routing, rtl), with drc and mutants still running (runs/lbm_tile_signoff_4.txt) | route 6, tile route 4 |
+| sign-off | SIGNOFF PASS at both levels | partition: whole run on route 6 passes 23 checks (rtl, equiv, gatesim, drc, ir, power, mutants, coverage, crossings among them) and failed only on the record row it made stale, since removed; open: routing, lvs (two shorts), slack, clocks, electrical (runs/lbm_part_signoff_6.txt); tile: the whole run on tile route 4 ended SIGNOFF FAIL with 20 checks passing (bench, coverage, crossings, equiv, gatesim, mutants, power and structure among them); drc fails on the router's leftovers in the cross, and levels because the partition's run is not a pass; open: slack, clocks, electrical, ir, lvs, routing, rtl (runs/lbm_tile_signoff_4.txt) | route 6, tile route 4 |
 | static IR drop, flat timing, A1 respin | | partition IR passes sign-off (route 6); tile IR 4.16% VDD, 26.5% VSS against 2.25% (tile route 4: the worst points sit at the middle channel's ends); flat timing in every mode and corner on route 6 and tile route 4: setup -470.7 ps and hold -116.5 ps (func, SS), hold -62.8 ps (func, FF), -86.4 ps (shift, SS) and -35.9 ps (shift, FF), every net with a load annotated; the worst hold paths run from the partitions' port registers into the switch's input registers; the A1 respin not run | `checks/flat_timing.tcl` |
 
 Open items are listed in `signoff/pending`.
