@@ -68,7 +68,8 @@ module lbm_tile
   // synchronizer. Each partition registers its copy once more on entry, so the top units' copies are
   // taken from a second shared stage, and both ends of every switch port leave reset in the same cycle.
   // The copies are kept apart in synthesis, which would otherwise merge them into one flop that drives
-  // all of them.
+  // all of them. The shared stage is kept as well. It has the same input as the partitions' copies, and
+  // folded into one of them it leaves the RTL check no register of its name to pair the top copies with.
   logic       core_reset_sync_n;
   logic       noc_reset_n;
   logic       core_reset_stage_n;
@@ -97,6 +98,7 @@ module lbm_tile
     core_reset_stage_n <= core_reset_sync_n;
   end
 
+  (* keep *)
   always_ff @(posedge clk_core) begin
     top_reset_stage_n <= core_reset_stage_n;
   end
