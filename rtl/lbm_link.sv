@@ -78,11 +78,13 @@ module lbm_link
   // RECEIVE BUFFER
   // Each VC holds two messages, headers and payloads in separate two-entry shift registers. Header bits
   // [32:0] are zero on the link and are not stored, and responses keep only the fields they use.
+  // Two-entry register arrays in this module are packed, because synthesis widens an unpacked pair into
+  // one memory word and renames its second entry, which then matches no register of the RTL.
   logic [1:0]       rx_pop;
   logic [63:0]      rx_header [2];
   logic [63:0]      rx_payload [2];
   logic [1:0]       rx_ready;
-  logic [2:0]       credit_due [2];
+  logic [1:0][2:0]  credit_due;
 
   for (genvar v = 0; v < 2; v++) begin : g_rx_vc
     logic        accept;
@@ -92,8 +94,8 @@ module lbm_link
     logic [1:0]  header_count;
     logic [1:0]  payload_count;
     logic [30:0] header_keep;
-    logic [30:0] header_entry [2];
-    logic [63:0] payload_entry [2];
+    logic [1:0][30:0] header_entry;
+    logic [1:0][63:0] payload_entry;
     logic        header_clock;
     logic        payload_clock;
 
@@ -374,7 +376,7 @@ module lbm_link
   assign tag_allocate = rx_pop[0] && request_final_read;
   assign out_release = rx_pop[1];
 
-  logic [1:0] sw_credit_count [2];
+  logic [1:0][1:0] sw_credit_count;
 
   for (genvar v = 0; v < 2; v++) begin : g_sw_credit
     logic sent;
@@ -474,7 +476,7 @@ module lbm_link
   end
 
   // LINK CREDITS
-  logic [2:0] link_credit [2];
+  logic [1:0][2:0] link_credit;
   logic       tx_sent;
   logic       tx_take_vc;
 
