@@ -237,3 +237,13 @@ the placement.
      - not placed
      - 31,268 cells, from 31,179
      - lbm_tile_gate_enables.rst
+   * - tile synthesis, RTL check
+     - lbm_tile (83b510e's switch, kept reset stage, packed link arrays)
+     - synthesis, sign-off ``rtl`` on the unplaced netlist
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not placed
+     - 32,643 cells, from 32,528
+     - lbm_tile_rtl_check.rst

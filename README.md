@@ -28,9 +28,12 @@ The RTL was frozen at 31332d2. Since then, changes have been made only where a r
 | no clock-gate enable of the partition port depends on an input port: a buffer register that holds no flit is clocked every cycle | route 5's worst paths, -157.9 ps from `sw_in_head` into the port's gate enables | a0e2a0d |
 | the NoC bridge's outbound FIFO gates and the switch's input gates are enabled from flops, and `tx_up` falls with the link's reset at once | tile route 2's worst paths after the tree (-216.4 ps); `reset_both` failed on 2 of 30 seeds | 03f95eb |
 | the switch arbitrates on registered credit flags, a held group flit leaves in the next cycle with its output to itself, and the two VCs of an input take turns | tile route 4's placed worst path, -196.4 ps through the switch's VC selection, group and output arbitration into its credit counters; the switch alone maps to 577.8 ps at SS instead of 712.9 ps | 83b510e |
+| the top's shared reset stage is kept as a flop of its own | synthesis folded it into `part_reset_n[7]`, and sign-off `rtl` failed on 2,040 of 9,052 registers behind the link resets (tile route 4) | f2f399d |
+| the link's two-entry register arrays are packed | synthesis widened each pair into one word and renamed its second entry, which sign-off `rtl` could not pair on the switch of 83b510e | f9f6df9 |
 
 Partition route 6 and tile route 4 are built on 03f95eb. The switch change is benched and placed at the tile
-(runs/lbm_tile_route_4.rst), but not yet routed.
+(runs/lbm_tile_route_4.rst), but not yet routed. The reset stage and link array changes are benched and
+checked against their synthesized netlist (runs/lbm_tile_rtl_check.rst), but are in no layout yet.
 
 The floorplan uses these outlines at 56% utilization:
 
