@@ -167,6 +167,7 @@ module lbm_switch
   logic [NUM_PORTS-1:0][1:0]           direct_room;
   logic [NUM_PORTS-1:0][1:0]           group_room;
   logic [NUM_PORTS-1:0][1:0][NUM_PORTS-1:0] aim;  // input flit heading to an output, credit not checked
+  logic [NUM_PORTS-1:0]                offer_vc;        // VC that an input offers
 
   for (genvar o = 0; o < NUM_PORTS; o++) begin : g_credit
     always_comb begin
@@ -255,7 +256,6 @@ module lbm_switch
   end
 
   // INPUT BUFFERS AND VC SELECTION
-  logic [NUM_PORTS-1:0]                offer_vc;
   logic [NUM_PORTS-1:0][31:0]          offer_head;
   logic [NUM_PORTS-1:0][63:0]          offer_data;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] offer_to;
