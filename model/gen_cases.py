@@ -230,7 +230,7 @@ def case_saturation():
 
     # Only the x rows of the cells below are fluid, so the bench loads and reads back few words.
     flags = np.full((64, 8, 8), flag(model.CODE_NO_SLIP), dtype=np.uint16)
-    for zz, yy in [(12, 3), (29, 0), (50, 6), (61, 7), (20, 4), (36, 5)]:
+    for zz, yy in [(12, 3), (29, 0), (50, 6), (61, 7), (20, 4), (36, 5), (0, 0)]:
         flags[zz, yy, :] = flag(model.CODE_FLUID)
 
     # saturating fluid cells in partitions 1, 3 and 6, an Inf in partition 7
@@ -253,8 +253,13 @@ def case_saturation():
 
     # Cells whose outputs at omega 1 show rare adder and multiply-add cases, placed in every row on cells
     # without a special value. In the first, drho = (32 + 2^-17) - 32 falls 22 binades below its operands,
-    # and in the second the partial density v0 falls six. In the other two a multiply-add rounds up a
-    # mantissa whose low nine bits are ones, so the carry must stop at or pass bit 9.
+    # and in the second the partial density v0 falls six. In the next two a multiply-add rounds up a
+    # mantissa whose low nine bits are ones, so the carry must stop at or pass bit 9. The last two set the
+    # adder's sticky bit at its edges: s0 = g1 + g2 aligns g1 = 2^-4 (1 + 2^-10) by 14 places with its
+    # guard bit set and nothing below it, so the sum is a tie, and t0 = s0 + s1 aligns
+    # s1 = 1024 + 5 x 2^-13 by 3 places with only its last bit in the sticky position. The other
+    # populations of each cell cancel the large terms of the density and the momentum, so drho keeps the
+    # rounding of that sum and every output shows it.
     searched = [
         [0xD000, 0x4C00, 0x4C00, 0x0080, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000,
          0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000],
@@ -264,8 +269,13 @@ def case_saturation():
          0xBBD8, 0xC1EA, 0xB87A, 0xBF78, 0xB363, 0x4189, 0xC026, 0xBDA0, 0xBAE7],
         [0x3F48, 0xC058, 0x418B, 0xC18C, 0x3F5E, 0x37FE, 0xC03A, 0xB882, 0x41F5, 0xB82B,
          0xBFE8, 0xC0BF, 0x40AB, 0xBE82, 0x3E0E, 0xC014, 0xC037, 0xC09C, 0x3CBE],
+        [0xE400, 0x2C01, 0x6400, 0xE400, 0x0000, 0x0000, 0x0000, 0x6400, 0x0000, 0x0000,
+         0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000],
+        [0xE400, 0x6B00, 0x6C80, 0x6400, 0x1100, 0xEC80, 0xEC80, 0x0000, 0x0000, 0x6400,
+         0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000],
     ]
-    special = {(12, 3): (2,), (29, 0): (7,), (50, 6): (5,), (61, 7): (0,), (20, 4): (4, 6), (36, 5): (1,)}
+    special = {(12, 3): (2,), (29, 0): (7,), (50, 6): (5,), (61, 7): (0,), (20, 4): (4, 6), (36, 5): (1,),
+               (0, 0): ()}
     for (zz, yy), taken in special.items():
         free = [xx for xx in range(8) if xx not in taken]
         for xx, cell in zip(free, searched):
@@ -273,8 +283,8 @@ def case_saturation():
     return {
         "description": "one tile, fluid rows with random offsets from 2^-24 to 2^-6, a few cells "
                        "near 60000 and one Inf so that f2h saturates; a large in-range cell and a "
-                       "large wall cell do not; four cells per row that show rare adder "
-                       "normalization and multiply-add rounding carries; walls elsewhere",
+                       "large wall cell do not; six cells per row that show rare adder "
+                       "normalization, sticky bits and multiply-add rounding carries; walls elsewhere",
         "block": single_tile(populations, flags),
         "steps": 1,
         "saturation": True,

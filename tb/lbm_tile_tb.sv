@@ -796,6 +796,12 @@ module lbm_tile_tb;
       if (!value[0]) begin
         fail("the step finished before the held-back diagonal neighbour sent its markers");
       end
+
+      // Every partition has the diagonal neighbour in its marker set, so none may finish yet.
+      for (int p = 0; p < PARTS; p++) begin
+        reg_expect(REG_PART_STATUS + 8'(p), 32'h1, 32'h1,
+                   $sformatf("PART_STATUS %0d busy while the diagonal neighbour's markers are held", p));
+      end
       u_peers.release_held = 1;
       wait_done(512 * 400);
       $display("links step %0d: done %0d cycles after the start, %0d reads served, %0d writes checked", step + 1,
