@@ -791,16 +791,16 @@ module lbm_tile_tb;
           break;
         end
       end
-      repeat (2000) @(posedge clk_core);
-      reg_read(REG_CTRL, value);
-      if (!value[0]) begin
-        fail("the step finished before the held-back diagonal neighbour sent its markers");
-      end
-
-      // Every partition has the diagonal neighbour in its marker set, so none may finish yet.
+      // Every partition has the diagonal neighbour in its marker set, so none may finish yet. The eight
+      // status reads take about 1,000 cycles of the wait.
+      repeat (1000) @(posedge clk_core);
       for (int p = 0; p < PARTS; p++) begin
         reg_expect(REG_PART_STATUS + 8'(p), 32'h1, 32'h1,
                    $sformatf("PART_STATUS %0d busy while the diagonal neighbour's markers are held", p));
+      end
+      reg_read(REG_CTRL, value);
+      if (!value[0]) begin
+        fail("the step finished before the held-back diagonal neighbour sent its markers");
       end
       u_peers.release_held = 1;
       wait_done(512 * 400);
