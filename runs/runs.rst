@@ -237,3 +237,13 @@ the placement.
      - not placed
      - 31,268 cells, from 31,179
      - lbm_tile_gate_enables.rst
+   * - bench, mutant survivors
+     - lbm_part and lbm_tile (RTL bench only)
+     - RTL simulation of the draws' survivors
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not placed
+     - unchanged RTL
+     - bench_mutants.rst

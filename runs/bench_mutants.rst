@@ -1,0 +1,126 @@
+Bench: tests for the mutant survivors
+=====================================
+
+The partition's draw in route 6's whole run (03f95eb) left survivors 6 and 29, and in control 93, 105 and
+107. The tile's draw on the switch of 83b510e (e52d811) left 11 and 12, and in control 92 and 109. Each was
+worked through from the RTL against the specification and the interface note, then run on a bench built
+as the mutants check builds it (the draw's ``mutated.v`` with the new testbench and cases, one run per
+mutant with ``+signoff_mutant=N``). Three now fail a run. The other six change nothing that the tile's
+ports or registers show, and the reason and the case tried are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - what it breaks
+     - test
+     - with the mutant
+   * - 6 (partition)
+     - ``mant_a[10]`` inverted in the adder's trailing-zero count of ``a``
+     - the sticky bit of the smaller operand is set when nothing was shifted out, so a tie rounds up
+     - saturation case, new cells in every row and a new row in partition 0
+     - ``noc_regs`` fails, 105 of 2,280 words differ
+   * - 29 (partition)
+     - bit 0 of the constant in ``trailing_zeros_b = 0`` inverted
+     - a 3-place alignment of ``b`` drops its last bit from the sticky bit, so a round up becomes a tie
+     - as for 6
+     - ``noc_regs`` fails, 98 of 2,280 words differ
+   * - 12 (tile)
+     - ``u_part0.u_port.mark_rx`` stuck at 1
+     - the partition counts a marker in every cycle and leaves its barrier without its neighbours' markers
+     - ``links`` reads every PART_STATUS while the diagonal neighbour is held back and expects busy
+     - ``links`` fails, PART_STATUS 0 reads 0 in the first step
+
+Adder cells
+-----------
+
+Binary16 populations leave the low 13 bits of every FP32 significand clear, so mutant 6 sets the sticky
+bit of such an operand whenever it is aligned by 13 places or more, also where nothing set was shifted
+out. The sticky bit decides a result only at a tie, and an FP32 ulp of an intermediate sum lies far below
+a binary16 ulp of the outputs. Through a bit-level copy of the adder, neither mutant changes an output of
+the saturation case's other fluid cells or of 3,000 random cells of the closed_box's range. Two cells were
+built for them at omega 1, each with the large terms of the density and the momentum cancelled, so that
+drho keeps the rounding of one sum and every output of a zero population carries it:
+
+- 6: g0 = -1024, g1 = 2^-4 (1 + 2^-10), g2 = 1024, g3 = -1024, g7 = 1024. The sum s0 = g1 + g2 aligns g1
+  by 14 places with its guard bit set and nothing below it, which is a tie that rounds to even. The mutant
+  rounds it up and drho = t0 moves by 2^-9 of itself.
+- 29: g0 = -1024, g1 = 3584, g2 = 4608, g3 = 1024, g4 = 5 x 2^-13, g5 = g6 = -4608, g9 = 1024. The sum
+  t0 = s0 + s1 with s1 = 1024 + 5 x 2^-13 aligns s1 by 3 places with only its last bit in the sticky
+  position, which rounds up. The mutant rounds to even and drho falls from 2^-10 to 0.
+
+The copy of ``lbm_fadd``, which matches ``lbm_fp`` on 300,000 random pairs without the mutants, gives the
+outputs that each cell changes (15 and 14 of 19). The cells are placed in every row of the
+saturation case, and a fluid row is added at z = 0, y = 0, since the partition's draw instruments
+``u_part0`` alone. The corner row adds the fewest loaded and read words. ``gen_cases.py saturation
+--reference 3 --check`` collides every cell through ``lbm_fp`` and matches the committed files.
+
+Held markers
+------------
+
+In the links run the north-east tile sends nothing until the centre has sent all its traffic. With faces
+N and E in link mode, every partition holds that tile in its marker set, so every PART_STATUS must read
+busy until it is released. The run waited 2,000 cycles before its CTRL check. It now waits 1,000 cycles,
+reads the eight status words and then CTRL, so the run is no longer than before.
+
+Mutants that change nothing at the ports
+----------------------------------------
+
+- 93, ``merge_reset_n`` stuck at 1. The merge buffer keeps its entries through a core reset. Full entries
+  are written at once, and partial entries below the high-water mark wait for a read or for pressure. Each
+  is a write of the step that the reset cut short, which the interface note leaves inconsistent, or a word
+  of a LOAD taken before the reset, which it does not discard. A LOAD after the reset merges into such an entry and fills all
+  four lanes, so a reloaded image is exact. From the all-ones start of the mutants check the entries hold
+  array 31, which has no SRAM, and drain in the first cycles. Case tried: the closed_box step cut by
+  ``rst_core_n`` after 5,000, 15,000 and 25,000 cycles, the image loaded again and the step run again.
+  All 2,560 words match the model with and without the mutant.
+- 105, ``run`` stuck at 1 in the gate enable of lane register 20. The register is also written while the
+  lane stands. ``run`` falls only at a slot boundary with no other cell in flight, and the pipeline clock
+  stops with it, so the value written during the stop is the one that the register takes in the restart
+  cycle anyway. The only read that sees it early is made in the restart cycle by an operation of the held
+  phase, which belongs to an empty slot or is the new cell's first cycle, which reads populations only.
+  All ten runs pass with it in the draw.
+- 107, ``fill_start`` inverted for ``halo_outside``. The register loads the E and W link modes in every
+  cycle but a window start, instead of only at one. The face changes only at ``seq_start``, and the first
+  window start follows one cycle later, so the mutant holds the previous step's face for two cycles while
+  the window is fetched. Lookups begin only once the window is ready, and from then on both hold the same
+  value. The links run changes FACE from 0 to 0xF at its first step and passes with the mutant.
+- 11, ``group_waits`` stuck at 1 in the hold term of ``turn_group`` (output 10, link E, responses). The turn
+  bit then holds until the group register holds a response for link E, and not until then or until no
+  partition waits. The bit is set only when a partition offers such a response, which stays in its switch
+  input until the group register takes it, and the register holds it for output 10 in the next cycle. No
+  cycle has the bit set with no partition waiting and none held, so the two terms never differ. All ten
+  runs of the draw pass with it.
+- 92, the value after ``if (grant[o][i])`` inverted at output 12 (the bridge). The inverted term is the OR
+  of the grants from ports 0 to 11, which is constant 0 there, so ``direct_grant`` is always 1. The output
+  register then sends an empty RD header on VC 0 in every idle cycle, which the bridge drops and credits
+  back, and ``direct_turn[12]`` never sets. The bridge takes a read-like request only when no assembly is
+  active, so a REGRD response from the sequencer never meets a partition's READ response at output 12, and
+  the turn has no case to act on. All ten runs of the draw pass with it.
+- 109, ``local_wr_valid`` stuck at 0 in ``pick_served`` of ``u_part5``. A served write always goes ahead of
+  a walker write in the same cycle. Within a step every slot is written by one cell, so the two carry
+  different lanes and merge the same in either order, and a LOAD during a run is order free. Served writes
+  come at most every other cycle, so the walker is not starved. The workload takes 62,059 core cycles with
+  and without the mutant.
+
+Run times
+---------
+
+Seed 1, measured in pairs on a shared machine (load about 15), so the wall times are rough:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before: core cycles, wall
+     - after: core cycles, wall
+   * - ``noc_regs``
+     - 60,112, 29.6 s
+     - 61,989, 27.5 s
+   * - ``links``
+     - 121,247, 56.2 s
+     - 119,703, 51.7 s
+
+The plain bench passes at the tile level (``signoff run signoff/lbm_tile.toml --only bench``, 14 of 14
+items, 253 s of simulation in all).
