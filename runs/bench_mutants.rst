@@ -104,10 +104,28 @@ Mutants that change nothing at the ports
   come at most every other cycle, so the walker is not starved. The workload takes 62,059 core cycles with
   and without the mutant.
 
+Partition draw again
+--------------------
+
+The partition's draw was run again with the new bench (``signoff run signoff/lbm_part.toml --only mutants
+-j 3``, 2,484 s). It passes with 30 of 30 in all (28 caught, 2 hung) and 16 of 20 in control (11 caught,
+5 hung). 6 and 29 are caught by ``noc_regs``. 93, 105 and 107 survive as above, and 98 is new::
+
+    note: survivor 98 (control): rtl/lbm_merge_buf.sv:217: u_merge.gen_entry[7].gen_lane[0].u_gate.enable inverted
+
+Mutant 98 loads lane 0 of merge entry 7 in every cycle but the one that writes it, so a write that lands
+there loses that lane. Entry 7 is taken only while the other seven entries are pending, which no run sets
+up on purpose. The earlier draw caught it in ``links`` with seed 1, where one word of partition 1 came out
+wrong after step 2. The status reads move that run's timing. Seed 1 now passes it, whether the reads come
+before the CTRL check or after its full wait, and seed 2 catches it. It needs a run that fills partition 0's merge
+buffer on purpose, which is not yet written. The tile's draw was not run again (about 100 minutes at
+``-j 3``), so 12 is confirmed only by its single run above.
+
 Run times
 ---------
 
-Seed 1, measured in pairs on a shared machine (load about 15), so the wall times are rough:
+Seed 1, the bench before (d7e28a3) and after, run side by side on a shared machine (load 9 to 15), so the
+wall times vary by a few seconds from one pair to the next:
 
 .. list-table::
    :header-rows: 1
@@ -116,11 +134,12 @@ Seed 1, measured in pairs on a shared machine (load about 15), so the wall times
      - before: core cycles, wall
      - after: core cycles, wall
    * - ``noc_regs``
-     - 60,112, 29.6 s
-     - 61,989, 27.5 s
+     - 60,112, 29.6 and 31.1 s
+     - 61,989, 27.5 and 33.0 s
    * - ``links``
-     - 121,247, 56.2 s
-     - 119,703, 51.7 s
+     - 121,247, 57.0 s
+     - 119,703, 59.4 s (51.7 and 58.3 s in the two plain bench runs)
 
-The plain bench passes at the tile level (``signoff run signoff/lbm_tile.toml --only bench``, 14 of 14
-items, 253 s of simulation in all).
+The plain bench passes at both levels (``signoff run signoff/lbm_tile.toml --only bench`` and the same for
+``lbm_part.toml``: 14 of 14 and 13 of 13 items, 253 s and 283 s of simulation in all). ``links`` and
+``noc_regs`` also pass on seeds 2 and 3.
