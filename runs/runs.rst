@@ -247,3 +247,13 @@ the placement.
      - not placed
      - 32,643 cells, from 32,528
      - lbm_tile_rtl_check.rst
+   * - bench, mutant survivors
+     - lbm_part and lbm_tile (RTL bench only)
+     - RTL simulation of the draws' survivors
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not placed
+     - unchanged RTL
+     - bench_mutants.rst
