@@ -1,8 +1,11 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
 # PARASITICS
+# Every routed net is timed on its extracted wires. Nets that the repairs create have no parasitics until
+# they are routed (EST-0027), which the margins below allow for.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set spef [file rootname $::env(STAGE_OUT)]_in.spef
@@ -13,6 +16,7 @@ foreach corner {slow fast} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators
 
 # PLACEMENT BEFORE REPAIR
 set before [dict create]
@@ -20,61 +24,182 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# REPAIR
-# Slew and capacitance first, since the routed wires load the port logic more than the estimate did, then
-# setup, functional hold and shift hold, as in the tree stage, on the extracted wires.
-set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# The global route is taken from the guides that the database keeps, so that only nets whose pins change
+# are routed again. A full global route here would give every net new guides, and the detailed router
+# then routes every net again.
 remove_fillers
-
-# The database holds the detailed wires but no global route, and repair_timing buffers along global routes
-# (RSZ-0074 without them), so the nets are routed globally again before the incremental mode starts.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3-$::env(TOP_LAYER) 0.25
-global_route -congestion_iterations 10 -allow_congestion
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-set_case_analysis 1 [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
 
-# WIRES OF CHANGED CELLS
-# Every net on a new, resized or moved cell loses its wires, and the incremental global route gives it new
-# guides. The detailed router then routes those nets and leaves the rest.
-set changed_nets [dict create]
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+# CLOCK LEAVES
+# A leaf whose sinks are spread over a lane register's rows reaches the clock slew limit on its far sinks
+# through the wire alone. Such a leaf is split in two halves along its longer side, each behind its own
+# buffer at the half's centre, so that both halves keep the same insertion delay.
+set leaf_slew_limit [expr {[info exists ::env(ECO_LEAF_SLEW)] ? $::env(ECO_LEAF_SLEW) : 58.0}]
+set leaf_buffer BUFx12f_ASAP7_75t_L
+set slow_leaves [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > $leaf_slew_limit} {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set slow_leaves [$net getName] $net
   }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
+}
+set split_leaves 0
+foreach net [dict values $slow_leaves] {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
+  if {[llength $sinks] < 4} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set index 0
+  foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set x [expr {$sum_x / [llength $group] / double([$block getDbUnitsPerMicron])}]
+    set y [expr {$sum_y / [llength $group] / double([$block getDbUnitsPerMicron])}]
+    insert_buffer -buffer_cell $leaf_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_leaf_${split_leaves}_$index -net_name eco_leaf_net_${split_leaves}_$index
+    incr index
+  }
+  incr split_leaves
 }
-foreach net [dict values $changed_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+puts "eco: $split_leaves clock leaves split"
+
+# SLEW AND CAPACITANCE
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+repair_design -slew_margin 10 -cap_margin 10
+
+# PORT BUFFERS
+# Timing repair can take out a port's buffer, which leaves the port on logic. Each such port gets a
+# buffer next to its pin again, kept from further repair.
+set port_buffer BUFx4_ASAP7_75t_R
+set port_buffers 0
+set port_buffer_names {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [get_clocks -quiet [$bterm getName]]] > 0} {
+    continue
+  }
+  set on_logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set on_logic 1
+    }
+  }
+  if {!$on_logic} {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set name eco_port_$port_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] $name]
+  set inner [odb::dbNet_create $block eco_port_net_$port_buffers]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  $buffer setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] \
+    [expr {round($y * [$block getDbUnitsPerMicron])}]
+  $buffer setPlacementStatus PLACED
+  lappend port_buffer_names $name
+  incr port_buffers
+}
+global_connect
+foreach name $port_buffer_names {
+  set_dont_touch [get_cells $name]
+}
+puts "eco: $port_buffers port buffers"
+
+# SETUP AND HOLD
+# As in the tree stage, with the shift mode's hold repaired under its case analysis. The hold margin
+# leaves room for flat timing, which reads hold inside a block a few picoseconds worse than the block alone.
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_dont_use {HB*xp67_ASAP7*}
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq
+      [list [[$inst getMaster] getName] {*}[$inst getLocation]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-puts "eco: $changed_cells cells changed, [dict size $changed_nets] nets rerouted"
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/6_3_congestion.rpt -allow_congestion
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES
+# The detailed router of this OpenROAD routes every net again over its old wires, whether or not the net
+# keeps its guide (1.1 million violations in its first pass in both trials, against 4,907 in the route
+# stage). So every signal net loses its wires and is routed again on its guides, which the incremental
+# global route has renewed for the nets whose pins changed.
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] ||
+      [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr changed_cells
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: $changed_cells cells changed, $rerouted nets routed again"
+global_route -end_incremental -congestion_report_file [file rootname $::env(STAGE_OUT)]_congestion.rpt \
+  -allow_congestion
 
 # DETAILED ROUTE AND FILL
 set iteration_args {}
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set iteration_args [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
 }
-detailed_route -output_drc $::env(BUILD_DIR)/6_3_eco_drc.rpt -or_seed 42 -verbose 1 {*}$iteration_args
+detailed_route -output_drc [file rootname $::env(STAGE_OUT)]_drc.rpt -or_seed 42 -drc_report_iter_step 10 -verbose 1 \
+  {*}$iteration_args
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
