@@ -118,6 +118,9 @@ buffer holds 4 flits per virtual channel.
   flits.
 - When the peer goes down, every read outstanding over that link is answered inside the tile with
   RESP_ERR, and the face's link error bit is set in STATUS.
+- A received flit stays on its virtual channel inside the tile, whatever its type field holds. A flit of
+  virtual channel 1 is passed on as RESP_ERR when bit 62 is set and as RESP otherwise. A RESP or RESP_ERR
+  type on virtual channel 0 is passed on as the unused type 7, which the partitions drop.
 
 Link header flit:
 

@@ -102,7 +102,7 @@ module lbm_link
     assign accept = rx_valid && rx_vc == 1'(v) && peer_up;
     assign header_push = accept && !expect_payload;
     assign payload_push = accept && expect_payload;
-    assign header_keep = v == 0 ? 31'h7FFF_FFFF : 31'h7E3F_8000;
+    assign header_keep = v == 0 ? 31'h7FFF_FFFF : 31'h2E3F_8000;
 
     always_ff @(posedge clk_core) begin
       if (!rst_n || peer_down) begin
@@ -302,10 +302,16 @@ module lbm_link
   logic        rx_send;
 
   // Requests: to a partition, or on to the N or S link when the header names a forward face.
+  // The switch sorts a flit onto a VC by its type but opens the input register on this VC's pending
+  // flag, so the type must agree with the link VC. A response type on VC 0 becomes the unused type 7,
+  // which the partitions drop.
   always_comb begin
     logic [2:0] kind;
     logic [2:0] forward;
     kind = rx_header[0][63:61];
+    if (kind == FT_RESP || kind == FT_RESP_ERR) begin
+      kind = 3'd7;
+    end
     forward = rx_header[0][50:48];
     request_final_read = 1'b0;
     request_data = rx_payload[0];
@@ -327,11 +333,12 @@ module lbm_link
     end
   end
 
-  // Responses: to the requesting partition, or back to the E or W link of a forwarded read.
+  // Responses: to the requesting partition, or back to the E or W link of a forwarded read. Every flit
+  // of VC 1 is a response, RESP_ERR when bit 62 is set and RESP otherwise.
   always_comb begin
     logic [2:0] kind;
     logic [2:0] forward;
-    kind = rx_header[1][63:61];
+    kind = {1'b1, rx_header[1][62], !rx_header[1][62]};
     forward = rx_header[1][50:48];
     release_partition = rx_header[1][60:58];
     release_slot = rx_header[1][54:51];
