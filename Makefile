@@ -161,9 +161,9 @@ PYTHON_EXE ?= python3
 
 # ECO ON THE ROUTED DATABASE
 # Clock leaves, slew, port buffers, setup and hold are repaired on the extracted wires, and the level is
-# routed again on its guides (flow/scripts/eco.tcl). The partition takes two rounds into its final database,
-# since the first round's new clock leaves are timed only once they are routed; the tile takes one with
-# TILE_ECO=1. The router gets more rounds here than in the route stage, since only the last violations are
+# routed again on its guides (flow/scripts/eco.tcl). The partition takes three rounds into its final
+# database: the first round's new clock leaves are timed only once they are routed, and the third repairs
+# slew with a wider margin after the second's routing. The tile takes one with TILE_ECO=1. The router gets more rounds here than in the route stage, since only the last violations are
 # left.
 PART_ECO ?= 1
 PART_ECO_ROUTE_ITERATIONS ?= 20
@@ -177,9 +177,12 @@ $(PART)/6_3_eco.odb: $(PART)/6_route.odb $(PART)/eco.stamp
 $(PART)/6_4_eco.odb: $(PART)/6_3_eco.odb $(PART)/eco.stamp
 	$(part_env_eco) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/eco.tcl > $(PART)/6_4_eco.log 2>&1 \
 	  || (tail -20 $(PART)/6_4_eco.log; exit 1)
+$(PART)/6_5_eco.odb: $(PART)/6_4_eco.odb $(PART)/eco.stamp
+	$(part_env_eco) ECO_SLEW_MARGIN=20 STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/eco.tcl \
+	  > $(PART)/6_5_eco.log 2>&1 || (tail -20 $(PART)/6_5_eco.log; exit 1)
 
 $(PART)/final.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/final.tcl
-$(PART)/final.odb: $(PART)/$(if $(filter 1,$(PART_ECO)),6_4_eco,6_route).odb $(PART)/final.stamp
+$(PART)/final.odb: $(PART)/$(if $(filter 1,$(PART_ECO)),6_5_eco,6_route).odb $(PART)/final.stamp
 	$(part_env_tree) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/final.tcl > $(PART)/final.log 2>&1 \
 	  || (tail -20 $(PART)/final.log; exit 1)
 

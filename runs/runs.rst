@@ -257,3 +257,23 @@ the placement.
      - not placed
      - unchanged RTL
      - bench_mutants.rst
+   * - tile route 5
+     - lbm_tile (83b510e, on route 6's final views)
+     - routed one iteration, extracted, GDS
+     - -6.1 placed (clk_noc +4.8); -5.7 after the tree; -110.8 on the global route; -224.7 extracted
+     - -0.012 placed; -77.8 extracted
+     - +13.9 after the tree; -47.1 on the global route; -22.6 extracted
+     - 82,790
+     - 115,580 after one iteration
+     - 248,776 with the partitions
+     - lbm_tile_route_5.rst
+   * - route 7
+     - lbm_part (route 6 through two ECO rounds, 68c4d9a)
+     - routed, extracted, GDS, whole sign-off run
+     - +2.6 after round 1; +5.1 extracted
+     - 0.0 (extracted)
+     - -18.1 after round 1; +8.5 extracted (FF)
+     - 0 (incremental)
+     - 0 after each round
+     - 17,113, 56.69%
+     - lbm_part_route_7.rst

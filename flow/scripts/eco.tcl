@@ -85,7 +85,10 @@ puts "eco: $split_leaves clock leaves split"
 
 # SLEW AND CAPACITANCE
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-repair_design -slew_margin 10 -cap_margin 10
+# The margin is a share of the limit. A later round takes a larger one, since routing every net again moves
+# slews by a few percent (7 pins 1 to 6 ps over the limit after route 7's second round).
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+repair_design -slew_margin $slew_margin -cap_margin 10
 
 # PORT BUFFERS
 # Timing repair can take out a port's buffer, which leaves the port on logic. Each such port gets a

@@ -30,6 +30,7 @@ The RTL was frozen at 31332d2. Since then, changes have been made only where a r
 | the switch arbitrates on registered credit flags, a held group flit leaves in the next cycle with its output to itself, and the two VCs of an input take turns | tile route 4's placed worst path, -196.4 ps through the switch's VC selection, group and output arbitration into its credit counters; the switch alone maps to 577.8 ps at SS instead of 712.9 ps | 83b510e |
 | the top's shared reset stage is kept as a flop of its own | synthesis folded it into `part_reset_n[7]`, and sign-off `rtl` failed on 2,040 of 9,052 registers behind the link resets (tile route 4) | f2f399d |
 | the link's two-entry register arrays are packed | synthesis widened each pair into one word and renamed its second entry, which sign-off `rtl` could not pair on the switch of 83b510e | f9f6df9 |
+| the switch declares `offer_vc` ahead of its first use | Icarus rejected the use before the declaration, so the four-state check did not build | c7e558f |
 
 Partition route 6 and tile route 4 are built on 03f95eb. The switch change is benched and placed at the tile
 (runs/lbm_tile_route_4.rst), but not yet routed. The reset stage and link array changes are benched and
