@@ -6,7 +6,8 @@ The partition's draw in route 6's whole run (03f95eb) left survivors 6 and 29, a
 worked through from the RTL against the specification and the interface note, then run on a bench built
 as the mutants check builds it (the draw's ``mutated.v`` with the new testbench and cases, one run per
 mutant with ``+signoff_mutant=N``). Three now fail a run. The other six change nothing that the tile's
-ports or registers show, and the reason and the case tried are given below.
+ports or registers show, and the reason and the case tried are given below. The draw's rerun left 98,
+which now fails ``links`` (see the last section).
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +32,11 @@ ports or registers show, and the reason and the case tried are given below.
      - the partition counts a marker in every cycle and leaves its barrier without its neighbours' markers
      - ``links`` reads every PART_STATUS while the diagonal neighbour is held back and expects busy
      - ``links`` fails, PART_STATUS 0 reads 0 in the first step
+   * - 98 (partition)
+     - lane 0 clock-gate enable of ``u_merge`` entry 7 inverted
+     - a write that lands in entry 7 loses lane 0
+     - ``links`` fills partition 0's merge buffer in the odd step
+     - ``links`` fails on seeds 1 to 3, 5 to 8 words differ
 
 Adder cells
 -----------
@@ -117,9 +123,9 @@ Mutant 98 loads lane 0 of merge entry 7 in every cycle but the one that writes i
 there loses that lane. Entry 7 is taken only while the other seven entries are pending, which no run sets
 up on purpose. The earlier draw caught it in ``links`` with seed 1, where one word of partition 1 came out
 wrong after step 2. The status reads move that run's timing. Seed 1 now passes it, whether the reads come
-before the CTRL check or after its full wait, and seed 2 catches it. It needs a run that fills partition 0's merge
-buffer on purpose, which is not yet written. The tile's draw was not run again (about 100 minutes at
-``-j 3``), so 12 is confirmed only by its single run above.
+before the CTRL check or after its full wait, and seed 2 catches it. The links run now fills partition 0's
+merge buffer on purpose (below). The tile's draw was not run again (about 100 minutes at ``-j 3``), so 12
+is confirmed only by its single run above.
 
 Run times
 ---------
@@ -143,3 +149,101 @@ wall times vary by a few seconds from one pair to the next:
 The plain bench passes at both levels (``signoff run signoff/lbm_tile.toml --only bench`` and the same for
 ``lbm_part.toml``: 14 of 14 and 13 of 13 items, 253 s and 283 s of simulation in all). ``links`` and
 ``noc_regs`` also pass on seeds 2 and 3.
+
+Merge buffer fill
+-----------------
+
+Entry 7 is given to a write only while entries 0 to 6 are pending. The port cannot get there alone. A
+served write is taken in one cycle and lands in the next, and the port refills its two-flit buffer over
+the switch's credit loop, so a partition takes at most two served writes in six cycles. A partial entry
+costs its SRAM two cycles (the read and the merged write), so the evictions of a single SRAM keep up. We
+first sent 32 partial writes from all four peers to SRAM 0 of an idle partition 0 at the end of
+``link_reset``, and at most 6 entries were pending. The walker writes back a group in bursts of one write
+every other cycle, and these land between the served writes, so the buffer fills where a burst of the
+port meets one of the walker's. In the unchanged ``links`` run, seed 1, at most 7 entries are pending and
+entry 7 is never used.
+
+The odd step of ``links`` now carries the fill. From 25,000 cycles after its start, while partition 0
+writes back its fluid layers 4 to 7, the four peers send single-lane writes to the 96 words of arrays 1
+and 2 in layers 0 to 2 of partition 0. These words share SRAM 0, and no step traffic touches them (the
+bench checks them against its plan of step words). Each word gets every lane once, so every write shows
+in the twelve READs that follow. The round of 384 writes and 12 READs is made three times with new data.
+The READs go out while the step runs, and the run fails unless all three rounds are done when the
+partitions are read busy for the held markers. The data is a fixed hash of the write, so no random
+number is drawn for it and the first step runs exactly as before.
+
+A monitor on ``u_merge`` of ``u_part0``, in a scratch copy of the bench that is not committed because the
+bench may not reach inside the tile, counted the writes that land in entry 7 of the unmutated RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - writes into entry 7 (lane 0 among them)
+     - served, walker
+     - first and last, core cycle
+   * - 1
+     - 23 (6)
+     - 10, 13
+     - 71,161 and 77,240
+   * - 2
+     - 20 (12)
+     - 7, 13
+     - 71,153 and 77,422
+   * - 3
+     - 21 (9)
+     - 12, 9
+     - 70,852 and 77,132
+
+Every one lands after the fill has begun (seed 1: the odd step starts at cycle 45,918, so the fill starts
+at 70,918). Mutant 98 was then run on a single-mutant build of the rerun draw's ``mutated.v``
+(``+verilator+rand+reset+1`` and ``+signoff_mutant=98``, as the mutants check runs it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - bench before
+     - bench after
+   * - 1
+     - passes (119,595 core cycles)
+     - fails: 2 fill words (rounds 0 and 2) and 6 of 3,200 step words of partition 0
+   * - 2
+     - fails (above), not run again
+     - fails: 4 fill words (rounds 0, 1 and 2) and 4 step words
+   * - 3
+     - fails: 1 word of partition 1
+     - fails: 5 step words of partition 0
+
+The step words that fail are written back by partition 0's walker during the fill, which lands them in
+entry 7 too. Mutants 8, 91 and 95 are the draw's other catches in ``links``. 8 fails about 8,000 cycles
+into the odd step and 91 and 95 in the even step, all before the fill begins, and the run is unchanged up to
+that point. 8 and 91 were run again on the new bench and fail with the same first errors at the same
+times as in the draw (53,857,000 ps and 217,068,000 ps). 95 hangs in the even step and was not run
+again.
+
+Run times of ``links`` on the plain RTL bench, the bench before (ea4fef2) and after, on a shared machine
+whose load moves the wall times by several seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - before: core cycles, wall
+     - after: core cycles, wall
+   * - 1
+     - 119,703, 61.1 s
+     - 121,083, 53.2 s
+   * - 2
+     - 119,817, 47.8 s
+     - 120,453, 50.6 s
+   * - 3
+     - 119,997, 50.5 s
+     - 119,947, 53.0 s
+
+The fill stalls partition 0's walker while the buffer is full, which lengthens the odd step by up to
+1,380 cycles (seed 1), about 1% of the run. The READs end within the step and add no readout time.
+
+The plain bench passes at both levels (``signoff run signoff/lbm_tile.toml --only bench -j 2`` and the same
+for ``lbm_part.toml``: 14 of 14 and 13 of 13 items, 293 s and 272 s of simulation in all). The
+partition's draw was not run again (about 40 minutes at ``-j 3``), nor the tile's.

@@ -214,6 +214,11 @@ module lbm_tb_link
     return outgoing[0].size() + outgoing[1].size();
   endfunction
 
+  // Every request flit sent has left the tile's receive buffer.
+  function automatic bit requests_drained();
+    return outgoing[0].size() == 0 && own_credits[0] == DEPTH;
+  endfunction
+
   function automatic bit idle();
     return outgoing[0].size() == 0 && outgoing[1].size() == 0 && buffer[0].size() == 0 &&
            buffer[1].size() == 0 && !have_head[0] && !have_head[1];

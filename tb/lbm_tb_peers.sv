@@ -172,6 +172,11 @@ module lbm_tb_peers
     return u_link_n.idle() && u_link_s.idle() && u_link_e.idle() && u_link_w.idle();
   endfunction
 
+  function automatic bit requests_drained();
+    return u_link_n.requests_drained() && u_link_s.requests_drained() && u_link_e.requests_drained() &&
+           u_link_w.requests_drained();
+  endfunction
+
   function automatic longint credits_seen(input int face);
     case (face)
       FACE_N: return u_link_n.credit_pulses;

@@ -745,6 +745,82 @@ module lbm_tile_tb;
     end
   endtask
 
+  // MERGE BUFFER FILL
+  // The port alone cannot fill a merge buffer: it passes at most two writes in six cycles, and the
+  // read-modify-write evictions of one SRAM take two cycles each. In the odd step of the links run,
+  // partition 0 writes back its fluid layers 4 to 7 from about 23,000 cycles after the start, in bursts of
+  // one write every other cycle, and these land between the served writes. From 25,000 cycles on, the four
+  // peers send partial writes to the 96 words of arrays 1 and 2 in layers 0 to 2, which share SRAM 0 and
+  // which no step traffic touches. Each word gets four writes of one lane each, a different lane every
+  // time, so every write shows in the words read back. A round lasts longer than four groups, and three
+  // rounds are made, each read back while the step runs. The data is a fixed hash of the write, so the run
+  // draws no random numbers for it and the first step keeps its timing.
+  localparam int FILL_WORDS = 48;
+  localparam int FILL_ROUNDS = 3;
+  logic [63:0] fill_expected [2][FILL_WORDS];
+  bit fill_done = 0;
+
+  task automatic merge_fill();
+    for (int w = 0; w < FILL_WORDS; w++) begin
+      if (needed[0][w]) begin
+        fail($sformatf("merge fill: word %0d of partition 0 is step traffic", w));
+      end
+    end
+    repeat (25000) @(posedge clk_core);
+    for (int round = 0; round < FILL_ROUNDS; round++) begin
+      longint limit;
+      for (int k = 0; k < 8 * FILL_WORDS; k++) begin
+        int a;
+        int w;
+        int serial;
+        logic [3:0] mask;
+        logic [63:0] data;
+        a = k % 2;
+        w = (k / 2) % FILL_WORDS;
+        serial = round * 8 * FILL_WORDS + k + 1;
+        mask = 4'(1 << ((w + k / (2 * FILL_WORDS)) % 4));
+        data = {32'(serial) * 32'h85EBCA6B, 32'(serial) * 32'hC2B2AE35};
+        for (int lane = 0; lane < 4; lane++) begin
+          if (mask[lane]) begin
+            fill_expected[a][w][16 * lane +: 16] = data[16 * lane +: 16];
+          end
+        end
+        u_peers.link_send(w % 4, 1'b0, link_head(T_WR, 0, 0, mask, HOP_NONE, HOP_NONE, word_addr(a + 1, w)),
+                          data);
+      end
+      limit = core_cycles + 4000;
+      while (!u_peers.requests_drained() && core_cycles < limit) begin
+        @(posedge clk_core);
+      end
+      if (!u_peers.requests_drained()) begin
+        fail("merge fill: the peers' writes were not taken");
+      end
+
+      // The READs leave 300 cycles after the last write left the link buffers, far longer than a write
+      // takes from there to its merge entry.
+      repeat (300) @(posedge clk_core);
+      for (int a = 0; a < 2; a++) begin
+        for (int w = 0; w < FILL_WORDS; w += 8) begin
+          u_noc.expect_head(noc_head(OP_READ, 8, 0, a + 1, w, 8, 8'h00));
+          u_noc.send(noc_head(OP_READ, 0, 0, a + 1, w, 8, 8'h00));
+        end
+      end
+      for (int a = 0; a < 2; a++) begin
+        for (int w = 0; w < FILL_WORDS; w += 8) begin
+          packet_t packet;
+          u_noc.take_packet(noc_head(OP_READ, 8, 0, a + 1, w, 8, 8'h00), packet, 8000);
+          for (int k = 0; k < 8; k++) begin
+            if (packet.flit[k + 1] !== fill_expected[a][w + k]) begin
+              fail($sformatf("merge fill round %0d: partition 0 array %0d word %0d: expected %h, got %h", round,
+                             a + 1, w + k, fill_expected[a][w + k], packet.flit[k + 1]));
+            end
+          end
+        end
+      end
+    end
+    fill_done = 1;
+  endtask
+
   // An even and an odd step of the 3x3 block. In each step the north-east tile is held back until the centre has
   // sent everything, and the N and E peers answer the centre's reads only after their own reads of the centre
   // are answered.
@@ -757,6 +833,7 @@ module lbm_tile_tb;
     u_peers.face_mode = 4'hF;
     start_tile(4'hF);
     load_image(0);
+    fill_done = 0;
     for (int step = 0; step < 2; step++) begin
       u_peers.build_step(step % 2, step);
       begin
@@ -782,6 +859,11 @@ module lbm_tile_tb;
       configure(step, 1, 4'hF);
       start_run(start);
       u_peers.start_step();
+      if (step == 1) begin
+        fork
+          merge_fill();
+        join_none
+      end
 
       limit = core_cycles + 512 * 400;
       while (!(u_peers.sources_done(1) && u_peers.tile_traffic_done())) begin
@@ -797,6 +879,9 @@ module lbm_tile_tb;
       for (int p = 0; p < PARTS; p++) begin
         reg_expect(REG_PART_STATUS + 8'(p), 32'h1, 32'h1,
                    $sformatf("PART_STATUS %0d busy while the diagonal neighbour's markers are held", p));
+      end
+      if (step == 1 && !fill_done) begin
+        fail("merge fill: the writes and their check did not end within the odd step");
       end
       reg_read(REG_CTRL, value);
       if (!value[0]) begin

@@ -58,7 +58,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | throughput | at most 80 cycles per cell | 60.61 cycles per cell | `signoff run --only bench`, workload run, 31332d2 |
 | bench on RTL | every run passes | 13 of 13 runs (partition) and 14 of 14 (tile) pass | partition: its whole run on route 4 (2afedce); tile: `signoff run --only lock,design,bench` on 434085e, the same RTL |
 | coverage | 90% of lines and branches | 99.3% lines, 98.4% branches at both levels | `signoff run --only coverage`, 044e342 |
-| mutants | 26 of 30, 14 of 20 in control | partition: passes in its whole run on route 6 (03f95eb), and again with the new tests (30 of 30, 16 of 20; survivors 93, 98, 105, 107); tile: the draw on the switch of 83b510e passes (e52d811); survivors 6, 29 and 12 now fail a run, and six others change nothing at the ports (runs/bench_mutants.rst) | `signoff run --only mutants` |
+| mutants | 26 of 30, 14 of 20 in control | partition: passes in its whole run on route 6 (03f95eb), and again with the new tests (30 of 30, 16 of 20; survivors 93, 98, 105, 107); tile: the draw on the switch of 83b510e passes (e52d811); survivors 6, 29, 12 and 98 now fail a run, and six others change nothing at the ports (runs/bench_mutants.rst) | `signoff run --only mutants` |
 | partition utilization | 56% | 56.59% routed | `checks/utilization.tcl`, route 6 |
 | tile outline, channels | square, channels at most 10 um | 502.47 x 502.20 um, spine 9.99 um, channel 9.72 um | tile floorplan on the route-3 views |
 | SLVT share | at most 35% per level | partition 0.2% and tile 0.2% routed | `checks/slvt_share.tcl`, route 6, tile route 4 |
