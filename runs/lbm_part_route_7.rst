@@ -1,10 +1,10 @@
-lbm_part: route 7, two ECO rounds on route 6
-=============================================
+lbm_part: route 7, three ECO rounds on route 6
+===============================================
 
 Route 6's routed database (RTL 03f95eb) left five sign-off misses, all small: setup -7.6 ps on one lane
 gate enable, hold -3.1 ps at FF on six scan-in pins, clock slew 70.7 ps at TT on 16 lane register pins,
 53 pins over the slew limit at SS with 23 ports left on logic, and 12 M4 shorts at two SRAMs' pins. Route
-7 takes that database through the ECO stage (``flow/scripts/eco.tcl``) twice, 8 threads, and then through
+7 takes that database through the ECO stage (``flow/scripts/eco.tcl``) three times, 8 threads, and then through
 the final stage, the GDS and the views, with the Makefile's commands.
 
 .. image:: lbm_part_route_7.png
@@ -37,7 +37,15 @@ first rounds again on the whole level.
 The first round's new clock leaves have no parasitics until they are routed, so its hold repair did not
 see their extra insertion delay. Routed, the scan paths into the split leaves missed hold by up to 18.1 ps
 (``u_lane/stage_pick[107]`` to ``word_q[10]/SI``, capture clock 264.5 ps against 210.7 ps). The second
-round repairs them on the extracted leaves, so the partition's flow takes two rounds (``PART_ECO=1``).
+round repairs them on the extracted leaves.
+
+The whole sign-off run after the second round (``lbm_part_signoff_7.txt``) passed every check in
+substance but one: 7 pins were 0.3 to 5.7 ps over the 320 ps slew limit at SS, in the FMA's logic
+(``u_lane/g_fma[1].g_unit.u_fma/_11714_/A``, 325.7 ps), which the second round's repair had left under its
+10% margin before its routing. Routing every net again moves slews by a few percent, so the third round
+repairs slew with a 20% margin (``ECO_SLEW_MARGIN=20``). The partition's flow takes all three rounds
+(``PART_ECO=1``). lvs, routing, slack and clocks failed in that run only because their route-6 pending rows
+had become stale.
 
 Results
 -------
@@ -47,32 +55,44 @@ Results
 
    * - figure
      - route 6
-     - after round 1
-     - after round 2 (route 7)
+     - round 1
+     - round 2
+     - round 3 (route 7)
    * - setup, extracted, SS
      - -7.6 ps
      - +2.6 ps
      - +5.1 ps
+     - +7.8 ps
    * - hold, extracted, FF
      - -4.1 ps
      - -18.1 ps
      - +8.5 ps
+     - +3.5 ps
    * - changes
      -
      - 19 leaves split, 56 slew buffers and 7 resized cells, 24 port buffers, 2 cells resized for setup,
        87 hold buffers (214 cells)
      - 1 leaf split, 1 slew buffer, 1 resized cell, 33 hold buffers (37 cells)
+     - 58 slew buffers and 3 resized cells (42 nets over the 20% margin), 16 hold buffers (77 cells)
    * - router violations
-     - 12 (ten rounds)
+     - 12 after ten rounds
      - 0 after nine rounds (46 min, 28.2 GB)
      - 0 after seven rounds (38 min, 28.0 GB)
+     - 0 after nine rounds (44 min, 28.0 GB)
    * - utilization
      - 56.59%
      -
-     - 56.69% (``checks/utilization.tcl``)
+     - 56.69%
+     - 56.72%
 
-Own checks on route 7's final database: utilization 56.69%, SLVT 159 of 63,961 cells (0.2%), 103 spare
-sets (3.22% of instances) with the worst point 16.4 um from a set, the four scan chains flushed on the
-final netlist, the four-state check and the normal-register check all pass (``build/checks``).
+Own checks on route 7's final database: utilization 56.72% (``checks/utilization.tcl``), SLVT 193 of
+64,035 cells (0.3%), 103 spare sets (3.22% of instances) with the worst point 16.4 um from a set, the four
+scan chains flushed on the final netlist, and the four-state and normal-register checks pass
+(``build/checks``).
 
-The whole sign-off run on route 7 is recorded in ``lbm_part_signoff_7.txt``.
+The whole sign-off run after the second round is in ``lbm_part_signoff_7.txt``. The one on route 7's final
+database (``lbm_part_signoff_8.txt``) ends in SIGNOFF PASS with 28 checks passing: setup +6.2 ps and hold
++3.5 ps in every mode and corner, routing, drc and lvs clean, ir, electrical and clocks within their limits,
+and the mutant draw on the new bench with survivors 93, 105 and 107 only::
+
+    SIGNOFF PASS lbm_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

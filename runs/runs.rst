@@ -268,12 +268,22 @@ the placement.
      - 248,776 with the partitions
      - lbm_tile_route_5.rst
    * - route 7
-     - lbm_part (route 6 through two ECO rounds, 68c4d9a)
+     - lbm_part (route 6 through three ECO rounds, 68c4d9a and ff9d178)
      - routed, extracted, GDS, whole sign-off run
-     - +2.6 after round 1; +5.1 extracted
+     - +2.6 after round 1; +5.1 after round 2; +7.8 extracted
      - 0.0 (extracted)
-     - -18.1 after round 1; +8.5 extracted (FF)
+     - -18.1 after round 1; +8.5 after round 2; +3.5 extracted (FF)
      - 0 (incremental)
      - 0 after each round
-     - 17,113, 56.69%
+     - 17,119, 56.72%
      - lbm_part_route_7.rst
+   * - tile route 6
+     - lbm_tile (17835d7, on route 7's views)
+     - routed one iteration, extracted, GDS
+     - -3.8 placed; -5.3 after the tree; -129.9 on the global route; -231.5 extracted
+     - -0.005 placed; -93.0 extracted
+     - +12.9 after the tree; -32.2 on the global route; -31.3 extracted
+     - 73,778
+     - 99,939 after one iteration
+     - 249,536 with the partitions
+     - lbm_tile_route_6.rst

@@ -8,11 +8,11 @@ address generator, a merge buffer with its hazard tracker and the wall resolver.
 exchange switch, four 64-bit face links, the 64-bit NoC port and the step sequencer. The target is ASAP7
 at 1.0 GHz.
 
-![lbm_part routed, pass 6](runs/lbm_part_route_6.png)
+![lbm_part routed, route 7](runs/lbm_part_route_7.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, and the
-review of the plan in `doc/design_review.rst`. The design is **not signed off**: the table below says what
-is met, what is measured and what is still open.
+review of the plan in `doc/design_review.rst`. The partition is signed off (SIGNOFF PASS on route 7). The tile is **not signed off**: the table below
+says what is met, what is measured and what is still open.
 
 ## RTL freeze
 
@@ -32,9 +32,8 @@ The RTL was frozen at 31332d2. Since then, changes have been made only where a r
 | the link's two-entry register arrays are packed | synthesis widened each pair into one word and renamed its second entry, which sign-off `rtl` could not pair on the switch of 83b510e | f9f6df9 |
 | the switch declares `offer_vc` ahead of its first use | Icarus rejected the use before the declaration, so the four-state check did not build | c7e558f |
 
-Partition route 6 and tile route 4 are built on 03f95eb. The switch change is benched and placed at the tile
-(runs/lbm_tile_route_4.rst), but not yet routed. The reset stage and link array changes are benched and
-checked against their synthesized netlist (runs/lbm_tile_rtl_check.rst), but are in no layout yet.
+Partition route 7 (route 6 through three ECO rounds) is built on 03f95eb, whose partition RTL is the current
+one. Tile route 6 is built on 17835d7, the current RTL, on route 7's views.
 
 The floorplan uses these outlines at 56% utilization:
 
@@ -51,26 +50,26 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS, hold at FF | placed +3.9 ps; after the tree +11.6 / +14.5 ps; extracted -7.6 / -4.1 ps; sign-off: setup -7.6 ps on one endpoint (a lane bank's gate enable), hold -3.1 ps at FF on six scan-in pins | route 6 (03f95eb), runs/lbm_part_route_6.rst |
-| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | placed, ideal clocks: -196.4 ps clk_core, -31.2 ps clk_noc on 03f95eb, and -6.1 / +4.8 ps with the switch of 83b510e; after the trunk -250.2 ps with setup repair left out; extracted -470.7 / -25.2 ps; sign-off hold -98.0 ps at SS from the partitions into the switch | tile route 4, runs/lbm_tile_route_4.rst |
-| routing, partition | no overflow, no DRC marker | global route overflow 0; 12 router violations after ten iterations (M4 shorts at two SRAMs' pins) | route 6 |
-| routing, tile | no overflow | global route overflow 111,745; 156,316 router violations after one iteration: the top's wiring does not fit the cross | tile route 4 |
-| GDS | both levels | partition `build/lbm_part/final.gds` (route 6); tile `build/lbm_tile_on_5_cts/final.gds` (tile route 4, built on route 6's tree-stage abstract, which equals its routed one), streamed with the partition's GDS | route 6, tile route 4 |
+| core clock, partition | 1.0 GHz at SS, hold at FF | placed +3.9 ps; after the tree +11.6 / +14.5 ps; route 6 extracted -7.6 / -4.1 ps; route 7 after three ECO rounds +7.8 / +3.5 ps, and sign-off slack passes in both modes | route 7, runs/lbm_part_route_7.rst |
+| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | placed, ideal clocks: -3.8 ps (TNS -5 ps); after the trunk and tree -5.3 / +12.9 ps; on the global route -129.9 / -32.2 ps; extracted after one router round -231.5 / -31.3 ps, set by detoured wires in the cross | tile route 6 (17835d7), runs/lbm_tile_route_6.rst |
+| routing, partition | no overflow, no DRC marker | global route overflow 0; 0 router violations after each ECO round; sign-off routing, drc and lvs pass | route 7 |
+| routing, tile | no overflow | global route overflow 73,778 (tile route 4: 111,745); 99,939 router violations after one round: the top's wiring does not fit the cross | tile route 6 |
+| GDS | both levels | partition `build/lbm_part/final.gds` (route 7); tile `build/lbm_tile/final.gds` (tile route 6), streamed with the partition's GDS | route 7, tile route 6 |
 | throughput | at most 80 cycles per cell | 60.61 cycles per cell | `signoff run --only bench`, workload run, 31332d2 |
 | bench on RTL | every run passes | 13 of 13 runs (partition) and 14 of 14 (tile) pass | partition: its whole run on route 4 (2afedce); tile: `signoff run --only lock,design,bench` on 434085e, the same RTL |
 | coverage | 90% of lines and branches | 99.3% lines, 98.4% branches at both levels | `signoff run --only coverage`, 044e342 |
 | mutants | 26 of 30, 14 of 20 in control | partition: passes in its whole run on route 6 (03f95eb), and again with the new tests (30 of 30, 16 of 20; survivors 93, 98, 105, 107); tile: the draw on the switch of 83b510e passes (e52d811); survivors 6, 29, 12 and 98 now fail a run, and six others change nothing at the ports (runs/bench_mutants.rst) | `signoff run --only mutants` |
-| partition utilization | 56% | 56.59% routed | `checks/utilization.tcl`, route 6 |
+| partition utilization | 56% | 56.72% routed | `checks/utilization.tcl`, route 7 |
 | tile outline, channels | square, channels at most 10 um | 502.47 x 502.20 um, spine 9.99 um, channel 9.72 um | tile floorplan on the route-3 views |
-| SLVT share | at most 35% per level | partition 0.2% and tile 0.2% routed | `checks/slvt_share.tcl`, route 6, tile route 4 |
-| partition size | about 27,000 cells | 55,868 synthesized, 59,910 placed, 63,720 routed | route 6 |
-| top size | about 17,000 cells | 31,276 synthesized (32,534 with the switch of 83b510e) | tile route 4 |
+| SLVT share | at most 35% per level | partition 0.3% (route 7) and tile 0.2% (tile route 4) routed | `checks/slvt_share.tcl` |
+| partition size | about 27,000 cells | 55,868 synthesized, 59,910 placed, 64,035 routed | route 7 |
+| top size | about 17,000 cells | 32,294 synthesized, 41,530 placed with taps and spares | tile route 6 |
 | remote read | at most 11 cycles | 11, straddling 12 | specification table, assertion in `lbm_tile` |
-| spare cells | about 3%, every point within 25 um | partition: 103 sets, 3.69% placed, worst point 16.4 um routed (PASS); tile: 59 sets, 3.17% placed, worst point 12.3 um routed (PASS) | `checks/spare_spread.tcl`, route 6, tile route 4 |
-| scan | every chain flushes | partition: 4 chains of 2,722 to 2,725 flops flushed on route 6's final netlist; tile: 6 chains (four of 21,776 to 21,800 stages through the partitions, 8,402 of top flops on clk_core and 389 on clk_noc) flushed on tile route 4's and route 6's final netlists | `tests/scan/run.sh` |
-| four-state | no control output unknown after reset | passes | `tests/fourstate/run.sh`, 03f95eb |
-| sign-off | SIGNOFF PASS at both levels | partition: whole run on route 6 passes 23 checks (rtl, equiv, gatesim, drc, ir, power, mutants, coverage, crossings among them) and failed only on the record row it made stale, since removed; open: routing, lvs (two shorts), slack, clocks, electrical (runs/lbm_part_signoff_6.txt); tile: the whole run on tile route 4 ended SIGNOFF FAIL with 20 checks passing (bench, coverage, crossings, equiv, gatesim, mutants, power and structure among them); drc fails on the router's leftovers in the cross, and levels because the partition's run is not a pass; open: slack, clocks, electrical, ir, lvs, routing, rtl (runs/lbm_tile_signoff_4.txt) | route 6, tile route 4 |
-| static IR drop, flat timing, A1 respin | | partition IR passes sign-off (route 6); tile IR 4.16% VDD, 26.5% VSS against 2.25% (tile route 4: the worst points sit at the middle channel's ends); flat timing in every mode and corner on route 6 and tile route 4: setup -470.7 ps and hold -116.5 ps (func, SS), hold -62.8 ps (func, FF), -86.4 ps (shift, SS) and -35.9 ps (shift, FF), every net with a load annotated; the worst hold paths run from the partitions' port registers into the switch's input registers; the A1 respin not run | `checks/flat_timing.tcl` |
+| spare cells | about 3%, every point within 25 um | partition: 103 sets, 3.22% of instances, worst point 16.4 um routed (PASS, route 7); tile: 59 sets, 2.75% of instances, worst point 12.1 um routed (PASS, tile route 6) | `checks/spare_spread.tcl` |
+| scan | every chain flushes | partition: 4 chains of 2,722 to 2,725 flops flushed on route 7's final netlist; tile: 6 chains (four of 21,776 to 21,800 stages through the partitions, 8,407 top flops on clk_core and 389 on clk_noc) flushed on tile route 6's and route 7's final netlists | `tests/scan/run.sh` |
+| four-state | no control output unknown after reset | passes | `tests/fourstate/run.sh`, 17835d7 |
+| sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** on route 7, 28 checks passing (setup +6.2 ps, hold +3.5 ps; mutants with survivors 93, 105 and 107, which change nothing at the ports) (runs/lbm_part_signoff_8.txt); tile: no whole run yet on tile route 6; the last, on tile route 4, ended SIGNOFF FAIL with 20 checks passing, drc failing on the router's leftovers in the cross and levels on the partition's run, which has since passed; open there: slack, clocks, electrical, ir, lvs, routing, rtl (runs/lbm_tile_signoff_4.txt) | route 7, tile route 4 |
+| static IR drop, flat timing, A1 respin | | partition IR passes sign-off (route 7); tile IR 4.16% VDD, 26.5% VSS against 2.25% (tile route 4, the last tile sign-off run: the worst points sit at the middle channel's ends); flat timing in every mode and corner on route 7 and tile route 6: setup -231.5 ps and hold -50.5 ps (func, SS), hold -39.8 ps (func, FF), -27.4 ps (shift, SS) and -20.4 ps (shift, FF); the worst hold paths run from the partitions' port registers into the switch's input registers; the A1 respin not run | `checks/flat_timing.tcl` |
 
 Open items are listed in `signoff/pending`.
 
