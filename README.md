@@ -92,7 +92,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make part-final` | partition from synthesis through floorplan, grid, scan, placement with spares, clock tree, routing, extraction and GDS |
+| `make part-final` | partition from synthesis through floorplan, grid, scan, placement with spares, clock tree, routing, three ECO rounds on the routed database, extraction and GDS |
 | `make tile-final` | the tile on the routed partition, to GDS |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks: flat timing in every mode and corner, utilization, SLVT share, spare spread, scan shift and the four-state simulation |
 | `make unit-tests` | unit benches of the FP units, lane, walker, access engine and top units |
