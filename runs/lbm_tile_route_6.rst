@@ -60,4 +60,37 @@ What it shows
 - Overflow and router violations fall with each smaller top (111,745, 82,790, 73,778), but the global route still
   overflows by 73,778 on a demand of 1,349,603, almost all of it in the cross. The top is 32,294 cells against the plan's 17,000,
   in a cross that the 10 um channel limit fixes.
-- No whole sign-off run was made on this database in this pass.
+
+Sign-off
+--------
+
+``signoff run signoff/lbm_tile.toml -j 8 --record`` ran on this database from a checkout of dd151d9, on
+partition route 7, which is SIGNOFF PASS (``lbm_tile_signoff_6.txt``). With the RTL fixes, ``rtl`` now
+passes (it failed on tile route 4 with 2,040 registers), and so do ``clocks`` (route 4: one pin at 64.7 ps),
+equiv, crossings, gatesim, bench, coverage, power, placement, grid and the timing set-up checks. The drc
+and mutant checks had not ended when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - tile route 4
+     - tile route 6
+   * - rtl
+     - 2,040 of 9,052 registers differ
+     - pass
+   * - clocks
+     - slew 64.7 ps on one pin
+     - pass
+   * - slack
+     - setup -470.7 ps; hold -98.0 ps at SS
+     - setup -231.5 ps on 1,425 endpoints; hold -31.3 ps at SS, -19.4 ps at FF (u_part6 into the switch)
+   * - electrical
+     - 1,354 pins over the slew limit at SS
+     - 1,304 pins over at SS (worst 4.83 ns in the switch)
+   * - ir
+     - VDD 4.16%, VSS 26.5%
+     - VDD 4.17%, VSS 18.6% (west end of the middle channel)
+   * - lvs
+     - 1,242 shorts
+     - 1,357 shorts

@@ -68,7 +68,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | spare cells | about 3%, every point within 25 um | partition: 103 sets, 3.22% of instances, worst point 16.4 um routed (PASS, route 7); tile: 59 sets, 2.75% of instances, worst point 12.1 um routed (PASS, tile route 6) | `checks/spare_spread.tcl` |
 | scan | every chain flushes | partition: 4 chains of 2,722 to 2,725 flops flushed on route 7's final netlist; tile: 6 chains (four of 21,776 to 21,800 stages through the partitions, 8,407 top flops on clk_core and 389 on clk_noc) flushed on tile route 6's and route 7's final netlists | `tests/scan/run.sh` |
 | four-state | no control output unknown after reset | passes | `tests/fourstate/run.sh`, 17835d7 |
-| sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** on route 7, 28 checks passing (setup +6.2 ps, hold +3.5 ps; mutants with survivors 93, 105 and 107, which change nothing at the ports) (runs/lbm_part_signoff_8.txt); tile: no whole run yet on tile route 6; the last, on tile route 4, ended SIGNOFF FAIL with 20 checks passing, drc failing on the router's leftovers in the cross and levels on the partition's run, which has since passed; open there: slack, clocks, electrical, ir, lvs, routing, rtl (runs/lbm_tile_signoff_4.txt) | route 7, tile route 4 |
+| sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** on route 7, 28 checks passing (setup +6.2 ps, hold +3.5 ps; mutants with survivors 93, 105 and 107, which change nothing at the ports) (runs/lbm_part_signoff_8.txt); tile: the whole run on tile route 6 passes rtl, clocks, equiv, crossings, gatesim, bench, coverage and power, and is open on slack, electrical, ir, lvs and routing, from the cross's unfinished wiring; its drc and mutant checks had not ended at this landing (runs/lbm_tile_signoff_6.txt) | route 7, tile route 6 |
 | static IR drop, flat timing, A1 respin | | partition IR passes sign-off (route 7); tile IR 4.16% VDD, 26.5% VSS against 2.25% (tile route 4, the last tile sign-off run: the worst points sit at the middle channel's ends); flat timing in every mode and corner on route 7 and tile route 6: setup -231.5 ps and hold -50.5 ps (func, SS), hold -39.8 ps (func, FF), -27.4 ps (shift, SS) and -20.4 ps (shift, FF); the worst hold paths run from the partitions' port registers into the switch's input registers; the A1 respin not run | `checks/flat_timing.tcl` |
 
 Open items are listed in `signoff/pending`.
