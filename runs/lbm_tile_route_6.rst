@@ -67,8 +67,10 @@ Sign-off
 ``signoff run signoff/lbm_tile.toml -j 8 --record`` ran on this database from a checkout of dd151d9, on
 partition route 7, which is SIGNOFF PASS (``lbm_tile_signoff_6.txt``). With the RTL fixes, ``rtl`` now
 passes (it failed on tile route 4 with 2,040 registers), and so do ``clocks`` (route 4: one pin at 64.7 ps),
-equiv, crossings, gatesim, bench, coverage, power, placement, grid and the timing set-up checks. The drc
-and mutant checks had not ended when this record was written.
+equiv, crossings, gatesim, bench, coverage, power, placement, grid and the timing set-up checks. The mutant
+draw on the new bench and ``levels`` pass as well. The run ends SIGNOFF FAIL with 22 checks passing:
+``clocks`` fails only on its route-4 pending row, now removed, and slack, electrical, ir, drc, lvs and
+routing are open, all from the cross's unfinished wiring.
 
 .. list-table::
    :header-rows: 1

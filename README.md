@@ -58,7 +58,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | throughput | at most 80 cycles per cell | 60.61 cycles per cell | `signoff run --only bench`, workload run, 31332d2 |
 | bench on RTL | every run passes | 13 of 13 runs (partition) and 14 of 14 (tile) pass | partition: its whole run on route 4 (2afedce); tile: `signoff run --only lock,design,bench` on 434085e, the same RTL |
 | coverage | 90% of lines and branches | 99.3% lines, 98.4% branches at both levels | `signoff run --only coverage`, 044e342 |
-| mutants | 26 of 30, 14 of 20 in control | partition: passes in its whole run on route 6 (03f95eb), and again with the new tests (30 of 30, 16 of 20; survivors 93, 98, 105, 107); tile: the draw on the switch of 83b510e passes (e52d811); survivors 6, 29, 12 and 98 now fail a run, and six others change nothing at the ports (runs/bench_mutants.rst) | `signoff run --only mutants` |
+| mutants | 26 of 30, 14 of 20 in control | partition: passes in its whole run on route 7 (survivors 93, 105, 107); tile: passes in its whole run on tile route 6 (survivors 11, 92, 109); those six change nothing at the ports, and 6, 29, 12 and 98 now fail a run (runs/bench_mutants.rst) | whole sign-off runs, runs/lbm_part_signoff_8.txt, runs/lbm_tile_signoff_6.txt |
 | partition utilization | 56% | 56.72% routed | `checks/utilization.tcl`, route 7 |
 | tile outline, channels | square, channels at most 10 um | 502.47 x 502.20 um, spine 9.99 um, channel 9.72 um | tile floorplan on the route-3 views |
 | SLVT share | at most 35% per level | partition 0.3% (route 7) and tile 0.2% (tile route 4) routed | `checks/slvt_share.tcl` |
@@ -68,7 +68,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | spare cells | about 3%, every point within 25 um | partition: 103 sets, 3.22% of instances, worst point 16.4 um routed (PASS, route 7); tile: 59 sets, 2.75% of instances, worst point 12.1 um routed (PASS, tile route 6) | `checks/spare_spread.tcl` |
 | scan | every chain flushes | partition: 4 chains of 2,722 to 2,725 flops flushed on route 7's final netlist; tile: 6 chains (four of 21,776 to 21,800 stages through the partitions, 8,407 top flops on clk_core and 389 on clk_noc) flushed on tile route 6's and route 7's final netlists | `tests/scan/run.sh` |
 | four-state | no control output unknown after reset | passes | `tests/fourstate/run.sh`, 17835d7 |
-| sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** on route 7, 28 checks passing (setup +6.2 ps, hold +3.5 ps; mutants with survivors 93, 105 and 107, which change nothing at the ports) (runs/lbm_part_signoff_8.txt); tile: the whole run on tile route 6 passes rtl, clocks, equiv, crossings, gatesim, bench, coverage and power, and is open on slack, electrical, ir, lvs and routing, from the cross's unfinished wiring; its drc and mutant checks had not ended at this landing (runs/lbm_tile_signoff_6.txt) | route 7, tile route 6 |
+| sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** on route 7, 28 checks passing (setup +6.2 ps, hold +3.5 ps; mutants with survivors 93, 105 and 107, which change nothing at the ports) (runs/lbm_part_signoff_8.txt); tile: the whole run on tile route 6 ends SIGNOFF FAIL with 22 checks passing (rtl, clocks, levels, mutants, equiv, crossings, gatesim, bench, coverage and power among them; clocks failed only on a stale pending row, since removed) and is open on slack, electrical, ir, drc, lvs and routing, from the cross's unfinished wiring (runs/lbm_tile_signoff_6.txt) | route 7, tile route 6 |
 | static IR drop, flat timing, A1 respin | | partition IR passes sign-off (route 7); tile IR 4.16% VDD, 26.5% VSS against 2.25% (tile route 4, the last tile sign-off run: the worst points sit at the middle channel's ends); flat timing in every mode and corner on route 7 and tile route 6: setup -231.5 ps and hold -50.5 ps (func, SS), hold -39.8 ps (func, FF), -27.4 ps (shift, SS) and -20.4 ps (shift, FF); the worst hold paths run from the partitions' port registers into the switch's input registers; the A1 respin not run | `checks/flat_timing.tcl` |
 
 Open items are listed in `signoff/pending`.
