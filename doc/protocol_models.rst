@@ -1,18 +1,20 @@
 Protocol models
 ===============
 
-Two Murphi models check the rules that the tile's exchange and the partition's merge buffer depend
+Three Murphi models check the rules that the tile's exchange and the partition's merge buffer depend
 on. ``model/exchange.m`` models the messages between tiles: credits on the face links, the two
 virtual channels, the link up handshake, reads with reserved response slots, posted writes, step
-markers and edge forwarding. ``model/merge_buf.m`` models the merge buffer of one partition cycle by
-cycle, with its hazard check and the single SRAM port. Both models are checked exhaustively with
-Rumur. ``make model`` runs them outside CI.
+markers and edge forwarding. ``model/exchange_chain.m`` models the switch inside each tile as a chain
+of stops, with its segment buffers, their classes and credits, between four tiles whose links are
+all busy. ``model/merge_buf.m`` models the merge buffer of one partition cycle by cycle, with its
+hazard check and the single SRAM port. The models are checked exhaustively with Rumur. ``make model``
+runs them outside CI.
 
-In both models a message or an access that the receiving state does not expect is an error. Data
+In every model a message or an access that the receiving state does not expect is an error. Data
 is checked with version numbers. Every slot is read and then written once in each step, so a read in
 step ``k`` must find version ``k`` and the write makes it ``k + 1``. Step numbers and versions are
-kept modulo 4. Runs never end, so every step boundary of both parities is covered without a step
-bound.
+kept modulo 4, and modulo 2 in the chain of stops model. Runs never end, so every step boundary of
+both parities is covered without a step bound.
 
 Exchange model
 --------------
@@ -59,7 +61,8 @@ The model checks the following:
 The model leaves out the following:
 
 - There is one partition per tile, so there is no traffic between z neighbours through the switch.
-  The switch has no buffering of its own, and its arbitration and in-tile credits are not modeled.
+  The switch has no buffering of its own, and its arbitration and in-tile credits are not modeled
+  here. The chain of stops model covers them.
 - The flits of a message move together, so interleaving of the other channel's flits within a
   message is not modeled.
 - A read is served in the same transition as its arrival. The hazard wait is covered by the merge
@@ -70,6 +73,84 @@ The model leaves out the following:
   stopped at the barrier. Traffic of the interrupted step that reaches the tile after it comes back
   is therefore not covered, and the tile is simply allowed to discard it.
 - All faces are in link mode. Open faces, the NoC bridge and the registers are outside the model.
+
+Chain of stops model
+--------------------
+
+The switch of each tile is a chain of four stops (``doc/specification.rst``, Exchange). A stop
+registers a flit once, in the input buffer of the port or segment that it came by, and passes it on
+toward the stop of its destination port. Segment buffers keep three classes in each virtual channel:
+R for a receiver in the tile, Y for the N or S link and X for the E or W link. The model checks that
+this keeps four tiles round a corner from waiting on each other, and that order and data survive the
+extra buffering.
+
+Four tiles form a 2x2 block, numbered as in the exchange model. Each tile keeps the two stops where
+its traffic meets, one segment in each direction between them, and two partitions. Stop 0 serves
+partition P, which reads and writes a slot in another tile, and the link that the requests for this
+tile come in by. Stop 1 serves partition Q, which holds the slot that another tile's P uses, and the
+link that P's requests leave by. In tile 0 these are stops 2 and 3 of the tile: p2 with link E, and p3
+with link N. In tile 3 they are stops 1 and 0. In tiles 1 and 2 the two link stops are two apart
+(3 and 1, 0 and 2), and the stop between them is left out, which removes buffer space but no route.
+
+Two traffic patterns are checked:
+
+- Ring (``ch_ring``). P of tile 0 reads and writes Q of tile 2 over N, tile 2 reaches tile 3 over E,
+  tile 3 reaches tile 1 over S and tile 1 reaches tile 0 over W. In every tile, P's requests to its
+  link and the requests that arrive for Q share the segment from stop 0 to stop 1, and the responses
+  share the other segment. This is the case of row X1 in ``doc/design_review.rst``.
+- Diagonal (``ch_diagonal``). Each P reads and writes Q of the diagonal tile. Requests go x first, so
+  the x neighbour passes them from its x link to its y link, and responses come back y first, so it
+  passes them from y to x.
+
+In odd steps P issues a read, waits for the response, then issues the write and a marker. In even
+steps P sends only the marker, and Q reads and writes its slot locally. The step barrier is one
+counter for the block. Every tile starts a step once every P has sent its marker, every Q has taken
+its source's marker and every local access is done.
+
+The buffers and credits are as follows:
+
+- A link's input buffer at its home stop holds one message per virtual channel. The link
+  controller's receive buffer and the stop's port buffer are taken as this one buffer.
+- Segment buffers sit at the receiving stop, per virtual channel and class. Class R holds two flits
+  and classes X and Y one each. With the class rule switched off (``CLASS_RULE``), each segment has
+  one shared buffer of one flit per virtual channel.
+- Every sender counts credits for the buffer it sends into. A credit returns at once when the stop
+  takes the flit.
+- A stop takes the head flit of any input whose output has a credit, so every arbitration order is
+  tried. Responses are always taken, and so are writes and markers. Q serves a read only when its
+  response can leave. A partition hands a flit to its stop only with a credit at that stop's output,
+  so the partition's own input buffer at the stop is not a separate state.
+
+The model checks the following:
+
+- A link-arrived flit takes only the turns of the crossbar: a request from x to y or to a receiver,
+  a response from y to x or to a receiver. With requests sent y first (``ch_y_first``), the diagonal
+  traffic needs a turn from y to x and fails this check.
+- A credit count never falls below zero, credits and buffer occupancy add up to the buffer's depth,
+  and a send into a full buffer is an error.
+- Q takes its source's read, write and marker in this order in odd steps, and only the marker in even
+  steps. A marker therefore never overtakes a request, and no request is lost or duplicated.
+- A remote read returns the version written in the step before, and Q's local access finds the
+  version that P wrote.
+- No flit is left in the switch at the step barrier.
+- Deadlock freedom is a liveness property. From every reachable state, a state must be reachable in
+  which every tile stands at the start of a step with every buffer empty.
+
+The model leaves out the following:
+
+- Cycle timing. A transition moves one flit one hop, and the registered credit pulses, the turns
+  of the two virtual channels and the round robin at each output are replaced by every possible
+  order.
+- Two of the four stops of each tile are kept, and only two partitions. The NoC bridge, the sequencer
+  and the configuration path are outside the model.
+- Each partition has one read outstanding. The response channel then carries one response per
+  tile, so the cycle of X1 on the response channel, which needs two responses waiting in each tile,
+  cannot form in the model. It rests on the same class rule and is left to the bench run with every
+  link saturated in both channels.
+- Links never go down, and markers between tiles are replaced by the block's one barrier. Link
+  reset and step skew between tiles are the exchange model's.
+- Steps and versions are kept modulo 2. The block's barrier keeps every tile in one step, so a stale
+  version can differ from the expected one only by one.
 
 Merge buffer model
 ------------------
@@ -117,10 +198,12 @@ Forwarding from the buffer is not modeled.
 Results
 -------
 
-Rumur 2025.02.02 from the Debian package ``rumur`` was used. Each run was checked with 4 threads.
-The runs that must fail show that the check catches the fault. Their state counts vary slightly from
-run to run, because the threads race to the first violation. A whole ``make model`` run took 8 min
-10 s, including generating and compiling the ten verifiers.
+Rumur 2025.02.02 from the Debian package ``rumur`` was used, and each run was checked with 4 threads.
+The figures below are from one run of ``make -f model/Makefile.model model``, with its build folder set
+by ``MODEL_BUILD``. It took 10 min 59 s with generating and compiling the fifteen verifiers, on a
+machine that was running other jobs. The runs that must fail show that the check catches the fault.
+Their state counts vary slightly from run to run, because the threads race to the first violation. A
+liveness violation is found only after the whole state space has been explored.
 
 .. list-table::
    :header-rows: 1
@@ -134,32 +217,57 @@ run to run, because the threads race to the first violation. A whole ``make mode
      - main traffic, all links up
      - pass
      - 483,952
-     - 55 s
+     - 51 s
    * - ``ex_reset``
      - tile 3 reads tile 0 and tile 0 reads tile 3, tile 3 reset
      - pass
      - 1,464,362
-     - 118 s
+     - 99 s
    * - ``ex_revive``
      - tile 0 reads tile 3 only, tile 3 reset and back
      - pass
      - 1,299,211
-     - 135 s
+     - 111 s
    * - ``ex_no_parity``
      - markers without step parity
      - fail: step finished without the marker
-     - 53,449
-     - 2 s
+     - 53,459
+     - 1 s
    * - ``ex_early_marker``
      - markers before the lane's last write-back
      - fail: remote read returned the wrong version
-     - 101,364
-     - 5 s
+     - 102,962
+     - 4 s
    * - ``ex_hold_to_down``
      - flits held for a peer that is down
      - fail: liveness
      - 853,771
-     - 86 s
+     - 72 s
+   * - ``ch_ring``
+     - ring traffic round the block, class buffers
+     - pass
+     - 170,000
+     - 36 s
+   * - ``ch_diagonal``
+     - diagonal traffic, forwarded both ways, class buffers
+     - pass
+     - 461,825
+     - 112 s
+   * - ``ch_shared``
+     - ring traffic, one shared segment buffer per channel
+     - fail: liveness
+     - 104,361
+     - 28 s
+   * - ``ch_bypass``
+     - ring traffic, a stop may take a flit behind the head
+     - fail: marker overtook a request
+     - 12,953
+     - under 1 s
+   * - ``ch_y_first``
+     - diagonal traffic, requests y first
+     - fail: turn that the switch does not have
+     - 23
+     - under 1 s
    * - ``mb_policy``
      - rules above
      - pass
@@ -168,7 +276,7 @@ run to run, because the threads race to the first violation. A whole ``make mode
    * - ``mb_merge_in_write``
      - write merges in the entry's write cycle
      - fail: partial write lost
-     - 166
+     - 173
      - under 1 s
    * - ``mb_lazy_evict``
      - eviction only when both entries are valid
@@ -180,6 +288,10 @@ run to run, because the threads race to the first violation. A whole ``make mode
      - fail: stale read
      - 16
      - under 1 s
+
+A first form of the chain model kept the partitions' own input buffers at their stops and versions
+modulo 4. In trial runs its class-buffer configuration took 213 s for 1,104,354 states, and the one
+without the class rule did not finish within 300 s, so both were cut to the form described above.
 
 Faults found in the rules
 -------------------------
@@ -215,6 +327,25 @@ tile 0's lane never gets an answer.
 We propose that, while the peer is seen down, the link discard every flit that the switch hands it,
 and answer each discarded read with ``RESP_ERR``, as it does for a read already sent.
 
+**One shared segment buffer per channel.** ``ch_shared`` reaches the cycle of review row X1. In
+an odd step every tile's write had left for the next tile of the ring, and its marker followed it into
+the buffer of stop 1 from stop 0, where it waited for credit on the outgoing link. The input buffer of
+the incoming link at stop 0 held the write of the tile before, bound for Q, and it waited for that same
+segment buffer. In tile 0 this is the buffer of stop 3 from stop 2, with p2's marker for tile 2 at its
+head, and link E's input at stop 2 holding tile 1's write to p3. No flit can move in any tile. With the
+class rule, the write goes to class R and the marker to class Y of the same segment, so the write
+reaches Q, the link's input drains and its credit returns.
+
+With one flit of room the cycle needs only the write and the marker of each tile. A deeper shared buffer
+needs as many more requests waiting in each tile as it has entries, which the real traffic of an odd step
+always has.
+
+**Passing a blocked head.** A way round X1 without classes is to let a stop take a flit from behind a
+head that has no credit. ``ch_bypass`` shows that this breaks order. In its trace the segment buffer at
+stop 1 of tile 2 held tile 0's write to Q and its marker behind it, and the stop took the marker first,
+so Q counted the marker of a step whose write had not arrived. The class buffers are first in, first out,
+and a stop takes only the head of each.
+
 Rules decided for the models
 ----------------------------
 
@@ -237,6 +368,16 @@ The exchange model needed these rules, which the specification should state:
   markers never come. The host must reset those neighbours as well before the next run. Markers,
   writes and responses of the interrupted step can still reach the reset tile after it leaves
   reset, and the tile discards responses that match no outstanding read.
+
+The chain of stops model needed these rules:
+
+- A segment buffer's class is chosen at each stop by the flit's destination port in that tile, and a
+  link-arrived flit takes only the crossbar's turns.
+- A stop takes only the head of a class buffer.
+- A partition serves a remote read only when its response can leave, and always takes writes, markers
+  and responses. Responses never wait on requests, so the request channel into a partition drains.
+- The input buffer of a link at its stop needs no classes. In the model it holds one message per
+  channel, and every run with class buffers on the segments passes.
 
 The merge buffer model needed the port priority, the merge rule and the word-address match given
 above. An entry that retires in a cycle is not given to a new write in the same cycle.
@@ -267,6 +408,28 @@ Each counterexample above is a case for the tile testbench:
 - **Read matching an entry that nothing completes.** Issue a remote read of a word with a pending
   partial entry, at a time when no further write to that word will come. The read must be answered
   within a bounded time.
+- **Four tiles round a corner (X1), request channel.** Tiles A (0,0), B (1,0), C (1,1) and D (0,1),
+  in an odd step. A.p2 writes to D.p2 over N, D.p1 to C.p0 over E, C.p2 to B.p1 over S and B.p2 to A.p3
+  over W, each a long burst of whole-word writes followed by its markers, all four at full rate together.
+  In every tile the outgoing writes and the incoming ones for the local partition share one segment:
+  stops 2 to 3 in A, 1 to 2 in D, 1 to 0 in C and 2 to 1 in B. Every write must arrive, in order and
+  ahead of its markers, and the step must end. The single-tile form of the same case holds back the
+  VC 0 credits of the N peer while A.p2 streams writes to N and the E peer streams writes to A.p3. Every
+  write to p3 must arrive while N is held, and A.p2's writes must all leave, in order, once the credits
+  are returned.
+- **Four tiles round a corner, response channel.** The same four tiles, with reads: D.p2 reads A.p2,
+  C.p0 reads D.p1, B.p1 reads C.p2 and A.p3 reads B.p2, all at full rate. In A the responses for D wait
+  for N-link credit on the segment from stop 2 to 3, and the responses from B to p3 must pass them there,
+  and likewise in the other three tiles. In the single-tile form, the N peer keeps back its VC 1 credits
+  while it reads from A.p2, and A.p3's reads over E must still be answered.
+- **Forwarded flits behind a held link.** Hold the N peer's VC 0 credits while the E peer sends
+  requests that tile A forwards to N (class Y) mixed with requests to A.p2 and A.p3 (class R). The class R
+  requests must all be served while N is held. Then hold the E peer's VC 1 credits while the N peer sends
+  responses that A forwards to E (class X) mixed with responses to A's own partitions, which must all
+  arrive.
+- **Marker behind its write in a class buffer.** The E peer sends bursts of writes to A.p3, each closed
+  by a marker, while A.p2 reads and writes p3 at full rate, so that both fill the class R buffer of stop
+  3 from stop 2. p3 must take every write before the marker that follows it.
 - **Next step's read against a pending write.** Start step n+1 while the merge buffer still holds
   step-n writes of whole and partial words. In the first cycle of step n+1, read those words from
   the lane and with a remote read. Both must see the step-n data.
@@ -286,6 +449,6 @@ the expected failure. For ``ex_reset`` the commands are:
    cc -O2 -mcx16 -o build/model/ex_reset build/model/ex_reset.c -lpthread
    timeout 300 build/model/ex_reset
 
-A run that does not finish within 300 s fails. Deadlock detection is off because the models always
-have an enabled rule (an idle cycle, or a tile waiting at its barrier). The liveness properties
-take its place.
+A run that does not finish within 300 s fails. Deadlock detection is off because the exchange and
+merge buffer models always have an enabled rule (an idle cycle, or a tile waiting at its barrier). The
+liveness properties take its place in all three models.
