@@ -272,7 +272,19 @@ $(TILE)/grt.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/global_rout
 $(TILE)/route.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/detail_route.tcl
 $(TILE)/final.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/final.tcl
 
-$(TILE)/5_cts.odb: $(TILE)/4_place.odb $(VIEWS)/lbm_part_fast.lib $(TILE)/cts.stamp
+# The placed top is routed globally once, as the routing stage will route it, and the tree is built only
+# when that ends without overflow. The log gives the overflow by region of the cross.
+$(TILE)/trial_route.log: $(TILE)/4_place.odb $(VIEWS)/lbm_part_fast.lib flow/scripts/tile_trial_route.tcl \
+  flow/scripts/global_route.tcl flow/scripts/tile_regions.tcl
+	mkdir -p $(TILE)/trial
+	rm -f $(TILE)/trial/6_1_congestion.rpt
+	$(tile_env_corners) ALLOW_CONGESTION=1 GRT_REPAIR=0 BUILD_DIR=$(TILE)/trial STAGE_IN=$< \
+	  STAGE_OUT=$(TILE)/trial/4_trial_route.odb \
+	  $(OPENROAD) flow/scripts/tile_trial_route.tcl > $@.new 2>&1 || (grep -E "^overflow|FAIL" $@.new; exit 1)
+	grep -E "^Total .* 0$$" $@.new
+	mv $@.new $@
+
+$(TILE)/5_cts.odb: $(TILE)/4_place.odb $(TILE)/trial_route.log $(VIEWS)/lbm_part_fast.lib $(TILE)/cts.stamp
 	$(tile_env_corners) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/cts.tcl > $(TILE)/5_cts.log 2>&1 \
 	  || (tail -20 $(TILE)/5_cts.log; exit 1)
 $(TILE)/6_1_global_route.odb: $(TILE)/5_cts.odb $(TILE)/grt.stamp

@@ -33,11 +33,109 @@ set density [format %.2f [expr {min(1.0, $fill + 0.1)}]]
 puts [format "placement: cells fill %.1f%% of the cross (%.0f um2), density %s" [expr {100 * $fill}] \
   [expr {$row_area / ($dbu * $dbu)}] $density]
 
+# UNIT REGIONS
+# Each unit of the top is held to its own stretch of the cross during global placement. The links sit at
+# the ends of the spine and of the channel, by their pins. Stops 0 and 3 stand in the spine beside the
+# ports of p0 and p7, and of p3 and p4. Stops 1 and 2 take the channel's inner ends, which border p1 and p6,
+# and p2 and p5, next to their ports, so that the segment between them crosses the centre and the spine
+# keeps room for the NoC bridge near its foot and the sequencer. The centre itself is left to the segment
+# and the W and E buses. A stretch starts at one end of its region (low or high along the region's long
+# axis), after the stretches already taken from that end, and is as long as the unit's cells need at the
+# fill below. The regions are taken off after global placement, so that repair buffers, spares, the clock
+# tree and the legalizer are not held to them.
+# The NoC bridge's outbound FIFO, the largest part of the bridge, stands in the spine's north half, where
+# there is room, and its NoC side reaches the pins at the foot in well under a NoC cycle. A unit listed
+# after one of its parts takes the cells that the part left.
+source $::env(FLOW_SCRIPTS)/tile_regions.tcl
+set cross [cross_regions]
+lassign [dict get $cross spine_q0] x0 y0 x1
+dict set cross spine_south [list $x0 $y0 $x1 [lindex [dict get $cross spine_q1] 3]]
+lassign [dict get $cross spine_q3] x0 - x1 y1
+dict set cross spine_north [list $x0 [lindex [dict get $cross spine_q2] 1] $x1 $y1]
+lassign [region_fill $cross] region_rows
+set unit_fill 0.75
+set unit_regions {
+  u_link_s                 spine_south low
+  u_switch/u_stop0         spine_south low
+  u_noc_bridge/u_outbound  spine_north low
+  u_noc_bridge             spine_south high
+  u_link_n                 spine_north high
+  u_switch/u_stop3         spine_north high
+  u_seq                    spine_north low
+  u_link_w                 west_arm    low
+  u_switch/u_stop1         west_arm    high
+  u_link_e                 east_arm    high
+  u_switch/u_stop2         east_arm    low
+}
+set used [dict create]
+set placed_in [dict create]
+foreach {unit name end} $unit_regions {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[string match "$unit/*" [$inst getName]] && ![dict exists $placed_in [$inst getName]]} {
+      lappend cells $inst
+      dict set placed_in [$inst getName] $unit
+    }
+  }
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+  }
+  if {$area == 0} {
+    error "no cells under $unit"
+  }
+
+  lassign [dict get $cross $name] x0 y0 x1 y1
+  set upright [expr {$y1 - $y0 > $x1 - $x0}]
+  set along [expr {$upright ? $y1 - $y0 : $x1 - $x0}]
+  set across [expr {[dict get $region_rows $name] * $dbu * $dbu / $along}]
+  foreach side {low high} {
+    if {![dict exists $used $name,$side]} {
+      dict set used $name,$side 0
+    }
+  }
+  set length [expr {round($area / $unit_fill / $across)}]
+  set start [dict get $used $name,$end]
+  dict set used $name,$end [expr {$start + $length}]
+  if {[dict get $used $name,low] + [dict get $used $name,high] > $along} {
+    error [format "%s has no room for %s at %.0f%% fill" $name $unit [expr {100 * $unit_fill}]]
+  }
+  if {$end eq "low"} {
+    lassign [list $start [expr {$start + $length}]] from to
+  } else {
+    lassign [list [expr {$along - $start - $length}] [expr {$along - $start}]] from to
+  }
+  if {$upright} {
+    set box [list $x0 [expr {$y0 + $from}] $x1 [expr {$y0 + $to}]]
+  } else {
+    set box [list [expr {$x0 + $from}] $y0 [expr {$x0 + $to}] $y1]
+  }
+
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $unit]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts [format "region %-18s %-11s %4s %6.1f um2 in %6.1f x %5.1f um at (%.1f %.1f)" $unit $name $end \
+    [expr {$area / ($dbu * $dbu)}] [expr {([lindex $box 2] - [lindex $box 0]) / double($dbu)}] \
+    [expr {([lindex $box 3] - [lindex $box 1]) / double($dbu)}] [expr {[lindex $box 0] / double($dbu)}] \
+    [expr {[lindex $box 1] / double($dbu)}]]
+}
+
 # GLOBAL PLACEMENT
 # Routability mode is left off. It reads congestion over the partitions too, where the abstract leaves
 # the top only M7, so it inflated the cross's cells by a third and the placer diverged (GPL-0305). The
 # congestion is judged by global routing instead.
 global_placement -timing_driven -density $density
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 write_db $::env(BUILD_DIR)/4_1_global_place.odb
 
 # SPARE SETS
@@ -79,5 +177,12 @@ foreach net {VDD VSS} {
 report_design_area
 puts [format "cross utilization %.2f%% (cells %.0f um2, rows %.0f um2)" [expr {100 * [cell_area] / $row_area}] \
   [expr {[cell_area] / ($dbu * $dbu)}] [expr {$row_area / ($dbu * $dbu)}]]
+
+# FILL BY REGION
+lassign [region_fill [cross_regions]] rows cells
+dict for {name area} $rows {
+  puts [format "fill %-9s %7.1f um2 of cells in %7.1f um2 of rows, %5.1f%%" $name [dict get $cells $name] $area \
+    [expr {100 * [dict get $cells $name] / $area}]]
+}
 
 write_db $::env(STAGE_OUT)
