@@ -35,9 +35,11 @@ module lbm_link
   output logic        link_error       // one-cycle pulse when the peer goes down
 );
 
-  localparam int RX_DEPTH = 4;         // link flits per VC
-  localparam int OUT_ENTRIES = 8;      // reads sent over the link and not yet answered
-  localparam int TAG_ENTRIES = 8;      // reads received over the link and not yet answered
+  localparam int RX_DEPTH = 2;         // link flits per VC, one message
+  localparam int OUT_ENTRIES = 4;      // reads sent over the link and not yet answered
+  localparam int TAG_ENTRIES = 4;      // reads received over the link and not yet answered
+  localparam int OUT_INDEX = $clog2(OUT_ENTRIES);
+  localparam int TAG_INDEX = $clog2(TAG_ENTRIES);
 
   logic [3:0] own_port;
   logic       peer_down;
@@ -76,26 +78,26 @@ module lbm_link
   assign initial_credit = peer_up && up_age == 2'd1;
 
   // RECEIVE BUFFER
-  // Each VC holds two messages, headers and payloads in separate two-entry shift registers. Header bits
-  // [32:0] are zero on the link and are not stored, and responses keep only the fields they use.
-  // Two-entry register arrays in this module are packed, because synthesis widens an unpacked pair into
-  // one memory word and renames its second entry, which then matches no register of the RTL.
+  // Each VC holds one message, a header and a payload register. The peer sends the next header only
+  // with the credits of a popped message, so neither register is written while its message waits.
+  // Header bits [32:0] are zero on the link and are not stored, and responses keep only the fields they
+  // use. Two-entry register arrays in this module are packed, because synthesis widens an unpacked pair
+  // into one memory word and renames its second entry, which then matches no register of the RTL.
   logic [1:0]       rx_pop;
   logic [63:0]      rx_header [2];
   logic [63:0]      rx_payload [2];
   logic [1:0]       rx_ready;
-  logic [1:0][2:0]  credit_due;
+  logic [1:0][1:0]  credit_due;
 
   for (genvar v = 0; v < 2; v++) begin : g_rx_vc
     logic        accept;
     logic        expect_payload;
     logic        header_push;
     logic        payload_push;
-    logic [1:0]  header_count;
-    logic [1:0]  payload_count;
+    logic        message_held;
     logic [30:0] header_keep;
-    logic [1:0][30:0] header_entry;
-    logic [1:0][63:0] payload_entry;
+    logic [30:0] header_entry;
+    logic [63:0] payload_entry;
     logic        header_clock;
     logic        payload_clock;
 
@@ -107,19 +109,19 @@ module lbm_link
     always_ff @(posedge clk_core) begin
       if (!rst_n || peer_down) begin
         expect_payload <= 1'b0;
-        header_count <= 2'd0;
-        payload_count <= 2'd0;
-        credit_due[v] <= 3'd0;
+        message_held <= 1'b0;
+        credit_due[v] <= 2'd0;
         rx_credit[v] <= 1'b0;
       end else begin
         if (accept) begin
           expect_payload <= !expect_payload;
         end
-        header_count <= header_count + 2'(header_push) - 2'(rx_pop[v]);
-        payload_count <= payload_count + 2'(payload_push) - 2'(rx_pop[v]);
-        credit_due[v] <= credit_due[v] + (initial_credit ? 3'(RX_DEPTH) : 3'd0) + (rx_pop[v] ? 3'd2 : 3'd0) -
-                         3'(credit_due[v] != 3'd0);
-        rx_credit[v] <= credit_due[v] != 3'd0;
+        message_held <= payload_push || (message_held && !rx_pop[v]);
+        // A popped message sends its first credit in the next cycle, ahead of credit_due, which brings the
+        // credit round trip of one message down to 6 cycles.
+        credit_due[v] <= credit_due[v] + (initial_credit ? 2'(RX_DEPTH) : 2'd0) + (rx_pop[v] ? 2'd1 : 2'd0) -
+                         2'(credit_due[v] != 2'd0 && !rx_pop[v]);
+        rx_credit[v] <= rx_pop[v] || credit_due[v] != 2'd0;
       end
     end
 
@@ -138,19 +140,16 @@ module lbm_link
     );
 
     always_ff @(posedge header_clock) begin
-      header_entry[1] <= header_entry[0];
-      header_entry[0] <= rx_flit[63:33] & header_keep;
+      header_entry <= rx_flit[63:33] & header_keep;
     end
 
     always_ff @(posedge payload_clock) begin
-      payload_entry[1] <= payload_entry[0];
-      payload_entry[0] <= rx_flit;
+      payload_entry <= rx_flit;
     end
 
-    // The oldest message sits at the far end of each shift register.
-    assign rx_header[v] = {header_count[1] ? header_entry[1] : header_entry[0], 33'd0};
-    assign rx_payload[v] = payload_count[1] ? payload_entry[1] : payload_entry[0];
-    assign rx_ready[v] = payload_count != 2'd0;
+    assign rx_header[v] = {header_entry, 33'd0};
+    assign rx_payload[v] = payload_entry;
+    assign rx_ready[v] = message_held;
   end
 
   // OUTSTANDING READS
@@ -164,9 +163,9 @@ module lbm_link
   logic [2:0]             out_partition [OUT_ENTRIES];
   logic [3:0]             out_slot [OUT_ENTRIES];
   logic                   out_free_any;
-  logic [2:0]             out_free_index;
+  logic [OUT_INDEX-1:0]   out_free_index;
   logic                   out_error_any;
-  logic [2:0]             out_error_index;
+  logic [OUT_INDEX-1:0]   out_error_index;
   logic                   out_insert;
   logic                   out_insert_error;
   logic [1:0]             insert_face;
@@ -180,17 +179,17 @@ module lbm_link
 
   always_comb begin
     out_free_any = 1'b0;
-    out_free_index = 3'd0;
+    out_free_index = '0;
     out_error_any = 1'b0;
-    out_error_index = 3'd0;
+    out_error_index = '0;
     for (int k = OUT_ENTRIES - 1; k >= 0; k--) begin
       if (!out_valid[k]) begin
         out_free_any = 1'b1;
-        out_free_index = 3'(k);
+        out_free_index = OUT_INDEX'(k);
       end
       if (out_valid[k] && out_error[k]) begin
         out_error_any = 1'b1;
-        out_error_index = 3'(k);
+        out_error_index = OUT_INDEX'(k);
       end
     end
   end
@@ -202,8 +201,8 @@ module lbm_link
 
     assign match = out_valid[k] && !out_error[k] && out_face[k] == release_face &&
                    out_partition[k] == release_partition && out_slot[k] == release_slot;
-    assign inserted = out_insert && out_free_index == 3'(k);
-    assign released = (out_release && match) || (error_send && out_error_index == 3'(k));
+    assign inserted = out_insert && out_free_index == OUT_INDEX'(k);
+    assign released = (out_release && match) || (error_send && out_error_index == OUT_INDEX'(k));
 
     always_comb begin
       if (inserted) begin
@@ -248,18 +247,18 @@ module lbm_link
   logic [3:0]             tag_slot [TAG_ENTRIES];
   logic [2:0]             tag_return [TAG_ENTRIES];
   logic                   tag_free_any;
-  logic [2:0]             tag_free_index;
+  logic [TAG_INDEX-1:0]   tag_free_index;
   logic                   tag_allocate;
   logic                   tag_release;
-  logic [2:0]             tag_release_index;
+  logic [TAG_INDEX-1:0]   tag_release_index;
 
   always_comb begin
     tag_free_any = 1'b0;
-    tag_free_index = 3'd0;
+    tag_free_index = '0;
     for (int k = TAG_ENTRIES - 1; k >= 0; k--) begin
       if (!tag_valid[k]) begin
         tag_free_any = 1'b1;
-        tag_free_index = 3'(k);
+        tag_free_index = TAG_INDEX'(k);
       end
     end
   end
@@ -269,10 +268,10 @@ module lbm_link
       if (!rst_n) begin
         tag_valid[k] <= 1'b0;
         tag_drop[k] <= 1'b0;
-      end else if (tag_allocate && tag_free_index == 3'(k)) begin
+      end else if (tag_allocate && tag_free_index == TAG_INDEX'(k)) begin
         tag_valid[k] <= 1'b1;
         tag_drop[k] <= 1'b0;
-      end else if (tag_release && tag_release_index == 3'(k)) begin
+      end else if (tag_release && tag_release_index == TAG_INDEX'(k)) begin
         tag_valid[k] <= 1'b0;
         tag_drop[k] <= 1'b0;
       end else if (peer_down) begin
@@ -281,7 +280,7 @@ module lbm_link
     end
 
     always_ff @(posedge clk_core) begin
-      if (tag_allocate && tag_free_index == 3'(k)) begin
+      if (tag_allocate && tag_free_index == TAG_INDEX'(k)) begin
         tag_partition[k] <= rx_header[0][57:55];
         tag_slot[k] <= rx_header[0][54:51];
         tag_return[k] <= rx_header[0][47:45];
@@ -324,7 +323,7 @@ module lbm_link
       end
     end else if (kind == FT_RD) begin
       request_final_read = 1'b1;
-      request_head = make_head(FT_RD, {1'b0, rx_header[0][60:58]}, own_port, {1'b0, tag_free_index},
+      request_head = make_head(FT_RD, {1'b0, rx_header[0][60:58]}, own_port, 4'(tag_free_index),
                                5'd0, rx_header[0][44:33]);
       request_data = '0;
     end else begin
@@ -475,7 +474,7 @@ module lbm_link
       stored_data <= sw_in_data;
       in_read[v] <= head_type(sw_in_head) == FT_RD;
       in_partition[v] <= head_src(sw_in_head) < 4'd8;
-      in_tag[v] <= TAG_ENTRIES'(1) << sw_in_head[19:17];
+      in_tag[v] <= TAG_ENTRIES'(1) << sw_in_head[17 +: TAG_INDEX];
     end
 
     assign in_head[v] = stored_head;
@@ -483,16 +482,16 @@ module lbm_link
   end
 
   // LINK CREDITS
-  logic [1:0][2:0] link_credit;
+  logic [1:0][1:0] link_credit;
   logic       tx_sent;
   logic       tx_take_vc;
 
   for (genvar v = 0; v < 2; v++) begin : g_link_credit
     always_ff @(posedge clk_core) begin
       if (!rst_n || peer_down) begin
-        link_credit[v] <= 3'd0;
+        link_credit[v] <= 2'd0;
       end else begin
-        link_credit[v] <= link_credit[v] + 3'(tx_credit[v]) - 3'(tx_sent && tx_take_vc == 1'(v));
+        link_credit[v] <= link_credit[v] + 2'(tx_credit[v]) - 2'(tx_sent && tx_take_vc == 1'(v));
       end
     end
   end
@@ -500,7 +499,6 @@ module lbm_link
   // MESSAGE BUILD
   // A message is sent only with two credits of its VC, so its payload follows the header at once.
   logic        payload_phase;
-  logic        payload_vc;
   logic        tx_last_vc;
   logic [1:0]  tx_ready;
   logic        tx_take;
@@ -513,19 +511,20 @@ module lbm_link
   logic        take_response_dropped;
   logic [63:0] link_header;
   logic [63:0] link_payload;
-  logic [2:0]  response_tag;
+  logic [TAG_INDEX-1:0] response_tag;
   logic        response_stale;
 
   // A partition's response whose received read was dropped or never recorded goes nowhere.
-  assign response_tag = in_head[1][19:17];
+  assign response_tag = in_head[1][17 +: TAG_INDEX];
   assign response_stale = in_partition[1] && |(in_tag[1] & (~tag_valid | tag_drop));
 
   always_comb begin
-    tx_ready[0] = in_valid[0] && (peer_down || link_credit[0] >= 3'd2) && (!in_read[0] || out_free_any);
-    tx_ready[1] = in_valid[1] && (peer_down || link_credit[1] >= 3'd2 || response_stale);
+    tx_ready[0] = in_valid[0] && (peer_down || link_credit[0] >= 2'd2) && (!in_read[0] || out_free_any);
+    tx_ready[1] = in_valid[1] && (peer_down || link_credit[1] >= 2'd2 || response_stale);
   end
 
-  assign tx_take_vc = payload_phase ? payload_vc : tx_ready[1] && (!tx_ready[0] || !tx_last_vc);
+  // The VC of the last header is also the VC of the payload that follows it.
+  assign tx_take_vc = payload_phase ? tx_last_vc : tx_ready[1] && (!tx_ready[0] || !tx_last_vc);
   assign tx_take = payload_phase || |tx_ready;
   assign take_head = in_head[tx_take_vc];
   assign take_data = in_data[tx_take_vc];
@@ -598,7 +597,6 @@ module lbm_link
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       payload_phase <= 1'b0;
-      payload_vc <= 1'b0;
       tx_last_vc <= 1'b0;
       tx_valid <= 1'b0;
     end else begin
@@ -607,7 +605,6 @@ module lbm_link
         payload_phase <= 1'b0;
       end else if (tx_sent && !payload_phase) begin
         payload_phase <= 1'b1;
-        payload_vc <= tx_take_vc;
         tx_last_vc <= tx_take_vc;
       end else if (tx_sent) begin
         payload_phase <= 1'b0;
@@ -615,11 +612,19 @@ module lbm_link
     end
   end
 
+  // The face registers hold inverted values. The library flop has an inverted output only, which then
+  // drives the pin without an inverter per bit.
+  logic        tx_vc_held_n;
+  logic [63:0] tx_flit_held_n;
+
   always_ff @(posedge clk_core) begin
     if (tx_sent) begin
-      tx_vc <= tx_take_vc;
-      tx_flit <= payload_phase ? link_payload : link_header;
+      tx_vc_held_n <= !tx_take_vc;
+      tx_flit_held_n <= ~(payload_phase ? link_payload : link_header);
     end
   end
+
+  assign tx_vc = !tx_vc_held_n;
+  assign tx_flit = ~tx_flit_held_n;
 
 endmodule

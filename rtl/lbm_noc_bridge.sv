@@ -35,6 +35,9 @@ module lbm_noc_bridge
   localparam logic [3:0] OP_READ = 4'd2;
   localparam logic [3:0] OP_CFG_WR = 4'd3;
   localparam logic [3:0] OP_REG_RD = 4'd4;
+  localparam logic [7:0] REG_CTRL = 8'h00;
+  // Register writes carry a slot that no read uses, so their acknowledgements never join a response.
+  localparam logic [3:0] WRITE_SLOT = 4'hF;
   // An outbound packet is whole in the FIFO before it starts, and the longest is a header and 8 words.
   // Three inbound words cover the pointer round trip at the rate the switch port takes them.
   localparam int INBOUND_DEPTH = 3;
@@ -264,11 +267,16 @@ module lbm_noc_bridge
     end
   end
 
+  // The port register holds inverted values, so that its flops drive the pins without an inverter.
+  logic [63:0] noc_out_data_held_n;
+
   always_ff @(posedge clk_noc) begin
     if (out_rd_pop) begin
-      noc_out_data <= out_rd_data;
+      noc_out_data_held_n <= ~out_rd_data;
     end
   end
+
+  assign noc_out_data = ~noc_out_data_held_n;
 
   // CORE CLOCK
 
@@ -330,6 +338,8 @@ module lbm_noc_bridge
   logic [3:0]   assembly_left;
   logic         assembly_complete;
   logic         response_in;
+  logic         write_acknowledged;
+  logic [4:0]   writes_outstanding;
 
   // REQUEST REGISTER
   // The FIFO's head moves into the request register, or into the skid entry while the request register
@@ -429,9 +439,9 @@ module lbm_noc_bridge
         request_pop = send;
       end
       PARSE_CONFIG: begin
-        send_head = make_head(FT_REGWR, PORT_SEQ, PORT_NOC, 4'd0, 5'd0, {4'd0, parse_register});
+        send_head = make_head(FT_REGWR, PORT_SEQ, PORT_NOC, WRITE_SLOT, 5'd0, {4'd0, parse_register});
         send_data = {32'd0, request_data[31:0]};
-        send = in_present && credit != 2'd0;
+        send = in_present && credit != 2'd0 && (parse_register != REG_CTRL || writes_outstanding == 5'd0);
         request_pop = send;
       end
       PARSE_DISCARD: begin
@@ -531,6 +541,28 @@ module lbm_noc_bridge
   assign sw_out_data = send_data;
   assign sw_out_pending = parse_state != PARSE_HEADER;
 
+  // SWITCH INPUT REGISTER
+  // The stop's selection drives sw_in straight, so a flit is registered here before it is decoded. Only
+  // responses reach the bridge.
+  logic        held_valid;
+  logic        held_error;
+  logic [3:0]  held_slot;
+  logic [63:0] held_data;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= sw_in_valid && head_vc(sw_in_head);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    held_error <= head_type(sw_in_head) == FT_RESP_ERR;
+    held_slot <= head_tag(sw_in_head);
+    held_data <= sw_in_data;
+  end
+
   // RESPONSE ASSEMBLY
   // The header goes into the FIFO when the request is taken, each response word at its slot behind it,
   // and the whole packet is published once the last response is in. After a NoC reset the responses
@@ -538,11 +570,11 @@ module lbm_noc_bridge
   logic header_write;
 
   assign header_write = parse_state == PARSE_HEADER && request_pop && header_good && read_like;
-  assign response_in = sw_in_valid && head_vc(sw_in_head) && assembly_active;
+  assign response_in = held_valid && held_slot != WRITE_SLOT && assembly_active;
 
   // A header is written only while no assembly is active and a response only during one, so the write
   // offset follows the assembly state and not the header decode.
-  assign out_wr_offset = assembly_active ? (OUTBOUND_W - 1)'(head_tag(sw_in_head)) + (OUTBOUND_W - 1)'(1) : '0;
+  assign out_wr_offset = assembly_active ? (OUTBOUND_W - 1)'(held_slot) + (OUTBOUND_W - 1)'(1) : '0;
 
   always_comb begin
     out_wr_en = 1'b0;
@@ -556,12 +588,12 @@ module lbm_noc_bridge
       end
     end else if (response_in && !assembly_drop) begin
       out_wr_en = 1'b1;
-      if (head_type(sw_in_head) == FT_RESP_ERR) begin
+      if (held_error) begin
         out_wr_data = '0;
       end else if (assembly_register) begin
-        out_wr_data = {32'd0, sw_in_data[31:0]};
+        out_wr_data = {32'd0, held_data[31:0]};
       end else begin
-        out_wr_data = sw_in_data;
+        out_wr_data = held_data;
       end
     end
   end
@@ -602,6 +634,20 @@ module lbm_noc_bridge
           end
         end
       end
+    end
+  end
+
+  // WRITE ACKNOWLEDGEMENTS
+  // A write to CTRL waits until every earlier register write is acknowledged, because the switch keeps
+  // order only per source, destination and VC. The count covers every write that the switch and the
+  // sequencer can hold at once.
+  assign write_acknowledged = held_valid && held_slot == WRITE_SLOT;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      writes_outstanding <= 5'd0;
+    end else begin
+      writes_outstanding <= writes_outstanding + 5'(parse_state == PARSE_CONFIG && send) - 5'(write_acknowledged);
     end
   end
 

@@ -84,8 +84,9 @@ module lbm_seq
   logic [1:0] credit;
   logic       respond;
 
-  assign respond = held && head_read && credit != 2'd0;
-  assign pop = held && (!head_read || credit != 2'd0);
+  // Every access is answered, a write with a RESP that the bridge counts as its acknowledgement.
+  assign respond = held && credit != 2'd0;
+  assign pop = respond;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -115,7 +116,7 @@ module lbm_seq
 
   assign write_enable = pop && !head_read;
   assign write_ctrl = write_enable && head_address == REG_CTRL;
-  assign status_read = respond && head_address == REG_STATUS;
+  assign status_read = respond && head_read && head_address == REG_STATUS;
 
   // STEP CONTROL
   // seq_done is ignored for a few cycles after seq_start, because a partition lowers it one or two
@@ -201,7 +202,7 @@ module lbm_seq
       link_error_sticky <= (status_read ? 4'd0 : link_error_sticky) | link_error;
       noc_error_sticky <= (status_read ? 1'b0 : noc_error_sticky) | noc_error;
       for (int p = 0; p < 8; p++) begin
-        seq_status_rd[p] <= respond && head_address == 8'h10 + 8'(p);
+        seq_status_rd[p] <= respond && head_read && head_address == 8'h10 + 8'(p);
       end
     end
   end

@@ -65,8 +65,9 @@ module lbm_tile
 
   // RESETS
   // Every partition and every top unit gets its own copy of the reset, two registers after the
-  // synchronizer. Each partition registers its copy once more on entry, so the top units' copies are
-  // taken from a second shared stage, and both ends of every switch port leave reset in the same cycle.
+  // synchronizer. Each partition and each switch stop registers its copy once more on entry, so the other
+  // top units' copies are taken from a second shared stage, and both ends of every switch port and
+  // segment leave reset in the same cycle.
   // The copies are kept apart in synthesis, which would otherwise merge them into one flop that drives
   // all of them. The shared stage is kept as well. It has the same input as the partitions' copies, and
   // folded into one of them it leaves the RTL check no register of its name to pair the top copies with.
@@ -119,7 +120,7 @@ module lbm_tile
 
   (* keep *)
   always_ff @(posedge clk_core) begin
-    switch_reset_n <= top_reset_stage_n;
+    switch_reset_n <= core_reset_stage_n;
   end
 
   (* keep *)
@@ -547,161 +548,363 @@ module lbm_tile
   );
 
   // REMOTE READ BUDGET
-  // Simulation check only: nothing reads these variables, so synthesis removes them. Each read from a
-  // partition p to a partition q is followed at the switch ports: RD on p's sw_out (cycle X), on q's sw_in
-  // (A), RESP on q's sw_out (S) and on p's sw_in (R). A switch hop counts as uncontended when, in the
-  // cycle the flit sits in the switch, no other flit from its input or to its output is inside the switch
-  // and the output holds a credit of the flit's VC. Such a hop must take exactly two cycles. A target
-  // that answers later than S = A + 3, or A + 4 with a second SRAM cycle, has waited at its issue, which
-  // the ports cannot tell from contention, so the read is not counted. For every other read R - X must
-  // be at most 7 (8), which is 10 (11) cycles to the lane's operand register.
-  int unsigned cycle_count;
-  int unsigned remote_reads_checked;
-  int unsigned entered_from [NUM_PORTS];
-  int unsigned entered_to [NUM_PORTS];
-  int unsigned left_from [NUM_PORTS];
-  int unsigned left_to [NUM_PORTS];
-  int unsigned delivered [NUM_PORTS][2];
-  int unsigned returned [NUM_PORTS][2];
-  int unsigned read_sent [8][16];
-  int unsigned read_arrived [8][16];
-  int unsigned response_sent [8][16];
-  logic [3:0]  read_target [8][16];
-  logic        read_open [8][16];
-  logic        read_seen [8][16];
-  logic        response_open [8][16];
-  logic        forward_clean [8][16];
-  logic        return_clean [8][16];
-  logic [2*NUM_PORTS-1:0] credit_returns;
+  // Simulation check only: nothing reads these variables, so synthesis removes them. Every read between
+  // z neighbours is followed at the partition ports: RD on the requester's sw_out (cycle X), on the
+  // target's sw_in (A), the response on the target's sw_out (S) and on the requester's sw_in (R). A read
+  // without contention must have R - X at most 8, or 6 for p3 and p4 on stop 3, which is 11 and 9 cycles
+  // to the lane's operand register.
+  // A flit is due at hop j of its way (its source's stop, then one stop a cycle towards its destination's
+  // stop) in its entry cycle + 1 + j, and it occupies the input buffer and the output that it uses at that
+  // hop from then until the last cycle that its arrival allows. A leg of a read meets contention when
+  // another flit occupies the input or the output of a hop in the cycle that the leg is due there, or, at
+  // a segment output, when a flit of its VC occupied it in one of the two cycles before, because a class
+  // buffer returns its credit two cycles after it takes a flit.
+  // A read is judged when neither leg met contention, no flit between a partition and another kind of port
+  // passed a partition port from X - 4 to R + 1, the switch held a credit for the target's VC 0 from X - 2
+  // and for the requester's VC 1 from S - 2, and the target answered within 4 cycles (S - A). Two RDs to
+  // one target for the two words of one row, one cycle apart, form a straddling read of 12 cycles, which
+  // stays listed against the budget and is not judged here.
+  localparam int FLIGHTS = 80;   // the buffers hold 64 flits, 76 with two-entry class R buffers
+  localparam int AGES = 6;       // occupancy history, because a flit crosses up to four stops
+
+  function automatic int stop_of(input int port);
+    case (port)
+      0, 7, 9, 12: return 0;
+      1, 6, 11: return 1;
+      2, 5, 10: return 2;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic int hops(input int source, input int dest);
+    return stop_of(source) > stop_of(dest) ? stop_of(source) - stop_of(dest) : stop_of(dest) - stop_of(source);
+  endfunction
+
+  // Stop at hop j. Directed segments 0 to 2 lead up from stops 0 to 2, 3 to 5 lead down into stops 0 to 2.
+  function automatic int stop_at(input int source, input int dest, input int j);
+    return stop_of(dest) >= stop_of(source) ? stop_of(source) + j : stop_of(source) - j;
+  endfunction
+
+  function automatic int segment_between(input int from, input int to);
+    return to > from ? from : 3 + to;
+  endfunction
+
+  int          cycle_count;
+  int          remote_reads_checked;
+  int          reads_checked [8][8];         // by requester and target
+  logic        flight_valid [FLIGHTS];
+  int          flight_source [FLIGHTS];
+  int          flight_dest [FLIGHTS];
+  int          flight_vc [FLIGHTS];
+  int          flight_enter [FLIGHTS];
+  int          port_in_busy [NUM_PORTS][2][AGES];  // occupancy by VC and age in cycles
+  int          port_out_busy [NUM_PORTS][2][AGES];
+  int          segment_in_busy [6][2][AGES];
+  int          segment_out_busy [6][2][AGES];
+  int          credit [8][2];
+  int          credit_short [8][2];          // last cycle without a credit for the partition
+  logic [3:0]  foreign_recent;               // flits between a partition and another port, by age
+  int          foreign_old;                  // last cycle with such a flit, four or more cycles ago
+
+  // Reads on their way (index 0) and reads whose response has arrived, judged three cycles later (1)
+  logic        read_open [2][8][16];
+  logic [3:0]  read_target [2][8][16];
+  logic [11:0] read_address [8][16];
+  logic        read_pair [2][8][16];
+  logic        read_arrived [2][8][16];
+  logic        read_answered [2][8][16];
+  logic        read_credit_ok [8][16];
+  logic        forward_clean [2][8][16];
+  logic        return_clean [2][8][16];
+  int          read_sent [2][8][16];
+  int          read_arrival [2][8][16];
+  int          read_answer [2][8][16];
+  int          read_finish [8][16];
 
   // The check starts only after its reset has been seen low, because a gate-level run begins from random
   // state. This flag alone starts cleared, since the run fills every other variable.
   logic        reset_seen = 1'b0;
 
-  assign credit_returns = switch_out_credit;
+  // Another flit occupies the input or output of hop j of a leg that was due three cycles ago.
+  function automatic bit met_flit(input int source, input int dest, input int vc, input int j);
+    bit met;
+    int here;
+    int input_segment;
+    int output_segment;
+    met = 1'b0;
+    here = stop_at(source, dest, j);
+    input_segment = j > 0 ? segment_between(stop_at(source, dest, j - 1), here) : 0;
+    output_segment = j < hops(source, dest) ? segment_between(here, stop_at(source, dest, j + 1)) : 0;
+    if (j == 0 && port_in_busy[source][0][3] + port_in_busy[source][1][3] > 1) begin
+      met = 1'b1;
+    end
+    if (j > 0 && segment_in_busy[input_segment][0][3] + segment_in_busy[input_segment][1][3] > 1) begin
+      met = 1'b1;
+    end
+    if (j == hops(source, dest) && port_out_busy[dest][0][3] + port_out_busy[dest][1][3] > 1) begin
+      met = 1'b1;
+    end
+    if (j < hops(source, dest) &&
+        (segment_out_busy[output_segment][0][3] + segment_out_busy[output_segment][1][3] > 1 ||
+         segment_out_busy[output_segment][vc][4] > 0 || segment_out_busy[output_segment][vc][5] > 0)) begin
+      met = 1'b1;
+    end
+    return met;
+  endfunction
 
   always @(posedge clk_core) begin
-    int unsigned left_now_from [NUM_PORTS];
-    int unsigned left_now_to [NUM_PORTS];
-    int unsigned delivered_now [NUM_PORTS][2];
-    int unsigned turnaround;
     int source;
+    int dest;
     int slot;
-    int target;
+    int vc;
+    int due;
+    int here;
+    int segment;
+    int free;
+    int oldest;
+    int age;
+    int foreign_settled;
+    logic [11:0] address;
 
     if (!switch_reset_n) begin
       reset_seen = 1'b1;
       cycle_count = 0;
       remote_reads_checked = 0;
-      for (int i = 0; i < NUM_PORTS; i++) begin
-        entered_from[i] = 0;
-        entered_to[i] = 0;
-        left_from[i] = 0;
-        left_to[i] = 0;
-        delivered[i][0] = 0;
-        delivered[i][1] = 0;
-        returned[i][0] = 0;
-        returned[i][1] = 0;
+      foreign_recent = '0;
+      foreign_old = -100;
+      for (int f = 0; f < FLIGHTS; f++) begin
+        flight_valid[f] = 1'b0;
+      end
+      for (int v = 0; v < 2; v++) begin
+        for (int a = 0; a < AGES; a++) begin
+          for (int i = 0; i < NUM_PORTS; i++) begin
+            port_in_busy[i][v][a] = 0;
+            port_out_busy[i][v][a] = 0;
+          end
+          for (int g = 0; g < 6; g++) begin
+            segment_in_busy[g][v][a] = 0;
+            segment_out_busy[g][v][a] = 0;
+          end
+        end
       end
       for (int p = 0; p < 8; p++) begin
+        credit[p][0] = BUF_DEPTH;
+        credit[p][1] = BUF_DEPTH;
+        credit_short[p][0] = -100;
+        credit_short[p][1] = -100;
+        for (int q = 0; q < 8; q++) begin
+          reads_checked[p][q] = 0;
+        end
         for (int k = 0; k < 16; k++) begin
-          read_open[p][k] = 1'b0;
-          response_open[p][k] = 1'b0;
+          read_open[0][p][k] = 1'b0;
+          read_open[1][p][k] = 1'b0;
         end
       end
     end else if (reset_seen) begin
-      for (int i = 0; i < NUM_PORTS; i++) begin
-        left_now_from[i] = 0;
-        left_now_to[i] = 0;
-        delivered_now[i][0] = 0;
-        delivered_now[i][1] = 0;
+      // OCCUPANCY
+      // A flit still on its way in this cycle occupies hop j in the cycle that lies as many cycles back as
+      // it has hops after j, so each cycle's count is whole three cycles later.
+      for (int a = AGES - 1; a > 0; a--) begin
+        for (int v = 0; v < 2; v++) begin
+          for (int i = 0; i < NUM_PORTS; i++) begin
+            port_in_busy[i][v][a] = port_in_busy[i][v][a - 1];
+            port_out_busy[i][v][a] = port_out_busy[i][v][a - 1];
+          end
+          for (int g = 0; g < 6; g++) begin
+            segment_in_busy[g][v][a] = segment_in_busy[g][v][a - 1];
+            segment_out_busy[g][v][a] = segment_out_busy[g][v][a - 1];
+          end
+        end
       end
+      for (int v = 0; v < 2; v++) begin
+        for (int i = 0; i < NUM_PORTS; i++) begin
+          port_in_busy[i][v][0] = 0;
+          port_out_busy[i][v][0] = 0;
+        end
+        for (int g = 0; g < 6; g++) begin
+          segment_in_busy[g][v][0] = 0;
+          segment_out_busy[g][v][0] = 0;
+        end
+      end
+      for (int f = 0; f < FLIGHTS; f++) begin
+        if (flight_valid[f]) begin
+          source = flight_source[f];
+          dest = flight_dest[f];
+          vc = flight_vc[f];
+          for (int j = 0; j < 4; j++) begin
+            age = hops(source, dest) - j;
+            if (age >= 0 && cycle_count - age >= flight_enter[f] + 1 + j) begin
+              here = stop_at(source, dest, j);
+              if (j == 0) begin
+                port_in_busy[source][vc][age] += 1;
+              end else begin
+                segment = segment_between(stop_at(source, dest, j - 1), here);
+                segment_in_busy[segment][vc][age] += 1;
+              end
+              if (age == 0) begin
+                port_out_busy[dest][vc][age] += 1;
+              end else begin
+                segment = segment_between(here, stop_at(source, dest, j + 1));
+                segment_out_busy[segment][vc][age] += 1;
+              end
+            end
+          end
+        end
+      end
+
+      // FLITS BETWEEN PARTITIONS AND OTHER PORTS
+      if (foreign_recent[3]) begin
+        foreign_old = cycle_count - 4;
+      end
+      foreign_recent = {foreign_recent[2:0], 1'b0};
+      for (int p = 0; p < 8; p++) begin
+        if ((switch_in_valid[p] && head_dest(switch_in_head[p]) >= 4'd8) ||
+            (switch_out_valid[p] && head_src(switch_out_head[p]) >= 4'd8)) begin
+          foreign_recent[0] = 1'b1;
+        end
+      end
+      foreign_settled = foreign_recent[2] ? cycle_count - 2 : foreign_recent[3] ? cycle_count - 3 : foreign_old;
+
+      // CONTENTION ON THE WAY
+      // Hop j of a leg that entered in cycle E is due in E + 1 + j and looked at in E + 4 + j.
+      for (int b = 0; b < 2; b++) begin
+        for (int p = 0; p < 8; p++) begin
+          for (int k = 0; k < 16; k++) begin
+            if (read_open[b][p][k]) begin
+              dest = int'(read_target[b][p][k]);
+              due = cycle_count - 4 - read_sent[b][p][k];
+              if (due >= 0 && due <= hops(p, dest) && met_flit(p, dest, 0, due)) begin
+                forward_clean[b][p][k] = 1'b0;
+              end
+              due = cycle_count - 4 - read_answer[b][p][k];
+              if (read_answered[b][p][k] && due >= 0 && due <= hops(p, dest) && met_flit(dest, p, 1, due)) begin
+                return_clean[b][p][k] = 1'b0;
+              end
+            end
+          end
+        end
+      end
+
+      // JUDGEMENT
+      for (int p = 0; p < 8; p++) begin
+        for (int k = 0; k < 16; k++) begin
+          if (read_open[1][p][k] && cycle_count == read_finish[p][k] + 3) begin
+            read_open[1][p][k] = 1'b0;
+            dest = int'(read_target[1][p][k]);
+            if (forward_clean[1][p][k] && return_clean[1][p][k] && read_credit_ok[p][k] && !read_pair[1][p][k] &&
+                read_arrived[1][p][k] && read_answered[1][p][k] && foreign_settled < read_sent[1][p][k] - 4 &&
+                read_answer[1][p][k] - read_arrival[1][p][k] <= 4) begin
+              assert (read_finish[p][k] - read_sent[1][p][k] <= (stop_of(p) == stop_of(dest) ? 6 : 8));
+              remote_reads_checked += 1;
+              reads_checked[p][dest] += 1;
+            end
+          end
+        end
+      end
+
+      // ARRIVALS
       for (int o = 0; o < NUM_PORTS; o++) begin
         if (switch_out_valid[o]) begin
           source = int'(head_src(switch_out_head[o]));
-          left_now_from[source] = left_now_from[source] + 1;
-          left_now_to[o] = 1;
-          delivered_now[o][head_vc(switch_out_head[o])] = 1;
-        end
-      end
-
-      // HOP CONTENTION
-      for (int p = 0; p < 8; p++) begin
-        for (int k = 0; k < 16; k++) begin
-          target = int'(read_target[p][k]);
-          if (read_open[p][k] && read_sent[p][k] + 1 == cycle_count) begin
-            forward_clean[p][k] = entered_from[p] - left_from[p] - left_now_from[p] == 1 &&
-                                  entered_to[target] - left_to[target] - left_now_to[target] == 1 &&
-                                  delivered[target][0] + delivered_now[target][0] - returned[target][0] < 2;
+          vc = int'(head_vc(switch_out_head[o]));
+          oldest = -1;
+          for (int f = 0; f < FLIGHTS; f++) begin
+            if (flight_valid[f] && flight_source[f] == source && flight_dest[f] == o && flight_vc[f] == vc &&
+                (oldest < 0 || flight_enter[f] < flight_enter[oldest])) begin
+              oldest = f;
+            end
           end
-          if (response_open[p][k] && response_sent[p][k] + 1 == cycle_count) begin
-            return_clean[p][k] = entered_from[target] - left_from[target] - left_now_from[target] == 1 &&
-                                 entered_to[p] - left_to[p] - left_now_to[p] == 1 &&
-                                 delivered[p][1] + delivered_now[p][1] - returned[p][1] < 2;
+          if (oldest >= 0) begin
+            flight_valid[oldest] = 1'b0;
           end
-        end
-      end
-
-      // ARRIVALS AT PARTITIONS
-      for (int o = 0; o < 8; o++) begin
-        if (switch_out_valid[o] && head_src(switch_out_head[o]) < 4'd8) begin
           slot = int'(head_tag(switch_out_head[o]));
-          if (head_type(switch_out_head[o]) == FT_RD) begin
-            source = int'(head_src(switch_out_head[o]));
-            if (read_open[source][slot] && int'(read_target[source][slot]) == o) begin
-              read_arrived[source][slot] = cycle_count;
-              read_seen[source][slot] = 1'b1;
-              if (forward_clean[source][slot]) begin
-                assert (cycle_count == read_sent[source][slot] + 2);
+          if (o < 8 && source < 8) begin
+            if (head_type(switch_out_head[o]) == FT_RD) begin
+              if (read_open[0][source][slot] && int'(read_target[0][source][slot]) == o) begin
+                read_arrived[0][source][slot] = 1'b1;
+                read_arrival[0][source][slot] = cycle_count;
               end
-            end
-          end else if (head_vc(switch_out_head[o]) && response_open[o][slot]) begin
-            response_open[o][slot] = 1'b0;
-            turnaround = response_sent[o][slot] - read_arrived[o][slot];
-            if (return_clean[o][slot]) begin
-              assert (cycle_count == response_sent[o][slot] + 2);
-            end
-            if (forward_clean[o][slot] && return_clean[o][slot] && turnaround <= 4) begin
-              assert (cycle_count - read_sent[o][slot] <= (turnaround == 4 ? 8 : 7));
-              remote_reads_checked += 1;
+            end else if (vc == 1 && read_open[0][o][slot] && int'(read_target[0][o][slot]) == source) begin
+              read_open[0][o][slot] = 1'b0;
+              read_open[1][o][slot] = 1'b1;
+              read_target[1][o][slot] = read_target[0][o][slot];
+              read_pair[1][o][slot] = read_pair[0][o][slot];
+              read_arrived[1][o][slot] = read_arrived[0][o][slot];
+              read_answered[1][o][slot] = read_answered[0][o][slot];
+              forward_clean[1][o][slot] = forward_clean[0][o][slot];
+              return_clean[1][o][slot] = return_clean[0][o][slot];
+              read_sent[1][o][slot] = read_sent[0][o][slot];
+              read_arrival[1][o][slot] = read_arrival[0][o][slot];
+              read_answer[1][o][slot] = read_answer[0][o][slot];
+              read_finish[o][slot] = cycle_count;
+              read_credit_ok[o][slot] = credit_short[source][0] < read_sent[0][o][slot] - 2 &&
+                                        credit_short[o][1] < read_answer[0][o][slot] - 2;
             end
           end
         end
       end
 
-      // DEPARTURES FROM PARTITIONS
-      for (int i = 0; i < 8; i++) begin
-        if (switch_in_valid[i] && head_dest(switch_in_head[i]) < 4'd8) begin
-          slot = int'(head_tag(switch_in_head[i]));
-          target = int'(head_dest(switch_in_head[i]));
-          if (head_type(switch_in_head[i]) == FT_RD) begin
-            read_open[i][slot] = 1'b1;
-            read_seen[i][slot] = 1'b0;
-            response_open[i][slot] = 1'b0;
-            read_sent[i][slot] = cycle_count;
-            read_target[i][slot] = 4'(target);
-          end else if (head_vc(switch_in_head[i]) && read_open[target][slot] &&
-                       int'(read_target[target][slot]) == i && read_seen[target][slot]) begin
-            read_open[target][slot] = 1'b0;
-            response_open[target][slot] = 1'b1;
-            response_sent[target][slot] = cycle_count;
-          end
-        end
-      end
-
-      // SWITCH OCCUPANCY
+      // DEPARTURES
       for (int i = 0; i < NUM_PORTS; i++) begin
         if (switch_in_valid[i]) begin
-          target = int'(head_dest(switch_in_head[i]));
-          entered_from[i] += 1;
-          entered_to[target] = entered_to[target] + 1;
+          dest = int'(head_dest(switch_in_head[i]));
+          vc = int'(head_vc(switch_in_head[i]));
+          free = -1;
+          for (int f = FLIGHTS - 1; f >= 0; f--) begin
+            if (!flight_valid[f]) begin
+              free = f;
+            end
+          end
+          assert (free >= 0);
+          if (free >= 0) begin
+            flight_valid[free] = 1'b1;
+            flight_source[free] = i;
+            flight_dest[free] = dest;
+            flight_vc[free] = vc;
+            flight_enter[free] = cycle_count;
+          end
+          slot = int'(head_tag(switch_in_head[i]));
+          if (i < 8 && dest < 8) begin
+            if (head_type(switch_in_head[i]) == FT_RD) begin
+              address = head_addr(switch_in_head[i]);
+              read_pair[0][i][slot] = 1'b0;
+              for (int k = 0; k < 16; k++) begin
+                if (k != slot && read_open[0][i][k] && int'(read_target[0][i][k]) == dest && !read_pair[0][i][k] &&
+                    read_sent[0][i][k] == cycle_count - 1 && read_address[i][k][11:1] == address[11:1] &&
+                    read_address[i][k][0] != address[0]) begin
+                  read_pair[0][i][k] = 1'b1;
+                  read_pair[0][i][slot] = 1'b1;
+                end
+              end
+              read_open[0][i][slot] = 1'b1;
+              read_target[0][i][slot] = 4'(dest);
+              read_address[i][slot] = address;
+              read_sent[0][i][slot] = cycle_count;
+              read_arrived[0][i][slot] = 1'b0;
+              read_answered[0][i][slot] = 1'b0;
+              forward_clean[0][i][slot] = 1'b1;
+              return_clean[0][i][slot] = 1'b1;
+            end else if (vc == 1 && read_open[0][dest][slot] && int'(read_target[0][dest][slot]) == i) begin
+              read_answered[0][dest][slot] = 1'b1;
+              read_answer[0][dest][slot] = cycle_count;
+            end
+          end
         end
-        left_from[i] += left_now_from[i];
-        left_to[i] += left_now_to[i];
-        delivered[i][0] += delivered_now[i][0];
-        delivered[i][1] += delivered_now[i][1];
-        returned[i][0] += 32'(credit_returns[2 * i]);
-        returned[i][1] += 32'(credit_returns[2 * i + 1]);
+      end
+
+      // CREDITS AT PARTITIONS
+      for (int q = 0; q < 8; q++) begin
+        for (int v = 0; v < 2; v++) begin
+          if (switch_out_valid[q] && int'(head_vc(switch_out_head[q])) == v) begin
+            credit[q][v] -= 1;
+          end
+          if (switch_out_credit[q][v]) begin
+            credit[q][v] += 1;
+          end
+          if (credit[q][v] <= 0) begin
+            credit_short[q][v] = cycle_count;
+          end
+        end
       end
       cycle_count += 1;
     end

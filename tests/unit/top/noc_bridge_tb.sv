@@ -82,12 +82,15 @@ module noc_bridge_tb;
   int          cycle = 0;
   int          error_pulses = 0;
   int          writes_seen = 0;
+  int          writes_unacknowledged = 0;
+  int          ctrl_writes = 0;
 
   always @(posedge clk_core) begin
     cycle++;
     if (noc_error) error_pulses++;
     if (!rst_core_n) begin
       credit = BUF_DEPTH;
+      writes_unacknowledged = 0;
       pending = {};
       pending_due = {};
       returns = {};
@@ -117,7 +120,19 @@ module noc_bridge_tb;
             memory[key] = sw_out_data;
             writes_seen++;
           end
-          FT_REGWR: registers[int'(sw_out_head[7:0])] = sw_out_data[31:0];
+          // A write to CTRL must find every earlier write acknowledged. Acknowledgements come back late and
+          // out of order with read responses.
+          FT_REGWR: begin
+            registers[int'(sw_out_head[7:0])] = sw_out_data[31:0];
+            if (sw_out_head[7:0] == 8'h00 && writes_unacknowledged != 0) begin
+              $display("FAIL CTRL written with %0d earlier writes unacknowledged", writes_unacknowledged);
+              errors++;
+            end
+            if (sw_out_head[7:0] == 8'h00) ctrl_writes++;
+            writes_unacknowledged++;
+            pending.push_back({make_head(FT_RESP, PORT_NOC, PORT_SEQ, head_tag(sw_out_head), 5'd0, 12'd0), 64'd0});
+            pending_due.push_back(cycle + 2 + $urandom % 20);
+          end
           FT_RD: begin
             pending.push_back({make_head(FT_RESP, PORT_NOC, head_dest(sw_out_head), head_tag(sw_out_head), 5'd0, 12'd0),
                                memory.exists(key) ? memory[key] : 64'd0});
@@ -140,6 +155,7 @@ module noc_bridge_tb;
           sw_in_valid <= 1'b1;
           sw_in_head <= pending[n][95:64];
           sw_in_data <= pending[n][63:0];
+          if (head_src(pending[n][95:64]) == PORT_SEQ && head_tag(pending[n][95:64]) == 4'hF) writes_unacknowledged--;
           pending.delete(n);
           pending_due.delete(n);
           credit--;
@@ -212,6 +228,23 @@ module noc_bridge_tb;
     check_read(3, 7, 127, 1);
     check_read(0, 19, 124, 8);
     for (int k = 0; k < 8; k++) check_read(3, 7, k * 11, 1 + k);
+
+    // RUN AFTER CONFIGURATION WRITES
+    // The rate, the step count and the run command back to back, then a read while acknowledgements
+    // are still due. The fake switch side fails a CTRL write that overtakes an acknowledgement.
+    for (int k = 0; k < 4; k++) begin
+      host.write_register(8'h01, 32'h3F00_0000 + k);
+      host.write_register(8'h02, 32'd2 + k);
+      host.write_register(8'h00, 32'd1);
+      check_read(3, 7, 0, 2);
+    end
+    check_register(8'h01, 32'h3F00_0003);
+    check_register(8'h00, 32'd1);
+    if (ctrl_writes != 4) begin
+      $display("FAIL %0d of 4 CTRL writes reached the sequencer", ctrl_writes);
+      errors++;
+    end
+    host.write_register(8'h01, 32'h3FC0_0000);
 
     // BAD PACKETS
     errors_before = error_pulses;

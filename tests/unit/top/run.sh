@@ -40,7 +40,8 @@ run async_fifo async_fifo_tb "rtl/lbm_clock_gate.sv rtl/lbm_sync2.sv $cells rtl/
 run async_fifo3 async_fifo_tb "-GDEPTH=3 rtl/lbm_clock_gate.sv rtl/lbm_sync2.sv $cells rtl/lbm_async_fifo.sv $bench/async_fifo_tb.sv" \
   "+write_period=1000 +read_period=800" "+write_period=1290 +read_period=710"
 
-run switch switch_tb "rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv $cells rtl/lbm_switch.sv $bench/switch_tb.sv"
+switch_rtl="rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv $cells rtl/lbm_switch_stop.sv rtl/lbm_switch.sv"
+run switch switch_tb "$switch_rtl $bench/switch_tb.sv" "" "+verilator+seed+11"
 
 run link link_tb "rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv $cells rtl/lbm_link.sv $bench/link_side.sv $bench/link_tb.sv"
 
@@ -65,17 +66,17 @@ else
 fi
 
 # DELIBERATE FAILURE
-# The switch bench must reject a switch whose output credit counters start one too high.
+# The switch bench must reject a stop whose port credit counters start one too high.
 mkdir -p "$build/broken"
-sed "s/credit_count\[o\] <= {receiver_depth(o), receiver_depth(o)};/credit_count[o] <= {receiver_depth(o) + 2'd1, receiver_depth(o) + 2'd1};/" \
-  rtl/lbm_switch.sv > "$build/broken/lbm_switch.sv"
-if cmp -s rtl/lbm_switch.sv "$build/broken/lbm_switch.sv"; then
+sed "s/count <= 2'(receiver_depth(slot_port(o)));/count <= 2'(receiver_depth(slot_port(o)) + 1);/" \
+  rtl/lbm_switch_stop.sv > "$build/broken/lbm_switch_stop.sv"
+if cmp -s rtl/lbm_switch_stop.sv "$build/broken/lbm_switch_stop.sv"; then
   echo "FAIL deliberate failure: the fault was not inserted"
   failures=$((failures + 1))
 else
   before=$failures
-  run switch_broken switch_tb "rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv $cells $build/broken/lbm_switch.sv $bench/switch_tb.sv" \
-    > "$build/switch_broken.summary"
+  run switch_broken switch_tb "rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv $cells \
+    $build/broken/lbm_switch_stop.sv rtl/lbm_switch.sv $bench/switch_tb.sv" > "$build/switch_broken.summary"
   if [ $failures -gt $before ]; then
     failures=$before
     echo "PASS deliberate failure: the switch bench rejects the broken switch"

@@ -1,4 +1,4 @@
-// Switch bench: random legal traffic from every port, order, credits, headers and uncontended latency.
+// Switch bench: random legal traffic from every port, order, credits, headers, hop counts, classes and blocked links.
 `timescale 1ps / 1ps
 module switch_tb;
   import lbm_pkg::*;
@@ -57,6 +57,30 @@ module switch_tb;
     return dest < 8 || dest == 12 ? BUF_DEPTH : SWITCH_DEPTH;
   endfunction
 
+  // Stop of each port: 0 for p0, p7, S and the bridge, 1 for p1, p6 and W, 2 for p2, p5 and E, 3 for
+  // p3, p4, N and the sequencer.
+  function automatic int stop_of(input int port);
+    case (port)
+      0, 7, 9, 12: return 0;
+      1, 6, 11: return 1;
+      2, 5, 10: return 2;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic int hops(input int source, input int dest);
+    int distance;
+    distance = stop_of(source) - stop_of(dest);
+    return 1 + (distance < 0 ? -distance : distance);
+  endfunction
+
+  // Class of a destination on a segment: 0 a receiver, 1 link N or S, 2 link E or W.
+  function automatic int class_of(input int dest);
+    if (dest == 8 || dest == 9) return 1;
+    if (dest == 10 || dest == 11) return 2;
+    return 0;
+  endfunction
+
   // A random flit with only the fields that its path carries.
   function automatic logic [95:0] random_flit(input int source, input int dest, input int vc, input int number);
     logic [2:0]  kind;
@@ -84,7 +108,7 @@ module switch_tb;
 
   int          send_percent = 30;
   int          drain_max = 4;
-  bit          traffic_on = 0;
+  int          mode = 0;          // 0 idle, 1 random traffic, 2 blocked links
   int          errors = 0;
   int          sent_total = 0;
   int          received_total = 0;
@@ -96,12 +120,35 @@ module switch_tb;
   int          sink_used [NUM_PORTS][2];
   int          drain_ring [NUM_PORTS][2][8];  // release cycles of held flits, oldest first
   int          drain_first [NUM_PORTS][2];
-  int          force_source = 0;
-  int          force_dest = 1;
-  int          force_vc = 0;
-  int          force_start;
-  int          force_stop;
+  bit          sink_held [NUM_PORTS];
+  int          force_source [2] = '{0, 2};
+  int          force_dest [2] = '{1, 3};
+  int          force_vc [2] = '{0, 0};
+  int          force_start [2];
+  int          force_stop [2];
+  int          force_count = 1;  // flits sent together
   bit          force_pending = 0;
+
+  // BLOCKED LINKS
+  // With N and E holding every flit, the partitions send requests to N and responses to E, which wait
+  // in the Y and X classes for link credit. The links send to receivers on the same segments and VCs, and
+  // those flits must pass.
+  function automatic bit blocked_choice(input int source, input int vc, output int dest);
+    int pick;
+    pick = $urandom % 4;
+    dest = -1;
+    if (source < 8) begin
+      if (vc == 0 && source != 3 && source != 4) dest = PORT_LINK_N;
+      if (vc == 1) dest = PORT_LINK_E;
+    end else if (source == PORT_LINK_S || source == PORT_LINK_W) begin
+      if (vc == 0) dest = pick == 0 ? 2 : pick == 1 ? 3 : pick == 2 ? 4 : 5;
+    end else if (source == PORT_LINK_N) begin
+      dest = vc == 0 ? (pick < 2 ? 0 : 6) : (pick == 0 ? 0 : pick == 1 ? 1 : pick == 2 ? 2 : 7);
+    end else if (source == PORT_LINK_E) begin
+      if (vc == 0) dest = pick < 2 ? 0 : 7;
+    end
+    return dest >= 0;
+  endfunction
 
   // SOURCES
   always @(posedge clk_core) begin
@@ -112,30 +159,51 @@ module switch_tb;
       end else begin
         source_credit[i][0] += int'(in_credit[i][0]);
         source_credit[i][1] += int'(in_credit[i][1]);
+        if (source_credit[i][0] > SWITCH_DEPTH || source_credit[i][1] > SWITCH_DEPTH) begin
+          $display("FAIL port %0d got a credit it never gave", i);
+          errors++;
+          source_credit[i][0] = SWITCH_DEPTH;
+          source_credit[i][1] = SWITCH_DEPTH;
+        end
       end
     end
     in_valid <= '0;
     if (rst_n && force_pending) begin
       logic [95:0] value;
+      int          source;
+      int          dest;
+      int          vc;
       force_pending = 0;
-      source_credit[force_source][force_vc] -= 1;
-      value = random_flit(force_source, force_dest, force_vc, serial[force_source][force_dest][force_vc]);
-      in_valid[force_source] <= 1'b1;
-      in_head[force_source] <= value[95:64];
-      in_data[force_source] <= value[63:0];
-      expected[force_source][force_dest][force_vc][serial[force_source][force_dest][force_vc] % 16] = value;
-      serial[force_source][force_dest][force_vc] += 1;
-      sent_total++;
+      for (int f = 0; f < force_count; f++) begin
+        source = force_source[f];
+        dest = force_dest[f];
+        vc = force_vc[f];
+        source_credit[source][vc] -= 1;
+        value = random_flit(source, dest, vc, serial[source][dest][vc]);
+        in_valid[source] <= 1'b1;
+        in_head[source] <= value[95:64];
+        in_data[source] <= value[63:0];
+        expected[source][dest][vc][serial[source][dest][vc] % 16] = value;
+        serial[source][dest][vc] += 1;
+        sent_total++;
+      end
     end
-    if (rst_n && traffic_on) begin
+    if (rst_n && mode != 0) begin
       for (int i = 0; i < NUM_PORTS; i++) begin
         if (($urandom % 100) < send_percent) begin
           int vc;
           int dest;
+          bit chosen;
           logic [95:0] value;
           vc = $urandom % 2;
-          dest = $urandom % NUM_PORTS;
-          if (legal(dest, i, vc) && source_credit[i][vc] > 0) begin
+          if (mode == 1) begin
+            dest = $urandom % NUM_PORTS;
+            chosen = legal(dest, i, vc);
+          end else begin
+            chosen = blocked_choice(i, vc, dest);
+          end
+          // Sixteen flits of a pair may be in flight, and the blocked links hold more behind them.
+          if (chosen && source_credit[i][vc] > 0 && serial[i][dest][vc] - arrived[i][dest][vc] < 16) begin
             source_credit[i][vc] -= 1;
             value = random_flit(i, dest, vc, serial[i][dest][vc]);
             in_valid[i] <= 1'b1;
@@ -160,7 +228,7 @@ module switch_tb;
         if (!rst_n) begin
           sink_used[o][v] = 0;
           drain_first[o][v] = 0;
-        end else if (sink_used[o][v] > 0 && drain_ring[o][v][drain_first[o][v]] <= cycle) begin
+        end else if (sink_used[o][v] > 0 && drain_ring[o][v][drain_first[o][v]] <= cycle && !sink_held[o]) begin
           drain_first[o][v] = (drain_first[o][v] + 1) % 8;
           sink_used[o][v] -= 1;
           credit[v] = 1'b1;
@@ -195,73 +263,182 @@ module switch_tb;
     end
   end
 
-  // A single flit in an idle switch must take exactly two cycles, and three through a group register
-  // (between a partition and a link or the bridge).
-  always @(posedge clk_core) begin
-    if (in_valid[force_source] && !traffic_on) begin
-      force_start = cycle;
-    end
-    if (out_valid[force_dest] && !traffic_on) begin
-      force_stop = cycle;
-    end
-  end
+  // CLASSES ON THE SEGMENTS
+  // A flit's class is its destination's kind. A flit that arrived over a link uses only the classes of
+  // its turn: requests from E or W go to receivers or N and S, from N or S to receivers only; responses
+  // from N or S go to receivers or E and W, from E or W to receivers only.
+  int segment_flits = 0;
+  int link_segment_flits = 0;
 
-  function automatic bit through_group(input int source, input int dest);
-    return (source < 8 && dest >= 8 && dest <= 12) || (source >= 8 && source <= 12 && dest < 8);
-  endfunction
-
-  task automatic single_flit(input int source, input int dest, input int vc);
-    force_source = source;
-    force_dest = dest;
-    force_vc = vc;
-    force_start = -1;
-    force_stop = -1;
-    force_pending = 1;
-    repeat (10) @(posedge clk_core);
-    if (force_stop - force_start != (through_group(source, dest) ? 3 : 2)) begin
-      $display("FAIL uncontended latency %0d->%0d is %0d cycles", source, dest, force_stop - force_start);
+  task automatic check_segment(input string way, input int k, input logic valid, input logic vc,
+                               input logic [1:0] flit_class, input logic [31:0] head);
+    int source;
+    int dest;
+    bit allowed;
+    if (!valid) return;
+    segment_flits++;
+    source = int'(head_src(head));
+    dest = int'(head_dest(head));
+    if (int'(flit_class) != class_of(dest)) begin
+      $display("FAIL %s segment %0d: class %0d for destination %0d", way, k, flit_class, dest);
       errors++;
+    end
+    if (source >= 8 && source <= 11) begin
+      link_segment_flits++;
+      if (source <= 9) allowed = vc == 0 ? flit_class == 2'd0 : flit_class != 2'd1;
+      else allowed = vc == 0 ? flit_class != 2'd2 : flit_class == 2'd0;
+      if (!allowed) begin
+        $display("FAIL %s segment %0d: a flit from link port %0d on vc %0d in class %0d", way, k, source, vc,
+                 flit_class);
+        errors++;
+      end
     end
   endtask
 
+  always @(posedge clk_core) begin
+    if (rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        check_segment("up", k, dut.up_valid[k], dut.up_vc[k], dut.up_class[k], dut.up_head[k]);
+        check_segment("down", k, dut.down_valid[k], dut.down_vc[k], dut.down_class[k], dut.down_head[k]);
+      end
+    end
+  end
+
+  // HOP COUNTS
+  // A single flit in an idle switch takes one cycle within a stop and one more for each segment. So do
+  // flits sent in the same cycle whose routes share no input buffer and no output of any stop.
+  always @(posedge clk_core) begin
+    for (int f = 0; f < force_count; f++) begin
+      if (in_valid[force_source[f]] && mode == 0) begin
+        force_start[f] = cycle;
+      end
+      if (out_valid[force_dest[f]] && head_src(out_head[force_dest[f]]) == 4'(force_source[f]) && mode == 0) begin
+        force_stop[f] = cycle;
+      end
+    end
+  end
+
+  task automatic check_hops();
+    for (int f = 0; f < force_count; f++) begin
+      if (force_stop[f] - force_start[f] != hops(force_source[f], force_dest[f])) begin
+        $display("FAIL uncontended latency %0d->%0d is %0d cycles, expected %0d", force_source[f], force_dest[f],
+                 force_stop[f] - force_start[f], hops(force_source[f], force_dest[f]));
+        errors++;
+      end
+    end
+  endtask
+
+  task automatic single_flit(input int source, input int dest, input int vc);
+    force_count = 1;
+    force_source[0] = source;
+    force_dest[0] = dest;
+    force_vc[0] = vc;
+    force_start[0] = -1;
+    force_stop[0] = -1;
+    force_pending = 1;
+    repeat (10) @(posedge clk_core);
+    check_hops();
+  endtask
+
+  task automatic flit_pair(input int source_a, input int dest_a, input int vc_a, input int source_b, input int dest_b,
+                           input int vc_b);
+    force_count = 2;
+    force_source = '{source_a, source_b};
+    force_dest = '{dest_a, dest_b};
+    force_vc = '{vc_a, vc_b};
+    force_start = '{-1, -1};
+    force_stop = '{-1, -1};
+    force_pending = 1;
+    repeat (10) @(posedge clk_core);
+    check_hops();
+  endtask
+
+  task automatic expect_all(input string what, input bit links_to_receivers_only);
+    for (int i = 0; i < NUM_PORTS; i++)
+      for (int o = 0; o < NUM_PORTS; o++)
+        for (int v = 0; v < 2; v++)
+          if ((!links_to_receivers_only || (i >= 8 && i <= 11 && o < 8)) && arrived[i][o][v] != serial[i][o][v]) begin
+            $display("FAIL %s: flits %0d->%0d vc %0d never arrived (%0d of %0d)", what, i, o, v, arrived[i][o][v],
+                     serial[i][o][v]);
+            errors++;
+          end
+  endtask
+
   initial begin
+    int link_flits;
+    int waiting;
     in_valid = '0;
     in_head = '0;
     in_data = '0;
     out_credit = '0;
+    sink_held = '{default: 0};
     repeat (4) @(posedge clk_core);
     rst_n <= 1'b1;
     repeat (4) @(posedge clk_core);
 
-    // UNCONTENDED LATENCY
+    // SINGLE FLITS
     single_flit(3, 4, 0);
     single_flit(4, 3, 1);
-    single_flit(10, 8, 0);
-    single_flit(8, 11, 1);
+    single_flit(0, 1, 0);
+    single_flit(6, 7, 1);
+    single_flit(0, 12, 1);
     single_flit(12, 13, 0);
     single_flit(13, 12, 1);
-    single_flit(0, 12, 1);
+    single_flit(10, 8, 0);
+    single_flit(8, 11, 1);
+    single_flit(11, 9, 0);
     single_flit(2, 8, 0);
     single_flit(9, 5, 1);
+    single_flit(9, 3, 0);
+    single_flit(8, 0, 1);
     single_flit(12, 6, 0);
+    single_flit(4, 10, 1);
+
+    // PAIRS ON SEPARATE ROUTES
+    flit_pair(1, 2, 0, 2, 3, 0);
+    flit_pair(6, 5, 0, 5, 4, 1);
+    flit_pair(3, 2, 1, 2, 1, 0);
+    flit_pair(1, 2, 0, 5, 4, 1);
+    flit_pair(0, 1, 0, 7, 12, 1);
+    flit_pair(4, 3, 0, 3, 4, 1);
 
     // RANDOM TRAFFIC
-    traffic_on = 1;
+    mode = 1;
     repeat (6000) @(posedge clk_core);
     send_percent = 90;
     drain_max = 12;
     repeat (6000) @(posedge clk_core);
-    traffic_on = 0;
+    mode = 0;
     repeat (200) @(posedge clk_core);
+    expect_all("random traffic", 0);
 
-    for (int i = 0; i < NUM_PORTS; i++)
-      for (int o = 0; o < NUM_PORTS; o++)
-        for (int v = 0; v < 2; v++)
-          if (arrived[i][o][v] != serial[i][o][v]) begin
-            $display("FAIL flits %0d->%0d vc %0d never arrived", i, o, v);
-            errors++;
-          end
-    $display("switch: %0d flits sent, %0d received", sent_total, received_total);
+    // BLOCKED LINKS
+    sink_held[PORT_LINK_N] = 1;
+    sink_held[PORT_LINK_E] = 1;
+    drain_max = 2;
+    link_flits = sent_total;
+    mode = 2;
+    repeat (3000) @(posedge clk_core);
+    mode = 0;
+    repeat (100) @(posedge clk_core);
+    expect_all("links blocked", 1);
+    waiting = 0;
+    for (int i = 0; i < 8; i++) begin
+      waiting += serial[i][PORT_LINK_N][0] - arrived[i][PORT_LINK_N][0];
+      waiting += serial[i][PORT_LINK_E][1] - arrived[i][PORT_LINK_E][1];
+    end
+    if (waiting < 10) begin
+      $display("FAIL only %0d flits waited for link credit in the blocked-link run", waiting);
+      errors++;
+    end
+    sink_held[PORT_LINK_N] = 0;
+    sink_held[PORT_LINK_E] = 0;
+    repeat (400) @(posedge clk_core);
+    expect_all("links released", 0);
+    $display("switch: %0d flits sent, %0d received, %0d in the blocked-link run", sent_total, received_total,
+             sent_total - link_flits);
+    $display("switch: %0d flits seen on segments, %0d of them from links, %0d waited for link credit", segment_flits,
+             link_segment_flits, waiting);
     if (errors == 0) $display("PASS switch");
     else $display("FAIL switch errors %0d", errors);
     $finish;
