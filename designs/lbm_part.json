@@ -37,6 +37,7 @@
       "rtl/lbm_reset_sync.sv",
       "rtl/lbm_async_fifo.sv",
       "rtl/lbm_noc_bridge.sv",
+      "rtl/lbm_switch_stop.sv",
       "rtl/lbm_switch.sv",
       "rtl/lbm_link.sv",
       "rtl/lbm_seq.sv",

@@ -21,6 +21,7 @@
     "rtl/lbm_reset_sync.sv",
     "rtl/lbm_async_fifo.sv",
     "rtl/lbm_noc_bridge.sv",
+    "rtl/lbm_switch_stop.sv",
     "rtl/lbm_switch.sv",
     "rtl/lbm_link.sv",
     "rtl/lbm_seq.sv",
@@ -73,6 +74,7 @@
       "rtl/lbm_reset_sync.sv",
       "rtl/lbm_async_fifo.sv",
       "rtl/lbm_noc_bridge.sv",
+      "rtl/lbm_switch_stop.sv",
       "rtl/lbm_switch.sv",
       "rtl/lbm_link.sv",
       "rtl/lbm_seq.sv",
@@ -98,7 +100,9 @@
       "+test=noc_core_reset",
       "+test=noc_noc_reset",
       "+test=reset_both",
-      "+test=noc_regs"
+      "+test=noc_regs",
+      "+test=link_load",
+      "+test=traffic_reset"
     ]
   },
   "flow": {

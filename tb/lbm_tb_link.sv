@@ -19,12 +19,13 @@ module lbm_tb_link
   input  logic [1:0]  rx_credit
 );
 
-  localparam int DEPTH = 4;  // receive buffer flits per virtual channel
+  localparam int DEPTH = LINK_DEPTH;
 
   // SETTINGS
   bit up_request = 0;
   int send_pct = 100;
   int accept_pct = 100;
+  bit hold = 0;              // take nothing from the receive buffer, so no credit goes back
 
   // STATE
   link_msg_t received [$];
@@ -44,6 +45,16 @@ module lbm_tb_link
   longint credit_pulses = 0;
   longint first_credit_edge = -1;
   longint edge_count = 0;
+  longint messages_taken = 0;
+  longint flits_to_tile [2] = '{0, 0};
+  longint flits_from_tile [2] = '{0, 0};
+  longint credit_waits [2] = '{0, 0};     // cycles with a flit to send and no credit for it
+
+  // Flits queued for the first cycle in which both sides are up, with the edges of the first credit and the
+  // first flit sent since then
+  logic [63:0] after_up [2][$];
+  longint up_credit_edge = -1;
+  longint up_send_edge = -1;
 
   initial begin
     tx_credit = '0;
@@ -70,6 +81,8 @@ module lbm_tb_link
     end
     granted = 0;
     tile_up_edges = 0;
+    up_credit_edge = -1;
+    up_send_edge = -1;
   endfunction
 
   always @(posedge clk_core) begin
@@ -85,6 +98,9 @@ module lbm_tb_link
           end
           own_credits[vc]++;
           credit_pulses++;
+          if (up_credit_edge < 0) begin
+            up_credit_edge = edge_count;
+          end
           if (first_credit_edge < 0) begin
             first_credit_edge = edge_count;
           end
@@ -112,6 +128,7 @@ module lbm_tb_link
         tile_credits[tx_vc]--;
         buffer[tx_vc].push_back(tx_flit);
         flits_in++;
+        flits_from_tile[tx_vc]++;
       end
     end
 
@@ -122,6 +139,11 @@ module lbm_tb_link
       clear_side();
     end else begin
       tile_up_edges++;
+      for (int vc = 0; vc < 2; vc++) begin
+        while (after_up[vc].size() > 0) begin
+          outgoing[vc].push_back(after_up[vc].pop_front());
+        end
+      end
     end
 
     // INITIAL CREDITS
@@ -133,7 +155,7 @@ module lbm_tb_link
 
     // CONSUME AND ASSEMBLE
     for (int vc = 0; vc < 2; vc++) begin
-      if (buffer[vc].size() > 0 && $urandom_range(99) < accept_pct) begin
+      if (buffer[vc].size() > 0 && !hold && $urandom_range(99) < accept_pct) begin
         logic [63:0] flit;
         flit = buffer[vc].pop_front();
         returns[vc]++;
@@ -146,6 +168,7 @@ module lbm_tb_link
           message.head = partial[vc];
           message.data = flit;
           received.push_back(message);
+          messages_taken++;
           have_head[vc] = 0;
         end
       end
@@ -163,6 +186,11 @@ module lbm_tb_link
     end
 
     // SEND
+    for (int vc = 0; vc < 2; vc++) begin
+      if (rx_up && tx_up && outgoing[vc].size() > 0 && own_credits[vc] == 0) begin
+        credit_waits[vc]++;
+      end
+    end
     begin
       int choice;
       bit ready0;
@@ -185,6 +213,10 @@ module lbm_tb_link
         rx_flit <= outgoing[choice].pop_front();
         own_credits[choice]--;
         flits_out++;
+        flits_to_tile[choice]++;
+        if (up_send_edge < 0) begin
+          up_send_edge = edge_count;
+        end
       end else begin
         rx_valid <= 1'b0;
         rx_vc <= 1'($urandom_range(1));
@@ -199,6 +231,11 @@ module lbm_tb_link
   function automatic void send_msg(input logic vc, input logic [63:0] head, input logic [63:0] data);
     outgoing[vc].push_back(head);
     outgoing[vc].push_back(data);
+  endfunction
+
+  function automatic void send_after_up(input logic vc, input logic [63:0] head, input logic [63:0] data);
+    after_up[vc].push_back(head);
+    after_up[vc].push_back(data);
   endfunction
 
   function automatic bit take(output link_msg_t message);

@@ -77,6 +77,7 @@ module lbm_tb_peers
   access_t slot_access [4][3][8][16];
   int slot_target_face [4][3][8][16];
   bit slot_error_ok [4][3][8][16];
+  bit slot_load [4][3][8][16];
 
   // Loop bounds are variables so that the simulator keeps the long loops rolled.
   int column_height = 64;
@@ -165,6 +166,77 @@ module lbm_tb_peers
         u_link_w.send_pct = send_pct;
         u_link_w.accept_pct = accept_pct;
       end
+    endcase
+  endfunction
+
+  function automatic int link_queued(input int face);
+    case (face)
+      FACE_N: return u_link_n.queued();
+      FACE_S: return u_link_s.queued();
+      FACE_E: return u_link_e.queued();
+      default: return u_link_w.queued();
+    endcase
+  endfunction
+
+  function automatic void set_hold(input int face, input bit hold);
+    case (face)
+      FACE_N: u_link_n.hold = hold;
+      FACE_S: u_link_s.hold = hold;
+      FACE_E: u_link_e.hold = hold;
+      default: u_link_w.hold = hold;
+    endcase
+  endfunction
+
+  // Flits moved on a face by direction and virtual channel (0 and 1 into the tile, 2 and 3 out of it), and
+  // cycles in which a flit into the tile waited for credit (4 and 5)
+  function automatic longint flits_on(input int face, input int kind);
+    case (face)
+      FACE_N: return kind < 2 ? u_link_n.flits_to_tile[kind] : kind < 4 ? u_link_n.flits_from_tile[kind - 2] :
+                     u_link_n.credit_waits[kind - 4];
+      FACE_S: return kind < 2 ? u_link_s.flits_to_tile[kind] : kind < 4 ? u_link_s.flits_from_tile[kind - 2] :
+                     u_link_s.credit_waits[kind - 4];
+      FACE_E: return kind < 2 ? u_link_e.flits_to_tile[kind] : kind < 4 ? u_link_e.flits_from_tile[kind - 2] :
+                     u_link_e.credit_waits[kind - 4];
+      default: return kind < 2 ? u_link_w.flits_to_tile[kind] : kind < 4 ? u_link_w.flits_from_tile[kind - 2] :
+                       u_link_w.credit_waits[kind - 4];
+    endcase
+  endfunction
+
+  function automatic longint taken_on(input int face);
+    case (face)
+      FACE_N: return u_link_n.messages_taken;
+      FACE_S: return u_link_s.messages_taken;
+      FACE_E: return u_link_e.messages_taken;
+      default: return u_link_w.messages_taken;
+    endcase
+  endfunction
+
+  function automatic void send_after_up(input int face, input logic vc, input logic [63:0] head,
+                                        input logic [63:0] data);
+    case (face)
+      FACE_N: u_link_n.send_after_up(vc, head, data);
+      FACE_S: u_link_s.send_after_up(vc, head, data);
+      FACE_E: u_link_e.send_after_up(vc, head, data);
+      default: u_link_w.send_after_up(vc, head, data);
+    endcase
+  endfunction
+
+  // Edges of the first credit and of the first flit sent since both sides came up
+  function automatic longint up_credit_edge(input int face);
+    case (face)
+      FACE_N: return u_link_n.up_credit_edge;
+      FACE_S: return u_link_s.up_credit_edge;
+      FACE_E: return u_link_e.up_credit_edge;
+      default: return u_link_w.up_credit_edge;
+    endcase
+  endfunction
+
+  function automatic longint up_send_edge(input int face);
+    case (face)
+      FACE_N: return u_link_n.up_send_edge;
+      FACE_S: return u_link_s.up_send_edge;
+      FACE_E: return u_link_e.up_send_edge;
+      default: return u_link_w.up_send_edge;
     endcase
   endfunction
 
@@ -618,6 +690,267 @@ module lbm_tb_peers
     running = 0;
   endfunction
 
+  // LOAD TRAFFIC
+  // Every face reads flag words of the centre and writes one lane of words in partitions 2 to 7, and the E and W
+  // faces also read and write flag words of the N and S tiles through the centre. Traffic stays on flag rows
+  // y = 4, which no step traffic reads across a tile face, so the exit face knows forwarded load flits and
+  // checks them in the order in which they entered. Each face writes its own lane, so the last write that a
+  // face sends to a word must be the one read back. A forwarded flit keeps its partition, as diagonal
+  // neighbours share their z range, and the tile carries only the target partition across. A read of the
+  // centre comes from partition p-1, p or p+1 of the peer, since a response can name only those. A face sends
+  // whenever its queue runs short, and at least every sixth cycle, so that the step's own link traffic does
+  // not crowd the load out.
+  bit load_on = 0;
+  bit load_order = 0;          // check the order of forwarded load flits at their exit face
+  bit lenient = 0;             // a step that a reset will cut: step traffic is answered and not checked
+  longint load_until = 0;
+  longint load_sent [4] = '{0, 0, 0, 0};
+  longint load_last_cycle [4] = '{0, 0, 0, 0};
+  longint load_serial = 0;
+  longint load_reads_open = 0;
+  longint load_reads_done = 0;
+  longint load_forwarded = 0;
+  int load_write_index [4] = '{0, 0, 0, 0};
+  logic [15:0] load_last [LOAD_WORDS][4];
+  bit load_written [LOAD_WORDS][4];
+  link_msg_t forward_fifo [4][4][2][$];   // entry face, exit face, virtual channel
+
+  function automatic bit load_word(input logic [11:0] addr);
+    return addr[11:7] == 5'(FLAG_ARRAY) && addr[3:1] == 3'd4;
+  endfunction
+
+  function automatic int tile_of_face(input int face);
+    case (face)
+      FACE_N: return 7;
+      FACE_S: return 1;
+      FACE_E: return 5;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic void clear_load();
+    load_on = 0;
+    load_reads_open = 0;
+    for (int f = 0; f < 4; f++) begin
+      for (int g = 0; g < 4; g++) begin
+        for (int vc = 0; vc < 2; vc++) begin
+          forward_fifo[f][g][vc].delete();
+        end
+      end
+      for (int k = 0; k < LOAD_WORDS; k++) begin
+        load_written[k][f] = 0;
+      end
+    end
+  endfunction
+
+  // Fields that a forwarded flit keeps: type, partition, lane mask or slot, the word address of a request, and
+  // the payload
+  function automatic link_msg_t order_key(input logic vc, input logic [63:0] head, input logic [63:0] data);
+    link_msg_t key;
+    key.vc = vc;
+    key.head = '0;
+    key.head[63:58] = head[63:58];
+    key.head[54:51] = head[54:51];
+    if (!vc) begin
+      key.head[44:33] = head[44:33];
+    end
+    key.data = data;
+    return key;
+  endfunction
+
+  function automatic bit slot_free(input int face, input int part);
+    int slot;
+    return take_slot(face, 0, part, slot);
+  endfunction
+
+  // Requester partition of load read k: p-1, p or p+1 of its target p for the centre, p itself when forwarded
+  function automatic int load_read_part(input int k, input bit centre);
+    int part;
+    part = (k / 8) % 8;
+    if (!centre) begin
+      return part;
+    end
+    part = part + k % 3 - 1;
+    return part < 0 ? 0 : part > 7 ? 7 : part;
+  endfunction
+
+  // Sends a read if a slot is free. A load read is forwarded when its target is not the centre.
+  function automatic bit try_read(input access_t item);
+    int face;
+    int slot;
+    logic [63:0] head;
+    face = arrival_face(item.src_tile);
+    if (!take_slot(face, 0, item.src_part, slot)) begin
+      return 0;
+    end
+    slot_busy[face][0][item.src_part][slot] = 1;
+    slot_access[face][0][item.src_part][slot] = item;
+    slot_target_face[face][0][item.src_part][slot] = item.dst_tile == CENTRE ? -1 : face_to(item.dst_tile);
+    slot_error_ok[face][0][item.src_part][slot] = 0;
+    slot_load[face][0][item.src_part][slot] = 1;
+    open_reads[item.src_tile]++;
+    load_reads_open++;
+    head = link_head(T_RD, item.dst_part, item.src_part, 4'(slot), forward_field(item.dst_tile), HOP_NONE,
+                     word_addr(item.array, item.word));
+    link_send(face, 1'b0, head, '0);
+    if (item.dst_tile != CENTRE) begin
+      forward_fifo[face][face_to(item.dst_tile)][0].push_back(order_key(1'b0, head, '0));
+    end
+    return 1;
+  endfunction
+
+  function automatic void load_next(input int face);
+    int k;
+    int kind;
+    k = int'(load_sent[face]);
+    kind = (face == FACE_E || face == FACE_W) ? k % 4 : k % 2;
+
+    // A read that finds no free slot gives way to a write, so that reads waiting for their answers do not hold
+    // the face below its credit rate.
+    if ((kind == 0 || kind == 2) && !slot_free(face, (kind == 0) ? load_read_part(k, 1) : int'(3'((k / 8) % 8)))) begin
+      kind = kind + 1;
+    end
+    if (kind == 1) begin
+      int part;
+      int array;
+      int word;
+      int index;
+      logic [63:0] data;
+      index = load_write_index[face];
+      load_target(index, part, array, word);
+      load_serial++;
+      data = {4{16'(load_serial)}};
+      link_send(face, 1'b0, link_head(T_WR, part, part, 4'(1 << face), HOP_NONE, HOP_NONE, word_addr(array, word)),
+                data);
+      load_last[index][face] = 16'(load_serial);
+      load_written[index][face] = 1;
+      load_write_index[face] = (index + 1) % LOAD_WORDS;
+    end else if (kind == 3) begin
+      int target;
+      logic [63:0] head;
+      logic [63:0] data;
+      target = (k / 4) % 2 == 0 ? 7 : 1;
+      load_serial++;
+      head = link_head(T_WR, k % 8, k % 8, 4'b0001, forward_field(target), HOP_NONE,
+                       word_addr(FLAG_ARRAY, ((k / 64) % 8) * 16 + 8 + (k / 512) % 2));
+      data = {8'(face), 8'(face_to(target)), 16'h0, 32'(load_serial)};
+      link_send(face, 1'b0, head, data);
+      forward_fifo[face][face_to(target)][0].push_back(order_key(1'b0, head, data));
+      load_forwarded++;
+    end else begin
+      access_t item;
+      int target;
+      target = kind == 2 ? ((k / 4) % 2 == 0 ? 1 : 7) : CENTRE;
+      item = '0;
+      item.src_tile = 4'(tile_of_face(face));
+      item.dst_tile = 4'(target);
+      item.dst_part = 3'((k / 8) % 8);
+      item.src_part = 3'(load_read_part(k, target == CENTRE));
+      item.array = 5'(FLAG_ARRAY);
+      item.word = 7'(((k / 64) % 8) * 16 + 8 + (k / 512) % 2);
+      item.mask = 4'hF;
+      item.data = image[target][first_stage][image_line(int'(item.dst_part), FLAG_ARRAY, int'(item.word))];
+      if (!try_read(item)) begin
+        return;
+      end
+      if (target != CENTRE) begin
+        load_forwarded++;
+      end
+    end
+    load_sent[face]++;
+  endfunction
+
+  // Compares a forwarded load flit with the oldest one that entered on its face for this exit.
+  function automatic void check_forwarded(input int entry, input int face, input link_msg_t message, input string where);
+    link_msg_t key;
+    key = order_key(message.vc, message.head, message.data);
+    if (entry < 0 || forward_fifo[entry][face][message.vc].size() == 0) begin
+      fail($sformatf("%s: forwarded load flit that no face sent", where));
+      return;
+    end
+    if (forward_fifo[entry][face][message.vc][0] !== key) begin
+      fail($sformatf("%s: forwarded load flit out of order, expected header %h first",
+                     where, forward_fifo[entry][face][message.vc][0].head));
+      for (int k = 0; k < forward_fifo[entry][face][message.vc].size(); k++) begin
+        if (forward_fifo[entry][face][message.vc][k] === key) begin
+          forward_fifo[entry][face][message.vc].delete(k);
+          return;
+        end
+      end
+      return;
+    end
+    void'(forward_fifo[entry][face][message.vc].pop_front());
+  endfunction
+
+  function automatic bit load_done();
+    if (load_reads_open != 0) begin
+      return 0;
+    end
+    for (int f = 0; f < 4; f++) begin
+      for (int g = 0; g < 4; g++) begin
+        if (forward_fifo[f][g][0].size() != 0 || forward_fifo[f][g][1].size() != 0) begin
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic int forward_waiting();
+    int total;
+    total = 0;
+    for (int f = 0; f < 4; f++) begin
+      for (int g = 0; g < 4; g++) begin
+        total += forward_fifo[f][g][0].size() + forward_fifo[f][g][1].size();
+      end
+    end
+    return total;
+  endfunction
+
+  // A read of a centre flag word queued for the first cycle in which the face may send after the tile comes
+  // up again
+  function automatic void queue_first_read(input int face, input int part);
+    access_t item;
+    logic [63:0] head;
+    item = '0;
+    item.src_tile = 4'(tile_of_face(face));
+    item.dst_tile = 4'(CENTRE);
+    item.src_part = 3'(part);
+    item.dst_part = 3'(part);
+    item.array = 5'(FLAG_ARRAY);
+    item.word = 7'(part * 16 + 8);
+    item.mask = 4'hF;
+    item.data = image[CENTRE][first_stage][image_line(part, FLAG_ARRAY, part * 16 + 8)];
+    slot_busy[face][0][part][0] = 1;
+    slot_access[face][0][part][0] = item;
+    slot_target_face[face][0][part][0] = -1;
+    slot_error_ok[face][0][part][0] = 0;
+    slot_load[face][0][part][0] = 1;
+    open_reads[item.src_tile]++;
+    load_reads_open++;
+    head = link_head(T_RD, part, part, 4'd0, HOP_NONE, HOP_NONE, word_addr(FLAG_ARRAY, part * 16 + 8));
+    send_after_up(face, 1'b0, head, '0);
+  endfunction
+
+  // The tile went through a core reset: everything in flight toward it or inside it is lost.
+  function automatic void tile_down();
+    for (int f = 0; f < 4; f++) begin
+      for (int r = 0; r < 3; r++) begin
+        for (int p = 0; p < part_count; p++) begin
+          for (int s = 0; s < slot_count; s++) begin
+            slot_busy[f][r][p][s] = 0;
+            slot_load[f][r][p][s] = 0;
+          end
+        end
+      end
+    end
+    for (int t = 0; t < tile_count; t++) begin
+      open_reads[t] = 0;
+    end
+    responses.delete();
+    clear_load();
+  endfunction
+
   // MESSAGES FROM THE TILE
   function automatic void handle(input int face, input link_msg_t message);
     logic [2:0] kind;
@@ -650,6 +983,15 @@ module lbm_tb_peers
     end
     if (message.vc != ((kind == T_RESP || kind == T_RESP_ERR) ? 1'b1 : 1'b0)) begin
       fail($sformatf("%s: type %0d sent on VC %0d", where, kind, message.vc));
+    end
+
+    if (load_order && (kind == T_RD || kind == T_WR) && load_word(addr) && (face == FACE_N || face == FACE_S)) begin
+      if (kind == T_RD) begin
+        check_forwarded(ret_field == HOP_W ? FACE_W : ret_field == HOP_E ? FACE_E : -1, face, message, where);
+      end else begin
+        check_forwarded(int'(message.data[63:56]), face, message, where);
+        return;
+      end
     end
 
     case (kind)
@@ -693,6 +1035,9 @@ module lbm_tb_peers
         if (message.head[54:51] == 4'b0) begin
           fail($sformatf("%s: write with an empty lane mask", where));
         end
+        if (lenient) begin
+          return;
+        end
         for (int lane = 0; lane < 4; lane++) begin
           if (tag[lane]) begin
             longint key;
@@ -715,6 +1060,9 @@ module lbm_tb_peers
         end
       end
       T_MARK: begin
+        if (lenient) begin
+          return;
+        end
         if (message.data != '0) begin
           fail($sformatf("%s: MARK payload %h is not zero", where, message.data));
         end
@@ -734,10 +1082,20 @@ module lbm_tb_peers
         access_t item;
         ret = return_index(forward);
         if (ret < 0 || !slot_busy[face][ret][dest][tag]) begin
-          fail($sformatf("%s: response to no outstanding read", where));
+          if (!lenient) begin
+            fail($sformatf("%s: response to no outstanding read", where));
+          end
           return;
         end
         item = slot_access[face][ret][dest][tag];
+        if (slot_load[face][ret][dest][tag]) begin
+          slot_load[face][ret][dest][tag] = 0;
+          load_reads_open--;
+          load_reads_done++;
+          if (load_order && item.dst_tile != 4'(CENTRE)) begin
+            check_forwarded(face_to(int'(item.dst_tile)), face, message, where);
+          end
+        end
         if (kind == T_RESP_ERR) begin
           error_responses++;
           if (!slot_error_ok[face][ret][dest][tag]) begin
@@ -781,11 +1139,25 @@ module lbm_tb_peers
       end
     end
 
+    // Load traffic while the window lasts and both sides of a face are up
+    if (load_on && cycle < load_until) begin
+      for (int f = 0; f < 4; f++) begin
+        if (tx_up[f] && rx_up[f] && !face_down[f] && (link_queued(f) < 8 || cycle - load_last_cycle[f] >= 6)) begin
+          load_next(f);
+          load_last_cycle[f] = cycle;
+        end
+      end
+    end
+
     // Release read responses that are due and not held behind the peer's own reads
     for (int k = 0; k < responses.size(); ) begin
       if (responses[k].due <= cycle && !mute[responses[k].target] &&
           (!hold_response[responses[k].target] || reads_done[responses[k].target])) begin
         link_send(int'(responses[k].face), 1'b1, responses[k].message.head, responses[k].message.data);
+        if (load_order && load_word(responses[k].message.head[44:33]) && responses[k].message.head[50:48] != HOP_NONE) begin
+          forward_fifo[int'(responses[k].face)][responses[k].message.head[50:48] == HOP_W ? FACE_W : FACE_E][1].push_back(
+            order_key(1'b1, responses[k].message.head, responses[k].message.data));
+        end
         responses.delete(k);
       end else begin
         k++;

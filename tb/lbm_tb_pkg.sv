@@ -26,6 +26,12 @@ package lbm_tb_pkg;
   localparam logic [2:0] HOP_E = 3'd6;
   localparam logic [2:0] HOP_W = 3'd7;
 
+  // Receive buffer of each side of a face link, in flits per virtual channel, which is also its initial credit
+  localparam int LINK_DEPTH = 2;
+
+  // Reads that a tile keeps outstanding over one link, sent and not yet answered
+  localparam int LINK_READS = 4;
+
   // FLIT TYPES
   localparam logic [2:0] T_RD = 3'd0;
   localparam logic [2:0] T_WR = 3'd1;
@@ -78,6 +84,23 @@ package lbm_tb_pkg;
       $display("BENCH ERROR at %0t ps: %s", $time, text);
     end
   endfunction
+
+  // PORT PROBE
+  // Remote reads between z neighbours timed at the partition ports, by requester and target, when the bench is
+  // built with tb/lbm_tb_probe.sv
+  bit probe_present = 0;
+  bit probe_watch = 0;
+  int probe_clean [8][8];
+  int probe_worst [8][8];
+  int probe_contended [8][8];
+  int probe_target_wait [8][8];
+  int probe_straddle [8][8];
+  int probe_straddle_worst [8][8];
+  int probe_straddle_gap [9];        // straddling reads by the cycles between their two RDs
+  int probe_population_reads [8][8];
+  bit probe_parts_busy = 0;
+  longint probe_busy_cycles [8];
+  longint probe_stall_cycles [8];
 
   function automatic int opp(input int i);
     if (i == 0) begin
@@ -133,6 +156,15 @@ package lbm_tb_pkg;
 
   function automatic logic [11:0] word_addr(input int array, input int word);
     return {5'(array), 7'(word)};
+  endfunction
+
+  // Words of partitions 2 to 7 that the link load writes, one lane from each face
+  localparam int LOAD_WORDS = 96;
+
+  function automatic void load_target(input int k, output int part, output int array, output int word);
+    part = 2 + k % 6;
+    array = 1 + (k / 6) % 18;
+    word = (k * 37) % WORDS_PER_ARRAY;
   endfunction
 
   function automatic string face_name(input int face);

@@ -469,7 +469,10 @@ module lbm_tile_tb;
     end
   endfunction
 
-  task automatic load_image(input int stage);
+  // With late set, words 0 and 1 of partitions 3 and 4, which their steps read first, are loaded inverted and
+  // then again with the right data in the last packets. Those partitions sit at the far end of the exchange
+  // beside the sequencer, so a run command sent right behind the last LOAD races it the whole way.
+  task automatic load_image(input int stage, input bit late = 0);
     for (int p = 0; p < part_count; p++) begin
       for (int a = 0; a < array_count; a++) begin
         logic [63:0] data [$];
@@ -477,13 +480,27 @@ module lbm_tile_tb;
         first = 0;
         for (int w = 0; w <= word_count; w++) begin
           if (w < word_count && (a == FLAG_ARRAY || needed[p][w])) begin
+            logic [63:0] word;
             if (data.size() == 0) begin
               first = w;
             end
-            data.push_back(u_peers.image[4][stage][image_line(p, a, w)]);
+            word = u_peers.image[4][stage][image_line(p, a, w)];
+            data.push_back((late && (p == 3 || p == 4) && w < 2) ? ~word : word);
           end else if (data.size() > 0) begin
             load_words(p, a, first, data);
             data.delete();
+          end
+        end
+      end
+    end
+    if (late) begin
+      for (int p = 3; p <= 4; p++) begin
+        for (int a = 0; a < array_count; a++) begin
+          if (a == FLAG_ARRAY || (needed[p][0] && needed[p][1])) begin
+            logic [63:0] data [$];
+            data.push_back(u_peers.image[4][stage][image_line(p, a, 0)]);
+            data.push_back(u_peers.image[4][stage][image_line(p, a, 1)]);
+            load_words(p, a, 0, data);
           end
         end
       end
@@ -604,12 +621,75 @@ module lbm_tile_tb;
     start = core_cycles;
   endtask
 
-  // A pulse of rst_noc_n in the middle of the run must not disturb the steps.
-  task automatic run_steps(input int first, input int steps, input bit noc_reset, output longint cycles);
+  // LANE STALLS
+  // While the workload runs, the status words of partitions 1, 2, 5 and 6 are read in turn over the NoC, and the
+  // samples taken while a partition is busy give the share of its step in which the lane waits. The status
+  // bit does not tell a late remote response from a full write-back path.
+  bit stall_sampling = 0;
+  bit stall_sampler_done = 1;
+  int stall_busy [PARTS];
+  int stall_seen [PARTS];
+
+  task automatic sample_stalls();
+    int order [4] = '{1, 2, 5, 6};
+    int k;
+    stall_sampler_done = 0;
+    for (int p = 0; p < PARTS; p++) begin
+      stall_busy[p] = 0;
+      stall_seen[p] = 0;
+    end
+    k = 0;
+    while (stall_sampling) begin
+      logic [31:0] value;
+      reg_read(REG_PART_STATUS + 8'(order[k % 4]), value);
+      if (value[0]) begin
+        stall_busy[order[k % 4]]++;
+        if (value[1]) begin
+          stall_seen[order[k % 4]]++;
+        end
+      end
+      k++;
+    end
+    stall_sampler_done = 1;
+  endtask
+
+  function automatic void report_stalls(input longint cycles, input int steps);
+    int order [4] = '{1, 2, 5, 6};
+    foreach (order[k]) begin
+      int p;
+      real share;
+      p = order[k];
+      share = stall_busy[p] == 0 ? 0.0 : real'(stall_seen[p]) / real'(stall_busy[p]);
+      $display("STALL partition %0d: lane stalled in %0d of %0d samples while busy (%0.1f%%), about %0d of %0d cycles a step",
+               p, stall_seen[p], stall_busy[p], 100.0 * share, longint'(share * real'(cycles) / real'(steps)),
+               cycles / steps);
+      if (probe_present) begin
+        $display("STALL partition %0d: lane stalled in %0d of %0d busy cycles at its status port (%0.1f%%)", p,
+                 probe_stall_cycles[p], probe_busy_cycles[p],
+                 100.0 * real'(probe_stall_cycles[p]) / real'(probe_busy_cycles[p] > 0 ? probe_busy_cycles[p] : 1));
+      end
+      if (stall_busy[p] < 100) begin
+        fail($sformatf("partition %0d: only %0d status samples while busy", p, stall_busy[p]));
+      end
+    end
+  endfunction
+
+  // A pulse of rst_noc_n in the middle of the run must not disturb the steps. The workload is configured before
+  // its image is loaded, so that the run command follows the last LOAD at once.
+  task automatic run_steps(input int first, input int steps, input bit noc_reset, input bit workload,
+                           output longint cycles);
     longint start;
-    configure(first, steps, case_face);
+    if (!workload) begin
+      configure(first, steps, case_face);
+    end
     $display("run of %0d steps configured at %0t ps", steps, $time);
     start_run(start);
+    if (workload) begin
+      stall_sampling = 1;
+      fork
+        sample_stalls();
+      join_none
+    end
     if (noc_reset) begin
       repeat (2000) @(posedge clk_core);
       pulse_resets(0, 1);
@@ -619,6 +699,8 @@ module lbm_tile_tb;
     repeat (steps * 512 * 55) @(posedge clk_core);
     wait_done(longint'(steps) * 512 * 400);
     cycles = core_cycles - start;
+    stall_sampling = 0;
+    wait (stall_sampler_done);
     reg_expect(REG_STEP_COUNT, '1, 32'(first + steps), "step count after the run");
   endtask
 
@@ -713,11 +795,17 @@ module lbm_tile_tb;
     read_case(name, first, steps + 1);
     plan_words(figure);
     start_tile(4'hF);
-    load_image(0);
-    run_steps(first, steps, noc_reset, cycles);
+    if (figure) begin
+      configure(first, steps, case_face);
+      load_image(0, 1);
+    end else begin
+      load_image(0);
+    end
+    run_steps(first, steps, noc_reset, figure, cycles);
     $display("%s: run ended at %0t ps", name, $time);
     $display("%s: %0d steps in %0d core cycles", name, steps, cycles);
     if (figure) begin
+      report_stalls(cycles, steps);
       $display("FIGURE cycles_per_cell %0.2f", real'(cycles) / real'(steps * 512));
       if (real'(cycles) / real'(steps * 512) > 80.0) begin
         fail("a partition takes more than 80 cycles a cell");
@@ -1086,10 +1174,21 @@ module lbm_tile_tb;
       expect_words(p, FLAG_ARRAY, 64 + p, words, $sformatf("flag array of partition %0d", p));
     end
 
-    // Saturation step, stopped after the first of five steps, with OMEGA rewritten during the step
+    // Saturation step, stopped after the first of five steps, with OMEGA rewritten during the step. OMEGA
+    // holds 0.5 until the packet just ahead of the run command writes the case's rate, so a run command that
+    // overtook that write would collide the step at the old rate.
     load_image(0);
-    configure(0, 5, case_face);
+    begin
+      logic [31:0] omega;
+      omega = case_omega;
+      case_omega = 32'h3F000000;
+      configure(0, 5, case_face);
+      case_omega = omega;
+    end
+    u_noc.send_gap_pct = 0;
+    reg_write(REG_OMEGA, case_omega);
     start_run(start);
+    u_noc.send_gap_pct = 20;
     reg_write(REG_CTRL, 32'h2);
     reg_write(REG_OMEGA, 32'h3F000000);
     reg_expect(REG_CTRL, 32'h1, 32'h1, "CTRL.run during the step");
@@ -1356,8 +1455,9 @@ module lbm_tile_tb;
     start_tile(4'hF);
     repeat (50) @(posedge clk_core);
     for (int f = 0; f < 4; f++) begin
-      if (u_peers.credits_seen(f) != 8) begin
-        fail($sformatf("link %s: %0d initial credits, expected 8", face_name(f), u_peers.credits_seen(f)));
+      if (u_peers.credits_seen(f) != 2 * LINK_DEPTH) begin
+        fail($sformatf("link %s: %0d initial credits, expected %0d", face_name(f), u_peers.credits_seen(f),
+                       2 * LINK_DEPTH));
       end
     end
     up_delay = up_rise_edge[0] - core_release_edge;
@@ -1391,7 +1491,7 @@ module lbm_tile_tb;
     add_forward_reads(5, 7, 4, 4);
     run_reads("reads before the link reset");
 
-    // The N peer goes down with forwarded reads outstanding
+    // The N peer goes down with forwarded reads outstanding, and with the rest of the eight waiting in the tile
     $display("link_reset: N peer down at %0t ps", $time);
     u_peers.clear_lists();
     add_forward_reads(3, 7, 4, 5);
@@ -1403,14 +1503,15 @@ module lbm_tile_tb;
     begin
       longint limit;
       limit = core_cycles + 20000;
-      while (u_peers.served_for[7] < 8 && core_cycles < limit) begin
+      while (u_peers.served_for[7] < LINK_READS && core_cycles < limit) begin
         @(posedge clk_core);
       end
-      if (u_peers.served_for[7] < 8) begin
-        fail($sformatf("only %0d of 8 forwarded reads reached the N peer", u_peers.served_for[7]));
-      end
     end
-    repeat (5) @(posedge clk_core);
+    // Long enough for all eight to reach the peer if the tile did not hold them back.
+    repeat (200) @(posedge clk_core);
+    if (u_peers.served_for[7] != LINK_READS) begin
+      fail($sformatf("%0d of 8 forwarded reads reached the N peer, expected %0d", u_peers.served_for[7], LINK_READS));
+    end
     u_peers.peer_down(FACE_N);
     u_peers.mute[7] = 0;
     wait_reads("reads while the N peer is down");
@@ -1425,9 +1526,9 @@ module lbm_tile_tb;
     credits[0] = u_peers.credits_seen(FACE_N);
     u_peers.set_up(FACE_N, 1);
     repeat (50) @(posedge clk_core);
-    if (u_peers.credits_seen(FACE_N) - credits[0] != 8) begin
-      fail($sformatf("link N: %0d initial credits after the peer came back, expected 8",
-                     u_peers.credits_seen(FACE_N) - credits[0]));
+    if (u_peers.credits_seen(FACE_N) - credits[0] != 2 * LINK_DEPTH) begin
+      fail($sformatf("link N: %0d initial credits after the peer came back, expected %0d",
+                     u_peers.credits_seen(FACE_N) - credits[0], 2 * LINK_DEPTH));
     end
     u_peers.clear_lists();
     add_forward_reads(3, 7, 8, 8);
@@ -1465,9 +1566,9 @@ module lbm_tile_tb;
                up_rise_edge[0], predicted);
     end
     for (int f = 0; f < 4; f++) begin
-      if (u_peers.credits_seen(f) - credits[f] != 8) begin
-        fail($sformatf("link %s: %0d initial credits after the skewed release, expected 8", face_name(f),
-                       u_peers.credits_seen(f) - credits[f]));
+      if (u_peers.credits_seen(f) - credits[f] != 2 * LINK_DEPTH) begin
+        fail($sformatf("link %s: %0d initial credits after the skewed release, expected %0d", face_name(f),
+                       u_peers.credits_seen(f) - credits[f], 2 * LINK_DEPTH));
       end
     end
     wait_ready(200);
@@ -1484,6 +1585,292 @@ module lbm_tile_tb;
     run_reads("reads after the skewed release");
     expect_clean_status(4'hF, "STATUS after the link reset test");
   endtask
+
+  // LINK LOAD
+  // The odd step of the 3x3 block with every face driven as fast as its credits allow on both virtual channels:
+  // reads and writes into the centre, reads and writes forwarded from the E and W faces to the N and S tiles,
+  // and the answers to those, on top of the step's own traffic. The faces then hold their credits back one at
+  // a time. Flits bound for a held face may stop the inputs and partitions that send them, so the counts
+  // during a hold are printed and not judged; the step, every load transfer and their order are.
+  localparam int LOAD_CYCLES = 9000;
+  localparam int HOLD_CYCLES = 1500;
+
+  task automatic read_load_words(input string what);
+    for (int k = 0; k < LOAD_WORDS; k++) begin
+      int part;
+      int array;
+      int word;
+      load_target(k, part, array, word);
+      u_noc.expect_head(noc_head(OP_READ, 1, part, array, word, 1, 8'h00));
+      u_noc.send(noc_head(OP_READ, 0, part, array, word, 1, 8'h00));
+    end
+    for (int k = 0; k < LOAD_WORDS; k++) begin
+      int part;
+      int array;
+      int word;
+      packet_t packet;
+      load_target(k, part, array, word);
+      u_noc.take_packet(noc_head(OP_READ, 1, part, array, word, 1, 8'h00), packet, 8000);
+      for (int f = 0; f < 4; f++) begin
+        if (u_peers.load_written[k][f] && packet.flit[1][16 * f +: 16] !== u_peers.load_last[k][f]) begin
+          fail($sformatf("%s: partition %0d array %0d word %0d lane %0d holds %h, the last write from link %s was %h",
+                         what, part, array, word, f, packet.flit[1][16 * f +: 16], face_name(f),
+                         u_peers.load_last[k][f]));
+        end
+      end
+    end
+  endtask
+
+  task automatic hold_each_face(input string what);
+    for (int f = 0; f < 4; f++) begin
+      longint passed [4];
+      for (int g = 0; g < 4; g++) begin
+        passed[g] = u_peers.taken_on(g);
+      end
+      u_peers.set_hold(f, 1);
+      repeat (HOLD_CYCLES) @(posedge clk_core);
+      for (int g = 0; g < 4; g++) begin
+        passed[g] = u_peers.taken_on(g) - passed[g];
+      end
+      u_peers.set_hold(f, 0);
+      $display("%s: link %s held its credits for %0d cycles, messages out N %0d, S %0d, E %0d, W %0d", what,
+               face_name(f), HOLD_CYCLES, passed[0], passed[1], passed[2], passed[3]);
+      repeat (300) @(posedge clk_core);
+    end
+  endtask
+
+  task automatic test_link_load();
+    longint start;
+    longint flits [4][6];
+    read_case("links", 1, 2);
+    plan_words(0);
+    for (int k = 0; k < LOAD_WORDS; k++) begin
+      int part;
+      int array;
+      int word;
+      load_target(k, part, array, word);
+      if (needed[part][word]) begin
+        fail($sformatf("link load: partition %0d word %0d is step traffic", part, word));
+      end
+    end
+    u_peers.face_mode = 4'hF;
+    start_tile(4'hF);
+    load_image(0);
+    u_peers.build_step(1, 0);
+    configure(1, 1, 4'hF);
+    start_load(LOAD_CYCLES);
+    for (int f = 0; f < 4; f++) begin
+      for (int kind = 0; kind < 6; kind++) begin
+        flits[f][kind] = u_peers.flits_on(f, kind);
+      end
+    end
+    start_run(start);
+    u_peers.start_step();
+    repeat (500) @(posedge clk_core);
+    hold_each_face("link_load");
+
+    // The peers hold their read responses back for a while and then send them at once, so that responses
+    // into every face also wait for credit.
+    for (int t = 1; t < 9; t += 2) begin
+      u_peers.mute[t] = 1;
+    end
+    repeat (600) @(posedge clk_core);
+    for (int t = 1; t < 9; t += 2) begin
+      u_peers.mute[t] = 0;
+    end
+    while (u_peers.cycle < u_peers.load_until) begin
+      @(posedge clk_core);
+    end
+    for (int f = 0; f < 4; f++) begin
+      for (int kind = 0; kind < 6; kind++) begin
+        flits[f][kind] = u_peers.flits_on(f, kind) - flits[f][kind];
+      end
+      $display("link_load: link %s in the %0d load cycles: flits in %0d on VC 0 and %0d on VC 1, out %0d and %0d; a flit in waited for credit in %0d and %0d cycles",
+               face_name(f), LOAD_CYCLES, flits[f][0], flits[f][1], flits[f][2], flits[f][3], flits[f][4],
+               flits[f][5]);
+    end
+
+    finish_loaded_step(start, "link_load");
+    compare_image(1, "link_load after step 2");
+  endtask
+
+  // RESETS UNDER LOAD
+  // Each reset is pulsed at its minimum length while the link load and a step's z traffic fill the exchange and
+  // one face holds its credits, so that flits wait for it inside the tile. rst_noc_n alone must leave the step
+  // and every transfer intact. After rst_core_n, alone and with rst_noc_n, the NoC port must take a request in
+  // the first cycle of noc_in_ready, every face sends a read in the first cycle it may (with its first credit),
+  // and a whole loaded step then runs correctly.
+  task automatic finish_loaded_step(input longint start, input string what);
+    longint limit;
+    limit = core_cycles + 512 * 400;
+    while (!(u_peers.sources_done(0) && u_peers.tile_traffic_done() && u_peers.load_done())) begin
+      @(posedge clk_core);
+      if (core_cycles > limit) begin
+        fail($sformatf("%s: no progress, %0d load reads open, %0d forwarded flits missing, step traffic done %0d",
+                       what, u_peers.load_reads_open, u_peers.forward_waiting(), u_peers.tile_traffic_done()));
+        break;
+      end
+    end
+    wait_done(512 * 400);
+    $display("%s: step done %0d cycles after the start, load messages sent N %0d, S %0d, E %0d, W %0d", what,
+             core_cycles - start, u_peers.load_sent[0], u_peers.load_sent[1], u_peers.load_sent[2],
+             u_peers.load_sent[3]);
+    $display("%s: %0d load reads answered, %0d forwarded, %0d step reads served, %0d step writes checked", what,
+             u_peers.load_reads_done, u_peers.load_forwarded, u_peers.reads_served, u_peers.writes_checked);
+    u_peers.finish_step();
+    u_peers.load_order = 0;
+    expect_clean_status(4'hF, $sformatf("%s: status", what));
+    reg_expect(REG_STEP_COUNT, '1, 32'h2, $sformatf("%s: step count", what));
+    read_load_words(what);
+  endtask
+
+  task automatic start_load(input longint cycles);
+    u_peers.clear_load();
+    for (int f = 0; f < 4; f++) begin
+      u_peers.load_sent[f] = 0;
+    end
+    u_peers.load_reads_done = 0;
+    u_peers.load_forwarded = 0;
+    u_peers.load_order = 1;
+    u_peers.load_on = 1;
+    u_peers.load_until = u_peers.cycle + cycles;
+  endtask
+
+  task automatic reset_under_load(input bit core, input bit noc, input int held, input string what);
+    start_load(6000);
+    u_peers.set_hold(held, 1);
+    repeat (1500) @(posedge clk_core);
+    $display("%s: reset at %0t ps with link %s held, %0d load reads open, %0d forwarded flits on their way", what,
+             $time, face_name(held), u_peers.load_reads_open, u_peers.forward_waiting());
+    // The held face gives its credits back when the reset ends. Until then the register read of the first
+    // cycle can wait behind link requests to partitions whose responses wait for that face.
+    fork
+      first_cycle_access(core, noc, core ? 32'h3F800000 : case_omega, what);
+      begin
+        wait (rst_core_n == 1'b0 || rst_noc_n == 1'b0);
+        wait (rst_core_n == 1'b1 && rst_noc_n == 1'b1);
+        u_peers.set_hold(held, 0);
+      end
+      if (core) begin
+        wait (tx_up == 4'b0);
+        u_peers.tile_down();
+        for (int f = 0; f < 4; f++) begin
+          u_peers.set_hold(f, 0);
+          u_peers.queue_first_read(f, f + 2);
+        end
+      end
+    join
+    if (core) begin
+      longint limit;
+      limit = core_cycles + 3000;
+      while (u_peers.load_reads_open != 0 && core_cycles < limit) begin
+        @(posedge clk_core);
+      end
+      if (u_peers.load_reads_open != 0) begin
+        fail($sformatf("%s: %0d of the first reads after the reset were not answered", what,
+                       u_peers.load_reads_open));
+      end
+      for (int f = 0; f < 4; f++) begin
+        if (u_peers.up_send_edge(f) < 0 || u_peers.up_send_edge(f) != u_peers.up_credit_edge(f)) begin
+          fail($sformatf("%s: link %s sent its first read at edge %0d, its first credit came at edge %0d", what,
+                         face_name(f), u_peers.up_send_edge(f), u_peers.up_credit_edge(f)));
+        end else begin
+          $display("%s: link %s sent its first read with its first credit, %0d edges after the release", what,
+                   face_name(f), u_peers.up_send_edge(f) - core_release_edge);
+        end
+      end
+    end
+  endtask
+
+  // The step after the resets is compared on partition 0 whole and the z boundary words of the others, to keep
+  // the run short.
+  task automatic test_traffic_reset();
+    longint start;
+    read_case("links", 1, 2);
+    plan_words(1);
+    u_peers.face_mode = 4'hF;
+    start_tile(4'hF);
+    load_image(0);
+
+    // rst_noc_n alone, in a step that must end as if nothing happened
+    u_peers.build_step(1, 0);
+    configure(1, 1, 4'hF);
+    start_run(start);
+    u_peers.start_step();
+    reset_under_load(0, 1, FACE_N, "rst_noc_n under load");
+    finish_loaded_step(start, "step around rst_noc_n");
+
+    // rst_core_n alone, then both resets, each cutting a step whose traffic is answered and not checked
+    for (int variant = 0; variant < 2; variant++) begin
+      u_peers.lenient = 1;
+      reg_write(REG_FACE, 32'hF);
+      reg_write(REG_STEP_COUNT, 32'h1);
+      reg_write(REG_STEPS, 32'h1);
+      start_run(start);
+      reset_under_load(1, variant == 1, variant == 0 ? FACE_S : FACE_E,
+                       variant == 0 ? "rst_core_n under load" : "both resets under load");
+      u_peers.lenient = 0;
+    end
+
+    // A whole loaded step after the resets
+    load_image(0);
+    u_peers.build_step(1, 0);
+    configure(1, 1, 4'hF);
+    start_load(LOAD_CYCLES);
+    start_run(start);
+    u_peers.start_step();
+    finish_loaded_step(start, "step after the resets");
+    compare_image(1, "traffic_reset after the resets");
+  endtask
+
+  // Z NEIGHBOUR READS
+  // The odd step of the workload, timed at the partition ports by the probe that only tests/bench/run.sh
+  // builds in. Every ordered pair of z neighbours must have had a read without contention checked.
+  task automatic test_z_latency();
+    longint start;
+    longint cycles;
+    if (!probe_present) begin
+      fail("the port probe is not built in; tests/bench/run.sh z_latency runs this test");
+      return;
+    end
+    read_case("workload", 1, 2);
+    plan_words(1);
+    start_tile(4'hF);
+    load_image(0);
+    configure(1, 1, case_face);
+    probe_watch = 1;
+    start_run(start);
+
+    // The NoC stays quiet until the partitions are done, since register reads cross the stops unseen.
+    repeat (100) @(posedge clk_core);
+    while (probe_parts_busy && core_cycles - start < 512 * 400) begin
+      @(posedge clk_core);
+    end
+    probe_watch = 0;
+    wait_done(512 * 400);
+    cycles = core_cycles - start;
+    reg_expect(REG_STEP_COUNT, '1, 32'h2, "step count after the odd step");
+    $display("z_latency: odd step in %0d core cycles", cycles);
+    for (int r = 0; r < PARTS; r++) begin
+      for (int t = r - 1; t <= r + 1; t += 2) begin
+        if (t >= 0 && t < PARTS) begin
+          $display("ZREAD p%0d reads p%0d: %0d clean, worst %0d cycles (limit %0d); %0d straddling, worst %0d; %0d met contention, %0d waited in the target; %0d of the reads population words",
+                   r, t, probe_clean[r][t], probe_worst[r][t], (r + t == 7) ? 9 : 11, probe_straddle[r][t],
+                   probe_straddle_worst[r][t], probe_contended[r][t], probe_target_wait[r][t],
+                   probe_population_reads[r][t]);
+          if (probe_clean[r][t] == 0) begin
+            fail($sformatf("no read of p%0d by p%0d met no contention", t, r));
+          end
+        end
+      end
+    end
+    $display("z_latency: RDs of the two words of one row, 1 to 8 cycles apart: %0d %0d %0d %0d %0d %0d %0d %0d",
+             probe_straddle_gap[1], probe_straddle_gap[2], probe_straddle_gap[3], probe_straddle_gap[4],
+             probe_straddle_gap[5], probe_straddle_gap[6], probe_straddle_gap[7], probe_straddle_gap[8]);
+    compare_image(1, "z_latency after step 2");
+  endtask
+
+  `include "tb/lbm_tb_merge_reset.sv"
 
   // WATCHDOG
   initial begin
@@ -1508,10 +1895,13 @@ module lbm_tile_tb;
       "open_boundary": test_steps("open_boundary", 1, 1, 0, 0, 0);
       "links": test_links();
       "link_reset": test_link_reset();
-      "noc_core_reset": test_noc_core_reset();
+      "noc_core_reset": begin test_noc_core_reset(); test_merge_reset(); test_slip_axis(); end
       "noc_noc_reset": test_noc_noc_reset();
       "reset_both": test_reset_both();
       "noc_regs": test_noc_regs();
+      "link_load": test_link_load();
+      "traffic_reset": test_traffic_reset();
+      "z_latency": test_z_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (u_noc.outstanding() != 0) begin

@@ -1,16 +1,18 @@
 #!/usr/bin/env bash
 # Builds the tile testbench with Verilator and runs its tests from the project root.
-# Usage: tests/bench/run.sh [test ...]   (BENCH_DUT=standin builds against build/bench/standin/lbm_tile.sv)
+# Usage: tests/bench/run.sh [test ...]   (BENCH_DUT=standin builds against build/bench/standin/lbm_tile.sv,
+# BENCH_OUT sets the build folder, BENCH_JOBS the compile jobs)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 dut=${BENCH_DUT:-rtl}
-out=build/bench/$dut
+out=${BENCH_OUT:-build/bench/$dut}
 mkdir -p "$out"
 
-bench=(tb/lbm_tb_pkg.sv tb/lbm_tb_noc.sv tb/lbm_tb_link.sv tb/lbm_tb_peers.sv tb/lbm_tile_tb.sv)
+# The port probe reaches into the partitions, which the sign-off bench may not do, so only this script adds it.
+bench=(tb/lbm_tb_pkg.sv tb/lbm_tb_noc.sv tb/lbm_tb_link.sv tb/lbm_tb_peers.sv tb/lbm_tile_tb.sv tb/lbm_tb_probe.sv)
 if [ "$dut" = standin ]; then
   design=(build/bench/standin/lbm_tile.sv)
 else
@@ -21,13 +23,13 @@ fi
 # Build options follow the sign-off harness: registers start at zero, X values are replaced per variable.
 verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
-  --top-module lbm_tile_tb --Mdir "$out/obj" -o lbm_tile_tb \
+  --top-module lbm_tile_tb --Mdir "$out/obj" -o lbm_tile_tb -I"$root" \
   "${bench[0]}" "${design[@]}" "${bench[@]:1}" > "$out/build.log" 2>&1 || {
   grep -m 20 '%Error' "$out/build.log"
   echo "build failed"
   exit 1
 }
-make -s -C "$out/obj" -f Vlbm_tile_tb.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$out/compile.log" 2>&1 || {
+make -s -C "$out/obj" -f Vlbm_tile_tb.mk -j "${BENCH_JOBS:-4}" OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$out/compile.log" 2>&1 || {
   tail -20 "$out/compile.log"
   echo "compile failed"
   exit 1
@@ -35,7 +37,8 @@ make -s -C "$out/obj" -f Vlbm_tile_tb.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$ou
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload closed_box walls links link_reset noc_core_reset noc_noc_reset reset_both noc_regs open_boundary)
+  tests=(workload closed_box walls links link_reset noc_core_reset noc_noc_reset reset_both noc_regs open_boundary
+         link_load traffic_reset z_latency)
 fi
 
 status=0
