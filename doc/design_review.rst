@@ -186,3 +186,75 @@ specification.
        stalled the ``links`` run on three of four seeds. The switch alone maps to 577.8 ps at SS instead
        of 712.9 ps, and no latency figure changes.
      - switch unit bench, tile bench, tile placement timing
+
+Exchange revision
+-----------------
+
+The first tile routes could not wire the central crossbar in the cross, so the switch was rebuilt as a
+chain of four stops along the spine (``doc/specification.rst``, Exchange). The revised plan was read
+against the requirements in the same way, with concrete cases. Each fault below was fixed in the plan
+and then in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - X1
+     - With one shared buffer per channel on each segment, four tiles round a corner wait on each other.
+       In tile A the buffer of stop 3 from stop 2 holds p2's write to the north tile D at its head, waiting
+       for N-link credit, and writes from the east tile B to p3 behind it. D's S-link input waits the same
+       way behind D.p1's write to C, C's behind C.p2's write to B, and B's behind B.p2's write to A. No head
+       moves, the markers sit behind the writes, and the response channel can close the same cycle.
+     - serious
+     - Segment buffers keep three classes per channel, for a receiver, a y link and an x link. A
+       link-arrived flit takes only the crossbar's turns, so waits run from x to y to receivers for
+       requests and from y to x to receivers for responses. A stop takes only the head of a class buffer.
+     - ``model/exchange_chain.m``: the 2x2-tile case passes with the classes (``ch_ring``,
+       ``ch_diagonal``) and fails on deadlock with one shared buffer (``ch_shared``); the bench run
+       ``link_load``, every face of one tile saturated in both channels with forwarding through the stops
+       and each neighbour holding its credits in turn (the four-tile cycle is the model's)
+   * - X2
+     - The cross cannot hold the chain at the fill planned for it. 9,804 um2 of rows at 0.215 um2 a placed
+       cell take about 27,300 cells at 60%. The links and the rest of the top are 19,400 cells and twenty
+       stop inputs at least 6,000, so the cross is 65% to 75% full. The foot of the spine (1,230 um2) holds
+       the S link (733 um2) and stop 0, over 77% before the bridge is counted.
+     - serious
+     - Fill is budgeted per region (spine quarters, centre and arms) from the units that sit there. The
+       sequencer and the core side of the bridge leave the foot. A trial global route of the placed top
+       must end without overflow before detailed routing.
+     - region fill table at the first placement and the trial global route
+       (``runs/lbm_tile_place_5.rst``): open, every placement tried still overflows
+   * - X3
+     - The load of the busiest segment was undercounted. Northbound between stops 1 and 2 it carries the
+       south partitions' traffic to links E and N (4,800 flits a step), links W and S to the north
+       partitions (4,800), z traffic (480) and edge forwarding (about 200), 10,300 flits each way in a
+       step, a third of its capacity rather than a fifth. Reads between p1 and p2 and between p5 and p6
+       often meet contention.
+     - moderate
+     - Figure corrected. The workload run reports how often the lanes of p1, p2, p5 and p6 wait for a late
+       response.
+     - workload run's ``STALL`` lines (p1, p2, p5 and p6 stalled 0.6% to 0.9% of the step)
+   * - X4
+     - The NoC bridge had no route to the registers of the sequencer and the link controllers. A run
+       command could overtake a relaxation-rate write still some stops away, since order is kept only
+       per source, destination and channel.
+     - note
+     - The bridge reaches the sequencer on virtual channel 0 and is answered on channel 1, and the links'
+       state and face mode are the sequencer's registers. The bridge passes a write to CTRL only when
+       every earlier register write is acknowledged. LOADs take the same buffers as the run command, to a
+       stop no later than the sequencer's.
+     - ``noc_regs`` (OMEGA written just before the run command) and ``workload`` (the last LOADs just
+       before it)
+   * - X5
+     - The top's side of ``sw_in`` is no longer a register. A stop's input register drives its selection,
+       a 98-bit multiplexer and the wire into the partition's pin within about 470 ps at SS. A register
+       added there would make the adjacent-stop read take 13 cycles.
+     - note
+     - None in the plan. The path is timed against the top's half of the port budget.
+     - the top's synthesis at SS: 476 ps before placement, against about 470 ps; placement C put the
+       worst paths elsewhere (``runs/lbm_tile_place_5.rst``); open until the top is routed

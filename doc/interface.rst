@@ -68,8 +68,8 @@ The partition's ``rst_n`` is synchronous. It comes from the tile's core reset pi
 the synchronizer with the second one a copy of its own for each partition. The partition registers
 ``rst_n`` once more on entry, so its logic leaves reset one cycle after ``rst_n`` rises. The top units
 (switch, each link, bridge and sequencer) get their own copies one register later than the partitions,
-which gives every unit three registers after the synchronizer, so both ends of every switch port leave
-reset in the same cycle.
+which gives every unit three registers after the synchronizer, so both ends of every switch port and of
+every segment between two stops leave reset in the same cycle.
 
 Face links
 ----------
@@ -110,10 +110,13 @@ y = 7, S is y = 0, E is x = 7 and W is x = 0.
 
 A message is a header flit followed by a payload flit on the same virtual channel. Flits of the other
 virtual channel may come between them. The payload is zero for RD, MARK and RESP_ERR. Each side's receive
-buffer holds 4 flits per virtual channel.
+buffer holds one message (2 flits) per virtual channel.
 
-- A sender starts with no credits. A receiver returns its 4 initial credits per virtual channel, as pulses,
-  once it has seen the peer's ``up`` high for two cycles.
+- A sender starts with no credits. A receiver returns its 2 initial credits per virtual channel, as pulses,
+  once it has seen the peer's ``up`` high for two cycles. A popped message returns its first credit in the
+  next cycle, so a virtual channel carries one message every 6 cycles.
+- A side keeps at most 4 reads outstanding over its link. Further reads wait inside the tile until a
+  response or RESP_ERR frees an entry.
 - While the peer's ``up`` is low, a side clears its send credits and its receive buffer and drops incoming
   flits.
 - When the peer goes down, every read outstanding over that link is answered inside the tile with
@@ -322,33 +325,98 @@ counter per virtual channel, which starts at the receiver's depth and is refille
 the credit wire. The switch keeps the order per source, destination and virtual channel. A requester reserves a
 response slot before it issues a read, so responses are always accepted.
 
-A flit that meets no other flit to its output or from its input, and whose output holds a credit of its
-virtual channel, reaches the output port a fixed number of cycles after it is presented at the input
-port:
+The switch is a chain of four stops, and each port is served by one of them, its home stop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stop
+     - Ports
+   * - 0
+     - 0 (p0), 7 (p7), 9 (link S), 12 (NoC bridge)
+   * - 1
+     - 1 (p1), 6 (p6), 11 (link W)
+   * - 2
+     - 2 (p2), 5 (p5), 10 (link E)
+   * - 3
+     - 3 (p3), 4 (p4), 8 (link N), 13 (sequencer)
+
+A flit goes from its source's home stop along the chain to its destination's home stop, one stop a
+cycle. Let a flit be on ``in_valid`` of its switch input in cycle X, which is the cycle in which it is in
+the source's output register (``sw_out`` of a partition). If it meets no other flit on its way and each
+buffer on its way has a credit of its virtual channel and class, it is on ``out_valid`` of its output port
+in cycle X + 1 + k, where k is the number of stops between the two home stops, and it is in the port's
+input register (``sw_in`` of a partition) in the cycle after that.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Switch registers
-     - Cycles
-   * - partition to z neighbour partition
-     - input, output
+     - Stops apart
+     - Cycles through the switch
+   * - same stop: p3 to p4, a partition to the link of its stop (p0 to S, p1 to W, p2 to E, p3 to N), the
+       bridge to p0 or p7
+     - 0
+     - 1
+   * - adjacent stops: z neighbours p0-p1, p1-p2, p2-p3, p4-p5, p5-p6, p6-p7; link E to link N, link W to
+       link S and back; p1 to link S; the bridge to p1 or p6
+     - 1
      - 2
-   * - link E or W to link N or S, link N or S to link E or W, bridge to sequencer, sequencer to bridge
-     - input, output
+   * - two stops apart: link W to link N, link E to link S and back; p0 to link E; link N to p1; the
+       bridge to p2 or p5
      - 2
-   * - partition to link or bridge, link or bridge to partition
-     - input, group, output
      - 3
+   * - three stops apart: p0 to link N, link S to p3; the bridge to the sequencer and the sequencer to the
+       bridge; the bridge to p3 or p4
+     - 3
+     - 4
+
+Paths in the other direction take as long. The only turns are those that traffic uses: a partition to its
+z neighbours and the links; a link to the partitions and, as listed in Face links, to the other kind of
+link; the bridge to the partitions and the sequencer; and the responses back.
+
+A remote read between z neighbours on adjacent stops takes at most 11 cycles without contention, from the
+requester's ``sw_out`` register to the operand register in its lane. Between p3 and p4, which share stop
+3, it takes at most 9. A read that straddles two words is sent as two reads. The walker sends them 4 to 6
+cycles apart (the ``z_latency`` probe of ``tests/bench/run.sh``), ahead of their use, so the
+straddling word is not held to the budget.
 
 The sequencer's response to a REGRD leaves its output register two cycles after the REGRD arrives at its
 ``sw_in``, when it holds a credit.
+
+Inside the switch a segment buffer keeps three classes in each virtual channel: flits for a partition,
+the bridge or the sequencer; flits for link N or S; and flits for link E or W. A flit that waits for link
+credit therefore never holds back a flit of another class (``doc/specification.rst``, Exchange).
+
+A core reset (``rst_core_n``) clears every stop's port and segment buffers, their class buffers and the
+credit counters, together with the partitions and the links, so every flit inside the switch is dropped.
+Both ends of every port and segment leave reset in the same cycle, and every sender starts with the
+receiver's full credit count. ``rst_noc_n`` alone does not touch the switch.
 
 Route field, for flits from a partition to a link port: [16:15] partition offset in the neighbour tile
 (0 same, 1 plus one, 2 minus one) and [14:12] the forward face at the next tile (0 none, 4 N, 5 S). For
 flits forwarded between two link ports: [16:14] target partition and [13:12] return face (0 none, 2 E,
 3 W).
+
+Configuration path
+~~~~~~~~~~~~~~~~~~
+
+The NoC bridge reaches the sequencer's registers through the switch. The bridge sends a CFG_WR as a REGWR
+and a REG_RD as a REGRD, from port 12 to port 13 on virtual channel 0, and the sequencer answers on
+virtual channel 1: a REGWR with a RESP, a REGRD with a RESP that carries the value. Each way takes 4
+cycles through the switch. The link controllers' state (peer up, link errors) and the face mode are read
+and written through the sequencer's STATUS and FACE registers, so this path also reaches the links.
+
+The switch keeps order only per source, destination and virtual channel, so a run command must not
+overtake an earlier write:
+
+- The bridge counts its REGWRs that are not yet acknowledged, and passes a CFG_WR to CTRL on to the
+  switch only when that count is zero. Later packets wait in the inbound FIFO meanwhile. A CFG_WR is not
+  answered on the NoC.
+- LOADs to the partitions are not acknowledged. They leave stop 0 on the same virtual channel as the run
+  command and travel the same first-in, first-out buffers up to the stop where they leave. The sequencer
+  is at the last stop, so a run command never reaches the sequencer before an earlier LOAD is in its
+  partition's ``sw_in`` register.
 
 ``lbm_part`` ports
 ------------------
@@ -439,15 +507,13 @@ Where requests meet
      - merged; lanes of the later write win
    * - a read of a word with a pending merge entry
      - the read waits until the entry is in the SRAM, then reads the merged word
-   * - flits on both virtual channels at one switch input
-     - offered in turn, one per cycle, whatever the credits at their outputs
-   * - direct flits and a group register's flit for one switch output
-     - the held group flit leaves first. Once a direct flit has waited behind it, the group takes no
-       flit for that output until a direct flit has left, so the two sides alternate. Direct inputs share
-       the output by round robin.
-   * - a direct flit and a group flit for the last credit of a virtual channel at one switch output
-     - the direct flit has it until both offer in one cycle, and the group then has it until it has
-       taken a credit
+   * - flits on both virtual channels at one input of a stop
+     - offered in turn, one per cycle, among those whose output has a credit
+   * - flits of several classes of one virtual channel at a segment input
+     - offered in turn by round robin, among those whose output has a credit; a class that waits for link
+       credit holds back no other class
+   * - flits from several inputs of a stop for one output (a port or a segment)
+     - round robin among the inputs that offer a flit with a credit for that output
    * - a walker access and a served remote access to one SRAM in one cycle
      - both are served, in an order that is free, each within the latency table when the SRAM was free
    * - a LOAD or READ during a run, on a word that the step also reads or writes

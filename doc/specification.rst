@@ -258,69 +258,203 @@ channels is a known timing risk.
 Exchange
 --------
 
-``lbm_switch`` is a registered crossbar with an input and an output register, for the eight partitions, the
-four links, the NoC bridge and the sequencer. Requests (RD, WR, MARK, REGWR, REGRD) and responses (RESP,
+``lbm_switch`` connects 14 ports: the eight partitions (ports 0 to 7), links N, S, E and W (8 to 11), the
+NoC bridge (12) and the sequencer (13). Requests (RD, WR, MARK, REGWR, REGRD) and responses (RESP,
 RESP_ERR) travel on two virtual channels with their own credits, and a requester reserves a response slot
 before it reads, so responses are always taken. The switch keeps order per source, destination and
 channel, and forwards link to link traffic for edge neighbours.
 
-Traffic from the partitions to the links and the bridge, and back, shares one path in each direction. A
-group arbiter picks one flit of its group per cycle into a group register, and the held flit leaves for
-its output in the next cycle. The output is kept free for it, because direct inputs see no room at an
-output for which a group register holds a flit. Once a direct flit has waited behind a held group flit,
-the group takes no flit for that output until a direct flit has left, so the two sides alternate there
-whatever the phase of their VC turns. The extra register costs one
-cycle on these paths, and keeps the destination compare, the two round robins and the two multiplexers
-out of one cycle. Traffic between z neighbours does not pass it. The cycles through the switch are in
+The switch is a chain of four stops along the spine. Each stop is placed beside the switch ports of the
+partitions that it serves, and neighbouring stops are joined by a segment that carries one flit a cycle in
+each direction. It replaces a registered crossbar at the centre of the cross, whose cells and port buses
+could not be wired there (tile route 7 ended global routing with an overflow of 79,448, almost all of it
+near the centre). The stop that serves a port is the port's home stop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stop
+     - Ports
+     - Region of the cross
+   * - 0
+     - p0, p7, link S, NoC bridge
+     - spine quarter Q0 (the foot)
+   * - 1
+     - p1, p6, link W
+     - Q1
+   * - 2
+     - p2, p5, link E
+     - Q2
+   * - 3
+     - p3, p4, link N, sequencer
+     - Q3 (the head)
+
+z neighbours are on one stop (p3 and p4) or on adjacent stops. The sequencer is at stop 3 because the foot
+is the tightest region of the cross (Floorplan), and because stop 3 is the farthest stop from the bridge,
+which the order of configuration writes relies on (``doc/interface.rst``).
+
+Routing and registers
+~~~~~~~~~~~~~~~~~~~~~
+
+At every stop a flit's 4-bit destination field picks its way: the local output when the destination's
+home is this stop, the up segment (toward stop 3) when its home is higher, and the down segment otherwise.
+Every source and destination pair therefore has one fixed route. The switch rewrites the source field to
+the input port number, as the crossbar did.
+
+A stop registers a flit once, on entry, in the input buffer of the port or segment that the flit came by.
+Its output goes through the stop's selection and the wire straight into the next stop's input buffer or
+into the port's input register (the partition's ``sw_in`` register, or the input register of a link, the
+bridge or the sequencer). A flit that meets no other flit is thus at its output port one cycle after it is
+presented on one stop, and 1 + k cycles after it on stops k apart. The cycles of every path are in
 ``doc/interface.rst``.
 
-The arbitration of a cycle works from flops only, so that no grant feeds back into the same cycle:
+The path from a stop's input register through its selection into a partition's ``sw_in`` pin is the top's
+half of the partition's port budget, about 470 ps at SS. It is timed at the first synthesis and placement
+of the top. No register is added on a z-neighbour path, since one would make the adjacent-stop read take
+13 cycles. A link controller's switch port is a registered bus to its home stop (the W and E controllers
+stand at the channel's ends, about 220 um from stops 1 and 2). If placement needs it, a register slice may
+be added on the link side of that bus, with the link's input buffer at the stop deepened to cover the
+longer credit loop. That slice is on a link path and never on a z-neighbour path.
 
-- Each input offers one flit per cycle. While both of its VCs hold a flit, the two take turns, whatever
-  the credits at their outputs. A request without a credit therefore holds back a response at the same
-  input for one cycle at most.
-- A flit is offered to its output only when a registered credit flag of its VC is set. The flags for the
-  next cycle are the count less the flits in the output and group registers, less every flit that asks
-  for the VC at that output, whether or not it wins. They never overdraw a receiver, and they are exact
-  for a flit that meets no other flit, since a flit that asked and lost is still waiting.
-- The count itself gives up a flit's credit in the cycle after the flit leaves the output register.
-- Where direct inputs and a group want the last credit of a VC, the direct inputs have it until both
-  sides offer a flit of that VC in one cycle. The group then has it until it has taken a credit or no
-  longer waits, except while the output belongs to the direct inputs as above.
+Buffers, credits and arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A remote read to a neighbour partition without contention takes 11 cycles, the whole fixed budget. The
-plan had 10, but the target's SRAM inputs are registered after the arbiter to meet timing at SS, which
-costs one cycle. A read that straddles two words of one SRAM is sent as two reads one cycle apart and takes
-12 cycles, one over the budget (listed as open). The walker issues reads far enough ahead that the lane
-does not wait on either.
+- A port input buffer holds one flit per virtual channel, as the crossbar's inputs did
+  (``SWITCH_DEPTH``).
+- A segment input buffer keeps three classes in each virtual channel, chosen by the flit's destination
+  port: class R for a receiver in this tile (a partition, the bridge or the sequencer), class Y for link N
+  or S and class X for link E or W. Every class buffer holds one flit. A segment's credit round trip is
+  two cycles, so a class of one virtual channel moves half a flit a cycle, which a link's messages (two
+  link flits each) never exceed, and the busiest segment carries about a third of its capacity (below).
+  Two-flit class R buffers would have made the top too large for the cross
+  (``runs/lbm_tile_area.rst``).
+- A class buffer exists only on a segment direction and virtual channel that can carry it. Up segments
+  carry no flits for link S and down segments none for link N, and the up segment from stop 2 to 3 and
+  the down segment from 1 to 0 carry no class X.
+- Each buffer stores only the header fields that a flit of its virtual channel and class can carry.
+- Every input buffer returns a credit to its sender as a registered pulse per virtual channel, and on a
+  segment per class as well. Senders count credits and start with the receiver's full count, since both
+  ends of every port and segment leave reset in the same cycle.
+- Each stop output (a local port, or a segment) takes one flit a cycle, by round robin among the inputs
+  that offer a flit with a credit for it. Each input offers one flit a cycle, and the two
+  virtual channels of an input take turns while both hold such a flit, as in the crossbar.
+
+Class buffers
+~~~~~~~~~~~~~
+
+Flits that arrived over a link must never wait behind a flit that waits for link credit. With one shared
+segment buffer per channel, four tiles round a corner can block each other. In tile A, the buffer of stop
+3 from stop 2 holds at its head p2's write to the north tile D, waiting for N-link credit, and behind it
+writes from the east tile B to p3, which arrived on A's E link. D's S-link input waits the same way behind
+D.p1's write to C, C's behind C.p2's write to B, and B's behind B.p2's write to A. No head moves, the
+markers sit behind the writes, and the same cycle can form on the response channel. The chain of stops
+model finds this state when the class rule is switched off (``doc/protocol_models.rst``).
+
+Link-arrived flits take only the crossbar's turns. Requests go x first, so a request from link E or W may
+go to a receiver or to link N or S, and one from N or S only to a receiver. Responses return y first, so a
+response from N or S may go to a receiver or to link E or W, and one from E or W only to a receiver. In
+each channel a link-arrived flit therefore waits only on a later class, in the order X, Y, R for requests
+and Y, X, R for responses. Receivers always drain: a stalled partition still serves remote requests and
+evicts, responses have reserved slots, and the bridge and the sequencer take every flit. The waits are
+then acyclic across the array, as they were through the crossbar's own per-input buffers.
+
+Port input buffers need no classes. A link's input holds only flits that may wait on the other kind of
+link or on receivers, in the order above, so the flits of one port never need to pass each other. The
+other remedy, a stop's own share of each link's outbound credits, is not used.
+
+Order
+~~~~~
+
+Each hop is first in, first out per virtual channel and class, and every pair has one route, so the order
+per source, destination and channel is kept, and markers stay behind the requests that they close. A stop
+takes only the head of a class buffer. Letting a flit pass a head that has no credit would let a marker
+overtake the write that it closes, as the chain of stops model shows.
+
+Remote reads
+~~~~~~~~~~~~
+
+A remote read to a z neighbour on an adjacent stop takes at most 11 cycles without contention, the whole
+fixed budget, because the target's SRAM inputs are registered after its arbiter to meet timing at SS. p3
+and p4 share stop 3, so their reads take at most 9 cycles, one fewer each way. A read that straddles two
+words of one SRAM is sent as two reads, which the walker issues 4 to 6 cycles apart, so its word is
+whole later than cycle 11; this stays listed against the budget as open. The walker issues reads far enough ahead that the lane waits on none
+of them. A simulation check in ``lbm_tile`` holds every uncontended remote read to at most 11 cycles for
+the pairs on adjacent stops and at most 9 for p3 and p4.
 
 .. list-table::
    :header-rows: 1
 
    * - Cycle
-     - Where
+     - Adjacent stops (p0-p1, p1-p2, p2-p3, p4-p5, p5-p6, p6-p7)
+     - p3 and p4 on stop 3
    * - 1
      - requester's ``sw_out`` register
+     - requester's ``sw_out`` register
    * - 2
-     - switch input register
+     - requester's stop, input register
+     - stop 3, input register
    * - 3
-     - switch output register
+     - target's stop, input register
+     - target's ``sw_in`` register
    * - 4
      - target's ``sw_in`` register
+     - target issue
    * - 5
      - target issue: hazard check against every merge entry, SRAM grant
+     - SRAM input register; SRAM read
    * - 6
      - SRAM input register; SRAM read
+     - response flit in the target's ``sw_out`` register
    * - 7
      - response flit in the target's ``sw_out`` register
-   * - 8, 9
-     - switch input and output registers
+     - stop 3, input register
+   * - 8
+     - target's stop, input register
+     - requester's ``sw_in`` register
+   * - 9
+     - requester's stop, input register
+     - operand register in the lane
    * - 10
      - requester's ``sw_in`` register
+     -
    * - 11
      - operand register in the lane
+     -
 
-Step barrier. After its last request of step n, a partition sends a MARK carrying the step's parity to every
+Traffic to and from the links, the bridge and the sequencer crosses up to four stops, so it takes up to
+four cycles through the switch. The walker issues link reads one x row ahead, and the workload run
+measures that the throughput is kept.
+
+Segment load
+~~~~~~~~~~~~
+
+In an odd step a partition sends about 960 flits each way over each x face, and 240 over each y face and
+to each z neighbour. Even steps exchange only markers. The segment between stops 1 and 2 is the busiest:
+
+.. list-table:: Flits a step on the segment from stop 1 to stop 2 (northbound)
+   :header-rows: 1
+
+   * - Traffic
+     - Flits
+   * - p0, p1, p6 and p7 to links E (4 x 960) and N (4 x 240)
+     - 4,800
+   * - links W (4 x 960) and S (4 x 240) to p2, p3, p4 and p5
+     - 4,800
+   * - p1 to p2 and p6 to p5, reads and writes
+     - 480
+   * - edge forwarding
+     - about 200
+   * - total, in a step of 30,720 cycles (512 cells at 60 cycles)
+     - about 10,300, a third of the segment's capacity
+
+Southbound carries as much. Reads between p1 and p2 and between p5 and p6 therefore often meet contention
+on this segment, and the workload run reports how often the lanes of p1, p2, p5 and p6 wait for a late
+response.
+
+Step barrier
+~~~~~~~~~~~~
+
+After its last request of step n, a partition sends a MARK carrying the step's parity to every
 partition of its 3x3x3 partition neighbourhood: its z neighbours in the tile, and partitions p-1, p and p+1
 of each neighbour tile reachable over faces in link mode (edge tiles where both faces are). Markers travel
 behind the requests on the same channel and route. A partition finishes when its lane has written back its
@@ -336,6 +470,9 @@ rules that their writing settled:
   before it leaves.
 - A run starts with the same parity on every tile, and only when STATUS shows every link-mode peer up.
 - After a tile is reset in the middle of a run, the host resets its neighbours as well.
+- A partition serves a remote read only when its response can leave. Responses never wait on requests,
+  so the request channel into a partition always drains.
+- A stop takes only the head of each class buffer.
 
 Clocks, resets and test
 -----------------------
@@ -387,8 +524,8 @@ order and adds one ``clk_core`` and one ``clk_noc`` chain, whose flops follow ea
 clock gate (or none), so that few shift paths cross between gated and ungated branches of the tree. Chains stay within one clock, so no lockup latch is
 needed, and no chain ends on a synchronizer's first stage. Clock gates are ``ICGx1`` behind
 ``lbm_clock_gate``, with ``test_mode`` on the test enable, for the lane's register banks, its staging banks,
-the merge buffer's entries, the port's flit buffers, the link buffers, the switch's input and group
-registers and the bridge's FIFO entries. The modes are ``func`` and ``shift`` (both clocks at 10 ns), with
+the merge buffer's entries, the port's flit buffers, the link buffers, the switch's stop buffers and the
+bridge's FIFO entries. The modes are ``func`` and ``shift`` (both clocks at 10 ns), with
 ``scan_en`` and ``test_mode`` set by case analysis.
 
 The clock tree delivers a gate's clock about 150 ps before its flops' clocks, so a gate's enable should
@@ -396,13 +533,11 @@ come from flops or one or two gates after them. The top's gates are enabled as f
 
 - The bridge's outbound FIFO entries are enabled from the registered entry select described above.
 - The links and the bridge decide the flit that they present to the switch in the same cycle, many gates
-  behind their flops. The switch loads their input registers whenever a register is empty and the sender
-  flags a flit of that VC as possible (``sw_out_pending``). The flag comes from the sender's buffer count
-  or state, and the sender's credit keeps a flit from reaching a full register.
-- The switch's group registers take a flit in every cycle in which a member offers one, since a held
-  flit always leaves in the next cycle. The enable is the OR of the members' offers. No output
-  arbitration lies before it, but it stays about 13 gates behind the flops (539 ps at SS in the switch's
-  own synthesis), because each offer carries its output's credit and slot check.
+  behind their flops. A stop loads their input buffers whenever a buffer is empty and the sender flags a
+  flit of that VC as possible (``sw_out_pending``). The flag comes from the sender's buffer count or
+  state, and the sender's credit keeps a flit from reaching a full buffer.
+- A flit on a segment crosses the previous stop's selection and the segment's wire in the cycle that
+  delivers it, so a stop's segment buffers load in every cycle in which they are empty.
 - The link's receive buffers and the bridge's inbound FIFO are enabled from the flit at the tile's ports
   in the same cycle, two to five gates behind the port.
 
@@ -424,8 +559,8 @@ Timing budgets
        of the spine
    * - partition ports
      - 500 ps against ``clk_core``
-     - ports are registered on both sides; the partition owns half the period, the top's wire and register
-       the rest
+     - the partition owns half the period, and the top the rest: a stop's input register, its selection
+       and the wire (about 470 ps at SS into ``sw_in``)
 
 Port delays count from the mean clock arrival at the level's registers. Setup is timed at SS (0.63 V,
 100 C) and hold at SS and FF, with 5% on-chip variation on cells and nets.
@@ -447,9 +582,11 @@ growth of 1.26 from the synthesized cell area (7,859 um2) to the partition after
 buffers and spares. With a growth of 1.27 the outline is (7,859 x 1.27 + 7,022) / 0.56 = 30,360 um2, or
 247.3 x 123.7 um at 2:1 (456 rows), and the tile is 2 x 247.3 + 9.99 = 504.6 um square. The row count
 stays even, so flipped copies keep rail order. The synthesis of the frozen RTL gives 246.24 x 123.12 um
-(456 rows). The upper pairs are mirrored in y, and their M4 pins are on the tile's M4 tracks only where
-the pair's origin has the tracks' phase, so the upper pairs stand 0.030 um lower than abutment to the
-channel would put them. The channel is then 9.96 um, the spine 9.99 um, and the tile 502.47 x 502.44 um.
+(456 rows). The spine and the channel are the widest whole number of sites and rows within 10 um, 9.99 um
+(185 sites) and 9.99 um (37 rows). The upper pairs are mirrored in y, and their M4 pins are on the tile's
+M4 tracks only where the pair's origin has the tracks' phase, so the upper pairs stand whole rows lower
+than that channel would put them, one row here. The channel is then 9.72 um (36 rows), and the tile is
+2 x 246.24 + 9.99 = 502.47 um wide and 4 x 123.12 + 9.72 = 502.20 um high.
 
 ::
 
@@ -473,17 +610,102 @@ channel would put them. The channel is then 9.96 um, the spine 9.99 um, and the 
   14 um get no tap. Each column's pin edge faces a logic strip and never another SRAM's pin edge, and two
   columns share each strip. Each SRAM's read and write muxing sits in its strip. The lane, merge buffer,
   walker, resolver and port logic sit between the SRAMs and the spine edge.
-- The top's cells live in the cross of the spine and the middle channel: the switch at the centre, the
-  sequencer, the W and E link controllers in the channel, the N and S link controllers and the NoC bridge
-  at the spine's ends.
-- About 800 wires cross the spine south of the switch, and a 10 um spine has under 500 usable vertical
-  tracks, so the top runs its long vertical buses on M7 over the partitions. A wire can turn onto those
-  tracks only on a horizontal layer, so each partition keeps M6 free in a 24 um strip along its spine edge
-  for the top, and its port pins are on M4.
+- The top's cells live in the cross of the spine and the middle channel. During global placement each
+  unit is held to a stretch of it (``flow/scripts/tile_place.tcl``): links S and N at the spine's ends,
+  stops 0 and 3 next to them beside the ports of p0 and p7, and of p3 and p4, links W and E at the
+  channel's ends, and stops 1 and 2 in the channel's inner ends, which border p1 and p6, and p2 and p5.
+  The NoC bridge stands in the spine's south half above stop 0, its outbound FIFO and the sequencer in the
+  north half below stop 3. The centre holds only the segment between stops 1 and 2 and the W and E buses.
+  The fill of each region is given below.
+- A 10 um spine has under 500 usable vertical tracks, so the top runs long vertical buses on M7 over the
+  partitions where the spine is full. A wire can turn onto those tracks only on a horizontal layer, so each
+  partition keeps M6 free in a 24 um strip along its spine edge for the top, and its port pins are on M4.
 - Next to the channel the top has no horizontal layer of its own, since the partitions use M1 to M6. Each
   partition therefore keeps M6 free in a 24 um strip along its north edge too, which faces the channel in
   p1, p2, p5 and p6 (``runs/lbm_tile_place_2.rst``).
 - Partitions route to M6 and the top to M7. M8 and M9 carry power.
+
+Fill of the cross
+~~~~~~~~~~~~~~~~~
+
+The cross has 8,701 um2 of rows once the halos beside the partitions and the core's margin are taken
+off. The first tile routes showed that one cap on the fill of the whole cross is not enough, because the
+crossbar's cells and wires met at the centre, so each unit is budgeted in the region where it sits. A
+unit's stretch is as long as its cells after scan need at 75% of the region's rows. The units, from the
+synthesis of the chain of stops with the reduced links (30,660 cells, 4,900 um2), are the stops (566,
+858, 855 and 528 um2 synthesized for stops 0 to 3), the links (288 um2 each), the bridge (722 um2, of
+which the outbound FIFO 335) and the sequencer (180 um2).
+
+.. list-table:: Stretches of the units, after scan (um2 of cells), on tile placement C
+   :header-rows: 1
+
+   * - Region
+     - Units, from the low end
+     - Units, from the high end
+     - Fill of the units' stretches
+   * - spine, south half (y 1 to 246 um, 2,184 um2 of rows)
+     - link S 328, stop 0 643
+     - bridge without its outbound FIFO 428
+     - 75%
+   * - spine, north half (y 256 to 501 um, 2,184 um2)
+     - outbound FIFO 402, sequencer 195
+     - link N 329, stop 3 602
+     - 75%
+   * - west arm (2,118 um2)
+     - link W 330
+     - stop 1 983
+     - 75%
+   * - east arm (2,118 um2)
+     - stop 2 981
+     - link E 330
+     - 75%
+
+Placement then adds repair buffers, spare sets and taps. The fill by region of the placed top
+(``runs/lbm_tile_place_5.rst``, placement C) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows (um2)
+     - Cells (um2)
+     - Fill
+   * - Q0, the foot
+     - 1,087
+     - 892
+     - 82.0%
+   * - Q1
+     - 1,097
+     - 736
+     - 67.0%
+   * - centre
+     - 96
+     - 18
+     - 18.4%
+   * - Q2
+     - 1,097
+     - 831
+     - 75.7%
+   * - Q3, the head
+     - 1,087
+     - 870
+     - 80.0%
+   * - west arm
+     - 2,118
+     - 1,497
+     - 70.7%
+   * - east arm
+     - 2,118
+     - 1,476
+     - 69.7%
+   * - cross
+     - 8,701
+     - 6,319
+     - 72.6%
+
+A trial global route of the placed top decides, and it must end without overflow before the clock tree
+is built (``make`` builds the tree only after ``trial_route.log`` passes). The placements of the chain of
+stops tried so far all overflow; ``runs/lbm_tile_place_5.rst`` gives the figures and what they show.
 
 Power
 -----
@@ -494,16 +716,67 @@ to M7 straps and onto the partitions' M6 pins, and takes its rails down from eve
 them. Power enters at flip-chip bumps with 16 um pads on a 50 um pitch per rail, VDD and VSS staggered,
 and in sign-off each bump is a set of feed points on the M9 straps under its pad. The 3% static drop is
 shared as 0.75% in the partition and 2.25% at the tile, since the drops of the two levels add. Each SRAM
-counts as 1.5 mW. We expect about 35 mW a partition and 0.3 W a tile, which is 1.9 W/mm2 over
-0.159 mm2.
+counts as 1.5 mW. We expect about 35 mW a partition and 0.3 W a tile, which is 1.2 W/mm2 over
+0.252 mm2.
 
 Size
 ----
 
-A partition is about 27,000 cells as placed and the top about 17,000. ``FMA_UNITS`` (1 or 2) is the value
-whose placed partition lands nearer 27,000 cells, measured at the first placement, since scan, hold repair,
-the clock tree and spare cells add 15 to 20% to the synthesized count. Synthesis maps RVT and LVT cells, and
-SLVT comes only from timing repair, at most 35% of the cells of each level.
+The requirements estimate a partition at about 27,000 cells as placed and the top at about 17,000. We
+correct both to the measured sizes, and the design is neither padded nor cut toward the estimates.
+
+``FMA_UNITS`` was to be the value (1 or 2) whose placed partition lands nearer 27,000 cells. The
+throughput decided instead: with one FMA the workload run gives 80.6 cycles a cell, over the goal of 80,
+so ``FMA_UNITS`` is 2 (``runs/fma_units.rst``). The partition is then about 56,000 cells synthesized and
+64,000 routed (55,868 synthesized on 03f95eb, 64,035 in partition route 7), which sets the outline in
+Floorplan.
+
+The top as it comes out of this revision synthesizes to the count in the last row below, against 32,294
+cells for the crossbar's top of tile route 7, which placed at 41,550 with taps and spares. The region of
+each unit is the one budgeted in Floorplan.
+
+.. list-table:: Cells of the top, synthesized
+   :header-rows: 1
+
+   * - Unit
+     - Region
+     - Crossbar, tile route 7
+     - This revision
+   * - switch (stops 0 to 3 in this revision)
+     - one stop in each quarter of the spine
+     - 12,882
+     -
+   * - link N
+     - Q3
+     - 3,334
+     -
+   * - link S
+     - Q0
+     - 3,320
+     -
+   * - link E
+     - east arm
+     - 3,341
+     -
+   * - link W
+     - west arm
+     - 3,339
+     -
+   * - NoC bridge
+     - Q0 (NoC side), Q1 (core side)
+     - about 4,500
+     -
+   * - sequencer
+     - Q3, or Q2 if Q3 is full
+     - 1,499
+     -
+   * - top
+     -
+     - 32,294
+     -
+
+Synthesis maps RVT and LVT cells, and SLVT comes only from timing repair, at most 35% of the cells of each
+level.
 
 Spare cells and respin hooks
 ----------------------------
