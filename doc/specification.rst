@@ -731,49 +731,50 @@ so ``FMA_UNITS`` is 2 (``runs/fma_units.rst``). The partition is then about 56,0
 64,000 routed (55,868 synthesized on 03f95eb, 64,035 in partition route 7), which sets the outline in
 Floorplan.
 
-The top as it comes out of this revision synthesizes to the count in the last row below, against 32,294
-cells for the crossbar's top of tile route 7, which placed at 41,550 with taps and spares. The region of
-each unit is the one budgeted in Floorplan.
+The top of this revision synthesizes to 30,660 cells (4,900 um2), against 32,294 cells for the
+crossbar's top of tile route 7, which placed at 41,550 with taps and spares. The stops are larger than
+the crossbar, and the links smaller, since each keeps one message per virtual channel. The region is the
+one that each unit is held to in placement (Floorplan).
 
-.. list-table:: Cells of the top, synthesized
+.. list-table:: Cells of the top, synthesized (build of the committed RTL, class R depth 1)
    :header-rows: 1
 
    * - Unit
      - Region
      - Crossbar, tile route 7
      - This revision
-   * - switch (stops 0 to 3 in this revision)
-     - one stop in each quarter of the spine
+   * - switch
+     - stops 0 and 3 in the spine, stops 1 and 2 in the channel's inner ends
      - 12,882
-     -
+     - 16,680 (stops 3,499, 4,968, 4,926 and 3,287)
    * - link N
-     - Q3
+     - head of the spine
      - 3,334
-     -
+     - 1,931
    * - link S
-     - Q0
+     - foot of the spine
      - 3,320
-     -
+     - 1,917
    * - link E
-     - east arm
+     - east end of the channel
      - 3,341
-     -
+     - 1,936
    * - link W
-     - west arm
+     - west end of the channel
      - 3,339
-     -
+     - 1,936
    * - NoC bridge
-     - Q0 (NoC side), Q1 (core side)
+     - south half of the spine, its outbound FIFO in the north half
      - about 4,500
-     -
+     - 4,560
    * - sequencer
-     - Q3, or Q2 if Q3 is full
+     - north half of the spine
      - 1,499
-     -
+     - 1,547
    * - top
      -
      - 32,294
-     -
+     - 30,660
 
 Synthesis maps RVT and LVT cells, and SLVT comes only from timing repair, at most 35% of the cells of each
 level.
