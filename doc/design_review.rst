@@ -92,7 +92,7 @@ specification.
      - Spare flops on ungated leaves.
      - spare-cell script, A1 saturation run
    * - R14
-     - The NoC pins sit about 200 um from the corner router.
+     - The NoC pins sit about 200 um from the corner router (in the tile as built, 233 to 250 um).
      - note
      - None needed: the 280 ps budget includes that wire (integration notes).
      - none

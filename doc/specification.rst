@@ -555,8 +555,8 @@ Timing budgets
      - the neighbour tile sits across a channel
    * - ``noc_*``
      - 280 ps against ``clk_noc``
-     - the router is at the tile's south-west corner; the budget includes about 200 um of wire to the foot
-       of the spine
+     - the router is at the tile's south-west corner; the budget includes the wire to the NoC pins at the
+       foot of the spine, about 250 um (the pins lie 233 to 250 um from the corner)
    * - partition ports
      - 500 ps against ``clk_core``
      - the partition owns half the period, and the top the rest: a stop's input register, its selection
