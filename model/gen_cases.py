@@ -16,6 +16,9 @@ DEFAULT_OUT = os.path.join(REPOSITORY, "tests", "cases")
 # Processes for colliding every cell through lbm_fp instead of the vector path (0: vector)
 REFERENCE_PROCESSES = 0
 
+# The A1 saturation cell whose one saturating result the bench aims a status read at, (x, y, z) in partition 0
+READ_CYCLE_CELL = (1, 2, 1)
+
 OMEGA = {
     "workload": 0x3FCCCCCD,        # 1.6
     "closed_box": 0x3FC00000,      # 1.5
@@ -23,6 +26,9 @@ OMEGA = {
     "links": 0x3FB33333,           # 1.4
     "saturation": 0x3F800000,      # 1.0
     "open_boundary": 0x3FD9999A,   # 1.7
+    "a1_free_slip_box": 0x3FC00000,    # 1.5
+    "a1_mixed_floors": 0x3FE66666,     # 1.8
+    "a1_saturation": 0x3F800000,       # 1.0
 }
 
 
@@ -311,6 +317,124 @@ def case_open_boundary():
     }
 
 
+def case_a1_free_slip_box():
+    rng = np.random.default_rng(606)
+    z, y, x = grid(64, 8, 8)
+
+    # Fluid fills x and y 1 to 6 and layers 1 to 8, across partitions 0 and 1, and the free-slip walls around
+    # it face inward. Concave edges and corners take the normal of the z walls, then of the x walls, so
+    # every edge and corner falls back to no slip for the directions that point into it. Everything else is
+    # a no-slip wall, so the bench loads and reads back only the words around the box.
+    flags = np.full((64, 8, 8), flag(model.CODE_NO_SLIP), dtype=np.uint16)
+    box = z <= 9
+    flags[box & (y == 0)] = flag(model.CODE_FREE_SLIP, axis=1, sign=0)
+    flags[box & (y == 7)] = flag(model.CODE_FREE_SLIP, axis=1, sign=1)
+    flags[box & (x == 0)] = flag(model.CODE_FREE_SLIP, axis=0, sign=0)
+    flags[box & (x == 7)] = flag(model.CODE_FREE_SLIP, axis=0, sign=1)
+    flags[box & (z == 0)] = flag(model.CODE_FREE_SLIP, axis=2, sign=0)
+    flags[box & (z == 9)] = flag(model.CODE_FREE_SLIP, axis=2, sign=1)
+    inside = (x >= 1) & (x <= 6) & (y >= 1) & (y <= 6) & (z >= 1) & (z <= 8)
+    flags[inside] = flag(model.CODE_FLUID)
+
+    # A raised floor step whose side faces -x, so its top edge is convex and its foot a concave edge, and a
+    # free-slip pillar of normal +x from floor to ceiling, whose faces are one cell wide.
+    flags[1, 1:4, 4:7] = flag(model.CODE_FREE_SLIP, axis=2, sign=0)
+    flags[1, 1:4, 4] = flag(model.CODE_FREE_SLIP, axis=0, sign=1)
+    flags[1:9, 5, 2] = flag(model.CODE_FREE_SLIP, axis=0, sign=0)
+
+    velocity = (0.02, -0.015, 0.025)
+    offsets = equilibrium(0.001, velocity)[:, None, None, None] + uniform(rng, -0.003, 0.003, (19, 64, 8, 8))
+    populations = to_half(offsets)
+    return {
+        "description": "one tile, a box of fluid in layers 1 to 8 across partitions 0 and 1 closed by "
+                       "free-slip walls facing inward, with concave edges and corners, a raised floor "
+                       "step and a free-slip pillar; a mean flow toward the walls; no-slip walls "
+                       "elsewhere; mass must be conserved",
+        "block": single_tile(populations, flags),
+        "steps": 2,
+        "mass": True,
+        "modes": ("A1",),
+    }
+
+
+def case_a1_mixed_floors():
+    rng = np.random.default_rng(707)
+    z, y, x = grid(64, 8, 8)
+    flags = np.full((64, 8, 8), flag(model.CODE_NO_SLIP), dtype=np.uint16)
+
+    # Box in partition 0: fluid in x and y 1 to 6, layers 2 to 6. Its floor alternates free-slip and no-slip
+    # stripes along x, with one free-slip cell of normal +x and one of the reserved axis among them. Its
+    # ceiling is free slip for y up to 3 and no slip beyond, the x = 0 wall free slip and the y = 7 wall free
+    # slip, the other sides no slip.
+    flags[2:7, 1:7, 1:7] = flag(model.CODE_FLUID)
+    for xx in range(1, 7):
+        if xx % 2 == 0:
+            flags[1, 1:7, xx] = flag(model.CODE_FREE_SLIP, axis=2, sign=0)
+    flags[1, 3, 4] = flag(model.CODE_FREE_SLIP, axis=0, sign=0)
+    flags[1, 5, 2] = flag(model.CODE_FREE_SLIP, axis=3, sign=0)
+    flags[7, 1:4, 1:7] = flag(model.CODE_FREE_SLIP, axis=2, sign=1)
+    flags[2:7, 1:7, 0] = flag(model.CODE_FREE_SLIP, axis=0, sign=0)
+    flags[2:7, 7, 1:7] = flag(model.CODE_FREE_SLIP, axis=1, sign=1)
+
+    # Box in partition 1: fluid in x and y 1 to 6, layers 9 to 14, over a checkerboard of free-slip and no-slip
+    # floor cells, under a free-slip ceiling, with a free-slip wall of normal -z set into the ceiling's
+    # corner and a no-slip strip across the ceiling.
+    flags[9:15, 1:7, 1:7] = flag(model.CODE_FLUID)
+    checker = (x + y) % 2 == 0
+    flags[(z == 8) & checker & (x >= 1) & (x <= 6) & (y >= 1) & (y <= 6)] = flag(model.CODE_FREE_SLIP, axis=2,
+                                                                                 sign=0)
+    flags[15, 1:7, 1:7] = flag(model.CODE_FREE_SLIP, axis=2, sign=1)
+    flags[15, 4, 1:7] = flag(model.CODE_NO_SLIP)
+    flags[14, 6, 6] = flag(model.CODE_FREE_SLIP, axis=2, sign=1)
+
+    velocity = (-0.015, 0.02, -0.03)
+    offsets = equilibrium(-0.001, velocity)[:, None, None, None] + uniform(rng, -0.003, 0.003, (19, 64, 8, 8))
+    populations = to_half(offsets)
+    return {
+        "description": "one tile, two closed boxes of fluid in partitions 0 and 1 whose floors mix free-slip "
+                       "and no-slip cells (stripes, a checkerboard, a free-slip cell of another normal and "
+                       "one of the reserved axis) under partly free-slip ceilings; a mean flow toward the "
+                       "floors; no-slip walls elsewhere; mass must be conserved",
+        "block": single_tile(populations, flags),
+        "steps": 2,
+        "mass": True,
+        "modes": ("A1",),
+    }
+
+
+def case_a1_saturation():
+    rng = np.random.default_rng(808)
+    half = lambda value: int(to_half(value))
+
+    # Single fluid cells inside no-slip walls, so every step bounces their populations back to them. At
+    # omega 1 the rest output is w0 x drho, and only that output saturates. The cell in partition 0 reaches
+    # 65,525 in the first step only, since the clamped result lowers its density. The cells in partitions 1
+    # and 4 saturate in every step, positive and negative.
+    flags = np.full((64, 8, 8), flag(model.CODE_NO_SLIP), dtype=np.uint16)
+    populations = to_half(uniform(rng, -0.01, 0.01, (19, 64, 8, 8)))
+    once = [half(64.0)] + [half(16376.0)] * 6 + [half(8188.0)] * 12
+    always = [0] + [half(16512.0)] * 6 + [half(8256.0)] * 12
+    for (xx, yy, zz), cell in [(READ_CYCLE_CELL, once), ((5, 3, 11), always),
+                               ((2, 6, 36), [value ^ 0x8000 for value in always])]:
+        flags[zz, yy, xx] = flag(model.CODE_FLUID)
+        populations[:, zz, yy, xx] = cell
+
+    # Fluid rows of small offsets in partitions 0, 2 and 4, which never saturate.
+    flags[4, 5, :] = flag(model.CODE_FLUID)
+    flags[20, 2, :] = flag(model.CODE_FLUID)
+    flags[38, 6, 1:7] = flag(model.CODE_FLUID)
+    return {
+        "description": "one tile, single fluid cells in no-slip walls that saturate the rest output in the "
+                       "first step only (partition 0) and in every step (partitions 1 and 4, the latter "
+                       "negative), and rows of small offsets in partitions 0, 2 and 4; walls elsewhere; "
+                       "status reads after a run of two steps and after the third",
+        "block": single_tile(populations, flags),
+        "steps": 3,
+        "runs": (2, 1),
+        "modes": ("A1",),
+    }
+
+
 CASES = {
     "workload": case_workload,
     "closed_box": case_closed_box,
@@ -318,6 +442,9 @@ CASES = {
     "links": case_links,
     "saturation": case_saturation,
     "open_boundary": case_open_boundary,
+    "a1_free_slip_box": case_a1_free_slip_box,
+    "a1_mixed_floors": case_a1_mixed_floors,
+    "a1_saturation": case_a1_saturation,
 }
 
 
@@ -355,6 +482,8 @@ def generate(name, out_dir):
     directory = os.path.join(out_dir, name)
     os.makedirs(directory, exist_ok=True)
     rng = np.random.default_rng(7)
+    if spec.get("modes") == ("A1",):
+        return generate_a1(name, spec, omega, directory, rng)
     lines = [
         f"readme generated by python3 model/gen_cases.py {name}, not edited by hand",
         f"description {spec['description']}",
@@ -424,6 +553,89 @@ def generate(name, out_dir):
             lines.append(f"naive_words_differing_step{k} {differ.size}")
             for line in differ:
                 lines.append(f"naive_diff {k} {line} {int(correct[line]):016x} {int(naive[line]):016x}")
+
+    with open(os.path.join(directory, "case.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return lines
+
+
+def saturated_results(report, omega):
+    """Saturating results of each partition of a single tile in one step, counted per output."""
+    counts = [0] * model.PARTITIONS
+    height, width = model.TILE_Y, model.TILE_X
+    for k in np.nonzero(report.overflow)[0]:
+        cell = int(report.cells[k])
+        _, overflows = model.collide_cell([int(report.inputs[i][k]) for i in range(19)], omega, each=True)
+        counts[cell // (height * width) // model.PART_Z] += sum(overflows)
+    return counts
+
+
+def generate_a1(name, spec, omega, directory, rng):
+    """Cases of revision A1: the model's A1 images, and its status and saturation flags."""
+    steps = spec["steps"]
+    block = spec["block"]
+    if block.span != 1:
+        raise ValueError(f"{name}: A1 cases are single tiles")
+    lines = [
+        f"readme generated by python3 model/gen_cases.py {name}, not edited by hand",
+        f"description {spec['description']}",
+        "revision A1",
+        f"omega 0x{omega:08X}",
+        f"steps {steps}",
+        f"face 0x{block.faces[(0, 0)]:X}",
+        "fma_units 1",
+        "tiles 1",
+        "first_step 0",
+    ]
+
+    blocks, reports = run(block, steps, omega, "A1", rng)
+    a0_blocks, _ = run(block, steps, omega, "A0", rng)
+    model.write_hex(os.path.join(directory, "c_init.hex"), blocks[0].image(0, 0))
+    for k in range(1, steps + 1):
+        model.write_hex(os.path.join(directory, f"a1_step{k}.hex"), blocks[k].image(0, 0))
+    lines.append(f"fluid_cells {int(np.count_nonzero(model.image_to_lattice(blocks[0].image(0, 0))[1] & 3 == 0))}")
+    for k, report in enumerate(reports, start=1):
+        for p, (groups, hits, axis) in enumerate(report.status[(0, 0)]):
+            lines.append(f"status_p{p}_step{k} {groups} {hits} {axis}")
+    differ = [int(np.count_nonzero(blocks[k].image(0, 0) != a0_blocks[k].image(0, 0))) for k in range(1, steps + 1)]
+    lines.append(f"a1_words_differing {' '.join(map(str, differ))}")
+
+    if spec.get("mass"):
+        before = model.mass(blocks[0], 0)
+        after = model.mass(blocks[-1], steps)
+        bound = sum(report.rounding for report in reports)
+        lines += [
+            f"mass_init {before:.9f}",
+            f"mass_step{steps} {after:.9f}",
+            f"mass_drift {after - before:.3e}",
+            f"mass_drift_bound {bound:.3e}",
+        ]
+        if abs(after - before) > bound:
+            raise AssertionError(f"{name}: mass drift {after - before:.3e} above bound {bound:.3e}")
+
+    # Saturation flags (status bit 3) at two reads of every partition after each run of steps: the first
+    # returns the flag, the second finds it cleared.
+    if spec.get("runs"):
+        if sum(spec["runs"]) != steps:
+            raise ValueError(f"{name}: runs do not add up to {steps} steps")
+        lines.append(f"runs {' '.join(map(str, spec['runs']))}")
+        flags = model.SaturationFlags("A1")
+        done = 0
+        for number, length in enumerate(spec["runs"], start=1):
+            for report in reports[done:done + length]:
+                flags.step(report)
+            done += length
+            first = "".join(map(str, flags.read_all()))
+            second = "".join(map(str, flags.read_all()))
+            lines.append(f"flags_run{number} {first} {second}")
+        for k, report in enumerate(reports, start=1):
+            lines.append(f"saturated_results_step{k} {' '.join(map(str, saturated_results(report, omega)))}")
+        x, y, z = READ_CYCLE_CELL
+        lines.append(f"read_cycle_cell {x} {y} {z}")
+        counts = saturated_results(reports[0], omega)
+        if counts[z // model.PART_Z] != 1:
+            raise AssertionError(f"{name}: partition {z // model.PART_Z} saturates {counts[z // model.PART_Z]} "
+                                 "results in the first step, the read-cycle test needs exactly one")
 
     with open(os.path.join(directory, "case.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")

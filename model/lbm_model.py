@@ -232,8 +232,11 @@ def collide_vector(stored, omega):
     return results, overflow
 
 
-def collide_cell(stored, omega):
-    """Reference collision of one cell through lbm_fp. Returns (19 offsets, overflow)."""
+def collide_cell(stored, omega, each=False):
+    """Reference collision of one cell through lbm_fp.
+
+    Returns (19 offsets, overflow), or with each=True the overflow of every output.
+    """
     values = {f"g{i}": lbm_fp.h2f(stored[i]) for i in range(19)}
     values["omega"] = omega
     negate = lambda bits: bits ^ 0x80000000
@@ -241,12 +244,12 @@ def collide_cell(stored, omega):
     for name, kind, *operands in COLLISION_PROGRAM:
         values[name] = operation[kind](*[_operand(values, operand, negate) for operand in operands])
     results = []
-    overflow = 0
+    overflows = []
     for name in OUTPUTS:
         h, ovf = lbm_fp.f2h(values[name])
         results.append(h)
-        overflow |= ovf
-    return results, bool(overflow)
+        overflows.append(bool(ovf))
+    return results, overflows if each else any(overflows)
 
 
 def _collide_cells(arguments):
@@ -611,6 +614,33 @@ def part_status(block, reach, fluid_cells, overflow):
         status[(dx, dy)] = [(int(saturated[base + p]), int(hits[base + p]), int(last_axis[base + p]))
                             for p in range(PARTITIONS)]
     return status
+
+
+class SaturationFlags:
+    """Bit 3 of every partition status word: the sticky saturation flag of revision A1.
+
+    A step sets the flag of each partition in which a result of a fluid cell saturated. A status read
+    returns the flag and clears it, but a saturation in the cycle of that read sets it again, so the next
+    read reports it. The bit reads 0 in A0.
+    """
+
+    def __init__(self, mode="A1"):
+        self.mode = mode
+        self.flags = {}
+
+    def step(self, report):
+        for tile, counts in report.saturated.items():
+            for partition, count in enumerate(counts):
+                if count:
+                    self.flags[(tile, partition)] = True
+
+    def read(self, partition, tile=(0, 0), saturation=False):
+        value = self.flags.get((tile, partition), False)
+        self.flags[(tile, partition)] = saturation
+        return int(value and self.mode == "A1")
+
+    def read_all(self, tile=(0, 0)):
+        return [self.read(partition, tile) for partition in range(PARTITIONS)]
 
 
 def step(block, parity, omega, mode="A0", open_rule="zero", reference_processes=0):

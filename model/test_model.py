@@ -324,6 +324,120 @@ def test_free_slip_reflection():
     assert nonzero_slots(after_odd) == {(model.OPPOSITE[i], (4, 2, 0)): MARK, (i, (2, 0, 0)): MARK}
 
 
+# Mirror directions about a wall of normal +z and of normal -x, written out by hand
+MIRROR_PLUS_Z = {6: 5, 12: 14, 13: 11, 16: 18, 17: 15}
+MIRROR_MINUS_X = {1: 2, 7: 10, 9: 8, 11: 14, 13: 12}
+
+
+def plane_block(axis, sign):
+    """A free-slip plane across the tile of the given normal, and the fluid cell beside its middle."""
+    block = empty_block()
+    position = {0: (0, 7), 1: (0, 7), 2: (20, 21)}[axis][sign]
+    cell = [3, 4, 21]
+    cell[axis] = position + (1 if sign == 0 else -1)
+    index = [slice(None)] * 3
+    index[2 - axis] = position
+    block.flags[tuple(index)] = gen_cases.flag(model.CODE_FREE_SLIP, axis=axis, sign=sign)
+    return block, tuple(cell)
+
+
+def test_free_slip_mirror_each_normal():
+    checked = 0
+    for axis in range(3):
+        for sign in range(2):
+            n = [0, 0, 0]
+            n[axis] = -1 if sign else 1
+            for i in range(1, 19):
+                c = model.VELOCITY[i]
+                along = sum(c[k] * n[k] for k in range(3))
+                if along >= 0:
+                    continue
+                mirror = model.DIRECTION[tuple(c[k] - 2 * along * n[k] for k in range(3))]
+                if (axis, sign) == (2, 0):
+                    assert mirror == MIRROR_PLUS_Z[i], (i, mirror)
+                if (axis, sign) == (0, 1):
+                    assert mirror == MIRROR_MINUS_X[i], (i, mirror)
+                block, cell = plane_block(axis, sign)
+                v = tuple(cell[k] + along * n[k] for k in range(3))
+                u = tuple(cell[k] + c[k] - along * n[k] for k in range(3))
+                wall = add(cell, c)
+
+                # even step: A[x + (c.n)n][opp(m)]
+                even = block.copy()
+                put(even, i, cell, MARK)
+                after = model_step("A1")(even, 0)
+                assert nonzero_slots(after) == {(model.OPPOSITE[mirror], v): MARK}, (axis, sign, i)
+                assert nonzero_slots(model_step("A0")(even, 0)) == {(i, wall): MARK}, (axis, sign, i)
+
+                # odd step: A[x + t][m], with the population read from its natural slot
+                odd = block.copy()
+                put(odd, model.OPPOSITE[i], add(cell, c, -1), MARK)
+                after = model_step("A1")(odd, 1)
+                assert nonzero_slots(after) == {(mirror, u): MARK}, (axis, sign, i)
+                assert nonzero_slots(model_step("A0")(odd, 1)) == {(model.OPPOSITE[i], cell): MARK}, (axis, sign, i)
+                checked += 1
+    assert checked == 30, checked
+
+
+def fallback_blocks():
+    """Walls where A1 must fall back to no slip, each with a fluid cell and a direction into the wall."""
+    free = lambda axis, sign=0: gen_cases.flag(model.CODE_FREE_SLIP, axis=axis, sign=sign)
+    i = model.DIRECTION[(-1, 0, -1)]
+    cases = []
+
+    # convex edge: the floor ends under the cell, so x + (c.n)n is fluid
+    block = empty_block()
+    block.flags[20, :, :4] = free(2)
+    cases.append(("convex edge", block, (4, 4, 21), i))
+
+    # concave edge: x + t lies in the wall x = 0
+    block = empty_block()
+    block.flags[20, :, :] = free(2)
+    block.flags[:, :, 0] = free(0)
+    block.flags[20, :, 0] = free(2)
+    cases.append(("concave edge", block, (1, 4, 21), i))
+
+    # concave corner of two side walls: w is the corner cell and x + t lies in the wall y = 0
+    block = empty_block()
+    block.flags[20, :, :] = free(2)
+    block.flags[:, 0, :] = free(1)
+    block.flags[:, :, 0] = free(0)
+    cases.append(("concave corner", block, (1, 1, 21), model.DIRECTION[(-1, -1, 0)]))
+
+    # x + (c.n)n is free slip of another normal, of the opposite sign, no slip, or of the reserved axis
+    for name, code in [("other normal", free(0)), ("opposite sign", free(2, 1)),
+                       ("no-slip below", gen_cases.flag(model.CODE_NO_SLIP)), ("reserved axis", free(3))]:
+        block = empty_block()
+        block.flags[20, :, :] = free(2)
+        block.flags[20, 4, 4] = code
+        cases.append((name, block, (4, 4, 21), i))
+
+    # the wall itself carries the reserved axis
+    block = empty_block()
+    block.flags[20, :, :] = free(2)
+    block.flags[20, 4, 3] = free(3)
+    cases.append(("reserved axis at w", block, (4, 4, 21), i))
+    return cases
+
+
+def test_free_slip_fallbacks():
+    for name, block, cell, i in fallback_blocks():
+        c = model.VELOCITY[i]
+        wall = add(cell, c)
+        even = block.copy()
+        put(even, i, cell, MARK)
+        assert nonzero_slots(model_step("A1")(even, 0)) == {(i, wall): MARK}, name
+        odd = block.copy()
+        put(odd, model.OPPOSITE[i], add(cell, c, -1), MARK)
+        assert nonzero_slots(model_step("A1")(odd, 1)) == {(model.OPPOSITE[i], cell): MARK}, name
+
+    # the same cell and direction reflect over a whole floor
+    block = empty_block()
+    block.flags[20, :, :] = gen_cases.flag(model.CODE_FREE_SLIP, axis=2)
+    put(block, 12, (4, 4, 21), MARK)
+    assert nonzero_slots(model_step("A1")(block, 0)) == {(model.OPPOSITE[14], (4, 4, 20)): MARK}
+
+
 def check_open_face(step_function):
     """Odd step at open faces: reads from outside give +0, dropped writes leave +0 in the own slot."""
     errors = []
@@ -444,6 +558,104 @@ def test_free_slip_box_mass():
             bound += report.rounding
         drift = model.mass(state, 4) - before
         assert abs(drift) <= bound, f"{mode}: drift {drift:.3e} bound {bound:.3e}"
+
+
+def a1_box_drift(name, steps, mode="A1"):
+    spec = gen_cases.CASES[name]()
+    state = spec["block"]
+    omega = gen_cases.OMEGA[name]
+    before = model.mass(state, 0)
+    bound = 0.0
+    for parity in range(steps):
+        state, report = model.step(state, parity, omega, mode)
+        bound += report.rounding
+    return model.mass(state, steps) - before, bound
+
+
+def test_a1_boxes():
+    for name in ("a1_free_slip_box", "a1_mixed_floors"):
+        spec = gen_cases.CASES[name]()
+        omega = gen_cases.OMEGA[name]
+        block = spec["block"]
+        for parity in range(2):
+            expected = literal_step(block, parity, omega, "A1")
+            a0, _ = model.step(block, parity, omega, "A0")
+            block, report = model.step(block, parity, omega, "A1")
+            assert np.array_equal(block.populations, expected.populations), (name, parity)
+            assert not np.array_equal(block.populations, a0.populations), (name, parity)
+            assert sum(hits for _, hits, _ in report.status[(0, 0)]) > 0, name
+        drift, bound = a1_box_drift(name, 4)
+        assert abs(drift) <= bound, f"{name}: drift {drift:.3e} bound {bound:.3e}"
+
+
+def test_a1_mass_check_catches_lost_reflection():
+    original = model.write_plan
+
+    def without_reflections(block, parity, mode, *args):
+        plan = original(block, parity, mode, *args)
+        if mode != "A1":
+            return plan
+        # The reflected results are neither reflected nor bounced back.
+        return [entry for entry in plan if entry[0] != "reflect"]
+
+    model.write_plan = without_reflections
+    try:
+        drift, bound = a1_box_drift("a1_free_slip_box", 2)
+    finally:
+        model.write_plan = original
+    assert abs(drift) > bound, "a step that loses reflected populations passed the mass check"
+
+
+def check_flags(flag_class):
+    """Status bit 3 over the three steps of the A1 saturation case, read as the bench reads it."""
+    spec = gen_cases.case_a1_saturation()
+    omega = gen_cases.OMEGA["a1_saturation"]
+    state = spec["block"]
+    reports = []
+    for parity in range(3):
+        state, report = model.step(state, parity, omega, "A1")
+        reports.append(report)
+    errors = []
+
+    def expect(got, wanted, what):
+        if got != wanted:
+            errors.append(f"{what}: {got}, expected {wanted}")
+
+    # a run of two steps, then the third, each followed by two reads
+    flags = flag_class("A1")
+    flags.step(reports[0])
+    flags.step(reports[1])
+    expect(flags.read_all(), [1, 1, 0, 0, 1, 0, 0, 0], "first read after steps 1 and 2")
+    expect(flags.read_all(), [0] * 8, "second read after steps 1 and 2")
+    flags.step(reports[2])
+    expect(flags.read_all(), [0, 1, 0, 0, 1, 0, 0, 0], "first read after step 3")
+
+    # a saturation in the cycle of a read is kept for the next read, whatever the read returns
+    flags = flag_class("A1")
+    expect(flags.read(0, saturation=True), 0, "read in the cycle of the first saturation")
+    expect(flags.read(0), 1, "read after a saturation in the read cycle")
+    flags.step(reports[0])
+    expect(flags.read(0, saturation=True), 1, "read of a set flag in the cycle of a saturation")
+    expect(flags.read(0), 1, "read after a set flag met a saturation in the read cycle")
+    expect(flags.read(0), 0, "third read")
+
+    # A0 reads 0
+    flags = flag_class("A0")
+    flags.step(reports[0])
+    expect(flags.read_all(), [0] * 8, "A0 after step 1")
+    return errors
+
+
+def test_saturation_flags():
+    assert check_flags(model.SaturationFlags) == []
+
+
+def test_flag_check_catches_lost_read_cycle():
+    class ClearWins(model.SaturationFlags):
+        def read(self, partition, tile=(0, 0), saturation=False):
+            return super().read(partition, tile, False)
+
+    assert check_flags(ClearWins), "a flag whose clear wins over a saturation passed the flag check"
 
 
 def test_saturation_partitions():
