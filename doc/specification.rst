@@ -632,7 +632,8 @@ The cross has 8,701 um2 of rows once the halos beside the partitions and the cor
 off. The first tile routes showed that one cap on the fill of the whole cross is not enough, because the
 crossbar's cells and wires met at the centre, so each unit is budgeted in the region where it sits. A
 unit's stretch is as long as its cells after scan need at 75% of the region's rows. The units, from the
-synthesis of the chain of stops with the reduced links (30,660 cells, 4,900 um2), are the stops (566,
+synthesis that placement C used (30,660 cells, 4,900 um2, the committed RTL but for its simulation
+checker), are the stops (566,
 858, 855 and 528 um2 synthesized for stops 0 to 3), the links (288 um2 each), the bridge (722 um2, of
 which the outbound FIFO 335) and the sequencer (180 um2).
 
@@ -731,12 +732,12 @@ so ``FMA_UNITS`` is 2 (``runs/fma_units.rst``). The partition is then about 56,0
 64,000 routed (55,868 synthesized on 03f95eb, 64,035 in partition route 7), which sets the outline in
 Floorplan.
 
-The top of this revision synthesizes to 30,660 cells (4,900 um2), against 32,294 cells for the
+The top of this revision synthesizes to 30,649 cells (4,901 um2), against 32,294 cells for the
 crossbar's top of tile route 7, which placed at 41,550 with taps and spares. The stops are larger than
 the crossbar, and the links smaller, since each keeps one message per virtual channel. The region is the
 one that each unit is held to in placement (Floorplan).
 
-.. list-table:: Cells of the top, synthesized (build of the committed RTL, class R depth 1)
+.. list-table:: Cells of the top, synthesized (``runs/lbm_tile_area.rst``)
    :header-rows: 1
 
    * - Unit
@@ -746,27 +747,27 @@ one that each unit is held to in placement (Floorplan).
    * - switch
      - stops 0 and 3 in the spine, stops 1 and 2 in the channel's inner ends
      - 12,882
-     - 16,680 (stops 3,499, 4,968, 4,926 and 3,287)
+     - 16,727 (stops 3,394, 5,064, 5,015 and 3,254)
    * - link N
      - head of the spine
      - 3,334
-     - 1,931
+     - 1,937
    * - link S
      - foot of the spine
      - 3,320
-     - 1,917
+     - 1,923
    * - link E
      - east end of the channel
      - 3,341
-     - 1,936
+     - 1,942
    * - link W
      - west end of the channel
      - 3,339
-     - 1,936
+     - 1,942
    * - NoC bridge
      - south half of the spine, its outbound FIFO in the north half
      - about 4,500
-     - 4,560
+     - 4,572
    * - sequencer
      - north half of the spine
      - 1,499
@@ -774,7 +775,7 @@ one that each unit is held to in placement (Floorplan).
    * - top
      -
      - 32,294
-     - 30,660
+     - 30,649
 
 Synthesis maps RVT and LVT cells, and SLVT comes only from timing repair, at most 35% of the cells of each
 level.
@@ -804,3 +805,9 @@ Known weaknesses
 - A1 free-slip targets x + (c_i.n)n can lie in another tile. The reading tile's barrier does not wait for
   the writing tile's write to reach the third tile, so such a reflection can race a neighbour's read.
   Free-slip walls that straddle a tile face are to be avoided until this is resolved.
+- The sticky RESP_ERR bit of a partition status word is cleared by the sequencer's read pulse, which
+  follows the sampled read by a cycle, so an error that arrives in the two cycles before the pulse is
+  neither returned nor kept. This was found by reading the RTL and no run aims an error at that cycle.
+  The A1 saturation bit keeps a flag set in its read cycle, and the same term would close this window.
+- The chain of stops does not yet fit the cross: no placement passes the trial global route
+  (``runs/lbm_tile_place_5.rst``).

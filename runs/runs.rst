@@ -307,3 +307,43 @@ the placement.
      - 105,045 after one iteration
      - 249,303 with the partitions
      - lbm_tile_route_7.rst
+   * - tile place s3
+     - lbm_tile (chain of stops, class R depth 1, links unchanged; stops 1 and 2 in the channel's inner ends)
+     - placed, trial global route
+     - not reported
+     - not reported
+     - not reported
+     - 111,410 (trial)
+     - not routed
+     - 7,083 cells in the cross (81.4%)
+     - lbm_tile_place_5.rst
+   * - tile place A
+     - lbm_tile (chain of stops, reduced links; every stop in the spine)
+     - global placement; detailed placement stopped after 45 minutes
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not routed
+     - not legalized
+     - lbm_tile_place_5.rst
+   * - tile place B
+     - lbm_tile (as A; stops 1 and 2 left to the placer)
+     - placed, trial global route
+     - not reported
+     - not reported
+     - not reported
+     - 1,187,027 (trial)
+     - not routed
+     - 7,119 cells in the cross (81.8%)
+     - lbm_tile_place_5.rst
+   * - tile place C
+     - lbm_tile (as A; the committed regions, stops 1 and 2 in the channel's inner ends)
+     - placed, trial global route
+     - -80.5 placed
+     - -56.6 placed
+     - -6.3 placed, ideal clocks
+     - 37,010 (trial)
+     - not routed
+     - 6,319 cells in the cross (72.6%)
+     - lbm_tile_place_5.rst

@@ -11,8 +11,10 @@ at 1.0 GHz.
 ![lbm_part routed, route 7](runs/lbm_part_route_7.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, and the
-review of the plan in `doc/design_review.rst`. The partition is signed off (SIGNOFF PASS on route 7). The tile is **not signed off**: the table below
-says what is met, what is measured and what is still open.
+review of the plan in `doc/design_review.rst`. The partition is signed off (SIGNOFF PASS on route 7). The tile is **not signed off**: its exchange switch
+was rebuilt as a chain of four stops after the crossbar's wiring did not fit the cross, and no placement
+of the new top passes its trial global route yet. The table below says what is met, what is measured and
+what is still open.
 
 ## RTL freeze
 
@@ -32,9 +34,12 @@ The RTL was frozen at 31332d2. Since then, changes have been made only where a r
 | the link's two-entry register arrays are packed | synthesis widened each pair into one word and renamed its second entry, which sign-off `rtl` could not pair on the switch of 83b510e | f9f6df9 |
 | the switch declares `offer_vc` ahead of its first use | Icarus rejected the use before the declaration, so the four-state check did not build | c7e558f |
 
+| the switch is a chain of four stops along the spine, each with one register per hop and class buffers on its segments; the sequencer acknowledges every register write, and the NoC bridge passes a write to CTRL only when every earlier register write is acknowledged | tile route 7's global route overflowed by 79,448, almost all within 75 um of the centre where the crossbar sat, and more metal did not fit it (runs/lbm_tile_route_7.rst); the run command could overtake a configuration write | COMMIT_STOPS |
+| the face link keeps one message per virtual channel (2 initial credits) and 4 reads each way, and returns a popped message's first credit in the next cycle; segment class buffers hold one flit | the top of the chain of stops came to 6,350 um2 synthesized against about 4,800 that the cross holds at 70% (runs/lbm_tile_area.rst) | COMMIT_STOPS |
+
 Partition route 7 (route 6 through three ECO rounds) is built on 03f95eb, whose partition RTL is the current
-one. Tile route 7 is built on 17835d7, the current RTL, on route 7's views, with the flow of 623058e; tile
-route 8 is route 7 with the current grid (M8 and M9 pairs every 6.4 um).
+one. Tile routes 7 and 8 were built on 17835d7, the crossbar's RTL; the top of the present RTL (the chain
+of stops) has been placed but not routed (`runs/lbm_tile_place_5.rst`).
 
 The floorplan uses these outlines at 56% utilization:
 
@@ -52,11 +57,11 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS, hold at FF | placed +3.9 ps; after the tree +11.6 / +14.5 ps; route 6 extracted -7.6 / -4.1 ps; route 7 after three ECO rounds +7.8 / +3.5 ps, and sign-off slack passes in both modes | route 7, runs/lbm_part_route_7.rst |
-| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | placed, ideal clocks: -0.1 ps; after the trunk and tree -1.7 / +14.8 ps; on the global route -130.4 / -43.0 ps; extracted after one router round -249.6 / -56.1 ps, set by detoured wires in the cross | tile route 7, runs/lbm_tile_route_7.rst |
+| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | chain of stops, placement C, ideal clocks: -80.5 ps (TNS -56.6 ns), on segment credit paths between stop 0 and stop 1; the crossbar's tile route 7: placed -0.1 ps, extracted after one router round -249.6 / -56.1 ps | runs/lbm_tile_place_5.rst, runs/lbm_tile_route_7.rst |
 | routing, partition | no overflow, no DRC marker | global route overflow 0; 0 router violations after each ECO round; sign-off routing, drc and lvs pass | route 7 |
-| routing, tile | no overflow | global route overflow 79,448 (tile route 6: 73,778); 104,662 router violations after one round: the top's wiring does not fit the cross, and a probe on tile route 6 with all of M6 over the partitions given to the top still overflowed by 48,206 at the switch | tile route 7, runs/lbm_tile_route_7.rst |
-| GDS | both levels | partition `build/lbm_part/final.gds` (route 7); tile `build/lbm_tile/final.gds` (tile route 8), streamed with the partition's GDS | route 7, tile route 8 |
-| throughput | at most 80 cycles per cell | 60.61 cycles per cell | `signoff run --only bench`, workload run, 31332d2 |
+| routing, tile | no overflow | chain of stops: trial global route of placement C overflows by 37,010 (M6 33,154, over p1 and p5 where the stops' wiring crosses the partitions); placements s3, A and B: 111,410, not legalized, 1,187,027; the crossbar's tile route 7 placement gives 68,818 on the same trial and overflowed 79,448 after its tree | runs/lbm_tile_place_5.rst, runs/lbm_tile_route_7.rst |
+| GDS | both levels | partition `build/lbm_part/final.gds` (route 7); the tile of the present RTL has none, since `make` builds its tree only after the trial global route passes (tile route 8 of the crossbar had one) | route 7 |
+| throughput | at most 80 cycles per cell | 60.62 cycles per cell with the chain of stops; lanes of p1, p2, p5 and p6 stall 0.6% to 0.9% of a step | `signoff run --only lock,design,bench`, workload run, 50e17f0 with its bench |
 | bench on RTL | every run passes | 13 of 13 runs (partition) and 14 of 14 (tile) pass | partition: its whole run on route 4 (2afedce); tile: `signoff run --only lock,design,bench` on 434085e, the same RTL |
 | coverage | 90% of lines and branches | 99.3% lines, 98.4% branches at both levels | `signoff run --only coverage`, 044e342 |
 | mutants | 26 of 30, 14 of 20 in control | partition: passes in its whole run on route 7 (survivors 93, 105, 107); tile: passes in its whole runs on tile routes 6 and 7 (survivors 11, 92, 109); those six change nothing at the ports, and 6, 29, 12 and 98 now fail a run (runs/bench_mutants.rst) | whole sign-off runs, runs/lbm_part_signoff_8.txt, runs/lbm_tile_signoff_7.txt |
@@ -64,8 +69,8 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | tile outline, channels | square, channels at most 10 um | 502.47 x 502.20 um, spine 9.99 um, channel 9.72 um | tile floorplan on the route-3 views |
 | SLVT share | at most 35% per level | partition 0.3% (route 7) and tile 1.6% (tile route 7) routed | `checks/slvt_share.tcl` |
 | partition size | about 27,000 cells | 55,868 synthesized, 59,910 placed, 64,035 routed | route 7 |
-| top size | about 17,000 cells | 32,294 synthesized, 41,550 placed with taps and spares | tile route 7 |
-| remote read | at most 11 cycles | 11, straddling 12 | specification table, assertion in `lbm_tile` |
+| top size | about 17,000 cells | 30,649 synthesized (chain of stops), 38,779 placed with taps and spares (placement C); the crossbar: 32,294 and 41,550 | runs/lbm_tile_area.rst, runs/lbm_tile_place_5.rst |
+| remote read | at most 11 cycles | 11 on adjacent stops, 9 for p3-p4, on every pair with 12 to 50 uncontended reads each; a straddling read's two reads leave 4 to 6 cycles apart | `tests/bench/run.sh z_latency` and the assertion in `lbm_tile` |
 | spare cells | about 3%, every point within 25 um | partition: 103 sets, 3.22% of instances, worst point 16.4 um routed (PASS, route 7); tile: 61 sets, 3.00% of 40,669 instances, worst point 15.2 um routed (PASS, tile route 7) | `checks/spare_spread.tcl` |
 | scan | every chain flushes | partition: 4 chains of 2,722 to 2,725 flops flushed on route 7's final netlist; tile: 6 chains (four of 21,776 to 21,800 stages through the partitions, 8,411 top flops on clk_core and 389 on clk_noc, each chain in runs of one clock gate) flushed on tile route 7's and route 7's final netlists | `tests/scan/run.sh` |
 | four-state | no control output unknown after reset | passes | `tests/fourstate/run.sh`, 17835d7 |
@@ -97,7 +102,9 @@ Other targets:
 | `make part-final` | partition from synthesis through floorplan, grid, scan, placement with spares, clock tree, routing, three ECO rounds on the routed database, extraction and GDS |
 | `make tile-final` | the tile on the routed partition, to GDS |
 | `make mutants` | the mutant draw at both levels (`signoff run --only lock,design,bench,mutants`) |
-| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks: flat timing in every mode and corner, utilization, SLVT share, spare spread, scan shift and the four-state simulation |
+| `make signoff` | both levels and A1 of the partition to GDS, `signoff run` on each, and the project's own checks: flat timing in every mode and corner, utilization, SLVT share, spare spread, scan shift and the four-state simulation; the tile stops after its placement while the trial global route overflows |
+| `make a1` | revision A1 of the partition: the patched RTL and bench, its synthesis, the ECO on partition route 7's database with spare cells only, extraction, GDS and views |
+| `make handoff` | the views that chip integration takes, for A0 and A1 at both levels, in `build/handoff/` |
 | `make unit-tests` | unit benches of the FP units, lane, walker, access engine and top units |
 | `make model-tests` | checks of the reference model |
 | `make model` | the Murphi models of the exchange and the merge buffer |
