@@ -34,8 +34,8 @@ The RTL was frozen at 31332d2. Since then, changes have been made only where a r
 | the link's two-entry register arrays are packed | synthesis widened each pair into one word and renamed its second entry, which sign-off `rtl` could not pair on the switch of 83b510e | f9f6df9 |
 | the switch declares `offer_vc` ahead of its first use | Icarus rejected the use before the declaration, so the four-state check did not build | c7e558f |
 
-| the switch is a chain of four stops along the spine, each with one register per hop and class buffers on its segments; the sequencer acknowledges every register write, and the NoC bridge passes a write to CTRL only when every earlier register write is acknowledged | tile route 7's global route overflowed by 79,448, almost all within 75 um of the centre where the crossbar sat, and more metal did not fit it (runs/lbm_tile_route_7.rst); the run command could overtake a configuration write | COMMIT_STOPS |
-| the face link keeps one message per virtual channel (2 initial credits) and 4 reads each way, and returns a popped message's first credit in the next cycle; segment class buffers hold one flit | the top of the chain of stops came to 6,350 um2 synthesized against about 4,800 that the cross holds at 70% (runs/lbm_tile_area.rst) | COMMIT_STOPS |
+| the switch is a chain of four stops along the spine, each with one register per hop and class buffers on its segments; the sequencer acknowledges every register write, and the NoC bridge passes a write to CTRL only when every earlier register write is acknowledged | tile route 7's global route overflowed by 79,448, almost all within 75 um of the centre where the crossbar sat, and more metal did not fit it (runs/lbm_tile_route_7.rst); the run command could overtake a configuration write | 50e17f0 |
+| the face link keeps one message per virtual channel (2 initial credits) and 4 reads each way, and returns a popped message's first credit in the next cycle; segment class buffers hold one flit | the top of the chain of stops came to 6,350 um2 synthesized against about 4,800 that the cross holds at 70% (runs/lbm_tile_area.rst) | 50e17f0 |
 
 Partition route 7 (route 6 through three ECO rounds) is built on 03f95eb, whose partition RTL is the current
 one. Tile routes 7 and 8 were built on 17835d7, the crossbar's RTL; the top of the present RTL (the chain
