@@ -2,7 +2,7 @@
 SIGNOFF_JOBS ?= 6
 
 .PHONY: lock bench bench-part bench-tile mutants mutants-part mutants-tile early early-part early-tile ci model \
-  unit-tests model-tests
+  unit-tests model-tests formal
 
 lock:
 	signoff lock
@@ -47,6 +47,10 @@ unit-tests:
 
 model-tests:
 	$(PYTHON) model/test_model.py
+
+# Proofs that two surviving partition mutants change no output (SymbiYosys).
+formal:
+	bash tests/formal/run.sh $(BUILD)/formal
 
 # The README's test command. The benches, the placement of the partition and the early checks run side by
 # side.

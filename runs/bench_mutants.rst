@@ -247,3 +247,247 @@ The fill stalls partition 0's walker while the buffer is full, which lengthens t
 The plain bench passes at both levels (``signoff run signoff/lbm_tile.toml --only bench -j 2`` and the same
 for ``lbm_part.toml``: 14 of 14 and 13 of 13 items, 293 s and 272 s of simulation in all). The
 partition's draw was not run again (about 40 minutes at ``-j 3``), nor the tile's.
+
+Survivors 93, 105 and 107 of route 7's draw
+-------------------------------------------
+
+The reasons given above for 93, 105 and 107 rested on the cases tried, and are replaced by this section. We
+took the three up again on the draw of route 7's whole run (``runs/lbm_part_signoff_8.txt``), whose inputs
+are those of 20b58c0. 105 and 107 are proved to change no output. 93 does change a reading, and a new case
+catches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - outcome
+     - where
+   * - 93
+     - ``merge_reset_n`` stuck at 1
+     - caught, ``noc_core_reset`` fails
+     - ``tb/lbm_tb_merge_reset.sv``
+   * - 105
+     - ``run`` stuck at 1 in the gate enable of lane register 20
+     - proved, the enable never differs
+     - ``tests/formal/lane_register20.sby``
+   * - 107
+     - ``fill_start`` inverted for ``halo_outside``
+     - proved, no lookup that the walker uses differs
+     - ``tests/formal/resolver_halo.sby``
+
+Merge buffer through a core reset (93)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the mutant the merge buffer keeps its entries, its eviction pipeline and its pressure flag through
+``rst_core_n``, while the SRAM arbiter beside it is reset. Two things follow. An entry still pending at the
+end of the reset is written afterwards, which the bench cannot tell from a write that reached its SRAM
+before the reset. And the buffer goes on evicting under pressure while the arbiter is in reset. The arbiter
+holds its macro enables and read selects clear, so an eviction granted in the last three cycles of the reset
+gets no read data, and its merged write reaches the SRAM after the release with zeros in every lane that
+the entry does not carry. That word holds neither its old value nor a written one. The interface note keeps
+the SRAM contents through ``rst_core_n`` and lets the reset cut off a write on its way (``noc_core_reset``
+checks a LOAD cut that way), so the bench can require every lane to be old or written.
+
+Pressure evicts only while the buffer holds four entries or more, so the buffer must be close to full when
+the reset comes, and the eviction must fall in a three-cycle window. The case makes that state often:
+
+- Every partition runs an odd step with fluid cells in layers 0 to 3 and no-slip walls elsewhere, so the
+  walkers write back partial words in bursts.
+- From 600 cycles into the step, the four peers send 1,024 single-lane writes to eight words of layer 6 in
+  arrays 1 and 2 of every partition. These share SRAM 0 with the step's words of directions 1 and 2, and no
+  step traffic reaches them.
+- ``rst_core_n`` is pulsed at its minimum length 100 + 53r cycles after the first write of round r (r = 0
+  to 9), and the 128 words are read back after each round.
+
+The step is cut short in every round, so its own words are not checked. The tile bench already has its
+twelve runs, so the case runs at the end of ``noc_core_reset``. The mutant was run on single-mutant builds as
+the mutants check makes them (the draw's ``mutated.v`` in place of the partition, ``+verilator+seed+1
++verilator+rand+reset+1 +signoff_mutant=93``, and 150 for none), every partition carrying it as in the
+draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - exchange
+     - with mutant 93
+     - without
+   * - crossbar (20b58c0), the case alone
+     - fails in 7 of 10 rounds, 27 lanes
+     - passes, 26,939 core cycles, 12.7 s
+   * - four stops (work tree at 12:10 UTC), ``noc_core_reset``
+     - fails in 5 of 10 rounds, 33 lanes
+     - passes, 35,191 core cycles, 16.4 s
+
+::
+
+    BENCH ERROR at 16398000 ps: merge reset round 1: partition 3 array 2 word 100 lane 0 holds 0000, not a value it had or was sent
+
+On the plain bench (``tests/bench/run.sh noc_core_reset`` on the work tree at 12:05 UTC, before the
+free-slip case below) the run passes in 11.5 s.
+
+Lane register 20 (105)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant opens the clock gate of lane register 20 on ``write`` instead of ``run && write``. The two differ
+only in a cycle in which the lane stands on a control row that writes register 20. The lane stands only in
+the first cycle of a slot (phases 0 and 60 at II 60), and neither row writes a register, so the gate opens
+in the same cycles. ``tests/formal/lane_register20.sby`` proves it on ``lbm_lane`` with ``FMA_UNITS = 2``,
+every input free:
+
+- ``reset``: from any start state with ``rst_n`` low in the first cycle, ``run || !write`` holds in every
+  later cycle.
+- ``ones``: from the all-ones start of the mutants check (``+verilator+rand+reset+1``), it holds in every
+  cycle, whatever ``rst_n`` does.
+- ``cover``: a cycle with both high is reached after the reset (step 9), so the property is not vacuous.
+
+The only assumption is the reset in the first cycle of ``reset``, which the interface note gives ("Both
+resets together return the whole tile to its reset state from any start state") and which the bench applies
+from time 0. In that first cycle the mutant may load register 20 once more, which leaves it holding another
+unreset value, as it may hold any at power-up.
+
+Halo flags (107)
+~~~~~~~~~~~~~~~~
+
+The mutant loads ``halo_outside`` in every cycle but a window start, instead of only at one. The register
+feeds only the lookup stages of the resolver (``r1_w``, ``r1_v`` and ``r1_u``, then ``word_mask``,
+``redirect``, ``zero`` and ``slip_qual``), which are loaded in every cycle. The walker uses their outputs only
+in ``WB_ISSUE`` (``wr_load``, ``wb_done``, the state change and, through ``lane_issue``, ``slip_issue``), and a
+value used in an issue cycle was looked up two cycles before, in ``WB_LOOK``, ``WB_CLASSIFY`` or
+``WB_ISSUE``. The lane that the walker names is taken into ``slip_issue_axis`` in every cycle, but that
+register is used only with ``slip_issue``, and the axis bits behind it come from the flags and not from
+``halo_outside``.
+``tests/formal/resolver_halo.sby`` keeps a register loaded as the mutant loads it beside the RTL's
+``halo_outside`` and proves on ``lbm_addr_gen``, every input free:
+
+- ``reset``: from any start state with ``rst_n`` low in the first cycle, the two are equal in every later
+  cycle in one of those three states.
+- ``ones``: the same in every cycle from the all-ones start, whatever ``rst_n`` does.
+- ``cover``: ``wr_load`` is reached after the reset (step 44).
+
+Every value that the walker takes from a lookup is therefore the same. The stage registers that differ are
+overwritten within two cycles, so no other register and no output of the partition changes. The reset
+assumption is the one of 105.
+
+``tests/formal/run.sh build/formal`` gives 6 passed, 0 failed, in 82 s. Each property was seen to
+fail on a bad variant, which is not committed: ``run || phase != 0`` fails one cycle after the reset, and
+the halo equality required in every cycle fails there too, since the RTL's register has no reset.
+
+Partition draw on the four-stop exchange
+----------------------------------------
+
+The partition's draw was run again with the merge reset case in the bench, on the work tree of 12:10 UTC,
+whose partition RTL is that of route 7 and whose exchange is the chain of four stops (``signoff run
+signoff/lbm_part.toml --only lock,design,bench,mutants -j 4 --out build/signoff/lbm_part.mutants``, 2,418 s). The
+bench passes 13 of 13 items (356 s of runs), and the draw passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - route 7's whole run
+     - again
+   * - all modules
+     - 30 of 30 (29 caught, 1 hung)
+     - 30 of 30 (29 caught, 1 hung)
+   * - control
+     - 17 of 20 (15 caught, 2 hung), survivors 93, 105, 107
+     - 18 of 20 (14 caught, 4 hung), survivors 105, 107
+   * - mutants check
+     - 2,864 s
+     - 2,416 s
+
+::
+
+    note: survivor 105 (control): rtl/lbm_lane.sv:613: u_lane.run stuck at 1 in 'run && write', in the logic of u_lane.g_register[20].g_used.u_gate.enable
+    note: survivor 107 (control): rtl/lbm_resolver.sv:121: u_addr_gen.u_resolver.fill_start inverted as the condition of 'if (fill_start) begin', in the logic of u_addr_gen.u_resolver.halo_outside
+
+93 fails ``noc_core_reset`` with the error shown above, in round 1. The two survivors are the proved ones.
+The merge reset case fills entry 7 too, so 98 now fails there as well (round 5, lane 0 of a layer-6 word of
+partition 0 holds 7bff). 90 and 104, caught by ``noc_regs`` before, now hang in ``closed_box``, which the
+check takes as caught.
+
+Tile draw on the four-stop exchange
+-----------------------------------
+
+The tile's draw was run on the RTL of the chain of stops before its class R depth and link changes, the four-stop exchange in its form after the
+switch's step F, with the merge reset case in the bench (``signoff run signoff/lbm_tile.toml --only
+lock,design,bench,mutants -j 4 --out build/signoff/lbm_tile.mutants``, 4,781 s). A first start at 12:55, on the
+switch of step D, was stopped after 33 mutants when step F came in. The bench passes 16 of 16 items (446 s
+of runs), and the draw passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - tile route 7's whole run (crossbar)
+     - again (four stops)
+   * - all modules
+     - 29 of 30 (25 caught, 4 hung), survivor 11
+     - 29 of 30 (25 caught, 4 hung), survivor 32
+   * - control
+     - 18 of 20 (16 caught, 2 hung), survivors 92, 109
+     - 19 of 20 (15 caught, 4 hung), survivor 109
+   * - mutants check
+     - 5,025 s
+     - 4,779 s
+
+The check proved 5 (``mask[i] | pick[i]`` inverted in a stop's round robin) and 23 (the reset of a
+synchronizer in the bridge's inbound FIFO) equivalent, and set 11 aside by its rule (bit 46 of a constant
+in the write data of the bridge's outbound FIFO), so each was redrawn. 11 and 92 of the
+crossbar's draw are gone with the crossbar.
+
+::
+
+    note: survivor 32 (all): rtl/lbm_resolver.sv:224: bit 3 of 'w_near[1] & {5{sel_shift[1]}}' stuck at 0, in the logic of u_part0.u_addr_gen.u_resolver.g_lane[3].w_cell (Yosys's $and, pin Y, bit 3 of 5)
+    note: survivor 109 (control): rtl/lbm_merge_buf.sv:98: u_part5.u_merge.local_wr_valid stuck at 0 in '~local_wr_valid', in the logic of u_part5.u_merge.pick_served
+
+Free-slip axis of lane 3 (32)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant reads the normal axis of the cell w as x instead of z for lane 3 of ``u_part0`` in every
+direction with c_x = 0. Axis z then selects the wrong v and u cells, so such a result never qualifies for
+free slip, and the status word's hit count and last normal axis change. The walls case counts 155 hits in
+partition 0, which the status word stops at 63, and its last hit has axis x, so neither field showed the
+lost hits. The new
+case (``test_slip_axis``, in the same file and run as the merge reset case) puts a row of six fluid cells
+at x = 3, y = 1 to 6, z = 3 of partition 0 between a free-slip floor and ceiling, with no-slip walls
+elsewhere, and runs one step. Directions 5 and 6 qualify from all six cells and 15 to 18 where the cell
+beside it in y is fluid, so PART_STATUS 0 must read 32 hits with axis z:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile draw's ``mutated.v``, bench of 13:44 with the case
+     - PART_STATUS 0 [15:0]
+     - ``noc_core_reset``
+   * - without a mutant (150)
+     - a060 (32 hits, axis 2)
+     - passes, 69,341 core cycles, 43.6 s
+   * - mutant 32
+     - 0060 (0 hits, axis 0)
+     - fails
+
+The count of 32 was worked out from the rule of the specification before the run, and the RTL gives the
+same. The step of this case takes about 34,000 cycles, most of it in the wall groups.
+
+Served writes first (109)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant makes the merge buffer of ``u_part5`` take a served write before a walker write whenever both
+come in one cycle, where the RTL takes them in turn. It changes only the order of those two writes and the
+cycles in which the walker's writes are taken. Within a step every slot is written by one cell, so the two
+never carry the same lane of one word, and a LOAD against the step's own writes is order free in the
+interface note. Served writes reach the port at most two in three cycles and end with the traffic that
+sends them, so the walker's writes are delayed but never held for good, and no run hangs. No reading that the interface note fixes can differ, so no test can catch it, and since the
+timing of the partition's outputs does change, no proof that it changes no output exists either. It stays
+listed as a survivor.
+
+Open
+~~~~
+
+- The RTL changed again after 13:44 (``rtl/lbm_link.sv``, ``rtl/lbm_switch_stop.sv``, ``rtl/lbm_tile.sv``,
+  with the link depth in ``tb/lbm_tb_pkg.sv``), so the tile's draw does not cover the latest exchange.
+- ``test_slip_axis`` was run on the single-mutant builds of the tile's draw (the RTL of 13:44) and on the
+  plain bench of the work tree at 15:25 UTC (``tests/bench/run.sh noc_core_reset``, passes, PART_STATUS 0
+  reads a000, 69,322 core cycles, 16.3 s). Neither draw has been run with it.

@@ -64,7 +64,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | throughput | at most 80 cycles per cell | 60.62 cycles per cell with the chain of stops; lanes of p1, p2, p5 and p6 stall 0.6% to 0.9% of a step | `signoff run --only lock,design,bench`, workload run, 50e17f0 with its bench |
 | bench on RTL | every run passes | 13 of 13 runs (partition) and 14 of 14 (tile) pass | partition: its whole run on route 4 (2afedce); tile: `signoff run --only lock,design,bench` on 434085e, the same RTL |
 | coverage | 90% of lines and branches | 99.3% lines, 98.4% branches at both levels | `signoff run --only coverage`, 044e342 |
-| mutants | 26 of 30, 14 of 20 in control | partition: passes in its whole run on route 7 (survivors 93, 105, 107); tile: passes in its whole runs on tile routes 6 and 7 (survivors 11, 92, 109); those six change nothing at the ports, and 6, 29, 12 and 98 now fail a run (runs/bench_mutants.rst) | whole sign-off runs, runs/lbm_part_signoff_8.txt, runs/lbm_tile_signoff_7.txt |
+| mutants | 26 of 30, 14 of 20 in control | partition: 30 of 30 and 18 of 20 in control, survivors 105 and 107 proved to change no output (`make formal`), 93 now caught by `noc_core_reset`; tile (chain of stops before its last RTL changes): 29 of 30 and 19 of 20, survivor 32 now caught by a new case on single-mutant builds, 109 open (it changes only an order that the interface leaves free) | runs/bench_mutants.rst |
 | partition utilization | 56% | 56.72% routed | `checks/utilization.tcl`, route 7 |
 | tile outline, channels | square, channels at most 10 um | 502.47 x 502.20 um, spine 9.99 um, channel 9.72 um | tile floorplan on the route-3 views |
 | SLVT share | at most 35% per level | partition 0.3% (route 7) and tile 1.6% (tile route 7) routed | `checks/slvt_share.tcl` |
