@@ -547,8 +547,10 @@ module lbm_tile
     .noc_error(noc_error)
   );
 
+`ifndef SYNTHESIS
   // REMOTE READ BUDGET
-  // Simulation check only: nothing reads these variables, so synthesis removes them. Every read between
+  // Simulation check only. Synthesis would remove it, but its per-flit arrays unroll in the synthesis
+  // front end for tens of minutes, so it is left out there. Every read between
   // z neighbours is followed at the partition ports: RD on the requester's sw_out (cycle X), on the
   // target's sw_in (A), the response on the target's sw_out (S) and on the requester's sw_in (R). A read
   // without contention must have R - X at most 8, or 6 for p3 and p4 on stop 3, which is 11 and 9 cycles
@@ -909,5 +911,6 @@ module lbm_tile
       cycle_count += 1;
     end
   end
+`endif
 
 endmodule
