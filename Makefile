@@ -217,7 +217,7 @@ part-pin-plan:
 PART_VIEW_STAGE ?= final
 uppercase = $(shell echo $(1) | tr a-z A-Z)
 VIEWS := $(PART)/views$(if $(filter-out final,$(PART_VIEW_STAGE)),_$(PART_VIEW_STAGE))
-$(VIEWS)/lbm_part_%.lib: $(PART)/$(PART_VIEW_STAGE).odb flow/scripts/part_views.tcl $(PART_SDC)
+$(VIEWS)/lbm_part_%.lib: $(PART)/$(PART_VIEW_STAGE).odb flow/scripts/part_views.tcl flow/scripts/view_sdc.tcl $(PART_SDC)
 	mkdir -p $(VIEWS)
 	$(part_env) STAGE_IN=$< $(if $(filter final,$(PART_VIEW_STAGE)),SPEF=$(PART)/final.spef) CLOCK_TREE_BUILT=1 \
 	  SDC_SOURCE=$(PROJECT_ROOT)/$(PART_SDC) SDC=$(PROJECT_ROOT)/$(VIEWS)/lbm_part_$*.sdc \
@@ -349,6 +349,8 @@ ci-place: $(PART)/4_place.odb
 	tail -1 $(PART)/floorplan_check.log
 	signoff run signoff/lbm_part.toml --early $< --out $(BUILD)/signoff/lbm_part.early
 include tests.mk
+include eco.mk
+include handoff.mk
 
 # SIGNOFF
 # Every level through GDS, then the sign-off command on each and the project's own checks. Each writes a
@@ -410,10 +412,12 @@ OWN_CHECKS := $(foreach case,$(FLAT_CASES),$(CHECKS)/flat_timing.$(case).log) $(
 signoff/lbm_tile.bumps.toml: $(TILE)/3_pdn.odb flow/scripts/bump_sources.tcl
 	ODB=$< OUT=$@ $(OPENROAD) flow/scripts/bump_sources.tcl > $(TILE)/bumps.log 2>&1 || (tail -3 $(TILE)/bumps.log; exit 1)
 
-.PHONY: signoff signoff-part signoff-tile own-checks
+.PHONY: signoff signoff-part signoff-tile signoff-a1-part own-checks
 signoff-part: $(PART)/final.gds
 	signoff run signoff/lbm_part.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/lbm_part
 signoff-tile: $(TILE)/final.gds $(VIEWS)/lbm_part_fast.lib $(VIEWS)/lbm_part_typical.lib signoff/lbm_tile.bumps.toml signoff-part
 	signoff run signoff/lbm_tile.toml -D tile=$(TILE) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(notdir $(TILE))
+signoff-a1-part: $(A1_PART)/final.gds a1-rtl a1-views signoff-part
+	signoff run signoff/lbm_part_a1.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/lbm_part_a1
 own-checks: $(OWN_CHECKS)
-signoff: signoff-part signoff-tile own-checks
+signoff: signoff-part signoff-tile signoff-a1-part own-checks

@@ -1,0 +1,194 @@
+lbm_part A1: metal-only ECO on partition route 7
+================================================
+
+Revision A1 of the partition is built from route 7's routed database (``build/lbm_part/final.odb``) by
+``flow/scripts/eco_a1.tcl`` and then through the A0 flow's final stage, GDS rule and views (``make a1``,
+rules in ``eco.mk``). The A1 RTL is ``eco/lbm_a1.patch`` on a copy of ``rtl/`` in ``build/a1/rtl``, and it is
+synthesized with the partition's own ORFS settings into ``build/a1/lbm_part/synth.v`` for the equivalence
+proof. No cell is added, moved or resized: the patch rewires spare cells and six input pins of A0 gates, and
+the touched nets are routed again.
+
+The change
+----------
+
+Both functions are in ``u_addr_gen``:
+
+- Free slip. A lane that meets a free-slip wall where the reflection holds keeps only the normal component
+  of its velocity in the even step and only the tangential ones in the odd step. The resolver's target
+  offset and target array thus depend on the lane being written back. The qualification and normal axis of
+  each lane were registered in A0 already (``slip_qual``, ``slip_axis_low``, ``slip_axis_high``).
+- Saturation. Bit 3 of the status word is a sticky register, set from the lane's overflow and cleared by a
+  status read, except that the read in the cycle after an overflow keeps it: the sequencer samples the word
+  a cycle before its read pulse arrives, so that read did not return the overflow. The bench's
+  ``a1_saturation`` run found the loss with the plain ``D = overflow or (Q and not clear)``.
+
+Against A0's ``synth.v`` the synthesized A1 netlist differs in two modules, attributes aside: the resolver,
+in the cones of ``target_offset`` and ``target_array``, and the address generator, which has one register
+more (``seq_status[3]``). The register cones that change are those of ``wr_addr``, ``wr_dest``,
+``wr_route``, ``wr_remote`` and ``wr_mask``, through the target, and ``seq_status[3]``.
+
+What A0 offers
+--------------
+
+The specification ("Spare cells and respin hooks") expects a gate or two per lane, on the assumption that
+the target array is formed from the velocity in the netlist. It is not. A0's target is the same for all four lanes, and synthesis folded
+``dir_index(parity ? -c : c)`` into one function of ``r2_dir`` and the parity (46 cells), so no velocity
+component reaches the array. Only the target offset keeps the velocity form: each of its six bits ends in one
+gate that takes the inverted parity, and those pins now take the keep mask of their component.
+
+A1's array is found from A0's with E = array + 1, which numbers each plane of diagonals 4k to 4k + 3: the
+direction with its second component flipped is E ^ 2, with the first flipped E ^ 3 and with both flipped
+E ^ 1, minus one. The patch forms that from A0's array, the lane's case (no reflection, or the normal axis)
+and the nonzero components of the direction, which the offset cone already decodes.
+
+The lane is the first pending one, but ``wb_lane`` arrives about 730 ps into the cycle, at the end of a
+19-load net. The patch selects the lane's qualification and axis one-hot from the pending-lane terms instead.
+
+The patch
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare cells
+   * - lane select (qualification and axis of the first pending lane)
+     - 17
+   * - keep mask of the three components, into the offset gates
+     - 10
+   * - normal cases
+     - 5
+   * - nonzero components of the direction
+     - 16
+   * - array masks
+     - 5
+   * - target array
+     - 38
+   * - saturation flag (4 gates, the inverter to the port's buffer and one SDFH)
+     - 6
+   * - total
+     - 97 (96 gates, 1 flop) in 12 spare sets
+
+Each gate takes the free spare of its kind nearest to the cells on its nets. The list of the spare cells
+used, with their places and functions, is ``lbm_part_a1_spares.csv``.
+
+Routing
+-------
+
+The stage takes the guides that the database keeps (``global_route -start_incremental`` and
+``-end_incremental``), destroys the wires of the touched nets and runs ``detailed_route`` on four threads. The
+router also rips up neighbours of the new wires, and it has access points only for the pins of the nets it
+routes, so a neighbour that kept its wires stops it (the DRT-1231 trap). Four attempts, all on route 7's
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - nets without wires
+     - violations after rounds 1, 2
+     - end
+   * - 1
+     - 143 touched
+     - 407, 8
+     - DRT-1231 in round 3 (40 min, 25.6 GB): ``u_addr_gen/u_resolver/win[8]`` pin SE, net6898
+   * - 2
+     - as 1, with ``pin_access`` first
+     - 407, 8
+     - the same pin again, so ``pin_access`` does not cover the pins of routed nets
+   * - 3
+     - 143 and every signal net with a pin within 5 um of the patch (7,593)
+     - 7,056, 497
+     - DRT-1231 in round 3 on ``u_lane/g_bank[1].g_dir[13].g_lane[0].word_q[4]`` pin SI (net8935), 14 um
+       outside that margin
+   * - 4
+     - 143 and the two nets above
+     - 417, 73 at 80% of round 2
+     - 0 violations (``6_eco_drc.rpt`` empty), 42 min
+
+The stage keeps attempt 4's list and, should a new net stop the router, takes its pin from the stage's log,
+destroys that net's wires and routes again (at most three times). The log of attempt 4 was overwritten by a
+second start of the stage, which was stopped at once; the figures above for it were read while it ran.
+
+Results
+-------
+
+The final stage of the A0 flow (``final.tcl``) on the ECO's database, extracted at SS::
+
+    worst slack max -261.0
+    worst slack min 4.1
+    tns max -1688.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0 (route 7)
+     - A1
+   * - setup WNS, func, SS (ps)
+     - +7.8
+     - -261.0
+   * - setup TNS (ps)
+     - 0
+     - -1,688.9
+   * - hold WNS, FF (ps)
+     - +3.5
+     - +4.1
+   * - router violations
+     - 0
+     - 0
+   * - cells
+     - 64,035
+     - 64,035, none added, moved or resized
+   * - spare cells in use
+     - 0
+     - 97 of 2,060 (in 12 of the 103 sets)
+
+The failing paths all end at the write-back registers through the patch. The worst runs from the parity
+register through A0's array cone, whose output arrives about 1,006 ps into the launch clock, and then
+through seven spare gates to ``wr_addr[11]``; others start at ``r2_dir`` and go through the decode of the
+direction's components. A0's array had 345 ps of slack at its output, and each spare gate with its wire
+takes 40 to 160 ps. Two patches were timed before routing on wires estimated from the global route: with the
+lane selected one-hot and the keep mask formed from it (the patch that was routed), the offsets ended at
+-19 ps and the array at -211 ps; with each lane's case formed before the selection (107 gates), the extra
+loads on the lane registers made both worse (-150 ps and -234 ps).
+
+The whole sign-off run (``signoff run signoff/lbm_part_a1.toml -j 4``, started on the final database at
+15:12) had passed these checks when this record was written::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 40 s
+    PASS  structure    7 of 7 items passed, 58 s
+    PASS  placement    4 of 4 items passed, 62 s
+    PASS  design       14 of 14 items passed, 94 s
+    PASS  frozen       7 of 7 items passed, 178 s
+    PASS  lvs          7 of 7 items passed, 265 s
+    PASS  equiv        6 of 6 items passed, 299 s
+    PASS  crossings    2 of 2 items passed, 500 s
+    PASS  grid         7 of 7 items passed, 981 s
+
+``equiv`` proves the A1 netlist equivalent to the synthesized A1 RTL, register by register, in the functional
+mode. ``frozen`` holds ports, placement, base layers (the same cells in the same places, fill included, so
+the XOR of the layers through V0 against A0 is empty), pins, pin order, outline and clock tree against
+route 7's database. The run's own timing at SS in the functional mode shows the setup misses above
+(``wr_addr[11]`` -261.0 ps, ``wr_addr[9]`` -231.7, ``wr_addr[10]`` -226.1, ``wr_addr[8]`` -106.9 and
+``wr_route[3]`` -95.5 ps through the keep mask), no slew or capacitance violation, and hold +34.9 ps, so the
+slack check will fail. A random-vector check of our own (16,384 vectors on the final netlist's target cones
+against the A1 rule) agreed with equiv.
+
+Open
+----
+
+- Setup misses by up to 261.0 ps on the write-back address registers. Closing them needs the target to be
+  formed per lane before the selection, or a register stage after it, neither of which the spare cells can
+  give at this size.
+- Free slip takes 91 spare gates against the 30 of the requirements, because A0 holds the target array in its
+  index form and the target did not depend on the lane.
+- The rest of the whole sign-off run (bench, coverage, electrical, slack, routing, drc, gatesim, rtl, ir,
+  mutants) had not ended when this record was written. The bench, gatesim and mutants run the A1 bench on the
+  tile RTL of ``build/a1/rtl``, which was copied while the tile's remote-read checker was being rewritten.
+- ``make a1`` depends on route 7's database. Its stage databases are dated out of order at present
+  (``5_cts.odb`` is newer than ``6_1_global_route.odb``), so a plain make would rebuild route 7 first; the
+  A1 stages here were run outside make or with ``-o build/lbm_part/final.odb``.
+- The tile's A1 configuration (``signoff/lbm_tile_a1.toml``) is only validated, and the A1 tile GDS rule in
+  ``eco.mk`` has not been run.
