@@ -132,8 +132,11 @@ specification.
      - The A1 sticky saturation bit with D = (Q or overflow) and not (clear or reset) loses an overflow that
        coincides with the clearing status read.
      - moderate
-     - D = (overflow or (Q and not clear)) and not reset: a set wins over the clear.
-     - A1 saturation run with an overflow in the clear cycle
+     - A set wins over the clear. The A1 RTL goes one step further, because the sequencer samples the word
+       a cycle before its clear pulse arrives: D = (overflow or (Q and (not clear or the last cycle's
+       overflow))) and not reset, so the overflow that the sampled read just missed is kept.
+     - ``a1_saturation`` run, whose first status read is swept across the overflow cycle; it failed on the
+       first A1 draft with the plain rule
    * - R20
      - The plan's 24-bit in-tile header cannot hold type, destination, source, a 12-bit word address, a lane
        mask or response slot, and the routing of link traffic.

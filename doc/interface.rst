@@ -280,8 +280,9 @@ Partition status word:
    * - 3
      - saturation
      - reserved, reads 0 in revision A0. In A1, set when a population of a fluid cell saturates the
-       storage format, cleared by the status read. An overflow in the cycle of the clearing read sets it
-       again.
+       storage format and cleared by the status read. The sequencer samples the word one cycle before its
+       read pulse reaches the partition, so an overflow in that cycle, or in the pulse's own cycle, keeps
+       the bit set for the next read: every saturation is reported by exactly one read.
    * - 7:4
      - saturated groups
      - groups of the current or last step in which a result of a fluid cell saturated; stops at 15,

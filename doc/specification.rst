@@ -793,11 +793,15 @@ Revision A1 carries two changes, both inside ``lbm_part``, in spare cells and me
 - Free slip: A1 changes only the target that the resolver selects. A0 already carries each neighbour's wall
   normal and the velocity form of each direction to the resolver. The resolver registers the selected
   normal and the full free-slip qualification, and they feed the free-slip fields of the status word, so
-  synthesis keeps them. The A1 change is then a gate or two per lane in the target selection.
+  synthesis keeps them. The plan expected a gate or two per lane in the target selection. The A0 netlist
+  does not keep the velocity form of the target array, which synthesis folded into one function of the
+  direction and the parity, so the A1 ECO rebuilds the array from it and takes 91 spare gates against the
+  30 of the requirements, and misses setup by 261 ps (``runs/lbm_part_a1_eco.rst``).
 - Saturation: the binary16 converter already detects overflow, and its flag drives the saturated-group
   count of the status word. A1 makes a sticky bit from a spare flop on
-  an ungated leaf, D = (overflow or (Q and not clear)) and not reset, cleared by the status read, and puts
-  it on status bit 3, which reads 0 in A0.
+  an ungated leaf, cleared by the status read, and puts it on status bit 3, which reads 0 in A0. Because the
+  sequencer samples the word a cycle before its read pulse arrives, the clear is skipped in the cycle after
+  an overflow: D = (overflow or (Q and (not clear or the last cycle's overflow))) and not reset.
 
 Known weaknesses
 ----------------

@@ -30,11 +30,12 @@ more (``seq_status[3]``). The register cones that change are those of ``wr_addr`
 What A0 offers
 --------------
 
-The specification ("Spare cells and respin hooks") expects a gate or two per lane, on the assumption that
-the target array is formed from the velocity in the netlist. It is not. A0's target is the same for all four lanes, and synthesis folded
-``dir_index(parity ? -c : c)`` into one function of ``r2_dir`` and the parity (46 cells), so no velocity
-component reaches the array. Only the target offset keeps the velocity form: each of its six bits ends in one
-gate that takes the inverted parity, and those pins now take the keep mask of their component.
+The specification ("Spare cells and respin hooks") expects a gate or two per lane, on the assumption that the
+target array is formed from the velocity in the netlist. It is not. A0's target is the same for all four
+lanes, and synthesis folded ``dir_index(parity ? -c : c)`` into one function of ``r2_dir`` and the parity (46
+cells), so no velocity component reaches the array. Only the target offset keeps the velocity form: each of
+its six bits ends in one gate that takes the inverted parity, and those pins now take the keep mask of their
+component.
 
 A1's array is found from A0's with E = array + 1, which numbers each plane of diagonals 4k to 4k + 3: the
 direction with its second component flipped is E ^ 2, with the first flipped E ^ 3 and with both flipped
@@ -154,7 +155,7 @@ lane selected one-hot and the keep mask formed from it (the patch that was route
 loads on the lane registers made both worse (-150 ps and -234 ps).
 
 The whole sign-off run (``signoff run signoff/lbm_part_a1.toml -j 4``, started on the final database at
-15:12) had passed these checks when this record was written::
+15:12) had given these results when this record was written::
 
     PASS  lock         1 of 1 items passed, 0 s
     PASS  size         2 of 2 items passed, 40 s
@@ -166,15 +167,21 @@ The whole sign-off run (``signoff run signoff/lbm_part_a1.toml -j 4``, started o
     PASS  equiv        6 of 6 items passed, 299 s
     PASS  crossings    2 of 2 items passed, 500 s
     PASS  grid         7 of 7 items passed, 981 s
+    PASS  parasitics   3 of 3 items passed, 1355 s
+    PASS  electrical   13 of 13 items passed, 1356 s
+    FAIL  slack        35 of 36 items passed, 1357 s
+            fail setup/func/SS: -0.26095 ns (at least 0), u_addr_gen/parity$_SDFFE_PN0P_/QN to u_addr_gen/wr_addr[11]$_DFFE_PP_/D; 20 of 22604 endpoints miss, by 1.689 ns in all
+    PASS  corners      11 of 11 items passed, 1357 s
+    PASS  macros       7 of 7 items passed, 1387 s
 
 ``equiv`` proves the A1 netlist equivalent to the synthesized A1 RTL, register by register, in the functional
-mode. ``frozen`` holds ports, placement, base layers (the same cells in the same places, fill included, so
-the XOR of the layers through V0 against A0 is empty), pins, pin order, outline and clock tree against
-route 7's database. The run's own timing at SS in the functional mode shows the setup misses above
-(``wr_addr[11]`` -261.0 ps, ``wr_addr[9]`` -231.7, ``wr_addr[10]`` -226.1, ``wr_addr[8]`` -106.9 and
-``wr_route[3]`` -95.5 ps through the keep mask), no slew or capacitance violation, and hold +34.9 ps, so the
-slack check will fail. A random-vector check of our own (16,384 vectors on the final netlist's target cones
-against the A1 rule) agreed with equiv.
+mode. ``frozen`` holds ports, placement, base layers (the same cells in the same places, fill included, so the
+XOR of the layers through V0 against A0 is empty), pins, pin order, outline and clock tree against route 7's
+database. slack fails only on setup in the functional mode at SS: 20 of 22,604 endpoints, all write-back
+address registers (``wr_addr[11]`` -261.0 ps, ``wr_addr[9]`` -231.7, ``wr_addr[10]`` -226.1, ``wr_addr[8]``
+-106.9 and ``wr_route[3]`` -95.5 ps through the keep mask). Hold, the shift mode and the other corners pass,
+and electrical finds no slew, capacitance or fanout over its limits. A random-vector check of our own (16,384
+vectors on the final netlist's target cones against the A1 rule) agreed with equiv.
 
 Open
 ----
@@ -184,9 +191,10 @@ Open
   give at this size.
 - Free slip takes 91 spare gates against the 30 of the requirements, because A0 holds the target array in its
   index form and the target did not depend on the lane.
-- The rest of the whole sign-off run (bench, coverage, electrical, slack, routing, drc, gatesim, rtl, ir,
-  mutants) had not ended when this record was written. The bench, gatesim and mutants run the A1 bench on the
-  tile RTL of ``build/a1/rtl``, which was copied while the tile's remote-read checker was being rewritten.
+- The rest of the whole sign-off run (bench, coverage, exceptions, constrained, clocks, sdc, routing, power,
+  drc, gatesim, rtl, ir, mutants, goals) had not ended when this record was written. The bench, gatesim and
+  mutants run the A1 bench on the tile RTL copied into ``build/a1/rtl`` at 15:04, while the tile's
+  remote-read checker was being rewritten.
 - ``make a1`` depends on route 7's database. Its stage databases are dated out of order at present
   (``5_cts.odb`` is newer than ``6_1_global_route.odb``), so a plain make would rebuild route 7 first; the
   A1 stages here were run outside make or with ``-o build/lbm_part/final.odb``.
