@@ -347,3 +347,13 @@ the placement.
      - not routed
      - 6,319 cells in the cross (72.6%)
      - lbm_tile_place_5.rst
+   * - A1 ECO
+     - lbm_part A1 (eco_a1.tcl on route 7's final database)
+     - ECO routed, extracted, GDS, whole sign-off run
+     - -261.0 extracted
+     - -1.689 extracted
+     - +4.1 extracted (FF)
+     - 0 (incremental)
+     - 0 after the fourth attempt
+     - 17,119, the cells of route 7
+     - lbm_part_a1_eco.rst

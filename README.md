@@ -10,8 +10,8 @@ at 1.0 GHz.
 
 ![lbm_part routed, route 7](runs/lbm_part_route_7.png)
 
-The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, and the
-review of the plan in `doc/design_review.rst`. The partition is signed off (SIGNOFF PASS on route 7). The tile is **not signed off**: its exchange switch
+The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the
+review of the plan in `doc/design_review.rst`, and the notes for chip integration in `doc/integration.rst`. The partition is signed off (SIGNOFF PASS on route 7). The tile is **not signed off**: its exchange switch
 was rebuilt as a chain of four stops after the crossbar's wiring did not fit the cross, and no placement
 of the new top passes its trial global route yet. The table below says what is met, what is measured and
 what is still open.
@@ -62,8 +62,8 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | routing, tile | no overflow | chain of stops: trial global route of placement C overflows by 37,010 (M6 33,154, over p1 and p5 where the stops' wiring crosses the partitions); placements s3, A and B: 111,410, not legalized, 1,187,027; the crossbar's tile route 7 placement gives 68,818 on the same trial and overflowed 79,448 after its tree | runs/lbm_tile_place_5.rst, runs/lbm_tile_route_7.rst |
 | GDS | both levels | partition `build/lbm_part/final.gds` (route 7); the tile of the present RTL has none, since `make` builds its tree only after the trial global route passes (tile route 8 of the crossbar had one) | route 7 |
 | throughput | at most 80 cycles per cell | 60.62 cycles per cell with the chain of stops; lanes of p1, p2, p5 and p6 stall 0.6% to 0.9% of a step | `signoff run --only lock,design,bench`, workload run, 50e17f0 with its bench |
-| bench on RTL | every run passes | 13 of 13 runs (partition) and 14 of 14 (tile) pass | partition: its whole run on route 4 (2afedce); tile: `signoff run --only lock,design,bench` on 434085e, the same RTL |
-| coverage | 90% of lines and branches | 99.3% lines, 98.4% branches at both levels | `signoff run --only coverage`, 044e342 |
+| bench on RTL | every run passes | tile: 16 of 16 items, 12 runs in 412 s; partition: 13 of 13; A1 partition: 15 of 15 on the patched RTL and bench | `signoff run --only lock,design,bench` on the chain of stops (d445f27 with its RTL) and `make a1-rtl` |
+| coverage | 90% of lines and branches | tile: 99.39% lines, 98.64% branches on the chain of stops | `signoff run signoff/lbm_tile.toml --only lock,design,bench,coverage` |
 | mutants | 26 of 30, 14 of 20 in control | partition: 30 of 30 and 18 of 20 in control, survivors 105 and 107 proved to change no output (`make formal`), 93 now caught by `noc_core_reset`; tile (chain of stops before its last RTL changes): 29 of 30 and 19 of 20, survivor 32 now caught by a new case on single-mutant builds, 109 open (it changes only an order that the interface leaves free) | runs/bench_mutants.rst |
 | partition utilization | 56% | 56.72% routed | `checks/utilization.tcl`, route 7 |
 | tile outline, channels | square, channels at most 10 um | 502.47 x 502.20 um, spine 9.99 um, channel 9.72 um | tile floorplan on the route-3 views |
@@ -74,8 +74,9 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | spare cells | about 3%, every point within 25 um | partition: 103 sets, 3.22% of instances, worst point 16.4 um routed (PASS, route 7); tile: 61 sets, 3.00% of 40,669 instances, worst point 15.2 um routed (PASS, tile route 7) | `checks/spare_spread.tcl` |
 | scan | every chain flushes | partition: 4 chains of 2,722 to 2,725 flops flushed on route 7's final netlist; tile: 6 chains (four of 21,776 to 21,800 stages through the partitions, 8,411 top flops on clk_core and 389 on clk_noc, each chain in runs of one clock gate) flushed on tile route 7's and route 7's final netlists | `tests/scan/run.sh` |
 | four-state | no control output unknown after reset | passes | `tests/fourstate/run.sh`, 17835d7 |
-| sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** on route 7, 28 checks passing (setup +6.2 ps, hold +3.5 ps; mutants with survivors 93, 105 and 107, which change nothing at the ports) (runs/lbm_part_signoff_8.txt); tile: the whole run on tile route 7 ends SIGNOFF FAIL with 22 checks passing (rtl, levels, mutants, equiv, crossings, gatesim, bench, coverage and power among them) and is open on slack, electrical, clocks (5 clock pins over the slew limit), ir (VDD 2.75%, which passes with tile route 8's grid), drc, lvs and routing, from the cross's unfinished wiring (runs/lbm_tile_signoff_7.txt) | route 7, tile route 7 |
-| static IR drop, flat timing, A1 respin | | partition IR passes sign-off (route 7); tile IR passes on tile route 8: VDD 1.91%, VSS 1.15% against 2.25% (tile route 7: VDD 2.75%; tile route 6: 4.17% and 18.6%); flat timing in every mode and corner on route 7 and tile route 7: setup -249.6 ps and hold -49.3 ps (func, SS), hold -26.8 ps (func, FF), -61.3 ps (shift, SS) and -27.5 ps (shift, FF), on the tile's unfinished wiring; the A1 respin not run | `signoff run --only ir`, `checks/flat_timing.tcl` |
+| sign-off | SIGNOFF PASS at both levels | partition A0: **SIGNOFF PASS** on route 7, 28 checks passing (runs/lbm_part_signoff_8.txt), RTL unchanged since; tile A0: not run on the chain of stops, which does not pass its trial global route; the crossbar's tile route 7 ended SIGNOFF FAIL with 22 checks passing (runs/lbm_tile_signoff_7.txt); partition A1: frozen (base layers, pins, outline, clock tree), equiv, lvs, electrical and crossings pass, slack fails at -261.0 ps (runs/lbm_part_a1_eco.rst); tile A1: configuration only | as listed |
+| static IR drop, flat timing | at most 2.25% at the tile, 0.75% in the partition | partition IR passes sign-off (route 7); tile IR passes on tile route 8's grid, which the chain of stops keeps: VDD 1.91%, VSS 1.15%; flat timing last ran on route 7 with tile route 7 (the crossbar): setup -249.6 ps, hold -49.3 ps (func, SS) | `signoff run --only ir`, `checks/flat_timing.tcl` |
+| A1 respin | metal only, no cell added, moved or resized; proved equivalent to the A1 RTL; empty XOR of base layers; free slip in up to 30 gates | frozen 7 of 7 (no cell added, moved or resized; base layers, pins and outline unchanged) and equiv 6 of 6 pass; 97 spare cells used (runs/lbm_part_a1_spares.csv), of which 91 gates for free slip against 30; setup -261.0 ps on the write-back address | partition A1 whole sign-off run, `make a1` |
 
 Open items are listed in `signoff/pending`.
 
