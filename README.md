@@ -93,8 +93,8 @@ Test command (what CI runs):
 It runs `signoff lock`, then side by side `signoff run --only lock,design,bench,coverage` at both levels,
 the partition flow through placement with the floorplan check, and `signoff run --early` on the placed
 partition and on the tile's synthesized netlist. The mutant draws are left to `make mutants` and to the
-whole sign-off runs of `make signoff`, since they took 48 and 94 minutes. CI took 1,017 s in a clean clone
-of 88cc1a4 (`.ci/run` on 15 cores).
+whole sign-off runs of `make signoff`, since they took 48 and 94 minutes. CI took 924 s in a clean clone
+of 3533288 (`.ci/run` on 15 cores, beside other runs).
 
 Other targets:
 
