@@ -566,6 +566,12 @@ module lbm_tile
   // and for the requester's VC 1 from S - 2, and the target answered within 4 cycles (S - A). Two RDs to
   // one target for the two words of one row, one cycle apart, form a straddling read of 12 cycles, which
   // stays listed against the budget and is not judged here.
+  // Icarus takes no variable index into both dimensions of a packed array, so the checker reads the credit
+  // pulses flattened.
+  logic [2*NUM_PORTS-1:0] credit_pulses;
+
+  assign credit_pulses = switch_out_credit;
+
   localparam int FLIGHTS = 80;   // the buffers hold 64 flits, 76 with two-entry class R buffers
   localparam int AGES = 6;       // occupancy history, because a flit crosses up to four stops
 
@@ -900,7 +906,7 @@ module lbm_tile
           if (switch_out_valid[q] && int'(head_vc(switch_out_head[q])) == v) begin
             credit[q][v] -= 1;
           end
-          if (switch_out_credit[q][v]) begin
+          if (credit_pulses[2 * q + v]) begin
             credit[q][v] += 1;
           end
           if (credit[q][v] <= 0) begin
