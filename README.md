@@ -76,7 +76,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | spare cells | about 3%, every point within 25 um | partition: 103 sets, 3.22% of instances, worst point 16.4 um routed (PASS, route 7); tile: 61 sets, 3.00% of 40,669 instances, worst point 15.2 um routed (PASS, tile route 7) | `checks/spare_spread.tcl` |
 | scan | every chain flushes | partition: 4 chains of 2,722 to 2,725 flops flushed on route 7's final netlist; tile: 6 chains (four of 21,776 to 21,800 stages through the partitions, 8,411 top flops on clk_core and 389 on clk_noc, each chain in runs of one clock gate) flushed on tile route 7's and route 7's final netlists | `tests/scan/run.sh` |
 | four-state | no control output unknown after reset | passes on the chain of stops, and rejects a link without the reset of its credit count | `tests/fourstate/run.sh`, 00c5da8 |
-| sign-off | SIGNOFF PASS at both levels | partition A0: **SIGNOFF PASS** on route 7, 28 checks passing (runs/lbm_part_signoff_8.txt), RTL unchanged since; tile A0: not run on the chain of stops, which does not pass its trial global route; the crossbar's tile route 7 ended SIGNOFF FAIL with 22 checks passing (runs/lbm_tile_signoff_7.txt); partition A1: frozen (base layers, pins, outline, clock tree), equiv, lvs, electrical and crossings pass, slack fails at -261.0 ps (runs/lbm_part_a1_eco.rst, runs/lbm_part_a1_signoff_1.txt, a run that ended after 15 checks without a verdict); tile A1: configuration only | as listed |
+| sign-off | SIGNOFF PASS at both levels | partition A0: **SIGNOFF PASS** on route 7, 28 checks passing (runs/lbm_part_signoff_8.txt), RTL unchanged since; tile A0: not run on the chain of stops, which does not pass its trial global route; the crossbar's tile route 7 ended SIGNOFF FAIL with 22 checks passing (runs/lbm_tile_signoff_7.txt); partition A1: in two runs that together cover every check but mutants and gatesim, all pass (frozen, equiv, rtl, lvs, drc, routing, ir, bench with the A1 runs, coverage among them) except slack, at -261.0 ps (runs/lbm_part_a1_eco.rst, runs/lbm_part_a1_signoff_1.txt and _2.txt); tile A1: configuration only | as listed |
 | static IR drop, flat timing | at most 2.25% at the tile, 0.75% in the partition | partition IR passes sign-off (route 7); tile IR passes on tile route 8's grid, which the chain of stops keeps: VDD 1.91%, VSS 1.15%; flat timing last ran on route 7 with tile route 7 (the crossbar): setup -249.6 ps, hold -49.3 ps (func, SS) | `signoff run --only ir`, `checks/flat_timing.tcl` |
 | A1 respin | metal only, no cell added, moved or resized; proved equivalent to the A1 RTL; empty XOR of base layers; free slip in up to 30 gates | frozen 7 of 7 (no cell added, moved or resized; base layers, pins and outline unchanged) and equiv 6 of 6 pass; 97 spare cells used (runs/lbm_part_a1_spares.csv), of which 91 gates for free slip against 30; setup -261.0 ps on the write-back address | partition A1 whole sign-off run, `make a1` |
 
