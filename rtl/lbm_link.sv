@@ -1,7 +1,9 @@
 // Face link controller: two-flit link messages to and from in-tile flits, with peer up handshake.
 module lbm_link
   import lbm_pkg::*;
-(
+#(
+  parameter int LINK_SHARE = 1         // switch input entries per stop and VC
+) (
   input  logic        clk_core,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -28,7 +30,7 @@ module lbm_link
   input  logic        sw_in_valid,
   input  logic [31:0] sw_in_head,
   input  logic [63:0] sw_in_data,
-  output logic [1:0]  sw_in_credit,
+  output logic [3:0][1:0] sw_in_credit,  // to the stop where the flit entered the switch, by VC
 
   // STATUS
   output logic        peer_up,
@@ -428,8 +430,14 @@ module lbm_link
   end
 
   // SWITCH TO LINK
-  // One flit per VC. The destination is this link and is not stored, and responses keep only their
-  // kind, source, slot and the requester partition of a forwarded read.
+  // Every stop holds LINK_SHARE entries of each VC and sends a flit here only with one of them, so the
+  // input never overflows and returns each entry, as a pulse, to the stop that the flit entered the
+  // switch at. The oldest flit is always in entry 0, which feeds the message build. The destination is
+  // this link and is not stored, and responses keep only their kind, source, slot and the requester
+  // partition of a forwarded read.
+  localparam int IN_ENTRIES = 4 * LINK_SHARE;
+  localparam int ENTRY_BITS = 32 + 64 + 2 + TAG_ENTRIES;
+
   logic [1:0]  in_valid;
   logic [31:0] in_head [2];
   logic [63:0] in_data [2];
@@ -439,46 +447,96 @@ module lbm_link
   logic [1:0]  in_partition;                  // sent by a partition
   logic [1:0][TAG_ENTRIES-1:0] in_tag;        // response tag, one-hot
 
+  // Stop where a source port enters the switch
+  function automatic logic [3:0] entry_stop(input logic [3:0] source);
+    case (source)
+      4'd0, 4'd7, 4'd9, 4'd12: return 4'b0001;
+      4'd1, 4'd6, 4'd11: return 4'b0010;
+      4'd2, 4'd5, 4'd10: return 4'b0100;
+      default: return 4'b1000;
+    endcase
+  endfunction
+
   assign in_push[0] = sw_in_valid && !head_vc(sw_in_head);
   assign in_push[1] = sw_in_valid && head_vc(sw_in_head);
 
   for (genvar v = 0; v < 2; v++) begin : g_in_vc
-    logic        entry_clock;
-    logic [31:0] head_keep;
-    logic [31:0] stored_head;
-    logic [63:0] stored_data;
-
-    assign head_keep = v == 0 ? 32'hE1FF_FFFF : 32'hE1FF_C000;
-
-    always_ff @(posedge clk_core) begin
-      if (!rst_n) begin
-        in_valid[v] <= 1'b0;
-        sw_in_credit[v] <= 1'b0;
-      end else begin
-        in_valid[v] <= in_push[v] || (in_valid[v] && !in_pop[v]);
-        sw_in_credit[v] <= in_pop[v];
-      end
-    end
-
-    lbm_clock_gate u_gate (
-      .clk(clk_core),
-      .enable(in_push[v]),
-      .test_enable(test_mode),
-      .gclk(entry_clock)
-    );
+    logic [31:0]                          head_keep;
+    logic [IN_ENTRIES-1:0]                filled;        // entries in use, from entry 0
+    logic [IN_ENTRIES-1:0]                shifted;       // entries in use after a pop
+    logic [IN_ENTRIES-1:0][ENTRY_BITS-1:0] entry;
+    logic [ENTRY_BITS-1:0]                arriving;
+    logic [3:0]                           head_stop;     // one-hot
 
     // The fields that decide whether a flit leaves are decoded on the way in, which keeps the stored
     // header off the path to tx_valid.
-    always_ff @(posedge entry_clock) begin
-      stored_head <= sw_in_head & head_keep;
-      stored_data <= sw_in_data;
-      in_read[v] <= head_type(sw_in_head) == FT_RD;
-      in_partition[v] <= head_src(sw_in_head) < 4'd8;
-      in_tag[v] <= TAG_ENTRIES'(1) << sw_in_head[17 +: TAG_INDEX];
+    assign head_keep = v == 0 ? 32'hE1FF_FFFF : 32'hE1FF_C000;
+    assign arriving = {sw_in_head & head_keep, sw_in_data, head_type(sw_in_head) == FT_RD, head_src(sw_in_head) < 4'd8,
+                       TAG_ENTRIES'(1) << sw_in_head[17 +: TAG_INDEX]};
+    assign shifted = in_pop[v] ? filled >> 1 : filled;
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        filled <= '0;
+      end else if (in_push[v]) begin
+        filled <= {shifted[IN_ENTRIES-2:0], 1'b1};
+      end else begin
+        filled <= shifted;
+      end
     end
 
-    assign in_head[v] = stored_head;
-    assign in_data[v] = stored_data;
+    // An entry takes the next one's flit when the oldest leaves, and an arriving flit goes to the first
+    // entry that is free after that.
+    for (genvar k = 0; k < IN_ENTRIES; k++) begin : g_entry
+      logic                  move;
+      logic                  write;
+      logic                  entry_clock;
+      logic [ENTRY_BITS-1:0] behind;
+      logic [ENTRY_BITS-1:0] stored;
+
+      if (k < IN_ENTRIES - 1) begin : g_move
+        assign move = in_pop[v] && filled[k + 1];
+        assign behind = entry[k + 1];
+      end else begin : g_last
+        assign move = 1'b0;
+        assign behind = arriving;
+      end
+
+      if (k == 0) begin : g_first
+        assign write = in_push[v] && !shifted[0];
+      end else begin : g_later
+        assign write = in_push[v] && !shifted[k] && shifted[k - 1];
+      end
+
+      lbm_clock_gate u_gate (
+        .clk(clk_core),
+        .enable(move || write),
+        .test_enable(test_mode),
+        .gclk(entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        stored <= move ? behind : arriving;
+      end
+
+      assign entry[k] = stored;
+    end
+
+    assign in_valid[v] = filled[0];
+    assign {in_head[v], in_data[v], in_read[v], in_partition[v], in_tag[v]} = entry[0];
+
+    // RETURNED ENTRIES
+    assign head_stop = entry_stop(head_src(in_head[v]));
+
+    for (genvar s = 0; s < 4; s++) begin : g_credit
+      always_ff @(posedge clk_core) begin
+        if (!rst_n) begin
+          sw_in_credit[s][v] <= 1'b0;
+        end else begin
+          sw_in_credit[s][v] <= in_pop[v] && head_stop[s];
+        end
+      end
+    end
   end
 
   // LINK CREDITS
@@ -594,13 +652,15 @@ module lbm_link
 
   assign tx_sent = tx_take && !peer_down && !(!payload_phase && take_response_dropped);
 
+  logic tx_valid_held;
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       payload_phase <= 1'b0;
       tx_last_vc <= 1'b0;
-      tx_valid <= 1'b0;
+      tx_valid_held <= 1'b0;
     end else begin
-      tx_valid <= tx_sent;
+      tx_valid_held <= tx_sent;
       if (peer_down) begin
         payload_phase <= 1'b0;
       end else if (tx_sent && !payload_phase) begin
@@ -624,6 +684,9 @@ module lbm_link
     end
   end
 
+  // A flit sent on the edge at which the reset reaches the link would stay valid for one cycle after
+  // tx_up has fallen with the reset, so the reset masks it.
+  assign tx_valid = tx_valid_held && rst_n;
   assign tx_vc = !tx_vc_held_n;
   assign tx_flit = ~tx_flit_held_n;
 

@@ -1,7 +1,9 @@
 // Exchange switch: a chain of four stops along the spine between the partitions, links, bridge and sequencer.
 module lbm_switch
   import lbm_pkg::*;
-(
+#(
+  parameter int LINK_SHARE = 1       // entries of each link's switch input held by every stop, per VC
+) (
   input  logic                       clk_core,
   input  logic                       rst_n,
   input  logic                       test_mode,
@@ -15,7 +17,8 @@ module lbm_switch
   output logic [NUM_PORTS-1:0]       out_valid,
   output logic [NUM_PORTS-1:0][31:0] out_head,
   output logic [NUM_PORTS-1:0][63:0] out_data,
-  input  logic [NUM_PORTS-1:0][1:0]  out_credit
+  input  logic [NUM_PORTS-1:0][1:0]  out_credit,  // partitions, bridge and sequencer
+  input  logic [PORT_LINK_W:PORT_LINK_N][3:0][1:0] share_credit  // links: a share returns, by stop and VC
 );
 
   // PORT SLOTS
@@ -79,24 +82,32 @@ module lbm_switch
     end
   end
 
+  // LINK SHARES
+  logic [3:0][3:0][1:0] stop_share_credit;  // stop, link, VC
+
+  for (genvar k = 0; k < 4; k++) begin : g_share
+    for (genvar f = 0; f < 4; f++) begin : g_link
+      assign stop_share_credit[k][f] = share_credit[PORT_LINK_N + f][k];
+    end
+  end
+
   // SEGMENTS
   // Index k is the segment between stops k and k + 1. Flits moving up leave stop k for stop k + 1.
   logic [2:0]            up_valid;
   logic [2:0]            up_vc;
-  logic [2:0][1:0]       up_class;
   logic [2:0][31:0]      up_head;
   logic [2:0][63:0]      up_data;
-  logic [2:0][2:0][1:0]  up_credit;
+  logic [2:0][1:0]       up_credit;
   logic [2:0]            down_valid;
   logic [2:0]            down_vc;
-  logic [2:0][1:0]       down_class;
   logic [2:0][31:0]      down_head;
   logic [2:0][63:0]      down_data;
-  logic [2:0][2:0][1:0]  down_credit;
+  logic [2:0][1:0]       down_credit;
 
   // STOPS
   lbm_switch_stop #(
-    .STOP(0)
+    .STOP(0),
+    .LINK_SHARE(LINK_SHARE)
   ) u_stop0 (
     .clk_core(clk_core),
     .rst_n(rst_n),
@@ -110,34 +121,32 @@ module lbm_switch
     .port_out_head(stop_out_head[0]),
     .port_out_data(stop_out_data[0]),
     .port_out_credit(stop_out_credit[0]),
+    .share_credit(stop_share_credit[0]),
     .up_in_valid(1'b0),
     .up_in_vc(1'b0),
-    .up_in_class(2'd0),
     .up_in_head('0),
     .up_in_data('0),
     .up_in_credit(),
     .up_out_valid(up_valid[0]),
     .up_out_vc(up_vc[0]),
-    .up_out_class(up_class[0]),
     .up_out_head(up_head[0]),
     .up_out_data(up_data[0]),
     .up_out_credit(up_credit[0]),
     .down_in_valid(down_valid[0]),
     .down_in_vc(down_vc[0]),
-    .down_in_class(down_class[0]),
     .down_in_head(down_head[0]),
     .down_in_data(down_data[0]),
     .down_in_credit(down_credit[0]),
     .down_out_valid(),
     .down_out_vc(),
-    .down_out_class(),
     .down_out_head(),
     .down_out_data(),
     .down_out_credit('0)
   );
 
   lbm_switch_stop #(
-    .STOP(1)
+    .STOP(1),
+    .LINK_SHARE(LINK_SHARE)
   ) u_stop1 (
     .clk_core(clk_core),
     .rst_n(rst_n),
@@ -151,34 +160,32 @@ module lbm_switch
     .port_out_head(stop_out_head[1]),
     .port_out_data(stop_out_data[1]),
     .port_out_credit(stop_out_credit[1]),
+    .share_credit(stop_share_credit[1]),
     .up_in_valid(up_valid[0]),
     .up_in_vc(up_vc[0]),
-    .up_in_class(up_class[0]),
     .up_in_head(up_head[0]),
     .up_in_data(up_data[0]),
     .up_in_credit(up_credit[0]),
     .up_out_valid(up_valid[1]),
     .up_out_vc(up_vc[1]),
-    .up_out_class(up_class[1]),
     .up_out_head(up_head[1]),
     .up_out_data(up_data[1]),
     .up_out_credit(up_credit[1]),
     .down_in_valid(down_valid[1]),
     .down_in_vc(down_vc[1]),
-    .down_in_class(down_class[1]),
     .down_in_head(down_head[1]),
     .down_in_data(down_data[1]),
     .down_in_credit(down_credit[1]),
     .down_out_valid(down_valid[0]),
     .down_out_vc(down_vc[0]),
-    .down_out_class(down_class[0]),
     .down_out_head(down_head[0]),
     .down_out_data(down_data[0]),
     .down_out_credit(down_credit[0])
   );
 
   lbm_switch_stop #(
-    .STOP(2)
+    .STOP(2),
+    .LINK_SHARE(LINK_SHARE)
   ) u_stop2 (
     .clk_core(clk_core),
     .rst_n(rst_n),
@@ -192,34 +199,32 @@ module lbm_switch
     .port_out_head(stop_out_head[2]),
     .port_out_data(stop_out_data[2]),
     .port_out_credit(stop_out_credit[2]),
+    .share_credit(stop_share_credit[2]),
     .up_in_valid(up_valid[1]),
     .up_in_vc(up_vc[1]),
-    .up_in_class(up_class[1]),
     .up_in_head(up_head[1]),
     .up_in_data(up_data[1]),
     .up_in_credit(up_credit[1]),
     .up_out_valid(up_valid[2]),
     .up_out_vc(up_vc[2]),
-    .up_out_class(up_class[2]),
     .up_out_head(up_head[2]),
     .up_out_data(up_data[2]),
     .up_out_credit(up_credit[2]),
     .down_in_valid(down_valid[2]),
     .down_in_vc(down_vc[2]),
-    .down_in_class(down_class[2]),
     .down_in_head(down_head[2]),
     .down_in_data(down_data[2]),
     .down_in_credit(down_credit[2]),
     .down_out_valid(down_valid[1]),
     .down_out_vc(down_vc[1]),
-    .down_out_class(down_class[1]),
     .down_out_head(down_head[1]),
     .down_out_data(down_data[1]),
     .down_out_credit(down_credit[1])
   );
 
   lbm_switch_stop #(
-    .STOP(3)
+    .STOP(3),
+    .LINK_SHARE(LINK_SHARE)
   ) u_stop3 (
     .clk_core(clk_core),
     .rst_n(rst_n),
@@ -233,27 +238,24 @@ module lbm_switch
     .port_out_head(stop_out_head[3]),
     .port_out_data(stop_out_data[3]),
     .port_out_credit(stop_out_credit[3]),
+    .share_credit(stop_share_credit[3]),
     .up_in_valid(up_valid[2]),
     .up_in_vc(up_vc[2]),
-    .up_in_class(up_class[2]),
     .up_in_head(up_head[2]),
     .up_in_data(up_data[2]),
     .up_in_credit(up_credit[2]),
     .up_out_valid(),
     .up_out_vc(),
-    .up_out_class(),
     .up_out_head(),
     .up_out_data(),
     .up_out_credit('0),
     .down_in_valid(1'b0),
     .down_in_vc(1'b0),
-    .down_in_class(2'd0),
     .down_in_head('0),
     .down_in_data('0),
     .down_in_credit(),
     .down_out_valid(down_valid[2]),
     .down_out_vc(down_vc[2]),
-    .down_out_class(down_class[2]),
     .down_out_head(down_head[2]),
     .down_out_data(down_data[2]),
     .down_out_credit(down_credit[2])

@@ -2,7 +2,8 @@
 module lbm_switch_stop
   import lbm_pkg::*;
 #(
-  parameter int STOP = 0
+  parameter int STOP = 0,
+  parameter int LINK_SHARE = 1       // entries of each link's switch input held by every stop, per VC
 ) (
   input  logic             clk_core,
   input  logic             rst_n,
@@ -17,44 +18,44 @@ module lbm_switch_stop
   output logic [3:0]       port_out_valid,
   output logic [3:0][31:0] port_out_head,
   output logic [3:0][63:0] port_out_data,
-  input  logic [3:0][1:0]  port_out_credit,
+  input  logic [3:0][1:0]  port_out_credit,  // partitions, bridge and sequencer
+  input  logic [3:0][1:0]  share_credit,     // links N, S, E, W: a share of this stop returns, by VC
 
   // SEGMENTS
   // Flits moving up come from the stop below and leave to the stop above, flits moving down the other
-  // way. Credits are pulses by class (R, Y, X), then VC.
+  // way. Credits are pulses by VC.
   input  logic             up_in_valid,
   input  logic             up_in_vc,
-  input  logic [1:0]       up_in_class,
   input  logic [31:0]      up_in_head,
   input  logic [63:0]      up_in_data,
-  output logic [2:0][1:0]  up_in_credit,
+  output logic [1:0]       up_in_credit,
   output logic             up_out_valid,
   output logic             up_out_vc,
-  output logic [1:0]       up_out_class,
   output logic [31:0]      up_out_head,
   output logic [63:0]      up_out_data,
-  input  logic [2:0][1:0]  up_out_credit,
+  input  logic [1:0]       up_out_credit,
   input  logic             down_in_valid,
   input  logic             down_in_vc,
-  input  logic [1:0]       down_in_class,
   input  logic [31:0]      down_in_head,
   input  logic [63:0]      down_in_data,
-  output logic [2:0][1:0]  down_in_credit,
+  output logic [1:0]       down_in_credit,
   output logic             down_out_valid,
   output logic             down_out_vc,
-  output logic [1:0]       down_out_class,
   output logic [31:0]      down_out_head,
   output logic [63:0]      down_out_data,
-  input  logic [2:0][1:0]  down_out_credit
+  input  logic [1:0]       down_out_credit
 );
 
-  // Inputs and outputs 0 to 3 are the port slots, 4 and 5 the segments. An input's lanes are its
-  // buffers, lane = 2 class + VC, and a port input has lanes 0 and 1 only.
+  // Inputs and outputs 0 to 3 are the port slots, 4 and 5 the segments. An input has one buffer, or
+  // lane, per VC.
   localparam int UP = 4;
   localparam int DOWN = 5;
-  localparam int CLASS_R = 0;   // a receiver in the tile: partition, bridge or sequencer
-  localparam int CLASS_Y = 1;   // link N or S
-  localparam int CLASS_X = 2;   // link E or W
+
+  // Segment buffers of one entry carry half a flit a cycle per VC over the two-cycle credit round trip.
+  // The busiest segment carries about a third of its capacity, so that keeps up, and two entries would
+  // carry a flit every cycle at three times the area.
+  localparam int SEGMENT_DEPTH = 1;  // 1 or 2
+  localparam int SHARE_BITS = $clog2(LINK_SHARE + 1);
 
   // PORT PLACEMENT
   function automatic int home(input int port);
@@ -87,14 +88,8 @@ module lbm_switch_stop
     return port;
   endfunction
 
-  function automatic int class_of(input int port);
-    if (port == 8 || port == 9) begin
-      return CLASS_Y;
-    end
-    if (port == 10 || port == 11) begin
-      return CLASS_X;
-    end
-    return CLASS_R;
+  function automatic bit is_link(input int port);
+    return port >= 8 && port <= 11;
   endfunction
 
   // TURNS
@@ -118,12 +113,22 @@ module lbm_switch_stop
     return source == 12 && vc == 0;
   endfunction
 
-  // A lane of an input has a flit for an output. Flits on a segment never turn back.
+  // A flit from source to dest passes through an input of this stop, whose port is in_port if it is a port
+  // input. Flits on a segment never turn back.
+  function automatic bit input_carries(input int in, input int in_port, input int source, input int dest);
+    if (in < 4) begin
+      return source == in_port;
+    end
+    if (in == UP) begin
+      return home(source) < STOP && home(dest) >= STOP;
+    end
+    return home(source) > STOP && home(dest) <= STOP;
+  endfunction
+
+  // A lane of an input has a flit for an output.
   function automatic bit lane_carries(input int in, input int lane, input int out);
     bit found;
-    bit source_ok;
     bit dest_ok;
-    bit class_ok;
     int in_port;
     int out_port;
     found = 1'b0;
@@ -131,16 +136,6 @@ module lbm_switch_stop
     out_port = slot_port(out);
     for (int s = 0; s < NUM_PORTS; s++) begin
       for (int d = 0; d < NUM_PORTS; d++) begin
-        if (in < 4) begin
-          source_ok = s == in_port;
-          class_ok = lane / 2 == CLASS_R;
-        end else if (in == UP) begin
-          source_ok = home(s) < STOP && home(d) >= STOP;
-          class_ok = class_of(d) == lane / 2;
-        end else begin
-          source_ok = home(s) > STOP && home(d) <= STOP;
-          class_ok = class_of(d) == lane / 2;
-        end
         if (out < 4) begin
           dest_ok = d == out_port;
         end else if (out == UP) begin
@@ -148,7 +143,7 @@ module lbm_switch_stop
         end else begin
           dest_ok = home(d) < STOP;
         end
-        if (source_ok && dest_ok && class_ok && has_path(d, s, lane % 2)) begin
+        if (input_carries(in, in_port, s, d) && dest_ok && has_path(d, s, lane)) begin
           found = 1'b1;
         end
       end
@@ -156,29 +151,28 @@ module lbm_switch_stop
     return found;
   endfunction
 
-  // Turns of this stop, worked out once: bit 36 input + 6 lane + output.
-  function automatic logic [215:0] turn_table();
-    logic [215:0] turns;
+  // Turns of this stop, worked out once: bit 12 input + 6 lane + output.
+  function automatic logic [71:0] turn_table();
+    logic [71:0] turns;
     for (int i = 0; i < 6; i++) begin
-      for (int l = 0; l < 6; l++) begin
+      for (int l = 0; l < 2; l++) begin
         for (int o = 0; o < 6; o++) begin
-          turns[36 * i + 6 * l + o] = lane_carries(i, l, o);
+          turns[12 * i + 6 * l + o] = lane_carries(i, l, o);
         end
       end
     end
     return turns;
   endfunction
 
-  localparam logic [215:0] TURNS = turn_table();
+  localparam logic [71:0] TURNS = turn_table();
 
-  // The segment from stop a to its neighbour b carries a class on a VC.
-  function automatic bit segment_carries(input int a, input int b, input int class_index, input int vc);
+  // The segment from stop a to its neighbour b carries a flit on a VC.
+  function automatic bit segment_carries(input int a, input int b, input int vc);
     bit found;
     found = 1'b0;
     for (int s = 0; s < NUM_PORTS; s++) begin
       for (int d = 0; d < NUM_PORTS; d++) begin
-        if (class_of(d) == class_index && has_path(d, s, vc) &&
-            (b > a ? home(s) <= a && home(d) >= b : home(s) >= a && home(d) <= b)) begin
+        if (has_path(d, s, vc) && (b > a ? home(s) <= a && home(d) >= b : home(s) >= a && home(d) <= b)) begin
           found = 1'b1;
         end
       end
@@ -186,14 +180,26 @@ module lbm_switch_stop
     return found;
   endfunction
 
-  // Every class buffer holds one flit, so a class and VC carries at most half a flit a cycle over the
-  // segment's two-cycle credit round trip. That keeps up, because the busiest segment carries about a
-  // third of its capacity and a link takes a message as two link flits. Two class R entries would carry a
-  // flit every cycle, but the fill of the cross has no room for them.
-  localparam int CLASS_R_DEPTH = 1;  // 1 or 2
+  // Links a lane of a port input sends to.
+  function automatic logic [3:0] lane_links(input int in, input int lane);
+    logic [3:0] links;
+    links = '0;
+    for (int k = 0; k < 4; k++) begin
+      links[k] = in < 4 && slot_port(in) >= 0 && has_path(8 + k, slot_port(in), lane);
+    end
+    return links;
+  endfunction
 
-  function automatic int class_depth(input int class_index);
-    return class_index == CLASS_R ? CLASS_R_DEPTH : 1;
+  // The ports of this stop send to a link on a VC.
+  function automatic bit sends_to_link(input int link, input int vc);
+    bit found;
+    found = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (home(p) == STOP && has_path(8 + link, p, vc)) begin
+        found = 1'b1;
+      end
+    end
+    return found;
   endfunction
 
   function automatic int receiver_depth(input int port);
@@ -201,23 +207,36 @@ module lbm_switch_stop
   endfunction
 
   // STORED FIELDS
-  // A port input stores no source, which is the port. A segment buffer stores what its class carries on
-  // its VC: a Y flit's destination is the link at the end of its direction, and an X flit's is E or W.
+  // A port input stores no source, which is the port. A segment buffer stores what a flit of its VC
+  // and direction can carry.
   localparam logic [31:0] TYPE = 32'hE000_0000;
   localparam logic [31:0] TYPE_RESPONSE = 32'h4000_0000;  // RESP and RESP_ERR differ in bit 30
   localparam logic [31:0] DEST = 32'h1E00_0000;
-  localparam logic [31:0] DEST_X = 32'h0200_0000;
   localparam logic [31:0] SOURCE = 32'h01E0_0000;
   localparam logic [31:0] TAG = 32'h001E_0000;
   localparam logic [31:0] ROUTE = 32'h0001_F000;
   localparam logic [31:0] ROUTE_PARTITION = 32'h0001_C000;  // requester of a forwarded link response
   localparam logic [31:0] ADDRESS = 32'h0000_0FFF;
 
+  function automatic logic [31:0] flit_fields(input int dest, input int source, input int vc);
+    if (vc == 1) begin
+      if ((dest == 10 || dest == 11) && (source == 8 || source == 9)) begin
+        return TYPE_RESPONSE | DEST | SOURCE | TAG | ROUTE_PARTITION;
+      end
+      return TYPE_RESPONSE | DEST | SOURCE | TAG;
+    end
+    if (is_link(dest)) begin
+      return TYPE | DEST | SOURCE | TAG | ROUTE | ADDRESS;
+    end
+    return TYPE | DEST | SOURCE | TAG | ADDRESS;
+  endfunction
+
   function automatic logic [95:0] lane_keep(input int in, input int lane);
     logic [31:0] head;
     logic [63:0] data;
     int          port;
     data = '1;
+    head = '0;
     if (in < 4) begin
       port = slot_port(in);
       if (lane == 0) begin
@@ -235,14 +254,13 @@ module lbm_switch_stop
         data = 64'h0000_0000_FFFF_FFFF;
       end
     end else begin
-      case (lane)
-        0: head = TYPE | DEST | SOURCE | TAG | ADDRESS;
-        1: head = TYPE_RESPONSE | DEST | SOURCE | TAG;
-        2: head = TYPE | SOURCE | TAG | ROUTE | ADDRESS;
-        3: head = TYPE_RESPONSE | SOURCE | TAG;
-        4: head = TYPE | DEST_X | SOURCE | TAG | ROUTE | ADDRESS;
-        default: head = TYPE_RESPONSE | DEST_X | SOURCE | TAG | ROUTE_PARTITION;
-      endcase
+      for (int s = 0; s < NUM_PORTS; s++) begin
+        for (int d = 0; d < NUM_PORTS; d++) begin
+          if (input_carries(in, -1, s, d) && has_path(d, s, lane)) begin
+            head = head | flit_fields(d, s, lane);
+          end
+        end
+      end
     end
     return {head, data};
   endfunction
@@ -310,8 +328,8 @@ module lbm_switch_stop
   endfunction
 
   // RESET
-  // The stop registers its reset once on entry, as a partition does, so both ends of every port and
-  // segment leave reset in the same cycle.
+  // The stop registers its reset once on entry, as a partition and a link do, so both ends of every
+  // port, segment and share leave reset in the same cycle.
   logic reset_n;
 
   (* keep *)
@@ -324,17 +342,18 @@ module lbm_switch_stop
   // a segment's credit round trip is two cycles. Towards a partition the room comes from the count alone,
   // because a path from the partition's credit pin through the selection into its sw_in pin would cross
   // both halves of the port budget in one cycle. Its two entries per VC then take two flits in three
-  // cycles.
+  // cycles. A link output needs no count, because every flit that reaches it holds a share.
   logic [3:0][1:0] port_room;
-  logic [2:0][1:0] up_room;
-  logic [2:0][1:0] down_room;
+  logic [1:0]      up_room;
+  logic [1:0]      down_room;
   logic [5:0]      out_valid;
   logic [5:0]      out_vc;
-  logic [5:0][2:0] out_class;    // one-hot R, Y, X
 
   for (genvar o = 0; o < 4; o++) begin : g_port_room
     for (genvar v = 0; v < 2; v++) begin : g_vc
-      if (slot_port(o) >= 0) begin : g_count
+      if (is_link(slot_port(o))) begin : g_link
+        assign port_room[o][v] = 1'b1;
+      end else if (slot_port(o) >= 0) begin : g_count
         logic [1:0] count;
         logic       sent;
 
@@ -359,100 +378,126 @@ module lbm_switch_stop
     end
   end
 
-  for (genvar c = 0; c < 3; c++) begin : g_segment_room
-    for (genvar v = 0; v < 2; v++) begin : g_vc
-      if (STOP < 3 && segment_carries(STOP, STOP + 1, c, v)) begin : g_up
-        logic [1:0] count;
-        logic       sent;
+  for (genvar v = 0; v < 2; v++) begin : g_segment_room
+    if (STOP < 3 && segment_carries(STOP, STOP + 1, v)) begin : g_up
+      logic [1:0] count;
+      logic       sent;
 
-        assign sent = out_valid[UP] && out_vc[UP] == 1'(v) && out_class[UP][c];
-        assign up_room[c][v] = count != 2'd0 || up_out_credit[c][v];
+      assign sent = out_valid[UP] && out_vc[UP] == 1'(v);
+      assign up_room[v] = count != 2'd0 || up_out_credit[v];
 
-        always_ff @(posedge clk_core) begin
-          if (!reset_n) begin
-            count <= 2'(class_depth(c));
-          end else begin
-            count <= count + 2'(up_out_credit[c][v]) - 2'(sent);
-          end
+      always_ff @(posedge clk_core) begin
+        if (!reset_n) begin
+          count <= 2'(SEGMENT_DEPTH);
+        end else begin
+          count <= count + 2'(up_out_credit[v]) - 2'(sent);
         end
-      end else begin : g_no_up
-        assign up_room[c][v] = 1'b0;
       end
+    end else begin : g_no_up
+      assign up_room[v] = 1'b0;
+    end
 
-      if (STOP > 0 && segment_carries(STOP, STOP - 1, c, v)) begin : g_down
-        logic [1:0] count;
-        logic       sent;
+    if (STOP > 0 && segment_carries(STOP, STOP - 1, v)) begin : g_down
+      logic [1:0] count;
+      logic       sent;
 
-        assign sent = out_valid[DOWN] && out_vc[DOWN] == 1'(v) && out_class[DOWN][c];
-        assign down_room[c][v] = count != 2'd0 || down_out_credit[c][v];
+      assign sent = out_valid[DOWN] && out_vc[DOWN] == 1'(v);
+      assign down_room[v] = count != 2'd0 || down_out_credit[v];
+
+      always_ff @(posedge clk_core) begin
+        if (!reset_n) begin
+          count <= 2'(SEGMENT_DEPTH);
+        end else begin
+          count <= count + 2'(down_out_credit[v]) - 2'(sent);
+        end
+      end
+    end else begin : g_no_down
+      assign down_room[v] = 1'b0;
+    end
+  end
+
+  // LINK SHARES
+  // The stop holds LINK_SHARE entries of each link's switch input per VC. A flit from one of its ports
+  // leaves for a link only with a share, which the link returns by a pulse when it sends the flit on.
+  // A flit on a segment therefore waits only for a receiver in the tile, which always drains, or for its
+  // reserved link entry, and never for a link. A flit that arrived over a link and waits for a share
+  // waits in its own link's port buffer, in the order x link, y link, receivers for requests and y link,
+  // x link, receivers for responses, which is acyclic across the array.
+  // A returning pulse counts from the next cycle only, because it crosses up to 400 um of spine.
+  logic [3:0][1:0] share;          // link, VC: a share is held
+  logic [5:0]      granted;
+  logic [5:0]      offer_vc;
+  logic [5:0][3:0] offer_link;     // link of a port input's flit, one-hot
+
+  for (genvar k = 0; k < 4; k++) begin : g_share
+    for (genvar v = 0; v < 2; v++) begin : g_vc
+      if (sends_to_link(k, v)) begin : g_count
+        logic [SHARE_BITS-1:0] count;
+        logic [3:0]            taken_by;
+        logic                  taken;
+
+        // A stop grants at most one flit a cycle towards each link, on the one output that leads there.
+        for (genvar i = 0; i < 4; i++) begin : g_input
+          assign taken_by[i] = granted[i] && offer_link[i][k] && offer_vc[i] == 1'(v);
+        end
+
+        assign taken = |taken_by;
+        assign share[k][v] = count != '0;
 
         always_ff @(posedge clk_core) begin
           if (!reset_n) begin
-            count <= 2'(class_depth(c));
+            count <= SHARE_BITS'(LINK_SHARE);
           end else begin
-            count <= count + 2'(down_out_credit[c][v]) - 2'(sent);
+            count <= count + SHARE_BITS'(share_credit[k][v]) - SHARE_BITS'(taken);
           end
         end
-      end else begin : g_no_down
-        assign down_room[c][v] = 1'b0;
+      end else begin : g_none
+        assign share[k][v] = 1'b0;
       end
     end
   end
 
   // INPUT BUFFERS
-  logic [5:0][5:0]       lane_stay;     // holds a flit in the next cycle, not counting a push
-  logic [5:0][5:0]       lane_push;
-  logic [5:0][5:0][95:0] lane_flit;
-  logic [5:0][5:0][5:0]  lane_target;   // outputs of the stored flit, decoded on entry
-  logic [5:0][5:0]       lane_pop;
-  logic [5:0][5:0]       lane_credit;
+  logic [5:0][1:0]       lane_stay;     // holds a flit in the next cycle, not counting a push
+  logic [5:0][1:0]       lane_push;
+  logic [5:0][1:0][95:0] lane_flit;
+  logic [5:0][1:0][5:0]  lane_target;   // outputs of the stored flit, decoded on entry
+  logic [5:0][1:0]       lane_pop;
+  logic [5:0][1:0]       lane_credit;
   logic [5:0]            in_valid;
   logic [5:0][95:0]      in_flit;
   logic [5:0]            in_vc;
-  logic [5:0][1:0]       in_class;
 
   for (genvar j = 0; j < 4; j++) begin : g_port_in
     assign in_valid[j] = port_in_valid[j];
     assign in_flit[j] = {port_in_head[j], port_in_data[j]};
     assign in_vc[j] = head_vc(port_in_head[j]);
-    assign in_class[j] = 2'd0;
-    assign port_in_credit[j] = lane_credit[j][1:0];
+    assign port_in_credit[j] = lane_credit[j];
   end
 
   assign in_valid[UP] = up_in_valid;
   assign in_flit[UP] = {up_in_head, up_in_data};
   assign in_vc[UP] = up_in_vc;
-  assign in_class[UP] = up_in_class;
   assign in_valid[DOWN] = down_in_valid;
   assign in_flit[DOWN] = {down_in_head, down_in_data};
   assign in_vc[DOWN] = down_in_vc;
-  assign in_class[DOWN] = down_in_class;
   assign up_in_credit = lane_credit[UP];
   assign down_in_credit = lane_credit[DOWN];
 
   for (genvar i = 0; i < 6; i++) begin : g_input
-    for (genvar l = 0; l < 6; l++) begin : g_lane
-      if (|TURNS[36 * i + 6 * l +: 6]) begin : g_buffer
+    for (genvar l = 0; l < 2; l++) begin : g_lane
+      if (|TURNS[12 * i + 6 * l +: 6]) begin : g_buffer
         localparam logic [95:0] KEEP = lane_keep(i, l);
 
         logic         push;
         logic         credit;
-        logic [3:0]   dest_in;
         logic [101:0] entry_in;
 
-        assign push = in_valid[i] && in_vc[i] == 1'(l % 2) && in_class[i] == 2'(l / 2);
+        assign push = in_valid[i] && in_vc[i] == 1'(l);
 
         // The destination is decoded into this stop's outputs on the way in, which keeps the decode off
         // the path from the buffer through the selection to a partition's sw_in pins.
-        if (i >= 4 && l / 2 == CLASS_Y) begin : g_dest_y
-          assign dest_in = i == UP ? PORT_LINK_N : PORT_LINK_S;
-        end else if (i >= 4 && l / 2 == CLASS_X) begin : g_dest_x
-          assign dest_in = {3'b101, in_flit[i][89]};
-        end else begin : g_dest
-          assign dest_in = in_flit[i][92:89];
-        end
-
-        assign entry_in = {route(dest_in) & TURNS[36 * i + 6 * l +: 6], in_flit[i] & KEEP};
+        assign entry_in = {route(in_flit[i][92:89]) & TURNS[12 * i + 6 * l +: 6], in_flit[i] & KEEP};
         assign lane_push[i][l] = push;
         assign lane_credit[i][l] = credit;
 
@@ -464,7 +509,7 @@ module lbm_switch_stop
           end
         end
 
-        if (i < 4 || class_depth(l / 2) == 1) begin : g_single
+        if (i < 4 || SEGMENT_DEPTH == 1) begin : g_single
           logic         valid;
           logic         load;
           logic         entry_clock;
@@ -566,46 +611,38 @@ module lbm_switch_stop
   end
 
   // OFFERS
-  // Each input offers one flit a cycle, picked from its lanes by round robin without regard to room. The
-  // pick is registered, so the selection starts at flops. It is made among the lanes that keep a flit,
-  // and a flit that arrives is picked at once only into an empty input, which keeps the arriving flit
-  // off the round robin's path. The two VCs, and the classes of a segment, take turns. An offer stays
-  // until an output takes it, but when its output has no room the turn moves on, so a lane that waits
-  // for link credit holds back another class for one cycle at a time.
+  // Each input offers one flit a cycle, picked from its lanes without regard to room. The pick is
+  // registered, so the selection starts at flops. It is made among the lanes that keep a flit, and a flit
+  // that arrives is picked at once only into an empty input, which keeps the arriving flit off the pick's
+  // path. The two VCs take turns. An offer stays until an output takes it, but when its output has no
+  // room or the stop no share of its link the turn moves on, so a lane that waits for a share holds back
+  // the other VC for one cycle at a time.
   logic [5:0]            offer_valid;
   logic [5:0]            offer_room;
-  logic [5:0]            offer_vc;
-  logic [5:0][2:0]       offer_class;
+  logic [5:0]            offer_share;  // a port input's flit for a link has a share
   logic [5:0][5:0]       offer_target;
   logic [5:0][95:0]      offer_flit;
   logic [5:0][5:0]       grant;        // by output, then input
-  logic [5:0]            granted;
 
   for (genvar i = 0; i < 6; i++) begin : g_offer
-    logic [5:0]       lane_room;
-    logic [5:0][5:0]  target;
-    logic [5:0][2:0]  lane_class;
-    logic [5:0][95:0] full_flit;
-    logic [5:0]       pick;
-    logic [5:0]       lane_mask;
-    logic [5:0]       lane_mask_next;
+    logic [1:0]       lane_room;
+    logic [1:0]       lane_share;
+    logic [1:0][3:0]  lane_link;
+    logic [1:0][5:0]  target;
+    logic [1:0][95:0] full_flit;
+    logic [1:0]       pick;
+    logic             response_first;
+    logic             response_first_next;
 
-    for (genvar l = 0; l < 6; l++) begin : g_lane
+    for (genvar l = 0; l < 2; l++) begin : g_lane
       logic [31:0] head;
       logic [3:0]  dest;
       logic [3:0]  source;
       logic [2:0]  kind;
 
       assign head = lane_flit[i][l][95:64];
-      assign kind = l % 2 == 1 ? {1'b1, head[30], !head[30]} : head[31:29];
-
-      if (i >= 4 && l / 2 == CLASS_Y) begin : g_dest_y
-        assign dest = i == UP ? PORT_LINK_N : PORT_LINK_S;
-      end else if (i >= 4 && l / 2 == CLASS_X) begin : g_dest_x
-        assign dest = {3'b101, head[25]};
-      end else begin : g_dest
-        assign dest = head[28:25];
-      end
+      assign kind = l == 1 ? {1'b1, head[30], !head[30]} : head[31:29];
+      assign dest = head[28:25];
 
       if (i < 4) begin : g_port_source
         assign source = 4'(slot_port(i));
@@ -614,30 +651,27 @@ module lbm_switch_stop
       end
 
       assign target[l] = lane_target[i][l];
-
-      assign lane_class[l] = {dest == PORT_LINK_E || dest == PORT_LINK_W, dest == PORT_LINK_N || dest == PORT_LINK_S,
-                              dest[3:1] != 3'b100 && dest[3:1] != 3'b101};
-      assign lane_room[l] = |(target[l][3:0] & {port_room[3][l % 2], port_room[2][l % 2], port_room[1][l % 2],
-                                                port_room[0][l % 2]}) ||
-                            (target[l][UP] && |(lane_class[l] & {up_room[2][l % 2], up_room[1][l % 2],
-                                                                  up_room[0][l % 2]})) ||
-                            (target[l][DOWN] && |(lane_class[l] & {down_room[2][l % 2], down_room[1][l % 2],
-                                                                    down_room[0][l % 2]}));
+      assign lane_link[l] = dest[3:2] == 2'b10 ? (4'b0001 << dest[1:0]) & lane_links(i, l) : 4'b0000;
+      assign lane_share[l] = (lane_link[l] & ~{share[3][l], share[2][l], share[1][l], share[0][l]}) == 4'b0000;
+      assign lane_room[l] = lane_share[l] && (|(target[l][3:0] & {port_room[3][l], port_room[2][l], port_room[1][l],
+                                                                  port_room[0][l]}) ||
+                                              (target[l][UP] && up_room[l]) || (target[l][DOWN] && down_room[l]));
       assign full_flit[l] = {kind, dest, source, head[20:0], lane_flit[i][l][63:0]};
     end
 
     assign offer_valid[i] = |pick;
-    assign offer_vc[i] = |(pick & 6'b101010);
+    assign offer_vc[i] = pick[1];
     assign offer_room[i] = |(pick & lane_room);
+    assign offer_share[i] = |(pick & lane_share);
 
     always_comb begin
       offer_target[i] = '0;
-      offer_class[i] = '0;
+      offer_link[i] = '0;
       offer_flit[i] = '0;
-      for (int l = 0; l < 6; l++) begin
+      for (int l = 0; l < 2; l++) begin
         if (pick[l]) begin
           offer_target[i] = offer_target[i] | target[l];
-          offer_class[i] = offer_class[i] | lane_class[l];
+          offer_link[i] = offer_link[i] | lane_link[l];
           offer_flit[i] = offer_flit[i] | full_flit[l];
         end
       end
@@ -645,24 +679,32 @@ module lbm_switch_stop
 
     assign granted[i] = grant[0][i] || grant[1][i] || grant[2][i] || grant[3][i] || grant[UP][i] ||
                         grant[DOWN][i];
-    assign lane_pop[i] = granted[i] ? pick : 6'd0;
+    assign lane_pop[i] = granted[i] ? pick : 2'd0;
 
-    assign lane_mask_next = granted[i] || (offer_valid[i] && !offer_room[i]) ? after(pick) : lane_mask;
+    assign response_first_next = granted[i] || (offer_valid[i] && !offer_room[i]) ? pick[0] : response_first;
 
     always_ff @(posedge clk_core) begin
       if (!reset_n) begin
-        lane_mask <= '1;
+        response_first <= 1'b0;
         pick <= '0;
       end else begin
-        lane_mask <= lane_mask_next;
-        pick <= |lane_stay[i] ? round_robin(lane_stay[i], lane_mask_next) : lane_push[i];
+        response_first <= response_first_next;
+        if (&lane_stay[i]) begin
+          pick <= {response_first_next, !response_first_next};
+        end else if (|lane_stay[i]) begin
+          pick <= lane_stay[i];
+        end else begin
+          pick <= lane_push[i];
+        end
       end
     end
   end
 
   // OUTPUTS
   // Inputs that offer a flit for an output share it by round robin. A port output goes straight to
-  // the port's input register, a segment output to the next stop's buffers.
+  // the port's input register, a segment output to the next stop's buffers. A port input's flit for a
+  // link asks for a share only at the outputs that can lead to a link, which keeps the share off the
+  // path into a partition's sw_in pins.
   logic [5:0][95:0] out_flit;
 
   for (genvar o = 0; o < 6; o++) begin : g_output
@@ -675,13 +717,16 @@ module lbm_switch_stop
       if (o < 4) begin : g_port
         assign room = port_room[o][offer_vc[i]];
       end else if (o == UP) begin : g_up
-        assign room = |(offer_class[i] & {up_room[2][offer_vc[i]], up_room[1][offer_vc[i]], up_room[0][offer_vc[i]]});
+        assign room = up_room[offer_vc[i]];
       end else begin : g_down
-        assign room = |(offer_class[i] & {down_room[2][offer_vc[i]], down_room[1][offer_vc[i]],
-                                          down_room[0][offer_vc[i]]});
+        assign room = down_room[offer_vc[i]];
       end
 
-      assign request[i] = offer_valid[i] && offer_target[i][o] && room;
+      if (i < 4 && (o >= 4 || is_link(slot_port(o)))) begin : g_share
+        assign request[i] = offer_valid[i] && offer_target[i][o] && room && offer_share[i];
+      end else begin : g_free
+        assign request[i] = offer_valid[i] && offer_target[i][o] && room;
+      end
     end
 
     assign grant[o] = round_robin(request, mask);
@@ -690,12 +735,10 @@ module lbm_switch_stop
     always_comb begin
       out_flit[o] = '0;
       out_vc[o] = 1'b0;
-      out_class[o] = '0;
       for (int i = 0; i < 6; i++) begin
         if (grant[o][i]) begin
           out_flit[o] = out_flit[o] | offer_flit[i];
           out_vc[o] = out_vc[o] | offer_vc[i];
-          out_class[o] = out_class[o] | offer_class[i];
         end
       end
     end
@@ -725,12 +768,10 @@ module lbm_switch_stop
 
   assign up_out_valid = out_valid[UP];
   assign up_out_vc = out_vc[UP];
-  assign up_out_class = {out_class[UP][CLASS_X], out_class[UP][CLASS_Y]};
   assign up_out_head = out_flit[UP][95:64];
   assign up_out_data = out_flit[UP][63:0];
   assign down_out_valid = out_valid[DOWN];
   assign down_out_vc = out_vc[DOWN];
-  assign down_out_class = {out_class[DOWN][CLASS_X], out_class[DOWN][CLASS_Y]};
   assign down_out_head = out_flit[DOWN][95:64];
   assign down_out_data = out_flit[DOWN][63:0];
 

@@ -143,8 +143,17 @@ module lbm_tile
   logic [NUM_PORTS-1:0][31:0] switch_out_head;
   logic [NUM_PORTS-1:0][63:0] switch_out_data;
   logic [NUM_PORTS-1:0][1:0]  switch_out_credit;
+  logic [PORT_LINK_W:PORT_LINK_N][3:0][1:0] switch_share_credit;  // by stop and VC
 
-  lbm_switch u_switch (
+  // Each stop holds this many entries of every link's switch input per VC.
+  localparam int LINK_SHARE = 1;
+
+  // Links return their entries to the stops by share, not on the port's credit pair.
+  assign switch_out_credit[PORT_LINK_W:PORT_LINK_N] = '0;
+
+  lbm_switch #(
+    .LINK_SHARE(LINK_SHARE)
+  ) u_switch (
     .clk_core(clk_core),
     .rst_n(switch_reset_n),
     .test_mode(test_mode),
@@ -156,7 +165,8 @@ module lbm_tile
     .out_valid(switch_out_valid),
     .out_head(switch_out_head),
     .out_data(switch_out_data),
-    .out_credit(switch_out_credit)
+    .out_credit(switch_out_credit),
+    .share_credit(switch_share_credit)
   );
 
   // PARTITIONS
@@ -380,7 +390,9 @@ module lbm_tile
   logic [3:0] peer_up;
   logic [3:0] link_error;
 
-  lbm_link u_link_n (
+  lbm_link #(
+    .LINK_SHARE(LINK_SHARE)
+  ) u_link_n (
     .clk_core(clk_core),
     .rst_n(link_reset_n[0]),
     .test_mode(test_mode),
@@ -403,12 +415,14 @@ module lbm_tile
     .sw_in_valid(switch_out_valid[PORT_LINK_N + 0]),
     .sw_in_head(switch_out_head[PORT_LINK_N + 0]),
     .sw_in_data(switch_out_data[PORT_LINK_N + 0]),
-    .sw_in_credit(switch_out_credit[PORT_LINK_N + 0]),
+    .sw_in_credit(switch_share_credit[PORT_LINK_N + 0]),
     .peer_up(peer_up[0]),
     .link_error(link_error[0])
   );
 
-  lbm_link u_link_s (
+  lbm_link #(
+    .LINK_SHARE(LINK_SHARE)
+  ) u_link_s (
     .clk_core(clk_core),
     .rst_n(link_reset_n[1]),
     .test_mode(test_mode),
@@ -431,12 +445,14 @@ module lbm_tile
     .sw_in_valid(switch_out_valid[PORT_LINK_N + 1]),
     .sw_in_head(switch_out_head[PORT_LINK_N + 1]),
     .sw_in_data(switch_out_data[PORT_LINK_N + 1]),
-    .sw_in_credit(switch_out_credit[PORT_LINK_N + 1]),
+    .sw_in_credit(switch_share_credit[PORT_LINK_N + 1]),
     .peer_up(peer_up[1]),
     .link_error(link_error[1])
   );
 
-  lbm_link u_link_e (
+  lbm_link #(
+    .LINK_SHARE(LINK_SHARE)
+  ) u_link_e (
     .clk_core(clk_core),
     .rst_n(link_reset_n[2]),
     .test_mode(test_mode),
@@ -459,12 +475,14 @@ module lbm_tile
     .sw_in_valid(switch_out_valid[PORT_LINK_N + 2]),
     .sw_in_head(switch_out_head[PORT_LINK_N + 2]),
     .sw_in_data(switch_out_data[PORT_LINK_N + 2]),
-    .sw_in_credit(switch_out_credit[PORT_LINK_N + 2]),
+    .sw_in_credit(switch_share_credit[PORT_LINK_N + 2]),
     .peer_up(peer_up[2]),
     .link_error(link_error[2])
   );
 
-  lbm_link u_link_w (
+  lbm_link #(
+    .LINK_SHARE(LINK_SHARE)
+  ) u_link_w (
     .clk_core(clk_core),
     .rst_n(link_reset_n[3]),
     .test_mode(test_mode),
@@ -487,7 +505,7 @@ module lbm_tile
     .sw_in_valid(switch_out_valid[PORT_LINK_N + 3]),
     .sw_in_head(switch_out_head[PORT_LINK_N + 3]),
     .sw_in_data(switch_out_data[PORT_LINK_N + 3]),
-    .sw_in_credit(switch_out_credit[PORT_LINK_N + 3]),
+    .sw_in_credit(switch_share_credit[PORT_LINK_N + 3]),
     .peer_up(peer_up[3]),
     .link_error(link_error[3])
   );
@@ -559,7 +577,7 @@ module lbm_tile
   // stop) in its entry cycle + 1 + j, and it occupies the input buffer and the output that it uses at that
   // hop from then until the last cycle that its arrival allows. A leg of a read meets contention when
   // another flit occupies the input or the output of a hop in the cycle that the leg is due there, or, at
-  // a segment output, when a flit of its VC occupied it in one of the two cycles before, because a class
+  // a segment output, when a flit of its VC occupied it in one of the two cycles before, because a segment
   // buffer returns its credit two cycles after it takes a flit.
   // A read is judged when neither leg met contention, no flit between a partition and another kind of port
   // passed a partition port from X - 4 to R + 1, the switch held a credit for the target's VC 0 from X - 2
@@ -572,7 +590,7 @@ module lbm_tile
 
   assign credit_pulses = switch_out_credit;
 
-  localparam int FLIGHTS = 80;   // the buffers hold 64 flits, 76 with two-entry class R buffers
+  localparam int FLIGHTS = 80;   // the buffers hold 38 flits, 50 with two-entry segment buffers
   localparam int AGES = 6;       // occupancy history, because a flit crosses up to four stops
 
   function automatic int stop_of(input int port);

@@ -2,8 +2,9 @@ lbm_tile: area of the top by unit
 =================================
 
 Around the eight partitions, the top holds the exchange switch (four stops), the four face links, the NoC
-bridge and the sequencer. We synthesized the RTL of this record once with ``make build/lbm_tile/synth.v``
-(into a folder of its own). That is Yosys through ORFS, hierarchical, with RVT and LVT cells
+bridge and the sequencer. We synthesized the RTL of this record, in which every stop holds a share of each
+link's switch input instead of class buffers on its segments, once with ``make build/lbm_tile/synth.v``
+(into a folder of its own, ``NUM_CORES=4``). That is Yosys through ORFS, hierarchical, with RVT and LVT cells
 and the partition as a black box. We then counted every leaf cell below each unit's instance in
 ``synth_stat.txt``, clock gates included. Areas are the cells' LEF sizes, and the partitions add none.
 The total from the design hierarchy also counts the eight ``lbm_part`` instances as cells.
@@ -11,7 +12,8 @@ The total from the design hierarchy also counts the eight ``lbm_part`` instances
 Top by unit
 -----------
 
-Synthesis of the final RTL (50e17f0) gives 30,649 cells and 4,901.4 um2, with 9,098 flops.
+Synthesis of the link-share RTL gives 33,387 cells and 5,181.5 um2, with 9,514 flops. The last column
+gives the synthesis of 50e17f0 (class buffers) for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -20,70 +22,92 @@ Synthesis of the final RTL (50e17f0) gives 30,649 cells and 4,901.4 um2, with 9,
      - cells
      - um2
      - flops
+     - 50e17f0 (cells, um2, flops)
    * - ``u_switch/u_stop0``
-     - 3,394
-     - 557.3
-     - 1,014
+     - 2,846
+     - 477.6
+     - 840
+     - 3,394, 557.3, 1,014
    * - ``u_switch/u_stop1``
-     - 5,064
-     - 872.2
-     - 1,658
+     - 3,374
+     - 556.8
+     - 961
+     - 5,064, 872.2, 1,658
    * - ``u_switch/u_stop2``
-     - 5,015
-     - 867.6
-     - 1,660
+     - 3,421
+     - 558.2
+     - 961
+     - 5,015, 867.6, 1,660
    * - ``u_switch/u_stop3``
-     - 3,254
-     - 528.7
-     - 967
+     - 2,661
+     - 441.8
+     - 793
+     - 3,254, 528.7, 967
    * - ``u_link_n``, ``u_link_s``, ``u_link_e``, ``u_link_w``
-     - 1,937, 1,923, 1,942, 1,942
-     - 289.7, 289.0, 290.8, 290.8
-     - 535 each
+     - 3,810, 3,739, 3,739, 3,796
+     - 563.1, 561.7, 561.7, 563.2
+     - 1,075 each
+     - 1,923 to 1,942, 289.0 to 290.8, 535 each
    * - ``u_noc_bridge``
-     - 4,572
-     - 727.0
+     - 4,441
+     - 714.0
      - 1,422
+     - 4,572, 727.0, 1,422
    * - ``u_seq``
-     - 1,547
-     - 179.6
+     - 1,501
+     - 174.7
      - 216
+     - 1,547, 179.6, 216
    * - reset synchronizers, the top's reset copies, partition instances
      - 59
      - 8.7
      - 21
+     - 59, 8.7, 21
    * - total
-     - 30,649
-     - 4,901.4
-     - 9,098
+     - 33,387
+     - 5,181.5
+     - 9,514
+     - 30,649, 4,901.4, 9,098
+
+Stops 1 and 2 come to 64% of their earlier area and 58% of their flops. The links grow by about 270 um2
+each, so the top grows by 280 um2 in all.
 
 What each unit stores
 ---------------------
 
-Stops, 5,299 flops in all:
+Stops, 3,555 flops in all:
 
 - Port input buffers, 2,234 flops. Each port has one flit per VC that it sends (``SWITCH_DEPTH``), as the
   crossbar had. A port's flits never need to pass each other, so one entry per VC is enough. A port
   buffer keeps no source field, because the source is the port.
-- Segment class R buffers, 1,050 flops. A segment input has one entry per class and VC that its
-  direction can carry, so class R carries half a flit a cycle per VC over the two-cycle credit round
-  trip. The busiest segment carries about a third of its capacity, so this keeps up. Two entries would
-  carry a flit every cycle, and they cost the 1,038 flops that the reduction below removed.
-- Segment class Y and X buffers, 1,014 and 702 flops, one entry each. A link takes a message as two
-  link flits, so it never accepts more than half a flit a cycle.
-- Picks, round-robin masks, credit counts and the stops' reset registers, 299 flops.
+- Segment buffers, 1,104 flops, one entry per VC on each segment direction that carries that VC
+  (``SEGMENT_DEPTH``). A segment buffer carries half a flit a cycle per VC over the two-cycle credit round
+  trip, and the busiest segment carries about a third of its capacity. A flit on a segment never waits
+  for a link, so its segment needs no buffer per destination kind.
+- Share counts, 32 flops: for every link and VC, how many of the link's entries the stop may still fill
+  (``LINK_SHARE``, which is 1).
+- Picks, round-robin masks, credit counts and the stops' reset registers, 185 flops.
 
-Every buffer stores only the header fields that its flits can carry: a response no address, a class Y
-flit no destination (the direction fixes its link) and a class X flit one destination bit. Each entry
-also keeps the stop outputs that its flit can take, decoded on entry, which keeps the decode off the path
-into the partitions' ``sw_in`` pins.
+Every buffer stores only the header fields that its flits can carry: a response no address, and only
+flits for a link the route field. A segment flit for a link now keeps its destination, which the class
+once stood for. Each entry also keeps the stop outputs that its flit can take, decoded on entry, which
+keeps the decode off the path into the partitions' ``sw_in`` pins.
 
-Links, 535 flops each:
+A port's flit leaves for a link only when its stop holds a share of that link on its VC, and the link
+returns the share with a pulse to that stop when it sends the flit on. A flit for a link therefore always
+has its entry reserved. On a segment it waits only for the next segment or the link port, which never
+waits on the link, and a flit that arrived over a link waits for its share in its own link's port buffer.
+The stop's link port therefore needs no room count, and the order of waits is the one that the turns
+give, from the x link to the y link to receivers for requests and the other way for responses.
+
+Links, 1,075 flops each:
 
 - Receive buffer, one message (two link flits) per VC, with its credit counters, 181 flops. The credit
   round trip is 6 cycles, so a VC carries a message every 6 cycles. An odd step moves 960 messages over
   an x face in 30,720 cycles, which is 6.25% of the flit rate.
-- Input from the switch, one flit per VC, 184 flops, as deep as the stop's credit loop.
+- Input from the switch, 724 flops: four entries per VC, one share for each stop, with the same stored
+  fields and decoded read, partition and tag bits per entry as the one entry before. The oldest entry
+  always feeds the message build, so the link's transmit path is that of a one-entry buffer.
 - Reads sent over the link, 4 entries (``OUT_ENTRIES``), 45 flops, and reads received, 4 tags
   (``TAG_ENTRIES``), 48 flops. One read leaves every 6 cycles at most and returns in about 30, and a
   received read holds its tag for about 14 cycles, so 4 of each keep the request VC busy.
@@ -127,26 +151,46 @@ Each figure comes from the hierarchical netlist and ``synth_stat.txt`` of the sy
      - 45,965, 6,350, 10,987
      - 30,649, 4,901.4, 9,098
      - first synthesis of the chain of stops, then 50e17f0
+   * - link shares: segment buffers one per VC, link entries one share per stop and VC
+     - four stops
+     - 16,727, 2,825.8, 5,299
+     - 12,302, 2,034.4, 3,555
+     - 50e17f0, then the link-share RTL
+   * - the same
+     - four links
+     - 7,744, 1,160.3, 2,140
+     - 15,084, 2,249.7, 4,300
+     - 50e17f0, then the link-share RTL
+   * - the same
+     - top
+     - 30,649, 4,901.4, 9,098
+     - 33,387, 5,181.5, 9,514
+     - 50e17f0, then the link-share RTL
 
 Module inlining removed an inverter on every buffer flop. The library's flop has only an inverted
 output, and at a module boundary Yosys cannot fold that inversion into the logic behind it.
 
 The bridge and the sequencer did not change between the two-entry synthesis and that of 50e17f0. The
 bridge still came out 162 cells (14 um2) larger with the same 1,422 flops, which is within what the
-mapping varies from run to run. A second synthesis of the same RTL (the netlist placed in ``runs/lbm_tile_place_5.rst``) gave 30,660 cells and
-4,897.8 um2, with the stops 105 cells more and 4 um2 less.
+mapping varies from run to run. A second synthesis of the same RTL (the netlist placed in
+``runs/lbm_tile_place_5.rst``) gave 30,660 cells and 4,897.8 um2, with the stops 105 cells more and 4 um2
+less. Neither unit changed for the link shares either, and they came out 131 and 46 cells smaller.
 
-The top is now 161 um2 above the crossbar top (4,740.2 um2 in synthesis of ``20b58c0``) and about 100
-um2 above the 4,800 um2 that the fill of the cross allows. The bridge's late-write word (64 flops) could
-go now that the bridge registers ``sw_in`` first, but that is a change of ``lbm_async_fifo``, which the
-inbound FIFO shares.
+The link shares move storage out of the spine rather than remove it. The segments lose the class Y and
+X buffers (1,716 flops) and the stops the class logic, and each link gains three entries per VC (540
+flops). Stops 1 and 2 stand beside their ports in the spine, where the placed top had no room for them,
+and the links stand at the ends of the arms and the spine. The top is now 441.3 um2 above the crossbar
+top (4,740.2 um2 in synthesis of ``20b58c0``) and about 380 um2 above the 4,800 um2 that the fill of the
+cross allows as a whole, so the placement must show whether the ends of the arms take the links' growth.
+The bridge's late-write word (64 flops) could go now that the bridge registers ``sw_in`` first, but that
+is a change of ``lbm_async_fifo``, which the inbound FIFO shares.
 
 Timing of the stop's selection
 ------------------------------
 
 A stop's input register drives the selection and the 98-bit multiplexer into a partition's ``sw_in``
-pins. The top's half of the port budget for that path is about 470 ps at SS. We timed the netlist of
-50e17f0 in OpenSTA at SS with ideal clocks and no wires, with the Liberty files of
+pins. The top's half of the port budget for that path is about 470 ps at SS. We timed each netlist in
+OpenSTA at SS with ideal clocks and no wires, with the Liberty files of
 ``LIBS_SLOW``, the partition's ``lbm_part_slow.lib`` and ``constraints/lbm_tile.func.sdc``
 (``report_checks -to [get_pins u_part*/sw_in_*]``).
 
@@ -162,15 +206,26 @@ pins. The top's half of the port budget for that path is about 470 ps at SS. We 
    * - 50e17f0
      - 478.9 ps
      - the same path, from ``u_stop0/g_offer[2].pick[0]`` to ``u_part7/sw_in_head[0]``
+   * - 50e17f0, second synthesis
+     - 490.5 ps
+     - from the room count ``u_stop1/g_port_room[0].g_vc[0].g_count.count[1]`` through the output round
+       robin and three BUFx2 to ``u_part1/sw_in_head[30]``
+   * - link shares
+     - 484.4 ps
+     - the same kind of path, from ``u_stop2/g_port_room[1].g_vc[1].g_count.count[1]`` to
+       ``u_part5/sw_in_head[0]``
 
-The selection logic did not change, so the 2.7 ps are mapping. Both are over the budget before wires,
-by 6 and 9 ps, and 75 ps of the path is a chain of two BUFx2 that drives the select of the 96
-multiplexer bits. The first placement of the top decides whether repair brings it within the budget
-with the wire to the pins.
+The selection logic into a partition did not change in any of these, so the differences are mapping.
+The share counts do not enter that path, because a port input asks for a share only at outputs that
+lead to a link. All four syntheses are over the budget before wires, by 6 to 21 ps, and 75 to 110 ps of
+the path is a chain of BUFx2 that drives the select of the 96 multiplexer bits. The first placement of
+the top decides whether repair brings it within the budget with the wire to the pins.
 
 What was not run
 ----------------
 
-- No placement or routing of the top was run with this RTL, so the figures have no wire delay and no
-  repair.
+- No placement or routing of the top was run with the link-share RTL, so the figures have no wire delay
+  and no repair, and the fit of the links at the ends of the arms and the spine is not known.
 - The per-unit counts are from synthesis. Scan, hold and tree cells are not included.
+- The bench passes with two shares per stop (``LINK_SHARE`` = 2, eight entries per VC in each link), but
+  that variant was not synthesized.

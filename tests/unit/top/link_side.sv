@@ -1,7 +1,9 @@
 // Tile side of one link controller in the link bench: stands in for the switch and the partitions.
 module link_side
   import lbm_pkg::*;
-(
+#(
+  parameter int LINK_SHARE = 1
+) (
   input  logic        clk_core,
   input  logic        rst_n,
   input  logic [3:0]  port,            // the link's switch port
@@ -13,14 +15,14 @@ module link_side
   output logic        sw_in_valid,
   output logic [31:0] sw_in_head,
   output logic [63:0] sw_in_data,
-  input  logic [1:0]  sw_in_credit
+  input  logic [3:0][1:0] sw_in_credit  // by stop and VC
 );
 
   logic [95:0] got [$];                // flits that reached the tile, for the bench
   logic [95:0] outgoing [$];           // flits to send into the link, in order
   logic [95:0] answers [$];            // responses of served reads, sent before other flits
   int          answer_due [$];
-  int          credit [2];
+  int          share [4][2];          // link entries each stop may still fill, by VC
   int          held_ring [2][8];      // credit release cycles of held flits, oldest first
   int          held_first [2];
   int          held_count [2];
@@ -34,6 +36,27 @@ module link_side
     sw_out_credit = 2'b00;
   end
 
+  function automatic int stop_of(input logic [3:0] port);
+    case (port)
+      4'd0, 4'd7, 4'd9, 4'd12: return 0;
+      4'd1, 4'd6, 4'd11: return 1;
+      4'd2, 4'd5, 4'd10: return 2;
+      default: return 3;
+    endcase
+  endfunction
+
+  // Entries still taken, which must be none once the link has sent everything.
+  function automatic int shares_away();
+    int away;
+    away = 0;
+    for (int k = 0; k < 4; k++) begin
+      for (int v = 0; v < 2; v++) begin
+        away += LINK_SHARE - share[k][v];
+      end
+    end
+    return away;
+  endfunction
+
   function automatic logic [63:0] word_value(input logic [3:0] partition, input logic [11:0] address);
     return {48'hDA7A_0000_0000, partition, address};
   endfunction
@@ -43,8 +66,7 @@ module link_side
     logic [95:0] flit;
     cycle++;
     if (!rst_n) begin
-      credit[0] = SWITCH_DEPTH;
-      credit[1] = SWITCH_DEPTH;
+      share = '{default: '{default: LINK_SHARE}};
       held_first = '{0, 0};
       held_count = '{0, 0};
       answers = {};
@@ -52,8 +74,16 @@ module link_side
       sw_in_valid <= 1'b0;
       sw_out_credit <= 2'b00;
     end else begin
-      credit[0] += int'(sw_in_credit[0]);
-      credit[1] += int'(sw_in_credit[1]);
+      for (int k = 0; k < 4; k++) begin
+        for (int v = 0; v < 2; v++) begin
+          share[k][v] += int'(sw_in_credit[k][v]);
+          if (share[k][v] > LINK_SHARE) begin
+            $display("FAIL port %0d: link returned an entry of stop %0d on VC %0d that it never took", port, k, v);
+            errors++;
+            share[k][v] = LINK_SHARE;
+          end
+        end
+      end
 
       // RECEIVE
       credit_now = 2'b00;
@@ -95,16 +125,16 @@ module link_side
 
       // SEND
       sw_in_valid <= 1'b0;
-      if (answers.size() > 0 && answer_due[0] <= cycle && credit[1] > 0) begin
+      if (answers.size() > 0 && answer_due[0] <= cycle && share[stop_of(answers[0][88:85])][1] > 0) begin
         flit = answers.pop_front();
         void'(answer_due.pop_front());
-        credit[1] -= 1;
+        share[stop_of(flit[88:85])][1] -= 1;
         sw_in_valid <= 1'b1;
         sw_in_head <= flit[95:64];
         sw_in_data <= flit[63:0];
-      end else if (outgoing.size() > 0 && credit[int'(head_vc(outgoing[0][95:64]))] > 0) begin
+      end else if (outgoing.size() > 0 && share[stop_of(outgoing[0][88:85])][int'(head_vc(outgoing[0][95:64]))] > 0) begin
         flit = outgoing.pop_front();
-        credit[int'(head_vc(flit[95:64]))] -= 1;
+        share[stop_of(flit[88:85])][int'(head_vc(flit[95:64]))] -= 1;
         sw_in_valid <= 1'b1;
         sw_in_head <= flit[95:64];
         sw_in_data <= flit[63:0];

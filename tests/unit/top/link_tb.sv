@@ -1,7 +1,10 @@
 // Link bench: two link pairs back to back, up handshake, traffic, edge forwarding and a peer reset.
 `timescale 1ps / 1ps
-module link_tb;
+module link_tb
   import lbm_pkg::*;
+#(
+  parameter int LINK_SHARE = 1
+);
 
   logic clk_core = 1'b0;
   always #500 clk_core = !clk_core;
@@ -30,12 +33,14 @@ module link_tb;
   logic        sw_in_valid [4];
   logic [31:0] sw_in_head [4];
   logic [63:0] sw_in_data [4];
-  logic [1:0]  sw_in_credit [4];
+  logic [3:0][1:0] sw_in_credit [4];
   logic        peer_up [4];
   logic        link_error [4];
 
   for (genvar k = 0; k < 4; k++) begin : g_side
-    lbm_link u_link (
+    lbm_link #(
+      .LINK_SHARE(LINK_SHARE)
+    ) u_link (
       .clk_core(clk_core),
       .rst_n(rst_n[k]),
       .test_mode(1'b0),
@@ -63,7 +68,9 @@ module link_tb;
       .link_error(link_error[k])
     );
 
-    link_side u_side (
+    link_side #(
+      .LINK_SHARE(LINK_SHARE)
+    ) u_side (
       .clk_core(clk_core),
       .rst_n(rst_n[k]),
       .port(port[k]),
@@ -91,6 +98,27 @@ module link_tb;
   always @(posedge clk_core) begin
     for (int k = 0; k < 4; k++) begin
       if (link_error[k]) link_errors[k]++;
+    end
+  end
+
+  // FACE RULE
+  // A link never presents a flit while its tx_up is low.
+  always @(posedge clk_core) begin
+    for (int k = 0; k < 4; k++) begin
+      if (tx_valid[k] === 1'b1 && tx_up[k] !== 1'b1) begin
+        $display("FAIL side %0d: tx_valid while tx_up is low", k);
+        errors++;
+      end
+    end
+  end
+
+  // Side C's reset falls on the edge after its link sent a flit, as from the tile's reset register.
+  bit drop_armed = 0;
+
+  always @(posedge clk_core) begin
+    if (drop_armed && g_side[2].u_link.tx_sent) begin
+      rst_n[C] <= 1'b0;
+      drop_armed = 0;
     end
   end
 
@@ -178,6 +206,17 @@ module link_tb;
   endtask
 
   task automatic expect_done(input string phase);
+    int away [4];
+    away[A] = g_side[0].u_side.shares_away();
+    away[B] = g_side[1].u_side.shares_away();
+    away[C] = g_side[2].u_side.shares_away();
+    away[D] = g_side[3].u_side.shares_away();
+    for (int k = 0; k < 4; k++) begin
+      if (away[k] != 0) begin
+        $display("FAIL %s: side %0d has %0d link entries not returned", phase, k, away[k]);
+        errors++;
+      end
+    end
     for (int k = 0; k < 4; k++) begin
       if (want[k].size() != 0 || want_flit[k].size() != 0) begin
         $display("FAIL %s: side %0d still waits for %0d responses and %0d flits", phase, k, want[k].size(),
@@ -263,6 +302,19 @@ module link_tb;
     read(B, 4, 5, 0, 4, 0, 12'h45);
     settle(100);
     expect_done("peer reset");
+
+    // RESET WHILE SENDING
+    // The tile's reset reaches a link on a clock edge, which may be the edge after the link sent a flit.
+    for (int n = 0; n < 8; n++) begin
+      u_put(C, flit(make_head(FT_WR, port[C], 4'(n), 4'(n), 5'd0, 12'(n)), 64'(n)));
+    end
+    drop_armed = 1;
+    wait (!rst_n[C]);
+    g_side[2].u_side.outgoing = {};
+    repeat (10) @(negedge clk_core);
+    rst_n[C] = 1'b1;
+    repeat (60) @(negedge clk_core);
+    g_side[3].u_side.got = {};
 
     for (int k = 0; k < 4; k++) begin
       case (k)

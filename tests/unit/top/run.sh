@@ -42,8 +42,11 @@ run async_fifo3 async_fifo_tb "-GDEPTH=3 rtl/lbm_clock_gate.sv rtl/lbm_sync2.sv 
 
 switch_rtl="rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv $cells rtl/lbm_switch_stop.sv rtl/lbm_switch.sv"
 run switch switch_tb "$switch_rtl $bench/switch_tb.sv" "" "+verilator+seed+11"
+run switch_share2 switch_tb "-GLINK_SHARE=2 $switch_rtl $bench/switch_tb.sv" "" "+verilator+seed+11"
 
-run link link_tb "rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv $cells rtl/lbm_link.sv $bench/link_side.sv $bench/link_tb.sv"
+link_rtl="rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv $cells rtl/lbm_link.sv $bench/link_side.sv $bench/link_tb.sv"
+run link link_tb "$link_rtl"
+run link_share2 link_tb "-GLINK_SHARE=2 $link_rtl"
 
 run noc_bridge noc_bridge_tb "rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv rtl/lbm_sync2.sv rtl/lbm_reset_sync.sv $cells rtl/lbm_async_fifo.sv \
   rtl/lbm_noc_bridge.sv $bench/noc_host.sv $bench/noc_bridge_tb.sv" \
@@ -65,27 +68,39 @@ else
   failures=$((failures + 1))
 fi
 
-# DELIBERATE FAILURE
-# The switch bench must reject a stop whose port credit counters start one too high.
-mkdir -p "$build/broken"
-sed "s/count <= 2'(receiver_depth(slot_port(o)));/count <= 2'(receiver_depth(slot_port(o)) + 1);/" \
-  rtl/lbm_switch_stop.sv > "$build/broken/lbm_switch_stop.sv"
-if cmp -s rtl/lbm_switch_stop.sv "$build/broken/lbm_switch_stop.sv"; then
-  echo "FAIL deliberate failure: the fault was not inserted"
-  failures=$((failures + 1))
-else
-  before=$failures
-  run switch_broken switch_tb "rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv $cells \
-    $build/broken/lbm_switch_stop.sv rtl/lbm_switch.sv $bench/switch_tb.sv" > "$build/switch_broken.summary"
+# DELIBERATE FAILURES
+# reject NAME FILE EDIT TOP SOURCES: the bench TOP must fail on rtl/FILE changed by the sed expression EDIT.
+# SOURCES names the changed copy BROKEN.
+reject() {
+  local name=$1 file=$2 edit=$3 top=$4 sources=$5
+  mkdir -p "$build/$name"
+  sed "$edit" "rtl/$file" > "$build/$name/$file"
+  if cmp -s "rtl/$file" "$build/$name/$file"; then
+    echo "FAIL deliberate failure $name: the fault was not inserted"
+    failures=$((failures + 1))
+    return
+  fi
+  local before=$failures
+  run "$name" "$top" "${sources//BROKEN/$build/$name/$file}" > "$build/$name.summary"
   if [ $failures -gt $before ]; then
     failures=$before
-    echo "PASS deliberate failure: the switch bench rejects the broken switch"
-    grep -m 2 "FAIL" "$build/switch_broken.log"
+    echo "PASS deliberate failure $name: the $top bench rejects the broken $file"
+    grep -m 2 "FAIL" "$build/$name.log"
   else
-    echo "FAIL deliberate failure: the switch bench accepted the broken switch"
+    echo "FAIL deliberate failure $name: the $top bench accepted the broken $file"
     failures=$((failures + 1))
   fi
-fi
+}
+
+# Port credit counters that start one too high, a stop that sends to a link without a share, and a link
+# whose tx_valid outlives tx_up by a cycle when its reset falls.
+broken_switch="rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv $cells BROKEN rtl/lbm_switch.sv $bench/switch_tb.sv"
+reject switch_broken lbm_switch_stop.sv \
+  "s/count <= 2'(receiver_depth(slot_port(o)));/count <= 2'(receiver_depth(slot_port(o)) + 1);/" switch_tb "$broken_switch"
+reject switch_no_share lbm_switch_stop.sv "s/assign share\[k\]\[v\] = count != '0;/assign share[k][v] = 1'b1;/" \
+  switch_tb "$broken_switch"
+reject link_late_valid lbm_link.sv "s/assign tx_valid = tx_valid_held \&\& rst_n;/assign tx_valid = tx_valid_held;/" \
+  link_tb "rtl/lbm_pkg.sv rtl/lbm_clock_gate.sv $cells BROKEN $bench/link_side.sv $bench/link_tb.sv"
 
 echo "failures: $failures"
 [ $failures -eq 0 ]

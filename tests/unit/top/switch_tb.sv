@@ -1,7 +1,10 @@
-// Switch bench: random legal traffic from every port, order, credits, headers, hop counts, classes and blocked links.
+// Switch bench: random legal traffic from every port, order, credits, link shares, headers, hop counts and blocked links.
 `timescale 1ps / 1ps
-module switch_tb;
+module switch_tb
   import lbm_pkg::*;
+#(
+  parameter int LINK_SHARE = 1
+);
 
   logic clk_core = 1'b0;
   logic rst_n = 1'b0;
@@ -18,8 +21,11 @@ module switch_tb;
   logic [NUM_PORTS-1:0][31:0] out_head;
   logic [NUM_PORTS-1:0][63:0] out_data;
   logic [NUM_PORTS-1:0][1:0]  out_credit;
+  logic [PORT_LINK_W:PORT_LINK_N][3:0][1:0] share_credit;
 
-  lbm_switch dut (
+  lbm_switch #(
+    .LINK_SHARE(LINK_SHARE)
+  ) dut (
     .clk_core(clk_core),
     .rst_n(rst_n),
     .test_mode(1'b0),
@@ -31,7 +37,8 @@ module switch_tb;
     .out_valid(out_valid),
     .out_head(out_head),
     .out_data(out_data),
-    .out_credit(out_credit)
+    .out_credit(out_credit),
+    .share_credit(share_credit)
   );
 
   // PENDING FLAGS
@@ -54,6 +61,7 @@ module switch_tb;
   endfunction
 
   function automatic int depth(input int dest);
+    if (dest >= 8 && dest <= 11) return 4 * LINK_SHARE;
     return dest < 8 || dest == 12 ? BUF_DEPTH : SWITCH_DEPTH;
   endfunction
 
@@ -72,13 +80,6 @@ module switch_tb;
     int distance;
     distance = stop_of(source) - stop_of(dest);
     return 1 + (distance < 0 ? -distance : distance);
-  endfunction
-
-  // Class of a destination on a segment: 0 a receiver, 1 link N or S, 2 link E or W.
-  function automatic int class_of(input int dest);
-    if (dest == 8 || dest == 9) return 1;
-    if (dest == 10 || dest == 11) return 2;
-    return 0;
   endfunction
 
   // A random flit with only the fields that its path carries.
@@ -118,7 +119,9 @@ module switch_tb;
   int          arrived [NUM_PORTS][NUM_PORTS][2];
   logic [95:0] expected [NUM_PORTS][NUM_PORTS][2][16];  // flits in flight, by serial number
   int          sink_used [NUM_PORTS][2];
-  int          drain_ring [NUM_PORTS][2][8];  // release cycles of held flits, oldest first
+  int          drain_ring [NUM_PORTS][2][16];  // release cycles of held flits, oldest first
+  int          drain_stop [NUM_PORTS][2][16];  // stop where each held flit entered the switch
+  int          share_held [NUM_PORTS][4][2];   // link entries in use, by stop and VC
   int          drain_first [NUM_PORTS][2];
   bit          sink_held [NUM_PORTS];
   int          force_source [2] = '{0, 2};
@@ -130,9 +133,9 @@ module switch_tb;
   bit          force_pending = 0;
 
   // BLOCKED LINKS
-  // With N and E holding every flit, the partitions send requests to N and responses to E, which wait
-  // in the Y and X classes for link credit. The links send to receivers on the same segments and VCs, and
-  // those flits must pass.
+  // With N and E holding every flit, the partitions send requests to N and responses to E, which use up
+  // the stops' shares of those links and then wait in the partitions' port buffers. The links send to
+  // receivers on the same segments and VCs, and those flits must pass.
   function automatic bit blocked_choice(input int source, input int vc, output int dest);
     int pick;
     pick = $urandom % 4;
@@ -219,26 +222,39 @@ module switch_tb;
   end
 
   // SINKS
+  // A link returns each entry to the stop where its flit entered the switch, and a stop may hold no more
+  // than its share of a link's entries.
   always @(posedge clk_core) begin
     logic [1:0] credit;
+    logic [3:0][1:0] share;
     cycle++;
     for (int o = 0; o < NUM_PORTS; o++) begin
       credit = 2'b00;
+      share = '0;
       for (int v = 0; v < 2; v++) begin
         if (!rst_n) begin
           sink_used[o][v] = 0;
           drain_first[o][v] = 0;
+          for (int k = 0; k < 4; k++) share_held[o][k][v] = 0;
         end else if (sink_used[o][v] > 0 && drain_ring[o][v][drain_first[o][v]] <= cycle && !sink_held[o]) begin
-          drain_first[o][v] = (drain_first[o][v] + 1) % 8;
+          if (o >= 8 && o <= 11) begin
+            share[drain_stop[o][v][drain_first[o][v]]][v] = 1'b1;
+            share_held[o][drain_stop[o][v][drain_first[o][v]]][v] -= 1;
+          end else begin
+            credit[v] = 1'b1;
+          end
+          drain_first[o][v] = (drain_first[o][v] + 1) % 16;
           sink_used[o][v] -= 1;
-          credit[v] = 1'b1;
         end
       end
       out_credit[o] <= credit;
+      if (o >= 8 && o <= 11) share_credit[o] <= share;
 
       if (rst_n && out_valid[o]) begin
         int source;
         int vc;
+        int entry;
+        int stop;
         source = int'(head_src(out_head[o]));
         vc = int'(head_vc(out_head[o]));
         received_total++;
@@ -258,51 +274,62 @@ module switch_tb;
           $display("FAIL receive buffer overflow at port %0d vc %0d", o, vc);
           errors++;
         end
-        drain_ring[o][vc][(drain_first[o][vc] + sink_used[o][vc] - 1) % 8] = cycle + ($urandom % (drain_max + 1));
+        entry = (drain_first[o][vc] + sink_used[o][vc] - 1) % 16;
+        stop = stop_of(source);
+        drain_ring[o][vc][entry] = cycle + ($urandom % (drain_max + 1));
+        drain_stop[o][vc][entry] = stop;
+        if (o >= 8 && o <= 11) begin
+          share_held[o][stop][vc] += 1;
+          if (share_held[o][stop][vc] > LINK_SHARE) begin
+            $display("FAIL stop %0d holds %0d entries of link port %0d on vc %0d", stop, share_held[o][stop][vc], o,
+                     vc);
+            errors++;
+          end
+        end
       end
     end
   end
 
-  // CLASSES ON THE SEGMENTS
-  // A flit's class is its destination's kind. A flit that arrived over a link uses only the classes of
-  // its turn: requests from E or W go to receivers or N and S, from N or S to receivers only; responses
-  // from N or S go to receivers or E and W, from E or W to receivers only.
+  // SEGMENTS
+  // Flits for links cross the segments without waiting for the link, since they hold a share.
   int segment_flits = 0;
   int link_segment_flits = 0;
 
-  task automatic check_segment(input string way, input int k, input logic valid, input logic vc,
-                               input logic [1:0] flit_class, input logic [31:0] head);
-    int source;
-    int dest;
-    bit allowed;
+  task automatic count_segment(input logic valid, input logic [31:0] head);
     if (!valid) return;
     segment_flits++;
-    source = int'(head_src(head));
-    dest = int'(head_dest(head));
-    if (int'(flit_class) != class_of(dest)) begin
-      $display("FAIL %s segment %0d: class %0d for destination %0d", way, k, flit_class, dest);
-      errors++;
-    end
-    if (source >= 8 && source <= 11) begin
-      link_segment_flits++;
-      if (source <= 9) allowed = vc == 0 ? flit_class == 2'd0 : flit_class != 2'd1;
-      else allowed = vc == 0 ? flit_class != 2'd2 : flit_class == 2'd0;
-      if (!allowed) begin
-        $display("FAIL %s segment %0d: a flit from link port %0d on vc %0d in class %0d", way, k, source, vc,
-                 flit_class);
-        errors++;
-      end
-    end
+    if (head_dest(head) >= 4'd8 && head_dest(head) <= 4'd11) link_segment_flits++;
   endtask
 
   always @(posedge clk_core) begin
     if (rst_n) begin
       for (int k = 0; k < 3; k++) begin
-        check_segment("up", k, dut.up_valid[k], dut.up_vc[k], dut.up_class[k], dut.up_head[k]);
-        check_segment("down", k, dut.down_valid[k], dut.down_vc[k], dut.down_class[k], dut.down_head[k]);
+        count_segment(dut.up_valid[k], dut.up_head[k]);
+        count_segment(dut.down_valid[k], dut.down_head[k]);
       end
     end
   end
+
+  // SHARES AT REST
+  // With every flit delivered and every link entry freed, each stop holds all its shares again.
+  logic [3:0][3:0][1:0] share_full;  // stop, link, VC
+
+  for (genvar f = 0; f < 4; f++) begin : g_rest
+    for (genvar v = 0; v < 2; v++) begin : g_vc
+      assign share_full[0][f][v] = dut.u_stop0.g_share[f].g_vc[v].g_count.count == LINK_SHARE;
+      assign share_full[1][f][v] = dut.u_stop1.g_share[f].g_vc[v].g_count.count == LINK_SHARE;
+      assign share_full[2][f][v] = dut.u_stop2.g_share[f].g_vc[v].g_count.count == LINK_SHARE;
+      assign share_full[3][f][v] = dut.u_stop3.g_share[f].g_vc[v].g_count.count == LINK_SHARE;
+    end
+  end
+
+  task automatic expect_shares(input string what);
+    if (!(&share_full)) begin
+      $display("FAIL %s: %0d share counts of the stops are not back at %0d", what, 32 - $countones(share_full),
+               LINK_SHARE);
+      errors++;
+    end
+  endtask
 
   // HOP COUNTS
   // A single flit in an idle switch takes one cycle within a stop and one more for each segment. So do
@@ -371,6 +398,7 @@ module switch_tb;
     in_head = '0;
     in_data = '0;
     out_credit = '0;
+    share_credit = '0;
     sink_held = '{default: 0};
     repeat (4) @(posedge clk_core);
     rst_n <= 1'b1;
@@ -411,6 +439,7 @@ module switch_tb;
     mode = 0;
     repeat (200) @(posedge clk_core);
     expect_all("random traffic", 0);
+    expect_shares("random traffic");
 
     // BLOCKED LINKS
     sink_held[PORT_LINK_N] = 1;
@@ -428,17 +457,18 @@ module switch_tb;
       waiting += serial[i][PORT_LINK_E][1] - arrived[i][PORT_LINK_E][1];
     end
     if (waiting < 10) begin
-      $display("FAIL only %0d flits waited for link credit in the blocked-link run", waiting);
+      $display("FAIL only %0d flits waited for a blocked link in the blocked-link run", waiting);
       errors++;
     end
     sink_held[PORT_LINK_N] = 0;
     sink_held[PORT_LINK_E] = 0;
     repeat (400) @(posedge clk_core);
     expect_all("links released", 0);
+    expect_shares("links released");
     $display("switch: %0d flits sent, %0d received, %0d in the blocked-link run", sent_total, received_total,
              sent_total - link_flits);
-    $display("switch: %0d flits seen on segments, %0d of them from links, %0d waited for link credit", segment_flits,
-             link_segment_flits, waiting);
+    $display("switch: link share %0d, %0d flits seen on segments, %0d of them for links, %0d waited for a blocked link",
+             LINK_SHARE, segment_flits, link_segment_flits, waiting);
     if (errors == 0) $display("PASS switch");
     else $display("FAIL switch errors %0d", errors);
     $finish;
