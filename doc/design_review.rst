@@ -214,13 +214,18 @@ and then in the specification.
        way behind D.p1's write to C, C's behind C.p2's write to B, and B's behind B.p2's write to A. No head
        moves, the markers sit behind the writes, and the response channel can close the same cycle.
      - serious
-     - Segment buffers keep three classes per channel, for a receiver, a y link and an x link. A
-       link-arrived flit takes only the crossbar's turns, so waits run from x to y to receivers for
-       requests and from y to x to receivers for responses. A stop takes only the head of a class buffer.
-     - ``model/exchange_chain.m``: the 2x2-tile case passes with the classes (``ch_ring``,
-       ``ch_diagonal``) and fails on deadlock with one shared buffer (``ch_shared``); the bench run
-       ``link_load``, every face of one tile saturated in both channels with forwarding through the stops
-       and each neighbour holding its credits in turn (the four-tile cycle is the model's)
+     - Each stop holds its own share of every link's switch input, one entry per channel, and grants a
+       flit toward a link only with that share. The link returns it when the flit leaves on the face, so
+       a flit on a segment never waits for a link and segments keep one buffer per channel. A
+       link-arrived flit without a share waits in its own port input. This replaces the first fix, three
+       class buffers per channel. They made stops 1 and 2 too large to stand in the spine beside their
+       ports, and placed in the channel their wiring overflowed global routing
+       (``runs/lbm_tile_place_5.rst``).
+     - ``model/exchange_chain.m`` (one run of ``make -f model/Makefile.model model``, rumur at 3
+       threads): ``ch_share_ring`` (336,392 states) and ``ch_share_diagonal`` (809,680) pass. With two
+       writes a tile, ``ch_share_writes`` passes (399,120) and ``ch_share_none``, the same traffic
+       without shares, fails on deadlock (583,455). The bench run ``link_load`` saturates every face of
+       one tile in both channels while each neighbour holds its credits in turn.
    * - X2
      - The cross cannot hold the chain at the fill planned for it. 9,804 um2 of rows at 0.215 um2 a placed
        cell take about 27,300 cells at 60%. The links and the rest of the top are 19,400 cells and twenty

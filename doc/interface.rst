@@ -345,7 +345,8 @@ The switch is a chain of four stops, and each port is served by one of them, its
 A flit goes from its source's home stop along the chain to its destination's home stop, one stop a
 cycle. Let a flit be on ``in_valid`` of its switch input in cycle X, which is the cycle in which it is in
 the source's output register (``sw_out`` of a partition). If it meets no other flit on its way and each
-buffer on its way has a credit of its virtual channel and class, it is on ``out_valid`` of its output port
+buffer on its way has a credit of its virtual channel (and, toward a link, its source's stop holds a share
+of that link), it is on ``out_valid`` of its output port
 in cycle X + 1 + k, where k is the number of stops between the two home stops, and it is in the port's
 input register (``sw_in`` of a partition) in the cycle after that.
 
@@ -385,14 +386,19 @@ straddling word is not held to the budget.
 The sequencer's response to a REGRD leaves its output register two cycles after the REGRD arrives at its
 ``sw_in``, when it holds a credit.
 
-Inside the switch a segment buffer keeps three classes in each virtual channel: flits for a partition,
-the bridge or the sequencer; flits for link N or S; and flits for link E or W. A flit that waits for link
-credit therefore never holds back a flit of another class (``doc/specification.rst``, Exchange).
+Inside the switch every stop holds one share per virtual channel of each link's input, which has four
+entries per channel. A flit from a port leaves its stop for a link only with a share, and the link returns
+the share to that stop, by a pulse on ``sw_in_credit`` of that stop, when the flit leaves for the face. A
+flit on a segment therefore never waits for a link, and a flit that waits for link credit holds back only
+later flits of its own port and channel (``doc/specification.rst``, Exchange). A link's input returns
+entries per stop, not per port: ``sw_in_credit`` of a link is 4 x 2 pulses (stop, channel), where the
+other units keep 2.
 
-A core reset (``rst_core_n``) clears every stop's port and segment buffers, their class buffers and the
-credit counters, together with the partitions and the links, so every flit inside the switch is dropped.
-Both ends of every port and segment leave reset in the same cycle, and every sender starts with the
-receiver's full credit count. ``rst_noc_n`` alone does not touch the switch.
+A core reset (``rst_core_n``) clears every stop's port and segment buffers, the credit and share counters
+and every link's input, together with the partitions and the links, so every flit inside the switch is
+dropped. Both ends of every port, segment and share leave reset in the same cycle, and every sender starts
+with the receiver's full credit count and every stop with its shares. ``rst_noc_n`` alone does not touch
+the switch.
 
 Route field, for flits from a partition to a link port: [16:15] partition offset in the neighbour tile
 (0 same, 1 plus one, 2 minus one) and [14:12] the forward face at the next tile (0 none, 4 N, 5 S). For
@@ -510,9 +516,9 @@ Where requests meet
      - the read waits until the entry is in the SRAM, then reads the merged word
    * - flits on both virtual channels at one input of a stop
      - offered in turn, one per cycle, among those whose output has a credit
-   * - flits of several classes of one virtual channel at a segment input
-     - offered in turn by round robin, among those whose output has a credit; a class that waits for link
-       credit holds back no other class
+   * - a flit toward a link at a port input whose stop holds no share of that link
+     - waits in the port's buffer until the link returns a share to the stop; the other channel of the
+       port and every other input go on
    * - flits from several inputs of a stop for one output (a port or a segment)
      - round robin among the inputs that offer a flit with a credit for that output
    * - a walker access and a served remote access to one SRAM in one cycle

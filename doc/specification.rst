@@ -321,54 +321,63 @@ Buffers, credits and arbitration
 
 - A port input buffer holds one flit per virtual channel, as the crossbar's inputs did
   (``SWITCH_DEPTH``).
-- A segment input buffer keeps three classes in each virtual channel, chosen by the flit's destination
-  port: class R for a receiver in this tile (a partition, the bridge or the sequencer), class Y for link N
-  or S and class X for link E or W. Every class buffer holds one flit. A segment's credit round trip is
-  two cycles, so a class of one virtual channel moves half a flit a cycle, which a link's messages (two
-  link flits each) never exceed, and the busiest segment carries about a third of its capacity (below).
-  Two-flit class R buffers would have made the top too large for the cross
-  (``runs/lbm_tile_area.rst``).
-- A class buffer exists only on a segment direction and virtual channel that can carry it. Up segments
-  carry no flits for link S and down segments none for link N, and the up segment from stop 2 to 3 and
-  the down segment from 1 to 0 carry no class X.
-- Each buffer stores only the header fields that a flit of its virtual channel and class can carry.
-- Every input buffer returns a credit to its sender as a registered pulse per virtual channel, and on a
-  segment per class as well. Senders count credits and start with the receiver's full count, since both
-  ends of every port and segment leave reset in the same cycle.
+- A segment input buffer holds one flit per virtual channel (``SEGMENT_DEPTH``). A segment's credit round
+  trip is two cycles, so a channel moves half a flit a cycle on each segment, and the busiest segment
+  carries about a third of its capacity (below). Two-flit buffers would have made the top too large for
+  the cross (``runs/lbm_tile_area.rst``).
+- A segment buffer exists only on a direction and virtual channel that can carry a flit, and it stores
+  only the header fields that such a flit can carry.
+- A link controller's input from the switch holds one entry per stop and virtual channel
+  (``LINK_SHARE`` = 1, so four entries per channel), first in, first out.
+- Every port and segment input buffer returns a credit to its sender as a registered pulse per virtual
+  channel. Senders count credits and start with the receiver's full count, since both ends of every port
+  and segment leave reset in the same cycle. A link returns each entry to the stop that the flit entered
+  the switch at (below).
 - Each stop output (a local port, or a segment) takes one flit a cycle, by round robin among the inputs
   that offer a flit with a credit for it. Each input offers one flit a cycle, and the two
   virtual channels of an input take turns while both hold such a flit, as in the crossbar.
 
-Class buffers
-~~~~~~~~~~~~~
+Link shares
+~~~~~~~~~~~
 
 Flits that arrived over a link must never wait behind a flit that waits for link credit. With one shared
-segment buffer per channel, four tiles round a corner can block each other. In tile A, the buffer of stop
-3 from stop 2 holds at its head p2's write to the north tile D, waiting for N-link credit, and behind it
-writes from the east tile B to p3, which arrived on A's E link. D's S-link input waits the same way behind
-D.p1's write to C, C's behind C.p2's write to B, and B's behind B.p2's write to A. No head moves, the
-markers sit behind the writes, and the same cycle can form on the response channel. The chain of stops
-model finds this state when the class rule is switched off (``doc/protocol_models.rst``).
+segment buffer per channel and nothing else, four tiles round a corner can block each other. In tile A,
+the buffer of stop 3 from stop 2 holds at its head p2's write to the north tile D, waiting for N-link
+credit, and behind it writes from the east tile B to p3, which arrived on A's E link. D's S-link input
+waits the same way behind D.p1's write to C, C's behind C.p2's write to B, and B's behind B.p2's write to
+A. No head moves, the markers sit behind the writes, and the same cycle can form on the response channel.
+The chain of stops model finds this state (``doc/protocol_models.rst``).
 
-Link-arrived flits take only the crossbar's turns. Requests go x first, so a request from link E or W may
-go to a receiver or to link N or S, and one from N or S only to a receiver. Responses return y first, so a
-response from N or S may go to a receiver or to link E or W, and one from E or W only to a receiver. In
-each channel a link-arrived flit therefore waits only on a later class, in the order X, Y, R for requests
-and Y, X, R for responses. Receivers always drain: a stalled partition still serves remote requests and
-evicts, responses have reserved slots, and the bridge and the sequencer take every flit. The waits are
-then acyclic across the array, as they were through the crossbar's own per-input buffers.
+Each stop therefore holds its own share of every link's input entries, one per virtual channel. A flit
+from one of the stop's ports (a partition, a link, the bridge or the sequencer) is granted toward a link
+only while the stop holds a share of that link and channel, and the grant takes it. The link returns the
+share by a registered pulse to that stop when the flit leaves its input for the face. The stop counts a
+returned share from the next cycle on, because the pulse crosses up to 400 um of spine. A flit on a segment
+has taken its share already, so at its link's home stop it needs no credit, and a segment buffer waits
+only for a receiver in the tile or for an entry that is reserved for it. Receivers always drain: a stalled
+partition still serves remote requests and evicts, responses have reserved slots, and the bridge and the
+sequencer take every flit. No segment buffer thus ever waits on a link.
 
-Port input buffers need no classes. A link's input holds only flits that may wait on the other kind of
-link or on receivers, in the order above, so the flits of one port never need to pass each other. The
-other remedy, a stop's own share of each link's outbound credits, is not used.
+A link-arrived flit that has no share waits in its own link's port buffer at the stop. It takes only the
+crossbar's turns. Requests go x first, so a request from link E or W may go to a receiver or to link N or
+S, and one from N or S only to a receiver. Responses return y first, so a response from N or S may go to a
+receiver or to link E or W, and one from E or W only to a receiver. The waits therefore run from x links to
+y links to receivers for requests and from y to x to receivers for responses, which is acyclic across the
+array, as it was through the crossbar's own per-input buffers.
+
+The other remedy, three classes of segment buffer per channel (for a receiver, a y link and
+an x link), was built first. It made stops 1 and 2 (872 um2 each) too large to stand in the spine beside
+their ports, and their wiring from the channel's inner ends overflowed the trial global route
+(``runs/lbm_tile_place_5.rst``). The shares move that storage into the link controllers, which stand at
+the ends of the arms and of the spine.
 
 Order
 ~~~~~
 
-Each hop is first in, first out per virtual channel and class, and every pair has one route, so the order
-per source, destination and channel is kept, and markers stay behind the requests that they close. A stop
-takes only the head of a class buffer. Letting a flit pass a head that has no credit would let a marker
-overtake the write that it closes, as the chain of stops model shows.
+Each hop is first in, first out per virtual channel, the link's input too, and every pair has one route, so
+the order per source, destination and channel is kept, and markers stay behind the requests that they
+close. A stop takes only the head of a buffer. Letting a flit pass a head that has no credit would let a
+marker overtake the write that it closes, as the chain of stops model shows.
 
 Remote reads
 ~~~~~~~~~~~~
@@ -472,7 +481,7 @@ rules that their writing settled:
 - After a tile is reset in the middle of a run, the host resets its neighbours as well.
 - A partition serves a remote read only when its response can leave. Responses never wait on requests,
   so the request channel into a partition always drains.
-- A stop takes only the head of each class buffer.
+- A stop takes only the head of each segment buffer, and a flit leaves for a link only with its stop's share.
 
 Clocks, resets and test
 -----------------------

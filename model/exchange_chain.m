@@ -4,6 +4,16 @@
 -- and the link that the ring's requests arrive on, stop 1 serves partition Q and the link that they
 -- leave on. In tile 0 these are stops 2 and 3 of the tile (p2 and link E, p3 and link N).
 -- Steps and data versions are kept modulo 2, which the block-wide barrier allows, so runs never end.
+-- With SHARES each segment keeps one buffer per VC. A stop grants a flit from one of its port inputs
+-- toward a link only with its own share of that link's switch input, and the link returns the share as
+-- it sends the flit on the face, so a flit on a segment never waits for a link. A link-arrived flit
+-- without a share waits in its port input.
+-- The shares mode leaves out the two stops that the model drops, so a switch input has two entries per
+-- VC where the tile has four, and the shares of the NoC bridge and the sequencer. A share comes back in
+-- the transition that sends its flit, without the delay of the return pulse or of the link's face-side
+-- registers. With SHARE_HOP false, a flit that holds a share goes from its port input into the switch
+-- input in one transition, with a segment credit in hand, and its stay on the segment is left out. No
+-- switch input holds two flits of one VC in either traffic pattern, so this changes no order.
 
 const
   LBUF: 1;                -- port input buffer per VC, in messages of two link flits
@@ -11,10 +21,16 @@ const
   LINK_DEPTH: 1;          -- class X and class Y buffers of a segment, per VC
   SHARED_DEPTH: 1;        -- the one buffer per VC of a segment without the class rule
   CLASS_RULE: true;       -- segment buffers keep classes R, Y and X
+  SHARES: false;          -- stops hold shares of each link's switch input, segments have no classes
+  SHARE_RESERVE: true;    -- a flit heads for a link only with its stop's share
+  SHARE_HOP: true;        -- a flit that holds a share stops on the segment on its way to the link
+  LINK_SHARE: 1;          -- entries per stop and VC in a link's switch input, in messages
   HEAD_ONLY: true;        -- a stop takes only the head of a segment buffer
   REQUESTS_X_FIRST: true; -- requests go x first, responses y first
 
-  -- P of tile s reads and writes a slot of Q in tile DSTs in odd steps
+  -- In odd steps P of tile s reads a slot of Q in tile DSTs and then writes it
+  READS: 1;               -- 0 or 1
+  WRITES: 1;
   DST0: 2;
   DST1: 0;
   DST2: 3;
@@ -35,8 +51,9 @@ type
   port_t: 0..3;
   link_t: 2..3;
   class_t: 0..2;
-  input_t: 2..6;          -- links 2 and 3, then the segment's classes 0 to 2
+  input_t: 2..(CLASS_RULE ? 6 : 4);  -- links 2 and 3, then the segment's classes
   entry_t: 0..MAXDEPTH-1;
+  pick_t: 0..(HEAD_ONLY ? 0 : MAXDEPTH-1);  -- entries a stop may take from
   vc_t: 0..1;
   step_t: 0..1;
   kind_t: enum { RD, WR, MARK, RESP };
@@ -57,13 +74,16 @@ var
   step: step_t;
   phase: array [tile_t] of 0..4;          -- P: 0 read, 1 read out, 2 write, 3 marker, 4 done
   local_done: array [tile_t] of boolean;  -- Q's own access of an even step
-  taken: array [tile_t] of 0..3;          -- requests Q has taken in this step
+  taken: array [tile_t] of 0..READS + WRITES + 1;  -- requests Q has taken in this step
+  written: array [tile_t] of 0..WRITES;   -- writes P has sent in this step
   mem: array [tile_t] of step_t;          -- version of Q's slot
 
   link_buf: array [tile_t] of array [link_t] of array [vc_t] of queue_t;
   link_credit: array [tile_t] of array [link_t] of array [vc_t] of 0..LBUF;
   seg_buf: array [tile_t] of array [stop_t] of array [vc_t] of array [class_t] of queue_t;
   seg_credit: array [tile_t] of array [stop_t] of array [vc_t] of array [class_t] of 0..MAXDEPTH;
+  link_out: array [tile_t] of array [link_t] of array [vc_t] of queue_t;  -- switch input of the link
+  share: array [tile_t] of array [stop_t] of array [link_t] of array [vc_t] of 0..LINK_SHARE;
 
 -- TOPOLOGY AND TRAFFIC
 
@@ -152,6 +172,24 @@ begin
   endif;
 end;
 
+function is_link(p: port_t): boolean;
+begin
+  return p = PORT_X | p = PORT_Y;
+end;
+
+-- Without reservation the switch input has one entry per VC, and a flit from the other stop waits for
+-- it at the head of the segment.
+function out_depth(): 0..MAXDEPTH;
+begin
+  if !SHARES then
+    return 0;
+  elsif SHARE_RESERVE then
+    return 2 * LINK_SHARE;
+  else
+    return LINK_SHARE;
+  endif;
+end;
+
 -- The turns of the crossbar: a request from x may go on to y, a response from y on to x.
 function turn_allowed(entry: port_t; exit: port_t; v: vc_t): boolean;
 begin
@@ -166,7 +204,13 @@ end;
 
 function first_phase(k: step_t): 0..4;
 begin
-  if k = 1 then return 0; else return 3; endif;
+  if k = 0 then
+    return 3;
+  elsif READS = 1 then
+    return 0;
+  else
+    return 2;
+  endif;
 end;
 
 -- QUEUES
@@ -235,13 +279,23 @@ end;
 -- A flit from a partition leaves its stop in the transition that issues it, so the partition's
 -- own input buffer at the stop is not a state of its own.
 
+-- A flit takes the share as it leaves the port input that it entered the tile by.
+function needs_share(t: tile_t; s: stop_t; f: flit_t): boolean;
+begin
+  return SHARES & SHARE_RESERVE & is_link(dest_port(t, f)) & home(t, f.arr) = s;
+end;
+
 function can_pass(t: tile_t; s: stop_t; f: flit_t): boolean;
 var p: port_t;
 begin
   p := dest_port(t, f);
-  if home(t, p) != s then
+  if needs_share(t, s, f) & share[t][s][p][vc(f)] = 0 then
+    return false;
+  elsif home(t, p) != s then
     return seg_credit[t][1 - s][vc(f)][class(p)] > 0;
-  elsif p = PORT_X | p = PORT_Y then
+  elsif SHARES & is_link(p) then
+    return link_out[t][p][vc(f)].n < out_depth();
+  elsif is_link(p) then
     return link_credit[peer(t, p)][p][vc(f)] > 0;
   else
     return true;
@@ -268,25 +322,41 @@ begin
   endif;
 end;
 
+procedure send(t: tile_t; l: link_t; f: flit_t);
+var g: flit_t;
+begin
+  assert link_credit[peer(t, l)][l][vc(f)] > 0 "link credit below zero";
+  link_credit[peer(t, l)][l][vc(f)] := link_credit[peer(t, l)][l][vc(f)] - 1;
+  g := f;
+  g.arr := l;
+  push(link_buf[peer(t, l)][l][vc(f)], g, LBUF);
+end;
+
 procedure pass(t: tile_t; s: stop_t; f: flit_t);
 var p: port_t;
     c: class_t;
-    g: flit_t;
 begin
   p := dest_port(t, f);
   assert turn_allowed(f.arr, p, vc(f)) "turn that the switch does not have";
-  if home(t, p) != s then
+  if needs_share(t, s, f) then
+    assert share[t][s][p][vc(f)] > 0 "share below zero";
+    share[t][s][p][vc(f)] := share[t][s][p][vc(f)] - 1;
+  endif;
+
+  if needs_share(t, s, f) & !SHARE_HOP & home(t, p) != s then
+    assert seg_credit[t][1 - s][vc(f)][CLASS_R] > 0 "segment credit below zero";
+    push(link_out[t][p][vc(f)], f, out_depth());
+  elsif home(t, p) != s then
     c := class(p);
     assert seg_credit[t][1 - s][vc(f)][c] > 0 "segment credit below zero";
     seg_credit[t][1 - s][vc(f)][c] := seg_credit[t][1 - s][vc(f)][c] - 1;
     push(seg_buf[t][1 - s][vc(f)][c], f, depth(c));
+  elsif SHARES then
+    assert is_link(p) "partition output taken for a link";
+    push(link_out[t][p][vc(f)], f, out_depth());
   else
-    assert p = PORT_X | p = PORT_Y "partition output taken for a link";
-    assert link_credit[peer(t, p)][p][vc(f)] > 0 "link credit below zero";
-    link_credit[peer(t, p)][p][vc(f)] := link_credit[peer(t, p)][p][vc(f)] - 1;
-    g := f;
-    g.arr := p;
-    push(link_buf[peer(t, p)][p][vc(f)], g, LBUF);
+    assert is_link(p) "partition output taken for a link";
+    send(t, p, f);
   endif;
 end;
 
@@ -305,10 +375,10 @@ begin
     assert step = 1 & taken[t] = 0 "read out of order";
     pass(t, home(t, PORT_Q), response(t, f));
   case WR:
-    assert step = 1 & taken[t] = 1 "write out of order";
+    assert step = 1 & taken[t] >= READS & taken[t] < READS + WRITES "write out of order";
     mem[t] := f.val;
   case MARK:
-    assert taken[t] = (step = 1 ? 2 : 0) "marker overtook a request, or a request was lost";
+    assert taken[t] = (step = 1 ? READS + WRITES : 0) "marker overtook a request, or a request was lost";
   else
     error "response on the request channel";
   endswitch;
@@ -336,14 +406,14 @@ function drained(): boolean;
 begin
   return
     (forall t: tile_t do forall l: link_t do forall v: vc_t do
-      link_buf[t][l][v].n = 0 endforall endforall endforall) &
+      link_buf[t][l][v].n = 0 & link_out[t][l][v].n = 0 endforall endforall endforall) &
     (forall t: tile_t do forall s: stop_t do forall v: vc_t do forall c: class_t do
       seg_buf[t][s][v][c].n = 0 endforall endforall endforall endforall);
 end;
 
 function finished(t: tile_t): boolean;
 begin
-  return phase[t] = 4 & taken[t] = (step = 1 ? 3 : 1) & (step = 1 | local_done[t]);
+  return phase[t] = 4 & taken[t] = (step = 1 ? READS + WRITES + 1 : 1) & (step = 1 | local_done[t]);
 end;
 
 procedure begin_step();
@@ -352,11 +422,13 @@ begin
     phase[t] := first_phase(step);
     local_done[t] := false;
     taken[t] := 0;
+    written[t] := 0;
   endfor;
 end;
 
 startstate
 begin
+  assert !(SHARES & CLASS_RULE) "shares replace the class buffers";
   step := 0;
   begin_step();
   for t: tile_t do
@@ -366,6 +438,11 @@ begin
         undefine link_buf[t][l][v];
         link_buf[t][l][v].n := 0;
         link_credit[t][l][v] := LBUF;
+        undefine link_out[t][l][v];
+        link_out[t][l][v].n := 0;
+        for s: stop_t do
+          share[t][s][l][v] := LINK_SHARE;
+        endfor;
       endfor;
     endfor;
     for s: stop_t do
@@ -410,7 +487,8 @@ ruleset t: tile_t do
     f := flit(WR, t, PORT_P);
     f.val := 1 - step;
     pass(t, home(t, PORT_P), f);
-    phase[t] := 3;
+    written[t] := written[t] + 1;
+    if written[t] = WRITES then phase[t] := 3; endif;
   end;
 
   rule "send marker"
@@ -430,10 +508,31 @@ ruleset t: tile_t do
     local_done[t] := true;
   end;
 
+  -- LINKS
+  -- The link returns the share to the stop where the flit entered the tile as it sends the flit.
+
+  ruleset l: link_t; v: vc_t do
+    rule "link sends a flit"
+      link_out[t][l][v].n > 0 & link_credit[peer(t, l)][l][v] > 0
+    ==>
+    var f: flit_t;
+        o: stop_t;
+    begin
+      f := link_out[t][l][v].m[0];
+      pop(link_out[t][l][v], 0);
+      if SHARE_RESERVE then
+        o := home(t, f.arr);
+        assert share[t][o][l][v] < LINK_SHARE "share returned to a stop that holds all of its own";
+        share[t][o][l][v] := share[t][o][l][v] + 1;
+      endif;
+      send(t, l, f);
+    end;
+  endruleset;
+
   -- STOPS
   -- Any input whose head flit has room at its output may move, so every arbitration order is tried.
 
-  ruleset s: stop_t; i: input_t; v: vc_t; e: entry_t do
+  ruleset s: stop_t; i: input_t; v: vc_t; e: pick_t do
     rule "stop forwards a flit"
       present(t, s, i, v, e) & can_leave(t, s, head(t, s, i, v, e))
     ==>
