@@ -5,10 +5,10 @@ Three Murphi models check the rules that the tile's exchange and the partition's
 on. ``model/exchange.m`` models the messages between tiles: credits on the face links, the two
 virtual channels, the link up handshake, reads with reserved response slots, posted writes, step
 markers and edge forwarding. ``model/exchange_chain.m`` models the switch inside each tile as a chain
-of stops, with its segment buffers, their classes and credits, between four tiles whose links are
-all busy. ``model/merge_buf.m`` models the merge buffer of one partition cycle by cycle, with its
-hazard check and the single SRAM port. The models are checked exhaustively with Rumur. ``make model``
-runs them outside CI.
+of stops, with its segment buffers, the stops' shares of each link's input and their credits, between
+four tiles whose links are all busy. ``model/merge_buf.m`` models the merge buffer of one partition
+cycle by cycle, with its hazard check and the single SRAM port. The models are checked exhaustively
+with Rumur. ``make model`` runs them outside CI.
 
 In every model a message or an access that the receiving state does not expect is an error. Data
 is checked with version numbers. Every slot is read and then written once in each step, so a read in
@@ -79,10 +79,16 @@ Chain of stops model
 
 The switch of each tile is a chain of four stops (``doc/specification.rst``, Exchange). A stop
 registers a flit once, in the input buffer of the port or segment that it came by, and passes it on
-toward the stop of its destination port. Segment buffers keep three classes in each virtual channel:
-R for a receiver in the tile, Y for the N or S link and X for the E or W link. The model checks that
-this keeps four tiles round a corner from waiting on each other, and that order and data survive the
-extra buffering.
+toward the stop of its destination port. Each stop holds its own share of every link's switch input,
+one entry per virtual channel, and grants a flit from one of its ports toward a link only with that
+share. The link returns the share when it sends the flit on the face, so a flit on a segment never
+waits for a link. The model checks that this keeps four tiles round a corner from waiting on each
+other, and that order and data survive the extra buffering.
+
+The model also keeps the fix that was built first, in which segment buffers keep three classes in each
+virtual channel: R for a receiver in the tile, Y for the N or S link and X for the E or W link. The
+constants ``SHARES`` and ``CLASS_RULE`` choose between the two, and the runs named ``ch_share_*`` are
+those of the shares.
 
 Four tiles form a 2x2 block, numbered as in the exchange model. Each tile keeps the two stops where
 its traffic meets, one segment in each direction between them, and two partitions. Stop 0 serves
@@ -94,26 +100,34 @@ with link N. In tile 3 they are stops 1 and 0. In tiles 1 and 2 the two link sto
 
 Two traffic patterns are checked:
 
-- Ring (``ch_ring``). P of tile 0 reads and writes Q of tile 2 over N, tile 2 reaches tile 3 over E,
-  tile 3 reaches tile 1 over S and tile 1 reaches tile 0 over W. In every tile, P's requests to its
-  link and the requests that arrive for Q share the segment from stop 0 to stop 1, and the responses
-  share the other segment. This is the case of row X1 in ``doc/design_review.rst``.
-- Diagonal (``ch_diagonal``). Each P reads and writes Q of the diagonal tile. Requests go x first, so
-  the x neighbour passes them from its x link to its y link, and responses come back y first, so it
-  passes them from y to x.
+- Ring. P of tile 0 reads and writes Q of tile 2 over N, tile 2 reaches tile 3 over E, tile 3 reaches
+  tile 1 over S and tile 1 reaches tile 0 over W. In every tile, P's requests to its link and the
+  requests that arrive for Q share the segment from stop 0 to stop 1, and the responses share the
+  other segment. This is the case of row X1 in ``doc/design_review.rst``.
+- Diagonal. Each P reads and writes Q of the diagonal tile. Requests go x first, so the x neighbour
+  passes them from its x link to its y link, and responses come back y first, so it passes them from y
+  to x.
 
 In odd steps P issues a read, waits for the response, then issues the write and a marker. In even
 steps P sends only the marker, and Q reads and writes its slot locally. The step barrier is one
 counter for the block. Every tile starts a step once every P has sent its marker, every Q has taken
-its source's marker and every local access is done.
+its source's marker and every local access is done. The ring is also run with two writes and no read
+in odd steps (``READS``, ``WRITES``), which puts three requests of every tile in flight at once.
 
 The buffers and credits are as follows:
 
 - A link's input buffer at its home stop holds one message per virtual channel. The link
   controller's receive buffer and the stop's port buffer are taken as this one buffer.
-- Segment buffers sit at the receiving stop, per virtual channel and class. Class R holds two flits
-  and classes X and Y one each. With the class rule switched off (``CLASS_RULE``), each segment has
-  one shared buffer of one flit per virtual channel.
+- With shares, each segment has one buffer of one flit per virtual channel at the receiving stop. A
+  link's switch input holds one entry per stop and virtual channel (``LINK_SHARE``). A flit takes its
+  stop's share as it leaves the port input that it entered the tile by, and the link returns the share
+  to that stop as it sends the flit. With reservation switched off (``SHARE_RESERVE``), the switch input
+  has one entry per virtual channel that either stop may fill, and a flit from the other stop waits for
+  it at the head of the segment.
+- With class buffers, segment buffers sit at the receiving stop per virtual channel and class. Class R
+  holds two flits and classes X and Y one each, and a stop sends to a link with the link's own credit.
+  With neither classes nor shares (``ch_shared``), each segment has one shared buffer of one flit per
+  virtual channel.
 - Every sender counts credits for the buffer it sends into. A credit returns at once when the stop
   takes the flit.
 - A stop takes the head flit of any input whose output has a credit, so every arbitration order is
@@ -127,9 +141,10 @@ The model checks the following:
   a response from y to x or to a receiver. With requests sent y first (``ch_y_first``), the diagonal
   traffic needs a turn from y to x and fails this check.
 - A credit count never falls below zero, credits and buffer occupancy add up to the buffer's depth,
-  and a send into a full buffer is an error.
-- Q takes its source's read, write and marker in this order in odd steps, and only the marker in even
-  steps. A marker therefore never overtakes a request, and no request is lost or duplicated.
+  and a send into a full buffer is an error. A share is never taken when none is held, and never
+  returned to a stop that holds all of its own.
+- Q takes its source's reads, writes and marker in this order in odd steps, and only the marker in
+  even steps. A marker therefore never overtakes a request, and no request is lost or duplicated.
 - A remote read returns the version written in the step before, and Q's local access finds the
   version that P wrote.
 - No flit is left in the switch at the step barrier.
@@ -142,11 +157,20 @@ The model leaves out the following:
   of the two virtual channels and the round robin at each output are replaced by every possible
   order.
 - Two of the four stops of each tile are kept, and only two partitions. The NoC bridge, the sequencer
-  and the configuration path are outside the model.
+  and the configuration path are outside the model. A link's switch input therefore has two entries
+  per virtual channel where the tile has four, and the bridge and the sequencer hold no shares.
+- A share comes back in the transition that sends its flit, without the delay of the return pulse or
+  of the link's registers on the face side.
+- In ``ch_share_diagonal`` (``SHARE_HOP`` switched off), a flit that holds a share goes from its port
+  input into the link's switch input in one transition, with a segment credit in hand, and its stay on
+  the segment is left out. With the hop, a trial run was stopped at 300 s after more than 2,000,000
+  states. An assertion added to a trial form of the model, with the same state counts, found that no
+  switch input ever holds two flits of one virtual channel in ``ch_share_ring`` or
+  ``ch_share_diagonal``, so the merged hop changes no order.
 - Each partition has one read outstanding. The response channel then carries one response per
   tile, so the cycle of X1 on the response channel, which needs two responses waiting in each tile,
-  cannot form in the model. It rests on the same class rule and is left to the bench run with every
-  link saturated in both channels.
+  cannot form in the model. It rests on the same rule as the request channel and is left to the bench
+  run with every link saturated in both channels.
 - Links never go down, and markers between tiles are replaced by the block's one barrier. Link
   reset and step skew between tiles are the exchange model's.
 - Steps and versions are kept modulo 2. The block's barrier keeps every tile in one step, so a stale
@@ -198,10 +222,10 @@ Forwarding from the buffer is not modeled.
 Results
 -------
 
-Rumur 2025.02.02 from the Debian package ``rumur`` was used, and each run was checked with 4 threads.
-The figures below are from one run of ``make -f model/Makefile.model model``, with its build folder set
-by ``MODEL_BUILD``. It took 10 min 59 s with generating and compiling the fifteen verifiers, on a
-machine that was running other jobs. The runs that must fail show that the check catches the fault.
+Rumur 2025.02.02 from the Debian package ``rumur`` was used. The figures below are from one run of
+``make -f model/Makefile.model model`` on the models of 36cae56, with its build folder set by
+``MODEL_BUILD`` and ``MODEL_RUMUR`` set to check with 3 threads. It took 19 min with generating and
+compiling the nineteen verifiers. The runs that must fail show that the check catches the fault.
 Their state counts vary slightly from run to run, because the threads race to the first violation. A
 liveness violation is found only after the whole state space has been explored.
 
@@ -217,54 +241,74 @@ liveness violation is found only after the whole state space has been explored.
      - main traffic, all links up
      - pass
      - 483,952
-     - 51 s
+     - 52 s
    * - ``ex_reset``
      - tile 3 reads tile 0 and tile 0 reads tile 3, tile 3 reset
      - pass
      - 1,464,362
-     - 99 s
+     - 103 s
    * - ``ex_revive``
      - tile 0 reads tile 3 only, tile 3 reset and back
      - pass
      - 1,299,211
-     - 111 s
+     - 108 s
    * - ``ex_no_parity``
      - markers without step parity
      - fail: step finished without the marker
-     - 53,459
-     - 1 s
+     - 52,194
+     - 2 s
    * - ``ex_early_marker``
      - markers before the lane's last write-back
      - fail: remote read returned the wrong version
-     - 102,962
-     - 4 s
+     - 102,676
+     - 5 s
    * - ``ex_hold_to_down``
      - flits held for a peer that is down
      - fail: liveness
      - 853,771
-     - 72 s
+     - 80 s
+   * - ``ch_share_ring``
+     - ring traffic, link shares
+     - pass
+     - 336,392
+     - 51 s
+   * - ``ch_share_diagonal``
+     - diagonal traffic, link shares, segment hop merged into the grant
+     - pass
+     - 809,680
+     - 151 s
+   * - ``ch_share_writes``
+     - ring with two writes and no read per tile, link shares
+     - pass
+     - 399,120
+     - 85 s
+   * - ``ch_share_none``
+     - as ``ch_share_writes``, one switch input entry per channel without reservation
+     - fail: liveness
+     - 583,455
+     - 104 s
    * - ``ch_ring``
-     - ring traffic round the block, class buffers
+     - ring traffic, class buffers
      - pass
      - 170,000
-     - 36 s
+     - 34 s
    * - ``ch_diagonal``
-     - diagonal traffic, forwarded both ways, class buffers
+     - diagonal traffic, class buffers
      - pass
      - 461,825
-     - 112 s
+     - 119 s
    * - ``ch_shared``
-     - ring traffic, one shared segment buffer per channel
+     - ring traffic, one shared segment buffer per channel and no shares
      - fail: liveness
      - 104,361
-     - 28 s
+     - 13 s
    * - ``ch_bypass``
-     - ring traffic, a stop may take a flit behind the head
+     - ring traffic, class buffers, a stop may take a flit behind the head
      - fail: marker overtook a request
-     - 12,953
-     - under 1 s
+     - 11,712
+     - 1 s
    * - ``ch_y_first``
-     - diagonal traffic, requests y first
+     - diagonal traffic, class buffers, requests y first
      - fail: turn that the switch does not have
      - 23
      - under 1 s
@@ -276,7 +320,7 @@ liveness violation is found only after the whole state space has been explored.
    * - ``mb_merge_in_write``
      - write merges in the entry's write cycle
      - fail: partial write lost
-     - 173
+     - 125
      - under 1 s
    * - ``mb_lazy_evict``
      - eviction only when both entries are valid
@@ -332,19 +376,26 @@ an odd step every tile's write had left for the next tile of the ring, and its m
 the buffer of stop 1 from stop 0, where it waited for credit on the outgoing link. The input buffer of
 the incoming link at stop 0 held the write of the tile before, bound for Q, and it waited for that same
 segment buffer. In tile 0 this is the buffer of stop 3 from stop 2, with p2's marker for tile 2 at its
-head, and link E's input at stop 2 holding tile 1's write to p3. No flit can move in any tile. With the
-class rule, the write goes to class R and the marker to class Y of the same segment, so the write
-reaches Q, the link's input drains and its credit returns.
+head, and link E's input at stop 2 holding tile 1's write to p3. No flit can move in any tile.
+
+With shares, the write takes stop 0's one share of the outgoing link, and the marker stays in P until the
+link has sent the write on and returned the share. A flit on the segment always has its entry in the
+link's switch input, so the segment drains, the write for Q passes and the incoming link's credit
+returns. With class buffers, the write goes to class R and the marker to class Y of the same segment,
+with the same effect.
 
 With one flit of room the cycle needs only the write and the marker of each tile. A deeper shared buffer
 needs as many more requests waiting in each tile as it has entries, which the real traffic of an odd step
-always has.
+always has. The same holds for a switch input that either stop may fill. In ``ch_share_none`` a flit for
+the link at the other stop waits at the head of the segment for the link's one entry, and with two writes
+a tile the ring closes as in ``ch_shared``. With the ring's own traffic, one read and one write a tile,
+that configuration passes, because the cycle needs three requests of every tile in flight.
 
 **Passing a blocked head.** A way round X1 without classes is to let a stop take a flit from behind a
 head that has no credit. ``ch_bypass`` shows that this breaks order. In its trace the segment buffer at
 stop 1 of tile 2 held tile 0's write to Q and its marker behind it, and the stop took the marker first,
-so Q counted the marker of a step whose write had not arrived. The class buffers are first in, first out,
-and a stop takes only the head of each.
+so Q counted the marker of a step whose write had not arrived. Every buffer is first in, first out, in
+both forms of the switch, and a stop takes only the head of each.
 
 Rules decided for the models
 ----------------------------
@@ -371,13 +422,15 @@ The exchange model needed these rules, which the specification should state:
 
 The chain of stops model needed these rules:
 
-- A segment buffer's class is chosen at each stop by the flit's destination port in that tile, and a
-  link-arrived flit takes only the crossbar's turns.
-- A stop takes only the head of a class buffer.
+- A flit leaves a port input for a link only with its stop's share of that link and channel, and the
+  link returns the share to that stop when it sends the flit on. A link-arrived flit takes only the
+  crossbar's turns.
+- A stop takes only the head of a buffer.
 - A partition serves a remote read only when its response can leave, and always takes writes, markers
   and responses. Responses never wait on requests, so the request channel into a partition drains.
-- The input buffer of a link at its stop needs no classes. In the model it holds one message per
-  channel, and every run with class buffers on the segments passes.
+- The input buffer of a link at its stop needs no classes or shares of its own. A link-arrived flit
+  without a share waits there, and in the model it holds one message per channel in every run that
+  passes.
 
 The merge buffer model needed the port priority, the merge rule and the word-address match given
 above. An entry that retires in a cycle is not given to a new write in the same cycle.
@@ -423,13 +476,15 @@ Each counterexample above is a case for the tile testbench:
   and likewise in the other three tiles. In the single-tile form, the N peer keeps back its VC 1 credits
   while it reads from A.p2, and A.p3's reads over E must still be answered.
 - **Forwarded flits behind a held link.** Hold the N peer's VC 0 credits while the E peer sends
-  requests that tile A forwards to N (class Y) mixed with requests to A.p2 and A.p3 (class R). The class R
-  requests must all be served while N is held. Then hold the E peer's VC 1 credits while the N peer sends
-  responses that A forwards to E (class X) mixed with responses to A's own partitions, which must all
-  arrive.
-- **Marker behind its write in a class buffer.** The E peer sends bursts of writes to A.p3, each closed
-  by a marker, while A.p2 reads and writes p3 at full rate, so that both fill the class R buffer of stop
-  3 from stop 2. p3 must take every write before the marker that follows it.
+  requests that tile A forwards to N mixed with requests to A.p2 and A.p3, and the S peer sends requests
+  to A.p2 and A.p3. Once the E link's stop has used its share of N, E's requests wait in their port
+  buffer in order. The S peer's requests must all be served while N is held, and E's must all arrive, in
+  order, once N returns its credits. Then hold the E peer's VC 1 credits while the N peer sends responses
+  that A forwards to E mixed with responses to A's own partitions. The W peer's responses to A's
+  partitions must all arrive while E is held.
+- **Marker behind its write in a segment buffer.** The E peer sends bursts of writes to A.p3, each
+  closed by a marker, while A.p2 reads and writes p3 at full rate, so that both fill the segment buffer
+  of stop 3 from stop 2. p3 must take every write before the marker that follows it.
 - **Next step's read against a pending write.** Start step n+1 while the merge buffer still holds
   step-n writes of whole and partial words. In the first cycle of step n+1, read those words from
   the lane and with a remote read. Both must see the step-n data.

@@ -105,7 +105,7 @@ module lbm_tb_probe
 
   // A leg meets another flit if, in a cycle in which the leg is due at a stop, the other flit may be at that
   // stop in the same input buffer or asking for the same output. A flit of the same virtual channel that took
-  // the same segment in one of the two cycles before also counts, since a one-entry class buffer returns its
+  // the same segment in one of the two cycles before also counts, since a one-entry segment buffer returns its
   // credit two cycles later. The other flit may be at a stop from its own due cycle until the cycle its
   // delivery allows. The leg's own flit and the other half of a straddling read are left out.
   function automatic bit leg_contended(input int src, input int dst, input int vc, input longint enter,

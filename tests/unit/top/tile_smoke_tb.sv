@@ -78,6 +78,7 @@ module tile_smoke_tb;
   initial begin
     logic [31:0] value;
     int cycles;
+    int checked_with_links;
 
     repeat (20) @(posedge clk_core);
     rst_core_n = 1'b1;
@@ -147,9 +148,24 @@ module tile_smoke_tb;
     expect_value("STEP_COUNT", value, 32'd3);
     host.read_register(8'h13, value);
     expect_value("PART_STATUS 3", value, 32'd0);
+    $display("remote reads checked with links %0d", dut.remote_reads_checked);
 
-    $display("remote reads checked %0d", dut.remote_reads_checked);
-    if (dut.remote_reads_checked == 0) begin
+    // STEP WITH OPEN FACES
+    // The remote-read checker judges a read only if no flit between a partition and a link, the bridge or
+    // the sequencer passed a partition port while the read was on its way. The link loopback keeps such
+    // flits moving through every step, so the reads are checked in one more step with all faces open.
+    checked_with_links = dut.remote_reads_checked;
+    host.write_register(8'h03, 32'h0);
+    host.write_register(8'h02, 32'd1);
+    host.write_register(8'h00, 32'd1);
+    value = 32'd1;
+    while (value[0] === 1'b1) begin
+      host.read_register(8'h00, value);
+    end
+    host.read_register(8'h04, value);
+    expect_value("STEP_COUNT after open step", value, 32'd4);
+    $display("remote reads checked with open faces %0d", dut.remote_reads_checked - checked_with_links);
+    if (dut.remote_reads_checked == checked_with_links) begin
       $display("FAIL no remote read was checked");
       errors++;
     end

@@ -34,10 +34,11 @@ The RTL was frozen at 31332d2. Since then, changes have been made only where a r
 | the top's shared reset stage is kept as a flop of its own | synthesis folded it into `part_reset_n[7]`, and sign-off `rtl` failed on 2,040 of 9,052 registers behind the link resets (tile route 4) | f2f399d |
 | the link's two-entry register arrays are packed | synthesis widened each pair into one word and renamed its second entry, which sign-off `rtl` could not pair on the switch of 83b510e | f9f6df9 |
 | the switch declares `offer_vc` ahead of its first use | Icarus rejected the use before the declaration, so the four-state check did not build | c7e558f |
-| the switch is a chain of four stops along the spine, each with one register per hop and class buffers on its segments; the sequencer acknowledges every register write, and the NoC bridge passes a write to CTRL only when every earlier register write is acknowledged | tile route 7's global route overflowed by 79,448, almost all within 75 um of the centre where the crossbar sat, and more metal did not fit it (runs/lbm_tile_route_7.rst); the run command could overtake a configuration write | 50e17f0 |
-| the face link keeps one message per virtual channel (2 initial credits) and 4 reads each way, and returns a popped message's first credit in the next cycle; segment class buffers hold one flit | the top of the chain of stops came to 6,350 um2 synthesized against about 4,800 that the cross holds at 70% (runs/lbm_tile_area.rst) | 50e17f0 |
+| the switch is a chain of four stops along the spine, each with one register per hop and its own share of every link's input (class buffers on the segments until 2cb3e8c); the sequencer acknowledges every register write, and the NoC bridge passes a write to CTRL only when every earlier register write is acknowledged | tile route 7's global route overflowed by 79,448, almost all within 75 um of the centre where the crossbar sat, and more metal did not fit it (runs/lbm_tile_route_7.rst); the run command could overtake a configuration write | 50e17f0 |
+| the face link keeps one message per virtual channel (2 initial credits) and 4 reads each way, and returns a popped message's first credit in the next cycle; segment buffers hold one flit | the top of the chain of stops came to 6,350 um2 synthesized against about 4,800 that the cross holds at 70% (runs/lbm_tile_area.rst) | 50e17f0 |
 | the remote-read checker of `lbm_tile` is left out of synthesis | its per-flit arrays kept the synthesis front end busy for over 13 minutes; with the guard it reads the tile in 32 s | e087212 |
 | the remote-read checker reads the credit pulses as one flat vector | Icarus rejected the checker's index into both dimensions of a packed array, so the four-state check did not build | 00c5da8 |
+| each stop holds one share per virtual channel of every link's input in place of class buffers on its segments: segment buffers hold one flit per virtual channel, a link's input from the switch keeps four entries per virtual channel and returns each to the stop the flit entered by, and a link's `tx_valid` is masked by its reset | the class buffers made stops 1 and 2 (872 um2 each) too large to stand in the spine beside their ports, and their wiring from the channel's inner ends overflowed the trial global route (runs/lbm_tile_place_5.rst); a flit sent on the edge at which the reset reached the link stayed valid for a cycle after `tx_up` fell | 2cb3e8c |
 
 Partition route 7 (route 6 through three ECO rounds) is built on 03f95eb, whose partition RTL is the current
 one. Tile routes 7 and 8 were built on 17835d7, the crossbar's RTL; the top of the present RTL (the chain
