@@ -621,11 +621,11 @@ than that channel would put them, one row here. The channel is then 9.72 um (36 
   walker, resolver and port logic sit between the SRAMs and the spine edge.
 - The top's cells live in the cross of the spine and the middle channel. During global placement each
   unit is held to a stretch of it (``flow/scripts/tile_place.tcl``): links S and N at the spine's ends,
-  stops 0 and 3 next to them beside the ports of p0 and p7, and of p3 and p4, links W and E at the
-  channel's ends, and stops 1 and 2 in the channel's inner ends, which border p1 and p6, and p2 and p5.
-  The NoC bridge stands in the spine's south half above stop 0, its outbound FIFO and the sequencer in the
-  north half below stop 3. The centre holds only the segment between stops 1 and 2 and the W and E buses.
-  The fill of each region is given below.
+  stops 0 and 3 next to them beside the ports of p0 and p7, and of p3 and p4, stops 1 and 2 in the spine
+  from the channel's middle line outwards, beside the ports of p1 and p6, and of p2 and p5, and links W and
+  E at the channel's ends. The buffers of the W and E link inputs at stops 1 and 2 stand in the arms' inner
+  ends. The spine has no room for the NoC bridge or the sequencer, so the bridge takes the east arm after
+  stop 2's link input and the sequencer the west arm after stop 1's. The fill of each region is given below.
 - A 10 um spine has under 500 usable vertical tracks, so the top runs long vertical buses on M7 over the
   partitions where the spine is full. A wire can turn onto those tracks only on a horizontal layer, so each
   partition keeps M6 free in a 24 um strip along its spine edge for the top, and its port pins are on M4.
@@ -640,82 +640,67 @@ Fill of the cross
 The cross has 8,701 um2 of rows once the halos beside the partitions and the core's margin are taken
 off. The first tile routes showed that one cap on the fill of the whole cross is not enough, because the
 crossbar's cells and wires met at the centre, so each unit is budgeted in the region where it sits. A
-unit's stretch is as long as its cells after scan need at 75% of the region's rows. The units, from the
-synthesis that placement C used (30,660 cells, 4,900 um2, the committed RTL but for its simulation
-checker), are the stops (566,
-858, 855 and 528 um2 synthesized for stops 0 to 3), the links (288 um2 each), the bridge (722 um2, of
-which the outbound FIFO 335) and the sequencer (180 um2).
+unit's stretch is as long as its cells after scan need at 80% of the region's rows. The spine's halves are
+split at the channel's middle line.
 
-.. list-table:: Stretches of the units, after scan (um2 of cells), on tile placement C
+.. list-table:: Stretches of the units, after scan (um2 of cells), on tile placement I
    :header-rows: 1
 
    * - Region
      - Units, from the low end
      - Units, from the high end
-     - Fill of the units' stretches
-   * - spine, south half (y 1 to 246 um, 2,184 um2 of rows)
-     - link S 328, stop 0 643
-     - bridge without its outbound FIFO 428
-     - 75%
-   * - spine, north half (y 256 to 501 um, 2,184 um2)
-     - outbound FIFO 402, sequencer 195
-     - link N 329, stop 3 602
-     - 75%
+   * - spine, south half (y 1 to 251 um, 2,232 um2 of rows)
+     - link S 640, stop 0 539
+     - stop 1 560
+   * - spine, north half (y 251 to 501 um, 2,232 um2)
+     - stop 2 562
+     - link N 642, stop 3 500
    * - west arm (2,118 um2)
-     - link W 330
-     - stop 1 983
-     - 75%
+     - link W 642
+     - stop 1's W link input 67, sequencer 191
    * - east arm (2,118 um2)
-     - stop 2 981
-     - link E 330
-     - 75%
+     - stop 2's E link input 67, NoC bridge 818
+     - link E 640
 
 Placement then adds repair buffers, spare sets and taps. The fill by region of the placed top
-(``runs/lbm_tile_place_5.rst``, placement C) is:
+(``runs/lbm_tile_place_6.rst``, placement I) is:
 
 .. list-table::
    :header-rows: 1
 
    * - Region
      - Rows (um2)
-     - Cells (um2)
      - Fill
    * - Q0, the foot
      - 1,087
-     - 892
-     - 82.0%
+     - 89.6%
    * - Q1
      - 1,097
-     - 736
-     - 67.0%
+     - 85.4%
    * - centre
      - 96
-     - 18
-     - 18.4%
+     - 80.9%
    * - Q2
      - 1,097
-     - 831
-     - 75.7%
+     - 79.0%
    * - Q3, the head
      - 1,087
-     - 870
-     - 80.0%
+     - 85.9%
    * - west arm
      - 2,118
-     - 1,497
-     - 70.7%
+     - 46.7%
    * - east arm
      - 2,118
-     - 1,476
-     - 69.7%
+     - 77.4%
    * - cross
      - 8,701
-     - 6,319
-     - 72.6%
+     - 73.8%
 
 A trial global route of the placed top decides, and it must end without overflow before the clock tree
-is built (``make`` builds the tree only after ``trial_route.log`` passes). The placements of the chain of
-stops tried so far all overflow; ``runs/lbm_tile_place_5.rst`` gives the figures and what they show.
+is built (``make`` builds the tree only after ``trial_route.log`` passes). Every placement of the chain of
+stops tried so far overflows. With the link shares the best is placement I at 9,271, against 37,010 for
+placement C with class buffers. Most of it lies beside stops 0 and 1, where the NoC bridge's port and pins
+come down the spine's band from the junction (``runs/lbm_tile_place_6.rst``).
 
 Power
 -----
@@ -741,10 +726,11 @@ so ``FMA_UNITS`` is 2 (``runs/fma_units.rst``). The partition is then about 56,0
 64,000 routed (55,868 synthesized on 03f95eb, 64,035 in partition route 7), which sets the outline in
 Floorplan.
 
-The top of this revision synthesizes to 30,649 cells (4,901 um2), against 32,294 cells for the
-crossbar's top of tile route 7, which placed at 41,550 with taps and spares. The stops are larger than
-the crossbar, and the links smaller, since each keeps one message per virtual channel. The region is the
-one that each unit is held to in placement (Floorplan).
+The top of this revision synthesizes to 33,387 cells (5,181.5 um2), against 32,294 cells for the
+crossbar's top of tile route 7, which placed at 41,550 with taps and spares. Each link holds one entry of
+its switch input per stop and virtual channel, so the links are larger than the crossbar's, and the stops
+hold one segment buffer per virtual channel. The region is the one that each unit is held to in placement
+(Floorplan).
 
 .. list-table:: Cells of the top, synthesized (``runs/lbm_tile_area.rst``)
    :header-rows: 1
@@ -754,37 +740,37 @@ one that each unit is held to in placement (Floorplan).
      - Crossbar, tile route 7
      - This revision
    * - switch
-     - stops 0 and 3 in the spine, stops 1 and 2 in the channel's inner ends
+     - the spine, beside the ports of each stop
      - 12,882
-     - 16,727 (stops 3,394, 5,064, 5,015 and 3,254)
+     - 12,302 (stops 2,846, 3,374, 3,421 and 2,661)
    * - link N
      - head of the spine
      - 3,334
-     - 1,937
+     - 3,810
    * - link S
      - foot of the spine
      - 3,320
-     - 1,923
+     - 3,739
    * - link E
      - east end of the channel
      - 3,341
-     - 1,942
+     - 3,739
    * - link W
      - west end of the channel
      - 3,339
-     - 1,942
+     - 3,796
    * - NoC bridge
-     - south half of the spine, its outbound FIFO in the north half
+     - east arm
      - about 4,500
-     - 4,572
+     - 4,441
    * - sequencer
-     - north half of the spine
+     - west arm
      - 1,499
-     - 1,547
+     - 1,501
    * - top
      -
      - 32,294
-     - 30,649
+     - 33,387
 
 Synthesis maps RVT and LVT cells, and SLVT comes only from timing repair, at most 35% of the cells of each
 level.

@@ -347,6 +347,76 @@ the placement.
      - not routed
      - 6,319 cells in the cross (72.6%)
      - lbm_tile_place_5.rst
+   * - tile place D
+     - lbm_tile (class buffers; stops 1 and 2 each in one box over their spine stretch and arm end)
+     - placed, trial global route
+     - -405.9 placed
+     - -723.9 placed
+     - not reported
+     - 361,113 (trial)
+     - not routed
+     - 6,392 cells in the cross (73.5%)
+     - lbm_tile_place_6.rst
+   * - tile place E
+     - lbm_tile (link shares, 2cb3e8c before the tx_valid fix; every stop in the spine, bridge in the west arm)
+     - placed, trial global route
+     - -149.0 placed
+     - -23.3 placed
+     - not reported
+     - 10,086 (trial); 4,890 at an adjustment of 0.15
+     - not routed
+     - 6,418 cells in the cross (73.8%)
+     - lbm_tile_place_6.rst
+   * - tile place F
+     - lbm_tile (as E; inputs from across the centre in the arms)
+     - placed, trial global route
+     - -267.1 placed
+     - -39.0 placed
+     - not reported
+     - 18,523 (trial)
+     - not routed
+     - 6,444 cells in the cross (74.1%)
+     - lbm_tile_place_6.rst
+   * - tile place G
+     - lbm_tile (2cb3e8c; as F, NoC pins 45 um west)
+     - placed, trial global route
+     - -317.3 placed
+     - -49.1 placed
+     - not reported
+     - 23,872 (trial)
+     - not routed
+     - 6,419 cells in the cross (73.8%)
+     - lbm_tile_place_6.rst
+   * - tile place H
+     - lbm_tile (2cb3e8c; as E)
+     - placed, trial global route
+     - -254.0 placed
+     - -46.4 placed
+     - not reported
+     - 10,616 (trial); 4,888 at 0.15
+     - not routed
+     - 6,409 cells in the cross (73.7%)
+     - lbm_tile_place_6.rst
+   * - tile place I
+     - lbm_tile (2cb3e8c; as E, bridge in the east arm; the committed regions)
+     - placed, trial global route
+     - -261.5 placed
+     - -42.4 placed
+     - not reported
+     - 9,271 (trial); 4,266 at 0.15; 2,232 at 0.10
+     - not routed
+     - 6,419 cells in the cross (73.8%)
+     - lbm_tile_place_6.rst
+   * - tile place J
+     - lbm_tile (2cb3e8c; as I, bridge at the east arm end)
+     - placed, trial global route at 0.15
+     - -139.4 placed
+     - -26.0 placed
+     - not reported
+     - 6,572 (trial at 0.15)
+     - not routed
+     - cross 73.8%
+     - lbm_tile_place_6.rst
    * - A1 ECO
      - lbm_part A1 (eco_a1.tcl on route 7's final database)
      - ECO routed, extracted, GDS, whole sign-off run

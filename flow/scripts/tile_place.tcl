@@ -35,46 +35,97 @@ puts [format "placement: cells fill %.1f%% of the cross (%.0f um2), density %s" 
 
 # UNIT REGIONS
 # Each unit of the top is held to its own stretch of the cross during global placement. The links sit at
-# the ends of the spine and of the channel, by their pins. Stops 0 and 3 stand in the spine beside the
-# ports of p0 and p7, and of p3 and p4. Stops 1 and 2 take the channel's inner ends, which border p1 and p6,
-# and p2 and p5, next to their ports, so that the segment between them crosses the centre and the spine
-# keeps room for the NoC bridge near its foot and the sequencer. The centre itself is left to the segment
-# and the W and E buses. A stretch starts at one end of its region (low or high along the region's long
-# axis), after the stretches already taken from that end, and is as long as the unit's cells need at the
-# fill below. The regions are taken off after global placement, so that repair buffers, spares, the clock
-# tree and the legalizer are not held to them.
-# The NoC bridge's outbound FIFO, the largest part of the bridge, stands in the spine's north half, where
-# there is room, and its NoC side reaches the pins at the foot in well under a NoC cycle. A unit listed
-# after one of its parts takes the cells that the part left.
+# the ends of the spine and of the channel, by their pins. Every stop stands in the spine beside the ports
+# that it serves: stops 0 and 3 after the S and N links, stops 1 and 2 from the channel's middle line
+# outwards, since the ports of p1, p6, p2 and p5 lie next to the channel. The NoC bridge and the sequencer
+# have no room left in the spine and take the arms' inner ends, the bridge in the east arm, since the west
+# side of the spine's south half also carries the NoC pins' wires. A stretch starts at one end of its region
+# (low or high along the region's long axis), after the stretches already taken from that end, and is as
+# long as the unit's cells need at the fill below. The regions are taken off after global placement, so
+# that repair buffers, spares, the clock tree and the legalizer are not held to them.
 source $::env(FLOW_SCRIPTS)/tile_regions.tcl
 set cross [cross_regions]
+lassign [dict get $cross centre] - channel_low - channel_high
+set channel_middle [expr {($channel_low + $channel_high) / 2}]
 lassign [dict get $cross spine_q0] x0 y0 x1
-dict set cross spine_south [list $x0 $y0 $x1 [lindex [dict get $cross spine_q1] 3]]
+dict set cross spine_south [list $x0 $y0 $x1 $channel_middle]
 lassign [dict get $cross spine_q3] x0 - x1 y1
-dict set cross spine_north [list $x0 [lindex [dict get $cross spine_q2] 1] $x1 $y1]
+dict set cross spine_north [list $x0 $channel_middle $x1 $y1]
 lassign [region_fill $cross] region_rows
-set unit_fill 0.75
-set unit_regions {
-  u_link_s                 spine_south low
-  u_switch/u_stop0         spine_south low
-  u_noc_bridge/u_outbound  spine_north low
-  u_noc_bridge             spine_south high
-  u_link_n                 spine_north high
-  u_switch/u_stop3         spine_north high
-  u_seq                    spine_north low
-  u_link_w                 west_arm    low
-  u_switch/u_stop1         west_arm    high
-  u_link_e                 east_arm    high
-  u_switch/u_stop2         east_arm    low
+set unit_fill 0.80
+
+# The buffers of the W and E link inputs at stops 1 and 2 stand in the arms' inner ends, where the links'
+# buses arrive. An input is its buffers' flops and clock gates with the cells that feed only them.
+proc lane_cells {prefix} {
+  set block [ord::get_db_block]
+  set unit [string range $prefix 0 [string last / $prefix]]
+  set part [dict create]
+  set rest {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string equal -length [string length $prefix] $prefix $name]} {
+      dict set part $name 1
+    } elseif {[string equal -length [string length $unit] $unit $name]} {
+      lappend rest $inst
+    }
+  }
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst $rest {
+      if {[dict exists $part [$inst getName]]} continue
+      set loads 0
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            incr loads
+            if {![dict exists $part [[$load getInst] getName]]} {
+              incr outside
+            }
+          }
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          incr outside
+        }
+      }
+      if {$loads > 0 && $outside == 0} {
+        dict set part [$inst getName] 1
+      }
+    }
+  }
+  return [dict keys $part]
 }
+
+set unit_regions [list \
+  u_link_s                           spine_south low \
+  u_switch/u_stop0                   spine_south low \
+  {u_switch/u_stop1/g_input\[2\]}     west_arm    high \
+  u_switch/u_stop1                   spine_south high \
+  u_link_n                           spine_north high \
+  u_switch/u_stop3                   spine_north high \
+  {u_switch/u_stop2/g_input\[2\]}     east_arm    low \
+  u_switch/u_stop2                   spine_north low \
+  u_link_w                           west_arm    low \
+  u_seq                              west_arm    high \
+  u_link_e                           east_arm    high \
+  u_noc_bridge                       east_arm    low]
 set used [dict create]
 set placed_in [dict create]
 foreach {unit name end} $unit_regions {
   set cells {}
-  foreach inst [$block getInsts] {
-    if {[string match "$unit/*" [$inst getName]] && ![dict exists $placed_in [$inst getName]]} {
-      lappend cells $inst
-      dict set placed_in [$inst getName] $unit
+  if {[string match {*\\\[*} $unit]} {
+    foreach cell_name [lane_cells $unit] {
+      lappend cells [$block findInst $cell_name]
+      dict set placed_in $cell_name $unit
+    }
+  } else {
+    foreach inst [$block getInsts] {
+      if {[string match "$unit/*" [$inst getName]] && ![dict exists $placed_in [$inst getName]]} {
+        lappend cells $inst
+        dict set placed_in [$inst getName] $unit
+      }
     }
   }
   set area 0.0
@@ -99,7 +150,7 @@ foreach {unit name end} $unit_regions {
   set start [dict get $used $name,$end]
   dict set used $name,$end [expr {$start + $length}]
   if {[dict get $used $name,low] + [dict get $used $name,high] > $along} {
-    error [format "%s has no room for %s at %.0f%% fill" $name $unit [expr {100 * $unit_fill}]]
+    error [format "%s has no room for %s (%.1f um2, %d + %d of %d) at %.0f%% fill" $name $unit [expr {$area / ($dbu * $dbu)}] [dict get $used $name,low] [dict get $used $name,high] $along [expr {100 * $unit_fill}]]
   }
   if {$end eq "low"} {
     lassign [list $start [expr {$start + $length}]] from to
@@ -112,10 +163,10 @@ foreach {unit name end} $unit_regions {
     set box [list [expr {$x0 + $from}] $y0 [expr {$x0 + $to}] $y1]
   }
 
-  set region [odb::dbRegion_create $block $unit]
+  set region [odb::dbRegion_create $block [string map {\\ {}} $unit]]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region $unit]
+  set group [odb::dbGroup_create $region [string map {\\ {}} $unit]]
   foreach inst $cells {
     $group addInst $inst
   }
