@@ -13,8 +13,9 @@ at 1.0 GHz.
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the
 review of the plan in `doc/design_review.rst`, and the notes for chip integration in `doc/integration.rst`.
 The partition is signed off (SIGNOFF PASS on route 7). The tile is **not signed off**: its exchange switch
-was rebuilt as a chain of four stops after the crossbar's wiring did not fit the cross, and no placement
-of the new top passes its trial global route yet. The table below says what is met, what is measured and
+was rebuilt as a chain of four stops with per-stop shares of the links' inputs after the crossbar's wiring
+did not fit the cross, and no placement of the new top passes its trial global route yet (best 9,271,
+placement I). The table below says what is met, what is measured and
 what is still open.
 
 ## RTL freeze
@@ -42,7 +43,7 @@ The RTL was frozen at 31332d2. Since then, changes have been made only where a r
 
 Partition route 7 (route 6 through three ECO rounds) is built on 03f95eb, whose partition RTL is the current
 one. Tile routes 7 and 8 were built on 17835d7, the crossbar's RTL; the top of the present RTL (the chain
-of stops) has been placed but not routed (`runs/lbm_tile_place_5.rst`).
+of stops with link shares, 2cb3e8c) has been placed but not routed (`runs/lbm_tile_place_6.rst`).
 
 The floorplan uses these outlines at 56% utilization:
 
@@ -60,19 +61,19 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS, hold at FF | placed +3.9 ps; after the tree +11.6 / +14.5 ps; route 6 extracted -7.6 / -4.1 ps; route 7 after three ECO rounds +7.8 / +3.5 ps, and sign-off slack passes in both modes | route 7, runs/lbm_part_route_7.rst |
-| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | chain of stops, placement C, ideal clocks: -80.5 ps (TNS -56.6 ns), on segment credit paths between stop 0 and stop 1; the crossbar's tile route 7: placed -0.1 ps, extracted after one router round -249.6 / -56.1 ps | runs/lbm_tile_place_5.rst, runs/lbm_tile_route_7.rst |
+| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | chain of stops with link shares, placement I, ideal clocks: -261.5 ps (TNS -42.4 ns), from `noc_out_ready` through the bridge's outbound logic in the east arm, and from stops 1 and 2 to links W and E; class buffers, placement C: -80.5 ps; the crossbar's tile route 7: placed -0.1 ps, extracted after one router round -249.6 / -56.1 ps | runs/lbm_tile_place_6.rst, runs/lbm_tile_place_5.rst, runs/lbm_tile_route_7.rst |
 | routing, partition | no overflow, no DRC marker | global route overflow 0; 0 router violations after each ECO round; sign-off routing, drc and lvs pass | route 7 |
-| routing, tile | no overflow | chain of stops: trial global route of placement C overflows by 37,010 (M6 33,154, over p1 and p5 where the stops' wiring crosses the partitions); placements s3, A and B: 111,410, not legalized, 1,187,027; the crossbar's tile route 7 placement gives 68,818 on the same trial and overflowed 79,448 after its tree | runs/lbm_tile_place_5.rst, runs/lbm_tile_route_7.rst |
+| routing, tile | no overflow | chain of stops with link shares: trial global route of placement I (the committed regions) overflows by 9,271, most of it on M6 beside stops 0 and 1 where the NoC bridge's port and pins come down the spine's band; placements D to J: 6,572 to 361,113; with class buffers placement C gave 37,010; the crossbar's tile route 7 placement gives 68,818 on the same trial and overflowed 79,448 after its tree | runs/lbm_tile_place_6.rst, runs/lbm_tile_place_5.rst, runs/lbm_tile_route_7.rst |
 | GDS | both levels | partition `build/lbm_part/final.gds` (route 7); the tile of the present RTL has none, since `make` builds its tree only after the trial global route passes (tile route 8 of the crossbar had one) | route 7 |
 | throughput | at most 80 cycles per cell | 60.62 cycles per cell with the chain of stops; lanes of p1, p2, p5 and p6 stall 0.6% to 0.9% of a step | `signoff run --only lock,design,bench`, workload run, 50e17f0 with its bench |
-| bench on RTL | every run passes | tile: 16 of 16 items, 12 runs in 412 s; partition: 13 of 13; A1 partition: 15 of 15 on the patched RTL and bench | `signoff run --only lock,design,bench` on the chain of stops (d445f27 with its RTL) and `make a1-rtl` |
+| bench on RTL | every run passes | tile: 16 of 16 items, 60.62 cycles a cell, on the link shares (2cb3e8c), and with `LINK_SHARE` = 2 too; partition: 13 of 13; A1 partition: 15 of 15 on the patched RTL and bench | `signoff run --only lock,design,bench` and `make a1-rtl` |
 | coverage | 90% of lines and branches | tile: 99.39% lines, 98.64% branches on the chain of stops | `signoff run signoff/lbm_tile.toml --only lock,design,bench,coverage` |
 | mutants | 26 of 30, 14 of 20 in control | partition: 30 of 30 and 18 of 20 in control, survivors 105 and 107 proved to change no output (`make formal`), 93 now caught by `noc_core_reset`; tile (chain of stops before its last RTL changes): 29 of 30 and 19 of 20, survivor 32 now caught by a new case on single-mutant builds, 109 open (it changes only an order that the interface leaves free) | runs/bench_mutants.rst |
 | partition utilization | 56% | 56.72% routed | `checks/utilization.tcl`, route 7 |
 | tile outline, channels | square, channels at most 10 um | 502.47 x 502.20 um, spine 9.99 um, channel 9.72 um | tile floorplan on the route-3 views |
 | SLVT share | at most 35% per level | partition 0.3% (route 7) and tile 1.6% (tile route 7) routed | `checks/slvt_share.tcl` |
 | partition size | about 27,000 cells | 55,868 synthesized, 59,910 placed, 64,035 routed | route 7 |
-| top size | about 17,000 cells | 30,649 synthesized (chain of stops), 38,779 placed with taps and spares (placement C); the crossbar: 32,294 and 41,550 | runs/lbm_tile_area.rst, runs/lbm_tile_place_5.rst |
+| top size | about 17,000 cells | 33,387 synthesized (chain of stops with link shares); class buffers 30,649 synthesized and 38,779 placed (placement C); the crossbar: 32,294 and 41,550 | runs/lbm_tile_area.rst, runs/lbm_tile_place_5.rst |
 | remote read | at most 11 cycles | 11 on adjacent stops, 9 for p3-p4, on every pair with 12 to 50 uncontended reads each; a straddling read's two reads leave 4 to 6 cycles apart | `tests/bench/run.sh z_latency` and the assertion in `lbm_tile` |
 | spare cells | about 3%, every point within 25 um | partition: 103 sets, 3.22% of instances, worst point 16.4 um routed (PASS, route 7); tile: 61 sets, 3.00% of 40,669 instances, worst point 15.2 um routed (PASS, tile route 7) | `checks/spare_spread.tcl` |
 | scan | every chain flushes | partition: 4 chains of 2,722 to 2,725 flops flushed on route 7's final netlist; tile: 6 chains (four of 21,776 to 21,800 stages through the partitions, 8,411 top flops on clk_core and 389 on clk_noc, each chain in runs of one clock gate) flushed on tile route 7's and route 7's final netlists | `tests/scan/run.sh` |
@@ -96,8 +97,8 @@ Test command (what CI runs):
 It runs `signoff lock`, then side by side `signoff run --only lock,design,bench,coverage` at both levels,
 the partition flow through placement with the floorplan check, and `signoff run --early` on the placed
 partition and on the tile's synthesized netlist. The mutant draws are left to `make mutants` and to the
-whole sign-off runs of `make signoff`, since they took 48 and 94 minutes. CI took 924 s in a clean clone
-of 3533288 (`.ci/run` on 15 cores, beside other runs).
+whole sign-off runs of `make signoff`, since they took 48 and 94 minutes. CI took 787 s in a clean clone
+of fd5658d (`.ci/run` on 15 cores, beside other runs).
 
 Other targets:
 
