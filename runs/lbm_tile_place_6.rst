@@ -118,8 +118,8 @@ The checks of that reading:
 - The bridge at the east arm's inner end (J) crowds the arm's junction with the E link's bus and does
   worse than I at the same setting (6,572 against 4,266).
 
-The bridge cannot stand in the spine. Link S, stop 0 and stop 1 take 1,812 um2 of the south half's 2,232
-um2 of rows, and the bridge alone is 817 um2 after scan. Stop 1 in the arm in its place would bring the same
+The bridge cannot stand in the spine. Link S, stop 0 and stop 1 take 1,739 um2 after scan of the south half's 2,232
+um2 of rows (78%), and the bridge alone is 818 um2 after scan. Stop 1 in the arm in its place would bring the same
 number of wires down the same band as its segment to stop 0.
 
 What the figures ask for: fewer wires between an arm and the spine's south half, or more horizontal layer
