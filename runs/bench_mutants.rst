@@ -483,11 +483,39 @@ sends them, so the walker's writes are delayed but never held for good, and no r
 timing of the partition's outputs does change, no proof that it changes no output exists either. It stays
 listed as a survivor.
 
+Tile draw on the link shares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw ran again on 2cb3e8c (segment buffers of one flit per VC, per-stop shares of the links' inputs)
+with the bench of fd5658d, which carries ``test_slip_axis`` (``signoff run signoff/lbm_tile.toml --only
+lock,design,bench,mutants -j 8 --out build/signoff/lbm_tile.mutants_shares``). The bench passes 16 of 16
+items (296 s of runs), and the draw passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - result
+   * - all modules
+     - 30 of 30 (26 caught, 4 hung); 5 and 23 proved equivalent and 11 set aside, as before, and redrawn
+   * - control
+     - 19 of 20 (17 caught, 2 hung), survivor 108
+   * - mutants check
+     - 2,410 s
+
+Survivor 108 is the served-writes-first mutant of ``u_part5`` that the earlier draws numbered 109 (above).
+Survivor 32 of the earlier draw did not come up in this one, so this draw does not show the free-slip case
+catching it. It is caught on the single-mutant builds (above).
+
+::
+
+    note: survivor 108 (control): rtl/lbm_merge_buf.sv:98: u_part5.u_merge.local_wr_valid stuck at 0 in '~local_wr_valid', in the logic of u_part5.u_merge.pick_served
+
 Open
 ~~~~
 
-- The RTL changed again after 13:44 (``rtl/lbm_link.sv``, ``rtl/lbm_switch_stop.sv``, ``rtl/lbm_tile.sv``,
-  with the link depth in ``tb/lbm_tb_pkg.sv``), so the tile's draw does not cover the latest exchange.
+- The draw on the link shares covers the present RTL. The RTL changes between 13:44 and 2cb3e8c had no draw
+  of their own.
 - ``test_slip_axis`` was run on the single-mutant builds of the tile's draw (the RTL of 13:44) and on the
   plain bench of the work tree at 15:25 UTC (``tests/bench/run.sh noc_core_reset``, passes, PART_STATUS 0
-  reads a000, 69,322 core cycles, 16.3 s). Neither draw has been run with it.
+  reads a000, 69,322 core cycles, 16.3 s). The tile's draw on the link shares ran with it, the partition's has not.

@@ -68,7 +68,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | throughput | at most 80 cycles per cell | 60.62 cycles per cell with the chain of stops; lanes of p1, p2, p5 and p6 stall 0.6% to 0.9% of a step | `signoff run --only lock,design,bench`, workload run, 50e17f0 with its bench |
 | bench on RTL | every run passes | tile: 16 of 16 items, 60.62 cycles a cell, on the link shares (2cb3e8c), and with `LINK_SHARE` = 2 too; partition: 13 of 13; A1 partition: 15 of 15 on the patched RTL and bench | `signoff run --only lock,design,bench` and `make a1-rtl` |
 | coverage | 90% of lines and branches | tile: 99.39% lines, 98.64% branches on the chain of stops | `signoff run signoff/lbm_tile.toml --only lock,design,bench,coverage` |
-| mutants | 26 of 30, 14 of 20 in control | partition: 30 of 30 and 18 of 20 in control, survivors 105 and 107 proved to change no output (`make formal`), 93 now caught by `noc_core_reset`; tile (chain of stops before its last RTL changes): 29 of 30 and 19 of 20, survivor 32 now caught by a new case on single-mutant builds, 109 open (it changes only an order that the interface leaves free) | runs/bench_mutants.rst |
+| mutants | 26 of 30, 14 of 20 in control | partition: 30 of 30 and 18 of 20 in control, survivors 105 and 107 proved to change no output (`make formal`), 93 now caught by `noc_core_reset`; tile (link shares, 2cb3e8c): 30 of 30 and 19 of 20 in control, survivor 108 open (it changes only an order that the interface leaves free) | runs/bench_mutants.rst |
 | partition utilization | 56% | 56.72% routed | `checks/utilization.tcl`, route 7 |
 | tile outline, channels | square, channels at most 10 um | 502.47 x 502.20 um, spine 9.99 um, channel 9.72 um | tile floorplan on the route-3 views |
 | SLVT share | at most 35% per level | partition 0.3% (route 7) and tile 1.6% (tile route 7) routed | `checks/slvt_share.tcl` |
