@@ -133,7 +133,7 @@ $(PART)/4_place.odb: $(PART)/4_1_global_place.odb $(PART)/place.stamp
 PART_ROUTE_ITERATIONS ?= 10
 part_env_tree = $(part_env) TOP_LAYER=M6 BOTH_CORNERS=1 CLOCK_TREE_BUILT=1 ALLOW_CONGESTION=1 GRT_REPAIR=0 \
   ROUTE_ITERATIONS=$(PART_ROUTE_ITERATIONS)
-$(PART)/cts.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/cts.tcl
+$(PART)/cts.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/noc_nets.tcl
 $(PART)/grt.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/global_route.tcl
 $(PART)/route.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/detail_route.tcl
 $(PART)/route.stamp: STAMP_SETTINGS = $(PART_UTILIZATION) $(PART_CELL_GROWTH) $(PLACE_THREADS) $(PART_SDC) \
@@ -168,7 +168,7 @@ PYTHON_EXE ?= python3
 PART_ECO ?= 1
 PART_ECO_ROUTE_ITERATIONS ?= 20
 part_env_eco = $(part_env_tree) ROUTE_ITERATIONS=$(PART_ECO_ROUTE_ITERATIONS)
-$(PART)/eco.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/eco.tcl
+$(PART)/eco.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/eco.tcl flow/scripts/noc_nets.tcl
 $(PART)/eco.stamp: STAMP_SETTINGS = $(PART_UTILIZATION) $(PART_CELL_GROWTH) $(PLACE_THREADS) $(PART_SDC) \
   $(PART_ECO_ROUTE_ITERATIONS)
 $(PART)/6_3_eco.odb: $(PART)/6_route.odb $(PART)/eco.stamp
@@ -242,7 +242,7 @@ $(TILE)/floorplan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/tile_
 $(TILE)/pdn.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/tile_pdn.tcl
 $(TILE)/scan.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/scan_replace.tcl
 $(TILE)/place.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/tile_place.tcl flow/scripts/scan_stitch.tcl \
-  flow/scripts/spares.tcl $(TILE_SDC)
+  flow/scripts/spares.tcl flow/scripts/noc_nets.tcl $(TILE_SDC)
 
 $(TILE)/2_floorplan.odb: $(BUILD)/lbm_tile/synth.v $(VIEWS)/lbm_part.lef $(VIEWS)/lbm_part_slow.lib $(TILE)/floorplan.stamp
 	$(tile_env) STAGE_OUT=$@ $(OPENROAD) flow/scripts/tile_floorplan.tcl > $(TILE)/2_floorplan.log 2>&1 \
@@ -267,7 +267,8 @@ TILE_ROUTE_ITERATIONS ?= 8
 tile_env_corners = $(tile_env) TOP_LAYER=M7 BOTH_CORNERS=1 LIBS_SLOW="$(LIBS_SLOW) $(VIEWS)/lbm_part_slow.lib" \
   LIBS_FAST="$(LIBS_FAST) $(VIEWS)/lbm_part_fast.lib" ALLOW_CONGESTION=1 GRT_REPAIR=0 \
   ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) CLOCK_TRUNK=1 MAX_DISPLACEMENT="2400 240"
-$(TILE)/cts.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl
+$(TILE)/cts.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl \
+  flow/scripts/noc_nets.tcl
 $(TILE)/grt.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/global_route.tcl
 $(TILE)/route.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/detail_route.tcl
 $(TILE)/final.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/final.tcl
@@ -294,7 +295,7 @@ $(TILE)/6_route.odb: $(TILE)/6_1_global_route.odb $(TILE)/route.stamp
 	$(tile_env_corners) CLOCK_TREE_BUILT=1 STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/detail_route.tcl \
 	  > $(TILE)/6_route.log 2>&1 || (tail -20 $(TILE)/6_route.log; exit 1)
 TILE_ECO ?= 0
-$(TILE)/eco.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/eco.tcl
+$(TILE)/eco.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/eco.tcl flow/scripts/noc_nets.tcl
 $(TILE)/6_3_eco.odb: $(TILE)/6_route.odb $(TILE)/eco.stamp
 	$(tile_env_corners) CLOCK_TREE_BUILT=1 STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/eco.tcl \
 	  > $(TILE)/6_3_eco.log 2>&1 || (tail -20 $(TILE)/6_3_eco.log; exit 1)

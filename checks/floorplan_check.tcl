@@ -124,15 +124,15 @@ if {$design eq "lbm_tile"} {
 
   # TILE PINS
   # Each face link on its own edge: link_n and link_s at the spine, within the partitions' 24 um strips
-  # beside it, link_w and link_e in the middle channel. The NoC port, clocks, resets and scan at the foot of
-  # the spine on the south edge.
+  # beside it, link_w and link_e in the middle channel. Clocks, resets and scan at the foot of the spine on
+  # the south edge, and the NoC port on the south edge below the west column, towards the router.
   set strip [expr {round(29.0 * $dbu)}]
   set channel_low [expr {$middle_y - round(5.0 * $dbu)}]
   set channel_high [expr {$middle_y + round(5.0 * $dbu)}]
   set spine_middle [expr {[$die xMin] + [$die dx] / 2}]
   set rules {
     link_n_* {top} link_s_* {bottom} link_w_* {left} link_e_* {right}
-    noc_* {bottom} clk_* {bottom} rst_* {bottom} scan_* {bottom} test_mode {bottom}
+    noc_* {south_west} clk_* {bottom} rst_* {bottom} scan_* {bottom} test_mode {bottom}
   }
   set counted {}
   foreach term [$block getBTerms] {
@@ -157,6 +157,7 @@ if {$design eq "lbm_tile"} {
         switch $edge {
           top {set on_edge [expr {abs([$box yMax] - [$die yMax]) <= $edge_tolerance && abs($x - $spine_middle) <= $strip}]}
           bottom {set on_edge [expr {abs([$box yMin] - [$die yMin]) <= $edge_tolerance && abs($x - $spine_middle) <= $strip}]}
+          south_west {set on_edge [expr {abs([$box yMin] - [$die yMin]) <= $edge_tolerance && $x < $spine_middle - round(5.0 * $dbu)}]}
           left {set on_edge [expr {abs([$box xMin] - [$die xMin]) <= $edge_tolerance && $y > $channel_low && $y < $channel_high}]}
           right {set on_edge [expr {abs([$box xMax] - [$die xMax]) <= $edge_tolerance && $y > $channel_low && $y < $channel_high}]}
         }

@@ -20,8 +20,9 @@ model and the tile is timed on the partition's abstract and Liberty views.
 Tile pins
 ---------
 
-Signal pins are 0.032 x 0.4 um on every other track (0.128 um apart on M7). Positions are pin centres
-along the edge, measured on tile route 8's database. The tile's origin is its south-west corner and the
+Signal pins are 0.032 x 0.4 um on every other track (0.128 um apart on M7), the NoC pins excepted.
+Positions are pin centres along the edge, measured on tile route 8's database, and for the NoC pins on
+the present floorplan (placement K3). The tile's origin is its south-west corner and the
 spine runs from x = 246.24 to 256.23 um.
 
 .. list-table::
@@ -56,7 +57,7 @@ spine runs from x = 246.24 to 256.23 um.
      - ``noc_*`` (132)
      - south
      - M7
-     - x = 233.10 to 249.87
+     - x = 98.51 to 207.50 in the present floorplan, 0.832 um apart (233.10 to 249.87 on tile route 8)
    * - clocks
      - ``clk_noc``, ``clk_core``
      - south
@@ -123,11 +124,12 @@ the 400 ps of the link between them.
      - asynchronous
      - the tile synchronizes both resets and times the pin to its synchronizers as a 1 ns maximum delay
 
-The NoC budget contains the wire from the router to the foot of the spine. In the tile as built the NoC
-pins are at x = 233.10 to 249.87 um on the south edge. That wire is about
-233 to 250 um long, and the router side must fit it and its own register into the 280 ps. The tile's own
-share is well inside what is left to it. On tile route 8 the setup time of ``noc_in_valid`` in
-``lbm_tile_slow.lib`` is 192.6 ps, against 800 - 280 - 25 = 495 ps.
+The NoC budget contains the wire from the router to the NoC pins. The present floorplan puts the pins on
+the south edge below the west arm, at x = 98.51 to 207.50 um, under the NoC bridge, so that wire is about
+100 to 210 um long, and the router side must fit it and its own register into the 280 ps. Inside the tile
+each pin's net runs unbuffered on M7 over p0 and p1 to the bridge, about 250 um. On tile route 8, with the
+pins at x = 233.10 to 249.87 um, the setup time of ``noc_in_valid`` in ``lbm_tile_slow.lib`` was 192.6 ps,
+against 800 - 280 - 25 = 495 ps; the present floorplan has not been routed.
 
 The partition's ports are registered on both sides with 500 ps outside the partition, which leaves half
 of each boundary path to the top's wire and register.
@@ -478,7 +480,7 @@ Known weaknesses
 - In revision A1 a free-slip reflection can target a cell in another tile, and the reading tile's step
   barrier does not wait for that write. Free-slip walls that straddle a tile face must be avoided in the
   flag arrays that the host loads, until this is resolved.
-- The NoC pins are about 250 um from the corner router (above), and the router's side of the 280 ps
+- The NoC pins are 100 to 210 um from the corner router (above), and the router's side of the 280 ps
   budget must cover that wire.
 
 Revision A1

@@ -564,8 +564,8 @@ Timing budgets
      - the neighbour tile sits across a channel
    * - ``noc_*``
      - 280 ps against ``clk_noc``
-     - the router is at the tile's south-west corner; the budget includes the wire to the NoC pins at the
-       foot of the spine, about 250 um (the pins lie 233 to 250 um from the corner)
+     - the router is at the tile's south-west corner; the budget includes the wire to the NoC pins on the
+       south edge below the west arm, which lie 98.5 to 207.5 um from the corner
    * - partition ports
      - 500 ps against ``clk_core``
      - the partition owns half the period, and the top the rest: a stop's input register, its selection
@@ -609,7 +609,7 @@ than that channel would put them, one row here. The channel is then 9.72 um (36 
    +-------------+ E+-------------+   abutted
    |  p0  (R0)   |  |  p7  (MY)   |
    +-------------+--+-------------+
-   south edge:  link_s, noc, clocks, resets and scan pins at the spine
+   south edge:  noc pins below p0; link_s, clocks, resets and scan pins at the spine
 
 - z neighbours are adjacent, and p3 and p4 face each other at the north end of the spine. Each partition's
   switch port is on its short edge facing the spine, in the half nearer the middle channel, which the
@@ -624,8 +624,10 @@ than that channel would put them, one row here. The channel is then 9.72 um (36 
   stops 0 and 3 next to them beside the ports of p0 and p7, and of p3 and p4, stops 1 and 2 in the spine
   from the channel's middle line outwards, beside the ports of p1 and p6, and of p2 and p5, and links W and
   E at the channel's ends. The buffers of the W and E link inputs at stops 1 and 2 stand in the arms' inner
-  ends. The spine has no room for the NoC bridge or the sequencer, so the bridge takes the east arm after
-  stop 2's link input and the sequencer the west arm after stop 1's. The fill of each region is given below.
+  ends. The spine has no room for the NoC bridge or the sequencer, so the bridge takes the west arm after
+  link W, above the NoC pins, and the sequencer the east arm after stop 2's link input. The NoC pins'
+  nets rise on M7 over p0 and p1 without buffers, since a buffer would be legalized into the spine's foot
+  (``runs/lbm_tile_place_7.rst``). The fill of each region is given below.
 - A 10 um spine has under 500 usable vertical tracks, so the top runs long vertical buses on M7 over the
   partitions where the spine is full. A wire can turn onto those tracks only on a horizontal layer, so each
   partition keeps M6 free in a 24 um strip along its spine edge for the top, and its port pins are on M4.
@@ -643,7 +645,7 @@ crossbar's cells and wires met at the centre, so each unit is budgeted in the re
 unit's stretch is as long as its cells after scan need at 80% of the region's rows. The spine's halves are
 split at the channel's middle line.
 
-.. list-table:: Stretches of the units, after scan (um2 of cells), on tile placement I
+.. list-table:: Stretches of the units, after scan (um2 of cells), on tile placement K3
    :header-rows: 1
 
    * - Region
@@ -656,14 +658,14 @@ split at the channel's middle line.
      - stop 2 562
      - link N 642, stop 3 500
    * - west arm (2,118 um2)
-     - link W 642
-     - stop 1's W link input 67, sequencer 191
+     - link W 642, NoC bridge 818
+     - stop 1's W link input 67
    * - east arm (2,118 um2)
-     - stop 2's E link input 67, NoC bridge 818
+     - stop 2's E link input 67, sequencer 191
      - link E 640
 
 Placement then adds repair buffers, spare sets and taps. The fill by region of the placed top
-(``runs/lbm_tile_place_6.rst``, placement I) is:
+(``runs/lbm_tile_place_7.rst``, placement K3) is:
 
 .. list-table::
    :header-rows: 1
@@ -673,34 +675,36 @@ Placement then adds repair buffers, spare sets and taps. The fill by region of t
      - Fill
    * - Q0, the foot
      - 1,087
-     - 89.6%
+     - 86.8%
    * - Q1
      - 1,097
-     - 85.4%
+     - 83.6%
    * - centre
      - 96
-     - 80.9%
+     - 82.9%
    * - Q2
      - 1,097
-     - 79.0%
+     - 79.1%
    * - Q3, the head
      - 1,087
-     - 85.9%
+     - 85.7%
    * - west arm
      - 2,118
-     - 46.7%
+     - 76.9%
    * - east arm
      - 2,118
-     - 77.4%
+     - 46.2%
    * - cross
      - 8,701
-     - 73.8%
+     - 73.0%
 
 A trial global route of the placed top decides, and it must end without overflow before the clock tree
 is built (``make`` builds the tree only after ``trial_route.log`` passes). Every placement of the chain of
-stops tried so far overflows. With the link shares the best is placement I at 9,271, against 37,010 for
-placement C with class buffers. Most of it lies beside stops 0 and 1, where the NoC bridge's port and pins
-come down the spine's band from the junction (``runs/lbm_tile_place_6.rst``).
+stops tried so far overflows. With the link shares the best is placement K3 at 5,609, against 9,271 for
+placement I with the NoC pins at the foot and 37,010 for placement C with class buffers. Probes that
+disconnect the NoC bridge's wires from placement I show that they made 84% of its overflow. In K3 the
+bridge's port to stop 0 still comes down beside the spine's south half, and the bridge fills its part of
+the west arm (``runs/lbm_tile_place_7.rst``).
 
 Power
 -----

@@ -417,6 +417,106 @@ the placement.
      - not routed
      - cross 73.8%
      - lbm_tile_place_6.rst
+   * - tile probe port
+     - lbm_tile (placement I, the bridge's 163 nets to stop 0 disconnected in a copy)
+     - placed, trial global route
+     - not timed
+     - not timed
+     - not reported
+     - 4,667 (trial)
+     - not routed
+     - cross 73.8%
+     - lbm_tile_place_7.rst
+   * - tile probe pins
+     - lbm_tile (placement I, the bridge's 135 nets to the NoC pins disconnected in a copy)
+     - placed, trial global route
+     - not timed
+     - not timed
+     - not reported
+     - 3,138 (trial)
+     - not routed
+     - cross 73.8%
+     - lbm_tile_place_7.rst
+   * - tile probe both
+     - lbm_tile (placement I, both sets disconnected in a copy)
+     - placed, trial global route
+     - not timed
+     - not timed
+     - not reported
+     - 1,498 (trial)
+     - not routed
+     - cross 73.8%
+     - lbm_tile_place_7.rst
+   * - tile probe strip
+     - lbm_tile (placement I on a copy of the partition's abstract with a 48 um M6 strip)
+     - placed, trial global route
+     - not timed
+     - not timed
+     - not reported
+     - 4,930 (trial); 3,012 with the port nets disconnected as well
+     - not routed
+     - cross 73.8%
+     - lbm_tile_place_7.rst
+   * - tile place K
+     - lbm_tile (2cb3e8c; NoC pins below the west arm, bridge in the west arm)
+     - placed, trial global route
+     - not timed
+     - not timed
+     - not reported
+     - 14,432 (trial)
+     - not routed
+     - cross 73.7%
+     - lbm_tile_place_7.rst
+   * - tile place K2
+     - lbm_tile (2cb3e8c; as K, the NoC pins' nets unbuffered)
+     - placed, trial global route
+     - not timed
+     - not timed
+     - not reported
+     - 8,578 (trial)
+     - not routed
+     - cross 73.0%
+     - lbm_tile_place_7.rst
+   * - tile place K3
+     - lbm_tile (2cb3e8c; as K2, the NoC pins spread below the bridge)
+     - placed, trial global route
+     - -176.7 placed
+     - -36.8 placed
+     - not reported
+     - 5,609 (trial)
+     - not routed
+     - 6,346 um2 in the cross (73.0%), 39,287 cells
+     - lbm_tile_place_7.rst
+   * - tile place K4
+     - lbm_tile (2cb3e8c; as K3, the NoC output drivers one size up; the committed scripts)
+     - placed, trial global route
+     - not reported
+     - not reported
+     - not reported
+     - 5,785 (trial)
+     - not routed
+     - cross 73.0%
+     - lbm_tile_place_7.rst
+   * - tile route 9
+     - lbm_tile (placement K3 through the tree stage and the global route)
+     - global route; the detailed router stopped at track assignment
+     - -240.4 after the tree
+     - -77.2 after the tree
+     - -3.5 after the tree
+     - 54,478 (M6 42,702)
+     - not routed
+     - 848 cells added in the west arm by the tree
+     - lbm_tile_place_7.rst
+   * - tile tree I
+     - lbm_tile (placement I through the tree stage)
+     - clock tree
+     - -137.2 after setup repair; -1,525.5 after hold repair and legalization
+     - -691.2
+     - -3.5 (after hold repair)
+     - not routed
+     - not routed
+     - 898 of link S's cells moved up to 168 um
+     - lbm_tile_place_7.rst
    * - A1 ECO
      - lbm_part A1 (eco_a1.tcl on route 7's final database)
      - ECO routed, extracted, GDS, whole sign-off run

@@ -92,7 +92,13 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
-detailed_placement
+# In the tile's crowded cross the clock and hold buffers may need a longer move than the default allows
+# (DPL-0036).
+set displacement {}
+if {[info exists ::env(MAX_DISPLACEMENT)]} {
+  set displacement [list -max_displacement $::env(MAX_DISPLACEMENT)]
+}
+detailed_placement {*}$displacement
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
@@ -103,22 +109,18 @@ report_clock_latency -digits 1
 # corners are loaded, so hold is repaired at the fast one.
 # At the tile, setup repair after the trunk ran for over an hour and was still at -174 ps after 240
 # iterations with -max_iterations set to 60, so a level can leave setup to the ECO stage (CTS_SETUP_REPAIR=0).
+source $::env(FLOW_SCRIPTS)/noc_nets.tcl
 repair_design
 if {![info exists ::env(CTS_SETUP_REPAIR)] || $::env(CTS_SETUP_REPAIR)} {
-  repair_timing -setup -setup_margin 10 -repair_tns 100
+  repair_timing_beside_noc_nets -setup -setup_margin 10 -repair_tns 100
 }
 # Hold repair may use the kit's hold buffers (HB*xp67), which the platform's dont-use list bars. At the
 # tile they took hold repair from 4,833 buffers to 3,407, and legalization then found room in the cross.
 unset_dont_use {HB*xp67_ASAP7*}
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_timing_beside_noc_nets -hold -hold_margin 15 -max_buffer_percent 30
 set_case_analysis 1 [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_timing_beside_noc_nets -hold -hold_margin 15 -max_buffer_percent 30
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-# In the tile's crowded cross the hold buffers may need a longer move than the default allows (DPL-0036).
-set displacement {}
-if {[info exists ::env(MAX_DISPLACEMENT)]} {
-  set displacement [list -max_displacement $::env(MAX_DISPLACEMENT)]
-}
 detailed_placement {*}$displacement
 check_placement -verbose
 estimate_parasitics -placement

@@ -92,7 +92,8 @@ repair_design -slew_margin $slew_margin -cap_margin 10
 
 # PORT BUFFERS
 # Timing repair can take out a port's buffer, which leaves the port on logic. Each such port gets a
-# buffer next to its pin again, kept from further repair.
+# buffer next to its pin again, kept from further repair. The tile's NoC pins stay unbuffered
+# (noc_nets.tcl).
 set port_buffer BUFx4_ASAP7_75t_R
 set port_buffers 0
 set port_buffer_names {}
@@ -101,7 +102,7 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
     continue
   }
-  if {[llength [get_clocks -quiet [$bterm getName]]] > 0} {
+  if {[llength [get_clocks -quiet [$bterm getName]]] > 0 || [$net isDoNotTouch]} {
     continue
   }
   set on_logic 0
@@ -147,11 +148,12 @@ puts "eco: $port_buffers port buffers"
 # SETUP AND HOLD
 # As in the tree stage, with the shift mode's hold repaired under its case analysis. The hold margin
 # leaves room for flat timing, which reads hold inside a block a few picoseconds worse than the block alone.
-repair_timing -setup -setup_margin 5 -repair_tns 100
+source $::env(FLOW_SCRIPTS)/noc_nets.tcl
+repair_timing_beside_noc_nets -setup -setup_margin 5 -repair_tns 100
 unset_dont_use {HB*xp67_ASAP7*}
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+repair_timing_beside_noc_nets -hold -hold_margin 10 -max_buffer_percent 5
 set_case_analysis 1 [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+repair_timing_beside_noc_nets -hold -hold_margin 10 -max_buffer_percent 5
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # LEGALIZATION

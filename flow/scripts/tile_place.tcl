@@ -38,8 +38,8 @@ puts [format "placement: cells fill %.1f%% of the cross (%.0f um2), density %s" 
 # the ends of the spine and of the channel, by their pins. Every stop stands in the spine beside the ports
 # that it serves: stops 0 and 3 after the S and N links, stops 1 and 2 from the channel's middle line
 # outwards, since the ports of p1, p6, p2 and p5 lie next to the channel. The NoC bridge and the sequencer
-# have no room left in the spine and take the arms' inner ends, the bridge in the east arm, since the west
-# side of the spine's south half also carries the NoC pins' wires. A stretch starts at one end of its region
+# have no room left in the spine and take the arms, the bridge in the west arm above the NoC pins and the
+# sequencer at the east arm's inner end. A stretch starts at one end of its region
 # (low or high along the region's long axis), after the stretches already taken from that end, and is as
 # long as the unit's cells need at the fill below. The regions are taken off after global placement, so
 # that repair buffers, spares, the clock tree and the legalizer are not held to them.
@@ -108,9 +108,9 @@ set unit_regions [list \
   {u_switch/u_stop2/g_input\[2\]}     east_arm    low \
   u_switch/u_stop2                   spine_north low \
   u_link_w                           west_arm    low \
-  u_seq                              west_arm    high \
+  u_noc_bridge                       west_arm    low \
   u_link_e                           east_arm    high \
-  u_noc_bridge                       east_arm    low]
+  u_seq                              east_arm    low]
 set used [dict create]
 set placed_in [dict create]
 foreach {unit name end} $unit_regions {
@@ -176,6 +176,10 @@ foreach {unit name end} $unit_regions {
     [expr {[lindex $box 1] / double($dbu)}]]
 }
 
+# NOC PIN NETS
+source $::env(FLOW_SCRIPTS)/noc_nets.tcl
+keep_noc_nets
+
 # GLOBAL PLACEMENT
 # Routability mode is left off. It reads congestion over the partitions too, where the abstract leaves
 # the top only M7, so it inflated the cross's cells by a third and the placer diverged (GPL-0305). The
@@ -199,7 +203,10 @@ insert_spares 16
 # SCAN CHAINS
 # Chains 0 to 3 run through the partitions in the RTL. The top's own flops form chain 4 on clk_core and
 # chain 5 on clk_noc, each in runs of one clock gate, which keeps hold buffers off most shift paths.
+# The chains pass through the bridge's flops, whose scan inputs stitching moves off the NoC pins' nets.
+release_noc_nets
 stitch_chains {4 clk_core 5 clk_noc} gate
+keep_noc_nets
 
 # REPAIR AND LEGALIZATION
 # As in the partition, the case analysis on scan_en and test_mode is lifted so that repair_design buffers
@@ -218,7 +225,8 @@ detailed_placement -max_displacement $legal_reach
 # The switch's arbitration paths come out of placement with weak drivers on long wires, so setup is
 # repaired here by sizing and buffering. SLVT stays out, as above.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing_beside_noc_nets -setup -setup_margin 0 -repair_tns 100
+size_noc_drivers
 detailed_placement -max_displacement $legal_reach
 optimize_mirroring
 check_placement -verbose
