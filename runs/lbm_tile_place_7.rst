@@ -105,9 +105,8 @@ pins. K3 spreads the pins over the bridge's stretch, and the overflow fell to 5,
 .. image:: lbm_tile_place_7_congestion.png
 
 The floorplan check (``checks/floorplan_check.tcl``) now wants the NoC pins on the south edge below the
-west column. On placement I's database it fails on the 29 NoC pins that stand over the spine, and on K3's
-only on the outline, which
-is one row wider than high (``tile_outline`` in ``signoff/pending``).
+west column. On placement I's database it fails on the 29 NoC pins that stand over the spine, and on
+K3's only on the outline, which is one row wider than high (``tile_outline`` in ``signoff/pending``).
 
 K3's map (drawn as in ``lbm_tile_place_6.rst``) keeps three clusters: inside the west arm where the
 bridge stands (959), over p1 beside the spine where the bridge's port to stop 0 turns down (the south
