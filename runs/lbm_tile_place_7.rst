@@ -154,6 +154,36 @@ route with the Makefile's settings, 12 threads, overflow allowed:
 So the tree needs room in the arm as well: the bridge and link W fill the west arm to 77% before the tree
 adds about 850 cells, most of them large clock buffers.
 
+Probes on K4
+------------
+
+The same cuts on K4's scanned database, placed again by the committed scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - what was changed
+     - trial overflow (M6)
+     - Q0, Q1, west arm, over the partitions
+   * - K4
+     - nothing
+     - 5,785 (3,744)
+     - 183, 479, 965, 3,672
+   * - K4 resp
+     - the 73 nets from stop 0 into the bridge (its responses) disconnected
+     - 2,829 (1,810)
+     - 162, 231, 225, 1,812
+   * - K4 port
+     - all 163 nets between the bridge and stop 0 disconnected
+     - 2,430 (1,803)
+     - 119, 99, 63, 1,775
+
+The responses alone make half of K4's overflow. Served at stop 1, which stands in the spine beside the
+west arm's inner end, they would no longer come down the spine's south half. Requests would still enter
+at stop 0, so the rule that keeps the run command behind earlier LOADs and register writes would not
+change. What is left after that lies at the partitions' pin banks and over p2 to p5.
+
 What follows
 ------------
 
@@ -163,8 +193,9 @@ What follows
 - What placement alone could still give is bounded by probe ``both`` (1,498): the bridge's port to stop 0
   is the larger part of what is left. Removing the rest needs room in the spine's south half or fewer wires
   through it, which is a change of the plan: a smaller top (33,387 cells against the plan's 17,000,
-  ``lbm_tile_area.rst``), the bridge served at stop 1 with its own ordering rule for LOADs, or a wider M6
-  strip in the partition and a new partition sign-off.
+  ``lbm_tile_area.rst``), the bridge's responses served at stop 1 (probe K4 resp, 2,829), the whole
+  bridge served at stop 1 with its own ordering rule for LOADs (K4 port, 2,430), or a wider M6 strip in
+  the partition and a new partition sign-off. None of these reaches zero alone.
 - The tree stage on placement I shows that the foot also needs room for the tree and link S's hold
   buffers, whatever the routing.
 - Not run: detailed routing past track assignment, extraction and sign-off of any of these placements.

@@ -507,6 +507,26 @@ the placement.
      - not routed
      - 848 cells added in the west arm by the tree
      - lbm_tile_place_7.rst
+   * - tile probe K4 resp
+     - lbm_tile (placement K4, the 73 nets from stop 0 into the bridge disconnected in a copy)
+     - placed, trial global route
+     - not timed
+     - not timed
+     - not reported
+     - 2,829 (trial)
+     - not routed
+     - cross 73.0%
+     - lbm_tile_place_7.rst
+   * - tile probe K4 port
+     - lbm_tile (placement K4, the 163 nets between the bridge and stop 0 disconnected in a copy)
+     - placed, trial global route
+     - not timed
+     - not timed
+     - not reported
+     - 2,430 (trial)
+     - not routed
+     - cross 73.0%
+     - lbm_tile_place_7.rst
    * - tile tree I
      - lbm_tile (placement I through the tree stage)
      - clock tree
