@@ -701,11 +701,10 @@ Placement then adds repair buffers, spare sets and taps. The fill by region of t
 A trial global route of the placed top decides, and it must end without overflow before the clock tree
 is built (``make`` builds the tree only after ``trial_route.log`` passes). Every placement of the chain of
 stops tried so far overflows. With the link shares the committed scripts give 5,785 (placement K4), and
-K3 without the larger NoC drivers 5,609, against 9,271 for
-placement I with the NoC pins at the foot and 37,010 for placement C with class buffers. Probes that
-disconnect the NoC bridge's wires from placement I show that they made 84% of its overflow. In K3 the
-bridge's port to stop 0 still comes down beside the spine's south half, and the bridge fills its part of
-the west arm (``runs/lbm_tile_place_7.rst``).
+K3 without the larger NoC drivers 5,609, against 9,271 for placement I with the NoC pins at the foot and
+37,010 for placement C with class buffers. Probes that disconnect the NoC bridge's wires from placement I
+show that they made 84% of its overflow. In K4 the bridge's responses from stop 0 make half of what is
+left, and the bridge fills its part of the west arm (``runs/lbm_tile_place_7.rst``).
 
 Power
 -----
