@@ -214,12 +214,19 @@ part-pin-plan:
 # session of its own. A trial of the tile can start from the partition's clock tree stage
 # (PART_VIEW_STAGE=5_cts): the outline, pins and blockages are those of the routed partition, the timing
 # is on wires estimated from the placement, and the tile is built in a folder of its own.
+# The routed partition's abstract blocks M6 only where A0 or A1 has a wire (flow/scripts/part_m6_shapes.tcl).
 PART_VIEW_STAGE ?= final
 uppercase = $(shell echo $(1) | tr a-z A-Z)
 VIEWS := $(PART)/views$(if $(filter-out final,$(PART_VIEW_STAGE)),_$(PART_VIEW_STAGE))
-$(VIEWS)/lbm_part_%.lib: $(PART)/$(PART_VIEW_STAGE).odb flow/scripts/part_views.tcl flow/scripts/view_sdc.tcl $(PART_SDC)
+M6_SHAPES := $(PART)/m6_shapes.txt $(BUILD)/a1/lbm_part/m6_shapes.txt
+$(BUILD)/%/m6_shapes.txt: $(BUILD)/%/final.odb flow/scripts/part_m6_shapes.tcl
+	STAGE_IN=$< OUT=$@.new $(OPENROAD) flow/scripts/part_m6_shapes.tcl > $@.log 2>&1 || (tail -5 $@.log; exit 1)
+	mv $@.new $@
+$(VIEWS)/lbm_part_%.lib: $(PART)/$(PART_VIEW_STAGE).odb flow/scripts/part_views.tcl flow/scripts/view_sdc.tcl $(PART_SDC) \
+  $(if $(filter final,$(PART_VIEW_STAGE)),$(M6_SHAPES))
 	mkdir -p $(VIEWS)
-	$(part_env) STAGE_IN=$< $(if $(filter final,$(PART_VIEW_STAGE)),SPEF=$(PART)/final.spef) CLOCK_TREE_BUILT=1 \
+	$(part_env) STAGE_IN=$< $(if $(filter final,$(PART_VIEW_STAGE)),SPEF=$(PART)/final.spef M6_SHAPES="$(M6_SHAPES)") \
+	  CLOCK_TREE_BUILT=1 \
 	  SDC_SOURCE=$(PROJECT_ROOT)/$(PART_SDC) SDC=$(PROJECT_ROOT)/$(VIEWS)/lbm_part_$*.sdc \
 	  VIEW_CORNER=$* VIEW_DIR=$(VIEWS) LIBS="$(LIBS_$(call uppercase,$*))" \
 	  $(OPENROAD) flow/scripts/part_views.tcl > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; exit 1)

@@ -78,9 +78,10 @@ $(A1_PART)/final.gds: $(A1_PART)/final.odb $(A1_PART)/klayout.lyt
 	! grep -i "warn.*via\|error" $(A1_PART)/gds.log
 
 A1_VIEWS := $(A1_PART)/views
-$(A1_VIEWS)/lbm_part_%.lib: $(A1_PART)/final.odb flow/scripts/part_views.tcl flow/scripts/view_sdc.tcl $(PART_SDC)
+$(A1_VIEWS)/lbm_part_%.lib: $(A1_PART)/final.odb flow/scripts/part_views.tcl flow/scripts/view_sdc.tcl $(PART_SDC) \
+  $(M6_SHAPES)
 	mkdir -p $(A1_VIEWS)
-	$(part_env) BUILD_DIR=$(A1_PART) STAGE_IN=$< SPEF=$(A1_PART)/final.spef CLOCK_TREE_BUILT=1 \
+	$(part_env) BUILD_DIR=$(A1_PART) STAGE_IN=$< SPEF=$(A1_PART)/final.spef CLOCK_TREE_BUILT=1 M6_SHAPES="$(M6_SHAPES)" \
 	  SDC_SOURCE=$(PROJECT_ROOT)/$(PART_SDC) SDC=$(PROJECT_ROOT)/$(A1_VIEWS)/lbm_part_$*.sdc \
 	  VIEW_CORNER=$* VIEW_DIR=$(A1_VIEWS) LIBS="$(LIBS_$(call uppercase,$*))" \
 	  $(OPENROAD) flow/scripts/part_views.tcl > $(A1_VIEWS)/$*.log 2>&1 || (tail -20 $(A1_VIEWS)/$*.log; exit 1)

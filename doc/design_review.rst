@@ -236,8 +236,9 @@ and then in the specification.
        sequencer and the core side of the bridge leave the foot. A trial global route of the placed top
        must end without overflow before detailed routing.
      - region fill table at the first placement and the trial global route
-       (``runs/lbm_tile_place_5.rst`` to ``runs/lbm_tile_place_7.rst``): open, every placement tried still
-       overflows, the best (K3) by 5,609, with the spine's south half at 84 to 87%
+       (``runs/lbm_tile_place_5.rst`` to ``runs/lbm_tile_place_8.rst``): open, every placement tried still
+       overflows, the best (K4, with the partition's abstract blocking M6 only under its own wires) by
+       3,434, with the spine's south half at 84 to 87%
    * - X3
      - The load of the busiest segment was undercounted. Northbound between stops 1 and 2 it carries the
        south partitions' traffic to links E and N (4,800 flits a step), links W and S to the north

@@ -359,10 +359,15 @@ positions are fixed by ``flow/lbm_part/pin_plan.tcl``.
        the edges
      - whole height
 
-The abstract blocks M1 to M5 over the whole partition, and M6 too except two strips of 24 um: one along
-the spine edge (x from 222.24 um) and one along the north edge (y from 99.12 um). M7 and above are left to
-the top. The top turns its long vertical M7 buses onto M6 in these strips, because the spine alone has
-too few tracks. The tile places the copies in R0 (``u_part0``, ``u_part1``), MX (``u_part2``,
+The abstract blocks M1 to M5 over the whole partition. On M6 it blocks the partition's own wiring, shape
+by shape: the wires of A0 and of A1's ECO together (``flow/scripts/part_m6_shapes.tcl``, 5,109 rectangles
+on route 7 and its A1 ECO, about 28% of the layer's area). The partition keeps two strips of 24 um free of
+its own M6 routes: one along the spine edge (x from 222.24 um) and one along the north edge (y from
+99.12 um). M7 and above are left to the top. The top turns its long vertical M7 buses onto M6 in these
+strips, because the spine alone has too few tracks, and may also route on M6 between the partition's
+wires elsewhere. A top wire there runs beside a partition wire at the layer's spacing; the partition's
+timing views do not see that coupling, nor does sign-off, which reads the partition's Liberty views.
+Any later change of the partition's M6 wiring must keep clear of the top's wires over all eight copies. The tile places the copies in R0 (``u_part0``, ``u_part1``), MX (``u_part2``,
 ``u_part3``), R180 (``u_part4``, ``u_part5``) and MY (``u_part6``, ``u_part7``). Every copy's pins then face
 the spine in the half nearer the channel, and the north strip faces the channel in ``u_part1``,
 ``u_part2``, ``u_part5`` and ``u_part6``.
@@ -487,7 +492,8 @@ Revision A1
 -----------
 
 A1 is a metal-only respin of the partition. It adds, moves and resizes no cell, and leaves every layer
-through V0 unchanged, so outline, pins, abstract and supply pins are those of A0. The top does not change,
+through V0 unchanged, so outline, pins and supply pins are those of A0, and both revisions' abstracts
+block the M6 wiring of both. The top does not change,
 and the A1 tile is the A0 tile with the A1 partition's views and layout. Two things differ at the ports:
 
 .. list-table::
@@ -506,4 +512,4 @@ and the A1 tile is the A0 tile with the A1 partition's views and layout. Two thi
 
 The A1 hand-off adds ``spares_used.csv``. ``make handoff-a1`` writes the A1 views from the ECO's
 database, and the A1 tile's GDS comes from ``make a1-tile``, which streams the A0 top with the A1
-partition. The A1 abstract is the same file as A0's.
+partition. The A1 abstract is written from the A1 database with the same M6 blockages as A0's.

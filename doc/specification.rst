@@ -634,6 +634,10 @@ than that channel would put them, one row here. The channel is then 9.72 um (36 
 - Next to the channel the top has no horizontal layer of its own, since the partitions use M1 to M6. Each
   partition therefore keeps M6 free in a 24 um strip along its north edge too, which faces the channel in
   p1, p2, p5 and p6 (``runs/lbm_tile_place_2.rst``).
+- The routed partition's own M6 wiring takes about 28% of the layer. Its abstract blocks M6 only under
+  that wiring, A0's and A1's together, and not over the whole area, so the top may also route on M6
+  between the partition's wires. On placement K4 this took the trial overflow from 5,785 to 3,434
+  (``runs/lbm_tile_place_8.rst``).
 - Partitions route to M6 and the top to M7. M8 and M9 carry power.
 
 Fill of the cross
@@ -700,11 +704,14 @@ Placement then adds repair buffers, spare sets and taps. The fill by region of t
 
 A trial global route of the placed top decides, and it must end without overflow before the clock tree
 is built (``make`` builds the tree only after ``trial_route.log`` passes). Every placement of the chain of
-stops tried so far overflows. With the link shares the committed scripts give 5,785 (placement K4), and
-K3 without the larger NoC drivers 5,609, against 9,271 for placement I with the NoC pins at the foot and
-37,010 for placement C with class buffers. Probes that disconnect the NoC bridge's wires from placement I
+stops tried so far overflows. With the link shares the committed scripts give 3,434 (placement K4, with
+the partition's abstract blocking M6 only under the partition's own wires; 5,785 with M6 blocked but the
+strips), and K3 without the larger NoC drivers 5,609 (M6 blocked but the strips), against 9,271 for
+placement I with the NoC pins at the foot and 37,010 for placement C with class buffers. Probes that disconnect the NoC bridge's wires from placement I
 show that they made 84% of its overflow. In K4 the bridge's responses from stop 0 make half of what is
-left, and the bridge fills its part of the west arm (``runs/lbm_tile_place_7.rst``).
+left, and the bridge fills its part of the west arm (``runs/lbm_tile_place_7.rst``). With M6 open between
+the partition's wires, cutting those responses leaves 1,543, nearly all at the spine's pin banks and foot
+(``runs/lbm_tile_place_8.rst``).
 
 Power
 -----

@@ -527,6 +527,37 @@ the placement.
      - not routed
      - cross 73.0%
      - lbm_tile_place_7.rst
+   * - tile place K4 M6
+     - lbm_tile (placement K4; the partition's abstract blocks M6 only under A0's and A1's M6 wiring; the
+       committed scripts)
+     - placed, trial global route
+     - not reported
+     - not reported
+     - not reported
+     - 3,434 (trial)
+     - not routed
+     - cross 73.0%
+     - lbm_tile_place_8.rst
+   * - tile probe K4 M6 no stacks
+     - lbm_tile (as K4 M6, the via stacks from M2 to M7 taken out of a copy of the placed database)
+     - trial global route
+     - not timed
+     - not timed
+     - not reported
+     - 3,253 (trial)
+     - not routed
+     - cross 73.0%
+     - lbm_tile_place_8.rst
+   * - tile probe K4 M6 resp
+     - lbm_tile (as K4 M6, the 73 nets from stop 0 into the bridge disconnected in a copy, placed again)
+     - placed, trial global route
+     - not timed
+     - not timed
+     - not reported
+     - 1,543 (trial)
+     - not routed
+     - cross 73.0%
+     - lbm_tile_place_8.rst
    * - tile tree I
      - lbm_tile (placement I through the tree stage)
      - clock tree

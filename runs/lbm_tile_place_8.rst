@@ -1,0 +1,131 @@
+lbm_tile: M6 between the partition's wires
+==========================================
+
+On placement K4 (``lbm_tile_place_7.rst``) the trial global route overflows by 5,785, of which 3,744 on M6,
+and most of the rest lies over the partitions beside the spine and the west arm. The partition's abstract
+then blocked M6 over the whole outline except the two 24 um strips that the partition keeps free for the
+top. The routed partition (route 7) uses far less of the layer than that.
+
+What the partition leaves free
+------------------------------
+
+``write_abstract_lef -bloat_factor 0`` on route 7's final database gives the partition's own shapes layer
+by layer. Its M6 wiring is 5,091 rectangles; A1's ECO (``runs/lbm_part_a1_eco.rst``) keeps all of them and
+adds 18, at x 200 to 222 um and y 67 to 83 um beside the resolver. Counted on the 0.064 um tracks with the
+supply straps, in bands of 16 um from the outer end (x = 0) to the spine edge (x = 246.24 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - 0-16
+     - 32-48
+     - 64-80
+     - 96-112
+     - 128-144
+     - 160-176
+     - 192-208
+     - 224-240
+   * - M6 taken
+     - 13.0%
+     - 30.8%
+     - 34.0%
+     - 34.4%
+     - 21.3%
+     - 27.5%
+     - 42.9%
+     - 12.9%
+
+Over the whole partition 27.7% of M6 is taken, and the abstract blocked all of it but the strips.
+
+Change
+------
+
+``flow/scripts/part_m6_shapes.tcl`` writes the M6 rectangles of a routed partition, without its own
+blockages of the strips and without its supply pins, which the abstract keeps as pins. It stops on a
+database without routes (seen on route 7's clock tree stage: 0 routed nets, 38 rectangles).
+``flow/scripts/part_views.tcl`` then blocks M6 in the abstract only under the union of A0's and A1's
+rectangles, 5,109 in all. M1 to M5 stay blocked over the whole outline. The A1 tile is the A0 top with the
+A1 partition, so the top keeps clear of A1's new wires as well. The abstract's reader stops on an unread
+line of a shape file (seen on a file with a non-numeric field). Liberty views are unchanged (the same
+bytes), and the abstract differs from the former one only in its M6 rectangles.
+
+The placement does not read M6's blockages: placement K4 with the new abstract is the same, cell for
+cell (the same checksum of every instance's location). Only the routing differs.
+
+Trial global route
+------------------
+
+Placement K4, 8 threads, ``flow/scripts/tile_trial_route.tcl`` (capacity adjustment 0.45 on M2 and 0.25
+on M3 to M7), as in ``lbm_tile_place_7.rst``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - abstract
+     - overflow (M6)
+     - Q0, Q1, Q2, Q3, west arm, over the partitions
+   * - K4
+     - M6 blocked but the strips
+     - 5,785 (3,744)
+     - 183, 479, not kept, not kept, 965, 3,672
+   * - K4 M6
+     - M6 blocked under the partition's wires
+     - 3,434 (1,678)
+     - 197, 425, 151, 251, 686, 1,707
+   * - K4 M6, no stacks
+     - as K4 M6, with the tile's via stacks from M2 to M7 taken out of a copy of the placed database
+     - 3,253 (1,622)
+     - 201, 386, 114, 246, 631, 1,658
+   * - K4 M6 resp
+     - as K4 M6, with the 73 nets from stop 0 into the bridge disconnected in a copy, placed again
+     - 1,543 (not kept)
+     - 138, 175, 145, 163, 114, 794
+
+The new abstract takes 41% off K4's trial overflow. M6 still overflows by 1,678, in places where the
+partition's own wires fill a gcell's tracks: over p1 at x 180 to 226 um and y 160 to 222 um, 438 of the
+overflowing gcells have no horizontal capacity at all. By the units that their nets join (entries of the
+congestion report): the bridge and the placement's repeaters on its long nets (291), repeaters alone (88),
+repeaters and stop 0 (82), the bridge and the NoC pins (61).
+
+The probe without the via stacks was run because the arm's overflowing gcells show a horizontal capacity
+of 3 against 21 in their neighbours. Taking out every stack under the M7 straps (16,775 vias) changed the
+overflow by 5%, so the stacks are not the cause. Those gcells are over the partitions' edge strips, next
+to the channel, where the partitions' M6 supply straps run along the edge.
+
+.. image:: lbm_tile_place_8_congestion.png
+
+Where the rest lies
+-------------------
+
+The map (K4 M6, drawn as in ``lbm_tile_place_6.rst``) keeps the west arm cluster round the bridge at x 140
+to 152 um, the column over p1 where the bridge's port turns down, and the spine's four pin banks. Counted
+by the units that the nets in each cluster join:
+
+- west arm: the bridge's own nets (4,162 entries), stop 1's through placement repeaters (723), link W's
+  (302);
+- over p1 beside the spine: the bridge and its repeaters (291), the bridge's port to stop 0 (82 + 11);
+- the spine: stop 1's own nets (4,515), stop 2's (1,476), the ports of p4, p3, p7 and p0 at their stops
+  (1,260, 1,236, 1,024 and 893), link N (1,035) and link S (745).
+
+Without the bridge's responses from stop 0 (K4 M6 resp) the west arm falls to 114 and what is left is
+the spine's pin banks, where the ports of two partitions enter the spine at one height (vertical overflow
+at y 80, 200, 290 and 410 um, 40 to 90 each side), and the spine's foot (the south edge pins, 255).
+
+Clock tree
+----------
+
+On tile route 9 (``lbm_tile_place_7.rst``) the tree stage added 1,302 clock buffers to the top. The tree
+builder gives every net that it builds below the trunk (each tap, each clock gate and each copy of a gate)
+the trunk's BUFx12f as its root: 248 of them, with 215 load cells for balancing. A lighter root for the gated groups is a
+change for the tree stage once the trial global route passes.
+
+What follows
+------------
+
+- The committed flow writes the partition's abstract with the M6 wiring of both revisions. The tile's
+  trial on placement K4 is 3,434, still not zero, so ``make`` does not build its tree, and the tile was
+  not routed.
+- Serving the bridge's responses at stop 1, a change of the plan, would now leave 1,543, nearly all at
+  the spine's pin banks and foot.
