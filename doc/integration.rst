@@ -57,7 +57,7 @@ spine runs from x = 246.24 to 256.23 um.
      - ``noc_*`` (132)
      - south
      - M7
-     - x = 98.51 to 207.50 in the present floorplan, 0.832 um apart (233.10 to 249.87 on tile route 8)
+     - x = 118.22 to 227.22 in the present floorplan, 0.832 um apart (233.10 to 249.87 on tile route 8)
    * - clocks
      - ``clk_noc``, ``clk_core``
      - south
@@ -125,8 +125,8 @@ the 400 ps of the link between them.
      - the tile synchronizes both resets and times the pin to its synchronizers as a 1 ns maximum delay
 
 The NoC budget contains the wire from the router to the NoC pins. The present floorplan puts the pins on
-the south edge below the west arm, at x = 98.51 to 207.50 um, under the NoC bridge, so that wire is about
-100 to 210 um long, and the router side must fit it and its own register into the 280 ps. Inside the tile
+the south edge below the inner half of the west arm, at x = 118.22 to 227.22 um, under the NoC bridge, so
+that wire is about 120 to 230 um long, and the router side must fit it and its own register into the 280 ps. Inside the tile
 each pin's net runs unbuffered on M7 over p0 and p1 to the bridge, about 250 um. On tile route 8, with the
 pins at x = 233.10 to 249.87 um, the setup time of ``noc_in_valid`` in ``lbm_tile_slow.lib`` was 192.6 ps,
 against 800 - 280 - 25 = 495 ps; the present floorplan has not been routed.
@@ -485,7 +485,7 @@ Known weaknesses
 - In revision A1 a free-slip reflection can target a cell in another tile, and the reading tile's step
   barrier does not wait for that write. Free-slip walls that straddle a tile face must be avoided in the
   flag arrays that the host loads, until this is resolved.
-- The NoC pins are 100 to 210 um from the corner router (above), and the router's side of the 280 ps
+- The NoC pins are 120 to 230 um from the corner router (above), and the router's side of the 280 ps
   budget must cover that wire.
 
 Revision A1

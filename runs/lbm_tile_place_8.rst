@@ -94,12 +94,10 @@ of 3 against 21 in their neighbours. Taking out every stack under the M7 straps 
 overflow by 5%, so the stacks are not the cause. Those gcells are over the partitions' edge strips, next
 to the channel, where the partitions' M6 supply straps run along the edge.
 
-.. image:: lbm_tile_place_8_congestion.png
-
 Where the rest lies
 -------------------
 
-The map (K4 M6, drawn as in ``lbm_tile_place_6.rst``) keeps the west arm cluster round the bridge at x 140
+The congestion report of K4 M6 keeps the west arm cluster round the bridge at x 140
 to 152 um, the column over p1 where the bridge's port turns down, and the spine's four pin banks. Counted
 by the units that the nets in each cluster join:
 
@@ -113,6 +111,60 @@ Without the bridge's responses from stop 0 (K4 M6 resp) the west arm falls to 11
 the spine's pin banks, where the ports of two partitions enter the spine at one height (vertical overflow
 at y 80, 200, 290 and 410 um, 40 to 90 each side), and the spine's foot (the south edge pins, 255).
 
+Placement L: the bridge at the arm's inner end
+----------------------------------------------
+
+In K4 the bridge stood after link W (x 93.9 to 212.2 um) and left 24 um of the arm empty before stop 1's
+W link input at the inner end, while its port to stop 0 came down over p1 through the gcells that the
+partition's M6 fills. Placement L (the committed scripts) takes the bridge's stretch from the arm's inner
+end, after stop 1's W link input (x 118.3 to 236.6 um), and the NoC pins follow it (x 118.22 to 227.22 um,
+0.832 um apart), so that the pins' nets still rise straight to the bridge. The floorplan check still
+passes its NoC rule (pins below the west column). Same threads and settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - overflow (M6)
+     - Q0, Q1, Q2, Q3, west arm, over the partitions
+   * - K4 M6
+     - 3,434 (1,678)
+     - 197, 425, 151, 251, 686, 1,707
+   * - L
+     - 2,616 (1,595)
+     - 156, 343, 151, 149, 134, 1,667
+
+The fill by region is within 1% of K4's (Q0 85.9, Q1 83.5, centre 83.6, Q2 78.8, Q3 85.6, west arm 76.8
+and east arm 46.3%; the cross 72.8%, 6,334 um2 of cells). The west arm's overflow fell from 686 to 134.
+Over p1 the column beside the spine stays (822 at x 190 to 226 um, y 160 to 222 um): by the units that
+its nets join, the bridge and the placement's repeaters on its long nets (401), repeaters alone (325),
+the NoC pins and the bridge (165), repeaters and stop 1 (160). Those nets leave the full arm as early as
+they can and run across p1 on M6 where the partition's wires leave no track.
+
+Placement L's cells by unit, and its trial's overflow by gcell (horizontal in orange, vertical in blue),
+drawn as in ``lbm_tile_place_6.rst``:
+
+.. image:: lbm_tile_place_8.png
+
+.. image:: lbm_tile_place_8_congestion.png
+
+The tree on the new abstract
+----------------------------
+
+Tile route 10 took placement K4 with the new abstract through the tree stage and the global route with
+the Makefile's settings, 6 threads, overflow allowed, to see what the tree adds:
+
+- The tree stage ended at -250.7 ps setup and -3.1 ps hold at SS (TNS -66.8 ns), after 852 hold buffers.
+- The global route then overflowed by 37,312 (M6 27,136, M2 3,836, M4 3,531), against 54,478 on K3 with
+  the former abstract (tile route 9). Demand rose by a quarter over the trial's (1,256,693 against
+  1,007,756).
+- Most of it lies in one cluster of about 60 um round the bridge's west end in the arm (x 95 to 150 um),
+  where the arm holds cells at 85 to 89% of its rows after the tree from x 40 to 180 um (10 um bins,
+one of them at 57%).
+
+So the tree needs room in the arm that the bridge and link W leave it only at about 75% before the tree,
+whatever the routing.
+
 Clock tree
 ----------
 
@@ -124,8 +176,8 @@ change for the tree stage once the trial global route passes.
 What follows
 ------------
 
-- The committed flow writes the partition's abstract with the M6 wiring of both revisions. The tile's
-  trial on placement K4 is 3,434, still not zero, so ``make`` does not build its tree, and the tile was
-  not routed.
+- The committed flow writes the partition's abstract with the M6 wiring of both revisions and places the
+  bridge at the west arm's inner end. The tile's trial on placement L is 2,616, still not zero, so
+  ``make`` does not build its tree, and the tile was not routed.
 - Serving the bridge's responses at stop 1, a change of the plan, would now leave 1,543, nearly all at
   the spine's pin banks and foot.

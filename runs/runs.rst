@@ -538,6 +538,27 @@ the placement.
      - not routed
      - cross 73.0%
      - lbm_tile_place_8.rst
+   * - tile place L
+     - lbm_tile (the bridge at the west arm's inner end, the NoC pins below it; the partition's abstract
+       as K4 M6; the committed scripts)
+     - placed, trial global route
+     - not reported
+     - not reported
+     - not reported
+     - 2,616 (trial)
+     - not routed
+     - cross 72.8%
+     - lbm_tile_place_8.rst
+   * - tile route 10
+     - lbm_tile (placement K4 with the new abstract through the tree stage and the global route)
+     - global route
+     - -250.7 after the tree
+     - -66.8 after the tree
+     - -3.1 after the tree
+     - 37,312 (M6 27,136)
+     - not routed
+     - west arm at 85 to 89% after the tree
+     - lbm_tile_place_8.rst
    * - tile probe K4 M6 no stacks
      - lbm_tile (as K4 M6, the via stacks from M2 to M7 taken out of a copy of the placed database)
      - trial global route

@@ -105,9 +105,9 @@ source $::env(PLATFORM_DIR)/openRoad/tapcell.tcl
 # PINS
 # Each face link on its own edge: link_n and link_s at the spine, link_w and link_e at the ends of the
 # middle channel. Clocks, resets and scan sit at the foot of the spine. The NoC port sits on the south
-# edge below the middle of the west arm, where the NoC bridge stands, so that its wires rise on M7 over p0
-# and p1 to the bridge and leave the spine's south half to the stops (runs/lbm_tile_place_7.rst); it is
-# also nearer the router at the south-west corner. North and south pins are on M7, which the top may use
+# edge below the inner half of the west arm, where the NoC bridge stands, so that its wires rise on M7 over
+# p0 and p1 to the bridge and leave the spine's south half to the stops (runs/lbm_tile_place_7.rst and
+# runs/lbm_tile_place_8.rst); it is also nearer the router at the south-west corner than the spine. North and south pins are on M7, which the top may use
 # over the partitions. The pin placer blocks every slot over a block, whatever its layers, so the pins
 # are placed here on every other track, in name order so that each bus stays in bit order. West and east
 # pins are on M4 and M6, which are free only in the channel.
@@ -143,11 +143,12 @@ place_pin_row {clk_core clk_noc} M7 bottom $clock_x -$pitch_m7
 
 set foot_pins [concat [port_names rst_*] [port_names scan_*] [port_names test_mode]]
 set last [place_pin_row $foot_pins M7 bottom [expr {$clock_x - 3 * $pitch_m7}] -$pitch_m7]
-# The NoC pins are spread below the bridge's stretch of the west arm, which follows link W's, so that
-# each net rises to its flops with little horizontal run: over p0 the top has no horizontal layer.
+# The NoC pins are spread below the bridge's stretch of the west arm, at the arm's inner end, so that each
+# net rises to its flops with little horizontal run: over p0 the top has only the M6 tracks between the
+# partition's wires.
 set noc_pins [port_names noc_*]
-set noc_low [expr {0.40 * $part_width}]
-set noc_high [expr {0.85 * $part_width}]
+set noc_low [expr {0.48 * $part_width}]
+set noc_high [expr {0.96 * $part_width}]
 set noc_step [expr {floor(($noc_high - $noc_low) / [llength $noc_pins] / 0.064) * 0.064}]
 set noc_first [track $noc_low 0.016 0.064]
 set noc_last [place_pin_row $noc_pins M7 bottom $noc_first $noc_step]
