@@ -148,6 +148,28 @@ drawn as in ``lbm_tile_place_6.rst``:
 
 .. image:: lbm_tile_place_8_congestion.png
 
+A probe bounds what a wider strip in the partition would add. In a copy of the views, every M6
+rectangle of the partition's wiring within 48 um of its spine edge was taken out of the abstract (1,231
+rectangles dropped, 611 cut at x = 198.24 um), as if the partition kept M6 free there; the partition was not
+routed again, so the probe does not show whether it could give up those tracks (its M6 takes 43 to 60%
+of the band between 24 and 48 um). Placement L from the floorplan, 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - overflow (M6)
+     - Q0, Q1, Q2, Q3, west arm, over the partitions
+   * - L
+     - 2,616 (1,595)
+     - 156, 343, 151, 149, 134, 1,667
+   * - L s48
+     - 1,651 (not kept)
+     - 136, 252, 131, 142, 120, 861
+
+So the strip would halve what lies over the partitions, and leave the spine's own overflow (about 660)
+where it is.
+
 The tree on the new abstract
 ----------------------------
 
@@ -179,5 +201,8 @@ What follows
 - The committed flow writes the partition's abstract with the M6 wiring of both revisions and places the
   bridge at the west arm's inner end. The tile's trial on placement L is 2,616, still not zero, so
   ``make`` does not build its tree, and the tile was not routed.
-- Serving the bridge's responses at stop 1, a change of the plan, would now leave 1,543, nearly all at
-  the spine's pin banks and foot.
+- Serving the bridge's responses at stop 1, a change of the plan, would leave 1,543 on K4 with the new
+  abstract, nearly all at the spine's pin banks and foot. A 48 um strip in the partition would leave 1,651
+  on L. Neither reaches zero, and the tree then adds about a quarter to the demand and fills the west arm
+  to 85 to 89%: the cross holds the top's cells at 73% before the tree, and the top (33,387 cells
+  synthesized) is about twice the plan's 17,000.

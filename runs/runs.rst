@@ -549,6 +549,17 @@ the placement.
      - not routed
      - cross 72.8%
      - lbm_tile_place_8.rst
+   * - tile probe L s48
+     - lbm_tile (placement L; the partition's M6 wiring within 48 um of its spine edge taken out of a copy
+       of the abstract)
+     - placed, trial global route
+     - not timed
+     - not timed
+     - not reported
+     - 1,651 (trial)
+     - not routed
+     - cross 72.8%
+     - lbm_tile_place_8.rst
    * - tile route 10
      - lbm_tile (placement K4 with the new abstract through the tree stage and the global route)
      - global route
