@@ -72,6 +72,32 @@ gives the synthesis of 50e17f0 (class buffers) for comparison.
 Stops 1 and 2 come to 64% of their earlier area and 58% of their flops. The links grow by about 270 um2
 each, so the top grows by 280 um2 in all.
 
+Mapping settings
+----------------
+
+The top's flops are 9,508 DFFHQNx1 (2,772.5 um2, 54% of its area) and 6 reset synchronizer flops, and
+most of the rest is the multiplexing in front of them. Two syntheses of the same RTL with ABC's mapping
+in place of ``SYNTH_ARGS = -noabc`` (each ``NUM_CORES=4``, into folders of their own, the flow's settings
+otherwise unchanged) did not make it smaller:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mapping
+     - cells
+     - um2
+   * - ``-noabc`` (the flow's setting)
+     - 33,387
+     - 5,181.5
+   * - ABC, default script
+     - 33,419
+     - 5,210.2
+   * - ABC, ``ABC_AREA = 1``
+     - 35,619
+     - 5,272.8
+
+So a smaller top has to come from what it stores.
+
 What each unit stores
 ---------------------
 
