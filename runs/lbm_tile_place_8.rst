@@ -141,6 +141,10 @@ its nets join, the bridge and the placement's repeaters on its long nets (401), 
 the NoC pins and the bridge (165), repeaters and stop 1 (160). Those nets leave the full arm as early as
 they can and run across p1 on M6 where the partition's wires leave no track.
 
+Placed with ideal clocks (``flow/scripts/report.tcl``), L is at -163.3 ps setup at SS (TNS -31.5 ns) and
+-6.1 ps hold. The worst path runs from ``noc_out_ready`` to the outbound FIFO's read pointer over the
+pin's unbuffered net; within clk_core it is -82.8 ps, from stop 1's input buffer to link W's switch input.
+
 Placement L's cells by unit, and its trial's overflow by gcell (horizontal in orange, vertical in blue),
 drawn as in ``lbm_tile_place_6.rst``:
 

@@ -542,9 +542,9 @@ the placement.
      - lbm_tile (the bridge at the west arm's inner end, the NoC pins below it; the partition's abstract
        as K4 M6; the committed scripts)
      - placed, trial global route
-     - not reported
-     - not reported
-     - not reported
+     - -163.3
+     - -31.5
+     - -6.1 (ideal clock)
      - 2,616 (trial)
      - not routed
      - cross 72.8%
