@@ -538,7 +538,10 @@ bridge's FIFO entries. The modes are ``func`` and ``shift`` (both clocks at 10 n
 ``scan_en`` and ``test_mode`` set by case analysis.
 
 The clock tree delivers a gate's clock about 150 ps before its flops' clocks, so a gate's enable should
-come from flops or one or two gates after them. The top's gates are enabled as follows:
+come from flops or one or two gates after them. At the tile, a gate (or a copy of it beside its flops)
+whose group has at most 24 flops drives them itself as ``ICGx4``, with no tree below it: the tree
+builder gave every such group a root buffer and one or two levels more, about 500 buffers in all,
+which the arms had no room for (``runs/lbm_tile_place_8.rst``). The top's gates are enabled as follows:
 
 - The bridge's outbound FIFO entries are enabled from the registered entry select described above.
 - The links and the bridge decide the flit that they present to the switch in the same cycle, many gates

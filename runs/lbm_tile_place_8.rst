@@ -196,8 +196,40 @@ Clock tree
 
 On tile route 9 (``lbm_tile_place_7.rst``) the tree stage added 1,302 clock buffers to the top. The tree
 builder gives every net that it builds below the trunk (each tap, each clock gate and each copy of a gate)
-the trunk's BUFx12f as its root: 248 of them, with 215 load cells for balancing. A lighter root for the gated groups is a
-change for the tree stage once the trial global route passes.
+the trunk's BUFx12f as its root: 248 of them, with 215 load cells for balancing. Of the 249 nets that it
+built on K4, 80 have at most 16 flops and 120 at most 32, and the builder still gave a net of 11 flops a
+root and two buffers below it (its log: 110 nets with 3 buffers, 90 with 5, 40 with 9).
+
+``flow/scripts/clock_trunk.tcl`` now lets a clock gate, or a copy of it beside its flops, drive a group of
+at most 24 flops itself as ``ICGx4``, and builds trees only for the other nets. The balancing step pads the
+ungated groups as before. Tile routes 11 and 12 took placement L through the tree stage and the global
+route, 3 threads each, with the former and the new trunk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - trunk
+     - after the tree: setup, TNS, hold at SS
+     - hold buffers
+     - global route overflow (M6, M2, M4)
+   * - tile route 11
+     - every net below the taps built by the tree builder
+     - -204.1 ps, -66.9 ns, -18.4 ps
+     - 845
+     - 21,825 (13,858, 2,892, 2,673)
+   * - tile route 12
+     - 104 gates drive their flops alone
+     - -157.3 ps, -40.2 ns, -2.9 ps
+     - 792
+     - 11,598 (6,858, 1,568, 1,581)
+
+On tile route 12 the slowest clock at a flop behind such a gate switches in 55.2 ps at TT on wires
+estimated from the placement (``u_link_w/g_in_vc[1].g_entry[0]``), against the tile's 60 ps limit, which
+the routed wires may still exceed. What overflows after the tree lies in the bridge's stretch of the
+west arm and over the partitions beside it (x 125 to 175 um, 6,780 of the 11,431 that the report lists), which holds cells at 85 to 89% of its rows, while the 30 um
+between link W and the bridge hold 4 to 23%: the bridge's stretch had been sized at 80% and its cells
+stay in it after the regions are lifted.
 
 What follows
 ------------

@@ -570,6 +570,27 @@ the placement.
      - not routed
      - west arm at 85 to 89% after the tree
      - lbm_tile_place_8.rst
+   * - tile route 11
+     - lbm_tile (placement L through the tree stage and the global route, the former trunk)
+     - global route
+     - -204.1 after the tree
+     - -66.9 after the tree
+     - -18.4 after the tree
+     - 21,825 (M6 13,858)
+     - not routed
+     - 845 hold buffers
+     - lbm_tile_place_8.rst
+   * - tile route 12
+     - lbm_tile (placement L through the tree stage and the global route; gates drive groups of at most
+       24 flops alone)
+     - global route
+     - -157.3 after the tree
+     - -40.2 after the tree
+     - -2.9 after the tree
+     - 11,598 (M6 6,858)
+     - not routed
+     - 792 hold buffers
+     - lbm_tile_place_8.rst
    * - tile probe K4 M6 no stacks
      - lbm_tile (as K4 M6, the via stacks from M2 to M7 taken out of a copy of the placed database)
      - trial global route

@@ -293,9 +293,33 @@ foreach iterm $noc_flops {
 lappend noc_groups $noc_tap
 
 # TREES BELOW THE TAPS
-# Only the listed nets get a tree, so the trunk keeps its shape, and every gated net must be listed.
+# Only the listed nets get a tree, so the trunk keeps its shape, and every gated net that a gate does not
+# drive alone (below) must be listed.
 # The option takes the names as one string, in which escaped brackets stay as they are.
-set leaf_names [lmap net [concat $core_groups $noc_groups] {$net getName}]
+# A clock gate whose group has at most direct_max flops drives them itself as ICGx4, with no tree below it.
+# The tree builder gave each such group a BUFx12f root and one or two levels of buffers more, and the tile's
+# arms had no room for them. On placement L this halved the global route's overflow after the tree (21,825
+# to 11,598), and the slowest of those flops' clocks switched in 55.2 ps at TT on wires estimated from the
+# placement, against the 60 ps limit (runs/lbm_tile_place_8.rst).
+set direct_max 24
+set tree_nets {}
+set direct_count 0
+foreach net [concat $core_groups $noc_groups] {
+  set driver [[$net getFirstOutput] getInst]
+  if {[is_clock_gate $driver] && [llength [clock_loads $net]] <= $direct_max} {
+    set name [[$driver getMaster] getName]
+    set bigger [[ord::get_db] findMaster [regsub {^ICGx1_} $name ICGx4_]]
+    if {$bigger eq "NULL"} {
+      error "no larger clock gate for $name"
+    }
+    $driver swapMaster $bigger
+    incr direct_count
+    continue
+  }
+  lappend tree_nets $net
+}
+puts "trunk: $direct_count clock gates drive their flops without a tree"
+set leaf_names [lmap net $tree_nets {$net getName}]
 clock_tree_synthesis -clk_nets [join $leaf_names " "] -sink_clustering_enable -root_buf $trunk_buffer \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
