@@ -621,6 +621,16 @@ the placement.
      - not routed
      - 898 of link S's cells moved up to 168 um
      - lbm_tile_place_7.rst
+   * - rebuild of route 7
+     - lbm_part (fresh checkout of 897d551, every stage from synthesis, 8 threads)
+     - final stage and GDS
+     - as route 7
+     - as route 7
+     - as route 7
+     - 0
+     - 0 after each ECO round, as route 7
+     - final DEF, netlist and GDS equal to route 7's but for dates
+     - lbm_part_rebuild.rst
    * - A1 ECO
      - lbm_part A1 (eco_a1.tcl on route 7's final database)
      - ECO routed, extracted, GDS, whole sign-off run
