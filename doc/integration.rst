@@ -512,4 +512,5 @@ and the A1 tile is the A0 tile with the A1 partition's views and layout. Two thi
 
 The A1 hand-off adds ``spares_used.csv``. ``make handoff-a1`` writes the A1 views from the ECO's
 database, and the A1 tile's GDS comes from ``make a1-tile``, which streams the A0 top with the A1
-partition. The A1 abstract is written from the A1 database with the same M6 blockages as A0's.
+partition. The A1 abstract is written from the A1 database with the same M6 blockages as A0's, and is
+the same file as A0's (compared byte for byte).
