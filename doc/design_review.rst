@@ -237,8 +237,9 @@ and then in the specification.
        must end without overflow before detailed routing.
      - region fill table at the first placement and the trial global route
        (``runs/lbm_tile_place_5.rst`` to ``runs/lbm_tile_place_8.rst``): open, every placement tried still
-       overflows, the best (L, with the partition's abstract blocking M6 only under its own wires) by
-       2,616, with the spine's south half at 84 to 87%
+       overflows: with the partition's abstract blocking M6 only under its own wires, L by 2,616 and U
+       (committed) by 3,159, and U's global route after the tree by 6,164, with the spine's south half at
+       84 to 87%
    * - X3
      - The load of the busiest segment was undercounted. Northbound between stops 1 and 2 it carries the
        south partitions' traffic to links E and N (4,800 flits a step), links W and S to the north

@@ -124,12 +124,12 @@ the 400 ps of the link between them.
      - asynchronous
      - the tile synchronizes both resets and times the pin to its synchronizers as a 1 ns maximum delay
 
-The NoC budget contains the wire from the router to the NoC pins. The present floorplan puts the pins on
-the south edge below the inner half of the west arm, at x = 118.22 to 227.22 um, under the NoC bridge, so
-that wire is about 120 to 230 um long, and the router side must fit it and its own register into the 280 ps. Inside the tile
-each pin's net runs unbuffered on M7 over p0 and p1 to the bridge, about 250 um. On tile route 8, with the
-pins at x = 233.10 to 249.87 um, the setup time of ``noc_in_valid`` in ``lbm_tile_slow.lib`` was 192.6 ps,
-against 800 - 280 - 25 = 495 ps; the present floorplan has not been routed.
+The NoC budget contains the wire from the router to the NoC pins. The present floorplan puts the pins on the
+south edge below the inner half of the west arm, at x = 118.22 to 227.22 um, under the NoC bridge, so that
+wire is about 120 to 230 um long, and the router side must fit it and its own register into the 280 ps. Inside
+the tile each pin's net runs unbuffered on M7 over p0 and p1 to the bridge, about 250 um. On tile route 8,
+with the pins at x = 233.10 to 249.87 um, the setup time of ``noc_in_valid`` in ``lbm_tile_slow.lib`` was
+192.6 ps, against 800 - 280 - 25 = 495 ps; the present floorplan has not been routed.
 
 The partition's ports are registered on both sides with 500 ps outside the partition, which leaves half
 of each boundary path to the top's wire and register.
@@ -359,17 +359,18 @@ positions are fixed by ``flow/lbm_part/pin_plan.tcl``.
        the edges
      - whole height
 
-The abstract blocks M1 to M5 over the whole partition. On M6 it blocks the partition's own wiring, shape
-by shape: the wires of A0 and of A1's ECO together (``flow/scripts/part_m6_shapes.tcl``, 5,109 rectangles
-on route 7 and its A1 ECO, about 28% of the layer's area). The partition keeps two strips of 24 um free of
-its own M6 routes: one along the spine edge (x from 222.24 um) and one along the north edge (y from
-99.12 um). M7 and above are left to the top. The top turns its long vertical M7 buses onto M6 in these
-strips, because the spine alone has too few tracks, and may also route on M6 between the partition's
-wires elsewhere. A top wire there runs beside a partition wire at the layer's spacing; the partition's
-timing views do not see that coupling, nor does sign-off, which reads the partition's Liberty views.
-Any later change of the partition's M6 wiring must keep clear of the top's wires over all eight copies. The tile places the copies in R0 (``u_part0``, ``u_part1``), MX (``u_part2``,
-``u_part3``), R180 (``u_part4``, ``u_part5``) and MY (``u_part6``, ``u_part7``). Every copy's pins then face
-the spine in the half nearer the channel, and the north strip faces the channel in ``u_part1``,
+The abstract blocks M1 to M5 over the whole partition. On M6 it blocks the partition's own wiring, shape by
+shape: the wires of A0 and of A1's ECO together (``flow/scripts/part_m6_shapes.tcl``, 5,109 rectangles on
+route 7 and its A1 ECO, about 28% of the layer's area). The partition keeps two strips of 24 um free of its
+own M6 routes: one along the spine edge (x from 222.24 um) and one along the north edge (y from 99.12 um). M7
+and above are left to the top. The top turns its long vertical M7 buses onto M6 in these strips, because the
+spine alone has too few tracks, and may also route on M6 between the partition's wires elsewhere. A top wire
+there runs beside a partition wire at the layer's spacing. The partition's parasitics and timing views hold no
+capacitance to such top wires, so neither timing on those views nor the project's flat timing, which reads
+each level's own parasitics, sees it. Any later change of the partition's M6 wiring must keep clear of the
+top's wires over all eight copies. The tile places the copies in R0 (``u_part0``, ``u_part1``), MX
+(``u_part2``, ``u_part3``), R180 (``u_part4``, ``u_part5``) and MY (``u_part6``, ``u_part7``). Every copy's
+pins then face the spine in the half nearer the channel, and the north strip faces the channel in ``u_part1``,
 ``u_part2``, ``u_part5`` and ``u_part6``.
 
 Hand-off views
@@ -487,6 +488,8 @@ Known weaknesses
   flag arrays that the host loads, until this is resolved.
 - The NoC pins are 120 to 230 um from the corner router (above), and the router's side of the 280 ps
   budget must cover that wire.
+- The top may route on M6 between the partition's own M6 wires (the partition abstract above). No timing
+  run sees the coupling between such a top wire and the partition wire beside it (m6_coupling).
 
 Revision A1
 -----------

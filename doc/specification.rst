@@ -627,10 +627,10 @@ than that channel would put them, one row here. The channel is then 9.72 um (36 
   stops 0 and 3 next to them beside the ports of p0 and p7, and of p3 and p4, stops 1 and 2 in the spine
   from the channel's middle line outwards, beside the ports of p1 and p6, and of p2 and p5, and links W and
   E at the channel's ends. The buffers of the W and E link inputs at stops 1 and 2 stand in the arms' inner
-  ends. The spine has no room for the NoC bridge or the sequencer, so the bridge takes the west arm's
-  inner end, next to stop 1's W link input and above the NoC pins, and the sequencer the east arm after
-  stop 2's link input. From there the bridge's port to stop 0 turns down over the partition's free strip
-  (``runs/lbm_tile_place_8.rst``). The NoC pins'
+  ends. The spine has no room for the NoC bridge or the sequencer, so the bridge takes all of the west
+  arm that link W and stop 1's W link input leave, above the NoC pins, and the sequencer the east arm
+  after stop 2's link input. The bridge's port to stop 0 turns down from the arm's inner end over the
+  partition's free strip (``runs/lbm_tile_place_8.rst``). The NoC pins'
   nets rise on M7 over p0 and p1 without buffers, since a buffer would be legalized into the spine's foot
   (``runs/lbm_tile_place_7.rst``). The fill of each region is given below.
 - A 10 um spine has under 500 usable vertical tracks, so the top runs long vertical buses on M7 over the
@@ -643,7 +643,7 @@ than that channel would put them, one row here. The channel is then 9.72 um (36 
   that wiring, A0's and A1's together, and not over the whole area, so the top may also route on M6
   between the partition's wires. On placement K4 this took the trial overflow from 5,785 to 3,434
   (``runs/lbm_tile_place_8.rst``), and placement L, with the bridge at the west arm's inner end, gives
-  2,616.
+  2,616 (placement U, the committed one, 3,159).
 - Partitions route to M6 and the top to M7. M8 and M9 carry power.
 
 Fill of the cross
@@ -655,7 +655,7 @@ crossbar's cells and wires met at the centre, so each unit is budgeted in the re
 unit's stretch is as long as its cells after scan need at 80% of the region's rows. The spine's halves are
 split at the channel's middle line.
 
-.. list-table:: Stretches of the units, after scan (um2 of cells), on tile placement L
+.. list-table:: Stretches of the units, after scan (um2 of cells), on tile placement U
    :header-rows: 1
 
    * - Region
@@ -669,13 +669,13 @@ split at the channel's middle line.
      - link N 642, stop 3 500
    * - west arm (2,118 um2)
      - link W 642
-     - stop 1's W link input 67, NoC bridge 818
+     - stop 1's W link input 67, NoC bridge 818 in the rest of the arm (143 um)
    * - east arm (2,118 um2)
      - stop 2's E link input 67, sequencer 191
      - link E 640
 
 Placement then adds repair buffers, spare sets and taps. The fill by region of the placed top
-(``runs/lbm_tile_place_8.rst``, placement L) is:
+(``runs/lbm_tile_place_8.rst``, placement U) is:
 
 .. list-table::
    :header-rows: 1
@@ -685,39 +685,41 @@ Placement then adds repair buffers, spare sets and taps. The fill by region of t
      - Fill
    * - Q0, the foot
      - 1,087
-     - 85.9%
+     - 86.4%
    * - Q1
      - 1,097
-     - 83.5%
+     - 83.7%
    * - centre
      - 96
-     - 83.6%
+     - 85.7%
    * - Q2
      - 1,097
-     - 78.8%
+     - 79.0%
    * - Q3, the head
      - 1,087
-     - 85.6%
+     - 85.8%
    * - west arm
      - 2,118
-     - 76.8%
+     - 76.6%
    * - east arm
      - 2,118
-     - 46.3%
+     - 46.5%
    * - cross
      - 8,701
-     - 72.8%
+     - 73.0%
 
-A trial global route of the placed top decides, and it must end without overflow before the clock tree
-is built (``make`` builds the tree only after ``trial_route.log`` passes). Every placement of the chain of
-stops tried so far overflows. With the link shares the committed scripts give 2,616 (placement L, the
-bridge at the west arm's inner end, with the partition's abstract blocking M6 only under the partition's
-own wires). Placement K4, the bridge after link W, gives 3,434 with that abstract and 5,785 with M6
-blocked but the strips, and K3 without the larger NoC drivers 5,609 (M6 blocked but the strips), against 9,271 for
-placement I with the NoC pins at the foot and 37,010 for placement C with class buffers. Probes that disconnect the NoC bridge's wires from placement I
-show that they made 84% of its overflow. In K4 the bridge's responses from stop 0 make half of what is
-left, and the bridge fills its part of the west arm (``runs/lbm_tile_place_7.rst``). With M6 open between
-the partition's wires, cutting those responses leaves 1,543, nearly all at the spine's pin banks and foot
+A trial global route of the placed top decides, and it must end without overflow before the clock tree is
+built (``make`` builds the tree only after ``trial_route.log`` passes). Every placement of the chain of stops
+tried so far overflows. With the link shares the committed scripts give 3,159 (placement U, the bridge in the
+rest of the west arm, with the partition's abstract blocking M6 only under the partition's own wires), and
+6,164 in the global route after the tree. Placement L, the bridge sized at the units' fill at the arm's inner
+end, gives 2,616 in the trial but 11,598 after the tree. Placement K4, the bridge after link W, gives 3,434
+with the new abstract and 5,785 with M6 blocked but the strips, and K3 without the larger NoC drivers 5,609
+(M6 blocked but the strips), against 9,271 for placement I with the NoC pins at the foot and 37,010 for
+placement C with class buffers. Probes that disconnect the NoC bridge's wires from placement I show that they
+made 84% of its overflow. In K4 the bridge's responses from stop 0 make half of what is left, and the bridge
+fills its part of the west arm (``runs/lbm_tile_place_7.rst``). With M6 open between the partition's wires,
+cutting those responses leaves 1,543, nearly all at the spine's pin banks and foot
 (``runs/lbm_tile_place_8.rst``).
 
 Power

@@ -116,9 +116,10 @@ Placement L: the bridge at the arm's inner end
 
 In K4 the bridge stood after link W (x 93.9 to 212.2 um) and left 24 um of the arm empty before stop 1's
 W link input at the inner end, while its port to stop 0 came down over p1 through the gcells that the
-partition's M6 fills. Placement L (the committed scripts) takes the bridge's stretch from the arm's inner
-end, after stop 1's W link input (x 118.3 to 236.6 um), and the NoC pins follow it (x 118.22 to 227.22 um,
-0.832 um apart), so that the pins' nets still rise straight to the bridge. The floorplan check still
+partition's M6 fills. Placement L (committed in f6b333f, then replaced by U below) takes the bridge's
+stretch from the arm's inner end, after stop 1's W link input (x 118.3 to 236.6 um), and the NoC pins
+follow it (x 118.22 to 227.22 um, 0.832 um apart), so that the pins' nets still rise straight to the
+bridge. The floorplan check still
 passes its NoC rule (pins below the west column). Same threads and settings:
 
 .. list-table::
@@ -145,12 +146,6 @@ Placed with ideal clocks (``flow/scripts/report.tcl``), L is at -163.3 ps setup 
 -6.1 ps hold. The worst path runs from ``noc_out_ready`` to the outbound FIFO's read pointer over the
 pin's unbuffered net; within clk_core it is -82.8 ps, from stop 1's input buffer to link W's switch input.
 
-Placement L's cells by unit, and its trial's overflow by gcell (horizontal in orange, vertical in blue),
-drawn as in ``lbm_tile_place_6.rst``:
-
-.. image:: lbm_tile_place_8.png
-
-.. image:: lbm_tile_place_8_congestion.png
 
 A probe bounds what a wider strip in the partition would add. In a copy of the views, every M6
 rectangle of the partition's wiring within 48 um of its spine edge was taken out of the abstract (1,231
@@ -224,19 +219,79 @@ route, 3 threads each, with the former and the new trunk:
      - 792
      - 11,598 (6,858, 1,568, 1,581)
 
-On tile route 12 the slowest clock at a flop behind such a gate switches in 55.2 ps at TT on wires
-estimated from the placement (``u_link_w/g_in_vc[1].g_entry[0]``), against the tile's 60 ps limit, which
-the routed wires may still exceed. What overflows after the tree lies in the bridge's stretch of the
-west arm and over the partitions beside it (x 125 to 175 um, 6,780 of the 11,431 that the report lists), which holds cells at 85 to 89% of its rows, while the 30 um
-between link W and the bridge hold 4 to 23%: the bridge's stretch had been sized at 80% and its cells
-stay in it after the regions are lifted.
+On tile route 12 the slowest clock at a flop behind such a gate switches in 55.2 ps at TT on wires estimated
+from the placement (``u_link_w/g_in_vc[1].g_entry[0]``), against the tile's 60 ps limit, which the routed
+wires may still exceed. What overflows after the tree lies in the bridge's stretch of the west arm and over
+the partitions beside it (x 125 to 175 um, 6,780 of the 11,431 that the report lists), which holds cells at 85
+to 89% of its rows, while the 30 um between link W and the bridge hold 4 to 23%: the bridge's stretch had been
+sized at 80% and its cells stay in it after the regions are lifted.
+
+Placement U: the bridge in all the room that the arm has
+--------------------------------------------------------
+
+After the tree the bridge's stretch of L is full while the 24 um between link W and the bridge stay
+empty. Placement U (the committed scripts) gives the bridge all of the arm that link W and stop 1's W
+link input leave (x 93.9 to 236.6 um, 66% of its rows at the units' sizes after scan) and keeps the
+trunk of tile route 12. A probe U2 also padded the bridge's cells by a site on each side for global
+placement. Each from the floorplan, 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placed: setup, TNS, hold (ideal clocks)
+     - trial overflow
+     - after the tree: setup, TNS, hold
+     - hold buffers
+     - global route after the tree (M6, M2, M4)
+   * - L (tile route 12)
+     - -163.3 ps, -31.5 ns, -6.1 ps
+     - 2,616
+     - -157.3 ps, -40.2 ns, -2.9 ps
+     - 792
+     - 11,598 (6,858, 1,568, 1,581)
+   * - U (tile route 13)
+     - -136.8 ps, -21.2 ns, -8.8 ps
+     - 3,159
+     - -103.0 ps, -22.3 ns, +11.3 ps
+     - 213
+     - 6,164 (3,614, 503, 753)
+   * - U2, padded bridge
+     - not timed
+     - 48,083
+     - stopped
+     - stopped
+     - stopped
+
+The trial, which sees no tree, is 21% worse on U than on L, since the bridge's west cells lie further
+from the spine; after the tree U's global route has half of L's overflow, and its hold is met without
+the 580 hold buffers more that L needed. The global placer still leaves x 90 to 120 um nearly empty (5 to
+23% of the rows after the tree) and packs the bridge's cells into x 130 to 230 um (81 to 90%): its target
+density (0.79, the cross's fill plus 0.1) holds for the whole cross. With the bridge's cells padded, the
+placer's iterations diverged (GPL-0323) and it went back to a snapshot at overflow 0.193, and the
+trial overflowed by 48,083; U2 was stopped in its tree stage. Every tile placement here (K4, L and U)
+ends the same way, going back to its iteration 326 to 328 at an overflow of 0.19 after a divergence,
+which ``lbm_tile_place_5.rst`` first recorded.
+
+After the tree on U, the overflow lies over p1 beside the spine (x 170 to 225 um, y 150 to 210 um), where
+the bridge's long nets cross p1 on M6, in the arm at x 125 to 185 um and at the spine's pin banks.
+
+Placement U's cells by unit, its trial's overflow and the global route's after the tree, by gcell
+(horizontal in orange, vertical in blue), drawn as in ``lbm_tile_place_6.rst``:
+
+.. image:: lbm_tile_place_8.png
+
+.. image:: lbm_tile_place_8_congestion.png
+
+.. image:: lbm_tile_place_8_tree.png
 
 What follows
 ------------
 
-- The committed flow writes the partition's abstract with the M6 wiring of both revisions and places the
-  bridge at the west arm's inner end. The tile's trial on placement L is 2,616, still not zero, so
-  ``make`` does not build its tree, and the tile was not routed.
+- The committed flow writes the partition's abstract with the M6 wiring of both revisions, gives the
+  bridge the rest of the west arm, and lets small clock gates drive their flops alone. The tile's trial
+  on placement U is 3,159 (2,616 on L), still not zero, so ``make`` does not build its tree, and the tile
+  was not routed. After the tree U's global route overflows by 6,164.
 - Serving the bridge's responses at stop 1, a change of the plan, would leave 1,543 on K4 with the new
   abstract, nearly all at the spine's pin banks and foot. A 48 um strip in the partition would leave 1,651
   on L. Neither reaches zero, and the tree then adds about a quarter to the demand and fills the west arm

@@ -540,7 +540,7 @@ the placement.
      - lbm_tile_place_8.rst
    * - tile place L
      - lbm_tile (the bridge at the west arm's inner end, the NoC pins below it; the partition's abstract
-       as K4 M6; the committed scripts)
+       as K4 M6; f6b333f)
      - placed, trial global route
      - -163.3
      - -31.5
@@ -590,6 +590,27 @@ the placement.
      - 11,598 (M6 6,858)
      - not routed
      - 792 hold buffers
+     - lbm_tile_place_8.rst
+   * - tile route 13
+     - lbm_tile (placement U: the bridge in the rest of the west arm; the trunk of tile route 12; the
+       committed scripts; through the tree stage and the global route)
+     - global route
+     - -136.8 placed; -103.0 after the tree
+     - -21.2 placed; -22.3 after the tree
+     - -8.8 placed; +11.3 after the tree
+     - 3,159 (trial); 6,164 after the tree (M6 3,614)
+     - not routed
+     - 213 hold buffers; cross 73.0%
+     - lbm_tile_place_8.rst
+   * - tile probe U2
+     - lbm_tile (as U, the bridge's cells padded by a site on each side in global placement)
+     - placed, trial global route; stopped in the tree stage
+     - not timed
+     - not timed
+     - not timed
+     - 48,083 (trial)
+     - not routed
+     - global placement diverged at overflow 0.193
      - lbm_tile_place_8.rst
    * - tile probe K4 M6 no stacks
      - lbm_tile (as K4 M6, the via stacks from M2 to M7 taken out of a copy of the placed database)

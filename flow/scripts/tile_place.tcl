@@ -38,9 +38,11 @@ puts [format "placement: cells fill %.1f%% of the cross (%.0f um2), density %s" 
 # the ends of the spine and of the channel, by their pins. Every stop stands in the spine beside the ports
 # that it serves: stops 0 and 3 after the S and N links, stops 1 and 2 from the channel's middle line
 # outwards, since the ports of p1, p6, p2 and p5 lie next to the channel. The NoC bridge and the sequencer
-# have no room left in the spine and take the arms, the bridge at the west arm's inner end above the NoC
-# pins, where its port to stop 0 turns down over the partition's free strip (runs/lbm_tile_place_8.rst), and
-# the sequencer at the east arm's inner end. A stretch starts at one end of its region
+# have no room left in the spine and take the arms, the bridge in all of the west arm that link W and stop
+# 1's W link input leave, from the inner end, above the NoC pins, where its port to stop 0 turns down over
+# the partition's free strip, and the sequencer at the east arm's inner end. Sized at the fill below, the
+# bridge's stretch left 24 um of the arm empty and held cells at 85 to 89% of its rows after the tree
+# (runs/lbm_tile_place_8.rst). A stretch starts at one end of its region
 # (low or high along the region's long axis), after the stretches already taken from that end, and is as
 # long as the unit's cells need at the fill below. The regions are taken off after global placement, so
 # that repair buffers, spares, the clock tree and the legalizer are not held to them.
@@ -109,7 +111,7 @@ set unit_regions [list \
   {u_switch/u_stop2/g_input\[2\]}     east_arm    low \
   u_switch/u_stop2                   spine_north low \
   u_link_w                           west_arm    low \
-  u_noc_bridge                       west_arm    high \
+  u_noc_bridge                       west_arm    rest \
   u_link_e                           east_arm    high \
   u_seq                              east_arm    low]
 set used [dict create]
@@ -147,7 +149,13 @@ foreach {unit name end} $unit_regions {
       dict set used $name,$side 0
     }
   }
-  set length [expr {round($area / $unit_fill / $across)}]
+  # A unit marked rest takes what its region has left, from the high end, after the units before it.
+  if {$end eq "rest"} {
+    set end high
+    set length [expr {$along - [dict get $used $name,low] - [dict get $used $name,high]}]
+  } else {
+    set length [expr {round($area / $unit_fill / $across)}]
+  }
   set start [dict get $used $name,$end]
   dict set used $name,$end [expr {$start + $length}]
   if {[dict get $used $name,low] + [dict get $used $name,high] > $along} {

@@ -14,8 +14,8 @@ The specification is in `doc/specification.rst`, the ports and registers in `doc
 review of the plan in `doc/design_review.rst`, and the notes for chip integration in `doc/integration.rst`.
 The partition is signed off (SIGNOFF PASS on route 7). The tile is **not signed off**: its exchange switch
 was rebuilt as a chain of four stops with per-stop shares of the links' inputs after the crossbar's wiring
-did not fit the cross, and no placement of the new top passes its trial global route yet (2,616 on
-placement L of the committed scripts, with the partition's abstract blocking M6 only under its own wires). The table below says what is met, what is measured and
+did not fit the cross, and no placement of the new top passes its trial global route yet (3,159 on
+placement U of the committed scripts, and 6,164 after its clock tree; 2,616 on placement L). The table below says what is met, what is measured and
 what is still open.
 
 ## RTL freeze
@@ -61,10 +61,10 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS, hold at FF | placed +3.9 ps; after the tree +11.6 / +14.5 ps; route 6 extracted -7.6 / -4.1 ps; route 7 after three ECO rounds +7.8 / +3.5 ps, and sign-off slack passes in both modes | route 7, runs/lbm_part_route_7.rst |
-| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | chain of stops with link shares, placement L, ideal clocks: -163.3 ps (TNS -31.5 ns), from `noc_out_ready` over its unbuffered net to the outbound FIFO's read pointer, -82.8 ps within clk_core from stop 1 to link W; K4 through the tree (tile route 10): -250.7 ps; placement K3: -176.7 ps (placement I: -261.5 ps); class buffers, placement C: -80.5 ps; the crossbar's tile route 7: placed -0.1 ps, extracted after one router round -249.6 / -56.1 ps | runs/lbm_tile_place_8.rst, runs/lbm_tile_place_7.rst, runs/lbm_tile_place_6.rst, runs/lbm_tile_route_7.rst |
+| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | chain of stops with link shares, placement U: ideal clocks -136.8 ps (TNS -21.2 ns), from `noc_out_ready` over its unbuffered net to the outbound FIFO's read pointer; after the tree -103.0 ps, hold +11.3 ps (tile route 13); placement L, ideal clocks: -163.3 ps, -82.8 ps within clk_core from stop 1 to link W; placement K3: -176.7 ps (placement I: -261.5 ps); class buffers, placement C: -80.5 ps; the crossbar's tile route 7: placed -0.1 ps, extracted after one router round -249.6 / -56.1 ps | runs/lbm_tile_place_8.rst, runs/lbm_tile_place_7.rst, runs/lbm_tile_place_6.rst, runs/lbm_tile_route_7.rst |
 | routing, partition | no overflow, no DRC marker | global route overflow 0; 0 router violations after each ECO round; sign-off routing, drc and lvs pass | route 7 |
 | rebuild | `make` rebuilds every result from committed files | partition: `make part-final` in a fresh checkout of 897d551 ran every stage from synthesis; the final DEF and netlist are route 7's bytes, the SPEF and GDS differ only in their dates | runs/lbm_part_rebuild.rst |
-| routing, tile | no overflow | chain of stops with link shares: trial global route of placement L (the committed floorplan and regions, the bridge at the west arm's inner end above the NoC pins) overflows by 2,616 with the partition's abstract blocking M6 only under the partition's own wires, and placement K4 (the bridge after link W) by 3,434 (runs/lbm_tile_place_8.rst); with M6 blocked but the strips K4 gave 5,785 (K3, without the larger NoC drivers, 5,609), in the west arm beside the bridge, over p1 where the bridge's port to stop 0 turns down, and at the partitions' pin banks; placement I (NoC pins at the foot) 9,271, of which the bridge's wires made 84% (probes); placements D to J: 6,572 to 361,113; with class buffers placement C gave 37,010; the crossbar's tile route 7 placement gives 68,818 on the same trial and overflowed 79,448 after its tree | runs/lbm_tile_place_7.rst, runs/lbm_tile_place_6.rst, runs/lbm_tile_place_5.rst, runs/lbm_tile_route_7.rst |
+| routing, tile | no overflow | chain of stops with link shares: trial global route of placement U (the committed floorplan and regions, the bridge in the rest of the west arm above the NoC pins) overflows by 3,159 with the partition's abstract blocking M6 only under the partition's own wires, and the global route after its tree by 6,164 (tile route 13); placement L (the bridge sized to 80% at the arm's inner end) 2,616 in the trial and 11,598 after the tree, placement K4 (the bridge after link W) 3,434 (runs/lbm_tile_place_8.rst); with M6 blocked but the strips K4 gave 5,785 (K3, without the larger NoC drivers, 5,609), in the west arm beside the bridge, over p1 where the bridge's port to stop 0 turns down, and at the partitions' pin banks; placement I (NoC pins at the foot) 9,271, of which the bridge's wires made 84% (probes); placements D to J: 6,572 to 361,113; with class buffers placement C gave 37,010; the crossbar's tile route 7 placement gives 68,818 on the same trial and overflowed 79,448 after its tree | runs/lbm_tile_place_7.rst, runs/lbm_tile_place_6.rst, runs/lbm_tile_place_5.rst, runs/lbm_tile_route_7.rst |
 | GDS | both levels | partition `build/lbm_part/final.gds` (route 7); the tile of the present RTL has none, since `make` builds its tree only after the trial global route passes (tile route 8 of the crossbar had one) | route 7 |
 | throughput | at most 80 cycles per cell | 60.62 cycles per cell with the chain of stops; lanes of p1, p2, p5 and p6 stall 0.6% to 0.9% of a step | `signoff run --only lock,design,bench`, workload run, 50e17f0 with its bench |
 | bench on RTL | every run passes | tile: 16 of 16 items, 60.62 cycles a cell, on the link shares (2cb3e8c), and with `LINK_SHARE` = 2 too; partition: 13 of 13; A1 partition: 15 of 15 on the patched RTL and bench | `signoff run --only lock,design,bench` and `make a1-rtl` |
