@@ -98,8 +98,8 @@ Test command (what CI runs):
 It runs `signoff lock`, then side by side `signoff run --only lock,design,bench,coverage` at both levels,
 the partition flow through placement with the floorplan check, and `signoff run --early` on the placed
 partition and on the tile's synthesized netlist. The mutant draws are left to `make mutants` and to the
-whole sign-off runs of `make signoff`, since they took 48 and 94 minutes. CI took 854 s in a clean clone
-of 98941be (`.ci/run` on 15 cores, beside other runs).
+whole sign-off runs of `make signoff`, since they took 48 and 94 minutes. CI took 788 s in a clean clone
+of 0ae4d5d (`.ci/run` with an empty HOME on 15 cores, beside other runs).
 
 Other targets:
 
