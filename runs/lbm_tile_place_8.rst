@@ -169,6 +169,28 @@ of the band between 24 and 48 um). Placement L from the floorplan, 6 threads:
 So the strip would halve what lies over the partitions, and leave the spine's own overflow (about 660)
 where it is.
 
+Both plan changes together, on placement U with the committed trunk (probe U s48 resp, 6 threads): the
+abstract of the 48 um strip, and the 73 response nets from stop 0 into the bridge disconnected in a copy
+of the scanned database, then placed again, routed in trial, through the tree stage and the global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - trial overflow
+     - after the tree: setup, TNS, hold
+     - global route after the tree (M6, M2, M4)
+   * - U (tile route 13)
+     - 3,159
+     - -103.0 ps, -22.3 ns, +11.3 ps
+     - 6,164 (3,614, 503, 753)
+   * - U s48 resp
+     - 1,422
+     - -103.5 ps, -17.1 ns, +6.1 ps
+     - 4,183 (1,986, 479, 668)
+
+Even with both changes the wiring does not fit the cross.
+
 The tree on the new abstract
 ----------------------------
 
@@ -294,6 +316,6 @@ What follows
   was not routed. After the tree U's global route overflows by 6,164.
 - Serving the bridge's responses at stop 1, a change of the plan, would leave 1,543 on K4 with the new
   abstract, nearly all at the spine's pin banks and foot. A 48 um strip in the partition would leave 1,651
-  on L. Neither reaches zero, and the tree then adds about a quarter to the demand and fills the west arm
+  on L. Both on U leave 1,422, and 4,183 after the tree. Neither reaches zero, and the tree then adds about a quarter to the demand and fills the west arm
   to 85 to 89%: the cross holds the top's cells at 73% before the tree, and the top (33,387 cells
   synthesized) is about twice the plan's 17,000.

@@ -560,6 +560,17 @@ the placement.
      - not routed
      - cross 72.8%
      - lbm_tile_place_8.rst
+   * - tile probe U s48 resp
+     - lbm_tile (placement U; the 48 um strip's abstract and the 73 response nets from stop 0 into the
+       bridge disconnected in a copy; through the tree stage and the global route)
+     - global route
+     - -103.5 after the tree
+     - -17.1 after the tree
+     - +6.1 after the tree
+     - 1,422 (trial); 4,183 after the tree (M6 1,986)
+     - not routed
+     - 728 hold buffers
+     - lbm_tile_place_8.rst
    * - tile route 10
      - lbm_tile (placement K4 with the new abstract through the tree stage and the global route)
      - global route
