@@ -14,9 +14,11 @@ The specification is in `doc/specification.rst`, the ports and registers in `doc
 review of the plan in `doc/design_review.rst`, and the notes for chip integration in `doc/integration.rst`.
 The partition is signed off (SIGNOFF PASS on route 7). The tile is **not signed off**: its exchange switch
 was rebuilt as a chain of four stops with per-stop shares of the links' inputs after the crossbar's wiring
-did not fit the cross, and no placement of the new top passes its trial global route yet (3,159 on
-placement U of the committed scripts, and 6,164 after its clock tree; 2,616 on placement L). The table below says what is met, what is measured and
-what is still open.
+did not fit the cross, and no placement of the new top passes its trial global route (3,159 on
+placement U of the committed scripts, and 6,164 after its clock tree; 2,616 on placement L). Probes show
+that the two plan changes at hand, together, would still leave 1,422 (4,183 after the tree): the top,
+about twice its planned size, needs more room in the cross or less logic (`runs/lbm_tile_place_8.rst`).
+The table below says what is met, what is measured and what is still open.
 
 ## RTL freeze
 
