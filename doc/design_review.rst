@@ -247,9 +247,12 @@ and then in the specification.
        step, a third of its capacity rather than a fifth. Reads between p1 and p2 and between p5 and p6
        often meet contention.
      - moderate
-     - Figure corrected. The workload run reports how often the lanes of p1, p2, p5 and p6 wait for a late
-       response.
-     - workload run's ``STALL`` lines (p1, p2, p5 and p6 stalled 0.6% to 0.9% of the step)
+     - Figure corrected, with the walker's reads of flag words across linked faces counted too: an odd step
+       puts 16,932 flits on this segment northbound, 55% of its capacity (specification, Segment load).
+       The workload run, with every face linked, reports how often the lanes of p1, p2, p5 and p6 wait for
+       a late response.
+     - workload run's ``STALL`` lines (faces linked: p1, p2, p5 and p6 stalled in 8.2% to 14.9% of their
+       busy cycles)
    * - X4
      - The NoC bridge had no route to the registers of the sequencer and the link controllers. A run
        command could overtake a relaxation-rate write still some stops away, since order is kept only
@@ -269,3 +272,13 @@ and then in the specification.
      - None in the plan. The path is timed against the top's half of the port budget.
      - the top's synthesis at SS: 476 ps before placement, against about 470 ps; placement C put the
        worst paths elsewhere (``runs/lbm_tile_place_5.rst``); open until the top is routed
+   * - X6
+     - A linked face cannot carry a step's traffic. A link receives one message per virtual channel and
+       returns its credits 6 cycles after the header left, so a channel carries a message every 6 cycles.
+       An odd step puts 7,698 request messages on an x face each way, reads of flag words included, which
+       need 46,188 cycles. An odd step with faces E and W linked took about 101 cycles a cell.
+     - high
+     - The receive buffer holds two messages per virtual channel (4 initial credits), and a side keeps 8
+       reads outstanding over its link. The workload run measures with every face linked.
+     - workload run, faces wired to the opposite faces: 61.78 and 79.32 cycles a cell in the even and the
+       odd step (``runs/lbm_link_rate.rst``)

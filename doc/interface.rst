@@ -51,12 +51,13 @@ Each reset has a minimum length, counted in cycles of every clock it must clear:
 
 What each reset does alone:
 
-- ``rst_core_n`` returns every core-domain register to its reset state. SRAM contents are kept, but a step
-  cut short leaves them inconsistent. Every ``link_X_tx_up`` falls, at the latest on the fourth rising
-  edge of ``clk_core`` at which ``rst_core_n`` is low. The bridge's core side clears. On the
-  NoC side, an outbound packet whose header has already been sent is completed from the FIFO storage, where
-  it is whole, and packets not yet started are discarded. The inbound FIFO is cleared and the rest of a
-  packet that the reset interrupted is discarded by its length.
+- ``rst_core_n`` returns every core-domain register to its reset state. SRAM contents are kept. A
+  partition finishes a step only when every write of the step is in its SRAMs, so a reset after a finished
+  step keeps every word, while a step cut short leaves the lattice inconsistent. Every ``link_X_tx_up``
+  falls, at the latest on the fourth rising edge of ``clk_core`` at which ``rst_core_n`` is low. The
+  bridge's core side clears. On the NoC side, an outbound packet whose header has already been sent is
+  completed from the FIFO storage, where it is whole, and packets not yet started are discarded. The
+  inbound FIFO is cleared and the rest of a packet that the reset interrupted is discarded by its length.
 - ``rst_noc_n`` clears the NoC-side framing and both FIFO pointers. The core side drops the response packet
   it is assembling and the responses of reads issued before the reset, and keeps serving all other traffic,
   so a running step is not disturbed.
@@ -108,15 +109,19 @@ y = 7, S is y = 0, E is x = 7 and W is x = 0.
      - out
      - credit returns to the peer
 
-A message is a header flit followed by a payload flit on the same virtual channel. Flits of the other
-virtual channel may come between them. The payload is zero for RD, MARK and RESP_ERR. Each side's receive
-buffer holds one message (2 flits) per virtual channel.
+A message is a header flit followed by a payload flit on the same virtual channel. A sender sends the
+payload in the cycle after its header, and a receiver also accepts flits of the other virtual channel
+between the two. The payload is zero for RD, MARK and RESP_ERR. Each side's receive
+buffer holds two messages (4 flits) per virtual channel.
 
-- A sender starts with no credits. A receiver returns its 2 initial credits per virtual channel, as pulses,
-  once it has seen the peer's ``up`` high for two cycles. A popped message returns its first credit in the
-  next cycle, so a virtual channel carries one message every 6 cycles.
-- A side keeps at most 4 reads outstanding over its link. Further reads wait inside the tile until a
-  response or RESP_ERR frees an entry.
+- A sender starts with no credits, and sends a header only while it holds two credits of its virtual
+  channel, so the payload follows at once. A receiver returns its 4 initial credits per virtual channel, as
+  pulses, once it has seen the peer's ``up`` high for two cycles. A popped message returns its first credit
+  in the next cycle and its second one cycle later. A message's credits come back 6 cycles after its header
+  was sent, so a virtual channel carries two messages every 6 cycles, and both channels together are bound
+  by the wire's one flit a cycle.
+- A side keeps at most 8 reads outstanding over its link, and holds up to 8 reads received over it until
+  the partition answers. Further reads wait inside the tile until a response or RESP_ERR frees an entry.
 - While the peer's ``up`` is low, a side clears its send credits and its receive buffer and drops incoming
   flits.
 - When the peer goes down, every read outstanding over that link is answered inside the tile with
@@ -199,8 +204,10 @@ Request header flit:
    * - [7:0]
      - register address (CFG_WR, REG_RD)
 
-LOAD writes whole words. A packet with another opcode or a field out of range is discarded by its length,
-and STATUS bit 9 is set. A READ is answered with a header {4'h2, length = count, request bits [51:33]}
+Bits that an opcode does not use are ignored, and a CFG_WR carries its value in [31:0] of the payload flit,
+whose upper bits are ignored too. LOAD writes whole words. A packet with another opcode, a length outside
+the range above, an array above 19 or a READ of more than 8 words is discarded by its length, and STATUS
+bit 9 is set. A READ is answered with a header {4'h2, length = count, request bits [51:33]}
 followed by the words in order. A REG_RD is answered with a header {4'h4, length 1, address in [7:0]}
 followed by one flit with the value in [31:0]. Outbound packets are store-and-forward, so
 ``noc_out_valid`` falls only between packets.
@@ -223,8 +230,9 @@ Registers
      - CTRL
      - rw
      - 0
-     - [0] run: writing 1 starts STEPS steps; reads 1 while busy. [1] stop: writing 1 ends the run after the
-       current step
+     - [0] run: writing 1 starts STEPS steps (none when STEPS is 0); reads 1 while busy. [1] stop: writing 1
+       ends the run after the current step and reads 1 until the run ends. A stop written while idle is
+       ignored, also when it comes with run
    * - 0x01
      - OMEGA
      - rw
@@ -257,8 +265,13 @@ Registers
      - 0
      - status word of partition p; reading it clears the partition's sticky bits
 
-OMEGA and FACE are sampled at the start of each step. Writing a register while busy is allowed and takes
-effect at the next step.
+Other addresses read 0 and ignore writes, and writes to STATUS and PART_STATUS are ignored as well. Neither
+sets STATUS bit 9.
+
+Writing a register while busy is allowed. OMEGA and FACE are sampled at the start of each step, so a write
+to them takes effect at the next step. STEPS is taken by the run command and applies to the next run. A
+write to STEP_COUNT replaces the count at once, and the end of the running step still adds one to the
+written value.
 
 Partition status word:
 
@@ -276,7 +289,10 @@ Partition status word:
      - the lane waits for input data or output space
    * - 2
      - error
-     - a RESP_ERR was received (sticky)
+     - a RESP_ERR was received (sticky). The read pulse reaches the partition one cycle after the sequencer
+       sampled the word, and it clears the bit only when the sampled word held it. An error that arrives
+       while the bit is set joins it, and one that arrives after a sample without the bit is kept for the
+       next read, so every error is reported by exactly one read.
    * - 3
      - saturation
      - reserved, reads 0 in revision A0. In A1, set when a population of a fluid cell saturates the
@@ -293,7 +309,12 @@ Partition status word:
        stops at 63, cleared at step start. A0 bounces them back as no slip
    * - 15:14
      - last normal axis
-     - normal axis of the wall of the last such hit, in write-back order
+     - normal axis of the wall of the last such hit, in write-back order, 0 without one; cleared at step
+       start
+
+The word is a register copy of the partition's state. Busy rises two cycles after ``seq_start`` and falls
+one cycle after ``seq_done`` rises. Stalled can be 1 only from the cycle after busy rises to the cycle in
+which busy falls, so a word taken in that last cycle can show stalled without busy.
 
 In-tile flits
 -------------
@@ -315,9 +336,10 @@ Inside the tile a flit has a 32-bit header and a 64-bit payload. It moves on the
    * - [20:17]
      - lane mask (WR) or response slot (RD, REGRD, RESP, RESP_ERR)
    * - [16:12]
-     - route of link traffic (below), else 0
+     - route of requests to a link port and of flits between two link ports (below), else 0
    * - [11:0]
-     - word address {array[4:0], z[2:0], y[2:0], x[2]}; register address in [7:0]; step parity in [0] (MARK)
+     - word address {array[4:0], z[2:0], y[2:0], x[2]}; register address in [7:0]; step parity in [0] (MARK).
+       Free in a response: a sender may leave any value there, and every receiver ignores it
 
 Switch ports are 0 to 7 for ``u_part0`` to ``u_part7``, 8 to 11 for links N, S, E, W, 12 for the NoC bridge
 and 13 for the sequencer. Each switch input holds one flit per virtual channel, and the ``sw_in`` buffers
@@ -400,10 +422,12 @@ dropped. Both ends of every port, segment and share leave reset in the same cycl
 with the receiver's full credit count and every stop with its shares. ``rst_noc_n`` alone does not touch
 the switch.
 
-Route field, for flits from a partition to a link port: [16:15] partition offset in the neighbour tile
-(0 same, 1 plus one, 2 minus one) and [14:12] the forward face at the next tile (0 none, 4 N, 5 S). For
-flits forwarded between two link ports: [16:14] target partition and [13:12] return face (0 none, 2 E,
-3 W).
+The route field is used by requests from a partition to a link port and by flits forwarded between two
+link ports. A request to a link port carries the partition offset in the neighbour tile in [16:15] (0 same,
+1 plus one, 2 minus one) and the forward face at the next tile in [14:12] (0 none, 4 N, 5 S). A flit
+between two link ports carries the target partition in [16:14] and the return face in [13:12] (0 none, 2 E,
+3 W), which is 0 in a response. Every other flit carries 0 in the route field, a partition's response to a
+read that came over a link too.
 
 Configuration path
 ~~~~~~~~~~~~~~~~~~
@@ -529,5 +553,7 @@ Where requests meet
      - ignored
    * - CTRL.stop and the last step ending together
      - the run ends after that step either way
+   * - a write to STEP_COUNT in the cycle in which a step ends
+     - the written value is kept, and that step adds nothing
    * - a REG_RD of STATUS in the cycle a sticky error is set
      - the event is kept for the next read if the read does not return it

@@ -33,7 +33,8 @@ In the main configuration the traffic of a step is as follows:
   step when its lane is done, its markers are sent and the markers of the step have arrived.
 
 A link carries a message as one unit of two flits. Each virtual channel has a receive buffer of one
-message, and the sender holds one credit for it. A sender passes a message straight into the
+message, and the sender holds one credit for it. The RTL's buffer holds two messages, and the run
+``ex_two_messages`` checks the main traffic with that buffer. A sender passes a message straight into the
 receive buffer of the peer, so that buffer's head blocks everything behind it, as a blocked switch
 output would. Each partition has one response slot, and each link side has a table of one read.
 
@@ -227,7 +228,8 @@ Rumur 2025.02.02 from the Debian package ``rumur`` was used. The figures below a
 ``MODEL_BUILD`` and ``MODEL_RUMUR`` set to check with 3 threads. It took 19 min with generating and
 compiling the nineteen verifiers. The runs that must fail show that the check catches the fault.
 Their state counts vary slightly from run to run, because the threads race to the first violation. A
-liveness violation is found only after the whole state space has been explored.
+liveness violation is found only after the whole state space has been explored. The figure of
+``ex_two_messages`` is from a run of its own with the same command and 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +244,11 @@ liveness violation is found only after the whole state space has been explored.
      - pass
      - 483,952
      - 52 s
+   * - ``ex_two_messages``
+     - main traffic, all links up, two messages per receive buffer
+     - pass
+     - 2,227,418
+     - 224 s
    * - ``ex_reset``
      - tile 3 reads tile 0 and tile 0 reads tile 3, tile 3 reset
      - pass

@@ -89,17 +89,20 @@ to 18 are the directions and array 19 holds the flags. Each partition has ten ``
      - flags
 
 A flag lane holds the cell's code in [1:0] (0 fluid, 1 no-slip wall, 2 free-slip wall, 3 reserved and
-treated as no-slip), the wall normal's axis in [3:2] (0 x, 1 y, 2 z) and its sign in [4] (0 plus). The
-normal points from the wall into the fluid. Bits [15:5] are kept as loaded and ignored. The SRAM writes
-whole words only, so every partial write is a read-modify-write through the merge buffer.
+treated as no-slip), the wall normal's axis in [3:2] (0 x, 1 y, 2 z, 3 reserved) and its sign in [4] (0
+plus). The normal points from the wall into the fluid. A free-slip wall with axis 3 never qualifies for
+reflection, so A1 bounces it back as no slip, and A0, which bounces every free-slip wall back, does not
+count it among the free-slip hits of the status word. Bits [15:5] are kept as loaded and ignored. The SRAM
+writes whole words only, so every partial write is a read-modify-write through the merge buffer.
 
 Arithmetic
 ----------
 
 Collision runs in binary32 with round to nearest even, on one fused multiply-add unit (two with
 ``FMA_UNITS = 2``) and one adder per partition. To keep the hardware small and the model exact, the units
-take subnormal inputs as zero, and every result below 2^-126 in magnitude after rounding, and every exact
-zero, is +0. Overflow gives infinity. An invalid operation or a NaN input gives 0x7FC00000.
+take subnormal inputs as zero, and every result below 2^-126 in magnitude after rounding to 24 bits with
+an unbounded exponent, and every exact zero, is +0. Overflow gives infinity. An invalid operation or a NaN
+input gives 0x7FC00000.
 
 Conversion from binary16 is exact. Conversion to binary16 rounds to nearest even, keeps binary16
 subnormals and the sign, and saturates: a magnitude that rounds above 65504, an infinity or a NaN gives
@@ -229,8 +232,9 @@ link. The walker prefetches ahead of the lane, so that the roughly 30-cycle read
 Every write goes through the target partition's merge buffer with a lane mask. An entry that collects all
 four lanes is written directly, and a partial one is read, merged and written. The hazard tracker compares
 every issuing read with every pending entry in the same cycle, and a read that matches waits until that
-entry is in its SRAM. This orders the next step's reads after the writes of the step before, which may
-still be in merge buffers when the step ends.
+entry is in its SRAM. Partial entries are written back as soon as the walk is over, and a partition
+finishes its step only when its merge buffer is empty, so every write of a step is in its SRAM when the
+step is done.
 
 A write is taken in one cycle and lands in its entry in the next. The cycle that takes it compares its
 word with every entry and picks the entry, a free one on a miss, so that the entry's clock gates are
@@ -323,7 +327,7 @@ Buffers, credits and arbitration
   (``SWITCH_DEPTH``).
 - A segment input buffer holds one flit per virtual channel (``SEGMENT_DEPTH``). A segment's credit round
   trip is two cycles, so a channel moves half a flit a cycle on each segment, and the busiest segment
-  carries about a third of its capacity (below). Two-flit buffers would have made the top too large for
+  carries 55% of its capacity in an odd step (below). Two-flit buffers would have made the top too large for
   the cross (``runs/lbm_tile_area.rst``).
 - A segment buffer exists only on a direction and virtual channel that can carry a flit, and it stores
   only the header fields that such a flit can carry.
@@ -437,42 +441,96 @@ measures that the throughput is kept.
 Segment load
 ~~~~~~~~~~~~
 
-In an odd step a partition sends about 960 flits each way over each x face, and 240 over each y face and
-to each z neighbour. Even steps exchange only markers. The segment between stops 1 and 2 is the busiest:
+The walker reads the flag words around every group in both parities, so flag reads cross every face in link
+mode in even steps too. Over an x face they are the halo words of each of the tile's 512 rows of cells and
+of its four y and z neighbour rows, less the 16 rows outside the column, which gives 2,544. Population reads
+and writes cross a face only in odd steps, apart from writes redirected to walls. The counts below are those
+of the workload run (all fluid, the tile its own neighbour over every face), and each face carries as many
+in the other direction. They include the traffic that a tile forwards between its x and y links for its
+neighbours' edge tiles.
 
-.. list-table:: Flits a step on the segment from stop 1 to stop 2 (northbound)
+.. list-table:: Messages a step over one face, one way
+   :header-rows: 1
+
+   * - Face
+     - Step
+     - RD (flag words)
+     - WR
+     - MARK
+     - RESP
+   * - E or W
+     - even
+     - 2,544 (2,544)
+     - 0
+     - 66
+     - 2,544
+   * - E or W
+     - odd
+     - 5,088 (2,544)
+     - 2,544
+     - 66
+     - 5,088
+   * - N or S
+     - even
+     - 508 (508)
+     - 0
+     - 66
+     - 508
+   * - N or S
+     - odd
+     - 1,400 (508)
+     - 892
+     - 66
+     - 1,400
+
+A face link carries both virtual channels on one wire of one flit a cycle, and each channel at most two
+messages every 6 cycles (interface, face links). An odd step puts 7,698 request messages and 5,088
+responses on an x face each way. That is 25,572 flits, 62% of a 40,960-cycle step, and the requests alone
+need 23,094 cycles of their channel's rate, 56% of the step. With one message a channel every 6 cycles the
+requests would need 46,188 cycles, more than a step, and the link's receive buffer holds two messages for
+this reason. A side keeps 8 reads outstanding over a link, since with 4 the odd step of the linked
+workload took 43,404 cycles (``runs/lbm_link_rate.rst``).
+
+A partition sends each z neighbour 229 requests in an odd step and 45 in an even one. The segment between
+stops 1 and 2 is the busiest. Inside the tile a message is one flit:
+
+.. list-table:: Flits of an odd step on the segment from stop 1 to stop 2 (northbound), workload run
    :header-rows: 1
 
    * - Traffic
      - Flits
-   * - p0, p1, p6 and p7 to links E (4 x 960) and N (4 x 240)
-     - 4,800
-   * - links W (4 x 960) and S (4 x 240) to p2, p3, p4 and p5
-     - 4,800
-   * - p1 to p2 and p6 to p5, reads and writes
-     - 480
-   * - edge forwarding
-     - about 200
+   * - p0, p1, p6 and p7 to links E and N, requests
+     - 4,780
+   * - p0, p1, p6 and p7 to links E and N, responses
+     - 3,096
+   * - links W and S to p2, p3, p4 and p5, requests
+     - 4,848
+   * - links W and S to p2, p3, p4 and p5, responses
+     - 3,136
+   * - p1 to p2 and p6 to p5, requests and responses
+     - 730
+   * - edge forwarding, requests from W to N and responses from S to E
+     - 342
    * - total, in a step of 30,720 cycles (512 cells at 60 cycles)
-     - about 10,300, a third of the segment's capacity
+     - 16,932, 55% of the segment's capacity, with 10,300 requests (67% of their channel)
 
-Southbound carries as much. Reads between p1 and p2 and between p5 and p6 therefore often meet contention
-on this segment, and the workload run reports how often the lanes of p1, p2, p5 and p6 wait for a late
-response.
+An even step puts 6,264 flits on this segment. Southbound carries as much. Reads between p1 and p2 and
+between p5 and p6 therefore often meet contention on this segment, and the workload run reports how often
+the lanes of p1, p2, p5 and p6 wait for a late response.
 
 Step barrier
 ~~~~~~~~~~~~
 
-After its last request of step n, a partition sends a MARK carrying the step's parity to every
-partition of its 3x3x3 partition neighbourhood: its z neighbours in the tile, and partitions p-1, p and p+1
-of each neighbour tile reachable over faces in link mode (edge tiles where both faces are). Markers travel
-behind the requests on the same channel and route. A partition finishes when its lane has written back its
-last group, its requests are issued, and it holds a marker of that parity from every partition of the same
-set. The sequencer starts step n+1 when all eight partitions have finished. Markers carry the parity
-because a neighbour tile may already be one step ahead, and a marker leaves only after the lane's last
-group of the step is in the merge buffer, since an earlier one lets a neighbour read an old slot. The
-exchange rules are checked by the Murphi models in ``doc/protocol_models.rst``, which also state the
-rules that their writing settled:
+After its last request of step n, a partition sends a MARK carrying the step's parity to every partition of
+its 3x3x3 partition neighbourhood: its z neighbours in the tile, and partitions p-1, p and p+1 of each
+neighbour tile reachable over faces in link mode (edge tiles where both faces are). Markers travel behind
+the requests on the same channel and route. A partition finishes when its lane has written back its last
+group, its requests are issued, its merge buffer is empty and it holds a marker of that parity from every
+partition of the same set. The sequencer starts step n+1 when all eight partitions have finished. Markers
+carry the parity because a neighbour tile may already be one step ahead, and a marker leaves only after the
+lane's last group of the step is in the merge buffer, since an earlier one lets a neighbour read an old
+slot. The exchange rules are checked by the Murphi models in ``doc/protocol_models.rst``, which also state
+the rules that their writing settled:
 
 - While a link's peer is seen down, the link discards the flits still waiting for that peer and answers
   each discarded or outstanding read with RESP_ERR. The error response is owed even if the peer returns
@@ -741,15 +799,17 @@ The requirements estimate a partition at about 27,000 cells as placed and the to
 correct both to the measured sizes, and the design is neither padded nor cut toward the estimates.
 
 ``FMA_UNITS`` was to be the value (1 or 2) whose placed partition lands nearer 27,000 cells. The
-throughput decided instead: with one FMA the workload run gives 80.6 cycles a cell, over the goal of 80,
-so ``FMA_UNITS`` is 2 (``runs/fma_units.rst``). The partition is then about 56,000 cells synthesized and
+throughput decided instead: with one FMA the workload run gives 84.21 cycles a cell with every face
+linked (81.77 in the even step and 86.65 in the odd step), and 80.6 with every face open, over the goal
+of 80 in both, so ``FMA_UNITS`` is 2 (``runs/fma_units.rst``, ``runs/lbm_link_rate.rst``). The partition is then about 56,000 cells synthesized and
 64,000 routed (55,868 synthesized on 03f95eb, 64,035 in partition route 7), which sets the outline in
 Floorplan.
 
-The top of this revision synthesizes to 33,387 cells (5,181.5 um2), against 32,294 cells for the
+The top of this revision synthesizes to 39,028 cells (5,940 um2), against 32,294 cells for the
 crossbar's top of tile route 7, which placed at 41,550 with taps and spares. Each link holds one entry of
-its switch input per stop and virtual channel, so the links are larger than the crossbar's, and the stops
-hold one segment buffer per virtual channel. The region is the one that each unit is held to in placement
+its switch input per stop and virtual channel, two messages per virtual channel in its receive buffer and
+8 reads each way, so the links are larger than the crossbar's, and the stops hold one segment buffer per
+virtual channel (``runs/lbm_tile_area.rst``). The region is the one that each unit is held to in placement
 (Floorplan).
 
 .. list-table:: Cells of the top, synthesized (``runs/lbm_tile_area.rst``)
@@ -762,35 +822,35 @@ hold one segment buffer per virtual channel. The region is the one that each uni
    * - switch
      - the spine, beside the ports of each stop
      - 12,882
-     - 12,302 (stops 2,846, 3,374, 3,421 and 2,661)
+     - 12,386 (stops 2,873, 3,524, 3,351 and 2,638)
    * - link N
      - head of the spine
      - 3,334
-     - 3,810
+     - 5,118
    * - link S
      - foot of the spine
      - 3,320
-     - 3,739
+     - 5,143
    * - link E
      - east end of the channel
      - 3,341
-     - 3,739
+     - 5,143
    * - link W
      - west end of the channel
      - 3,339
-     - 3,796
+     - 5,138
    * - NoC bridge
      - east arm
      - about 4,500
-     - 4,441
+     - 4,411
    * - sequencer
      - west arm
      - 1,499
-     - 1,501
+     - 1,516
    * - top
      -
      - 32,294
-     - 33,387
+     - 39,028
 
 Synthesis maps RVT and LVT cells, and SLVT comes only from timing repair, at most 35% of the cells of each
 level.
@@ -824,9 +884,5 @@ Known weaknesses
 - A1 free-slip targets x + (c_i.n)n can lie in another tile. The reading tile's barrier does not wait for
   the writing tile's write to reach the third tile, so such a reflection can race a neighbour's read.
   Free-slip walls that straddle a tile face are to be avoided until this is resolved.
-- The sticky RESP_ERR bit of a partition status word is cleared by the sequencer's read pulse, which
-  follows the sampled read by a cycle, so an error that arrives in the two cycles before the pulse is
-  neither returned nor kept. This was found by reading the RTL and no run aims an error at that cycle.
-  The A1 saturation bit keeps a flag set in its read cycle, and the same term would close this window.
 - The chain of stops does not yet fit the cross: no placement passes the trial global route
   (``runs/lbm_tile_place_5.rst``).

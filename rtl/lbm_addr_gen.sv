@@ -59,7 +59,11 @@ module lbm_addr_gen (
   input  logic        rsp_err,
   input  logic        mark_rx,
   input  logic        mark_rx_parity,
-  input  logic        out_idle
+  input  logic        out_idle,
+
+  // MERGE BUFFER
+  output logic        merge_drain,
+  input  logic        merge_empty
 );
 
   import lbm_pkg::PORT_LINK_N;
@@ -211,7 +215,11 @@ module lbm_addr_gen (
     expected_next = 5'(z_neighbours + tiles * (1 + z_neighbours));
   end
 
-  assign finish = phase == PHASE_BARRIER && !mark_valid && out_idle && mark_count[parity] >= marks_expected;
+  // A step ends only with every write in its SRAM, so that a core reset after the step keeps the lattice.
+  // Partial merge entries are written back as soon as the walk is over.
+  assign finish = phase == PHASE_BARRIER && !mark_valid && out_idle && merge_empty &&
+                  mark_count[parity] >= marks_expected;
+  assign merge_drain = phase == PHASE_BARRIER || phase == PHASE_IDLE;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -963,12 +971,14 @@ module lbm_addr_gen (
 
   // STATUS
   logic       stalled_q;
+  logic       error_seen;              // error bit of the word that the sequencer sampled
   logic       ovf_q;
   logic [3:0] saturation_count;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       stalled_q <= 1'b0;
+      error_seen <= 1'b0;
       ovf_q <= 1'b0;
       error_flag <= 1'b0;
       saturation_count <= 4'd0;
@@ -976,7 +986,9 @@ module lbm_addr_gen (
     end else begin
       stalled_q <= lane_stalled && !seq_done;
       ovf_q <= lane_ovf;
-      error_flag <= (error_flag && !seq_status_rd) || (rsp_q_valid && rsp_q_err);
+      // The read pulse follows the sampled word by one cycle, so it clears only an error that the word held.
+      error_seen <= seq_status[2];
+      error_flag <= (error_flag && !(seq_status_rd && error_seen)) || (rsp_q_valid && rsp_q_err);
       if (seq_start)
         saturation_count <= 4'd0;
       else if (ovf_q && saturation_count != 4'hf)

@@ -37,9 +37,9 @@ module lbm_link
   output logic        link_error       // one-cycle pulse when the peer goes down
 );
 
-  localparam int RX_DEPTH = 2;         // link flits per VC, one message
-  localparam int OUT_ENTRIES = 4;      // reads sent over the link and not yet answered
-  localparam int TAG_ENTRIES = 4;      // reads received over the link and not yet answered
+  localparam int RX_DEPTH = 4;         // link flits per VC, two messages
+  localparam int OUT_ENTRIES = 8;      // reads sent over the link and not yet answered
+  localparam int TAG_ENTRIES = 8;      // reads received over the link and not yet answered
   localparam int OUT_INDEX = $clog2(OUT_ENTRIES);
   localparam int TAG_INDEX = $clog2(TAG_ENTRIES);
 
@@ -80,8 +80,9 @@ module lbm_link
   assign initial_credit = peer_up && up_age == 2'd1;
 
   // RECEIVE BUFFER
-  // Each VC holds one message, a header and a payload register. The peer sends the next header only
-  // with the credits of a popped message, so neither register is written while its message waits.
+  // Each VC holds two messages, each a header and a payload register. The peer sends a header only with
+  // the credits of a free message slot, so no register is written while its message waits. Two slots keep
+  // a message in flight while the other waits for the switch, which halves the time a VC needs per message.
   // Header bits [32:0] are zero on the link and are not stored, and responses keep only the fields they
   // use. Two-entry register arrays in this module are packed, because synthesis widens an unpacked pair
   // into one memory word and renames its second entry, which then matches no register of the RTL.
@@ -89,19 +90,19 @@ module lbm_link
   logic [63:0]      rx_header [2];
   logic [63:0]      rx_payload [2];
   logic [1:0]       rx_ready;
-  logic [1:0][1:0]  credit_due;
+  logic [1:0][2:0]  credit_due;
 
   for (genvar v = 0; v < 2; v++) begin : g_rx_vc
     logic        accept;
     logic        expect_payload;
     logic        header_push;
     logic        payload_push;
-    logic        message_held;
+    logic [1:0]  messages_held;
+    logic        write_slot;
+    logic        read_slot;
     logic [30:0] header_keep;
-    logic [30:0] header_entry;
-    logic [63:0] payload_entry;
-    logic        header_clock;
-    logic        payload_clock;
+    logic [1:0][30:0] header_entry;
+    logic [1:0][63:0] payload_entry;
 
     assign accept = rx_valid && rx_vc == 1'(v) && peer_up;
     assign header_push = accept && !expect_payload;
@@ -111,47 +112,65 @@ module lbm_link
     always_ff @(posedge clk_core) begin
       if (!rst_n || peer_down) begin
         expect_payload <= 1'b0;
-        message_held <= 1'b0;
-        credit_due[v] <= 2'd0;
+        messages_held <= 2'd0;
+        write_slot <= 1'b0;
+        read_slot <= 1'b0;
+        credit_due[v] <= 3'd0;
         rx_credit[v] <= 1'b0;
       end else begin
         if (accept) begin
           expect_payload <= !expect_payload;
         end
-        message_held <= payload_push || (message_held && !rx_pop[v]);
+        if (payload_push) begin
+          write_slot <= !write_slot;
+        end
+        if (rx_pop[v]) begin
+          read_slot <= !read_slot;
+        end
+        messages_held <= messages_held + 2'(payload_push) - 2'(rx_pop[v]);
         // A popped message sends its first credit in the next cycle, ahead of credit_due, which brings the
         // credit round trip of one message down to 6 cycles.
-        credit_due[v] <= credit_due[v] + (initial_credit ? 2'(RX_DEPTH) : 2'd0) + (rx_pop[v] ? 2'd1 : 2'd0) -
-                         2'(credit_due[v] != 2'd0 && !rx_pop[v]);
-        rx_credit[v] <= rx_pop[v] || credit_due[v] != 2'd0;
+        credit_due[v] <= credit_due[v] + (initial_credit ? 3'(RX_DEPTH) : 3'd0) + (rx_pop[v] ? 3'd1 : 3'd0) -
+                         3'(credit_due[v] != 3'd0 && !rx_pop[v]);
+        rx_credit[v] <= rx_pop[v] || credit_due[v] != 3'd0;
       end
     end
 
-    lbm_clock_gate u_header_gate (
-      .clk(clk_core),
-      .enable(header_push),
-      .test_enable(test_mode),
-      .gclk(header_clock)
-    );
+    for (genvar k = 0; k < 2; k++) begin : g_slot
+      logic        header_clock;
+      logic        payload_clock;
+      logic [30:0] header_stored;
+      logic [63:0] payload_stored;
 
-    lbm_clock_gate u_payload_gate (
-      .clk(clk_core),
-      .enable(payload_push),
-      .test_enable(test_mode),
-      .gclk(payload_clock)
-    );
+      lbm_clock_gate u_header_gate (
+        .clk(clk_core),
+        .enable(header_push && write_slot == 1'(k)),
+        .test_enable(test_mode),
+        .gclk(header_clock)
+      );
 
-    always_ff @(posedge header_clock) begin
-      header_entry <= rx_flit[63:33] & header_keep;
+      lbm_clock_gate u_payload_gate (
+        .clk(clk_core),
+        .enable(payload_push && write_slot == 1'(k)),
+        .test_enable(test_mode),
+        .gclk(payload_clock)
+      );
+
+      always_ff @(posedge header_clock) begin
+        header_stored <= rx_flit[63:33] & header_keep;
+      end
+
+      always_ff @(posedge payload_clock) begin
+        payload_stored <= rx_flit;
+      end
+
+      assign header_entry[k] = header_stored;
+      assign payload_entry[k] = payload_stored;
     end
 
-    always_ff @(posedge payload_clock) begin
-      payload_entry <= rx_flit;
-    end
-
-    assign rx_header[v] = {header_entry, 33'd0};
-    assign rx_payload[v] = payload_entry;
-    assign rx_ready[v] = message_held;
+    assign rx_header[v] = {header_entry[read_slot], 33'd0};
+    assign rx_payload[v] = payload_entry[read_slot];
+    assign rx_ready[v] = messages_held != 2'd0;
   end
 
   // OUTSTANDING READS
@@ -540,16 +559,16 @@ module lbm_link
   end
 
   // LINK CREDITS
-  logic [1:0][1:0] link_credit;
+  logic [1:0][2:0] link_credit;
   logic       tx_sent;
   logic       tx_take_vc;
 
   for (genvar v = 0; v < 2; v++) begin : g_link_credit
     always_ff @(posedge clk_core) begin
       if (!rst_n || peer_down) begin
-        link_credit[v] <= 2'd0;
+        link_credit[v] <= 3'd0;
       end else begin
-        link_credit[v] <= link_credit[v] + 2'(tx_credit[v]) - 2'(tx_sent && tx_take_vc == 1'(v));
+        link_credit[v] <= link_credit[v] + 3'(tx_credit[v]) - 3'(tx_sent && tx_take_vc == 1'(v));
       end
     end
   end
@@ -577,8 +596,8 @@ module lbm_link
   assign response_stale = in_partition[1] && |(in_tag[1] & (~tag_valid | tag_drop));
 
   always_comb begin
-    tx_ready[0] = in_valid[0] && (peer_down || link_credit[0] >= 2'd2) && (!in_read[0] || out_free_any);
-    tx_ready[1] = in_valid[1] && (peer_down || link_credit[1] >= 2'd2 || response_stale);
+    tx_ready[0] = in_valid[0] && (peer_down || link_credit[0] >= 3'd2) && (!in_read[0] || out_free_any);
+    tx_ready[1] = in_valid[1] && (peer_down || link_credit[1] >= 3'd2 || response_stale);
   end
 
   // The VC of the last header is also the VC of the payload that follows it.

@@ -36,7 +36,11 @@ module lbm_merge_buf (
   output logic [3:0]  rmw_sram,
   output logic [7:0]  rmw_macro_addr,
   output logic [63:0] write_data,
-  input  logic [63:0] rmw_read_data
+  input  logic [63:0] rmw_read_data,
+
+  // STEP END
+  input  logic        drain,           // write back partial entries without waiting
+  output logic        empty
 );
 
   localparam int ENTRIES = 8;
@@ -249,8 +253,8 @@ module lbm_merge_buf (
 
   // CANDIDATE SELECTION
   // Entries that a waiting read matched in the previous cycle go first, then full entries, then partial
-  // ones under pressure. The demand is registered to keep the hazard compare off this path, which costs
-  // a waiting read one cycle.
+  // ones under pressure or at the step's end. The demand is registered to keep the hazard compare off
+  // this path, which costs a waiting read one cycle.
   logic [ENTRIES-1:0] available;
   logic [ENTRIES-1:0] demanded;
   logic [ENTRIES-1:0] full;
@@ -286,7 +290,7 @@ module lbm_merge_buf (
       eligible = available & demanded;
     else if (|(available & full))
       eligible = available & full;
-    else if (pressure)
+    else if (pressure || drain)
       eligible = available;
     else
       eligible = '0;
@@ -372,6 +376,9 @@ module lbm_merge_buf (
     for (int l = 0; l < 4; l++)
       write_data[16*l +: 16] <= write_mask[l] ? write_entry[16*l +: 16] : rmw_word[16*l +: 16];
   end
+
+  // An entry leaves in the cycle that its macro write is registered in the arbiter.
+  assign empty = ~|entry_valid;
 
   // ENTRY CONTROL
   // A landing entry never retires in the same cycle, so its old lanes are kept whenever it is valid.

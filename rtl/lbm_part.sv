@@ -136,6 +136,8 @@ module lbm_part #(
   logic        mark_rx;
   logic        mark_rx_parity;
   logic        out_idle;
+  logic        merge_drain;
+  logic        merge_empty;
 
   lbm_addr_gen u_addr_gen (
     .clk_core(clk_core),
@@ -189,7 +191,9 @@ module lbm_part #(
     .rsp_err(rsp_err),
     .mark_rx(mark_rx),
     .mark_rx_parity(mark_rx_parity),
-    .out_idle(out_idle)
+    .out_idle(out_idle),
+    .merge_drain(merge_drain),
+    .merge_empty(merge_empty)
   );
 
   // SWITCH PORT
@@ -325,7 +329,9 @@ module lbm_part #(
     .rmw_sram(rmw_sram),
     .rmw_macro_addr(rmw_macro_addr),
     .write_data(write_data),
-    .rmw_read_data(rmw_read_data)
+    .rmw_read_data(rmw_read_data),
+    .drain(merge_drain),
+    .empty(merge_empty)
   );
 
   // SRAM ARBITRATION

@@ -126,23 +126,33 @@ waits on the link, and a flit that arrived over a link waits for its share in it
 The stop's link port therefore needs no room count, and the order of waits is the one that the turns
 give, from the x link to the y link to receivers for requests and the other way for responses.
 
-Links, 1,075 flops each:
+Links, 1,075 flops each in the link-share RTL, 1,363 with the link rate of ``runs/lbm_link_rate.rst``:
 
-- Receive buffer, one message (two link flits) per VC, with its credit counters, 181 flops. The credit
-  round trip is 6 cycles, so a VC carries a message every 6 cycles. An odd step moves 960 messages over
-  an x face in 30,720 cycles, which is 6.25% of the flit rate.
-- Input from the switch, 724 flops: four entries per VC, one share for each stop, with the same stored
+- Receive buffer, two messages (four link flits) per VC, with its credit counters, about 350 flops (one
+  message, 181, in the link-share RTL). The credit round trip is 6 cycles, so a VC carries two messages
+  every 6 cycles. An odd step moves 7,698 request messages over an x face, which needs 56% of a step at
+  that rate and would need more than a step with one message.
+- Input from the switch, 756 flops: four entries per VC, one share for each stop, with the same stored
   fields and decoded read, partition and tag bits per entry as the one entry before. The oldest entry
   always feeds the message build, so the link's transmit path is that of a one-entry buffer.
-- Reads sent over the link, 4 entries (``OUT_ENTRIES``), 45 flops, and reads received, 4 tags
-  (``TAG_ENTRIES``), 48 flops. One read leaves every 6 cycles at most and returns in about 30, and a
-  received read holds its tag for about 14 cycles, so 4 of each keep the request VC busy.
+- Reads sent over the link, 8 entries (``OUT_ENTRIES``), and reads received, 8 tags (``TAG_ENTRIES``),
+  about 190 flops together (4 of each, 93 flops, in the link-share RTL). A read over the link returns in
+  about 30 cycles, and with 4 of them outstanding the linked odd step took 43,404 cycles.
 - Face output register, 67 flops, and the handshake, 10 flops.
 
 The bridge keeps its inbound FIFO of 3 words (the pointer round trip through both synchronizers), its
 outbound FIFO of 9 words (a READ response of 8 words and its header), the ``sw_in`` register, the
 request and skid registers, the packet state and the count of unacknowledged register writes. The
 sequencer keeps one register access, the configuration and status registers and its response register.
+
+Link rate
+---------
+
+The link rate change (two messages per VC in the receive buffer, 8 reads each way) was synthesized with
+``make build/lbm_tile/synth.v`` (``NUM_CORES=3``) on the RTL that carries it. Each link grows from 3,739 to
+3,810 cells, 562 um2 and 1,075 flops to 5,118 to 5,143 cells, 742 to 749 um2 and 1,363 flops, and the top
+from 33,387 cells, 5,181.5 um2 and 9,514 flops to 39,028 cells, 5,940 um2 and 10,666 flops. The stops
+change by at most 11 um2 each and keep their flops, and the sequencer keeps its 216 flops.
 
 Reductions
 ----------
