@@ -12,13 +12,15 @@ RTL_a1 := $(patsubst $(RTL_DIR)/%,$(abspath $(A1_RTL))/%,$(RTL_lbm_part))
 a1: a1-rtl $(A1_PART)/synth.v $(A1_PART)/final.gds a1-views
 
 # PATCHED RTL
+# The RTL patch applies without fuzz, since A1's synthesis and proofs take the patched copy as the reference.
+# A change of A0 beside a hunk then stops the build instead of moving the A1 change.
 $(A1)/rtl.stamp: STAMP_INPUTS = $(RTL_lbm_tile) eco/lbm_a1.patch
 $(A1)/rtl.stamp: STAMP_SETTINGS = a1 rtl
 $(A1_RTL)/patched: $(A1)/rtl.stamp
 	rm -rf $(A1_RTL)
 	mkdir -p $(A1_RTL)
 	cp $(RTL_lbm_tile) $(A1_RTL)/
-	patch -d $(A1_RTL) -p1 --no-backup-if-mismatch < eco/lbm_a1.patch
+	patch -d $(A1_RTL) -p1 --fuzz=0 --no-backup-if-mismatch < eco/lbm_a1.patch
 	touch $@
 a1-rtl: $(A1_RTL)/patched
 

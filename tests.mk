@@ -1,8 +1,8 @@
 # TESTS AND CONTINUOUS INTEGRATION
 SIGNOFF_JOBS ?= 6
 
-.PHONY: lock bench bench-part bench-tile mutants mutants-part mutants-tile early early-part early-tile ci model \
-  unit-tests model-tests formal
+.PHONY: lock bench bench-part bench-tile bench-a1 mutants mutants-part mutants-tile early early-part early-tile ci \
+  model unit-tests model-tests formal
 
 lock:
 	signoff lock
@@ -15,6 +15,11 @@ bench-part:
 
 bench-tile:
 	signoff run signoff/lbm_tile.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lbm_tile.bench
+
+# Revision A1's partition bench on the patched copies of rtl/ and tb/. A change of A0 that breaks the patch
+# or A1's behaviour fails here.
+bench-a1: a1-rtl
+	signoff run signoff/lbm_part_a1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lbm_part_a1.bench
 
 bench: bench-part bench-tile
 
@@ -55,7 +60,7 @@ formal:
 # The README's test command. The benches, the placement of the partition and the early checks run side by
 # side.
 ci: lock
-	$(MAKE) -j 3 bench-part bench-tile early
+	$(MAKE) -j 4 bench-part bench-tile bench-a1 early
 
 # Murphi models of the exchange and the merge buffer (rumur from Debian's packages).
 model:

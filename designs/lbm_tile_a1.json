@@ -79,11 +79,12 @@
       "build/a1/rtl/lbm_link.sv",
       "build/a1/rtl/lbm_seq.sv",
       "build/a1/rtl/lbm_tile.sv",
-      "tb/lbm_tb_pkg.sv",
-      "tb/lbm_tb_noc.sv",
-      "tb/lbm_tb_link.sv",
-      "tb/lbm_tb_peers.sv",
-      "tb/lbm_tile_tb.sv"
+      "build/a1/tb/lbm_tb_pkg.sv",
+      "build/a1/tb/lbm_tb_noc.sv",
+      "build/a1/tb/lbm_tb_link.sv",
+      "build/a1/tb/lbm_tb_peers.sv",
+      "eco/tb/lbm_tb_a1.sv",
+      "build/a1/tb/lbm_tile_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -101,8 +102,8 @@
       "+test=noc_noc_reset",
       "+test=reset_both",
       "+test=noc_regs",
-      "+test=link_load",
-      "+test=traffic_reset"
+      "+test=a1_walls",
+      "+test=a1_saturation"
     ]
   },
   "flow": {

@@ -61,13 +61,14 @@ from = ["u_noc_bridge.u_outbound.g_entry[*].stored", "u_noc_bridge.u_inbound.g_e
 to = ["u_noc_bridge.u_outbound.rd_data", "u_noc_bridge.u_inbound.rd_data"]
 reason = "asynchronous FIFO words, read only behind the synchronized write pointer"
 
-# Bit 3 of each partition's status word is the reserved saturation flag, tied low in A0: the partition's
-# timing view gives that output no clock, so the tile sees it as a source without a domain.
+# Bit 3 of each partition's status word is the saturation flag, reserved and tied low in A0. The partition's
+# timing view gives that pin no clock, so the tile sees it as a source without a domain. The other bits are
+# clk_core registers and are not listed.
 [[crossing]]
 scheme = "static"
-from = ["u_part*.seq_status"]
+from = ["u_part*.seq_status[3]"]
 to = ["u_seq.sw_out_data"]
-reason = "seq_status bit 3 is a constant 0 in A0 (reserved saturation flag); the other bits are clk_core registers"
+reason = "seq_status bit 3 is a constant 0 in A0 (reserved saturation flag)"
 
 # Scan, test, clock and reset ports in both modes, and every port in shift, against the tighter of the two
 # outside budgets.
