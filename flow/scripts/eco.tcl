@@ -145,6 +145,31 @@ foreach name $port_buffer_names {
 }
 puts "eco: $port_buffers port buffers"
 
+# Hold repair stops with RSZ-3009 on an input port whose only loads are kept buffers, since it finds no
+# load to put a delay in front of. Such a port's net is kept too, and the delay goes behind the buffer.
+set kept_port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set kept 1
+  foreach iterm $loads {
+    if {![[$iterm getInst] isDoNotTouch]} {
+      set kept 0
+    }
+  }
+  if {$kept} {
+    $net setDoNotTouch 1
+    incr kept_port_nets
+  }
+}
+puts "eco: $kept_port_nets input port nets kept with their buffers"
+
 # SETUP AND HOLD
 # As in the tree stage, with the shift mode's hold repaired under its case analysis. The hold margin
 # leaves room for flat timing, which reads hold inside a block a few picoseconds worse than the block alone.

@@ -24,6 +24,41 @@ set channel_keepout [odb::dbObstruction_create $block $m6 0 [expr {[$die yMax] -
   [expr {[$die xMax] - $keepout_width}] [$die yMax]]
 $channel_keepout setExceptPGNetsObstruction
 
+# SRAM PIN CHANNELS
+# The SRAM columns stand in pairs whose pins face each other across a channel. With the logic placed in
+# the channels, an FMA was split round an SRAM column and its wires crossed it on M5, which overflowed,
+# and the routed partition missed setup by 370 ps. Soft blockages keep the global placer's cells out of
+# the channels within the SRAM rows, and leave them to the buffers of repair and legalization.
+set channels {}
+set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+  [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
+foreach left $macros {
+  foreach right $macros {
+    set left_box [$left getBBox]
+    set right_box [$right getBBox]
+    if {[$left_box yMin] != [$right_box yMin] || [$right_box xMin] <= [$left_box xMax]} {
+      continue
+    }
+    if {[$left getOrient] ne "MY" || [$right getOrient] ne "R0"} {
+      continue
+    }
+    set closer 0
+    foreach other $macros {
+      set box [$other getBBox]
+      if {[$box yMin] == [$left_box yMin] && [$box xMin] >= [$left_box xMax] && [$box xMin] < [$right_box xMin]} {
+        set closer 1
+      }
+    }
+    if {$closer} {
+      continue
+    }
+    set channel [odb::dbBlockage_create $block [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]]
+    $channel setSoft
+    lappend channels $channel
+  }
+}
+puts "placement: [llength $channels] SRAM pin channels kept free of placed logic"
+
 # CELLS
 # SLVT is kept for timing repair after the clock tree, so that its share can be held under 35%.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
@@ -43,6 +78,10 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
+}
+foreach channel $channels {
+  set box [$channel getBBox]
+  set free_area [expr {$free_area - ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin])}]
 }
 set density [format %.2f [expr {min(0.8, $cell_area / $free_area + 0.1)}]]
 puts "placement: cells fill [format %.1f [expr {100 * $cell_area / $free_area}]]% of the free core, density $density"
