@@ -1,7 +1,7 @@
 --- a/lbm_tile_tb.sv
 +++ b/lbm_tile_tb.sv
-@@ -123,6 +123,9 @@
-     .rx_credit
+@@ -141,6 +141,9 @@
+     .rx_credit(rx_credit & ~{8{loopback}})
    );
  
 +  // REVISION A1 RUNS
@@ -10,7 +10,7 @@
    // Loop bounds are variables so that the simulator keeps the long loops rolled.
    localparam int CENTRE = 4;
    localparam int CENTRE_LOADER = 0;  // list owner for the words loaded into the centre
-@@ -228,6 +231,15 @@
+@@ -273,6 +276,15 @@
        return 0;
      end
      return 1;
@@ -26,7 +26,7 @@
    endfunction
  
    function automatic string stage_file(input string prefix, input int step);
-@@ -273,7 +285,13 @@
+@@ -320,7 +332,13 @@
      for (int t = 0; t < 9; t++) begin
        if (t == 4 || case_tiles == 9) begin
          for (int s = 0; s < stages; s++) begin
@@ -41,7 +41,7 @@
              for (int k = 0; k < IMAGE_WORDS; k++) begin
                u_peers.image[t][s][k] = scratch[k];
              end
-@@ -698,6 +716,7 @@
+@@ -840,6 +858,7 @@
      end
      repeat (steps * 512 * 55) @(posedge clk_core);
      wait_done(longint'(steps) * 512 * 400);
@@ -49,7 +49,7 @@
      cycles = core_cycles - start;
      stall_sampling = 0;
      wait (stall_sampler_done);
-@@ -771,14 +790,29 @@
+@@ -915,14 +934,29 @@
      return word;
    endfunction
  
@@ -82,7 +82,7 @@
        end
      end
    endtask
-@@ -1199,6 +1233,7 @@
+@@ -1345,6 +1379,7 @@
      repeat (512 * 60) @(posedge clk_core);
      wait_done(512 * 400);
      reg_expect(REG_STEP_COUNT, '1, 32'h1, "STEP_COUNT after a stop");
@@ -90,7 +90,7 @@
      expect_part_status(1, "PART_STATUS after the saturation step");
      expect_clean_status(4'b1001, "STATUS after the saturation step");
      compare_image(1, "saturation after step 1");
-@@ -1899,6 +1934,11 @@
+@@ -2246,6 +2281,11 @@
        "noc_noc_reset": test_noc_noc_reset();
        "reset_both": test_reset_both();
        "noc_regs": test_noc_regs();

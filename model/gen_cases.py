@@ -21,6 +21,7 @@ READ_CYCLE_CELL = (1, 2, 1)
 
 OMEGA = {
     "workload": 0x3FCCCCCD,        # 1.6
+    "z_latency": 0x3FCCCCCD,       # 1.6
     "closed_box": 0x3FC00000,      # 1.5
     "walls": 0x3FE66666,           # 1.8
     "links": 0x3FB33333,           # 1.4
@@ -61,14 +62,15 @@ def uniform(rng, low, high, shape):
     return low + (high - low) * rng.random(shape)
 
 
-def single_tile(populations, flags, face=0):
+def single_tile(populations, flags, face=0, periodic=False):
     image = model.lattice_to_image(populations, flags)
-    return model.Block.from_images({(0, 0): image}, {(0, 0): face})
+    return model.Block.from_images({(0, 0): image}, {(0, 0): face}, periodic)
 
 
 # CASES
 
-def case_workload():
+def smooth_flow():
+    """All-fluid populations of the workload: a smooth velocity field with noise, offsets below 0.01."""
     rng = np.random.default_rng(101)
     z, y, x = grid(64, 8, 8)
     phase_z = 2 * np.pi * z / 64
@@ -80,11 +82,27 @@ def case_workload():
                 0.01 * np.cos(phase_x + phase_y))
     offsets = equilibrium(density, velocity) + uniform(rng, -2e-4, 2e-4, (19, 64, 8, 8))
     assert np.abs(offsets).max() < 0.01
-    populations = to_half(offsets)
-    flags = np.zeros((64, 8, 8), dtype=np.uint16)
+    return to_half(offsets), np.zeros((64, 8, 8), dtype=np.uint16)
+
+
+def case_workload():
+    populations, flags = smooth_flow()
+    # Every face is in link mode and the bench joins E to W and N to S, so the tile is its own neighbour.
     return {
-        "description": "one tile, all fluid, open faces, smooth velocity field with noise, "
-                       "offsets below 0.01; the throughput run",
+        "description": "one tile, all fluid, periodic in x and y with every face in link mode, smooth "
+                       "velocity field with noise, offsets below 0.01; the throughput run takes the first "
+                       "two steps, and the core reset test all four",
+        "block": single_tile(populations, flags, face=model.FACE_N | model.FACE_S | model.FACE_E | model.FACE_W,
+                             periodic=True),
+        "steps": 4,
+    }
+
+
+def case_z_latency():
+    populations, flags = smooth_flow()
+    return {
+        "description": "one tile, all fluid, open faces, the workload's smooth velocity field with noise; the "
+                       "z_latency probe times the odd step, whose z reads meet no link traffic",
         "block": single_tile(populations, flags),
         "steps": 2,
     }
@@ -437,6 +455,7 @@ def case_a1_saturation():
 
 CASES = {
     "workload": case_workload,
+    "z_latency": case_z_latency,
     "closed_box": case_closed_box,
     "walls": case_walls,
     "links": case_links,
@@ -494,6 +513,8 @@ def generate(name, out_dir):
         f"tiles {block.span * block.span}",
         "first_step 0",
     ]
+    if block.periodic:
+        lines.append("periodic 1")
     for key in block.tiles():
         if key != (0, 0):
             lines.append(f"face_{model.tile_name(*key)} 0x{block.faces[key]:X}")

@@ -377,12 +377,15 @@ class Block:
     populations: np.ndarray
     flags: np.ndarray
     faces: dict
+    periodic: bool = False     # a single tile whose linked faces meet its own opposite faces
 
     @classmethod
-    def from_images(cls, images, faces):
+    def from_images(cls, images, faces, periodic=False):
         span = 3 if len(images) > 1 else 1
         if span == 3 and len(images) != 9:
             raise ValueError("a block of tiles needs all nine images")
+        if periodic and span != 1:
+            raise ValueError("only a single tile is periodic")
         half = span // 2
         populations = np.zeros((19, COLUMN_Z, TILE_Y * span, TILE_X * span), dtype=np.uint16)
         flags = np.zeros((COLUMN_Z, TILE_Y * span, TILE_X * span), dtype=np.uint16)
@@ -392,7 +395,7 @@ class Block:
             xs = slice((dx + half) * TILE_X, (dx + half + 1) * TILE_X)
             populations[:, :, ys, xs] = tile_populations
             flags[:, ys, xs] = tile_flags
-        block = cls(span, populations, flags, dict(faces))
+        block = cls(span, populations, flags, dict(faces), periodic)
         block.check_faces()
         return block
 
@@ -401,6 +404,10 @@ class Block:
         return [(dx, dy) for dy in range(-half, half + 1) for dx in range(-half, half + 1)]
 
     def check_faces(self):
+        if self.periodic:
+            if self.faces[(0, 0)] != FACE_N | FACE_S | FACE_E | FACE_W:
+                raise ValueError("a periodic tile links all four faces")
+            return
         half = self.span // 2
         for (dx, dy) in self.tiles():
             face = self.faces[(dx, dy)]
@@ -416,7 +423,7 @@ class Block:
         return lattice_to_image(self.populations[:, :, ys, xs], self.flags[:, ys, xs])
 
     def copy(self):
-        return Block(self.span, self.populations.copy(), self.flags.copy(), dict(self.faces))
+        return Block(self.span, self.populations.copy(), self.flags.copy(), dict(self.faces), self.periodic)
 
     @property
     def shape(self):
@@ -653,6 +660,8 @@ def step(block, parity, omega, mode="A0", open_rule="zero", reference_processes=
     """
     if mode not in ("A0", "A1"):
         raise ValueError(f"unknown mode {mode}")
+    if block.periodic:
+        return _step_periodic(block, parity, omega, mode, open_rule, reference_processes)
     depth, height, width = block.shape
     cells = depth * height * width
     stride = (height * width, width, 1)
@@ -713,6 +722,48 @@ def step(block, parity, omega, mode="A0", open_rule="zero", reference_processes=
     report = StepReport(slots, int(fluid_cells.size), saturated, rounding, fluid_cells, stored, results, overflow,
                         status)
     return new_block, report
+
+
+def _step_periodic(block, parity, omega, mode, open_rule, reference_processes):
+    """One step of a periodic tile, taken as the centre of a 3x3 block of its own copies.
+
+    A step reads, resolves and writes at most one cell away, and every cell that writes into the centre
+    sees only cells of the block, so the centre is exact. The report keeps the centre's cells.
+    """
+    image = block.image(0, 0)
+    images = {}
+    faces = {}
+    for dy in (-1, 0, 1):
+        for dx in (-1, 0, 1):
+            images[(dx, dy)] = image
+            faces[(dx, dy)] = ((FACE_N if dy < 1 else 0) | (FACE_S if dy > -1 else 0)
+                               | (FACE_E if dx < 1 else 0) | (FACE_W if dx > -1 else 0))
+    wide, report = step(Block.from_images(images, faces), parity, omega, mode, open_rule, reference_processes)
+    centre = Block.from_images({(0, 0): wide.image(0, 0)}, dict(block.faces), periodic=True)
+
+    depth, height, width = wide.shape
+    z = report.cells // (height * width)
+    y = (report.cells // width) % height
+    x = report.cells % width
+    inside = (x // TILE_X == 1) & (y // TILE_Y == 1)
+    direction = report.slots // (depth * height * width)
+    cell = report.slots % (depth * height * width)
+    slot_z = cell // (height * width)
+    slot_y = (cell // width) % height
+    slot_x = cell % width
+    slot_inside = (slot_x // TILE_X == 1) & (slot_y // TILE_Y == 1)
+    tile_cells = COLUMN_Z * TILE_Y * TILE_X
+    slot_cell = (slot_z * TILE_Y + slot_y - TILE_Y) * TILE_X + slot_x - TILE_X
+    report.slots = (direction * tile_cells + slot_cell)[slot_inside]
+    report.cells = ((z * TILE_Y + y - TILE_Y) * TILE_X + x - TILE_X)[inside]
+    report.inputs = [values[inside] for values in report.inputs]
+    report.outputs = [values[inside] for values in report.outputs]
+    report.overflow = report.overflow[inside]
+    report.collided = int(inside.sum())
+    report.saturated = {(0, 0): report.saturated[(0, 0)]}
+    report.status = {(0, 0): report.status[(0, 0)]}
+    report.rounding = rounding_bound(report.inputs, report.outputs)
+    return centre, report
 
 
 def rounding_bound(stored, results):
@@ -814,7 +865,7 @@ def _verify_case(directory, mode):
                     name = tile_name(dx, dy)
                     images[(dx, dy)] = read_hex(os.path.join(directory, f"{name}_init.hex"))
                     faces[(dx, dy)] = int(settings[f"face_{name}"], 16)
-    block = Block.from_images(images, faces)
+    block = Block.from_images(images, faces, periodic=settings.get("periodic", "0") == "1")
     first = int(settings.get("first_step", "0"))
     failures = 0
     for k in range(1, steps + 1):

@@ -33,13 +33,16 @@ module lbm_tb_link
   logic [63:0] buffer [2][$];
   logic [63:0] partial [2];
   bit have_head [2];
+  bit payload_next [2];      // the next flit this side sends on the VC is a payload
+  bit tile_payload_next [2]; // the next flit the tile sends on the VC is a payload
   int own_credits [2];       // credits this side holds for sending into the tile
+  int own_grant [2];         // the most credits held since both sides came up
   int tile_credits [2];      // credits the tile holds for sending here
   int returns [2];
-  int tile_up_edges = 0;     // edges with the tile's up seen while this side is up
   int own_up_edges = 0;      // edges at which the tile has seen this side up
   int own_down_edges = 0;
-  bit granted = 0;
+  int mirrored [2];          // initial credits returned, one for each of the tile's
+  bit mirror_open [2];       // the tile's initial credits have not paused yet
   longint flits_in = 0;
   longint flits_out = 0;
   longint credit_pulses = 0;
@@ -48,10 +51,10 @@ module lbm_tb_link
   longint messages_taken = 0;
   longint flits_to_tile [2] = '{0, 0};
   longint flits_from_tile [2] = '{0, 0};
-  longint credit_waits [2] = '{0, 0};     // cycles with a flit to send and no credit for it
+  longint credit_waits [2] = '{0, 0};     // cycles with a flit to send and too few credits for it
 
-  // Flits queued for the first cycle in which both sides are up, with the edges of the first credit and the
-  // first flit sent since then
+  // Flits queued for the first cycle in which both sides are up, with the edges at which this side first held
+  // the two credits of a request and sent its first flit since then
   logic [63:0] after_up [2][$];
   longint up_credit_edge = -1;
   longint up_send_edge = -1;
@@ -64,23 +67,31 @@ module lbm_tb_link
     rx_up = 1'b0;
     for (int vc = 0; vc < 2; vc++) begin
       own_credits[vc] = 0;
+      own_grant[vc] = 0;
       tile_credits[vc] = 0;
       returns[vc] = 0;
       have_head[vc] = 0;
+      payload_next[vc] = 0;
+      tile_payload_next[vc] = 0;
+      mirrored[vc] = 0;
+      mirror_open[vc] = 1;
     end
   end
 
   function automatic void clear_side();
     for (int vc = 0; vc < 2; vc++) begin
       own_credits[vc] = 0;
+      own_grant[vc] = 0;
       tile_credits[vc] = 0;
       returns[vc] = 0;
+      mirrored[vc] = 0;
+      mirror_open[vc] = 1;
       buffer[vc].delete();
       outgoing[vc].delete();
       have_head[vc] = 0;
+      payload_next[vc] = 0;
+      tile_payload_next[vc] = 0;
     end
-    granted = 0;
-    tile_up_edges = 0;
     up_credit_edge = -1;
     up_send_edge = -1;
   endfunction
@@ -98,19 +109,30 @@ module lbm_tb_link
           end
           own_credits[vc]++;
           credit_pulses++;
-          if (up_credit_edge < 0) begin
+          if (up_credit_edge < 0 && vc == 0 && own_credits[vc] >= 2) begin
             up_credit_edge = edge_count;
           end
           if (first_credit_edge < 0) begin
             first_credit_edge = edge_count;
           end
+          if (own_credits[vc] > own_grant[vc]) begin
+            own_grant[vc] = own_credits[vc];
+          end
           if (own_credits[vc] > DEPTH) begin
             fail($sformatf("link %s: tile returned more than %0d credits on VC %0d", face_name(FACE), DEPTH,
                            vc));
           end
+          // This side answers each initial credit of the tile with one of its own, up to DEPTH, so a tile whose
+          // buffer holds one message gets no more credits than it can count.
+          if (mirror_open[vc] && mirrored[vc] < DEPTH) begin
+            mirrored[vc]++;
+            returns[vc]++;
+          end
         end else if (!rx_up && own_down_edges > 2) begin
           fail($sformatf("link %s: credit returned to a peer that is down", face_name(FACE)));
         end
+      end else if (mirrored[vc] > 0) begin
+        mirror_open[vc] = 0;
       end
     end
 
@@ -125,6 +147,10 @@ module lbm_tb_link
       end else if (tile_credits[tx_vc] <= 0) begin
         fail($sformatf("link %s: flit sent without credit on VC %0d", face_name(FACE), tx_vc));
       end else begin
+        if (!tile_payload_next[tx_vc] && tile_credits[tx_vc] < 2) begin
+          fail($sformatf("link %s: header sent with one credit on VC %0d", face_name(FACE), tx_vc));
+        end
+        tile_payload_next[tx_vc] = !tile_payload_next[tx_vc];
         tile_credits[tx_vc]--;
         buffer[tx_vc].push_back(tx_flit);
         flits_in++;
@@ -138,19 +164,11 @@ module lbm_tb_link
     if (!rx_up || !tx_up) begin
       clear_side();
     end else begin
-      tile_up_edges++;
       for (int vc = 0; vc < 2; vc++) begin
         while (after_up[vc].size() > 0) begin
           outgoing[vc].push_back(after_up[vc].pop_front());
         end
       end
-    end
-
-    // INITIAL CREDITS
-    if (rx_up && tx_up && !granted && tile_up_edges >= 2) begin
-      granted = 1;
-      returns[0] += DEPTH;
-      returns[1] += DEPTH;
     end
 
     // CONSUME AND ASSEMBLE
@@ -186,17 +204,19 @@ module lbm_tb_link
     end
 
     // SEND
-    for (int vc = 0; vc < 2; vc++) begin
-      if (rx_up && tx_up && outgoing[vc].size() > 0 && own_credits[vc] == 0) begin
-        credit_waits[vc]++;
-      end
-    end
+    // A header goes only with the two credits of its message, and the VCs may interleave.
     begin
       int choice;
       bit ready0;
       bit ready1;
-      ready0 = outgoing[0].size() > 0 && own_credits[0] > 0;
-      ready1 = outgoing[1].size() > 0 && own_credits[1] > 0;
+      ready0 = outgoing[0].size() > 0 && own_credits[0] >= (payload_next[0] ? 1 : 2);
+      ready1 = outgoing[1].size() > 0 && own_credits[1] >= (payload_next[1] ? 1 : 2);
+      if (rx_up && tx_up && outgoing[0].size() > 0 && !ready0) begin
+        credit_waits[0]++;
+      end
+      if (rx_up && tx_up && outgoing[1].size() > 0 && !ready1) begin
+        credit_waits[1]++;
+      end
       choice = -1;
       if (rx_up && tx_up && $urandom_range(99) < send_pct) begin
         if (ready0 && ready1) begin
@@ -211,6 +231,7 @@ module lbm_tb_link
         rx_valid <= 1'b1;
         rx_vc <= 1'(choice);
         rx_flit <= outgoing[choice].pop_front();
+        payload_next[choice] = !payload_next[choice];
         own_credits[choice]--;
         flits_out++;
         flits_to_tile[choice]++;
@@ -251,9 +272,10 @@ module lbm_tb_link
     return outgoing[0].size() + outgoing[1].size();
   endfunction
 
-  // Every request flit sent has left the tile's receive buffer.
+  // Every request flit sent has left the tile's receive buffer. The tile may grant fewer credits than DEPTH,
+  // so the grant is taken as the most credits held, which every credit being back restores.
   function automatic bit requests_drained();
-    return outgoing[0].size() == 0 && own_credits[0] == DEPTH;
+    return outgoing[0].size() == 0 && own_grant[0] > 0 && own_credits[0] == own_grant[0];
   endfunction
 
   function automatic bit idle();

@@ -91,6 +91,11 @@ module lbm_tb_peers
   response_t responses [$];
   longint cycle = 0;
 
+  // Reads of one requester partition over one face, which the test answers itself
+  int capture_face = -1;
+  int capture_part = -1;
+  response_t captured [$];
+
   // FACE LINKS
   lbm_tb_link #(.FACE(FACE_N)) u_link_n (
     .clk_core, .check_en,
@@ -221,7 +226,8 @@ module lbm_tb_peers
     endcase
   endfunction
 
-  // Edges of the first credit and of the first flit sent since both sides came up
+  // Edges at which a face first held the two credits of a request and sent its first flit, since both sides
+  // came up
   function automatic longint up_credit_edge(input int face);
     case (face)
       FACE_N: return u_link_n.up_credit_edge;
@@ -1027,7 +1033,11 @@ module lbm_tb_peers
         response.message.vc = 1'b1;
         response.message.head = link_head(T_RESP, src, dest, tag, ret_field, HOP_NONE, addr);
         response.message.data = image[target][first_stage][image_line(dest, int'(addr[11:7]), int'(addr[6:0]))];
-        responses.push_back(response);
+        if (face == capture_face && src == capture_part) begin
+          captured.push_back(response);
+        end else begin
+          responses.push_back(response);
+        end
         reads_served++;
         served_for[target]++;
       end
@@ -1192,6 +1202,30 @@ module lbm_tb_peers
       end else begin
         k++;
       end
+    end
+  endfunction
+
+  // Answers the oldest captured read with RESP_ERR.
+  function automatic bit answer_error();
+    response_t response;
+    if (captured.size() == 0) begin
+      return 0;
+    end
+    response = captured.pop_front();
+    response.message.head[63:61] = T_RESP_ERR;
+    link_send(int'(response.face), 1'b1, response.message.head, '0);
+    return 1;
+  endfunction
+
+  // Ends the capture and answers every captured read normally.
+  function automatic void release_captured();
+    capture_face = -1;
+    capture_part = -1;
+    while (captured.size() > 0) begin
+      response_t response;
+      response = captured.pop_front();
+      response.due = cycle;
+      responses.push_back(response);
     end
   endfunction
 

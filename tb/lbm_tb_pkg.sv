@@ -26,11 +26,12 @@ package lbm_tb_pkg;
   localparam logic [2:0] HOP_E = 3'd6;
   localparam logic [2:0] HOP_W = 3'd7;
 
-  // Receive buffer of each side of a face link, in flits per virtual channel, which is also its initial credit
-  localparam int LINK_DEPTH = 2;
+  // Receive buffer of each side of a face link, in flits per virtual channel (two messages), which is also its
+  // initial credit
+  localparam int LINK_DEPTH = 4;
 
   // Reads that a tile keeps outstanding over one link, sent and not yet answered
-  localparam int LINK_READS = 4;
+  localparam int LINK_READS = 8;
 
   // FLIT TYPES
   localparam logic [2:0] T_RD = 3'd0;

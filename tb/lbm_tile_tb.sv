@@ -38,6 +38,24 @@ module lbm_tile_tb;
   wire [3:0] rx_up;
   wire [3:0][1:0] rx_credit;
 
+  // PEER SIDE OF THE FACES
+  // With loopback set, each face's tx drives the rx of the opposite face (E to W, N to S and back), so the tile
+  // is its own neighbour in x and y, and the peers see their faces idle and down.
+  bit loopback = 0;
+  wire [3:0][1:0] peer_tx_credit;
+  wire [3:0] peer_rx_valid;
+  wire [3:0] peer_rx_vc;
+  wire [3:0][63:0] peer_rx_flit;
+  wire [3:0] peer_rx_up;
+
+  for (genvar f = 0; f < 4; f++) begin : g_face
+    assign rx_valid[f] = loopback ? tx_valid[f ^ 1] : peer_rx_valid[f];
+    assign rx_vc[f] = loopback ? tx_vc[f ^ 1] : peer_rx_vc[f];
+    assign rx_flit[f] = loopback ? tx_flit[f ^ 1] : peer_rx_flit[f];
+    assign rx_up[f] = loopback ? tx_up[f ^ 1] : peer_rx_up[f];
+    assign tx_credit[f] = loopback ? rx_credit[f ^ 1] : peer_tx_credit[f];
+  end
+
   lbm_tile dut (
     .clk_core,
     .clk_noc,
@@ -111,16 +129,16 @@ module lbm_tile_tb;
   lbm_tb_peers u_peers (
     .clk_core,
     .check_en,
-    .tx_valid,
+    .tx_valid(tx_valid & ~{4{loopback}}),
     .tx_vc,
     .tx_flit,
-    .tx_up,
-    .tx_credit,
-    .rx_valid,
-    .rx_vc,
-    .rx_flit,
-    .rx_up,
-    .rx_credit
+    .tx_up(tx_up & ~{4{loopback}}),
+    .tx_credit(peer_tx_credit),
+    .rx_valid(peer_rx_valid),
+    .rx_vc(peer_rx_vc),
+    .rx_flit(peer_rx_flit),
+    .rx_up(peer_rx_up),
+    .rx_credit(rx_credit & ~{8{loopback}})
   );
 
   // Loop bounds are variables so that the simulator keeps the long loops rolled.
@@ -139,6 +157,7 @@ module lbm_tile_tb;
   logic [31:0] case_omega = 32'h3F800000;
   logic [3:0] case_face = '0;
   int case_tiles = 1;
+  bit case_periodic = 0;
   real case_mass_init = 0.0;
   real case_mass_bound = -1.0;
   logic [15:0] case_part_status [int];  // expected status word, keyed by step * PARTS + partition
@@ -171,6 +190,16 @@ module lbm_tile_tb;
   logic last_rst_core_n = 1'b0;
   int core_low_edges = 0;
 
+  // In loopback every MARK that a step sends over a face has arrived before the next step starts, and each request
+  // leaves a face ahead of the MARK that closes its route. On each face, the first request after the last MARK of
+  // one parity is therefore the next step's first request there. A face's list gets an entry when the first MARK
+  // of a step passes, -1 if no request went before it.
+  bit face_watch = 0;
+  bit face_payload [4][2];
+  int face_mark_parity [4];
+  longint face_request [4];                // first request since the face's last MARK, -1 before one
+  longint face_step_start [4][$];
+
   always @(posedge clk_core) begin
     core_cycles++;
     if (rst_core_n && !last_rst_core_n) begin
@@ -184,6 +213,22 @@ module lbm_tile_tb;
       // The reset reaches the link logic through the synchronizer and the reset registers behind it.
       if (check_en && tx_up[f] && core_low_edges >= 5) begin
         fail($sformatf("link %s: tx_up is high during rst_core_n", face_name(f)));
+      end
+      if (face_watch && tx_valid[f]) begin
+        if (face_payload[f][tx_vc[f]]) begin
+          face_payload[f][tx_vc[f]] = 1'b0;
+        end else begin
+          face_payload[f][tx_vc[f]] = 1'b1;
+          if (!tx_vc[f] && tx_flit[f][63:61] == T_MARK) begin
+            if (int'(tx_flit[f][33]) != face_mark_parity[f]) begin
+              face_step_start[f].push_back(face_request[f]);
+              face_mark_parity[f] = int'(tx_flit[f][33]);
+            end
+            face_request[f] = -1;
+          end else if (!tx_vc[f] && face_request[f] < 0) begin
+            face_request[f] = core_cycles;
+          end
+        end
       end
     end
     last_tx_up = tx_up;
@@ -251,6 +296,7 @@ module lbm_tile_tb;
       return;
     end
     case_part_status.delete();
+    case_periodic = 0;
     while ($fgets(line, fd) > 0) begin
       // status_p<partition>_step<step> <saturated groups> <free-slip hits> <last axis>
       if ($sscanf(line, "%s %d %d %d", key, groups, hits, axis) == 4 && key.len() > 14
@@ -262,6 +308,7 @@ module lbm_tile_tb;
           "omega": void'($sscanf(value, "0x%h", case_omega));
           "face": void'($sscanf(value, "0x%h", case_face));
           "tiles": void'($sscanf(value, "%d", case_tiles));
+          "periodic": case_periodic = (value == "1");
           "mass_init": void'($sscanf(value, "%f", case_mass_init));
           "mass_drift_bound": void'($sscanf(value, "%f", case_mass_bound));
           default: ;
@@ -630,6 +677,14 @@ module lbm_tile_tb;
   int stall_busy [PARTS];
   int stall_seen [PARTS];
 
+  // STEP_COUNT is read after each sample until it moves past the run's first step, which brackets the cycle in
+  // which the second step starts between the issue of the last read before it and the return of the first after.
+  bit step_watch = 0;
+  logic [31:0] step_watch_first;
+  longint run_start = 0;
+  longint step_before = -1;
+  longint step_after = -1;
+
   task automatic sample_stalls();
     int order [4] = '{1, 2, 5, 6};
     int k;
@@ -649,6 +704,16 @@ module lbm_tile_tb;
         end
       end
       k++;
+      if (step_watch && step_after < 0) begin
+        longint issued;
+        issued = core_cycles;
+        reg_read(REG_STEP_COUNT, value);
+        if (value == step_watch_first) begin
+          step_before = issued;
+        end else begin
+          step_after = core_cycles;
+        end
+      end
     end
     stall_sampler_done = 1;
   endtask
@@ -674,6 +739,69 @@ module lbm_tile_tb;
     end
   endfunction
 
+  // Every step but the last runs from its first request at the faces to the next step's, which is exact,
+  // since each step starts on an idle exchange with the same walk. The last step's end is seen only when a CTRL
+  // read finds the run over, and the first step's delay from the run command to its first request at the faces
+  // stands in for the time from the step's start to that request, so its figure is an upper bound.
+  task automatic report_steps(input int first, input int steps, input longint cycles);
+    longint starts [$];
+    string parity [2] = '{"even", "odd"};
+    for (int f = 0; f < 4; f++) begin
+      if (case_face[f] && face_step_start[f].size() != steps) begin
+        fail($sformatf("link %s carried the MARKs of %0d steps in a run of %0d", face_name(f),
+                       face_step_start[f].size(), steps));
+        return;
+      end
+    end
+    for (int k = 0; k < steps; k++) begin
+      longint earliest;
+      earliest = -1;
+      for (int f = 0; f < 4; f++) begin
+        if (case_face[f] && face_step_start[f][k] >= 0 && (earliest < 0 || face_step_start[f][k] < earliest)) begin
+          earliest = face_step_start[f][k];
+        end
+      end
+      if (earliest < 0) begin
+        fail($sformatf("no request of step %0d was seen at the faces", first + k));
+        return;
+      end
+      starts.push_back(earliest);
+    end
+    for (int k = 0; k < steps; k++) begin
+      longint length;
+      string bound;
+      bound = "";
+      if (k < steps - 1) begin
+        length = starts[k + 1] - starts[k];
+      end else begin
+        length = run_start + cycles - starts[k] + (starts[0] - run_start);
+        bound = "at most ";
+      end
+      $display("STEP %s step %0d: %s%0d cycles, %0.2f cycles a cell", parity[(first + k) % 2], first + k, bound,
+               length, real'(length) / 512.0);
+      if (length > 512 * 80) begin
+        fail($sformatf("%s step %0d takes %0d cycles, more than 512 x 80", parity[(first + k) % 2], first + k,
+                       length));
+      end
+    end
+    $display("STEP first requests at the faces %0d and %0d cycles into the run", starts[0] - run_start,
+             starts[steps - 1] - run_start);
+
+    // STEP_COUNT moves before the next step starts, and at most the first step's command delay before its first
+    // request at the faces.
+    if (steps > 1) begin
+      if (step_after < 0) begin
+        fail("STEP_COUNT never showed the run's second step");
+        return;
+      end
+      $display("STEP STEP_COUNT moved %0d to %0d cycles into the run", step_before - run_start,
+               step_after - run_start);
+      if (step_before >= starts[1] || step_after <= starts[1] - (starts[0] - run_start)) begin
+        fail("STEP_COUNT moved outside the cycles in which the faces place the second step's start");
+      end
+    end
+  endtask
+
   // A pulse of rst_noc_n in the middle of the run must not disturb the steps. The workload is configured before
   // its image is loaded, so that the run command follows the last LOAD at once.
   task automatic run_steps(input int first, input int steps, input bit noc_reset, input bit workload,
@@ -683,8 +811,22 @@ module lbm_tile_tb;
       configure(first, steps, case_face);
     end
     $display("run of %0d steps configured at %0t ps", steps, $time);
+    if (workload) begin
+      for (int f = 0; f < 4; f++) begin
+        face_payload[f] = '{1'b0, 1'b0};
+        face_mark_parity[f] = -1;
+        face_request[f] = -1;
+        face_step_start[f].delete();
+      end
+      face_watch = 1;
+    end
     start_run(start);
     if (workload) begin
+      run_start = start;
+      step_watch_first = 32'(first);
+      step_before = start;
+      step_after = -1;
+      step_watch = steps > 1;
       stall_sampling = 1;
       fork
         sample_stalls();
@@ -701,6 +843,8 @@ module lbm_tile_tb;
     cycles = core_cycles - start;
     stall_sampling = 0;
     wait (stall_sampler_done);
+    step_watch = 0;
+    face_watch = 0;
     reg_expect(REG_STEP_COUNT, '1, 32'(first + steps), "step count after the run");
   endtask
 
@@ -794,6 +938,7 @@ module lbm_tile_tb;
     longint cycles;
     read_case(name, first, steps + 1);
     plan_words(figure);
+    loopback = case_periodic;
     start_tile(4'hF);
     if (figure) begin
       configure(first, steps, case_face);
@@ -806,6 +951,7 @@ module lbm_tile_tb;
     $display("%s: %0d steps in %0d core cycles", name, steps, cycles);
     if (figure) begin
       report_stalls(cycles, steps);
+      report_steps(first, steps, cycles);
       $display("FIGURE cycles_per_cell %0.2f", real'(cycles) / real'(steps * 512));
       if (real'(cycles) / real'(steps * 512) > 80.0) begin
         fail("a partition takes more than 80 cycles a cell");
@@ -1284,6 +1430,88 @@ module lbm_tile_tb;
     expect_words(2, FLAG_ARRAY, 0, a_words, "SRAM words after rst_core_n in a step");
   endtask
 
+  // CORE RESET AFTER A WHOLE STEP
+  // The workload's first four steps run one at a time on a fully loaded tile whose faces are joined in loopback.
+  // After each, CTRL is read with four reads in flight until the run is seen over, and rst_core_n is pulsed at its
+  // minimum length 200, 1, 5,000 or 20 cycles after that response reached the port. An even step writes whole
+  // words, so only an odd step can end with partial merge entries, and the two short delays follow the odd steps,
+  // the shortest first. The words must then hold the step's result, from which the next step starts. A READ
+  // returns about one word in nine cycles, so the first three rounds read back layers 0 and 7 of every array,
+  // where the walk ends and where its odd step writes across the partition boundary, and the last round reads
+  // every word (+full_readout: every round). A word lost in an early round also spoils the steps after it.
+  task automatic test_reset_after_step();
+    int delays [4] = '{200, 1, 5000, 20};
+    logic [63:0] head;
+    longint mark;
+    head = noc_head(OP_REG_RD, 1, 0, 0, 0, 1, REG_CTRL);
+    read_case("workload", 0, 2);
+    plan_words(0);
+    loopback = 1;
+    start_tile(4'hF);
+    mark = core_cycles;
+    load_image(0);
+    u_noc.wait_sent();
+    $display("reset after a step: every word loaded in %0d cycles", core_cycles - mark);
+    foreach (delays[k]) begin
+      longint start;
+      longint old_release;
+      int open;
+      bit every;
+      packet_t packet;
+      read_case("workload", k, 2);
+      configure(k, 1, case_face);
+      start_run(start);
+      repeat (512 * 55) @(posedge clk_core);
+      open = 0;
+      forever begin
+        while (open < 4) begin
+          u_noc.expect_head(head);
+          u_noc.send(noc_head(OP_REG_RD, 0, 0, 0, 0, 1, REG_CTRL));
+          open++;
+        end
+        u_noc.take_packet(head, packet, 4000);
+        open--;
+        if (!packet.flit[1][0]) begin
+          break;
+        end
+        if (core_cycles - start > 512 * 400) begin
+          fail("reset after a step: the step did not finish");
+          break;
+        end
+      end
+      $display("reset after a step: step %0d seen done %0d cycles after the start, reset %0d cycles later", k,
+               core_cycles - start, delays[k]);
+      repeat (delays[k] - 1) @(posedge clk_core);
+      old_release = core_release_edge;
+      pulse_resets(1, 0);
+      wait (core_release_edge != old_release);
+      wait_ready(200);
+
+      // Reads still open at the reset may be dropped with it, and the later ones are answered.
+      u_noc.wait_sent();
+      repeat (200) @(posedge clk_noc);
+      while (u_noc.has_packet(head)) begin
+        u_noc.take_packet(head, packet, 0);
+      end
+      u_noc.forget(head);
+      reg_expect(REG_STEP_COUNT, '1, 32'h0, "STEP_COUNT after the reset that followed the step");
+
+      every = k == 3 || $test$plusargs("full_readout");
+      checked_words = 0;
+      for (int p = 0; p < PARTS; p++) begin
+        for (int a = 0; a < ARRAYS; a++) begin
+          for (int w = 0; w < WORDS_PER_ARRAY; w++) begin
+            checked[p][a][w] = every || w / 16 == 0 || w / 16 == 7;
+            checked_words += int'(checked[p][a][w]);
+          end
+        end
+      end
+      mark = core_cycles;
+      compare_image(1, $sformatf("words after a reset %0d cycles after step %0d", delays[k], k));
+      $display("reset after a step: %0d words read back in %0d cycles", checked_words, core_cycles - mark);
+    end
+  endtask
+
   // RST_NOC_N ALONE
   task automatic test_noc_noc_reset();
     logic [63:0] a_words [$];
@@ -1491,11 +1719,11 @@ module lbm_tile_tb;
     add_forward_reads(5, 7, 4, 4);
     run_reads("reads before the link reset");
 
-    // The N peer goes down with forwarded reads outstanding, and with the rest of the eight waiting in the tile
+    // The N peer goes down with forwarded reads outstanding, and with as many again waiting in the tile
     $display("link_reset: N peer down at %0t ps", $time);
     u_peers.clear_lists();
-    add_forward_reads(3, 7, 4, 5);
-    add_forward_reads(5, 7, 4, 6);
+    add_forward_reads(3, 7, LINK_READS, 5);
+    add_forward_reads(5, 7, LINK_READS, 6);
     add_centre_reads(7, 10, 7);
     add_centre_reads(1, 10, 1);
     u_peers.mute[7] = 1;
@@ -1507,16 +1735,18 @@ module lbm_tile_tb;
         @(posedge clk_core);
       end
     end
-    // Long enough for all eight to reach the peer if the tile did not hold them back.
+    // Long enough for all of them to reach the peer if the tile did not hold them back.
     repeat (200) @(posedge clk_core);
     if (u_peers.served_for[7] != LINK_READS) begin
-      fail($sformatf("%0d of 8 forwarded reads reached the N peer, expected %0d", u_peers.served_for[7], LINK_READS));
+      fail($sformatf("%0d of %0d forwarded reads reached the N peer, expected %0d", u_peers.served_for[7],
+                     2 * LINK_READS, LINK_READS));
     end
     u_peers.peer_down(FACE_N);
     u_peers.mute[7] = 0;
     wait_reads("reads while the N peer is down");
-    if (u_peers.error_responses != 8) begin
-      fail($sformatf("%0d RESP_ERR for 8 reads outstanding at the N peer", u_peers.error_responses));
+    if (u_peers.error_responses != 2 * LINK_READS) begin
+      fail($sformatf("%0d RESP_ERR for %0d reads outstanding at the N peer", u_peers.error_responses,
+                     2 * LINK_READS));
     end
     reg_expect(REG_STATUS, 32'h3FF, 32'h03C, "STATUS with the N peer down");
     reg_expect(REG_STATUS, 32'h3FF, 32'h01C, "STATUS after its link error was read");
@@ -1584,6 +1814,121 @@ module lbm_tile_tb;
     add_forward_reads(5, 7, 4, 14);
     run_reads("reads after the skewed release");
     expect_clean_status(4'hF, "STATUS after the link reset test");
+  endtask
+
+  // RESP_ERR AGAINST STATUS READS
+  // Partition 2 runs an odd step with face E alone in link mode and fluid cells only in the x[2] = 1 groups of
+  // its layers 0 to 3, so it reads across E in every row and every other partition is walls. The E peer holds
+  // those reads back and answers one at a time with RESP_ERR, while PART_STATUS 2 is read at an offset of -24 to
+  // +24 cycles from that answer, and once more after the error has surely landed. Each error must be reported
+  // by exactly one of the two reads. The sampling cycle of the read cannot be seen at the ports, so the first
+  // read must miss the error at the low end of the sweep and return it at the high end, which places every
+  // alignment of the two inside the sweep.
+  localparam int SWEEP_PART = 2;
+  localparam int SWEEP_REACH = 24;
+  localparam int SWEEP_MARGIN = 3;
+
+  task automatic test_error_sweep();
+    logic [63:0] words [$];
+    logic [63:0] head;
+    logic [31:0] value;
+    longint start;
+    int first_seen;
+    int last_missed;
+    int lost;
+    int doubled;
+    string outcomes;
+    head = noc_head(OP_REG_RD, 1, 0, 0, 0, 1, REG_PART_STATUS + 8'(SWEEP_PART));
+    for (int p = 0; p < PARTS; p++) begin
+      words.delete();
+      for (int w = 0; w < WORDS_PER_ARRAY; w++) begin
+        words.push_back((p == SWEEP_PART && w < 64 && w % 2 == 1) ? 64'h0 : 64'h0001_0001_0001_0001);
+      end
+      load_words(p, FLAG_ARRAY, 0, words);
+    end
+    reg_expect(REG_PART_STATUS + 8'(SWEEP_PART), 32'h4, 32'h0, "PART_STATUS error bit before the sweep");
+    u_peers.lenient = 1;
+    u_peers.capture_face = FACE_E;
+    u_peers.capture_part = SWEEP_PART;
+    configure(1, 1, 4'b0100);
+    start_run(start);
+
+    first_seen = SWEEP_REACH + 1;
+    last_missed = -SWEEP_REACH - 1;
+    lost = 0;
+    doubled = 0;
+    outcomes = "";
+    for (int offset = -SWEEP_REACH; offset <= SWEEP_REACH; offset++) begin
+      packet_t packet;
+      logic first_read;
+      logic second_read;
+      longint limit;
+      limit = core_cycles + 5000;
+      while (u_peers.captured.size() == 0 && core_cycles < limit) begin
+        @(posedge clk_core);
+      end
+      if (u_peers.captured.size() == 0) begin
+        fail($sformatf("error sweep: partition %0d sent no read over link E to answer at offset %0d", SWEEP_PART,
+                       offset));
+        break;
+      end
+
+      // The offset is the cycle of the REG_RD at the port less the cycle of the RESP_ERR.
+      u_noc.expect_head(head);
+      fork
+        begin
+          repeat (offset < 0 ? -offset : 0) @(posedge clk_core);
+          void'(u_peers.answer_error());
+        end
+        begin
+          repeat (offset > 0 ? offset : 0) @(posedge clk_core);
+          u_noc.send(noc_head(OP_REG_RD, 0, 0, 0, 0, 1, REG_PART_STATUS + 8'(SWEEP_PART)));
+        end
+      join
+      u_noc.take_packet(head, packet, 4000);
+      first_read = packet.flit[1][2];
+      repeat (200) @(posedge clk_core);
+      reg_read(REG_PART_STATUS + 8'(SWEEP_PART), value);
+      second_read = value[2];
+
+      if (first_read && second_read) begin
+        fail($sformatf("error sweep: the RESP_ERR at offset %0d was reported by both reads", offset));
+        doubled++;
+      end else if (!first_read && !second_read) begin
+        fail($sformatf("error sweep: the RESP_ERR at offset %0d was reported by neither read", offset));
+        lost++;
+      end
+      if (first_read && offset < first_seen) begin
+        first_seen = offset;
+      end
+      if (!first_read && offset > last_missed) begin
+        last_missed = offset;
+      end
+      outcomes = {outcomes, first_read ? (second_read ? "D" : "1") : (second_read ? "2" : "0")};
+    end
+    $display("error sweep: offsets %0d to %0d, reported by the first read (1), the second (2), neither (0), both (D): %s",
+             -SWEEP_REACH, SWEEP_REACH, outcomes);
+    $display("error sweep: the first read returns the error from offset %0d, misses it up to offset %0d, %0d lost, %0d reported twice",
+             first_seen, last_missed, lost, doubled);
+    if (first_seen < -SWEEP_REACH + SWEEP_MARGIN || last_missed > SWEEP_REACH - SWEEP_MARGIN) begin
+      fail($sformatf("error sweep: the status read's sampling cycle is not inside offsets %0d to %0d",
+                     -SWEEP_REACH + SWEEP_MARGIN, SWEEP_REACH - SWEEP_MARGIN));
+    end
+
+    // The rest of the step, closed by the markers of the E neighbour's partitions q-1, q and q+1
+    u_peers.release_captured();
+    for (int q = 0; q < PARTS; q++) begin
+      for (int p = q - 1; p <= q + 1; p++) begin
+        if (p >= 0 && p < PARTS) begin
+          u_peers.link_send(FACE_E, 1'b0, link_head(T_MARK, q, p, 4'b0, HOP_NONE, HOP_NONE, 12'd1), '0);
+        end
+      end
+    end
+    wait_done(512 * 400);
+    u_peers.lenient = 0;
+    reg_expect(REG_STEP_COUNT, '1, 32'h2, "STEP_COUNT after the error sweep");
+    reg_expect(REG_PART_STATUS + 8'(SWEEP_PART), 32'h4, 32'h0, "PART_STATUS error bit after the sweep");
+    expect_clean_status(4'hF, "STATUS after the error sweep");
   endtask
 
   // LINK LOAD
@@ -1698,8 +2043,8 @@ module lbm_tile_tb;
   // Each reset is pulsed at its minimum length while the link load and a step's z traffic fill the exchange and
   // one face holds its credits, so that flits wait for it inside the tile. rst_noc_n alone must leave the step
   // and every transfer intact. After rst_core_n, alone and with rst_noc_n, the NoC port must take a request in
-  // the first cycle of noc_in_ready, every face sends a read in the first cycle it may (with its first credit),
-  // and a whole loaded step then runs correctly.
+  // the first cycle of noc_in_ready, every face sends a read in the first cycle it may (once it holds two
+  // credits), and a whole loaded step then runs correctly.
   task automatic finish_loaded_step(input longint start, input string what);
     longint limit;
     limit = core_cycles + 512 * 400;
@@ -1772,10 +2117,10 @@ module lbm_tile_tb;
       end
       for (int f = 0; f < 4; f++) begin
         if (u_peers.up_send_edge(f) < 0 || u_peers.up_send_edge(f) != u_peers.up_credit_edge(f)) begin
-          fail($sformatf("%s: link %s sent its first read at edge %0d, its first credit came at edge %0d", what,
+          fail($sformatf("%s: link %s sent its first read at edge %0d, and held two credits from edge %0d", what,
                          face_name(f), u_peers.up_send_edge(f), u_peers.up_credit_edge(f)));
         end else begin
-          $display("%s: link %s sent its first read with its first credit, %0d edges after the release", what,
+          $display("%s: link %s sent its first read as soon as it held two credits, %0d edges after the release", what,
                    face_name(f), u_peers.up_send_edge(f) - core_release_edge);
         end
       end
@@ -1824,8 +2169,9 @@ module lbm_tile_tb;
   endtask
 
   // Z NEIGHBOUR READS
-  // The odd step of the workload, timed at the partition ports by the probe that only tests/bench/run.sh
-  // builds in. Every ordered pair of z neighbours must have had a read without contention checked.
+  // The odd step of the workload's lattice with every face open, timed at the partition ports by the probe that
+  // only tests/bench/run.sh builds in. With no link traffic on the segments, every ordered pair of z neighbours
+  // must have had a read without contention checked.
   task automatic test_z_latency();
     longint start;
     longint cycles;
@@ -1833,8 +2179,9 @@ module lbm_tile_tb;
       fail("the port probe is not built in; tests/bench/run.sh z_latency runs this test");
       return;
     end
-    read_case("workload", 1, 2);
+    read_case("z_latency", 1, 2);
     plan_words(1);
+    loopback = case_periodic;
     start_tile(4'hF);
     load_image(0);
     configure(1, 1, case_face);
@@ -1894,8 +2241,8 @@ module lbm_tile_tb;
       "walls": test_steps("walls", 1, 1, 0, 0, 1);
       "open_boundary": test_steps("open_boundary", 1, 1, 0, 0, 0);
       "links": test_links();
-      "link_reset": test_link_reset();
-      "noc_core_reset": begin test_noc_core_reset(); test_merge_reset(); test_slip_axis(); end
+      "link_reset": begin test_link_reset(); test_error_sweep(); end
+      "noc_core_reset": begin test_noc_core_reset(); test_merge_reset(); test_slip_axis(); test_reset_after_step(); end
       "noc_noc_reset": test_noc_noc_reset();
       "reset_both": test_reset_both();
       "noc_regs": test_noc_regs();

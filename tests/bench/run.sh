@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Builds the tile testbench with Verilator and runs its tests from the project root.
 # Usage: tests/bench/run.sh [test ...]   (BENCH_DUT=standin builds against build/bench/standin/lbm_tile.sv,
-# BENCH_OUT sets the build folder, BENCH_JOBS the compile jobs)
+# BENCH_OUT sets the build folder, BENCH_JOBS the compile jobs, BENCH_RTL a folder that replaces rtl/, and
+# BENCH_FMA_UNITS the multiply-add units of every lane)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -17,7 +18,29 @@ if [ "$dut" = standin ]; then
   design=(build/bench/standin/lbm_tile.sv)
 else
   mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("designs/lbm_tile.json"))["files"]))')
-  design=("${rtl[@]}" tb/models/fakeram_256x64.v tests/cells/asap7_cells.v)
+  rtl_dir=${BENCH_RTL:-rtl}
+
+  # Verilator sets parameters of the top only, so the unit count goes into a copy of lbm_part's default.
+  part=$rtl_dir/lbm_part.sv
+  if [ -n "${BENCH_FMA_UNITS:-}" ]; then
+    part=$out/lbm_part.sv
+    sed "s/parameter int FMA_UNITS = [0-9]*/parameter int FMA_UNITS = $BENCH_FMA_UNITS/" \
+      "$rtl_dir/lbm_part.sv" > "$part"
+    grep -q "parameter int FMA_UNITS = $BENCH_FMA_UNITS\$" "$part" || {
+      echo "FMA_UNITS not found in lbm_part.sv"
+      exit 1
+    }
+  fi
+
+  design=()
+  for file in "${rtl[@]}"; do
+    if [ "$file" = rtl/lbm_part.sv ]; then
+      design+=("$part")
+    else
+      design+=("$rtl_dir/${file#rtl/}")
+    fi
+  done
+  design+=(tb/models/fakeram_256x64.v tests/cells/asap7_cells.v)
 fi
 
 # Build options follow the sign-off harness: registers start at zero, X values are replaced per variable.
@@ -46,7 +69,7 @@ total_start=$(date +%s.%N)
 for test in "${tests[@]}"; do
   start=$(date +%s.%N)
   log=$out/$test.log
-  if timeout 120 "$out/obj/lbm_tile_tb" "+test=$test" +period_ns=1 > "$log" 2>&1; then
+  if timeout 240 "$out/obj/lbm_tile_tb" "+test=$test" +period_ns=1 > "$log" 2>&1; then
     :
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
