@@ -2,7 +2,8 @@
 # Builds the tile testbench with Verilator and runs its tests from the project root.
 # Usage: tests/bench/run.sh [test ...]   (BENCH_DUT=standin builds against build/bench/standin/lbm_tile.sv,
 # BENCH_OUT sets the build folder, BENCH_JOBS the compile jobs, BENCH_RTL a folder that replaces rtl/, and
-# BENCH_FMA_UNITS the multiply-add units of every lane)
+# BENCH_FMA_UNITS the multiply-add units of every lane; step_rate_N runs the workload with each step held to
+# 80 cycles a cell, from random start N)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -61,7 +62,7 @@ make -s -C "$out/obj" -f Vlbm_tile_tb.mk -j "${BENCH_JOBS:-4}" OPT_FAST=-O1 OPT_
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(workload closed_box walls links link_reset noc_core_reset noc_noc_reset reset_both noc_regs open_boundary
-         link_load traffic_reset z_latency)
+         link_load traffic_reset z_latency step_rate_1 step_rate_2 step_rate_3)
 fi
 
 status=0
@@ -69,7 +70,12 @@ total_start=$(date +%s.%N)
 for test in "${tests[@]}"; do
   start=$(date +%s.%N)
   log=$out/$test.log
-  if timeout 240 "$out/obj/lbm_tile_tb" "+test=$test" +period_ns=1 > "$log" 2>&1; then
+  # step_rate_N is the workload with every step held to 80 cycles a cell, from random start N.
+  args=("+test=$test")
+  case "$test" in
+    step_rate_*) args=(+test=workload +step_limit "+verilator+seed+${test#step_rate_}") ;;
+  esac
+  if timeout 240 "$out/obj/lbm_tile_tb" "${args[@]}" +period_ns=1 > "$log" 2>&1; then
     :
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
