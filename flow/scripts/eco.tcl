@@ -145,9 +145,18 @@ foreach name $port_buffer_names {
 }
 puts "eco: $port_buffers port buffers"
 
+# SETUP AND HOLD
+# As in the tree stage, with the shift mode's hold repaired under its case analysis. The hold margin
+# leaves room for flat timing, which reads hold inside a block a few picoseconds worse than the block alone.
+source $::env(FLOW_SCRIPTS)/noc_nets.tcl
+repair_timing_beside_noc_nets -setup -setup_margin 5 -repair_tns 100
+unset_dont_use {HB*xp67_ASAP7*}
+
 # Hold repair stops with RSZ-3009 on an input port whose only loads are kept buffers, since it finds no
-# load to put a delay in front of. Such a port's net is kept too, and the delay goes behind the buffer.
-set kept_port_nets 0
+# load to put a delay in front of. Such a port's net is kept during hold repair, so that the delay goes
+# behind the buffer. Setup repair must not see it kept: it stops with ODB-0373 when it reconnects a pin
+# on a kept net.
+set kept_port_nets {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
@@ -165,21 +174,17 @@ foreach bterm [$block getBTerms] {
   }
   if {$kept} {
     $net setDoNotTouch 1
-    incr kept_port_nets
+    lappend kept_port_nets $net
   }
 }
-puts "eco: $kept_port_nets input port nets kept with their buffers"
-
-# SETUP AND HOLD
-# As in the tree stage, with the shift mode's hold repaired under its case analysis. The hold margin
-# leaves room for flat timing, which reads hold inside a block a few picoseconds worse than the block alone.
-source $::env(FLOW_SCRIPTS)/noc_nets.tcl
-repair_timing_beside_noc_nets -setup -setup_margin 5 -repair_tns 100
-unset_dont_use {HB*xp67_ASAP7*}
+puts "eco: [llength $kept_port_nets] input port nets kept with their buffers during hold repair"
 repair_timing_beside_noc_nets -hold -hold_margin 10 -max_buffer_percent 5
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing_beside_noc_nets -hold -hold_margin 10 -max_buffer_percent 5
 unset_case_analysis [get_ports {scan_en test_mode}]
+foreach net $kept_port_nets {
+  $net setDoNotTouch 0
+}
 
 # LEGALIZATION
 # Unchanged cells are locked, so that only new and resized cells move.

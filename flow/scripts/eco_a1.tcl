@@ -99,6 +99,9 @@ proc patch_gate {kind output pins {role ""}} {
   set near {}
   set input_nets {}
   foreach {pin name} $pins {
+    if {![string match eco_a1_* $name] && [$block findNet $name] eq "NULL"} {
+      error "eco_a1: no net $name in the A0 netlist"
+    }
     set net [patch_net $name]
     lappend input_nets $pin $net
     foreach iterm [$net getITerms] {
@@ -124,6 +127,10 @@ proc patch_gate {kind output pins {role ""}} {
   return $inst
 }
 
+# Synthesis names most of the A0 nets that the patch taps by number, and the numbers move whenever the A0
+# RTL changes. They were found by their logic function in the routed netlist with flow/scripts/net_match.py,
+# and a name that the database does not hold stops the script.
+
 # The router works on the guides that the database keeps, and only the nets listed below get new ones.
 global_route -start_incremental
 
@@ -144,20 +151,21 @@ for {set bit 0} {$bit < 5} {incr bit} {
 # LANE SELECT
 # The write-back lane is the first pending one. Its qualification and normal axis are selected here from the
 # pending-lane terms, one-hot, since wb_lane itself arrives too late for the offsets.
-patch_gate INV   eco_a1_pend4               {A u_addr_gen/_1376_}
-patch_gate AND2  eco_a1_sel1                {A u_addr_gen/_1375_ B u_addr_gen/_1377_}
-patch_gate OR2   eco_a1_o23                 {A u_addr_gen/_1380_ B u_addr_gen/_1377_}
-patch_gate NOR2  eco_a1_sel2                {A eco_a1_o23 B u_addr_gen/_1376_}
+patch_gate AND2  eco_a1_pend1               {A u_addr_gen/_0059_ B {u_addr_gen/redirect\[1\]}}
+patch_gate INV   eco_a1_pend4               {A u_addr_gen/_1379_}
+patch_gate AND2  eco_a1_sel1                {A u_addr_gen/_1378_ B eco_a1_pend1}
+patch_gate OR2   eco_a1_o23                 {A u_addr_gen/_2584_ B eco_a1_pend1}
+patch_gate NOR2  eco_a1_sel2                {A eco_a1_o23 B u_addr_gen/_1379_}
 patch_gate NOR2  eco_a1_sel3                {A eco_a1_o23 B eco_a1_pend4}
-patch_gate AO22  eco_a1_qa                  {A1 u_addr_gen/_1380_ A2 u_addr_gen/u_resolver/_0552_ B1 eco_a1_sel1 B2 u_addr_gen/u_resolver/_0551_}
+patch_gate AO22  eco_a1_qa                  {A1 u_addr_gen/_2584_ A2 u_addr_gen/u_resolver/_0552_ B1 eco_a1_sel1 B2 u_addr_gen/u_resolver/_0551_}
 patch_gate AO22  eco_a1_qb                  {A1 eco_a1_sel2 A2 u_addr_gen/u_resolver/_0550_ B1 eco_a1_sel3 B2 u_addr_gen/u_resolver/_0610_}
 patch_gate OR2   eco_a1_nq                  {A eco_a1_qa B eco_a1_qb}
 patch_gate NOR2  eco_a1_q                   {A eco_a1_qa B eco_a1_qb}
-patch_gate AO22  eco_a1_ha                  {A1 u_addr_gen/_1380_ A2 u_addr_gen/u_resolver/_0561_ B1 eco_a1_sel1 B2 u_addr_gen/u_resolver/_0560_}
+patch_gate AO22  eco_a1_ha                  {A1 u_addr_gen/_2584_ A2 u_addr_gen/u_resolver/_0561_ B1 eco_a1_sel1 B2 u_addr_gen/u_resolver/_0560_}
 patch_gate AO22  eco_a1_hb                  {A1 eco_a1_sel2 A2 u_addr_gen/u_resolver/_0559_ B1 eco_a1_sel3 B2 u_addr_gen/u_resolver/_0607_}
 patch_gate OR2   eco_a1_nh                  {A eco_a1_ha B eco_a1_hb}
 patch_gate NOR2  eco_a1_h                   {A eco_a1_ha B eco_a1_hb}
-patch_gate AO22  eco_a1_la                  {A1 u_addr_gen/_1380_ A2 u_addr_gen/u_resolver/_0555_ B1 eco_a1_sel1 B2 u_addr_gen/u_resolver/_0554_}
+patch_gate AO22  eco_a1_la                  {A1 u_addr_gen/_2584_ A2 u_addr_gen/u_resolver/_0555_ B1 eco_a1_sel1 B2 u_addr_gen/u_resolver/_0554_}
 patch_gate AO22  eco_a1_lb                  {A1 eco_a1_sel2 A2 u_addr_gen/u_resolver/_0553_ B1 eco_a1_sel3 B2 u_addr_gen/u_resolver/_0608_}
 patch_gate OR2   eco_a1_nl                  {A eco_a1_la B eco_a1_lb}
 patch_gate NOR2  eco_a1_l                   {A eco_a1_la B eco_a1_lb}
@@ -171,7 +179,7 @@ patch_gate AND2  eco_a1_mx                  {A eco_a1_q B eco_a1_ne_x}
 patch_gate AND2  eco_a1_my                  {A eco_a1_q B eco_a1_ne_y}
 patch_gate AND2  eco_a1_mz                  {A eco_a1_q B eco_a1_ne_z}
 patch_gate XOR2  eco_a1_keep_x              {A u_addr_gen/u_resolver/_1078_ B eco_a1_mx}
-patch_gate XOR2  eco_a1_keep_xn             {A u_addr_gen/_1370_ B eco_a1_mx}
+patch_gate XOR2  eco_a1_keep_xn             {A u_addr_gen/_1373_ B eco_a1_mx}
 patch_gate XOR2  eco_a1_keep_y              {A u_addr_gen/u_resolver/_1078_ B eco_a1_my}
 patch_gate XOR2  eco_a1_keep_z              {A u_addr_gen/u_resolver/_1078_ B eco_a1_mz}
 
@@ -184,21 +192,21 @@ patch_gate NOR2  eco_a1_c3                  {A eco_a1_nq B eco_a1_ne_3}
 
 # VELOCITY OF THE DIRECTION
 # The offset cone already decodes which components of the direction are nonzero.
-patch_gate AND2  eco_a1_nzx_ab              {A net6804 B u_addr_gen/u_resolver/_1580_}
-patch_gate AND2  eco_a1_nzx                 {A eco_a1_nzx_ab B u_addr_gen/u_resolver/_1581_}
-patch_gate OR2   eco_a1_nzy                 {A u_addr_gen/u_resolver/_1582_ B u_addr_gen/u_resolver/_1588_}
+patch_gate AND2  eco_a1_nzx_ab              {A u_addr_gen/u_resolver/_0605_ B u_addr_gen/u_resolver/_1581_}
+patch_gate AND2  eco_a1_nzx                 {A eco_a1_nzx_ab B u_addr_gen/u_resolver/_1582_}
+patch_gate OR2   eco_a1_nzy                 {A u_addr_gen/u_resolver/_1583_ B u_addr_gen/u_resolver/_1589_}
 patch_gate INV   eco_a1_zx_n                {A eco_a1_nzx}
-patch_gate INV   eco_a1_zz_n                {A u_addr_gen/u_resolver/_1531_}
-patch_gate NOR2  eco_a1_nyz_n               {A eco_a1_nzy B u_addr_gen/u_resolver/_1531_}
-patch_gate NOR2  eco_a1_nxz_n               {A eco_a1_nzx B u_addr_gen/u_resolver/_1531_}
+patch_gate INV   eco_a1_zz_n                {A u_addr_gen/u_resolver/_1532_}
+patch_gate NOR2  eco_a1_nyz_n               {A eco_a1_nzy B u_addr_gen/u_resolver/_1532_}
+patch_gate NOR2  eco_a1_nxz_n               {A eco_a1_nzx B u_addr_gen/u_resolver/_1532_}
 patch_gate NOR2  eco_a1_nxy_n               {A eco_a1_nzx B eco_a1_nzy}
 patch_gate AND2  eco_a1_pl_xy               {A eco_a1_nzx B eco_a1_nzy}
-patch_gate AND2  eco_a1_pl_yz               {A eco_a1_nzy B u_addr_gen/u_resolver/_1531_}
+patch_gate AND2  eco_a1_pl_yz               {A eco_a1_nzy B u_addr_gen/u_resolver/_1532_}
 patch_gate NOR2  eco_a1_pl_x2               {A eco_a1_zx_n B eco_a1_nyz_n}
 patch_gate NOR2  eco_a1_pl_z2               {A eco_a1_zz_n B eco_a1_nxy_n}
 patch_gate NOR2  eco_a1_zx                  {A eco_a1_nzx B eco_a1_nyz_n}
 patch_gate NOR2  eco_a1_zy                  {A eco_a1_nzy B eco_a1_nxz_n}
-patch_gate NOR2  eco_a1_zz                  {A u_addr_gen/u_resolver/_1531_ B eco_a1_nxy_n}
+patch_gate NOR2  eco_a1_zz                  {A u_addr_gen/u_resolver/_1532_ B eco_a1_nxy_n}
 patch_gate NAND2 eco_a1_valid               {A eco_a1_nxy_n B eco_a1_zz_n}
 
 # ARRAY MASKS
@@ -250,8 +258,21 @@ patch_gate NAND2 eco_a1_f4b_n               {A eco_a1_m11 B eco_a1_r11}
 patch_gate NAND2 eco_a1_f4                  {A eco_a1_f4a_n B eco_a1_f4b_n}
 patch_gate XOR2  {u_addr_gen/target_array\[4\]} {A eco_a1_array_a0_4 B eco_a1_f4}
 
-set parity_n [$block findNet u_addr_gen/u_resolver/_1078_]
-set parity [$block findNet u_addr_gen/_1370_]
+# Repair may have put buffers on the parity nets, so a gate pin on a buffered copy counts as well.
+proc with_copies {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+set parity_n [with_copies [$block findNet u_addr_gen/u_resolver/_1078_]]
+set parity [with_copies [$block findNet u_addr_gen/_1373_]]
 foreach {bit parity_net keep} {
   0 parity_n eco_a1_keep_z  1 parity_n eco_a1_keep_z  2 parity_n eco_a1_keep_y  3 parity_n eco_a1_keep_y
   4 parity_n eco_a1_keep_x  5 parity   eco_a1_keep_xn
@@ -263,14 +284,14 @@ foreach {bit parity_net keep} {
       continue
     }
     foreach input [[$iterm getInst] getITerms] {
-      if {[$input isInputSignal] && [$input getNet] eq [set $parity_net]} {
+      if {[$input isInputSignal] && [lsearch -exact [set $parity_net] [$input getNet]] >= 0} {
         move_pin $input [patch_net $keep]
         incr moved
       }
     }
   }
   if {$moved != 1} {
-    error "eco_a1: target_offset\[$bit\] has $moved gate pins on [[set $parity_net] getName]"
+    error "eco_a1: target_offset\[$bit\] has $moved gate pins on [[lindex [set $parity_net] 0] getName]"
   }
 }
 
@@ -284,7 +305,7 @@ set flag [take_spare FLOP [$status_flop xMin] [$status_flop yMin]]
 set sat_qn [[[$flag findITerm QN] getNet] getName]
 dict set touched $sat_qn [$block findNet $sat_qn]
 lappend spare_list [list $flag "$sat_qn = not seq_status\[3\] (D eco_a1_sat_d)"]
-patch_gate AND2 eco_a1_sat_clear  {A u_addr_gen/net7937 B u_addr_gen/_0090_}
+patch_gate AND2 eco_a1_sat_clear  {A u_addr_gen/net7953 B u_addr_gen/_0090_}
 patch_gate NOR2 eco_a1_sat_hold   [list A $sat_qn B eco_a1_sat_clear]
 patch_gate OR2  eco_a1_sat_set    {A lane_ovf B eco_a1_sat_hold}
 patch_gate AND2 eco_a1_sat_d      {A walker_reset_n B eco_a1_sat_set}
