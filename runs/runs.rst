@@ -673,3 +673,23 @@ the placement.
      - 0 after the fourth attempt
      - 17,119, the cells of route 7
      - lbm_part_a1_eco.rst
+   * - route 8
+     - lbm_part (e0bd00e, flow of 7d01331)
+     - routed, first ECO round stopped (RSZ-3009)
+     - +3.0 after the tree; -337.8 at global route; -370.8 extracted
+     - -32.86 at global route
+     - -114.3 extracted
+     - 754 (M5 735)
+     - 14 after ten iterations
+     - 17,017 at global route, 56%
+     - lbm_part_route_8.rst
+   * - route 9
+     - lbm_part (e0bd00e, flow of 42e311a; round 1 of 0d9b954)
+     - routed, three ECO rounds, extracted, GDS, whole sign-off run
+     - -14.3 after the tree; -190.5 at global route; -153.5 routed; -120.1 and -12.3 after rounds 1 and 2; -14.1 extracted
+     - -0.015 (extracted)
+     - -17.4 extracted (FF)
+     - 584 (incremental ECO routes 0)
+     - 0 after ten iterations and after each ECO round
+     - 17,070, 56.55%
+     - lbm_part_route_8.rst

@@ -1,0 +1,146 @@
+lbm_part: routes 8 and 9, the partition on the mended RTL
+=========================================================
+
+The RTL of e0bd00e changes the partition in two places: the status register keeps a RESP_ERR that the
+sampled word did not hold, and the merge buffer is drained before a step ends. Both are a few gates, but
+synthesis numbers its nets afresh, so the partition was laid out again from synthesis with
+``make part-final PLACE_THREADS=8``: synthesis, floorplan from the committed pin plan, grid, scan,
+placement, tree, routing, three ECO rounds and the final stage. Synthesis gives 55,912 cells (route 7's
+RTL: 55,868).
+
+Route 8: logic in the SRAM pin channels
+---------------------------------------
+
+Route 8 ran the committed flow unchanged. The tree stage ended at +3.0 ps of setup, but the global route
+overflowed by 754, 735 of it on M5, and its wires put setup at -337.8 ps. The detailed router ended with
+14 violations after ten iterations, and the extracted setup was -370.8 ps (hold -114.3 ps)::
+
+    worst slack max -370.8
+    worst slack min -114.3
+
+Every worst path lay inside one FMA::
+
+    3   29.9  485.7  241.1  241.1 ^ u_lane/g_fma[1].g_unit.u_fma/s2_carry[31]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+    3   37.9  314.9  134.3  694.6 ^ u_lane/g_fma[1].g_unit.u_fma/_13918_/Y (AND2x2_ASAP7_75t_R)
+    2   13.9  225.2  288.2  982.8 ^ u_lane/g_fma[1].g_unit.u_fma/_14347_/Y (AND4x1_ASAP7_75t_R)
+
+The placement picture showed the lane in the channels between the SRAM pairs, where the SRAMs' pins face
+each other. FMA 0 lay in the band between the SRAM rows and FMA 1 partly in the channel between the
+second and third SRAM pairs (x 70 to 143 um for 80% of its cells), so its nets crossed an SRAM column
+on M5 and M6 over the macro. Route 7's placement had left those channels empty. The first ECO round then
+stopped in hold repair::
+
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'sw_in_head[31]'.
+
+The port had only the kept buffer that the same round had put at its pin as a load.
+
+Fixes
+-----
+
+- ``part_global_place.tcl`` puts a soft blockage over each of the four channels within the SRAM rows
+  (16.7 to 28.1 um and 61.6 to 73.0 um, each 42 um high). The global placer keeps its cells out of them, and
+  repair and legalization may still put buffers there. The density target counts the channels as taken.
+- ``eco.tcl`` keeps the net of every input port whose loads are all kept buffers, so that hold repair puts
+  its delay behind the buffer.
+
+Route 9
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - route 8
+     - route 9
+   * - global placement
+     - HPWL 414.7 mm, FMA 1 at x 70 to 143 um
+     - HPWL 383.8 mm, FMA 1 at x 115 to 163 um, beside the SRAMs
+   * - tree (setup, hold at SS, estimated wires)
+     - +3.0 ps, -31.9 ps
+     - -14.3 ps, -78.3 ps
+   * - global route
+     - overflow 754 (M5 735), -337.8 ps, TNS -32.86 ns
+     - overflow 584, -190.5 ps, TNS -1.80 ns
+   * - detailed route, extracted
+     - -370.8 ps, hold -114.3 ps, 14 violations after ten iterations
+     - -153.5 ps, hold -64.9 ps, TNS -1.39 ns, 0 violations
+
+The ECO rounds
+--------------
+
+Each round extracts the routed wires, repairs clock leaves, slew, setup and hold on them, and routes every
+net again on its guides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - extracted at the start (setup, hold, TNS)
+     - after repair, before routing
+     - cells changed
+   * - 1
+     - -153.5 ps, -64.9 ps, -1.39 ns (30 clock leaves split, 36 port buffers)
+     - +5.9 ps, hold +7.9 ps
+     - 325
+   * - 2
+     - -120.1 ps, -72.7 ps, -1.95 ns (22 clock leaves split), worst at ``u_addr_gen/fetch_group[4]``
+     - +6.6 ps, hold +10.0 ps (103 hold buffers)
+     - 164
+   * - 3 (slew margin 20%)
+     - -12.3 ps, -65.9 ps, -0.01 ns (2 clock leaves split, 36 slew repairs)
+     - +5.9 ps, hold +10.2 ps (54 hold buffers)
+     - 104
+
+Each round routed every net again with 0 violations at the end. Routing every net again after a round's
+repair moves setup and hold by tens of picoseconds on this layout, by more than 100 ps after round 1
+(+5.9 ps before its route, -120.1 ps after it). Route 7's rounds moved it by a few picoseconds.
+
+Round 2 first stopped at once in setup repair::
+
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net seq_start
+
+Round 1 had kept the 34 port nets from the start of repair, and setup repair could not reconnect a pin on
+them. The nets are now kept during hold repair only. Round 1's database was not made again: its 34 nets
+were released by a one-off script before rounds 2 and 3 ran with the Makefile's commands, so round 1 of
+route 9 is that of 0d9b954's ``eco.tcl``, and a fresh ``make part-final`` runs all three rounds with the
+present one, which was not run.
+
+The final database
+------------------
+
+.. image:: lbm_part_route_9.png
+
+The final stage on round 3's database reports, on extracted wires::
+
+    worst slack max -14.1
+    worst slack min -17.4
+    tns max -14.8
+
+Setup misses on two endpoints, from ``sw_in_head[31]`` into ``u_port/response_count[1]`` (-14.1 ps) and
+``u_port/response_write_ptr`` (-0.8 ps), and hold at FF on lane word registers fed from ``u_lane/stage_pick``
+(-17.4 ps worst). Design area 17,070 um2 (57%).
+
+Own checks on the final database, with the Makefile's commands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - route 9
+     - route 7
+   * - utilization (``checks/utilization.tcl``)
+     - 56.55% (cells 10,047 um2, SRAMs 7,022 um2, core 30,184 um2)
+     - 56.72%
+   * - SLVT share (``checks/slvt_share.tcl``)
+     - 232 of 63,566 cells (0.4%)
+     - 0.3%
+   * - spare spread (``checks/spare_spread.tcl``)
+     - PASS: 103 sets, 3.24% of 63,576 instances, worst point 16.5 um from a set
+     - PASS, 16.4 um
+   * - scan shift (``tests/scan/run.sh``)
+     - PASS: four chains of 2,723 to 2,725 stages, 10,898 scan flops
+     - PASS, 2,722 to 2,725
+
+Not run on route 9: a fresh ``make part-final`` (round 1 came from the earlier ``eco.tcl``, see above),
+the hand-off views and reports, and flat timing with a tile.
