@@ -120,18 +120,18 @@ foreach bterm [$block getBTerms] {
   set name eco_port_$port_buffers
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] $name]
   set inner [odb::dbNet_create $block eco_port_net_$port_buffers]
+  # The port keeps its net, and with it the net's name. A net that left the port and kept the port's name
+  # came out of write_verilog tied to the port by an assign, and fought the buffer that drives the port.
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
   } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   $buffer setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] \
     [expr {round($y * [$block getDbUnitsPerMicron])}]
