@@ -121,6 +121,18 @@ Setup misses on two endpoints, from ``sw_in_head[31]`` into ``u_port/response_co
 ``u_port/response_write_ptr`` (-0.8 ps), and hold at FF on lane word registers fed from ``u_lane/stage_pick``
 (-17.4 ps worst). Design area 17,070 um2 (57%).
 
+The first sign-off run on this database failed structure and equiv on one net::
+
+    fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": seq_status[2]
+    fail outputs: 1 of 116 outputs differ from the synthesised netlist: seq_status[2]
+
+Round 1 gave output port ``seq_status[2]`` a buffer and moved the port to the buffer's new net, while the
+old net, which also feeds the status register's new ``error_seen`` flop, kept the port's name.
+``write_verilog`` then tied that net to the port with an assign, which made two drivers and a loop through
+the buffer. The database itself was right. A one-off script renamed that net (``eco_port_source_0``) in
+the final database and wrote the netlist and DEF again, and the sign-off run was started again on it.
+``eco.tcl`` now keeps the port on its own net and moves the driver and the internal loads to the new one.
+
 Own checks on the final database, with the Makefile's commands:
 
 .. list-table::
