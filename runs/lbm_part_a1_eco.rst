@@ -200,3 +200,20 @@ Open
   A1 stages here were run outside make or with ``-o build/lbm_part/final.odb``.
 - The tile's A1 configuration (``signoff/lbm_tile_a1.toml``) is only validated, and the A1 tile GDS rule in
   ``eco.mk`` has not been run.
+
+On partition route 9
+--------------------
+
+Route 9 is the partition of e0bd00e, synthesized afresh, so the numbered nets that the patch taps have
+other numbers. ``flow/scripts/net_match.py`` simulated route 7's synthesized netlist (rebuilt from
+3479855) and route 9's tree-stage and round-2 netlists with the same random values on every register and
+port, and matched each of the 20 numbered nets by its logic function. Nineteen have a net of their own in
+route 9, most of the resolver's under the same name. The lane-1 pending term (``_1377_``, an AND2 of
+``_0059_`` and ``redirect[1]``) was merged by synthesis into an AO21, so the patch makes it from those two
+nets with one more spare AND2. The parity check now accepts a pin on a buffered copy of the parity net.
+
+Dry runs of the script up to its routing, on route 9's tree database and on its round-2 database, took
+98 spare cells (92 gates for free slip, 5 for the saturation bit and one SDFH) and touched 146 nets. The
+run on route 9's final database reached its detailed route and was then killed by the kernel for memory
+(25.8 GB, ``Out of memory: Killed process ... (openroad.bin)``) while route 9's sign-off run went on beside
+it. It was not run again, so A1 of route 9 has no database, and its equivalence and timing are not known.

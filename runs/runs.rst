@@ -693,3 +693,13 @@ the placement.
      - 0 after ten iterations and after each ECO round
      - 17,070, 56.55%
      - lbm_part_route_8.rst
+   * - A1 ECO on route 9
+     - lbm_part A1 (eco_a1.tcl of 42e311a on route 9's final database)
+     - killed in its detailed route (out of memory beside route 9's sign-off run)
+     - not known
+     - not known
+     - not known
+     - 0 (incremental)
+     - not finished
+     - the cells of route 9, 98 spare cells taken
+     - lbm_part_a1_eco.rst
