@@ -6,6 +6,8 @@ module lbm_tb_noc
   input  logic        clk_noc,
   input  logic        rst_core_n,
   input  logic        rst_noc_n,
+  input  realtime     rst_core_changed,
+  input  realtime     rst_noc_changed,
   input  logic        check_en,
   output logic        noc_in_valid,
   output logic [63:0] noc_in_data,
@@ -36,6 +38,8 @@ module lbm_tb_noc
   logic [63:0] last_data = '0;
   int noc_low_edges = 0;
   int core_low_edges = 0;
+  logic noc_reset_level;
+  logic core_reset_level;
 
   initial begin
     noc_in_valid = 1'b0;
@@ -66,8 +70,12 @@ module lbm_tb_noc
 
   // OUTBOUND RECEIVER
   always @(posedge clk_noc) begin
-    noc_low_edges = rst_noc_n ? 0 : noc_low_edges + 1;
-    core_low_edges = rst_core_n ? 0 : core_low_edges + 1;
+    // A reset that changes exactly at this edge is counted from the next edge, because the design may take an
+    // asynchronous assertion at either edge.
+    noc_reset_level = (rst_noc_changed == $realtime) ? !rst_noc_n : rst_noc_n;
+    core_reset_level = (rst_core_changed == $realtime) ? !rst_core_n : rst_core_n;
+    noc_low_edges = noc_reset_level ? 0 : noc_low_edges + 1;
+    core_low_edges = core_reset_level ? 0 : core_low_edges + 1;
 
     if (check_en) begin
       // The NoC side sees its own reset through the synchronizer and one register, and rst_core_n within the

@@ -10,6 +10,8 @@ module lbm_tile_tb;
   logic clk_noc = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_noc_n = 1'b0;
+  realtime rst_core_changed = -1.0;  // time of the last change of rst_core_n
+  realtime rst_noc_changed = -1.0;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [5:0] scan_in = '0;
@@ -117,6 +119,8 @@ module lbm_tile_tb;
     .clk_noc,
     .rst_core_n,
     .rst_noc_n,
+    .rst_core_changed,
+    .rst_noc_changed,
     .check_en,
     .noc_in_valid,
     .noc_in_data,
@@ -188,6 +192,7 @@ module lbm_tile_tb;
   longint up_rise_edge [4] = '{-1, -1, -1, -1};
   logic [3:0] last_tx_up = '0;
   logic last_rst_core_n = 1'b0;
+  logic core_reset_level;
   int core_low_edges = 0;
 
   // In loopback every MARK that a step sends over a face has arrived before the next step starts, and each request
@@ -202,10 +207,13 @@ module lbm_tile_tb;
 
   always @(posedge clk_core) begin
     core_cycles++;
-    if (rst_core_n && !last_rst_core_n) begin
+
+    // Level before a change at this edge
+    core_reset_level = (rst_core_changed == $realtime) ? !rst_core_n : rst_core_n;
+    if (core_reset_level && !last_rst_core_n) begin
       core_release_edge = core_cycles;
     end
-    core_low_edges = rst_core_n ? 0 : core_low_edges + 1;
+    core_low_edges = core_reset_level ? 0 : core_low_edges + 1;
     for (int f = 0; f < 4; f++) begin
       if (tx_up[f] && !last_tx_up[f]) begin
         up_rise_edge[f] = core_cycles;
@@ -232,7 +240,7 @@ module lbm_tile_tb;
       end
     end
     last_tx_up = tx_up;
-    last_rst_core_n = rst_core_n;
+    last_rst_core_n = core_reset_level;
   end
 
   // ACCESS IN THE FIRST CYCLE AFTER A RESET
@@ -342,6 +350,23 @@ module lbm_tile_tb;
     return ((8.0 * period_noc > 4.0 * period_core) ? 8.0 * period_noc : 4.0 * period_core) + 0.001;
   endfunction
 
+  // Each change is time-stamped, and the monitors take a reset that changes exactly at a clock edge as the old
+  // level at that edge. The design may take an asynchronous assertion at that edge or the next, so only the
+  // next edge is certain.
+  function automatic void drive_core_reset(input logic level);
+    if (rst_core_n !== level) begin
+      rst_core_changed = $realtime;
+    end
+    rst_core_n = level;
+  endfunction
+
+  function automatic void drive_noc_reset(input logic level);
+    if (rst_noc_n !== level) begin
+      rst_noc_changed = $realtime;
+    end
+    rst_noc_n = level;
+  endfunction
+
   // Both resets are asserted at an arbitrary point of both clocks.
   longint accepted_at_release = 0;
 
@@ -351,23 +376,23 @@ module lbm_tile_tb;
       u_noc.router_reset();
     end
     if (core) begin
-      rst_core_n = 1'b0;
+      drive_core_reset(1'b0);
     end
     if (noc) begin
-      rst_noc_n = 1'b0;
+      drive_noc_reset(1'b0);
     end
     if (core && noc) begin
       // The shorter rst_noc_n is released first.
       #(noc_reset_min());
-      rst_noc_n = 1'b1;
+      drive_noc_reset(1'b1);
       #(core_reset_min() - noc_reset_min());
-      rst_core_n = 1'b1;
+      drive_core_reset(1'b1);
     end else if (core) begin
       #(core_reset_min());
-      rst_core_n = 1'b1;
+      drive_core_reset(1'b1);
     end else begin
       #(noc_reset_min());
-      rst_noc_n = 1'b1;
+      drive_noc_reset(1'b1);
     end
     accepted_at_release = u_noc.accepted;
   endtask
@@ -386,16 +411,16 @@ module lbm_tile_tb;
   endtask
 
   task automatic start_tile(input logic [3:0] peers_up);
-    rst_core_n = 1'b0;
-    rst_noc_n = 1'b0;
+    drive_core_reset(1'b0);
+    drive_noc_reset(1'b0);
     for (int f = 0; f < 4; f++) begin
       u_peers.set_up(f, peers_up[f]);
     end
     repeat (20) @(posedge clk_core);
     #(period_core * 0.3);
-    rst_core_n = 1'b1;
+    drive_core_reset(1'b1);
     #(period_noc * 1.7);
-    rst_noc_n = 1'b1;
+    drive_noc_reset(1'b1);
     repeat (2) @(posedge clk_core);
     check_en = 1'b1;
     wait_ready(200);
@@ -1568,8 +1593,8 @@ module lbm_tile_tb;
   // BOTH RESETS, FROM A RANDOM START AND IN EVERY CYCLE OF A TRANSFER
   task automatic test_reset_both();
     logic [63:0] words [$];
-    rst_core_n = 1'b1;
-    rst_noc_n = 1'b1;
+    drive_core_reset(1'b1);
+    drive_noc_reset(1'b1);
     for (int f = 0; f < 4; f++) begin
       u_peers.set_up(f, 1'($urandom_range(1)));
     end
