@@ -160,11 +160,12 @@ KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
 
 # ECO ON THE ROUTED DATABASE
-# Clock leaves, slew, port buffers, setup and hold are repaired on the extracted wires, and the level is
-# routed again on its guides (flow/scripts/eco.tcl). The partition takes three rounds into its final
-# database: the first round's new clock leaves are timed only once they are routed, and the third repairs
-# slew with a wider margin after the second's routing. The tile takes one with TILE_ECO=1. The router gets more rounds here than in the route stage, since only the last violations are
-# left.
+# Tree branches, clock leaves, slew, port buffers, setup and hold are repaired on the extracted wires, and
+# the level is routed again on its guides (flow/scripts/eco.tcl). The partition takes four rounds into its
+# final database: the first round's new clock leaves are timed only once they are routed, the third
+# repairs slew with a wider margin after the second's routing, and the fourth takes a wider setup margin,
+# since each round's routing moves setup again. The tile takes one with TILE_ECO=1. The router gets more
+# rounds here than in the route stage, since only the last violations are left.
 PART_ECO ?= 1
 PART_ECO_ROUTE_ITERATIONS ?= 20
 part_env_eco = $(part_env_tree) ROUTE_ITERATIONS=$(PART_ECO_ROUTE_ITERATIONS)
@@ -180,9 +181,18 @@ $(PART)/6_4_eco.odb: $(PART)/6_3_eco.odb $(PART)/eco.stamp
 $(PART)/6_5_eco.odb: $(PART)/6_4_eco.odb $(PART)/eco.stamp
 	$(part_env_eco) ECO_SLEW_MARGIN=20 STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/eco.tcl \
 	  > $(PART)/6_5_eco.log 2>&1 || (tail -20 $(PART)/6_5_eco.log; exit 1)
+$(PART)/6_6_eco.odb: $(PART)/6_5_eco.odb $(PART)/eco.stamp
+	$(part_env_eco) ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=15 STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) \
+	  flow/scripts/eco.tcl > $(PART)/6_6_eco.log 2>&1 || (tail -20 $(PART)/6_6_eco.log; exit 1)
+$(PART)/6_7_eco.odb: $(PART)/6_6_eco.odb $(PART)/eco.stamp
+	$(part_env_eco) ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=15 STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) \
+	  flow/scripts/eco.tcl > $(PART)/6_7_eco.log 2>&1 || (tail -20 $(PART)/6_7_eco.log; exit 1)
+$(PART)/6_8_eco.odb: $(PART)/6_7_eco.odb $(PART)/eco.stamp
+	$(part_env_eco) ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=15 STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) \
+	  flow/scripts/eco.tcl > $(PART)/6_8_eco.log 2>&1 || (tail -20 $(PART)/6_8_eco.log; exit 1)
 
 $(PART)/final.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/final.tcl
-$(PART)/final.odb: $(PART)/$(if $(filter 1,$(PART_ECO)),6_5_eco,6_route).odb $(PART)/final.stamp
+$(PART)/final.odb: $(PART)/$(if $(filter 1,$(PART_ECO)),6_8_eco,6_route).odb $(PART)/final.stamp
 	$(part_env_tree) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/final.tcl > $(PART)/final.log 2>&1 \
 	  || (tail -20 $(PART)/final.log; exit 1)
 

@@ -33,7 +33,7 @@ $(A1_TB)/patched: $(A1)/tb.stamp
 	rm -rf $(A1_TB)
 	mkdir -p $(A1_TB)
 	cp -r tb/. $(A1_TB)/
-	if [ -f eco/lbm_a1_tb.patch ]; then patch -d $(A1_TB) -p1 --no-backup-if-mismatch < eco/lbm_a1_tb.patch; fi
+	if [ -f eco/lbm_a1_tb.patch ]; then patch -d $(A1_TB) -p1 --fuzz=0 --no-backup-if-mismatch < eco/lbm_a1_tb.patch; fi
 	touch $@
 a1-rtl: $(A1_TB)/patched
 

@@ -18,6 +18,19 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
+# PORT NET NAMES
+# A net that carries a port's name without being the port's net is tied to the port by write_verilog.
+# Rounds before the output-port fix left such nets, which are renamed here.
+set renamed_nets 0
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    $net rename eco_port_source_$renamed_nets
+    incr renamed_nets
+  }
+}
+puts "eco: $renamed_nets nets with a port's name renamed"
+
 # PLACEMENT BEFORE REPAIR
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -29,6 +42,143 @@ foreach inst [$block getInsts] {
 # then routes every net again.
 remove_fillers
 global_route -start_incremental
+
+# TREE BRANCHES
+# The tree builder can leave a branch buffer far from its loads, on the nearest free site beside an SRAM.
+# Route 9 had two level-5 buffers 125 and 133 um west of their leaves, and the registers below them were
+# clocked 60 to 90 ps after the others, port registers among them. Such a buffer moves to its loads'
+# centre with the dummy loads beside it, and hangs on the buffer of its parent's depth that lies nearest
+# that centre. Five more lay 60 to 102 um away with their registers inside the port window; they stay,
+# since each move shifts every path of its registers. A moved or rehung buffer's nets have no parasitics
+# until they are routed, so the round after it repairs the paths of its registers.
+proc clock_buffer_path {inst} {
+  set path {}
+  while {1} {
+    set input [lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+    set source [[$input getNet] getFirstOutput]
+    if {$source eq "NULL"} {
+      return $path
+    }
+    set inst [$source getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      return $path
+    }
+    lappend path $inst
+  }
+}
+
+proc output_net {inst} {
+  [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet
+}
+
+proc get_clock_buffers {} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [output_net $inst]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+
+# The tree buffer of the same root and of the depth of the first buffer on the path that lies nearest a point
+proc nearest_tree_node {path x y} {
+  global tree_nodes
+  set depth [llength $path]
+  set root [lindex $path end]
+  set nearest [lindex $path 0]
+  set best ""
+  foreach candidate $tree_nodes {
+    set candidate_path [clock_buffer_path $candidate]
+    if {[llength $candidate_path] != $depth - 1 || [lindex [concat $candidate $candidate_path] end] ne $root} continue
+    lassign [$candidate getLocation] candidate_x candidate_y
+    set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $candidate
+    }
+  }
+  return [list $nearest $best]
+}
+
+proc hang_clock_buffer {inst parent} {
+  set input [lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+  $input disconnect
+  $input connect [output_net $parent]
+}
+
+set branch_distance [expr {120 * [$block getDbUnitsPerMicron]}]
+set tree_nodes {}
+foreach inst [get_clock_buffers] {
+  set net [output_net $inst]
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+      lappend tree_nodes $inst
+      break
+    }
+  }
+}
+set moved_branches 0
+foreach inst $tree_nodes {
+  set net [output_net $inst]
+  set xs {}
+  set ys {}
+  set dummies {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    if {[string match clkload* [[$load getInst] getName]]} {
+      lappend dummies [$load getInst]
+      continue
+    }
+    lassign [$load getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} continue
+  set centre_x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+  set centre_y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) < $branch_distance} continue
+
+  set path [clock_buffer_path $inst]
+  if {[llength $path] == 0} continue
+  set parent [lindex $path 0]
+  lassign [nearest_tree_node $path $centre_x $centre_y] nearest
+  foreach cell [concat $inst $dummies] {
+    $cell setLocation $centre_x $centre_y
+    $cell setPlacementStatus PLACED
+  }
+  if {$nearest ne $parent} {
+    hang_clock_buffer $inst $nearest
+  }
+  puts "eco: [$inst getName] moved [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / [$block getDbUnitsPerMicron]}] um\
+    to its loads, fed by [$nearest getName] in place of [$parent getName]"
+  incr moved_branches
+}
+puts "eco: $moved_branches tree branches moved"
+
+# A tree buffer far from its parent, a leaf among them, is hung on the buffer of its parent's depth nearest
+# to it, where that one lies within a fifth of the distance. Route 9 had such leaves 100 to 123 um from
+# their level-5 buffers, and their port registers were clocked up to 73 ps after the mean.
+set rehung 0
+foreach inst [get_clock_buffers] {
+  set path [clock_buffer_path $inst]
+  if {[llength $path] == 0} continue
+  set parent [lindex $path 0]
+  lassign [$inst getLocation] x y
+  lassign [$parent getLocation] parent_x parent_y
+  set distance [expr {abs($x - $parent_x) + abs($y - $parent_y)}]
+  if {$distance < 100 * [$block getDbUnitsPerMicron]} continue
+  lassign [nearest_tree_node $path $x $y] nearest best
+  if {$nearest eq $parent || $best > $distance / 5} continue
+  hang_clock_buffer $inst $nearest
+  puts "eco: [$inst getName] fed by [$nearest getName] in place of [$parent getName],\
+    [expr {$distance / [$block getDbUnitsPerMicron]}] um away"
+  incr rehung
+}
+puts "eco: $rehung tree buffers hung on a nearer parent"
 
 # CLOCK LEAVES
 # A leaf whose sinks are spread over a lane register's rows reaches the clock slew limit on its far sinks
@@ -52,7 +202,15 @@ foreach net [dict values $slow_leaves] {
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
+  # A net too small to split detours when the clock layers over its sinks are full: route 9's four
+  # two-sink halves in the lane ran 40 um out of their way and reached 120 to 181 ps, and kept that route
+  # when given a new guide. Such a net is routed as a signal net, which may take M2 and M3.
   if {[llength $sinks] < 4} {
+    $net setSigType SIGNAL
+    set driver [$net getFirstOutput]
+    $driver disconnect
+    $driver connect $net
+    puts "eco: [$net getName] routed as a signal net"
     continue
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
@@ -149,7 +307,9 @@ puts "eco: $port_buffers port buffers"
 # As in the tree stage, with the shift mode's hold repaired under its case analysis. The hold margin
 # leaves room for flat timing, which reads hold inside a block a few picoseconds worse than the block alone.
 source $::env(FLOW_SCRIPTS)/noc_nets.tcl
-repair_timing_beside_noc_nets -setup -setup_margin 5 -repair_tns 100
+# The last round takes a wider setup margin (ECO_SETUP_MARGIN), since its routing moves setup by up to 30 ps.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+repair_timing_beside_noc_nets -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use {HB*xp67_ASAP7*}
 
 # Hold repair stops with RSZ-3009 on an input port whose only loads are kept buffers, since it finds no
@@ -178,9 +338,27 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "eco: [llength $kept_port_nets] input port nets kept with their buffers during hold repair"
+# Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay cell in front of its pin.
+set hold_leftovers 0
+proc delay_hold_leftovers {} {
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} continue
+    set name eco_hold_$::hold_leftovers
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [list $pin] -buffer_name $name \
+      -net_name eco_hold_net_$::hold_leftovers -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    puts "eco: $name before [get_full_name $pin] ([sta::format_time [$path_end slack] 1] ps)"
+    incr ::hold_leftovers
+  }
+}
+
 repair_timing_beside_noc_nets -hold -hold_margin 10 -max_buffer_percent 5
+delay_hold_leftovers
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing_beside_noc_nets -hold -hold_margin 10 -max_buffer_percent 5
+delay_hold_leftovers
 unset_case_analysis [get_ports {scan_en test_mode}]
 foreach net $kept_port_nets {
   $net setDoNotTouch 0
