@@ -1,5 +1,5 @@
 # REVISION A1 OF THE PARTITION
-# A1 is a metal-only ECO on the routed A0 database (partition route 7). The A1 RTL is eco/lbm_a1.patch on a
+# A1 is a metal-only ECO on the partition's final A0 database. The A1 RTL is eco/lbm_a1.patch on a
 # copy of rtl/, synthesized with the partition's own settings for the equivalence proof. The ECO stage
 # rewires spare cells in build/lbm_part/final.odb and routes the touched nets again; the final stage, the
 # GDS and the views then follow the A0 flow into build/a1/lbm_part.

@@ -12,8 +12,8 @@ because flat timing and the respin need it.
 Ports, packets and registers are specified in ``doc/interface.rst``, and the design in
 ``doc/specification.rst``. Figures below name the run that made them. Partition figures come from partition
 route 7, the last partition signed off, on the RTL before e0bd00e. The partition of the present RTL is
-route 9 (``runs/lbm_part_route_8.rst``), laid out anew from synthesis, and its hand-off views and reports
-were not written for these notes. Tile figures come from tile route 8
+route 9 (``runs/lbm_part_route_8.rst``), laid out anew from synthesis and taken through six ECO rounds, and
+its hand-off views and reports were not written for these notes. Tile figures come from tile route 8
 (tile route 7 with the current power grid), whose top is the crossbar that the chain of stops has since
 replaced. The top of the present RTL is placed but not routed (``runs/lbm_tile_place_5.rst``), so the tile
 figures describe the outline, pins, grid and clock plan, which the new top keeps, and its timing will

@@ -217,3 +217,43 @@ Dry runs of the script up to its routing, on route 9's tree database and on its 
 run on route 9's final database reached its detailed route and was then killed by the kernel for memory
 (25.8 GB, ``Out of memory: Killed process ... (openroad.bin)``) while route 9's sign-off run went on beside
 it. It was not run again, so A1 of route 9 has no database, and its equivalence and timing are not known.
+
+A1 on route 9
+-------------
+
+``eco_a1.tcl`` names route 9's nets (found by logic function with ``flow/scripts/net_match.py``) and takes
+98 spare cells, 92 of them gates for free slip, and touches 146 nets. Its first run was killed for memory
+beside route 9's sign-off run. It ran again on route 9's database after six ECO rounds (A1 stages with the
+``eco.mk`` commands outside make, since the A0 chain's stamps changed with ``eco.tcl``). The first route
+stopped with DRT-1231 on ``u_lane/g_bank[1].g_dir[6].g_lane[1].word_q[10]`` pin SE (net6488), and the
+stage routed again without that net's wires. The second route plateaued at 349 violations from its fourth
+round to its twentieth (197 shorts, 89 end-of-line keep-outs, 29 spacing, 18 cut spacing, 18 end-of-line),
+on M2 to M5.
+
+The final stage reports::
+
+    worst slack max -203.4
+    worst slack min 9.9
+    tns max -2254.6
+
+Sign-off runs on this database, each with ``--only``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - checks
+     - result
+   * - lock, structure, equiv, frozen, routing
+     - pass (equiv 6 of 6, frozen 7 of 7)
+   * - lvs
+     - pass, 7 of 7
+   * - slack
+     - setup -203.4 ps at SS from ``u_addr_gen/u_resolver/redirect[0]`` to ``u_addr_gen/wr_addr[11]``, 25 of
+       22,606 endpoints, -2.268 ns in all; hold +9.9 ps at FF
+   * - clocks
+     - clock slew 194.98 ps at TT on the four pins that A0 misses (A0's row ``lbm_part:clocks``)
+   * - drc
+     - pass, 3 of 3, on the 65 of 325 windows that the deck sampled, so the router's markers may lie outside them
+
+The rest of the whole run (bench, coverage, gatesim, mutants, ir, power and the others) was not run on
+route 9's A1.

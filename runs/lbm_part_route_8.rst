@@ -106,10 +106,8 @@ were released by a one-off script before rounds 2 and 3 ran with the Makefile's 
 route 9 is that of 0d9b954's ``eco.tcl``, and a fresh ``make part-final`` runs all three rounds with the
 present one, which was not run.
 
-The final database
+Round 3's database
 ------------------
-
-.. image:: lbm_part_route_9.png
 
 The final stage on round 3's database reports, on extracted wires::
 
@@ -133,26 +131,92 @@ the buffer. The database itself was right. A one-off script renamed that net (``
 the final database and wrote the netlist and DEF again, and the sign-off run was started again on it.
 ``eco.tcl`` now keeps the port on its own net and moves the driver and the internal loads to the new one.
 
-Own checks on the final database, with the Makefile's commands:
+Sign-off run 9 on this database failed slack (setup -25.6 ps at SS from ``sw_in_head[31]``, hold -17.4 ps
+at FF), clocks (port skew 90.2 ps against 50 on 57 of 576 port registers, clock slew 181.4 ps at TT on 4
+pins) and one gate-level run (``runs/lbm_part_signoff_9.txt``).
+
+
+Rounds 4 to 6: the clock tree
+-----------------------------
+
+The late port registers sat on two groups of leaves around x = 180 um. The tree builder had placed their
+level-5 buffers, ``clkbuf_5_13_0`` and ``clkbuf_5_15_0``, at x = 70 um in the SRAM pin channel, 133 and
+125 um west of their leaves, and ten more leaves hung on level-5 buffers 100 to 123 um away. The long
+wires made those leaves 60 to 90 ps later than the rest. The clock slew misses were four two-sink clock
+nets in the lane, halves of leaves split by round 2, each of which ran about 150 um round a loop from
+its buffer at x = 231 um to a sink at x = 212 um (DEF of the final database).
+
+The ECO stage (8eb0342) now moves a branch buffer that lies more than 120 um from its loads to their
+centre, hangs a buffer that lies more than 100 um from its parent on the nearest buffer of the parent's
+depth, routes a clock net too small to split as a signal net, and puts a delay cell in front of any hold
+endpoint that repair leaves. Rounds 4 to 6 ran with a 15 ps setup margin on the databases in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - clock change
+     - extracted at the start (setup, hold)
+     - cells changed
+   * - 4
+     - ``clkbuf_5_13_0`` and ``clkbuf_5_15_0`` moved to their leaves and fed from ``clkbuf_3_5_0`` and
+       ``clkbuf_3_6_0``
+     - -14.1 ps, -17.4 ps
+     - 55
+   * - 5
+     - ten leaves rehung on ``clkbuf_5_13_0``, ``clkbuf_5_15_0`` and ``clkbuf_5_20_0``
+     - -140.1 ps, -41.3 ps
+     - 53
+   * - 6
+     - the four two-sink nets routed as signal nets
+     - +14.8 ps, -5.1 ps
+     - 7
+
+Round 4 repaired the moved buffers' registers without parasitics on their new nets (EST-0027), so its
+routed result missed by -140.1 ps, on input paths into ``u_port`` that still carried the hold buffers of
+the late clock. Round 5 repaired them on extracted wires. After round 5 every port register lay within
+44 ps of the mean at SS (425.3 ps against 381.6), and within 36 ps at TT and 29 ps at FF. The two-sink nets
+kept their loops both with a new guide (round 5) and as signal nets (round 6), at 178 to 194 ps of slew.
+The cause of the loop was not found: the window between the buffer and the far sink holds cells at 73%
+of its area and no blockage below M6.
+
+The final database
+------------------
+
+.. image:: lbm_part_route_9.png
+
+The final stage on round 6's database reports, on extracted wires::
+
+    worst slack max 13.2
+    worst slack min 9.9
+    tns max 0.0
+
+Design area 17,077 um2 (57%). Own checks, with the Makefile's commands:
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - route 9
+     - route 9, round 6
+     - route 9, round 3
      - route 7
    * - utilization (``checks/utilization.tcl``)
-     - 56.55% (cells 10,047 um2, SRAMs 7,022 um2, core 30,184 um2)
+     - 56.58% (cells 10,055 um2, SRAMs 7,022 um2, core 30,184 um2)
+     - 56.55%
      - 56.72%
    * - SLVT share (``checks/slvt_share.tcl``)
-     - 232 of 63,566 cells (0.4%)
+     - 281 of 63,637 cells (0.4%)
+     - 232 of 63,566 (0.4%)
      - 0.3%
    * - spare spread (``checks/spare_spread.tcl``)
-     - PASS: 103 sets, 3.24% of 63,576 instances, worst point 16.5 um from a set
+     - PASS: 103 sets, 3.24% of 63,647 instances, worst point 16.5 um from a set
+     - PASS, 16.5 um
      - PASS, 16.4 um
    * - scan shift (``tests/scan/run.sh``)
-     - PASS: four chains of 2,723 to 2,725 stages, 10,898 scan flops
-     - PASS, 2,722 to 2,725
+     - PASS: four chains of 2,723 to 2,725 stages
+     - PASS
+     - PASS
 
-Not run on route 9: a fresh ``make part-final`` (round 1 came from the earlier ``eco.tcl``, see above),
-the hand-off views and reports, and flat timing with a tile.
+Rounds 1 to 3 of this database came from earlier versions of ``eco.tcl`` (see above), and rounds 4 to 6
+ran with the Makefile's commands outside make. A fresh ``make part-final`` runs all six rounds with the
+present script from the routed database, which was not run.

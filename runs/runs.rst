@@ -693,13 +693,23 @@ the placement.
      - 0 after ten iterations and after each ECO round
      - 17,070, 56.55%
      - lbm_part_route_8.rst
-   * - A1 ECO on route 9
-     - lbm_part A1 (eco_a1.tcl of 42e311a on route 9's final database)
-     - killed in its detailed route (out of memory beside route 9's sign-off run)
-     - not known
-     - not known
-     - not known
+   * - route 9, rounds 4 to 6
+     - lbm_part (e0bd00e, eco.tcl of 8eb0342 on round 3's database)
+     - three ECO rounds, extracted, GDS, whole sign-off run
+     - -140.1 and +14.8 after rounds 4 and 5; +13.2 extracted; +4.4 in sign-off
+     - 0.0 (extracted)
+     - +9.9 extracted (FF)
      - 0 (incremental)
-     - not finished
+     - 0 after each round
+     - 17,077, 56.58%
+     - lbm_part_route_8.rst
+   * - A1 ECO on route 9
+     - lbm_part A1 (eco_a1.tcl of 42e311a on route 9's final database after six rounds)
+     - ECO routed, extracted, GDS, sign-off of lock, structure, equiv, frozen, routing, lvs, slack and clocks
+     - -203.4 extracted; -203.4 in sign-off
+     - -2.255 extracted
+     - +9.9 extracted (FF)
+     - 0 (incremental)
+     - 349 after 20 iterations (197 shorts)
      - the cells of route 9, 98 spare cells taken
      - lbm_part_a1_eco.rst

@@ -8,7 +8,7 @@ synth = "build/a1/lbm_part/synth.v"
 odb = "build/a1/lbm_part/final.odb"
 gds = "build/a1/lbm_part/final.gds"
 
-# A metal-only change of the signed-off A0 database (partition route 7): the same cells in the same places,
+# A metal-only change of the A0 database (build/lbm_part/final.odb): the same cells in the same places,
 # the same pins, outline and clock tree.
 [frozen]
 start = "build/lbm_part/final.odb"
