@@ -174,8 +174,8 @@ endpoint that repair leaves. Rounds 4 to 6 ran with a 15 ps setup margin on the 
 
 Round 4 repaired the moved buffers' registers without parasitics on their new nets (EST-0027), so its
 routed result missed by -140.1 ps, on input paths into ``u_port`` that still carried the hold buffers of
-the late clock. Round 5 repaired them on extracted wires. After round 5 every port register lay within
-44 ps of the mean at SS (425.3 ps against 381.6), and within 36 ps at TT and 29 ps at FF. The two-sink nets
+the late clock. Round 5 repaired them on extracted wires. In a timing session on round 5's extracted database, every port
+register lay within 44 ps of the mean at SS (425.3 ps against 381.6), and within 36 ps at TT and 29 ps at FF. The two-sink nets
 kept their loops both with a new guide (round 5) and as signal nets (round 6), at 178 to 194 ps of slew.
 The cause of the loop was not found: the window between the buffer and the far sink holds cells at 73%
 of its area and no blockage below M6.
@@ -220,3 +220,24 @@ Design area 17,077 um2 (57%). Own checks, with the Makefile's commands:
 Rounds 1 to 3 of this database came from earlier versions of ``eco.tcl`` (see above), and rounds 4 to 6
 ran with the Makefile's commands outside make. A fresh ``make part-final`` runs all six rounds with the
 present script from the routed database, which was not run.
+
+Sign-off run 10
+---------------
+
+``signoff run signoff/lbm_part.toml -j 3 --record`` on the final database (``runs/lbm_part_signoff_10.txt``).
+It was started with the rows ``lbm_part:slack`` and ``lbm_part:gatesim`` still in ``signoff/pending``, and
+both checks failed only on that: every timing item and all 20 gate-level runs passed::
+
+    FAIL  slack        36 of 37 items passed, 1831 s
+            fail pending/*: nothing fails under the pending row lbm_part:slack: remove the row
+    FAIL  gatesim      20 of 21 items passed, 5703 s
+            fail pending/*: nothing fails under the pending row lbm_part:gatesim: remove the row
+
+With the rows removed, a run of slack, clocks and gatesim gave::
+
+    PASS  slack        36 of 36 items passed, 670 s
+    OPEN  clocks       8 of 10 items passed, 1277 s
+            fail slew/func/TT: 194.25 ps (at most 60), u_lane/g_bank[2].g_dir[17].g_lane[0].word_q[1]$_DFF_P_/CLK; 4 of 10898 pins over
+
+Setup is +4.4 ps at SS (from ``sw_in_data[33]`` into the port's response buffer) and hold +9.9 ps at FF.
+
