@@ -177,8 +177,10 @@ routed result missed by -140.1 ps, on input paths into ``u_port`` that still car
 the late clock. Round 5 repaired them on extracted wires. In a timing session on round 5's extracted database, every port
 register lay within 44 ps of the mean at SS (425.3 ps against 381.6), and within 36 ps at TT and 29 ps at FF. The two-sink nets
 kept their loops both with a new guide (round 5) and as signal nets (round 6), at 178 to 194 ps of slew.
-The cause of the loop was not found: the window between the buffer and the far sink holds cells at 73%
-of its area and no blockage below M6.
+The cause of the loop was not measured. The window between the buffer and the far sink holds cells at 73%
+of its area, and M6 is an obstruction over x > 222 um, so horizontal tracks there are likely short; each
+loop leaves the sink westward and climbs to y = 84 um before it turns east. Hanging each far sink on a leaf
+of its own clock gate's tree that lies nearer to it is the next step.
 
 The final database
 ------------------
