@@ -240,6 +240,7 @@ With the rows removed, a run of slack, clocks and gatesim gave::
     PASS  slack        36 of 36 items passed, 670 s
     OPEN  clocks       8 of 10 items passed, 1277 s
             fail slew/func/TT: 194.25 ps (at most 60), u_lane/g_bank[2].g_dir[17].g_lane[0].word_q[1]$_DFF_P_/CLK; 4 of 10898 pins over
+    PASS  gatesim      20 of 20 items passed, 3599 s
 
 Setup is +4.4 ps at SS (from ``sw_in_data[33]`` into the port's response buffer) and hold +9.9 ps at FF.
 

@@ -94,7 +94,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | spare cells | about 3%, every point within 25 um | partition: 103 sets, 3.24% of 63,647 instances, worst point 16.5 um routed (PASS, route 9); tile: 61 sets, 3.00% of 40,669 instances, worst point 15.2 um routed (PASS, tile route 7) | `checks/spare_spread.tcl` |
 | scan | every chain flushes | partition: 4 chains of 2,723 to 2,725 flops flushed on route 9's final netlist; tile: 6 chains (four of 21,776 to 21,800 stages through the partitions, 8,411 top flops on clk_core and 389 on clk_noc, each chain in runs of one clock gate) flushed on tile route 7's and route 7's final netlists | `tests/scan/run.sh` |
 | four-state | no control output unknown after reset | passes on the chain of stops, and rejects a link without the reset of its credit count | `tests/fourstate/run.sh`, 00c5da8 |
-| sign-off | SIGNOFF PASS at both levels | partition A0, route 9 after six ECO rounds (present RTL): whole run (runs/lbm_part_signoff_10.txt): lock, size, structure, placement, design, equiv, crossings, lvs, grid, electrical, parasitics, corners, rtl, exceptions, constrained, sdc, coverage, macros, bench, routing, power, drc and ir pass; slack (setup +4.4 ps at SS, hold +9.9 ps at FF) and gatesim (20 of 20 runs) pass but for the stale pending rows that the run was started with, and a run of slack, clocks and gatesim with those rows removed passes slack (runs/lbm_part_signoff_10.txt); clocks fail on clock slew, 194.25 ps at TT against 60 on 4 pins (port skew passes, **miss**, `lbm_part:clocks`); mutants pass (2 of 2, survivors 105 and 107 in control, both proved earlier to change no output); verdict SIGNOFF FAIL, 25 checks passing; route 7 on the RTL before e0bd00e: **SIGNOFF PASS**, 28 checks passing (runs/lbm_part_signoff_8.txt); tile A0: not run on the chain of stops, which does not pass its trial global route; the crossbar's tile route 7 ended SIGNOFF FAIL with 22 checks passing (runs/lbm_tile_signoff_7.txt); partition A1 on route 9: lock, structure, equiv, frozen, routing and lvs pass, slack fails at -203.4 ps and clocks on A0's four pins (runs/lbm_part_a1_eco.rst); on route 7 all checks but mutants and gatesim ran and passed except slack, at -261.0 ps; tile A1: configuration only | as listed |
+| sign-off | SIGNOFF PASS at both levels | partition A0, route 9 after six ECO rounds (present RTL): whole run (runs/lbm_part_signoff_10.txt): lock, size, structure, placement, design, equiv, crossings, lvs, grid, electrical, parasitics, corners, rtl, exceptions, constrained, sdc, coverage, macros, bench, routing, power, drc and ir pass; slack (setup +4.4 ps at SS, hold +9.9 ps at FF) and gatesim (20 of 20 runs) pass but for the stale pending rows that the run was started with, and a run of slack, clocks and gatesim with those rows removed passes slack and gatesim (runs/lbm_part_signoff_10.txt); clocks fail on clock slew, 194.25 ps at TT against 60 on 4 pins (port skew passes, **miss**, `lbm_part:clocks`); mutants pass (2 of 2, survivors 105 and 107 in control, both proved earlier to change no output); verdict SIGNOFF FAIL, 25 checks passing; route 7 on the RTL before e0bd00e: **SIGNOFF PASS**, 28 checks passing (runs/lbm_part_signoff_8.txt); tile A0: not run on the chain of stops, which does not pass its trial global route; the crossbar's tile route 7 ended SIGNOFF FAIL with 22 checks passing (runs/lbm_tile_signoff_7.txt); partition A1 on route 9: lock, structure, equiv, frozen, routing and lvs pass, slack fails at -203.4 ps and clocks on A0's four pins (runs/lbm_part_a1_eco.rst); on route 7 all checks but mutants and gatesim ran and passed except slack, at -261.0 ps; tile A1: configuration only | as listed |
 | static IR drop, flat timing | at most 2.25% at the tile, 0.75% in the partition | partition IR passes sign-off (route 9: VDD 0.32%, VSS 0.29%, of 0.75%); tile IR passes on tile route 8's grid, which the chain of stops keeps: VDD 1.91%, VSS 1.15%; flat timing last ran on route 7 with tile route 7 (the crossbar): setup -249.6 ps, hold -49.3 ps (func, SS) | `signoff run --only ir`, `checks/flat_timing.tcl` |
 | A1 respin | metal only, no cell added, moved or resized; proved equivalent to the A1 RTL; empty XOR of base layers; free slip in up to 30 gates | route 9's A1 (`flow/scripts/eco_a1.tcl`): frozen 7 of 7 and equiv 6 of 6 pass; 98 spare cells used, of which 92 gates for free slip against 30; setup -203.4 ps on the write-back address; the router left 349 violations (197 shorts); route 7's A1 (`eco_a1.tcl` as of 3479855): 97 spare cells, setup -261.0 ps, 0 router violations | `make a1`, runs/lbm_part_a1_eco.rst |
 
