@@ -280,5 +280,6 @@ and then in the specification.
      - high
      - The receive buffer holds two messages per virtual channel (4 initial credits), and a side keeps 8
        reads outstanding over its link. The workload run measures with every face linked.
-     - workload run, faces wired to the opposite faces: 61.78 and 79.32 cycles a cell in the even and the
-       odd step (``runs/lbm_link_rate.rst``)
+     - workload run, faces wired to the opposite faces (``runs/lbm_link_rate.rst``); its step rates are in
+       the throughput row of the README, and the odd step misses 80 cycles a cell from some random starts
+       (``step_rate_linked`` in ``signoff/pending``)

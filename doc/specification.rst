@@ -435,10 +435,9 @@ the pairs on adjacent stops and at most 9 for p3 and p4.
      -
 
 Traffic to and from the links, the bridge and the sequencer crosses up to four stops, so it takes up to
-four cycles through the switch. The walker issues link reads one x row ahead. The workload run, with
-every face linked, measures 61.71 and 79.38 cycles a cell in its even and odd step, and up to 80.54 in the
-odd step from other random starts, when the testbench reads status over the NoC during the step
-(``runs/lbm_link_rate.rst``).
+four cycles through the switch. The walker issues link reads one x row ahead. The step rates that the
+workload run measures with every face linked, from its default and from random starts, are given once, in
+the throughput row of the README's table of requirements, with the run record that made them.
 
 Segment load
 ~~~~~~~~~~~~

@@ -23,8 +23,8 @@ did not fit the cross, and no placement of the new top passes its trial global r
 placement U of the committed scripts, and 6,164 after its clock tree; 2,616 on placement L). Probes show
 that the two plan changes at hand, together, would still leave 1,422 (4,183 after the tree): the top,
 about twice its planned size, needs more room in the cross or less logic (`runs/lbm_tile_place_8.rst`).
-With every face linked, the odd step takes up to 81.89 cycles a cell from some random starts, against 80
-(`runs/lbm_link_rate.rst`).
+With every face linked, the odd step misses 80 cycles a cell from some random starts (the throughput row
+below).
 The table below says what is met, what is measured and what is still open.
 
 ## RTL freeze
