@@ -161,11 +161,12 @@ PYTHON_EXE ?= python3
 
 # ECO ON THE ROUTED DATABASE
 # Tree branches, clock leaves, slew, port buffers, setup and hold are repaired on the extracted wires, and
-# the level is routed again on its guides (flow/scripts/eco.tcl). The partition takes four rounds into its
-# final database: the first round's new clock leaves are timed only once they are routed, the third
-# repairs slew with a wider margin after the second's routing, and the fourth takes a wider setup margin,
-# since each round's routing moves setup again. The tile takes one with TILE_ECO=1. The router gets more
-# rounds here than in the route stage, since only the last violations are left.
+# the level is routed again on its guides (flow/scripts/eco.tcl). The partition takes seven rounds into its
+# final database, since a round's new clock nets are timed only once they are routed: from the third on
+# with a wider slew margin after the previous routing, and from the fourth on with a wider setup margin,
+# since each round's routing moves setup again. The seventh moves the far sinks of small clock nets and
+# splits no leaf under the sign-off limit of 60 ps. The tile takes one with TILE_ECO=1. The router gets
+# more rounds here than in the route stage, since only the last violations are left.
 PART_ECO ?= 1
 PART_ECO_ROUTE_ITERATIONS ?= 20
 part_env_eco = $(part_env_tree) ROUTE_ITERATIONS=$(PART_ECO_ROUTE_ITERATIONS)
@@ -190,9 +191,12 @@ $(PART)/6_7_eco.odb: $(PART)/6_6_eco.odb $(PART)/eco.stamp
 $(PART)/6_8_eco.odb: $(PART)/6_7_eco.odb $(PART)/eco.stamp
 	$(part_env_eco) ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=15 STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) \
 	  flow/scripts/eco.tcl > $(PART)/6_8_eco.log 2>&1 || (tail -20 $(PART)/6_8_eco.log; exit 1)
+$(PART)/6_9_eco.odb: $(PART)/6_8_eco.odb $(PART)/eco.stamp
+	$(part_env_eco) ECO_LEAF_SLEW=60 ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=15 STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) \
+	  flow/scripts/eco.tcl > $(PART)/6_9_eco.log 2>&1 || (tail -20 $(PART)/6_9_eco.log; exit 1)
 
 $(PART)/final.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/final.tcl
-$(PART)/final.odb: $(PART)/$(if $(filter 1,$(PART_ECO)),6_8_eco,6_route).odb $(PART)/final.stamp
+$(PART)/final.odb: $(PART)/$(if $(filter 1,$(PART_ECO)),6_9_eco,6_route).odb $(PART)/final.stamp
 	$(part_env_tree) STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/final.tcl > $(PART)/final.log 2>&1 \
 	  || (tail -20 $(PART)/final.log; exit 1)
 

@@ -187,13 +187,16 @@ puts "eco: $rehung tree buffers hung on a nearer parent"
 set leaf_slew_limit [expr {[info exists ::env(ECO_LEAF_SLEW)] ? $::env(ECO_LEAF_SLEW) : 58.0}]
 set leaf_buffer BUFx12f_ASAP7_75t_L
 set slow_leaves [dict create]
+set slow_pins [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   if {[get_property $pin slew_max] > $leaf_slew_limit} {
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     dict set slow_leaves [$net getName] $net
+    dict lappend slow_pins [$net getName] [sta::sta_to_db_pin $pin]
   }
 }
 set split_leaves 0
+set far_sink_nets {}
 foreach net [dict values $slow_leaves] {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -202,15 +205,9 @@ foreach net [dict values $slow_leaves] {
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  # A net too small to split detours when the clock layers over its sinks are full: route 9's four
-  # two-sink halves in the lane ran 40 um out of their way and reached 120 to 181 ps, and kept that route
-  # when given a new guide. Such a net is routed as a signal net, which may take M2 and M3.
+  # A net too small to split is left to the far sinks' repair below.
   if {[llength $sinks] < 4} {
-    $net setSigType SIGNAL
-    set driver [$net getFirstOutput]
-    $driver disconnect
-    $driver connect $net
-    puts "eco: [$net getName] routed as a signal net"
+    lappend far_sink_nets $net
     continue
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
@@ -240,6 +237,119 @@ foreach net [dict values $slow_leaves] {
   incr split_leaves
 }
 puts "eco: $split_leaves clock leaves split"
+
+# FAR CLOCK SINKS
+# A clock net of two or three sinks whose far sink is over the slew limit detours when the clock layers
+# between its buffer and that sink are full. In route 9's lane some fifty tree buffers and fourteen clock
+# gates stand within 10 um of each other (x = 224 to 233 um, y = 36 to 45 um), M6 is closed over the lane,
+# and four two-sink nets from there ran about 150 um round a loop to a sink 18 to 22 um away (194 ps);
+# a new guide, and routing them as signal nets, gave the same loop. The far sink leaves the cluster: it
+# moves to the leaf net of its own clock gate's tree whose nearest sink lies nearest to it, directly where
+# that net's buffer has as many buffers above it as the sink's old one, and behind a new buffer beside the
+# sink where it has one fewer, so that the sink keeps its count of buffers. The net keeps the clock type.
+proc input_term {inst} {
+  lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0
+}
+
+# Leaf nets under a tree's root net: nets that clock a register, a latch or a memory directly
+proc tree_leaf_nets {root_net} {
+  set leaves {}
+  set frontier [list $root_net]
+  while {[llength $frontier] > 0} {
+    set frontier [lassign $frontier net]
+    set leaf 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[string match clkload* [$inst getName]]} continue
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set out [output_net $inst]
+        if {$out ne "NULL"} {
+          lappend frontier $out
+        }
+      } else {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set far_sinks 0
+foreach net $far_sink_nets {
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  # The over-limit sink farthest from the buffer
+  set far ""
+  set far_distance -1
+  foreach iterm [dict get $slow_pins [$net getName]] {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $far_distance} {
+      set far $iterm
+      set far_distance $distance
+    }
+  }
+  if {$far eq "" || [llength [$net getITerms]] < 3} continue
+  set path [clock_buffer_path $driver]
+  set depth [llength $path]
+  set top [lindex [concat $driver $path] end]
+  set root_net [[input_term $top] getNet]
+  lassign [[$far getInst] getLocation] far_x far_y
+  set best ""
+  set best_distance ""
+  foreach leaf [tree_leaf_nets $root_net] {
+    if {$leaf eq $net} continue
+    set leaf_driver [[$leaf getFirstOutput] getInst]
+    set leaf_depth [llength [clock_buffer_path $leaf_driver]]
+    if {$leaf_depth != $depth && $leaf_depth != $depth - 1} continue
+    foreach load [$leaf getITerms] {
+      if {![$load isInputSignal] || [regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]]} continue
+      lassign [[$load getInst] getLocation] x y
+      set distance [expr {abs($x - $far_x) + abs($y - $far_y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+        set best_depth $leaf_depth
+      }
+    }
+  }
+  if {$best eq "" || $best_distance >= $far_distance} {
+    puts "eco: [[$far getInst] getName] has no nearer leaf in its tree and stays on [$net getName]"
+    continue
+  }
+  $far disconnect
+  if {$best_depth == $depth} {
+    $far connect $best
+    set how "on [$best getName]"
+  } else {
+    set index 0
+    while {[$block findInst eco_far_$index] ne "NULL" || [$block findNet eco_far_net_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] eco_far_$index]
+    $buffer setLocation $far_x $far_y
+    $buffer setPlacementStatus PLACED
+    set far_net [odb::dbNet_create $block eco_far_net_$index]
+    $far_net setSigType CLOCK
+    [input_term $buffer] connect $best
+    [lindex [lmap term [$buffer getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] connect $far_net
+    $far connect $far_net
+    set how "behind eco_far_$index on [$best getName]"
+  }
+  # Route 9's rounds before this repair gave such nets the signal type.
+  $net setSigType CLOCK
+  set driver_term [$net getFirstOutput]
+  $driver_term disconnect
+  $driver_term connect $net
+  puts "eco: [[$far getInst] getName] [expr {$far_distance / [$block getDbUnitsPerMicron]}] um from\
+    [$driver getName] moved $how, [expr {$best_distance / [$block getDbUnitsPerMicron]}] um from its nearest sink"
+  incr far_sinks
+}
+puts "eco: $far_sinks far clock sinks moved"
 
 # SLEW AND CAPACITANCE
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
