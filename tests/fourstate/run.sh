@@ -57,7 +57,7 @@ fi
 rm -rf "$build/broken"
 mkdir -p "$build/broken"
 cp rtl/*.sv "$build/broken/"
-sed -i "/credit_due\[v\] <= 2'd0;/d" "$build/broken/lbm_link.sv"
+sed -i -E "/credit_due\[v\] <= [0-9]+'d0;/d" "$build/broken/lbm_link.sv"
 if cmp -s rtl/lbm_link.sv "$build/broken/lbm_link.sv"; then
   echo "FAIL deliberate failure: the fault was not inserted"
   failures=$((failures + 1))
