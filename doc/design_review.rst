@@ -280,6 +280,62 @@ and then in the specification.
      - high
      - The receive buffer holds two messages per virtual channel (4 initial credits), and a side keeps 8
        reads outstanding over its link. The workload run measures with every face linked.
-     - workload run, faces wired to the opposite faces (``runs/lbm_link_rate.rst``); its step rates are in
-       the throughput row of the README, and the odd step misses 80 cycles a cell from some random starts
-       (``step_rate_linked`` in ``signoff/pending``)
+     - workload run, faces wired to the opposite faces, and ``tests/bench/run.sh step_rate_1`` to
+       ``step_rate_3`` (``runs/lbm_link_rate.rst``)
+
+Register reads were then taken off the switch: the NoC bridge reads the sequencer over a registered port of
+its own, since status polling during a run put a flit on every segment each way for every read
+(``runs/lbm_link_rate.rst``). The changed plan was read against the requirements in the same way, and
+these faults were shown from the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - Nothing in the plan limits how soon a second read may follow the first. Two reads of PART_STATUS one
+       cycle apart would both sample an error bit before the first read's pulse clears it, and report one
+       error twice.
+     - medium
+     - The bridge takes a READ or REG_RD header only when no response is being assembled, so register reads
+       reach the sequencer one at a time, each after the previous read's pulse has reached its partition.
+       Stated in the interface (Configuration path).
+     - ``link_reset`` (error sweep, one read against every alignment of the error); two reads back to back
+       are not run
+   * - C2
+     - The read port has no ready signal and its value returns two cycles after issue, so a REG_RD behind
+       a READ, or under NoC backpressure, would have nowhere to put its value.
+     - medium
+     - The same rule, and the header is taken only when the outbound FIFO has room for the whole response.
+       Stated in the interface.
+     - ``noc_regs`` (register reads with ``noc_out_ready`` high in 70% of cycles)
+   * - C3
+     - The port's 42 wires cross the centre of the cross, where the bridge's wires already make most of the
+       trial route's overflow, and the plan gives them no place.
+     - medium
+     - The Floorplan section lists the port. The trial routes of the top were made before it, so its cost
+       in overflow is not known.
+     - open (``tile_route`` in ``signoff/pending``)
+   * - C4
+     - The Size table put the bridge in the east arm and the sequencer in the west arm, against the
+       Floorplan section.
+     - low
+     - Size table corrected.
+     - the specification
+   * - C5
+     - ``rst_noc_n`` during a status read drops the response after the sequencer has cleared the sticky
+       bits it returned, so those events are never reported.
+     - low
+     - None: the read and its clear are one access, and a NoC reset drops the responses of reads issued
+       before it. Stated in the interface (Clocks and resets).
+     - not run
+   * - C6
+     - A STATUS read right after a discarded packet might not yet see bit 9.
+     - low
+     - None needed: the discard's error pulse reaches the sequencer before the next header is parsed.
+     - ``noc_regs`` (STATUS read after each of nine bad packets)

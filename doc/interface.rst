@@ -60,7 +60,8 @@ What each reset does alone:
   inbound FIFO is cleared and the rest of a packet that the reset interrupted is discarded by its length.
 - ``rst_noc_n`` clears the NoC-side framing and both FIFO pointers. The core side drops the response packet
   it is assembling and the responses of reads issued before the reset, and keeps serving all other traffic,
-  so a running step is not disturbed.
+  so a running step is not disturbed. A sticky status bit that such a read cleared is lost with its
+  response.
 - ``noc_in_ready`` is low while either domain behind the bridge is in reset and until both FIFOs are clear.
   An access in the first cycle after ``noc_in_ready`` rises is accepted and served normally.
 - Both resets together return the whole tile to its reset state from any start state.
@@ -328,13 +329,14 @@ Inside the tile a flit has a 32-bit header and a 64-bit payload. It moves on the
    * - Bits
      - Field
    * - [31:29]
-     - type: 0 RD, 1 WR, 2 MARK, 3 REGWR, 4 REGRD on virtual channel 0; 5 RESP, 6 RESP_ERR on virtual channel 1
+     - type: 0 RD, 1 WR, 2 MARK, 3 REGWR on virtual channel 0; 5 RESP, 6 RESP_ERR on virtual channel 1; 4 is
+       not sent
    * - [28:25]
      - destination port
    * - [24:21]
      - source port
    * - [20:17]
-     - lane mask (WR) or response slot (RD, REGRD, RESP, RESP_ERR)
+     - lane mask (WR) or response slot (RD, RESP, RESP_ERR)
    * - [16:12]
      - route of requests to a link port and of flits between two link ports (below), else 0
    * - [11:0]
@@ -390,8 +392,8 @@ input register (``sw_in`` of a partition) in the cycle after that.
        bridge to p2 or p5
      - 2
      - 3
-   * - three stops apart: p0 to link N, link S to p3; the bridge to the sequencer and the sequencer to the
-       bridge; the bridge to p3 or p4
+   * - three stops apart: p0 to link N, link S to p3; a register write from the bridge to the sequencer
+       and its acknowledgement; the bridge to p3 or p4
      - 3
      - 4
 
@@ -405,8 +407,8 @@ requester's ``sw_out`` register to the operand register in its lane. Between p3 
 cycles apart (the ``z_latency`` probe of ``tests/bench/run.sh``), ahead of their use, so the
 straddling word is not held to the budget.
 
-The sequencer's response to a REGRD leaves its output register two cycles after the REGRD arrives at its
-``sw_in``, when it holds a credit.
+The sequencer's acknowledgement of a REGWR leaves its output register two cycles after the REGWR arrives at
+its ``sw_in``, when it holds a credit.
 
 Inside the switch every stop holds one share per virtual channel of each link's input, which has four
 entries per channel. A flit from a port leaves its stop for a link only with a share, and the link returns
@@ -432,18 +434,25 @@ read that came over a link too.
 Configuration path
 ~~~~~~~~~~~~~~~~~~
 
-The NoC bridge reaches the sequencer's registers through the switch. The bridge sends a CFG_WR as a REGWR
-and a REG_RD as a REGRD, from port 12 to port 13 on virtual channel 0, and the sequencer answers on
-virtual channel 1: a REGWR with a RESP, a REGRD with a RESP that carries the value. Each way takes 4
-cycles through the switch. The link controllers' state (peer up, link errors) and the face mode are read
-and written through the sequencer's STATUS and FACE registers, so this path also reaches the links.
+Register writes go through the switch and register reads do not. The bridge sends a CFG_WR as a REGWR from
+port 12 to port 13 on virtual channel 0, which takes 4 cycles through the switch, and the sequencer
+acknowledges it with a RESP on virtual channel 1 that takes 4 cycles back. A REG_RD goes to the sequencer
+over a read port of its own. The sequencer registers ``reg_rd_valid`` and ``reg_rd_address``, samples the
+addressed register in the next cycle, and drives the value on ``reg_rd_data`` with ``reg_rd_data_valid`` two
+cycles after ``reg_rd_valid``. The bridge takes the header of a READ or REG_RD only when no response is being
+assembled and the outbound FIFO has room for the whole response, so register reads reach the sequencer one
+at a time, each after the previous read's status pulse has reached its partition, and every value has its
+place in the FIFO. Status polling during a run therefore puts no flit on the spine. The link
+controllers' state (peer up, link errors) and the face mode are read and written through the sequencer's
+STATUS and FACE registers, so these paths also reach the links.
 
 The switch keeps order only per source, destination and virtual channel, so a run command must not
-overtake an earlier write:
+overtake an earlier write, and a read must not overtake a write:
 
-- The bridge counts its REGWRs that are not yet acknowledged, and passes a CFG_WR to CTRL on to the
-  switch only when that count is zero. Later packets wait in the inbound FIFO meanwhile. A CFG_WR is not
-  answered on the NoC.
+- The bridge counts its REGWRs that are not yet acknowledged. It passes a CFG_WR to CTRL on to the
+  switch, and a REG_RD to the read port, only when that count is zero. Later packets wait in the inbound
+  FIFO meanwhile. A CFG_WR is not answered on the NoC. A REGWR sent after a read reaches the sequencer at
+  least 4 cycles after the read was sampled.
 - LOADs to the partitions are not acknowledged. They leave stop 0 on the same virtual channel as the run
   command and travel the same first-in, first-out buffers up to the stop where they leave. The sequencer
   is at the last stop, so a run command never reaches the sequencer before an earlier LOAD is in its

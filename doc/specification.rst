@@ -263,7 +263,7 @@ Exchange
 --------
 
 ``lbm_switch`` connects 14 ports: the eight partitions (ports 0 to 7), links N, S, E and W (8 to 11), the
-NoC bridge (12) and the sequencer (13). Requests (RD, WR, MARK, REGWR, REGRD) and responses (RESP,
+NoC bridge (12) and the sequencer (13). Requests (RD, WR, MARK, REGWR) and responses (RESP,
 RESP_ERR) travel on two virtual channels with their own credits, and a requester reserves a response slot
 before it reads, so responses are always taken. The switch keeps order per source, destination and
 channel, and forwards link to link traffic for edge neighbours.
@@ -295,7 +295,10 @@ near the centre). The stop that serves a port is the port's home stop:
 
 z neighbours are on one stop (p3 and p4) or on adjacent stops. The sequencer is at stop 3 because the foot
 is the tightest region of the cross (Floorplan), and because stop 3 is the farthest stop from the bridge,
-which the order of configuration writes relies on (``doc/interface.rst``).
+which the order of configuration writes relies on (``doc/interface.rst``). Register reads do not use the
+switch. The bridge reads the sequencer's registers over a registered port of its own, which runs along the
+channel and across the spine, because a host that polls status during a run would otherwise put two flits on all three segments for
+every read (``runs/lbm_link_rate.rst``).
 
 Routing and registers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -689,7 +692,9 @@ than that channel would put them, one row here. The channel is then 9.72 um (36 
   ends. The spine has no room for the NoC bridge or the sequencer, so the bridge takes all of the west
   arm that link W and stop 1's W link input leave, above the NoC pins, and the sequencer the east arm
   after stop 2's link input. The bridge's port to stop 0 turns down from the arm's inner end over the
-  partition's free strip (``runs/lbm_tile_place_8.rst``). The NoC pins'
+  partition's free strip (``runs/lbm_tile_place_8.rst``). The sequencer's read port (42 wires, registered
+at both ends) runs from the bridge along the channel and across the spine to the sequencer; the trial routes
+of placements U, L and K4 were made before it existed. The NoC pins'
   nets rise on M7 over p0 and p1 without buffers, since a buffer would be legalized into the spine's foot
   (``runs/lbm_tile_place_7.rst``). The fill of each region is given below.
 - A 10 um spine has under 500 usable vertical tracks, so the top runs long vertical buses on M7 over the
@@ -841,11 +846,11 @@ virtual channel (``runs/lbm_tile_area.rst``). The region is the one that each un
      - 3,339
      - 5,138
    * - NoC bridge
-     - east arm
+     - west arm
      - about 4,500
      - 4,411
    * - sequencer
-     - west arm
+     - east arm
      - 1,499
      - 1,516
    * - top

@@ -28,6 +28,12 @@ module lbm_noc_bridge
   input  logic [63:0] sw_in_data,
   output logic [1:0]  sw_in_credit,
 
+  // SEQUENCER READ PORT
+  output logic        reg_rd_valid,
+  output logic [7:0]  reg_rd_address,
+  input  logic        reg_rd_data_valid,
+  input  logic [31:0] reg_rd_data,
+
   output logic        noc_error         // one-cycle pulse per discarded packet
 );
 
@@ -327,12 +333,12 @@ module lbm_noc_bridge
 
   logic [1:0]   credit;
   logic         send;
+  logic         register_read;
   logic [31:0]  send_head;
   logic [63:0]  send_data;
 
   logic         assembly_active;
   logic         assembly_drop;
-  logic         assembly_register;
   logic [3:0]   assembly_expected;
   logic [3:0]   assembly_received;
   logic [3:0]   assembly_left;
@@ -422,6 +428,7 @@ module lbm_noc_bridge
     send = 1'b0;
     send_head = '0;
     send_data = '0;
+    register_read = 1'b0;
     request_pop = 1'b0;
     case (parse_state)
       PARSE_HEADER: begin
@@ -447,14 +454,16 @@ module lbm_noc_bridge
       PARSE_DISCARD: begin
         request_pop = in_present;
       end
+      // A register read waits for every earlier register write to be acknowledged, because it goes to
+      // the sequencer over its own port and the writes go through the switch.
       PARSE_READ: begin
         if (issue_count == 4'd0) begin
-          send_head = make_head(FT_REGRD, PORT_SEQ, PORT_NOC, 4'd0, 5'd0, {4'd0, parse_register});
+          register_read = writes_outstanding == 5'd0;
         end else begin
           send_head = make_head(FT_RD, {1'b0, parse_partition}, PORT_NOC, issue_index, 5'd0,
                                 {parse_array, parse_word + 7'(issue_index)});
+          send = credit != 2'd0;
         end
-        send = credit != 2'd0;
       end
       default: begin
       end
@@ -509,7 +518,7 @@ module lbm_noc_bridge
         end
         // Reads already begun are all issued, so that every response the assembly waits for comes.
         PARSE_READ: begin
-          if (send) begin
+          if (send || register_read) begin
             issue_index <= issue_index + 4'd1;
             if (issue_index + 4'd1 >= issue_count) begin
               parse_state <= PARSE_HEADER;
@@ -541,6 +550,32 @@ module lbm_noc_bridge
   assign sw_out_data = send_data;
   assign sw_out_pending = parse_state != PARSE_HEADER;
 
+  // SEQUENCER READ PORT
+  // Register reads reach the sequencer over their own registered port, so that status polling during a
+  // run takes no slot on the spine. Both ends are registered, because the port crosses the channel
+  // between the bridge in the west arm and the sequencer in the east arm.
+  logic        direct_valid;
+  logic [31:0] direct_data;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      reg_rd_valid <= 1'b0;
+      direct_valid <= 1'b0;
+    end else begin
+      reg_rd_valid <= register_read;
+      direct_valid <= reg_rd_data_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (register_read) begin
+      reg_rd_address <= parse_register;
+    end
+    if (reg_rd_data_valid) begin
+      direct_data <= reg_rd_data;
+    end
+  end
+
   // SWITCH INPUT REGISTER
   // The stop's selection drives sw_in straight, so a flit is registered here before it is decoded. Only
   // responses reach the bridge.
@@ -570,11 +605,12 @@ module lbm_noc_bridge
   logic header_write;
 
   assign header_write = parse_state == PARSE_HEADER && request_pop && header_good && read_like;
-  assign response_in = held_valid && held_slot != WRITE_SLOT && assembly_active;
+  assign response_in = assembly_active && ((held_valid && held_slot != WRITE_SLOT) || direct_valid);
 
   // A header is written only while no assembly is active and a response only during one, so the write
   // offset follows the assembly state and not the header decode.
-  assign out_wr_offset = assembly_active ? (OUTBOUND_W - 1)'(held_slot) + (OUTBOUND_W - 1)'(1) : '0;
+  assign out_wr_offset = !assembly_active ? '0 :
+                         direct_valid ? (OUTBOUND_W - 1)'(1) : (OUTBOUND_W - 1)'(held_slot) + (OUTBOUND_W - 1)'(1);
 
   always_comb begin
     out_wr_en = 1'b0;
@@ -588,10 +624,10 @@ module lbm_noc_bridge
       end
     end else if (response_in && !assembly_drop) begin
       out_wr_en = 1'b1;
-      if (held_error) begin
+      if (direct_valid) begin
+        out_wr_data = {32'd0, direct_data};
+      end else if (held_error) begin
         out_wr_data = '0;
-      end else if (assembly_register) begin
-        out_wr_data = {32'd0, held_data[31:0]};
       end else begin
         out_wr_data = held_data;
       end
@@ -606,7 +642,6 @@ module lbm_noc_bridge
     if (!rst_core_n) begin
       assembly_active <= 1'b0;
       assembly_drop <= 1'b0;
-      assembly_register <= 1'b0;
       assembly_expected <= 4'd0;
       assembly_received <= 4'd0;
       assembly_left <= 4'd0;
@@ -614,7 +649,6 @@ module lbm_noc_bridge
       if (header_write) begin
         assembly_active <= 1'b1;
         assembly_drop <= 1'b0;
-        assembly_register <= op == OP_REG_RD;
         assembly_expected <= response_words - 4'd1;
         assembly_received <= 4'd0;
         assembly_left <= response_words;

@@ -15,6 +15,12 @@ module lbm_seq
   output logic [63:0]          sw_out_data,
   input  logic [1:0]           sw_out_credit,
 
+  // BRIDGE READ PORT
+  input  logic                 reg_rd_valid,
+  input  logic [7:0]           reg_rd_address,
+  output logic                 reg_rd_data_valid,
+  output logic [31:0]          reg_rd_data,
+
   // PARTITIONS
   output logic                 seq_start,
   output logic                 seq_parity,
@@ -39,22 +45,20 @@ module lbm_seq
   localparam int START_GUARD = 4;
 
   // REQUEST BUFFER
-  // One register access: read flag, source port, slot, address and the low data word.
+  // One register write: source port, slot, address and the low data word.
   logic        held;
-  logic [48:0] entry;
-  logic [48:0] incoming;
+  logic [47:0] entry;
+  logic [47:0] incoming;
   logic        push;
   logic        pop;
-  logic        head_read;
   logic [3:0]  head_source;
   logic [3:0]  head_slot;
   logic [7:0]  head_address;
   logic [31:0] head_value;
 
-  assign push = sw_in_valid && (head_type(sw_in_head) == FT_REGWR || head_type(sw_in_head) == FT_REGRD);
-  assign incoming = {head_type(sw_in_head) == FT_REGRD, head_src(sw_in_head), head_tag(sw_in_head),
-                     sw_in_head[7:0], sw_in_data[31:0]};
-  assign {head_read, head_source, head_slot, head_address, head_value} = entry;
+  assign push = sw_in_valid && head_type(sw_in_head) == FT_REGWR;
+  assign incoming = {head_src(sw_in_head), head_tag(sw_in_head), sw_in_head[7:0], sw_in_data[31:0]};
+  assign {head_source, head_slot, head_address, head_value} = entry;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -70,7 +74,7 @@ module lbm_seq
     end
   end
 
-  // Any flit other than a register access is taken off the wire and its credit returned.
+  // Any flit other than a register write is taken off the wire and its credit returned.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       sw_in_credit <= 2'b00;
@@ -84,7 +88,7 @@ module lbm_seq
   logic [1:0] credit;
   logic       respond;
 
-  // Every access is answered, a write with a RESP that the bridge counts as its acknowledgement.
+  // Every write is answered with a RESP that the bridge counts as its acknowledgement.
   assign respond = held && credit != 2'd0;
   assign pop = respond;
 
@@ -112,11 +116,13 @@ module lbm_seq
   logic        status_read;
   logic        launch;
   logic        finish;
+  logic        read_held;
+  logic [7:0]  read_address;
   logic [31:0] read_value;
 
-  assign write_enable = pop && !head_read;
+  assign write_enable = pop;
   assign write_ctrl = write_enable && head_address == REG_CTRL;
-  assign status_read = respond && head_read && head_address == REG_STATUS;
+  assign status_read = read_held && read_address == REG_STATUS;
 
   // STEP CONTROL
   // seq_done is ignored for a few cycles after seq_start, because a partition lowers it one or two
@@ -202,15 +208,30 @@ module lbm_seq
       link_error_sticky <= (status_read ? 4'd0 : link_error_sticky) | link_error;
       noc_error_sticky <= (status_read ? 1'b0 : noc_error_sticky) | noc_error;
       for (int p = 0; p < 8; p++) begin
-        seq_status_rd[p] <= respond && head_read && head_address == 8'h10 + 8'(p);
+        seq_status_rd[p] <= read_held && read_address == 8'h10 + 8'(p);
       end
     end
   end
 
-  // READ DATA
+  // READ PORT
+  // The bridge's read arrives across the channel, so it is registered before the read multiplexer.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      read_held <= 1'b0;
+    end else begin
+      read_held <= reg_rd_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reg_rd_valid) begin
+      read_address <= reg_rd_address;
+    end
+  end
+
   always_comb begin
     read_value = 32'd0;
-    case (head_address)
+    case (read_address)
       REG_CTRL: read_value = {30'd0, stop_pending, busy};
       REG_OMEGA: read_value = seq_omega;
       REG_STEPS: read_value = {16'd0, steps};
@@ -218,15 +239,28 @@ module lbm_seq
       REG_STEP_COUNT: read_value = step_count;
       REG_STATUS: read_value = {22'd0, noc_error_sticky, link_error_sticky, peer_up, busy};
       default: begin
-        if (head_address[7:3] == 5'b00010) begin
-          read_value = {16'd0, seq_status[head_address[2:0]]};
+        if (read_address[7:3] == 5'b00010) begin
+          read_value = {16'd0, seq_status[read_address[2:0]]};
         end
       end
     endcase
   end
 
-  // RESPONSE
-  // The response is registered here, because the read multiplexer and the switch input sit apart.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      reg_rd_data_valid <= 1'b0;
+    end else begin
+      reg_rd_data_valid <= read_held;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (read_held) begin
+      reg_rd_data <= read_value;
+    end
+  end
+
+  // WRITE ACKNOWLEDGEMENT
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       sw_out_valid <= 1'b0;
@@ -238,8 +272,9 @@ module lbm_seq
   always_ff @(posedge clk_core) begin
     if (respond) begin
       sw_out_head <= make_head(FT_RESP, head_source, PORT_SEQ, head_slot, 5'd0, 12'd0);
-      sw_out_data <= {32'd0, read_value};
     end
   end
+
+  assign sw_out_data = '0;
 
 endmodule

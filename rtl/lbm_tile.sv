@@ -512,7 +512,11 @@ module lbm_tile
 
   // NOC BRIDGE
   // The bridge sends requests only.
-  logic noc_error;
+  logic        noc_error;
+  logic        reg_rd_valid;
+  logic [7:0]  reg_rd_address;
+  logic        reg_rd_data_valid;
+  logic [31:0] reg_rd_data;
 
   assign switch_in_pending[PORT_NOC][1] = 1'b0;
 
@@ -538,6 +542,10 @@ module lbm_tile
     .sw_in_head(switch_out_head[PORT_NOC]),
     .sw_in_data(switch_out_data[PORT_NOC]),
     .sw_in_credit(switch_out_credit[PORT_NOC]),
+    .reg_rd_valid(reg_rd_valid),
+    .reg_rd_address(reg_rd_address),
+    .reg_rd_data_valid(reg_rd_data_valid),
+    .reg_rd_data(reg_rd_data),
     .noc_error(noc_error)
   );
 
@@ -553,6 +561,10 @@ module lbm_tile
     .sw_out_head(switch_in_head[PORT_SEQ]),
     .sw_out_data(switch_in_data[PORT_SEQ]),
     .sw_out_credit(switch_in_credit[PORT_SEQ]),
+    .reg_rd_valid(reg_rd_valid),
+    .reg_rd_address(reg_rd_address),
+    .reg_rd_data_valid(reg_rd_data_valid),
+    .reg_rd_data(reg_rd_data),
     .seq_start(seq_start),
     .seq_parity(seq_parity),
     .seq_omega(seq_omega),

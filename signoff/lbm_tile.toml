@@ -67,7 +67,7 @@ reason = "asynchronous FIFO words, read only behind the synchronized write point
 [[crossing]]
 scheme = "static"
 from = ["u_part*.seq_status[3]"]
-to = ["u_seq.sw_out_data"]
+to = ["u_seq.reg_rd_data"]
 reason = "seq_status bit 3 is a constant 0 in A0 (reserved saturation flag)"
 
 # Scan, test, clock and reset ports in both modes, and every port in shift, against the tighter of the two

@@ -33,6 +33,10 @@ module noc_bridge_tb;
   logic [31:0] sw_in_head;
   logic [63:0] sw_in_data;
   logic [1:0]  sw_in_credit;
+  logic        reg_rd_valid;
+  logic [7:0]  reg_rd_address;
+  logic        reg_rd_data_valid;
+  logic [31:0] reg_rd_data;
   logic        noc_error;
 
   lbm_noc_bridge dut (
@@ -57,6 +61,10 @@ module noc_bridge_tb;
     .sw_in_head(sw_in_head),
     .sw_in_data(sw_in_data),
     .sw_in_credit(sw_in_credit),
+    .reg_rd_valid(reg_rd_valid),
+    .reg_rd_address(reg_rd_address),
+    .reg_rd_data_valid(reg_rd_data_valid),
+    .reg_rd_data(reg_rd_data),
     .noc_error(noc_error)
   );
 
@@ -138,11 +146,6 @@ module noc_bridge_tb;
                                memory.exists(key) ? memory[key] : 64'd0});
             pending_due.push_back(cycle + 2 + $urandom % 12);
           end
-          FT_REGRD: begin
-            pending.push_back({make_head(FT_RESP, PORT_NOC, PORT_SEQ, head_tag(sw_out_head), 5'd0, 12'd0),
-                               32'd0, registers.exists(int'(sw_out_head[7:0])) ? registers[int'(sw_out_head[7:0])] : 32'd0});
-            pending_due.push_back(cycle + 2);
-          end
           default: begin
             $display("FAIL unexpected flit %08x", sw_out_head);
             errors++;
@@ -166,6 +169,30 @@ module noc_bridge_tb;
   end
 
   int errors = 0;
+
+  // SEQUENCER READ PORT
+  // A register read must find every earlier register write acknowledged. The data follows two cycles
+  // after the read, as from the sequencer.
+  logic       read_held = 1'b0;
+  logic [7:0] read_address;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      read_held <= 1'b0;
+      reg_rd_data_valid <= 1'b0;
+    end else begin
+      if (reg_rd_valid && writes_unacknowledged != 0) begin
+        $display("FAIL register read with %0d earlier writes unacknowledged", writes_unacknowledged);
+        errors++;
+      end
+      read_held <= reg_rd_valid;
+      if (reg_rd_valid) read_address <= reg_rd_address;
+      reg_rd_data_valid <= read_held;
+      if (read_held) begin
+        reg_rd_data <= registers.exists(int'(read_address)) ? registers[int'(read_address)] : 32'd0;
+      end
+    end
+  end
 
   function automatic logic [63:0] pattern(input int partition, input int array, input int word);
     return {16'hB0B0, 8'(partition), 8'(array), 32'(word)};

@@ -96,7 +96,7 @@ module switch_tb
       address = 12'd0;
       if ((source == 8 || source == 9) && dest >= 10) route = {3'($urandom), 2'd0};
     end else if (dest == 13) begin
-      kind = ($urandom % 2) ? FT_REGWR : FT_REGRD;
+      kind = FT_REGWR;
       address = {4'd0, 8'($urandom)};
     end else begin
       kind = 3'($urandom % 3);

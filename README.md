@@ -23,8 +23,6 @@ did not fit the cross, and no placement of the new top passes its trial global r
 placement U of the committed scripts, and 6,164 after its clock tree; 2,616 on placement L). Probes show
 that the two plan changes at hand, together, would still leave 1,422 (4,183 after the tree): the top,
 about twice its planned size, needs more room in the cross or less logic (`runs/lbm_tile_place_8.rst`).
-With every face linked, the odd step misses 80 cycles a cell from some random starts (the throughput row
-below).
 The table below says what is met, what is measured and what is still open.
 
 ## RTL freeze
@@ -52,6 +50,7 @@ The RTL was frozen at 31332d2. Since then, changes have been made only where a r
 | the face link's receive buffer holds two messages per virtual channel (4 initial credits), and a side keeps 8 reads outstanding each way | an odd step with linked x faces took about 101 cycles a cell, since a virtual channel carried one message every 6 cycles (runs/lbm_link_rate.rst) | e0bd00e |
 | a partition clears status bit 2 only when the word that the sequencer sampled held it | a RESP_ERR arriving one or two cycles before a status read was never reported | e0bd00e |
 | the merge buffer writes back its partial entries once the walk ends, and a partition finishes a step only with its merge buffer empty | a core reset after a finished step lost the step's last partial writes | e0bd00e |
+| the NoC bridge reads the sequencer's registers over a registered port of its own, and register writes alone cross the switch | status polling during a run put a flit on every segment each way for every read, and the odd step with every face linked took up to 41,926 cycles (runs/lbm_link_rate.rst) | this commit |
 
 Partition route 9 is built on the RTL of e0bd00e, the current one, with the flow of 42e311a through its
 routed database; its ECO rounds 1 to 3 ran with `eco.tcl` of 0d9b954 and 42e311a, and rounds 4 to 6 with
@@ -81,7 +80,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | rebuild | `make` rebuilds every result from committed files | route 9 ran every stage from synthesis to its routed database with `make part-final`, but its six ECO rounds came from three versions of `eco.tcl` (0d9b954, 42e311a, 8eb0342), and rounds 2 to 6 and the final stage ran with the Makefile's commands outside make; a fresh `make part-final` runs all six rounds with the present script and was not run; route 7 was rebuilt byte for byte from a fresh checkout of 897d551 | runs/lbm_part_route_8.rst, runs/lbm_part_rebuild.rst |
 | routing, tile | no overflow | chain of stops with link shares: trial global route of placement U (the committed floorplan and regions, the bridge in the rest of the west arm above the NoC pins) overflows by 3,159 with the partition's abstract blocking M6 only under the partition's own wires, and the global route after its tree by 6,164 (tile route 13); placement L (the bridge sized to 80% at the arm's inner end) 2,616 in the trial and 11,598 after the tree, placement K4 (the bridge after link W) 3,434 (runs/lbm_tile_place_8.rst); with M6 blocked but the strips K4 gave 5,785 (K3, without the larger NoC drivers, 5,609), in the west arm beside the bridge, over p1 where the bridge's port to stop 0 turns down, and at the partitions' pin banks; placement I (NoC pins at the foot) 9,271, of which the bridge's wires made 84% (probes); placements D to J: 6,572 to 361,113; with class buffers placement C gave 37,010; the crossbar's tile route 7 placement gives 68,818 on the same trial and overflowed 79,448 after its tree | runs/lbm_tile_place_7.rst, runs/lbm_tile_place_6.rst, runs/lbm_tile_place_5.rst, runs/lbm_tile_route_7.rst |
 | GDS | both levels | partition `build/lbm_part/final.gds` (route 9); the tile of the present RTL has none, since `make` builds its tree only after the trial global route passes (tile route 8 of the crossbar had one) | route 9 |
-| throughput | at most 80 cycles per cell | every face linked (the tile's faces wired to the opposite faces): 71.12 cycles a cell over an even and an odd step in sign-off's run; the even step 61.71 and the odd step at most 79.38 from the default start, but at most 80.54, 81.89 and 81.89 from random starts 1 to 3 (**miss**, `step_rate_linked` in signoff/pending); lanes of p1, p2, p5 and p6 stall in 8.2% to 14.9% of their busy cycles; with every face open 60.65 before the linked case replaced it | `signoff run --only lock,design,bench` and `tests/bench/run.sh step_rate_1`, runs/lbm_link_rate.rst |
+| throughput | at most 80 cycles per cell | every face linked (the tile's faces wired to the opposite faces): the even step at most 31,618 cycles (61.75 a cell) and the odd step at most 39,432 (77.02 a cell) from the default start and random starts 1 to 3, with the bench reading status over the NoC during the steps; with every face open 60.65 before the linked case replaced it | `tests/bench/run.sh step_rate_1` to `step_rate_3` and `workload`, runs/lbm_link_rate.rst |
 | bench on RTL | every run passes | tile: 16 of 16 items; partition: 13 of 13; A1 partition: 15 of 15 on the RTL and bench that `make a1-rtl` patches (`make bench-a1`), all in CI of 8bc9534; `tests/bench/run.sh` passes its other 13 runs and fails step_rate_1 to step_rate_3 (throughput) on 7559b9b | `.ci/run`, `tests/bench/run.sh` |
 | coverage | 90% of lines and branches | passes at both levels (3 of 3 items each) in CI of 8bc9534, whose percentages were not kept; 99.39% lines and 98.64% branches at the tile on 2cb3e8c | `signoff run --only lock,design,bench,coverage` |
 | mutants | 26 of 30, 14 of 20 in control | partition, route 9's whole runs 9 and 10 on the RTL of e0bd00e: pass, survivors 105 and 107 in control; the tile's draw was not made again on e0bd00e; before it: partition: 30 of 30 and 18 of 20 in control, survivors 105 and 107 proved to change no output (`make formal`), 93 now caught by `noc_core_reset`; tile (link shares, 2cb3e8c): 30 of 30 and 19 of 20 in control, survivor 108 open (it changes only an order that the interface leaves free) | runs/bench_mutants.rst |
@@ -89,7 +88,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | tile outline, channels | square, channels at most 10 um | 502.47 x 502.20 um, spine 9.99 um, channel 9.72 um | tile floorplan on the route-3 views |
 | SLVT share | at most 35% per level | partition 0.4% (281 of 63,637 cells, route 9) and tile 1.6% (tile route 7) routed | `checks/slvt_share.tcl` |
 | partition size | about 27,000 cells | 55,912 synthesized, 63,637 routed (route 9); route 7: 55,868 and 64,035 | route 9 |
-| top size | about 17,000 cells | 39,028 synthesized (5,940 um2) with the link rate of e0bd00e, 33,387 before it; class buffers 30,649 synthesized and 38,779 placed (placement C); the crossbar: 32,294 and 41,550 | runs/lbm_tile_area.rst, runs/lbm_tile_place_5.rst |
+| top size | about 17,000 cells | 39,381 synthesized with the sequencer's read port, 39,028 (5,940 um2) with the link rate of e0bd00e alone, 33,387 before it; class buffers 30,649 synthesized and 38,779 placed (placement C); the crossbar: 32,294 and 41,550 | runs/lbm_tile_area.rst, runs/lbm_tile_place_5.rst |
 | remote read | at most 11 cycles | 11 on adjacent stops, 9 for p3-p4, on every pair with 12 to 50 uncontended reads each (open faces, case `z_latency`); a straddling read's two reads leave 4 to 6 cycles apart | `tests/bench/run.sh z_latency` and the assertion in `lbm_tile` |
 | spare cells | about 3%, every point within 25 um | partition: 103 sets, 3.24% of 63,647 instances, worst point 16.5 um routed (PASS, route 9); tile: 61 sets, 3.00% of 40,669 instances, worst point 15.2 um routed (PASS, tile route 7) | `checks/spare_spread.tcl` |
 | scan | every chain flushes | partition: 4 chains of 2,723 to 2,725 flops flushed on route 9's final netlist; tile: 6 chains (four of 21,776 to 21,800 stages through the partitions, 8,411 top flops on clk_core and 389 on clk_noc, each chain in runs of one clock gate) flushed on tile route 7's and route 7's final netlists | `tests/scan/run.sh` |
