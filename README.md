@@ -50,7 +50,7 @@ The RTL was frozen at 31332d2. Since then, changes have been made only where a r
 | the face link's receive buffer holds two messages per virtual channel (4 initial credits), and a side keeps 8 reads outstanding each way | an odd step with linked x faces took about 101 cycles a cell, since a virtual channel carried one message every 6 cycles (runs/lbm_link_rate.rst) | e0bd00e |
 | a partition clears status bit 2 only when the word that the sequencer sampled held it | a RESP_ERR arriving one or two cycles before a status read was never reported | e0bd00e |
 | the merge buffer writes back its partial entries once the walk ends, and a partition finishes a step only with its merge buffer empty | a core reset after a finished step lost the step's last partial writes | e0bd00e |
-| the NoC bridge reads the sequencer's registers over a registered port of its own, and register writes alone cross the switch | status polling during a run put a flit on every segment each way for every read, and the odd step with every face linked took up to 41,926 cycles (runs/lbm_link_rate.rst) | this commit |
+| the NoC bridge reads the sequencer's registers over a registered port of its own, and register writes alone cross the switch | status polling during a run put a flit on every segment each way for every read, and the odd step with every face linked took up to 41,926 cycles (runs/lbm_link_rate.rst) | bd740b4 |
 
 Partition route 9 is built on the RTL of e0bd00e, the current one, with the flow of 42e311a through its
 routed database; its ECO rounds 1 to 3 ran with `eco.tcl` of 0d9b954 and 42e311a, and rounds 4 to 6 with
