@@ -244,3 +244,61 @@ With the rows removed, a run of slack, clocks and gatesim gave::
 
 Setup is +4.4 ps at SS (from ``sw_in_data[33]`` into the port's response buffer) and hold +9.9 ps at FF.
 
+Round 7: far clock sinks
+------------------------
+
+The four pins over the clock slew limit were each the far sink of a two-sink net, split from a lane word
+register's leaf in an earlier round. Their buffers stand in a cluster of some fifty tree buffers (the word
+clocks' level-0 and level-1 buffers and the split leaves) and fourteen clock gates within 10 um of each
+other at x = 224 to 233 um and y = 36 to 45 um. M6 is an obstruction over the lane (x > 222 um), so clock
+nets leave the cluster on M4 and M5 only. Eight small clock nets from there had routes two to three times
+the span of their pins, and the four over the limit ran up to y = 84 um to reach a sink 18 to 22 um away.
+
+``eco.tcl`` now moves such a sink to the leaf net of its own clock gate's tree whose nearest sink lies
+nearest to it. Where that net's buffer has one buffer fewer above it, the sink gets a buffer of its own
+beside it, fed from that net, so that it keeps its count of buffers. The four registers had 400 ps or more
+of setup slack and 12 to 44 ps of hold slack at FF, and an earlier clock only widens their hold slack.
+Round 7 ran with ``ECO_LEAF_SLEW=60``, since two leaves at 58.0 to 59.4 ps at SS (under the limit at TT)
+would otherwise have been split as well::
+
+    eco: u_lane/g_bank\[2\].g_dir\[17\].g_lane\[0\].word_q\[1\]$_DFF_P_ 21 um from eco_leaf_21_011361 moved on eco_leaf_net_20_011356, 15 um from its nearest sink
+    eco: 4 far clock sinks moved
+    eco: 7 cells changed, 61840 nets routed again
+
+Three sinks went behind new buffers and one straight onto a leaf of the same depth. Repair added one slew
+buffer and two hold buffers and changed one cell's threshold voltage. The router ended with 0 violations
+after 44 minutes (8 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - round 6
+     - round 7
+   * - setup WNS, final stage (ps)
+     - +13.2
+     - +16.7
+   * - hold WNS, final stage (ps)
+     - +9.9
+     - +9.1
+   * - worst clock pin slew at TT on the final SPEF (ps)
+     - 194.25 (sign-off)
+     - 51.4
+   * - design area (um2)
+     - 17,077
+     - 17,078
+   * - utilization (``checks/utilization.tcl``)
+     - 56.58%
+     - 56.58%
+   * - SLVT share (``checks/slvt_share.tcl``)
+     - 281 of 63,637
+     - 282 of 63,643
+   * - spare spread (``checks/spare_spread.tcl``)
+     - PASS, 16.5 um
+     - PASS, 16.5 um
+   * - scan shift (``tests/scan/run.sh``)
+     - PASS
+     - PASS, four chains of 2,723 to 2,725 stages
+
+Round 7 ran with the Makefile's command outside make on round 6's database, like rounds 4 to 6.
+
