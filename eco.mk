@@ -1,7 +1,7 @@
 # REVISION A1 OF THE PARTITION
 # A1 is a metal-only ECO on the partition's final A0 database. The A1 RTL is eco/lbm_a1.patch on a
 # copy of rtl/, synthesized with the partition's own settings for the equivalence proof. The ECO stage
-# rewires spare cells in build/lbm_part/final.odb and routes the touched nets again; the final stage, the
+# rewires spare cells in build/lbm_part/final.odb and routes the signal nets again; the final stage, the
 # GDS and the views then follow the A0 flow into build/a1/lbm_part.
 A1 := $(BUILD)/a1
 A1_RTL := $(A1)/rtl
@@ -56,12 +56,12 @@ a1-synth: $(A1_PART)/synth.v
 # ECO ON THE ROUTED DATABASE
 # The spare list is written by the stage and copied to runs/ by hand with its generator named.
 A1_ROUTE_ITERATIONS ?= 20
-A1_THREADS ?= 4
+A1_THREADS ?= 8
 a1_env = $(part_env_tree) THREADS=$(A1_THREADS) ROUTE_ITERATIONS=$(A1_ROUTE_ITERATIONS) BUILD_DIR=$(A1_PART)
 $(A1_PART)/eco.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/eco_a1.tcl
 $(A1_PART)/eco.stamp: STAMP_SETTINGS = $(A1_ROUTE_ITERATIONS) $(A1_THREADS) $(PART_SDC)
 $(A1_PART)/6_eco.odb: $(PART)/final.odb $(A1_PART)/eco.stamp
-	$(a1_env) STAGE_IN=$< STAGE_OUT=$@ STAGE_LOG=$(A1_PART)/6_eco.log SPARE_LIST=$(A1_PART)/spares_used.csv \
+	$(a1_env) STAGE_IN=$< STAGE_OUT=$@ SPARE_LIST=$(A1_PART)/spares_used.csv \
 	  $(OPENROAD) flow/scripts/eco_a1.tcl \
 	  > $(A1_PART)/6_eco.log 2>&1 || (tail -20 $(A1_PART)/6_eco.log; exit 1)
 

@@ -257,3 +257,45 @@ Sign-off runs on this database, each with ``--only``:
 
 The rest of the whole run (bench, coverage, gatesim, mutants, ir, power and the others) was not run on
 route 9's A1.
+
+A1 on route 9's round 7: every net routed again
+-----------------------------------------------
+
+Route 9's round 7 changed four clock sinks and added three buffers, so A1 was built again on its final
+database. The routing step changed as well: in place of the touched nets alone, every signal net loses
+its wires and is routed again on its guides, as in the A0 rounds. The earlier stage's first route had
+stopped with DRT-1231 on an untouched neighbour, and its second route, which started from the first one's
+wires, plateaued at 349 violations. The patch took the same 98 spare cells (``spares_used.csv`` is the same
+file) and touched 146 nets; 61,846 nets were routed again.
+
+The router's violation count over its 20 rounds::
+
+    25872 5099 3825 198 34 32 32 20 20 17 17 17 17 17 28 28 17 17
+
+It took 45 minutes on 8 threads (27.2 GB at its peak) and left 17 shorts, all on M4 at the pin edge of
+``u_sram9`` (x = 106.0 to 106.45 um, y = 106 to 121 um), between nets to the macro's pins and the macro's
+own shapes or the supply. The A0 rounds on the same placement ended with none, so the patch's nets
+crowd that pin edge. They were not repaired.
+
+The final stage reports::
+
+    worst slack max -212.3
+    worst slack min 9.1
+    tns max -2407.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A1 on round 6, touched nets routed
+     - A1 on round 7, every net routed
+   * - setup WNS, final stage (ps)
+     - -203.4
+     - -212.3
+   * - hold WNS, final stage (ps)
+     - +9.9
+     - +9.1
+   * - router violations
+     - 349 (197 shorts)
+     - 17 (17 shorts)
+

@@ -333,44 +333,23 @@ close $list_file
 puts "eco_a1: [llength $spare_list] spare cells used, [dict size $touched] nets touched"
 
 # WIRES
-# The touched nets lose their wires; the others keep theirs. The router also rips up neighbours of the new
-# wires, and it has access points only for the pins of nets it routes, so a neighbour that kept its wires
-# stops it with DRT-1231. Trial runs met two (the scan enable of the resolver's window register win[8] and
-# the scan input of a lane word register), whose nets lose their wires too. Taking every net within 5 um of
-# the patch instead gave 7,056 violations after the first round and then a DRT-1231 14 um away.
-foreach {inst_name pin_name} {
-  {u_addr_gen/u_resolver/win\[8\]$_DFFE_PP_} SE
-  {u_lane/g_bank\[1\].g_dir\[13\].g_lane\[0\].word_q\[4\]$_DFF_P_} SI
-} {
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  dict set touched [$net getName] $net
-}
-foreach net [dict values $touched] {
+# Every signal net loses its wires and is routed again on its guides, which the incremental global route has
+# renewed for the touched nets. Routing only the touched nets, the router ripped up neighbours that kept their
+# wires and then found no access point on their pins (DRT-1231): route 9's A1 stopped so once and, routed
+# again from the first route's wires, plateaued at 349 violations. Base layers stay as they are.
+set rerouted 0
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {![$net isSpecial] && $wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
+puts "eco_a1: $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file [file rootname $::env(STAGE_OUT)]_congestion.rpt
 
-# Access points are computed first; in the trials that alone did not keep DRT-1231 away. A net that still
-# stops the router loses its wires and the route runs again. The pin is taken from the stage's log, since the
-# error itself carries only its number.
-pin_access
-set route_args [list -output_drc [file rootname $::env(STAGE_OUT)]_drc.rpt -or_seed 42 -drc_report_iter_step 10 \
-  -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)]
-for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
-  set log_file [open $::env(STAGE_LOG)]
-  set log [read $log_file]
-  close $log_file
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log]
-  if {$attempt == 3 || [llength $pins] == 0} {
-    error $message
-  }
-  lassign [lrange $pins end-2 end] -> inst_name pin_name
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  puts "eco_a1: route again without the wires of [$net getName]"
-  odb::dbWire_destroy [$net getWire]
-}
+# DETAILED ROUTE
+detailed_route -output_drc [file rootname $::env(STAGE_OUT)]_drc.rpt -or_seed 42 -drc_report_iter_step 10 \
+  -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
 check_placement -verbose
 write_db $::env(STAGE_OUT)
