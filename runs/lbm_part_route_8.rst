@@ -302,3 +302,21 @@ after 44 minutes (8 threads).
 
 Round 7 ran with the Makefile's command outside make on round 6's database, like rounds 4 to 6.
 
+Sign-off run 11
+---------------
+
+``signoff run signoff/lbm_part.toml -j 3 --record`` on round 7's final database, on 904e03a, whose bench
+holds the top with the sequencer's read port (``runs/lbm_part_signoff_11.txt``), in 130 minutes::
+
+    PASS  slack        36 of 36 items passed, 2317 s
+    PASS  clocks       10 of 10 items passed, 3786 s
+    PASS  gatesim      20 of 20 items passed, 6002 s
+    PASS  mutants      2 of 2 items passed, 7793 s
+    figures: bench_cycles_per_cell=68.76 ... setup_slack_ns=0.0062 hold_slack_ns=0.009143
+    SIGNOFF PASS lbm_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +6.2 ps at SS, from ``sw_in_data[33]`` into the port's response buffer as in run 10, and hold
++9.1 ps at FF. IR drop is 0.32% on VDD and 0.29% on VSS against 0.75%. The mutant draw leaves 105 and 107
+in control, as in runs 9 and 10. The hand-off files of A0 (``make handoff-a0-part HANDOFF_REBUILD=0``) were
+written from this database.
+

@@ -703,6 +703,26 @@ the placement.
      - 0 after each round
      - 17,077, 56.58%
      - lbm_part_route_8.rst
+   * - route 9, round 7
+     - lbm_part (e0bd00e, eco.tcl of b494fab on round 6's database)
+     - one ECO round, extracted, GDS, whole sign-off run: SIGNOFF PASS
+     - +16.7 extracted; +6.2 in sign-off
+     - 0.0 (extracted)
+     - +9.1 extracted (FF); +9.1 in sign-off
+     - 0 (incremental)
+     - 0
+     - 17,078, 56.58%
+     - lbm_part_route_8.rst
+   * - A1 ECO on route 9, round 7
+     - lbm_part A1 (eco_a1.tcl of 7025c8b, every signal net routed again, on round 7's final database)
+     - ECO routed, extracted, GDS, sign-off (lvs fails on 2 shorts)
+     - -212.3 extracted; -212.25 in sign-off
+     - -2.408 extracted
+     - +9.1 extracted (FF)
+     - 0 (incremental)
+     - 17 after 20 iterations (17 shorts at u_sram9's pin edge)
+     - the cells of route 9, 98 spare cells taken
+     - lbm_part_a1_eco.rst
    * - A1 ECO on route 9
      - lbm_part A1 (eco_a1.tcl of 42e311a on route 9's final database after six rounds)
      - ECO routed, extracted, GDS, sign-off of lock, structure, equiv, frozen, routing, lvs, slack and clocks

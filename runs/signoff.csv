@@ -1,17 +1,17 @@
 name,figure,value
-lbm_part,bench_cycles_per_cell,71.12
-lbm_part,cell_area_um2,9949.99
+lbm_part,bench_cycles_per_cell,68.76
+lbm_part,cell_area_um2,9951.05
 lbm_part,core_area_um2,30184.1
 lbm_part,die_area_um2,30317.1
 lbm_part,excepted_endpoints,0
 lbm_part,exceptions,4
-lbm_part,hold_slack_ns,0.009904
+lbm_part,hold_slack_ns,0.009143
 lbm_part,period_ns,1
-lbm_part,power_mw,58.1745
-lbm_part,setup_slack_ns,0.004421
+lbm_part,power_mw,58.2099
+lbm_part,setup_slack_ns,0.0062
 lbm_part,synth_cells,55902
 lbm_part,timed_endpoints,45446
-lbm_part,wire_length_um,580670
+lbm_part,wire_length_um,580204
 lbm_tile,bench_cycles_per_cell,60.6
 lbm_tile,cell_area_um2,6648.1
 lbm_tile,core_area_um2,250175
