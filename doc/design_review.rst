@@ -318,8 +318,8 @@ these faults were shown from the documents.
      - The port's 42 wires cross the centre of the cross, where the bridge's wires already make most of the
        trial route's overflow, and the plan gives them no place.
      - medium
-     - The Floorplan section lists the port. The trial routes of the top were made before it, so its cost
-       in overflow is not known.
+     - The Floorplan section lists the port. The trial routes of the top were made before it, and the
+       committed placement script does not place the present top, so its cost in overflow is not known.
      - open (``tile_route`` in ``signoff/pending``)
    * - C4
      - The Size table put the bridge in the east arm and the sequencer in the west arm, against the

@@ -182,5 +182,12 @@ Not run
 - The Murphi model of the exchange keeps one message per receive buffer in its main runs. The run
   ``ex_two_messages`` checks the main traffic with two (``doc/protocol_models.rst``).
 - No run measures a step with walls and linked faces together.
-- The top was not placed or routed with the read port, whose 42 wires cross the spine at the channel.
+- The top was not placed or routed with the read port, whose 42 wires cross the spine at the channel. A
+  trial on the tops of bb8cc1a (without the port) and 6f932ed (with it), with views of route 9's round 7,
+  stopped in the placement script for both before global placement::
+
+      Error: tile_place.tcl, 186 spine_south has no room for u_switch/u_stop1 (576.8 um2, 193704 + 80755 of 250020) at 80% fill
+
+  The larger links of e0bd00e no longer leave the spine's south stretch room for stop 1 at the script's
+  fill, so the committed tile flow has not placed any top since that change.
 - Sign-off was not run on the changed RTL.

@@ -22,8 +22,10 @@ did not fit the cross, and no placement of the new top passes its trial global r
 placement U of the committed scripts, and 6,164 after its clock tree; 2,616 on placement L). Probes show
 that the two plan changes at hand, together, would still leave 1,422 (4,183 after the tree): the top,
 about twice its planned size, needs more room in the cross or less logic (`runs/lbm_tile_place_8.rst`).
-The sequencer's read port (bd740b4), which brought the linked step under 80 cycles a cell, adds 42 wires
-across the cross that none of those trials held. The table below says what is met, what is measured and what is still open.
+Those trials placed the top of 2cb3e8c. Since the larger links of e0bd00e the committed placement script
+stops before global placement (stop 1 finds no room in the spine's south stretch), and the sequencer's
+read port (bd740b4), which brought the linked step under 80 cycles a cell, adds 42 wires across the cross
+(`runs/lbm_link_rate.rst`). The table below says what is met, what is measured and what is still open.
 
 ## RTL freeze
 
