@@ -439,10 +439,10 @@ port 12 to port 13 on virtual channel 0, which takes 4 cycles through the switch
 acknowledges it with a RESP on virtual channel 1 that takes 4 cycles back. A REG_RD goes to the sequencer
 over a read port of its own. The sequencer registers ``reg_rd_valid`` and ``reg_rd_address``, samples the
 addressed register in the next cycle, and drives the value on ``reg_rd_data`` with ``reg_rd_data_valid`` two
-cycles after ``reg_rd_valid``. The bridge takes the header of a READ or REG_RD only when no response is being
-assembled and the outbound FIFO has room for the whole response, so register reads reach the sequencer one
-at a time, each after the previous read's status pulse has reached its partition, and every value has its
-place in the FIFO. Status polling during a run therefore puts no flit on the spine. The link
+cycles after ``reg_rd_valid``, so status polling during a run puts no flit on the spine. The bridge takes
+the header of a READ or REG_RD only when no response is being assembled and the outbound FIFO has room for
+the whole response. Register reads thus reach the sequencer one at a time, each after the previous read's
+status pulse has reached its partition, and every value has its place in the FIFO. The link
 controllers' state (peer up, link errors) and the face mode are read and written through the sequencer's
 STATUS and FACE registers, so these paths also reach the links.
 
