@@ -299,3 +299,26 @@ The final stage reports::
      - 349 (197 shorts)
      - 17 (17 shorts)
 
+The whole sign-off run on this database (``signoff run signoff/lbm_part_a1.toml -j 4 --record``, on
+7025c8b with ``lbm_part_a1:clocks`` taken out of ``signoff/pending``, ``runs/lbm_part_a1_signoff_3.txt``)::
+
+    PASS  frozen       7 of 7 items passed, 167 s
+    PASS  equiv        6 of 6 items passed, 169 s
+    FAIL  lvs          6 of 7 items passed, 289 s
+            fail shorts: 2 shorts: VDD to u_sram9/net11497 to u_sram9/net11639, VSS to net4846 to net4878 to u_sram9/net11042
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.21225 ns (at least 0), u_addr_gen/u_resolver/redirect[0]$_DFF_P_/QN to u_addr_gen/wr_addr[11]$_DFFE_PP_/D; 25 of 22606 endpoints miss, by 2.418 ns in all
+    PASS  clocks       10 of 10 items passed, 2376 s
+    FAIL  routing      4 of 6 items passed, 4251 s
+            fail rules/Short/M4: 17 in .../routing/violations.txt
+            fail shorts: 8 shorts: VDD to u_sram9/net11639 on V4 at 106.140 106.092 um, ...
+    PASS  drc          3 of 3 items passed, 6047 s
+    PASS  gatesim      24 of 24 items passed, 6442 s
+
+The run ended ``SIGNOFF FAIL lbm_part_a1 (not signed off): 26 passed; failed: routing, lvs; open: slack``
+in 135 minutes; mutants passed with survivors 105 and 107 in control, as in A0. Equivalence, the frozen
+base layers, clocks, gatesim and the other checks pass. lvs and routing fail on
+the shorts at ``u_sram9``'s pin edge, which the router left, and slack stays open on the write-back
+address. drc passes on the 65 of 325 windows that its deck sampled. The
+hand-off files of A1 (``make handoff-a1-part HANDOFF_REBUILD=0``) were written from this database.
+

@@ -715,7 +715,7 @@ the placement.
      - lbm_part_route_8.rst
    * - A1 ECO on route 9, round 7
      - lbm_part A1 (eco_a1.tcl of 7025c8b, every signal net routed again, on round 7's final database)
-     - ECO routed, extracted, GDS, sign-off (lvs fails on 2 shorts)
+     - ECO routed, extracted, GDS, whole sign-off run: SIGNOFF FAIL (26 pass; routing and lvs fail on shorts, slack open)
      - -212.3 extracted; -212.25 in sign-off
      - -2.408 extracted
      - +9.1 extracted (FF)

@@ -16,7 +16,7 @@ The partition of the present RTL is route 9, laid out anew from synthesis after 
 e0bd00e and taken through seven ECO rounds (`runs/lbm_part_route_8.rst`). It is **signed off** (SIGNOFF
 PASS, 28 checks, setup +6.2 ps at SS and hold +9.1 ps at FF, `runs/lbm_part_signoff_11.txt`). Revision A1
 on route 9 is built but not signed off: setup -212.3 ps on the write-back address, and 17 router shorts at
-one SRAM's pin edge that fail lvs. The tile is **not signed off**: its exchange switch
+one SRAM's pin edge that fail routing and lvs (26 checks pass). The tile is **not signed off**: its exchange switch
 was rebuilt as a chain of four stops with per-stop shares of the links' inputs after the crossbar's wiring
 did not fit the cross, and no placement of the new top passes its trial global route (3,159 on
 placement U of the committed scripts, and 6,164 after its clock tree; 2,616 on placement L). Probes show
@@ -99,7 +99,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | four-state | no control output unknown after reset | passes on the chain of stops, and rejects a link without the reset of its credit count | `tests/fourstate/run.sh`, 00c5da8 |
 | sign-off | SIGNOFF PASS at both levels | partition A0, route 9 after seven ECO rounds (present RTL): **SIGNOFF PASS**, 28 checks passing, mutants among them (survivors 105 and 107 in control, both proved earlier to change no output) (runs/lbm_part_signoff_11.txt); route 7 on the RTL before e0bd00e was SIGNOFF PASS too (runs/lbm_part_signoff_8.txt); tile A0: not run on the chain of stops, which does not pass its trial global route; the crossbar's tile route 7 ended SIGNOFF FAIL with 22 checks passing (runs/lbm_tile_signoff_7.txt); partition A1 on route 9: see the A1 row; tile A1: configuration only | as listed |
 | static IR drop, flat timing | at most 2.25% at the tile, 0.75% in the partition | partition IR passes sign-off (route 9: VDD 0.32%, VSS 0.29%, of 0.75%); tile IR passes on tile route 8's grid, which the chain of stops keeps: VDD 1.91%, VSS 1.15%; flat timing last ran on route 7 with tile route 7 (the crossbar): setup -249.6 ps, hold -49.3 ps (func, SS) | `signoff run --only ir`, `checks/flat_timing.tcl` |
-| A1 respin | metal only, no cell added, moved or resized; proved equivalent to the A1 RTL; empty XOR of base layers; free slip in up to 30 gates | route 9's A1 after seven rounds (`flow/scripts/eco_a1.tcl`, every signal net routed again): frozen 7 of 7 and equiv 6 of 6 pass; 98 spare cells used, of which 92 gates for free slip against 30; setup -212.3 ps on the write-back address (slack open); the router left 17 shorts at u_sram9's pin edge, and lvs fails on 2 supply shorts; route 7's A1 (`eco_a1.tcl` as of 3479855): 97 spare cells, setup -261.0 ps, 0 router violations | `make a1`, runs/lbm_part_a1_eco.rst, runs/lbm_part_a1_signoff_3.txt |
+| A1 respin | metal only, no cell added, moved or resized; proved equivalent to the A1 RTL; empty XOR of base layers; free slip in up to 30 gates | route 9's A1 after seven rounds (`flow/scripts/eco_a1.tcl`, every signal net routed again): whole run SIGNOFF FAIL with 26 checks passing, frozen 7 of 7, equiv 6 of 6, clocks, gatesim (24 of 24) and mutants among them; 98 spare cells used, of which 92 gates for free slip against 30; setup -212.3 ps on the write-back address (slack open); the router left 17 shorts at u_sram9's pin edge, and routing and lvs fail on them (runs/lbm_part_a1_signoff_3.txt); route 7's A1 (`eco_a1.tcl` as of 3479855): 97 spare cells, setup -261.0 ps, 0 router violations | `make a1`, runs/lbm_part_a1_eco.rst, runs/lbm_part_a1_signoff_3.txt |
 
 Open items are listed in `signoff/pending`.
 
