@@ -281,10 +281,10 @@ $(TILE)/4_place.odb: $(TILE)/3_scan.odb $(TILE)/place.stamp
 
 # TILE CLOCK TREE AND ROUTING
 # As in the partition, with the partitions' fast views beside the kit's fast libraries. The top's wiring
-# does not fit the cross yet (runs/lbm_tile_place_2.rst), so the tile is routed with its overflow and at
-# most TILE_ROUTE_ITERATIONS rounds of the detailed router, which gives a GDS and a whole sign-off report
-# with the misses counted.
-TILE_ROUTE_ITERATIONS ?= 8
+# does not fit the cross yet (runs/lbm_tile_place_2.rst), so the tile is routed with its overflow and only
+# the detailed router's first round (TILE_ROUTE_ITERATIONS=0), as tile routes 4 to 7 were, which gives a GDS
+# and a whole sign-off report with the misses counted.
+TILE_ROUTE_ITERATIONS ?= 0
 tile_env_corners = $(tile_env) TOP_LAYER=M7 BOTH_CORNERS=1 LIBS_SLOW="$(LIBS_SLOW) $(VIEWS)/lbm_part_slow.lib" \
   LIBS_FAST="$(LIBS_FAST) $(VIEWS)/lbm_part_fast.lib" ALLOW_CONGESTION=1 GRT_REPAIR=0 \
   ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) CLOCK_TRUNK=1 MAX_DISPLACEMENT="2400 240"
@@ -295,15 +295,18 @@ $(TILE)/route.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/detail_ro
 $(TILE)/final.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/final.tcl
 
 # The placed top is routed globally once, as the routing stage will route it, and the tree is built only
-# when that ends without overflow. The log gives the overflow by region of the cross.
+# when that ends without overflow. The log gives the overflow by region of the cross. TILE_TRIAL_GATE=0
+# lets a top that overflows go on to a routed database, so that sign-off counts its misses.
+TILE_TRIAL_GATE ?= 1
 $(TILE)/trial_route.log: $(TILE)/4_place.odb $(VIEWS)/lbm_part_fast.lib flow/scripts/tile_trial_route.tcl \
   flow/scripts/global_route.tcl flow/scripts/tile_regions.tcl
 	mkdir -p $(TILE)/trial
 	rm -f $(TILE)/trial/6_1_congestion.rpt
 	$(tile_env_corners) ALLOW_CONGESTION=1 GRT_REPAIR=0 BUILD_DIR=$(TILE)/trial STAGE_IN=$< \
 	  STAGE_OUT=$(TILE)/trial/4_trial_route.odb \
-	  $(OPENROAD) flow/scripts/tile_trial_route.tcl > $@.new 2>&1 || (grep -E "^overflow|FAIL" $@.new; exit 1)
-	grep -E "^Total .* 0$$" $@.new
+	  $(OPENROAD) flow/scripts/tile_trial_route.tcl > $@.new 2>&1 || (grep -E "^overflow|FAIL" $@.new; \
+	  test $(TILE_TRIAL_GATE) = 0 && grep -q "^FAIL trial global route: overflow" $@.new)
+	grep -E "^Total .* $(if $(filter 1,$(TILE_TRIAL_GATE)),0$$)" $@.new
 	mv $@.new $@
 
 $(TILE)/5_cts.odb: $(TILE)/4_place.odb $(TILE)/trial_route.log $(VIEWS)/lbm_part_fast.lib $(TILE)/cts.stamp

@@ -319,7 +319,8 @@ these faults were shown from the documents.
        trial route's overflow, and the plan gives them no place.
      - medium
      - The Floorplan section lists the port. The trial routes of the top were made before it, and the
-       committed placement script does not place the present top, so its cost in overflow is not known.
+       present top does not legalize in the cross (``runs/lbm_tile_place_9.rst``), so its cost in overflow
+       is not known.
      - open (``tile_route`` in ``signoff/pending``)
    * - C4
      - The Size table put the bridge in the east arm and the sequencer in the west arm, against the

@@ -890,5 +890,6 @@ Known weaknesses
 - A1 free-slip targets x + (c_i.n)n can lie in another tile. The reading tile's barrier does not wait for
   the writing tile's write to reach the third tile, so such a reflection can race a neighbour's read.
   Free-slip walls that straddle a tile face are to be avoided until this is resolved.
-- The chain of stops does not yet fit the cross: no placement passes the trial global route
-  (``runs/lbm_tile_place_5.rst``).
+- The top does not fit the cross. The present top fills 80% of the cross's rows at global placement and
+  does not legalize (``runs/lbm_tile_place_9.rst``), and no placement of the smaller top of 2cb3e8c passed
+  the trial global route (``runs/lbm_tile_place_8.rst``).

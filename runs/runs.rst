@@ -733,3 +733,13 @@ the placement.
      - 349 after 20 iterations (197 shorts)
      - the cells of route 9, 98 spare cells taken
      - lbm_part_a1_eco.rst
+   * - tile place 9
+     - lbm_tile (bd740b4, on route 9's views after round 7)
+     - global placement stopped on divergence (19.4% overflow); legalization after setup repair failed (DPL-0036, 17 cells at the spine's foot)
+     - -331.8 before setup repair; -171.5 after it
+     - -9.03 after setup repair
+     - not timed
+     - not routed
+     - not routed
+     - 6,969 of cells in the cross's 8,701 of rows at global placement (80.1%)
+     - lbm_tile_place_9.rst

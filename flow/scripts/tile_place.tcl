@@ -114,8 +114,9 @@ set unit_regions [list \
   u_noc_bridge                       west_arm    rest \
   u_link_e                           east_arm    high \
   u_seq                              east_arm    low]
-set used [dict create]
 set placed_in [dict create]
+set unit_cells [dict create]
+set need [dict create]
 foreach {unit name end} $unit_regions {
   set cells {}
   if {[string match {*\\\[*} $unit]} {
@@ -139,11 +140,34 @@ foreach {unit name end} $unit_regions {
   if {$area == 0} {
     error "no cells under $unit"
   }
+  lassign [dict get $cross $name] x0 y0 x1 y1
+  set along [expr {max($y1 - $y0, $x1 - $x0)}]
+  set across [expr {[dict get $region_rows $name] * $dbu * $dbu / $along}]
+  set length [expr {$area / $unit_fill / $across}]
+  dict set unit_cells $unit [list $cells $area $length]
+  dict set need $name [expr {([dict exists $need $name] ? [dict get $need $name] : 0) + $length}]
+}
 
+# A region whose units need more than its length at that fill is shared out in proportion, so the units
+# stand denser than the fill. The log gives each such region's fill.
+set scale [dict create]
+dict for {name length} $need {
+  lassign [dict get $cross $name] x0 y0 x1 y1
+  set along [expr {max($y1 - $y0, $x1 - $x0)}]
+  dict set scale $name [expr {min(1.0, $along / $length)}]
+  if {$length > $along} {
+    puts [format "region %s is over-full: its units need %.1f um at %.0f%% fill, it has %.1f um, so they fill %.0f%%" \
+      $name [expr {$length / $dbu}] [expr {100 * $unit_fill}] [expr {$along / double($dbu)}] \
+      [expr {100 * $unit_fill * $length / $along}]]
+  }
+}
+
+set used [dict create]
+foreach {unit name end} $unit_regions {
+  lassign [dict get $unit_cells $unit] cells area length
   lassign [dict get $cross $name] x0 y0 x1 y1
   set upright [expr {$y1 - $y0 > $x1 - $x0}]
   set along [expr {$upright ? $y1 - $y0 : $x1 - $x0}]
-  set across [expr {[dict get $region_rows $name] * $dbu * $dbu / $along}]
   foreach side {low high} {
     if {![dict exists $used $name,$side]} {
       dict set used $name,$side 0
@@ -154,12 +178,13 @@ foreach {unit name end} $unit_regions {
     set end high
     set length [expr {$along - [dict get $used $name,low] - [dict get $used $name,high]}]
   } else {
-    set length [expr {round($area / $unit_fill / $across)}]
+    set length [expr {int($length * [dict get $scale $name])}]
   }
   set start [dict get $used $name,$end]
   dict set used $name,$end [expr {$start + $length}]
-  if {[dict get $used $name,low] + [dict get $used $name,high] > $along} {
-    error [format "%s has no room for %s (%.1f um2, %d + %d of %d) at %.0f%% fill" $name $unit [expr {$area / ($dbu * $dbu)}] [dict get $used $name,low] [dict get $used $name,high] $along [expr {100 * $unit_fill}]]
+  if {$length <= 0 || [dict get $used $name,low] + [dict get $used $name,high] > $along} {
+    error [format "%s has no room for %s (%.1f um2, %d + %d of %d)" $name $unit [expr {$area / ($dbu * $dbu)}] \
+      [dict get $used $name,low] [dict get $used $name,high] $along]
   }
   if {$end eq "low"} {
     lassign [list $start [expr {$start + $length}]] from to

@@ -16,16 +16,14 @@ The partition of the present RTL is route 9, laid out anew from synthesis after 
 e0bd00e and taken through seven ECO rounds (`runs/lbm_part_route_8.rst`). It is **signed off** (SIGNOFF
 PASS, 28 checks, setup +6.2 ps at SS and hold +9.1 ps at FF, `runs/lbm_part_signoff_11.txt`). Revision A1
 on route 9 is built but not signed off: setup -212.3 ps on the write-back address, and 17 router shorts at
-one SRAM's pin edge that fail routing and lvs (26 checks pass). The tile is **not signed off**: its exchange switch
-was rebuilt as a chain of four stops with per-stop shares of the links' inputs after the crossbar's wiring
-did not fit the cross, and no placement of the new top passes its trial global route (3,159 on
-placement U of the committed scripts, and 6,164 after its clock tree; 2,616 on placement L). Probes show
-that the two plan changes at hand, together, would still leave 1,422 (4,183 after the tree): the top,
-about twice its planned size, needs more room in the cross or less logic (`runs/lbm_tile_place_8.rst`).
-Those trials placed the top of 2cb3e8c. Since the larger links of e0bd00e the committed placement script
-stops before global placement (stop 1 finds no room in the spine's south stretch), and the sequencer's
-read port (bd740b4), which brought the linked step under 80 cycles a cell, adds 42 wires across the cross
-(`runs/lbm_link_rate.rst`). The table below says what is met, what is measured and what is still open.
+one SRAM's pin edge that fail routing and lvs (26 checks pass). The tile is **not signed off**, and the present RTL has no tile layout. Its exchange switch was rebuilt as
+a chain of four stops with per-stop shares of the links' inputs after the crossbar's wiring did not fit the
+cross, and no placement of that top (2cb3e8c) passed its trial global route (2,616 at best,
+`runs/lbm_tile_place_8.rst`). The present top, with the larger links of e0bd00e and the sequencer's read
+port of bd740b4 that brought the linked step under 80 cycles a cell, fills 80% of the cross's rows at
+global placement and 88 to 94% of the spine's, and does not legalize (tile place 9,
+`runs/lbm_tile_place_9.rst`). At 39,381 cells against the plan's 17,000 it needs a change of the plan,
+less logic or more room than the 10 um channels give. The table below says what is met, what is measured and what is still open.
 
 ## RTL freeze
 
@@ -60,8 +58,9 @@ flow of 42e311a through its routed database; its ECO rounds 1 to 3 ran with `eco
 904e03a, whose bench holds the top with the sequencer's read port. Its A1 ECO is `flow/scripts/eco_a1.tcl`, whose net names are those of route 9's netlist.
 Partition route 7 (route 6 through three ECO rounds) was built on 03f95eb, and its A1 ECO is
 `flow/scripts/eco_a1.tcl` as of 3479855, whose net names are those of route 7's netlist. Tile routes 7 and 8 were built on 17835d7, the crossbar's RTL; the chain of stops with link shares
-(2cb3e8c) has been placed but not routed, and the top with the sequencer's read port (bd740b4) has not been
-placed (`runs/lbm_tile_place_6.rst`, `runs/lbm_tile_place_7.rst`).
+(2cb3e8c) has been placed but not routed (`runs/lbm_tile_place_6.rst` to `runs/lbm_tile_place_8.rst`), and
+the top with the sequencer's read port (bd740b4) failed its placement on the flow of this revision
+(`runs/lbm_tile_place_9.rst`).
 
 The floorplan uses these outlines at 56% utilization:
 
@@ -79,11 +78,11 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS, hold at FF | route 9 (present RTL): after the tree -14.3 ps, global route -190.5 ps, routed -153.5 ps, after three ECO rounds -14.1 / -17.4 ps, after six +13.2 / +9.9 ps, after seven +16.7 ps setup and +9.1 ps hold; sign-off +6.2 ps at SS and +9.1 ps at FF, passed in both modes; route 7 (RTL before e0bd00e): +7.8 / +3.5 ps, and sign-off slack passed in both modes | runs/lbm_part_route_8.rst, runs/lbm_part_signoff_11.txt |
-| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | chain of stops with link shares, placement U: ideal clocks -136.8 ps (TNS -21.2 ns), from `noc_out_ready` over its unbuffered net to the outbound FIFO's read pointer; after the tree -103.0 ps, hold +11.3 ps (tile route 13); placement L, ideal clocks: -163.3 ps, -82.8 ps within clk_core from stop 1 to link W; placement K3: -176.7 ps (placement I: -261.5 ps); class buffers, placement C: -80.5 ps; the crossbar's tile route 7: placed -0.1 ps, extracted after one router round -249.6 / -56.1 ps | runs/lbm_tile_place_8.rst, runs/lbm_tile_place_7.rst, runs/lbm_tile_place_6.rst, runs/lbm_tile_route_7.rst |
+| core and NoC clock, tile | 1.0 GHz, 1.25 GHz | present top, tile place 9: -331.8 ps with ideal clocks and -171.5 ps after setup repair (into the NoC bridge's outbound read pointer), before legalization failed; chain of stops with link shares (2cb3e8c), placement U: ideal clocks -136.8 ps (TNS -21.2 ns), from `noc_out_ready` over its unbuffered net to the outbound FIFO's read pointer; after the tree -103.0 ps, hold +11.3 ps (tile route 13); placement L, ideal clocks: -163.3 ps, -82.8 ps within clk_core from stop 1 to link W; placement K3: -176.7 ps (placement I: -261.5 ps); class buffers, placement C: -80.5 ps; the crossbar's tile route 7: placed -0.1 ps, extracted after one router round -249.6 / -56.1 ps | runs/lbm_tile_place_9.rst, runs/lbm_tile_place_8.rst, runs/lbm_tile_place_7.rst, runs/lbm_tile_place_6.rst, runs/lbm_tile_route_7.rst |
 | routing, partition | no overflow, no DRC marker | route 9: global route overflow 584, left to the detailed router, which ends with 0 violations, also after each of the seven ECO rounds (route 8, with logic in the SRAM pin channels: 754 and 14 violations); route 7: overflow 0 | runs/lbm_part_route_8.rst |
 | rebuild | `make` rebuilds every result from committed files | route 9 ran every stage from synthesis to its routed database with `make part-final`, but its seven ECO rounds came from four versions of `eco.tcl` (0d9b954, 42e311a, 8eb0342, b494fab), and rounds 2 to 7 and the final stage ran with the Makefile's commands outside make; a fresh `make part-final` runs all seven rounds with the present script and was not run; route 7 was rebuilt byte for byte from a fresh checkout of 897d551 | runs/lbm_part_route_8.rst, runs/lbm_part_rebuild.rst |
-| routing, tile | no overflow | chain of stops with link shares: trial global route of placement U (the committed floorplan and regions, the bridge in the rest of the west arm above the NoC pins) overflows by 3,159 with the partition's abstract blocking M6 only under the partition's own wires, and the global route after its tree by 6,164 (tile route 13); placement L (the bridge sized to 80% at the arm's inner end) 2,616 in the trial and 11,598 after the tree, placement K4 (the bridge after link W) 3,434 (runs/lbm_tile_place_8.rst); with M6 blocked but the strips K4 gave 5,785 (K3, without the larger NoC drivers, 5,609), in the west arm beside the bridge, over p1 where the bridge's port to stop 0 turns down, and at the partitions' pin banks; placement I (NoC pins at the foot) 9,271, of which the bridge's wires made 84% (probes); placements D to J: 6,572 to 361,113; with class buffers placement C gave 37,010; the crossbar's tile route 7 placement gives 68,818 on the same trial and overflowed 79,448 after its tree | runs/lbm_tile_place_7.rst, runs/lbm_tile_place_6.rst, runs/lbm_tile_place_5.rst, runs/lbm_tile_route_7.rst |
-| GDS | both levels | partition `build/lbm_part/final.gds` (route 9 after seven rounds); the tile of the present RTL has none, since `make` builds its tree only after the trial global route passes (tile route 8 of the crossbar had one) | route 9 |
+| routing, tile | no overflow | present top (bd740b4): no legal placement, so no trial global route (tile place 9); chain of stops with link shares (2cb3e8c): trial global route of placement U (the committed floorplan and regions, the bridge in the rest of the west arm above the NoC pins) overflows by 3,159 with the partition's abstract blocking M6 only under the partition's own wires, and the global route after its tree by 6,164 (tile route 13); placement L (the bridge sized to 80% at the arm's inner end) 2,616 in the trial and 11,598 after the tree, placement K4 (the bridge after link W) 3,434 (runs/lbm_tile_place_8.rst); with M6 blocked but the strips K4 gave 5,785 (K3, without the larger NoC drivers, 5,609), in the west arm beside the bridge, over p1 where the bridge's port to stop 0 turns down, and at the partitions' pin banks; placement I (NoC pins at the foot) 9,271, of which the bridge's wires made 84% (probes); placements D to J: 6,572 to 361,113; with class buffers placement C gave 37,010; the crossbar's tile route 7 placement gives 68,818 on the same trial and overflowed 79,448 after its tree | runs/lbm_tile_place_9.rst, runs/lbm_tile_place_7.rst, runs/lbm_tile_place_6.rst, runs/lbm_tile_place_5.rst, runs/lbm_tile_route_7.rst |
+| GDS | both levels | partition `build/lbm_part/final.gds` (route 9 after seven rounds); the tile of the present RTL has none, since its placement does not legalize (tile place 9) (tile route 8 of the crossbar had one) | route 9 |
 | throughput | at most 80 cycles per cell | every face linked (the tile's faces wired to the opposite faces): the even step at most 31,618 cycles (61.75 a cell) and the odd step at most 39,432 (77.02 a cell) from the default start and random starts 1 to 3, with the bench reading status over the NoC during the steps; with every face open 60.65 before the linked case replaced it | `tests/bench/run.sh step_rate_1` to `step_rate_3` and `workload`, runs/lbm_link_rate.rst |
 | bench on RTL | every run passes | tile: 16 of 16 items; partition: 13 of 13; A1 partition: 15 of 15 on the RTL and bench that `make a1-rtl` patches (`make bench-a1`), all in CI of 7b3a1ff; `tests/bench/run.sh` passes all 16 runs on bd740b4, step_rate_1 to step_rate_3 among them | `.ci/run`, `tests/bench/run.sh` |
 | coverage | 90% of lines and branches | passes at both levels (3 of 3 items each) in CI of 7b3a1ff, whose percentages were not kept; 99.39% lines and 98.64% branches at the tile on 2cb3e8c | `signoff run --only lock,design,bench,coverage` |
@@ -97,7 +96,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | spare cells | about 3%, every point within 25 um | partition: 103 sets, 3.24% of 63,653 instances, worst point 16.5 um routed (PASS, route 9); tile: 61 sets, 3.00% of 40,669 instances, worst point 15.2 um routed (PASS, tile route 7) | `checks/spare_spread.tcl` |
 | scan | every chain flushes | partition: 4 chains of 2,723 to 2,725 flops flushed on route 9's final netlist; tile: 6 chains (four of 21,776 to 21,800 stages through the partitions, 8,411 top flops on clk_core and 389 on clk_noc, each chain in runs of one clock gate) flushed on tile route 7's and route 7's final netlists | `tests/scan/run.sh` |
 | four-state | no control output unknown after reset | passes on the chain of stops, and rejects a link without the reset of its credit count | `tests/fourstate/run.sh`, 00c5da8 |
-| sign-off | SIGNOFF PASS at both levels | partition A0, route 9 after seven ECO rounds (present RTL): **SIGNOFF PASS**, 28 checks passing, mutants among them (survivors 105 and 107 in control, both proved earlier to change no output) (runs/lbm_part_signoff_11.txt); route 7 on the RTL before e0bd00e was SIGNOFF PASS too (runs/lbm_part_signoff_8.txt); tile A0: not run on the chain of stops, which does not pass its trial global route; the crossbar's tile route 7 ended SIGNOFF FAIL with 22 checks passing (runs/lbm_tile_signoff_7.txt); partition A1 on route 9: see the A1 row; tile A1: configuration only | as listed |
+| sign-off | SIGNOFF PASS at both levels | partition A0, route 9 after seven ECO rounds (present RTL): **SIGNOFF PASS**, 28 checks passing, mutants among them (survivors 105 and 107 in control, both proved earlier to change no output) (runs/lbm_part_signoff_11.txt); route 7 on the RTL before e0bd00e was SIGNOFF PASS too (runs/lbm_part_signoff_8.txt); tile A0: no whole run on the present RTL, whose top does not legalize (tile place 9); the crossbar's tile route 7 ended SIGNOFF FAIL with 22 checks passing (runs/lbm_tile_signoff_7.txt); partition A1 on route 9: see the A1 row; tile A1: configuration only | as listed |
 | static IR drop, flat timing | at most 2.25% at the tile, 0.75% in the partition | partition IR passes sign-off (route 9: VDD 0.32%, VSS 0.29%, of 0.75%); tile IR passes on tile route 8's grid, which the chain of stops keeps: VDD 1.91%, VSS 1.15%; flat timing last ran on route 7 with tile route 7 (the crossbar): setup -249.6 ps, hold -49.3 ps (func, SS) | `signoff run --only ir`, `checks/flat_timing.tcl` |
 | A1 respin | metal only, no cell added, moved or resized; proved equivalent to the A1 RTL; empty XOR of base layers; free slip in up to 30 gates | route 9's A1 after seven rounds (`flow/scripts/eco_a1.tcl`, every signal net routed again): whole run SIGNOFF FAIL with 26 checks passing, frozen 7 of 7, equiv 6 of 6, clocks, gatesim (24 of 24) and mutants among them; 98 spare cells used, of which 92 gates for free slip against 30; setup -212.3 ps on the write-back address (slack open); the router left 17 shorts at u_sram9's pin edge, and routing and lvs fail on them (runs/lbm_part_a1_signoff_3.txt); route 7's A1 (`eco_a1.tcl` as of 3479855): 97 spare cells, setup -261.0 ps, 0 router violations | `make a1`, runs/lbm_part_a1_eco.rst, runs/lbm_part_a1_signoff_3.txt |
 
@@ -127,7 +126,7 @@ Other targets:
 | `make part-final` | partition from synthesis through floorplan, grid, scan, placement with spares, clock tree, routing, six ECO rounds on the routed database, extraction and GDS |
 | `make tile-final` | the tile on the routed partition, to GDS |
 | `make mutants` | the mutant draw at both levels (`signoff run --only lock,design,bench,mutants`) |
-| `make signoff` | both levels and A1 of the partition to GDS, `signoff run` on each, and the project's own checks: flat timing in every mode and corner, utilization, SLVT share, spare spread, scan shift and the four-state simulation; the tile stops after its placement while the trial global route overflows |
+| `make signoff` | both levels and A1 of the partition to GDS, `signoff run` on each, and the project's own checks: flat timing in every mode and corner, utilization, SLVT share, spare spread, scan shift and the four-state simulation; the tile of the present RTL stops in its placement stage, which does not legalize |
 | `make a1` | revision A1 of the partition: the patched RTL and bench, its synthesis, the ECO on the partition's final database with spare cells only, extraction, GDS and views |
 | `make handoff` | the views that chip integration takes, for A0 and A1 at both levels, in `build/handoff/` |
 | `make unit-tests` | unit benches of the FP units, lane, walker, access engine and top units |
