@@ -54,8 +54,10 @@ $(A1_PART)/synth.v: $(A1_PART)/synth.stamp $(A1_RTL)/patched
 a1-synth: $(A1_PART)/synth.v
 
 # ECO ON THE ROUTED DATABASE
-# The spare list is written by the stage and copied to runs/ by hand with its generator named.
-A1_ROUTE_ITERATIONS ?= 20
+# The spare list is written by the stage and copied to runs/ by hand with its generator named. The router
+# gets the 64 rounds that the A0 rounds take by default. Capped at 20, A1 on route 9's round 7 kept 17
+# shorts; with 64 it ended with none in its 51st round.
+A1_ROUTE_ITERATIONS ?= 64
 A1_THREADS ?= 8
 a1_env = $(part_env_tree) THREADS=$(A1_THREADS) ROUTE_ITERATIONS=$(A1_ROUTE_ITERATIONS) BUILD_DIR=$(A1_PART)
 $(A1_PART)/eco.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/eco_a1.tcl

@@ -514,8 +514,30 @@ catching it. It is caught on the single-mutant builds (above).
 Open
 ~~~~
 
-- The draw on the link shares covers the present RTL. The RTL changes between 13:44 and 2cb3e8c had no draw
-  of their own.
+- The RTL changes between 13:44 and 2cb3e8c had no draw of their own.
 - ``test_slip_axis`` was run on the single-mutant builds of the tile's draw (the RTL of 13:44) and on the
   plain bench of the work tree at 15:25 UTC (``tests/bench/run.sh noc_core_reset``, passes, PART_STATUS 0
   reads a000, 69,322 core cycles, 16.3 s). The tile's draw on the link shares ran with it, the partition's has not.
+
+The tile on the present RTL
+---------------------------
+
+The tile's draw was made again on the RTL and bench of bc325e0 (the link rate and the three mends of
+e0bd00e, the sequencer's read port of bd740b4), with ``signoff run signoff/lbm_tile.toml --only
+lock,design,bench,coverage,mutants -j 6``. The bench passed 16 of 16 items (487 s of runs), coverage 99.27%
+of lines (2,430 of 2,448) and 98.34% of branches (1,007 of 1,024), and the draw passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - result
+   * - all modules
+     - 30 of 30 (28 caught, 2 hung); 5 and 23 proved equivalent, 11 set aside and redrawn
+   * - control
+     - 20 of 20 (15 caught, 5 hung), no survivor
+   * - mutants check
+     - 3,602 s
+
+The served-writes-first mutant of ``u_part5`` (survivor 108 of the draw above) was not drawn this time, so
+this draw does not show it caught.

@@ -70,8 +70,8 @@ The patch
    * - total
      - 97 (96 gates, 1 flop) in 12 spare sets
 
-Each gate takes the free spare of its kind nearest to the cells on its nets. The list of the spare cells
-used, with their places and functions, is ``lbm_part_a1_spares.csv``.
+Each gate takes the free spare of its kind nearest to the cells on its nets. The list of the 98 spare cells
+that A1 of route 9 uses, with their places and functions, is ``lbm_part_a1_spares.csv``.
 
 Routing
 -------
@@ -274,8 +274,8 @@ The router's violation count over its 20 rounds::
 
 It took 45 minutes on 8 threads (27.2 GB at its peak) and left 17 shorts, all on M4 at the pin edge of
 ``u_sram9`` (x = 106.0 to 106.45 um, y = 106 to 121 um), between nets to the macro's pins and the macro's
-own shapes or the supply. The A0 rounds on the same placement ended with none, so the patch's nets
-crowd that pin edge. They were not repaired.
+own shapes or the supply. The A0 rounds on the same placement ended with none. They were not repaired
+in this run.
 
 The final stage reports::
 
@@ -322,3 +322,65 @@ the shorts at ``u_sram9``'s pin edge, which the router left, and slack stays ope
 address. drc passes on the 65 of 325 windows that its deck sampled. The
 hand-off files of A1 (``make handoff-a1-part HANDOFF_REBUILD=0``) were written from this database.
 
+
+A1 on route 9's round 7: the router's full schedule
+---------------------------------------------------
+
+The 17 shorts were not the patch's: its 98 spare cells stand at x = 200 to 240 um, and ``u_sram9``'s pin
+edge is at x = 106.45 um. Each short is a wire that comes down on M5 over the macro, at x = 106.09 to
+106.14 um, and turns onto M4 inside the macro's outline to reach a track east of it, where the M4 and M3
+tracks at the pin edge were taken. Route 9's round 7, on the same placement, had held 20 violations from
+its twelfth round to its seventeenth and ended with none in its nineteenth. The A1 stage stopped the router
+after 20 rounds (``A1_ROUTE_ITERATIONS``), where the A0 rounds run the router's default 64.
+
+``eco.mk`` now gives the A1 router 64 rounds. The stage ran again on round 7's final database (``eco_a1.tcl``
+unchanged, 8 threads). The first 20 rounds repeated the earlier run exactly, and the rest went::
+
+    17 17 17 23 20 20 16 16 16 16 16 19 18 15 15 15 15 13 13 15 14 14 14 14 13 13 13 18 0
+
+The router ended with 0 violations in its 51st round, a round on the guide tiles, after 57 minutes on 8
+threads (27.0 GB at its peak). The wires changed only round ``u_sram9``'s pin edge. The partition's M6
+shapes for the tile's abstract (``m6_shapes.txt``) gained 9 rectangles between y = 95 and 100 um, and the
+views were written again.
+
+The final stage reports the same timing as before::
+
+    worst slack max -212.3
+    worst slack min 9.1
+    tns max -2407.8
+
+The whole sign-off run on this database (``signoff run signoff/lbm_part_a1.toml -j 6 --record``, from a
+work tree equal to 1843d46 but for this change's ``eco.mk`` and ``signoff/pending``, from which
+``lbm_part_a1:lvs``, ``lbm_part_a1:routing`` and ``a1_route_violations`` were taken out,
+``runs/lbm_part_a1_signoff_4.txt``)::
+
+    PASS  lvs          7 of 7 items passed, 294 s
+    OPEN  slack        35 of 36 items passed, 1266 s
+            fail setup/func/SS: -0.21225 ns (at least 0), u_addr_gen/u_resolver/redirect[0]$_DFF_P_/QN to u_addr_gen/wr_addr[11]$_DFFE_PP_/D; 25 of 22606 endpoints miss, by 2.418 ns in all
+    PASS  routing      6 of 6 items passed, 3875 s
+    PASS  drc          3 of 3 items passed, 4025 s
+    PASS  gatesim      24 of 24 items passed, 4119 s
+    PASS  mutants      2 of 2 items passed, 5410 s
+    SIGNOFF OPEN lbm_part_a1 (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - whole run 3 (20 router rounds)
+     - whole run 4 (64 router rounds)
+   * - routing
+     - FAIL, 17 M4 shorts and 8 supply shorts
+     - PASS, 6 of 6
+   * - lvs
+     - FAIL, 2 shorts
+     - PASS, 7 of 7
+   * - slack
+     - OPEN, -212.25 ps
+     - OPEN, -212.25 ps
+   * - checks passing
+     - 26
+     - 28
+
+The run took 90 minutes. Setup on the write-back address is the only miss left, and the mutant draw leaves
+105 and 107 in control, as A0's does. drc passed on the 65 of 325 windows that its deck sampled.

@@ -743,3 +743,13 @@ the placement.
      - not routed
      - 6,969 of cells in the cross's 8,701 of rows at global placement (80.1%)
      - lbm_tile_place_9.rst
+   * - A1 ECO on route 9, round 7, 64 router rounds
+     - lbm_part A1 (eco_a1.tcl of 7025c8b with A1_ROUTE_ITERATIONS=64, on round 7's final database)
+     - ECO routed, extracted, GDS, whole sign-off run: SIGNOFF OPEN (28 pass; slack open)
+     - -212.3 extracted; -212.25 in sign-off
+     - -2.408 extracted
+     - +9.1 extracted (FF)
+     - 0 (incremental)
+     - 0 after 51 iterations
+     - the cells of route 9, 98 spare cells taken
+     - lbm_part_a1_eco.rst

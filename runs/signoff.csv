@@ -24,7 +24,7 @@ lbm_part_a1,power_mw,58.2167
 lbm_part_a1,setup_slack_ns,-0.212254
 lbm_part_a1,synth_cells,56073
 lbm_part_a1,timed_endpoints,45450
-lbm_part_a1,wire_length_um,582706
+lbm_part_a1,wire_length_um,582727
 lbm_tile,bench_cycles_per_cell,60.6
 lbm_tile,cell_area_um2,6648.1
 lbm_tile,core_area_um2,250175

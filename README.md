@@ -15,8 +15,8 @@ review of the plan in `doc/design_review.rst`, and the notes for chip integratio
 The partition of the present RTL is route 9, laid out anew from synthesis after the three RTL mends of
 e0bd00e and taken through seven ECO rounds (`runs/lbm_part_route_8.rst`). It is **signed off** (SIGNOFF
 PASS, 28 checks, setup +6.2 ps at SS and hold +9.1 ps at FF, `runs/lbm_part_signoff_11.txt`). Revision A1
-on route 9 is built but not signed off: setup -212.3 ps on the write-back address, and 17 router shorts at
-one SRAM's pin edge that fail routing and lvs (26 checks pass). The tile is **not signed off**, and the present RTL has no tile layout. Its exchange switch was rebuilt as
+on route 9 is built but not signed off: its whole run passes 28 checks and misses only setup, -212.3 ps on
+the write-back address through the spare gates (`runs/lbm_part_a1_signoff_4.txt`). The tile is **not signed off**, and the present RTL has no tile layout. Its exchange switch was rebuilt as
 a chain of four stops with per-stop shares of the links' inputs after the crossbar's wiring did not fit the
 cross, and no placement of that top (2cb3e8c) passed its trial global route (2,616 at best,
 `runs/lbm_tile_place_8.rst`). The present top, with the larger links of e0bd00e and the sequencer's read
@@ -84,9 +84,9 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | routing, tile | no overflow | present top (bd740b4): no legal placement, so no trial global route (tile place 9); chain of stops with link shares (2cb3e8c): trial global route of placement U (the committed floorplan and regions, the bridge in the rest of the west arm above the NoC pins) overflows by 3,159 with the partition's abstract blocking M6 only under the partition's own wires, and the global route after its tree by 6,164 (tile route 13); placement L (the bridge sized to 80% at the arm's inner end) 2,616 in the trial and 11,598 after the tree, placement K4 (the bridge after link W) 3,434 (runs/lbm_tile_place_8.rst); with M6 blocked but the strips K4 gave 5,785 (K3, without the larger NoC drivers, 5,609), in the west arm beside the bridge, over p1 where the bridge's port to stop 0 turns down, and at the partitions' pin banks; placement I (NoC pins at the foot) 9,271, of which the bridge's wires made 84% (probes); placements D to J: 6,572 to 361,113; with class buffers placement C gave 37,010; the crossbar's tile route 7 placement gives 68,818 on the same trial and overflowed 79,448 after its tree | runs/lbm_tile_place_9.rst, runs/lbm_tile_place_7.rst, runs/lbm_tile_place_6.rst, runs/lbm_tile_place_5.rst, runs/lbm_tile_route_7.rst |
 | GDS | both levels | partition `build/lbm_part/final.gds` (route 9 after seven rounds); the tile of the present RTL has none, since its placement does not legalize (tile place 9) (tile route 8 of the crossbar had one) | route 9 |
 | throughput | at most 80 cycles per cell | every face linked (the tile's faces wired to the opposite faces): the even step at most 31,618 cycles (61.75 a cell) and the odd step at most 39,432 (77.02 a cell) from the default start and random starts 1 to 3, with the bench reading status over the NoC during the steps; with every face open 60.65 before the linked case replaced it | `tests/bench/run.sh step_rate_1` to `step_rate_3` and `workload`, runs/lbm_link_rate.rst |
-| bench on RTL | every run passes | tile: 16 of 16 items; partition: 13 of 13; A1 partition: 15 of 15 on the RTL and bench that `make a1-rtl` patches (`make bench-a1`), all in CI of 7b3a1ff; `tests/bench/run.sh` passes all 16 runs on bd740b4, step_rate_1 to step_rate_3 among them | `.ci/run`, `tests/bench/run.sh` |
-| coverage | 90% of lines and branches | passes at both levels (3 of 3 items each) in CI of 7b3a1ff, whose percentages were not kept; 99.39% lines and 98.64% branches at the tile on 2cb3e8c | `signoff run --only lock,design,bench,coverage` |
-| mutants | 26 of 30, 14 of 20 in control | partition, route 9's whole runs 9 to 11 on the RTL of e0bd00e: pass, survivors 105 and 107 in control; the tile's draw was not made again on e0bd00e; before it: partition: 30 of 30 and 18 of 20 in control, survivors 105 and 107 proved to change no output (`make formal`), 93 now caught by `noc_core_reset`; tile (link shares, 2cb3e8c): 30 of 30 and 19 of 20 in control, survivor 108 open (it changes only an order that the interface leaves free) | runs/bench_mutants.rst |
+| bench on RTL | every run passes | tile: 16 of 16 items; partition: 13 of 13; A1 partition: 15 of 15 on the RTL and bench that `make a1-rtl` patches (`make bench-a1`), all in CI of 7b3a1ff; the tile's 16 of 16 again in its mutant run on bc325e0; `tests/bench/run.sh` passes all 16 runs on bd740b4, step_rate_1 to step_rate_3 among them | `.ci/run`, `tests/bench/run.sh` |
+| coverage | 90% of lines and branches | passes at both levels (3 of 3 items each) in CI of 7b3a1ff, whose percentages were not kept; the tile on bc325e0: 99.27% of lines and 98.34% of branches | `signoff run --only lock,design,bench,coverage`, runs/bench_mutants.rst |
+| mutants | 26 of 30, 14 of 20 in control | partition, route 9's whole runs 9 to 11 on the RTL of e0bd00e: pass, survivors 105 and 107 in control; the tile on bc325e0 (present RTL): 30 of 30 and 20 of 20 in control, no survivor, though the link shares' survivor 108 was not drawn; before e0bd00e: partition: 30 of 30 and 18 of 20 in control, survivors 105 and 107 proved to change no output (`make formal`), 93 now caught by `noc_core_reset`; tile (link shares, 2cb3e8c): 30 of 30 and 19 of 20 in control, survivor 108 open (it changes only an order that the interface leaves free) | runs/bench_mutants.rst |
 | partition utilization | 56% | 56.58% routed (route 9; route 7: 56.72%) | `checks/utilization.tcl` |
 | tile outline, channels | square, channels at most 10 um | 502.47 x 502.20 um, spine 9.99 um, channel 9.72 um | tile floorplan on the route-3 views |
 | SLVT share | at most 35% per level | partition 0.4% (282 of 63,643 cells, route 9) and tile 1.6% (tile route 7) routed | `checks/slvt_share.tcl` |
@@ -96,9 +96,9 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | spare cells | about 3%, every point within 25 um | partition: 103 sets, 3.24% of 63,653 instances, worst point 16.5 um routed (PASS, route 9); tile: 61 sets, 3.00% of 40,669 instances, worst point 15.2 um routed (PASS, tile route 7) | `checks/spare_spread.tcl` |
 | scan | every chain flushes | partition: 4 chains of 2,723 to 2,725 flops flushed on route 9's final netlist; tile: 6 chains (four of 21,776 to 21,800 stages through the partitions, 8,411 top flops on clk_core and 389 on clk_noc, each chain in runs of one clock gate) flushed on tile route 7's and route 7's final netlists | `tests/scan/run.sh` |
 | four-state | no control output unknown after reset | passes on the chain of stops, and rejects a link without the reset of its credit count | `tests/fourstate/run.sh`, 00c5da8 |
-| sign-off | SIGNOFF PASS at both levels | partition A0, route 9 after seven ECO rounds (present RTL): **SIGNOFF PASS**, 28 checks passing, mutants among them (survivors 105 and 107 in control, both proved earlier to change no output) (runs/lbm_part_signoff_11.txt); route 7 on the RTL before e0bd00e was SIGNOFF PASS too (runs/lbm_part_signoff_8.txt); tile A0: no whole run on the present RTL, whose top does not legalize (tile place 9); the crossbar's tile route 7 ended SIGNOFF FAIL with 22 checks passing (runs/lbm_tile_signoff_7.txt); partition A1 on route 9: see the A1 row; tile A1: configuration only | as listed |
+| sign-off | SIGNOFF PASS at both levels | partition A0, route 9 after seven ECO rounds (present RTL): **SIGNOFF PASS**, 28 checks passing, mutants among them (survivors 105 and 107 in control, both proved earlier to change no output) (runs/lbm_part_signoff_11.txt); route 7 on the RTL before e0bd00e was SIGNOFF PASS too (runs/lbm_part_signoff_8.txt); tile A0: no whole run on the present RTL, whose top does not legalize (tile place 9); the crossbar's tile route 7 ended SIGNOFF FAIL with 22 checks passing (runs/lbm_tile_signoff_7.txt); partition A1 on route 9: see the A1 row; tile A1: configuration only, since the tile has no layout of the present RTL | as listed |
 | static IR drop, flat timing | at most 2.25% at the tile, 0.75% in the partition | partition IR passes sign-off (route 9: VDD 0.32%, VSS 0.29%, of 0.75%); tile IR passes on tile route 8's grid, which the chain of stops keeps: VDD 1.91%, VSS 1.15%; flat timing last ran on route 7 with tile route 7 (the crossbar): setup -249.6 ps, hold -49.3 ps (func, SS) | `signoff run --only ir`, `checks/flat_timing.tcl` |
-| A1 respin | metal only, no cell added, moved or resized; proved equivalent to the A1 RTL; empty XOR of base layers; free slip in up to 30 gates | route 9's A1 after seven rounds (`flow/scripts/eco_a1.tcl`, every signal net routed again): whole run SIGNOFF FAIL with 26 checks passing, frozen 7 of 7, equiv 6 of 6, clocks, gatesim (24 of 24) and mutants among them; 98 spare cells used, of which 92 gates for free slip against 30; setup -212.3 ps on the write-back address (slack open); the router left 17 shorts at u_sram9's pin edge, and routing and lvs fail on them (runs/lbm_part_a1_signoff_3.txt); route 7's A1 (`eco_a1.tcl` as of 3479855): 97 spare cells, setup -261.0 ps, 0 router violations | `make a1`, runs/lbm_part_a1_eco.rst, runs/lbm_part_a1_signoff_3.txt |
+| A1 respin | metal only, no cell added, moved or resized; proved equivalent to the A1 RTL; empty XOR of base layers; free slip in up to 30 gates | route 9's A1 after seven rounds (`flow/scripts/eco_a1.tcl`, every signal net routed again): whole run SIGNOFF OPEN with 28 checks passing, frozen 7 of 7, equiv 6 of 6, routing, lvs, clocks, gatesim (24 of 24) and mutants among them; 98 spare cells used, of which 92 gates for free slip against 30; setup -212.3 ps on the write-back address (slack open) (runs/lbm_part_a1_signoff_4.txt); the router needs more than 20 rounds on it (0 violations in its 51st, 17 shorts when capped at 20); route 7's A1 (`eco_a1.tcl` as of 3479855): 97 spare cells, setup -261.0 ps, 0 router violations | `make a1`, runs/lbm_part_a1_eco.rst, runs/lbm_part_a1_signoff_4.txt |
 
 Open items are listed in `signoff/pending`.
 
