@@ -97,9 +97,12 @@ spares, repair and the clock tree, and 88 to 94% of the spine's rows, where the 
 beside their ports. Only the east arm has room (54%), and it lies away from the ports that the spine's
 units serve. The smaller top of 2cb3e8c filled the spine's south half to 84 to 87% after the tree on
 placement I, and none of its placements passed the trial global route (2,616 the least,
-``lbm_tile_place_8.rst``). The top therefore has no
-placement, tree or route on this RTL, and sign-off checks that need a layout were not run on it. Closing it
-needs a change of the plan: a top near its planned 17,000 cells, or a cross with more room than the 10 um
-channels allow.
+``lbm_tile_place_8.rst``).
+
+Of the top's 5,972.6 um2 synthesized, sequential cells take 3,125.3 (52.3%). The four links take 2,994.8
+um2, the switch's four stops about 2,050, the NoC bridge with its FIFOs 733.9 and the sequencer 186.1
+(synthesis report ``synth_stat.txt``). The top therefore has no placement, tree or route on this RTL, and
+sign-off checks that need a layout were not run on it. Closing it needs a change of the plan: a top near
+its planned 17,000 cells, or a cross with more room than the 10 um channels allow.
 
 Not run: the trial global route, the tree, routing, extraction and every layout check of the tile.

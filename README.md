@@ -12,18 +12,19 @@ at 1.0 GHz.
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the
 review of the plan in `doc/design_review.rst`, and the notes for chip integration in `doc/integration.rst`.
-The partition of the present RTL is route 9, laid out anew from synthesis after the three RTL mends of
-e0bd00e and taken through seven ECO rounds (`runs/lbm_part_route_8.rst`). It is **signed off** (SIGNOFF
-PASS, 28 checks, setup +6.2 ps at SS and hold +9.1 ps at FF, `runs/lbm_part_signoff_11.txt`). Revision A1
-on route 9 is built but not signed off: its whole run passes 28 checks and misses only setup, -212.3 ps on
-the write-back address through the spare gates (`runs/lbm_part_a1_signoff_4.txt`). The tile is **not signed off**, and the present RTL has no tile layout. Its exchange switch was rebuilt as
-a chain of four stops with per-stop shares of the links' inputs after the crossbar's wiring did not fit the
-cross, and no placement of that top (2cb3e8c) passed its trial global route (2,616 at best,
-`runs/lbm_tile_place_8.rst`). The present top, with the larger links of e0bd00e and the sequencer's read
-port of bd740b4 that brought the linked step under 80 cycles a cell, fills 80% of the cross's rows at
-global placement and 88 to 94% of the spine's, and does not legalize (tile place 9,
-`runs/lbm_tile_place_9.rst`). At 39,381 cells against the plan's 17,000 it needs a change of the plan,
-less logic or more room than the 10 um channels give. The table below says what is met, what is measured and what is still open.
+The partition of the present RTL is route 9, laid out anew from synthesis after the three RTL mends of e0bd00e
+and taken through seven ECO rounds (`runs/lbm_part_route_8.rst`). It is **signed off** (SIGNOFF PASS, 28
+checks, setup +6.2 ps at SS and hold +9.1 ps at FF, `runs/lbm_part_signoff_11.txt`). Revision A1 on route 9 is
+built but not signed off: its whole run passes 28 checks and misses only setup, -212.3 ps on the write-back
+address through the spare gates (`runs/lbm_part_a1_signoff_4.txt`). The tile is **not signed off**, and the
+present RTL has no tile layout. Its exchange switch was rebuilt as a chain of four stops with per-stop shares
+of the links' inputs after the crossbar's wiring did not fit the cross, and no placement of that top (2cb3e8c)
+passed its trial global route (2,616 at best, `runs/lbm_tile_place_8.rst`). The present top, with the larger
+links of e0bd00e and the sequencer's read port of bd740b4 that brought the linked step under 80 cycles a cell,
+fills 80% of the cross's rows at global placement and 88 to 94% of the spine's, and does not legalize (tile
+place 9, `runs/lbm_tile_place_9.rst`). At 39,381 cells against the plan's 17,000 it needs a change of the
+plan, less logic or more room than the 10 um channels give. The table below says what is met, what is measured
+and what is still open.
 
 ## RTL freeze
 
@@ -82,7 +83,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | routing, partition | no overflow, no DRC marker | route 9: global route overflow 584, left to the detailed router, which ends with 0 violations, also after each of the seven ECO rounds (route 8, with logic in the SRAM pin channels: 754 and 14 violations); route 7: overflow 0 | runs/lbm_part_route_8.rst |
 | rebuild | `make` rebuilds every result from committed files | route 9 ran every stage from synthesis to its routed database with `make part-final`, but its seven ECO rounds came from four versions of `eco.tcl` (0d9b954, 42e311a, 8eb0342, b494fab), and rounds 2 to 7 and the final stage ran with the Makefile's commands outside make; a fresh `make part-final` runs all seven rounds with the present script and was not run; route 7 was rebuilt byte for byte from a fresh checkout of 897d551 | runs/lbm_part_route_8.rst, runs/lbm_part_rebuild.rst |
 | routing, tile | no overflow | present top (bd740b4): no legal placement, so no trial global route (tile place 9); chain of stops with link shares (2cb3e8c): trial global route of placement U (the committed floorplan and regions, the bridge in the rest of the west arm above the NoC pins) overflows by 3,159 with the partition's abstract blocking M6 only under the partition's own wires, and the global route after its tree by 6,164 (tile route 13); placement L (the bridge sized to 80% at the arm's inner end) 2,616 in the trial and 11,598 after the tree, placement K4 (the bridge after link W) 3,434 (runs/lbm_tile_place_8.rst); with M6 blocked but the strips K4 gave 5,785 (K3, without the larger NoC drivers, 5,609), in the west arm beside the bridge, over p1 where the bridge's port to stop 0 turns down, and at the partitions' pin banks; placement I (NoC pins at the foot) 9,271, of which the bridge's wires made 84% (probes); placements D to J: 6,572 to 361,113; with class buffers placement C gave 37,010; the crossbar's tile route 7 placement gives 68,818 on the same trial and overflowed 79,448 after its tree | runs/lbm_tile_place_9.rst, runs/lbm_tile_place_7.rst, runs/lbm_tile_place_6.rst, runs/lbm_tile_place_5.rst, runs/lbm_tile_route_7.rst |
-| GDS | both levels | partition `build/lbm_part/final.gds` (route 9 after seven rounds); the tile of the present RTL has none, since its placement does not legalize (tile place 9) (tile route 8 of the crossbar had one) | route 9 |
+| GDS | both levels | partition `build/lbm_part/final.gds` (route 9 after seven rounds); the tile of the present RTL has none, since its placement does not legalize (tile place 9); tile route 8 of the crossbar had one | route 9 |
 | throughput | at most 80 cycles per cell | every face linked (the tile's faces wired to the opposite faces): the even step at most 31,618 cycles (61.75 a cell) and the odd step at most 39,432 (77.02 a cell) from the default start and random starts 1 to 3, with the bench reading status over the NoC during the steps; with every face open 60.65 before the linked case replaced it | `tests/bench/run.sh step_rate_1` to `step_rate_3` and `workload`, runs/lbm_link_rate.rst |
 | bench on RTL | every run passes | tile: 16 of 16 items; partition: 13 of 13; A1 partition: 15 of 15 on the RTL and bench that `make a1-rtl` patches (`make bench-a1`), all in CI of 7b3a1ff; the tile's 16 of 16 again in its mutant run on bc325e0; `tests/bench/run.sh` passes all 16 runs on bd740b4, step_rate_1 to step_rate_3 among them | `.ci/run`, `tests/bench/run.sh` |
 | coverage | 90% of lines and branches | passes at both levels (3 of 3 items each) in CI of 7b3a1ff, whose percentages were not kept; the tile on bc325e0: 99.27% of lines and 98.34% of branches | `signoff run --only lock,design,bench,coverage`, runs/bench_mutants.rst |
@@ -116,8 +117,8 @@ It runs `signoff lock`, then side by side `signoff run --only lock,design,bench,
 revision A1's partition bench on the RTL and bench that `make a1-rtl` patches (`make bench-a1`), the
 partition flow through placement with the floorplan check, and `signoff run --early` on the placed
 partition and on the tile's synthesized netlist. The mutant draws are left to `make mutants` and to the
-whole sign-off runs of `make signoff`, since they took 48 and 94 minutes. CI took 998 s in a clean clone
-of 7b3a1ff (`.ci/run` with an empty HOME on 15 cores).
+whole sign-off runs of `make signoff`, since they took 48 and 94 minutes. CI took 1,141 s in a clean clone
+of 30342ce (`.ci/run` with an empty HOME on 15 cores).
 
 Other targets:
 
