@@ -2,7 +2,7 @@
 SIGNOFF_JOBS ?= 6
 
 .PHONY: lock bench bench-part bench-tile bench-a1 mutants mutants-part mutants-tile early early-part early-tile ci \
-  model unit-tests model-tests formal
+  model unit-tests unit-part model-tests formal
 
 lock:
 	signoff lock
@@ -50,6 +50,11 @@ unit-tests:
 	bash tests/unit/part/run.sh
 	bash tests/unit/top/run.sh
 
+# The partition's unit bench, at its ports with one FMA: the bench plays the switch, the sequencer and the
+# other partitions, and holds a request credit at the end of each step (tests/unit/part/tb_part.sv).
+unit-part:
+	BUILD=$(abspath $(BUILD))/unit_part bash tests/unit/part/run.sh
+
 model-tests:
 	$(PYTHON) model/test_model.py
 
@@ -57,10 +62,10 @@ model-tests:
 formal:
 	bash tests/formal/run.sh $(BUILD)/formal
 
-# The README's test command. The benches, the placement of the partition and the early checks run side by
-# side.
+# The README's test command. The benches, the placement of the partition, the early checks and the
+# partition's unit bench run side by side.
 ci: lock
-	$(MAKE) -j 4 bench-part bench-tile bench-a1 early
+	$(MAKE) -j 4 bench-part bench-tile bench-a1 early unit-part
 
 # Murphi models of the exchange and the merge buffer (rumur from Debian's packages).
 model:

@@ -523,7 +523,8 @@ overtake an earlier write, and a read must not overtake a write:
    * - ``seq_done``
      - out
      - 1
-     - high from the end of a step until the next ``seq_start``, and after reset
+     - high from the end of a step until the next ``seq_start``, and after reset; it rises only after the
+       step's last request and marker have been sent on ``sw_out``
    * - ``seq_status``
      - out
      - 16

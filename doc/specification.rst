@@ -529,12 +529,12 @@ After its last request of step n, a partition sends a MARK carrying the step's p
 its 3x3x3 partition neighbourhood: its z neighbours in the tile, and partitions p-1, p and p+1 of each
 neighbour tile reachable over faces in link mode (edge tiles where both faces are). Markers travel behind
 the requests on the same channel and route. A partition finishes when its lane has written back its last
-group, its requests are issued, its merge buffer is empty and it holds a marker of that parity from every
-partition of the same set. The sequencer starts step n+1 when all eight partitions have finished. Markers
-carry the parity because a neighbour tile may already be one step ahead, and a marker leaves only after the
-lane's last group of the step is in the merge buffer, since an earlier one lets a neighbour read an old
-slot. The exchange rules are checked by the Murphi models in ``doc/protocol_models.rst``, which also state
-the rules that their writing settled:
+group, its requests and markers have left on its switch port, its merge buffer is empty and it holds a
+marker of that parity from every partition of the same set. The sequencer starts step n+1 when all eight
+partitions have finished. Markers carry the parity because a neighbour tile may already be one step ahead,
+and a marker leaves only after the lane's last group of the step is in the merge buffer, since an earlier
+one lets a neighbour read an old slot. The exchange rules are checked by the Murphi models in
+``doc/protocol_models.rst``, which also state the rules that their writing settled:
 
 - While a link's peer is seen down, the link discards the flits still waiting for that peer and answers
   each discarded or outstanding read with RESP_ERR. The error response is owed even if the peer returns

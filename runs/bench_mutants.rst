@@ -541,3 +541,53 @@ of lines (2,430 of 2,448) and 98.34% of branches (1,007 of 1,024), and the draw 
 
 The served-writes-first mutant of ``u_part5`` (survivor 108 of the draw above) was not drawn this time, so
 this draw does not show it caught.
+
+Partition unit bench: the port's idle flag
+------------------------------------------
+
+A one-operator fault in the partition port's idle flag (``rtl/lbm_part_port.sv``, the ``&`` after
+``~walker_held`` turned into ``|``) passed every test that CI ran. It lets the partition finish while its
+second marker still waits at the port for a request credit: ``seq_done`` rises with one of the step's two
+markers sent, against the step barrier of the specification (a partition finishes once its requests and
+markers have left on its switch port).
+
+The partition's unit bench (``tests/unit/part/run.sh``, ``lbm_part`` with ``FMA_UNITS = 1`` at its own
+ports, the bench playing the switch, the sequencer and the z neighbours) now:
+
+- gives the partition the one request credit of the switch input that it feeds (one flit per virtual
+  channel), and fails when more than one flit per channel is in flight;
+- holds the credit of each step's first marker for 200 cycles, so that the second marker waits at the
+  port while the merge buffer drains, and fails if it did not wait;
+- fails when ``seq_done`` rises with fewer than the step's two markers sent, or when a read, write or
+  marker leaves while ``seq_done`` is high;
+- runs on the open-faced case ``tests/cases/z_latency`` and refuses a case with a linked face or a
+  periodic wrap, since it plays open faces only.
+
+``make ci`` now runs it (``make unit-part``). Runs of ``tests/unit/part/run.sh`` on 5d24718 with this bench,
+in clones of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result
+   * - as committed
+     - PASS: even step 41,415 cycles and odd step 41,478, the second marker sent 203 cycles after the
+       first and ``seq_done`` 2 cycles after it, 0 mismatches; the corrupted expectation is caught
+   * - idle flag mutated
+     - BENCH FAIL, 8 errors: ``seq_done rose with 1 of the step's 2 markers sent`` (odd step, cycle
+       135,210) and ``flit of type 2 sent while seq_done is high`` (a marker, in both steps)
+   * - as committed, ``PART_CASE=tests/cases/workload``
+     - FAIL: ``tests/cases/workload is not a case with open faces``
+
+Before this change the bench ran on ``tests/cases/workload``, whose faces have been linked with a periodic
+wrap since d88ed35, and its odd step failed on the present RTL (2,072 mismatches). The same bench passed on
+e0bd00e, whose workload case still had open faces, and on the present RTL with ``+case=tests/cases/z_latency``.
+The mutated flag passed that earlier bench on the open-faced case too: the partition's credit came back
+within three cycles of each flit, and, by reasoning rather than a probe, the finish condition (merge buffer
+empty, the neighbours' markers in) did not meet a waiting marker within that time.
+
+The other unit benches were run once on the present RTL (``make unit-tests``'s scripts, one at a time): the
+FP units, the lane (both FMA counts) and the top units pass. The walker's bench passes 1 of 18 runs: it
+leaves the walker's ``merge_empty`` input, added in e0bd00e, unconnected, so no step finishes. It passed 18 of
+18 on 2cb3e8c. That bench is not in CI, and the miss is listed in ``signoff/pending`` (unit_walker_bench).

@@ -49,14 +49,22 @@ fi
 
 status=0
 
-timeout 300 "$build/obj/tb_part" +step +odd > "$build/pass.log" 2>&1
+# The bench plays the sequencer, the switch and the z neighbours of an open-faced column, so its case must
+# have every face open and no periodic wrap (PART_CASE names another one).
+case_dir=${PART_CASE:-tests/cases/z_latency}
+if ! grep -qx "face 0x0" "$case_dir/case.txt" || grep -qx "periodic 1" "$case_dir/case.txt"; then
+  echo "FAIL: $case_dir is not a case with open faces"
+  exit 1
+fi
+
+timeout 300 "$build/obj/tb_part" +step +odd +case="$case_dir" > "$build/pass.log" 2>&1
 grep -v '^-' "$build/pass.log"
 if [ "$(grep -v '^-' "$build/pass.log" | tail -1)" != "BENCH PASS" ]; then
   echo "FAIL: partition bench"
   status=1
 fi
 
-timeout 300 "$build/obj/tb_part" +corrupt=777 > "$build/corrupt.log" 2>&1
+timeout 300 "$build/obj/tb_part" +corrupt=777 +case="$case_dir" > "$build/corrupt.log" 2>&1
 if grep -q '^BENCH FAIL' "$build/corrupt.log" && grep -q '^ERROR' "$build/corrupt.log"; then
   echo "deliberate failure detected: $(grep -m1 '^ERROR' "$build/corrupt.log")"
 else

@@ -115,6 +115,18 @@ module tb_part;
   int     flits_sent [2];
   int     dump_limit = 10;
 
+  // End of a step: the switch input that takes the partition's flits holds one flit per virtual channel,
+  // so the partition has one request credit. The bench keeps the credit of the step's first marker for
+  // MARK_HOLD cycles, which leaves the second marker waiting at the port while the merge buffer drains and
+  // the neighbours' markers are in. The partition may finish only once its requests have left: seq_done
+  // rises with every marker of the step out, and no request or marker leaves while it is high.
+  localparam int MARK_HOLD = 200;
+  bit     in_step = 1'b0;
+  longint request_hold_until = 0;
+  longint last_mark_cycle;
+  longint done_cycle;
+  logic   done_q = 1'b1;
+
   function automatic int index_of(input int part, input logic [11:0] addr);
     return (part * 20 + int'(addr[11:7])) * 128 + int'(addr[6:0]);
   endfunction
@@ -165,9 +177,17 @@ module tb_part;
       if (sw_out_valid)
         take_flit(sw_out_head, sw_out_data);
 
+      // the partition finishes only with its requests out
+      if (seq_done === 1'b1 && done_q !== 1'b1) begin
+        done_cycle = cycle;
+        if (walker_marks != 2)
+          fail($sformatf("seq_done rose with %0d of the step's 2 markers sent", walker_marks));
+      end
+      done_q <= seq_done;
+
       // credits to the partition
       for (int vc = 0; vc < 2; vc++) begin
-        if (credit_due[vc].size() != 0 && credit_due[vc][0] <= cycle) begin
+        if (credit_due[vc].size() != 0 && credit_due[vc][0] <= cycle && (vc != 0 || cycle >= request_hold_until)) begin
           void'(credit_due[vc].pop_front());
           held_flits[vc]--;
           sw_out_credit[vc] <= 1'b1;
@@ -220,12 +240,14 @@ module tb_part;
     int vc;
     vc = int'(head_vc(head));
     held_flits[vc]++;
-    if (held_flits[vc] > BUF_DEPTH)
+    if (held_flits[vc] > SWITCH_DEPTH)
       fail($sformatf("partition sent beyond its credits on virtual channel %0d", vc));
     credit_due[vc].push_back(cycle + longint'($urandom_range(credit_delay_max - 1)));
 
     if (head_src(head) != 4'(PART))
       fail($sformatf("source field %0d", head_src(head)));
+    if (seq_done === 1'b1 && head_type(head) inside {FT_RD, FT_WR, FT_MARK})
+      fail($sformatf("flit of type %0d sent while seq_done is high", head_type(head)));
 
     case (head_type(head))
       FT_RESP: begin
@@ -275,6 +297,9 @@ module tb_part;
         end
       end
       FT_MARK: begin
+        if (in_step && walker_marks == 0)
+          request_hold_until = cycle + MARK_HOLD;
+        last_mark_cycle = cycle;
         walker_marks++;
         if (head_dest(head) > 4'd7)
           fail($sformatf("marker to port %0d", head_dest(head)));
@@ -456,6 +481,7 @@ module tb_part;
       request_queue.push_back(flit);
     end
 
+    in_step = 1'b1;
     @(posedge clk_core);
     seq_omega <= 32'h3FCCCCCD;
     seq_parity <= parity;
@@ -472,12 +498,18 @@ module tb_part;
     end
     if (seq_done !== 1'b1)
       fail("step did not finish");
+    @(posedge clk_core);
     $display("%s: %0d cycles, %0d remote reads, %0d remote writes, %0d markers sent, %0d received",
              phase, waited, walker_reads, walker_writes, walker_marks, mark_pulses);
     if (marks_to[PART - 1] != 1 || marks_to[PART + 1] != 1 || walker_marks != 2)
       fail("markers of the step");
     if (mark_pulses != 2)
       fail("markers received by the walker");
+    $display("%s: second marker sent %0d cycles after the first, seq_done %0d cycles after it", phase,
+             last_mark_cycle - (request_hold_until - MARK_HOLD), done_cycle - last_mark_cycle);
+    if (last_mark_cycle - (request_hold_until - MARK_HOLD) < MARK_HOLD)
+      fail("the second marker did not wait for the held credit");
+    in_step = 1'b0;
     wait_idle(1000);
     read_partition(phase);
     $display("%s: %0d mismatches, walker reads held %0d cycles", phase, errors - errors_before, count_walker_holds);
@@ -486,7 +518,7 @@ module tb_part;
   // TEST SEQUENCE
   initial begin
     if (!$value$plusargs("case=%s", case_dir))
-      case_dir = "tests/cases/workload";
+      case_dir = "tests/cases/z_latency";
     if (!$value$plusargs("corrupt=%d", corrupt))
       corrupt = -1;
     run_step = $test$plusargs("step");

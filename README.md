@@ -115,8 +115,9 @@ Test command (what CI runs):
 
 It runs `signoff lock`, then side by side `signoff run --only lock,design,bench,coverage` at both levels,
 revision A1's partition bench on the RTL and bench that `make a1-rtl` patches (`make bench-a1`), the
-partition flow through placement with the floorplan check, and `signoff run --early` on the placed
-partition and on the tile's synthesized netlist. The mutant draws are left to `make mutants` and to the
+partition flow through placement with the floorplan check, `signoff run --early` on the placed
+partition and on the tile's synthesized netlist, and the partition's unit bench at its ports with one FMA
+(`make unit-part`). The mutant draws are left to `make mutants` and to the
 whole sign-off runs of `make signoff`, since they took 48 and 94 minutes. CI took 1,141 s in a clean clone
 of 30342ce (`.ci/run` with an empty HOME on 15 cores).
 
@@ -130,7 +131,8 @@ Other targets:
 | `make signoff` | both levels and A1 of the partition to GDS, `signoff run` on each, and the project's own checks: flat timing in every mode and corner, utilization, SLVT share, spare spread, scan shift and the four-state simulation; the tile of the present RTL stops in its placement stage, which does not legalize |
 | `make a1` | revision A1 of the partition: the patched RTL and bench, its synthesis, the ECO on the partition's final database with spare cells only, extraction, GDS and views |
 | `make handoff` | the views that chip integration takes, for A0 and A1 at both levels, in `build/handoff/` |
-| `make unit-tests` | unit benches of the FP units, lane, walker, access engine and top units |
+| `make unit-tests` | unit benches of the FP units, lane, walker, access engine and top units; the walker's bench fails on the present RTL (`signoff/pending`, unit_walker_bench) |
+| `make unit-part` | the partition's unit bench alone, as CI runs it |
 | `make model-tests` | checks of the reference model |
 | `make model` | the Murphi models of the exchange and the merge buffer |
 
