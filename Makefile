@@ -294,18 +294,20 @@ $(TILE)/grt.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/global_rout
 $(TILE)/route.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/detail_route.tcl
 $(TILE)/final.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/final.tcl
 
-# The placed top is routed globally once, as the routing stage will route it, and the tree is built only
-# when that ends without overflow. The log gives the overflow by region of the cross. TILE_TRIAL_GATE=0
-# lets a top that overflows go on to a routed database, so that sign-off counts its misses.
-TILE_TRIAL_GATE ?= 1
+# The placed top is routed globally once, as the routing stage will route it. The log gives the overflow by
+# region of the cross. A top that overflows goes on to its tree and a routed database, so that sign-off
+# counts its misses; TILE_TRIAL_GATE=1 stops the flow here instead unless the trial ends without overflow,
+# which saves the tree and the router on a placement that cannot close.
+TILE_TRIAL_GATE ?= 0
 $(TILE)/trial_route.log: $(TILE)/4_place.odb $(VIEWS)/lbm_part_fast.lib flow/scripts/tile_trial_route.tcl \
   flow/scripts/global_route.tcl flow/scripts/tile_regions.tcl
 	mkdir -p $(TILE)/trial
 	rm -f $(TILE)/trial/6_1_congestion.rpt
 	$(tile_env_corners) ALLOW_CONGESTION=1 GRT_REPAIR=0 BUILD_DIR=$(TILE)/trial STAGE_IN=$< \
 	  STAGE_OUT=$(TILE)/trial/4_trial_route.odb \
-	  $(OPENROAD) flow/scripts/tile_trial_route.tcl > $@.new 2>&1 || (grep -E "^overflow|FAIL" $@.new; \
-	  test $(TILE_TRIAL_GATE) = 0 && grep -q "^FAIL trial global route: overflow" $@.new)
+	  $(OPENROAD) flow/scripts/tile_trial_route.tcl > $@.new 2>&1 || { grep -E "^overflow|FAIL" $@.new; \
+	  test $(TILE_TRIAL_GATE) = 0 && grep -q "^FAIL trial global route: overflow" $@.new \
+	  && echo "the tile goes on to its tree and routing with this overflow (TILE_TRIAL_GATE=0)"; }
 	grep -E "^Total .* $(if $(filter 1,$(TILE_TRIAL_GATE)),0$$)" $@.new
 	mv $@.new $@
 
@@ -378,8 +380,8 @@ include eco.mk
 include handoff.mk
 
 # SIGNOFF
-# Every level through GDS, then the sign-off command on each and the project's own checks. Each writes a
-# log under build/checks and fails on its own, so that make -k reports every miss of one run.
+# Every level through GDS, then the sign-off command on each and the project's own checks. Each own check
+# writes a log under build/checks and fails on its own.
 CHECKS := $(BUILD)/checks
 FLAT_CASES := func.slow func.fast shift.slow shift.fast
 
@@ -437,12 +439,27 @@ OWN_CHECKS := $(foreach case,$(FLAT_CASES),$(CHECKS)/flat_timing.$(case).log) $(
 signoff/lbm_tile.bumps.toml: $(TILE)/3_pdn.odb flow/scripts/bump_sources.tcl
 	ODB=$< OUT=$@ $(OPENROAD) flow/scripts/bump_sources.tcl > $(TILE)/bumps.log 2>&1 || (tail -3 $(TILE)/bumps.log; exit 1)
 
-.PHONY: signoff signoff-part signoff-tile signoff-a1-part own-checks
+.PHONY: signoff signoff-part signoff-tile signoff-a1-part signoff-a1-tile own-checks
 signoff-part: $(PART)/final.gds
 	signoff run signoff/lbm_part.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/lbm_part
-signoff-tile: $(TILE)/final.gds $(VIEWS)/lbm_part_fast.lib $(VIEWS)/lbm_part_typical.lib signoff/lbm_tile.bumps.toml signoff-part
+signoff-tile: $(TILE)/final.gds $(VIEWS)/lbm_part_fast.lib $(VIEWS)/lbm_part_typical.lib signoff/lbm_tile.bumps.toml
 	signoff run signoff/lbm_tile.toml -D tile=$(TILE) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(notdir $(TILE))
-signoff-a1-part: $(A1_PART)/final.gds a1-rtl a1-views signoff-part
+signoff-a1-part: $(A1_PART)/final.gds a1-rtl a1-views
 	signoff run signoff/lbm_part_a1.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/lbm_part_a1
+signoff-a1-tile: $(A1_TILE)/final.gds $(TILE)/final.gds a1-views signoff/lbm_tile.bumps.toml
+	signoff run signoff/lbm_tile_a1.toml -D tile=$(TILE) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/lbm_tile_a1
 own-checks: $(OWN_CHECKS)
-signoff: signoff-part signoff-tile signoff-a1-part own-checks
+
+# make signoff runs the levels one after another, the partition and its A1 before the tile and its A1, since
+# a tile's run reads the whole run of its partition (check levels). A level whose flow or sign-off fails
+# does not stop the others, and the own checks are made with -k. It ends with the list of what failed and
+# fails if there is any; a level that ends SIGNOFF OPEN, with every miss listed in signoff/pending, passes.
+SIGNOFF_TARGETS := signoff-part signoff-a1-part signoff-tile signoff-a1-tile
+signoff:
+	@failed=""; \
+	for target in $(SIGNOFF_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	$(MAKE) --no-print-directory -k own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level passed or is open on its listed misses, and every own check passed"

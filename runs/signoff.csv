@@ -25,17 +25,3 @@ lbm_part_a1,setup_slack_ns,-0.212254
 lbm_part_a1,synth_cells,56073
 lbm_part_a1,timed_endpoints,45450
 lbm_part_a1,wire_length_um,582727
-lbm_tile,bench_cycles_per_cell,60.6
-lbm_tile,cell_area_um2,6648.1
-lbm_tile,core_area_um2,250175
-lbm_tile,die_area_um2,252340
-lbm_tile,excepted_endpoints,768
-lbm_tile,exceptions,16
-lbm_tile,hold_slack_ns,-0.030463
-lbm_tile,max_delays_ns,11.8
-lbm_tile,period_ns,1
-lbm_tile,power_mw,482.633
-lbm_tile,setup_slack_ns,-0.249639
-lbm_tile,synth_cells,32286
-lbm_tile,timed_endpoints,38209
-lbm_tile,wire_length_um,790328

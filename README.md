@@ -128,7 +128,7 @@ Other targets:
 | `make part-final` | partition from synthesis through floorplan, grid, scan, placement with spares, clock tree, routing, six ECO rounds on the routed database, extraction and GDS |
 | `make tile-final` | the tile on the routed partition, to GDS |
 | `make mutants` | the mutant draw at both levels (`signoff run --only lock,design,bench,mutants`) |
-| `make signoff` | both levels and A1 of the partition to GDS, `signoff run` on each, and the project's own checks: flat timing in every mode and corner, utilization, SLVT share, spare spread, scan shift and the four-state simulation; the tile of the present RTL stops in its placement stage, which does not legalize |
+| `make signoff` | the partition, its A1, the tile and the tile's A1 to GDS, one after another, `signoff run --record` on each, then the project's own checks: flat timing in every mode and corner, utilization, SLVT share, spare spread, scan shift and the four-state simulation. The tile goes on past a trial global route that overflows, so that its sign-off counts the misses (`TILE_TRIAL_GATE=1` stops it there instead). A level whose flow or sign-off fails does not stop the others; the run ends with the list of what failed and fails if anything did. It has not been run whole from a clean checkout (`signoff/pending`, signoff_whole_run); on route 9's views the present top's placement did not legalize (tile place 9), which stops the tile's flow in that stage |
 | `make a1` | revision A1 of the partition: the patched RTL and bench, its synthesis, the ECO on the partition's final database with spare cells only, extraction, GDS and views |
 | `make handoff` | the views that chip integration takes, for A0 and A1 at both levels, in `build/handoff/` |
 | `make unit-tests` | unit benches of the FP units, lane, walker, access engine and top units; the walker's bench fails on the present RTL (`signoff/pending`, unit_walker_bench) |
