@@ -563,7 +563,11 @@ ports, the bench playing the switch, the sequencer and the z neighbours) now:
 - runs on the open-faced case ``tests/cases/z_latency`` and refuses a case with a linked face or a
   periodic wrap, since it plays open faces only.
 
-``make ci`` now runs it (``make unit-part``). Runs of ``tests/unit/part/run.sh`` on 5d24718 with this bench,
+``make ci`` now runs it (``make unit-part``). The tile bench, which the sign-off's bench and mutant draw
+use at both levels, has no such check and was not run on the fault: by reasoning, in the tile the early
+``seq_done`` shows only in the partition's busy bit while its marker waits, since the sequencer waits for
+all eight partitions and the marker's receiver cannot finish without it. A draw that picked this fault
+could therefore leave it as a survivor there. Runs of ``tests/unit/part/run.sh`` on 5d24718 with this bench,
 in clones of their own:
 
 .. list-table::

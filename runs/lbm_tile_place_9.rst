@@ -18,8 +18,9 @@ Flow changes
   more than its length shares the length out in proportion and prints the fill that results. The stretches
   of regions with room are as before, within one database unit.
 - ``TILE_TRIAL_GATE=0`` lets a top whose trial global route overflows go on to the tree and the router,
-  so that a whole sign-off run can count its misses. The gate stays on by default. The router's default
-  for the tile is now its first round only (``TILE_ROUTE_ITERATIONS=0``), as tile routes 4 to 7 were run.
+  so that a whole sign-off run can count its misses. The gate was on by default in this run's flow. The
+  router's default for the tile is its first round only (``TILE_ROUTE_ITERATIONS=0``), as tile routes 4
+  to 7 were run.
 
 Results
 -------
