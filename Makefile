@@ -294,11 +294,12 @@ $(TILE)/grt.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/global_rout
 $(TILE)/route.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/detail_route.tcl
 $(TILE)/final.stamp: STAMP_INPUTS = flow/scripts/load.tcl flow/scripts/final.tcl
 
-# The placed top is routed globally once, as the routing stage will route it. The log gives the overflow by
-# region of the cross. A top that overflows goes on to its tree and a routed database, so that sign-off
-# counts its misses; TILE_TRIAL_GATE=1 stops the flow here instead unless the trial ends without overflow,
-# which saves the tree and the router on a placement that cannot close.
-TILE_TRIAL_GATE ?= 0
+# The placed top is routed globally once, as the routing stage will route it, and the tree is built only
+# when that ends without overflow. The log gives the overflow by region of the cross. On the present top,
+# whose trial overflows, the tree stage's legalization had not ended after more than an hour (tile place 10),
+# so the gate is on, and make signoff signs the tile off without a layout. TILE_TRIAL_GATE=0 takes a top
+# that overflows on to its tree and a routed database, so that sign-off can count its misses.
+TILE_TRIAL_GATE ?= 1
 $(TILE)/trial_route.log: $(TILE)/4_place.odb $(VIEWS)/lbm_part_fast.lib flow/scripts/tile_trial_route.tcl \
   flow/scripts/global_route.tcl flow/scripts/tile_regions.tcl
 	mkdir -p $(TILE)/trial
@@ -440,14 +441,31 @@ signoff/lbm_tile.bumps.toml: $(TILE)/3_pdn.odb flow/scripts/bump_sources.tcl
 	ODB=$< OUT=$@ $(OPENROAD) flow/scripts/bump_sources.tcl > $(TILE)/bumps.log 2>&1 || (tail -3 $(TILE)/bumps.log; exit 1)
 
 .PHONY: signoff signoff-part signoff-tile signoff-a1-part signoff-a1-tile own-checks
-signoff-part: $(PART)/final.gds
-	signoff run signoff/lbm_part.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/lbm_part
-signoff-tile: $(TILE)/final.gds $(VIEWS)/lbm_part_fast.lib $(VIEWS)/lbm_part_typical.lib signoff/lbm_tile.bumps.toml
-	signoff run signoff/lbm_tile.toml -D tile=$(TILE) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(notdir $(TILE))
-signoff-a1-part: $(A1_PART)/final.gds a1-rtl a1-views
-	signoff run signoff/lbm_part_a1.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/lbm_part_a1
-signoff-a1-tile: $(A1_TILE)/final.gds $(TILE)/final.gds a1-views signoff/lbm_tile.bumps.toml
-	signoff run signoff/lbm_tile_a1.toml -D tile=$(TILE) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/lbm_tile_a1
+
+# A level's sign-off makes the level's flow first. If the flow stops before the GDS, the sign-off still runs,
+# with the level's layout folders set to one that holds nothing, so that each check that needs the layout
+# fails on its missing files instead of judging an older database left in the build. Arguments: the flow's
+# targets, the configuration, its layout folders as -D settings, the report folder.
+SIGNOFF_NO_LAYOUT := $(BUILD)/signoff/no_layout
+define signoff_level
+	@rm -rf $(SIGNOFF_NO_LAYOUT); \
+	if $(MAKE) --no-print-directory $(1); then layout="$(3)"; else \
+	  echo "$(2): the flow stopped before its GDS; the sign-off judges the level without a layout"; \
+	  layout="$(subst =$(BUILD)/,=$(SIGNOFF_NO_LAYOUT)/,$(3))"; fi; \
+	echo "signoff run signoff/$(2).toml $$layout -j $(SIGNOFF_JOBS) --record --out $(4)"; \
+	signoff run signoff/$(2).toml $$layout -j $(SIGNOFF_JOBS) --record --out $(4)
+endef
+
+signoff-part:
+	$(call signoff_level,$(PART)/final.gds,lbm_part,-D part=$(PART),$(BUILD)/signoff/lbm_part)
+signoff-tile:
+	$(call signoff_level,$(TILE)/final.gds $(VIEWS)/lbm_part_fast.lib $(VIEWS)/lbm_part_typical.lib \
+	  signoff/lbm_tile.bumps.toml,lbm_tile,-D tile=$(TILE),$(BUILD)/signoff/$(notdir $(TILE)))
+signoff-a1-part: a1-rtl
+	$(call signoff_level,$(A1_PART)/final.gds a1-views,lbm_part_a1,-D part_a1=$(A1_PART),$(BUILD)/signoff/lbm_part_a1)
+signoff-a1-tile:
+	$(call signoff_level,$(A1_TILE)/final.gds $(TILE)/final.gds a1-views signoff/lbm_tile.bumps.toml,lbm_tile_a1,\
+	  -D tile=$(TILE) -D tile_a1=$(A1_TILE),$(BUILD)/signoff/lbm_tile_a1)
 own-checks: $(OWN_CHECKS)
 
 # make signoff runs the levels one after another, the partition and its A1 before the tile and its A1, since

@@ -753,3 +753,13 @@ the placement.
      - 0 after 51 iterations
      - the cells of route 9, 98 spare cells taken
      - lbm_part_a1_eco.rst
+   * - tile place 10
+     - lbm_tile (5feed8f, on the partition's tree-stage views of a clean build, 6 threads)
+     - placed; trial global route; tree stage stopped in its first legalization
+     - -353.3 before setup repair; -175.9 after it
+     - -9.24 after setup repair
+     - not timed
+     - 29,432 in the trial (18,435 over the partitions, M6 blocked there)
+     - not routed
+     - 7,341 of cells in the cross's 8,701 of rows after legalization (84.4%)
+     - lbm_tile_place_10.rst

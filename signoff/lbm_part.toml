@@ -2,10 +2,14 @@ include = "signoff/lbm_part.limits.toml"
 design = "designs/lbm_part.json"
 patience = 4
 
+# The layout folder; make signoff points it at an empty one when the flow stops before the GDS.
+[vars]
+part = "build/lbm_part"
+
 [files]
 synth = "build/lbm_part/synth.v"
-odb = "build/lbm_part/final.odb"
-gds = "build/lbm_part/final.gds"
+odb = "$part/final.odb"
+gds = "$part/final.gds"
 
 [[mode]]
 name = "func"

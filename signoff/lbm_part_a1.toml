@@ -3,10 +3,14 @@ name = "lbm_part_a1"
 design = "designs/lbm_part_a1.json"
 patience = 4
 
+# The layout folder; make signoff points it at an empty one when the flow stops before the GDS.
+[vars]
+part_a1 = "build/a1/lbm_part"
+
 [files]
 synth = "build/a1/lbm_part/synth.v"
-odb = "build/a1/lbm_part/final.odb"
-gds = "build/a1/lbm_part/final.gds"
+odb = "$part_a1/final.odb"
+gds = "$part_a1/final.gds"
 
 # A metal-only change of the A0 database (build/lbm_part/final.odb): the same cells in the same places,
 # the same pins, outline and clock tree.

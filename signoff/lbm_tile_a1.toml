@@ -7,11 +7,12 @@ patience = 8
 # with the A1 partition's.
 [vars]
 tile = "build/lbm_tile"
+tile_a1 = "build/a1/lbm_tile"
 
 [files]
 synth = "build/lbm_tile/synth.v"
 odb = "$tile/final.odb"
-gds = "build/a1/lbm_tile/final.gds"
+gds = "$tile_a1/final.gds"
 
 [frozen]
 start = "$tile/final.odb"
