@@ -85,8 +85,8 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | routing, tile | no overflow | present top (bd740b4): on route 9's views no legal placement, so no trial global route (tile place 9); on a fresh partition's tree-stage views it legalizes (cross 84.4%, spine quarters 93 to 97%), its trial global route overflows by 29,432, of which 18,435 lie over the partitions, where those views block M6, and the tree stage's legalization did not end within an hour (tile place 10); chain of stops with link shares (2cb3e8c): trial global route of placement U (the committed floorplan and regions, the bridge in the rest of the west arm above the NoC pins) overflows by 3,159 with the partition's abstract blocking M6 only under the partition's own wires, and the global route after its tree by 6,164 (tile route 13); placement L (the bridge sized to 80% at the arm's inner end) 2,616 in the trial and 11,598 after the tree, placement K4 (the bridge after link W) 3,434 (runs/lbm_tile_place_8.rst); with M6 blocked but the strips K4 gave 5,785 (K3, without the larger NoC drivers, 5,609), in the west arm beside the bridge, over p1 where the bridge's port to stop 0 turns down, and at the partitions' pin banks; placement I (NoC pins at the foot) 9,271, of which the bridge's wires made 84% (probes); placements D to J: 6,572 to 361,113; with class buffers placement C gave 37,010; the crossbar's tile route 7 placement gives 68,818 on the same trial and overflowed 79,448 after its tree | runs/lbm_tile_place_10.rst, runs/lbm_tile_place_9.rst, runs/lbm_tile_place_7.rst, runs/lbm_tile_place_6.rst, runs/lbm_tile_place_5.rst, runs/lbm_tile_route_7.rst |
 | GDS | both levels | partition `build/lbm_part/final.gds` (route 9 after seven rounds); the tile of the present RTL has none, since its placement does not legalize (tile place 9); tile route 8 of the crossbar had one | route 9 |
 | throughput | at most 80 cycles per cell | every face linked (the tile's faces wired to the opposite faces): the even step at most 31,618 cycles (61.75 a cell) and the odd step at most 39,432 (77.02 a cell) from the default start and random starts 1 to 3, with the bench reading status over the NoC during the steps; with every face open 60.65 before the linked case replaced it | `tests/bench/run.sh step_rate_1` to `step_rate_3` and `workload`, runs/lbm_link_rate.rst |
-| bench on RTL | every run passes | tile: 16 of 16 items; partition: 13 of 13; A1 partition: 15 of 15 on the RTL and bench that `make a1-rtl` patches (`make bench-a1`); the partition's unit bench at its ports (`make unit-part`) passes, and fails on the port's idle flag mutated (runs/bench_mutants.rst); all in CI of 5feed8f; the walker's unit bench passes 1 of 18 runs (`signoff/pending`, unit_walker_bench); the tile's 16 of 16 again in its mutant run on bc325e0; `tests/bench/run.sh` passes all 16 runs on bd740b4, step_rate_1 to step_rate_3 among them | `.ci/run`, `tests/bench/run.sh` |
-| coverage | 90% of lines and branches | passes at both levels (3 of 3 items each) in CI of 5feed8f, whose percentages were not kept; the tile on bc325e0: 99.27% of lines and 98.34% of branches | `signoff run --only lock,design,bench,coverage`, runs/bench_mutants.rst |
+| bench on RTL | every run passes | tile: 16 of 16 items; partition: 13 of 13; A1 partition: 15 of 15 on the RTL and bench that `make a1-rtl` patches (`make bench-a1`); the partition's unit bench at its ports (`make unit-part`) passes, and fails on the port's idle flag mutated (runs/bench_mutants.rst); all in CI of cab4de9; the walker's unit bench passes 1 of 18 runs (`signoff/pending`, unit_walker_bench); the tile's 16 of 16 again in its mutant run on bc325e0; `tests/bench/run.sh` passes all 16 runs on bd740b4, step_rate_1 to step_rate_3 among them | `.ci/run`, `tests/bench/run.sh` |
+| coverage | 90% of lines and branches | passes at both levels (3 of 3 items each) in CI of cab4de9, whose percentages were not kept; the tile on bc325e0: 99.27% of lines and 98.34% of branches | `signoff run --only lock,design,bench,coverage`, runs/bench_mutants.rst |
 | mutants | 26 of 30, 14 of 20 in control | partition, route 9's whole runs 9 to 11 on the RTL of e0bd00e: pass, survivors 105 and 107 in control; the tile on bc325e0 (present RTL): 30 of 30 and 20 of 20 in control, no survivor, though the link shares' survivor 108 was not drawn; before e0bd00e: partition: 30 of 30 and 18 of 20 in control, survivors 105 and 107 proved to change no output (`make formal`), 93 now caught by `noc_core_reset`; tile (link shares, 2cb3e8c): 30 of 30 and 19 of 20 in control, survivor 108 open (it changes only an order that the interface leaves free) | runs/bench_mutants.rst |
 | partition utilization | 56% | 56.58% routed (route 9; route 7: 56.72%) | `checks/utilization.tcl` |
 | tile outline, channels | square, channels at most 10 um | 502.47 x 502.20 um, spine 9.99 um, channel 9.72 um | tile floorplan on the route-3 views |
@@ -118,8 +118,8 @@ revision A1's partition bench on the RTL and bench that `make a1-rtl` patches (`
 partition flow through placement with the floorplan check, `signoff run --early` on the placed
 partition and on the tile's synthesized netlist, and the partition's unit bench at its ports with one FMA
 (`make unit-part`). The mutant draws are left to `make mutants` and to the
-whole sign-off runs of `make signoff`, since they took 48 and 94 minutes. CI took 1,206 s in a clean clone
-of 5feed8f (`.ci/run` with an empty HOME on 15 cores, beside a partition flow on 8 threads).
+whole sign-off runs of `make signoff`, since they took 48 and 94 minutes. CI took 1,484 s in a clean clone
+of cab4de9 (`.ci/run` with an empty HOME on 15 cores, beside a partition ECO round's router on 8 threads).
 
 Other targets:
 
