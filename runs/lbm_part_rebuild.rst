@@ -39,3 +39,51 @@ again the GDS compares as above.
 
 So ``make`` rebuilds route 7's layout, netlist and parasitics from the committed files, and the script
 changes since route 7 do not change the partition.
+
+Clean build of the present flow
+-------------------------------
+
+``make part-final`` (8 threads, the Makefile's defaults) ran in an empty build folder on 5d24718; the
+commits after it up to this record change none of the partition's RTL, stage scripts or settings. It is
+the first run of all seven ECO rounds with the present ``eco.tcl``. Route 9 ran its rounds 1 to 6 with earlier
+versions of the script. The times are the databases' own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - written
+     - figures (SS setup / hold, ps, at the start of the next stage)
+   * - synthesis
+     - 16:36:46
+     - not timed
+   * - placement
+     - 16:48:34
+     - not timed
+   * - clock tree
+     - 16:52:15
+     - -14.3 setup after the tree
+   * - global route
+     - 16:58:42
+     - -190.5; overflow 584, left to the detailed router
+   * - detailed route
+     - 17:46:35
+     - 0 violations after its 10 rounds; extracted -153.5 / -64.9
+   * - ECO round 1
+     - 18:42:42
+     - 0 router violations; extracted -179.7 / -92.0
+   * - ECO round 2
+     - 19:32:49
+     - 0; +1.5 / -17.9
+   * - ECO round 3
+     - 20:20:55
+     - 0; +14.9 / -14.7
+   * - ECO round 4
+     - 21:19:17
+     - 0; +13.5 / -6.2
+
+Through the detailed route the figures are route 9's (README: after the tree -14.3 ps, global route
+-190.5 ps with overflow 584, routed -153.5 ps). The ECO rounds differ from route 9's, whose third round
+ended at -14.1 / -17.4 ps. Each round takes 48 to 58 minutes, most of it in the router (27 to 28 GB).
+Rounds 5 to 7, the final stage, the GDS and the views had not finished when this record was written, so
+the build has no final database yet, and neither ``make signoff`` nor any sign-off run has been made on it.

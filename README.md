@@ -81,7 +81,7 @@ placement, and the SRAM has a typical-only model, so those figures are estimates
 | core clock, partition | 1.0 GHz at SS, hold at FF | route 9 (present RTL): after the tree -14.3 ps, global route -190.5 ps, routed -153.5 ps, after three ECO rounds -14.1 / -17.4 ps, after six +13.2 / +9.9 ps, after seven +16.7 ps setup and +9.1 ps hold; sign-off +6.2 ps at SS and +9.1 ps at FF, passed in both modes; route 7 (RTL before e0bd00e): +7.8 / +3.5 ps, and sign-off slack passed in both modes | runs/lbm_part_route_8.rst, runs/lbm_part_signoff_11.txt |
 | core and NoC clock, tile | 1.0 GHz, 1.25 GHz | present top, tile place 9: -331.8 ps with ideal clocks and -171.5 ps after setup repair (into the NoC bridge's outbound read pointer), before legalization failed; chain of stops with link shares (2cb3e8c), placement U: ideal clocks -136.8 ps (TNS -21.2 ns), from `noc_out_ready` over its unbuffered net to the outbound FIFO's read pointer; after the tree -103.0 ps, hold +11.3 ps (tile route 13); placement L, ideal clocks: -163.3 ps, -82.8 ps within clk_core from stop 1 to link W; placement K3: -176.7 ps (placement I: -261.5 ps); class buffers, placement C: -80.5 ps; the crossbar's tile route 7: placed -0.1 ps, extracted after one router round -249.6 / -56.1 ps | runs/lbm_tile_place_9.rst, runs/lbm_tile_place_8.rst, runs/lbm_tile_place_7.rst, runs/lbm_tile_place_6.rst, runs/lbm_tile_route_7.rst |
 | routing, partition | no overflow, no DRC marker | route 9: global route overflow 584, left to the detailed router, which ends with 0 violations, also after each of the seven ECO rounds (route 8, with logic in the SRAM pin channels: 754 and 14 violations); route 7: overflow 0 | runs/lbm_part_route_8.rst |
-| rebuild | `make` rebuilds every result from committed files | route 9 ran every stage from synthesis to its routed database with `make part-final`, but its seven ECO rounds came from four versions of `eco.tcl` (0d9b954, 42e311a, 8eb0342, b494fab), and rounds 2 to 7 and the final stage ran with the Makefile's commands outside make; a fresh `make part-final` runs all seven rounds with the present script and was not run; route 7 was rebuilt byte for byte from a fresh checkout of 897d551 | runs/lbm_part_route_8.rst, runs/lbm_part_rebuild.rst |
+| rebuild | `make` rebuilds every result from committed files | route 9 ran every stage from synthesis to its routed database with `make part-final`, but its seven ECO rounds came from four versions of `eco.tcl` (0d9b954, 42e311a, 8eb0342, b494fab), and rounds 2 to 7 and the final stage ran with the Makefile's commands outside make; a fresh `make part-final` in an empty build on 5d24718 gave route 9's figures through the detailed route (routed -153.5 ps, 0 violations) and ran ECO rounds 1 to 4 with the present script (+13.5 / -6.2 ps after round 4); its rounds 5 to 7, final database and sign-off had not finished; route 7 was rebuilt byte for byte from a fresh checkout of 897d551 | runs/lbm_part_route_8.rst, runs/lbm_part_rebuild.rst |
 | routing, tile | no overflow | present top (bd740b4): on route 9's views no legal placement, so no trial global route (tile place 9); on a fresh partition's tree-stage views it legalizes (cross 84.4%, spine quarters 93 to 97%), its trial global route overflows by 29,432, of which 18,435 lie over the partitions, where those views block M6, and the tree stage's legalization did not end within an hour (tile place 10); chain of stops with link shares (2cb3e8c): trial global route of placement U (the committed floorplan and regions, the bridge in the rest of the west arm above the NoC pins) overflows by 3,159 with the partition's abstract blocking M6 only under the partition's own wires, and the global route after its tree by 6,164 (tile route 13); placement L (the bridge sized to 80% at the arm's inner end) 2,616 in the trial and 11,598 after the tree, placement K4 (the bridge after link W) 3,434 (runs/lbm_tile_place_8.rst); with M6 blocked but the strips K4 gave 5,785 (K3, without the larger NoC drivers, 5,609), in the west arm beside the bridge, over p1 where the bridge's port to stop 0 turns down, and at the partitions' pin banks; placement I (NoC pins at the foot) 9,271, of which the bridge's wires made 84% (probes); placements D to J: 6,572 to 361,113; with class buffers placement C gave 37,010; the crossbar's tile route 7 placement gives 68,818 on the same trial and overflowed 79,448 after its tree | runs/lbm_tile_place_10.rst, runs/lbm_tile_place_9.rst, runs/lbm_tile_place_7.rst, runs/lbm_tile_place_6.rst, runs/lbm_tile_place_5.rst, runs/lbm_tile_route_7.rst |
 | GDS | both levels | partition `build/lbm_part/final.gds` (route 9 after seven rounds); the tile of the present RTL has none, since its placement does not legalize (tile place 9); tile route 8 of the crossbar had one | route 9 |
 | throughput | at most 80 cycles per cell | every face linked (the tile's faces wired to the opposite faces): the even step at most 31,618 cycles (61.75 a cell) and the odd step at most 39,432 (77.02 a cell) from the default start and random starts 1 to 3, with the bench reading status over the NoC during the steps; with every face open 60.65 before the linked case replaced it | `tests/bench/run.sh step_rate_1` to `step_rate_3` and `workload`, runs/lbm_link_rate.rst |
@@ -126,7 +126,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make part-final` | partition from synthesis through floorplan, grid, scan, placement with spares, clock tree, routing, six ECO rounds on the routed database, extraction and GDS |
-| `make tile-final` | the tile on the routed partition, to GDS |
+| `make tile-final` | the tile on the routed partition, to GDS; it stops after the trial global route when that overflows, as the present top's does, unless `TILE_TRIAL_GATE=0` |
 | `make mutants` | the mutant draw at both levels (`signoff run --only lock,design,bench,mutants`) |
 | `make signoff` | the partition, its A1, the tile and the tile's A1, one after another: each level's flow to GDS, then `signoff run --record` on it, then the project's own checks: flat timing in every mode and corner, utilization, SLVT share, spare spread, scan shift and the four-state simulation. A level whose flow stops before its GDS is still signed off, with its layout folder set to an empty one, so that every check that needs the layout fails on the missing files. A level that fails does not stop the others; the run ends with the list of what failed and fails if anything did. The tile's flow stops at its trial global route when that overflows (`TILE_TRIAL_GATE=1`, the default), as the present top's does (29,432 on the partition's tree-stage views, tile place 10), so the tile and its A1 are signed off without a layout. It has not been run whole from a clean checkout (`signoff/pending`, signoff_whole_run) |
 | `make a1` | revision A1 of the partition: the patched RTL and bench, its synthesis, the ECO on the partition's final database with spare cells only, extraction, GDS and views |
